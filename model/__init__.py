@@ -1,0 +1,16 @@
+from .lcr_model import (
+    best_four,
+    clamp_config,
+    code_address,
+    code_words,
+    config_fields,
+    decide,
+    kchips_per_s,
+    lfsr_bits,
+    long_code,
+    period_sums,
+    plant,
+    resolve,
+    search_energies,
+    tile_entry,
+)
