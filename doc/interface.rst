@@ -182,7 +182,7 @@ Errors (OVERFLOW, LONG_PERIOD, PROTOCOL) set their IRQ_STATUS bit and end the ru
 
 SAMPLES counts the samples of the run that the bank has processed (issued to all four tiles), from period 0 on. QUEUE.peak is the largest occupancy since the start.
 
-Throughput. The bank processes one sample every 16 ``core_clk`` cycles while samples wait in the queue with their code ready, 7.19 Msamples/s. At each epoch the bank stalls for the dump of the closing period, at most 1,000 cycles from the epoch sample's arrival to the first update of the new period. At 3.08 Mchips/s, two samples a chip, no sample is lost and the queue stays below 48. The latency bound for the throughput figure is 1,000 cycles.
+Throughput. The bank processes one sample every 13 ``core_clk`` cycles while samples wait in the queue with their code ready, 8.85 Msamples/s. At each epoch the bank stalls for the dump of the closing period, at most 1,000 cycles from the epoch sample's arrival to the first update of the new period. At 3.08 Mchips/s, two samples a chip, no sample is lost and the queue stays below 48. The latency bound for the throughput figure is 1,000 cycles.
 
 Long-code table
 ---------------
@@ -232,11 +232,11 @@ signal                 dir   description
 
 Commands. The tile holds two commands: the one in progress and one waiting. The top keeps two credits for each tile after reset and after each clear, spends one on each command and gets it back with ``bc_credit``. All four tiles receive every command in the same cycle.
 
-* Sample, search: every entry ``e`` adds ``bc_code[e] ? -s : s``. Lane ``l`` works on entries ``16l`` to ``16l+15``, one a cycle, so the command takes 16 cycles.
+* Sample, search: every entry ``e`` adds ``bc_code[e] ? -s : s``. The tile has five lanes. Lane ``l`` works on entries ``13l`` to ``13l+12`` (lane 4 on 52 to 63), one a cycle, so the command takes 13 cycles.
 * Sample, verification: each active lane ``i`` adds ``bc_code[entry_i] ? -s : s`` to its entry, in one cycle.
 * Dump: sends the magnitude of each entry and clears it. In search all 64 entries, in entry order. In verification only the active lanes' entries, in lane order. The command finishes when the last word has been sent and its credit returned.
 * Clear: sets every entry to 0 and makes every lane inactive, sending nothing.
 
-Dump transfer. The tile sends a word with a one-cycle ``dp_valid`` strobe and sends the next only after a ``dp_ready`` strobe. Each dump starts with one dump credit. The register stages on either side therefore delay the transfer but never repeat or lose a word.
+Dump transfer. The tile sends a word with a one-cycle ``dp_valid`` strobe and sends the next only after a ``dp_ready`` strobe. Each dump starts with one dump credit. The register stages on either side therefore delay the transfer but never repeat or lose a word. The top must return ``dp_ready`` for every word, also for one that it drops, because a dump ends only when its last credit is back and the commands behind it wait until then.
 
 Verification load. The top loads lanes with ``vf_valid`` only while the tile holds no command (both credits back), before the first sample of each verification period.

@@ -1,6 +1,6 @@
 // Correlator tile of 64 phases, hardened once and placed four times under the top.
 module lcr_tile #(
-  parameter LANES = 4
+  parameter LANES = 5
 ) (
   input  wire        core_clk,
   input  wire        core_rst_n,

@@ -1,6 +1,6 @@
 // Command sequencer of the tile: walks the lanes through a sample and hands dumps and clears on.
 module tile_ctrl #(
-  parameter LANES = 4
+  parameter LANES = 5
 ) (
   input  wire       core_clk,
   input  wire       core_rst_n,

@@ -1,6 +1,6 @@
 // Dump and clear unit: sends each sum's magnitude to the top and zeroes the entry behind it.
 module tile_dump #(
-  parameter LANES = 4
+  parameter LANES = 5
 ) (
   input  wire             core_clk,
   input  wire             core_rst_n,

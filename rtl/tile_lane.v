@@ -1,6 +1,6 @@
 // Correlator lane that adds the signed sample into one register-file entry a cycle.
 module tile_lane #(
-  parameter LANES = 4,
+  parameter LANES = 5,
   parameter LANE  = 0
 ) (
   input  wire        core_clk,

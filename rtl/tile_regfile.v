@@ -1,6 +1,6 @@
 // Register file of the tile's 64 sums, one read and write port per lane plus the dump port.
 module tile_regfile #(
-  parameter LANES = 4
+  parameter LANES = 5
 ) (
   input  wire                       core_clk,
   input  wire                       core_rst_n,
