@@ -1,0 +1,24 @@
+# Tool names and command lines. The rest of the build names only the variables below.
+
+SYNTH_EXE  ?= gatesyn
+PNR_EXE    ?= laypnr
+EQUIV_EXE  ?= eqcheck
+SIM_EXE    ?= poppy
+VIEW_EXE   ?= openroad
+
+# synthesis: tools/synth.tcl reads its settings from the environment
+SYNTH_SCRIPT = tools/synth.tcl
+SYNTH_RUN    = $(SYNTH_EXE) $(SYNTH_SCRIPT)
+
+# layout: one Tcl script a stage, OpenROAD's commands only
+PNR_RUN      = $(PNR_EXE) -exit -no_init -threads $(THREADS)
+
+# pictures: the viewer reads the stage's DEF
+VIEW_RUN     = QT_QPA_PLATFORM=offscreen $(VIEW_EXE) -exit -no_init -threads $(THREADS)
+
+# equivalence: a reference of the RTL, then a proof of the netlist against it
+EQUIV_REF    = $(SYNTH_EXE) ref
+EQUIV_RUN    = $(EQUIV_EXE) --config
+
+# simulation
+SIM_RUN      = $(SIM_EXE) sim
