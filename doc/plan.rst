@@ -1,0 +1,438 @@
+Crenel-LCR plan
+===============
+
+Crenel-LCR is the long-code handover resolver of the data-relay user transponder. Once tracking holds the short code on the command rail, we correlate the range rail against all 256 epoch-aligned phases of the long code, keep the four strongest, dwell again on those four and confirm a winner when it beats the runner-up by a programmable ratio. The winner's phase index goes back to tracking, which loads it at the next epoch.
+
+The block is hardened on IHP SG13G2 at 115 MHz in two levels. Four copies of the correlator tile ``lcr_tile`` (``u_tile0`` to ``u_tile3``, 64 hypotheses each) sit under the top ``crenel_lcr``, which holds the long-code feeder, the sample broadcast, the energy store, search and verification, the handover, the APB4 slave and the SRAM BIST. Everything seen at the ports and in the registers is fixed in "Crenel-LCR interface". This plan gives the structure behind it, with the sizes and margins that decide it.
+
+Function
+--------
+
+A run is ``DWELL_SEARCH`` search periods followed by ``DWELL_VERIFY`` verification periods, where a period is the span between two epoch strobes (1,023 chips, two samples a chip).
+
+* In search, every tile correlates its 64 phases on every sample. The sum of phase ``p`` in period ``n`` counts towards hypothesis ``h = (p - n) mod 256``, because a correct hypothesis moves on by one phase per period.
+* After the last search period the best four hypotheses become the candidates. In each verification period ``n``, candidate ``h`` is correlated at phase ``(h + n) mod 256`` only.
+* The decision compares the largest verification energy ``E1`` with the second largest ``E2`` and confirms when ``E1 > E2`` and ``16 E1 >= RATIO E2``.
+* A confirmed winner ``h`` is handed over as ``(h + n_next) mod 256``, where ``n_next`` is the next period to start after the decision.
+
+The exact rules for ranking, ties, the decision and the handover are in "Crenel-LCR interface", section "The run", and the reference model implements them.
+
+Formats
+~~~~~~~
+
+* Samples are 4-bit two's complement (-8 to 7). A long-code chip of 1 negates the sample, so each product lies in -8 to +8.
+* A period sum covers at most 1,024 chips, since chip 1,024 is an error, and chip 1,023 has a code of 0 in every phase. Its magnitude is at most 2,048 x 8 = 16,384, and at 1,023 chips 2,046 x 8 = 16,368. The sums are held as 16-bit two's complement, which leaves a spare bit.
+* Energy is the unsigned sum of magnitudes over the dwell. DWELL fields are 4 bits, so an energy is at most 15 x 16,384 = 245,760 and fits 18 bits. We keep 32 bits, as the register map shows.
+* The decision multiplies a 32-bit energy by ``RATIO`` (8 bits) and by 16, so it compares 40-bit products. Nothing is rounded, so every result is bit-exact.
+
+Long code for tests
+~~~~~~~~~~~~~~~~~~~
+
+The processor loads the real table. For tests we generate our own long code from an 18-bit Fibonacci LFSR with the recurrence ``a[k+18] = a[k+11] xor a[k]`` (characteristic polynomial x^18 + x^11 + 1, primitive, period 262,143). The state holds ``a[k]`` to ``a[k+17]`` with ``a[k]`` in bit 0, ``a[k]`` is the output bit, and the seed is state 1. Chip ``c`` of phase ``p`` is ``a[1023 p + c]`` for ``c`` below 1,023, and chip 1,023 is 0. The sequence does not repeat within the 261,888 bits that the table takes.
+
+Rates
+-----
+
+Tracking offers 3.08 Mchips/s at two samples a chip, 6.16 Msamples/s, which is one sample every 18.67 cycles of ``core_clk`` on average.
+
+A tile has ``LANES`` lanes and takes ``ceil(64 / LANES)`` cycles a sample in search. At four lanes that is 16 cycles, 7.19 Msamples/s, 17% above the offered rate. This holds only if samples are issued back to back while they wait in the queue, which the credit scheme of the broadcast provides (below). At five lanes a sample takes 13 cycles.
+
+Period budget
+~~~~~~~~~~~~~
+
+=====================================  ==============  ==============
+item                                    four lanes      five lanes
+=====================================  ==============  ==============
+2,046 samples                           32,736 cycles   26,598 cycles
+dump of the closing period              512 cycles      512 cycles
+pipeline, sort and candidate load       about 50        about 50
+total                                   33,300 cycles   27,160 cycles
+time at 8.695 ns                        289.5 us        236.2 us
+period at 3.08 Mchips/s                 332.1 us        332.1 us
+margin                                  12.8%           28.9%
+=====================================  ==============  ==============
+
+The dump takes 512 cycles because each of the 256 words is a read, an add and a write of one energy word, two cycles of the single-port SRAM.
+
+Epoch stall
+~~~~~~~~~~~
+
+At each epoch the bank stops taking samples while the closing period is dumped. Counted from the arrival of the epoch sample, the stall is:
+
+* up to 16 cycles for the sample in progress,
+* about 10 cycles to issue the dump and pass the tile boundary,
+* 512 cycles of dumps into the energy store,
+* about 20 cycles for the last words, the dump credit and the first update,
+* at the end of the search, a few cycles to finish the sort and load the candidates, with the tile empty.
+
+That comes to about 560 to 600 cycles. We design for 600.
+
+Sample queue
+~~~~~~~~~~~~
+
+During a 600-cycle stall, 600 / 18.67 = 32 samples arrive at the mean rate. After the stall the queue drains at 1/16 - 1/18.67 samples a cycle, one sample every 112 cycles, so 32 samples are gone after about 3,600 cycles, a tenth of a period. The queue therefore peaks once a period, at the epoch.
+
+We give the queue 48 entries. The 16 beyond the mean backlog absorb bunching, since tracking may send samples as close as one a cycle for short stretches. At the mean rate 48 entries hold a stall of 47 x 18.67 = 877 cycles, so the stall must stay below that, with the 600 planned.
+
+Latency bound
+~~~~~~~~~~~~~
+
+``SAMPLES`` counts a sample once it has been issued to all four tiles. The longest wait from arrival to issue falls on the samples that arrive during the stall. A sample that arrives ``t`` cycles after the epoch sample is issued at about ``600 + 16 t / 18.67``, so its wait is at most about 600 cycles, and about 620 at the end of the search. We state the latency bound as 1,000 cycles. It is used only by the workload figure (below) and keeps a margin of 60% over the planned stall.
+
+Workload figure
+~~~~~~~~~~~~~~~
+
+The workload run measures whether the bank keeps pace with 3.08 Mchips/s.
+
+* The search is started ahead of the measured span, so that period 0 begins at an earlier epoch (the lead-in).
+* The span offers 1,000 chips at 3.08 Mchips/s, two samples a chip, with an epoch in its middle, so one dump stall falls inside it.
+* ``kchips_per_s = (SAMPLES(end + 1,000 cycles) - SAMPLES(first)) / 2 / T / 1000``, where ``SAMPLES(first)`` is read in the cycle of the span's first arrival, ``SAMPLES(end + 1,000 cycles)`` is read one latency bound after the span's last arrival, and ``T`` is the span's duration, 1,000 / 3.08 Mchips/s = 324.7 us.
+
+A bank that keeps pace gives 3,080, and a lost or late sample gives less. The lead-in matters because a search started at the span's first chip would waste half a period before its first epoch. The added latency bound matters because the last samples of the span are still in flight when it ends. The run also prints the queue's peak occupancy from the QUEUE register, and fails on any lost sample or wrong energy.
+
+Data flow and pipeline
+----------------------
+
+Samples enter at the west edge, wait in the queue, pick up their code bits from the feeder and go out on the spine to all four tiles in the same cycle. At each epoch the tiles dump their sums into the energy store, and search, verification and handover work from there.
+
+Tracking interface (``trk_if``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Every tracking input goes straight into a flop placed at its west pin, and every tracking output comes straight from one. These port registers are clocked from an early branch of ``core_clk`` (see "Tracking port budget").
+* A sample is written into the 48-entry queue with its chip index (10 bits, counted from the epoch), its half (first or second sample of the chip) and an epoch flag. The queue is 48 x 16 = 768 flops.
+* The chip count, the protocol checks and the long-period check run here, on the registered inputs.
+* Samples are written only in the states WAIT to DECIDE, and samples before the first epoch of a run are dropped.
+* The queue's occupancy and its peak since the start feed the QUEUE register.
+
+Long-code feeder (``feeder``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Eight ``RM_IHPSG13_1P_512x64_c2_bm_bist`` hold the table, behind the ``sram_512x64`` wrapper. SRAM ``s`` holds phases ``32s`` to ``32s + 31``, and address ``a`` holds chips ``2a`` and ``2a + 1``. SRAMs ``2t`` and ``2t + 1`` therefore serve tile ``t``.
+* ``A_DOUT`` goes straight into a read register placed at the macro's pins (512 flops in all), because the access time leaves too little of the cycle for anything else. The chip's half (``chip & 1``) selects 32 of the 64 bits after that register.
+* The read register carries a tag, the address it was read from, and a valid bit. A sample is issued only when the valid bit is set and the tag equals its ``chip >> 1``.
+* The valid bit is cleared by a core reset, by a start, by every APB table access and by BIST. Without that, the first samples after a new table would be issued with stale code whose tag still matched.
+* When the head's pair is not in the register, after a clear or a table access for example, the feeder reads it first.
+* As soon as the last sample of a pair has been issued, the feeder reads the next pair. The new word is in the register two cycles later, well inside the 16 cycles before the tiles need it, so the tag check costs no throughput in search.
+* APB loads the table 32 bits at a time, with ``A_BM`` masking the other half of the 64-bit word, and only while the resolver is idle.
+
+Sample broadcast (``bcast``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The broadcast issues one command to all four tiles in the same cycle: a sample with its 64 code bits per tile, a dump or a clear, as "Crenel-LCR interface", section "Tile ports", defines them.
+* Each command passes an issue register, one register stage in the spine and one register stage beside each tile's pins, so the four tiles see it in the same cycle.
+* Issue is by credit. Every tile holds two commands, the one in progress and one waiting, and returns a credit strobe when one finishes. The broadcast keeps two credits for each tile and issues only when every tile has one.
+* In search the round trip from a finished command to the next command in the tile's window is about 7 cycles, well under the 16 cycles of the waiting command. Samples therefore issue exactly ``ceil(64 / LANES)`` cycles apart while they wait with their code ready. An assertion in the RTL checks this spacing.
+* In verification a sample takes the tile one cycle, and two credits over the round trip allow about one sample every four cycles, still four times the offered rate.
+* The dump command of a period is issued when the epoch sample reaches the head of the queue. It carries the index of the period it closes, kept by the broadcast as the count of epochs issued. The received count (PERIOD) can already be one ahead, since the epoch has stepped it.
+* The broadcast counts issued samples into SAMPLES.
+
+Correlator tile (``lcr_tile``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each tile correlates phases ``64t`` to ``64t + 63``. Its units are:
+
+* ``tile_window``: the two-slot command window, holding the command in progress with its sample and 64 code bits, and the command waiting behind it, which is loaded while the current one runs.
+* ``tile_lane`` (``LANES`` copies): in search, lane ``l`` updates entries ``16l`` to ``16l + 15``, one a cycle. In verification, lane ``i`` works on the tile's candidate ``i``, whatever its entry, one sample a cycle. The cycle before an update registers the one-hot entry select and the signed addend (``+s`` or ``-s``). The update itself is one cycle of read mux, 16-bit add and write-back, so back-to-back updates of one entry need no bypass.
+* ``tile_regfile``: 64 entries of 16 bits in standard-cell flops, with ``LANES + 1`` read and write ports (the lanes and the dump). Read muxes are AND-OR trees driven by registered one-hot selects, buffered per port. Each entry has its own clock gate, enabled when any port writes it. No timing exception touches the register file.
+* ``tile_dump``: on a dump command, reads each entry through its own port, sends its magnitude and writes it to zero. In search it sends all 64 entries in entry order, in verification the active lanes' entries in lane order. On a clear command it zeroes every entry and makes every lane inactive, sending nothing.
+* ``tile_ctrl``: steps the lanes through a sample and hands dumps and clears on, returning a credit when each command finishes.
+
+Energy store (``energy``)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* One ``RM_IHPSG13_1P_256x32_c2_bm_bist``, behind ``sram_256x32``, holds a word per hypothesis.
+* The unit takes the four tiles' dump words round robin. A word of phase ``p`` from period ``n`` goes to hypothesis ``h = (p - n) mod 256``, where ``n`` is the period tag that came with the dump command.
+* Each word is a read, an add and a write of word ``h``, two SRAM cycles. In period 0 it is a plain write.
+* The tag also tells the last search period, whose writes feed the sort, and verification, whose words go to the four VENERGY registers by ``dp_lane``.
+
+Search and verification (``search``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* While the last search period's energies are written, a sorted list of four (energy, hypothesis) pairs takes each new word. Words arrive round robin from the tiles, not in hypothesis order, so a word enters ahead of an equal energy only if its hypothesis is lower.
+* When the last search word has been written, the list is final. For verification period ``n`` the unit maps candidate ``i`` with hypothesis ``h`` to phase ``p = (h + n) mod 256``, that is tile ``p[7:6]`` and entry ``p[5:0]``, and loads it as lane ``i`` of that tile with ``vf_*``. A load happens only while every tile holds no command, before the period's first sample is issued.
+* The first verification period's samples wait in the queue until the sort is final and the candidates are loaded. The stall at that epoch is a few cycles longer than the others, which the queue covers.
+* Four candidates can fall in one tile, so every lane must reach every entry.
+* The decision takes the four VENERGY registers after the last verification dump. The products ``16 E1`` and ``RATIO E2`` are formed in registered steps over a few cycles, so the decision needs no multicycle path.
+
+Handover (``handover``)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+* A confirmed winner sets RESULT.PHASE to ``(h + n_next) mod 256``, where ``n_next`` is PERIOD plus one in the decision cycle.
+* ``trk_phase_valid`` is held until the next epoch strobe taken from the tracking port registers. Epochs are watched here in every state, since the run has already ended by then.
+* ``trk_lock`` then rises, and it holds with ``trk_phase`` until a start or a core reset.
+* The output values are formed one cycle ahead in main-tree registers and copied into the port registers, so the path into the early clock branch is a plain register transfer.
+
+APB slave (``apb_if``)
+~~~~~~~~~~~~~~~~~~~~~~
+
+* Each access crosses into the core domain by a request toggle and an acknowledge toggle, each through a two-flop synchronizer (``sync_2ff``). Address, write data and strobes are held in ``apb_clk`` registers for the whole access, and read data and the error flag in ``core_clk`` registers until the acknowledge has been taken.
+* ``apb_pready`` is low until the acknowledge returns, at least two ``apb_clk`` cycles.
+* The registers live in the core domain. Status is readable at any time, and the code table and the energy store are accessible only while the resolver is idle.
+* ``irq`` is a level, synchronized into ``apb_clk`` and driven from a register there.
+* The reset rules of this crossing are in "Resets".
+
+SRAM BIST (``mbist``)
+~~~~~~~~~~~~~~~~~~~~~
+
+A March C- controller drives all nine SRAMs through their ``A_BIST_*`` ports, with one comparator beside each SRAM. The details are in "SRAM BIST" below.
+
+Wrappers
+~~~~~~~~
+
+SRAMs, clock gates and synchronizers sit behind ``sram_512x64``, ``sram_256x32``, ``clock_gate``, ``sync_2ff`` and ``reset_sync``. Each SRAM's ``A_DLY`` is tied to 1.
+
+Register-file loop
+~~~~~~~~~~~~~~~~~~
+
+The loop from an entry's flop through the 64:1 read mux, the 16-bit add and the write select back into the flop is the path that decides whether the tile closes. It gets the whole cycle:
+
+* 8.695 ns less 0.261 ns of setup uncertainty is 8.434 ns.
+* The 5% late derate on the data path leaves 8.434 / 1.05 = 8.03 ns of library delay.
+* The per-entry clock gates put launch and capture on different leaves of the tree, and the early and late derates on those last stages take about 0.1 ns more.
+
+We plan for about 7.9 ns from clock pin to setup, with the select and the addend registered a cycle before.
+
+Clocks and modes
+----------------
+
+=============  ===========  ==================================================
+clock          period       reaches
+=============  ===========  ==================================================
+``core_clk``   8.695 ns     every top flop outside the APB slave, the nine SRAMs and the four tiles
+``apb_clk``    25 ns        the APB slave's registers, one scan chain
+=============  ===========  ==================================================
+
+The two clocks are asynchronous. Setup uncertainty is 3% of each period (0.261 ns and 0.75 ns), hold uncertainty is 50 ps and is met at the fast corner too, and we derate cells and nets by 5% early and late.
+
+=========  ===========================================  ==========================
+mode       settings                                     timed
+=========  ===========================================  ==========================
+func       ``scan_en`` = 0, ``scan_mode`` = 0           both clocks at speed
+shift      ``scan_en`` = 1, ``scan_mode`` = 1           both clocks at 40 ns
+=========  ===========================================  ==========================
+
+The top's tree reaches its own flops, the nine SRAMs and the four tiles' clock pins, and gives each tile's pin an earlier arrival by the tile's own insertion delay. The registers on both sides of the tile boundary are then clocked at about the same time. The tracking port registers have their own early branch, described next.
+
+Tracking port budget
+--------------------
+
+The tracking interface gets 5.65 ns outside the block, so 8.695 - 5.65 = 3.045 ns are left inside, and 2.78 ns after the setup uncertainty. That covers pin to flop, or flop to pin, and nothing else.
+
+Port budgets count from the mean clock arrival of the port registers. The insertion delay of the main tree, which must reach the whole die, would otherwise come on top of the outside budget, since tracking clocks its own registers from the same source. We therefore clock the tracking port registers from an early branch that taps ``core_clk`` near its west pin, with an insertion delay of at most 0.6 ns at the slow corner. The port registers on that branch must lie within 0.3 ns of their mean arrival. Chip integration can count this arrival into the tracking side's budget or balance it at the chip level.
+
+Transfers between the early branch and the main tree are timed normally, without exceptions.
+
+* From the input registers into the queue, the main tree's later arrival adds to setup slack and costs hold, which hold buffers repair.
+* Into the output registers the main tree's later launch costs setup by the difference in insertion. Those paths are plain register copies (see "Handover"), so the loss does not matter.
+
+The APB ports get 11 ns outside of 25 ns, so 13.25 ns inside after uncertainty, and need no early branch.
+
+Tile boundary
+-------------
+
+Every signal port of the tile is registered at the tile's pins, inside the tile, and the top adds a register stage beside the tile's pins. Each direction therefore crosses at least two registers, and each side's part of the path is a flop, a short wire and the pin.
+
+We give each side half of the period. The tile's constraints put an input and an output delay of 4.35 ns (50% of 8.695 ns) on every signal port, counted from the mean clock arrival. The top holds its own registers to the same 4.35 ns up to the tile's pins, so the two budgets match and add to one period. The receiving side pays the setup uncertainty and keeps 8.695 - 4.35 - 0.261 = 4.08 ns for its pin-to-register path.
+
+The dump crosses this boundary by strobes and credits, not by levels.
+
+* The tile sends a word with a one-cycle ``dp_valid`` strobe.
+* The top answers each word it has taken with a one-cycle ``dp_ready`` strobe.
+* Each dump starts with one dump credit, so the tile sends the next word only after a ``dp_ready`` strobe.
+
+A level valid and ready pair would be seen two register stages late on each side and would count a word twice. The single credit costs no time, because the four tiles interleave and the energy store takes only one word every two cycles.
+
+Timing budgets
+--------------
+
+Slow corner, 1.08 V, 125 C.
+
+=====================================  ===============================================================
+path                                   budget
+=====================================  ===============================================================
+register-file loop                     8.695 - 0.261 uncertainty, less 5% derate: about 7.9 ns
+``A_DOUT`` of a 512x64 SRAM            6.4 to 6.7 ns access, derated 7.0 ns, leaves 1.4 ns to a register at the pins
+``A_DOUT`` of the 256x32 SRAM          5.1 to 5.3 ns access, derated 5.6 ns, leaves 2.8 ns to a register at the pins
+tracking inputs and outputs            5.65 ns outside, 2.78 ns inside, from the early branch (at most 0.6 ns insertion)
+tile ports                             4.35 ns on each side, matched, 4.08 ns for the receiving side
+APB inputs and outputs, ``irq``        11 ns outside of 25 ns, 13.25 ns inside
+spine                                  one register stage in the middle and one beside each tile, each segment a cycle
+scan ports, shift                      20 ns of 40 ns
+uncertainty and variation              setup 3% of each period, hold 50 ps at every corner, 5% derate early and late
+port environment                       driven by ``sg13g2_buf_4``, loaded with 10 fF
+=====================================  ===============================================================
+
+Floorplan
+---------
+
+Aspect ratios are width to height throughout.
+
+Tile
+~~~~
+
+* The tile is a wide rectangle, 2:1, with every pin on its long north edge, toward the spine.
+* Core area is the placed scan netlist's cell area divided by 0.52. With our estimate of 200,000 um2 of cells that is 384,600 um2, about 880 x 440 um (940 x 470 um at five lanes).
+* The pins lie along the north edge, with ``bc_code`` spread in entry order over the columns that use it. The window, lane control and dump sit under the pins, and the register file below them as bit-sliced columns with the lane adders across the middle.
+* The register file is wire-bound, which is why the utilization is only 52%.
+
+Top
+~~~
+
+The top is about 2,900 x 1,480 um (2,900 x 1,540 um at five lanes). The four tiles stand in two rows of two in the south-west, around a spine 100 um high that runs east-west from the tracking pins on the west edge into the east strip. Tiles 0 and 1 are placed in R0 below the spine, and tiles 2 and 3 in MX above it, so all four pin edges face the spine.
+
+The height of the west part adds up as follows.
+
+==================================  ========
+item                                height
+==================================  ========
+south margin, scan and BIST pins    20 um
+tiles 0 and 1                       440 um
+spine                               100 um
+tiles 2 and 3                       440 um
+channel                             20 um
+feeder pairs 0 and 1                443 um
+north margin                        20 um
+total                               1,483 um
+==================================  ========
+
+Across, the west margin (20 um), two tiles with a 40 um channel between them and a 40 um channel to the east strip take 1,820 um, which leaves about 1,080 um for the east strip.
+
+* A feeder pair is one 512x64 SRAM in R0 over one in MX, with their pin edges facing a 60 um channel that holds their read registers, 784 x 443 um in all.
+* Pairs 0 and 1 stand side by side north of the upper tiles. Their code bits reach the spine through the channel between tiles 2 and 3 and through the west margin.
+* Pairs 2 and 3 stand in the east strip, one south and one north of the spine's east end.
+* The energy store, search and the APB slave fill the north-east corner, under the APB pins.
+* The tracking pins and ``core_clk`` are on the west edge at the spine, the APB pins and ``irq`` on the north edge, and the scan and BIST pins on the south edge.
+* Channels between tiles and between a tile and an SRAM are at most 40 um.
+* No top signal crosses a tile or an SRAM. Both block Metal1 to Metal4, and the tiles block Metal5 too.
+
+Layers and power grid
+~~~~~~~~~~~~~~~~~~~~~
+
+* Tile signals use Metal1 to Metal5. The tile's grid has Metal1 rails and straps on TopMetal1, and its supply pins are on TopMetal1.
+* Top signals use Metal1 to Metal5. The top's grid uses Metal5, which crosses the SRAMs' Metal4 supply pins, TopMetal1 and TopMetal2, and joins the tiles' TopMetal1 pins from TopMetal2.
+* The static IR drop limit of 2% per rail is shared out, 1% inside the tile and 1% in the top, since the drops add.
+* TopMetal2 lines wider than 5 um keep 5 um from a neighbour wherever they run side by side for more than 50 um, in straps and rings too.
+* The strap pitch is set by the first IR analysis of each level.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - unit
+     - cells
+   * - tile: 1,024 register-file flops, five 16-bit 64:1 read muxes, write selects, 64 clock gates, four lanes, window, dump, control
+     - about 12,000 before the tree and repair, 16,000 planned
+   * - top: queue (768 flops), feeder read registers (512), spine (512), energy, search, APB, BIST
+     - 9,000 planned
+   * - whole design: four tiles and the top
+     - 73,000 planned, nine SRAMs
+
+**Trial synthesis counts: to be filled in from the first synthesis record of each level.**
+
+``LANES`` is set to 4 or 5, whichever synthesized tile count comes nearer 16,000. The requirement's figure is a synthesized count, as is the sign-off size check, so it is never compared with a count after the tree and repair. Five lanes add a sixth read and write port, about 2,400 cells, and a taller top, which the floorplan above holds. If the count still differs from 16,000, the planned size is corrected here. Nothing is padded or cut to reach it.
+
+Resets
+------
+
+``core_rst_n`` and ``apb_rst_n`` are active low and asserted asynchronously. Each is released through a two-flop synchronizer (``reset_sync``) in its own domain. The tiles receive the synchronized core reset from the top.
+
+A reset of one domain alone clears that domain only.
+
+* While ``core_rst_n`` is asserted, samples are ignored, the tracking outputs are low and every APB access ends with an error. The SRAM contents are kept, and the table is marked invalid.
+* While ``apb_rst_n`` is asserted, the core keeps running and holds its state, and no APB transfer is taken.
+
+The APB crossing has its own reset rules, so that an access is carried out whole or not at all.
+
+* The payload registers (address, write data, strobes, read data) have no reset. A reset of one side then never changes a payload that the other side is still using.
+* The apb-side handshake flops are reset by ``apb_rst_n`` only.
+* The core-side handshake flops are reset only by ``apb_rst_n`` synchronized into ``core_clk``. A core reset leaves them running.
+* While the core is in reset, the core side still answers every request, with the error flag set and no effect. A core reset during an access therefore ends it with ``apb_pslverr`` and never with a false success.
+
+Each reset must stay asserted for at least 200 ns, 8 cycles of ``apb_clk``, the slower clock, and 23 cycles of ``core_clk``. The flops clear at once on the asynchronous edge. The length covers what must happen while a reset is held:
+
+* a request toggle already in the core-side synchronizer is seen and answered with an error, within 4 ``core_clk`` cycles (35 ns),
+* the other domain's copy of the reset passes its synchronizer, within 3 cycles of its clock (75 ns for ``apb_clk``),
+* every pipeline behind the reset is cleared, which the asynchronous edge does at once.
+
+The longest of these is 75 ns. We take 8 cycles of the slower clock, which leaves more than twice that, and the reset runs use exactly this length. The first access after a reset is served once the release has passed the synchronizers, at most 4 cycles of each clock.
+
+Errors and leaving a run
+------------------------
+
+Three errors end a run: a sample that arrives with 48 in the queue (OVERFLOW), a period that reaches chip 1,024 without an epoch (LONG_PERIOD) and a strobe out of order (PROTOCOL). Each sets its sticky IRQ_STATUS bit, raises ``irq`` if enabled and returns the resolver to IDLE through CLEAR. An error in the same cycle as a decision wins, and no handover takes place.
+
+Leaving a run (decision, error or abort) and starting one pass through CLEAR, which
+
+* flushes the queue,
+* drains any dump in flight with energy writes off, acknowledging its remaining words, because a tile's dump command ends only on its last ``dp_ready``,
+* waits for every credit, then issues a clear command to all tiles and waits for its credits,
+* clears the feeder's valid bit on a start.
+
+A new search takes samples only after that clear, and its period 0 begins at the next epoch. Without the flush, the samples left after a decision would overflow the queue or feed a later start, and partial sums left after an error would be added into the next period 0.
+
+Scan
+----
+
+* Every flop is a scan flop (full scan), and chains hold at most 400 flops.
+* Each tile has 5 chains, brought out to the top's south edge. We estimate about 1,750 flops a tile (1,024 in the register file, 400 of selects and addends, the window, the pin registers, dump and control), 350 a chain.
+* The top has 8 ``core_clk`` chains and 1 ``apb_clk`` chain. Its ``core_clk`` flops come to about 2,800 (queue, read registers, spine, energy, search, BIST, handover), 350 a chain.
+* Chains never mix clock domains, so no chain needs a lockup latch.
+* Clock gates use the kit's gate with a test enable, which ``scan_en`` drives.
+* In shift mode ``scan_mode`` bypasses the reset synchronizers, so the reset pins control the flops directly.
+* Chain numbering at the ports is in "Crenel-LCR interface", section "South edge".
+
+SRAM BIST
+---------
+
+* A rising edge of ``bist_start`` is synchronized into ``core_clk`` and taken only while the resolver is idle. An edge during a run is ignored.
+* The controller runs March C- on all nine SRAMs at once through their ``A_BIST_*`` ports, about 10 operations a word, 5,120 cycles (45 us) for the 512-word SRAMs.
+* Both memory enables stay low for a cycle on each side of every change of ``A_BIST_EN``, so no access is made while the port select changes.
+* While BIST runs, the state is BIST, a start is refused and APB accesses to the SRAMs end with an error.
+* BIST overwrites the table, so it clears TABLE.VALID and the feeder's valid bit, and a start is refused until software loads the table and sets VALID again.
+* ``bist_done`` and ``bist_fail`` are static levels until the next BIST start or core reset.
+
+Verification plan
+-----------------
+
+The reference model is a Python package of the project. It computes the long code of our LFSR, the table words, the period sums, the search energies, the best four, the verification energies, the decision and the handover phase, and it plants test periods whose signal follows a chosen hypothesis. It also computes the workload figure as defined above. The model's own tests check it on small cases worked by hand.
+
+The top-level testbench is self-checking and written from this plan and "Crenel-LCR interface" by someone other than the RTL's author. It reads results at the ports, the tracking outputs, and the energies and candidates over APB while idle, and compares them with the model's. Its runs are:
+
+=====================  ==============================================================================
+run                    what it does
+=====================  ==============================================================================
+``+test=search``       a full search, verification and handover against a planted phase
+``+test=dwell``        a search dwell of 3 and a verification dwell of 1
+``+test=same_tile``    four candidates in one tile, with back-to-back updates of one entry
+``+test=reset_core``   minimum-length core resets from a random start state, in each cycle of an APB transfer, with an access in the first cycle after
+``+test=reset_apb``    the same for the APB reset
+``+test=reset_both``   both resets together, the same way
+``+test=errors``       overflow, long period, protocol error and abort in each state, each followed by a fresh search checked against the model
+``+test=apb``          APB errors and ordering
+``+test=bist``         BIST, a start during BIST and table or energy accesses during BIST
+``+test=decision``     a zero range rail, tied candidates, the ratio edge and a new search after a miss
+``+test=stale_table``  a new table after a search, then a search checked against the new table
+``+test=workload``     1,000 chips at 3.08 Mchips/s across an epoch, printing ``FIGURE kchips_per_s`` and ``FIGURE queue_peak``
+=====================  ==============================================================================
+
+Besides the testbench runs, we run:
+
+* every run on the synthesized and final netlists, with coverage and mutants, at sign-off,
+* a scan shift simulation through every chain,
+* a short four-state simulation in which no control output is unknown after reset,
+* flat timing across the tile boundary,
+* a placement check in CI that holds the layout to this plan (utilization, pin sides, macro orientation, channels, chains, routing layers),
+* a measurement of TopMetal2 spacing and of the early branch's insertion delay on the final layout.
+
+Results
+~~~~~~~
+
+==========================================  =========================================================
+check                                       result
+==========================================  =========================================================
+model tests (``python3 -m pytest model``)   22 passed
+trial synthesis, tile and top               to be filled in from the first synthesis record
+==========================================  =========================================================
