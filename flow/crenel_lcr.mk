@@ -1,0 +1,56 @@
+# TOP LEVEL
+TOP     = $(BUILD)/crenel_lcr
+TOP_SDC = constraints/crenel_lcr_func.sdc
+
+SRAM_VIEWS    = $(KIT_LIBS)/sg13g2_sram
+TOP_SRAMS     = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+TOP_SRAM_LIBS = $(foreach sram,$(TOP_SRAMS),$(SRAM_VIEWS)/lib/$(sram)_slow_1p08V_125C.lib)
+TOP_SRAM_LEFS = $(foreach sram,$(TOP_SRAMS),$(SRAM_VIEWS)/lef/$(sram).lef)
+
+# The tile's own abstract and timing view once its flow writes them, else a stand-in made from its
+# floorplan with no timing view.
+TILE_VIEW_LEF = $(BUILD)/lcr_tile/views/lcr_tile.lef
+TILE_VIEW_LIB = $(BUILD)/lcr_tile/views/lcr_tile_slow.lib
+ifneq ($(wildcard $(TILE_VIEW_LEF)),)
+TOP_TILE_LEF = $(TILE_VIEW_LEF)
+else
+TOP_TILE_LEF = $(TOP)/lcr_tile_stand_in.lef
+endif
+TOP_TILE_LIB = $(wildcard $(TILE_VIEW_LIB))
+
+TOP_LIBS = $(TOP_SRAM_LIBS) $(TOP_TILE_LIB)
+TOP_LEFS = $(TOP_SRAM_LEFS) $(TOP_TILE_LEF)
+
+$(TOP)/lcr_tile_stand_in.lef: flow/crenel_lcr/tile_stand_in.py $(BUILD)/lcr_tile/3_power.odb
+	mkdir -p $(@D)
+	python3 flow/crenel_lcr/tile_stand_in.py --def $(BUILD)/lcr_tile/3_power.def -o $@
+
+# SYNTHESIS
+$(eval $(call synthesis,crenel_lcr,$(TOP_DESIGN),$(TOP_SDC),lcr_tile,$(TOP_LIBS),$(TOP_SRAM_LEFS)))
+
+# LAYOUT
+$(eval $(call stage,crenel_lcr,1_floorplan,flow/crenel_lcr/floorplan.tcl,$(TOP)/synth.v,$(TOP_SDC),$(TOP_LIBS),$(TOP_LEFS)))
+$(eval $(call stage,crenel_lcr,2_grid,flow/crenel_lcr/grid.tcl,$(TOP)/1_floorplan.odb,$(TOP_SDC),$(TOP_LIBS),$(TOP_LEFS)))
+$(eval $(call stage,crenel_lcr,3_seed_place,flow/crenel_lcr/seed_place.tcl,$(TOP)/2_grid.odb,$(TOP_SDC),$(TOP_LIBS),$(TOP_LEFS)))
+$(eval $(call stage,crenel_lcr,4_stitch,flow/crenel_lcr/stitch.tcl,$(TOP)/3_seed_place.odb,$(TOP_SDC),$(TOP_LIBS),$(TOP_LEFS)))
+$(eval $(call stage,crenel_lcr,5_global_place,flow/crenel_lcr/global_place.tcl,$(TOP)/4_stitch.odb,$(TOP_SDC),$(TOP_LIBS),$(TOP_LEFS)))
+$(eval $(call stage,crenel_lcr,6_repair,flow/crenel_lcr/repair.tcl,$(TOP)/5_global_place.odb,$(TOP_SDC),$(TOP_LIBS),$(TOP_LEFS)))
+$(eval $(call stage,crenel_lcr,7_detail_place,flow/crenel_lcr/detail_place.tcl,$(TOP)/6_repair.odb,$(TOP_SDC),$(TOP_LIBS),$(TOP_LEFS)))
+
+# Views and helper scripts that the stage rules do not list.
+$(TOP)/1_floorplan.stamp: $(TOP_LEFS) $(TOP_LIBS) flow/crenel_lcr/scan.tcl
+$(TOP)/4_stitch.stamp: flow/crenel_lcr/scan.tcl
+$(TOP)/7_detail_place.stamp: flow/crenel_lcr/reports.tcl
+
+# PICTURE
+$(TOP)/7_detail_place.png: $(TOP)/7_detail_place.odb flow/crenel_lcr/picture.tcl
+	PICTURE_DEF=$(TOP)/7_detail_place.def PICTURE=$@ PICTURE_LEFS="$(TECH_LEF) $(CELL_LEF) $(TOP_LEFS)" \
+	$(VIEW_RUN) flow/crenel_lcr/picture.tcl > $(TOP)/picture.log 2>&1 || { tail -20 $(TOP)/picture.log; false; }
+
+.PHONY: top-synth top-floorplan top-grid top-global-place top-place top-picture
+top-synth: $(TOP)/synth.v
+top-floorplan: $(TOP)/1_floorplan.odb
+top-grid: $(TOP)/2_grid.odb
+top-global-place: $(TOP)/5_global_place.odb
+top-place: $(TOP)/7_detail_place.odb
+top-picture: $(TOP)/7_detail_place.png

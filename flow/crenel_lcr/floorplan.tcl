@@ -1,0 +1,161 @@
+source flow/common.tcl
+source flow/crenel_lcr/scan.tcl
+
+# NETLIST
+read_libraries
+read_verilog $stage_dir/synth.v
+link_design $level
+read_constraints
+
+# BLOCK SIZES
+proc master_size {name} {
+    set master [[ord::get_db] findMaster $name]
+    list [um [$master getWidth]] [um [$master getHeight]]
+}
+lassign [master_size lcr_tile] tile_width tile_height
+lassign [master_size RM_IHPSG13_1P_512x64_c2_bm_bist] code_width code_height
+lassign [master_size RM_IHPSG13_1P_256x32_c2_bm_bist] energy_width energy_height
+
+# Every macro corner lands on the site grid (0.48 x 3.78 um, counted from the die origin, as the core margins
+# are whole sites and rows), so the rows cut around the halos keep whole sites.
+set site_width 0.48
+set row_height 3.78
+proc on_grid {value step} {
+    expr {ceil($value / $step - 1e-6) * $step}
+}
+proc under_grid {value step} {
+    expr {floor($value / $step + 1e-6) * $step}
+}
+
+# FLOORPLAN
+set west_margin 40.0      ;# tracking flops and the code bits of pair 0
+set channel 40.0          ;# between tiles, and from the tiles to the east strip
+set spine 100.0
+set south_margin 20.0
+set north_gap 20.0        ;# upper tiles to pairs 0 and 1
+set north_margin 20.0
+set east_column 235.0     ;# east end of the spine, beside pairs 2 and 3
+set pair_channel 60.0     ;# read registers between the pin edges of a pair
+set core_margin_x 9.6
+set core_margin_y 7.56
+
+set tile_x(0) [on_grid $west_margin $site_width]
+set tile_x(1) [on_grid [expr {$tile_x(0) + $tile_width + $channel}] $site_width]
+set lower_y [on_grid $south_margin $row_height]
+set upper_y [on_grid [expr {$lower_y + $tile_height + $spine}] $row_height]
+set east_x [on_grid [expr {$tile_x(1) + $tile_width + $channel}] $site_width]
+set pair_height [expr {2 * $code_height + $pair_channel}]
+set pairs_y [on_grid [expr {$upper_y + $tile_height + $north_gap}] $row_height]
+
+set die_width [on_grid [expr {$east_x + $code_width + $east_column}] $site_width]
+set die_height [on_grid [expr {$pairs_y + $pair_height + $north_margin}] $row_height]
+initialize_floorplan -site CoreSite \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin_x $core_margin_y [expr {$die_width - $core_margin_x}] [expr {$die_height - $core_margin_y}]]
+puts "die $die_width x $die_height um"
+
+# TRACKS
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+# MACROS BY INDEX
+# The index of a block is its generate index ([N]), else the last number in its name (u_tile2), else 0.
+proc blocks_of {master_name} {
+    set found {}
+    foreach inst [[block] getInsts] {
+        if {[[$inst getMaster] getName] ne $master_name} continue
+        set name [$inst getName]
+        if {![regexp {\[(\d+)\][^\[]*$} $name -> index] && ![regexp {(\d+)\D*$} $name -> index]} {
+            set index 0
+        }
+        if {[dict exists $found $index]} {
+            fail "$master_name instances [[dict get $found $index] getName] and $name share index $index"
+        }
+        dict set found $index $inst
+    }
+    return $found
+}
+
+proc place_block {inst x y orientation} {
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+    $inst setPlacementStatus FIRM
+}
+
+set tiles [blocks_of lcr_tile]
+set code_srams [blocks_of RM_IHPSG13_1P_512x64_c2_bm_bist]
+set energy_srams [blocks_of RM_IHPSG13_1P_256x32_c2_bm_bist]
+if {[dict size $tiles] != 4 || [dict size $code_srams] != 8 || [dict size $energy_srams] != 1} {
+    fail "expected 4 tiles, 8 code SRAMs and 1 energy SRAM, found [dict size $tiles], [dict size $code_srams] and [dict size $energy_srams]"
+}
+
+# TILES
+# Tiles 0 and 1 stand below the spine and tiles 2 and 3 above it, mirrored, so every pin edge faces the spine.
+place_block [dict get $tiles 0] $tile_x(0) $lower_y R0
+place_block [dict get $tiles 1] $tile_x(1) $lower_y R0
+place_block [dict get $tiles 2] $tile_x(0) $upper_y MX
+place_block [dict get $tiles 3] $tile_x(1) $upper_y MX
+
+# FEEDER PAIRS
+# SRAMs 2t and 2t+1 form the pair of tile t: 2t mirrored below, 2t+1 upright above, pins facing the read registers.
+# Pairs 0 and 1 stand over tiles 2 and 3 with their gap above the channel between those tiles. Both upper tiles
+# take their code on the spine's north side, which the north pair of the east strip reaches 100 um sooner and
+# without crossing the spine, so that pair serves tile 2, the far one, and the south pair serves tile 3.
+set pair_x(0) [on_grid [expr {$tile_x(0) + $tile_width - $code_width}] $site_width]
+set pair_y(0) $pairs_y
+set pair_x(1) $tile_x(1)
+set pair_y(1) $pairs_y
+set pair_x(2) $east_x
+set pair_y(2) $upper_y
+set pair_x(3) $east_x
+set pair_y(3) [under_grid [expr {$lower_y + $tile_height - $pair_height - $row_height}] $row_height]
+for {set pair 0} {$pair < 4} {incr pair} {
+    set upper_sram_y [on_grid [expr {$pair_y($pair) + $code_height + $pair_channel}] $row_height]
+    place_block [dict get $code_srams [expr {2 * $pair}]] $pair_x($pair) $pair_y($pair) MX
+    place_block [dict get $code_srams [expr {2 * $pair + 1}]] $pair_x($pair) $upper_sram_y R0
+}
+
+# ENERGY STORE
+# Mirrored at the east end of the north-east corner, its pins face north into the energy, search and APB logic.
+set energy_x [on_grid [expr {$die_width - $core_margin_x - 20.0 - $energy_width}] $site_width]
+set energy_y [on_grid [expr {$pair_y(2) + $pair_height + 20.0}] $row_height]
+place_block [lindex [dict values $energy_srams] 0] $energy_x $energy_y MX
+
+# ROWS AND HALOS
+# A 4 um halo keeps cells off the macro edges and leaves 32 um of rows in the 40 um channels.
+set halo 4.0
+cut_rows -halo_width_x $halo -halo_width_y $halo
+
+# PINS
+proc port_names {patterns} {
+    lmap port [get_ports $patterns] { get_name $port }
+}
+set spine_low [expr {$lower_y + $tile_height}]
+set_io_pin_constraint -region "left:[expr {$spine_low + 10}]-[expr {$upper_y - 10}]" \
+    -pin_names [port_names {trk_* core_clk core_rst_n}]
+set_io_pin_constraint -region "top:[expr {$east_x + 20}]-[expr {$die_width - 20}]" \
+    -pin_names [port_names {apb_* irq}]
+# Tile chains rise to the spine through the channel between tiles 0 and 1.
+set tile_chains {}
+for {set chain 0} {$chain < 20} {incr chain} {
+    lappend tile_chains "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+set channel_middle [expr {$tile_x(1) - $channel / 2}]
+set_io_pin_constraint -region "bottom:[expr {$channel_middle - 40}]-[expr {$channel_middle + 40}]" \
+    -pin_names [port_names [concat $tile_chains scan_en scan_mode]]
+set top_chains {}
+for {set chain 20} {$chain < 29} {incr chain} {
+    lappend top_chains "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+set_io_pin_constraint -region "bottom:[expr {$east_x + $code_width + 10}]-[expr {$die_width - 20}]" \
+    -pin_names [port_names [concat $top_chains bist_*]]
+place_pins -hor_layers Metal3 -ver_layers Metal2 -corner_avoidance 20
+
+check_macros
+
+# SCAN FLOPS
+replace_scan_flops scan_en
+
+save_stage 1_floorplan

@@ -1,0 +1,50 @@
+source flow/common.tcl
+load_stage 1_floorplan
+
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# TopMetal2 straps are the block's supply pins and cross the whole die, tiles included. They are 10 um wide,
+# so each keeps 40 um, well over the 5 um rule, from its neighbours. TopMetal1 runs only outside the tiles,
+# whose own TopMetal1 straps are their supply pins.
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 75.6 -offset 20.0
+add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -pitch 100.0 -offset 25.0
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# SRAM GRID
+# The SRAMs bring VDD!, VDDARRAY! and VSS! up as Metal4 columns. Metal5 straps cross every column and rise to
+# the TopMetal1 straps that pass over the SRAM.
+define_pdn_grid -name sram -macro -cells {RM_IHPSG13_1P_.*} -grid_over_boundary
+add_pdn_stripe -grid sram -layer Metal5 -width 4.0 -pitch 24.0 -offset 6.0
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+
+# TILE GRID
+define_pdn_grid -name tile -macro -cells {lcr_tile}
+add_pdn_connect -grid tile -layers {TopMetal1 TopMetal2}
+
+pdngen
+
+# ROUTING BLOCKAGES
+# The SRAMs obstruct Metal1 to Metal4 only. Metal5 over them carries the macro grid and nothing else, so no top
+# signal crosses an SRAM. The tiles' own obstructions cover Metal1 to Metal5. These come after pdngen, which
+# leaves out straps under an obstruction even where it spares supply nets.
+foreach inst [[block] getInsts] {
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    create_obstruction -layer Metal5 -except_pg -inst [$inst getName] -region [list \
+        [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+
+check_supplies 0
+save_stage 2_grid

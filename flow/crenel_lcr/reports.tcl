@@ -1,0 +1,29 @@
+proc report_paths {file title args} {
+    set stream [open $file a]
+    puts $stream "\n==== $title"
+    close $stream
+    report_checks -path_delay max -group_path_count 3 -endpoint_path_count 1 -fields {slew cap fanout} \
+        -digits 3 {*}$args >> $file
+}
+
+proc instances_of {pattern} {
+    get_cells -filter "ref_name =~ $pattern" *
+}
+
+# The worst setup paths of each part of the data flow.
+proc report_data_flow_paths {file} {
+    close [open $file w]
+    set code_srams [instances_of RM_IHPSG13_1P_512x64*]
+    set energy_srams [instances_of RM_IHPSG13_1P_256x32*]
+    set tiles [instances_of lcr_tile]
+    report_paths $file "feeder SRAM read" -from $code_srams
+    report_paths $file "spine to the tiles" -to [get_pins -of_objects $tiles -filter "direction == input"]
+    report_paths $file "dump from the tiles" -from [get_pins -of_objects $tiles -filter "direction == output"]
+    report_paths $file "tracking inputs" -from [get_ports trk_*]
+    report_paths $file "tracking outputs" -to [get_ports trk_*]
+    report_paths $file "energy read" -from $energy_srams
+    report_paths $file "energy write" -to $energy_srams
+    report_paths $file "APB to core crossing" -from [get_clocks apb_clk] -to [get_clocks core_clk]
+    report_paths $file "core to APB crossing" -from [get_clocks core_clk] -to [get_clocks apb_clk]
+    report_paths $file "APB ports" -through [get_ports apb_*]
+}

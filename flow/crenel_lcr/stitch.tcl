@@ -1,0 +1,12 @@
+source flow/common.tcl
+source flow/crenel_lcr/scan.tcl
+load_stage 3_seed_place
+
+# CHAINS
+# Eight core_clk chains on scan_in/scan_out[27:20] and one apb_clk chain on [28]. The tile chains [19:0]
+# pass straight through to the tiles in the netlist.
+stitch_scan_chains core_clk 20 8 400
+stitch_scan_chains apb_clk 28 1 400
+
+global_connect
+save_stage 4_stitch
