@@ -108,6 +108,7 @@ module lcr_tile #(
   wire [3:0] step;
   wire       dump_start;
   wire       clear;
+  wire       dump_busy;
   wire       dump_done;
 
   tile_ctrl #(
@@ -124,6 +125,7 @@ module lcr_tile #(
     .step         (step),
     .dump_start   (dump_start),
     .clear        (clear),
+    .dump_busy    (dump_busy),
     .dump_done    (dump_done)
   );
 
@@ -176,6 +178,7 @@ module lcr_tile #(
     .start          (dump_start),
     .verify         (head_verify),
     .clear          (clear),
+    .busy           (dump_busy),
     .done           (dump_done),
     .lane_entries   (lane_entries),
     .lane_active    (lane_active),

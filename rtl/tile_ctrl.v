@@ -19,6 +19,7 @@ module tile_ctrl #(
   // Dump unit
   output wire       dump_start,
   output wire       clear,
+  input  wire       dump_busy,
   input  wire       dump_done
 );
 
@@ -50,19 +51,7 @@ module tile_ctrl #(
   end
 
   // DUMP HANDOFF
-  reg dump_started;
-
-  assign dump_start = is_dump && !dump_started;
-
-  always @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      dump_started <= 1'b0;
-    end else if (dump_start) begin
-      dump_started <= 1'b1;
-    end else if (dump_done) begin
-      dump_started <= 1'b0;
-    end
-  end
+  assign dump_start = is_dump && !dump_busy;
 
   // COMPLETION
   // A sample or clear ends on its last issue, a dump once its last word has been taken.

@@ -9,6 +9,7 @@ module tile_dump #(
   input  wire             start,
   input  wire             verify,
   input  wire             clear,
+  output reg              busy,
   output wire             done,
 
   // Lane entries for verification
@@ -29,7 +30,6 @@ module tile_dump #(
 
   // SEQUENCE
   // In search the index walks the 64 entries, in verification the lanes.
-  reg       running;
   reg       verify_q;
   reg [6:0] index;
   reg       credit;                              // one word may be sent
@@ -45,23 +45,23 @@ module tile_dump #(
   wire [2:0] lane = index[2:0];
   wire [5:0] lane_entry = entries_padded[6*lane +: 6];
   wire       lane_skip = verify_q && !active_padded[lane];
-  wire       issue = running && !at_end && credit && !lane_skip;
-  wire       step = running && !at_end && (credit || lane_skip);
+  wire       issue = busy && !at_end && credit && !lane_skip;
+  wire       step = busy && !at_end && (credit || lane_skip);
   wire [5:0] target = verify_q ? lane_entry : index[5:0];
 
-  assign done = running && at_end && credit;
+  assign done = busy && at_end && credit;
 
   always @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      running <= 1'b0;
+      busy <= 1'b0;
       verify_q <= 1'b0;
       index <= 7'd0;
     end else if (start) begin
-      running <= 1'b1;
+      busy <= 1'b1;
       verify_q <= verify;
       index <= 7'd0;
     end else if (done) begin
-      running <= 1'b0;
+      busy <= 1'b0;
     end else if (step) begin
       index <= index + 7'd1;
     end
@@ -114,7 +114,7 @@ module tile_dump #(
   always @(posedge core_clk or negedge core_rst_n) begin
     if (core_rst_n) begin
       assert (!(ready && credit));
-      assert (!(start && running));
+      assert (!(start && busy));
     end
   end
 
