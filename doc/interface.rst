@@ -23,7 +23,7 @@ A reset of one domain alone clears that domain only:
 
 * While ``core_rst_n`` is asserted, samples are ignored, ``trk_phase``, ``trk_phase_valid`` and ``trk_lock`` are low, and every APB access ends with ``apb_pslverr``. The SRAM contents are kept, but the table is marked invalid (``TABLE.VALID`` = 0).
 * While ``apb_rst_n`` is asserted, no APB transfer is taken and ``apb_pready`` is low. The core keeps running and holds its state. ``irq`` is low.
-* An APB access that was in flight when either reset was asserted is either carried out whole or not at all, never in part. If ``core_rst_n`` is asserted while an access is pending, the access ends with ``apb_pslverr``.
+* An APB access that was in flight when either reset was asserted is either carried out whole or not at all, never in part. If ``core_rst_n`` is asserted before the core domain has answered an access, the access ends with ``apb_pslverr``. An access that the core domain answered before the reset ends with that answer.
 * The first access after either reset is released (once the release has passed the synchronizers, at most 4 cycles of each clock) is served normally.
 
 Tracking interface (west edge)
@@ -81,7 +81,7 @@ signal                 dir   description
 Every access crosses into the core domain, since all registers live there. An access ends with ``apb_pslverr`` = 1 and has no effect when
 
 * the address is not mapped,
-* the core domain is in reset, or enters reset while the access is pending,
+* the core domain is in reset, or enters reset before it has answered the access,
 * it goes to the code table or the energy store while the resolver is not idle, or while BIST runs.
 
 A read that ends in an error returns 0. A write to a read-only register is ignored without error.
