@@ -80,6 +80,13 @@ module tile_regfile #(
       end
 
       assign values[16*entry +: 16] = value;
+
+      // Two lanes on one entry would OR their sums, so the top must load distinct entries.
+      always @(posedge core_clk or negedge core_rst_n) begin
+        if (core_rst_n) begin
+          assert ((port_hits & (port_hits - 1'b1)) == {PORTS{1'b0}});
+        end
+      end
     end
   endgenerate
 
