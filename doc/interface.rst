@@ -176,7 +176,7 @@ Decision, after the last verification period. Let ``E1`` be the largest VENERGY 
 
 * Confirmed: RESULT.WINNER = ``h`` of the winner, RESULT.PHASE = ``(h + n_next) mod 256``, CONFIRMED = 1, DECIDED = 1, DONE is set, and the handover on the tracking outputs begins. The state returns to IDLE through CLEAR.
 * Not confirmed with RESEARCH = 1: a new search starts as after START, keeping DONE clear.
-* Not confirmed with RESEARCH = 0: RESULT.WINNER holds the winner, CONFIRMED = 0, DECIDED = 1, DONE is set, and the state returns to IDLE through CLEAR.
+* Not confirmed with RESEARCH = 0: RESULT.WINNER holds the winner, RESULT.PHASE = 0, CONFIRMED = 0, DECIDED = 1, DONE is set, and the state returns to IDLE through CLEAR.
 
 Errors (OVERFLOW, LONG_PERIOD, PROTOCOL) set their IRQ_STATUS bit and end the run through CLEAR back to IDLE, with DECIDED = 0. Leaving a run (decision, error, abort) and starting one flush the queue, drop any dump in flight and clear the bank. Samples in flight are discarded. OVERFLOW is set when a sample arrives with 48 in the queue.
 
