@@ -37,6 +37,7 @@
       "rtl/handover.v",
       "rtl/apb_if.v",
       "rtl/mbist.v",
+      "rtl/control_regs.v",
       "rtl/crenel_lcr.v",
       "tb/crenel_lcr_tb.sv"
     ],
