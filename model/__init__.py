@@ -11,6 +11,7 @@ from .lcr_model import (
     period_sums,
     plant,
     resolve,
+    result_word,
     search_energies,
     tile_entry,
 )

@@ -7,7 +7,8 @@ result = resolve(code, periods, dwell_search=2, dwell_verify=1, ratio=48)
 
 A period is a list of (chip, value) samples, value in -8..7, two per chip.
 result holds energies, cands, venergy, winner, winner_index, e1, e2,
-confirmed, n_next and phase, as the registers and the handover show them.
+confirmed, n_next and phase (the handover value), and result_word(result)
+gives the RESULT register.
 """
 
 from fractions import Fraction
@@ -202,6 +203,12 @@ def resolve(code, periods, dwell_search, dwell_verify, ratio, n_next=None):
         "n_next": n_next,
         "phase": (winner + n_next) % PHASES,
     }
+
+
+def result_word(result):
+    """RESULT register after the decision: PHASE reads 0 unless confirmed."""
+    phase = result["phase"] if result["confirmed"] else 0
+    return result["winner"] | phase << 8 | int(result["confirmed"]) << 16 | 1 << 17
 
 
 def tile_entry(phase):

@@ -20,6 +20,7 @@ from model.lcr_model import (  # noqa: E402
     period_sums,
     plant,
     resolve,
+    result_word,
     search_energies,
     tile_entry,
 )
@@ -200,7 +201,10 @@ def test_verification_wraps_and_ratio_edge():
     assert (result["winner"], result["e1"], result["e2"]) == (255, 8, 4)
     assert result["confirmed"]
     assert result["phase"] == (255 + 3) % PHASES == 2
-    assert not resolve(rows, periods, 1, 1, 33)["confirmed"]
+    assert result_word(result) == 255 | 2 << 8 | 1 << 16 | 1 << 17
+    missed = resolve(rows, periods, 1, 1, 33)
+    assert not missed["confirmed"]
+    assert result_word(missed) == 255 | 1 << 17
 
 
 def test_ratio_edge_confirms():
