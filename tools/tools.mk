@@ -16,9 +16,9 @@ PNR_RUN      = $(PNR_EXE) -exit -no_init -threads $(THREADS)
 # pictures: the viewer reads the stage's DEF
 VIEW_RUN     = QT_QPA_PLATFORM=offscreen $(VIEW_EXE) -exit -no_init -threads $(THREADS)
 
-# equivalence: a reference of the RTL, then a proof of the netlist against it
-EQUIV_REF    = $(SYNTH_EXE) ref
-EQUIV_RUN    = $(EQUIV_EXE) --config
+# equivalence of a layout netlist with the RTL:
+# $(EQUIV_CHECK) LEVEL NETLIST FILE_LIST LIBERTY STAGES OUT_DIR THREADS
+EQUIV_CHECK  = tools/equiv.sh
 
 # simulation
 SIM_RUN      = $(SIM_EXE) sim
