@@ -1,0 +1,110 @@
+THREADS ?= 8
+BUILD   ?= build
+
+include tools/tools.mk
+
+# KIT
+# The layout takes the flow platform's LEF views, which sign-off reads too. Their via rules
+# differ from the kit's own technology LEF, so a DEF from one does not load with the other.
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_LIBS     = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+TECH_LEF     = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+CELL_LEF     = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+SLOW_LIB     = $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+TYP_LIB      = $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+FAST_LIB     = $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+
+# Clock gates come only from the RTL's wrapper, scan flops only from the scan step, and the
+# probe and hold cells have no use here.
+DONT_USE = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sdf* sg13g2_sighold sg13g2_dfrbp_2 sg13g2_antennanp
+
+export PLATFORM_DIR TECH_LEF CELL_LEF DONT_USE THREADS
+
+# DESIGNS
+TILE_DESIGN ?= designs/lcr_tile.json
+TOP_DESIGN  ?= design.json
+design_files = $(shell jq -r '.files[]' $(1))
+
+# CONTENT STAMPS
+# A stamp is rewritten only when the hash of its inputs or its settings change, so that a stage
+# reruns on content and not on file dates.
+stamp = mkdir -p $(@D) && { sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.new && \
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
+.PHONY: FORCE
+
+# SYNTHESIS
+# $(call synthesis,LEVEL,DESIGN,SDC,BLACKBOXES,MORE_LIBS,MORE_LEFS)
+define synthesis
+$(BUILD)/$(1)/synth.stamp: $(2) $(call design_files,$(2)) $(3) $(SYNTH_SCRIPT) tools/tools.mk $(5) $(6) FORCE
+	@$$(call stamp,$(1) $(4) $(DONT_USE) $(SLOW_LIB) $(5) $(6) $(SYNTH_RUN))
+
+$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.stamp
+	jq -r '.files[]' $(2) > $(BUILD)/$(1)/synth.files
+	LEVEL=$(1) SYNTH_DIR=$(BUILD)/$(1) SYNTH_FILES=$(BUILD)/$(1)/synth.files SYNTH_SDC=$(3) \
+	SYNTH_BLACKBOX="$(4)" SYNTH_LIBS="$(SLOW_LIB) $(5)" SYNTH_LEFS="$(CELL_LEF) $(6)" \
+	$(SYNTH_RUN) > $(BUILD)/$(1)/synth.log 2>&1 || { tail -30 $(BUILD)/$(1)/synth.log; false; }
+	@grep -h "Chip area\|^Total\|design area" $(BUILD)/$(1)/synth_cells.rpt | tail -2
+endef
+
+$(eval $(call synthesis,lcr_tile,$(TILE_DESIGN),constraints/lcr_tile_func.sdc,,,))
+
+# LAYOUT STAGES
+# $(call stage,LEVEL,NAME,SCRIPT,INPUT,SDC,MORE_LIBS,MORE_LEFS)
+define stage
+$(BUILD)/$(1)/$(2).stamp: $(3) flow/common.tcl $(4) $(5) tools/tools.mk FORCE
+	@$$(call stamp,$(PNR_RUN) $(6) $(7))
+
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp
+	LEVEL=$(1) STAGE_DIR=$(BUILD)/$(1) FLOW_SDC=$(5) SLOW_LIBS="$(SLOW_LIB) $(6)" \
+	CELL_LEF=$(CELL_LEF) MACRO_LEFS="$(7)" \
+	$(PNR_RUN) -log $(BUILD)/$(1)/$(2).log $(3) > /dev/null || { tail -30 $(BUILD)/$(1)/$(2).log; false; }
+	@grep -h "FLOW\|setup WNS" $(BUILD)/$(1)/$(2).log | tail -3
+endef
+
+# Every stage writes its DEF beside the database, and some a netlist too.
+$(BUILD)/%.def: $(BUILD)/%.odb ;
+$(BUILD)/%.v: $(BUILD)/%.odb ;
+
+TILE = $(BUILD)/lcr_tile
+TILE_SDC = constraints/lcr_tile_func.sdc
+
+$(eval $(call stage,lcr_tile,1_floorplan,flow/lcr_tile/floorplan.tcl,$(TILE)/synth.v,$(TILE_SDC),,))
+$(eval $(call stage,lcr_tile,2_scan,flow/lcr_tile/scan_swap.tcl,$(TILE)/1_floorplan.odb,$(TILE_SDC),,))
+$(eval $(call stage,lcr_tile,3_power,flow/lcr_tile/power.tcl,$(TILE)/2_scan.odb,$(TILE_SDC),,))
+$(eval $(call stage,lcr_tile,4_seed_place,flow/lcr_tile/seed_place.tcl,$(TILE)/3_power.odb,$(TILE_SDC),,))
+$(eval $(call stage,lcr_tile,5_stitch,flow/lcr_tile/scan_stitch.tcl,$(TILE)/4_seed_place.odb,$(TILE_SDC),,))
+$(eval $(call stage,lcr_tile,6_global_place,flow/lcr_tile/global_place.tcl,$(TILE)/5_stitch.odb,$(TILE_SDC),,))
+$(eval $(call stage,lcr_tile,7_repair,flow/lcr_tile/repair.tcl,$(TILE)/6_global_place.odb,$(TILE_SDC),,))
+$(eval $(call stage,lcr_tile,8_detail_place,flow/lcr_tile/detail_place.tcl,$(TILE)/7_repair.odb,$(TILE_SDC),,))
+
+.PHONY: tile-synth tile-floorplan tile-global-place tile-place
+tile-synth: $(TILE)/synth.v
+tile-floorplan: $(TILE)/1_floorplan.odb
+tile-global-place: $(TILE)/6_global_place.odb
+tile-place: $(TILE)/8_detail_place.odb
+
+# PICTURE
+$(TILE)/8_detail_place.png: $(TILE)/8_detail_place.odb flow/lcr_tile/picture.tcl
+	LEVEL=lcr_tile STAGE_DIR=$(TILE) $(VIEW_RUN) flow/lcr_tile/picture.tcl > $(TILE)/picture.log 2>&1 \
+	|| { tail -20 $(TILE)/picture.log; false; }
+
+# CHECKS
+# Equivalence of the netlist that global placement leaves, scan chains included, with the RTL.
+TILE_EQUIV_NETLIST ?= $(TILE)/6_global_place.v
+$(TILE)/equiv.pass: $(TILE_EQUIV_NETLIST) $(TILE)/synth.v
+	rm -f $@
+	$(EQUIV_CHECK) lcr_tile $(TILE_EQUIV_NETLIST) $(TILE)/synth.files $(SLOW_LIB) $(TILE)/stages $(TILE)/equiv $(THREADS)
+	touch $@
+
+TILE_SIGNOFF ?= signoff/lcr_tile.toml
+TILE_PLACED_DEF ?= $(TILE)/8_detail_place.def
+
+.PHONY: tile-picture tile-equiv tile-early tile-check-floorplan
+tile-picture: $(TILE)/8_detail_place.png
+tile-equiv: $(TILE)/equiv.pass
+tile-early: $(TILE_PLACED_DEF)
+	signoff run $(TILE_SIGNOFF) --early $(TILE_PLACED_DEF)
+tile-check-floorplan: $(TILE_PLACED_DEF)
+	python3 scripts/check_floorplan.py --level lcr_tile --def $(TILE_PLACED_DEF) --lef $(TECH_LEF) --lef $(CELL_LEF)

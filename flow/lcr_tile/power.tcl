@@ -1,0 +1,21 @@
+source flow/common.tcl
+load_stage 2_scan
+
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# GRID
+# Rails on Metal1 under every row, and vertical TopMetal1 straps that are also the tile's supply
+# pins. The top lands on those pins from TopMetal2. Metal5 carries no straps here: horizontal
+# straps beside the horizontal rails stop the grid generator's channel repair (PDN-0179).
+define_pdn_grid -name tile_grid -voltage_domains CORE -pins TopMetal1
+add_pdn_stripe -grid tile_grid -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid tile_grid -layer TopMetal1 -width 4.0 -pitch 50.4 -offset 12.6
+add_pdn_connect -grid tile_grid -layers {Metal1 TopMetal1}
+pdngen
+
+check_supplies 0
+save_stage 3_power
