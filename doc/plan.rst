@@ -35,13 +35,13 @@ Rates
 
 Tracking offers 3.08 Mchips/s at two samples a chip, 6.16 Msamples/s, which is one sample every 18.67 cycles of ``core_clk`` on average.
 
-A tile has ``LANES`` lanes and takes ``ceil(64 / LANES)`` cycles a sample in search. At four lanes that is 16 cycles, 7.19 Msamples/s, 17% above the offered rate. This holds only if samples are issued back to back while they wait in the queue, which the credit scheme of the broadcast provides (below). At five lanes a sample takes 13 cycles.
+A tile has ``LANES`` lanes and takes ``ceil(64 / LANES)`` cycles a sample in search. We planned four lanes, 16 cycles a sample, 7.19 Msamples/s, 17% above the offered rate. Trial synthesis then set ``LANES`` to 5 (see "Sizes"), which takes 13 cycles a sample, 8.85 Msamples/s, 44% above it. Either rate holds only if samples are issued back to back while they wait in the queue, which the credit scheme of the broadcast provides (below).
 
 Period budget
 ~~~~~~~~~~~~~
 
 =====================================  ==============  ==============
-item                                    four lanes      five lanes
+item                                    four lanes      five lanes (built)
 =====================================  ==============  ==============
 2,046 samples                           32,736 cycles   26,598 cycles
 dump of the closing period              512 cycles      512 cycles
@@ -59,7 +59,7 @@ Epoch stall
 
 At each epoch the bank stops taking samples while the closing period is dumped. Counted from the arrival of the epoch sample, the stall is:
 
-* up to 16 cycles for the sample in progress,
+* up to 13 cycles for the sample in progress (16 at four lanes),
 * about 10 cycles to issue the dump and pass the tile boundary,
 * 512 cycles of dumps into the energy store,
 * about 20 cycles for the last words, the dump credit and the first update,
@@ -70,14 +70,14 @@ That comes to about 560 to 600 cycles. We design for 600.
 Sample queue
 ~~~~~~~~~~~~
 
-During a 600-cycle stall, 600 / 18.67 = 32 samples arrive at the mean rate. After the stall the queue drains at 1/16 - 1/18.67 samples a cycle, one sample every 112 cycles, so 32 samples are gone after about 3,600 cycles, a tenth of a period. The queue therefore peaks once a period, at the epoch.
+During a 600-cycle stall, 600 / 18.67 = 32 samples arrive at the mean rate. After the stall the queue drains at 1/13 - 1/18.67 samples a cycle, one sample every 43 cycles, so 32 samples are gone after about 1,400 cycles (3,600 cycles at four lanes, still a tenth of a period). The queue therefore peaks once a period, at the epoch.
 
 We give the queue 48 entries. The 16 beyond the mean backlog absorb bunching, since tracking may send samples as close as one a cycle for short stretches. At the mean rate 48 entries hold a stall of 47 x 18.67 = 877 cycles, so the stall must stay below that, with the 600 planned.
 
 Latency bound
 ~~~~~~~~~~~~~
 
-``SAMPLES`` counts a sample once it has been issued to all four tiles. The longest wait from arrival to issue falls on the samples that arrive during the stall. A sample that arrives ``t`` cycles after the epoch sample is issued at about ``600 + 16 t / 18.67``, so its wait is at most about 600 cycles, and about 620 at the end of the search. We state the latency bound as 1,000 cycles. It is used only by the workload figure (below) and keeps a margin of 60% over the planned stall.
+``SAMPLES`` counts a sample once it has been issued to all four tiles. The longest wait from arrival to issue falls on the samples that arrive during the stall. A sample that arrives ``t`` cycles after the epoch sample is issued at about ``600 + 13 t / 18.67``, so its wait is at most about 600 cycles, and about 620 at the end of the search. We state the latency bound as 1,000 cycles. It is used only by the workload figure (below) and keeps a margin of 60% over the planned stall.
 
 Workload figure
 ~~~~~~~~~~~~~~~
@@ -111,8 +111,8 @@ Long-code feeder (``feeder``)
 * ``A_DOUT`` goes straight into a read register placed at the macro's pins (512 flops in all), because the access time leaves too little of the cycle for anything else. The chip's half (``chip & 1``) selects 32 of the 64 bits after that register.
 * The read register carries a tag, the address it was read from, and a valid bit. A sample is issued only when the valid bit is set and the tag equals its ``chip >> 1``.
 * The valid bit is cleared by a core reset, by a start, by every APB table access and by BIST. Without that, the first samples after a new table would be issued with stale code whose tag still matched.
-* When the head's pair is not in the register, after a clear or a table access for example, the feeder reads it first.
-* As soon as the last sample of a pair has been issued, the feeder reads the next pair. The new word is in the register two cycles later, well inside the 16 cycles before the tiles need it, so the tag check costs no throughput in search.
+* The SRAMs' own outputs hold a read word until the next read, so they serve as the prefetch stage, with a tag of their own. Once the head is on the second chip of a loaded pair, the feeder reads the next pair into them. When the head moves on, the read register loads that word in one cycle, so the tag check costs no throughput in search.
+* When the head's pair is neither in the register nor at the SRAM outputs, after a clear or a table access for example, the feeder reads it first.
 * APB loads the table 32 bits at a time, with ``A_BM`` masking the other half of the 64-bit word, and only while the resolver is idle.
 
 Sample broadcast (``bcast``)
@@ -121,7 +121,7 @@ Sample broadcast (``bcast``)
 * The broadcast issues one command to all four tiles in the same cycle: a sample with its 64 code bits per tile, a dump or a clear, as "Crenel-LCR interface", section "Tile ports", defines them.
 * Each command passes an issue register, one register stage in the spine and one register stage beside each tile's pins, so the four tiles see it in the same cycle.
 * Issue is by credit. Every tile holds two commands, the one in progress and one waiting, and returns a credit strobe when one finishes. The broadcast keeps two credits for each tile and issues only when every tile has one.
-* In search the round trip from a finished command to the next command in the tile's window is about 7 cycles, well under the 16 cycles of the waiting command. Samples therefore issue exactly ``ceil(64 / LANES)`` cycles apart while they wait with their code ready. An assertion in the RTL checks this spacing.
+* In search the round trip from a finished command to the next command in the tile's window is about 7 cycles, well under the 13 cycles of the waiting command. Samples therefore issue exactly ``ceil(64 / LANES)`` cycles apart while they wait with their code ready. An assertion in the RTL checks this spacing.
 * In verification a sample takes the tile one cycle, and two credits over the round trip allow about one sample every four cycles, still four times the offered rate.
 * The dump command of a period is issued when the epoch sample reaches the head of the queue. It carries the index of the period it closes, kept by the broadcast as the count of epochs issued. The received count (PERIOD) can already be one ahead, since the epoch has stepped it.
 * The broadcast counts issued samples into SAMPLES.
@@ -132,8 +132,8 @@ Correlator tile (``lcr_tile``)
 Each tile correlates phases ``64t`` to ``64t + 63``. Its units are:
 
 * ``tile_window``: the two-slot command window, holding the command in progress with its sample and 64 code bits, and the command waiting behind it, which is loaded while the current one runs.
-* ``tile_lane`` (``LANES`` copies): in search, lane ``l`` updates entries ``16l`` to ``16l + 15``, one a cycle. In verification, lane ``i`` works on the tile's candidate ``i``, whatever its entry, one sample a cycle. The cycle before an update registers the one-hot entry select and the signed addend (``+s`` or ``-s``). The update itself is one cycle of read mux, 16-bit add and write-back, so back-to-back updates of one entry need no bypass.
-* ``tile_regfile``: 64 entries of 16 bits in standard-cell flops, with ``LANES + 1`` read and write ports (the lanes and the dump). Read muxes are AND-OR trees driven by registered one-hot selects, buffered per port. Each entry has its own clock gate, enabled when any port writes it. No timing exception touches the register file.
+* ``tile_lane`` (``LANES`` copies): in search, lane ``l`` updates entries ``13l`` to ``13l + 12`` (lane 4 stops at 63), one a cycle. At four lanes the span would be ``16l`` to ``16l + 15``. In verification, lane ``i`` works on the tile's candidate ``i``, whatever its entry, one sample a cycle, and lane 4 stays inactive. The cycle before an update registers the one-hot entry select and the signed addend (``+s`` or ``-s``). The update itself is one cycle of read mux, 16-bit add and write-back, so back-to-back updates of one entry need no bypass.
+* ``tile_regfile``: 64 entries of 16 bits in standard-cell flops, with ``LANES + 1`` read and write ports (the lanes and the dump, six in all). Read muxes are AND-OR trees driven by registered one-hot selects, buffered per port. Each entry has its own clock gate, enabled when any port writes it. No timing exception touches the register file.
 * ``tile_dump``: on a dump command, reads each entry through its own port, sends its magnitude and writes it to zero. In search it sends all 64 entries in entry order, in verification the active lanes' entries in lane order. On a clear command it zeroes every entry and makes every lane inactive, sending nothing.
 * ``tile_ctrl``: steps the lanes through a sample and hands dumps and clears on, returning a credit when each command finishes.
 
@@ -190,7 +190,7 @@ The loop from an entry's flop through the 64:1 read mux, the 16-bit add and the 
 * The 5% late derate on the data path leaves 8.434 / 1.05 = 8.03 ns of library delay.
 * The per-entry clock gates put launch and capture on different leaves of the tree, and the early and late derates on those last stages take about 0.1 ns more.
 
-We plan for about 7.9 ns from clock pin to setup, with the select and the addend registered a cycle before.
+We plan for about 7.9 ns from clock pin to setup, with the select and the addend registered a cycle before. In the trial synthesis at five lanes this loop, from a lane's select register to a register-file entry, is the latest path, and it meets the clock by the synthesis estimate of the layout with 0.02 ns to spare. It stays the first path to watch in the tile's layout.
 
 Clocks and modes
 ----------------
@@ -240,7 +240,7 @@ The dump crosses this boundary by strobes and credits, not by levels.
 * The top answers each word it has taken with a one-cycle ``dp_ready`` strobe.
 * Each dump starts with one dump credit, so the tile sends the next word only after a ``dp_ready`` strobe.
 
-A level valid and ready pair would be seen two register stages late on each side and would count a word twice. The single credit costs no time, because the four tiles interleave and the energy store takes only one word every two cycles.
+A level valid and ready pair would be seen two register stages late on each side and would count a word twice. The single credit costs no time. The round trip from one word to the next is about 6 cycles, so the four tiles together offer about two words every three cycles, more than the one word every two cycles that the energy store takes.
 
 Timing budgets
 --------------
@@ -271,31 +271,32 @@ Tile
 ~~~~
 
 * The tile is a wide rectangle, 2:1, with every pin on its long north edge, toward the spine.
-* Core area is the placed scan netlist's cell area divided by 0.52. With our estimate of 200,000 um2 of cells that is 384,600 um2, about 880 x 440 um (940 x 470 um at five lanes).
+* Core area is the placed scan netlist's cell area divided by 0.52. We planned 200,000 um2 of cells at four lanes, which gives 384,600 um2, about 880 x 440 um.
+* At five lanes the trial synthesis has 209,600 um2 of cells and 1,748 flops (see "Sizes"). Scan flops add about 14.5 um2 each, 25,400 um2, so the core needs about 451,800 um2, about 950 x 475 um.
 * The pins lie along the north edge, with ``bc_code`` spread in entry order over the columns that use it. The window, lane control and dump sit under the pins, and the register file below them as bit-sliced columns with the lane adders across the middle.
 * The register file is wire-bound, which is why the utilization is only 52%.
 
 Top
 ~~~
 
-The top is about 2,900 x 1,480 um (2,900 x 1,540 um at five lanes). The four tiles stand in two rows of two in the south-west, around a spine 100 um high that runs east-west from the tracking pins on the west edge into the east strip. Tiles 0 and 1 are placed in R0 below the spine, and tiles 2 and 3 in MX above it, so all four pin edges face the spine.
+The top is about 2,900 x 1,480 um with four-lane tiles, and 2,900 x 1,560 um with the five-lane tiles that we build. The four tiles stand in two rows of two in the south-west, around a spine 100 um high that runs east-west from the tracking pins on the west edge into the east strip. Tiles 0 and 1 are placed in R0 below the spine, and tiles 2 and 3 in MX above it, so all four pin edges face the spine.
 
 The height of the west part adds up as follows.
 
-==================================  ========
-item                                height
-==================================  ========
-south margin, scan and BIST pins    20 um
-tiles 0 and 1                       440 um
-spine                               100 um
-tiles 2 and 3                       440 um
-channel                             20 um
-feeder pairs 0 and 1                443 um
-north margin                        20 um
-total                               1,483 um
-==================================  ========
+==================================  ============  ============
+item                                four lanes    five lanes
+==================================  ============  ============
+south margin, scan and BIST pins    20 um         20 um
+tiles 0 and 1                       440 um        475 um
+spine                               100 um        100 um
+tiles 2 and 3                       440 um        475 um
+channel                             20 um         20 um
+feeder pairs 0 and 1                443 um        443 um
+north margin                        20 um         20 um
+total                               1,483 um      1,553 um
+==================================  ============  ============
 
-Across, the west margin (20 um), two tiles with a 40 um channel between them and a 40 um channel to the east strip take 1,820 um, which leaves about 1,080 um for the east strip.
+Across, the west margin (20 um), two tiles with a 40 um channel between them and a 40 um channel to the east strip take 1,820 um with four-lane tiles and 2,000 um with five-lane ones. That leaves about 1,080 um or 900 um for the east strip, which needs 784 um for a feeder pair.
 
 * A feeder pair is one 512x64 SRAM in R0 over one in MX, with their pin edges facing a 60 um channel that holds their read registers, 784 x 443 um in all.
 * Pairs 0 and 1 stand side by side north of the upper tiles. Their code bits reach the spine through the channel between tiles 2 and 3 and through the west margin.
@@ -323,16 +324,25 @@ Sizes
 
    * - unit
      - cells
-   * - tile: 1,024 register-file flops, five 16-bit 64:1 read muxes, write selects, 64 clock gates, four lanes, window, dump, control
-     - about 12,000 before the tree and repair, 16,000 planned
+   * - tile: 1,024 register-file flops, ``LANES + 1`` 16-bit 64:1 read muxes, write selects, 64 clock gates, the lanes, window, dump, control
+     - 16,000 planned
    * - top: queue (768 flops), feeder read registers (512), spine (512), energy, search, APB, BIST
      - 9,000 planned
    * - whole design: four tiles and the top
      - 73,000 planned, nine SRAMs
 
-**Trial synthesis counts: to be filled in from the first synthesis record of each level.**
+Trial synthesis of ``lcr_tile`` at the slow corner, with the tile's functional constraints and no scan, gave the counts below. They were made with the project's synthesis script on two threads, once with each value of ``LANES``.
 
-``LANES`` is set to 4 or 5, whichever synthesized tile count comes nearer 16,000. The requirement's figure is a synthesized count, as is the sign-off size check, so it is never compared with a count after the tree and repair. Five lanes add a sixth read and write port, about 2,400 cells, and a taller top, which the floorplan above holds. If the count still differs from 16,000, the planned size is corrected here. Nothing is padded or cut to reach it.
+=========  ======  =========  ============
+``LANES``  cells   registers  area (um2)
+=========  ======  =========  ============
+4          12,346  1,672      182,008
+5          15,017  1,748      209,587
+=========  ======  =========  ============
+
+**Trial synthesis of the top: to be filled in from its first synthesis record.**
+
+``LANES`` is set to 4 or 5, whichever synthesized tile count comes nearer 16,000, which makes it 5. The requirement's figure is a synthesized count, as is the sign-off size check, so it is never compared with a count after the tree and repair. The fifth lane adds a sixth read and write port, about 2,700 cells and 76 flops, and a taller top, which the floorplan above holds. The five-lane count is 6% under the planned 16,000, and the planned size stays until a later synthesis of the finished tile moves further from it. Nothing is padded or cut to reach it.
 
 Resets
 ------
@@ -349,15 +359,11 @@ The APB crossing has its own reset rules, so that an access is carried out whole
 * The payload registers (address, write data, strobes, read data) have no reset. A reset of one side then never changes a payload that the other side is still using.
 * The apb-side handshake flops are reset by ``apb_rst_n`` only.
 * The core-side handshake flops are reset only by ``apb_rst_n`` synchronized into ``core_clk``. A core reset leaves them running.
-* While the core is in reset, the core side still answers every request, with the error flag set and no effect. A core reset during an access therefore ends it with ``apb_pslverr`` and never with a false success.
+* While the core is in reset, the core side still answers every request, with the error flag set and no effect. An access that the core side has not answered when the core reset is asserted therefore ends with ``apb_pslverr`` and never with a false success. One that it answered just before was carried out whole and ends with that answer.
 
-Each reset must stay asserted for at least 200 ns, 8 cycles of ``apb_clk``, the slower clock, and 23 cycles of ``core_clk``. The flops clear at once on the asynchronous edge. The length covers what must happen while a reset is held:
+Each reset must stay asserted for at least 200 ns, which is 8 cycles of ``apb_clk``, the slower clock, and 23 cycles of ``core_clk``. The flops clear at once on the asynchronous edge, so the length only has to cover what takes clock cycles while the reset is held. The longest such step is the core side's answer to a request already in its synchronizer. The core's reset state reaches the handshake through a synchronizer of its own, so the answer takes about 5 ``core_clk`` cycles (45 ns). Both clocks must therefore run during a reset. The 200 ns leave a wide margin over that, and the reset runs use exactly this length.
 
-* a request toggle already in the core-side synchronizer is seen and answered with an error, within 4 ``core_clk`` cycles (35 ns),
-* the other domain's copy of the reset passes its synchronizer, within 3 cycles of its clock (75 ns for ``apb_clk``),
-* every pipeline behind the reset is cleared, which the asynchronous edge does at once.
-
-The longest of these is 75 ns. We take 8 cycles of the slower clock, which leaves more than twice that, and the reset runs use exactly this length. The first access after a reset is served once the release has passed the synchronizers, at most 4 cycles of each clock.
+The first access after a reset is served once the release has passed the synchronizers, at most 4 cycles of each clock.
 
 Errors and leaving a run
 ------------------------
@@ -377,7 +383,7 @@ Scan
 ----
 
 * Every flop is a scan flop (full scan), and chains hold at most 400 flops.
-* Each tile has 5 chains, brought out to the top's south edge. We estimate about 1,750 flops a tile (1,024 in the register file, 400 of selects and addends, the window, the pin registers, dump and control), 350 a chain.
+* Each tile has 5 chains, brought out to the top's south edge. The trial synthesis at five lanes has 1,748 flops a tile (1,024 in the register file, the selects and addends, the window, the pin registers, dump and control), 350 a chain.
 * The top has 8 ``core_clk`` chains and 1 ``apb_clk`` chain. Its ``core_clk`` flops come to about 2,800 (queue, read registers, spine, energy, search, BIST, handover), 350 a chain.
 * Chains never mix clock domains, so no chain needs a lockup latch.
 * Clock gates use the kit's gate with a test enable, which ``scan_en`` drives.
@@ -399,7 +405,7 @@ Verification plan
 
 The reference model is a Python package of the project. It computes the long code of our LFSR, the table words, the period sums, the search energies, the best four, the verification energies, the decision and the handover phase, and it plants test periods whose signal follows a chosen hypothesis. It also computes the workload figure as defined above. The model's own tests check it on small cases worked by hand.
 
-The top-level testbench is self-checking and written from this plan and "Crenel-LCR interface" by someone other than the RTL's author. It reads results at the ports, the tracking outputs, and the energies and candidates over APB while idle, and compares them with the model's. Its runs are:
+The top-level testbench is self-checking and written from this plan and "Crenel-LCR interface". It reads results at the ports, the tracking outputs, and the energies and candidates over APB while idle, and compares them with the model's. Its runs are:
 
 =====================  ==============================================================================
 run                    what it does
@@ -418,7 +424,7 @@ run                    what it does
 ``+test=workload``     1,000 chips at 3.08 Mchips/s across an epoch, printing ``FIGURE kchips_per_s`` and ``FIGURE queue_peak``
 =====================  ==============================================================================
 
-Besides the testbench runs, we run:
+Besides the testbench runs, the following checks are planned:
 
 * every run on the synthesized and final netlists, with coverage and mutants, at sign-off,
 * a scan shift simulation through every chain,
@@ -434,5 +440,6 @@ Results
 check                                       result
 ==========================================  =========================================================
 model tests (``python3 -m pytest model``)   22 passed
-trial synthesis, tile and top               to be filled in from the first synthesis record
+trial synthesis of the tile                 15,017 cells at five lanes (see "Sizes")
+trial synthesis of the top                  to be filled in from its first synthesis record
 ==========================================  =========================================================
