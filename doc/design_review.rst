@@ -27,7 +27,7 @@ The plan was read against the requirements before any design work. Each finding 
    * - 3
      - The broadcast could issue a sample while the feeder's read register still held the previous chip pair, so the first sample of every even chip, a quarter of all samples, used the code of two chips back.
      - high
-     - The read register carries the address it was read from, and a sample is issued only when that tag equals its ``chip >> 1``. The next pair is read as soon as the current pair's last sample has been issued, so the check costs no throughput.
+     - The read register carries the address it was read from, and a sample is issued only when that tag equals its ``chip >> 1``. Once the head is on the second chip of a loaded pair, the next pair is read ahead into the SRAM outputs, so the check costs no throughput.
      - planned: every run that checks energies against the model, first ``+test=search``
    * - 4
      - A dump runs after the next epoch has stepped the period count. Period ``n``'s magnitudes then landed on hypothesis ``(p - n - 1) mod 256``, the first-period write was keyed wrongly, and the best four came out one hypothesis low.

@@ -160,7 +160,7 @@ Handover (``handover``)
 * A confirmed winner sets RESULT.PHASE to ``(h + n_next) mod 256``, where ``n_next`` is PERIOD plus one in the decision cycle.
 * ``trk_phase_valid`` is held until the next epoch strobe taken from the tracking port registers. Epochs are watched here in every state, since the run has already ended by then.
 * ``trk_lock`` then rises, and it holds with ``trk_phase`` until a start or a core reset.
-* The output values are formed one cycle ahead in main-tree registers and copied into the port registers, so the path into the early clock branch is a plain register transfer.
+* The handover's own registers are the output port registers, placed at the west pins on the early clock branch.
 
 APB slave (``apb_if``)
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -223,7 +223,7 @@ Port budgets count from the mean clock arrival of the port registers. The insert
 Transfers between the early branch and the main tree are timed normally, without exceptions.
 
 * From the input registers into the queue, the main tree's later arrival adds to setup slack and costs hold, which hold buffers repair.
-* Into the output registers the main tree's later launch costs setup by the difference in insertion. Those paths are plain register copies (see "Handover"), so the loss does not matter.
+* Into the output registers the main tree's later launch costs setup by the difference in insertion, which we estimate at about 1.5 ns. The paths into them are an 8-bit add and a four-way choice of the winner, which fit the remaining 6.9 ns together with the wire from the search unit.
 
 The APB ports get 11 ns outside of 25 ns, so 13.25 ns inside after uncertainty, and need no early branch.
 
