@@ -10,6 +10,7 @@ from .lcr_model import (
     long_code,
     period_sums,
     plant,
+    queue_model,
     resolve,
     result_word,
     search_energies,

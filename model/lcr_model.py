@@ -262,3 +262,55 @@ def kchips_per_s(samples_first, samples_end, chips=1000, chip_rate_hz=CHIP_RATE_
     """
     span = Fraction(chips, chip_rate_hz) if span_s is None else Fraction(span_s)
     return float(Fraction(samples_end - samples_first, 2) / span / 1000)
+
+
+def queue_model(cycles_per_sample=13, stall_cycles=600, span_chips=1000, period_chips=1023,
+                period_ns=8.695, chip_rate_hz=CHIP_RATE_HZ):
+    """Queue estimate of the workload run: peak, backlog, longest wait and figure.
+
+    Sample k arrives in cycle floor(k * spacing), two a chip. Period 0 starts
+    at sample 0 and the span is placed so that the next epoch falls in its
+    middle. The bank issues one sample every cycles_per_sample cycles while
+    samples wait, and nothing from the epoch sample's arrival until
+    stall_cycles later. backlog_at_first counts the lead-in samples still
+    queued at the span's first arrival. This is a rate model, not the RTL's
+    pipeline.
+    """
+    spacing = 1e9 / (2 * chip_rate_hz * period_ns)
+    lead_chips = period_chips - span_chips // 2
+    total = 2 * (lead_chips + span_chips)
+    epoch = 2 * period_chips
+    arrivals = [int(k * spacing) for k in range(total)]
+
+    issued_at = []
+    waiting = 0
+    arrived = 0
+    peak = 0
+    next_issue = 0
+    stall_end = None
+    cycle = 0
+    while len(issued_at) < total:
+        while arrived < total and arrivals[arrived] == cycle:
+            if arrived == epoch:
+                stall_end = cycle + stall_cycles
+            arrived += 1
+            waiting += 1
+        peak = max(peak, waiting)
+        head = len(issued_at)
+        stalled = head >= epoch and (stall_end is None or cycle < stall_end)
+        if waiting and cycle >= next_issue and not stalled:
+            issued_at.append(cycle)
+            waiting -= 1
+            next_issue = cycle + cycles_per_sample
+        cycle += 1
+
+    first = arrivals[2 * lead_chips]
+    end = arrivals[-1] + LATENCY_BOUND_CYCLES
+    samples_first = sum(1 for c in issued_at if c < first)
+    samples_end = sum(1 for c in issued_at if c <= end)
+    return {
+        "peak": peak,
+        "backlog_at_first": 2 * lead_chips - samples_first,
+        "longest_wait": max(i - a for i, a in zip(issued_at, arrivals)),
+        "kchips_per_s": kchips_per_s(samples_first, samples_end, span_chips, chip_rate_hz),
+    }

@@ -19,6 +19,7 @@ from model.lcr_model import (  # noqa: E402
     long_code,
     period_sums,
     plant,
+    queue_model,
     resolve,
     result_word,
     search_energies,
@@ -289,3 +290,24 @@ def test_kchips_per_s():
     assert kchips_per_s(5000, 7000) == 3080.0
     assert kchips_per_s(5000, 6998) < 3080.0
     assert kchips_per_s(0, 2000, span_s=1000 / 3.08e6 * 2) == pytest.approx(1540.0)
+
+
+def test_queue_model_keeps_pace_at_planned_stall():
+    planned = queue_model(13, 600)
+    assert planned["peak"] == 33
+    assert planned["longest_wait"] == 600
+    assert planned["kchips_per_s"] == 3080.0
+    assert queue_model(16, 600)["peak"] == 33
+    assert queue_model(13, 877)["peak"] == 48
+
+
+def test_queue_model_loses_pace_when_too_slow():
+    assert queue_model(13, 600)["backlog_at_first"] == 0
+    slow = queue_model(20, 600)
+    assert slow["kchips_per_s"] < 3080.0
+    assert slow["peak"] > 48
+    # A backlog left from the lead-in is counted inside the span, so the
+    # figure alone can pass; the empty queue at the first arrival cannot.
+    behind = queue_model(19, 600)
+    assert behind["kchips_per_s"] > 3080.0
+    assert behind["backlog_at_first"] > 0
