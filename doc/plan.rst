@@ -74,6 +74,8 @@ During a 600-cycle stall, 600 / 18.67 = 32 samples arrive at the mean rate. Afte
 
 We give the queue 48 entries. The 16 beyond the mean backlog absorb bunching, since tracking may send samples as close as one a cycle for short stretches. At the mean rate 48 entries hold a stall of 47 x 18.67 = 877 cycles, so the stall must stay below that, with the 600 planned.
 
+The reference model has a rate-level queue estimate of the workload run (``queue_model``). With 13 cycles a sample and a 600-cycle stall it peaks at 33 entries, with a longest wait of 600 cycles, and at a stall of 877 cycles it reaches 48. It does not model the RTL's pipeline, so the testbench's ``queue_peak`` can differ by a few entries.
+
 Latency bound
 ~~~~~~~~~~~~~
 
@@ -88,7 +90,9 @@ The workload run measures whether the bank keeps pace with 3.08 Mchips/s.
 * The span offers 1,000 chips at 3.08 Mchips/s, two samples a chip, with an epoch in its middle, so one dump stall falls inside it.
 * ``kchips_per_s = (SAMPLES(end + 1,000 cycles) - SAMPLES(first)) / 2 / T / 1000``, where ``SAMPLES(first)`` is read in the cycle of the span's first arrival, ``SAMPLES(end + 1,000 cycles)`` is read one latency bound after the span's last arrival, and ``T`` is the span's duration, 1,000 / 3.08 Mchips/s = 324.7 us.
 
-A bank that keeps pace gives 3,080, and a lost or late sample gives less. The lead-in matters because a search started at the span's first chip would waste half a period before its first epoch. The added latency bound matters because the last samples of the span are still in flight when it ends. The run also prints the queue's peak occupancy from the QUEUE register, and fails on any lost sample or wrong energy.
+A bank that keeps pace gives 3,080, and a lost or late sample gives less. The lead-in matters because a search started at the span's first chip would waste half a period before its first epoch. The added latency bound matters because the last samples of the span are still in flight when it ends.
+
+Every sample of the lead-in must already be counted in SAMPLES at the span's first arrival, and the run fails otherwise. A backlog left from the lead-in would be processed inside the span and counted there, so a bank that falls behind could still print more than 3,080 (the model's queue estimate gives 3,106 at 19 cycles a sample). The run also prints the queue's peak occupancy from the QUEUE register, and fails on any lost sample or wrong energy.
 
 Data flow and pipeline
 ----------------------
@@ -252,7 +256,7 @@ path                                   budget
 =====================================  ===============================================================
 register-file loop                     8.695 - 0.261 uncertainty, less 5% derate: about 7.9 ns
 ``A_DOUT`` of a 512x64 SRAM            6.4 to 6.7 ns access, derated 7.0 ns, leaves 1.4 ns to a register at the pins
-``A_DOUT`` of the 256x32 SRAM          5.1 to 5.3 ns access, derated 5.6 ns, leaves 2.8 ns to a register at the pins
+``A_DOUT`` of the 256x32 SRAM          5.1 to 5.3 ns access, derated 5.6 ns, leaves 2.9 ns to a register at the pins
 tracking inputs and outputs            5.65 ns outside, 2.78 ns inside, from the early branch (at most 0.6 ns insertion)
 tile ports                             4.35 ns on each side, matched, 4.08 ns for the receiving side
 APB inputs and outputs, ``irq``        11 ns outside of 25 ns, 13.25 ns inside
@@ -439,7 +443,7 @@ Results
 ==========================================  =========================================================
 check                                       result
 ==========================================  =========================================================
-model tests (``python3 -m pytest model``)   22 passed
+model tests (``python3 -m pytest model``)   24 passed
 trial synthesis of the tile                 15,017 cells at five lanes (see "Sizes")
 trial synthesis of the top                  to be filled in from its first synthesis record
 ==========================================  =========================================================
