@@ -1,7 +1,7 @@
 Crenel-LCR design review
 ========================
 
-The plan was read against the requirements before any design work. Each finding below was shown with a concrete failing case, and the plan ("Crenel-LCR plan") was changed to fix it. Findings 1 to 11 came from the first reading, and findings 12 to 16 from a second reading of the fixed plan. Where a finding changed an earlier fix, the later row says so.
+The plan was read against the requirements before any design work. Each finding below was shown with a concrete failing case, and the plan ("Crenel-LCR plan") was changed to fix it. Findings 1 to 11 came from the first reading, and findings 12 to 16 from a second reading of the fixed plan. Finding 17 came from the reference model's queue estimate of the workload run. Where a finding changed an earlier fix, the later row says so.
 
 "Covered by" names the testbench run (``+test=...``) or the check that shows the fix. Where that check does not exist yet, the entry starts with "planned:".
 
@@ -94,3 +94,8 @@ The plan was read against the requirements before any design work. Each finding 
      - high
      - Every tile port is registered at the tile's pins and beside them at the top, and each side gets 4.35 ns (50% of the period) as input and output delay, matched. The dump uses one-cycle ``dp_valid`` and ``dp_ready`` strobes with one credit, so a word is never repeated or lost.
      - tile constraints (4.35 ns on every signal port), planned: ``+test=search`` and ``+test=same_tile`` (every dumped word against the model) and flat timing across the tile boundary
+   * - 17
+     - The workload figure counts every sample processed inside the span, also those left queued from the lead-in. A bank that takes 19 cycles a sample falls behind during the lead-in, works off that backlog inside the span and prints 3,106 by the model's queue estimate.
+     - medium
+     - Every sample of the lead-in must already be counted in SAMPLES at the span's first arrival, and the workload run fails otherwise.
+     - model tests (queue estimate at 13 and 19 cycles a sample), planned: ``+test=workload``
