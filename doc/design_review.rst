@@ -1,7 +1,7 @@
 Crenel-LCR design review
 ========================
 
-The plan was read against the requirements before any design work. Each finding below was shown with a concrete failing case, and the plan ("Crenel-LCR plan") was changed to fix it. Findings 1 to 11 came from the first reading, and findings 12 to 16 from a second reading of the fixed plan. Finding 17 came from the reference model's queue estimate of the workload run. Where a finding changed an earlier fix, the later row says so.
+The plan was read against the requirements before any design work. Each finding below was shown with a concrete failing case, and the plan ("Crenel-LCR plan") was changed to fix it. Findings 1 to 11 came from the first reading, and findings 12 to 16 from a second reading of the fixed plan. Finding 17 came from the reference model's queue estimate of the workload run. Where a later finding changed an earlier fix, the earlier row says so.
 
 "Covered by" names the testbench run (``+test=...``) or the check that shows the fix. Where that check does not exist yet, the entry starts with "planned:".
 
@@ -68,7 +68,7 @@ The plan was read against the requirements before any design work. Each finding 
      - The tile was drawn 440 x 880 um (width to height 0.5) while the requirement gives 2:1, and the top was drawn at 1.96, so one level failed its aspect target under either reading.
      - medium
      - Width to height throughout. The tiles are wide (about 880 x 440 um) with their pins on the long north edge, in two rows around a 100 um spine with the upper row mirrored (MX). The top is about 2,900 x 1,480 um.
-     - planned: placement check script in CI
+     - floorplan check script in CI on the placed tile (2:1 outline, pins on the north edge), planned: the same check on the placed top
    * - 12
      - A run aborted within the first chip pair of a period left pair 0 of the old table in the feeder's read register. After a new table (or a BIST) and a start, the first four samples of period 0 matched the tag and were correlated with the old code, so the energies differed from the model.
      - medium

@@ -428,14 +428,16 @@ run                    what it does
 ``+test=workload``     1,000 chips at 3.08 Mchips/s across an epoch, printing ``FIGURE kchips_per_s`` and ``FIGURE queue_peak``
 =====================  ==============================================================================
 
-Besides the testbench runs, the following checks are planned:
+Besides the testbench runs, these checks cover the rest:
 
-* every run on the synthesized and final netlists, with coverage and mutants, at sign-off,
-* a scan shift simulation through every chain,
-* a short four-state simulation in which no control output is unknown after reset,
-* flat timing across the tile boundary,
-* a placement check in CI that holds the layout to this plan (utilization, pin sides, macro orientation, channels, chains, routing layers),
-* a measurement of TopMetal2 spacing and of the early branch's insertion delay on the final layout.
+* the model's own tests, in CI,
+* a floorplan and scan check in CI, which holds the placed tile to this plan (utilization, 2:1 outline, pin sides, keep-outs, channels, chains, routing layers) and is seen to fail on a tile with a pin moved to the south edge,
+* planned: every run on the synthesized and final netlists, with coverage and mutants, at sign-off,
+* planned: a scan shift simulation through every chain,
+* planned: a short four-state simulation in which no control output is unknown after reset,
+* planned: flat timing across the tile boundary,
+* planned: the floorplan check on the placed top,
+* planned: a measurement of TopMetal2 spacing and of the early branch's insertion delay on the final layout.
 
 Results
 ~~~~~~~
