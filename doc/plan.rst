@@ -20,10 +20,10 @@ The exact rules for ranking, ties, the decision and the handover are in "Crenel-
 Formats
 ~~~~~~~
 
-* Samples are 4-bit two's complement (-8 to 7). A long-code chip of 1 negates the sample, so each product lies in -8 to +8.
+* Samples are 4-bit two's complement (-8 to 7). A long-code chip of 1 negates the sample, and each product lies in -8 to +8.
 * A period sum covers at most 1,024 chips, since chip 1,024 is an error, and chip 1,023 has a code of 0 in every phase. Its magnitude is at most 2,048 x 8 = 16,384, and at 1,023 chips 2,046 x 8 = 16,368. The sums are held as 16-bit two's complement, which leaves a spare bit.
-* Energy is the unsigned sum of magnitudes over the dwell. DWELL fields are 4 bits, so an energy is at most 15 x 16,384 = 245,760 and fits 18 bits. We keep 32 bits, as the register map shows.
-* The decision multiplies a 32-bit energy by ``RATIO`` (8 bits) and by 16, so it compares 40-bit products. Nothing is rounded, so every result is bit-exact.
+* Energy is the unsigned sum of magnitudes over the dwell. With 4-bit DWELL fields an energy is at most 15 x 16,384 = 245,760 and fits 18 bits. We keep 32 bits, as the register map shows.
+* The decision multiplies a 32-bit energy by ``RATIO`` (8 bits) or by 16 and compares 40-bit products. Nothing is rounded anywhere, and every result is bit-exact.
 
 Long code for tests
 ~~~~~~~~~~~~~~~~~~~
@@ -72,22 +72,22 @@ Sample queue
 
 During a 600-cycle stall, 600 / 18.67 = 32 samples arrive at the mean rate. After the stall the queue drains at 1/13 - 1/18.67 samples a cycle, one sample every 43 cycles, so 32 samples are gone after about 1,400 cycles (3,600 cycles at four lanes, still a tenth of a period). The queue therefore peaks once a period, at the epoch.
 
-We give the queue 48 entries. The 16 beyond the mean backlog absorb bunching, since tracking may send samples as close as one a cycle for short stretches. At the mean rate 48 entries hold a stall of 47 x 18.67 = 877 cycles, so the stall must stay below that, with the 600 planned.
+We give the queue 48 entries. The 16 beyond the mean backlog absorb bunching, since tracking may send samples as close as one a cycle for short stretches. At the mean rate 48 entries hold a stall of 47 x 18.67 = 877 cycles. The stall must stay below that, and we plan 600.
 
-The reference model has a rate-level queue estimate of the workload run (``queue_model``). With 13 cycles a sample and a 600-cycle stall it peaks at 33 entries, with a longest wait of 600 cycles, and at a stall of 877 cycles it reaches 48. It does not model the RTL's pipeline, so the testbench's ``queue_peak`` can differ by a few entries.
+The reference model has a rate-level queue estimate of the workload run (``queue_model``). With 13 cycles a sample and a 600-cycle stall it peaks at 33 entries, with a longest wait of 600 cycles, and at a stall of 877 cycles it reaches 48. It does not model the RTL's pipeline, and the testbench's ``queue_peak`` can differ from it by a few entries.
 
 Latency bound
 ~~~~~~~~~~~~~
 
-``SAMPLES`` counts a sample once it has been issued to all four tiles. The longest wait from arrival to issue falls on the samples that arrive during the stall. A sample that arrives ``t`` cycles after the epoch sample is issued at about ``600 + 13 t / 18.67``, so its wait is at most about 600 cycles, and about 620 at the end of the search. We state the latency bound as 1,000 cycles. It is used only by the workload figure (below) and keeps a margin of 60% over the planned stall.
+``SAMPLES`` counts a sample once it has been issued to all four tiles. The longest wait from arrival to issue falls on the samples that arrive during the stall. A sample that arrives ``t`` cycles after the epoch sample is issued at about ``600 + 13 t / 18.67``, and its wait is at most about 600 cycles, or about 620 at the end of the search. We state the latency bound as 1,000 cycles. It is used only by the workload figure (below) and keeps a margin of 60% over the planned stall.
 
 Workload figure
 ~~~~~~~~~~~~~~~
 
 The workload run measures whether the bank keeps pace with 3.08 Mchips/s.
 
-* The search is started ahead of the measured span, so that period 0 begins at an earlier epoch (the lead-in).
-* The span offers 1,000 chips at 3.08 Mchips/s, two samples a chip, with an epoch in its middle, so one dump stall falls inside it.
+* The search is started ahead of the measured span, and period 0 begins at an earlier epoch (the lead-in).
+* The span offers 1,000 chips at 3.08 Mchips/s, two samples a chip, with an epoch in its middle. One dump stall therefore falls inside it.
 * ``kchips_per_s = (SAMPLES(end + 1,000 cycles) - SAMPLES(first)) / 2 / T / 1000``, where ``SAMPLES(first)`` is read in the cycle of the span's first arrival, ``SAMPLES(end + 1,000 cycles)`` is read one latency bound after the span's last arrival, and ``T`` is the span's duration, 1,000 / 3.08 Mchips/s = 324.7 us.
 
 A bank that keeps pace gives 3,080, and a lost or late sample gives less. The lead-in matters because a search started at the span's first chip would waste half a period before its first epoch. The added latency bound matters because the last samples of the span are still in flight when it ends.
@@ -115,7 +115,7 @@ Long-code feeder (``feeder``)
 * ``A_DOUT`` goes straight into a read register placed at the macro's pins (512 flops in all), because the access time leaves too little of the cycle for anything else. The chip's half (``chip & 1``) selects 32 of the 64 bits after that register.
 * The read register carries a tag, the address it was read from, and a valid bit. A sample is issued only when the valid bit is set and the tag equals its ``chip >> 1``.
 * The valid bit is cleared by a core reset, by a start, by every APB table access and by BIST. Without that, the first samples after a new table would be issued with stale code whose tag still matched.
-* The SRAMs' own outputs hold a read word until the next read, so they serve as the prefetch stage, with a tag of their own. Once the head is on the second chip of a loaded pair, the feeder reads the next pair into them. When the head moves on, the read register loads that word in one cycle, so the tag check costs no throughput in search.
+* The SRAMs' own outputs hold a read word until the next read and serve as the prefetch stage, with a tag of their own. Once the head is on the second chip of a loaded pair, the feeder reads the next pair into them. When the head moves on, the read register loads that word in one cycle, so the tag check costs no throughput in search.
 * When the head's pair is neither in the register nor at the SRAM outputs, after a clear or a table access for example, the feeder reads it first.
 * APB loads the table 32 bits at a time, with ``A_BM`` masking the other half of the 64-bit word, and only while the resolver is idle.
 
@@ -123,7 +123,7 @@ Sample broadcast (``bcast``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * The broadcast issues one command to all four tiles in the same cycle: a sample with its 64 code bits per tile, a dump or a clear, as "Crenel-LCR interface", section "Tile ports", defines them.
-* Each command passes an issue register, one register stage in the spine and one register stage beside each tile's pins, so the four tiles see it in the same cycle.
+* Each command passes an issue register, one register stage in the spine and one register stage beside each tile's pins. The four tiles see it in the same cycle.
 * Issue is by credit. Every tile holds two commands, the one in progress and one waiting, and returns a credit strobe when one finishes. The broadcast keeps two credits for each tile and issues only when every tile has one.
 * In search the round trip from a finished command to the next command in the tile's window is about 7 cycles, well under the 13 cycles of the waiting command. Samples therefore issue exactly ``ceil(64 / LANES)`` cycles apart while they wait with their code ready. An assertion in the RTL checks this spacing.
 * In verification a sample takes the tile one cycle, and two credits over the round trip allow about one sample every four cycles, still four times the offered rate.
@@ -155,7 +155,7 @@ Search and verification (``search``)
 * While the last search period's energies are written, a sorted list of four (energy, hypothesis) pairs takes each new word. Words arrive round robin from the tiles, not in hypothesis order, so a word enters ahead of an equal energy only if its hypothesis is lower.
 * When the last search word has been written, the list is final. For verification period ``n`` the unit maps candidate ``i`` with hypothesis ``h`` to phase ``p = (h + n) mod 256``, that is tile ``p[7:6]`` and entry ``p[5:0]``, and loads it as lane ``i`` of that tile with ``vf_*``. A load happens only while every tile holds no command, before the period's first sample is issued.
 * The first verification period's samples wait in the queue until the sort is final and the candidates are loaded. The stall at that epoch is a few cycles longer than the others, which the queue covers.
-* Four candidates can fall in one tile, so every lane must reach every entry.
+* Every lane must reach every entry, because four candidates can fall in one tile.
 * The decision takes the four VENERGY registers after the last verification dump. The products ``16 E1`` and ``RATIO E2`` are formed in registered steps over a few cycles, so the decision needs no multicycle path.
 
 Handover (``handover``)
@@ -220,7 +220,7 @@ The top's tree reaches its own flops, the nine SRAMs and the four tiles' clock p
 Tracking port budget
 --------------------
 
-The tracking interface gets 5.65 ns outside the block, so 8.695 - 5.65 = 3.045 ns are left inside, and 2.78 ns after the setup uncertainty. That covers pin to flop, or flop to pin, and nothing else.
+The tracking interface gets 5.65 ns outside the block. That leaves 8.695 - 5.65 = 3.045 ns inside, and 2.78 ns after the setup uncertainty. That covers pin to flop, or flop to pin, and nothing else.
 
 Port budgets count from the mean clock arrival of the port registers. The insertion delay of the main tree, which must reach the whole die, would otherwise come on top of the outside budget, since tracking clocks its own registers from the same source. We therefore clock the tracking port registers from an early branch that taps ``core_clk`` near its west pin, with an insertion delay of at most 0.6 ns at the slow corner. The port registers on that branch must lie within 0.3 ns of their mean arrival. Chip integration can count this arrival into the tracking side's budget or balance it at the chip level.
 
@@ -229,22 +229,22 @@ Transfers between the early branch and the main tree are timed normally, without
 * From the input registers into the queue, the main tree's later arrival adds to setup slack and costs hold, which hold buffers repair.
 * Into the output registers the main tree's later launch costs setup by the difference in insertion, which we estimate at about 1.5 ns. The paths into them are an 8-bit add and a four-way choice of the winner, which fit the remaining 6.9 ns together with the wire from the search unit.
 
-The APB ports get 11 ns outside of 25 ns, so 13.25 ns inside after uncertainty, and need no early branch.
+The APB ports get 11 ns outside of 25 ns and keep 13.25 ns inside after uncertainty. They need no early branch.
 
 Tile boundary
 -------------
 
 Every signal port of the tile is registered at the tile's pins, inside the tile, and the top adds a register stage beside the tile's pins. Each direction therefore crosses at least two registers, and each side's part of the path is a flop, a short wire and the pin.
 
-We give each side half of the period. The tile's constraints put an input and an output delay of 4.35 ns (50% of 8.695 ns) on every signal port, counted from the mean clock arrival. The top holds its own registers to the same 4.35 ns up to the tile's pins, so the two budgets match and add to one period. The receiving side pays the setup uncertainty and keeps 8.695 - 4.35 - 0.261 = 4.08 ns for its pin-to-register path.
+We give each side half of the period. The tile's constraints put an input and an output delay of 4.35 ns (50% of 8.695 ns) on every signal port, counted from the mean clock arrival. The top holds its own registers to the same 4.35 ns up to the tile's pins. The two budgets match and add to one period. The receiving side pays the setup uncertainty and keeps 8.695 - 4.35 - 0.261 = 4.08 ns for its pin-to-register path.
 
 The dump crosses this boundary by strobes and credits, not by levels.
 
 * The tile sends a word with a one-cycle ``dp_valid`` strobe.
 * The top answers each word it has taken with a one-cycle ``dp_ready`` strobe.
-* Each dump starts with one dump credit, so the tile sends the next word only after a ``dp_ready`` strobe.
+* Each dump starts with one dump credit. The tile sends the next word only after a ``dp_ready`` strobe.
 
-A level valid and ready pair would be seen two register stages late on each side and would count a word twice. The single credit costs no time. The round trip from one word to the next is about 6 cycles, so the four tiles together offer about two words every three cycles, more than the one word every two cycles that the energy store takes.
+A level valid and ready pair would be seen two register stages late on each side and would count a word twice. The single credit costs no time. The round trip from one word to the next is about 6 cycles, and the four tiles together offer about two words every three cycles, more than the one word every two cycles that the energy store takes.
 
 Timing budgets
 --------------
@@ -276,14 +276,14 @@ Tile
 
 * The tile is a wide rectangle, 2:1, with every pin on its long north edge, toward the spine.
 * Core area is the placed scan netlist's cell area divided by 0.52. We planned 200,000 um2 of cells at four lanes, which gives 384,600 um2, about 880 x 440 um.
-* At five lanes the trial synthesis has 209,600 um2 of cells and 1,748 flops (see "Sizes"). Scan flops add about 14.5 um2 each, 25,400 um2, so the core needs about 451,800 um2, about 950 x 475 um.
+* At five lanes the trial synthesis has 209,600 um2 of cells and 1,748 flops (see "Sizes"). Scan flops add about 14.5 um2 each, 25,400 um2 in all, and the core then needs about 451,800 um2, about 950 x 475 um.
 * The pins lie along the north edge, with ``bc_code`` spread in entry order over the columns that use it. The window, lane control and dump sit under the pins, and the register file below them as bit-sliced columns with the lane adders across the middle.
 * The register file is wire-bound, which is why the utilization is only 52%.
 
 Top
 ~~~
 
-The top is about 2,900 x 1,480 um with four-lane tiles, and 2,900 x 1,560 um with the five-lane tiles that we build. The four tiles stand in two rows of two in the south-west, around a spine 100 um high that runs east-west from the tracking pins on the west edge into the east strip. Tiles 0 and 1 are placed in R0 below the spine, and tiles 2 and 3 in MX above it, so all four pin edges face the spine.
+The top is about 2,900 x 1,480 um with four-lane tiles, and 2,900 x 1,560 um with the five-lane tiles that we build. The four tiles stand in two rows of two in the south-west, around a spine 100 um high that runs east-west from the tracking pins on the west edge into the east strip. Tiles 0 and 1 are placed in R0 below the spine, and tiles 2 and 3 in MX above it. All four pin edges then face the spine.
 
 The height of the west part adds up as follows.
 
@@ -358,7 +358,7 @@ A reset of one domain alone clears that domain only.
 * While ``core_rst_n`` is asserted, samples are ignored, the tracking outputs are low and every APB access ends with an error. The SRAM contents are kept, and the table is marked invalid.
 * While ``apb_rst_n`` is asserted, the core keeps running and holds its state, and no APB transfer is taken.
 
-The APB crossing has its own reset rules, so that an access is carried out whole or not at all.
+The APB crossing has its own reset rules, which make sure that an access is carried out whole or not at all.
 
 * The payload registers (address, write data, strobes, read data) have no reset. A reset of one side then never changes a payload that the other side is still using.
 * The apb-side handshake flops are reset by ``apb_rst_n`` only.
@@ -389,9 +389,9 @@ Scan
 * Every flop is a scan flop (full scan), and chains hold at most 400 flops.
 * Each tile has 5 chains, brought out to the top's south edge. The trial synthesis at five lanes has 1,748 flops a tile (1,024 in the register file, the selects and addends, the window, the pin registers, dump and control), 350 a chain.
 * The top has 8 ``core_clk`` chains and 1 ``apb_clk`` chain. Its ``core_clk`` flops come to about 2,800 (queue, read registers, spine, energy, search, BIST, handover), 350 a chain.
-* Chains never mix clock domains, so no chain needs a lockup latch.
+* Chains never mix clock domains and need no lockup latch.
 * Clock gates use the kit's gate with a test enable, which ``scan_en`` drives.
-* In shift mode ``scan_mode`` bypasses the reset synchronizers, so the reset pins control the flops directly.
+* In shift mode ``scan_mode`` bypasses the reset synchronizers, and the reset pins control the flops directly.
 * Chain numbering at the ports is in "Crenel-LCR interface", section "South edge".
 
 SRAM BIST
@@ -399,9 +399,9 @@ SRAM BIST
 
 * A rising edge of ``bist_start`` is synchronized into ``core_clk`` and taken only while the resolver is idle. An edge during a run is ignored.
 * The controller runs March C- on all nine SRAMs at once through their ``A_BIST_*`` ports, about 10 operations a word, 5,120 cycles (45 us) for the 512-word SRAMs.
-* Both memory enables stay low for a cycle on each side of every change of ``A_BIST_EN``, so no access is made while the port select changes.
+* Both memory enables stay low for a cycle on each side of every change of ``A_BIST_EN``, to avoid an access while the port select changes.
 * While BIST runs, the state is BIST, a start is refused and APB accesses to the SRAMs end with an error.
-* BIST overwrites the table, so it clears TABLE.VALID and the feeder's valid bit, and a start is refused until software loads the table and sets VALID again.
+* BIST overwrites the table. It clears TABLE.VALID and the feeder's valid bit, and a start is refused until software loads the table and sets VALID again.
 * ``bist_done`` and ``bist_fail`` are static levels until the next BIST start or core reset.
 
 Verification plan
