@@ -17,7 +17,7 @@ The plan was read against the requirements before any design work. Each finding 
    * - 1
      - Issuing a sample only when every tile reports ready adds the spine, pin-register, window and select stages, 3 to 5 cycles, to every sample. That gives 19 to 20 cycles a sample, 5.75 to 6.05 Msamples/s against the 6.16 needed, and the queue overflows within the 1,000-chip workload.
      - high
-     - Issue by credit. Each tile holds the command in progress and one waiting, and the broadcast keeps two credits a tile, so samples issue exactly ``ceil(64 / LANES)`` cycles apart while they wait. An RTL assertion checks the spacing.
+     - Issue by credit. Each tile holds the command in progress and one waiting, and the broadcast keeps two credits a tile. Samples then issue exactly ``ceil(64 / LANES)`` cycles apart while they wait. An RTL assertion checks the spacing.
      - planned: ``+test=workload`` (``kchips_per_s``, ``queue_peak``) and the spacing assertion in every run
    * - 2
      - The first verification period's samples were issued right after the last search dump, before the sort had taken the 256th energy and before the tiles held the new candidates. That period integrated stale phases and the decision was made on the wrong four.
@@ -25,9 +25,9 @@ The plan was read against the requirements before any design work. Each finding 
      - The broadcast holds after the last search dump until the best four are final and every tile has its candidates. The queue depth of 48 covers the longer stall.
      - planned: ``+test=dwell`` (verification dwell of 1) and ``+test=search``
    * - 3
-     - The broadcast could issue a sample while the feeder's read register still held the previous chip pair, so the first sample of every even chip, a quarter of all samples, used the code of two chips back.
+     - The broadcast could issue a sample while the feeder's read register still held the previous chip pair. The first sample of every even chip, a quarter of all samples, used the code of two chips back.
      - high
-     - The read register carries the address it was read from, and a sample is issued only when that tag equals its ``chip >> 1``. Once the head is on the second chip of a loaded pair, the next pair is read ahead into the SRAM outputs, so the check costs no throughput.
+     - The read register carries the address it was read from, and a sample is issued only when that tag equals its ``chip >> 1``. Once the head is on the second chip of a loaded pair, the next pair is read ahead into the SRAM outputs, and the check costs no throughput.
      - planned: every run that checks energies against the model, first ``+test=search``
    * - 4
      - A dump runs after the next epoch has stepped the period count. Period ``n``'s magnitudes then landed on hypothesis ``(p - n - 1) mod 256``, the first-period write was keyed wrongly, and the best four came out one hypothesis low.
@@ -42,7 +42,7 @@ The plan was read against the requirements before any design work. Each finding 
    * - 6
      - The request and acknowledge toggles were reset on one side only. After an odd number of transfers, a core reset left the request toggle at 1 and the held transfer (a write of CTRL.START) ran again after release, and an access during a core reset could not end in an error.
      - high
-     - Both sides of the handshake are cleared together by the APB reset and a core reset leaves them alone, so the toggles are equal after any reset. The first fix, which cleared both sides on either reset, was replaced by the rules of rows 13 and 14.
+     - Both sides of the handshake are cleared together by the APB reset and a core reset leaves them alone. The toggles are then equal after any reset. The first fix, which cleared both sides on either reset, was replaced by the rules of rows 13 and 14.
      - planned: ``+test=reset_core``, ``+test=reset_apb``, ``+test=reset_both`` (each reset in each cycle of a transfer, access in the first cycle after)
    * - 7
      - Leaving a run stranded state. About 31 samples stayed queued after a decision and overflowed the queue, a false error that cancelled the handover, or fed a later start. After an error in mid-period, the register file kept partial sums that the next search added into its period 0.
@@ -57,7 +57,7 @@ The plan was read against the requirements before any design work. Each finding 
    * - 9
      - ``bist_start`` during a search rewrote all nine SRAMs under the running search with no status, and an APB table write during BIST reported success but was lost.
      - medium
-     - BIST starts only while idle. SRAM accesses over APB end with an error during BIST, the memory enables stay low around every change of ``A_BIST_EN``, and the table is marked invalid afterwards, so a start is refused until it is loaded again.
+     - BIST starts only while idle. SRAM accesses over APB end with an error during BIST, the memory enables stay low around every change of ``A_BIST_EN``, and the table is marked invalid afterwards. A start is refused until it is loaded again.
      - planned: ``+test=bist`` (BIST, start during BIST, table and energy access during BIST)
    * - 10
      - The rule for ``LANES`` compared a synthesized count with a count after the tree and repair, so it would always pick five lanes. The tile (then drawn about 468 x 936 um) no longer fitted the top, and four chains of 400 could not hold its flops.
@@ -70,7 +70,7 @@ The plan was read against the requirements before any design work. Each finding 
      - Width to height throughout. The tiles are wide (about 880 x 440 um) with their pins on the long north edge, in two rows around a 100 um spine with the upper row mirrored (MX). The top is about 2,900 x 1,480 um.
      - floorplan check script in CI on the placed tile (2:1 outline, pins on the north edge), planned: the same check on the placed top
    * - 12
-     - A run aborted within the first chip pair of a period left pair 0 of the old table in the feeder's read register. After a new table (or a BIST) and a start, the first four samples of period 0 matched the tag and were correlated with the old code, so the energies differed from the model.
+     - A run aborted within the first chip pair of a period left pair 0 of the old table in the feeder's read register. After a new table (or a BIST) and a start, the first four samples of period 0 matched the tag and were correlated with the old code, and the energies differed from the model.
      - medium
      - The read register has a valid bit next to its tag, cleared on a core reset, a start, every APB table access and BIST. A sample is issued only on a valid register with a matching tag.
      - planned: ``+test=stale_table`` (new table after a search, then a search checked against the new table)
@@ -82,7 +82,7 @@ The plan was read against the requirements before any design work. Each finding 
    * - 14
      - A core reset during an APB access could complete it as successful. Under the first fix of row 6 the core reset also cleared the apb-side toggle, the apb side found its toggles equal and ended the access with ``apb_pready`` and no error, though the write never reached the core.
      - high
-     - The apb-side handshake flops are reset by ``apb_rst_n`` only. The core side keeps answering requests while the core is in reset, with the error flag set and no effect, so such an access ends with ``apb_pslverr``.
+     - The apb-side handshake flops are reset by ``apb_rst_n`` only. The core side keeps answering requests while the core is in reset, with the error flag set and no effect. Such an access ends with ``apb_pslverr``.
      - planned: ``+test=reset_core`` (core reset in each cycle of a transfer, error expected)
    * - 15
      - The tracking port budget of 2.78 ns inside was taken from the clock pin. The port registers would sit at the end of the main tree, whose insertion delay at the slow corner we estimate at 1.5 to 2.5 ns for a 2,900 um top with nine SRAMs and four tiles, and tracking clocks its own registers from the same source, so that delay came out of the outside budget.
@@ -92,7 +92,7 @@ The plan was read against the requirements before any design work. Each finding 
    * - 16
      - The tile boundary had no budget and no register rule, so each level could assume most of the period for itself. The dump handshake held ``dp_valid`` until ``dp_ready`` across a register on each side, so the tile saw ``dp_ready`` two cycles after the top had taken a word and the top took the same word again.
      - high
-     - Every tile port is registered at the tile's pins and beside them at the top, and each side gets 4.35 ns (50% of the period) as input and output delay, matched. The dump uses one-cycle ``dp_valid`` and ``dp_ready`` strobes with one credit, so a word is never repeated or lost.
+     - Every tile port is registered at the tile's pins and beside them at the top, and each side gets 4.35 ns (50% of the period) as input and output delay, matched. The dump uses one-cycle ``dp_valid`` and ``dp_ready`` strobes with one credit, and a word is never repeated or lost.
      - tile constraints (4.35 ns on every signal port), planned: ``+test=search`` and ``+test=same_tile`` (every dumped word against the model) and flat timing across the tile boundary
    * - 17
      - The workload figure counts every sample processed inside the span, also those left queued from the lead-in. A bank that takes 19 cycles a sample falls behind during the lead-in, works off that backlog inside the span and prints 3,106 by the model's queue estimate.
