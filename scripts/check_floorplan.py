@@ -19,7 +19,7 @@ LEVELS = {
         "own_chains": 5,
         "max_chain": 400,
         "signal_layers": ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"],
-        "grid_layers": ["Metal1", "TopMetal1"],
+        "grid_layers": ["Metal1", "Metal5", "TopMetal1"],
         "supply_pin_layer": "TopMetal1",
         "tile_channel_um": None,
         "settings": [
