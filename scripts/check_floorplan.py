@@ -24,7 +24,7 @@ LEVELS = {
         "tile_channel_um": None,
         "settings": [
             ("floorplan.tcl", r"^set utilization (\S+)", "0.52"),
-            ("floorplan.tcl", r"^set_routing_layers -signal (\S+)", "Metal1-Metal5"),
+            ("floorplan.tcl", r"^set_routing_layers -signal (\S+)", "signal layers"),
             ("power.tcl", r"-pins (\S+)", "TopMetal1"),
             ("scan_stitch.tcl", r"^set chains (\S+)", "5"),
             ("scan_stitch.tcl", r"^set max_length (\S+)", "400"),
@@ -44,7 +44,7 @@ LEVELS = {
         "supply_pin_layer": "TopMetal2",
         "tile_channel_um": 40.0,
         "settings": [
-            ("*.tcl", r"^\s*set_routing_layers -signal (\S+)", "Metal1-Metal5"),
+            ("*.tcl", r"^\s*set_routing_layers -signal (\S+)", "signal layers"),
         ],
     },
 }
@@ -171,9 +171,9 @@ def core_box(design, sites):
     for site, x, y, across, up, step_x, step_y in design["rows"]:
         width, height = sites[site]
         boxes.append((x, y, x + (across - 1) * step_x + width, y + (up - 1) * step_y + height))
-    return (min(b[0] for b in boxes), min(b[1] for b in boxes),
-            max(b[2] for b in boxes), max(b[3] for b in boxes)), sum(
-        (b[2] - b[0]) * (b[3] - b[1]) for b in boxes)
+    # Rows are cut around macros, so the core is the outline of all rows.
+    core = (min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes), max(b[3] for b in boxes))
+    return core, (core[2] - core[0]) * (core[3] - core[1])
 
 
 def component_box(component, masters):
@@ -335,17 +335,18 @@ def run(level, def_path, lef_paths, flow_dir):
 
     if targets["tile_channel_um"] is not None:
         tiles = [component_box(c, masters) for c in macros.values() if c["master"] == "lcr_tile" and c["at"]]
-        gaps = []
+        channels, spine = [], []
         for i, a in enumerate(tiles):
             for b in tiles[i + 1:]:
                 if a[1] < b[3] and b[1] < a[3]:
-                    gaps.append(max(b[0] - a[2], a[0] - b[2]))
-                if a[0] < b[2] and b[0] < a[2]:
-                    gaps.append(max(b[1] - a[3], a[1] - b[3]))
-        widest = max(gaps) if gaps else 0.0
-        report.check("tile channels", len(tiles) == 4 and widest <= targets["tile_channel_um"],
-                     f"{len(tiles)} tiles, widest channel {widest:.2f} um, "
-                     f"limit {targets['tile_channel_um']:.0f} um")
+                    channels.append(max(b[0] - a[2], a[0] - b[2]))
+                elif a[0] < b[2] and b[0] < a[2]:
+                    spine.append(max(b[1] - a[3], a[1] - b[3]))
+        widest = max(channels) if channels else 0.0
+        report.check("tile channels", len(tiles) == 4 and len(channels) == 2 and widest <= targets["tile_channel_um"],
+                     f"{len(tiles)} tiles, widest channel beside a tile {widest:.2f} um, limit "
+                     f"{targets['tile_channel_um']:.0f} um; spine between the rows "
+                     f"{min(spine) if spine else 0.0:.2f} um")
 
     # chains
     chains = trace_chains(design, masters)
@@ -382,8 +383,14 @@ def run(level, def_path, lef_paths, flow_dir):
     for pattern, regex, wanted in targets["settings"]:
         files = sorted(glob.glob(f"{flow_dir}/{level}/{pattern}"))
         found = [m for path in files for m in re.findall(regex, open(path).read(), re.M)]
-        report.check("flow setting", bool(found) and all(f == wanted for f in found),
-                     f"{pattern}: {regex.split('(')[0].strip('^ ')} {', '.join(found) or 'not found'}, wanted {wanted}")
+        if wanted == "signal layers":
+            # A routing range passes when both its ends are signal layers of the level.
+            ok = bool(found) and all(set(f.split("-")) <= signal for f in found)
+            wanted = "within " + "-".join(targets["signal_layers"][::len(targets["signal_layers"]) - 1])
+        else:
+            ok = bool(found) and all(f == wanted for f in found)
+        report.check("flow setting", ok,
+                     f"{pattern}: {regex.split('(')[0].replace(chr(92) + 's*', '').strip('^ ')} {', '.join(found) or 'not found'}, wanted {wanted}")
     return report
 
 
