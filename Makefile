@@ -98,12 +98,22 @@ $(TILE)/equiv.pass: $(TILE_EQUIV_NETLIST) $(TILE)/synth.v
 	$(EQUIV_CHECK) lcr_tile $(TILE_EQUIV_NETLIST) $(TILE)/synth.files $(SLOW_LIB) $(TILE)/stages $(TILE)/equiv $(THREADS)
 	touch $@
 
+# The same proof must reject that netlist with one NAND2 turned into an OR2 (exit status 1).
+$(TILE)/equiv_mutant.pass: $(TILE_EQUIV_NETLIST) $(TILE)/synth.v scripts/mutate_netlist.py
+	rm -f $@
+	mkdir -p $(TILE)/equiv_mutant
+	python3 scripts/mutate_netlist.py $(TILE_EQUIV_NETLIST) $(TILE)/equiv_mutant/net.v
+	$(EQUIV_CHECK) lcr_tile $(TILE)/equiv_mutant/net.v $(TILE)/synth.files $(SLOW_LIB) $(TILE)/stages \
+	$(TILE)/equiv_mutant/out $(THREADS); test $$? -eq 1
+	touch $@
+
 TILE_SIGNOFF ?= signoff/lcr_tile.toml
 TILE_PLACED_DEF ?= $(TILE)/8_detail_place.def
 
-.PHONY: tile-picture tile-equiv tile-early tile-check-floorplan
+.PHONY: tile-picture tile-equiv tile-equiv-mutant tile-early tile-check-floorplan
 tile-picture: $(TILE)/8_detail_place.png
 tile-equiv: $(TILE)/equiv.pass
+tile-equiv-mutant: $(TILE)/equiv_mutant.pass
 tile-early: $(TILE_PLACED_DEF)
 	signoff run $(TILE_SIGNOFF) --early $(TILE_PLACED_DEF)
 tile-check-floorplan: $(TILE_PLACED_DEF)
