@@ -118,3 +118,6 @@ tile-early: $(TILE_PLACED_DEF)
 	signoff run $(TILE_SIGNOFF) --early $(TILE_PLACED_DEF)
 tile-check-floorplan: $(TILE_PLACED_DEF)
 	python3 scripts/check_floorplan.py --level lcr_tile --def $(TILE_PLACED_DEF) --lef $(TECH_LEF) --lef $(CELL_LEF)
+
+# TOP LEVEL
+include flow/crenel_lcr.mk
