@@ -6,6 +6,10 @@ Run at commit a162cdc with ``make tile-place`` (eight threads), five lanes, at t
 ones: 5% derates early and late, 0.261 ns setup uncertainty, ports at 4.35 ns. Every flop is its
 scan twin (1,747 flops in five chains of at most 350) and the 64 register-file clock gates are in.
 
+Synthesis gave 14,985 cells (1,747 registers, 64 clock gates), 208,510 um2, and by its own
+estimate of the layout met the clock with 0.04 ns to spare. The floorplan counts each flop at its
+scan twin's area, 234,072 um2 in all, and sizes the core to 952.80 x 476.28 um (51.6%).
+
 Before
 ------
 
