@@ -11,8 +11,6 @@ KIT_LIBS     = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 TECH_LEF     = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 CELL_LEF     = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 SLOW_LIB     = $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-TYP_LIB      = $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-FAST_LIB     = $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 
 # Clock gates come only from the RTL's wrapper, scan flops only from the scan step, and the
 # probe and hold cells have no use here.
