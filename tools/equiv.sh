@@ -1,5 +1,4 @@
 #!/bin/bash
-# usage: tools/equiv.sh LEVEL NETLIST FILE_LIST LIBERTY STAGES OUT_DIR THREADS
 set -euo pipefail
 level=$1 netlist=$2 file_list=$3 liberty=$4 stages=$5 out=$6 threads=$7
 

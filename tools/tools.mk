@@ -1,4 +1,4 @@
-# Tool names and command lines. The rest of the build names only the variables below.
+# TOOLS
 
 SYNTH_EXE  ?= gatesyn
 PNR_EXE    ?= laypnr
