@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Holds a placed DEF and the flow's settings to the floorplan and scan targets of its level."""
-
 import argparse
 import glob
 import re
@@ -395,7 +393,7 @@ def run(level, def_path, lef_paths, flow_dir):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Floorplan and scan targets of a placed level.")
     parser.add_argument("--level", required=True, choices=sorted(LEVELS))
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", action="append", required=True)

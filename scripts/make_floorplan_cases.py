@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Writes the small tile DEFs in tests/cases that show the floorplan check passing and failing."""
-
 import pathlib
 import sys
 

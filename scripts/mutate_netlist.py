@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Writes a copy of a gate netlist with its first NAND2 turned into an OR2, for the proof to reject."""
-
 import re
 import sys
 
