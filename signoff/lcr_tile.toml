@@ -20,3 +20,25 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement"
+
+# The tile's pins are registered on both sides, so each direction gets half the period.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 4.35]
+output_ns = [0.0, 4.35]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the tile has no reset synchronizer to bypass; the port keeps the tile's pins equal to the top's scan plan"
