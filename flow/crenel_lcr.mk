@@ -21,9 +21,13 @@ TOP_TILE_LIB = $(wildcard $(TILE_VIEW_LIB))
 TOP_LIBS = $(TOP_SRAM_LIBS) $(TOP_TILE_LIB)
 TOP_LEFS = $(TOP_SRAM_LEFS) $(TOP_TILE_LEF)
 
-$(TOP)/lcr_tile_stand_in.lef: flow/crenel_lcr/tile_stand_in.py $(BUILD)/lcr_tile/3_power.odb
+# The stand-in follows the tile's floorplan and grid where its flow has run that far, and never starts
+# that flow itself.
+TILE_GRID_DEF = $(wildcard $(BUILD)/lcr_tile/3_power.def)
+
+$(TOP)/lcr_tile_stand_in.lef: flow/crenel_lcr/tile_stand_in.py doc/interface.rst $(TILE_GRID_DEF)
 	mkdir -p $(@D)
-	python3 flow/crenel_lcr/tile_stand_in.py --def $(BUILD)/lcr_tile/3_power.def -o $@
+	python3 flow/crenel_lcr/tile_stand_in.py $(if $(TILE_GRID_DEF),--def $(TILE_GRID_DEF)) -o $@
 
 # SYNTHESIS
 $(eval $(call synthesis,crenel_lcr,$(TOP_DESIGN),$(TOP_SDC),lcr_tile,$(TOP_LIBS),$(TOP_SRAM_LEFS)))

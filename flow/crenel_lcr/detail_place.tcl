@@ -13,10 +13,13 @@ report_data_flow_paths $stage_dir/7_detail_place.paths.rpt
 
 # CONGESTION
 # Metal2 and Metal3 lose most to pin access and the grid's via stacks.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.50
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
-global_route -allow_congestion -congestion_report_file $stage_dir/7_detail_place.congestion.rpt
+set_global_routing_layer_adjustment Metal2 0.30
+set_global_routing_layer_adjustment Metal3 0.20
+set_global_routing_layer_adjustment Metal4-Metal5 0.10
+# The clock nets have no tree yet and are left out.
+global_route -allow_congestion -skip_large_fanout_nets 500 \
+    -congestion_report_file $stage_dir/7_detail_place.congestion.rpt
+report_congestion_summary $stage_dir/7_detail_place.congestion.rpt
 
 # IR DROP
 # Fed at the TopMetal2 straps, which are the block's supply pins. The tiles' own drop is counted in their run.

@@ -29,13 +29,14 @@ proc under_grid {value step} {
 
 # FLOORPLAN
 set west_margin 40.0      ;# tracking flops and the code bits of pair 0
-set channel 40.0          ;# between tiles, and from the tiles to the east strip
-set spine 100.0
+set channel 40.0          ;# between tiles
+set east_gap 120.0        ;# tiles to the east strip: feeder wires of pairs 2 and 3 to the spine
+set spine 140.0           ;# 256 code bits, dumps and candidates run along it
 set south_margin 20.0
 set north_gap 20.0        ;# upper tiles to pairs 0 and 1
 set north_margin 20.0
-set east_column 235.0     ;# east end of the spine, beside pairs 2 and 3
-set pair_channel 60.0     ;# read registers between the pin edges of a pair
+set east_column 155.0     ;# east end of the spine, beside pairs 2 and 3
+set pair_channel 90.0     ;# read registers and shared SRAM buses between the pin edges of a pair
 set core_margin_x 9.6
 set core_margin_y 7.56
 
@@ -43,7 +44,7 @@ set tile_x(0) [on_grid $west_margin $site_width]
 set tile_x(1) [on_grid [expr {$tile_x(0) + $tile_width + $channel}] $site_width]
 set lower_y [on_grid $south_margin $row_height]
 set upper_y [on_grid [expr {$lower_y + $tile_height + $spine}] $row_height]
-set east_x [on_grid [expr {$tile_x(1) + $tile_width + $channel}] $site_width]
+set east_x [on_grid [expr {$tile_x(1) + $tile_width + $east_gap}] $site_width]
 set pair_height [expr {2 * $code_height + $pair_channel}]
 set pairs_y [on_grid [expr {$upper_y + $tile_height + $north_gap}] $row_height]
 
@@ -100,10 +101,12 @@ place_block [dict get $tiles 3] $tile_x(1) $upper_y MX
 
 # FEEDER PAIRS
 # SRAMs 2t and 2t+1 form the pair of tile t: 2t mirrored below, 2t+1 upright above, pins facing the read registers.
-# Pairs 0 and 1 stand over tiles 2 and 3 with their gap above the channel between those tiles. Both upper tiles
-# take their code on the spine's north side, which the north pair of the east strip reaches 100 um sooner and
-# without crossing the spine, so that pair serves tile 2, the far one, and the south pair serves tile 3.
-set pair_x(0) [on_grid [expr {$tile_x(0) + $tile_width - $code_width}] $site_width]
+# Pairs 0 and 1 stand over the west ends of tiles 2 and 3, so the code bits of pair 0 come down the west margin
+# and those of pair 1 down the channel between tiles 2 and 3. With both pairs beside that channel, all 128 bits
+# took it and overfilled it. Both upper tiles take their code on the spine's north side, which the north pair of
+# the east strip reaches 100 um sooner and without crossing the spine, so that pair serves tile 2, the far one,
+# and the south pair serves tile 3.
+set pair_x(0) $tile_x(0)
 set pair_y(0) $pairs_y
 set pair_x(1) $tile_x(1)
 set pair_y(1) $pairs_y
@@ -127,6 +130,21 @@ place_block [lindex [dict values $energy_srams] 0] $energy_x $energy_y MX
 # A 4 um halo keeps cells off the macro edges and leaves 32 um of rows in the 40 um channels.
 set halo 4.0
 cut_rows -halo_width_x $halo -halo_width_y $halo
+
+# The channel between tiles 2 and 3 carries the code bits of pair 1 down to the spine, about as many wires as
+# it has tracks. It gets no rows, so the grid puts no via stacks there and no cell takes its pin access. The
+# channel between tiles 0 and 1 carries only the tile chains and keeps its rows at a quarter density.
+set channel_x0 [expr {$tile_x(0) + $tile_width}]
+set channel_x1 $tile_x(1)
+set channel_y1 [expr {$upper_y + $tile_height}]
+foreach row [[block] getRows] {
+    set box [$row getBBox]
+    if {[um [$box xMin]] >= $channel_x0 && [um [$box xMax]] <= $channel_x1 &&
+        [um [$box yMin]] >= $upper_y && [um [$box yMax]] <= $channel_y1} {
+        odb::dbRow_destroy $row
+    }
+}
+create_blockage -region [list $channel_x0 $lower_y $tile_x(1) [expr {$lower_y + $tile_height}]] -max_density 25
 
 # PINS
 proc port_names {patterns} {

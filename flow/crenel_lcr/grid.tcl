@@ -36,14 +36,28 @@ add_pdn_connect -grid tile -layers {TopMetal1 TopMetal2}
 pdngen
 
 # ROUTING BLOCKAGES
-# The SRAMs obstruct Metal1 to Metal4 only. Metal5 over them carries the macro grid and nothing else, so no top
-# signal crosses an SRAM. The tiles' own obstructions cover Metal1 to Metal5. These come after pdngen, which
-# leaves out straps under an obstruction even where it spares supply nets.
+# No top signal crosses an SRAM. Their own obstructions leave gaps on Metal2 and Metal4 between the supply
+# columns and leave Metal5 open, so Metal2 to Metal5 are closed here but for a 3 um strip along the pin edge.
+# Metal5 keeps the macro grid. These come after pdngen, which leaves out straps under an obstruction even
+# where it spares supply nets.
+set pin_strip 3.0
 foreach inst [[block] getInsts] {
     if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
     set box [$inst getBBox]
-    create_obstruction -layer Metal5 -except_pg -inst [$inst getName] -region [list \
-        [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+    set x0 [um [$box xMin]]
+    set x1 [um [$box xMax]]
+    set y0 [um [$box yMin]]
+    set y1 [um [$box yMax]]
+    if {[$inst getOrient] eq "MX"} {
+        set y1 [expr {$y1 - $pin_strip}]
+    } else {
+        set y0 [expr {$y0 + $pin_strip}]
+    }
+    foreach layer {Metal2 Metal3 Metal4} {
+        create_obstruction -layer $layer -except_pg -inst [$inst getName] -region [list $x0 $y0 $x1 $y1]
+    }
+    create_obstruction -layer Metal5 -except_pg -inst [$inst getName] -region \
+        [list $x0 [um [$box yMin]] $x1 [um [$box yMax]]]
 }
 
 check_supplies 0

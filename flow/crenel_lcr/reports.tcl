@@ -17,6 +17,7 @@ proc report_data_flow_paths {file} {
     set energy_srams [instances_of RM_IHPSG13_1P_256x32*]
     set tiles [instances_of lcr_tile]
     report_paths $file "feeder SRAM read" -from $code_srams
+    report_paths $file "spine registers" -to [get_cells u_bcast.*]
     report_paths $file "spine to the tiles" -to [get_pins -of_objects $tiles -filter "direction == input"]
     report_paths $file "dump from the tiles" -from [get_pins -of_objects $tiles -filter "direction == output"]
     report_paths $file "tracking inputs" -from [get_ports trk_*]
@@ -26,4 +27,19 @@ proc report_data_flow_paths {file} {
     report_paths $file "APB to core crossing" -from [get_clocks apb_clk] -to [get_clocks core_clk]
     report_paths $file "core to APB crossing" -from [get_clocks core_clk] -to [get_clocks apb_clk]
     report_paths $file "APB ports" -through [get_ports apb_*]
+}
+
+# Gcell edges over capacity in the router's congestion report, with their total excess in tracks.
+proc report_congestion_summary {file} {
+    set stream [open $file]
+    set edges 0
+    set excess 0
+    while {[gets $stream line] >= 0} {
+        if {[regexp {capacity:(\d+) usage:(\d+)} $line -> capacity usage]} {
+            incr edges
+            incr excess [expr {$usage - $capacity}]
+        }
+    }
+    close $stream
+    puts "congestion: $edges gcell edges over capacity by $excess tracks"
 }
