@@ -29,27 +29,28 @@ proc under_grid {value step} {
 
 # FLOORPLAN
 set west_margin 40.0      ;# tracking flops and the code bits of pair 0
-set channel 40.0          ;# between tiles
-set east_gap 120.0        ;# tiles to the east strip: feeder wires of pairs 2 and 3 to the spine
-set spine 140.0           ;# 256 code bits, dumps and candidates run along it
+set channel 40.0          ;# beside every tile, to the next tile or to the east strip
+set spine 120.0           ;# 256 code bits, dumps and candidates run along it
 set south_margin 20.0
 set north_gap 20.0        ;# upper tiles to pairs 0 and 1
 set north_margin 20.0
-set east_column 155.0     ;# east end of the spine, beside pairs 2 and 3
-set pair_channel 90.0     ;# read registers and shared SRAM buses between the pin edges of a pair
+set east_column 155.0     ;# least width east of pairs 2 and 3, for the APB slave under its pins
+set aspect 2.0            ;# die width over height
+set pair_channel 75.0     ;# read registers and shared SRAM buses between the pin edges of a pair
 set core_margin_x 9.6
 set core_margin_y 7.56
 
 set tile_x(0) [on_grid $west_margin $site_width]
-set tile_x(1) [on_grid [expr {$tile_x(0) + $tile_width + $channel}] $site_width]
+set tile_x(1) [under_grid [expr {$tile_x(0) + $tile_width + $channel}] $site_width]
 set lower_y [on_grid $south_margin $row_height]
 set upper_y [on_grid [expr {$lower_y + $tile_height + $spine}] $row_height]
-set east_x [on_grid [expr {$tile_x(1) + $tile_width + $east_gap}] $site_width]
+set east_x [under_grid [expr {$tile_x(1) + $tile_width + $channel}] $site_width]
 set pair_height [expr {2 * $code_height + $pair_channel}]
 set pairs_y [on_grid [expr {$upper_y + $tile_height + $north_gap}] $row_height]
 
-set die_width [on_grid [expr {$east_x + $code_width + $east_column}] $site_width]
+# The east column takes whatever width the outline leaves.
 set die_height [on_grid [expr {$pairs_y + $pair_height + $north_margin}] $row_height]
+set die_width [on_grid [expr {max($east_x + $code_width + $east_column, $aspect * $die_height)}] $site_width]
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_margin_x $core_margin_y [expr {$die_width - $core_margin_x}] [expr {$die_height - $core_margin_y}]]
@@ -102,16 +103,18 @@ place_block [dict get $tiles 3] $tile_x(1) $upper_y MX
 # FEEDER PAIRS
 # SRAMs 2t and 2t+1 form the pair of tile t: 2t mirrored below, 2t+1 upright above, pins facing the read registers.
 # Pairs 0 and 1 stand over the west ends of tiles 2 and 3, so the code bits of pair 0 come down the west margin
-# and those of pair 1 down the channel between tiles 2 and 3. With both pairs beside that channel, all 128 bits
-# took it and overfilled it. Both upper tiles take their code on the spine's north side, which the north pair of
-# the east strip reaches 100 um sooner and without crossing the spine, so that pair serves tile 2, the far one,
-# and the south pair serves tile 3.
+# and those of pair 1 down the channel between tiles 2 and 3; with both pairs beside that channel, all 128 bits
+# took it and overfilled it. Pair 3 stands south of the spine's east end, beside tile 1. Pair 2 stands north of
+# it but above tile 3's top and 120 um further east, so the floor beside tile 3 stays open: the SRAM buses, dumps
+# and candidates between the north-east and the spine pass there, where a 40 um channel beside tile 3 overfilled.
+# Both upper tiles take their code on the spine's north side, which the north pair reaches without crossing the
+# spine, so that pair serves tile 2, the far one, and the south pair serves tile 3.
 set pair_x(0) $tile_x(0)
 set pair_y(0) $pairs_y
 set pair_x(1) $tile_x(1)
 set pair_y(1) $pairs_y
-set pair_x(2) $east_x
-set pair_y(2) $upper_y
+set pair_x(2) [on_grid [expr {$east_x + 120.0}] $site_width]
+set pair_y(2) [on_grid [expr {$upper_y + $tile_height}] $row_height]
 set pair_x(3) $east_x
 set pair_y(3) [under_grid [expr {$lower_y + $tile_height - $pair_height - $row_height}] $row_height]
 for {set pair 0} {$pair < 4} {incr pair} {
@@ -121,9 +124,10 @@ for {set pair 0} {$pair < 4} {incr pair} {
 }
 
 # ENERGY STORE
-# Mirrored at the east end of the north-east corner, its pins face north into the energy, search and APB logic.
-set energy_x [on_grid [expr {$die_width - $core_margin_x - 20.0 - $energy_width}] $site_width]
-set energy_y [on_grid [expr {$pair_y(2) + $pair_height + 20.0}] $row_height]
+# The energy store ends the spine in the east strip, where the dumps arrive, its pins facing north into the
+# energy and search logic. Within the rows of tiles it would face a tile across open floor.
+set energy_x [under_grid [expr {$east_x + $code_width - $energy_width}] $site_width]
+set energy_y [on_grid [expr {$lower_y + $tile_height + ($spine - $energy_height) / 2}] $row_height]
 place_block [lindex [dict values $energy_srams] 0] $energy_x $energy_y MX
 
 # ROWS AND HALOS
@@ -131,20 +135,25 @@ place_block [lindex [dict values $energy_srams] 0] $energy_x $energy_y MX
 set halo 4.0
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
-# The channel between tiles 2 and 3 carries the code bits of pair 1 down to the spine, about as many wires as
-# it has tracks. It gets no rows, so the grid puts no via stacks there and no cell takes its pin access. The
-# channel between tiles 0 and 1 carries only the tile chains and keeps its rows at a quarter density.
-set channel_x0 [expr {$tile_x(0) + $tile_width}]
-set channel_x1 $tile_x(1)
-set channel_y1 [expr {$upper_y + $tile_height}]
+# The channels beside the tiles carry the code bits of pairs 1, 2 and 3 to the spine, each about as many
+# wires as it has tracks, and the tile chains up to it. They get no rows, so the grid puts no via stacks there
+# and no cell takes their pin access.
+set tile_gaps {}
+foreach row_y [list $lower_y $upper_y] {
+    set top [expr {$row_y + $tile_height}]
+    lappend tile_gaps [list [expr {$tile_x(0) + $tile_width}] $row_y $tile_x(1) $top]
+    lappend tile_gaps [list [expr {$tile_x(1) + $tile_width}] $row_y $east_x $top]
+}
 foreach row [[block] getRows] {
     set box [$row getBBox]
-    if {[um [$box xMin]] >= $channel_x0 && [um [$box xMax]] <= $channel_x1 &&
-        [um [$box yMin]] >= $upper_y && [um [$box yMax]] <= $channel_y1} {
-        odb::dbRow_destroy $row
+    foreach gap $tile_gaps {
+        lassign $gap x0 y0 x1 y1
+        if {[um [$box xMin]] >= $x0 && [um [$box xMax]] <= $x1 && [um [$box yMin]] >= $y0 && [um [$box yMax]] <= $y1} {
+            odb::dbRow_destroy $row
+            break
+        }
     }
 }
-create_blockage -region [list $channel_x0 $lower_y $tile_x(1) [expr {$lower_y + $tile_height}]] -max_density 25
 
 # PINS
 proc port_names {patterns} {
@@ -153,7 +162,7 @@ proc port_names {patterns} {
 set spine_low [expr {$lower_y + $tile_height}]
 set_io_pin_constraint -region "left:[expr {$spine_low + 10}]-[expr {$upper_y - 10}]" \
     -pin_names [port_names {trk_* core_clk core_rst_n}]
-set_io_pin_constraint -region "top:[expr {$east_x + 20}]-[expr {$die_width - 20}]" \
+set_io_pin_constraint -region "top:[expr {$pair_x(2) + $code_width + 20}]-[expr {$die_width - 20}]" \
     -pin_names [port_names {apb_* irq}]
 # Tile chains rise to the spine through the channel between tiles 0 and 1.
 set tile_chains {}
