@@ -76,17 +76,76 @@ $(eval $(call stage,lcr_tile,5_stitch,flow/lcr_tile/scan_stitch.tcl,$(TILE)/4_se
 $(eval $(call stage,lcr_tile,6_global_place,flow/lcr_tile/global_place.tcl,$(TILE)/5_stitch.odb,$(TILE_SDC),,))
 $(eval $(call stage,lcr_tile,7_repair,flow/lcr_tile/repair.tcl,$(TILE)/6_global_place.odb,$(TILE_SDC),,))
 $(eval $(call stage,lcr_tile,8_detail_place,flow/lcr_tile/detail_place.tcl,$(TILE)/7_repair.odb,$(TILE_SDC),,))
+$(eval $(call stage,lcr_tile,9_clock_tree,flow/lcr_tile/clock_tree.tcl,$(TILE)/8_detail_place.odb,$(TILE_SDC),,))
+$(eval $(call stage,lcr_tile,10_global_route,flow/lcr_tile/global_route.tcl,$(TILE)/9_clock_tree.odb,$(TILE_SDC),,))
+$(eval $(call stage,lcr_tile,11_detail_route,flow/lcr_tile/detail_route.tcl,$(TILE)/10_global_route.odb,$(TILE_SDC),,))
+$(eval $(call stage,lcr_tile,final,flow/lcr_tile/final.tcl,$(TILE)/11_detail_route.odb,$(TILE_SDC),,))
 
-.PHONY: tile-synth tile-floorplan tile-global-place tile-place
+# From the clock tree on, the stages read the fast corner too.
+FAST_LIB = $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+TYP_LIB  = $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+TILE_CORNER_STAGES = 9_clock_tree 10_global_route 11_detail_route final
+$(TILE_CORNER_STAGES:%=$(TILE)/%.stamp): flow/lcr_tile/corners.tcl $(FAST_LIB)
+$(TILE_CORNER_STAGES:%=$(TILE)/%.odb): export FAST_LIBS = $(FAST_LIB)
+
+.PHONY: tile-synth tile-floorplan tile-global-place tile-place tile-clock-tree tile-global-route tile-route tile-final
 tile-synth: $(TILE)/synth.v
 tile-floorplan: $(TILE)/1_floorplan.odb
 tile-global-place: $(TILE)/6_global_place.odb
 tile-place: $(TILE)/8_detail_place.odb
+tile-clock-tree: $(TILE)/9_clock_tree.odb
+tile-global-route: $(TILE)/10_global_route.odb
+tile-route: $(TILE)/11_detail_route.odb
+tile-final: $(TILE)/final.odb
 
-# PICTURE
-$(TILE)/8_detail_place.png: $(TILE)/8_detail_place.odb flow/lcr_tile/picture.tcl
-	LEVEL=lcr_tile STAGE_DIR=$(TILE) $(VIEW_RUN) flow/lcr_tile/picture.tcl > $(TILE)/picture.log 2>&1 \
-	|| { tail -20 $(TILE)/picture.log; false; }
+# PICTURES
+$(TILE)/8_detail_place.png $(TILE)/final.png: $(TILE)/%.png: $(TILE)/%.odb flow/lcr_tile/picture.tcl
+	LEVEL=lcr_tile STAGE_DIR=$(TILE) PICTURE_STAGE=$* PICTURE_WIDTH=1000 \
+	$(VIEW_RUN) flow/lcr_tile/picture.tcl > $(TILE)/picture.log 2>&1 || { tail -20 $(TILE)/picture.log; false; }
+
+# The routed tile's picture is kept in the documents, cut to 64 colours to stay small.
+doc/pictures/lcr_tile.png: $(TILE)/final.png
+	mkdir -p $(@D)
+	convert $< -colors 64 $@
+
+# GDS
+# The routed DEF takes the kit's drawn cells in KLayout, with the platform's layer map.
+PYTHON_EXE ?= python3
+$(TILE)/final.gds: $(TILE)/final.odb flow/lcr_tile/gds.py
+	$(PYTHON_EXE) flow/lcr_tile/gds.py --def $(TILE)/final.def --tech $(PLATFORM_DIR)/sg13g2.lyt \
+	--lef $(TECH_LEF) --lef $(CELL_LEF) --cells $(KIT_LIBS)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	--top lcr_tile -o $@ > $(TILE)/gds.log 2>&1 || { tail -20 $(TILE)/gds.log; false; }
+
+# HAND-OFF VIEWS
+# The views' constraints drop the driving cells, which the timing model would count into every arc,
+# and the case analysis, so that the model keeps the scan arcs for the top's shift mode.
+TILE_VIEWS = $(TILE)/views
+VIEW_LIB_slow = $(SLOW_LIB)
+VIEW_LIB_typ  = $(TYP_LIB)
+VIEW_LIB_fast = $(FAST_LIB)
+
+$(TILE_VIEWS)/lcr_tile_views.sdc: $(TILE_SDC)
+	mkdir -p $(@D)
+	grep -v -e '^set_driving_cell' -e '^set_case_analysis' $< > $@
+
+$(TILE_VIEWS)/lcr_tile_%.lib: $(TILE)/final.odb $(TILE_VIEWS)/lcr_tile_views.sdc flow/lcr_tile/views.tcl flow/common.tcl
+	LEVEL=lcr_tile STAGE_DIR=$(TILE) FLOW_SDC=$(TILE_VIEWS)/lcr_tile_views.sdc SLOW_LIBS= MACRO_LEFS= \
+	VIEW_CORNER=$* VIEW_LIB=$(VIEW_LIB_$*) \
+	$(PNR_RUN) -log $(TILE_VIEWS)/$*.log flow/lcr_tile/views.tcl > /dev/null || { tail -30 $(TILE_VIEWS)/$*.log; false; }
+
+$(TILE_VIEWS)/lcr_tile.lef: $(TILE_VIEWS)/lcr_tile_typ.lib flow/lcr_tile/abstract.py
+	python3 flow/lcr_tile/abstract.py $(TILE_VIEWS)/lcr_tile_abstract.lef -o $@
+
+$(TILE_VIEWS)/lcr_tile.v: $(TILE)/final.odb
+	cp $(TILE)/final.v $@
+
+TILE_HANDOFF = $(TILE)/final.gds $(TILE_VIEWS)/lcr_tile.lef $(TILE_VIEWS)/lcr_tile.v \
+	$(foreach corner,slow typ fast,$(TILE_VIEWS)/lcr_tile_$(corner).lib)
+
+.PHONY: tile-gds tile-views tile-picture-final
+tile-gds: $(TILE)/final.gds
+tile-picture-final: doc/pictures/lcr_tile.png
+tile-views: $(TILE_HANDOFF)
 
 # CHECKS
 # Equivalence of the netlist that global placement leaves, scan chains included, with the RTL.

@@ -1,7 +1,8 @@
 source flow/common.tcl
 
-# PLACED TILE
+# PLACED OR ROUTED TILE
+set stage $::env(PICTURE_STAGE)
 read_lef $::env(TECH_LEF)
 read_lef $::env(CELL_LEF)
-read_def $stage_dir/8_detail_place.def
-save_image -width 1000 $stage_dir/8_detail_place.png
+read_def $stage_dir/$stage.def
+save_image -width $::env(PICTURE_WIDTH) $stage_dir/$stage.png

@@ -1,0 +1,38 @@
+source flow/common.tcl
+
+# CORNERS
+# From the clock tree on, every stage times the slow corner and the fast one together, so that
+# setup and hold are repaired in one session.
+proc load_corners {name {tree_built 1}} {
+    define_corners slow fast
+    read_lef $::env(TECH_LEF)
+    read_lef $::env(CELL_LEF)
+    foreach lib $::env(SLOW_LIBS) { read_liberty -corner slow $lib }
+    foreach lib $::env(FAST_LIBS) { read_liberty -corner fast $lib }
+    read_db $::stage_dir/$name.odb
+    set ::clock_tree_built $tree_built
+    read_constraints
+}
+
+# Hold is the same check in scan shift as in functional use, so the case analysis on the scan
+# controls is lifted while hold is repaired or reported, and the chains get their hold cells too.
+# Shift setup (20 ns of 40 ns) is left to sign-off.
+proc with_scan_shift {script} {
+    unset_case_analysis [get_ports scan_en]
+    unset_case_analysis [get_ports scan_mode]
+    uplevel 1 $script
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports scan_mode]
+}
+
+proc report_hold_summary {name} {
+    set file $::stage_dir/$name.timing.rpt
+    with_scan_shift {
+        set wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
+        foreach corner {slow fast} {
+            tee -append -file $file [list report_checks -path_delay min -corner $corner -format slack_only]
+        }
+        tee -append -file $file { report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 3 }
+    }
+    puts [format "%s: hold WNS %.3f ns" $name $wns]
+}
