@@ -30,13 +30,13 @@ proc under_grid {value step} {
 # FLOORPLAN
 set west_margin 40.0      ;# tracking flops and the code bits of pair 0
 set channel 40.0          ;# beside every tile, to the next tile or to the east strip
-set spine 120.0           ;# 256 code bits, dumps and candidates run along it
+set spine 140.0           ;# 256 code bits, dumps and candidates run along it
 set south_margin 20.0
 set north_gap 20.0        ;# upper tiles to pairs 0 and 1
 set north_margin 20.0
 set east_column 155.0     ;# least width east of pairs 2 and 3, for the APB slave under its pins
 set aspect 2.0            ;# die width over height
-set pair_channel 75.0     ;# read registers and shared SRAM buses between the pin edges of a pair
+set pair_channel 90.0     ;# read registers and shared SRAM buses between the pin edges of a pair
 set core_margin_x 9.6
 set core_margin_y 7.56
 

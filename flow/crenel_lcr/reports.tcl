@@ -17,13 +17,14 @@ proc report_data_flow_paths {file} {
     set energy_srams [instances_of RM_IHPSG13_1P_256x32*]
     set tiles [instances_of lcr_tile]
     report_paths $file "feeder SRAM read" -from $code_srams
-    report_paths $file "spine registers" -to [get_cells u_bcast.*]
+    report_paths $file "code select to the spine" -to [get_cells u_bcast.spine_code*]
+    report_paths $file "spine to the tile-side registers" -from [get_cells u_bcast.spine_*]
     report_paths $file "spine to the tiles" -to [get_pins -of_objects $tiles -filter "direction == input"]
     report_paths $file "dump from the tiles" -from [get_pins -of_objects $tiles -filter "direction == output"]
     report_paths $file "tracking inputs" -from [get_ports trk_*]
     report_paths $file "tracking outputs" -to [get_ports trk_*]
     report_paths $file "energy read" -from $energy_srams
-    report_paths $file "energy write" -to $energy_srams
+    report_paths $file "energy add and write" -from [get_cells u_energy.read_data*]
     report_paths $file "APB to core crossing" -from [get_clocks apb_clk] -to [get_clocks core_clk]
     report_paths $file "core to APB crossing" -from [get_clocks core_clk] -to [get_clocks apb_clk]
     report_paths $file "APB ports" -through [get_ports apb_*]
