@@ -185,4 +185,26 @@ check_macros
 # SCAN FLOPS
 replace_scan_flops scan_en
 
+# TRACKING REGISTERS
+# The tracking budget leaves 2.78 ns inside the block, so the registers on the trk_* ports are held to the
+# west end of the spine, beside their pins. This follows the scan swap, which rebuilds every flop.
+set dbu_per_um [[ord::get_db] getDbuPerMicron]
+set tracking [odb::dbRegion_create [block] tracking]
+odb::dbBox_create $tracking [expr {round($core_margin_x * $dbu_per_um)}] \
+    [expr {round(($spine_low + $halo) * $dbu_per_um)}] \
+    [expr {round(($core_margin_x + 100.0) * $dbu_per_um)}] [expr {round(($upper_y - $halo) * $dbu_per_um)}]
+set tracking_inputs [get_ports {trk_sample[*] trk_sample_valid trk_chip_strobe trk_epoch_strobe}]
+set tracking_outputs [get_ports {trk_phase[*] trk_phase_valid trk_lock}]
+set port_registers [concat \
+    [get_fanout -from $tracking_inputs -endpoints_only -only_cells] \
+    [get_fanin -to $tracking_outputs -startpoints_only -only_cells]]
+set held 0
+foreach cell $port_registers {
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ni [dict values $scan_twins]} continue
+    $tracking addInst $inst
+    incr held
+}
+puts "tracking registers held at the west pins: $held"
+
 save_stage 1_floorplan
