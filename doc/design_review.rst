@@ -67,7 +67,7 @@ The plan was read against the requirements before any design work. Each finding 
    * - 11
      - The tile was drawn 440 x 880 um (width to height 0.5) while the requirement gives 2:1, and the top was drawn at 1.96, so one level failed its aspect target under either reading.
      - medium
-     - Width to height throughout. The tiles are wide (about 880 x 440 um) with their pins on the long north edge, in two rows around a 100 um spine with the upper row mirrored (MX). The top is about 2,900 x 1,480 um.
+     - Width to height throughout. The tiles are wide (about 880 x 440 um planned, 983.5 x 491.4 um at five lanes) with their pins on the long north edge, in two rows around the spine with the upper row mirrored (MX). The top follows at 2:1 (3,334 x 1,667 um as placed).
      - floorplan check script in CI on the placed tile (2:1 outline, pins on the north edge), planned: the same check on the placed top
    * - 12
      - A run aborted within the first chip pair of a period left pair 0 of the old table in the feeder's read register. After a new table (or a BIST) and a start, the first four samples of period 0 matched the tag and were correlated with the old code, and the energies differed from the model.

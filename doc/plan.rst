@@ -277,47 +277,47 @@ Tile
 * The tile is a wide rectangle, 2:1, with every pin on its long north edge, toward the spine.
 * Core area is the placed scan netlist's cell area divided by 0.52. We planned 200,000 um2 of cells at four lanes, which gives 384,600 um2, about 880 x 440 um.
 * At five lanes the trial synthesis has 209,600 um2 of cells and 1,748 flops (see "Sizes"). Scan flops add about 14.5 um2 each, 25,400 um2 in all, and the core then needs about 451,800 um2, about 950 x 475 um.
+* The tile's floorplan stage measures the scan netlist (234,072 um2, 1,747 flops) and makes the core 952.8 x 476.3 um, inside a die of 983.5 x 491.4 um.
 * The pins lie along the north edge, with ``bc_code`` spread in entry order over the columns that use it. The window, lane control and dump sit under the pins, and the register file below them as bit-sliced columns with the lane adders across the middle.
 * The register file is wire-bound, which is why the utilization is only 52%.
 
 Top
 ~~~
 
-The top is about 2,900 x 1,480 um with four-lane tiles, and 2,900 x 1,560 um with the five-lane tiles that we build. The four tiles stand in two rows of two in the south-west, around a spine 100 um high that runs east-west from the tracking pins on the west edge into the east strip. Tiles 0 and 1 are placed in R0 below the spine, and tiles 2 and 3 in MX above it. All four pin edges then face the spine.
+The four tiles stand in two rows of two in the south-west, around the spine that runs east-west from the tracking pins on the west edge into the east strip. Tiles 0 and 1 are placed in R0 below the spine, and tiles 2 and 3 in MX above it. All four pin edges then face the spine. The die follows the stack of blocks at 2:1, and comes to 3,334.1 x 1,667.0 um.
 
-The height of the west part adds up as follows.
+=====================================  ==========
+item (south to north)                  height
+=====================================  ==========
+south margin, scan and BIST pins       20 um
+tiles 0 and 1                          491.4 um
+spine                                  140 um
+tiles 2 and 3                          491.4 um
+gap to the feeder pairs                20 um
+feeder pairs 0 and 1                   472.7 um
+north margin                           20 um
+total, on the row grid with margins    1,667.0 um
+=====================================  ==========
 
-==================================  ============  ============
-item                                four lanes    five lanes
-==================================  ============  ============
-south margin, scan and BIST pins    20 um         20 um
-tiles 0 and 1                       440 um        475 um
-spine                               100 um        100 um
-tiles 2 and 3                       440 um        475 um
-channel                             20 um         20 um
-feeder pairs 0 and 1                443 um        443 um
-north margin                        20 um         20 um
-total                               1,483 um      1,553 um
-==================================  ============  ============
+Across, the west margin (40 um), two tiles with a 40 um channel between them and a 40 um channel to the east strip take 2,087 um. A feeder pair (784.5 um) and a column of at least 155 um for the APB slave under its pins bring the width to 3,027 um, and the 2:1 outline to 3,334 um.
 
-Across, the west margin (20 um), two tiles with a 40 um channel between them and a 40 um channel to the east strip take 1,820 um with four-lane tiles and 2,000 um with five-lane ones. That leaves about 1,080 um or 900 um for the east strip, which needs 784 um for a feeder pair.
+* A feeder pair is one 512x64 SRAM in MX under one in R0, with their pin edges facing a 90 um channel that holds their read registers and the SRAM input buses that all eight SRAMs share. A pair is 784.5 x 472.7 um.
+* Pairs 0 and 1 stand over the west ends of tiles 2 and 3. The code bits of pair 0 come down the west margin and those of pair 1 down the channel between tiles 2 and 3.
+* Pair 3 stands south of the spine's east end, beside tile 1. Pair 2 stands above the top of tile 3 and 120 um further east, so the SRAM buses, dumps and candidates between the north-east and the spine cross open floor.
+* The energy store ends the spine in the east strip, where the dumps arrive, with its pins facing north into the energy and search logic.
+* The tracking pins, ``core_clk`` and ``core_rst_n`` are on the west edge at the spine. The APB pins and ``irq`` are on the north edge east of pair 2. The tile chains leave the south edge below the channel between tiles 0 and 1, and the top's chains and the BIST pins leave it in the east.
+* Every channel beside a tile is at most 40 um wide and has no rows, so no cell or grid via stack takes its tracks. Macros keep a 4 um halo.
+* No top signal crosses a tile or an SRAM. The tiles block Metal1 to Metal5, and the grid stage closes Metal2 to Metal5 over every SRAM but for a 3 um strip along its pin edge.
 
-* A feeder pair is one 512x64 SRAM in R0 over one in MX, with their pin edges facing a 60 um channel that holds their read registers, 784 x 443 um in all.
-* Pairs 0 and 1 stand side by side north of the upper tiles. Their code bits reach the spine through the channel between tiles 2 and 3 and through the west margin.
-* Pairs 2 and 3 stand in the east strip, one south and one north of the spine's east end.
-* The energy store, search and the APB slave fill the north-east corner, under the APB pins.
-* The tracking pins and ``core_clk`` are on the west edge at the spine, the APB pins and ``irq`` on the north edge, and the scan and BIST pins on the south edge.
-* Channels between tiles and between a tile and an SRAM are at most 40 um.
-* No top signal crosses a tile or an SRAM. Both block Metal1 to Metal4, and the tiles block Metal5 too.
+The first plan had a 100 um spine, 60 um pair channels, pairs 0 and 1 side by side and the energy store in the north-east corner, in a die of about 2,900 x 1,480 um at four lanes. Global routing after placement of the top found the pair channels, the spine, the channel between tiles 2 and 3 and the gap beside tile 3 over capacity, 33,580 tracks in all. The arrangement above leaves 33 tracks over (run record crenel_lcr-02, which did not run detailed routing).
 
 Layers and power grid
 ~~~~~~~~~~~~~~~~~~~~~
 
-* Tile signals use Metal1 to Metal5. The tile's grid has Metal1 rails and straps on TopMetal1, and its supply pins are on TopMetal1.
-* Top signals use Metal1 to Metal5. The top's grid uses Metal5, which crosses the SRAMs' Metal4 supply pins, TopMetal1 and TopMetal2, and joins the tiles' TopMetal1 pins from TopMetal2.
+* Tile signals use Metal1 to Metal5. The tile's grid has Metal1 rails, Metal5 straps (1.6 um at a 75.6 um pitch) and TopMetal1 straps (4 um at 50.4 um), which are also its supply pins.
+* Top signals use Metal1 to Metal5. The top's grid has Metal1 rails, TopMetal1 straps (4 um at 75.6 um) and TopMetal2 straps (10 um at 100 um), and Metal5 straps over the SRAMs (4 um at 24 um) that cross their Metal4 supply pins. It joins the tiles' TopMetal1 pins from TopMetal2.
 * The static IR drop limit of 2% per rail is shared out, 1% inside the tile and 1% in the top, since the drops add.
-* TopMetal2 lines wider than 5 um keep 5 um from a neighbour wherever they run side by side for more than 50 um, in straps and rings too.
-* The strap pitch is set by the first IR analysis of each level.
+* TopMetal2 lines wider than 5 um keep 5 um from a neighbour wherever they run side by side for more than 50 um, in straps and rings too. The top's TopMetal2 straps of the two nets stand 40 um apart.
 
 Sizes
 -----
