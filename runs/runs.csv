@@ -3,3 +3,9 @@ lcr_tile-01,lcr_tile,power grid,,,,,,,,f523597,Metal5 strap offset taken as an e
 lcr_tile-02,lcr_tile,synthesis,0.04,,,,,208510,14985,a162cdc,synthesis estimate of the layout; 1747 registers and 64 clock gates
 lcr_tile-02,lcr_tile,detailed placement,-3.642,-1391.5,,,,260800,17914,a162cdc,setup repair line removed; register-file read tree on long wires
 lcr_tile-02,lcr_tile,detailed placement,0.968,0.000,,,,254912,17238,a162cdc,with setup repair at placement; ideal clocks
+crenel_lcr-01,crenel_lcr,power grid,,,,,,,,7de7a7a,black-box netlist; SRAM grids empty (PDN-0233) while Metal5 obstructions came before pdngen; now made after it
+crenel_lcr-02,crenel_lcr,detailed placement,0.121,0.000,,33580,,422258,25305,7de7a7a,floorplan as planned (run A); overflow in tracks over capacity after global route
+crenel_lcr-02,crenel_lcr,detailed placement,0.333,0.000,,897,,411176,24262,64c5630,run B: 90 um pair channels and 140 um spine; its 120 um gap beside tiles 1 and 3 fails the channel check
+crenel_lcr-02,crenel_lcr,detailed placement,0.197,0.000,,916,,440268,25196,4fed2ab,run C: gaps beside tiles 40 um without rows; pair 2 above tile 3; 75 um channels and 120 um spine
+crenel_lcr-02,crenel_lcr,detailed placement,0.234,0.000,,33,,437956,24970,0037a2b,run D: run C with 90 um channels and 140 um spine
+crenel_lcr-03,crenel_lcr,detailed placement,0.178,0.000,,27,,442360,25286,2a8a9d0,tracking port registers held at the west pins; ideal clocks; tile views from its own flow
