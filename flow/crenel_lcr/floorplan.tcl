@@ -37,6 +37,7 @@ set north_margin 20.0
 set east_column 155.0     ;# least width east of pairs 2 and 3, for the APB slave under its pins
 set aspect 2.0            ;# die width over height
 set pair_channel 90.0     ;# read registers and shared SRAM buses between the pin edges of a pair
+set north_pair_shift 120.0 ;# pair 2 east of the strip's west edge, opening the floor past tile 3
 set core_margin_x 9.6
 set core_margin_y 7.56
 
@@ -54,7 +55,7 @@ set die_width [on_grid [expr {max($east_x + $code_width + $east_column, $aspect 
 initialize_floorplan -site CoreSite \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_margin_x $core_margin_y [expr {$die_width - $core_margin_x}] [expr {$die_height - $core_margin_y}]]
-puts "die $die_width x $die_height um"
+puts [format "die %.2f x %.2f um" $die_width $die_height]
 
 # TRACKS
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
@@ -113,7 +114,7 @@ set pair_x(0) $tile_x(0)
 set pair_y(0) $pairs_y
 set pair_x(1) $tile_x(1)
 set pair_y(1) $pairs_y
-set pair_x(2) [on_grid [expr {$east_x + 120.0}] $site_width]
+set pair_x(2) [on_grid [expr {$east_x + $north_pair_shift}] $site_width]
 set pair_y(2) [on_grid [expr {$upper_y + $tile_height}] $row_height]
 set pair_x(3) $east_x
 set pair_y(3) [under_grid [expr {$lower_y + $tile_height - $pair_height - $row_height}] $row_height]
