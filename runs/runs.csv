@@ -9,3 +9,4 @@ crenel_lcr-02,crenel_lcr,detailed placement,0.333,0.000,,897,,411176,24262,64c56
 crenel_lcr-02,crenel_lcr,detailed placement,0.197,0.000,,916,,440268,25196,4fed2ab,run C: gaps beside tiles 40 um without rows; pair 2 above tile 3; 75 um channels and 120 um spine
 crenel_lcr-02,crenel_lcr,detailed placement,0.234,0.000,,33,,437956,24970,0037a2b,run D: run C with 90 um channels and 140 um spine
 crenel_lcr-03,crenel_lcr,detailed placement,0.178,0.000,,27,,442360,25286,2a8a9d0,tracking port registers held at the west pins; ideal clocks; tile views from its own flow
+crenel_lcr-04,crenel_lcr,detailed placement,-3.197,-138.067,,48946,,,,e6a5191,regions holding the SRAM read registers at their pins; not kept
