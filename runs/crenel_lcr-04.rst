@@ -17,6 +17,6 @@ global route, tracks over capacity              27              48,946
 ==============================================  ==============  ==================
 
 The read registers sat in their channels, but the multiplexer ahead of each register and the
-logic it feeds did not follow, and the placer kept other cells out of the regions, so the channel
-wires grew instead of shrinking. We dropped the regions. The region for the 17 tracking registers
+logic it feeds did not follow, so the wires around the channels grew instead of shrinking. We did
+not check whether the placer also kept other cells out of the regions. We dropped the regions. The region for the 17 tracking registers
 stays, since their logic is a single buffer at the pin.
