@@ -7,27 +7,29 @@ TOP_SRAMS     = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 TOP_SRAM_LIBS = $(foreach sram,$(TOP_SRAMS),$(SRAM_VIEWS)/lib/$(sram)_slow_1p08V_125C.lib)
 TOP_SRAM_LEFS = $(foreach sram,$(TOP_SRAMS),$(SRAM_VIEWS)/lef/$(sram).lef)
 
-# The tile's own abstract and timing view once its flow writes them, else a stand-in made from its
-# floorplan with no timing view.
-TILE_VIEW_LEF = $(BUILD)/lcr_tile/views/lcr_tile.lef
-TILE_VIEW_LIB = $(BUILD)/lcr_tile/views/lcr_tile_slow.lib
-ifneq ($(wildcard $(TILE_VIEW_LEF)),)
-TOP_TILE_LEF = $(TILE_VIEW_LEF)
+# TILE_VIEW=final takes the tile's own abstract and slow timing view, and builds the tile through them
+# where they are missing or stale. TILE_VIEW=stand-in takes a LEF made from the tile's floorplan, with no
+# timing view, so the top can be placed before the tile is through. Without a setting, the final views
+# are taken where they exist.
+TILE_VIEW ?= $(if $(wildcard $(TILE_VIEWS)/lcr_tile.lef),final,stand-in)
+ifeq ($(TILE_VIEW),final)
+TOP_TILE_LEF = $(TILE_VIEWS)/lcr_tile.lef
+TOP_TILE_LIB = $(TILE_VIEWS)/lcr_tile_slow.lib
 else
 TOP_TILE_LEF = $(TOP)/lcr_tile_stand_in.lef
+TOP_TILE_LIB =
 endif
-TOP_TILE_LIB = $(wildcard $(TILE_VIEW_LIB))
 
 TOP_LIBS = $(TOP_SRAM_LIBS) $(TOP_TILE_LIB)
 TOP_LEFS = $(TOP_SRAM_LEFS) $(TOP_TILE_LEF)
 
 # The stand-in follows the tile's floorplan and grid where its flow has run that far, and never starts
-# that flow itself.
-TILE_GRID_DEF = $(wildcard $(BUILD)/lcr_tile/3_power.def)
-
-$(TOP)/lcr_tile_stand_in.lef: flow/crenel_lcr/tile_stand_in.py doc/interface.rst $(TILE_GRID_DEF)
+# that flow itself. It is made on every call and replaced only when its content changes.
+$(TOP)/lcr_tile_stand_in.lef: flow/crenel_lcr/tile_stand_in.py doc/interface.rst FORCE
 	mkdir -p $(@D)
-	python3 flow/crenel_lcr/tile_stand_in.py $(if $(TILE_GRID_DEF),--def $(TILE_GRID_DEF)) -o $@
+	python3 flow/crenel_lcr/tile_stand_in.py \
+	$(if $(wildcard $(TILE)/3_power.def),--def $(TILE)/3_power.def) -o $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # SYNTHESIS
 $(eval $(call synthesis,crenel_lcr,$(TOP_DESIGN),$(TOP_SDC),lcr_tile,$(TOP_LIBS),$(TOP_SRAM_LEFS)))
