@@ -34,10 +34,11 @@ What filled up, in the order we found it:
 * The pair channels and the spine. Each pair channel carries the read registers and the SRAM
   input buses that all eight SRAMs share (write data twice over, byte mask, address, BIST), along
   the channel, and the spine carries 256 code bits, the dumps and the candidates. At 60 and 100 um
-  both overflowed horizontally. 90 and 140 um cleared them, and 75 and 120 um (run C) left
-  300 to 900 tracks over.
-* The channel between tiles 2 and 3. The code bits of pairs 0 and 1 (128 wires, 137 nets cut at
-  its middle in run A's successor) all took it, against about 120 tracks. Pair 0 now stands over
+  both overflowed horizontally. 90 and 140 um cleared them. At 75 and 120 um (run C) the 916 tracks
+  over lay in pair 1's channel and at the spine's east end.
+* The channel between tiles 2 and 3. The code bits of pairs 0 and 1 (128 wires) all took it, against
+  about 120 tracks: in a trial between runs A and B, a cut across its middle met 137 nets, 45 of
+  them ``u_bcast.spine_code`` and most of the rest buffered copies of it. Pair 0 now stands over
   tile 2's west end, so its bits come down the west margin, and the channels beside the tiles
   have no rows, so no grid via stacks and no cells take their tracks.
 * The gap between tile 3 and pair 2. With pair 2 beside tile 3, the SRAM buses, dumps and
