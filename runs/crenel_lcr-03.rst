@@ -68,7 +68,11 @@ static drop, VDD / VSS                       0.39% / 0.47% of 1.08 V
 floorplan check (scripts/check_floorplan.py) pass, 10 of 10
 TopMetal2 spacing (scripts/check_tm2_spacing.py)  pass
 ``signoff run --early`` on the placed DEF    constrained and exceptions pass; sdc fails
+scan chains (scripts/check_scan_chains.py)   pass: 29 chains traced, 782 shift cycles simulated
 ===========================================  ===========================================
+
+The scan check read the placed netlist (``7_detail_place.v``) with the tile's netlist from its views,
+traced 10,178 flops into 29 chains and shifted a pattern through all of them in the simulator.
 
 The static drop is the grid's own analysis with the tool's default activity, fed at the TopMetal2
 straps, with the top's cells and SRAMs only: the tiles' current enters at their TopMetal1 pins and
