@@ -19,15 +19,15 @@ built and both nets were joined.
 
 Fix: the obstructions are made in the grid stage, after ``pdngen``.
 
-=================================================  ================  ===============
-item                                               obstruction first  grid first
-=================================================  ================  ===============
-SRAM grids                                         empty, PDN-0233   built
-Metal5 straps over the SRAMs (4 um, 24 um pitch)   0                 138
-Metal4 to Metal5 vias on the SRAM supply columns   0                 8,808
-TopMetal1 to TopMetal2 vias on the tile pins       not reached       270
-``check_power_grid`` VDD and VSS                   not reached       all shapes joined
-=================================================  ================  ===============
+================================================  =================  =================
+item                                              obstruction first  grid first
+================================================  =================  =================
+SRAM grids                                        empty, PDN-0233    built
+Metal5 straps over the SRAMs (4 um, 24 um pitch)  0                  138
+Metal4 to Metal5 vias on the SRAM supply columns  0                  8,808
+TopMetal1 to TopMetal2 vias on the tile pins      not reached        270
+``check_power_grid`` VDD and VSS                  not reached        all shapes joined
+================================================  =================  =================
 
 The TopMetal2 straps are 10 um wide at a 100 um pitch, so straps of the two nets stand 40 um apart
 and the 5 um rule for lines wider than 5 um holds with room. The static drop on that scratch

@@ -1,5 +1,5 @@
 crenel_lcr-03: top placed against the tile's views
-=================================================
+==================================================
 
 Run at commit 2a8a9d0 with ``make top-picture`` (eight threads): the top synthesized from the RTL
 of 13:50 with ``lcr_tile`` as a black box (15,329 cells, 3,190 registers), then floorplan, grid,
@@ -34,22 +34,22 @@ beside their pins. The region is made after the scan swap, which rebuilds every 
 After
 -----
 
-=============================================  ==============  ==============
-worst setup slack (ns)                         before          after
-=============================================  ==============  ==============
-feeder SRAM read to its read register          +0.234          +0.178
-code select to the spine registers             +1.447          +1.981
-spine to the tile-side registers               +1.817          +1.527
-top to the tile pins                           +0.999          +1.215
-tile pins to the top (dumps, credits)          +1.049          +0.951
-tracking inputs                                +0.966          +2.142
-tracking outputs                               +0.521          +2.002
-energy SRAM read                               +2.326          +2.287
-energy read data through the add to its write  +1.019          +1.247
-APB to core crossing (8.695 ns bound)          +1.379          +1.381
-core to APB crossing (8.695 ns bound)          +7.110          +7.005
-setup WNS / TNS                                +0.234 / 0      +0.178 / 0
-=============================================  ==============  ==============
+=============================================  ==========  ==========
+worst setup slack (ns)                         before      after
+=============================================  ==========  ==========
+feeder SRAM read to its read register          +0.234      +0.178
+code select to the spine registers             +1.447      +1.981
+spine to the tile-side registers               +1.817      +1.527
+top to the tile pins                           +0.999      +1.215
+tile pins to the top (dumps, credits)          +1.049      +0.951
+tracking inputs                                +0.966      +2.142
+tracking outputs                               +0.521      +2.002
+energy SRAM read                               +2.326      +2.287
+energy read data through the add to its write  +1.019      +1.247
+APB to core crossing (8.695 ns bound)          +1.379      +1.381
+core to APB crossing (8.695 ns bound)          +7.110      +7.005
+setup WNS / TNS                                +0.234 / 0  +0.178 / 0
+=============================================  ==========  ==========
 
 The worst path is the read of code SRAM 0: 6.77 ns of access to ``A_DOUT[22]``, then 1.1 ns of
 buffers and a multiplexer before ``u_feeder.read_data[22]``, whose register stands away from the
@@ -58,18 +58,18 @@ SRAM pins because its loads (the code select and the table read) pull it. The pl
 
 Other figures of the same run:
 
-===========================================  ===========================================
-figure                                       value
-===========================================  ===========================================
-standard cells, area                         25,286 cells, 442,360 um2
-buffers added by timing-driven placement     8,998 (the scan-stitched netlist had 15,316 cells)
-global route after detailed placement        13 gcell edges over capacity, by 27 tracks
-static drop, VDD / VSS                       0.39% / 0.47% of 1.08 V
-floorplan check (scripts/check_floorplan.py) pass, 10 of 10
+================================================  ==================================================
+figure                                            value
+================================================  ==================================================
+standard cells, area                              25,286 cells, 442,360 um2
+buffers added by timing-driven placement          8,998 (the scan-stitched netlist had 15,316 cells)
+global route after detailed placement             13 gcell edges over capacity, by 27 tracks
+static drop, VDD / VSS                            0.39% / 0.47% of 1.08 V
+floorplan check (scripts/check_floorplan.py)      pass, 10 of 10
 TopMetal2 spacing (scripts/check_tm2_spacing.py)  pass
-``signoff run --early`` on the placed DEF    constrained and exceptions pass; sdc fails
-scan chains (scripts/check_scan_chains.py)   pass: 29 chains traced, 782 shift cycles simulated
-===========================================  ===========================================
+``signoff run --early`` on the placed DEF         constrained and exceptions pass; sdc fails
+scan chains (scripts/check_scan_chains.py)        pass: 29 chains traced, 782 shift cycles simulated
+================================================  ==================================================
 
 The scan check read the placed netlist (``7_detail_place.v``) with the tile's netlist from its views,
 traced 10,178 flops into 29 chains and shifted a pattern through all of them in the simulator.

@@ -8,13 +8,13 @@ each feeder pair (128 registers each) and a 40 um strip over the energy store's 
 was commit e6a5191 with those regions added to ``floorplan.tcl``, through ``build/crenel_lcr/exp.sh``
 with eight threads.
 
-==============================================  ==============  ==================
-figure                                          e6a5191         with the regions
-==============================================  ==============  ==================
-feeder SRAM read, worst slack (ns)              +0.178          -3.197
-APB to core crossing, worst slack (ns)          +1.381          -1.476
-global route, tracks over capacity              27              48,946
-==============================================  ==============  ==================
+======================================  =======  ================
+figure                                  e6a5191  with the regions
+======================================  =======  ================
+feeder SRAM read, worst slack (ns)      +0.178   -3.197
+APB to core crossing, worst slack (ns)  +1.381   -1.476
+global route, tracks over capacity      27       48,946
+======================================  =======  ================
 
 The read registers sat in their channels, but the multiplexer ahead of each register and the
 logic it feeds did not follow, so the wires around the channels grew instead of shrinking. We did
