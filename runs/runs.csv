@@ -10,3 +10,4 @@ crenel_lcr-02,crenel_lcr,detailed placement,0.197,0.000,,916,,440268,25196,4fed2
 crenel_lcr-02,crenel_lcr,detailed placement,0.234,0.000,,33,,437956,24970,0037a2b,run D: run C with 90 um channels and 140 um spine
 crenel_lcr-03,crenel_lcr,detailed placement,0.178,0.000,,27,,442360,25286,2a8a9d0,tracking port registers held at the west pins; ideal clocks; tile views from its own flow
 crenel_lcr-04,crenel_lcr,detailed placement,-3.197,-138.067,,48946,,,,e6a5191,regions holding the SRAM read registers at their pins; not kept
+crenel_lcr-05,crenel_lcr,detailed placement,0.014,0.000,,217,,442280,25403,75211a3,TopMetal1 straps 2.2 um at 50.4 um pitch; static drop 0.16% VDD and 0.33% VSS; lower tile row rises for the south pair

@@ -41,12 +41,13 @@ set north_pair_shift 120.0 ;# pair 2 east of the strip's west edge, opening the 
 set core_margin_x 9.6
 set core_margin_y 7.56
 
+set pair_height [expr {2 * $code_height + $pair_channel}]
 set tile_x(0) [on_grid $west_margin $site_width]
 set tile_x(1) [under_grid [expr {$tile_x(0) + $tile_width + $channel}] $site_width]
-set lower_y [on_grid $south_margin $row_height]
+# The south pair must fit under the spine beside tile 1, so a tile lower than a pair lifts the rows.
+set lower_y [on_grid [expr {max($south_margin, $core_margin_y + $south_margin + $pair_height + $row_height - $tile_height)}] $row_height]
 set upper_y [on_grid [expr {$lower_y + $tile_height + $spine}] $row_height]
 set east_x [under_grid [expr {$tile_x(1) + $tile_width + $channel}] $site_width]
-set pair_height [expr {2 * $code_height + $pair_channel}]
 set pairs_y [on_grid [expr {$upper_y + $tile_height + $north_gap}] $row_height]
 
 # The east column takes whatever width the outline leaves.
