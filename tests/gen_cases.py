@@ -1,0 +1,339 @@
+#!/usr/bin/env python3
+"""Writes the testbench's case images in tests/cases/ from the reference model.
+
+Run from the project root: python3 tests/gen_cases.py
+"""
+
+import os
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, ROOT)
+
+from model.lcr_model import (  # noqa: E402
+    PHASES,
+    CHIPS,
+    SAMPLE_MIN,
+    SAMPLE_MAX,
+    code_words,
+    long_code,
+    plant,
+    resolve,
+    tile_entry,
+)
+
+OUT = os.path.join(ROOT, "tests", "cases")
+
+# IMAGE LAYOUT, IN 32-BIT WORDS
+TAG = 0x4C435231
+HEADER = 0
+PERIOD_CHIPS = 32
+MAX_PERIODS = 64
+ENERGY = 256
+SAMPLES = 1024
+CODE = 8192
+IMAGE_WORDS = 16384
+
+TABLE_A = 1
+TABLE_B = 2
+TABLE_TIE = 3
+
+FLAG_CONFIRMED = 1
+FLAG_RESEARCH = 2
+
+
+def config_word(dwell_search, dwell_verify, ratio):
+    return (dwell_search & 0xF) | (dwell_verify & 0xF) << 4 | (ratio & 0xFF) << 8
+
+
+def result_word(result, decided=True):
+    word = result["winner"]
+    if result["confirmed"]:
+        word |= result["phase"] << 8 | 1 << 16
+    return word | (1 << 17 if decided else 0)
+
+
+def xorshift(state):
+    state ^= (state << 13) & 0xFFFFFFFF
+    state ^= state >> 17
+    state ^= (state << 5) & 0xFFFFFFFF
+    return state
+
+
+def noise_samples(chips, seed, low=SAMPLE_MIN, high=SAMPLE_MAX):
+    """Chip-ordered random samples, two a chip."""
+    state = seed
+    samples = []
+    for chip in range(chips):
+        for _ in range(2):
+            state = xorshift(state)
+            samples.append((chip, low + state % (high - low + 1)))
+    return samples
+
+
+def zero_period(chips):
+    return [(chip, 0) for chip in range(chips) for _ in range(2)]
+
+
+def mixed_periods(code, phases, amplitudes, n_periods, chips, seed, noise=1):
+    """Periods that carry several hypotheses at once, clipped to the sample range."""
+    state = seed
+    periods = []
+    for n in range(n_periods):
+        samples = []
+        for chip in range(chips):
+            for _ in range(2):
+                value = 0
+                for h, amplitude in zip(phases, amplitudes):
+                    value += -amplitude if code[(h + n) % PHASES][chip] else amplitude
+                state = xorshift(state)
+                value += state % (2 * noise + 1) - noise
+                samples.append((chip, min(max(value, SAMPLE_MIN), SAMPLE_MAX)))
+        periods.append(samples)
+    return periods
+
+
+def tie_code(code):
+    """Phases 128 to 255 are the complement of phases 0 to 127, so h and h + 128 always tie."""
+    rows = [bytes(code[p]) for p in range(128)]
+    for p in range(128):
+        rows.append(bytes(1 - bit for bit in code[p][:1023]) + b"\x00")
+    return rows
+
+
+def chips_used(periods):
+    return max(chip for period in periods for chip, _ in period) + 1
+
+
+class Case:
+    def __init__(self, name, code, table_id, dwell_search, dwell_verify, ratio):
+        self.name = name
+        self.code = code
+        self.table_id = table_id
+        self.dwell = (dwell_search, dwell_verify)
+        self.ratio = ratio
+        self.pre = []
+        self.stream = []
+        self.run_start = 0
+        self.flags = 0
+        self.expect = None
+        self.alt_ratio = 0
+        self.alt_result = 0
+        self.span = (0, 0)
+        self.notes = []
+
+    def solve(self):
+        dwell_search, dwell_verify = self.dwell
+        run = self.stream[self.run_start:]
+        self.expect = resolve(self.code, run, dwell_search, dwell_verify, self.ratio)
+        if self.expect["confirmed"]:
+            self.flags |= FLAG_CONFIRMED
+        return self.expect
+
+    def write(self):
+        for period in [self.pre] + self.stream:
+            for k, (chip, value) in enumerate(period):
+                if period is not self.pre and chip != k // 2:
+                    raise ValueError("%s: samples must be in chip order, two a chip" % self.name)
+                if not SAMPLE_MIN <= value <= SAMPLE_MAX:
+                    raise ValueError("%s: sample out of range" % self.name)
+        if len(self.stream) > MAX_PERIODS:
+            raise ValueError("%s: too many periods" % self.name)
+
+        dwell_search, dwell_verify = self.dwell
+        expect = self.expect
+        run_periods = dwell_search + dwell_verify
+        handover = self.run_start + run_periods + 1
+        if len(self.stream) <= handover:
+            raise ValueError("%s: the stream must reach the handover epoch" % self.name)
+        table_chips = max(chips_used(self.stream), 2)
+        table_chips += table_chips & 1
+        run_samples = sum(len(p) for p in self.stream[self.run_start:self.run_start + run_periods])
+
+        image = [0] * IMAGE_WORDS
+        header = [
+            TAG,
+            self.table_id,
+            table_chips,
+            config_word(dwell_search, dwell_verify, self.ratio),
+            len(self.stream),
+            len(self.pre),
+            self.run_start,
+            result_word(expect),
+            expect["phase"] if expect["confirmed"] else 0,
+            handover,
+            run_samples,
+            run_periods,
+            self.alt_ratio,
+            self.alt_result,
+            self.span[0],
+            self.span[1],
+            *expect["cands"],
+            *expect["venergy"],
+            self.flags,
+        ]
+        image[HEADER:HEADER + len(header)] = header
+        for n, period in enumerate(self.stream):
+            image[PERIOD_CHIPS + n] = len(period) // 2
+        image[ENERGY:ENERGY + PHASES] = expect["energies"]
+
+        values = [v for _, v in self.pre] + [v for p in self.stream for _, v in p]
+        if SAMPLES + (len(values) + 7) // 8 > CODE:
+            raise ValueError("%s: too many samples" % self.name)
+        for k, value in enumerate(values):
+            image[SAMPLES + k // 8] |= (value & 0xF) << (4 * (k % 8))
+
+        words = code_words(self.code)
+        for group in range(8):
+            for chip in range(table_chips):
+                image[CODE + group * table_chips + chip] = words[group * CHIPS + chip]
+
+        sections = [
+            (HEADER, PERIOD_CHIPS + len(self.stream)),
+            (ENERGY, ENERGY + PHASES),
+            (SAMPLES, SAMPLES + (len(values) + 7) // 8),
+            (CODE, CODE + 8 * table_chips),
+        ]
+        path = os.path.join(OUT, self.name + ".hex")
+        with open(path, "w") as out:
+            out.write("// Generated by tests/gen_cases.py from the reference model; do not edit.\n")
+            for line in self.notes:
+                out.write("// %s\n" % line)
+            out.write("// cands %s venergy %s winner %d confirmed %d phase %d\n" % (
+                expect["cands"], expect["venergy"], expect["winner"],
+                expect["confirmed"], expect["phase"]))
+            for first, end in sections:
+                out.write("@%04x\n" % first)
+                for word in image[first:end]:
+                    out.write("%08x\n" % word)
+
+
+def tail(code, h, n_from, count, chips, seed):
+    """Periods after the run: the decision period, the handover epoch and one more."""
+    return plant(code, (h + n_from) % PHASES, count, chips, noise_seed=seed, amplitude=2)
+
+
+def main():
+    os.makedirs(OUT, exist_ok=True)
+    code_a = long_code()
+    code_b = long_code(seed=0x2A5A5)
+    code_tie = tie_code(code_a)
+    cases = []
+
+    # SEARCH
+    case = Case("search", code_a, TABLE_A, 1, 1, 48)
+    case.pre = noise_samples(6, seed=11)
+    case.stream = plant(code_a, 77, 2, 40, noise_seed=7, amplitude=3)
+    case.stream += tail(code_a, 77, 2, 3, 24, seed=8)
+    case.notes.append("full search and handover, hypothesis 77 planted, 40-chip periods")
+    assert case.solve()["confirmed"] and case.expect["winner"] == 77
+    cases.append(case)
+
+    # DWELL
+    case = Case("dwell", code_a, TABLE_A, 3, 1, 48)
+    case.pre = noise_samples(3, seed=12)
+    case.stream = plant(code_a, 254, 4, 32, noise_seed=9, amplitude=2)
+    case.stream += tail(code_a, 254, 4, 3, 24, seed=10)
+    case.notes.append("three search periods and one verification period, hypothesis 254 planted")
+    assert case.solve()["confirmed"] and case.expect["winner"] == 254
+    cases.append(case)
+
+    # SAME TILE
+    planted = [9, 10, 26, 59]
+    case = Case("same_tile", code_a, TABLE_A, 1, 2, 20)
+    case.stream = mixed_periods(code_a, planted, [3, 2, 2, 2], 3, 64, seed=21, noise=0)
+    case.stream += tail(code_a, 9, 3, 3, 24, seed=13)
+    case.notes.append("four hypotheses planted whose verification phases all fall in tile 0")
+    case.solve()
+    assert sorted(case.expect["cands"]) == planted, case.expect["cands"]
+    for n in (1, 2):
+        assert {tile_entry((h + n) % PHASES)[0] for h in case.expect["cands"]} == {0}
+    assert case.expect["confirmed"]
+    cases.append(case)
+
+    # FRESH SEARCH AFTER ERRORS AND RESETS
+    case = Case("fresh", code_a, TABLE_A, 1, 1, 48)
+    case.pre = noise_samples(2, seed=14)
+    case.stream = plant(code_a, 130, 2, 24, noise_seed=20, amplitude=3)
+    case.stream += tail(code_a, 130, 2, 3, 16, seed=16)
+    case.notes.append("short search, hypothesis 130 planted, 24-chip periods")
+    assert case.solve()["confirmed"] and case.expect["winner"] == 130
+    cases.append(case)
+
+    # DECISION: ZERO RANGE RAIL
+    case = Case("decision_zero", code_a, TABLE_A, 1, 1, 48)
+    case.stream = [zero_period(24), zero_period(24), zero_period(24), zero_period(2), zero_period(2)]
+    case.notes.append("zero range rail: all energies 0, no confirmation")
+    case.solve()
+    assert not case.expect["confirmed"] and case.expect["cands"] == [0, 1, 2, 3]
+    cases.append(case)
+
+    # DECISION: TIED CANDIDATES
+    case = Case("decision_tie", code_tie, TABLE_TIE, 1, 1, 48)
+    case.stream = plant(code_tie, 37, 2, 24, noise_seed=17, amplitude=3)
+    case.stream += tail(code_tie, 37, 2, 3, 16, seed=18)
+    case.notes.append("phases 128 to 255 complement 0 to 127, so hypotheses 37 and 165 tie exactly")
+    case.solve()
+    assert case.expect["cands"][:2] == [37, 165] and not case.expect["confirmed"]
+    assert case.expect["venergy"][0] == case.expect["venergy"][1] > 0
+    cases.append(case)
+
+    # DECISION: RATIO EDGE
+    for seed in range(100, 5000):
+        stream = plant(code_a, 222, 2, 24, noise_seed=seed, amplitude=1, noise=3)
+        result = resolve(code_a, stream, 1, 1, 17)
+        e1, e2 = result["e1"], result["e2"]
+        if e2 and e1 > e2 and (16 * e1) % e2 == 0 and 17 <= 16 * e1 // e2 <= 254:
+            break
+    else:
+        raise RuntimeError("no seed gives an exact ratio")
+    ratio = 16 * e1 // e2
+    case = Case("decision_ratio", code_a, TABLE_A, 1, 1, ratio)
+    case.stream = stream + tail(code_a, 222, 2, 3, 16, seed=19)
+    case.notes.append("16 E1 = RATIO E2 exactly (E1 %d, E2 %d, RATIO %d); RATIO + 1 must not confirm"
+                      % (e1, e2, ratio))
+    assert case.solve()["confirmed"]
+    miss = resolve(code_a, case.stream, 1, 1, ratio + 1)
+    assert not miss["confirmed"]
+    case.alt_ratio = ratio + 1
+    case.alt_result = result_word(miss)
+    cases.append(case)
+
+    # DECISION: RESEARCH
+    case = Case("decision_research", code_a, TABLE_A, 1, 1, 48)
+    case.flags |= FLAG_RESEARCH
+    first = [zero_period(24), zero_period(24), zero_period(48)]
+    assert not resolve(code_a, first, 1, 1, 48)["confirmed"]
+    case.stream = first + plant(code_a, 9, 2, 24, noise_seed=15, amplitude=3)
+    case.stream += tail(code_a, 9, 2, 3, 16, seed=21)
+    case.run_start = 3
+    case.notes.append("zero rail, not confirmed, RESEARCH = 1; the second search from stream period 3 confirms 9")
+    assert case.solve()["confirmed"] and case.expect["winner"] == 9
+    cases.append(case)
+
+    # STALE TABLE
+    case = Case("stale_b", code_b, TABLE_B, 1, 1, 48)
+    case.pre = noise_samples(2, seed=22)
+    case.stream = plant(code_b, 77, 2, 40, noise_seed=7, amplitude=3)
+    case.stream += tail(code_b, 77, 2, 3, 24, seed=23)
+    case.notes.append("second table (LFSR seed 0x2A5A5), same plant as the search case")
+    assert case.solve()["confirmed"]
+    cases.append(case)
+
+    # WORKLOAD
+    case = Case("workload", code_a, TABLE_A, 2, 1, 48)
+    case.pre = noise_samples(4, seed=24)
+    case.stream = plant(code_a, 99, 3, 512, noise_seed=25, amplitude=2, noise=3)
+    case.stream[2] = case.stream[2][:96]
+    case.stream += tail(code_a, 99, 3, 3, 24, seed=26)
+    case.span = (12, 1000)
+    case.notes.append("two 512-chip search periods; the 1,000-chip span starts at chip 12 of period 0")
+    assert case.solve()["confirmed"] and case.expect["winner"] == 99
+    cases.append(case)
+
+    for case in cases:
+        case.write()
+
+
+if __name__ == "__main__":
+    main()
