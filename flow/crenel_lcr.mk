@@ -60,3 +60,16 @@ top-grid: $(TOP)/2_grid.odb
 top-global-place: $(TOP)/5_global_place.odb
 top-place: $(TOP)/7_detail_place.odb
 top-picture: $(TOP)/7_detail_place.png
+
+# From the clock tree on, the stages read the fast corner too, with the fast views of the SRAMs and the tile.
+TOP_FAST_LIBS = $(FAST_LIB) $(foreach sram,$(TOP_SRAMS),$(SRAM_VIEWS)/lib/$(sram)_fast_1p32V_m55C.lib) \
+	$(if $(TOP_TILE_LIB),$(TILE_VIEWS)/lcr_tile_fast.lib)
+$(eval $(call stage,crenel_lcr,8_clock_tree,flow/crenel_lcr/clock_tree.tcl,$(TOP)/7_detail_place.odb,$(TOP_SDC),$(TOP_LIBS),$(TOP_LEFS)))
+$(eval $(call stage,crenel_lcr,9_global_route,flow/crenel_lcr/global_route.tcl,$(TOP)/8_clock_tree.odb,$(TOP_SDC),$(TOP_LIBS),$(TOP_LEFS)))
+TOP_CORNER_STAGES = 8_clock_tree 9_global_route
+$(TOP_CORNER_STAGES:%=$(TOP)/%.stamp): flow/crenel_lcr/corners.tcl flow/crenel_lcr/reports.tcl $(TOP_FAST_LIBS)
+$(TOP_CORNER_STAGES:%=$(TOP)/%.odb): export FAST_LIBS = $(TOP_FAST_LIBS)
+
+.PHONY: top-clock-tree top-global-route
+top-clock-tree: $(TOP)/8_clock_tree.odb
+top-global-route: $(TOP)/9_global_route.odb

@@ -44,3 +44,29 @@ proc report_congestion_summary {file} {
     close $stream
     puts "congestion: $edges gcell edges over capacity by $excess tracks"
 }
+
+# CONSTRAINT CHECK
+# The resets and bist_start are bounded by set_max_delay alone, and the inputs that the RTL leaves
+# unread (apb_paddr[1:0], apb_penable, apb_pprot) end nowhere. Both count as timed, and anything
+# else that check_setup lists fails the stage.
+proc check_top_constraints {} {
+    set asynchronous_inputs {core_rst_n apb_rst_n bist_start}
+    set allowed $asynchronous_inputs
+    foreach pin [get_fanout -from [get_ports $asynchronous_inputs] -endpoints_only] {
+        lappend allowed [get_full_name $pin]
+    }
+    foreach port [all_inputs] {
+        set net [[[block] findBTerm [get_full_name $port]] getNet]
+        if {$net eq "NULL" || ![llength [$net getITerms]]} { lappend allowed [get_full_name $port] }
+    }
+    sta::with_output_to_variable report { check_setup -verbose }
+    set untimed {}
+    foreach line [split $report "\n"] {
+        if {[regexp {^\s+(\S+)$} $line -> item] && $item ni $allowed} { lappend untimed $item }
+    }
+    if {[llength $untimed]} {
+        puts $report
+        fail "the constraints leave [llength $untimed] endpoints or registers untimed: [join [lrange $untimed 0 9] {, }]"
+    }
+    puts "every endpoint is constrained"
+}

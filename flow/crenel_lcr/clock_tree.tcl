@@ -1,0 +1,87 @@
+source flow/crenel_lcr/corners.tcl
+source flow/crenel_lcr/reports.tcl
+load_corners 7_detail_place 0
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+estimate_parasitics -placement
+
+# TRACKING PORT REGISTERS
+# The 17 flops held in the tracking region leave the main tree before it is built, so that the tree
+# builder neither balances them nor delays them. They get their own branch from the clock pin below.
+set tracking_registers {}
+foreach inst [[[block] findRegion tracking] getRegionInsts] {
+    if {[$inst findITerm CLK] ne "NULL"} { lappend tracking_registers $inst }
+}
+if {[llength $tracking_registers] != 17} { fail "expected 17 tracking port registers, found [llength $tracking_registers]" }
+set core_clk_net [port_net core_clk]
+foreach inst $tracking_registers {
+    [$inst findITerm CLK] disconnect
+}
+
+# MAIN TREES
+# The kit's fanout limit of 8 binds the tree, so leaf clusters hold at most 8 sinks. The tiles'
+# clock pins are balanced by the insertion delay in their timing views, and the SRAMs as sinks.
+clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.25 -max_sink_slew 0.2
+
+# EARLY BRANCH
+# Two levels of buffers from the clock pin: a root at the pin and three leaves among the
+# registers, each under the fanout limit.
+foreach inst $tracking_registers {
+    [$inst findITerm CLK] connect $core_clk_net
+}
+proc center_of {insts} {
+    set x 0.0
+    set y 0.0
+    foreach inst $insts {
+        lassign [$inst getLocation] inst_x inst_y
+        set x [expr {$x + [um $inst_x]}]
+        set y [expr {$y + [um $inst_y]}]
+    }
+    list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]
+}
+set ordered [lsort -command {apply {{a b} {
+    expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]}
+}}} $tracking_registers]
+set leaves {}
+for {set leaf 0} {$leaf < 3} {incr leaf} {
+    set members [lrange $ordered [expr {6 * $leaf}] [expr {6 * $leaf + 5}]]
+    set pins [lmap inst $members { get_pins -of_objects [get_cells [$inst getName]] -filter "name == CLK" }]
+    lappend leaves [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -location [center_of $members] \
+        -buffer_name trk_clk_leaf$leaf -net_name trk_clk_leaf$leaf]
+}
+set clock_pin [[[block] findBTerm core_clk] getBBox]
+set root_location [list [expr {[um [$clock_pin xMax]] + 10.0}] [um [$clock_pin yMin]]]
+set leaf_pins [lmap leaf $leaves { get_pins -of_objects $leaf -filter "direction == input" }]
+insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $leaf_pins -location $root_location \
+    -buffer_name trk_clk_root -net_name trk_clk_root
+
+# PORT BUDGETS
+# The port delays count from the tree's mean arrival from here on, so the constraints are read again.
+set clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+report_clock_skew
+
+# TIMING REPAIR
+# The SRAMs' inputs need about 0.1 ns of hold beyond their Liberty figures, so the whole hold repair
+# keeps that margin.
+repair_timing -setup -skip_pin_swap
+with_scan_shift {
+    repair_timing -hold -hold_margin 0.1
+}
+global_connect
+
+# DETAILED PLACEMENT
+detailed_placement
+check_placement -verbose
+
+# CHECKS AND TIMING
+estimate_parasitics -placement
+check_top_constraints
+check_supplies
+report_clock_skew
+report_timing_summary 8_clock_tree
+report_hold_summary 8_clock_tree
+report_corner_slack 8_clock_tree
+report_data_flow_paths $stage_dir/8_clock_tree.paths.rpt
+
+save_stage 8_clock_tree

@@ -1,0 +1,88 @@
+source flow/crenel_lcr/corners.tcl
+source flow/crenel_lcr/reports.tcl
+load_corners 8_clock_tree
+
+# TILE ANTENNA DIODES
+# The tile's abstract carries no gate area, so the router cannot see the gates that a wire into a
+# tile reaches, nor the gates that a tile's output drives. A diode stands beside every tile input
+# pin and beside every gate that a tile drives, and detailed placement puts each on a site.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diode_count 0
+proc add_diode {net x y} {
+    set diode [odb::dbInst_create [block] $::diode_master "tile_diode_[incr ::diode_count]"]
+    $diode setLocation [expr {round($x)}] [expr {round($y)}]
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+}
+set halo [expr {round(6.0 * [[ord::get_db] getDbuPerMicron])}]
+foreach tile [[block] getInsts] {
+    if {[[$tile getMaster] getName] ne "lcr_tile"} continue
+    set tile_box [$tile getBBox]
+    foreach term [$tile getITerms] {
+        set net [$term getNet]
+        if {$net eq "NULL" || [$term getSigType] ne "SIGNAL" || [$net getSigType] ne "SIGNAL"} continue
+        if {[$term isInputSignal]} {
+            set pin [$term getBBox]
+            set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+            # The pins face the spine: north on tiles 0 and 1, south on the mirrored tiles 2 and 3.
+            if {[$tile getOrient] eq "MX"} {
+                add_diode $net $x [expr {[$tile_box yMin] - $halo - 3780}]
+            } else {
+                add_diode $net $x [expr {[$tile_box yMax] + $halo}]
+            }
+        } elseif {[$term isOutputSignal]} {
+            foreach load [$net getITerms] {
+                if {![$load isInputSignal] || [[[$load getInst] getMaster] isBlock]} continue
+                lassign [[$load getInst] getLocation] x y
+                add_diode $net [expr {$x + 1000}] $y
+            }
+        }
+    }
+}
+puts "tile antenna diodes: $diode_count"
+global_connect
+detailed_placement
+check_placement -verbose
+
+# LAYERS
+# Top signals use Metal1 to Metal5, since TopMetal1 and TopMetal2 carry the grid. The top's cells are
+# sparse, so Metal2 and Metal3 give up less to pin access than in the tile. The tile's 0.65 and 0.5
+# left 1,333 tracks over at the mouths of the feeder pairs' SRAM pins, and 0.4 and 0.3 leave 4.
+set_routing_layers -signal Metal1-Metal5
+set_global_routing_layer_adjustment Metal2 0.4
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4-Metal5 0.1
+
+# GLOBAL ROUTE
+global_route -congestion_report_file $stage_dir/9_global_route.congestion.rpt -verbose
+report_congestion_summary $stage_dir/9_global_route.congestion.rpt
+estimate_parasitics -global_routing
+report_timing_summary 9_global_route_before_repair
+
+# TIMING REPAIR
+global_route -start_incremental
+repair_timing -setup -skip_pin_swap
+with_scan_shift {
+    repair_timing -hold -hold_margin 0.1
+}
+global_connect
+detailed_placement
+global_route -end_incremental -congestion_report_file $stage_dir/9_global_route.congestion.rpt
+
+# ANTENNAS
+repair_antennas sg13g2_antennanp -ratio_margin 10
+global_connect
+check_antennas -report_file $stage_dir/9_global_route.antenna.rpt
+
+# CHECKS AND TIMING
+check_placement -verbose
+estimate_parasitics -global_routing
+check_top_constraints
+check_supplies
+report_clock_skew
+report_timing_summary 9_global_route
+report_hold_summary 9_global_route
+report_corner_slack 9_global_route
+report_data_flow_paths $stage_dir/9_global_route.paths.rpt
+
+save_stage 9_global_route
