@@ -84,6 +84,10 @@
   int errors = 0;
   string first_error = "";
   bit finished = 1'b0;
+  bit monitor_on = 1'b0;
+  bit monitor_clear = 1'b0;     // a start, abort or reset may clear the outputs
+  int table_id_loaded = 0;
+  int table_chips_loaded = 0;
 
   // VERDICT
   // Tasks are inlined at every call by the sign-off simulator, so the heavy steps (verdict,
@@ -370,8 +374,6 @@
   logic [31:0] image [0:IMAGE_WORDS-1];
   string case_name = "";
   int period_offset [0:64];
-  int table_id_loaded = 0;
-  int table_chips_loaded = 0;
 
   task automatic load_case(input string name);
     for (int i = 0; i < IMAGE_WORDS; i++)
@@ -534,8 +536,6 @@
   endtask
 
   // HANDOVER MONITOR
-  bit monitor_on = 1'b0;
-  bit monitor_clear = 1'b0;    // a start, abort or reset may clear the outputs
   bit handover_expected = 1'b0;
   logic [7:0] handover_phase = '0;
   int handover_rises = 0;

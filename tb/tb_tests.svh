@@ -1,3 +1,5 @@
+  realtime reset_time = 0.0;
+
   // BACKGROUND ACTIONS DURING A STREAM
   task automatic disturb(input int kind);
     case (kind)
@@ -24,8 +26,6 @@
       end
     join
   endtask
-
-  realtime reset_time = 0.0;
 
   task automatic hold_reset(input real extra_ns = 0.0);
     if ($realtime < reset_time + RESET_NS + extra_ns)
@@ -337,7 +337,8 @@
           check(done, $sformatf("mode %0d step %0d: the access did not complete", mode, step));
         if (core && met && done && !failed)
           check(apb_done_time - reset_time < apb_period,
-                $sformatf("mode %0d step %0d: access pending at the core reset ended without pslverr", mode, step));
+                $sformatf("mode %0d step %0d: access pending at the core reset ended without pslverr %0.1f ns after it",
+                          mode, step, apb_done_time - reset_time));
         if (apb)
           check(!done || !met, $sformatf("mode %0d step %0d: a transfer completed in APB reset", mode, step));
         hold_reset(0.9);
@@ -426,6 +427,7 @@
     pace_gap_max = 30;
 
     // overflow: samples back to back from the epoch on
+    $display("step: overflow: samples back to back from the epoch on");
     start_fresh();
     for (int k = 0; k < 72; k++)
       drive_sample(sample_value(k), k % 2 == 0, k == 0);
@@ -434,6 +436,7 @@
     run_case("fresh", 1'b1);
 
     // long period: chip 1,023 is still allowed, chip 1,024 is not
+    $display("step: long period: chip 1,023 is still allowed, chip 1,024 is not");
     start_fresh();
     pace_gap_min = 17;
     pace_gap_max = 19;
@@ -449,6 +452,7 @@
     run_case("fresh", 1'b0);
 
     // protocol: a first sample without its chip strobe
+    $display("step: protocol: a first sample without its chip strobe");
     start_fresh();
     send_part(0, 0, 8);
     send_sample(8, 1'b0, 1'b0, 1'b0);
@@ -456,6 +460,7 @@
     run_case("fresh", 1'b0);
 
     // protocol: chip strobe on a second sample
+    $display("step: protocol: chip strobe on a second sample");
     start_fresh();
     send_part(0, 0, 9);
     send_sample(9, 1'b1, 1'b0, 1'b0);
@@ -463,6 +468,7 @@
     run_case("fresh", 1'b0);
 
     // protocol: epoch strobe without chip strobe
+    $display("step: protocol: epoch strobe without chip strobe");
     start_fresh();
     send_part(0, 0, 7);
     send_sample(7, 1'b0, 1'b1, 1'b0);
@@ -470,6 +476,7 @@
     run_case("fresh", 1'b0);
 
     // abort while idle keeps the last result and the lock
+    $display("step: abort while idle keeps the last result and the lock");
     apb_write(REG_CTRL, CTRL_ABORT);
     core_wait(8);
     expect_register(REG_RESULT, image[H_RESULT], 32'h3FFFF, "RESULT after an abort while idle");
@@ -477,6 +484,7 @@
     expect_register(REG_IRQ_STATUS, 32'h0, IRQ_ALL, "IRQ_STATUS after an abort while idle");
 
     // abort in CLEAR: the next transfer after the start
+    $display("step: abort in CLEAR: the next transfer after the start");
     load_case("fresh");
     monitor_clear = 1'b1;
     apb_write(REG_CTRL, CTRL_START);
@@ -486,6 +494,7 @@
     run_case("fresh", 1'b0);
 
     // abort in WAIT
+    $display("step: abort in WAIT");
     start_fresh();
     send_pre();
     apb_write(REG_CTRL, CTRL_ABORT);
@@ -493,6 +502,7 @@
     run_case("fresh", 1'b0);
 
     // abort in SEARCH
+    $display("step: abort in SEARCH");
     start_fresh();
     send_pre();
     send_part(0, 0, 20);
@@ -503,6 +513,7 @@
     run_case("fresh", 1'b0);
 
     // abort in SORT: the last search dump runs after the epoch of period 1
+    $display("step: abort in SORT: the last search dump runs after the epoch of period 1");
     start_fresh();
     send_pre();
     send_periods(0, 0);
@@ -514,6 +525,7 @@
     run_case("fresh", 1'b0);
 
     // abort in VERIFY
+    $display("step: abort in VERIFY");
     start_fresh();
     send_pre();
     send_periods(0, 0);
@@ -524,6 +536,7 @@
     run_case("fresh", 1'b0);
 
     // abort at the decision, swept over a few cycles: either the decision or the abort comes first
+    $display("step: abort at the decision, swept over a few cycles: either the decision or the abort comes first");
     /* verilator unroll_disable */
     for (int delay = 0; delay < 40; delay += 13) begin
       bit decided;
@@ -554,6 +567,7 @@
     run_case("fresh", 1'b0);
 
     // abort in BIST does nothing
+    $display("step: abort in BIST does nothing");
     bist_start = 1'b1;
     #(40.0);
     bist_start = 1'b0;
