@@ -3,7 +3,7 @@ Crenel-LCR design review
 
 The plan was read against the requirements before any design work. Each finding below was shown with a concrete failing case, and the plan ("Crenel-LCR plan") was changed to fix it. Findings 1 to 11 came from the first reading, and findings 12 to 16 from a second reading of the fixed plan. Finding 17 came from the reference model's queue estimate of the workload run. Where a later finding changed an earlier fix, the earlier row says so.
 
-"Covered by" names the testbench run (``+test=...``) or the check that shows the fix. Where that check does not exist yet, the entry starts with "planned:".
+"Covered by" names the testbench run (``+test=...``) or the check that shows the fix. Where that check does not exist yet, the entry starts with "planned:". Whether a run passes is recorded with the run, not here.
 
 .. list-table::
    :header-rows: 1
@@ -18,52 +18,52 @@ The plan was read against the requirements before any design work. Each finding 
      - Issuing a sample only when every tile reports ready adds the spine, pin-register, window and select stages, 3 to 5 cycles, to every sample. That gives 19 to 20 cycles a sample, 5.75 to 6.05 Msamples/s against the 6.16 needed, and the queue overflows within the 1,000-chip workload.
      - high
      - Issue by credit. Each tile holds the command in progress and one waiting, and the broadcast keeps two credits a tile. Samples then issue exactly ``ceil(64 / LANES)`` cycles apart while they wait. An RTL assertion checks the spacing.
-     - planned: ``+test=workload`` (``kchips_per_s``, ``queue_peak``) and the spacing assertion in every run
+     - ``+test=workload`` (``kchips_per_s``, ``queue_peak``) and the broadcast's spacing assertion in every run
    * - 2
      - The first verification period's samples were issued right after the last search dump, before the sort had taken the 256th energy and before the tiles held the new candidates. That period integrated stale phases and the decision was made on the wrong four.
      - high
      - The broadcast holds after the last search dump until the best four are final and every tile has its candidates. The queue depth of 48 covers the longer stall.
-     - planned: ``+test=dwell`` (verification dwell of 1) and ``+test=search``
+     - ``+test=search`` and ``+test=dwell`` (verification dwell of 1)
    * - 3
      - The broadcast could issue a sample while the feeder's read register still held the previous chip pair. The first sample of every even chip, a quarter of all samples, used the code of two chips back.
      - high
      - The read register carries the address it was read from, and a sample is issued only when that tag equals its ``chip >> 1``. Once the head is on the second chip of a loaded pair, the next pair is read ahead into the SRAM outputs, and the check costs no throughput.
-     - planned: every run that checks energies against the model, first ``+test=search``
+     - every run that checks energies against the model, first ``+test=search``
    * - 4
      - A dump runs after the next epoch has stepped the period count. Period ``n``'s magnitudes then landed on hypothesis ``(p - n - 1) mod 256``, the first-period write was keyed wrongly, and the best four came out one hypothesis low.
      - medium
      - Every dump command carries the index of the period it closes, kept by the broadcast. The mapping, the first-period write and the sort use that tag.
-     - planned: ``+test=search`` and ``+test=dwell``, with search dwells of 1 and 3
+     - ``+test=search`` and ``+test=dwell``, with search dwells of 1 and 3
    * - 5
      - The workload figure as first defined could not reach 3,080 for a correct bank. The last sample was still in flight when the span ended (3,078), and an epoch late in the span left the dump backlog draining (about 3,035).
      - medium
      - The search starts ahead of the span (lead-in from an earlier epoch), the epoch falls in the middle of the span, and SAMPLES is read 1,000 cycles, the stated latency bound, after the span ends. A lost sample fails the run, and the queue's peak is reported.
-     - model test of the figure (3,080 for 2,000 samples, less for 1,998), planned: ``+test=workload``
+     - model test of the figure (3,080 for 2,000 samples, less for 1,998) and ``+test=workload``
    * - 6
      - The request and acknowledge toggles were reset on one side only. After an odd number of transfers, a core reset left the request toggle at 1 and the held transfer (a write of CTRL.START) ran again after release, and an access during a core reset could not end in an error.
      - high
      - Both sides of the handshake are cleared together by the APB reset and a core reset leaves them alone. The toggles are then equal after any reset. The first fix, which cleared both sides on either reset, was replaced by the rules of rows 13 and 14.
-     - planned: ``+test=reset_core``, ``+test=reset_apb``, ``+test=reset_both`` (each reset in each cycle of a transfer, access in the first cycle after)
+     - ``+test=reset_core``, ``+test=reset_apb`` and ``+test=reset_both`` (each reset alone and both together in each cycle of a transfer, access in the first cycle after)
    * - 7
      - Leaving a run stranded state. About 31 samples stayed queued after a decision and overflowed the queue, a false error that cancelled the handover, or fed a later start. After an error in mid-period, the register file kept partial sums that the next search added into its period 0.
      - high
      - On decision, error, abort and start the resolver passes through CLEAR, which flushes the queue, drains any dump in flight with energy writes off and clears every tile. Samples are taken only during a run, and period 0 starts at the first epoch after the clear.
-     - planned: ``+test=errors`` (each error and an abort in each state, then a fresh search checked against the model) and ``+test=decision`` (new search after a miss)
+     - ``+test=errors`` (each error and an abort in each state, then a fresh search checked against the model) and ``+test=decision`` (new search after a miss)
    * - 8
      - All-zero or tied energies confirmed. With ``E1 = E2 = 0``, ``16 E1 >= RATIO E2`` holds for any RATIO, so hypothesis 0 was handed over with lock, and a RATIO of 16 or less confirmed exact ties.
      - medium
      - Confirm only when ``E1 > E2`` and ``16 E1 >= RATIO E2``, with RATIO read as 17 when below it. A tie for the largest makes ``E2 = E1``.
-     - model tests (zero energies, tied energies, ratio edge, RATIO below 17), planned: ``+test=decision``
+     - model tests (zero energies, tied energies, ratio edge, RATIO below 17) and ``+test=decision``
    * - 9
      - ``bist_start`` during a search rewrote all nine SRAMs under the running search with no status, and an APB table write during BIST reported success but was lost.
      - medium
      - BIST starts only while idle. SRAM accesses over APB end with an error during BIST, the memory enables stay low around every change of ``A_BIST_EN``, and the table is marked invalid afterwards. A start is refused until it is loaded again.
-     - planned: ``+test=bist`` (BIST, start during BIST, table and energy access during BIST)
+     - ``+test=bist`` (BIST, start during BIST, table and energy access during BIST)
    * - 10
      - The rule for ``LANES`` compared a synthesized count with a count after the tree and repair, so it would always pick five lanes. The tile (then drawn about 468 x 936 um) no longer fitted the top, and four chains of 400 could not hold its flops.
      - medium
      - ``LANES`` is 4 or 5, whichever synthesized tile count comes nearer 16,000. The floorplan and the scan plan are given for both.
-     - planned: first synthesis record
+     - trial synthesis at both lane counts (the plan, section "Sizes") and run record lcr_tile-02
    * - 11
      - The tile was drawn 440 x 880 um (width to height 0.5) while the requirement gives 2:1, and the top was drawn at 1.96, so one level failed its aspect target under either reading.
      - medium
@@ -73,17 +73,17 @@ The plan was read against the requirements before any design work. Each finding 
      - A run aborted within the first chip pair of a period left pair 0 of the old table in the feeder's read register. After a new table (or a BIST) and a start, the first four samples of period 0 matched the tag and were correlated with the old code, and the energies differed from the model.
      - medium
      - The read register has a valid bit next to its tag, cleared on a core reset, a start, every APB table access and BIST. A sample is issued only on a valid register with a matching tag.
-     - planned: ``+test=stale_table`` (new table after a search, then a search checked against the new table)
+     - ``+test=stale_table`` (a run aborted right after chips 0 and 1, a new table, then a search checked against it)
    * - 13
      - An APB reset alone could tear a write in the core domain. The reset cleared the address and data registers at once, while the core side, which had already seen the request toggle, completed the write with the cleared payload (a write of 0 to CTRL, or to the wrong table word).
      - high
      - The payload registers have no reset. The core-side handshake flops are cleared only by the APB reset synchronized into ``core_clk``, so the core side either completes the write with the held payload or sees the reset first.
-     - planned: ``+test=reset_apb`` (APB reset in each cycle of a write, then read-back)
+     - ``+test=reset_both`` (APB reset alone in each cycle of a table write, then read-back) and ``+test=reset_apb``
    * - 14
      - A core reset during an APB access could complete it as successful. Under the first fix of row 6 the core reset also cleared the apb-side toggle, the apb side found its toggles equal and ended the access with ``apb_pready`` and no error, though the write never reached the core.
      - high
      - The apb-side handshake flops are reset by ``apb_rst_n`` only. The core side keeps answering requests while the core is in reset, with the error flag set and no effect. Such an access ends with ``apb_pslverr``.
-     - planned: ``+test=reset_core`` (core reset in each cycle of a transfer, error expected)
+     - ``+test=reset_both`` (core reset alone in each cycle of a table write) and ``+test=reset_core``
    * - 15
      - The tracking port budget of 2.78 ns inside was taken from the clock pin. The port registers would sit at the end of the main tree, whose insertion delay at the slow corner we estimate at 1.5 to 2.5 ns for a 2,900 um top with nine SRAMs and four tiles, and tracking clocks its own registers from the same source, so that delay came out of the outside budget.
      - high
@@ -93,9 +93,9 @@ The plan was read against the requirements before any design work. Each finding 
      - The tile boundary had no budget and no register rule, so each level could assume most of the period for itself. The dump handshake held ``dp_valid`` until ``dp_ready`` across a register on each side, so the tile saw ``dp_ready`` two cycles after the top had taken a word and the top took the same word again.
      - high
      - Every tile port is registered at the tile's pins and beside them at the top, and each side gets 4.35 ns (50% of the period) as input and output delay, matched. The dump uses one-cycle ``dp_valid`` and ``dp_ready`` strobes with one credit, and a word is never repeated or lost.
-     - tile constraints (4.35 ns on every signal port), planned: ``+test=search`` and ``+test=same_tile`` (every dumped word against the model) and flat timing across the tile boundary
+     - tile constraints (4.35 ns on every signal port), ``+test=search`` and ``+test=same_tile`` (every dumped word against the model), planned: flat timing across the tile boundary
    * - 17
      - The workload figure counts every sample processed inside the span, also those left queued from the lead-in. A bank that takes 19 cycles a sample falls behind during the lead-in, works off that backlog inside the span and prints 3,106 by the model's queue estimate.
      - medium
      - Every sample of the lead-in must already be counted in SAMPLES at the span's first arrival, and the workload run fails otherwise.
-     - model tests (queue estimate at 13 and 19 cycles a sample), planned: ``+test=workload``
+     - model tests (queue estimate at 13 and 19 cycles a sample) and ``+test=workload`` (SAMPLES and QUEUE checked after the lead-in)

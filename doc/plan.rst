@@ -448,4 +448,7 @@ check                                       result
 model tests (``python3 -m pytest model``)   24 passed
 trial synthesis of the tile                 15,017 cells at five lanes (see "Sizes")
 trial synthesis of the top                  to be filled in from its first synthesis record
+``+test=workload`` on the RTL               ``kchips_per_s`` 3080.0, ``queue_peak`` 28
 ==========================================  =========================================================
+
+The workload figures come from a Verilator build of the RTL and testbench of commit c489279, run alone with ``+period_ns=8.695``. CI repeats the run on every landing through sign-off's bench group.
