@@ -335,7 +335,7 @@ Sizes
    * - whole design: four tiles and the top
      - 73,000 planned, nine SRAMs
 
-Trial synthesis of ``lcr_tile`` at the slow corner, with the tile's functional constraints and no scan, gave the counts below. They were made with the project's synthesis script on two threads, once with each value of ``LANES``.
+Trial synthesis of ``lcr_tile`` at the slow corner, with the tile's functional constraints and no scan, gave the counts below. They were made with the project's synthesis script on two threads, once with each value of ``LANES``, on the RTL of commit 8d02e38.
 
 =========  ======  =========  ============
 ``LANES``  cells   registers  area (um2)
@@ -344,9 +344,11 @@ Trial synthesis of ``lcr_tile`` at the slow corner, with the tile's functional c
 5          15,017  1,748      209,587
 =========  ======  =========  ============
 
-**Trial synthesis of the top: to be filled in from its first synthesis record.**
+Synthesis of the top in the same way, with the tiles as black boxes, counts 15,610 cells. Of these, 13 are the nine SRAMs and the four tiles, which leaves 15,597 standard cells with 3,140 flops and 263,600 um2. The RTL was that of commit 81f1ca3.
 
 ``LANES`` is set to 4 or 5, whichever synthesized tile count comes nearer 16,000, which makes it 5. The requirement's figure is a synthesized count, as is the sign-off size check, so it is never compared with a count after the tree and repair. The fifth lane adds a sixth read and write port, about 2,700 cells and 76 flops, and a taller top, which the floorplan above holds. The five-lane count is 6% under the planned 16,000, and the planned size stays until a later synthesis of the finished tile moves further from it. Nothing is padded or cut to reach it.
+
+The top is 73% over the 9,000 cells planned, while its 3,140 flops are only 12% over the 2,800 that the first scan estimate assumed. The whole design then comes to about 75,700 cells (four tiles of 15,017 and the top) against the 73,000 planned. We list this as an open difference from the plan rather than change the planned figure before the top's RTL is frozen.
 
 Resets
 ------
@@ -388,7 +390,7 @@ Scan
 
 * Every flop is a scan flop (full scan), and chains hold at most 400 flops.
 * Each tile has 5 chains, brought out to the top's south edge. The trial synthesis at five lanes has 1,748 flops a tile (1,024 in the register file, the selects and addends, the window, the pin registers, dump and control), 350 a chain.
-* The top has 8 ``core_clk`` chains and 1 ``apb_clk`` chain. Its ``core_clk`` flops come to about 2,800 (queue, read registers, spine, energy, search, BIST, handover), 350 a chain.
+* The top has 8 ``core_clk`` chains and 1 ``apb_clk`` chain. Its synthesis has 3,140 flops. About 3,050 are in ``core_clk`` (tracking interface and queue 775, broadcast 659, feeder 636, energy 480, search 332, and the rest), 381 a chain, close to the limit of 400. The ``apb_clk`` side of the APB slave holds about 90.
 * Chains never mix clock domains and need no lockup latch.
 * Clock gates use the kit's gate with a test enable, which ``scan_en`` drives.
 * In shift mode ``scan_mode`` bypasses the reset synchronizers, and the reset pins control the flops directly.
@@ -447,7 +449,7 @@ check                                       result
 ==========================================  =========================================================
 model tests (``python3 -m pytest model``)   24 passed
 trial synthesis of the tile                 15,017 cells at five lanes (see "Sizes")
-trial synthesis of the top                  to be filled in from its first synthesis record
+trial synthesis of the top                  15,597 standard cells, 3,140 flops (see "Sizes")
 ``+test=workload`` on the RTL               ``kchips_per_s`` 3080.0, ``queue_peak`` 28
 ==========================================  =========================================================
 
