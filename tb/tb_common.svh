@@ -535,6 +535,88 @@
       send_part(n, 0, 2 * image[H_PERIOD_CHIPS + n]);
   endtask
 
+  // BACKGROUND STREAM
+  // The bench uses no fork, because the sign-off build splits long processes and loses a
+  // fork's join there. A stream that runs beside other work is posted to this process.
+  localparam int STREAM_PERIODS = 0;
+  localparam int STREAM_PART = 1;
+  localparam int STREAM_TO_DECISION = 2;
+  bit stream_busy = 1'b0;
+  int stream_kind = 0;
+  int stream_period = 0;
+  int stream_first = 0;
+  int stream_last = 0;
+
+  task automatic stream_post(input int kind, input int period, input int first, input int last);
+    wait (!stream_busy);
+    stream_kind = kind;
+    stream_period = period;
+    stream_first = first;
+    stream_last = last;
+    stream_busy = 1'b1;
+  endtask
+
+  task automatic stream_wait();
+    wait (!stream_busy);
+  endtask
+
+  initial begin : stream_driver
+    forever begin
+      wait (stream_busy);
+      case (stream_kind)
+        STREAM_PERIODS:     send_periods(stream_first, stream_last);
+        STREAM_PART:        send_part(stream_period, stream_first, stream_last);
+        STREAM_TO_DECISION: stream_to_decision();
+        default:            note_error("unknown stream request");
+      endcase
+      stream_busy = 1'b0;
+    end
+  end
+
+  // RESET AGENT
+  // Asserts the chosen resets DELAY after apb_penable rises, or STEP falling edges of
+  // core_clk after the next rising edge of apb_clk, beside a transfer that the caller makes.
+  bit agent_armed = 1'b0;
+  bit agent_after_enable = 1'b0;
+  bit agent_core = 1'b0;
+  bit agent_apb = 1'b0;
+  real agent_delay = 0.0;
+  int agent_step = 0;
+  realtime reset_time = 0.0;
+
+  task automatic agent_arm(input bit after_enable, input bit core, input bit apb, input real delay_ns,
+                           input int step);
+    agent_after_enable = after_enable;
+    agent_core = core;
+    agent_apb = apb;
+    agent_delay = delay_ns;
+    agent_step = step;
+    agent_armed = 1'b1;
+  endtask
+
+  initial begin : reset_agent
+    forever begin
+      wait (agent_armed);
+      if (agent_after_enable) begin
+        wait (apb_penable === 1'b1);
+        #(agent_delay);
+        check(apb_pready !== 1'b1, "the access ended before the reset could meet it");
+      end else begin
+        @(posedge apb_clk);
+        @(negedge core_clk);
+        repeat (agent_step)
+          @(negedge core_clk);
+        #(agent_delay);
+      end
+      reset_time = $realtime;
+      if (agent_core)
+        core_rst_n = 1'b0;
+      if (agent_apb)
+        apb_rst_n = 1'b0;
+      agent_armed = 1'b0;
+    end
+  end
+
   // HANDOVER MONITOR
   bit handover_expected = 1'b0;
   logic [7:0] handover_phase = '0;
@@ -788,14 +870,11 @@
     if (disturbance == 0) begin
       stream_to_decision();
     end else begin
-      fork
-        stream_to_decision();
-        begin
-          while (samples_sent < disturb_after)
-            @(posedge core_clk);
-          disturb(disturbance);
-        end
-      join
+      stream_post(STREAM_TO_DECISION, 0, 0, 0);
+      while (samples_sent < disturb_after)
+        @(posedge core_clk);
+      disturb(disturbance);
+      stream_wait();
     end
     conclude_run(energies);
   endtask

@@ -1,5 +1,3 @@
-  realtime reset_time = 0.0;
-
   // BACKGROUND ACTIONS DURING A STREAM
   task automatic disturb(input int kind);
     case (kind)
@@ -12,19 +10,9 @@
   // Asserts a reset while the next transfer waits for apb_pready.
   task automatic reset_in_transfer(input bit write, input logic [15:0] address, input logic [31:0] data,
                                    input bit core, input bit apb, input real delay_ns);
-    fork
-      apb_transfer(write, address, data, 4'hF);
-      begin
-        wait (apb_penable === 1'b1);
-        #(delay_ns);
-        check(apb_pready !== 1'b1, "the access ended before the reset could meet it");
-        reset_time = $realtime;
-        if (core)
-          core_rst_n = 1'b0;
-        if (apb)
-          apb_rst_n = 1'b0;
-      end
-    join
+    agent_arm(1'b1, core, apb, delay_ns, 0);
+    apb_transfer(write, address, data, 4'hF);
+    wait (!agent_armed);
   endtask
 
   task automatic hold_reset(input real extra_ns = 0.0);
@@ -103,26 +91,21 @@
     // mid-search, with a status read pending
     load_case("fresh");
     prepare_run();
-    fork
-      begin
-        send_pre();
-        send_periods(0, 1);
-      end
-      begin
-        while (samples_sent < image[H_PRE] + 20)
-          @(posedge core_clk);
-        expect_register(REG_STATUS, ST_SEARCH, 32'h7, "STATE before the core reset");
-        monitor_clear = 1'b1;
-        reset_in_transfer(1'b0, REG_STATUS, 32'h0, 1'b1, 1'b0, 3.3);
-        check(apb_last_done && apb_last_error === 1'b1, "a read pending at the core reset must end with pslverr");
-        check_value("data of the read ended by the core reset", apb_last_data, 32'h0);
-        hold_reset(0.7);
-        core_rst_n = 1'b1;
-        first_cycle_config_write(32'h0000_2512, taken);
-        $display("first access after the core reset: %s", taken ? "served" : "refused");
-        monitor_clear = 1'b0;
-      end
-    join
+    send_pre();
+    stream_post(STREAM_PERIODS, 0, 0, 1);
+    while (samples_sent < image[H_PRE] + 20)
+      @(posedge core_clk);
+    expect_register(REG_STATUS, ST_SEARCH, 32'h7, "STATE before the core reset");
+    monitor_clear = 1'b1;
+    reset_in_transfer(1'b0, REG_STATUS, 32'h0, 1'b1, 1'b0, 3.3);
+    check(apb_last_done && apb_last_error === 1'b1, "a read pending at the core reset must end with pslverr");
+    check_value("data of the read ended by the core reset", apb_last_data, 32'h0);
+    hold_reset(0.7);
+    core_rst_n = 1'b1;
+    first_cycle_config_write(32'h0000_2512, taken);
+    $display("first access after the core reset: %s", taken ? "served" : "refused");
+    monitor_clear = 1'b0;
+    stream_wait();
 
     // accesses during a longer core reset
     monitor_clear = 1'b1;
@@ -315,21 +298,9 @@
         new_word = ~old_word;
         apb_write(code_address(2, 700), old_word);
         monitor_clear = 1'b1;
-        fork
-          apb_transfer(1'b1, code_address(2, 700), new_word, 4'hF);
-          begin
-            @(posedge apb_clk);
-            @(negedge core_clk);
-            repeat (step)
-              @(negedge core_clk);
-            #(1.3);
-            reset_time = $realtime;
-            if (core)
-              core_rst_n = 1'b0;
-            if (apb)
-              apb_rst_n = 1'b0;
-          end
-        join
+        agent_arm(1'b0, core, apb, 1.3, step);
+        apb_transfer(1'b1, code_address(2, 700), new_word, 4'hF);
+        wait (!agent_armed);
         done = apb_last_done;
         failed = apb_last_error === 1'b1;
         met = reset_time < apb_done_time;
@@ -517,10 +488,9 @@
     start_fresh();
     send_pre();
     send_periods(0, 0);
-    fork
-      send_part(1, 0, 8);
-      poll_abort(ST_SORT, 20, "abort in SORT");
-    join
+    stream_post(STREAM_PART, 1, 0, 8);
+    poll_abort(ST_SORT, 20, "abort in SORT");
+    stream_wait();
     expect_abort_end("abort in SORT");
     run_case("fresh", 1'b0);
 
