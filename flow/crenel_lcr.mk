@@ -66,10 +66,36 @@ TOP_FAST_LIBS = $(FAST_LIB) $(foreach sram,$(TOP_SRAMS),$(SRAM_VIEWS)/lib/$(sram
 	$(if $(TOP_TILE_LIB),$(TILE_VIEWS)/lcr_tile_fast.lib)
 $(eval $(call stage,crenel_lcr,8_clock_tree,flow/crenel_lcr/clock_tree.tcl,$(TOP)/7_detail_place.odb,$(TOP_SDC),$(TOP_LIBS),$(TOP_LEFS)))
 $(eval $(call stage,crenel_lcr,9_global_route,flow/crenel_lcr/global_route.tcl,$(TOP)/8_clock_tree.odb,$(TOP_SDC),$(TOP_LIBS),$(TOP_LEFS)))
-TOP_CORNER_STAGES = 8_clock_tree 9_global_route
+$(eval $(call stage,crenel_lcr,10_detail_route,flow/crenel_lcr/detail_route.tcl,$(TOP)/9_global_route.odb,$(TOP_SDC),$(TOP_LIBS),$(TOP_LEFS)))
+$(eval $(call stage,crenel_lcr,final,flow/crenel_lcr/final.tcl,$(TOP)/10_detail_route.odb,$(TOP_SDC),$(TOP_LIBS),$(TOP_LEFS)))
+TOP_CORNER_STAGES = 8_clock_tree 9_global_route 10_detail_route final
 $(TOP_CORNER_STAGES:%=$(TOP)/%.stamp): flow/crenel_lcr/corners.tcl flow/crenel_lcr/reports.tcl $(TOP_FAST_LIBS)
 $(TOP_CORNER_STAGES:%=$(TOP)/%.odb): export FAST_LIBS = $(TOP_FAST_LIBS)
 
-.PHONY: top-clock-tree top-global-route
+.PHONY: top-clock-tree top-global-route top-route top-final
 top-clock-tree: $(TOP)/8_clock_tree.odb
 top-global-route: $(TOP)/9_global_route.odb
+top-route: $(TOP)/10_detail_route.odb
+top-final: $(TOP)/final.odb
+
+# GDS
+# The routed DEF takes the kit's drawn cells and SRAMs and the tile's own GDS, with the platform's layer map.
+TOP_GDS_INPUTS = $(KIT_LIBS)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	$(foreach sram,$(TOP_SRAMS),$(SRAM_VIEWS)/gds/$(sram).gds) $(TILE)/final.gds
+$(TOP)/final.gds: $(TOP)/final.odb flow/crenel_lcr/gds.py $(TOP_GDS_INPUTS)
+	$(PYTHON_EXE) flow/crenel_lcr/gds.py --def $(TOP)/final.def --tech $(PLATFORM_DIR)/sg13g2.lyt \
+	--lef $(TECH_LEF) --lef $(CELL_LEF) $(TOP_LEFS:%=--lef %) $(TOP_GDS_INPUTS:%=--gds %) \
+	--top crenel_lcr -o $@ > $(TOP)/gds.log 2>&1 || { tail -20 $(TOP)/gds.log; false; }
+
+# The routed top's picture is kept in the documents, cut to 64 colours to stay small.
+$(TOP)/final.png: $(TOP)/final.odb flow/crenel_lcr/picture.tcl
+	PICTURE_DEF=$(TOP)/final.def PICTURE=$@ PICTURE_LEFS="$(TECH_LEF) $(CELL_LEF) $(TOP_LEFS)" \
+	$(VIEW_RUN) flow/crenel_lcr/picture.tcl > $(TOP)/picture.log 2>&1 || { tail -20 $(TOP)/picture.log; false; }
+
+doc/pictures/crenel_lcr.png: $(TOP)/final.png
+	mkdir -p $(@D)
+	convert $< -resize 1000x -colors 64 $@
+
+.PHONY: top-gds top-picture-final
+top-gds: $(TOP)/final.gds
+top-picture-final: doc/pictures/crenel_lcr.png

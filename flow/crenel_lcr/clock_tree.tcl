@@ -4,6 +4,32 @@ load_corners 7_detail_place 0
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 estimate_parasitics -placement
 
+# PORT BUFFERS
+# Timing repair in the placement stages took out the buffers of apb_psel and bist_start, so every
+# switching port keeps a buffer of its own here, under dont_touch for the later repairs.
+proc is_buffer {inst} { string match sg13g2_buf_* [[$inst getMaster] getName] }
+foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {$name in {core_clk apb_clk}} continue
+    set net [port_net $name]
+    set loads [$net getITerms]
+    if {![llength $loads]} continue
+    if {[llength $loads] == 1 && [is_buffer [[lindex $loads 0] getInst]]} {
+        set_dont_touch [get_cells [[[lindex $loads 0] getInst] getName]]
+        continue
+    }
+    set pin [[[block] findBTerm $name] getBBox]
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets [$net getName]] \
+        -location [list [um [$pin xMin]] [um [$pin yMin]]] -buffer_name input_$name -net_name input_$name]
+    set_dont_touch $buffer
+    puts "port $name: buffer added"
+}
+foreach port [all_outputs] {
+    foreach driver [[port_net [get_full_name $port]] getITerms] {
+        if {[$driver isOutputSignal] && [is_buffer [$driver getInst]]} { set_dont_touch [get_cells [[$driver getInst] getName]] }
+    }
+}
+
 # TRACKING PORT REGISTERS
 # The 17 flops held in the tracking region leave the main tree before it is built, so that the tree
 # builder neither balances them nor delays them. They get their own branch from the clock pin below.
