@@ -574,9 +574,11 @@
   end
 
   // RESET AGENT
-  // Asserts the chosen resets DELAY after apb_penable rises, or STEP falling edges of
-  // core_clk after the next rising edge of apb_clk, beside a transfer that the caller makes.
+  // Asserts the chosen resets (or raises bist_start) DELAY after apb_penable rises, or STEP
+  // falling edges of core_clk after the next rising edge of apb_clk, beside a transfer that
+  // the caller makes.
   bit agent_armed = 1'b0;
+  bit agent_bist = 1'b0;        // raise bist_start instead of a reset
   bit agent_after_enable = 1'b0;
   bit agent_core = 1'b0;
   bit agent_apb = 1'b0;
@@ -613,6 +615,11 @@
         core_rst_n = 1'b0;
       if (agent_apb)
         apb_rst_n = 1'b0;
+      if (agent_bist) begin
+        bist_start = 1'b1;
+        #(100.0);
+        bist_start = 1'b0;
+      end
       agent_armed = 1'b0;
     end
   end

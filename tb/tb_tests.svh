@@ -304,6 +304,10 @@
         done = apb_last_done;
         failed = apb_last_error === 1'b1;
         met = reset_time < apb_done_time;
+        $display("mode %0d step %0d: %s", mode, step,
+                 !done ? "transfer cut" :
+                 $sformatf("ended %s %0.1f ns %s the reset", failed ? "with pslverr" : "without error",
+                           met ? apb_done_time - reset_time : reset_time - apb_done_time, met ? "after" : "before"));
         if (core && !apb)
           check(done, $sformatf("mode %0d step %0d: the access did not complete", mode, step));
         if (core && met && done && !failed)
@@ -742,6 +746,44 @@
     disturbance = 0;
     check_value("bist_done after an ignored bist_start", {bist_done, bist_fail}, 2'b10);
 
+    // bist_start and START meet: whichever the core sees first wins
+    /* verilator unroll_disable */
+    for (int step = 0; step < 15; step += 3) begin
+      logic [31:0] status;
+      logic [31:0] events;
+      logic lock_before;
+      lock_before = trk_lock;
+      table_id_loaded = 0;
+      load_table();
+      apb_write(REG_IRQ_STATUS, IRQ_ALL);
+      agent_arm(1'b0, 1'b0, 1'b0, 0.7, step);
+      agent_bist = 1'b1;
+      monitor_clear = 1'b1;
+      apb_write(REG_CTRL, CTRL_START);
+      wait (!agent_armed);
+      agent_bist = 1'b0;
+      apb_read(REG_STATUS, status);
+      apb_read(REG_IRQ_STATUS, events);
+      $display("bist_start %0d core cycles into the START write: %s", step, status[6] ? "BIST first" : "START first");
+      if (status[6] === 1'b1) begin
+        check_value("START_REFUSED when BIST came first", events & IRQ_ALL, IRQ_REFUSED);
+        check_value("bist_done while a new BIST runs", bist_done, 1'b0);
+        wait_bist_done(3000);
+        check_value("trk_lock after a refused START", trk_lock, lock_before);
+        expect_register(REG_STATUS, STATUS_BIST_DONE | (lock_before ? STATUS_LOCK : 32'h0), 32'h1FF,
+                        "STATUS after a BIST that came first");
+      end else begin
+        check_value("STATE when START came first", status[2:0] == ST_CLEAR || status[2:0] == ST_WAIT, 1'b1);
+        check_value("IRQ_STATUS when START came first", events & IRQ_ALL, 32'h0);
+        check_value("bist_done when START came first", bist_done, 1'b1);
+        apb_write(REG_CTRL, CTRL_ABORT);
+        wait_state(ST_IDLE, 50, "abort after the race");
+        expect_register(REG_STATUS, STATUS_TABLE_VALID | STATUS_BIST_DONE, 32'h1FF,
+                        "STATUS when START came first");
+      end
+      monitor_clear = 1'b0;
+    end
+
     // core reset clears bist_done
     monitor_clear = 1'b1;
     core_rst_n = 1'b0;
@@ -765,6 +807,7 @@
     load_case("decision_ratio");
     config_word = image[H_CONFIG] & ~32'hFF00 | image[H_ALT_RATIO] << 8;
     run_loaded(1'b0, config_word);
+    run_case("decision_clamp", 1'b0);
     run_case("decision_research");
   endtask
 

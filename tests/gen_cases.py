@@ -142,7 +142,7 @@ class Case:
 
         dwell_search, dwell_verify = self.dwell
         expect = self.expect
-        run_periods = dwell_search + dwell_verify
+        run_periods = max(dwell_search, 1) + max(dwell_verify, 1)
         handover = self.run_start + run_periods + 1
         if len(self.stream) <= handover:
             raise ValueError("%s: the stream must reach the handover epoch" % self.name)
@@ -297,6 +297,17 @@ def main():
     assert not miss["confirmed"]
     case.alt_ratio = ratio + 1
     case.alt_result = result_word(miss)
+    cases.append(case)
+
+    # DECISION: CLAMPED FIELDS
+    case = Case("decision_clamp", code_a, TABLE_A, 0, 0, 5)
+    case.stream = plant(code_a, 61, 2, 24, noise_seed=271, amplitude=1, noise=3)
+    case.stream += tail(code_a, 61, 2, 3, 16, seed=27)
+    case.solve()
+    e1, e2 = case.expect["e1"], case.expect["e2"]
+    case.notes.append("DWELL fields of 0 act as 1; E1 %d and E2 %d would confirm at RATIO 5 but not at 17, "
+                      "so RATIO 5 must act as 17" % (e1, e2))
+    assert not case.expect["confirmed"] and e1 > e2 and 16 * e1 >= 5 * e2
     cases.append(case)
 
     # DECISION: RESEARCH
