@@ -7,6 +7,13 @@ synth = "build/lcr_tile/synth.v"
 def = "build/lcr_tile/final.def"
 gds = "build/lcr_tile/final.gds"
 
+# The bench is the top's, so the top's SRAMs are named for it.
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/lcr_tile_func.sdc"]
