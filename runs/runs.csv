@@ -11,3 +11,7 @@ crenel_lcr-02,crenel_lcr,detailed placement,0.234,0.000,,33,,437956,24970,0037a2
 crenel_lcr-03,crenel_lcr,detailed placement,0.178,0.000,,27,,442360,25286,2a8a9d0,tracking port registers held at the west pins; ideal clocks; tile views from its own flow
 crenel_lcr-04,crenel_lcr,detailed placement,-3.197,-138.067,,48946,,,,e6a5191,regions holding the SRAM read registers at their pins; not kept
 crenel_lcr-05,crenel_lcr,detailed placement,0.014,0.000,,217,,442280,25403,75211a3,TopMetal1 straps 2.2 um at 50.4 um pitch; static drop 0.16% VDD and 0.33% VSS; lower tile row rises for the south pair
+lcr_tile-03,lcr_tile,clock tree,0.898,0.000,0.100,,,262475,17761,6038d02,470 clock buffers and 53 hold buffers; hold repaired with the scan controls free; placement estimates
+lcr_tile-03,lcr_tile,global route,0.614,0.000,0.101,1068,,261250,17798,6038d02,overflow over the derated capacity only; every edge keeps free tracks
+lcr_tile-03,lcr_tile,detailed route,0.403,0.000,0.103,,0,261250,17798,6038d02,the flow's extraction at the slow corner; 10 antenna jumpers
+lcr_tile-03,lcr_tile,sign-off,0.290,,0.111,,0,261250,17798,6038d02,second whole run; 23 checks pass; bench coverage mutants gatesim wait on the top's testbench
