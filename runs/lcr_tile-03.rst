@@ -30,6 +30,7 @@ Routing
 Global routing uses Metal1 to Metal5, with 65% of Metal2, 50% of Metal3 and 15% of Metal4 and Metal5
 taken off. It ended over the derated capacity but under the real one::
 
+    [INFO GRT-9038] Overflow: 1197 tracks on 962 gcell edges, 0 edges short of tracks.
     [INFO GRT-9010] 962 gcell edges exceed the adjusted capacity by 1197 tracks; all have free tracks.
     [INFO GRT-9011] Tightest area (518.4, 273.6) (547.2, 302.4) um: 107% of what detailed routing can fill; 0.9% of the die is above 100%.
 
