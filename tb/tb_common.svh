@@ -585,6 +585,7 @@
   real agent_delay = 0.0;
   int agent_step = 0;
   realtime reset_time = 0.0;
+  realtime agent_edge_time = 0.0;
 
   task automatic agent_arm(input bit after_enable, input bit core, input bit apb, input real delay_ns,
                            input int step);
@@ -605,6 +606,7 @@
         check(apb_pready !== 1'b1, "the access ended before the reset could meet it");
       end else begin
         @(posedge apb_clk);
+        agent_edge_time = $realtime;
         @(negedge core_clk);
         repeat (agent_step)
           @(negedge core_clk);
@@ -767,7 +769,7 @@
     expect_register(REG_IRQ_STATUS, IRQ_DONE, IRQ_ALL, {"IRQ_STATUS after ", case_name});
     apb_wait(4);
     check_value("irq with DONE set and enabled", irq, 1'b1);
-    expect_register(REG_RESULT, result, confirmed ? 32'h3FFFF : 32'h300FF, {"RESULT of ", case_name});
+    expect_register(REG_RESULT, result, 32'h3FFFF, {"RESULT of ", case_name});
     /* verilator unroll_disable */
     for (int i = 0; i < 4; i++) begin
       expect_register(REG_CAND + 4 * i, image[H_CANDS + i], 32'hFF, $sformatf("CAND%0d of %s", i, case_name));

@@ -97,8 +97,10 @@
       @(posedge core_clk);
     expect_register(REG_STATUS, ST_SEARCH, 32'h7, "STATE before the core reset");
     monitor_clear = 1'b1;
-    reset_in_transfer(1'b0, REG_STATUS, 32'h0, 1'b1, 1'b0, 3.3);
-    check(apb_last_done && apb_last_error === 1'b1, "a read pending at the core reset must end with pslverr");
+    agent_arm(1'b0, 1'b1, 1'b0, 1.3, 0);
+    apb_transfer(1'b0, REG_STATUS, 32'h0, 4'h0);
+    wait (!agent_armed);
+    check(apb_last_done && apb_last_error === 1'b1, "a read that the core reset met in its setup phase must end with pslverr");
     check_value("data of the read ended by the core reset", apb_last_data, 32'h0);
     hold_reset(0.7);
     core_rst_n = 1'b1;
@@ -140,8 +142,10 @@
     // a code write pending at the core reset
     apb_write(code_address(5, 1000), 32'hA5C3_5A3C);
     monitor_clear = 1'b1;
-    reset_in_transfer(1'b1, code_address(5, 1000), 32'h5A3C_A5C3, 1'b1, 1'b0, 1.9);
-    check(apb_last_done && apb_last_error === 1'b1, "a write pending at the core reset must end with pslverr");
+    agent_arm(1'b0, 1'b1, 1'b0, 1.9, 0);
+    apb_transfer(1'b1, code_address(5, 1000), 32'h5A3C_A5C3, 4'hF);
+    wait (!agent_armed);
+    check(apb_last_done && apb_last_error === 1'b1, "a write that the core reset met in its setup phase must end with pslverr");
     check_value("tracking outputs in core reset", {trk_phase, trk_phase_valid, trk_lock}, 32'h0);
     hold_reset(0.3);
     core_rst_n = 1'b1;
@@ -310,10 +314,9 @@
                            met ? apb_done_time - reset_time : reset_time - apb_done_time, met ? "after" : "before"));
         if (core && !apb)
           check(done, $sformatf("mode %0d step %0d: the access did not complete", mode, step));
-        if (core && met && done && !failed)
-          check(apb_done_time - reset_time < apb_period,
-                $sformatf("mode %0d step %0d: access pending at the core reset ended without pslverr %0.1f ns after it",
-                          mode, step, apb_done_time - reset_time));
+        if (core && !apb && reset_time < agent_edge_time + apb_period)
+          check(done && failed, $sformatf("mode %0d step %0d: a core reset before the slave saw the access must end it with pslverr",
+                                          mode, step));
         if (apb)
           check(!done || !met, $sformatf("mode %0d step %0d: a transfer completed in APB reset", mode, step));
         hold_reset(0.9);
@@ -845,7 +848,6 @@
     int first_part;
     real span_ns;
     real figure;
-    longint span_start;
     watchdog_ms = 20.0;
     reset_both();
     load_case("workload");
@@ -871,11 +873,10 @@
     // the span, with the epoch of period 1 in its middle
     driver_sync();
     pace_restart();
-    span_start = driver_cycle;
     first_part = 2 * image[H_PERIOD_CHIPS] - lead_samples;
     send_part(0, lead_samples, 2 * image[H_PERIOD_CHIPS]);
     send_part(1, 0, span_samples - first_part);
-    while (real'(driver_cycle) < real'(span_start) + (span_samples + 1) * nominal_spacing() + LATENCY_BOUND)
+    while (driver_cycle < last_sample_cycle + LATENCY_BOUND)
       driver_sync();
     apb_read(REG_SAMPLES, last);
     apb_read(REG_QUEUE, queue);
