@@ -38,6 +38,20 @@ LIBERTY = r"""library (small) {
     pin (SCD) { direction : input; }
     pin (SCE) { direction : input; }
   }
+  cell (sg13g2_sdfrbp_1) {
+    ff (IQ,IQN) {
+      clear : "!RESET_B";
+      clocked_on : "CLK";
+      next_state : "(SCE*SCD)+(!SCE*D)";
+    }
+    pin (Q) { direction : output; function : "IQ"; }
+    pin (Q_N) { direction : output; function : "IQN"; }
+    pin (CLK) { direction : input; clock : true; }
+    pin (D) { direction : input; }
+    pin (RESET_B) { direction : input; }
+    pin (SCD) { direction : input; }
+    pin (SCE) { direction : input; }
+  }
   cell (sg13g2_slgcp_1) {
     clock_gating_integrated_cell : "latch_posedge_precontrol";
     statetable ("CLK GATE SCE", "int_GATE") {
@@ -82,6 +96,14 @@ def netlist(lengths=(6, 5), fault=None):
             reset = "core_rst_n"
             if fault == "reset" and chain == 0 and index == 4:
                 reset = "\\c1_q[1] "
+            if fault == "complement" and chain == 1 and index == 2:
+                # The chain goes on from the inverted output, which only a functional load shares.
+                lines.append(f" sg13g2_sdfrbp_1 \\{name}$_DFF_ (.CLK({clock_net}), .D(data), .RESET_B({reset}), "
+                             f".SCD({scan_data}), .SCE(enable), .Q(\\{name} ), .Q_N(complement));")
+                lines.append(f" sg13g2_nand2_1 complement_load (.A(\\{name} ), .B(data), .Y(unused));")
+                flops.append(name)
+                previous = "complement"
+                continue
             lines.append(f" sg13g2_sdfrbpq_1 \\{name}$_DFF_ (.CLK({clock_net}), .D(data), .RESET_B({reset}), "
                          f".SCD({scan_data}), .SCE(enable), .Q(\\{name} ));")
             flops.append(name)
@@ -129,6 +151,13 @@ def test_good_chains_trace(tmp_path):
 def test_good_chains_shift(tmp_path):
     result = run(tmp_path, netlist(), simulate=True)
     assert result.returncode == 0, result.stdout
+    assert "SCAN SHIFT PASS: 2 chains" in result.stdout
+
+
+def test_chain_through_an_inverted_output_shifts(tmp_path):
+    result = run(tmp_path, netlist(fault="complement"), simulate=True)
+    assert result.returncode == 0, result.stdout
+    assert "chain  1:    5 flops, core_clk inverted" in result.stdout
     assert "SCAN SHIFT PASS: 2 chains" in result.stdout
 
 
