@@ -241,27 +241,36 @@
     int steps;
     watchdog_ms = 6.0;
 
-    // random start: inputs toggle before any reset
-    core_rst_n = 1'b1;
-    apb_rst_n = 1'b1;
-    repeat (40) begin
-      @(posedge core_clk);
-      #(SKEW);
-      trk_sample = 4'($urandom);
-      trk_sample_valid = 1'($urandom);
-      trk_chip_strobe = 1'($urandom);
-      trk_epoch_strobe = 1'($urandom);
-      apb_psel = 1'($urandom);
-      apb_penable = 1'($urandom);
-      apb_pwrite = 1'($urandom);
-      apb_paddr = 16'($urandom);
-      apb_pwdata = $urandom;
-      apb_pstrb = 4'($urandom);
-      bist_start = 1'($urandom);
+    // Random state from the ports: after a first reset, random register writes, samples and
+    // BIST starts. The simulator's own random start is left to its random initialisation,
+    // since nothing is defined before the first reset.
+    reset_both();
+    monitor_on = 1'b0;
+    /* verilator unroll_disable */
+    for (int k = 0; k < 16; k++) begin
+      logic [15:0] address;
+      case ($urandom % 8)
+        0: address = REG_CTRL;
+        1: address = REG_CONFIG;
+        2: address = REG_IRQ_STATUS;
+        3: address = REG_IRQ_ENABLE;
+        4: address = REG_TABLE;
+        5: address = code_address($urandom % 8, $urandom % 64);
+        6: address = REG_ENERGY + 16'(4 * ($urandom % 256));
+        default: address = REG_STATUS;
+      endcase
+      apb_transfer(1'($urandom), address, $urandom, 4'($urandom));
+      repeat ($urandom_range(40, 1)) begin
+        @(posedge core_clk);
+        #(SKEW);
+        trk_sample = 4'($urandom);
+        trk_sample_valid = 1'($urandom);
+        trk_chip_strobe = 1'($urandom);
+        trk_epoch_strobe = ($urandom % 4) == 0;
+      end
+      trk_sample_valid = 1'b0;
+      bist_start = ($urandom % 6) == 0;
     end
-    trk_sample_valid = 1'b0;
-    apb_psel = 1'b0;
-    apb_penable = 1'b0;
     bist_start = 1'b0;
     reset_both();
     expect_register(REG_STATUS, 32'h0, 32'h1FF, "STATUS after both resets from a random start");
