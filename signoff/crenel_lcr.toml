@@ -63,3 +63,48 @@ load_ff = 10
 name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 10
+
+# The tracking port registers run on their own early branch of core_clk, at most 0.6 ns from the
+# clock pin, as "Crenel-LCR plan", section "Tracking port budget", asks.
+[[timing.offset]]
+name = ["u_trk_if.sample_in*", "u_trk_if.valid_in*", "u_trk_if.chip_in*", "u_trk_if.epoch_in*", "u_handover.trk_phase*", "u_handover.trk_lock*"]
+reason = "the tracking port registers are clocked from an early branch near the core_clk pin, which chip integration counts into the tracking side's budget"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable", "apb_pprot"]
+reason = "the slave ignores the low address bits and the protection bits, and takes each access in its setup phase, as Crenel-LCR interface, section APB4 slave, says"
+
+# CLOCK CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["bist_start"]
+to = ["u_bist_start_sync.stage1"]
+reason = "an outside pin, asynchronous to core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_if.ack", "u_apb_if.request", "u_regs.irq_level"]
+reason = "the request and acknowledge toggles of the APB handshake and the interrupt level"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2", "u_core_reset_apb.stage1", "u_core_reset_apb.stage2"]
+reason = "the core reset is released through a synchronizer in each domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_rst_n"]
+to = ["u_apb_reset.stage1", "u_apb_reset.stage2", "u_apb_reset_core.stage1", "u_apb_reset_core.stage2"]
+reason = "the APB reset is released through a synchronizer in each domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_if.response_data", "u_apb_if.response_err"]
+reason = "read data and the error flag are held in core_clk registers until the acknowledge toggle has been taken"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_if.held_addr", "u_apb_if.held_strb", "u_apb_if.held_wdata", "u_apb_if.held_write"]
+reason = "address, write data and strobes are held in apb_clk registers for the whole access, behind the request toggle"
