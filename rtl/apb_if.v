@@ -3,6 +3,7 @@ module apb_if (
   // APB domain
   input  wire        apb_clk,
   input  wire        apb_rst_n,          // synchronized into apb_clk
+  input  wire        core_up,            // the core reset synchronized into apb_clk, high out of reset
   input  wire        apb_psel,
   // verilator lint_off UNUSEDSIGNAL
   input  wire        apb_penable,       // an access starts in its setup phase
@@ -11,7 +12,7 @@ module apb_if (
   input  wire [15:2] apb_paddr,
   input  wire [31:0] apb_pwdata,
   input  wire [3:0]  apb_pstrb,
-  output reg  [31:0] apb_prdata,
+  output wire [31:0] apb_prdata,
   output reg         apb_pready,
   output reg         apb_pslverr,
   input  wire        irq_level,          // core domain
@@ -60,6 +61,11 @@ module apb_if (
   // Response registers: the core side holds them stable from its acknowledge on.
   reg        response_err;
   reg [31:0] response_data;
+  reg [31:0] read_data;
+
+  // An access still pending when the core reset is asserted ends with an error. The reset
+  // flag falls at once, so pslverr alone samples it and also masks the read data.
+  assign apb_prdata = apb_pslverr ? 32'd0 : read_data;
 
   always @(posedge apb_clk or negedge apb_rst_n) begin
     if (!apb_rst_n) begin
@@ -67,7 +73,7 @@ module apb_if (
       pending <= 1'b0;
       apb_pready <= 1'b0;
       apb_pslverr <= 1'b0;
-      apb_prdata <= 32'd0;
+      read_data <= 32'd0;
     end else begin
       apb_pready <= finish;
       if (start) begin
@@ -77,11 +83,11 @@ module apb_if (
         pending <= 1'b0;
       end
       if (finish) begin
-        apb_pslverr <= response_err;
-        apb_prdata <= response_err ? 32'd0 : response_data;
+        apb_pslverr <= response_err || !core_up;
+        read_data <= response_err ? 32'd0 : response_data;
       end else begin
         apb_pslverr <= 1'b0;
-        apb_prdata <= 32'd0;
+        read_data <= 32'd0;
       end
     end
   end
@@ -92,7 +98,7 @@ module apb_if (
   // and its done strobe can change at any time during a reset, so each enters through a
   // flop of its own before it steers the handshake.
   wire request_synced;
-  wire core_up;
+  wire core_running;
   reg  done_seen;
   reg  ack;
   reg  busy;
@@ -104,17 +110,17 @@ module apb_if (
     .q     (request_synced)
   );
 
-  sync_2ff u_core_up_sync (
+  sync_2ff u_core_running_sync (
     .clk   (core_clk),
     .rst_n (core_apb_rst_n),
     .d     (core_rst_n),
-    .q     (core_up)
+    .q     (core_running)
   );
 
   wire new_access = (request_synced != ack) && !busy;
-  wire answer = busy && (done_seen || !core_up);
+  wire answer = busy && (done_seen || !core_running);
 
-  assign core_req = new_access && core_up;
+  assign core_req = new_access && core_running;
   assign core_write = held_write;
   assign core_addr = held_addr;
   assign core_wdata = held_wdata;
@@ -128,7 +134,7 @@ module apb_if (
       response_err <= 1'b0;
     end else begin
       done_seen <= core_done;
-      if (new_access && !core_up) begin
+      if (new_access && !core_running) begin
         ack <= !ack;
         response_err <= 1'b1;
       end else if (new_access) begin

@@ -122,17 +122,19 @@ module control_regs (
   wire [4:0] events = {start_refused, event_protocol, event_long, event_overflow, event_done};
   wire [4:0] clear_bits = (reg_write && (index == 5'h03) && strb[0]) ? wdata[4:0] : 5'd0;
 
+  // irq_level follows the next state of both registers, so it changes on the same edge as the bit.
+  wire [4:0] status_next = (irq_status & ~clear_bits) | events;
+  wire [4:0] enable_next = (reg_write && (index == 5'h04) && strb[0]) ? wdata[4:0] : irq_enable;
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       irq_status <= 5'd0;
       irq_enable <= 5'd0;
       irq_level <= 1'b0;
     end else begin
-      irq_status <= (irq_status & ~clear_bits) | events;
-      if (reg_write && (index == 5'h04) && strb[0]) begin
-        irq_enable <= wdata[4:0];
-      end
-      irq_level <= |(irq_status & irq_enable);
+      irq_status <= status_next;
+      irq_enable <= enable_next;
+      irq_level <= |(status_next & enable_next);
     end
   end
 

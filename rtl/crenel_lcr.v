@@ -56,6 +56,7 @@ module crenel_lcr (
   wire rst_n;                            // core reset, synchronized
   wire apb_reset_n;                      // APB reset, synchronized into apb_clk
   wire core_apb_rst_n;                   // APB reset, synchronized into core_clk
+  wire apb_core_rst_n;                   // core reset, synchronized into apb_clk
 
   reset_sync u_core_reset (
     .clk       (core_clk),
@@ -76,6 +77,13 @@ module crenel_lcr (
     .rst_in_n  (apb_rst_n),
     .scan_mode (scan_mode),
     .rst_out_n (core_apb_rst_n)
+  );
+
+  reset_sync u_core_reset_apb (
+    .clk       (apb_clk),
+    .rst_in_n  (core_rst_n),
+    .scan_mode (scan_mode),
+    .rst_out_n (apb_core_rst_n)
   );
 
   // RUN STATE
@@ -101,6 +109,7 @@ module crenel_lcr (
   apb_if u_apb_if (
     .apb_clk        (apb_clk),
     .apb_rst_n      (apb_reset_n),
+    .core_up        (apb_core_rst_n),
     .apb_psel       (apb_psel),
     .apb_penable    (apb_penable),
     .apb_pwrite     (apb_pwrite),

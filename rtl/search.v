@@ -78,17 +78,18 @@ module search (
   wire quiet = credits_full && !energy_busy && !bank_open;
 
   // DECISION SEQUENCE
-  // Steps 0 to 3 rank the verification energies, 4 to 11 form RATIO x E2 by shift and add,
-  // step 12 compares.
+  // Step 0 reads VENERGY0, steps 1 to 4 rank the four energies as each is read, 5 to 12 form
+  // RATIO x E2 by shift and add, and step 13 compares.
   reg        deciding;
   reg [3:0]  step;
   reg [31:0] best;
   reg [31:0] second;
   reg [1:0]  best_index;
   reg [39:0] product;
+  reg [31:0] step_energy;
+  reg [1:0]  step_index;
 
-  wire [31:0] step_energy = venergy[32*step[1:0] +: 32];
-  wire        decide_end = deciding && (step == 4'd12);
+  wire        decide_end = deciding && (step == 4'd13);
   wire        confirm = (best > second) && ({4'd0, best, 4'd0} >= product);
   wire        restart = decide_end && !leave && !confirm && research;
 
@@ -281,6 +282,8 @@ module search (
       second <= 32'd0;
       best_index <= 2'd0;
       product <= 40'd0;
+      step_energy <= 32'd0;
+      step_index <= 2'd0;
     end else if (state != DECIDE || leave) begin
       deciding <= 1'b0;
       step <= 4'd0;
@@ -292,16 +295,18 @@ module search (
       deciding <= quiet;
     end else if (!decide_end) begin
       step <= step + 4'd1;
-      if (step < 4'd4) begin
+      step_energy <= venergy[32*step[1:0] +: 32];
+      step_index <= step[1:0];
+      if (step >= 4'd1 && step <= 4'd4) begin
         if (step_energy > best) begin
           best <= step_energy;
           second <= best;
-          best_index <= step[1:0];
+          best_index <= step_index;
         end else if (step_energy > second) begin
           second <= step_energy;
         end
-      end else begin
-        product <= {product[38:0], 1'b0} + (ratio[3'd3 - step[2:0]] ? {8'd0, second} : 40'd0);
+      end else if (step >= 4'd5) begin
+        product <= {product[38:0], 1'b0} + (ratio[3'd4 - step[2:0]] ? {8'd0, second} : 40'd0);
       end
     end
   end
@@ -342,7 +347,7 @@ module search (
   always @(posedge clk) begin
     if (rst_n) begin
       assert (!(vf_load && !credits_full));
-      assert (!(sort_valid && state != SORT));
+      assert (!(sort_valid && state != SORT && state != CLEAR));
     end
   end
 

@@ -104,7 +104,7 @@ module trk_if (
       end else if (start_now) begin
         started <= 1'b1;
       end
-      if (push) begin
+      if (arrive || start_now) begin
         second_due <= !second_due || start_now;
         chip <= push_chip;
       end
@@ -141,17 +141,30 @@ module trk_if (
     end
   end
 
+  // HEAD REGISTER
+  // The head is read into a register so the feeder and the broadcast start from flops. After
+  // a pop or a push into an empty queue it is stale for one cycle, which costs nothing: issues
+  // are credit-bound at least that far apart.
   reg [14:0] head;
+  reg        head_ok;
 
-  always @(*) begin
+  always @(posedge clk) begin
     case (read_bank)
-      2'd0: head = bank0[read_slot];
-      2'd1: head = bank1[read_slot];
-      default: head = bank2[read_slot];
+      2'd0: head <= bank0[read_slot];
+      2'd1: head <= bank1[read_slot];
+      default: head <= bank2[read_slot];
     endcase
   end
 
-  assign head_valid = (occupancy != 6'd0);
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_ok <= 1'b0;
+    end else begin
+      head_ok <= (occupancy != 6'd0) && !pop && !flush;
+    end
+  end
+
+  assign head_valid = head_ok;
   assign head_epoch = head[14];
   assign head_chip = head[13:4];
   assign head_sample = head[3:0];
