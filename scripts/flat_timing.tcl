@@ -74,15 +74,31 @@ with_output_to_variable text { report_parasitic_annotation -report_unannotated }
 set annotation [open $report_dir/annotation.rpt w]
 puts $annotation $text
 close $annotation
-set unannotated 0
-foreach line [split $text \n] {
-    if {[regexp {^Found (\d+) (partially )?unannotated drivers} $line -> count]} {
-        incr unannotated $count
-    }
-}
 if {![regexp {Found \d+ unannotated drivers} $text]} {
     puts "FLAT TIMING FAIL: the annotation report has no count of unannotated drivers"
     exit 1
+}
+
+# A driver with no net or no load is left out, since no path runs through it. One that cannot be
+# found by name is counted.
+set unannotated {}
+set unloaded {}
+foreach line [split $text \n] {
+    if {[regexp {^Found} $line] || [string trim $line] eq ""} continue
+    set name [string trim $line]
+    set object [get_pins -quiet $name]
+    if {$object eq ""} { set object [get_ports -quiet $name] }
+    set net [expr {$object eq "" ? "" : [get_nets -quiet -of_objects $object]}]
+    set loads {}
+    if {$net ne "" && $net ne "NULL"} {
+        set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
+                       [get_ports -quiet -of_objects $net -filter "direction == output"]]
+    }
+    if {$object ne "" && [llength $loads] == 0} {
+        lappend unloaded $name
+    } else {
+        lappend unannotated $name
+    }
 }
 
 # SLACK
@@ -118,12 +134,14 @@ puts [format "  setup WNS %8s ns  TNS %10s ns" $setup_wns $setup_tns]
 puts [format "  hold  WNS %8s ns  TNS %10s ns" $hold_wns $hold_tns]
 puts [format "  worst setup across the tile boundary %s ns, to %s" {*}[dict get $crossing max]]
 puts [format "  worst hold across the tile boundary  %s ns, to %s" {*}[dict get $crossing min]]
-puts "  unannotated drivers $unannotated (see $report_dir/annotation.rpt)"
+puts "  unannotated drivers [llength $unannotated], besides [llength $unloaded] with no load (see $report_dir/annotation.rpt)"
 
 set failures {}
 if {$setup_wns < 0} { lappend failures "setup slack $setup_wns ns" }
 if {$hold_wns < 0} { lappend failures "hold slack $hold_wns ns" }
-if {$unannotated > 0} { lappend failures "$unannotated drivers without parasitics" }
+if {[llength $unannotated]} {
+    lappend failures "[llength $unannotated] loaded drivers without parasitics ([lrange $unannotated 0 2])"
+}
 if {[dict get $crossing max] eq {none {}}} { lappend failures "no timed path crosses the tile boundary" }
 if {[llength $failures]} {
     puts "FLAT TIMING FAIL: [join $failures {, }]"

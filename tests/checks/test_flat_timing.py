@@ -16,6 +16,7 @@ BLOCK = """module blk (clk, in, out);
  sg13g2_buf_1 b_mid (.A(q), .X(mid));
  sg13g2_dfrbpq_1 r_out (.CLK(clk), .D(mid), .RESET_B(one), .Q(out));
  sg13g2_tiehi tie (.L_HI(one));
+ sg13g2_buf_1 spare (.A(q));
 endmodule
 """
 
@@ -34,7 +35,7 @@ endmodule
 
 BLOCK_NETS = {
     "in": [("P", "in", "I"), ("I", "r_in:D", "I")],
-    "q": [("I", "r_in:Q", "O"), ("I", "b_mid:A", "I")],
+    "q": [("I", "r_in:Q", "O"), ("I", "b_mid:A", "I"), ("I", "spare:A", "I")],
     "mid": [("I", "b_mid:X", "O"), ("I", "r_out:D", "I")],
     "out": [("I", "r_out:Q", "O"), ("P", "out", "O")],
     "clk": [("P", "clk", "I"), ("I", "r_in:CLK", "I"), ("I", "r_out:CLK", "I")],
@@ -67,7 +68,21 @@ def spef(design, nets, ports, farads=0.010):
     return "\n".join(lines) + "\n"
 
 
-def run(tmp_path, period=5.0, block_nets=BLOCK_NETS, hold_delay=None, sdc=None):
+def runners():
+    """OpenSTA, and the router's own timer as the build names it."""
+    result = subprocess.run(["make", "-s", "--no-print-directory", "-f", "tools/tools.mk", "-f", "-", "print-router",
+                             "THREADS=1"], input="print-router:\n\t@echo $(PNR_RUN)\n", capture_output=True, text=True,
+                            cwd=ROOT)
+    assert result.returncode == 0 and result.stdout.strip(), result.stderr
+    return [["sta", "-no_init", "-no_splash", "-exit"], result.stdout.split()]
+
+
+@pytest.fixture(params=["sta", "router"])
+def runner(request):
+    return runners()[0 if request.param == "sta" else 1]
+
+
+def run(tmp_path, runner, period=5.0, block_nets=BLOCK_NETS, hold_delay=None, sdc=None):
     (tmp_path / "blk.v").write_text(BLOCK)
     (tmp_path / "top.v").write_text(TOP)
     (tmp_path / "blk.spef").write_text(spef("blk", block_nets, [("clk", "I"), ("in", "I"), ("out", "O")]))
@@ -83,51 +98,51 @@ def run(tmp_path, period=5.0, block_nets=BLOCK_NETS, hold_delay=None, sdc=None):
                        TOP_NETLIST=str(tmp_path / "top.v"), BLOCK_NETLIST=str(tmp_path / "blk.v"),
                        TOP_SPEF=str(tmp_path / "top.spef"), BLOCK_SPEF=str(tmp_path / "blk.spef"),
                        SDC=str(tmp_path / "top.sdc"), REPORT_DIR=str(tmp_path / "reports"), LIBERTY=str(LIBERTY))
-    return subprocess.run(["sta", "-no_init", "-no_splash", "-exit", str(SCRIPT)], capture_output=True, text=True,
-                          env=environment, cwd=tmp_path, timeout=120)
+    return subprocess.run([*runner, str(SCRIPT)], capture_output=True, text=True, env=environment, cwd=tmp_path,
+                          timeout=120)
 
 
-def test_met(tmp_path):
-    result = run(tmp_path)
+def test_met(tmp_path, runner):
+    result = run(tmp_path, runner)
     assert result.returncode == 0, result.stdout + result.stderr
     assert "FLAT TIMING PASS" in result.stdout
     assert "worst setup across the tile boundary" in result.stdout
-    assert "unannotated drivers 0" in result.stdout
+    assert "unannotated drivers 0, besides 2 with no load" in result.stdout
 
 
-def test_setup_miss(tmp_path):
-    result = run(tmp_path, period=0.3)
+def test_setup_miss(tmp_path, runner):
+    result = run(tmp_path, runner, period=0.3)
     assert result.returncode == 1
     assert "FLAT TIMING FAIL: setup slack -" in result.stdout
 
 
-def test_hold_miss_inside_the_second_block(tmp_path):
+def test_hold_miss_inside_the_second_block(tmp_path, runner):
     # A late clock at the receiving register inside u_blk1 makes the path from u_blk0 race it.
-    result = run(tmp_path, hold_delay=1.5)
+    result = run(tmp_path, runner, hold_delay=1.5)
     assert result.returncode == 1
     assert "hold slack -" in result.stdout
 
 
-def test_unannotated_net(tmp_path):
+def test_unannotated_net(tmp_path, runner):
     nets = {name: connections for name, connections in BLOCK_NETS.items() if name != "mid"}
-    result = run(tmp_path, block_nets=nets)
+    result = run(tmp_path, runner, block_nets=nets)
     assert result.returncode == 1
     assert "drivers without parasitics" in result.stdout
 
 
-def test_missing_parasitics(tmp_path):
+def test_missing_parasitics(tmp_path, runner):
     (tmp_path / "blk.spef").write_text("")
     environment = dict(os.environ, TOP="top", BLOCK="blk", INSTANCES="u_blk0", TOP_NETLIST=str(tmp_path / "top.v"),
                        BLOCK_NETLIST=str(tmp_path / "blk.v"), TOP_SPEF=str(tmp_path / "absent.spef"),
                        BLOCK_SPEF=str(tmp_path / "blk.spef"), SDC=str(tmp_path / "top.sdc"), LIBERTY=str(LIBERTY),
                        REPORT_DIR=str(tmp_path / "reports"))
-    result = subprocess.run(["sta", "-no_init", "-no_splash", "-exit", str(SCRIPT)], capture_output=True, text=True,
-                            env=environment, cwd=tmp_path, timeout=60)
+    result = subprocess.run([*runner, str(SCRIPT)], capture_output=True, text=True, env=environment, cwd=tmp_path,
+                            timeout=60)
     assert result.returncode == 1
     assert "FLAT TIMING FAIL: missing" in result.stdout
 
 
-def test_unreadable_constraints(tmp_path):
-    result = run(tmp_path, sdc="create_clock -name core_clk -period 5 [get_ports clk]\nno_such_command\n")
+def test_unreadable_constraints(tmp_path, runner):
+    result = run(tmp_path, runner, sdc="create_clock -name core_clk -period 5 [get_ports clk]\nno_such_command\n")
     assert result.returncode != 0
     assert "FLAT TIMING PASS" not in result.stdout
