@@ -723,8 +723,10 @@
     expect_register(REG_QUEUE, 32'h0, 32'h3F3F, "QUEUE cleared by the start");
     expect_register(REG_IRQ_STATUS, 32'h0, IRQ_ALL, "IRQ_STATUS after the start");
     /* verilator unroll_disable */
-    for (int i = 0; i < 4; i++)
+    for (int i = 0; i < 4; i++) begin
+      expect_register(REG_CAND + 4 * i, 32'h0, 32'hFF, $sformatf("CAND%0d cleared by the start", i));
       expect_register(REG_VENERGY + 4 * i, 32'h0, '1, $sformatf("VENERGY%0d cleared by the start", i));
+    end
   endtask
 
   task automatic wait_handover(input int limit_cycles);
