@@ -599,6 +599,14 @@
     end
     expect_register(REG_CONFIG, CONFIG_RESET, '1, "CONFIG after unmapped writes");
 
+    // an access after an error ends on its own terms
+    apb_read(16'h0050, value, 1'b1);
+    apb_read(REG_ENERGY + 16'd40, value);
+    apb_write(16'h0FF0, 32'h0, 1'b1);
+    apb_read(code_address(3, 33), value);
+    apb_read(16'h002C, value, 1'b1);
+    apb_write(REG_ENERGY, 32'h0);
+
     // address bits 1:0 are ignored
     apb_write(REG_CONFIG | 16'h3, 32'h0000_4022);
     expect_register(REG_CONFIG | 16'h2, 32'h0000_4022, '1, "CONFIG through bits 1:0");
@@ -821,6 +829,12 @@
     run_loaded(1'b0, config_word);
     run_case("decision_clamp", 1'b0);
     run_case("decision_research");
+
+    // Verification samples come in bursts at 13 cycles a sample on average.
+    pace_burst = 8;
+    pace_burst_gap = 8 * 13 - 7;
+    run_case("decision_wide", 1'b0);
+    pace_burst = 0;
   endtask
 
   // STALE TABLE

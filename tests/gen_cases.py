@@ -310,6 +310,15 @@ def main():
     assert not case.expect["confirmed"] and e1 > e2 and 16 * e1 >= 5 * e2
     cases.append(case)
 
+    # DECISION: VERIFICATION ENERGY ABOVE 16 BITS
+    case = Case("decision_wide", code_a, TABLE_A, 1, 15, 48)
+    case.stream = plant(code_a, 140, 16, 320, noise_seed=28, amplitude=7, noise=0)
+    case.stream[0] = case.stream[0][:48]
+    case.stream += tail(code_a, 140, 16, 3, 16, seed=29)
+    case.notes.append("fifteen 320-chip verification periods at full amplitude, so VENERGY0 passes 65,535")
+    assert case.solve()["confirmed"] and case.expect["venergy"][0] > 65535
+    cases.append(case)
+
     # DECISION: RESEARCH
     case = Case("decision_research", code_a, TABLE_A, 1, 1, 48)
     case.flags |= FLAG_RESEARCH
