@@ -69,6 +69,11 @@ foreach instance $instances {
 set ::clock_tree_built 1
 read_sdc $sdc
 
+# The port budgets count from the mean clock arrival of the registers in the session, which here
+# include the tiles' and so differ from the top's own. Port paths are left to the top's sign-off run.
+set_false_path -from [all_inputs -no_clocks]
+set_false_path -to [all_outputs]
+
 # ANNOTATION
 with_output_to_variable text { report_parasitic_annotation -report_unannotated }
 set annotation [open $report_dir/annotation.rpt w]
@@ -87,8 +92,12 @@ foreach line [split $text \n] {
     if {[regexp {^Found} $line] || [string trim $line] eq ""} continue
     set name [string trim $line]
     set object [get_pins -quiet $name]
-    if {$object eq ""} { set object [get_ports -quiet $name] }
-    set net [expr {$object eq "" ? "" : [get_nets -quiet -of_objects $object]}]
+    if {$object ne ""} {
+        set net [get_nets -quiet -of_objects $object]
+    } else {
+        set object [get_ports -quiet $name]
+        set net [expr {$object eq "" ? "" : [get_nets -quiet $name]}]
+    }
     set loads {}
     if {$net ne "" && $net ne "NULL"} {
         set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \

@@ -20,9 +20,10 @@ BLOCK = """module blk (clk, in, out);
 endmodule
 """
 
-TOP = """module top (clk, a, z);
+TOP = """module top (clk, a, spare_in, z);
  input clk;
  input a;
+ input spare_in;
  output z;
  sg13g2_buf_1 clock_buffer (.A(clk), .X(clock));
  sg13g2_dfrbpq_1 r_a (.CLK(clock), .D(a), .RESET_B(one), .Q(to_block));
@@ -107,7 +108,7 @@ def test_met(tmp_path, runner):
     assert result.returncode == 0, result.stdout + result.stderr
     assert "FLAT TIMING PASS" in result.stdout
     assert "worst setup across the tile boundary" in result.stdout
-    assert "unannotated drivers 0, besides 2 with no load" in result.stdout
+    assert "unannotated drivers 0, besides 3 with no load" in result.stdout
 
 
 def test_setup_miss(tmp_path, runner):
@@ -121,6 +122,16 @@ def test_hold_miss_inside_the_second_block(tmp_path, runner):
     result = run(tmp_path, runner, hold_delay=1.5)
     assert result.returncode == 1
     assert "hold slack -" in result.stdout
+
+
+def test_port_paths_are_not_judged(tmp_path, runner):
+    sdc = ("create_clock -name core_clk -period 5 [get_ports clk]\n"
+           "set_propagated_clock [all_clocks]\n"
+           "set_input_delay 0.5 -clock core_clk [get_ports a]\n"
+           "set_output_delay 6.0 -clock core_clk [get_ports z]\n")
+    result = run(tmp_path, runner, sdc=sdc)
+    assert result.returncode == 0, result.stdout
+    assert "FLAT TIMING PASS" in result.stdout
 
 
 def test_unannotated_net(tmp_path, runner):
