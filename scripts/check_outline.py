@@ -236,6 +236,8 @@ def main():
         check_top(top, sizes, arguments.block, (x1 - x0, y1 - y0), edge, findings)
     except Failure as failure:
         findings.append((False, str(failure)))
+    except (IndexError, ValueError, KeyError) as error:
+        findings.append((False, f"an input could not be read ({type(error).__name__}: {error})"))
 
     for ok, text in findings:
         print(f"{'ok  ' if ok else 'FAIL'} {text}")

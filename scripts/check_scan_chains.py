@@ -1024,6 +1024,8 @@ def main():
                 failures.append(f"the shift simulation failed (exit {code}); see {folder / 'sim.log'}")
     except Failure as failure:
         failures.append(str(failure))
+    except (IndexError, ValueError, KeyError) as error:
+        failures.append(f"an input could not be read ({type(error).__name__}: {error})")
 
     for failure in failures:
         print(f"SCAN CHAINS FAIL: {failure}")

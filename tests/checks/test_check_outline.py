@@ -110,3 +110,9 @@ def test_missing_def(tmp_path):
                             capture_output=True, text=True)
     assert result.returncode == 1
     assert "cannot read" in result.stdout
+
+
+def test_unreadable_row(tmp_path):
+    result = run(tmp_path, tile_def().replace("DO ", "DO x", 1), top_def())
+    assert result.returncode == 1
+    assert "cannot read ROW" in result.stdout

@@ -229,3 +229,9 @@ def test_no_simulator(tmp_path):
                             capture_output=True, text=True, env=environment)
     assert result.returncode == 1
     assert "SCAN_SIM, the simulator's command, is not set" in result.stdout
+
+
+def test_truncated_netlist(tmp_path):
+    result = run(tmp_path, netlist()[:400])
+    assert result.returncode == 1
+    assert "SCAN CHAINS FAIL: an input could not be read" in result.stdout
