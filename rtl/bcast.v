@@ -192,6 +192,7 @@ module bcast #(
     end
   end
 
+  // Sample and code are data, read by the tiles only with bc_valid.
   always @(posedge clk) begin
     if (spine_valid) begin
       bc_sample <= {4{spine_sample}};

@@ -181,6 +181,7 @@ module control_regs (
     end
   end
 
+  // Read data needs no reset: the crossing takes it only with done.
   always @(posedge clk) begin
     if (table_done) begin
       rdata <= table_rdata;

@@ -248,6 +248,7 @@ module energy (
     end
   end
 
+  // Address and data count only with an enable, so they need no reset.
   always @(posedge clk) begin
     if (write_now) begin
       sram_addr <= stage3_hyp;

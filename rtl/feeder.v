@@ -89,7 +89,7 @@ module feeder (
   reg [7:0]  sram_men;
   reg        sram_wen;
   reg        sram_ren;
-  reg [31:0] sram_din;                   // data, only used with a write enable
+  reg [31:0] sram_din;
   reg [7:0]  sram_byte_mask;
 
   always @(posedge clk or negedge rst_n) begin
@@ -116,6 +116,7 @@ module feeder (
     end
   end
 
+  // Address, data and mask count only with an enable, so they need no reset.
   always @(posedge clk) begin
     if (table_req) begin
       sram_addr <= table_chip[9:1];
@@ -183,7 +184,8 @@ module feeder (
         .bist_bm   ({64{1'b1}})
       );
 
-      // A_DOUT goes straight into this register, placed at the macro's pins.
+      // A_DOUT goes straight into this register, placed at the macro's pins. It is data
+      // behind read_valid and needs no reset.
       always @(posedge clk) begin
         if (load_data) begin
           read_data[64*g +: 64] <= sram_dout[64*g +: 64];
@@ -209,6 +211,7 @@ module feeder (
   // TABLE READ DATA
   wire [63:0] table_word = read_data[64*table_group +: 64];
 
+  // Taken by the crossing only with table_done.
   always @(posedge clk) begin
     if (table_stage3) begin
       table_rdata <= table_chip[0] ? table_word[63:32] : table_word[31:0];

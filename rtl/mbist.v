@@ -170,6 +170,7 @@ module mbist (
     end
   end
 
+  // Expected data is read only with check.
   always @(posedge clk) begin
     expect1 <= read_value;
     expect2 <= expect1;

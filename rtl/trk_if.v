@@ -143,8 +143,8 @@ module trk_if (
 
   // HEAD REGISTER
   // The head is read into a register so the feeder and the broadcast start from flops. After
-  // a pop or a push into an empty queue it is stale for one cycle, which costs nothing: issues
-  // are credit-bound at least that far apart.
+  // a pop or a push into an empty queue it is stale for one cycle, which costs nothing because
+  // issues are credit-bound at least that far apart. It is data behind head_ok.
   reg [14:0] head;
   reg        head_ok;
 
