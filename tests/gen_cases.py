@@ -37,6 +37,7 @@ IMAGE_WORDS = 16384
 TABLE_A = 1
 TABLE_B = 2
 TABLE_TIE = 3
+TABLE_QUAD = 4
 
 FLAG_CONFIRMED = 1
 FLAG_RESEARCH = 2
@@ -98,6 +99,17 @@ def tie_code(code):
     rows = [bytes(code[p]) for p in range(128)]
     for p in range(128):
         rows.append(bytes(1 - bit for bit in code[p][:1023]) + b"\x00")
+    return rows
+
+
+def quad_code(code):
+    """Phases repeat every 64, complemented in tiles 1 and 3, so h, h + 64, h + 128 and h + 192 tie."""
+    rows = []
+    for p in range(PHASES):
+        row = bytes(code[p % 64])
+        if (p // 64) % 2:
+            row = bytes(1 - bit for bit in row[:1023]) + b"\x00"
+        rows.append(row)
     return rows
 
 
@@ -311,12 +323,16 @@ def main():
     cases.append(case)
 
     # DECISION: VERIFICATION ENERGY ABOVE 16 BITS
-    case = Case("decision_wide", code_a, TABLE_A, 1, 15, 48)
-    case.stream = plant(code_a, 140, 16, 320, noise_seed=28, amplitude=7, noise=0)
+    code_quad = quad_code(code_a)
+    case = Case("decision_wide", code_quad, TABLE_QUAD, 1, 15, 48)
+    case.stream = plant(code_quad, 20, 16, 320, noise_seed=28, amplitude=7, noise=0)
     case.stream[0] = case.stream[0][:48]
-    case.stream += tail(code_a, 140, 16, 3, 16, seed=29)
-    case.notes.append("fifteen 320-chip verification periods at full amplitude, so VENERGY0 passes 65,535")
-    assert case.solve()["confirmed"] and case.expect["venergy"][0] > 65535
+    case.stream += tail(code_quad, 20, 16, 3, 16, seed=29)
+    case.notes.append("the phases repeat every 64 with tiles 1 and 3 complemented, so four tied candidates, one a tile, "
+                      "each reach a verification energy above 65,535 in fifteen 320-chip periods")
+    case.solve()
+    assert case.expect["cands"] == [20, 84, 148, 212] and not case.expect["confirmed"]
+    assert min(case.expect["venergy"]) > 65535
     cases.append(case)
 
     # DECISION: RESEARCH
