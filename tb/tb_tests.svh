@@ -830,11 +830,15 @@
     run_case("decision_clamp", 1'b0);
     run_case("decision_research");
 
-    // Verification samples come in bursts at 13 cycles a sample on average.
+    // Verification takes a sample about every four cycles, so bursts of eight come at six
+    // cycles a sample on average. Each epoch is followed by a pause of the latency bound,
+    // because the first verification period waits for the sort with its samples queued.
     pace_burst = 8;
-    pace_burst_gap = 8 * 13 - 7;
+    pace_burst_gap = 8 * 6 - 7;
+    pace_epoch_pause = LATENCY_BOUND;
     run_case("decision_wide", 1'b0);
     pace_burst = 0;
+    pace_epoch_pause = 0;
   endtask
 
   // STALE TABLE
