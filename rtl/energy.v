@@ -101,6 +101,8 @@ module energy (
   wire [7:0] hyp = phase - tag_period;
   wire       take_search = take && writes_on && !tag_verify;
   wire       take_verify = take && writes_on && tag_verify;
+  reg        verify1;                    // a verification word waits in stage 1
+  reg [1:0]  stage1_lane;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -147,8 +149,8 @@ module energy (
       for (t = 0; t < 4; t = t + 1) begin
         verify_sum[t] <= 32'd0;
       end
-    end else if (take_verify) begin
-      verify_sum[hold_lane[pick]] <= verify_sum[hold_lane[pick]] + {16'd0, hold_mag[pick]};
+    end else if (verify1 && writes_on) begin
+      verify_sum[stage1_lane] <= verify_sum[stage1_lane] + {16'd0, stage1_mag};
     end
   end
 
@@ -189,10 +191,12 @@ module energy (
       read1 <= 1'b0;
       read2 <= 1'b0;
       read3 <= 1'b0;
+      verify1 <= 1'b0;
       energy_done <= 1'b0;
       sort_valid <= 1'b0;
     end else begin
       stage1 <= take_search;
+      verify1 <= take_verify;
       stage2 <= stage1;
       stage3 <= stage2;
       read1 <= energy_req;
@@ -209,6 +213,7 @@ module energy (
     stage1_sort <= tag_sort;
     stage1_hyp <= hyp;
     stage1_mag <= hold_mag[pick];
+    stage1_lane <= hold_lane[pick];
     stage2_first <= stage1_first;
     stage2_sort <= stage1_sort;
     stage2_hyp <= stage1_hyp;
@@ -260,7 +265,7 @@ module energy (
     end
   end
 
-  assign busy = (hold_valid != 4'd0) || stage1 || stage2 || stage3 || sram_men;
+  assign busy = (hold_valid != 4'd0) || stage1 || verify1 || stage2 || stage3 || sram_men;
 
   // SRAM
   sram_256x32 u_sram (

@@ -79,7 +79,7 @@ module search (
 
   // DECISION SEQUENCE
   // Step 0 reads VENERGY0, steps 1 to 4 rank the four energies as each is read, 5 to 12 form
-  // RATIO x E2 by shift and add, and step 13 compares.
+  // RATIO x E2 by shift and add, step 13 compares and step 14 ends the run.
   reg        deciding;
   reg [3:0]  step;
   reg [31:0] best;
@@ -88,9 +88,9 @@ module search (
   reg [39:0] product;
   reg [31:0] step_energy;
   reg [1:0]  step_index;
+  reg        confirm;
 
-  wire        decide_end = deciding && (step == 4'd13);
-  wire        confirm = (best > second) && ({4'd0, best, 4'd0} >= product);
+  wire        decide_end = deciding && (step == 4'd14);
   wire        restart = decide_end && !leave && !confirm && research;
 
   assign run_start = (state == IDLE && start_cmd) || restart;
@@ -284,6 +284,7 @@ module search (
       product <= 40'd0;
       step_energy <= 32'd0;
       step_index <= 2'd0;
+      confirm <= 1'b0;
     end else if (state != DECIDE || leave) begin
       deciding <= 1'b0;
       step <= 4'd0;
@@ -305,8 +306,10 @@ module search (
         end else if (step_energy > second) begin
           second <= step_energy;
         end
-      end else if (step >= 4'd5) begin
+      end else if (step >= 4'd5 && step <= 4'd12) begin
         product <= {product[38:0], 1'b0} + (ratio[3'd4 - step[2:0]] ? {8'd0, second} : 40'd0);
+      end else if (step == 4'd13) begin
+        confirm <= (best > second) && ({4'd0, best, 4'd0} >= product);
       end
     end
   end
