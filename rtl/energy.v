@@ -103,6 +103,7 @@ module energy (
   wire       take_verify = take && writes_on && tag_verify;
   reg        verify1;                    // a verification word waits in stage 1
   reg [1:0]  stage1_lane;
+  reg [15:0] stage1_mag;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -171,7 +172,6 @@ module energy (
   reg [7:0]  stage1_hyp;
   reg [7:0]  stage2_hyp;
   reg [7:0]  stage3_hyp;
-  reg [15:0] stage1_mag;
   reg [15:0] stage2_mag;
   reg [15:0] stage3_mag;
   reg        read1;
