@@ -828,6 +828,7 @@
     config_word = image[H_CONFIG] & ~32'hFF00 | image[H_ALT_RATIO] << 8;
     run_loaded(1'b0, config_word);
     run_case("decision_clamp", 1'b0);
+    run_case("decision_last", 1'b0);
     run_case("decision_research");
 
     // Verification takes a sample about every four cycles, so bursts of eight come at six

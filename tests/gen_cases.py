@@ -322,6 +322,18 @@ def main():
     assert not case.expect["confirmed"] and e1 > e2 and 16 * e1 >= 5 * e2
     cases.append(case)
 
+    # DECISION: THE LAST CANDIDATE WINS
+    planted = [173, 160, 184, 70]
+    case = Case("decision_last", code_a, TABLE_A, 1, 1, 48)
+    case.stream = [mixed_periods(code_a, planted, [2, 2, 2, 1], 2, 64, seed=18, noise=0)[0],
+                   mixed_periods(code_a, planted[3:], [3], 2, 64, seed=24, noise=1)[1]]
+    case.stream += tail(code_a, 70, 2, 3, 16, seed=30)
+    case.notes.append("hypothesis 70 ranks fourth in the search and wins verification alone, "
+                      "so the decision needs the last word of the last dump")
+    case.solve()
+    assert case.expect["cands"][3] == 70 and case.expect["winner_index"] == 3 and case.expect["confirmed"]
+    cases.append(case)
+
     # DECISION: VERIFICATION ENERGY ABOVE 16 BITS
     code_quad = quad_code(code_a)
     case = Case("decision_wide", code_quad, TABLE_QUAD, 1, 15, 48)
