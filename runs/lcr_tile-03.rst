@@ -4,7 +4,9 @@ lcr_tile-03: tile from placement to GDS and its first whole sign-off
 We continued the tile from detailed placement (lcr_tile-02) through the clock tree, global and
 detailed routing, fill, the GDS and the top's views, with the flow at commit 6038d02
 (``make tile-final tile-gds tile-views``, eight threads). The stages from the clock tree on time the
-slow and fast corners in one session. Sign-off was then run whole on the tile, twice.
+slow and fast corners in one session. Sign-off was then run whole on the tile four times. A fifth
+start, between the second and third, was stopped at once because the top's whole sign-off was
+running.
 
 Clock tree
 ----------
@@ -60,24 +62,41 @@ configuration named no SRAM. We added the two SRAMs to it by name only, and ran 
     SIGNOFF FAIL lcr_tile (not signed off): 23 passed; failed: bench, coverage, mutants, gatesim
 
 Timing, clocks, electrical limits, placement, grid, routing, antennas, power, static drop, DRC and
-LVS pass. What still fails belongs to the top's testbench, which is being finished. In the second
-run the testbench did not compile for bench and coverage (``'__Vfork_3__sync' was not declared``,
-from ``tb/tb_tests.svh``). Tests reset_both and errors fail on the RTL and on both netlists alike, on
-the top's APB reset and IRQ_STATUS checks, and reset_both stops the mutant run before any mutant. All
-of these are listed as pending.
+LVS pass. What still failed belonged to the top's testbench, which was being finished. In that run
+it did not compile for bench and coverage (``'__Vfork_3__sync' was not declared``, from
+``tb/tb_tests.svh``), tests reset_both and errors failed on the RTL and on both netlists alike, and
+reset_both stopped the mutant run before any mutant.
 
-==================================  ==================  ==================
-figure                              first run           second run
-==================================  ==================  ==================
-checks passed                       21                  23
-bench, coverage, mutants, gatesim   bench not built     testbench faults
-power (workload, typical)           not run             6.26 mW
-static drop, worst rail             not run             0.017% (0.21 mV)
-setup slack, slow (ns)              +0.290              +0.290
-hold slack, fast with min RC (ns)   +0.111              +0.111
-==================================  ==================  ==================
+The testbench was then mended, and the third run passed bench, coverage and gate simulation. It
+failed only on pending rows with nothing under them, on two new bench figures missing from
+``runs/signoff.csv``, and on the mutants::
 
-Figures of the second run
+    FAIL  mutants  fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+
+The five survivors are single write-enable bits of register-file entries 8 and 37
+(``tile_regfile.v:64``), one read-select bit of lane 4 (``tile_regfile.v:40``) and one bit of the
+long-code window (``tile_window.v:36``). They need tests that reach those entries, so the row for
+the mutants stays pending and the others were removed. The fourth run, with ``--record``, ended::
+
+    SIGNOFF OPEN lcr_tile (not signed off): 26 passed; open: mutants
+
+The third and fourth runs read the top's testbench and RTL as they stood in the work tree, ahead of
+their commits. The tile's own RTL was as committed.
+
+==================================  ==================  ==================  ==================
+figure                              first run           second run          fourth run
+==================================  ==================  ==================  ==================
+checks passed                       21                  23                  26
+bench, coverage, gatesim            bench not built     testbench faults    pass
+mutants caught (at least 85%)       not run             not run             83.3%
+power (workload, typical)           not run             6.26 mW             6.26 mW
+static drop, worst rail             not run             0.017% (0.21 mV)    0.017% (0.21 mV)
+setup slack, slow (ns)              +0.290              +0.290              +0.290
+hold slack, fast with min RC (ns)   +0.111              +0.111              +0.111
+verdict                             FAIL                FAIL                OPEN
+==================================  ==================  ==================  ==================
+
+Figures of the fourth run
 -------------------------
 
 ==========================================  ==============================
