@@ -26,6 +26,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $stage_dir/10_global_route.congestion.rpt
 
 # ANTENNAS
+# The 10% margin leaves room for the detailed routes, which run longer than the global ones.
 repair_antennas sg13g2_antennanp -ratio_margin 10
 global_connect
 check_antennas -report_file $stage_dir/10_global_route.antenna.rpt
