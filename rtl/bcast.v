@@ -32,7 +32,7 @@ module bcast #(
 
   // Verification entries, registered by the search unit
   input  wire         vf_load,
-  input  wire [2:0]   vf_load_lane,
+  input  wire [1:0]   vf_load_lane,
   input  wire [5:0]   vf_load_entry,
   input  wire [3:0]   vf_load_active,
 
@@ -44,7 +44,7 @@ module bcast #(
   output reg  [255:0] bc_code,
   input  wire [3:0]   bc_credit,
   output reg  [3:0]   vf_valid,
-  output reg  [11:0]  vf_lane,
+  output wire [11:0]  vf_lane,            // candidates use lanes 0 to 3 only
   output reg  [23:0]  vf_entry,
   output reg  [3:0]   vf_active
 );
@@ -171,6 +171,10 @@ module bcast #(
   end
 
   // PIN STAGE
+  reg [7:0] vf_lane_low;
+
+  assign vf_lane = {1'b0, vf_lane_low[7:6], 1'b0, vf_lane_low[5:4], 1'b0, vf_lane_low[3:2], 1'b0, vf_lane_low[1:0]};
+
   // One register per tile beside its pins, loaded from the spine in the same cycle for all four.
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -178,7 +182,7 @@ module bcast #(
       bc_cmd <= 8'd0;
       bc_verify <= 4'd0;
       vf_valid <= 4'd0;
-      vf_lane <= 12'd0;
+      vf_lane_low <= 8'd0;
       vf_entry <= 24'd0;
       vf_active <= 4'd0;
     end else begin
@@ -186,7 +190,7 @@ module bcast #(
       bc_cmd <= {4{spine_cmd}};
       bc_verify <= {4{spine_verify}};
       vf_valid <= {4{vf_load}};
-      vf_lane <= {4{vf_load_lane}};
+      vf_lane_low <= {4{vf_load_lane}};
       vf_entry <= {4{vf_load_entry}};
       vf_active <= vf_load_active;
     end

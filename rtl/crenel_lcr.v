@@ -341,7 +341,7 @@ module crenel_lcr (
   wire         clear_sent;
   wire         credits_full;
   wire         vf_load;
-  wire [2:0]   vf_load_lane;
+  wire [1:0]   vf_load_lane;
   wire [5:0]   vf_load_entry;
   wire [3:0]   vf_load_active;
   wire [3:0]   dwell_search;

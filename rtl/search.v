@@ -37,7 +37,7 @@ module search (
 
   // Verification entries
   output reg          vf_load,
-  output reg  [2:0]   vf_load_lane,
+  output reg  [1:0]   vf_load_lane,
   output reg  [5:0]   vf_load_entry,
   output reg  [3:0]   vf_load_active,
 
@@ -247,12 +247,12 @@ module search (
       loaded <= 1'b0;
       loaded_period <= 8'd0;
       vf_load <= 1'b0;
-      vf_load_lane <= 3'd0;
+      vf_load_lane <= 2'd0;
       vf_load_entry <= 6'd0;
       vf_load_active <= 4'd0;
     end else begin
       vf_load <= loading && !leave;
-      vf_load_lane <= {1'b0, load_lane};
+      vf_load_lane <= load_lane;
       vf_load_entry <= load_phase[5:0];
       vf_load_active <= 4'd1 << load_phase[7:6];
       if (!in_run || leave) begin
