@@ -66,6 +66,19 @@
     pace_gap_min = 24;
     pace_gap_max = 30;
     run_case("dwell");
+
+    // Three search dumps in a row, then a pause of three latency bounds before verification.
+    load_case("dwell_short");
+    prepare_run();
+    send_pre();
+    handover_expected = run_confirmed;
+    handover_phase = 8'(image[H_PHASE]);
+    send_periods(0, 2);
+    repeat (3 * LATENCY_BOUND)
+      driver_sync();
+    pace_restart();
+    send_periods(3, image[H_HANDOVER] - 1);
+    conclude_run(1'b1);
   endtask
 
   // SAME TILE
@@ -829,6 +842,11 @@
     run_loaded(1'b0, config_word);
     run_case("decision_clamp", 1'b0);
     run_case("decision_last", 1'b0);
+
+    // All twenty samples of the one-chip verification periods come back to back.
+    pace_burst = 64;
+    run_case("decision_short", 1'b0);
+    pace_burst = 0;
     run_case("decision_research");
 
     // Verification takes a sample about every four cycles, so bursts of eight come at six

@@ -241,6 +241,15 @@ def main():
     assert case.solve()["confirmed"] and case.expect["winner"] == 77
     cases.append(case)
 
+    # DWELL WITH ONE-CHIP SEARCH PERIODS
+    case = Case("dwell_short", code_a, TABLE_A, 3, 1, 48)
+    stream = plant(code_a, 200, 4, 24, noise_seed=33, amplitude=3)
+    case.stream = [stream[0], stream[1][:2], stream[2][:2], stream[3]]
+    case.stream += tail(code_a, 200, 4, 3, 16, seed=34)
+    case.notes.append("search periods 1 and 2 are one chip long, so three search dumps follow one another")
+    case.solve()
+    cases.append(case)
+
     # DWELL
     case = Case("dwell", code_a, TABLE_A, 3, 1, 48)
     case.pre = noise_samples(3, seed=12)
@@ -332,6 +341,16 @@ def main():
                       "so the decision needs the last word of the last dump")
     case.solve()
     assert case.expect["cands"][3] == 70 and case.expect["winner_index"] == 3 and case.expect["confirmed"]
+    cases.append(case)
+
+    # DECISION: ONE-CHIP VERIFICATION PERIODS
+    case = Case("decision_short", code_a, TABLE_A, 1, 10, 48)
+    stream = plant(code_a, 30, 11, 24, noise_seed=31, amplitude=3)
+    case.stream = [stream[0]] + [period[:2] for period in stream[1:]]
+    case.stream += tail(code_a, 30, 11, 3, 16, seed=32)
+    case.notes.append("ten verification periods of one chip each, so their dumps follow one another closely")
+    case.solve()
+    assert case.expect["cands"][0] == 30
     cases.append(case)
 
     # DECISION: VERIFICATION ENERGY ABOVE 16 BITS
