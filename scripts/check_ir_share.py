@@ -26,7 +26,8 @@ def rail_drops(path):
         raise Failure(f"{path} is from an early run, which has no IR analysis")
     check = report.get("checks", {}).get("ir")
     if check is None:
-        raise Failure(f"{path} has no ir check (not run: {'ir' in report.get('not_run', [])})")
+        skipped = "ir" in report.get("not_run", [])
+        raise Failure(f"{path} has no ir check{', since the run left it out' if skipped else ''}")
 
     drops = {}
     for item in check.get("items", []):
