@@ -178,3 +178,52 @@ tile-check-floorplan: $(TILE_PLACED_DEF)
 
 # TOP LEVEL
 include flow/crenel_lcr.mk
+
+# OWN CHECKS
+# What the sign-off command does not measure. Each script fails when an input is missing.
+.PHONY: checks check-xprop check-scan check-flat-timing check-tm2 check-ir-share check-outline
+
+check-xprop:
+	mkdir -p $(BUILD)/xcheck
+	$(SIM_RUN) -f tb/models.f $(call design_files,$(TOP_DESIGN)) tb/xcheck_tb.sv --top xcheck_tb --seed 1 \
+	> $(BUILD)/xcheck/sim.log 2>&1 || { tail -20 $(BUILD)/xcheck/sim.log; false; }
+	tail -1 $(BUILD)/xcheck/sim.log | grep -qx "BENCH PASS"
+
+check-scan: $(TILE)/final.v $(TOP)/final.v
+	SCAN_SIM="$(SIM_RUN)" python3 scripts/check_scan_chains.py lcr_tile $(TILE)/final.v --build $(BUILD)/checks
+	SCAN_SIM="$(SIM_RUN)" python3 scripts/check_scan_chains.py crenel_lcr $(TOP)/final.v --block $(TILE)/final.v \
+	--build $(BUILD)/checks
+
+# Runs after both levels' sign-off, whose extracted parasitics it reads.
+check-flat-timing:
+	for mode in func shift; do for corner in slow typ fast; do \
+	CORNER=$$corner MODE=$$mode SIGNOFF_DIR=$(BUILD)/signoff REPORT_DIR=$(BUILD)/checks/flat_timing/$$mode/$$corner \
+	$(PNR_RUN) scripts/flat_timing.tcl || exit 1; done; done
+
+check-tm2: $(TOP)/final.gds
+	python3 scripts/check_tm2_spacing.py $(TOP)/final.gds
+
+check-ir-share:
+	python3 scripts/check_ir_share.py --tile $(BUILD)/signoff/lcr_tile/report.json \
+	--top $(BUILD)/signoff/crenel_lcr/report.json
+
+# The plan sizes the tile's core from the placed scan netlist, so utilization is judged on the
+# globally placed tile, before the clock tree and repair add their cells.
+check-outline: $(TILE)/6_global_place.def $(TOP)/final.def
+	python3 scripts/check_outline.py --tile $(TILE)/6_global_place.def --top $(TOP)/final.def \
+	--lef $(TECH_LEF) --lef $(CELL_LEF) $(addprefix --lef ,$(TOP_SRAM_LEFS))
+
+checks: check-xprop check-scan check-tm2 check-ir-share check-outline check-flat-timing
+
+# SIGN-OFF
+# Both levels from the RTL to GDS, the sign-off command on the tile and then the top, and the
+# own checks. A failing level does not stop the next, but fails the target at the end.
+.PHONY: signoff
+signoff:
+	$(MAKE) tile-final tile-gds tile-views tile-picture-final
+	$(MAKE) top-final top-gds top-picture-final
+	status=0; \
+	signoff run signoff/lcr_tile.toml || status=1; \
+	signoff run signoff/crenel_lcr.toml || status=1; \
+	$(MAKE) -k checks || status=1; \
+	exit $$status
