@@ -60,7 +60,13 @@ estimate_parasitics -global_routing
 report_timing_summary 9_global_route_before_repair
 
 # TIMING REPAIR
+# The repairs skip nets that case analysis holds constant, and sign-off found 4.5 ns of slew on the
+# long net behind scan_mode that selects the reset bypass. The design rules are repaired once with
+# the scan controls free.
 global_route -start_incremental
+with_scan_shift {
+    repair_design
+}
 repair_timing -setup -skip_pin_swap
 with_scan_shift {
     repair_timing -hold -hold_margin 0.1
