@@ -90,6 +90,7 @@
     pace_burst = 8;
     pace_burst_gap = 140;
     run_case("same_tile");
+    run_case("same_tile_sweep", 1'b0);
   endtask
 
   // CORE RESET ALONE

@@ -272,6 +272,18 @@ def main():
     assert case.expect["confirmed"]
     cases.append(case)
 
+    # SAME TILE, FIFTEEN VERIFICATION PERIODS
+    planted = [26, 41, 2, 27]
+    case = Case("same_tile_sweep", code_a, TABLE_A, 1, 15, 48)
+    case.stream = mixed_periods(code_a, planted, [3, 3, 2, 1], 1, 96, seed=32, noise=0)
+    case.stream += [noise_samples(16, seed=40 + n) for n in range(15)]
+    case.stream += tail(code_a, 26, 16, 3, 16, seed=35)
+    case.notes.append("four candidates in tile 0 move one entry a period through fifteen verification periods "
+                      "of random samples, each lane over a different range of entries")
+    case.solve()
+    assert case.expect["cands"] == planted
+    cases.append(case)
+
     # FRESH SEARCH AFTER ERRORS AND RESETS
     case = Case("fresh", code_a, TABLE_A, 1, 1, 48)
     case.pre = noise_samples(2, seed=14)
