@@ -205,12 +205,12 @@ module bcast #(
   end
 
   // ISSUE SPACING
-  // A credit-bound issue follows the end of the command issued two before it. When two such
-  // issues come in a row, samples waited throughout and that older command was a search
-  // sample, the tiles spent exactly SPACING cycles on it, so the issues are SPACING apart.
+  // A credit-bound issue waited for its credit with a sample ready, so it takes place as the
+  // command issued two before it ends. When two such issues come in a row and that older
+  // command was a search sample, the tiles spent exactly SPACING cycles on it, so the two
+  // issues are SPACING apart.
   reg       blocked;                     // a search sample waited for credits last cycle
   reg       last_bound;                  // the last issue was credit-bound
-  reg       waited;                      // samples waited in every cycle since that issue
   reg       last_search;                 // the last issue was a search sample
   reg       older_search;                // and the one before it
   reg [7:0] gap;
@@ -223,7 +223,6 @@ module bcast #(
     if (!rst_n) begin
       blocked <= 1'b0;
       last_bound <= 1'b0;
-      waited <= 1'b0;
       last_search <= 1'b0;
       older_search <= 1'b0;
       gap <= 8'd0;
@@ -231,19 +230,17 @@ module bcast #(
       blocked <= search_ready && !credit_ok;
       if (issue) begin
         last_bound <= bound_issue;
-        waited <= 1'b1;
         last_search <= search_issue;
         older_search <= last_search;
         gap <= 8'd1;
       end else begin
-        waited <= waited && search_ready;
         gap <= (gap == 8'hff) ? gap : gap + 8'd1;
       end
     end
   end
 
   always @(posedge clk) begin
-    if (rst_n && bound_issue && last_bound && waited && older_search) begin
+    if (rst_n && bound_issue && last_bound && older_search) begin
       assert (gap == SPACING[7:0]);
     end
   end
