@@ -513,6 +513,24 @@
     expect_abort_end("abort in SEARCH");
     run_case("fresh", 1'b0);
 
+    // abort in SEARCH with samples queued and both credits out
+    $display("step: abort in SEARCH with samples queued and both credits out");
+    start_fresh();
+    send_pre();
+    send_part(0, 0, 24);
+    pace_gap_min = 1;
+    pace_gap_max = 1;
+    send_part(0, 24, 44);
+    pace_gap_min = 24;
+    pace_gap_max = 30;
+    apb_read(REG_QUEUE, value);
+    check_range("QUEUE occupancy before the abort", value & 32'h3F, 4, 20);
+    apb_write(REG_CTRL, CTRL_ABORT);
+    send_part(0, 44, 48);
+    expect_abort_end("abort in SEARCH with samples queued");
+    expect_register(REG_QUEUE, 32'h0, 32'h3F, "QUEUE occupancy after the abort");
+    run_case("fresh", 1'b1);
+
     // abort in SORT: the last search dump runs after the epoch of period 1
     $display("step: abort in SORT: the last search dump runs after the epoch of period 1");
     start_fresh();
