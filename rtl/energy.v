@@ -139,6 +139,7 @@ module energy (
   end
 
   // VERIFICATION ENERGIES
+  // One adder per candidate, so the lane only picks the enable and no read mux sits before the add.
   reg [31:0] verify_sum [0:3];
 
   always @(posedge clk or negedge rst_n) begin
@@ -150,8 +151,12 @@ module energy (
       for (t = 0; t < 4; t = t + 1) begin
         verify_sum[t] <= 32'd0;
       end
-    end else if (verify1 && writes_on) begin
-      verify_sum[stage1_lane] <= verify_sum[stage1_lane] + {16'd0, stage1_mag};
+    end else begin
+      for (t = 0; t < 4; t = t + 1) begin
+        if (verify1 && writes_on && stage1_lane == t[1:0]) begin
+          verify_sum[t] <= verify_sum[t] + {16'd0, stage1_mag};
+        end
+      end
     end
   end
 
