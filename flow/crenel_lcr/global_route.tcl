@@ -44,6 +44,46 @@ global_connect
 detailed_placement
 check_placement -verbose
 
+# TILE PIN ROW
+# The tile's abstract leaves Metal4 open in a 0.8 um strip along its pin edge, but the tile's own
+# Via4 pads reach 0.1 um into that strip. A top wire that ran along the strip to a pin made a notch
+# of 0.175 um against such a pad (M4.b). Metal4 is closed in the strip but for each pin and 0.21 um
+# around it, so that wires reach the pins straight from outside the tile.
+set metal4 [[[ord::get_db] getTech] findLayer Metal4]
+set setback [expr {round(0.21 * [[ord::get_db] getDbuPerMicron])}]
+set strips 0
+foreach tile [[block] getInsts] {
+    if {[[$tile getMaster] getName] ne "lcr_tile"} continue
+    set tile_box [$tile getBBox]
+    set pins {}
+    foreach term [$tile getITerms] {
+        foreach mpin [[$term getMTerm] getMPins] {
+            foreach shape [$mpin getGeometry] {
+                if {[[$shape getTechLayer] getName] ne "Metal4"} continue
+                set box [$term getBBox]
+                lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    if {![llength $pins]} { fail "[$tile getName] has no pins on Metal4" }
+    set strip_low [tcl::mathfunc::min {*}[lmap pin $pins { lindex $pin 1 }]]
+    set strip_high [tcl::mathfunc::max {*}[lmap pin $pins { lindex $pin 3 }]]
+    set left [$tile_box xMin]
+    foreach pin [lsort -integer -index 0 $pins] {
+        set right [expr {[lindex $pin 0] - $setback}]
+        if {$right > $left} {
+            odb::dbObstruction_create [block] $metal4 $left $strip_low $right $strip_high
+            incr strips
+        }
+        set left [expr {max($left, [lindex $pin 2] + $setback)}]
+    }
+    if {[$tile_box xMax] > $left} {
+        odb::dbObstruction_create [block] $metal4 $left $strip_low [$tile_box xMax] $strip_high
+        incr strips
+    }
+}
+puts "Metal4 closed along the tile pin rows: $strips strips"
+
 # LAYERS
 # Top signals use Metal1 to Metal5, since TopMetal1 and TopMetal2 carry the grid. The top's cells are
 # sparse, so Metal2 and Metal3 give up less to pin access than in the tile. The tile's 0.65 and 0.5
