@@ -129,7 +129,7 @@ offset      name            access  fields
 0x8000      CODE[g][c]      RW      long-code table at 0x8000 + 0x1000 g + 4c, idle only
 ==========  ==============  ======  ======================================================================
 
-CONFIG resets to 0x0000_3011: DWELL_SEARCH = 1, DWELL_VERIFY = 1, RATIO = 48 (3.0). A DWELL field of 0 reads and acts as 1. A RATIO below 17 reads and acts as 17.
+CONFIG resets to 0x0000_3011: DWELL_SEARCH = 1, DWELL_VERIFY = 1, RATIO = 48 (3.0). A DWELL field of 0 reads and acts as 1. A RATIO below 17 reads and acts as 17. CONFIG can be written at any time and reads back at once. A run takes both DWELL fields at its START (and again at a research restart), and RATIO when it decides, so a write during a run changes the dwell of the next run only but the ratio of the current decision.
 
 STATE encodes the resolver's state:
 
