@@ -18,3 +18,4 @@ lcr_tile-03,lcr_tile,sign-off,0.290,,0.111,,0,261250,17798,6038d02,second whole 
 crenel_lcr-06,crenel_lcr,sign-off timing,-1.863,,0.018,,,,,c31da63,first pass with the routing stages before their commit; repaired on estimated wires only; 22 endpoints miss at slow behind hold cells on the stem of the tracking input registers
 crenel_lcr-06,crenel_lcr,final,0.143,0.000,0.087,3,0,392789,23912,03021ca,sign-off figures after repair on extracted wires; early branch 0.338 ns; static drop 0.081%
 lcr_tile-03,lcr_tile,sign-off,0.290,,0.111,,0,261250,17798,6038d02,fourth whole run; SIGNOFF OPEN with 26 checks passed; mutants 25 of 30 caught (83.3%) stay pending
+lcr_tile-04,lcr_tile,sign-off,0.290,,0.111,,0,261250,17798,7525f80,SIGNOFF PASS with 27 checks passed; layout of lcr_tile-03; mutants 27 of 30
