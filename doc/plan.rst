@@ -331,9 +331,9 @@ Sizes
    * - tile: 1,024 register-file flops, ``LANES + 1`` 16-bit 64:1 read muxes, write selects, 64 clock gates, the lanes, window, dump, control
      - 16,000 planned
    * - top: queue (768 flops), feeder read registers (512), spine (512), energy, search, APB, BIST
-     - 9,000 planned
+     - 9,000 first planned, 15,300 corrected (below)
    * - whole design: four tiles and the top
-     - 73,000 planned, nine SRAMs
+     - 73,000 first planned, 75,247 synthesized, nine SRAMs
 
 Trial synthesis of ``lcr_tile`` at the slow corner, with the tile's functional constraints and no scan, gave the counts below. They were made with the project's synthesis script on two threads, once with each value of ``LANES``, on the RTL of commit 8d02e38.
 
@@ -348,7 +348,7 @@ Synthesis of the top in the same way, with the tiles as black boxes, counts 15,6
 
 ``LANES`` is set to 4 or 5, whichever synthesized tile count comes nearer 16,000, which makes it 5. The requirement's figure is a synthesized count, as is the sign-off size check, so it is never compared with a count after the tree and repair. The fifth lane adds a sixth read and write port, about 2,700 cells and 76 flops, and a taller top, which the floorplan above holds. The five-lane count is 6% under the planned 16,000, and the planned size stays until a later synthesis of the finished tile moves further from it. Nothing is padded or cut to reach it.
 
-The top is 73% over the 9,000 cells planned, while its 3,140 flops are only 12% over the 2,800 that the first scan estimate assumed. The whole design then comes to about 75,700 cells (four tiles of 15,017 and the top) against the 73,000 planned. We list this as an open difference from the plan rather than change the planned figure before the top's RTL is frozen.
+The top's count at the frozen RTL (commit feb9f49) is 15,307 synthesized cells with 3,191 registers, as the sign-off size check counts them. Its units came out larger than the first estimate, mainly the 48-entry queue with its head register (about 3,500 cells), the feeder's read registers and table access (about 4,200) and the 40-bit decision arithmetic. We therefore correct the planned size of the top to 15,300 cells. The whole design comes to 4 x 14,985 + 15,307 = 75,247 synthesized cells, 3% over the 73,000 first planned. Nothing was padded or cut to move either figure.
 
 Resets
 ------
@@ -434,12 +434,12 @@ Besides the testbench runs, these checks cover the rest:
 
 * the model's own tests, in CI,
 * a floorplan and scan check in CI, which holds the placed tile to this plan (utilization, 2:1 outline, pin sides, keep-outs, channels, chains, routing layers) and is seen to fail on a tile with a pin moved to the south edge,
-* planned: every run on the synthesized and final netlists, with coverage and mutants, at sign-off,
-* planned: a scan shift simulation through every chain,
-* planned: a short four-state simulation in which no control output is unknown after reset,
-* planned: flat timing across the tile boundary,
-* planned: the floorplan check on the placed top,
-* planned: a measurement of TopMetal2 spacing and of the early branch's insertion delay on the final layout.
+* every testbench run on the synthesized and final netlists, coverage and the mutant draws, in the sign-off command at both levels,
+* a scan shift simulation through every chain of both levels' final netlists (``make check-scan``),
+* a four-state simulation in which no control output is unknown after reset (``make check-xprop``, in CI),
+* flat timing across the tile boundary, both modes and three corners (``make check-flat-timing``),
+* the outline check on the final top and the placed tile, the TopMetal2 spacing check on the top's GDS and the IR-drop split over both levels' sign-off reports,
+* the early branch's insertion delay, measured by the top's final stage, which fails above 0.6 ns.
 
 Results
 ~~~~~~~
@@ -454,3 +454,8 @@ trial synthesis of the top                  15,597 standard cells, 3,140 flops (
 ==========================================  =========================================================
 
 The workload figures come from a Verilator build of the RTL and testbench of commit c489279, run alone with ``+period_ns=8.695``. CI repeats the run on every landing through sign-off's bench group.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit feb9f49. Both levels were laid out and signed off from it, and later RTL changes need a reason from a report, a review or a failing test. The tile's RTL has not changed since commit 34c5af6.
