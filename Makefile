@@ -219,11 +219,12 @@ checks: check-xprop check-scan check-tm2 check-ir-share check-outline check-flat
 # Both levels from the RTL to GDS, the sign-off command on the tile and then the top, and the
 # own checks. A failing level does not stop the next, but fails the target at the end.
 .PHONY: signoff
+SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) tile-final tile-gds tile-views tile-picture-final
 	$(MAKE) top-final top-gds top-picture-final
 	status=0; \
-	signoff run signoff/lcr_tile.toml || status=1; \
-	signoff run signoff/crenel_lcr.toml || status=1; \
+	signoff run signoff/lcr_tile.toml $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/crenel_lcr.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k checks || status=1; \
 	exit $$status
