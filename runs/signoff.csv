@@ -1,19 +1,19 @@
 name,figure,value
 crenel_lcr,bench_kchips_per_s,3080
 crenel_lcr,bench_queue_peak,28
-crenel_lcr,cell_area_um2,380850
+crenel_lcr,cell_area_um2,383125
 crenel_lcr,core_area_um2,5.47572e+06
 crenel_lcr,die_area_um2,5.55784e+06
-crenel_lcr,excepted_endpoints,6958
+crenel_lcr,excepted_endpoints,6962
 crenel_lcr,exceptions,16
-crenel_lcr,hold_slack_ns,0.085835
+crenel_lcr,hold_slack_ns,0.10434
 crenel_lcr,max_delays_ns,32.695
 crenel_lcr,period_ns,8.695
-crenel_lcr,power_mw,46.1859
-crenel_lcr,setup_slack_ns,0.114042
-crenel_lcr,synth_cells,15307
+crenel_lcr,power_mw,47.5788
+crenel_lcr,setup_slack_ns,0.099804
+crenel_lcr,synth_cells,15390
 crenel_lcr,timed_endpoints,19014
-crenel_lcr,wire_length_um,2.70428e+06
+crenel_lcr,wire_length_um,2.62645e+06
 lcr_tile,bench_kchips_per_s,3080
 lcr_tile,bench_queue_peak,28
 lcr_tile,cell_area_um2,261250
