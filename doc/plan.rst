@@ -331,9 +331,9 @@ Sizes
    * - tile: 1,024 register-file flops, ``LANES + 1`` 16-bit 64:1 read muxes, write selects, 64 clock gates, the lanes, window, dump, control
      - 16,000 planned
    * - top: queue (768 flops), feeder read registers (512), spine (512), energy, search, APB, BIST
-     - 9,000 first planned, 15,300 corrected (below)
+     - 9,000 first planned, 15,400 corrected (below)
    * - whole design: four tiles and the top
-     - 73,000 first planned, 75,247 synthesized, nine SRAMs
+     - 73,000 first planned, 75,330 synthesized, nine SRAMs
 
 Trial synthesis of ``lcr_tile`` at the slow corner, with the tile's functional constraints and no scan, gave the counts below. They were made with the project's synthesis script on two threads, once with each value of ``LANES``, on the RTL of commit 8d02e38.
 
@@ -348,7 +348,7 @@ Synthesis of the top in the same way, with the tiles as black boxes, counts 15,6
 
 ``LANES`` is set to 4 or 5, whichever synthesized tile count comes nearer 16,000, which makes it 5. The requirement's figure is a synthesized count, as is the sign-off size check, so it is never compared with a count after the tree and repair. The fifth lane adds a sixth read and write port, about 2,700 cells and 76 flops, and a taller top, which the floorplan above holds. The five-lane count is 6% under the planned 16,000, and the planned size stays until a later synthesis of the finished tile moves further from it. Nothing is padded or cut to reach it.
 
-The top's count at the frozen RTL (commit feb9f49) is 15,307 synthesized cells with 3,191 registers, as the sign-off size check counts them. Its units came out larger than the first estimate, mainly the 48-entry queue with its head register (about 3,500 cells), the feeder's read registers and table access (about 4,200) and the 40-bit decision arithmetic. We therefore correct the planned size of the top to 15,300 cells. The whole design comes to 4 x 14,985 + 15,307 = 75,247 synthesized cells, 3% over the 73,000 first planned. Nothing was padded or cut to move either figure.
+The top's count at the frozen RTL (commit feb9f49) is 15,390 synthesized cells with 3,191 registers, as the sign-off size check counts them in run signoff-01. Its units came out larger than the first estimate, mainly the 48-entry queue with its head register (about 3,500 cells), the feeder's read registers and table access (about 4,200) and the 40-bit decision arithmetic. We therefore correct the planned size of the top to 15,400 cells. The whole design comes to 4 x 14,985 + 15,390 = 75,330 synthesized cells, 3% over the 73,000 first planned. Nothing was padded or cut to move either figure.
 
 Resets
 ------
