@@ -444,16 +444,20 @@ Besides the testbench runs, these checks cover the rest:
 Results
 ~~~~~~~
 
+The figures below come from run signoff-01 (``make signoff`` at commit 939485a, RTL of feb9f49), whose record in the run table gives the rest.
+
 ==========================================  =========================================================
 check                                       result
 ==========================================  =========================================================
 model tests (``python3 -m pytest model``)   24 passed
-trial synthesis of the tile                 15,017 cells at five lanes (see "Sizes")
-trial synthesis of the top                  15,597 standard cells, 3,140 flops (see "Sizes")
-``+test=workload`` on the RTL               ``kchips_per_s`` 3080.0, ``queue_peak`` 28
+testbench, RTL and both netlists            12 of 12 runs pass, from three random starts and all ones
+``+test=workload``                          ``kchips_per_s`` 3,080, ``queue_peak`` 28
+coverage, top                               99.4% of lines, 99.0% of branches
+mutants, tile / top                         27 of 30 / 25 of 30 (the top's bar is 26)
+sign-off, tile / top                        PASS / OPEN on the mutant score
+flat timing, func                           setup +0.065 ns at slow, hold +0.090 ns at fast
+scan, four-state, outline, TopMetal2, IR    all pass
 ==========================================  =========================================================
-
-The workload figures come from a Verilator build of the RTL and testbench of commit c489279, run alone with ``+period_ns=8.695``. CI repeats the run on every landing through sign-off's bench group.
 
 RTL freeze
 ----------
