@@ -20,3 +20,4 @@ crenel_lcr-06,crenel_lcr,final,0.143,0.000,0.087,3,0,392789,23912,03021ca,sign-o
 lcr_tile-03,lcr_tile,sign-off,0.290,,0.111,,0,261250,17798,6038d02,fourth whole run; SIGNOFF OPEN with 26 checks passed; mutants 25 of 30 caught (83.3%) stay pending
 lcr_tile-04,lcr_tile,sign-off,0.290,,0.111,,0,261250,17798,7525f80,SIGNOFF PASS with 27 checks passed; layout of lcr_tile-03; mutants 27 of 30
 signoff-01,both,sign-off,0.100,,0.104,,0,383125,23270,939485a,make signoff; tile SIGNOFF PASS; top SIGNOFF OPEN on mutants 25 of 30; flat timing +0.065 setup and +0.090 hold
+crenel_lcr-06,crenel_lcr,final,0.100,0.000,0.104,2,0,383125,23270,c1aee32,final build on the RTL of feb9f49; sign-off OPEN on the mutant score alone; Metal4 closed along the tile pin rows after 4 M4.b markers; static drop 0.048%
