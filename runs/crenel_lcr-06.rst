@@ -4,7 +4,7 @@ crenel_lcr-06: top from the clock tree to GDS, and its sign-off
 We took the placed top through the new stages with ``make top-final top-gds top-picture-final``
 (eight threads): clock tree, timing repair at both corners, global route, diodes at the tile pins,
 detailed route, repair on extracted wires, fill and the GDS merge. The tiles are their own abstract,
-timing views and GDS from ``build/lcr_tile``. Three passes decided something:
+timing views and GDS from ``build/lcr_tile``. Four builds decided something:
 
 * a first pass at commit c31da63, with the routing stages before their commit, judged by sign-off
   with ``--only timing``,
