@@ -8,9 +8,11 @@ store, all on a single VDD and VSS pair. Its ports, registers and protocols are 
 "Crenel-LCR interface". These notes add what the chip needs in order to place, supply, clock,
 constrain and test the block.
 
-Every figure names the run record or the commit it comes from. The top's layout figures are those
-of run crenel_lcr-06 (commit 03021ca). The top's RTL has changed since then (commits d644d31,
-2093c38, 17504e0 and e32fe8d), so the top's final build will replace those figures.
+Every figure names the run record or the commit it comes from. The RTL is frozen at commit
+feb9f49. The top's layout figures are those of the final build in run crenel_lcr-06 (commit
+c1aee32), and the tile's those of lcr_tile-03 (commit 6038d02). Both were judged by the sign-off
+command in run signoff-01 (commit 939485a), whose figures these notes give unless they name another
+run.
 
 What we hand over
 -----------------
@@ -65,6 +67,8 @@ write the views under ``build/``, and the constraints are kept in the repository
 
 * The top's GDS already contains the kit's standard cells and SRAMs and the tile's own GDS, merged
   under the routed DEF. It contains filler cells but no metal fill.
+* The top's netlist holds 496 antenna diodes that the flow placed beside the tile pins, and the
+  router added 7 diodes and 272 metal bridges (crenel_lcr-06).
 * The top's netlist is hierarchical. ``u_tile0`` to ``u_tile3`` are instances of ``lcr_tile``,
   whose netlist is the tile's, and the SRAMs are the kit's ``RM_IHPSG13_1P_512x64_c2_bm_bist``
   and ``RM_IHPSG13_1P_256x32_c2_bm_bist``, whose LEF, Liberty and models come from the kit. Filler
@@ -87,23 +91,24 @@ hand from the figures below.
 Outline and pins
 ----------------
 
-The die is 3,334.08 x 1,666.98 um and the core is 3,314.88 x 1,651.86 um (crenel_lcr-06), 2:1
-wide. The tiles stand in two rows of two in the south-west, on either side of a 140 um spine that
-runs east from the tracking pins, with the upper row mirrored. The feeder SRAMs stand in pairs
-north of the upper row and in the east, and the energy SRAM ends the spine in the east.
+The die is 3,334.08 x 1,666.98 um and the core is 3,314.88 x 1,651.86 um (signoff-01), 2:1
+wide (2.000:1 by the outline check of signoff-01). The tiles stand in two rows of two in the
+south-west, on either side of a 140 um spine that runs east from the tracking pins, with the upper
+row mirrored. The feeder SRAMs stand in pairs north of the upper row and in the east, and the
+energy SRAM ends the spine in the east.
 
 .. image:: pictures/crenel_lcr.png
    :width: 100%
-   :alt: routed top, crenel_lcr-06
+   :alt: routed top, final build of crenel_lcr-06
 
-The pins are 0.72 x 0.2 um and lie on the outline. Pin places are from the DEF of the
-crenel_lcr-06 build (commit 03021ca). The router places every pin within its range, so a pin can
+The pins are 0.72 x 0.2 um and lie on the outline. Pin places are from the DEF of the final
+crenel_lcr-06 build (commit c1aee32). The router places every pin within its range, so a pin can
 move inside that range between builds.
 
 =====  ===============================================================  =======  ==========================
 edge   ports                                                            layer    span (um)
 =====  ===============================================================  =======  ==========================
-west   ``core_clk``, ``core_rst_n``, the 17 ``trk_*`` ports             Metal3   y = 570.78 to 647.22
+west   ``core_clk``, ``core_rst_n``, the 17 ``trk_*`` ports             Metal3   y = 562.38 to 647.22
 north  ``apb_clk``, ``apb_rst_n``, the ``apb_p*`` ports, ``irq``        Metal2   x = 3,012.00 to 3,313.44
 south  ``scan_en``, ``scan_mode``, ``scan_in`` and ``scan_out`` [19:0]  Metal2   x = 1,003.68 to 1,083.36
 south  ``scan_in`` and ``scan_out`` [28:20], ``bist_*``                 Metal2   x = 2,882.40 to 3,313.44
@@ -129,7 +134,7 @@ The block uses every metal layer of the kit:
      - signals, west pins
      - signals
    * - Metal4
-     - signals
+     - signals, closed along the tile pin rows but for the pins
      - signals, pins along the north edge
    * - Metal5
      - signals, 4 um straps at 24 um over the SRAMs
@@ -146,6 +151,14 @@ Metal5 across the whole core, its grid takes TopMetal1, and TopMetal2 carries th
 No top signal crosses a tile or an SRAM, and each tile blocks Metal1 to Metal5, and TopMetal1
 everywhere but at its supply straps.
 
+The tile's abstract leaves one gap: it blocks Metal4 only up to 0.8 um from its north edge, where
+its pins are, and the tile's Via4 pad under a pin reaches 0.1 um into that strip. A wire run down
+the strip and turned onto a pin leaves a notch against the pad, which is how the build of commit
+e32fe8d failed M4.b (Metal4 space or notch, 0.21 um) beside one pin of each tile. The top now
+closes Metal4 in the strip, 504 pieces, but for each pin and 0.21 um around it, and its DRC passes
+(crenel_lcr-06, signoff-01). A chip that places the tile from its abstract anywhere else must close
+the strip in the same way.
+
 Supplies
 --------
 
@@ -161,15 +174,16 @@ The static drop limit is 2% of the supply on each rail, counted from the block's
 It is split into 1% for the top's grid and 1% for the tile's grid, because a tile's drop adds to
 the top's along the same rail. The chip's own drop up to the pins is not part of it.
 
-==========  ===========================  ====================  =========================================
-level       static drop, worst rail      power used            run
-==========  ===========================  ====================  =========================================
-top         0.081% (0.97 mV)             23.1 mW               crenel_lcr-06
-tile        0.017% (0.21 mV)             6.26 mW, workload     lcr_tile-03, fourth sign-off run
-==========  ===========================  ====================  =========================================
+==========  ===========================  ===========================  ==================================
+level       static drop, worst rail      other rail                   power on the workload, typical
+==========  ===========================  ===========================  ==================================
+top         0.048% (0.57 mV), VSS        0.041% (0.49 mV), VDD        47.6 mW
+tile        0.017% (0.21 mV), VDD        0.016% (0.19 mV), VSS        6.26 mW
+==========  ===========================  ===========================  ==================================
 
-The top's figure is an estimate, since the tiles draw only what their Liberty views state. Only
-the static drop was analysed.
+All figures are from signoff-01, whose split check passed both levels under 1% each. The top's
+figure is an estimate, since each tile draws the 6.26 mW of its own run as one figure. Only the
+static drop was analysed.
 
 Clocks
 ------
@@ -192,19 +206,22 @@ reset is asserted, because the reset handshake between the domains takes clock c
 register lives in the core domain, so an APB access made while ``core_clk`` is stopped would not
 end. The block gates its own registers (64 gates in each tile), and ``scan_en`` opens every gate.
 
-Insertion delays (crenel_lcr-06):
+Insertion delays:
 
-* ``core_clk`` reaches the top's registers at a mean of 2.07 ns at the slow corner and 0.92 ns at
-  the fast corner. The tree builder gives a skew of 204 ps plus 92 ps kept for routing, and the
-  timer finds the top's registers at most 434 ps apart.
+* ``core_clk`` reaches the top's registers at a mean of 1.816 ns at the slow corner, 1.160 ns at
+  the typical and 0.782 ns at the fast corner (signoff-01). The tree builder gives a skew of 265 ps
+  plus 99 ps kept for routing, and the timer finds the top's registers at most 473 ps apart
+  (crenel_lcr-06).
 * The tiles' clock pins are clocked about 1 ns ahead of the top's registers, by the tile's own
-  insertion delay (0.98 ns at the slow corner).
+  insertion delay (0.98 ns at the slow corner in its Liberty view, crenel_lcr-06). Inside the tile
+  ``core_clk`` reaches the registers at a mean of 1.056 ns at the slow corner (signoff-01).
 * The 17 tracking port registers have an early branch of their own (one ``sg13g2_buf_8`` at the
-  pin and three ``sg13g2_buf_4``). Their latest arrival is 0.338 ns at the slow corner, against a
-  bound of 0.6 ns, and none is more than 0.004 ns from their mean, against 0.3 ns.
-* ``apb_clk`` has a tree of its own. Its insertion delay is not in the records. The flow's final
-  report of the same build puts the two registers of its worst skew pair at 0.76 ns and 0.92 ns
-  at the slow corner.
+  pin and three ``sg13g2_buf_4``). Their latest arrival is 0.414 ns at the slow corner, against a
+  bound of 0.6 ns, and none is more than 0.004 ns from their mean, against 0.3 ns (crenel_lcr-06,
+  measured by the flow's final stage).
+* ``apb_clk`` has a tree of its own, 34 buffers for 94 sinks (crenel_lcr-06). It reaches its
+  registers at a mean of 1.134 ns at the slow corner, 0.754 ns at the typical and 0.536 ns at the
+  fast corner (signoff-01).
 
 Resets
 ------
@@ -224,6 +241,11 @@ section "Clocks and resets").
   the pin, without clock latency and without a hold check.
 * In shift mode ``scan_mode`` bypasses the synchronizers, so both reset pins reach every flop
   directly. The tester must hold them high and static while it shifts.
+* A core reset that lands in the cycle after the core has finished a table write can, by our
+  reasoning, end that access with ``apb_pslverr`` although the write is kept. The interface allows
+  either outcome for an access that meets a core reset ("Crenel-LCR interface", section "Clocks
+  and resets"), and the testbench accepts both, but software must not read that error as proof
+  that the word was not written. This was not simulated.
 
 The tiles take the top's synchronized core reset, and the chip never drives it.
 
@@ -274,14 +296,19 @@ In shift mode (``scan_en`` = 1, ``scan_mode`` = 1) both clocks run at 40 ns, and
 ``core_clk`` for the rest). The resets and ``bist_start`` get 20 ns to their flops, and the paths
 between the clocks are bounded to 20 ns.
 
-The tracking registers are clocked from the early branch, 1.75 ns ahead of the top's mean
-(crenel_lcr-06), on purpose. The sign-off configuration lists them aside from its check that port
-registers lie within 0.5 ns of the mean, and the other port registers lie within 0.077 ns of it.
-The chip can count this early arrival into the tracking side's budget or balance it in its own
-tree. Note that the SDC counts the tracking budget from the mean of all the top's ``core_clk``
-registers and not from the early branch's own mean, as the "Crenel-LCR plan", section "Tracking
-port budget", has it. As constrained, the tracking inputs keep about 1.0 ns inside instead of
-2.78 ns, and the tracking outputs gain the same 1.75 ns. Sign-off met both (crenel_lcr-06).
+The tracking registers are clocked from the early branch on purpose: its latest arrival, 0.414 ns
+at the slow corner (crenel_lcr-06), is about 1.4 ns ahead of the top's mean of 1.816 ns
+(signoff-01). The sign-off configuration lists them aside from its check that port registers lie
+within 0.5 ns of the mean, and the other 18 ``core_clk`` port registers lie within 0.103 ns of it,
+the 90 ``apb_clk`` port registers within 0.039 ns of theirs (signoff-01, slow corner). The chip can
+count this early arrival into the tracking side's budget or balance it in its own tree. Note that
+the SDC counts the tracking budget from the mean of all the top's ``core_clk`` registers and not
+from the early branch's own mean, as the "Crenel-LCR plan", section "Tracking port budget", has it.
+As constrained, the tracking inputs keep about 1.4 ns inside instead of 2.78 ns, and the tracking
+outputs gain the same 1.4 ns. Sign-off met both, with +0.711 ns on the worst tracking input
+(``trk_sample[3]``) and +0.935 ns on the worst tracking output (``trk_phase[5]``) at the slow corner
+(signoff-01). The delay from the ``core_clk`` pin to the tracking outputs, which a chip that
+budgets from the pin would need, was not measured.
 
 Scan
 ----
@@ -292,9 +319,9 @@ the chains need no lockup latches and the tester drives each clock separately.
 =============  ============  ======================================  ==========================================
 chains         clock         contents                                flops per chain
 =============  ============  ======================================  ==========================================
-0 to 19        ``core_clk``  ``5t`` to ``5t+4`` in tile ``t``        at most 350, 1,747 a tile (lcr_tile-02)
-20 to 27       ``core_clk``  the top's core domain                   387 (crenel_lcr-03)
-28             ``apb_clk``   the APB slave                           94 (crenel_lcr-03)
+0 to 19        ``core_clk``  ``5t`` to ``5t+4`` in tile ``t``        347 to 350, 1,747 a tile (signoff-01)
+20 to 27       ``core_clk``  the top's core domain                   387 (signoff-01)
+28             ``apb_clk``   the APB slave                           96 (signoff-01)
 =============  ============  ======================================  ==========================================
 
 * For shift, ``scan_en`` and ``scan_mode`` are 1 and the clocks run at up to 25 MHz (40 ns). In
@@ -327,24 +354,38 @@ and set VALID again before the next START.
 How the block was checked
 -------------------------
 
-Both levels were judged by the sign-off command (``signoff run signoff/lcr_tile.toml`` and
-``signoff run signoff/crenel_lcr.toml``). The top's sign-off reads the tile through its GDS, LEF
-and Liberty views. Its lvs of the tiles' inside and its levels check rest on the tile's own
-sign-off of the same GDS.
+Both levels were judged by the sign-off command in run signoff-01, the tile first and then the top,
+on the layouts of lcr_tile-03 and of the final crenel_lcr-06 build. The top's sign-off reads the
+tile through its GDS, LEF and Liberty views. Its LVS checks each tile as a black box at its edge,
+and its levels check passed on the tile's passing report of the same run, which checked the
+tile's GDS inside.
 
-=========================================  ===================================  ===================================
-figure                                     top, crenel_lcr-06                   tile, lcr_tile-03 (fourth run)
-=========================================  ===================================  ===================================
-verdict                                    SIGNOFF FAIL, 22 checks passed       SIGNOFF OPEN, 26 checks passed
-setup slack, functional, slow/typ/fast     +0.143 / +1.444 / +1.860 ns          +0.290 / +1.921 / +2.653 ns
-hold slack, functional, slow/typ/fast      +0.294 / +0.172 / +0.087 ns          +0.358 / +0.200 / +0.111 ns
-setup slack, shift, slow                   +9.759 ns                            +15.340 ns
-clock slew at typical                      59 ps                                57 ps
-router violations, drc                     0, pass                              0, pass
-lvs                                        the top's own part passes            pass
-antenna                                    pass                                 pass
-cells placed, cell area                    23,912, 392,789 um2                  17,798, 261,250 um2
-=========================================  ===================================  ===================================
+============================================  ==========================================  ==========================================
+figure                                        top, crenel_lcr-06 (signoff-01)             tile, lcr_tile-03 (signoff-01)
+============================================  ==========================================  ==========================================
+verdict                                       SIGNOFF OPEN, 29 checks passed, open on     SIGNOFF PASS, 27 checks passed
+                                              mutants
+setup slack, functional, slow/typ/fast        +0.100 / +1.472 / +1.904 ns                 +0.290 / +1.921 / +2.653 ns
+hold slack, functional, slow/typ/fast         +0.259 / +0.159 / +0.104 ns                 +0.358 / +0.200 / +0.111 ns
+setup slack, shift, slow/typ/fast             +10.589 / +14.204 / +16.251 ns              +15.340 / +16.637 / +17.369 ns
+hold slack, shift, slow/typ/fast              +0.259 / +0.159 / +0.104 ns                 +0.358 / +0.200 / +0.111 ns
+``core_clk`` mean arrival, slow/typ/fast      1.816 / 1.160 / 0.782 ns                    1.056 / 0.660 / 0.437 ns
+``apb_clk`` mean arrival, slow/typ/fast       1.134 / 0.754 / 0.536 ns                    no ``apb_clk``
+clock slew at typical                         60 ps                                       57 ps
+static drop, worst rail; power, workload      0.048%; 47.6 mW                             0.017%; 6.26 mW
+router violations, drc                        0, pass (density not checked)               0, pass (density not checked)
+lvs                                           pass, tiles and SRAMs as black boxes        pass
+antenna                                       pass                                        pass
+die; core (um)                                3,334.08 x 1,666.98; 3,314.88 x 1,651.86    983.52 x 491.40; 952.80 x 476.28
+cells placed, cell area                       23,270, 383,125 um2                         17,798, 261,250 um2
+bench and gate simulation                     12 of 12 runs pass                          12 of 12 runs pass, through the top
+lines / branches covered                      99.4% / 99.0%                               100% / 100%
+mutants caught, all / control                 25 of 30 / 18 of 20                         27 of 30 / 16 of 20
+workload                                      3,080 kchips/s, queue peak 28               3,080 kchips/s, queue peak 28
+============================================  ==========================================  ==========================================
+
+The tile's own sign-off had passed once before, in lcr_tile-04 (commit 7525f80), with the same
+figures.
 
 Besides sign-off, these checks were run:
 
@@ -353,61 +394,61 @@ Besides sign-off, these checks were run:
   (``make tile-equiv`` and ``make tile-equiv-mutant``, both in CI).
 * The floorplan check holds the placed tile to the plan in CI and was seen to fail on a tile with a
   pin moved to the south edge. On the placed top it passed 10 of 10 checks (crenel_lcr-03).
-* The TopMetal2 spacing check passed on the placed top (crenel_lcr-03).
-* The scan check traced 10,178 flops into 29 chains on the placed top and shifted a pattern
-  through all of them in the simulator, 782 shift cycles (crenel_lcr-03).
+* The outline check passed 12 of 12: the tile is 2.001:1 at 51.6% placed, the top 2.000:1 with
+  its widest channel 39.84 um (signoff-01).
+* The TopMetal2 spacing check passed on the top's GDS: no pair closer than 5 um beside a line over
+  5 um wide (signoff-01).
+* The scan check traced 5 chains in the tile and shifted a pattern through them over 708 cycles,
+  and 29 chains in the top with its tiles, shifted over 782 cycles (signoff-01).
+* The four-state check found no control output unknown from reset on (signoff-01).
+* Flat timing across the tile boundary, from both levels' netlists and extracted parasitics, met
+  setup by +0.065 ns at the slow corner and hold by +0.090 ns at the fast corner in the functional
+  mode, and +11.589 ns and +0.090 ns in the shift mode (signoff-01). Its worst setup path is a
+  tile's register-file loop, 0.225 ns worse than in the tile's own sign-off, because the top's tree
+  reaches the tile pins differently from the ideal port clock of the tile's view.
 * The top's final stage measures the early branch and stops above either bound (crenel_lcr-06).
 * The kit's strict antenna deck, with diodes not counted as protection, found no marker on the
-  merged GDS of crenel_lcr-06. It was run by hand.
+  merged GDS of the build of commit 03021ca. It was run by hand and not again on the final build
+  (crenel_lcr-06).
 * The reference model's own tests pass, 24 of them ("Crenel-LCR plan", section "Results").
 
 The top-level testbench drives the block at its ports and checks it against the reference model.
-Its twelve runs are listed in "Crenel-LCR plan", section "Verification plan". In crenel_lcr-06
-and in the sign-off's pending list at commit e32fe8d, their state is as follows:
+Its twelve runs are listed in "Crenel-LCR plan", section "Verification plan". In signoff-01 all
+twelve pass on the RTL, and on the synthesized and the final netlists from three seeded initial
+states and from all ones, at both levels. The tile is tested through the top, as its four
+instances. The workload run gives 3,080 kchips/s with a queue peak of 28 (signoff-01).
 
-=====================  ==========================================  ==========================================
-run                    RTL                                         synthesized and final netlists
-=====================  ==========================================  ==========================================
-``errors``             fails: IRQ_STATUS after an overflow reads   fails in the same way
-                       0x0000000a, expected 0x00000002
-``reset_both``         passes                                      fails: the tile's dump assertion
-                                                                   (``tile_dump.v``, line 116) fires at 4 ns,
-                                                                   before the core reset reaches the tiles
-the other ten          pass                                        pass
-=====================  ==========================================  ==========================================
-
-The tile's third and fourth sign-off runs passed bench, coverage and gate simulation, but with the
-top's testbench and RTL as they stood in the work tree ahead of their commits (lcr_tile-03). The
-workload run gives 3,080 kchips/s with a queue peak of 28, on the RTL of commit c489279 and again in
-the tile's recorded sign-off figures (lcr_tile-03).
+The sign-off's mutants at the top catch 25 of 30 over all modules, one short of the 26 (85%)
+required, and 18 of 20 in control logic against 14 (signoff-01). Two rounds of targeted tests
+caught none of the five survivors: the dump credit of tile 3, BIST read steps done as writes, the
+repeated bank clear, the core reset synchronizer bypassed, and one term of the energy store's busy
+flag. Each changes nothing that the interface lets a test see at the ports, for the reasons given
+in "Testbench", section "Surviving mutants". The tile's draw catches 27 of 30 and 16 of 20, within
+its bars (lcr_tile-04, signoff-01).
 
 What is still open
 ------------------
 
-* The top is not signed off. In crenel_lcr-06 sign-off failed on ``bench``, ``coverage``,
-  ``mutants``, ``gatesim``, ``lvs`` (the tile's inside), ``levels``, ``record``, ``structure`` and
-  ``crossings``. The last two were entries missing from the configuration, and both passed once
-  these had been added (commit c67579f, checked with ``--only crossings,structure``).
-* The testbench fails ``errors`` on the RTL and on both netlists, and ``reset_both`` on both
-  netlists (see above). Until ``errors`` passes, sign-off judges no coverage and no mutant of the
-  top.
-* The tile's sign-off is open on its mutants, 25 of 30 caught (83.3%) against at least 85%
-  (lcr_tile-03). The five survivors are single write-enable bits of register-file entries 8 and 37,
-  one read-select bit of lane 4 and one bit of the long-code window, which the testbench does not
-  reach. The top's ``lvs`` of the tile's inside and its ``levels`` check fail until a run of the
-  tile's own sign-off with a passing drc and lvs has judged the tile's GDS.
-* The top's layout predates its latest RTL (commits d644d31, 2093c38, 17504e0 and e32fe8d). Its
-  figures in these notes hold for commit 03021ca only.
-* The flow makes no LEF and no Liberty of the top.
-* A flat timing run across the tile boundary was added at commit 5c59e3f, but no run of it is
-  recorded. Hold in the shift mode was not repaired on extracted wires, and sign-off reads the
-  same hold in both modes (+0.087 ns, crenel_lcr-06).
-* The tracking budget counts from the top's mean clock arrival rather than from the early
-  branch's (see "Port budgets").
-* The top's static drop is an estimate, since the tiles draw only what their Liberty states. The
-  dynamic drop was not analysed at either level.
-* No metal fill is drawn. The tile's density rules were not checked (lcr_tile-03), and the top's
-  record does not mention them.
-* The TopMetal2 spacing was checked on the placed top only, not on the final GDS. The four-state
-  check bench exists, but no run of it is recorded.
+* The top is not signed off. Its sign-off ends ``SIGNOFF OPEN`` on the mutant score alone, 25 of
+  30 caught against 26, and the sign-off's pending list carries that score with its reason. All
+  its other checks pass, and so do the own checks, flat timing among them (signoff-01). The tile
+  is signed off (lcr_tile-04, signoff-01).
+* Metal density and fill were not checked. The DRC ran at both levels without its density rules,
+  and no metal fill is drawn. The chip must fill over the block and check density there.
+* The tracking outputs are timed from the mean ``core_clk`` arrival of the top's main tree, while
+  their registers sit on the early branch, about 1.4 ns earlier (see "Port budgets"). Their delay
+  from the ``core_clk`` pin was not measured.
+* The tile's abstract leaves Metal4 open in a 0.8 um strip along its pin edge. The top closes it
+  (see "Outline and pins"); a chip that uses the tile's abstract elsewhere must do the same.
+* Hold in the shift mode was not repaired again on extracted wires. Sign-off reads the same hold
+  in both modes and passes it (+0.104 ns at the fast corner, signoff-01).
+* A core reset that lands right after a finished table write can end that write with
+  ``apb_pslverr`` although the word is kept (see "Resets"). This is reasoning only; the interface
+  allows either outcome.
+* The flow makes no LEF and no Liberty of the top, so the chip times the block flat.
+* The top's static drop is an estimate, since each tile draws its own run's power as one figure.
+  The dynamic drop was not analysed at either level.
+* The strict antenna deck was not run on the final build.
 * At-speed capture has no constraints, and no chain description is written.
+* Run signoff-01 rebuilt nothing, since every stage was up to date. No build from a clean checkout
+  of the frozen RTL is recorded.
