@@ -15,11 +15,11 @@ The RTL is frozen at commit feb9f49. Both levels are routed to GDS from it.
 | `lcr_tile` | SIGNOFF PASS, 27 checks passed | `make signoff SIGNOFF_FLAGS=--record` at commit 939485a (record signoff-01) | nothing |
 | `crenel_lcr` | SIGNOFF OPEN, 29 checks passed | the same run (record signoff-01) | mutants: 25 of 30 caught, against 26 (85%) |
 
-The design is **not signed off**: sign-off passes at the tile but stays open at the top on the mutant score, which `signoff/pending` lists with its reason. Other open points:
+The design is **not signed off**: sign-off passes at the tile but stays open at the top on the mutant score, and the project's own pin-referenced timing of the tracking ports fails. `signoff/pending` lists both with their figures. Other open points:
 
 - The locked limits give the tile `cells = 32000` and the top `cells = 18000`, twice the planned 16,000 and 9,000 of the requirements. The size check passes either way (14,985 and 15,390 synthesized cells), so no pending row can carry it; it is noted here.
 - Metal density and fill were not checked (the DRC deck ran without its density rules), and no metal fill is inserted.
-- The tracking outputs are timed by sign-off from the mean clock arrival of the main tree, while their registers sit on the early branch (0.34 ns insertion). Against the `core_clk` pin the outputs have more margin than reported and the inputs less; the pin-referenced output delay was not measured by an own check.
+- The tracking ports miss when timed from the `core_clk` pin (`make check-pin-timing`, run on the build of signoff-01): the outputs by 0.818 ns at slow and the inputs' hold by 0.017 ns at fast. Sign-off counts the budgets from the main tree's mean arrival (1.82 ns at slow), while the tracking registers sit on the early branch (0.41 ns); hold repair against the later mean padded each output with four delay cells. The fix is to count the tracking budgets from the early branch and rebuild the top from its clock tree; it is listed in `signoff/pending` as `trk_pin_timing`.
 - Weakness found by reasoning, not simulated: if a core reset lands in the cycle after the core has finished a table write, the write is kept but the access can still end with `apb_pslverr`. The interface note allows either outcome for an access that meets a core reset, and the testbench accepts both.
 
 ## Targets and results
@@ -33,7 +33,7 @@ Figures come from the run named in the last column. "Sign-off" means the `make s
 | hold, 50 ps uncertainty, also at fast | hold slack >= 0 | +0.111 ns (fast, min RC) | +0.104 ns (fast, min RC) | sign-off |
 | `apb_clk` 40 MHz, asynchronous | crossings bounded and listed | | 8 of 8 crossing items pass | sign-off |
 | scan shift at 25 MHz | setup and hold slack >= 0 | +15.340 / +0.111 ns | +10.589 / +0.104 ns | sign-off |
-| tracking ports | 5.65 ns outside, from the mean clock arrival | | met (slack, sdc and clocks checks) | sign-off |
+| tracking ports | 5.65 ns outside | | met from the mean clock arrival (sign-off); **from the `core_clk` pin: outputs -0.818 ns at slow, input hold -0.017 ns at fast** | sign-off; `make check-pin-timing` on the signoff-01 build |
 | APB ports | 11 ns outside | | met | sign-off |
 | scan ports | 20 ns outside | met | met | sign-off |
 | tile outline | rectangle 2:1 at 52% | 983.52 x 491.40 um (2.001), 51.6% placed, 57.6% after tree and repair | | outline check in signoff-01 |
