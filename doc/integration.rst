@@ -307,8 +307,11 @@ from the early branch's own mean, as the "Crenel-LCR plan", section "Tracking po
 As constrained, the tracking inputs keep about 1.4 ns inside instead of 2.78 ns, and the tracking
 outputs gain the same 1.4 ns. Sign-off met both, with +0.711 ns on the worst tracking input
 (``trk_sample[3]``) and +0.935 ns on the worst tracking output (``trk_phase[5]``) at the slow corner
-(signoff-01). The delay from the ``core_clk`` pin to the tracking outputs, which a chip that
-budgets from the pin would need, was not measured.
+(signoff-01). Timed from the ``core_clk`` pin instead (``make check-pin-timing`` on the same build),
+the tracking outputs leave 3.60 ns after the pin edge and miss the 2.78 ns budget by 0.818 ns at the
+slow corner, and the inputs' hold misses by 0.017 ns at the fast corner. Hold repair against the
+later mean put four delay cells behind each output register. A chip that budgets the tracking
+interface from the pin must wait for the fix, which counts these budgets from the early branch.
 
 Scan
 ----
@@ -436,8 +439,9 @@ What is still open
 * Metal density and fill were not checked. The DRC ran at both levels without its density rules,
   and no metal fill is drawn. The chip must fill over the block and check density there.
 * The tracking outputs are timed from the mean ``core_clk`` arrival of the top's main tree, while
-  their registers sit on the early branch, about 1.4 ns earlier (see "Port budgets"). Their delay
-  from the ``core_clk`` pin was not measured.
+  their registers sit on the early branch, about 1.4 ns earlier (see "Port budgets"). From the
+  ``core_clk`` pin they miss by 0.818 ns at slow, and the inputs' hold by 0.017 ns at fast
+  (``make check-pin-timing``, build of signoff-01).
 * The tile's abstract leaves Metal4 open in a 0.8 um strip along its pin edge. The top closes it
   (see "Outline and pins"); a chip that uses the tile's abstract elsewhere must do the same.
 * Hold in the shift mode was not repaired again on extracted wires. Sign-off reads the same hold
