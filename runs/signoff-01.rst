@@ -59,3 +59,19 @@ pins differently from the ideal port clock of the tile's view. It still meets.
 Not run here: a rebuild from a clean checkout (the stages were up to date), metal density and fill,
 and a measurement of the tracking outputs against the ``core_clk`` pin rather than against the
 mean clock arrival.
+
+After this run we added ``make check-pin-timing`` to ``make checks``. It times the tracking ports of
+the same build from the ``core_clk`` pin rather than from the main tree's mean arrival, and fails::
+
+      input setup   worst slack   2.464 ns at slow_1p08V_125C
+      input hold    worst slack   0.074 ns at slow_1p08V_125C
+      output setup  worst slack  -0.818 ns at slow_1p08V_125C
+      output hold   worst slack   2.975 ns at slow_1p08V_125C
+      input hold    worst slack  -0.017 ns at fast_1p32V_m40C
+    PIN TIMING FAIL: a tracking port misses its budget counted from the core_clk pin
+
+The output registers sit on the early branch (0.26 ns from the pin on this path), and hold repair
+against the main tree's mean (1.82 ns) put four ``sg13g2_dlygate4sd3_1`` behind each of them, so
+``trk_phase[5]`` leaves 3.60 ns after the pin edge against 2.78 ns. ``make signoff`` therefore now
+ends with a failure until the tracking budgets count from the early branch; the miss stands in
+``signoff/pending`` as ``trk_pin_timing``.
