@@ -27,6 +27,7 @@ input_ns = [0.0, 5.65]
 output_ns = [0.0, 5.65]
 driver = "sg13g2_buf_4"
 load_ff = 10
+against = "pin"
 
 [[timing.port]]
 name = "apb_p*"
@@ -60,3 +61,7 @@ top_supply_layer = "TopMetal2"
 [[goal]]
 figure = "bench_kchips_per_s"
 min = 3080
+
+[[goal]]
+figure = "die_area_um2"
+max = 5558000
