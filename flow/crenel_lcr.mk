@@ -78,15 +78,6 @@ top-global-route: $(TOP)/9_global_route.odb
 top-route: $(TOP)/10_detail_route.odb
 top-final: $(TOP)/final.odb
 
-# GDS
-# The routed DEF takes the kit's drawn cells and SRAMs and the tile's own GDS, with the platform's layer map.
-TOP_GDS_INPUTS = $(KIT_LIBS)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
-	$(foreach sram,$(TOP_SRAMS),$(SRAM_VIEWS)/gds/$(sram).gds) $(TILE)/final.gds
-$(TOP)/final.gds: $(TOP)/final.odb flow/crenel_lcr/gds.py $(TOP_GDS_INPUTS)
-	$(PYTHON_EXE) flow/crenel_lcr/gds.py --def $(TOP)/final.def --tech $(PLATFORM_DIR)/sg13g2.lyt \
-	--lef $(TECH_LEF) --lef $(CELL_LEF) $(TOP_LEFS:%=--lef %) $(TOP_GDS_INPUTS:%=--gds %) \
-	--top crenel_lcr -o $@ > $(TOP)/gds.log 2>&1 || { tail -20 $(TOP)/gds.log; false; }
-
 # The routed top's picture is kept in the documents, cut to 64 colours to stay small.
 $(TOP)/final.png: $(TOP)/final.odb flow/crenel_lcr/picture.tcl
 	PICTURE_DEF=$(TOP)/final.def PICTURE=$@ PICTURE_LEFS="$(TECH_LEF) $(CELL_LEF) $(TOP_LEFS)" \
