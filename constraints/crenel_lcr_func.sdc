@@ -29,13 +29,16 @@ set_load 0.010 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 # TRACKING INTERFACE, core_clk
-set core_outside [at_mean_arrival core_clk]
+# The modem counts its budgets from the core_clk pin, and the tracking port registers hang on an
+# early branch near that pin, so these delays take no reference register.
 set tracking_inputs [get_ports {trk_sample[*] trk_sample_valid trk_chip_strobe trk_epoch_strobe}]
 set tracking_outputs [get_ports {trk_phase[*] trk_phase_valid trk_lock}]
-set_input_delay {*}$core_outside -max 5.65 $tracking_inputs
-set_input_delay {*}$core_outside -min 0.0 $tracking_inputs
-set_output_delay {*}$core_outside -max 5.65 $tracking_outputs
-set_output_delay {*}$core_outside -min 0.0 $tracking_outputs
+set_input_delay -clock core_clk -max 5.65 $tracking_inputs
+set_input_delay -clock core_clk -min 0.0 $tracking_inputs
+set_output_delay -clock core_clk -max 5.65 $tracking_outputs
+set_output_delay -clock core_clk -min 0.0 $tracking_outputs
+
+set core_outside [at_mean_arrival core_clk]
 
 # APB SLAVE, apb_clk
 set apb_outside [at_mean_arrival apb_clk]
