@@ -59,13 +59,18 @@ set_false_path -hold -from $asynchronous_inputs
 
 # FUNCTIONAL PORTS
 # The tracking, APB and BIST ports follow the chain contents during shift. They stay timed, with the scan
-# ports' budget.
-set core_functional_inputs [get_ports {trk_sample[*] trk_sample_valid trk_chip_strobe trk_epoch_strobe}]
-set core_functional_outputs [get_ports {trk_phase[*] trk_phase_valid trk_lock bist_done bist_fail}]
+# ports' budget. The tracking ports count from the core_clk pin, as in functional use, because their
+# registers hang on the early branch.
+set tracking_inputs [get_ports {trk_sample[*] trk_sample_valid trk_chip_strobe trk_epoch_strobe}]
+set tracking_outputs [get_ports {trk_phase[*] trk_phase_valid trk_lock}]
+set_input_delay -clock core_clk -max 20.0 $tracking_inputs
+set_input_delay -clock core_clk -min 0.0 $tracking_inputs
+set_output_delay -clock core_clk -max 20.0 $tracking_outputs
+set_output_delay -clock core_clk -min 0.0 $tracking_outputs
+
+set core_functional_outputs [get_ports {bist_done bist_fail}]
 set apb_functional_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] apb_pstrb[*] apb_pprot[*]}]
 set apb_functional_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr irq}]
-set_input_delay {*}$core_outside -max 20.0 $core_functional_inputs
-set_input_delay {*}$core_outside -min 0.0 $core_functional_inputs
 set_output_delay {*}$core_outside -max 20.0 $core_functional_outputs
 set_output_delay {*}$core_outside -min 0.0 $core_functional_outputs
 set_input_delay {*}$apb_outside -max 20.0 $apb_functional_inputs

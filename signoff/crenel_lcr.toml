@@ -51,6 +51,17 @@ output_ns = [0.0, 4.35]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
+# In shift mode the tracking ports count from the core_clk pin as in functional use, since their
+# registers sit on the early branch.
+[[timing.port]]
+name = "trk_*"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+against = "pin"
+
 [[timing.port]]
 name = "*"
 modes = ["shift"]
