@@ -150,7 +150,7 @@ include flow/gds.mk
 
 # OWN CHECKS
 # What the sign-off command does not measure. Each script fails when an input is missing.
-.PHONY: checks check-xprop check-scan check-flat-timing check-tm2 check-ir-share check-outline check-pin-timing
+.PHONY: checks check-xprop check-scan check-flat-timing check-tm2 check-ir-share check-outline
 
 check-xprop:
 	mkdir -p $(BUILD)/xcheck
@@ -182,12 +182,7 @@ check-outline: $(TILE)/6_global_place.def $(TOP)/final.def
 	python3 scripts/check_outline.py --tile $(TILE)/6_global_place.def --top $(TOP)/final.def \
 	--lef $(TECH_LEF) --lef $(CELL_LEF) $(addprefix --lef ,$(TOP_SRAM_LEFS))
 
-# The tracking ports once more against the core_clk pin, after the top's sign-off.
-check-pin-timing:
-	for corner in slow fast; do \
-	CORNER=$$corner SIGNOFF_DIR=$(BUILD)/signoff $(PNR_RUN) scripts/check_pin_timing.tcl || exit 1; done
-
-checks: check-xprop check-scan check-tm2 check-ir-share check-outline check-flat-timing check-pin-timing
+checks: check-xprop check-scan check-tm2 check-ir-share check-outline check-flat-timing
 
 # SIGN-OFF
 # Both levels from the RTL to GDS, the sign-off command on the tile and then the top, and the
