@@ -1,26 +1,60 @@
 # HAND-OFF VIEWS
-# The views' constraints drop the driving cells, which the timing model would count into every arc,
-# and the case analysis, so that the model keeps the scan arcs for the top's shift mode.
-TILE_VIEWS = $(TILE)/views
+# The timing models' constraints drop the driving cells, which the model would count into every arc,
+# and the case analysis, so that the models keep the scan arcs for the shift mode above them.
+VIEW_CORNERS = slow typ fast
+VIEW_MODES = func shift
 VIEW_LIB_slow = $(SLOW_LIB)
 VIEW_LIB_typ  = $(TYP_LIB)
 VIEW_LIB_fast = $(FAST_LIB)
+
+# The platform's extraction rules are nominal only. As in sign-off, the slow corner takes their
+# capacitance times 1.12 and the fast corner times 0.88, the spread of the kit's other rule sets.
+RC_SCALE_slow = 1.12
+RC_SCALE_typ  = 1
+RC_SCALE_fast = 0.88
+
+# $(call corner_spef,NOMINAL_SPEF,CORNER)
+corner_spef = mkdir -p $(@D) && grep -m 1 -qx '*C_UNIT 1 PF' $(1) && \
+	sed '1,/^\*C_UNIT/s/^\*C_UNIT 1 PF$$/*C_UNIT $(RC_SCALE_$(2)) PF/' $(1) > $@.new && mv $@.new $@
+
+# $(call view_session,LEVEL,STEP,LOG,SETTINGS)
+view_session = LEVEL=$(1) STAGE_DIR=$(BUILD)/$(1) VIEW_DIR=$(@D) VIEW_STEP=$(2) SLOW_LIBS= $(4) \
+	$(PNR_RUN) -log $(3) flow/$(1)/views.tcl > /dev/null || { tail -30 $(3); false; }
+
+# TILE
+TILE_VIEWS = $(TILE)/views
+tile_view_libs = $(VIEW_LIB_$(1))
 
 $(TILE_VIEWS)/lcr_tile_views.sdc: $(TILE_SDC)
 	mkdir -p $(@D)
 	grep -v -e '^set_driving_cell' -e '^set_case_analysis' $< > $@
 
-$(TILE_VIEWS)/lcr_tile_%.lib: $(TILE)/final.odb $(TILE_VIEWS)/lcr_tile_views.sdc flow/lcr_tile/views.tcl flow/common.tcl
-	LEVEL=lcr_tile STAGE_DIR=$(TILE) FLOW_SDC=$(TILE_VIEWS)/lcr_tile_views.sdc SLOW_LIBS= MACRO_LEFS= \
-	VIEW_CORNER=$* VIEW_LIB=$(VIEW_LIB_$*) \
-	$(PNR_RUN) -log $(TILE_VIEWS)/$*.log flow/lcr_tile/views.tcl > /dev/null || { tail -30 $(TILE_VIEWS)/$*.log; false; }
+$(TILE_VIEWS)/lcr_tile_%.spef: $(TILE)/final.odb
+	$(call corner_spef,$(TILE)/final.spef,$*)
+
+$(TILE_VIEWS)/lcr_tile_%.lib: $(TILE)/final.odb $(TILE_VIEWS)/lcr_tile_views.sdc $(TILE_VIEWS)/lcr_tile_%.spef \
+	flow/lcr_tile/views.tcl flow/common.tcl
+	$(call view_session,lcr_tile,corner,$(TILE_VIEWS)/$*.log,FLOW_SDC=$(TILE_VIEWS)/lcr_tile_views.sdc MACRO_LEFS= \
+	VIEW_CORNER=$* VIEW_LIBS="$(call tile_view_libs,$*)" VIEW_SPEF=$(TILE_VIEWS)/lcr_tile_$*.spef)
 
 $(TILE_VIEWS)/lcr_tile.lef: $(TILE_VIEWS)/lcr_tile_typ.lib flow/lcr_tile/abstract.py
 	python3 flow/lcr_tile/abstract.py $(TILE_VIEWS)/lcr_tile_abstract.lef -o $@
 
+$(TILE_VIEWS)/lcr_tile_func.sdc $(TILE_VIEWS)/lcr_tile_shift.sdc: $(TILE_VIEWS)/lcr_tile_%.sdc: constraints/lcr_tile_%.sdc \
+	$(TILE)/final.odb $(VIEW_CORNERS:%=$(TILE_VIEWS)/lcr_tile_%.spef) flow/lcr_tile/views.tcl flow/common.tcl
+	$(call view_session,lcr_tile,mode,$(TILE_VIEWS)/$*_sdc.log,FLOW_SDC=$< MACRO_LEFS= VIEW_MODE=$* \
+	$(foreach corner,$(VIEW_CORNERS),VIEW_LIBS_$(corner)="$(call tile_view_libs,$(corner))"))
+
+$(TILE_VIEWS)/lcr_tile_pg.v $(TILE_VIEWS)/lcr_tile_scan.stil &: $(TILE)/final.odb $(TILE_SDC) \
+	flow/lcr_tile/views.tcl flow/common.tcl scripts/scan_chains.tcl
+	mkdir -p $(TILE_VIEWS)
+	$(call view_session,lcr_tile,netlist,$(TILE_VIEWS)/netlist.log,FLOW_SDC=$(TILE_SDC) MACRO_LEFS= \
+	VIEW_LIBS="$(TYP_LIB)")
+
 $(TILE_VIEWS)/lcr_tile.v: $(TILE)/final.odb
+	mkdir -p $(@D)
 	cp $(TILE)/final.v $@
 
-TILE_HANDOFF = $(TILE)/final.gds $(TILE_VIEWS)/lcr_tile.lef $(TILE_VIEWS)/lcr_tile.v \
-	$(foreach corner,slow typ fast,$(TILE_VIEWS)/lcr_tile_$(corner).lib)
-
+TILE_HANDOFF = $(TILE)/final.gds $(TILE_VIEWS)/lcr_tile.lef $(TILE_VIEWS)/lcr_tile.v $(TILE_VIEWS)/lcr_tile_pg.v \
+	$(VIEW_CORNERS:%=$(TILE_VIEWS)/lcr_tile_%.lib) $(VIEW_CORNERS:%=$(TILE_VIEWS)/lcr_tile_%.spef) \
+	$(VIEW_MODES:%=$(TILE_VIEWS)/lcr_tile_%.sdc) $(TILE_VIEWS)/lcr_tile_scan.stil

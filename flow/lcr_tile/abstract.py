@@ -17,7 +17,7 @@ width, height = map(float, re.search(r"SIZE\s+(\S+)\s+BY\s+(\S+)\s*;", text).gro
 # PINS
 pin_depth = 0.0
 straps = []
-for name, body in re.findall(r"\n  PIN (\S+)\n(.*?)\n  END \1\n", text, re.S):
+for name, body in re.findall(r"^  PIN (\S+)\n(.*?)\n  END \1$", text, re.S | re.M):
     for layer, rects in re.findall(r"LAYER (\S+) ;\n((?:\s+RECT [^;]+;\n?)+)", body):
         for rect in re.findall(r"RECT\s+([^;]+);", rects):
             x0, y0, x1, y1 = map(float, rect.split())

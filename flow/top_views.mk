@@ -1,0 +1,51 @@
+# TOP HAND-OFF VIEWS
+# The top's sessions always read the tile's own views, whatever TILE_VIEW the layout took.
+TOP_VIEWS = $(TOP)/views
+TOP_VIEW_SDC = constraints/crenel_lcr_func.sdc
+TOP_VIEW_LEFS = $(TOP_SRAM_LEFS) $(TILE_VIEWS)/lcr_tile.lef
+SRAM_CORNER_slow = slow_1p08V_125C
+SRAM_CORNER_typ  = typ_1p20V_25C
+SRAM_CORNER_fast = fast_1p32V_m55C
+top_view_libs = $(VIEW_LIB_$(1)) $(foreach sram,$(TOP_SRAMS),$(SRAM_VIEWS)/lib/$(sram)_$(SRAM_CORNER_$(1)).lib) \
+	$(TILE_VIEWS)/lcr_tile_$(1).lib
+
+$(TOP_VIEWS)/crenel_lcr_views.sdc: $(TOP_VIEW_SDC)
+	mkdir -p $(@D)
+	grep -v -e '^set_driving_cell' -e '^set_case_analysis' $< > $@
+
+$(TOP_VIEWS)/crenel_lcr_%.spef: $(TOP)/final.odb
+	$(call corner_spef,$(TOP)/final.spef,$*)
+
+$(TOP_VIEWS)/crenel_lcr_%.lib: $(TOP)/final.odb $(TOP_VIEWS)/crenel_lcr_views.sdc $(TOP_VIEWS)/crenel_lcr_%.spef \
+	$(TILE_VIEWS)/lcr_tile.lef $(TILE_VIEWS)/lcr_tile_%.lib flow/crenel_lcr/views.tcl flow/common.tcl
+	$(call view_session,crenel_lcr,corner,$(TOP_VIEWS)/$*.log,FLOW_SDC=$(TOP_VIEWS)/crenel_lcr_views.sdc \
+	MACRO_LEFS="$(TOP_VIEW_LEFS)" VIEW_CORNER=$* VIEW_LIBS="$(call top_view_libs,$*)" \
+	VIEW_SPEF=$(TOP_VIEWS)/crenel_lcr_$*.spef)
+
+$(TOP_VIEWS)/crenel_lcr.lef: $(TOP_VIEWS)/crenel_lcr_typ.lib flow/crenel_lcr/abstract.py
+	python3 flow/crenel_lcr/abstract.py $(TOP_VIEWS)/crenel_lcr_abstract.lef -o $@
+
+$(TOP_VIEWS)/crenel_lcr_func.sdc $(TOP_VIEWS)/crenel_lcr_shift.sdc: $(TOP_VIEWS)/crenel_lcr_%.sdc: \
+	constraints/crenel_lcr_%.sdc $(TOP)/final.odb $(VIEW_CORNERS:%=$(TOP_VIEWS)/crenel_lcr_%.spef) \
+	$(TILE_VIEWS)/lcr_tile.lef $(VIEW_CORNERS:%=$(TILE_VIEWS)/lcr_tile_%.lib) flow/crenel_lcr/views.tcl flow/common.tcl
+	$(call view_session,crenel_lcr,mode,$(TOP_VIEWS)/$*_sdc.log,FLOW_SDC=$< MACRO_LEFS="$(TOP_VIEW_LEFS)" VIEW_MODE=$* \
+	$(foreach corner,$(VIEW_CORNERS),VIEW_LIBS_$(corner)="$(call top_view_libs,$(corner))"))
+
+$(TOP_VIEWS)/crenel_lcr_pg.v $(TOP_VIEWS)/crenel_lcr_scan.stil &: $(TOP)/final.odb $(TOP_VIEW_SDC) \
+	$(TILE_VIEWS)/lcr_tile.lef $(TILE_VIEWS)/lcr_tile_typ.lib $(TILE_VIEWS)/lcr_tile_scan.stil \
+	flow/crenel_lcr/views.tcl flow/common.tcl scripts/scan_chains.tcl
+	mkdir -p $(TOP_VIEWS)
+	$(call view_session,crenel_lcr,netlist,$(TOP_VIEWS)/netlist.log,FLOW_SDC=$(TOP_VIEW_SDC) \
+	MACRO_LEFS="$(TOP_VIEW_LEFS)" VIEW_LIBS="$(call top_view_libs,typ)" BLOCK_SCAN="lcr_tile $(TILE_VIEWS)/lcr_tile_scan.stil")
+
+$(TOP_VIEWS)/crenel_lcr.v: $(TOP)/final.odb
+	mkdir -p $(@D)
+	cp $(TOP)/final.v $@
+
+TOP_HANDOFF = $(TOP)/final.gds $(TOP_VIEWS)/crenel_lcr.lef $(TOP_VIEWS)/crenel_lcr.v $(TOP_VIEWS)/crenel_lcr_pg.v \
+	$(VIEW_CORNERS:%=$(TOP_VIEWS)/crenel_lcr_%.lib) $(VIEW_CORNERS:%=$(TOP_VIEWS)/crenel_lcr_%.spef) \
+	$(VIEW_MODES:%=$(TOP_VIEWS)/crenel_lcr_%.sdc) $(TOP_VIEWS)/crenel_lcr_scan.stil
+
+.PHONY: top-views views
+top-views: $(TOP_HANDOFF)
+views: $(TILE_HANDOFF) $(TOP_HANDOFF)
