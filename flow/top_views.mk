@@ -49,3 +49,13 @@ TOP_HANDOFF = $(TOP)/final.gds $(TOP_VIEWS)/crenel_lcr.lef $(TOP_VIEWS)/crenel_l
 .PHONY: top-views views
 top-views: $(TOP_HANDOFF)
 views: $(TILE_HANDOFF) $(TOP_HANDOFF)
+
+# VIEW CHECK
+# The abstracts and timing views of both levels against the DEF of their final databases.
+.PHONY: check-views
+check-views: $(TILE_VIEWS)/lcr_tile.lef $(VIEW_CORNERS:%=$(TILE_VIEWS)/lcr_tile_%.lib) \
+	$(TOP_VIEWS)/crenel_lcr.lef $(VIEW_CORNERS:%=$(TOP_VIEWS)/crenel_lcr_%.lib)
+	python3 scripts/check_views.py --def $(TILE)/final.def --lef $(TILE_VIEWS)/lcr_tile.lef \
+	$(VIEW_CORNERS:%=--lib $(TILE_VIEWS)/lcr_tile_%.lib)
+	python3 scripts/check_views.py --def $(TOP)/final.def --lef $(TOP_VIEWS)/crenel_lcr.lef \
+	$(VIEW_CORNERS:%=--lib $(TOP_VIEWS)/crenel_lcr_%.lib)
