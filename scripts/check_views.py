@@ -106,11 +106,14 @@ def read_lib(path, cell):
     for kind, arguments, attributes, _ in groups:
         if kind == "type":
             types[arguments[0]] = attributes
-    cells = [children for kind, arguments, _, children in groups if kind == "cell" and arguments[0] == cell]
+    cells = [(attributes, children) for kind, arguments, attributes, children in groups
+             if kind == "cell" and arguments[0] == cell]
     if len(cells) != 1:
         raise Failure(f"{path}: {len(cells)} cells named {cell}")
+    if "area" not in cells[0][0]:
+        raise Failure(f"{path}: {cell} has no area")
     pins, buses, supplies = {}, {}, {}
-    for kind, arguments, attributes, children in cells[0]:
+    for kind, arguments, attributes, children in cells[0][1]:
         if kind == "pin":
             for name in arguments:
                 pins[name] = {"direction": attributes.get("direction"), "clock": attributes.get("clock") == "true"}
@@ -126,7 +129,7 @@ def read_lib(path, cell):
                                       "clock": False}
         elif kind == "pg_pin":
             supplies[arguments[0]] = attributes.get("pg_type")
-    return {"pins": pins, "buses": buses, "supplies": supplies}
+    return {"area": float(cells[0][0]["area"]), "pins": pins, "buses": buses, "supplies": supplies}
 
 
 # CHECKS
@@ -188,6 +191,8 @@ def compare(design, lef, libs):
     # timing views
     for path, lib in libs:
         label = Path(path).name
+        area = (x1 - x0) * (y1 - y0)
+        check(f"{label} area", abs(lib["area"] - area) < 0.01, f"Liberty {lib['area']:.3f} um2, outline {area:.3f} um2")
         check(f"{label} pin names", set(lib["pins"]) == signals, difference(signals, set(lib["pins"])))
         wrong = sorted(name for name in signals & set(lib["pins"])
                        if lib["pins"][name]["direction"] != design["pins"][name]["direction"])

@@ -19,6 +19,20 @@ switch $::env(VIEW_STEP) {
 
         # TIMING MODEL
         write_timing_model -library_name crenel_lcr_$corner -cell_name crenel_lcr $views/crenel_lcr_$corner.lib
+
+        # The model takes the area of the placed cells, fill included. The outline's area replaces it,
+        # since the chip counts the block by its footprint.
+        set die [[block] getDieArea]
+        set outline_area [format %.3f [expr {[um [$die dx]] * [um [$die dy]]}]]
+        set stream [open $views/crenel_lcr_$corner.lib]
+        set text [read $stream]
+        close $stream
+        if {![regsub {\n    area : [0-9.]+;} $text "\n    area : $outline_area;" text]} { fail "no cell area in the model" }
+        set stream [open $views/crenel_lcr_$corner.lib w]
+        puts -nonewline $stream $text
+        close $stream
+
+        # INSERTION
         foreach clock {core_clk apb_clk} {
             puts [format "%s mean register arrival at %s: %.3f ns" $clock $corner [mean_clock_arrival $clock]]
         }

@@ -18,6 +18,20 @@ switch $::env(VIEW_STEP) {
 
         # TIMING VIEW
         write_timing_model -library_name lcr_tile_$corner -cell_name lcr_tile $views/lcr_tile_$corner.lib
+
+        # The model takes the area of the placed cells, fill included. The outline's area replaces it,
+        # since the chip counts the block by its footprint.
+        set die [[block] getDieArea]
+        set outline_area [format %.3f [expr {[um [$die dx]] * [um [$die dy]]}]]
+        set stream [open $views/lcr_tile_$corner.lib]
+        set text [read $stream]
+        close $stream
+        if {![regsub {\n    area : [0-9.]+;} $text "\n    area : $outline_area;" text]} { fail "no cell area in the model" }
+        set stream [open $views/lcr_tile_$corner.lib w]
+        puts -nonewline $stream $text
+        close $stream
+
+        # INSERTION
         report_checks -path_delay min_max -format end -group_path_count 3
         puts [format "core_clk mean register arrival at %s: %.3f ns" $corner [mean_clock_arrival core_clk]]
 

@@ -148,6 +148,12 @@ def test_moved_pin(tmp_path):
     assert "FAIL LEF pin shapes: 1 differ, first data[0]" in result.stdout
 
 
+def test_area_of_the_cells(tmp_path):
+    result = run(tmp_path, lib_text=LIB.replace("area : 20000.0;", "area : 18500.0;"))
+    assert result.returncode == 1
+    assert "FAIL block.lib area: Liberty 18500.000 um2, outline 20000.000 um2" in result.stdout
+
+
 def test_clock_not_marked(tmp_path):
     result = run(tmp_path, lib_text=LIB.replace("clock : true;", ""))
     assert result.returncode == 1
