@@ -24,12 +24,25 @@ set block_spef [setting BLOCK_SPEF $signoff_dir/$block/parasitics/$corner_name.s
 set sdc [setting SDC constraints/${top}_$mode.sdc]
 set report_dir [setting REPORT_DIR build/checks/flat_timing/$mode/$corner]
 
-# The SRAMs' fast views are characterized at -55 C, the cells' at -40 C.
+# The flow platform's Liberty is taken where it has the view, else the kit's, as sign-off does. The
+# kit's standard-cell revision is about 2% slower than the platform's, so mixing them would show a
+# difference between the levels that is only the library. The SRAMs' fast views are characterized
+# at -55 C, the cells' at -40 C.
+set platform_lib [setting FLOW_HOME /opt/orfs/flow]/platforms/ihp-sg13g2/lib
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+proc view {platform_lib kit_dir pattern} {
+    set found [glob -nocomplain $platform_lib/$pattern]
+    if {![llength $found]} { set found [glob -nocomplain $kit_dir/$pattern] }
+    return $found
+}
 set libraries [setting LIBERTY [concat \
-    [glob -nocomplain $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner_name.lib] \
-    [glob -nocomplain $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_${corner}_*.lib] \
-    [glob -nocomplain $kit/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_${corner}_*.lib]]]
+    [view $platform_lib $kit/sg13g2_stdcell/lib sg13g2_stdcell_$corner_name.lib] \
+    [view $platform_lib $kit/sg13g2_sram/lib RM_IHPSG13_1P_512x64_c2_bm_bist_${corner}_*.lib] \
+    [view $platform_lib $kit/sg13g2_sram/lib RM_IHPSG13_1P_256x32_c2_bm_bist_${corner}_*.lib]]]
+if {[setting LIBERTY {}] eq "" && [llength $libraries] != 3} {
+    puts "FLAT TIMING FAIL: expected three Liberty files for $corner_name, found: $libraries"
+    exit 1
+}
 
 set missing {}
 foreach file [concat $libraries [list $top_netlist $block_netlist $top_spef $block_spef $sdc]] {
