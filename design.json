@@ -67,7 +67,7 @@
       "+test=reset_core",
       "+test=reset_apb",
       "+test=reset_both",
-      "+test=errors",
+      "+test=errors +sram_256x32_stuck0=31",
       "+test=apb",
       "+test=bist",
       "+test=decision",

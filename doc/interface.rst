@@ -19,6 +19,8 @@ signal            dir        description
 
 Each reset is released inside the block through a two-flop synchronizer of its own domain. Each reset must stay asserted for at least 200 ns, which is 8 cycles of ``apb_clk``, the slower clock. That covers the synchronizers and the request and acknowledge handshake between the domains.
 
+The core leaves reset on the second rising edge of ``core_clk`` after ``core_rst_n`` is released, and acts from the third edge on. A ``bist_start`` that is high across the release counts as a rising edge seen at that point. It passes its own two-flop synchronizer on edges 3 and 4, the BIST starts on edge 5, and ``bist_done`` rises on edge 5,133 (see "South edge" for the BIST's length).
+
 A reset of one domain alone clears that domain only:
 
 * While ``core_rst_n`` is asserted, samples are ignored, ``trk_phase``, ``trk_phase_valid`` and ``trk_lock`` are low, and every APB access ends with ``apb_pslverr``. The SRAM contents are kept, but the table is marked invalid (``TABLE.VALID`` = 0).
@@ -103,7 +105,7 @@ signal                 dir   description
 ``bist_fail``          out   High with ``bist_done`` when any SRAM failed.
 =====================  ====  ========================================================
 
-``scan_en`` and ``scan_mode`` are 0 in functional use. A ``bist_start`` edge while the resolver is running is ignored. While BIST runs, a start is refused (``START_REFUSED``) and table or energy accesses end in error. The BIST is March C- over all nine SRAMs and overwrites their contents, so it clears ``TABLE.VALID``.
+``scan_en`` and ``scan_mode`` are 0 in functional use. A ``bist_start`` edge while the resolver is running is ignored. A BIST lasts exactly 5,128 ``core_clk`` cycles from the edge that starts it to the edge on which ``bist_done`` rises: 5,120 for the ten accesses a word of March C- over 512 words, and 8 to switch the SRAMs' BIST ports in and out and to compare the last reads. While BIST runs, a start is refused (``START_REFUSED``) and table or energy accesses end in error. The BIST is March C- over all nine SRAMs and overwrites their contents, so it clears ``TABLE.VALID``.
 
 Register map
 ------------

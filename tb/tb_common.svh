@@ -47,6 +47,8 @@
   localparam real SKEW = 1.0;
   localparam int QUEUE_DEPTH = 48;
   localparam int LATENCY_BOUND = 1000;
+  localparam int BIST_CYCLES = 5128;
+  localparam int BIST_RELEASE_EDGES = 5 + BIST_CYCLES;  // started on edge 5 after a core reset release
 
   // CASE IMAGE LAYOUT
   localparam logic [31:0] CASE_TAG = 32'h4C43_5231;

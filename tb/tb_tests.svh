@@ -422,6 +422,8 @@
   task automatic test_errors();
     logic [31:0] value;
     int chips;
+    bit faulty;
+    int stuck_bit;
     watchdog_ms = 12.0;
     reset_both();
     pace_gap_min = 24;
@@ -594,6 +596,14 @@
     expect_register(REG_STATUS, ST_BIST | STATUS_BUSY | STATUS_BIST_RUN, 32'h4F, "STATUS after an abort in BIST");
     wait_bist_done(3000);
     expect_register(REG_IRQ_STATUS, 32'h0, IRQ_ALL, "IRQ_STATUS after BIST");
+
+    // With a stuck read-data bit in the energy store's SRAM the BIST must fail.
+    faulty = $value$plusargs("sram_256x32_stuck0=%d", stuck_bit);
+    $display("BIST with %s", faulty ? $sformatf("bit %0d of the energy store's read data stuck at 0", stuck_bit)
+                                    : "fault-free SRAMs");
+    check_value("bist_fail", bist_fail, faulty);
+    expect_register(REG_STATUS, STATUS_BIST_DONE | (faulty ? STATUS_BIST_FAIL : 32'h0), 32'h1C7,
+                    "STATUS after BIST");
     table_id_loaded = 0;
     run_case("fresh", 1'b1);
   endtask
@@ -759,6 +769,7 @@
 
   task automatic test_bist();
     logic [31:0] value;
+    int edges;
     watchdog_ms = 8.0;
     reset_both();
     check_value("bist_done and bist_fail after reset", {bist_done, bist_fail}, 2'b00);
@@ -836,14 +847,28 @@
       monitor_clear = 1'b0;
     end
 
-    // core reset clears bist_done
+    // A core reset clears bist_done. bist_start held high across the release then starts a BIST,
+    // which ends on an exact edge counted from the release.
     monitor_clear = 1'b1;
     core_rst_n = 1'b0;
-    #(RESET_NS);
+    #(RESET_NS / 2.0);
+    bist_start = 1'b1;
+    #(RESET_NS / 2.0);
+    @(posedge core_clk);
+    #(SKEW);
     core_rst_n = 1'b1;
-    core_wait(8);
+    edges = 0;
+    while (bist_done !== 1'b1 && edges < BIST_RELEASE_EDGES + 100) begin
+      core_wait(1);
+      edges++;
+      if (edges == 8)
+        check_value("bist_done after a core reset", {bist_done, bist_fail}, 2'b00);
+    end
     monitor_clear = 1'b0;
-    check_value("bist_done after a core reset", {bist_done, bist_fail}, 2'b00);
+    bist_start = 1'b0;
+    $display("bist_done rose on edge %0d after the release of core_rst_n", edges);
+    check_value("edge of bist_done after a release with bist_start high", edges, BIST_RELEASE_EDGES);
+    check_value("bist_fail of the BIST started at the release", bist_fail, 1'b0);
   endtask
 
   // DECISION
