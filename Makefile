@@ -79,13 +79,13 @@ $(eval $(call stage,lcr_tile,8_detail_place,flow/lcr_tile/detail_place.tcl,$(TIL
 $(eval $(call stage,lcr_tile,9_clock_tree,flow/lcr_tile/clock_tree.tcl,$(TILE)/8_detail_place.odb,$(TILE_SDC),,))
 $(eval $(call stage,lcr_tile,10_global_route,flow/lcr_tile/global_route.tcl,$(TILE)/9_clock_tree.odb,$(TILE_SDC),,))
 $(eval $(call stage,lcr_tile,11_detail_route,flow/lcr_tile/detail_route.tcl,$(TILE)/10_global_route.odb,$(TILE_SDC),,))
-$(eval $(call stage,lcr_tile,final,flow/lcr_tile/final.tcl,$(TILE)/11_detail_route.odb,$(TILE_SDC),,))
+$(eval $(call stage,lcr_tile,final,flow/final.tcl,$(TILE)/11_detail_route.odb,$(TILE_SDC),,))
 
 # From the clock tree on, the stages read the fast corner too.
 FAST_LIB = $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 TYP_LIB  = $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 TILE_CORNER_STAGES = 9_clock_tree 10_global_route 11_detail_route final
-$(TILE_CORNER_STAGES:%=$(TILE)/%.stamp): flow/lcr_tile/corners.tcl $(FAST_LIB)
+$(TILE_CORNER_STAGES:%=$(TILE)/%.stamp): flow/corners.tcl $(FAST_LIB)
 $(TILE_CORNER_STAGES:%=$(TILE)/%.odb): export FAST_LIBS = $(FAST_LIB)
 
 .PHONY: tile-synth tile-floorplan tile-global-place tile-place tile-clock-tree tile-global-route tile-route tile-final

@@ -67,9 +67,9 @@ TOP_FAST_LIBS = $(FAST_LIB) $(foreach sram,$(TOP_SRAMS),$(SRAM_VIEWS)/lib/$(sram
 $(eval $(call stage,crenel_lcr,8_clock_tree,flow/crenel_lcr/clock_tree.tcl,$(TOP)/7_detail_place.odb,$(TOP_SDC),$(TOP_LIBS),$(TOP_LEFS)))
 $(eval $(call stage,crenel_lcr,9_global_route,flow/crenel_lcr/global_route.tcl,$(TOP)/8_clock_tree.odb,$(TOP_SDC),$(TOP_LIBS),$(TOP_LEFS)))
 $(eval $(call stage,crenel_lcr,10_detail_route,flow/crenel_lcr/detail_route.tcl,$(TOP)/9_global_route.odb,$(TOP_SDC),$(TOP_LIBS),$(TOP_LEFS)))
-$(eval $(call stage,crenel_lcr,final,flow/crenel_lcr/final.tcl,$(TOP)/10_detail_route.odb,$(TOP_SDC),$(TOP_LIBS),$(TOP_LEFS)))
+$(eval $(call stage,crenel_lcr,final,flow/final.tcl,$(TOP)/10_detail_route.odb,$(TOP_SDC),$(TOP_LIBS),$(TOP_LEFS)))
 TOP_CORNER_STAGES = 8_clock_tree 9_global_route 10_detail_route final
-$(TOP_CORNER_STAGES:%=$(TOP)/%.stamp): flow/crenel_lcr/corners.tcl flow/crenel_lcr/reports.tcl $(TOP_FAST_LIBS)
+$(TOP_CORNER_STAGES:%=$(TOP)/%.stamp): flow/corners.tcl flow/crenel_lcr/reports.tcl $(TOP_FAST_LIBS)
 $(TOP_CORNER_STAGES:%=$(TOP)/%.odb): export FAST_LIBS = $(TOP_FAST_LIBS)
 
 .PHONY: top-clock-tree top-global-route top-route top-final
@@ -90,3 +90,4 @@ doc/pictures/crenel_lcr.png: $(TOP)/final.png
 .PHONY: top-gds top-picture-final
 top-gds: $(TOP)/final.gds
 top-picture-final: doc/pictures/crenel_lcr.png
+$(TOP)/final.stamp: flow/crenel_lcr/early_branch.tcl

@@ -1,4 +1,4 @@
-source flow/crenel_lcr/corners.tcl
+source flow/corners.tcl
 source flow/crenel_lcr/reports.tcl
 load_corners 7_detail_place 0
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5

@@ -1,4 +1,4 @@
-source flow/crenel_lcr/corners.tcl
+source flow/corners.tcl
 load_corners 9_global_route
 
 # DETAILED ROUTE

@@ -1,4 +1,4 @@
-source flow/crenel_lcr/corners.tcl
+source flow/corners.tcl
 source flow/crenel_lcr/reports.tcl
 load_corners 8_clock_tree
 

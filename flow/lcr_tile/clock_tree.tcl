@@ -1,4 +1,4 @@
-source flow/lcr_tile/corners.tcl
+source flow/corners.tcl
 load_corners 8_detail_place 0
 
 # CLOCK TREE

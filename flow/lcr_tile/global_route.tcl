@@ -1,4 +1,4 @@
-source flow/lcr_tile/corners.tcl
+source flow/corners.tcl
 load_corners 9_clock_tree
 
 # LAYERS

@@ -16,7 +16,8 @@ proc load_corners {name {tree_built 1}} {
 }
 
 # Shift has the same hold checks on the chains as functional use has on data, so the scan
-# controls are freed while hold is repaired or reported.
+# controls are freed while hold is repaired or reported. Shift setup (20 ns of 40 ns) is left
+# to sign-off.
 proc with_scan_shift {script} {
     unset_case_analysis [get_ports scan_en]
     unset_case_analysis [get_ports scan_mode]
