@@ -3,6 +3,6 @@ load_stage 3_power
 
 # SEED PLACEMENT
 # A quick placement without timing, only to give the scan flops places to stitch by.
-global_placement -density 0.60 -skip_io
+global_placement -density 0.53 -skip_io
 
 save_stage 4_seed_place
