@@ -51,16 +51,14 @@ top-views: $(TOP_HANDOFF)
 views: $(TILE_HANDOFF) $(TOP_HANDOFF)
 
 # VIEW CHECK
-# The abstracts and timing views of both levels against the DEF of their final databases, and the
-# scan chain descriptions against the chains traced in the final netlists.
+# The abstracts and timing views of both levels against the DEF of their final databases and their
+# GDS, and the scan chain descriptions against the chains traced in the final netlists.
 .PHONY: check-views
-check-views: $(TILE_VIEWS)/lcr_tile.lef $(VIEW_CORNERS:%=$(TILE_VIEWS)/lcr_tile_%.lib) \
-	$(TOP_VIEWS)/crenel_lcr.lef $(VIEW_CORNERS:%=$(TOP_VIEWS)/crenel_lcr_%.lib) \
-	$(TILE_VIEWS)/lcr_tile_scan.stil $(TOP_VIEWS)/crenel_lcr_scan.stil
-	python3 scripts/check_views.py --def $(TILE)/final.def --lef $(TILE_VIEWS)/lcr_tile.lef \
-	$(VIEW_CORNERS:%=--lib $(TILE_VIEWS)/lcr_tile_%.lib)
-	python3 scripts/check_views.py --def $(TOP)/final.def --lef $(TOP_VIEWS)/crenel_lcr.lef \
-	$(VIEW_CORNERS:%=--lib $(TOP_VIEWS)/crenel_lcr_%.lib)
+check-views: $(TILE_HANDOFF) $(TOP_HANDOFF)
+	$(PYTHON_EXE) scripts/check_views.py --def $(TILE)/final.def --lef $(TILE_VIEWS)/lcr_tile.lef \
+	$(VIEW_CORNERS:%=--lib $(TILE_VIEWS)/lcr_tile_%.lib) --gds $(TILE)/final.gds
+	$(PYTHON_EXE) scripts/check_views.py --def $(TOP)/final.def --lef $(TOP_VIEWS)/crenel_lcr.lef \
+	$(VIEW_CORNERS:%=--lib $(TOP_VIEWS)/crenel_lcr_%.lib) --gds $(TOP)/final.gds
 	python3 scripts/check_scan_description.py lcr_tile $(TILE)/final.v $(TILE_VIEWS)/lcr_tile_scan.stil
 	python3 scripts/check_scan_description.py crenel_lcr $(TOP)/final.v $(TOP_VIEWS)/crenel_lcr_scan.stil \
 	--block $(TILE)/final.v

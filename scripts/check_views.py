@@ -92,11 +92,23 @@ def read_lef(path, cell):
                     raise Failure(f"{path}: pin {name}: cannot read '{line.strip()}'")
         found[name] = {"direction": LEF_DIRECTIONS.get(direction.group(1)), "use": use.group(1) if use else "SIGNAL",
                        "shapes": shapes}
+    obstructions = {}
+    for section in re.findall(r"^  OBS\s*$(.*?)^  END\s*$", body, re.M | re.S):
+        layer = None
+        for line in section.splitlines():
+            words = line.replace(";", " ").split()
+            if words[:1] == ["LAYER"]:
+                layer = words[1]
+            elif words[:1] == ["RECT"] and layer is not None and len(words) == 5:
+                obstructions.setdefault(layer, []).append(tuple(map(float, words[1:])))
+            elif words:
+                raise Failure(f"{path}: obstruction: cannot read '{line.strip()}'")
     pin_count = len(re.findall(r"^  PIN ", body, re.M))
     if pin_count != len(found):
         raise Failure(f"{path}: {pin_count} PIN statements, {len(found)} read")
     return {"size": (float(size.group(1)), float(size.group(2))), "class": kind.group(1),
-            "origin": (float(origin.group(1)), float(origin.group(2))) if origin else (0.0, 0.0), "pins": found}
+            "origin": (float(origin.group(1)), float(origin.group(2))) if origin else (0.0, 0.0), "pins": found,
+            "obstructions": obstructions}
 
 
 # TIMING VIEW
@@ -132,6 +144,53 @@ def read_lib(path, cell):
     return {"area": float(cells[0][0]["area"]), "pins": pins, "buses": buses, "supplies": supplies}
 
 
+# LAYOUT
+# Where the abstract leaves a layer open, the GDS may hold only the metal of the pin there. Drawn
+# and fill shapes count, in the kit's layer numbers.
+GDS_LAYERS = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67, "TopMetal1": 126, "TopMetal2": 134}
+GDS_PURPOSES = (0, 22)
+
+
+def check_gds(path, cell, lef):
+    try:
+        import klayout.db as db
+    except ImportError:
+        raise Failure("the klayout module is missing, which the GDS comparison needs")
+    if not Path(path).is_file():
+        raise Failure(f"cannot read {path}")
+    layout = db.Layout()
+    layout.read(path)
+    top = layout.cell(cell)
+    if top is None:
+        raise Failure(f"{path}: no cell {cell}")
+    scale = 1 / layout.dbu
+    width, height = lef["size"]
+
+    def box(rect):
+        return db.Box(*(round(value * scale) for value in rect))
+
+    foreign, undrawn = [], []
+    for layer, number in GDS_LAYERS.items():
+        closed = db.Region([box(rect) for rect in lef["obstructions"].get(layer, [])])
+        open_area = db.Region(box((0.0, 0.0, width, height))) - closed
+        pins = db.Region([box(shape[1:]) for pin in lef["pins"].values() for shape in pin["shapes"] if shape[0] == layer])
+        metal = db.Region()
+        for purpose in GDS_PURPOSES:
+            index = layout.find_layer(number, purpose)
+            if index is None:
+                continue
+            for piece in open_area.each():
+                metal.insert(db.Region(top.begin_shapes_rec_touching(index, piece.bbox())))
+        metal.merge()
+        if not (pins - metal).is_empty():
+            undrawn.append(layer)
+        stray = (metal & open_area).merged() - (metal & open_area).merged().interacting(pins)
+        for polygon in stray.each():
+            center = polygon.bbox().center()
+            foreign.append(f"{layer} at ({center.x / scale:.2f}, {center.y / scale:.2f})")
+    return foreign, undrawn
+
+
 # CHECKS
 def bus_ranges(names):
     found = {}
@@ -142,7 +201,7 @@ def bus_ranges(names):
     return found
 
 
-def compare(design, lef, libs):
+def compare(design, lef, libs, gds=None):
     results = []
 
     def check(label, ok, detail=""):
@@ -187,6 +246,11 @@ def compare(design, lef, libs):
                 outside.append(name)
     check("LEF pins on the outline", not outside, ", ".join(sorted(set(outside))[:5]))
     lef_clocks = {name for name, pin in lef["pins"].items() if pin["use"] == "CLOCK"}
+    if gds:
+        foreign, undrawn = check_gds(gds, design["name"], lef)
+        check("GDS pins under the LEF pins", not undrawn, f"pin shapes not drawn on {', '.join(undrawn)}")
+        check("GDS metal where the LEF leaves the layers open", not foreign,
+              f"{len(foreign)} shapes, first {', '.join(foreign[:3])}")
 
     # timing views
     for path, lib in libs:
@@ -225,13 +289,14 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="DEF written from the final database")
     parser.add_argument("--lef", required=True, help="the block's abstract")
     parser.add_argument("--lib", action="append", required=True, help="a timing view of the block, once a corner")
+    parser.add_argument("--gds", help="the block's GDS, for the metal where the abstract leaves the layers open")
     arguments = parser.parse_args()
 
     try:
         design = read_def(arguments.def_file)
         lef = read_lef(arguments.lef, design["name"])
         libs = [(path, read_lib(path, design["name"])) for path in arguments.lib]
-        results = compare(design, lef, libs)
+        results = compare(design, lef, libs, arguments.gds)
     except Failure as failure:
         print(f"VIEWS FAIL: {failure}")
         return 1

@@ -174,3 +174,48 @@ def test_unreadable_lef_line(tmp_path):
     result = run(tmp_path, lef_text=LEF.replace("RECT  0 29.9 0.72 30.1 ;", "POLYGON 0 29.9 0.72 30.1 ;"))
     assert result.returncode == 1
     assert "cannot read 'POLYGON" in result.stdout
+
+
+def write_gds(path, stray=None, drop=None):
+    import klayout.db as db
+    layout = db.Layout()
+    layout.dbu = 0.001
+    cell = layout.create_cell("block")
+    shapes = [(30, 0, (0, 49.9, 0.72, 50.1)), (30, 0, (0, 39.9, 0.72, 40.1)), (30, 0, (0, 29.9, 0.72, 30.1)),
+              (30, 0, (0.5, 29.9, 20.0, 30.1)), (10, 0, (49.9, 99.28, 50.1, 100)),
+              (134, 0, (10, 15, 190, 25)), (134, 0, (10, 65, 190, 75))]
+    if stray:
+        shapes.append(stray)
+    for number, purpose, rect in shapes:
+        if (number, purpose, rect) == drop:
+            continue
+        cell.shapes(layout.layer(number, purpose)).insert(db.Box(*(round(value * 1000) for value in rect)))
+    layout.write(str(path))
+
+
+def run_gds(tmp_path, **damage):
+    (tmp_path / "block.def").write_text(DEF)
+    (tmp_path / "block.lef").write_text(LEF)
+    (tmp_path / "block.lib").write_text(LIB)
+    write_gds(tmp_path / "block.gds", **damage)
+    return subprocess.run([sys.executable, str(SCRIPT), "--def", str(tmp_path / "block.def"),
+                           "--lef", str(tmp_path / "block.lef"), "--lib", str(tmp_path / "block.lib"),
+                           "--gds", str(tmp_path / "block.gds")], capture_output=True, text=True)
+
+
+def test_good_layout(tmp_path):
+    result = run_gds(tmp_path)
+    assert result.returncode == 0, result.stdout
+    assert "pass GDS metal where the LEF leaves the layers open" in result.stdout
+
+
+def test_fill_where_the_abstract_is_open(tmp_path):
+    result = run_gds(tmp_path, stray=(30, 22, (100.0, 40.0, 105.0, 45.0)))
+    assert result.returncode == 1
+    assert "FAIL GDS metal where the LEF leaves the layers open: 1 shapes, first Metal3 at (102.50, 42.50)" in result.stdout
+
+
+def test_pin_not_drawn(tmp_path):
+    result = run_gds(tmp_path, drop=(10, 0, (49.9, 99.28, 50.1, 100)))
+    assert result.returncode == 1
+    assert "FAIL GDS pins under the LEF pins: pin shapes not drawn on Metal2" in result.stdout
