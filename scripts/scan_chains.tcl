@@ -100,6 +100,7 @@ proc write_scan_chains {file block_files} {
     if {![llength $scan_inputs]} { fail "no scan_in port" }
 
     set chains {}
+    set placed {}
     set own_flops 0
     foreach scan_in $scan_inputs {
         set net [port_net $scan_in]
@@ -122,6 +123,8 @@ proc write_scan_chains {file block_files} {
                 }
                 flop {
                     set name [$object getName]
+                    if {[dict exists $placed $name]} { fail "chain from $scan_in reaches $name again" }
+                    dict set placed $name 1
                     if {![dict exists $clock_of $name]} { fail "chain from $scan_in: $name has no clock" }
                     lappend cells [list [string map {\\ {}} $name] $inverted]
                     set parity [expr {$parity ^ $inverted}]
@@ -133,6 +136,9 @@ proc write_scan_chains {file block_files} {
                 block {
                     set inst [$object getInst]
                     set prefix "[$inst getName]/"
+                    set entry $prefix[[$object getMTerm] getName]
+                    if {[dict exists $placed $entry]} { fail "chain from $scan_in reaches $entry again" }
+                    dict set placed $entry 1
                     set chain [dict get $block_chains [[$inst getMaster] getName] [[$object getMTerm] getName]]
                     foreach cell [dict get $chain cells] {
                         lassign $cell name cell_inverted
