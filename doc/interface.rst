@@ -186,6 +186,8 @@ SAMPLES counts the samples of the run that the bank has processed (issued to all
 
 Throughput. The bank processes one sample every 13 ``core_clk`` cycles while samples wait in the queue with their code ready, 8.85 Msamples/s. At each epoch the bank stalls for the dump of the closing period, at most 1,000 cycles from the epoch sample's arrival to the first update of the new period. At 3.08 Mchips/s, two samples a chip, no sample is lost and the queue stays below 48. The latency bound for the throughput figure is 1,000 cycles.
 
+The first search dump after a core reset has an exact length. Take the epoch sample that closes period 0 of a run with DWELL_SEARCH of 2 or more, arriving once every earlier sample has been processed, with more samples queued behind it. The first of them leaves the queue on the 526th rising edge of ``core_clk`` after the edge that samples the epoch strobe when that edge is an even number of edges after the release of ``core_rst_n``, and on the 527th when it is odd. Most of this is the energy store, which takes the 256 words of the dump at one every second cycle, in read and write slots that alternate from the reset release on. The epoch sample itself waits at the bank's head meanwhile and is not counted in the QUEUE occupancy.
+
 Long-code table
 ---------------
 

@@ -47,6 +47,7 @@
   localparam real SKEW = 1.0;
   localparam int QUEUE_DEPTH = 48;
   localparam int LATENCY_BOUND = 1000;
+  localparam int DUMP_STALL_EDGES = 526;        // from an even edge after the core reset release
   localparam int BIST_CYCLES = 5128;
   localparam int BIST_RELEASE_EDGES = 5 + BIST_CYCLES;  // started on edge 5 after a core reset release
 

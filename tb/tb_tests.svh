@@ -79,6 +79,62 @@
     pace_restart();
     send_periods(3, image[H_HANDOVER] - 1);
     conclude_run(1'b1);
+
+
+    // the first search dump after a core reset, one cycle on either side of its end
+    for (int parity = 0; parity < 2; parity++) begin
+      dump_stall_probe(parity, DUMP_STALL_EDGES + parity - 1);
+      dump_stall_probe(parity, DUMP_STALL_EDGES + parity);
+    end
+  endtask
+
+  // DUMP STALL
+  // A two-period search right after a core reset. The epoch sample of period 1 is sampled on
+  // edge 0, nine samples follow on edges 1 to 9 and one more on edge last. QUEUE.peak shows
+  // whether the first of the nine had left the queue by then. parity is that of edge 0,
+  // counted from the release of core_rst_n.
+  task automatic dump_stall_probe(input int parity, input int last);
+    logic [31:0] value;
+    longint released;
+    monitor_clear = 1'b1;
+    core_rst_n = 1'b0;
+    #(RESET_NS);
+    @(posedge core_clk);
+    #(SKEW);
+    core_rst_n = 1'b1;
+    released = core_cycles;
+    core_wait(8);
+    apb_write(REG_TABLE, 32'h1);
+    apb_write(REG_CONFIG, 32'h0000_3012);
+    apb_write(REG_CTRL, CTRL_START);
+    wait_state(ST_WAIT, 50, "start of a dump stall probe");
+    monitor_clear = 1'b0;
+    driver_sync();
+    drive_sample(4'h3, 1'b1, 1'b1);
+    repeat (40)
+      driver_sync();
+    drive_sample(4'h5, 1'b0, 1'b0);
+    repeat (40)
+      driver_sync();
+    if ((core_cycles - released + 1) % 2 != parity)
+      driver_sync();
+
+    drive_sample(4'h9, 1'b1, 1'b1);
+    for (int k = 1; k <= 9; k++)
+      drive_sample(4'(k), k % 2 == 0, 1'b0);
+    repeat (last - 10)
+      driver_sync();
+    drive_sample(4'h6, 1'b1, 1'b0);
+    repeat (LATENCY_BOUND)
+      driver_sync();
+
+    apb_read(REG_QUEUE, value);
+    check_value($sformatf("QUEUE peak with a sample on edge %0d of a dump stall from an edge of parity %0d",
+                          last, parity), value[13:8], last < DUMP_STALL_EDGES + parity ? 10 : 9);
+    expect_register(REG_STATUS, ST_SEARCH, 32'h7, "STATE after a dump stall probe");
+    expect_register(REG_IRQ_STATUS, 32'h0, IRQ_ALL, "IRQ_STATUS after a dump stall probe");
+    apb_write(REG_CTRL, CTRL_ABORT);
+    wait_state(ST_IDLE, 50, "abort after a dump stall probe");
   endtask
 
   // SAME TILE
