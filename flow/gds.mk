@@ -1,17 +1,33 @@
-# TILE GDS
-# The routed DEF takes the kit's drawn cells in KLayout, with the platform's layer map.
+# GDS
+# The routed DEF takes the drawn cells, macros and blocks in KLayout, with the platform's layer map, and
+# then gets its own metal and Activ fill in its top cell.
 PYTHON_EXE ?= python3
-$(TILE)/final.gds: $(TILE)/final.odb flow/lcr_tile/gds.py
-	$(PYTHON_EXE) flow/lcr_tile/gds.py --def $(TILE)/final.def --tech $(PLATFORM_DIR)/sg13g2.lyt \
-	--lef $(TECH_LEF) --lef $(CELL_LEF) --cells $(KIT_LIBS)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
-	--top lcr_tile -o $@ > $(TILE)/gds.log 2>&1 || { tail -20 $(TILE)/gds.log; false; }
+GDS_MERGE = $(PYTHON_EXE) flow/gds.py --tech $(PLATFORM_DIR)/sg13g2.lyt --lef $(TECH_LEF) --lef $(CELL_LEF)
+FILL = $(PYTHON_EXE) flow/fill.py
+STDCELL_GDS = $(KIT_LIBS)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+
+# TILE GDS
+# The tile owns Metal1 to Metal5 and TopMetal1. Its fill stays out of the Metal4 pin strip, where the
+# top's wires reach the pins.
+$(TILE)/unfilled.gds: $(TILE)/final.odb flow/gds.py $(STDCELL_GDS)
+	$(GDS_MERGE) --def $(TILE)/final.def --gds $(STDCELL_GDS) --top lcr_tile -o $@ \
+	> $(TILE)/gds.log 2>&1 || { tail -20 $(TILE)/gds.log; false; }
+
+$(TILE)/final.gds: $(TILE)/unfilled.gds flow/fill.py
+	$(FILL) $< --top lcr_tile --layers Activ Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 --pin-band Metal4 \
+	-o $@ > $(TILE)/fill.log 2>&1 || { tail -20 $(TILE)/fill.log; false; }
 
 # TOP GDS
-# The routed DEF takes the kit's drawn cells and SRAMs and the tile's own GDS, with the platform's layer map.
-TOP_GDS_INPUTS = $(KIT_LIBS)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
-	$(foreach sram,$(TOP_SRAMS),$(SRAM_VIEWS)/gds/$(sram).gds) $(TILE)/final.gds
-$(TOP)/final.gds: $(TOP)/final.odb flow/crenel_lcr/gds.py $(TOP_GDS_INPUTS)
-	$(PYTHON_EXE) flow/crenel_lcr/gds.py --def $(TOP)/final.def --tech $(PLATFORM_DIR)/sg13g2.lyt \
-	--lef $(TECH_LEF) --lef $(CELL_LEF) $(TOP_LEFS:%=--lef %) $(TOP_GDS_INPUTS:%=--gds %) \
-	--top crenel_lcr -o $@ > $(TOP)/gds.log 2>&1 || { tail -20 $(TOP)/gds.log; false; }
+# The top takes the tile's filled GDS. Its own fill keeps the floorplan's 4 um macro halo from the
+# tiles and the SRAMs, which carry their own.
+TOP_BLOCKS = lcr_tile $(TOP_SRAMS)
+TOP_GDS_INPUTS = $(STDCELL_GDS) $(foreach sram,$(TOP_SRAMS),$(SRAM_VIEWS)/gds/$(sram).gds) $(TILE)/final.gds
+TOP_HALO = 4.0
 
+$(TOP)/unfilled.gds: $(TOP)/final.odb flow/gds.py $(TOP_GDS_INPUTS)
+	$(GDS_MERGE) --def $(TOP)/final.def $(TOP_LEFS:%=--lef %) $(TOP_GDS_INPUTS:%=--gds %) \
+	$(TOP_BLOCKS:%=--block %) --top crenel_lcr -o $@ > $(TOP)/gds.log 2>&1 || { tail -20 $(TOP)/gds.log; false; }
+
+$(TOP)/final.gds: $(TOP)/unfilled.gds flow/fill.py
+	$(FILL) $< --top crenel_lcr --layers Activ Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2 \
+	$(TOP_BLOCKS:%=--macro %) --halo $(TOP_HALO) -o $@ > $(TOP)/fill.log 2>&1 || { tail -20 $(TOP)/fill.log; false; }
