@@ -105,7 +105,7 @@ signal                 dir   description
 ``bist_fail``          out   High with ``bist_done`` when any SRAM failed.
 =====================  ====  ========================================================
 
-``scan_en`` and ``scan_mode`` are 0 in functional use. A ``bist_start`` edge while the resolver is running is ignored. A BIST lasts exactly 5,128 ``core_clk`` cycles from the edge that starts it to the edge on which ``bist_done`` rises: 5,120 for the ten accesses a word of March C- over 512 words, and 8 to switch the SRAMs' BIST ports in and out and to compare the last reads. While BIST runs, a start is refused (``START_REFUSED``) and table or energy accesses end in error. The BIST is March C- over all nine SRAMs and overwrites their contents, so it clears ``TABLE.VALID``.
+``scan_en`` and ``scan_mode`` are 0 in functional use. A ``bist_start`` edge while the resolver is running is ignored. ``bist_start`` passes a two-flop synchronizer, so a rise first sampled on one edge of ``core_clk`` is taken on the second edge after it, and the BIST starts on that edge if the resolver is idle. A BIST lasts exactly 5,128 ``core_clk`` cycles from the edge that starts it to the edge on which ``bist_done`` rises: 5,120 for the ten accesses a word of March C- over 512 words, and 8 to switch the SRAMs' BIST ports in and out and to compare the last reads. While BIST runs, a start is refused (``START_REFUSED``) and table or energy accesses end in error. The BIST is March C- over all nine SRAMs and overwrites their contents, so it clears ``TABLE.VALID``.
 
 Register map
 ------------
@@ -181,6 +181,8 @@ Decision, after the last verification period. Let ``E1`` be the largest VENERGY 
 * Not confirmed with RESEARCH = 0: RESULT.WINNER holds the winner, RESULT.PHASE = 0, CONFIRMED = 0, DECIDED = 1, DONE is set, and the state returns to IDLE through CLEAR.
 
 Errors (OVERFLOW, LONG_PERIOD, PROTOCOL) set their IRQ_STATUS bit and end the run through CLEAR back to IDLE, with DECIDED = 0. Leaving a run (decision, error, abort) and starting one flush the queue, drop any dump in flight and clear the bank. Samples in flight are discarded. OVERFLOW is set when a sample arrives with 48 in the queue.
+
+CLEAR lets the tiles finish the commands they hold, sends the clear behind them and ends when the clear has finished, so its length follows from the stream. As a fixed case, take samples arriving one a cycle from the epoch of period 0 on, with that epoch sampled on edge 0. OVERFLOW then ends the run while every tile holds two commands, and the resolver is idle again from edge 79 on. A ``bist_start`` first sampled on edge 77 starts the BIST, and one first sampled on edge 76 is ignored.
 
 SAMPLES counts the samples of the run that the bank has processed (issued to all four tiles), from period 0 on. QUEUE.peak is the largest occupancy since the start.
 

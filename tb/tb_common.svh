@@ -49,6 +49,7 @@
   localparam int LATENCY_BOUND = 1000;
   localparam int DUMP_STALL_EDGES = 526;        // from an even edge after the core reset release
   localparam int BIST_CYCLES = 5128;
+  localparam int OVERFLOW_IDLE_EDGE = 79;      // after the epoch of samples sent one a cycle
   localparam int BIST_RELEASE_EDGES = 5 + BIST_CYCLES;  // started on edge 5 after a core reset release
 
   // CASE IMAGE LAYOUT

@@ -823,6 +823,39 @@
     check(value[2:0] !== ST_BIST && value[6] === 1'b0, $sformatf("bist_start during a run was taken: STATUS 0x%08h", value));
   endtask
 
+  // CLEAR AFTER AN OVERFLOW
+  // Samples come one a cycle from the epoch of period 0, sampled on edge 0, until 60 have been
+  // sent, so OVERFLOW ends the run with both commands of every tile in flight. bist_start is
+  // first sampled on edge first, and its BIST starts only if CLEAR has ended by then.
+  task automatic clear_probe(input int first);
+    logic [31:0] value;
+    bit taken;
+    apb_write(REG_TABLE, 32'h1);
+    apb_write(REG_CONFIG, 32'h0000_3012);
+    apb_write(REG_IRQ_STATUS, IRQ_ALL);
+    monitor_clear = 1'b1;
+    apb_write(REG_CTRL, CTRL_START);
+    wait_state(ST_WAIT, 50, "start of a clear probe");
+    monitor_clear = 1'b0;
+    driver_sync();
+    for (int k = 0; k < 60; k++)
+      drive_sample(4'(k), k % 2 == 0, k == 0);
+    repeat (first - 60)
+      driver_sync();
+    bist_start = 1'b1;
+    repeat (10)
+      driver_sync();
+    bist_start = 1'b0;
+
+    taken = first + 2 >= OVERFLOW_IDLE_EDGE;
+    expect_register(REG_STATUS, taken ? ST_BIST | STATUS_BUSY | STATUS_BIST_RUN : 32'h0, 32'h4F,
+                    $sformatf("STATUS with bist_start first sampled on edge %0d after the overflow run's epoch", first));
+    expect_register(REG_IRQ_STATUS, IRQ_OVERFLOW, IRQ_ALL, "IRQ_STATUS of the overflow before a bist_start");
+    if (taken)
+      wait_bist_done(100);
+    table_id_loaded = 0;
+  endtask
+
   task automatic test_bist();
     logic [31:0] value;
     int edges;
@@ -902,6 +935,10 @@
       end
       monitor_clear = 1'b0;
     end
+
+    // a bist_start on either side of the end of CLEAR after an overflow
+    clear_probe(OVERFLOW_IDLE_EDGE - 3);
+    clear_probe(OVERFLOW_IDLE_EDGE - 2);
 
     // A core reset clears bist_done. bist_start held high across the release then starts a BIST,
     // which ends on an exact edge counted from the release.
