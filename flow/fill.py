@@ -35,7 +35,7 @@ class Rule:
 # only parts still over the maximum width are cut again along it, by wider slots, so that a free
 # window ends up 68% filled, under the local bound of 75%.
 def metal_rule(name, direction):
-    return Rule(1.0, 5.0, 0.42, {name: 0.42, "TRANS": 1.0}, (0.35, 0.60), 5.4, 0.45, 1.4, 0.01, direction)
+    return Rule(1.0, 5.0, 0.42, {name: 0.42, "TRANS": 1.0}, (0.35, 0.60), 5.4, 0.45, 1.4, 0.0, direction)
 
 
 RULES = {"Metal1": metal_rule("Metal1", "horizontal"), "Metal2": metal_rule("Metal2", "vertical"),
@@ -180,11 +180,11 @@ for name in args.layers:
         across = slots(True, rule.slot) + slots(False, rule.slot)
         along = db.Region()
     fill = (allowed - across).merged()
-    wide = fill.with_bbox_max(units(rule.max_width) + 1, None)
+    wide = fill.with_bbox_max(units(rule.max_width) + 1, None, False)
     fill = (fill - wide) + (wide - along)
     half = units(rule.min_width / 2)
     fill = (fill.sized(-half).sized(half) & fill).merged()
-    crowded = fill.space_check(units(rule.space)).polygons() + fill.width_check(units(rule.min_width)).polygons()
+    crowded = fill.space_check(units(rule.space)).edges() + fill.width_check(units(rule.min_width)).edges()
     if not crowded.is_empty():
         fill = fill.not_interacting(crowded)
     added[name] = fill
@@ -198,7 +198,7 @@ for name, fill in added.items():
     merged = fill.merged()
     if not merged.width_check(units(rule.min_width)).is_empty():
         faults.append(f"{name} fill narrower than {rule.min_width} um")
-    if not merged.with_bbox_max(units(rule.max_width) + 1, None).is_empty():
+    if not merged.with_bbox_max(units(rule.max_width) + 1, None, False).is_empty():
         faults.append(f"{name} fill wider than {rule.max_width} um")
     if not merged.space_check(units(rule.space)).is_empty():
         faults.append(f"{name} fill closer than {rule.space} um to other fill")
