@@ -119,3 +119,7 @@ reason = "read data and the error flag are held in core_clk registers until the 
 scheme = "qualified"
 from = ["u_apb_if.held_addr", "u_apb_if.held_strb", "u_apb_if.held_wdata", "u_apb_if.held_write"]
 reason = "address, write data and strobes are held in apb_clk registers for the whole access, behind the request toggle"
+
+# The density rules run on the GDS with its fill.
+[decks]
+density = true

@@ -49,3 +49,7 @@ load_ff = 10
 what = "unread_input"
 names = ["scan_mode"]
 reason = "the tile has no reset synchronizer to bypass; the port keeps the tile's pins equal to the top's scan plan"
+
+# The density rules run on the GDS with its fill.
+[decks]
+density = true
