@@ -47,10 +47,10 @@
   localparam real SKEW = 1.0;
   localparam int QUEUE_DEPTH = 48;
   localparam int LATENCY_BOUND = 1000;
-  localparam int DUMP_STALL_EDGES = 526;        // from an even edge after the core reset release
   localparam int BIST_CYCLES = 5128;
-  localparam int OVERFLOW_IDLE_EDGE = 79;      // after the epoch of samples sent one a cycle
   localparam int BIST_RELEASE_EDGES = 5 + BIST_CYCLES;  // started on edge 5 after a core reset release
+  localparam int DUMP_STALL_EDGES = 526;                // from an epoch edge of even parity
+  localparam int OVERFLOW_IDLE_EDGE = 79;               // after the epoch, samples one a cycle
 
   // CASE IMAGE LAYOUT
   localparam logic [31:0] CASE_TAG = 32'h4C43_5231;

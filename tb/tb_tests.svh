@@ -80,7 +80,6 @@
     send_periods(3, image[H_HANDOVER] - 1);
     conclude_run(1'b1);
 
-
     // the first search dump after a core reset, one cycle on either side of its end
     for (int parity = 0; parity < 2; parity++) begin
       dump_stall_probe(parity, DUMP_STALL_EDGES + parity - 1);
@@ -828,7 +827,6 @@
   // sent, so OVERFLOW ends the run with both commands of every tile in flight. bist_start is
   // first sampled on edge first, and its BIST starts only if CLEAR has ended by then.
   task automatic clear_probe(input int first);
-    logic [31:0] value;
     bit taken;
     apb_write(REG_TABLE, 32'h1);
     apb_write(REG_CONFIG, 32'h0000_3012);
