@@ -147,10 +147,11 @@ tile-check-floorplan: $(TILE_PLACED_DEF)
 # TOP LEVEL
 include flow/crenel_lcr.mk
 include flow/gds.mk
+include flow/top_views.mk
 
 # OWN CHECKS
 # What the sign-off command does not measure. Each script fails when an input is missing.
-.PHONY: checks check-xprop check-scan check-flat-timing check-tm2 check-ir-share check-outline
+.PHONY: checks check-xprop check-scan check-flat-timing check-tm2 check-ir-share check-outline check-views
 
 check-xprop:
 	mkdir -p $(BUILD)/xcheck
@@ -182,7 +183,7 @@ check-outline: $(TILE)/6_global_place.def $(TOP)/final.def
 	python3 scripts/check_outline.py --tile $(TILE)/6_global_place.def --top $(TOP)/final.def \
 	--lef $(TECH_LEF) --lef $(CELL_LEF) $(addprefix --lef ,$(TOP_SRAM_LEFS))
 
-checks: check-xprop check-scan check-tm2 check-ir-share check-outline check-flat-timing
+checks: check-xprop check-scan check-tm2 check-ir-share check-outline check-flat-timing check-views
 
 # SIGN-OFF
 # Both levels from the RTL to GDS, the sign-off command on the tile and then the top, and the
@@ -191,7 +192,7 @@ checks: check-xprop check-scan check-tm2 check-ir-share check-outline check-flat
 SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) tile-final tile-gds tile-views tile-picture-final
-	$(MAKE) top-final top-gds top-picture-final
+	$(MAKE) top-final top-gds top-views top-picture-final
 	status=0; \
 	signoff run signoff/lcr_tile.toml $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/crenel_lcr.toml $(SIGNOFF_FLAGS) || status=1; \

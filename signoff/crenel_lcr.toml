@@ -17,9 +17,11 @@ sdc = ["constraints/crenel_lcr_shift.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = "tb/sram_models.v"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+model = "tb/sram_models.v"
 
 [[macro]]
 name = "lcr_tile"
