@@ -191,10 +191,16 @@ checks: check-xprop check-scan check-tm2 check-ir-share check-outline check-flat
 .PHONY: signoff
 SIGNOFF_FLAGS ?=
 signoff:
+	@echo "== layout of lcr_tile from $$(date +%T)"
 	$(MAKE) tile-final tile-gds tile-views tile-picture-final
+	@echo "== layout of crenel_lcr from $$(date +%T)"
 	$(MAKE) top-final top-gds top-views top-picture-final
 	status=0; \
+	echo "== sign-off of lcr_tile from $$(date +%T)"; \
 	signoff run signoff/lcr_tile.toml $(SIGNOFF_FLAGS) || status=1; \
+	echo "== sign-off of crenel_lcr from $$(date +%T)"; \
 	signoff run signoff/crenel_lcr.toml $(SIGNOFF_FLAGS) || status=1; \
+	echo "== own checks from $$(date +%T)"; \
 	$(MAKE) -k checks || status=1; \
+	echo "== done at $$(date +%T)"; \
 	exit $$status
