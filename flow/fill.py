@@ -51,7 +51,8 @@ parser = argparse.ArgumentParser()
 parser.add_argument("gds")
 parser.add_argument("--top", required=True)
 parser.add_argument("--layers", nargs="+", required=True, choices=sorted(RULES))
-parser.add_argument("--macro", action="append", default=[], help="name pattern of a macro to keep clear of")
+parser.add_argument("--block", action="append", default=[], help="name pattern of a block to keep clear of")
+parser.add_argument("--macro", action="append", default=[], help="name pattern of a macro to keep clear of where it draws")
 parser.add_argument("--halo", type=float, default=0.0, help="keep-out around each macro, um")
 parser.add_argument("--pin-band", help="keep metal fill out of the band that this layer's pins span along the die edge")
 parser.add_argument("--edge", type=float, default=1.0, help="distance of metal and Activ fill from the die edge, um")
@@ -78,21 +79,28 @@ def layer_index(number, purpose):
 
 for name in args.layers:
     index = layer_index(LAYERS[name][0], FILL_PURPOSE)
-    if index is not None and not top.bbox(index).empty():
+    if index is not None and not top.shapes(index).is_empty():
         raise SystemExit(f"{args.gds} already holds {name} fill")
 
 # MACRO KEEP-OUTS
-macros = db.Region()
-for pattern in args.macro:
+# A block carries its own fill and is kept clear of on every layer. A macro is kept clear of on the
+# layers that it draws, so that fill passes over an SRAM on the metals above its own.
+keep_outs = {name: db.Region() for name in args.layers}
+macro_cells = set()
+for pattern, everywhere in [(pattern, True) for pattern in args.block] + [(pattern, False) for pattern in args.macro]:
     found = [instance for instance in top.each_inst() if fnmatch.fnmatchcase(instance.cell.name, pattern)]
     if not found:
         raise SystemExit(f"no macro matching {pattern} is placed in {args.top}: its keep-out cannot be read")
     for instance in found:
-        macros.insert(instance.bbox())
-macros.merge()
-macro_cells = {instance.cell.cell_index() for instance in top.each_inst()
-               if any(fnmatch.fnmatchcase(instance.cell.name, pattern) for pattern in args.macro)}
-print(f"macros kept clear of: {macros.count()}, with a halo of {args.halo} um")
+        cell = instance.cell
+        macro_cells.add(cell.cell_index())
+        drawn = {info.layer for index, info in zip(layout.layer_indexes(), layout.layer_infos()) if not cell.bbox(index).empty()}
+        for name in args.layers:
+            if everywhere or LAYERS[name][0] in drawn:
+                keep_outs[name].insert(instance.bbox())
+for name, region in keep_outs.items():
+    region.merge()
+    print(f"{name}: {region.count()} macros kept clear of, with a halo of {args.halo} um")
 
 # Cells inside the macros are not read: fill keeps clear of each macro by its halo, which must be wider
 # than every clearance to a layer that the layout holds.
@@ -149,7 +157,7 @@ for name in args.layers:
     number = LAYERS[name][0]
     edge = args.top_edge if name.startswith("Top") else args.edge
     allowed = db.Region(die.enlarged(-units(edge), -units(edge)))
-    allowed -= macros.sized(units(args.halo))
+    allowed -= keep_outs[name].sized(units(args.halo))
     for other, space in rule.clearance.items():
         near = flat(other)
         if not near.is_empty():
@@ -206,7 +214,7 @@ for name, fill in added.items():
         near = flat(other)
         if not (near & merged).is_empty() or not near.separation_check(merged, units(space)).is_empty():
             faults.append(f"{name} fill closer than {space} um to {other}")
-    if not (merged & macros.sized(units(max(rule.clearance.values())))).is_empty():
+    if not (merged & keep_outs[name].sized(units(rule.clearance[name]))).is_empty():
         faults.append(f"{name} fill over or beside a macro")
     if name == "Activ" and not (merged & outlines).is_empty():
         faults.append("Activ fill over a cell")

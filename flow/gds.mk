@@ -18,8 +18,9 @@ $(TILE)/final.gds: $(TILE)/unfilled.gds flow/fill.py
 	-o $@ > $(TILE)/fill.log 2>&1 || { tail -20 $(TILE)/fill.log; false; }
 
 # TOP GDS
-# The top takes the tile's filled GDS. Its own fill keeps the floorplan's 4 um macro halo from the
-# tiles and the SRAMs, which carry their own.
+# The top takes the tile's filled GDS. Its own fill keeps the floorplan's 4 um macro halo from the tiles
+# on every layer, and from the SRAMs on the layers that they draw, so that it passes over the SRAMs on
+# Metal5 and the top metals.
 TOP_BLOCKS = lcr_tile $(TOP_SRAMS)
 TOP_GDS_INPUTS = $(STDCELL_GDS) $(foreach sram,$(TOP_SRAMS),$(SRAM_VIEWS)/gds/$(sram).gds) $(TILE)/final.gds
 TOP_HALO = 4.0
@@ -30,4 +31,4 @@ $(TOP)/unfilled.gds: $(TOP)/final.odb flow/gds.py $(TOP_GDS_INPUTS)
 
 $(TOP)/final.gds: $(TOP)/unfilled.gds flow/fill.py
 	$(FILL) $< --top crenel_lcr --layers Activ Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2 \
-	$(TOP_BLOCKS:%=--macro %) --halo $(TOP_HALO) -o $@ > $(TOP)/fill.log 2>&1 || { tail -20 $(TOP)/fill.log; false; }
+	--block lcr_tile $(TOP_SRAMS:%=--macro %) --halo $(TOP_HALO) -o $@ > $(TOP)/fill.log 2>&1 || { tail -20 $(TOP)/fill.log; false; }
