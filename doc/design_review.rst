@@ -87,8 +87,8 @@ The plan was read against the requirements before any design work. Each finding 
    * - 15
      - The tracking port budget of 2.78 ns inside was taken from the clock pin. The port registers would sit at the end of the main tree, whose insertion delay at the slow corner we estimate at 1.5 to 2.5 ns for a 2,900 um top with nine SRAMs and four tiles, and tracking clocks its own registers from the same source, so that delay came out of the outside budget.
      - high
-     - The tracking port registers are clocked from an early branch of ``core_clk`` near its pin, with an insertion delay of at most 0.6 ns at the slow corner. Port budgets count from the mean arrival of those registers, and transfers between that branch and the main tree are timed normally.
-     - the top's final stage, which measures the branch's insertion delay (0.414 ns latest at slow) and fails above 0.6 ns, and ``make check-pin-timing``, which times the tracking ports from the clock pin. Still open: the constraints count these budgets from the main tree's mean arrival rather than the branch's, so hold repair padded the outputs, and from the pin they miss by 0.818 ns at slow (input hold by 0.017 ns at fast, run signoff-01)
+     - The tracking port registers are clocked from an early branch of ``core_clk`` near its pin, with an insertion delay of at most 0.6 ns at the slow corner. The tracking budgets count from the ``core_clk`` pin in both modes, and transfers between that branch and the main tree are timed normally.
+     - the top's final stage, which measures the branch's insertion delay and fails above 0.6 ns, and sign-off, which times the ``trk_*`` ports from the pin (``against = "pin"`` in the specification's limits). Until run crenel_lcr-07 the constraints counted these budgets from the main tree's mean arrival, hold repair padded each output with four delay cells, and from the pin the outputs missed by 0.818 ns at slow. Counted from the pin, the outputs meet with +1.704 ns at slow and no delay cells (crenel_lcr-07)
    * - 16
      - The tile boundary had no budget and no register rule, so each level could assume most of the period for itself. The dump handshake held ``dp_valid`` until ``dp_ready`` across a register on each side, so the tile saw ``dp_ready`` two cycles after the top had taken a word and the top took the same word again.
      - high
