@@ -44,7 +44,7 @@ RULES = {"Metal1": metal_rule("Metal1", "horizontal"), "Metal2": metal_rule("Met
 RULES["TopMetal1"] = Rule(5.0, 10.0, 3.0, {"TopMetal1": 3.0, "TRANS": 4.9}, (0.25, 0.70), 13.0, 3.2, 3.2, 0.2)
 RULES["TopMetal2"] = Rule(5.0, 10.0, 3.0, {"TopMetal2": 3.0, "TRANS": 4.9}, (0.25, 0.70), 13.0, 3.2, 3.2, 0.2)
 RULES["Activ"] = Rule(1.0, 5.0, 0.42, {"Activ": 0.42, "GatPoly": 1.1, "Cont": 1.1, "NWell": 1.0, "nBuLay": 1.0,
-                                       "TRANS": 1.0, "PWell_block": 1.5}, (0.35, 0.55), 5.0, 1.0, 1.0, 0.1)
+                                       "TRANS": 1.0, "PWell_block": 1.5}, (0.35, 0.55), 5.42, 0.42, 0.42, 0.0)
 METALS = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5")
 
 parser = argparse.ArgumentParser()
@@ -225,21 +225,21 @@ for name, fill in added.items():
     top.shapes(layout.layer(LAYERS[name][0], FILL_PURPOSE)).insert(fill)
 
 # DENSITY
-# Drawn shapes and fill over the die, as the kit's density deck counts them, for every layer filled here.
+# Drawn shapes and fill over the die, blocks' own fill included, as the kit's density deck counts them.
 die_area = die.area()
-print(f"{'layer':10s} {'drawn %':>8s} {'filled %':>9s}  bounds")
+print(f"{'layer':10s} {'before %':>9s} {'after %':>8s}  bounds")
 over = []
 for name in args.layers:
     rule = RULES[name]
     number = LAYERS[name][0]
-    drawn = db.Region(top.begin_shapes_rec(layout.layer(number, 0)))
+    total = db.Region(top.begin_shapes_rec(layout.layer(number, 0)))
+    total.insert(top.begin_shapes_rec(layout.layer(number, FILL_PURPOSE)))
     if name == "Activ":
-        drawn += db.Region(top.begin_shapes_rec(layout.layer(*LAYERS["Activ_mask"])))
-    drawn.merge()
-    total = (drawn + added[name]).merged()
+        total.insert(top.begin_shapes_rec(layout.layer(*LAYERS["Activ_mask"])))
+    after = total.merged().area() / die_area
+    before = after - added[name].area() / die_area
     low, high = rule.density
-    before, after = drawn.area() / die_area, total.area() / die_area
-    print(f"{name:10s} {100 * before:8.2f} {100 * after:9.2f}  {100 * low:.0f} to {100 * high:.0f}"
+    print(f"{name:10s} {100 * before:9.2f} {100 * after:8.2f}  {100 * low:.0f} to {100 * high:.0f}"
           + ("  below" if after < low else ""))
     if after > high:
         over.append(name)
