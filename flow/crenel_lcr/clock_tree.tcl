@@ -19,8 +19,12 @@ foreach port [all_inputs] {
         continue
     }
     set pin [[[block] findBTerm $name] getBBox]
+
+    # A bus bit's brackets would become part of the instance name, which the sign-off extraction
+    # then cannot match to the netlist, so they are replaced.
+    set plain [string map {[ _ ] {}} $name]
     set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets [$net getName]] \
-        -location [list [um [$pin xMin]] [um [$pin yMin]]] -buffer_name input_$name -net_name input_$name]
+        -location [list [um [$pin xMin]] [um [$pin yMin]]] -buffer_name input_$plain -net_name input_$plain]
     set_dont_touch $buffer
     puts "port $name: buffer added"
 }
