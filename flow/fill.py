@@ -57,6 +57,9 @@ parser.add_argument("--halo", type=float, default=0.0, help="keep-out around eac
 parser.add_argument("--pin-band", help="keep metal fill out of the band that this layer's pins span along the die edge")
 parser.add_argument("--edge", type=float, default=1.0, help="distance of metal and Activ fill from the die edge, um")
 parser.add_argument("--top-edge", type=float, default=5.0, help="distance of TopMetal fill from the die edge, um")
+parser.add_argument("--reserve", nargs=4, metavar=("LAYER", "PITCH", "LOW", "HIGH"),
+                    help="keep fill of a layer out of the horizontal bands LOW to HIGH um above the die's lower edge, "
+                         "repeated every PITCH um, where the level above runs its own wires")
 parser.add_argument("-o", "--output", required=True)
 args = parser.parse_args()
 
@@ -105,7 +108,7 @@ for name, region in keep_outs.items():
 # Cells inside the macros are not read: fill keeps clear of each macro by its halo, which must be wider
 # than every clearance to a layer that the layout holds.
 widest = max([space + RULES[name].margin for name in args.layers for other, space in RULES[name].clearance.items()
-              if layer_index(*LAYERS[other]) is not None])
+              if layer_index(*LAYERS[other]) is not None], default=0.0)
 if macro_cells and args.halo < widest:
     raise SystemExit(f"a halo of {args.halo} um is narrower than the widest fill clearance, {widest} um")
 
@@ -141,6 +144,21 @@ if args.pin_band:
     band.insert(box)
     print(f"{args.pin_band} pin band kept clear: {box.to_dtype(dbu)}")
 
+# RESERVED BANDS
+reserved = db.Region()
+if args.reserve:
+    reserved_layer = args.reserve[0]
+    if reserved_layer not in args.layers:
+        raise SystemExit(f"--reserve names {reserved_layer}, which is not filled here")
+    pitch, low, high = (float(value) for value in args.reserve[1:])
+    if not 0 <= low < high <= low + pitch:
+        raise SystemExit(f"--reserve needs 0 <= LOW < HIGH <= LOW + PITCH, not {low}, {high}, {pitch}")
+    start = die.bottom + units(low) - units(pitch) * ((units(low) + units(pitch) - 1) // units(pitch))
+    for y in range(start, die.top, units(pitch)):
+        reserved.insert(db.Box(die.left, y, die.right, y + units(high - low)))
+    reserved &= db.Region(die)
+    print(f"{reserved_layer} kept clear in {reserved.count()} bands from {low} to {high} um every {pitch} um")
+
 # CELL OUTLINES
 # Activ fill is a device layer, so it keeps out of every cell, fill cells included.
 outlines = db.Region()
@@ -167,6 +185,8 @@ for name in args.layers:
         nofill += db.Region(top.begin_shapes_rec(layout.layer(*NO_METAL_FILL)))
     if name in METALS:
         allowed -= band.sized(units(edge))
+    if args.reserve and name == args.reserve[0]:
+        allowed -= reserved.sized(0, units(rule.clearance[name] + rule.margin), 2)
     if name == "Activ":
         allowed -= outlines.sized(units(rule.margin))
         allowed -= flat("Activ_mask").sized(units(0.42 + rule.margin))
@@ -184,6 +204,17 @@ for name in args.layers:
     if rule.direction:
         across = slots(rule.direction == "horizontal", rule.slot)
         along = slots(rule.direction == "vertical", rule.wide_slot)
+    elif args.reserve and name == args.reserve[0]:
+        # Between two reserved bands, two rows of fill of the maximum width, cut from each band's upper
+        # clearance on, fit where the grid from the die corner would leave one row and a part.
+        rows = db.Region()
+        for box in reserved.each():
+            free = box.bbox().top + units(rule.clearance[name] + rule.margin)
+            for row in (1, 2):
+                cut = free + row * units(rule.max_width) + (row - 1) * units(rule.slot)
+                rows.insert(db.Box(die.left, cut, die.right, cut + units(rule.slot)))
+        across = slots(True, rule.slot) + rows
+        along = db.Region()
     else:
         across = slots(True, rule.slot) + slots(False, rule.slot)
         along = db.Region()
@@ -216,6 +247,8 @@ for name, fill in added.items():
             faults.append(f"{name} fill closer than {space} um to {other}")
     if not (merged & keep_outs[name].sized(units(rule.clearance[name]))).is_empty():
         faults.append(f"{name} fill over or beside a macro")
+    if args.reserve and name == args.reserve[0] and not (merged & reserved.sized(0, units(rule.clearance[name]), 2)).is_empty():
+        faults.append(f"{name} fill in or beside a reserved band")
     if name == "Activ" and not (merged & outlines).is_empty():
         faults.append("Activ fill over a cell")
 if faults:

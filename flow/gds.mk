@@ -9,12 +9,21 @@ STDCELL_GDS = $(KIT_LIBS)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 # TILE GDS
 # The tile owns Metal1 to Metal5 and TopMetal1. Its fill stays out of the Metal4 pin strip, where the
 # top's wires reach the pins.
+#
+# The kit's density deck also wants TopMetal2 in every level, and the top's TopMetal2 supply straps
+# cross the tiles. They are 10 um wide every 50 um from y = 27.56 um, over tile rows at y = 22.68 um and,
+# mirrored, at y = 657.72 um, so in the tile's own frame they cover 4.88 to 14.88 um and 11.56 to
+# 21.56 um, every 50 um. The tile's TopMetal2 fill keeps out of both bands, and the top's DRC checks
+# the spacing.
+TILE_TM2_STRAPS = 50 4.88 21.56
+
 $(TILE)/unfilled.gds: $(TILE)/final.odb flow/gds.py $(STDCELL_GDS)
 	$(GDS_MERGE) --def $(TILE)/final.def --gds $(STDCELL_GDS) --top lcr_tile -o $@ \
 	> $(TILE)/gds.log 2>&1 || { tail -20 $(TILE)/gds.log; false; }
 
 $(TILE)/final.gds: $(TILE)/unfilled.gds flow/fill.py
-	$(FILL) $< --top lcr_tile --layers Activ Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 --pin-band Metal4 \
+	$(FILL) $< --top lcr_tile --layers Activ Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2 --pin-band Metal4 \
+	--reserve TopMetal2 $(TILE_TM2_STRAPS) \
 	-o $@ > $(TILE)/fill.log 2>&1 || { tail -20 $(TILE)/fill.log; false; }
 
 # TOP GDS
