@@ -38,7 +38,7 @@ $(TILE_VIEWS)/lcr_tile_%.lib: $(TILE)/final.odb $(TILE_VIEWS)/lcr_tile_views.sdc
 	VIEW_CORNER=$* VIEW_LIBS="$(call tile_view_libs,$*)" VIEW_SPEF=$(TILE_VIEWS)/lcr_tile_$*.spef)
 
 $(TILE_VIEWS)/lcr_tile.lef: $(TILE_VIEWS)/lcr_tile_typ.lib flow/lcr_tile/abstract.py
-	python3 flow/lcr_tile/abstract.py $(TILE_VIEWS)/lcr_tile_abstract.lef --open-bands TopMetal2 $(TILE_TM2_STRAPS) -o $@
+	python3 flow/lcr_tile/abstract.py $(TILE_VIEWS)/lcr_tile_abstract.lef -o $@
 
 $(TILE_VIEWS)/lcr_tile_func.sdc $(TILE_VIEWS)/lcr_tile_shift.sdc: $(TILE_VIEWS)/lcr_tile_%.sdc: constraints/lcr_tile_%.sdc \
 	$(TILE)/final.odb $(VIEW_CORNERS:%=$(TILE_VIEWS)/lcr_tile_%.spef) flow/lcr_tile/views.tcl flow/common.tcl

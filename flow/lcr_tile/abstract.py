@@ -9,8 +9,6 @@ SUPPLY_GAP = 2.0  # TopMetal1 obstruction kept this far from a supply strap
 
 parser = argparse.ArgumentParser()
 parser.add_argument("abstract", help="abstract LEF as the router writes it")
-parser.add_argument("--open-bands", nargs=4, metavar=("LAYER", "PITCH", "LOW", "HIGH"),
-                    help="close LAYER too, but for horizontal bands LOW to HIGH um above the lower edge every PITCH um")
 parser.add_argument("-o", "--output", required=True)
 args = parser.parse_args()
 
@@ -57,24 +55,6 @@ edges = [0.0] + [edge for x0, x1 in sorted(straps) for edge in (x0 - SUPPLY_GAP,
 obs.append(f"    LAYER {SUPPLY_LAYER} ;")
 obs += [f"      RECT {left:.3f} 0.000 {right:.3f} {height:.3f} ;"
         for left, right in zip(edges[0::2], edges[1::2]) if right > left]
-
-# The tile's TopMetal2 fill lies between the bands where the top's supply straps cross it, so the
-# layer is closed but for those bands.
-if args.open_bands:
-    layer = args.open_bands[0]
-    pitch, low, high = (float(value) for value in args.open_bands[1:])
-    if not 0 <= low < high <= low + pitch:
-        raise SystemExit(f"--open-bands needs 0 <= LOW < HIGH <= LOW + PITCH, not {low}, {high}, {pitch}")
-    obs.append(f"    LAYER {layer} ;")
-    bottom = 0.0
-    band = low - pitch * ((low // pitch) + 1)
-    while band < height:
-        if band > bottom:
-            obs.append(f"      RECT 0.000 {bottom:.3f} {width:.3f} {min(band, height):.3f} ;")
-        bottom = max(bottom, band + high - low)
-        band += pitch
-    if bottom < height:
-        obs.append(f"      RECT 0.000 {bottom:.3f} {width:.3f} {height:.3f} ;")
 obs.append("  END")
 
 text, count = re.subn(r"\n  OBS\n.*?\n  END\n", "\n" + "\n".join(obs) + "\n", text, flags=re.S)
