@@ -348,7 +348,7 @@ Synthesis of the top in the same way, with the tiles as black boxes, counts 15,6
 
 ``LANES`` is set to 4 or 5, whichever synthesized tile count comes nearer 16,000, which makes it 5. The requirement's figure is a synthesized count, as is the sign-off size check, so it is never compared with a count after the tree and repair. The fifth lane adds a sixth read and write port, about 2,700 cells and 76 flops, and a taller top, which the floorplan above holds. The five-lane count is 6% under the planned 16,000, and the planned size stays until a later synthesis of the finished tile moves further from it. Nothing is padded or cut to reach it.
 
-The top's count at the frozen RTL (commit feb9f49) is 15,390 synthesized cells with 3,191 registers, as the sign-off size check counts them in run signoff-01. Its units came out larger than the first estimate, mainly the 48-entry queue with its head register (about 3,500 cells), the feeder's read registers and table access (about 4,200) and the 40-bit decision arithmetic. We therefore correct the planned size of the top to 15,400 cells. The whole design comes to 4 x 14,985 + 15,390 = 75,330 synthesized cells, 3% over the 73,000 first planned. Nothing was padded or cut to move either figure.
+The top's count at the frozen RTL (commit feb9f49) is 15,390 synthesized cells with 3,191 registers, as the sign-off size check counts them in run signoff-01. Its units came out larger than the first estimate, mainly the 48-entry queue with its head register (about 3,500 cells), the feeder's read registers and table access (about 4,200) and the 40-bit decision arithmetic. We therefore correct the planned size of the top to 15,400 cells. The whole design comes to 4 x 14,985 + 15,390 = 75,330 synthesized cells, 3% over the 73,000 first planned. Nothing was padded or cut to move either figure. In run signoff-02 the top synthesizes to 15,298 cells, after the tracking constraints changed (run crenel_lcr-07), within 1% of the corrected plan.
 
 Resets
 ------
@@ -444,7 +444,7 @@ Besides the testbench runs, these checks cover the rest:
 Results
 ~~~~~~~
 
-The figures below come from run signoff-01 (``make signoff`` at commit 939485a, RTL of feb9f49), whose record in the run table gives the rest.
+The figures below come from run signoff-02 (``make signoff`` from a clean checkout of commit 6518a1f, RTL of feb9f49), whose record in the run table gives the rest.
 
 ==========================================  =========================================================
 check                                       result
@@ -452,11 +452,12 @@ check                                       result
 model tests (``python3 -m pytest model``)   24 passed
 testbench, RTL and both netlists            12 of 12 runs pass, from three random starts and all ones
 ``+test=workload``                          ``kchips_per_s`` 3,080, ``queue_peak`` 28
-coverage, top                               99.4% of lines, 99.0% of branches
-mutants, tile / top                         27 of 30 / 25 of 30 (the top's bar is 26)
-sign-off, tile / top                        PASS / OPEN on the mutant score
-flat timing, func                           setup +0.065 ns at slow, hold +0.090 ns at fast
+coverage, top                               99.6% of lines, 99.3% of branches
+mutants, tile / top                         27 of 30 / 29 of 30 (the bar is 26)
+sign-off, tile / top                        PASS / PASS
+flat timing, func                           setup +0.148 ns at slow, hold +0.088 ns at fast
 scan, four-state, outline, TopMetal2, IR    all pass
+views                                       top pass, tile abstract fails over its TopMetal2 fill
 ==========================================  =========================================================
 
 RTL freeze
