@@ -102,10 +102,16 @@ reverted in 23d9f9a). The top's grid stage then stopped::
     [WARNING PDN-0232] The grid "tile - u_tile0" (Instance) does not contain any shapes or vias.
     [ERROR PDN-0233] Failed to generate full power grid.
 
-The miss stays open in ``signoff/pending`` as ``tile_abstract_tm2``, so ``make signoff`` ends
-non-zero. A next attempt would keep the tile's TopMetal2 fill clear of columns over its TopMetal1
-straps and open those columns in the abstract too. By our estimate that leaves about 26.5% of
-TopMetal2, against the kit's 25%, which is too close to try without a new fill pattern.
+A second attempt, after this run and in a scratch clone, opened TopMetal2 in the abstract over
+each TopMetal1 supply strap as well, and widened the strap bands by 2 um on each side, so that the
+grid saw the tile's supply pins unblocked (``partially blocked (0.0%)``). The grid stage still
+stopped with PDN-0232 and PDN-0233 for every tile. Judged from the messages, the grid builder leaves
+the core grid's TopMetal2 straps out over any instance that obstructs that layer, whatever gaps
+the obstruction has, so the tile grid finds no strap to join. We did not read further into it.
+
+The miss stays open in ``signoff/pending`` as ``tile_abstract_tm2``, after two attempts, so
+``make signoff`` ends non-zero. A third would give the top's grid a copy of the abstract without
+the TopMetal2 obstruction, and hand over the closed one.
 
 Earlier rehearsals
 ------------------
