@@ -125,3 +125,20 @@ One clone ran before this one, at commit a39cdc6, and decided two fixes:
 * The same run failed the tile's DRC on TM2.c (global TopMetal2 density under 25%), and the top's
   LVS and levels check followed, since they need a passing tile. Commit 6518a1f added the tile's
   TopMetal2 fill.
+
+Release runs
+------------
+
+On the same build, in the same clone, we then ran ``signoff run signoff/LEVEL.toml --release`` at
+each level with an output folder of its own, so that the reports of the plain runs were kept.
+
+======================  ==============  ===========  ===========================================
+level                   start           wall clock   verdict
+======================  ==============  ===========  ===========================================
+``lcr_tile``            22:42:29        3 min 15 s   SIGNOFF PASS, 28 passed (record included)
+``crenel_lcr``          22:45:44        15 min 48 s  SIGNOFF PASS, 30 passed (record included)
+======================  ==============  ===========  ===========================================
+
+At a release the kit's extra DRC rules are left out for a block of over 10,000 cells; the plain
+runs above ran them. Both release runs compared their figures with the record that the plain runs
+had just written, and matched.

@@ -8,70 +8,80 @@ The block is hardened on IHP SG13G2 at 115 MHz in two levels: four copies of the
 
 ## Status
 
-The RTL is frozen at commit feb9f49. Both levels are routed to GDS from it.
+Release 1.0 is tagged `release-1.0`. Its sources and flow are those of commit 6518a1f, and later commits change only documents, `tools/README.rst` and `signoff/pending`. The RTL is frozen at commit feb9f49. Both levels were built from it to GDS, with metal fill and hand-off views, by `make signoff` in a clean checkout of commit 6518a1f (run signoff-02, record `runs/signoff-02.rst`), and `signoff run --release` then ran at both levels on that build. The release note is `doc/release.rst`.
 
-| level | sign-off verdict | run | what is open |
+| level | sign-off verdict (signoff-02) | release bars | own checks |
 |---|---|---|---|
-| `lcr_tile` | SIGNOFF PASS, 27 checks passed | `make signoff SIGNOFF_FLAGS=--record` at commit 939485a (record signoff-01) | nothing |
-| `crenel_lcr` | SIGNOFF OPEN, 29 checks passed | the same run (record signoff-01) | mutants: 25 of 30 caught, against 26 (85%) |
+| `lcr_tile` | SIGNOFF PASS, 27 checks passed | SIGNOFF PASS, 28 checks passed | all pass but the view check of the tile's abstract |
+| `crenel_lcr` | SIGNOFF PASS, 29 checks passed | SIGNOFF PASS, 30 checks passed | all pass |
 
-The design is **not signed off**: sign-off passes at the tile but stays open at the top on the mutant score, and the project's own pin-referenced timing of the tracking ports fails. `signoff/pending` lists both with their figures. Other open points:
+Sign-off passes at both levels, so the design is signed off. One own check fails, so `make signoff` ends non-zero: the tile's abstract leaves TopMetal2 open over the tile's TopMetal2 fill (`make check-views`, listed in `signoff/pending` as `tile_abstract_tm2`). One attempt to close it stopped the top's power grid (record signoff-02); it has not had the three attempts that a remaining miss should have.
 
-- The locked limits give the tile `cells = 32000` and the top `cells = 18000`, twice the planned 16,000 and 9,000 of the requirements. The size check passes either way (14,985 and 15,390 synthesized cells), so no pending row can carry it; it is noted here.
-- Metal density and fill were not checked (the DRC deck ran without its density rules), and no metal fill is inserted.
-- The tracking ports miss when timed from the `core_clk` pin (`make check-pin-timing`, run on the build of signoff-01): the outputs by 0.818 ns at slow and the inputs' hold by 0.017 ns at fast. Sign-off counts the budgets from the main tree's mean arrival (1.82 ns at slow), while the tracking registers sit on the early branch (0.41 ns); hold repair against the later mean padded each output with four delay cells. The fix is to count the tracking budgets from the early branch and rebuild the top from its clock tree; it is listed in `signoff/pending` as `trk_pin_timing`.
-- Weakness found by reasoning, not simulated: if a core reset lands in the cycle after the core has finished a table write, the write is kept but the access can still end with `apb_pslverr`. The interface note allows either outcome for an access that meets a core reset, and the testbench accepts both.
+Open or unchecked:
+
+- The tile abstract's TopMetal2, above. The top's DRC confirms that the top's straps keep clear of the tile's fill, and the chip takes only the top, whose views pass.
+- The top's Activ density is 35.6% against the kit's 35% minimum, so the chip must meet the whole-die Activ minimum with its own fill.
+- Weakness found by reasoning, not simulated: if a core reset lands in the cycle after the core has finished a table write, the write is kept but the access can still end with `apb_pslverr`. The interface allows either outcome for an access that meets a core reset, and the testbench accepts both.
+- The exact cycles that the interface now gives for the reset release, the first dump after a core reset and the end of CLEAR after an overflow were measured on the frozen RTL and then written down; the dump and CLEAR figures each cover one fixed case.
+- One mutant of the top's draw survives (a term of the energy store's busy flag), within the bar; `tb/README.rst` gives the reason. The two surviving control-logic mutants were not examined again.
+- The top's static drop counts each tile's power as one figure, no dynamic drop was analysed, and at-speed capture has no constraints.
 
 ## Targets and results
 
-Figures come from the run named in the last column. "Sign-off" means the `make signoff` run at commit 939485a.
+Figures come from run signoff-02 (`make signoff SIGNOFF_FLAGS=--record` in a clean checkout of commit 6518a1f) unless the last column names another run.
 
 | target | specification | tile | top | source |
 |---|---|---|---|---|
-| `core_clk` 115 MHz at slow, 1.08 V, 125 C | setup slack >= 0, 3% uncertainty, 5% OCV | +0.290 ns | +0.100 ns | sign-off |
-| flat timing across the tile boundary | setup and hold slack >= 0 | | setup +0.065 ns, hold +0.090 ns | `make check-flat-timing` in signoff-01 |
-| hold, 50 ps uncertainty, also at fast | hold slack >= 0 | +0.111 ns (fast, min RC) | +0.104 ns (fast, min RC) | sign-off |
+| `core_clk` 115 MHz at slow, 1.08 V, 125 C | setup slack >= 0, 3% uncertainty, 5% OCV | +0.413 ns | +0.113 ns | sign-off |
+| flat timing across the tile boundary | setup and hold slack >= 0 | +0.413 / +0.110 ns alone | setup +0.148 ns, hold +0.088 ns flat | `make check-flat-timing` |
+| hold, 50 ps uncertainty, also at fast | hold slack >= 0 | +0.110 ns (fast, min RC) | +0.088 ns (fast, min RC) | sign-off |
 | `apb_clk` 40 MHz, asynchronous | crossings bounded and listed | | 8 of 8 crossing items pass | sign-off |
-| scan shift at 25 MHz | setup and hold slack >= 0 | +15.340 / +0.111 ns | +10.589 / +0.104 ns | sign-off |
-| tracking ports | 5.65 ns outside | | met from the mean clock arrival (sign-off); **from the `core_clk` pin: outputs -0.818 ns at slow, input hold -0.017 ns at fast** | sign-off; `make check-pin-timing` on the signoff-01 build |
+| scan shift at 25 MHz | setup and hold slack >= 0 | +15.816 / +0.110 ns | +9.864 / +0.088 ns | sign-off |
+| tracking ports | 5.65 ns outside, from the `core_clk` pin | | met in both modes; outputs +1.644 ns at slow, input hold +0.124 ns at fast; no delay cell behind an output | sign-off; figures read from its extraction (run records crenel_lcr-07, signoff-02) |
 | APB ports | 11 ns outside | | met | sign-off |
 | scan ports | 20 ns outside | met | met | sign-off |
-| tile outline | rectangle 2:1 at 52% | 983.52 x 491.40 um (2.001), 51.6% placed, 57.6% after tree and repair | | outline check in signoff-01 |
-| top outline | about 2:1, channels between tiles at most 40 um | | 3,334.08 x 1,666.98 um (2.000), widest channel 39.84 um | outline check in signoff-01 |
-| routing layers | tile Metal1 to Metal5, grid TopMetal1; top signals Metal1 to Metal5, grid Metal5, TopMetal1, TopMetal2 | held | held | sign-off routing check, floorplan check |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide running over 50 um | | no violation | TopMetal2 check in signoff-01 |
-| static IR drop | 2% per rail, 1% a level | 0.017% | 0.048% | sign-off, IR split check |
+| tile outline | rectangle 2:1 at 52% | 983.52 x 491.40 um (2.001), 51.6% placed, 57.8% after tree and repair | | outline check |
+| top outline | about 2:1, channels between tiles at most 40 um | | 3,334.08 x 1,666.98 um (2.000), widest channel 39.84 um | outline check |
+| outline goal | die at most 483,400 / 5,558,000 um2 | 483,302 um2 | 5,557,845 um2 | sign-off goals |
+| routing layers | tile Metal1 to Metal5, grid TopMetal1; top signals Metal1 to Metal5, grid Metal5, TopMetal1, TopMetal2 | held | held | sign-off routing check |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide running over 50 um | | no violation | TopMetal2 check |
+| static IR drop | 2% per rail, 1% a level | 0.021% | 0.060% | sign-off, IR split check |
+| metal density | the kit's density rules | pass, with fill (TopMetal2 28.8%) | pass, with fill (Activ 35.6%) | sign-off DRC, fill step |
 | register-file paths | no timing exception | none (only scan-control case analysis) | | sign-off exceptions check |
-| scan chains | at most 400 flops each | 5 chains of 347 to 350 | 8 chains of 387, one `apb_clk` chain of 96 | scan check in signoff-01 |
+| scan chains | at most 400 flops each | 5 chains of 347 to 350 | 8 chains of 386 to 387, one `apb_clk` chain of 96 | scan check |
 | throughput | 3.08 Mchips/s at two samples a chip | 3,080 kchips/s (`bench_kchips_per_s`, at least 3,080) | | sign-off bench, workload run |
-| size | tile about 16,000 cells, top about 9,000 (plan corrected to 15,400) | 14,985 synthesized | 15,390 synthesized | sign-off size check |
+| size | tile about 16,000 cells, top about 9,000 (plan corrected to 15,400) | 14,985 synthesized | 15,298 synthesized | sign-off size check |
 | DRC and LVS | kit deck, no waiver | pass | pass | sign-off |
-| coverage | 90% of lines and branches | 100% / 100% | 99.4% / 99.0% | sign-off |
-| mutants | 85% of 30, 70% of 20 in control | 90% / 80% | **83.3%** / 90% | sign-off |
-| sign-off | SIGNOFF PASS at every level | PASS | **OPEN** | sign-off |
+| coverage | 90% of lines and branches | 100% / 100% | 99.6% / 99.3% | sign-off |
+| mutants | 85% of 30, 70% of 20 in control | 90% / 80% | 96.7% / 90% | sign-off |
+| hand-off views | LEF, Liberty, netlists, SPEF, SDC, scan description at each level | built; **abstract fails the view check** | built; view check passes | `make views`, `make check-views` |
+| sign-off | SIGNOFF PASS at every level | PASS | PASS | sign-off |
 
 ## Documents
 
 - `doc/plan.rst`: the specification, with the floorplan, clocking, budgets and sizes.
 - `doc/interface.rst`: ports, registers and behaviour at the ports, complete enough to verify from.
+- `doc/integration.rst`: notes for the chip team that takes the block: views, pins, supplies, fill, clocks, resets, budgets, scan and BIST.
+- `doc/release.rst`: the release note of release 1.0.
 - `doc/design_review.rst`: findings of the plan's review and the tests or runs that cover them.
-- `doc/integration.rst`: notes for the chip team that takes the block.
-- `tb/README.rst`: the testbench runs, the case images and the mutants that no port-level test reaches.
+- `tb/README.rst`: the testbench runs, the SRAM models with their fault option, and the mutants.
 - `runs/`: the run table (`runs/runs.csv`), the sign-off record (`runs/signoff.csv`) and a record of each run that decided something.
 - `tools/README.rst`: which tool runs each step, with versions. Every tool name and command line lives in `tools/`.
 
 ## Tools
 
-The build needs the sign-off command `signoff`, and the synthesis tool, router, simulator and equivalence checker named in `tools/`. It also needs OpenROAD (pictures), KLayout with its Python module (the GDS merge), Verilator, Python 3 with pytest, `jq`, GNU make, and the IHP SG13G2 kit under `$PDK_ROOT` with the flow platform under `$FLOW_HOME`.
+The build needs the sign-off command `signoff`, and the synthesis tool, router, simulator and equivalence checker named in `tools/`. It also needs OpenROAD (pictures), KLayout with its Python module (the GDS merge and the fill), Verilator, ImageMagick, Python 3 with pytest, `jq`, GNU make, and the IHP SG13G2 kit under `$PDK_ROOT` with the flow platform under `$FLOW_HOME`.
 
 ## Building and testing
 
-`build/` is a plain folder or a link to a cache folder. Nothing in it is committed.
+`build/` is a plain folder or a link to a cache folder. Nothing in it is committed, and every stage is redone when the content of its inputs changes.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | what CI runs (about 15 minutes on 8 threads): sign-off's lock, design, bench, coverage and mutant groups at both levels, the tile through global placement with its equivalence proof and a proof that rejects a changed gate, early sign-off at both levels, the floorplan check and its failing case, the model's tests, the own checks' failing cases, and the four-state check |
-| `make tile-final tile-gds tile-views` | the tile from RTL to GDS and its hand-off views |
-| `make top-final top-gds` | the top from RTL to GDS, against the tile's views |
-| `make signoff` | both levels to GDS, `signoff run` on the tile and then the top, and the own checks (`make checks`) |
+| `bash .ci/run` | what CI runs (about 8 minutes on 8 threads): sign-off's lock, design, bench, coverage and mutant groups at both levels, the tile through global placement with its equivalence proof and a proof that rejects a changed gate, early sign-off at both levels, the floorplan check and its failing case, the model's tests, the own checks' failing cases, and the four-state check |
+| `make tile-final tile-gds` | the tile from RTL to its filled GDS |
+| `make top-final top-gds` | the top from RTL to its filled GDS, against the tile's views |
+| `make views` | every hand-off view of both levels (`make tile-views`, `make top-views` for one) |
+| `make signoff` | both levels to GDS and views, `signoff run` on the tile and then the top, and the own checks (`make checks`) |
+| `make checks` | the own checks: four-state, scan shift, TopMetal2 spacing, IR split, outline, flat timing, views |
 | `python3 -m pytest -q model tests/checks scripts` | the reference model and the own checks, each seen to fail on a bad input |
