@@ -1,9 +1,11 @@
 Crenel-LCR release 1.0
 ======================
 
-Release 1.0 is tagged ``release-1.0`` in this repository. Its sources and flow are those of commit 6518a1f, which was built and signed off, and the commits after it change only documents, ``tools/README.rst`` and ``signoff/pending``. It is Crenel-LCR, the long-code handover
-resolver, hardened on IHP SG13G2 for a 115 MHz ``core_clk`` as one hard block, ``crenel_lcr``,
-with four correlator tiles ``lcr_tile`` inside. The RTL is that of commit feb9f49.
+Crenel-LCR, the long-code handover resolver, is hardened on IHP SG13G2 for a 115 MHz
+``core_clk`` as one hard block, ``crenel_lcr``, with four correlator tiles ``lcr_tile`` inside.
+Release 1.0 is tagged ``release-1.0`` in this repository. Its RTL is that of commit feb9f49, and
+its sources and flow are those of commit 6518a1f, which was built and signed off. The commits after
+it change only documents, pictures, run records, ``tools/README.rst`` and ``signoff/pending``.
 
 Contents
 --------

@@ -3,7 +3,7 @@ signoff-02: make signoff from a clean checkout
 
 We cloned commit 6518a1f into a fresh folder with an empty build folder and ran ``make signoff``
 there at the default eight threads. The RTL is that of commit feb9f49. The commits after 6518a1f
-change only ``tools/README.rst``, ``signoff/pending`` and the documents, so this run stands for
+change only ``tools/README.rst``, ``signoff/pending``, the run records and the documents, so this run stands for
 them too.
 
 The first call, with ``SIGNOFF_FLAGS="--record --release"``, built both levels from nothing and

@@ -8,7 +8,7 @@ The block is hardened on IHP SG13G2 at 115 MHz in two levels: four copies of the
 
 ## Status
 
-Release 1.0 is tagged `release-1.0`. Its sources and flow are those of commit 6518a1f, and later commits change only documents, `tools/README.rst` and `signoff/pending`. The RTL is frozen at commit feb9f49. Both levels were built from it to GDS, with metal fill and hand-off views, by `make signoff` in a clean checkout of commit 6518a1f (run signoff-02, record `runs/signoff-02.rst`), and `signoff run --release` then ran at both levels on that build. The release note is `doc/release.rst`.
+Release 1.0 is tagged `release-1.0`. Its sources and flow are those of commit 6518a1f, and later commits change only documents, pictures, run records (the sign-off record `runs/signoff.csv` among them), `tools/README.rst` and `signoff/pending`. The RTL is frozen at commit feb9f49. Both levels were built from it to GDS, with metal fill and hand-off views, by `make signoff` in a clean checkout of commit 6518a1f (run signoff-02, record `runs/signoff-02.rst`), and `signoff run --release` then ran at both levels on that build. The release note is `doc/release.rst`.
 
 | level | sign-off verdict (signoff-02) | release bars | own checks |
 |---|---|---|---|
