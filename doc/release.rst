@@ -61,7 +61,7 @@ How the release was checked
 * ``signoff lock`` compared the limits with the locked copies in the project's working tree
   (LOCK PASS). The clean clone has no locked copies beside it, so the sign-off runs there report
   their lock check as not applicable.
-* CI (``.ci/run``) passed in a fresh clone with an empty home folder: 14 steps passed and none failed, in 6 minutes, at commit 17dabe7.
+* CI (``.ci/run``) passed in a fresh clone with an empty home folder: 14 steps passed and none failed, in 6 minutes, at commit bd5df17.
 
 Known limitations
 -----------------
