@@ -59,14 +59,17 @@ set_false_path -hold -from $asynchronous_inputs
 
 # FUNCTIONAL PORTS
 # The tracking, APB and BIST ports follow the chain contents during shift. They stay timed, with the scan
-# ports' budget. The tracking ports count from the core_clk pin, as in functional use, because their
-# registers hang on the early branch.
+# ports' budget, and like them count from the mean clock arrival: the specification counts the tracking
+# budget from the core_clk pin in functional use only. The tracking registers hang on the early branch,
+# about 2 ns ahead of that mean at the slow corner. Their outputs' minimum outside delay of 2 ns is the
+# functional bound (0 ns from the pin) moved to the mean at the slow corner; in shift the tracking side's
+# registers take their scan input, so nothing captures these outputs.
 set tracking_inputs [get_ports {trk_sample[*] trk_sample_valid trk_chip_strobe trk_epoch_strobe}]
 set tracking_outputs [get_ports {trk_phase[*] trk_phase_valid trk_lock}]
-set_input_delay -clock core_clk -max 20.0 $tracking_inputs
-set_input_delay -clock core_clk -min 0.0 $tracking_inputs
-set_output_delay -clock core_clk -max 20.0 $tracking_outputs
-set_output_delay -clock core_clk -min 0.0 $tracking_outputs
+set_input_delay {*}$core_outside -max 20.0 $tracking_inputs
+set_input_delay {*}$core_outside -min 0.0 $tracking_inputs
+set_output_delay {*}$core_outside -max 20.0 $tracking_outputs
+set_output_delay {*}$core_outside -min 2.0 $tracking_outputs
 
 set core_functional_outputs [get_ports {bist_done bist_fail}]
 set apb_functional_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] apb_pstrb[*] apb_pprot[*]}]

@@ -53,16 +53,17 @@ output_ns = [0.0, 4.35]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
-# In shift mode the tracking ports count from the core_clk pin as in functional use, since their
-# registers sit on the early branch.
+# In shift mode the tracking ports keep the scan ports' 20 ns, counted from the mean clock arrival like
+# every shift budget. Their registers hang on the early branch, about 2 ns ahead of that mean at the
+# slow corner. The outputs' lower bound of 2 ns is the functional one (0 ns from the core_clk pin)
+# moved to the mean at the slow corner; the tracking side's registers take their scan input in shift.
 [[timing.port]]
 name = "trk_*"
 modes = ["shift"]
 input_ns = [0.0, 20.0]
-output_ns = [0.0, 20.0]
+output_ns = [2.0, 20.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
-against = "pin"
 
 [[timing.port]]
 name = "*"
