@@ -11,9 +11,9 @@ TOP_SRAM_LEFS = $(foreach sram,$(TOP_SRAMS),$(SRAM_VIEWS)/lef/$(sram).lef)
 # where they are missing or stale. TILE_VIEW=stand-in takes a LEF made from the tile's floorplan, with no
 # timing view, so the top can be placed before the tile is through. Without a setting, the final views
 # are taken where they exist.
-TILE_VIEW ?= $(if $(wildcard $(TILE_VIEWS)/lcr_tile.lef),final,stand-in)
+TILE_VIEW ?= $(if $(wildcard $(TILE_VIEWS)/lcr_tile_layout.lef),final,stand-in)
 ifeq ($(TILE_VIEW),final)
-TOP_TILE_LEF = $(TILE_VIEWS)/lcr_tile.lef
+TOP_TILE_LEF = $(TILE_VIEWS)/lcr_tile_layout.lef
 TOP_TILE_LIB = $(TILE_VIEWS)/lcr_tile_slow.lib
 else
 TOP_TILE_LEF = $(TOP)/lcr_tile_stand_in.lef

@@ -37,8 +37,12 @@ $(TILE_VIEWS)/lcr_tile_%.lib: $(TILE)/final.odb $(TILE_VIEWS)/lcr_tile_views.sdc
 	$(call view_session,lcr_tile,corner,$(TILE_VIEWS)/$*.log,FLOW_SDC=$(TILE_VIEWS)/lcr_tile_views.sdc MACRO_LEFS= \
 	VIEW_CORNER=$* VIEW_LIBS="$(call tile_view_libs,$*)" VIEW_SPEF=$(TILE_VIEWS)/lcr_tile_$*.spef)
 
-$(TILE_VIEWS)/lcr_tile.lef: $(TILE_VIEWS)/lcr_tile_typ.lib flow/lcr_tile/abstract.py
-	python3 flow/lcr_tile/abstract.py $(TILE_VIEWS)/lcr_tile_abstract.lef -o $@
+# The hand-off abstract closes TopMetal2 but for the bands of the top's supply straps, where the tile
+# has no fill. The top's own layout reads a copy that leaves TopMetal2 open (the reason is in
+# flow/lcr_tile/abstract.py); flow/gds.mk sets the bands.
+$(TILE_VIEWS)/lcr_tile.lef $(TILE_VIEWS)/lcr_tile_layout.lef &: $(TILE_VIEWS)/lcr_tile_typ.lib flow/lcr_tile/abstract.py
+	python3 flow/lcr_tile/abstract.py $(TILE_VIEWS)/lcr_tile_abstract.lef --open-bands TopMetal2 $(TILE_TM2_STRAPS) \
+	--layout-copy $(TILE_VIEWS)/lcr_tile_layout.lef -o $(TILE_VIEWS)/lcr_tile.lef
 
 $(TILE_VIEWS)/lcr_tile_func.sdc $(TILE_VIEWS)/lcr_tile_shift.sdc: $(TILE_VIEWS)/lcr_tile_%.sdc: constraints/lcr_tile_%.sdc \
 	$(TILE)/final.odb $(VIEW_CORNERS:%=$(TILE_VIEWS)/lcr_tile_%.spef) flow/lcr_tile/views.tcl flow/common.tcl

@@ -9,6 +9,10 @@ SUPPLY_GAP = 2.0  # TopMetal1 obstruction kept this far from a supply strap
 
 parser = argparse.ArgumentParser()
 parser.add_argument("abstract", help="abstract LEF as the router writes it")
+parser.add_argument("--open-bands", nargs=4, metavar=("LAYER", "PITCH", "LOW", "HIGH"), required=True,
+                    help="close LAYER too, but for horizontal bands LOW to HIGH um above the lower edge every PITCH um")
+parser.add_argument("--layout-copy", required=True,
+                    help="the same abstract with LAYER left open, for the top's own layout")
 parser.add_argument("-o", "--output", required=True)
 args = parser.parse_args()
 
@@ -55,15 +59,37 @@ edges = [0.0] + [edge for x0, x1 in sorted(straps) for edge in (x0 - SUPPLY_GAP,
 obs.append(f"    LAYER {SUPPLY_LAYER} ;")
 obs += [f"      RECT {left:.3f} 0.000 {right:.3f} {height:.3f} ;"
         for left, right in zip(edges[0::2], edges[1::2]) if right > left]
-obs.append("  END")
 
-text, count = re.subn(r"\n  OBS\n.*?\n  END\n", "\n" + "\n".join(obs) + "\n", text, flags=re.S)
-if count != 1:
-    raise SystemExit(f"{args.abstract}: expected one OBS section, found {count}")
+# The tile's TopMetal2 fill lies between the bands where the top's supply straps cross it, so the
+# hand-off abstract closes that layer but for those bands.
+layer = args.open_bands[0]
+pitch, low, high = (float(value) for value in args.open_bands[1:])
+if not 0 <= low < high <= low + pitch:
+    raise SystemExit(f"--open-bands needs 0 <= LOW < HIGH <= LOW + PITCH, not {low}, {high}, {pitch}")
+bands = [f"    LAYER {layer} ;"]
+bottom = 0.0
+band = low - pitch * ((low // pitch) + 1)
+while band < height:
+    if band > bottom:
+        bands.append(f"      RECT 0.000 {bottom:.3f} {width:.3f} {min(band, height):.3f} ;")
+    bottom = max(bottom, band + high - low)
+    band += pitch
+if bottom < height:
+    bands.append(f"      RECT 0.000 {bottom:.3f} {width:.3f} {height:.3f} ;")
 
-# The clock pin is marked as such, and the tile may be mirrored.
-text = re.sub(r"(\n  PIN core_clk\n    DIRECTION INPUT ;\n    USE )SIGNAL", r"\1CLOCK", text)
-text = re.sub(r"(\n  SIZE [^;]+;\n)", r"\1  SYMMETRY X Y ;\n", text, count=1)
+# The top's grid builder drops its straps over an instance that obstructs their layer at all, gaps
+# or not, so the top's own layout reads a copy that differs only in leaving that layer open. The
+# top routes no signal on it, and its DRC checks the straps against the tile's fill.
+def finish(obstructions):
+    result, count = re.subn(r"\n  OBS\n.*?\n  END\n", "\n" + "\n".join(obstructions + ["  END"]) + "\n",
+                            text, flags=re.S)
+    if count != 1:
+        raise SystemExit(f"{args.abstract}: expected one OBS section, found {count}")
+    # The clock pin is marked as such, and the tile may be mirrored.
+    result = re.sub(r"(\n  PIN core_clk\n    DIRECTION INPUT ;\n    USE )SIGNAL", r"\1CLOCK", result)
+    return re.sub(r"(\n  SIZE [^;]+;\n)", r"\1  SYMMETRY X Y ;\n", result, count=1)
 
 with open(args.output, "w") as stream:
-    stream.write(text)
+    stream.write(finish(obs + bands))
+with open(args.layout_copy, "w") as stream:
+    stream.write(finish(obs))
