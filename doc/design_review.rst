@@ -68,7 +68,7 @@ The plan was read against the requirements before any design work. Each finding 
      - The tile was drawn 440 x 880 um (width to height 0.5) while the requirement gives 2:1, and the top was drawn at 1.96, so one level failed its aspect target under either reading.
      - medium
      - Width to height throughout. The tiles are wide (about 880 x 440 um planned, 983.5 x 491.4 um at five lanes) with their pins on the long north edge, in two rows around the spine with the upper row mirrored (MX). The top follows at 2:1 (3,334 x 1,667 um as placed).
-     - floorplan check script in CI on the placed tile (2:1 outline, pins on the north edge), and the outline check on the final top in ``make checks`` (2.000:1, widest channel 39.84 um, runs signoff-01 and signoff-02)
+     - floorplan check script in CI on the placed tile (2:1 outline, pins on the north edge), and the outline check on the final top in ``make checks`` (2.000:1, widest channel 39.84 um, runs signoff-01, signoff-02 and signoff-03)
    * - 12
      - A run aborted within the first chip pair of a period left pair 0 of the old table in the feeder's read register. After a new table (or a BIST) and a start, the first four samples of period 0 matched the tag and were correlated with the old code, and the energies differed from the model.
      - medium
@@ -93,7 +93,7 @@ The plan was read against the requirements before any design work. Each finding 
      - The tile boundary had no budget and no register rule, so each level could assume most of the period for itself. The dump handshake held ``dp_valid`` until ``dp_ready`` across a register on each side, so the tile saw ``dp_ready`` two cycles after the top had taken a word and the top took the same word again.
      - high
      - Every tile port is registered at the tile's pins and beside them at the top, and each side gets 4.35 ns (50% of the period) as input and output delay, matched. The dump uses one-cycle ``dp_valid`` and ``dp_ready`` strobes with one credit, and a word is never repeated or lost.
-     - tile constraints (4.35 ns on every signal port), ``+test=search`` and ``+test=same_tile`` (every dumped word against the model), flat timing across the tile boundary in ``make checks`` (runs signoff-01 and signoff-02)
+     - tile constraints (4.35 ns on every signal port), ``+test=search`` and ``+test=same_tile`` (every dumped word against the model), flat timing across the tile boundary in ``make checks`` (runs signoff-01, signoff-02 and signoff-03)
    * - 17
      - The workload figure counts every sample processed inside the span, also those left queued from the lead-in. A bank that takes 19 cycles a sample falls behind during the lead-in, works off that backlog inside the span and prints 3,106 by the model's queue estimate.
      - medium

@@ -9,7 +9,7 @@ store, all on a single VDD and VSS pair. Its ports, registers and protocols are 
 constrain and test the block.
 
 Every figure names the run it comes from. The RTL is frozen at commit feb9f49. The layouts and
-views are those of run signoff-02, a ``make signoff`` from a clean checkout of commit 6518a1f,
+views are those of run signoff-03, a ``make signoff`` from a clean checkout of commit a5aed11,
 which judged both levels with the sign-off command. Release 1.0 is that build (see "Crenel-LCR
 release 1.0").
 
@@ -70,22 +70,22 @@ and GDS use it as a block.
   load.
 * ``make check-views`` holds both levels' LEF, Liberty and GDS to their databases (pin names,
   directions, bus widths, outline and area) and each STIL file to the chains traced in the final
-  netlist. It passed on the build of signoff-02.
+  netlist. It passed on the build of signoff-03.
 
 Outline and pins
 ----------------
 
-The die is 3,334.08 x 1,666.98 um and the core 3,314.88 x 1,651.86 um, 2.000:1 wide (signoff-02).
+The die is 3,334.08 x 1,666.98 um and the core 3,314.88 x 1,651.86 um, 2.000:1 wide (signoff-03).
 The tiles stand in two rows of two in the south-west, on either side of a 140 um spine that runs
 east from the tracking pins, with the upper row mirrored. The feeder SRAMs stand in pairs north of
 the upper row and in the east, and the energy SRAM ends the spine in the east.
 
 .. image:: pictures/crenel_lcr.png
    :width: 100%
-   :alt: routed top of signoff-02
+   :alt: routed top of signoff-03
 
 The pins are 0.72 x 0.2 um and lie on the outline. The router places every pin within its range,
-so a pin can move inside that range between builds. Places are from the DEF of signoff-02.
+so a pin can move inside that range between builds. Places are from the DEF of signoff-03.
 
 =====  =================================================================  =======  ==========================
 edge   ports                                                              layer    span (um)
@@ -130,15 +130,20 @@ side. Nothing of the chip may be routed over the block.
      - fill only, outside the bands of the top's straps
 
 The tile's abstract closes Metal4 along its pin edge too, but for each pin and 0.21 um around it,
-since a Via4 pad of another net reaches into the strip there. It leaves TopMetal2 open, because the
-top's straps cross the tile on it.
+since a Via4 pad of another net reaches into the strip there. It closes TopMetal2 but for the bands
+where the top's straps cross the tile (4.88 to 21.56 um every 50 um in the tile's frame), since the
+tile has TopMetal2 fill between them. The top's own layout reads a copy of that abstract with
+TopMetal2 left open, because the grid builder drops its straps over any instance that obstructs
+their layer, gaps or not; the top routes no signal on TopMetal2, and its DRC checks the straps
+against the tile's fill. The copy, ``views/lcr_tile_layout.lef``, comes from the same script run and
+differs only in that layer.
 
 Fill and density
 ----------------
 
 Each level's GDS carries floating metal and Activ fill in its own top cell, drawn by the flow after
 routing and held by the flow to the kit's fill widths and spaces before it is written. With the
-kit's density rules on, the DRC deck passes at both levels (signoff-02). The global densities, as
+kit's density rules on, the DRC deck passes at both levels (signoff-03). The global densities, as
 the fill step measures them over each level's die, are:
 
 =========  ================  ==============  ==============
@@ -189,7 +194,7 @@ top         0.060% (0.72 mV), VSS        0.044% (0.52 mV), VDD        45.96 mW
 tile        0.021% (0.25 mV), VDD        0.019% (0.23 mV), VSS        6.18 mW
 ==========  ===========================  ===========================  ==================================
 
-All figures are from signoff-02, and the split check (``make check-ir-share``) passed both levels
+All figures are from signoff-03, and the split check (``make check-ir-share``) passed both levels
 under 1% each. The top's figure counts each tile as drawing the 6.18 mW of its own run as one
 figure. Only the static drop was analysed.
 
@@ -214,7 +219,7 @@ reset is asserted, because the reset handshake between the domains takes clock c
 register lives in the core domain, so an APB access made while ``core_clk`` is stopped would not
 end. The block gates its own registers (64 gates in each tile), and ``scan_en`` opens every gate.
 
-Insertion delays, as the top's Liberty gives them for a sharp edge at the pin (signoff-02 build):
+Insertion delays, as the top's Liberty gives them for a sharp edge at the pin (signoff-03 build):
 
 ===========================  ==================  ==================  ==================
 path                         slow                typical             fast
@@ -225,15 +230,15 @@ path                         slow                typical             fast
 ===========================  ==================  ==================  ==================
 
 * ``core_clk`` reaches the top's registers on the main tree at a mean of 2.068, 1.330 and 0.912 ns at
-  the slow, typical and fast corners (signoff-02).
+  the slow, typical and fast corners (signoff-03).
 * The tiles' clock pins are clocked ahead of the top's registers by the tile's own insertion
   delay, 0.81 to 1.00 ns at the slow corner in its Liberty view. Inside the tile ``core_clk``
-  reaches the registers at a mean of 1.032, 0.646 and 0.429 ns (signoff-02).
+  reaches the registers at a mean of 1.032, 0.646 and 0.429 ns (signoff-03).
 * The 17 tracking port registers have an early branch of their own (one ``sg13g2_buf_8`` at the
   pin and three ``sg13g2_buf_4``). Its latest arrival is 0.334 ns at the slow corner against a
   bound of 0.6 ns, and no register is more than 0.004 ns from the branch's mean, against 0.3 ns
-  (signoff-02 build, measured and bounded by the flow's final stage).
-* ``apb_clk`` reaches its registers at a mean of 0.929, 0.617 and 0.443 ns at the slow, typical and fast corners (signoff-02).
+  (signoff-03 build, measured and bounded by the flow's final stage).
+* ``apb_clk`` reaches its registers at a mean of 0.929, 0.617 and 0.443 ns at the slow, typical and fast corners (signoff-03).
 
 A chip that balances its own tree against the block must take the early branch and the main tree
 separately. The tracking budgets assume that the modem's registers are clocked at the
@@ -273,7 +278,8 @@ The tracking ports count their budget from the ``core_clk`` pin. Every other bud
 the mean clock arrival of the block's registers of that clock, and the SDC takes as reference the
 register whose arrival is nearest that mean. All inputs are timed as driven by ``sg13g2_buf_4`` and
 all outputs with a 10 fF load, so a weaker chip driver or a heavier chip load is outside what was
-timed. The minimum delay is 0 ns on every port that has a budget.
+timed. The minimum delay is 0 ns on every port that has a budget, but for the tracking outputs
+in shift mode (below).
 
 .. list-table:: Functional mode (``scan_en`` = 0, ``scan_mode`` = 0)
    :header-rows: 1
@@ -317,14 +323,23 @@ timed. The minimum delay is 0 ns on every port that has a budget.
 
 In shift mode (``scan_en`` = 1, ``scan_mode`` = 1) both clocks run at 40 ns, and every port gets
 20 ns outside on the clock of its registers (``apb_clk`` for chain 28 and the APB ports,
-``core_clk`` for the rest), the tracking ports again from the pin. The resets and ``bist_start``
+``core_clk`` for the rest), counted from the mean arrival, the tracking ports too: the
+specification counts their budget from the pin in functional use only. The tracking outputs have a
+minimum outside delay of 2 ns in shift, where every other port has 0 ns. Their registers hang on
+the early branch, about 2 ns ahead of the mean at the slow corner, and with 0 ns they missed hold
+by 1.168 ns at slow; 2 ns is the functional bound (0 ns from the pin) moved to the slow corner's
+mean, and is about 1.1 ns looser than that bound at the fast corner. In shift the tracking side's
+registers take their scan input, so nothing captures these outputs. The resets and ``bist_start``
 get 20 ns to their flops, and the paths between the clocks are bounded to 20 ns.
 
 The tracking registers sit on the early branch so that the modem's 5.65 ns outside leaves 2.78 ns
-inside from the pin. Timed so, the worst tracking output meets with +1.644 ns at the slow corner
-and the worst tracking input hold with +0.124 ns at the fast corner, read from sign-off's extracted
-netlist and SPEF of signoff-02 in a timing session of our own. Each tracking
-input has one delay cell for hold, and no tracking output has any (run crenel_lcr-07 gives the
+inside from the pin. Timed so, in the functional mode, the worst tracking output meets setup with
++1.57 ns and the worst tracking input with +1.89 ns at the slow corner, and hold with +0.29 ns
+(outputs) and +0.10 ns (inputs) at the fast corner. In shift mode the tracking outputs meet hold
+with +0.83 ns at slow and +1.42 ns at fast. These were read by running sign-off's own timing script
+of signoff-03 again, on its extracted layout, with reports for these ports added. (The +1.644 and
++0.124 ns given for signoff-02 came from a timing session of our own with simpler settings, on the
+same layout.) Each tracking input has one delay cell for hold, and no tracking output has any (run crenel_lcr-07 gives the
 change from the earlier build, which counted these budgets from the main tree's mean and put four
 delay cells behind each output).
 
@@ -338,7 +353,7 @@ Every flop is a scan flop, and no chain holds more than 400. No chain mixes the 
 the chains need no lockup latches and the tester drives each clock separately.
 
 =============  ============  ======================================  ==========================================
-chains         clock         contents                                flops per chain (signoff-02)
+chains         clock         contents                                flops per chain (signoff-03)
 =============  ============  ======================================  ==========================================
 0 to 19        ``core_clk``  ``5t`` to ``5t+4`` in tile ``t``        350, and 347 in the last of each tile
 20 to 27       ``core_clk``  the top's core domain                   387, and 386 in chain 27
@@ -355,7 +370,7 @@ chains         clock         contents                                flops per c
 * The chains are stitched after placement, so their order and length can change from one build to
   the next. ``build/crenel_lcr/views/crenel_lcr_scan.stil`` gives each chain's scan-in and scan-out
   port, clock, length, inversion and flop order for the build it comes from, with the tiles' flops
-  named through their instances. None is inverted in signoff-02. ``make check-views`` holds the
+  named through their instances. None is inverted in signoff-03. ``make check-views`` holds the
   description to the chains traced in the final netlist, and ``make check-scan`` shifts a pattern
   through every chain of that netlist.
 
@@ -379,13 +394,13 @@ read-data bit of the energy SRAM held at 0, and expects ``bist_fail``.
 How the block was checked
 -------------------------
 
-Both levels were judged by the sign-off command in run signoff-02, the tile first and then the top,
+Both levels were judged by the sign-off command in run signoff-03, the tile first and then the top,
 on the layouts built in that run. The top's sign-off reads the tile through its GDS, LEF and
 Liberty views. Its LVS checks each tile as a black box at its edge, and its levels check passed on
 the tile's passing report of the same run, which checked the tile's GDS inside.
 
 ============================================  ==========================================  ==========================================
-figure (signoff-02)                           top                                         tile
+figure (signoff-03)                           top                                         tile
 ============================================  ==========================================  ==========================================
 verdict                                       SIGNOFF PASS, 29 checks passed              SIGNOFF PASS, 27 checks passed
 setup slack, functional, slow/typ/fast        +0.113 / +1.763 / +2.308 ns                 +0.413 / +2.234 / +2.892 ns
@@ -408,7 +423,7 @@ workload                                      3,080 kchips/s, queue peak 28     
 ``signoff run --release`` then passed at both levels on the same build (see "Crenel-LCR release
 1.0").
 
-Besides sign-off, these checks ran in signoff-02 (``make checks``):
+Besides sign-off, these checks ran in signoff-03 (``make checks``):
 
 * The four-state check found no control output unknown from reset on.
 * The scan check traced 5 chains in the tile and shifted a pattern through them over 708 cycles,
@@ -421,8 +436,7 @@ Besides sign-off, these checks ran in signoff-02 (``make checks``):
   setup by +0.148 ns at the slow corner and hold by +0.088 ns at the fast corner in the functional
   mode, and +11.838 ns and +0.088 ns in the shift mode. It reads the same Liberty files as
   sign-off, so its figures compare with both levels' own.
-* The view check passed on the top's views (27 of 27) and both scan descriptions, and failed on
-  the tile's abstract (see "What is still open").
+* The view check passed on both levels' views (27 of 27 each) and both scan descriptions.
 
 In CI the tile's placed netlist, scan chains included, is proven equal to the RTL by the
 equivalence checker, and the same proof must reject that netlist with one NAND2 turned into an OR2.
@@ -439,17 +453,14 @@ busy flag, is explained in "Testbench", section "Surviving mutants".
 What is still open
 ------------------
 
-* The tile's abstract leaves TopMetal2 open, so that the top's grid can reach the tile's
-  TopMetal1 pins, while the tile's GDS has TopMetal2 fill between the top's strap bands. The view
-  check fails on it, and ``signoff/pending`` lists it. The top's DRC confirms that the straps keep
-  clear of the fill. A chip never places the tile itself, but a flow that took the tile's abstract
-  alone could route TopMetal2 over the fill.
 * A core reset that lands right after a finished table write can end that write with
   ``apb_pslverr`` although the word is kept (see "Resets"). This is reasoning only; the interface
   allows either outcome.
 * The top's static drop counts each tile's power as one figure, and the dynamic drop was not
   analysed at either level.
 * At-speed capture has no constraints.
+* The tracking outputs' 2 ns minimum outside delay in shift mode is looser than the functional
+  bound at the fast corner by about 1.1 ns (see "Port budgets").
 * The kit's strict antenna deck was run by hand on an earlier build (commit 03021ca) and not on
   this one.
 * The Liberty views give each port's arcs from its clock pin and leave out the crossing bounds, and

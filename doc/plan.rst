@@ -444,7 +444,7 @@ Besides the testbench runs, these checks cover the rest:
 Results
 ~~~~~~~
 
-The figures below come from run signoff-02 (``make signoff`` from a clean checkout of commit 6518a1f, RTL of feb9f49), whose record in the run table gives the rest.
+The figures below come from run signoff-03 (``make signoff`` from a clean checkout of commit a5aed11, RTL of feb9f49), whose record in the run table gives the rest.
 
 ==========================================  =========================================================
 check                                       result
@@ -457,7 +457,7 @@ mutants, tile / top                         27 of 30 / 29 of 30 (the bar is 26)
 sign-off, tile / top                        PASS / PASS
 flat timing, func                           setup +0.148 ns at slow, hold +0.088 ns at fast
 scan, four-state, outline, TopMetal2, IR    all pass
-views                                       top pass, tile abstract fails over its TopMetal2 fill
+views                                       pass at both levels                                     
 ==========================================  =========================================================
 
 RTL freeze

@@ -4,8 +4,8 @@ Crenel-LCR release 1.0
 Crenel-LCR, the long-code handover resolver, is hardened on IHP SG13G2 for a 115 MHz
 ``core_clk`` as one hard block, ``crenel_lcr``, with four correlator tiles ``lcr_tile`` inside.
 Release 1.0 is tagged ``release-1.0`` in this repository. Its RTL is that of commit feb9f49, and
-its sources and flow are those of commit 6518a1f, which was built and signed off. The commits after
-it change only documents, pictures, run records, ``tools/README.rst`` and ``signoff/pending``.
+its sources and flow are those of commit a5aed11, which was built and signed off. The commits after
+it change only documents, pictures and run records.
 
 Contents
 --------
@@ -25,7 +25,8 @@ without supply pins, SPEF for each corner, the SDC of each mode and the scan cha
 Figures
 -------
 
-All from run signoff-02, a ``make signoff`` from a clean checkout of commit 6518a1f.
+All from run signoff-03, a ``make signoff`` from a clean checkout of commit a5aed11. Its recorded
+figures equal those of the earlier candidate run signoff-02.
 
 =====================================  ===========================  ===========================
 figure                                 ``lcr_tile``                 ``crenel_lcr``
@@ -49,26 +50,24 @@ How the release was checked
 
 * ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone with an empty build folder built both
   levels from the RTL to filled GDS and views, ran the sign-off command on the tile and then on the
-  top, and ran the own checks (record signoff-02).
+  top, and ran the own checks, all of which passed; it ended with exit status 0 in 36 minutes
+  (record signoff-03). That clone has no locked limits beside it, so its runs report the lock check
+  as not applicable.
 * ``signoff run signoff/lcr_tile.toml --release`` and ``signoff run signoff/crenel_lcr.toml
-  --release`` then ran on that same build, each with an output folder of its own. Both passed::
+  --release`` then ran on that same build from a second checkout of commit a5aed11 that has the
+  locked limits beside it, each with an output folder of its own. Both passed::
 
-      SIGNOFF PASS lcr_tile: 28 passed; not applicable: lock, frozen, macros, rebuilt, levels, faults
-      SIGNOFF PASS crenel_lcr: 30 passed; not applicable: lock, frozen, rebuilt, faults
+      SIGNOFF PASS lcr_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+      SIGNOFF PASS crenel_lcr: 31 passed; not applicable: frozen, rebuilt, faults
 
   At a release the kit's extra DRC rules are left out at both levels, which hold over 10,000 cells.
-  The plain runs of signoff-02 ran them and passed.
-* ``signoff lock`` compared the limits with the locked copies in the project's working tree
-  (LOCK PASS). The clean clone has no locked copies beside it, so the sign-off runs there report
-  their lock check as not applicable.
-* CI (``.ci/run``) passed in a fresh clone with an empty home folder: 14 steps passed and none failed, in 6 minutes, at commit bd5df17.
+  The plain runs of signoff-03 ran them and passed.
+* CI (``.ci/run``) passed in a fresh clone with an empty home folder and the locked limits beside
+  it: 14 steps passed and none failed, in 6 min 32 s, at commit a5aed11.
 
 Known limitations
 -----------------
 
-* The tile's abstract leaves TopMetal2 open over the tile's own TopMetal2 fill, so that the top's
-  grid can reach the tile's supply pins. ``make check-views`` fails on it, so ``make signoff`` ends
-  non-zero, and ``signoff/pending`` lists it. The chip takes only the top, whose views pass.
 * The top's Activ density is 35.6% against the kit's 35% minimum, so the chip must meet the
   whole-die Activ minimum with its own fill.
 * A core reset right after a finished table write can end that write with ``apb_pslverr``
@@ -77,3 +76,6 @@ Known limitations
 * At-speed capture in scan mode has no constraints, and the Liberty views carry neither the port
   budgets nor the crossing bounds.
 * One mutant of the top's draw survives (a term of the energy store's busy flag), within the bar.
+* In shift mode the tracking outputs have a minimum outside delay of 2 ns from the mean clock
+  arrival, the functional bound moved to the slow corner's mean; at the fast corner that is about
+  1.1 ns looser than the functional bound.

@@ -24,3 +24,4 @@ crenel_lcr-06,crenel_lcr,final,0.100,0.000,0.104,2,0,383125,23270,c1aee32,final 
 crenel_lcr-07,crenel_lcr,sign-off timing,0.171,,0.073,,,,23186,7ab4637,tracking budgets from the core_clk pin; 39 output delay cells gone and 7 input ones added; output setup from the pin +1.704 ns at slow
 lcr_tile-05,lcr_tile,sign-off timing,0.413,,0.110,,,262224,17886,7198f06,placement density 0.53 in place of 0.60; register-file loop +0.18 ns in the flow and +0.12 ns at sign-off
 signoff-02,both,sign-off,0.113,,0.088,,0,385486,23755,6518a1f,make signoff from a clean checkout; tile SIGNOFF PASS and top SIGNOFF PASS; check-views fails on the tile abstract over its TopMetal2 fill
+signoff-03,both,sign-off,0.113,,0.088,,0,385486,23755,a5aed11,make signoff from a clean checkout ends with exit 0; tile and top SIGNOFF PASS; every own check passes; closed tile abstract with an open copy for the top layout; shift tracking budget from the mean

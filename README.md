@@ -4,31 +4,34 @@ Crenel-LCR is the long-code handover resolver of a data-relay user transponder. 
 
 The block is hardened on IHP SG13G2 at 115 MHz in two levels: four copies of the correlator tile `lcr_tile` (64 hypotheses each, five lanes) under the top `crenel_lcr`, which holds the long-code feeder (eight 512 x 64 SRAMs), the sample broadcast, the energy store (one 256 x 32 SRAM), search and verification, the handover, the APB4 slave and the SRAM BIST.
 
-![Routed top: the four tiles in two rows around the spine, the feeder SRAM pairs above them and in the east strip](doc/pictures/crenel_lcr.png)
+![Routed top of run signoff-03: the four tiles in two rows around the spine, the feeder SRAM pairs above them and in the east strip](doc/pictures/crenel_lcr.png)
 
 ## Status
 
-Release 1.0 is tagged `release-1.0`. Its sources and flow are those of commit 6518a1f, and later commits change only documents, pictures, run records (the sign-off record `runs/signoff.csv` among them), `tools/README.rst` and `signoff/pending`. The RTL is frozen at commit feb9f49. Both levels were built from it to GDS, with metal fill and hand-off views, by `make signoff` in a clean checkout of commit 6518a1f (run signoff-02, record `runs/signoff-02.rst`), and `signoff run --release` then ran at both levels on that build. The release note is `doc/release.rst`.
+Release 1.0 is tagged `release-1.0`. Its sources and flow are those of commit a5aed11, and later commits change only documents, pictures and run records. The RTL is frozen at commit feb9f49. `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of commit a5aed11 built both levels from the RTL to GDS, with metal fill and hand-off views, ran the sign-off command at both levels and then the own checks, and ended with exit status 0 (run signoff-03, record `runs/signoff-03.rst`). `signoff run --release` then passed at both levels on that build. The release note is `doc/release.rst`.
 
-| level | sign-off verdict (signoff-02) | release bars | own checks |
+| level | sign-off verdict (signoff-03) | release bars (signoff-03 build) | own checks (signoff-03) |
 |---|---|---|---|
-| `lcr_tile` | SIGNOFF PASS, 27 checks passed | SIGNOFF PASS, 28 checks passed | all pass but the view check of the tile's abstract |
-| `crenel_lcr` | SIGNOFF PASS, 29 checks passed | SIGNOFF PASS, 30 checks passed | all pass |
+| `lcr_tile` | SIGNOFF PASS, 27 checks passed | SIGNOFF PASS, 29 checks passed | all pass |
+| `crenel_lcr` | SIGNOFF PASS, 29 checks passed | SIGNOFF PASS, 31 checks passed | all pass |
 
-Sign-off passes at both levels, so the design is signed off. One own check fails, so `make signoff` ends non-zero: the tile's abstract leaves TopMetal2 open over the tile's TopMetal2 fill (`make check-views`, listed in `signoff/pending` as `tile_abstract_tm2`). One attempt to close it stopped the top's power grid (record signoff-02); it has not had the three attempts that a remaining miss should have.
+Sign-off passes at both levels and every own check passes, so the design is signed off and nothing is listed in `signoff/pending`. The clean checkout has no locked limits beside it, so its plain runs report the lock check as not applicable; the release runs, from a checkout of the same commit beside the locked copies, passed it, and CI runs it at both levels.
+
+Closed since release candidate signoff-02 (commit 6518a1f): the tile's hand-off abstract now closes TopMetal2 but for the bands of the top's supply straps, matching its TopMetal2 fill, and the top's own layout reads a copy with that layer open, since the grid builder drops straps over any instance that obstructs their layer (third attempt; the first two are in `runs/signoff-02.rst`). The tracking ports' shift-mode budget counts from the mean clock arrival, which the sign-off command now requires of every budget that the specification does not count from the pin; the tracking outputs get a 2 ns minimum outside delay in shift (reason in "Crenel-LCR integration notes", section "Port budgets"). The top's routed layout is unchanged by both.
 
 Open or unchecked:
 
-- The tile abstract's TopMetal2, above. The top's DRC confirms that the top's straps keep clear of the tile's fill, and the chip takes only the top, whose views pass.
 - The top's Activ density is 35.6% against the kit's 35% minimum, so the chip must meet the whole-die Activ minimum with its own fill.
 - Weakness found by reasoning, not simulated: if a core reset lands in the cycle after the core has finished a table write, the write is kept but the access can still end with `apb_pslverr`. The interface allows either outcome for an access that meets a core reset, and the testbench accepts both.
 - The exact cycles that the interface now gives for the reset release, the first dump after a core reset and the end of CLEAR after an overflow were measured on the frozen RTL and then written down; the dump and CLEAR figures each cover one fixed case.
 - One mutant of the top's draw survives (a term of the energy store's busy flag), within the bar; `tb/README.rst` gives the reason. The two surviving control-logic mutants were not examined again.
 - The top's static drop counts each tile's power as one figure, no dynamic drop was analysed, and at-speed capture has no constraints.
+- The kit's stricter antenna deck was run by hand on an earlier build (commit 03021ca), not on this one; sign-off's antenna check passes.
+- The tracking outputs' 2 ns minimum outside delay in shift mode is the functional bound moved to the slow corner's mean clock arrival; at the fast corner it is about 1.1 ns looser than the functional bound.
 
 ## Targets and results
 
-Figures come from run signoff-02 (`make signoff SIGNOFF_FLAGS=--record` in a clean checkout of commit 6518a1f) unless the last column names another run.
+Figures come from run signoff-03 (`make signoff SIGNOFF_FLAGS=--record` in a clean checkout of commit a5aed11) unless the last column names another run. Its recorded figures equal those of signoff-02, since the layouts came out the same.
 
 | target | specification | tile | top | source |
 |---|---|---|---|---|
@@ -37,7 +40,7 @@ Figures come from run signoff-02 (`make signoff SIGNOFF_FLAGS=--record` in a cle
 | hold, 50 ps uncertainty, also at fast | hold slack >= 0 | +0.110 ns (fast, min RC) | +0.088 ns (fast, min RC) | sign-off |
 | `apb_clk` 40 MHz, asynchronous | crossings bounded and listed | | 8 of 8 crossing items pass | sign-off |
 | scan shift at 25 MHz | setup and hold slack >= 0 | +15.816 / +0.110 ns | +9.864 / +0.088 ns | sign-off |
-| tracking ports | 5.65 ns outside, from the `core_clk` pin | | met in both modes; outputs +1.644 ns at slow, input hold +0.124 ns at fast; no delay cell behind an output | sign-off; figures read from its extraction (run records crenel_lcr-07, signoff-02) |
+| tracking ports | 5.65 ns outside, from the `core_clk` pin | | met; output setup +1.57 ns at slow, input hold +0.10 ns at fast; shift-mode output hold +0.83 ns at slow; no delay cell behind an output | sign-off; figures from its timing script run again with reports for these ports (run records crenel_lcr-07, signoff-03) |
 | APB ports | 11 ns outside | | met | sign-off |
 | scan ports | 20 ns outside | met | met | sign-off |
 | tile outline | rectangle 2:1 at 52% | 983.52 x 491.40 um (2.001), 51.6% placed, 57.8% after tree and repair | | outline check |
@@ -54,7 +57,7 @@ Figures come from run signoff-02 (`make signoff SIGNOFF_FLAGS=--record` in a cle
 | DRC and LVS | kit deck, no waiver | pass | pass | sign-off |
 | coverage | 90% of lines and branches | 100% / 100% | 99.6% / 99.3% | sign-off |
 | mutants | 85% of 30, 70% of 20 in control | 90% / 80% | 96.7% / 90% | sign-off |
-| hand-off views | LEF, Liberty, netlists, SPEF, SDC, scan description at each level | built; **abstract fails the view check** | built; view check passes | `make views`, `make check-views` |
+| hand-off views | LEF, Liberty, netlists, SPEF, SDC, scan description at each level | built; view check passes | built; view check passes | `make views`, `make check-views` |
 | sign-off | SIGNOFF PASS at every level | PASS | PASS | sign-off |
 
 ## Documents
@@ -78,7 +81,7 @@ The build needs the sign-off command `signoff`, and the synthesis tool, router, 
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | what CI runs (about 8 minutes on 8 threads): sign-off's lock, design, bench, coverage and mutant groups at both levels, the tile through global placement with its equivalence proof and a proof that rejects a changed gate, early sign-off at both levels, the floorplan check and its failing case, the model's tests, the own checks' failing cases, and the four-state check |
+| `bash .ci/run` | what CI runs (about 7 minutes on 8 threads): sign-off's lock, design, bench, coverage and mutant groups at both levels, the tile through global placement with its equivalence proof and a proof that rejects a changed gate, early sign-off at both levels, the floorplan check and its failing case, the model's tests, the own checks' failing cases, and the four-state check |
 | `make tile-final tile-gds` | the tile from RTL to its filled GDS |
 | `make top-final top-gds` | the top from RTL to its filled GDS, against the tile's views |
 | `make views` | every hand-off view of both levels (`make tile-views`, `make top-views` for one) |
