@@ -428,6 +428,8 @@ Besides sign-off, these checks ran in signoff-03 (``make checks``):
 * The four-state check found no control output unknown from reset on.
 * The scan check traced 5 chains in the tile and shifted a pattern through them over 708 cycles,
   and 29 chains in the top with its tiles, over 782 cycles.
+* The kit's antenna deck with diodes not counted as protection, run by hand on the top's GDS with
+  the tiles inside, found no marker.
 * The TopMetal2 spacing check passed on the top's GDS, and the IR split check passed both levels
   under 1% each.
 * The outline check passed 12 of 12: the tile is 2.001:1 at 51.6% placed, the top 2.000:1 with
@@ -461,8 +463,6 @@ What is still open
 * At-speed capture has no constraints.
 * The tracking outputs' 2 ns minimum outside delay in shift mode is looser than the functional
   bound at the fast corner by about 1.1 ns (see "Port budgets").
-* The kit's strict antenna deck was run by hand on an earlier build (commit 03021ca) and not on
-  this one.
 * The Liberty views give each port's arcs from its clock pin and leave out the crossing bounds, and
   the model generator drops exceptions with ``-to``, so the chip's own constraints must carry the
   budgets and the crossings.

@@ -129,6 +129,14 @@ level                   start           wall clock   verdict
 ``crenel_lcr``          00:27:30        19 min 18 s  SIGNOFF PASS, 31 passed (lock and record included)
 ======================  ==============  ===========  ===========================================
 
+Strict antenna deck
+-------------------
+
+The kit's antenna deck with diodes not counted as protection (a scratch copy edited as "signoff
+help closing" gives it), run by hand with KLayout on this run's filled top GDS, tiles included,
+took 16 min 7 s and wrote a report with all 30 rule categories and no marker. Sign-off's own
+antenna check passed at both levels as well.
+
 CI
 --
 

@@ -26,7 +26,6 @@ Open or unchecked:
 - The exact cycles that the interface now gives for the reset release, the first dump after a core reset and the end of CLEAR after an overflow were measured on the frozen RTL and then written down; the dump and CLEAR figures each cover one fixed case.
 - One mutant of the top's draw survives (a term of the energy store's busy flag), within the bar; `tb/README.rst` gives the reason. The two surviving control-logic mutants were not examined again.
 - The top's static drop counts each tile's power as one figure, no dynamic drop was analysed, and at-speed capture has no constraints.
-- The kit's stricter antenna deck was run by hand on an earlier build (commit 03021ca), not on this one; sign-off's antenna check passes.
 - The tracking outputs' 2 ns minimum outside delay in shift mode is the functional bound moved to the slow corner's mean clock arrival; at the fast corner it is about 1.1 ns looser than the functional bound.
 
 ## Targets and results
@@ -55,6 +54,7 @@ Figures come from run signoff-03 (`make signoff SIGNOFF_FLAGS=--record` in a cle
 | throughput | 3.08 Mchips/s at two samples a chip | 3,080 kchips/s (`bench_kchips_per_s`, at least 3,080) | | sign-off bench, workload run |
 | size | tile about 16,000 cells, top about 9,000 (plan corrected to 15,400) | 14,985 synthesized | 15,298 synthesized | sign-off size check |
 | DRC and LVS | kit deck, no waiver | pass | pass | sign-off |
+| strict antenna deck (diodes not counted) | no marker | | no marker, tiles included | KLayout by hand on the top GDS (record signoff-03) |
 | coverage | 90% of lines and branches | 100% / 100% | 99.6% / 99.3% | sign-off |
 | mutants | 85% of 30, 70% of 20 in control | 90% / 80% | 96.7% / 90% | sign-off |
 | hand-off views | LEF, Liberty, netlists, SPEF, SDC, scan description at each level | built; view check passes | built; view check passes | `make views`, `make check-views` |
