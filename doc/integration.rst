@@ -428,8 +428,6 @@ Besides sign-off, these checks ran in signoff-03 (``make checks``):
 * The four-state check found no control output unknown from reset on.
 * The scan check traced 5 chains in the tile and shifted a pattern through them over 708 cycles,
   and 29 chains in the top with its tiles, over 782 cycles.
-* The kit's antenna deck with diodes not counted as protection, run by hand on the top's GDS with
-  the tiles inside, found no marker.
 * The TopMetal2 spacing check passed on the top's GDS, and the IR split check passed both levels
   under 1% each.
 * The outline check passed 12 of 12: the tile is 2.001:1 at 51.6% placed, the top 2.000:1 with
@@ -439,6 +437,10 @@ Besides sign-off, these checks ran in signoff-03 (``make checks``):
   mode, and +11.838 ns and +0.088 ns in the shift mode. It reads the same Liberty files as
   sign-off, so its figures compare with both levels' own.
 * The view check passed on both levels' views (27 of 27 each) and both scan descriptions.
+
+Outside ``make checks``, the kit's antenna deck with diodes not counted as protection, run by hand
+with KLayout on the top's GDS of signoff-03 with the tiles inside, found no marker (record
+signoff-03).
 
 In CI the tile's placed netlist, scan chains included, is proven equal to the RTL by the
 equivalence checker, and the same proof must reject that netlist with one NAND2 turned into an OR2.
