@@ -148,6 +148,7 @@ tile-check-floorplan: $(TILE_PLACED_DEF)
 include flow/crenel_lcr.mk
 include flow/gds.mk
 include flow/top_views.mk
+include flow/crenel_lcr_eco.mk
 
 # OWN CHECKS
 # What the sign-off command does not measure. Each script fails when an input is missing.

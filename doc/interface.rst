@@ -118,7 +118,7 @@ offset      name            access  fields
 0x0000      CTRL            W/R     [0] START (write 1), [1] ABORT (write 1), [4] RESEARCH (RW). START and ABORT read 0.
 0x0004      CONFIG          RW      [3:0] DWELL_SEARCH, [7:4] DWELL_VERIFY, [15:8] RATIO. Reset 0x0000_3011.
 0x0008      STATUS          RO      [2:0] STATE, [3] BUSY, [4] TABLE_VALID, [5] LOCK, [6] BIST_RUNNING, [7] BIST_DONE, [8] BIST_FAIL
-0x000C      IRQ_STATUS      RW1C    [0] DONE, [1] OVERFLOW, [2] LONG_PERIOD, [3] PROTOCOL, [4] START_REFUSED
+0x000C      IRQ_STATUS      RW1C    [0] DONE, [1] OVERFLOW, [2] LONG_PERIOD, [3] PROTOCOL, [4] START_REFUSED, [5] HANDOVER
 0x0010      IRQ_ENABLE      RW      same bits as IRQ_STATUS
 0x0014      TABLE           RW      [0] VALID
 0x0018      SAMPLES         RO      processed-sample count of the run, 32 bits
@@ -149,6 +149,8 @@ code   name      meaning
 =====  ========  ===============================================================
 
 BUSY is high in every state but IDLE. LOCK mirrors ``trk_lock``.
+
+HANDOVER (IRQ_STATUS bit 5, IRQ_ENABLE bit 5) is there from release 1.1 on. In release 1.0 both bits read 0 and writes to them are ignored. HANDOVER is set on the ``core_clk`` edge on which ``trk_lock`` rises, that is at the epoch that follows a confirmed decision (see "Handover outputs"). It is write-one-to-clear like the other bits, and a clear in the same cycle as a new HANDOVER event leaves it set. A core reset clears it; START and ABORT do not. An unconfirmed decision, an error and an ABORT before the decision raise no ``trk_lock``, so they set no HANDOVER, nor does a run whose handover is cut off by a core reset before the epoch. With IRQ_ENABLE bit 5 set, ``irq`` follows it like any other bit.
 
 Writes to CTRL:
 
