@@ -393,6 +393,37 @@
              period_offset[image[H_PERIODS]], image[H_TABLE], image[H_CHIPS]);
   endtask
 
+  // PHASE ROTATION
+  // Loading phase p of the table as phase p + shift moves every hypothesis by shift, because a
+  // period's sum counts towards h = (p - n) mod 256. The verification energies do not change.
+  // Only for cases whose fourth and fifth energies differ, so that the ranking cannot change.
+  task automatic rotate_case(input int shift);
+    int chips;
+    logic [255:0] row;
+    logic [31:0] moved [0:255];
+    chips = image[H_CHIPS];
+    for (int chip = 0; chip < chips; chip++) begin
+      for (int group = 0; group < 8; group++)
+        row[32 * group +: 32] = image[H_CODE + group * chips + chip];
+      row = row << shift | row >> (256 - shift);
+      for (int group = 0; group < 8; group++)
+        image[H_CODE + group * chips + chip] = row[32 * group +: 32];
+    end
+    for (int h = 0; h < 256; h++)
+      moved[(h + shift) % 256] = image[H_ENERGY + h];
+    for (int h = 0; h < 256; h++)
+      image[H_ENERGY + h] = moved[h];
+    for (int i = 0; i < 4; i++)
+      image[H_CANDS + i] = (image[H_CANDS + i] + shift) % 256;
+    image[H_RESULT][7:0] = 8'(image[H_RESULT][7:0] + shift);
+    if (image[H_RESULT][16]) begin
+      image[H_RESULT][15:8] = 8'(image[H_RESULT][15:8] + shift);
+      image[H_PHASE] = (image[H_PHASE] + shift) % 256;
+    end
+    image[H_TABLE] = image[H_TABLE] | 32'(shift) << 8;
+    $display("case %s: table phases moved by %0d", case_name, shift);
+  endtask
+
   function automatic logic [3:0] sample_value(input int index);
     return image[H_SAMPLES + index / 8][4 * (index % 8) +: 4];
   endfunction

@@ -146,6 +146,13 @@
     pace_burst_gap = 140;
     run_case("same_tile");
     run_case("same_tile_sweep", 1'b0);
+
+    // With the table moved by 215 phases, candidate 2 of the first verification period sits on
+    // entry 8 of tile 0, and its sum there is negative from the first sample on.
+    pace_burst = 64;
+    load_case("decision_short");
+    rotate_case(215);
+    run_loaded(1'b0);
   endtask
 
   // CORE RESET ALONE
