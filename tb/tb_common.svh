@@ -51,6 +51,7 @@
   localparam int BIST_RELEASE_EDGES = 5 + BIST_CYCLES;  // started on edge 5 after a core reset release
   localparam int DUMP_STALL_EDGES = 526;                // from an epoch edge of even parity
   localparam int OVERFLOW_IDLE_EDGE = 79;               // after the epoch, samples one a cycle
+  localparam int PULSE_EDGES = 16;                      // test-mode reset pulses after an epoch
 
   // CASE IMAGE LAYOUT
   localparam logic [31:0] CASE_TAG = 32'h4C43_5231;

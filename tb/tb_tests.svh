@@ -434,10 +434,68 @@
       end
     end
 
+    // test-mode reset pulses, each between two edges that follow a run's first epoch
+    /* verilator unroll_disable */
+    for (int step = 0; step < PULSE_EDGES; step++)
+      test_mode_pulse(step);
+
     // a run after the sweep
     pace_gap_min = 24;
     pace_gap_max = 30;
     run_case("fresh", 1'b0);
+  endtask
+
+  // TEST-MODE RESET PULSE
+  // In test mode the reset pin reaches every flop directly, so a pulse that no clock edge sees
+  // must leave the core as a full reset does, also with a command on its way to the tiles.
+  // scan_mode stays high until the synchronizers of both clocks have filled behind the release.
+  // In the run that follows, the dump that closes period 0 lasts over 500 cycles, so the ten
+  // samples sent behind its epoch within 50 cycles must all wait in the queue.
+  task automatic test_mode_pulse(input int step);
+    logic [31:0] value;
+    apb_write(REG_TABLE, 32'h1);
+    monitor_clear = 1'b1;
+    apb_write(REG_CTRL, CTRL_START);
+    wait_state(ST_WAIT, 10, "start before a test-mode reset pulse");
+    driver_sync();
+    drive_sample(4'h3, 1'b1, 1'b1);
+    repeat (step)
+      driver_sync();
+
+    scan_mode = 1'b1;
+    #(1.0);
+    core_rst_n = 1'b0;
+    #(3.0);
+    core_rst_n = 1'b1;
+    core_wait(12);
+    scan_mode = 1'b0;
+    expect_register(REG_STATUS, 32'h0, 32'h1FF,
+                    $sformatf("STATUS after a test-mode reset pulse %0d edges after an epoch", step));
+    expect_register(REG_QUEUE, 32'h0, 32'h3F3F, "QUEUE after a test-mode reset pulse");
+
+    apb_write(REG_TABLE, 32'h1);
+    apb_write(REG_CONFIG, 32'h0000_3012);
+    apb_write(REG_CTRL, CTRL_START);
+    wait_state(ST_WAIT, 10, $sformatf("start after a test-mode reset pulse %0d edges after an epoch", step));
+    monitor_clear = 1'b0;
+    driver_sync();
+    drive_sample(4'h3, 1'b1, 1'b1);
+    repeat (40)
+      driver_sync();
+    drive_sample(4'h5, 1'b0, 1'b0);
+    repeat (40)
+      driver_sync();
+    drive_sample(4'h9, 1'b1, 1'b1);
+    for (int k = 1; k <= 9; k++)
+      drive_sample(4'(k), k % 2 == 0, 1'b0);
+    repeat (40)
+      driver_sync();
+    drive_sample(4'h6, 1'b1, 1'b0);
+    apb_read(REG_QUEUE, value);
+    check_value($sformatf("QUEUE peak behind the first dump after a test-mode reset pulse %0d edges after an epoch",
+                          step), value[13:8], 10);
+    apb_write(REG_CTRL, CTRL_ABORT);
+    wait_state(ST_IDLE, 10, "abort after a test-mode reset pulse");
   endtask
 
   // ERRORS
