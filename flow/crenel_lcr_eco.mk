@@ -33,3 +33,148 @@ $(ECO)/synth.v: $(ECO)/synth.stamp
 
 .PHONY: eco-synth
 eco-synth: $(ECO)/synth.v
+
+# CONES
+# The registers whose logic the patch changes, found by comparing the two synthesized netlists, and
+# their cones as edits for the routed database.
+ECO_CONE_LIBS = $(SLOW_LIB) $(TOP_LIBS)
+
+$(ECO)/edits.tcl: $(TOP)/synth.v $(ECO)/synth.v flow/crenel_lcr_eco/cones.py
+	python3 flow/crenel_lcr_eco/cones.py --old $(TOP)/synth.v --new $(ECO)/synth.v $(ECO_CONE_LIBS:%=--lib %) \
+	-o $@.new > $(ECO)/cones.log 2>&1 || { tail -20 $(ECO)/cones.log; false; }
+	mv $@.new $@
+	@tail -1 $(ECO)/cones.log
+
+# LAYOUT
+# Every stage reads both corners, as the routed stages of the top do.
+$(eval $(call stage,crenel_lcr_eco,1_cones,flow/crenel_lcr_eco/cones.tcl,$(TOP)/final.odb $(ECO)/edits.tcl,$(TOP_SDC),$(TOP_LIBS),$(TOP_LEFS)))
+
+ECO_STAGES = 1_cones 2_route 3_repair final
+$(ECO_STAGES:%=$(ECO)/%.stamp): flow/corners.tcl flow/crenel_lcr/reports.tcl $(TOP_FAST_LIBS)
+$(ECO_STAGES:%=$(ECO)/%.odb): export FAST_LIBS = $(TOP_FAST_LIBS)
+$(ECO)/1_cones.odb: export ECO_START = $(TOP)/final.odb
+$(ECO)/1_cones.odb: export ECO_EDITS = $(ECO)/edits.tcl
+
+.PHONY: eco-cones
+eco-cones: $(ECO)/1_cones.odb
+$(eval $(call stage,crenel_lcr_eco,2_route,flow/crenel_lcr_eco/route.tcl,$(ECO)/1_cones.odb,$(TOP_SDC),$(TOP_LIBS),$(TOP_LEFS)))
+$(eval $(call stage,crenel_lcr_eco,3_repair,flow/crenel_lcr_eco/repair.tcl,$(ECO)/2_route.odb,$(TOP_SDC),$(TOP_LIBS),$(TOP_LEFS)))
+$(eval $(call stage,crenel_lcr_eco,final,flow/crenel_lcr_eco/final.tcl,$(ECO)/3_repair.odb,$(TOP_SDC),$(TOP_LIBS),$(TOP_LEFS)))
+$(ECO)/final.stamp: flow/crenel_lcr/early_branch.tcl
+
+.PHONY: eco-route eco-final
+eco-route: $(ECO)/2_route.odb
+eco-final: $(ECO)/final.odb
+
+# GDS
+# Merged and filled as the 1.0 top is, with the 1.0 tile.
+$(ECO)/unfilled.gds: $(ECO)/final.odb flow/gds.py $(TOP_GDS_INPUTS)
+	$(GDS_MERGE) --def $(ECO)/final.def $(TOP_LEFS:%=--lef %) $(TOP_GDS_INPUTS:%=--gds %) \
+	$(TOP_BLOCKS:%=--block %) --top crenel_lcr -o $@ > $(ECO)/gds.log 2>&1 || { tail -20 $(ECO)/gds.log; false; }
+
+$(ECO)/final.gds: $(ECO)/unfilled.gds flow/fill.py
+	$(FILL) $< --top crenel_lcr --layers Activ Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2 \
+	--block lcr_tile $(TOP_SRAMS:%=--macro %) --halo $(TOP_HALO) -o $@ > $(ECO)/fill.log 2>&1 || { tail -20 $(ECO)/fill.log; false; }
+
+# PICTURE
+$(ECO)/final.png: $(ECO)/final.odb flow/crenel_lcr/picture.tcl
+	PICTURE_DEF=$(ECO)/final.def PICTURE=$@ PICTURE_LEFS="$(TECH_LEF) $(CELL_LEF) $(TOP_LEFS)" \
+	$(VIEW_RUN) flow/crenel_lcr/picture.tcl > $(ECO)/picture.log 2>&1 || { tail -20 $(ECO)/picture.log; false; }
+
+doc/pictures/crenel_lcr_eco.png: $(ECO)/final.png
+	mkdir -p $(@D)
+	convert $< -resize 1000x -colors 64 $@
+
+.PHONY: eco-gds eco-picture-final
+eco-gds: $(ECO)/final.gds
+eco-picture-final: doc/pictures/crenel_lcr_eco.png
+
+# HAND-OFF VIEWS
+# The same views as the 1.0 top's, from the ECO database, with the 1.0 tile's views.
+ECO_VIEWS = $(ECO)/views
+eco_view_session = LEVEL=crenel_lcr STAGE_DIR=$(ECO) VIEW_DIR=$(@D) VIEW_STEP=$(1) SLOW_LIBS= $(3) \
+	$(PNR_RUN) -log $(2) flow/crenel_lcr/views.tcl > /dev/null || { tail -30 $(2); false; }
+
+$(ECO_VIEWS)/crenel_lcr_views.sdc: $(TOP_VIEW_SDC)
+	mkdir -p $(@D)
+	grep -v -e '^set_driving_cell' -e '^set_case_analysis' $< > $@
+
+$(ECO_VIEWS)/crenel_lcr_%.spef: $(ECO)/final.odb
+	$(call corner_spef,$(ECO)/final.spef,$*)
+
+$(ECO_VIEWS)/crenel_lcr_%.lib: $(ECO)/final.odb $(ECO_VIEWS)/crenel_lcr_views.sdc $(ECO_VIEWS)/crenel_lcr_%.spef \
+	$(TILE_VIEWS)/lcr_tile.lef $(TILE_VIEWS)/lcr_tile_%.lib flow/crenel_lcr/views.tcl flow/common.tcl
+	$(call eco_view_session,corner,$(ECO_VIEWS)/$*.log,FLOW_SDC=$(ECO_VIEWS)/crenel_lcr_views.sdc \
+	MACRO_LEFS="$(TOP_VIEW_LEFS)" VIEW_CORNER=$* VIEW_LIBS="$(call top_view_libs,$*)" \
+	VIEW_SPEF=$(ECO_VIEWS)/crenel_lcr_$*.spef)
+
+$(ECO_VIEWS)/crenel_lcr.lef: $(ECO_VIEWS)/crenel_lcr_typ.lib flow/crenel_lcr/abstract.py
+	python3 flow/crenel_lcr/abstract.py $(ECO_VIEWS)/crenel_lcr_abstract.lef -o $@
+
+$(ECO_VIEWS)/crenel_lcr_func.sdc $(ECO_VIEWS)/crenel_lcr_shift.sdc: $(ECO_VIEWS)/crenel_lcr_%.sdc: \
+	constraints/crenel_lcr_%.sdc $(ECO)/final.odb $(VIEW_CORNERS:%=$(ECO_VIEWS)/crenel_lcr_%.spef) \
+	$(TILE_VIEWS)/lcr_tile.lef $(VIEW_CORNERS:%=$(TILE_VIEWS)/lcr_tile_%.lib) flow/crenel_lcr/views.tcl flow/common.tcl
+	$(call eco_view_session,mode,$(ECO_VIEWS)/$*_sdc.log,FLOW_SDC=$< MACRO_LEFS="$(TOP_VIEW_LEFS)" VIEW_MODE=$* \
+	$(foreach corner,$(VIEW_CORNERS),VIEW_LIBS_$(corner)="$(call top_view_libs,$(corner))"))
+
+$(ECO_VIEWS)/crenel_lcr_pg.v $(ECO_VIEWS)/crenel_lcr_scan.stil &: $(ECO)/final.odb $(TOP_VIEW_SDC) \
+	$(TILE_VIEWS)/lcr_tile.lef $(TILE_VIEWS)/lcr_tile_typ.lib $(TILE_VIEWS)/lcr_tile_scan.stil \
+	flow/crenel_lcr/views.tcl flow/common.tcl scripts/scan_chains.tcl
+	mkdir -p $(ECO_VIEWS)
+	$(call eco_view_session,netlist,$(ECO_VIEWS)/netlist.log,FLOW_SDC=$(TOP_VIEW_SDC) \
+	MACRO_LEFS="$(TOP_VIEW_LEFS)" VIEW_LIBS="$(call top_view_libs,typ)" BLOCK_SCAN="lcr_tile $(TILE_VIEWS)/lcr_tile_scan.stil")
+
+$(ECO_VIEWS)/crenel_lcr.v: $(ECO)/final.odb
+	mkdir -p $(@D)
+	cp $(ECO)/final.v $@
+
+ECO_HANDOFF = $(ECO)/final.gds $(ECO_VIEWS)/crenel_lcr.lef $(ECO_VIEWS)/crenel_lcr.v $(ECO_VIEWS)/crenel_lcr_pg.v \
+	$(VIEW_CORNERS:%=$(ECO_VIEWS)/crenel_lcr_%.lib) $(VIEW_CORNERS:%=$(ECO_VIEWS)/crenel_lcr_%.spef) \
+	$(VIEW_MODES:%=$(ECO_VIEWS)/crenel_lcr_%.sdc) $(ECO_VIEWS)/crenel_lcr_scan.stil
+
+.PHONY: eco-views
+eco-views: $(ECO_HANDOFF)
+views: $(ECO_HANDOFF)
+
+# OWN CHECKS OF THE ECO
+# The same scripts as the 1.0 top's, on the ECO database and the patched RTL.
+.PHONY: eco-checks eco-check-xprop eco-check-scan eco-check-flat-timing eco-check-tm2 eco-check-ir-share \
+	eco-check-outline eco-check-views
+
+eco-check-xprop: $(ECO)/design.json
+	mkdir -p $(ECO)/xcheck
+	$(SIM_RUN) -f tb/models.f $(call design_files,$(ECO)/design.json) tb/xcheck_tb.sv --top xcheck_tb --seed 1 \
+	> $(ECO)/xcheck/sim.log 2>&1 || { tail -20 $(ECO)/xcheck/sim.log; false; }
+	tail -1 $(ECO)/xcheck/sim.log | grep -qx "BENCH PASS"
+
+eco-check-scan: $(TILE)/final.v $(ECO)/final.v
+	SCAN_SIM="$(SIM_RUN)" python3 scripts/check_scan_chains.py crenel_lcr $(ECO)/final.v --block $(TILE)/final.v \
+	--build $(ECO)/checks
+
+eco-check-flat-timing:
+	for mode in func shift; do for corner in slow typ fast; do \
+	CORNER=$$corner MODE=$$mode SIGNOFF_DIR=$(BUILD)/signoff REPORT_DIR=$(ECO)/checks/flat_timing/$$mode/$$corner \
+	TOP_NETLIST=$(BUILD)/signoff/crenel_lcr_eco/layout/final.v \
+	TOP_SPEF=$(BUILD)/signoff/crenel_lcr_eco/parasitics/$$(case $$corner in slow) echo slow_1p08V_125C;; \
+	typ) echo typ_1p20V_25C;; fast) echo fast_1p32V_m40C;; esac).spef \
+	$(PNR_RUN) scripts/flat_timing.tcl || exit 1; done; done
+
+eco-check-tm2: $(ECO)/final.gds
+	python3 scripts/check_tm2_spacing.py $(ECO)/final.gds
+
+eco-check-ir-share:
+	python3 scripts/check_ir_share.py --tile $(BUILD)/signoff/lcr_tile/report.json \
+	--top $(BUILD)/signoff/crenel_lcr_eco/report.json
+
+eco-check-outline: $(TILE)/6_global_place.def $(ECO)/final.def
+	python3 scripts/check_outline.py --tile $(TILE)/6_global_place.def --top $(ECO)/final.def \
+	--lef $(TECH_LEF) --lef $(CELL_LEF) $(addprefix --lef ,$(TOP_SRAM_LEFS))
+
+eco-check-views: $(TILE_HANDOFF) $(ECO_HANDOFF)
+	$(PYTHON_EXE) scripts/check_views.py --def $(ECO)/final.def --lef $(ECO_VIEWS)/crenel_lcr.lef \
+	$(VIEW_CORNERS:%=--lib $(ECO_VIEWS)/crenel_lcr_%.lib) --gds $(ECO)/final.gds
+	python3 scripts/check_scan_description.py crenel_lcr $(ECO)/final.v $(ECO_VIEWS)/crenel_lcr_scan.stil \
+	--block $(TILE)/final.v
+
+eco-checks: eco-check-xprop eco-check-scan eco-check-tm2 eco-check-ir-share eco-check-outline eco-check-flat-timing \
+	eco-check-views

@@ -1,0 +1,69 @@
+source flow/corners.tcl
+source flow/crenel_lcr/reports.tcl
+load_corners 2_route
+
+# EXTRACTED TIMING
+# The routed ECO is extracted and timed at both corners. Repair runs only where this report shows a
+# miss, and then changes only the cells on the failing paths.
+proc extract_and_read {name} {
+    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+    write_spef $::stage_dir/$name.spef
+    read_spef $::stage_dir/$name.spef
+}
+
+extract_and_read 3_repair_before
+report_timing_summary 3_repair_before
+report_hold_summary 3_repair_before
+report_corner_slack 3_repair_before
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+with_scan_shift { set hold [sta::time_sta_ui [sta::worst_slack_cmd min]] }
+puts [format "extracted: setup WNS %.3f ns, hold WNS %.3f ns" $setup $hold]
+
+set setup_margin 0.0
+set hold_margin 0.0
+if {$setup >= $setup_margin && $hold >= $hold_margin} {
+    puts "no miss: the routed ECO is kept as it is"
+} else {
+    set before [llength [[block] getInsts]]
+    set locked {}
+    foreach inst [[block] getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED" || [string match eco1_* [$inst getName]]} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    # Only the new cells and the nets that the edits touched may change: every other net and cell is
+    # held, so that the repair cannot reach into the paths of 1.0.
+    set held {}
+    foreach net [[block] getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
+        if {[odb::dbBoolProperty_find $net eco_touched] ne "NULL"} continue
+        $net setDoNotTouch 1
+        lappend held $net
+    }
+    foreach inst [[block] getInsts] {
+        if {[string match eco1_* [$inst getName]] || [$inst isDoNotTouch]} continue
+        $inst setDoNotTouch 1
+        lappend held $inst
+    }
+    global_route -start_incremental
+    repair_design
+    if {$setup < $setup_margin} { repair_timing -setup -setup_margin 0.1 -skip_pin_swap }
+    if {$hold < $hold_margin} { with_scan_shift { repair_timing -hold -hold_margin 0.05 } }
+    foreach object $held { $object setDoNotTouch 0 }
+    foreach inst [lrange [[block] getInsts] $before end] { $inst rename "eco1_repair_[$inst getId]" }
+    global_connect
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    global_route -end_incremental
+    set_routing_layers -signal Metal1-Metal5
+    detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
+        -output_drc $stage_dir/3_repair.drc.rpt -verbose 1
+    set violations [check_antennas -report_file $stage_dir/3_repair.antenna.rpt]
+    if {$violations} { fail "$violations nets break the antenna rules after the repair" }
+    extract_and_read 3_repair_after
+    report_timing_summary 3_repair_after
+    report_hold_summary 3_repair_after
+}
+
+check_placement -verbose
+save_stage 3_repair
