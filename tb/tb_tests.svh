@@ -467,7 +467,7 @@
     core_rst_n = 1'b0;
     #(3.0);
     core_rst_n = 1'b1;
-    core_wait(12);
+    core_wait(16);
     scan_mode = 1'b0;
     expect_register(REG_STATUS, 32'h0, 32'h1FF,
                     $sformatf("STATUS after a test-mode reset pulse %0d edges after an epoch", step));
