@@ -187,8 +187,9 @@ check-outline: $(TILE)/6_global_place.def $(TOP)/final.def
 checks: check-xprop check-scan check-tm2 check-ir-share check-outline check-flat-timing check-views
 
 # SIGN-OFF
-# Both levels from the RTL to GDS, the sign-off command on the tile and then the top, and the
-# own checks. A failing level does not stop the next, but fails the target at the end.
+# Both levels of release 1.0 from the RTL to GDS, then the ECO of release 1.1 on the routed 1.0 top;
+# the sign-off command on the tile, the 1.0 top and the ECO top, and the own checks of both tops.
+# A failing level does not stop the next, but fails the target at the end.
 .PHONY: signoff
 SIGNOFF_FLAGS ?=
 signoff:
@@ -196,12 +197,16 @@ signoff:
 	$(MAKE) tile-final tile-gds tile-views tile-picture-final
 	@echo "== layout of crenel_lcr from $$(date +%T)"
 	$(MAKE) top-final top-gds top-views top-picture-final
+	@echo "== ECO of crenel_lcr from $$(date +%T)"
+	$(MAKE) eco-final eco-gds eco-views eco-picture-final
 	status=0; \
 	echo "== sign-off of lcr_tile from $$(date +%T)"; \
 	signoff run signoff/lcr_tile.toml $(SIGNOFF_FLAGS) || status=1; \
 	echo "== sign-off of crenel_lcr from $$(date +%T)"; \
 	signoff run signoff/crenel_lcr.toml $(SIGNOFF_FLAGS) || status=1; \
+	echo "== sign-off of crenel_lcr_eco from $$(date +%T)"; \
+	signoff run signoff/crenel_lcr_eco.toml $(SIGNOFF_FLAGS) || status=1; \
 	echo "== own checks from $$(date +%T)"; \
-	$(MAKE) -k checks || status=1; \
+	$(MAKE) -k checks eco-checks || status=1; \
 	echo "== done at $$(date +%T)"; \
 	exit $$status

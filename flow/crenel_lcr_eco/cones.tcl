@@ -197,59 +197,6 @@ for {set pass 0} {$pass < 8} {incr pass} {
     }
 }
 
-# TAPS
-# A cone input from a register is taken from the copy of its signal, the register's output or one of
-# its buffers, that lies nearest the new cell. That spares the register's own output net, which for
-# the tracking outputs carries the port's tight budget.
-proc signal_copies {net} {
-    set copies [list $net]
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [string match eco1_* [$inst getName]]} continue
-        set output [[$inst findITerm X] getNet]
-        if {$output ne "NULL"} { lappend copies {*}[signal_copies $output] }
-    }
-    return $copies
-}
-
-proc driver_center {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return [pin_center $iterm] }
-    }
-    return {}
-}
-
-set retapped 0
-foreach inst $new_cells {
-    lassign [$inst getLocation] x y
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isInputSignal] || [$iterm getSigType] ne "SIGNAL"} continue
-        set net [$iterm getNet]
-        if {$net eq "NULL"} continue
-        set drivers [lmap other [$net getITerms] { expr {[$other isOutputSignal] ? [$other getInst] : [continue]} }]
-        if {[llength $drivers] != 1 || [[lindex $drivers 0] findITerm CLK] eq "NULL"} continue
-        set best $net
-        set best_distance ""
-        foreach copy [signal_copies $net] {
-            set center [driver_center $copy]
-            if {![llength $center]} continue
-            set distance [expr {abs([lindex $center 0] - $x) + abs([lindex $center 1] - $y)}]
-            if {$best_distance eq "" || $distance < $best_distance} {
-                set best $copy
-                set best_distance $distance
-            }
-        }
-        if {$best ne $net} {
-            $iterm disconnect
-            $iterm connect $best
-            mark $best
-            incr retapped
-        }
-    }
-}
-puts "ECO: $retapped cone inputs taken from a nearer buffer of their register"
-
 # DEAD GATES
 # Gates of the old cones that now drive nothing go, with the antenna diodes on their outputs.
 proc live_loads {net} {
@@ -298,7 +245,8 @@ puts "ECO: [llength $removed] dead cells removed"
 
 # REGISTER TAPS
 # Where a new cone reads a start register's net that also feeds start logic, a buffer of its own drives
-# the new loads, so that their wire does not slow the register's existing paths.
+# the new loads from beside the register, so that their wire does not slow the register's existing paths,
+# nor the tracking outputs, whose registers drive the ports with a tight budget.
 set taps 0
 foreach name [dict keys $touched] {
     set net [[block] findNet $name]
@@ -314,9 +262,8 @@ foreach name [dict keys $touched] {
     if {![llength $new_loads] || !$old_loads} continue
     incr taps
     set pins [lmap iterm $new_loads { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
-    lassign [pin_center [lindex $new_loads 0]] x y
     lassign [[lindex $drivers 0] getLocation] driver_x driver_y
-    set location [list [um [expr {($x + $driver_x) / 2}]] [um [expr {($y + $driver_y) / 2}]]]
+    set location [list [um $driver_x] [um $driver_y]]
     set buffer [insert_buffer -load_pins $pins -buffer_cell sg13g2_buf_2 -location $location \
         -buffer_name eco1_tap_$taps -net_name eco1_tap_net_$taps]
     if {[catch { set buffer [sta::sta_to_db_inst $buffer] }] || $buffer eq "NULL"} {
@@ -338,6 +285,67 @@ global_connect
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
+
+# CLOCK LEAVES
+# Each new flop moves to the nearest leaf of its clock tree, under the same branch, that has room under
+# the fanout limit of 8.
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return NULL
+}
+
+proc sink_count {net} {
+    llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+}
+
+proc leaf_nets {net depth} {
+    if {$depth == 0} { return [list $net] }
+    set leaves {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[$inst findITerm X] eq "NULL" || ![string match *clk* [$inst getName]]} continue
+        set output [[$inst findITerm X] getNet]
+        if {$output ne "NULL"} { lappend leaves {*}[leaf_nets $output [expr {$depth - 1}]] }
+    }
+    return $leaves
+}
+
+foreach inst $new_cells {
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL"} continue
+    set leaf [$clock_pin getNet]
+    lassign [$inst getLocation] x y
+    set best ""
+    for {set depth 1} {$depth <= 3 && $best eq ""} {incr depth} {
+        set top $leaf
+        for {set level 0} {$level < $depth} {incr level} {
+            set driver [net_driver $top]
+            if {$driver eq "NULL" || [$driver findITerm A] eq "NULL"} break
+            set top [[$driver findITerm A] getNet]
+        }
+        set best_distance ""
+        foreach candidate [leaf_nets $top $depth] {
+            if {[sink_count $candidate] >= ($candidate eq $leaf ? 9 : 8)} continue
+            lassign [[net_driver $candidate] getLocation] driver_x driver_y
+            set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+            if {$best_distance eq "" || $distance < $best_distance} {
+                set best $candidate
+                set best_distance $distance
+            }
+        }
+    }
+    if {$best eq ""} { fail "ECO: no clock leaf near [$inst getName] has room" }
+    if {$best ne $leaf} {
+        $clock_pin disconnect
+        $clock_pin connect $best
+        mark $leaf
+        mark $best
+    }
+    puts "clock: [$inst getName] on [$best getName], now [sink_count $best] sinks"
+}
 
 # SCAN
 # Each new register joins the core_clk chain of the nearest chain register, ahead of it, while that

@@ -5,10 +5,21 @@ load_corners 2_route
 # EXTRACTED TIMING
 # The routed ECO is extracted and timed at both corners. Repair runs only where this report shows a
 # miss, and then changes only the cells on the failing paths.
+# Sign-off takes the extracted capacitance 12% higher at the slow corner and 12% lower at the fast one,
+# and so does this judgement.
 proc extract_and_read {name} {
     extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
     write_spef $::stage_dir/$name.spef
-    read_spef $::stage_dir/$name.spef
+    foreach {corner scale} {slow 1.12 fast 0.88} {
+        set in [open $::stage_dir/$name.spef]
+        set text [read $in]
+        close $in
+        if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" text]} { fail "no capacitance unit in $name.spef" }
+        set out [open $::stage_dir/${name}_$corner.spef w]
+        puts -nonewline $out $text
+        close $out
+        read_spef -corner $corner $::stage_dir/${name}_$corner.spef
+    }
 }
 
 extract_and_read 3_repair_before
