@@ -397,7 +397,8 @@
   // PHASE ROTATION
   // Loading phase p of the table as phase p + shift moves every hypothesis by shift, because a
   // period's sum counts towards h = (p - n) mod 256. The verification energies do not change.
-  // Only for cases whose fourth and fifth energies differ, so that the ranking cannot change.
+  // Only for a case whose four highest energies differ from each other and from the fifth, since
+  // equal energies are ranked by hypothesis number.
   task automatic rotate_case(input int shift);
     int chips;
     logic [255:0] row;
