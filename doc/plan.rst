@@ -460,6 +460,30 @@ scan, four-state, outline, TopMetal2, IR    all pass
 views                                       pass at both levels                                     
 ==========================================  =========================================================
 
+ECO 1: HANDOVER interrupt
+-------------------------
+
+Release 1.1 adds IRQ_STATUS and IRQ_ENABLE bit 5, HANDOVER, which is set on the edge on which ``trk_lock`` rises ("Crenel-LCR interface", section "Register map"). It is made as an ECO on the routed 1.0 top, so that the tiles and everything else that was signed off stay as they are:
+
+* The RTL change is ``eco/rtl.patch`` and the bench's new checks are ``eco/tb.patch``. ``make eco-src`` applies both to a copy under ``build/``, and the 1.0 RTL, bench and flow are untouched.
+* The patched copy is synthesized with the top's script and settings. ``flow/crenel_lcr_eco/cones.py`` compares the new netlist with the 1.0 one, register by register and output by output: cones of the same shape are equal, random words evenly and unevenly weighted find most differences, and an SMT solver proves the remaining reshaped cones equal or finds the difference. The changed registers are ``u_regs.irq_level`` and ``u_regs.rdata[5]``, and the new ones ``u_regs.irq_status[5]`` and ``u_regs.irq_enable[5]``.
+* The first stage puts those cones into the routed 1.0 database under new names, moves the two changed registers onto them and sweeps the gates of the old cones that then drive nothing. A start register that a new cone reads gets a buffer of its own beside it for the new loads, so that the wires to the new cells do not slow its 1.0 paths or, for ``trk_lock``, the port. Only the new cells are placed, with every start cell locked. The new flops hang on the nearest existing ``core_clk`` leaf with room under the fanout limit of 8 and join the chain of the nearest chain flop, here chain 25, which grows from 387 to 389 flops.
+* The routing stages rebuild only the nets whose pins changed and repair antennas. Timing repair runs only where the extracted timing misses, judged with sign-off's 12% capacitance spread, and holds every start cell and net, so it can only size and buffer the new logic. The final stage fills and checks as the 1.0 top's does.
+* The ECO has a sign-off configuration of its own, ``signoff/crenel_lcr_eco.toml``, with the top's limits and settings. Its ``[frozen]`` table holds ports, pins, pin order, outline, placement and the clock tree to the routed 1.0 top. The swept gates and the two new flops are its only exceptions, each listed there with the reason.
+
+The ECO's own targets stand as goals in its configuration:
+
+=====================  ============  ======================================================
+figure                 target        reason
+=====================  ============  ======================================================
+``cells_moved``        0             no start cell moves
+``cells_added``        at most 350   under 1.5% of the top's own 23,800 cells
+``cells_removed``      at most 30    the old cones' gates only
+``nets_rerouted``      at most 600   under 2.5% of the top's 24,000 nets
+=====================  ============  ======================================================
+
+The targets were set after the first trial layouts of the ECO, which added 241 to 257 cells and rerouted 524 to 545 nets. The figures of the signed-off ECO are in "Crenel-LCR release notes", section "Release 1.1".
+
 RTL freeze
 ----------
 

@@ -46,3 +46,22 @@ except = [
     "u_regs.irq_status[5]$_DFF_PP0_"
 ]
 reason = "the dead gates of the two changed cones are swept, and the two new HANDOVER flops join an existing core_clk leaf"
+
+# ECO TARGETS
+# The ECO stays a small change of the routed top: no start cell moves, and the cells that it adds and
+# the nets that it reroutes stay under 1.5% of the top's own 23,800 cells and 2.5% of its 24,000 nets.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 350
+
+[[goal]]
+figure = "cells_removed"
+max = 30
+
+[[goal]]
+figure = "nets_rerouted"
+max = 600
