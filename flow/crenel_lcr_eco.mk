@@ -178,3 +178,14 @@ eco-check-views: $(TILE_HANDOFF) $(ECO_HANDOFF)
 
 eco-checks: eco-check-xprop eco-check-scan eco-check-tm2 eco-check-ir-share eco-check-outline eco-check-flat-timing \
 	eco-check-views
+
+# The ECO's cells, highlighted in a window around them.
+$(ECO)/eco_cells.png: $(ECO)/final.odb flow/crenel_lcr_eco/picture.tcl
+	PICTURE_DEF=$(ECO)/final.def PICTURE=$@ PICTURE_LEFS="$(TECH_LEF) $(CELL_LEF) $(TOP_LEFS)" \
+	$(VIEW_RUN) flow/crenel_lcr_eco/picture.tcl > $(ECO)/picture_cells.log 2>&1 || { tail -20 $(ECO)/picture_cells.log; false; }
+
+doc/pictures/crenel_lcr_eco_cells.png: $(ECO)/eco_cells.png
+	mkdir -p $(@D)
+	convert $< -resize 1000x -colors 64 $@
+
+eco-picture-final: doc/pictures/crenel_lcr_eco_cells.png
