@@ -1,6 +1,6 @@
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -64,6 +64,93 @@
+@@ -64,6 +64,104 @@
  
  ``tb/xcheck_tb.sv`` is the four-state check: it resets the design, lets it idle and then make three APB accesses, and fails if any control output is unknown from reset on. It needs a four-state simulator; make runs it (see ``tools/``).
  
@@ -13,7 +13,7 @@
 +
 +Most trials are runs of the ``fresh`` case taken up to the confirmed decision, after which the bench places the handover epoch itself. In this design ``trk_lock`` rises one edge after the edge that samples the epoch strobe. The first trial measures this, and the later trials place the epoch from it.
 +
-+The search run holds seven such trials and the reset_core run one. The runs' own closing lines give their simulated time, before and after the patch: search 197.0 and 437.6 us, reset_core 230.6 and 282.9 us, apb 20.2 and 22.2 us. The other runs are unchanged in length.
++The search run holds seven such trials and the reset_core run one. The closing lines of the runs give their simulated time, here from the bench built as section "Running" shows, on the patched RTL, without and with this patch: search 197.0 and 437.6 us, reset_core 230.6 and 282.9 us, apb 20.2 and 22.2 us. The other runs keep their length.
 +
 +=========================================  ===========  =================================================================================
 +check                                      run          how
@@ -36,8 +36,12 @@
 +cleared by a core reset, with its enable   reset_core   bit set and enabled, then a core reset: both registers read 0 and ``irq`` falls
 +kept by START and ABORT                    search,      ABORT while idle, START, ABORT in WAIT, each with the bit set; a START then ABORT
 +                                           errors       after a confirmed run
-+set again by the next run's handover       every run    each confirmed run after the first clears the bit before its START and must set
-+                                                        it again
++set again by the next run's handover       search,      each confirmed run after the first clears the bit before its START and must set
++                                           dwell,       it again
++                                           errors,
++                                           bist,
++                                           decision,
++                                           stale_table
 +register bits                              apb          reset value 0 in every bit, 0x3F after writing all ones to IRQ_ENABLE, byte 0's
 +                                                        strobe, all ones written to IRQ_STATUS
 +=========================================  ===========  =================================================================================
@@ -57,14 +61,14 @@
 +Failures on broken copies
 +~~~~~~~~~~~~~~~~~~~~~~~~~
 +
-+Each check was seen to fail on the 1.0 RTL or on a scratch copy of the patched RTL with one deliberate fault. No broken copy was committed. The table gives the failing checks of each, from all twelve runs.
++We ran all twelve runs on the 1.0 RTL and on scratch copies of the patched RTL, each with one deliberate fault. No broken copy was committed. The table gives the checks that failed on each. Every check of the first table failed on at least one of them, with two exceptions. The window of ``irq`` after a write to IRQ_ENABLE or IRQ_STATUS only ever failed through its level, never through its timing, because it spans the whole access and the slow copy stays inside it. IRQ_ENABLE's bit 5 after a core reset was not broken in any copy.
 +
 +==========================  =====================================================  ==================================================================
 +copy                        fault                                                  failing checks
 +==========================  =====================================================  ==================================================================
 +1.0 RTL                     no HANDOVER                                            every run: IRQ_STATUS after each confirmed case; apb: IRQ_ENABLE
 +                                                                                   after writing every bit
-+late                        the event registered once, so the bit is set one       search: ``irq`` 78.8 ns after ``trk_lock``, the timed reads do not
++late                        the event registered once, so the bit is set one       search: ``irq`` 79.8 ns after ``trk_lock``, the timed reads do not
 +                            edge after ``trk_lock``                                straddle the event, the clear one cycle after the event keeps it
 +early                       the event taken from the tracking pins, one edge       search: ``irq`` 46.9 ns after ``trk_lock``, the timed reads do not
 +                            before ``trk_lock``                                    straddle the event, the clear on the event's edge loses it
@@ -75,10 +79,17 @@
 +                                                                                   its epoch; errors: HANDOVER after an abort at the decision
 +set by errors               the three error events also set it                     errors: IRQ_STATUS after the overflow
 +set by every DONE           DONE events also set it                                decision and same_tile: IRQ_STATUS after an unconfirmed case;
-+                                                                                   errors: HANDOVER after an abort at the decision
-+START clears                a START clears bit 5                                   search: IRQ_STATUS after a start; errors: IRQ_STATUS after an abort
-+                                                                                   right after the start
-+ABORT clears                an ABORT clears bit 5                                  search: IRQ_STATUS after an abort while idle; errors: as above
++                                                                                   search and reset_core: IRQ_STATUS between a confirmed decision and
++                                                                                   its epoch; errors: HANDOVER after an abort at the decision
++START clears                a START clears bit 5                                   search: IRQ_STATUS after a start and after an abort in WAIT, ``irq``
++                                                                                   fell; errors: IRQ_STATUS after an abort right after the start
++ABORT clears                an ABORT clears bit 5                                  search: IRQ_STATUS after an abort while idle, then as above;
++                                                                                   errors: as above
++set by ABORT                an ABORT also sets it                                  errors and stale_table: IRQ_STATUS after an abort
++set once only               only the first handover after a core reset sets it     bist, decision, dwell, errors and stale_table: IRQ_STATUS after the
++                                                                                   second confirmed run; search: every trial after the first
++slow irq                    one more ``apb_clk`` register before ``irq``, for      search: ``irq`` 79.8 and 96.9 ns after ``trk_lock`` in the two irq
++                            every bit                                              trials
 +reset keeps                 bit 5 left out of the core reset                       reset_core: IRQ_STATUS after a core reset with HANDOVER set
 +handover outlives a reset   a pending flag without reset in place of               reset_core: ``irq`` and IRQ_STATUS after epochs with the handover
 +                            ``trk_phase_valid``                                    cut off
@@ -114,7 +125,7 @@
  
    localparam logic [31:0] STATUS_BUSY        = 32'h008;
    localparam logic [31:0] STATUS_TABLE_VALID = 32'h010;
-@@ -744,7 +745,7 @@
+@@ -745,7 +746,7 @@
    // RUN STEPS
    task automatic begin_run(input bit research = 1'b0);
      logic [31:0] value;
@@ -123,7 +134,7 @@
      apb_write(REG_IRQ_ENABLE, IRQ_ALL);
      apb_write(REG_CONFIG, image[H_CONFIG]);
      monitor_clear = 1'b1;
-@@ -757,7 +758,7 @@
+@@ -758,7 +759,7 @@
      expect_register(REG_SAMPLES, 32'h0, '1, "SAMPLES cleared by the start");
      expect_register(REG_PERIOD, 32'h0, 32'hFF, "PERIOD cleared by the start");
      expect_register(REG_QUEUE, 32'h0, 32'h3F3F, "QUEUE cleared by the start");
@@ -132,7 +143,7 @@
      /* verilator unroll_disable */
      for (int i = 0; i < 4; i++) begin
        expect_register(REG_CAND + 4 * i, 32'h0, 32'hFF, $sformatf("CAND%0d cleared by the start", i));
-@@ -804,7 +805,8 @@
+@@ -805,7 +806,8 @@
      logic [31:0] value;
      longint low;
      longint high;
@@ -142,7 +153,7 @@
      apb_wait(4);
      check_value("irq with DONE set and enabled", irq, 1'b1);
      expect_register(REG_RESULT, result, 32'h3FFFF, {"RESULT of ", case_name});
-@@ -825,7 +827,8 @@
+@@ -826,7 +828,8 @@
      check_range("QUEUE peak", value[13:8], 1, QUEUE_DEPTH - 1);
      check_energies(energies);
      apb_write(REG_IRQ_STATUS, IRQ_DONE);
@@ -152,7 +163,7 @@
      apb_wait(4);
      check_value("irq after DONE is cleared", irq, 1'b0);
    endtask
-@@ -857,7 +860,7 @@
+@@ -858,7 +861,7 @@
      if ((image[H_FLAGS] & FLAG_RESEARCH) != 0) begin
        send_periods(0, run_start - 1);
        wait_state(ST_WAIT, 100, "search again after no confirmation");
@@ -230,52 +241,52 @@
 @@ -0,0 +1,313 @@
 +  // HANDOVER PORT MONITOR
 +  // Times of the last edges seen at the ports, for the HANDOVER interrupt of release 1.1.
-+  realtime ho_core_rise = 0.0;
-+  realtime ho_core_period = 8.695;
-+  realtime ho_apb_rise = 0.0;
-+  realtime ho_lock_time = -1.0;       // rising edge of core_clk that raised trk_lock
-+  realtime ho_irq_rise = -1.0;
-+  realtime ho_irq_fall = -1.0;
-+  realtime ho_epoch_time = 0.0;       // rising edge of core_clk that sampled the epoch strobe
-+  int ho_latency = -1;                // edges from the epoch strobe to trk_lock
-+  logic ho_lock_seen = 1'b0;
++  realtime last_core_rise = 0.0;
++  realtime core_period_seen = 8.695;
++  realtime last_apb_rise = 0.0;
++  realtime lock_rise_time = -1.0;     // rising edge of core_clk that raised trk_lock
++  realtime irq_rise_time = -1.0;
++  realtime irq_fall_time = -1.0;
++  realtime epoch_time = 0.0;          // rising edge of core_clk that sampled the epoch strobe
++  int lock_latency = -1;              // edges from the epoch strobe to trk_lock
++  logic lock_was_high = 1'b0;
 +
 +  always @(posedge core_clk) begin
-+    if (ho_core_rise > 0.0)
-+      ho_core_period = $realtime - ho_core_rise;
-+    ho_core_rise = $realtime;
++    if (last_core_rise > 0.0)
++      core_period_seen = $realtime - last_core_rise;
++    last_core_rise = $realtime;
 +  end
 +
 +  always @(posedge apb_clk)
-+    ho_apb_rise = $realtime;
++    last_apb_rise = $realtime;
 +
 +  always @(negedge core_clk) begin
-+    if (trk_lock === 1'b1 && !ho_lock_seen)
-+      ho_lock_time = ho_core_rise;
-+    ho_lock_seen = trk_lock === 1'b1;
++    if (trk_lock === 1'b1 && !lock_was_high)
++      lock_rise_time = last_core_rise;
++    lock_was_high = trk_lock === 1'b1;
 +  end
 +
 +  always @(posedge irq)
-+    ho_irq_rise = $realtime;
++    irq_rise_time = $realtime;
 +
 +  always @(negedge irq)
-+    ho_irq_fall = $realtime;
++    irq_fall_time = $realtime;
 +
-+  function automatic realtime ho_next_apb_rise(input realtime after);
++  function automatic realtime next_apb_rise(input realtime after);
 +    realtime rise;
-+    rise = ho_apb_rise + $ceil((after - ho_apb_rise) / apb_period) * apb_period;
++    rise = last_apb_rise + $ceil((after - last_apb_rise) / apb_period) * apb_period;
 +    if (rise < after + 0.001)
 +      rise += apb_period;
 +    return rise;
 +  endfunction
 +
-+  function automatic longint ho_ps(input realtime span);
++  function automatic longint picoseconds(input realtime span);
 +    return longint'(span * 1000.0);
 +  endfunction
 +
 +  // HANDOVER STEPS
 +  // A fresh run up to its confirmed decision, with trk_phase_valid high and the resolver idle.
-+  task automatic ho_run_to_decision();
++  task automatic handover_run_to_decision();
 +    load_case("fresh");
 +    prepare_run();
 +    stream_to_decision();
@@ -287,58 +298,58 @@
 +    driver_sync();
 +  endtask
 +
-+  task automatic ho_drive_epoch();
-+    ho_lock_time = -1.0;
++  task automatic handover_epoch();
++    lock_rise_time = -1.0;
 +    drive_sample(sample_value(period_offset[image[H_HANDOVER]]), 1'b1, 1'b1);
-+    ho_epoch_time = ho_core_rise;
++    epoch_time = last_core_rise;
 +  endtask
 +
-+  task automatic ho_wait_lock(input string what);
-+    for (int k = 0; k < 8 && ho_lock_time < 0.0; k++)
++  task automatic wait_lock_rise(input string what);
++    for (int k = 0; k < 8 && lock_rise_time < 0.0; k++)
 +      driver_sync();
-+    check(ho_lock_time >= 0.0, {"no trk_lock after the handover epoch of ", what});
++    check(lock_rise_time >= 0.0, {"no trk_lock after the handover epoch of ", what});
 +  endtask
 +
-+  task automatic ho_wait_irq(input logic level, input int cycles);
++  task automatic wait_irq_level(input logic level, input int cycles);
 +    for (int k = 0; k < cycles && irq !== level; k++)
 +      @(negedge apb_clk);
 +  endtask
 +
-+  // Checks the rise of irq against the window of the access that changed its source.
-+  task automatic ho_irq_window(input logic level, input realtime first, input realtime last, input string what);
++  // irq against the window of the access that changed its source
++  task automatic check_irq_window(input logic level, input realtime first, input realtime last, input string what);
 +    realtime seen;
-+    ho_wait_irq(level, 8);
-+    seen = level ? ho_irq_rise : ho_irq_fall;
++    wait_irq_level(level, 8);
++    seen = level ? irq_rise_time : irq_fall_time;
 +    check_value({"irq after ", what}, irq, level);
 +    if (irq === level)
-+      check_range({"time in ps from the access to the irq edge after ", what}, ho_ps(seen - first),
-+                  ho_ps(2.0 * apb_period), ho_ps(last - first + 3.0 * apb_period));
++      check_range({"time in ps from the access to the irq edge after ", what}, picoseconds(seen - first),
++                  picoseconds(2.0 * apb_period), picoseconds(last - first + 3.0 * apb_period));
 +  endtask
 +
 +  // MASKED BY IRQ_ENABLE
-+  task automatic ho_masked_trial();
++  task automatic handover_masked_trial();
 +    realtime start;
-+    ho_run_to_decision();
++    handover_run_to_decision();
 +    apb_write(REG_IRQ_ENABLE, IRQ_ALL);
 +    apb_wait(4);
 +    check_value("irq before the handover epoch", irq, 1'b0);
 +
-+    ho_irq_rise = -1.0;
-+    ho_drive_epoch();
-+    ho_wait_lock("the masked trial");
-+    ho_latency = int'((ho_lock_time - ho_epoch_time) / ho_core_period);
-+    $display("HANDOVER: trk_lock rose %0d edges after the edge that sampled the epoch strobe", ho_latency);
++    irq_rise_time = -1.0;
++    handover_epoch();
++    wait_lock_rise("the masked trial");
++    lock_latency = int'((lock_rise_time - epoch_time) / core_period_seen);
++    $display("HANDOVER: trk_lock rose %0d edges after the edge that sampled the epoch strobe", lock_latency);
 +    expect_register(REG_IRQ_STATUS, IRQ_HANDOVER, IRQ_ALL | IRQ_HANDOVER, "IRQ_STATUS after the handover epoch");
 +    apb_wait(4);
-+    check(irq === 1'b0 && ho_irq_rise < 0.0, "irq rose with HANDOVER set but not enabled");
++    check(irq === 1'b0 && irq_rise_time < 0.0, "irq rose with HANDOVER set but not enabled");
 +
 +    // enabled, then cleared
 +    start = $realtime;
 +    apb_write(REG_IRQ_ENABLE, IRQ_ALL | IRQ_HANDOVER);
-+    ho_irq_window(1'b1, start, apb_done_time, "HANDOVER is enabled");
++    check_irq_window(1'b1, start, apb_done_time, "HANDOVER is enabled");
 +    start = $realtime;
 +    apb_write(REG_IRQ_STATUS, IRQ_HANDOVER);
-+    ho_irq_window(1'b0, start, apb_done_time, "HANDOVER is cleared");
++    check_irq_window(1'b0, start, apb_done_time, "HANDOVER is cleared");
 +    expect_register(REG_IRQ_STATUS, 32'h0, IRQ_ALL | IRQ_HANDOVER, "IRQ_STATUS after HANDOVER is cleared");
 +  endtask
 +
@@ -347,11 +358,11 @@
 +  // the trk_lock edge comes gap_low to gap_high ns later. irq must rise two to three apb_clk
 +  // cycles after trk_lock. A gap under one core_clk period puts a bit set one edge late past
 +  // three cycles, and a gap over 25 ns less one period puts a bit set one edge early under two.
-+  task automatic ho_edge_trial(input real gap_low, input real gap_high);
++  task automatic handover_edge_trial(input real gap_low, input real gap_high);
 +    realtime lock_edge;
 +    realtime gap;
 +    bit placed;
-+    ho_run_to_decision();
++    handover_run_to_decision();
 +    apb_write(REG_IRQ_ENABLE, IRQ_HANDOVER);
 +    apb_wait(4);
 +    check_value("irq with HANDOVER enabled before the epoch", irq, 1'b0);
@@ -359,31 +370,32 @@
 +    placed = 1'b0;
 +    /* verilator unroll_disable */
 +    for (int k = 0; k < 48 && !placed; k++) begin
-+      lock_edge = ho_core_rise + (1 + ho_latency) * ho_core_period;
-+      gap = ho_next_apb_rise(lock_edge) - lock_edge;
++      lock_edge = last_core_rise + (1 + lock_latency) * core_period_seen;
++      gap = next_apb_rise(lock_edge) - lock_edge;
 +      if (gap >= gap_low && gap <= gap_high)
 +        placed = 1'b1;
 +      else
 +        driver_sync();
 +    end
-+    ho_irq_rise = -1.0;
-+    ho_drive_epoch();
-+    ho_wait_lock("an irq edge trial");
-+    gap = ho_next_apb_rise(ho_lock_time) - ho_lock_time;
++    irq_rise_time = -1.0;
++    handover_epoch();
++    wait_lock_rise("an irq edge trial");
++    gap = next_apb_rise(lock_rise_time) - lock_rise_time;
 +    check(placed && gap >= gap_low && gap <= gap_high,
 +          $sformatf("first apb_clk edge %0.3f ns after trk_lock, outside the %0.1f to %0.1f ns aimed at",
 +                    gap, gap_low, gap_high));
-+    ho_wait_irq(1'b1, 8);
++    wait_irq_level(1'b1, 8);
 +    $display("HANDOVER: apb_clk edge %0.3f ns after trk_lock, irq %0.3f ns after trk_lock", gap,
-+             ho_irq_rise - ho_lock_time);
-+    check(ho_irq_rise > ho_lock_time, "no irq after the handover epoch with HANDOVER enabled");
-+    if (ho_irq_rise > ho_lock_time)
++             irq_rise_time - lock_rise_time);
++    check(irq_rise_time > lock_rise_time, "no irq after the handover epoch with HANDOVER enabled");
++    if (irq_rise_time > lock_rise_time)
 +      check_range($sformatf("time in ps from trk_lock to irq, apb_clk edge %0.1f ns after trk_lock", gap),
-+                  ho_ps(ho_irq_rise - ho_lock_time), ho_ps(2.0 * apb_period), ho_ps(3.0 * apb_period));
++                  picoseconds(irq_rise_time - lock_rise_time), picoseconds(2.0 * apb_period),
++                  picoseconds(3.0 * apb_period));
 +  endtask
 +
 +  // START AND ABORT KEEP HANDOVER
-+  task automatic ho_start_abort_keep();
++  task automatic handover_start_abort_keep();
 +    realtime start;
 +    apb_write(REG_CTRL, CTRL_ABORT);
 +    expect_register(REG_IRQ_STATUS, IRQ_HANDOVER, IRQ_ALL | IRQ_HANDOVER, "IRQ_STATUS after an abort while idle");
@@ -396,26 +408,26 @@
 +    apb_write(REG_CTRL, CTRL_ABORT);
 +    wait_state(ST_IDLE, 50, "abort with HANDOVER set");
 +    expect_register(REG_IRQ_STATUS, IRQ_HANDOVER, IRQ_ALL | IRQ_HANDOVER, "IRQ_STATUS after an abort in WAIT");
-+    check(irq === 1'b1 && ho_irq_fall < ho_irq_rise, "irq fell with HANDOVER kept by START and ABORT");
++    check(irq === 1'b1 && irq_fall_time < irq_rise_time, "irq fell with HANDOVER kept by START and ABORT");
 +    start = $realtime;
 +    apb_write(REG_IRQ_STATUS, IRQ_HANDOVER);
-+    ho_irq_window(1'b0, start, apb_done_time, "HANDOVER is cleared after START and ABORT");
++    check_irq_window(1'b0, start, apb_done_time, "HANDOVER is cleared after START and ABORT");
 +  endtask
 +
 +  // TIMED ACCESS
 +  // An IRQ_STATUS read or a write of HANDOVER's bit starts on an apb_clk edge that lies 4.0 to
-+  // 5.1 ns after a rising edge of core_clk, and the epoch strobe is sampled on the edge offset
-+  // of core_clk after that apb_clk edge. Every access so placed crosses on the same edges, so
-+  // a read and a write with the same offset are taken on the same core_clk edge.
-+  task automatic ho_timed_access(input bit write, input int offset, output logic [31:0] value);
++  // 5.1 ns after a rising edge of core_clk, and the epoch strobe is sampled on rising edge
++  // offset of core_clk after that apb_clk edge. Every access so placed crosses on the same
++  // edges, so a read and a write with the same offset are taken on the same core_clk edge.
++  task automatic handover_timed_access(input bit write, input int offset, output logic [31:0] value);
 +    realtime phase;
-+    ho_run_to_decision();
++    handover_run_to_decision();
 +    apb_write(REG_IRQ_ENABLE, 32'h0);
 +    forever begin
 +      @(posedge apb_clk);
-+      phase = $realtime + apb_period - ho_core_rise;
-+      while (phase >= ho_core_period)
-+        phase -= ho_core_period;
++      phase = $realtime + apb_period - last_core_rise;
++      while (phase >= core_period_seen)
++        phase -= core_period_seen;
 +      if (phase >= 4.0 && phase < 5.1)
 +        break;
 +    end
@@ -434,12 +446,12 @@
 +    repeat (offset - 1)
 +      @(posedge core_clk);
 +    #(SKEW);
-+    ho_drive_epoch();
++    handover_epoch();
 +    wait (!apb_request);
 +    apb_owned = 1'b0;
-+    ho_wait_lock("a timed access trial");
-+    check_value("edges from the access to trk_lock", int'((ho_lock_time - ho_epoch_time) / ho_core_period),
-+                ho_latency);
++    wait_lock_rise("a timed access trial");
++    check_value("edges from the access to trk_lock", int'((lock_rise_time - epoch_time) / core_period_seen),
++                lock_latency);
 +    if (write) begin
 +      core_wait(4);
 +      apb_read(REG_IRQ_STATUS, value);
@@ -451,30 +463,30 @@
 +  endtask
 +
 +  // SEARCH RUN
-+  int ho_offset = 4;                  // edges from the access to the epoch, just before HANDOVER shows
++  localparam int TIMED_EPOCH_EDGE = 4;  // last epoch edge after the access whose event a read still shows
 +
 +  task automatic handover_search_checks();
 +    logic [31:0] value;
 +    bit seen [0:1];
 +    bit kept [0:1];
 +    $display("step: HANDOVER masked, enabled, at the trk_lock edge, kept by START and ABORT, cleared beside its event");
-+    ho_masked_trial();
-+    ho_edge_trial(2.5, 6.0);
-+    ho_edge_trial(19.0, 22.5);
-+    ho_start_abort_keep();
++    handover_masked_trial();
++    handover_edge_trial(2.5, 6.0);
++    handover_edge_trial(19.0, 22.5);
++    handover_start_abort_keep();
 +
 +    // A read shows HANDOVER at the first offset and not at the second. A clear with the same
 +    // timing then meets the event at the second offset, where the bit must stay set.
 +    /* verilator unroll_disable */
 +    for (int trial = 0; trial < 4; trial++) begin
-+      ho_timed_access(trial >= 2, ho_offset + trial % 2, value);
++      handover_timed_access(trial >= 2, TIMED_EPOCH_EDGE + trial % 2, value);
 +      if (trial < 2)
 +        seen[trial % 2] = value[5];
 +      else
 +        kept[trial % 2] = value[5];
 +    end
 +    $display("HANDOVER: read with the epoch on edge %0d and %0d: %b %b; clear on the same edges leaves %b %b",
-+             ho_offset, ho_offset + 1, seen[0], seen[1], kept[0], kept[1]);
++             TIMED_EPOCH_EDGE, TIMED_EPOCH_EDGE + 1, seen[0], seen[1], kept[0], kept[1]);
 +    check(seen[0] && !seen[1], "the timed reads do not straddle the edge that sets HANDOVER");
 +    check_value("HANDOVER after a clear on the edge after the event", kept[0], 1'b0);
 +    check_value("HANDOVER after a clear on the edge of the event", kept[1], 1'b1);
@@ -502,7 +514,6 @@
 +  // A core reset clears HANDOVER and its enable, and one between a confirmed decision and its
 +  // epoch leaves no handover to come.
 +  task automatic handover_reset_checks();
-+    logic [31:0] value;
 +    expect_register(REG_IRQ_STATUS, IRQ_HANDOVER, IRQ_HANDOVER, "HANDOVER before a core reset");
 +    apb_write(REG_IRQ_ENABLE, IRQ_HANDOVER);
 +    apb_wait(4);
@@ -520,7 +531,7 @@
 +
 +    $display("step: core reset between a confirmed decision and its epoch");
 +    apb_write(REG_TABLE, 32'h1);
-+    ho_run_to_decision();
++    handover_run_to_decision();
 +    monitor_clear = 1'b1;
 +    core_rst_n = 1'b0;
 +    #(RESET_NS);
@@ -530,14 +541,14 @@
 +    handover_expected = 1'b0;
 +    apb_write(REG_IRQ_ENABLE, IRQ_HANDOVER);
 +    apb_wait(4);
-+    ho_irq_rise = -1.0;
-+    ho_lock_time = -1.0;
++    irq_rise_time = -1.0;
++    lock_rise_time = -1.0;
 +    pace_restart();
 +    send_periods(image[H_HANDOVER], image[H_PERIODS] - 1);
 +    core_wait(8);
 +    apb_wait(4);
-+    check(ho_lock_time < 0.0 && trk_lock === 1'b0, "trk_lock rose after a core reset cut off the handover");
-+    check(ho_irq_rise < 0.0 && irq === 1'b0, "irq rose after a core reset cut off the handover");
++    check(lock_rise_time < 0.0 && trk_lock === 1'b0, "trk_lock rose after a core reset cut off the handover");
++    check(irq_rise_time < 0.0 && irq === 1'b0, "irq rose after a core reset cut off the handover");
 +    expect_register(REG_IRQ_STATUS, 32'h0, '1, "IRQ_STATUS after epochs with the handover cut off");
 +    apb_write(REG_IRQ_ENABLE, 32'h0);
 +  endtask
