@@ -1,6 +1,6 @@
 --- a/tb/README.rst
 +++ b/tb/README.rst
-@@ -64,6 +64,104 @@
+@@ -64,6 +64,106 @@
  
  ``tb/xcheck_tb.sv`` is the four-state check: it resets the design, lets it idle and then make three APB accesses, and fails if any control output is unknown from reset on. It needs a four-state simulator; make runs it (see ``tools/``).
  
@@ -11,9 +11,11 @@
 +
 +Every run now clears HANDOVER with the other bits before its START. After every confirmed run IRQ_STATUS must read DONE and HANDOVER, and HANDOVER alone once DONE is cleared. After every unconfirmed run, error and abort that began with the bit clear, HANDOVER must be clear. The 1.0 checks read IRQ_STATUS and IRQ_ENABLE through a mask of bits 4 to 0, so none of them is broken by the new bit. We widened the mask wherever the value of bit 5 is known.
 +
-+Most trials are runs of the ``fresh`` case taken up to the confirmed decision, after which the bench places the handover epoch itself. In this design ``trk_lock`` rises one edge after the edge that samples the epoch strobe. The first trial measures this, and the later trials place the epoch from it.
++The trials are runs of the ``fresh`` case taken up to the confirmed decision, after which the bench places the handover epoch itself. In this design ``trk_lock`` rises one edge after the edge that samples the epoch strobe. The first trial measures this, and the later trials place the epoch from it.
 +
 +The search run holds seven such trials and the reset_core run one. The closing lines of the runs give their simulated time, here from the bench built as section "Running" shows, on the patched RTL, without and with this patch: search 197.0 and 437.6 us, reset_core 230.6 and 282.9 us, apb 20.2 and 22.2 us. The other runs keep their length.
++
++On the ECO's configuration with this patch, ``signoff run signoff/crenel_lcr_eco.toml`` passed all twelve runs with ``--only design,bench``, reached 99.6% of lines and 99.5% of branches with ``--only coverage``, and caught 29 of 30 and 18 of 20 mutants with ``--only mutants -j 4``. Its three survivors are those listed under "Surviving mutants", and none of its mutants lies in the logic that the RTL patch adds, so the broken copies below stand in for that logic.
 +
 +=========================================  ===========  =================================================================================
 +check                                      run          how
