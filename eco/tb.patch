@@ -11,9 +11,9 @@
 +
 +Every run now clears HANDOVER with the other bits before its START. After every confirmed run IRQ_STATUS must read DONE and HANDOVER, and HANDOVER alone once DONE is cleared. After every unconfirmed run, error and abort that began with the bit clear, HANDOVER must be clear. The 1.0 checks read IRQ_STATUS and IRQ_ENABLE through a mask of bits 4 to 0, so none of them is broken by the new bit. We widened the mask wherever the value of bit 5 is known.
 +
-+The trials are runs of the ``fresh`` case taken up to the confirmed decision, after which the bench places the handover epoch itself. In this design ``trk_lock`` rises one edge after the edge that samples the epoch strobe. The first trial measures this, and the later trials place the epoch from it.
++The trials are runs of the ``fresh`` case, with samples at about the nominal rate, taken up to the confirmed decision, after which the bench places the handover epoch itself. In this design ``trk_lock`` rises one edge after the edge that samples the epoch strobe. The search case's own handover measures this, and the trials place the epoch from it.
 +
-+The search run holds seven such trials and the reset_core run one. The closing lines of the runs give their simulated time, here from the bench built as section "Running" shows, on the patched RTL, without and with this patch: search 197.0 and 437.6 us, reset_core 230.6 and 282.9 us, apb 20.2 and 22.2 us. The other runs keep their length.
++The search run holds six such trials and the reset_core run one. The closing lines of the runs give their simulated time, here from the bench built as section "Running" shows, on the patched RTL, without and with this patch: search 197.0 and 331.5 us, reset_core 230.6 and 261.9 us, apb 20.2 and 22.2 us. The other runs keep their length.
 +
 +On the ECO's configuration with this patch, ``signoff run signoff/crenel_lcr_eco.toml`` passed all twelve runs with ``--only design,bench``, reached 99.6% of lines and 99.5% of branches with ``--only coverage``, and caught 29 of 30 and 18 of 20 mutants with ``--only mutants -j 4``. Its three survivors are those listed under "Surviving mutants", and none of its mutants lies in the logic that the RTL patch adds, so the broken copies below stand in for that logic.
 +
@@ -23,8 +23,8 @@
 +set on the edge on which trk_lock rises    search       two irq trials and two timed reads, described below
 +not set by the confirmed decision itself   search,      IRQ_STATUS reads DONE alone between every trial's decision and its epoch
 +                                           reset_core
-+masked by IRQ_ENABLE                       search       with every bit enabled but HANDOVER, ``irq`` stays low after the epoch; enabling
-+                                                        bit 5 then raises it
++masked by IRQ_ENABLE                       every run    after each confirmed case, with HANDOVER set, DONE cleared and bit 5 of
++                                           but apb      IRQ_ENABLE clear, ``irq`` must be low; in search, enabling bit 5 then raises it
 +irq follows within the stated cycles       search       ``irq`` rises 50 to 75 ns after ``trk_lock``; after a write to IRQ_ENABLE or
 +                                                        IRQ_STATUS it rises or falls in the window of that write
 +clear in the same cycle as the event       search       two timed writes, described below
@@ -36,8 +36,8 @@
 +not set after a core reset that falls      reset_core   core reset with ``trk_phase_valid`` high, then the remaining epochs: no
 +between the decision and the epoch                      ``trk_lock``, no ``irq``, IRQ_STATUS reads 0
 +cleared by a core reset, with its enable   reset_core   bit set and enabled, then a core reset: both registers read 0 and ``irq`` falls
-+kept by START and ABORT                    search,      ABORT while idle, START, ABORT in WAIT, each with the bit set; a START then ABORT
-+                                           errors       after a confirmed run
++kept by START and ABORT                    search,      the search case's bit through the run's ABORT while idle, START and ABORT in
++                                           errors       WAIT, then again with the bit enabled; a START then ABORT after a confirmed run
 +set again by the next run's handover       search,      each confirmed run after the first clears the bit before its START and must set
 +                                           dwell,       it again
 +                                           errors,
@@ -70,9 +70,9 @@
 +==========================  =====================================================  ==================================================================
 +1.0 RTL                     no HANDOVER                                            every run: IRQ_STATUS after each confirmed case; apb: IRQ_ENABLE
 +                                                                                   after writing every bit
-+late                        the event registered once, so the bit is set one       search: ``irq`` 79.8 ns after ``trk_lock``, the timed reads do not
++late                        the event registered once, so the bit is set one       search: ``irq`` 79.4 ns after ``trk_lock``, the timed reads do not
 +                            edge after ``trk_lock``                                straddle the event, the clear one cycle after the event keeps it
-+early                       the event taken from the tracking pins, one edge       search: ``irq`` 46.9 ns after ``trk_lock``, the timed reads do not
++early                       the event taken from the tracking pins, one edge       search: ``irq`` 47.0 ns after ``trk_lock``, the timed reads do not
 +                            before ``trk_lock``                                    straddle the event, the clear on the event's edge loses it
 +clear wins                  a clear of bit 5 wins over its event                   search: the clear on the event's edge loses it
 +enable ignored              bit 5 reaches ``irq`` whatever IRQ_ENABLE holds        every run: ``irq`` after DONE is cleared; search: ``irq`` rose
@@ -83,14 +83,14 @@
 +set by every DONE           DONE events also set it                                decision and same_tile: IRQ_STATUS after an unconfirmed case;
 +                                                                                   search and reset_core: IRQ_STATUS between a confirmed decision and
 +                                                                                   its epoch; errors: HANDOVER after an abort at the decision
-+START clears                a START clears bit 5                                   search: IRQ_STATUS after a start and after an abort in WAIT, ``irq``
-+                                                                                   fell; errors: IRQ_STATUS after an abort right after the start
-+ABORT clears                an ABORT clears bit 5                                  search: IRQ_STATUS after an abort while idle, then as above;
-+                                                                                   errors: as above
++START clears                a START clears bit 5                                   search: IRQ_STATUS after the run's own START and ABORTs and after
++                                                                                   each later one, ``irq`` fell; errors: IRQ_STATUS after an abort
++                                                                                   right after the start
++ABORT clears                an ABORT clears bit 5                                  search and errors: as for START
 +set by ABORT                an ABORT also sets it                                  errors and stale_table: IRQ_STATUS after an abort
 +set once only               only the first handover after a core reset sets it     bist, decision, dwell, errors and stale_table: IRQ_STATUS after the
-+                                                                                   second confirmed run; search: every trial after the first
-+slow irq                    one more ``apb_clk`` register before ``irq``, for      search: ``irq`` 79.8 and 96.9 ns after ``trk_lock`` in the two irq
++                                                                                   second confirmed run; search: no ``irq`` in the irq trials
++slow irq                    one more ``apb_clk`` register before ``irq``, for      search: ``irq`` 79.4 and 94.9 ns after ``trk_lock`` in the two irq
 +                            every bit                                              trials
 +reset keeps                 bit 5 left out of the core reset                       reset_core: IRQ_STATUS after a core reset with HANDOVER set
 +handover outlives a reset   a pending flag without reset in place of               reset_core: ``irq`` and IRQ_STATUS after epochs with the handover
@@ -240,7 +240,7 @@
      /* verilator unroll_disable */
 --- a/tb/tb_handover.svh
 +++ b/tb/tb_handover.svh
-@@ -0,0 +1,313 @@
+@@ -0,0 +1,320 @@
 +  // HANDOVER PORT MONITOR
 +  // Times of the last edges seen at the ports, for the HANDOVER interrupt of release 1.1.
 +  realtime last_core_rise = 0.0;
@@ -250,21 +250,26 @@
 +  realtime irq_rise_time = -1.0;
 +  realtime irq_fall_time = -1.0;
 +  realtime epoch_time = 0.0;          // rising edge of core_clk that sampled the epoch strobe
-+  int lock_latency = -1;              // edges from the epoch strobe to trk_lock
++  int lock_latency = -1;              // edges from the epoch strobe to the last rise of trk_lock
++  int placed_latency = -1;            // the same for the search case, which places the later epochs
 +  logic lock_was_high = 1'b0;
 +
 +  always @(posedge core_clk) begin
 +    if (last_core_rise > 0.0)
 +      core_period_seen = $realtime - last_core_rise;
 +    last_core_rise = $realtime;
++    if (trk_sample_valid === 1'b1 && trk_chip_strobe === 1'b1 && trk_epoch_strobe === 1'b1)
++      epoch_time = $realtime;
 +  end
 +
 +  always @(posedge apb_clk)
 +    last_apb_rise = $realtime;
 +
 +  always @(negedge core_clk) begin
-+    if (trk_lock === 1'b1 && !lock_was_high)
++    if (trk_lock === 1'b1 && !lock_was_high) begin
 +      lock_rise_time = last_core_rise;
++      lock_latency = int'((lock_rise_time - epoch_time) / core_period_seen);
++    end
 +    lock_was_high = trk_lock === 1'b1;
 +  end
 +
@@ -288,10 +293,24 @@
 +
 +  // HANDOVER STEPS
 +  // A fresh run up to its confirmed decision, with trk_phase_valid high and the resolver idle.
++  // Samples come at about the nominal rate, and the last period stops at its epoch, which is
++  // all that the decision needs.
 +  task automatic handover_run_to_decision();
++    int gap_min;
++    int gap_max;
++    gap_min = pace_gap_min;
++    gap_max = pace_gap_max;
++    pace_gap_min = 19;
++    pace_gap_max = 20;
 +    load_case("fresh");
 +    prepare_run();
-+    stream_to_decision();
++    send_pre();
++    handover_expected = run_confirmed;
++    handover_phase = 8'(image[H_PHASE]);
++    send_periods(image[H_RUN_START], image[H_HANDOVER] - 2);
++    send_part(image[H_HANDOVER] - 1, 0, 1);
++    pace_gap_min = gap_min;
++    pace_gap_max = gap_max;
 +    wait_handover(20000);
 +    wait_state(ST_IDLE, 100, "end of a handover trial's run");
 +    expect_register(REG_IRQ_STATUS, IRQ_DONE, IRQ_ALL | IRQ_HANDOVER,
@@ -303,7 +322,6 @@
 +  task automatic handover_epoch();
 +    lock_rise_time = -1.0;
 +    drive_sample(sample_value(period_offset[image[H_HANDOVER]]), 1'b1, 1'b1);
-+    epoch_time = last_core_rise;
 +  endtask
 +
 +  task automatic wait_lock_rise(input string what);
@@ -329,30 +347,19 @@
 +  endtask
 +
 +  // MASKED BY IRQ_ENABLE
-+  task automatic handover_masked_trial();
++  // On the search case's handover, kept so far through the search run's START and ABORTs.
++  task automatic handover_masked();
 +    realtime start;
-+    handover_run_to_decision();
-+    apb_write(REG_IRQ_ENABLE, IRQ_ALL);
-+    apb_wait(4);
-+    check_value("irq before the handover epoch", irq, 1'b0);
-+
-+    irq_rise_time = -1.0;
-+    handover_epoch();
-+    wait_lock_rise("the masked trial");
-+    lock_latency = int'((lock_rise_time - epoch_time) / core_period_seen);
-+    $display("HANDOVER: trk_lock rose %0d edges after the edge that sampled the epoch strobe", lock_latency);
-+    expect_register(REG_IRQ_STATUS, IRQ_HANDOVER, IRQ_ALL | IRQ_HANDOVER, "IRQ_STATUS after the handover epoch");
-+    apb_wait(4);
-+    check(irq === 1'b0 && irq_rise_time < 0.0, "irq rose with HANDOVER set but not enabled");
-+
-+    // enabled, then cleared
++    placed_latency = lock_latency;
++    $display("HANDOVER: trk_lock rose %0d edges after the edge that sampled the epoch strobe", placed_latency);
++    check_range("edges from the epoch strobe to trk_lock", placed_latency, 1, 4);
++    expect_register(REG_IRQ_STATUS, IRQ_HANDOVER, IRQ_ALL | IRQ_HANDOVER,
++                    "IRQ_STATUS after the search case and the search run's START and ABORTs");
++    expect_register(REG_IRQ_ENABLE, IRQ_ALL, IRQ_ALL | IRQ_HANDOVER, "IRQ_ENABLE of the search case");
++    check(irq === 1'b0 && irq_rise_time < lock_rise_time, "irq rose with HANDOVER set but not enabled");
 +    start = $realtime;
 +    apb_write(REG_IRQ_ENABLE, IRQ_ALL | IRQ_HANDOVER);
 +    check_irq_window(1'b1, start, apb_done_time, "HANDOVER is enabled");
-+    start = $realtime;
-+    apb_write(REG_IRQ_STATUS, IRQ_HANDOVER);
-+    check_irq_window(1'b0, start, apb_done_time, "HANDOVER is cleared");
-+    expect_register(REG_IRQ_STATUS, 32'h0, IRQ_ALL | IRQ_HANDOVER, "IRQ_STATUS after HANDOVER is cleared");
 +  endtask
 +
 +  // EDGE OF HANDOVER THROUGH IRQ
@@ -372,7 +379,7 @@
 +    placed = 1'b0;
 +    /* verilator unroll_disable */
 +    for (int k = 0; k < 48 && !placed; k++) begin
-+      lock_edge = last_core_rise + (1 + lock_latency) * core_period_seen;
++      lock_edge = last_core_rise + (1 + placed_latency) * core_period_seen;
 +      gap = next_apb_rise(lock_edge) - lock_edge;
 +      if (gap >= gap_low && gap <= gap_high)
 +        placed = 1'b1;
@@ -452,8 +459,7 @@
 +    wait (!apb_request);
 +    apb_owned = 1'b0;
 +    wait_lock_rise("a timed access trial");
-+    check_value("edges from the access to trk_lock", int'((lock_rise_time - epoch_time) / core_period_seen),
-+                lock_latency);
++    check_value("edges from the epoch strobe to trk_lock", lock_latency, placed_latency);
 +    if (write) begin
 +      core_wait(4);
 +      apb_read(REG_IRQ_STATUS, value);
@@ -471,11 +477,11 @@
 +    logic [31:0] value;
 +    bit seen [0:1];
 +    bit kept [0:1];
-+    $display("step: HANDOVER masked, enabled, at the trk_lock edge, kept by START and ABORT, cleared beside its event");
-+    handover_masked_trial();
++    $display("step: HANDOVER masked, enabled, kept by START and ABORT, at the trk_lock edge, cleared beside its event");
++    handover_masked();
++    handover_start_abort_keep();
 +    handover_edge_trial(2.5, 6.0);
 +    handover_edge_trial(19.0, 22.5);
-+    handover_start_abort_keep();
 +
 +    // A read shows HANDOVER at the first offset and not at the second. A clear with the same
 +    // timing then meets the event at the second offset, where the bit must stay set.
@@ -546,7 +552,8 @@
 +    irq_rise_time = -1.0;
 +    lock_rise_time = -1.0;
 +    pace_restart();
-+    send_periods(image[H_HANDOVER], image[H_PERIODS] - 1);
++    send_periods(image[H_HANDOVER], image[H_HANDOVER]);
++    send_part(image[H_HANDOVER] + 1, 0, 1);
 +    core_wait(8);
 +    apb_wait(4);
 +    check(lock_rise_time < 0.0 && trk_lock === 1'b0, "trk_lock rose after a core reset cut off the handover");
