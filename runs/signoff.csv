@@ -14,6 +14,21 @@ crenel_lcr,setup_slack_ns,0.113181
 crenel_lcr,synth_cells,15298
 crenel_lcr,timed_endpoints,19014
 crenel_lcr,wire_length_um,2.69832e+06
+crenel_lcr_eco,bench_kchips_per_s,3080
+crenel_lcr_eco,bench_queue_peak,28
+crenel_lcr_eco,cell_area_um2,387558
+crenel_lcr_eco,core_area_um2,5.47572e+06
+crenel_lcr_eco,die_area_um2,5.55784e+06
+crenel_lcr_eco,excepted_endpoints,6966
+crenel_lcr_eco,exceptions,16
+crenel_lcr_eco,hold_slack_ns,0.096205
+crenel_lcr_eco,max_delays_ns,32.695
+crenel_lcr_eco,period_ns,8.695
+crenel_lcr_eco,power_mw,45.9872
+crenel_lcr_eco,setup_slack_ns,0.068094
+crenel_lcr_eco,synth_cells,15301
+crenel_lcr_eco,timed_endpoints,19026
+crenel_lcr_eco,wire_length_um,2.74369e+06
 lcr_tile,bench_kchips_per_s,3080
 lcr_tile,bench_queue_peak,28
 lcr_tile,cell_area_um2,262224
