@@ -11,7 +11,7 @@ constrain and test the block.
 Every figure names the run it comes from. The RTL is frozen at commit feb9f49. The layouts and
 views are those of run signoff-03, a ``make signoff`` from a clean checkout of commit a5aed11,
 which judged both levels with the sign-off command. Release 1.0 is that build (see "Crenel-LCR
-release 1.0").
+release notes").
 
 What we hand over
 -----------------
@@ -19,6 +19,16 @@ What we hand over
 ``make views`` writes every view of both levels under ``build/``, and ``make top-views`` and
 ``make tile-views`` write one level's. The tile comes with the top because the top's netlist, SPEF
 and GDS use it as a block.
+
+Release 1.1 hands over the top after the HANDOVER ECO with the tile of release 1.0. Its top views
+are the same files as in the table below, in ``build/crenel_lcr_eco/`` (``final.gds`` and
+``views/crenel_lcr*``, written by ``make eco-views``), under the same cell and file names. The tile's
+views in ``build/lcr_tile/`` serve both releases unchanged. The views in ``build/crenel_lcr/`` are
+those of release 1.0. The ECO changes no port, pin, outline, supply or clock entry, so every
+section below holds for both releases. Its figures are those of release 1.0 (run signoff-03). The
+ECO's own, from run signoff-04, are in "Crenel-LCR release notes", section "Release 1.1". In release
+1.1 the two new flops sit in ``core_clk`` chain 25, which then holds 389 flops, and the STIL file of
+``build/crenel_lcr_eco/views/`` describes that chain.
 
 .. list-table::
    :header-rows: 1

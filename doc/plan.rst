@@ -444,20 +444,21 @@ Besides the testbench runs, these checks cover the rest:
 Results
 ~~~~~~~
 
-The figures below come from run signoff-03 (``make signoff`` from a clean checkout of commit a5aed11, RTL of feb9f49), whose record in the run table gives the rest.
+The figures below come from run signoff-04 (``make signoff`` from a clean checkout of commit 839cd0d, RTL of feb9f49 and the ECO's patch), whose record in the run table gives the rest. The 1.0 top is the release 1.0 build, and the ECO top is release 1.1.
 
 ==========================================  =========================================================
 check                                       result
 ==========================================  =========================================================
 model tests (``python3 -m pytest model``)   24 passed
-testbench, RTL and both netlists            12 of 12 runs pass, from three random starts and all ones
+testbench, RTL and both netlists            12 of 12 runs pass, from three random starts and all ones, at the tile, the 1.0 top and the ECO top
 ``+test=workload``                          ``kchips_per_s`` 3,080, ``queue_peak`` 28
-coverage, top                               99.6% of lines, 99.3% of branches
-mutants, tile / top                         27 of 30 / 29 of 30 (the bar is 26)
-sign-off, tile / top                        PASS / PASS
-flat timing, func                           setup +0.148 ns at slow, hold +0.088 ns at fast
-scan, four-state, outline, TopMetal2, IR    all pass
-views                                       pass at both levels                                     
+coverage, top                               99.6% of lines, 99.5% of branches, 1.0 and ECO
+mutants, tile / top                         28 of 30 / 29 of 30 (the bar is 26), the top's the same with the ECO
+sign-off, tile / 1.0 top / ECO top          PASS / PASS / PASS
+flat timing, func, 1.0 top                  setup +0.148 ns at slow, hold +0.088 ns at fast
+flat timing, func, ECO top                  setup +0.115 ns at slow, hold +0.096 ns at fast
+scan, four-state, outline, TopMetal2, IR    all pass, both tops
+views                                       pass at the three levels
 ==========================================  =========================================================
 
 ECO 1: HANDOVER interrupt
@@ -465,7 +466,7 @@ ECO 1: HANDOVER interrupt
 
 Release 1.1 adds IRQ_STATUS and IRQ_ENABLE bit 5, HANDOVER, which is set on the edge on which ``trk_lock`` rises ("Crenel-LCR interface", section "Register map"). It is made as an ECO on the routed 1.0 top, so that the tiles and everything else that was signed off stay as they are:
 
-* The RTL change is ``eco/rtl.patch`` and the bench's new checks are ``eco/tb.patch``. ``make eco-src`` applies both to a copy under ``build/``, and the 1.0 RTL, bench and flow are untouched.
+* The RTL change is ``eco/rtl.patch`` and the bench's new checks are ``eco/tb.patch``. ``make eco-src`` applies both to a copy under ``build/``, and the 1.0 RTL, bench and flow are untouched. The reference model covers the data path, the decision and the handover phase but not the registers, so it needs no change.
 * The patched copy is synthesized with the top's script and settings. ``flow/crenel_lcr_eco/cones.py`` compares the new netlist with the 1.0 one, register by register and output by output: cones of the same shape are equal, random words evenly and unevenly weighted find most differences, and an SMT solver proves the remaining reshaped cones equal or finds the difference. The changed registers are ``u_regs.irq_level`` and ``u_regs.rdata[5]``, and the new ones ``u_regs.irq_status[5]`` and ``u_regs.irq_enable[5]``.
 * The first stage puts those cones into the routed 1.0 database under new names, moves the two changed registers onto them and sweeps the gates of the old cones that then drive nothing. A start register that a new cone reads gets a buffer of its own beside it for the new loads, so that the wires to the new cells do not slow its 1.0 paths or, for ``trk_lock``, the port. Only the new cells are placed, with every start cell locked. The new flops hang on the nearest existing ``core_clk`` leaf with room under the fanout limit of 8 and join the chain of the nearest chain flop, here chain 25, which grows from 387 to 389 flops.
 * The routing stages rebuild only the nets whose pins changed and repair antennas. Timing repair runs only where the extracted timing misses, judged with sign-off's 12% capacitance spread, and holds every start cell and net, so it can only size and buffer the new logic. The final stage fills and checks as the 1.0 top's does.
@@ -482,9 +483,9 @@ figure                 target        reason
 ``nets_rerouted``      at most 600   under 2.5% of the top's 24,000 nets
 =====================  ============  ======================================================
 
-The targets were set after the first trial layouts of the ECO, which added 241 to 257 cells and rerouted 524 to 545 nets. The figures of the signed-off ECO are in "Crenel-LCR release notes", section "Release 1.1".
+The targets were set after the first trial layouts of the ECO, which added 241 to 257 cells and rerouted 524 to 545 nets. The signed-off ECO (run signoff-04) added 257 cells, removed 27, moved none and rerouted 545 nets; its other figures are in "Crenel-LCR release notes", section "Release 1.1".
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit feb9f49. Both levels were laid out and signed off from it, and later RTL changes need a reason from a report, a review or a failing test. The tile's RTL has not changed since commit 34c5af6.
+The RTL is frozen at commit feb9f49. Both levels were laid out and signed off from it, and later RTL changes need a reason from a report, a review or a failing test, and are made as ECOs on the routed top, as the HANDOVER interrupt of release 1.1 was. The tile's RTL has not changed since commit 34c5af6.

@@ -1,14 +1,104 @@
-Crenel-LCR release 1.0
-======================
+Crenel-LCR release notes
+========================
 
-Crenel-LCR, the long-code handover resolver, is hardened on IHP SG13G2 for a 115 MHz
-``core_clk`` as one hard block, ``crenel_lcr``, with four correlator tiles ``lcr_tile`` inside.
+Crenel-LCR, the long-code handover resolver, is hardened on IHP SG13G2 for a 115 MHz ``core_clk`` as
+one hard block, ``crenel_lcr``, with four correlator tiles ``lcr_tile`` inside. Release 1.1 is what
+we hand over now. Release 1.0 stays described below and can still be built from this repository.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the HANDOVER interrupt (IRQ_STATUS and IRQ_ENABLE bit 5, "Crenel-LCR interface",
+section "Register map") and changes nothing else at the ports or in the address map. It is tagged
+``release-1.1``. Its sources, flow and ECO are those of commit 839cd0d, and the commits after it
+add only the recorded figures, documents, pictures and run records. It is the routed top of
+release 1.0 with an ECO and the tiles of release 1.0:
+
+* The RTL and bench changes are ``eco/rtl.patch`` and ``eco/tb.patch``, applied by make to a copy
+  under ``build/``. The RTL, bench and flow of 1.0 are unchanged, and ``make`` still rebuilds the
+  1.0 databases with the figures of ``runs/signoff.csv``.
+* The ECO is four scripted stages on the routed 1.0 top (``flow/crenel_lcr_eco.mk``, "Crenel-LCR
+  plan", section "ECO 1: HANDOVER interrupt"). The tiles' databases, abstracts and Liberty are
+  those of 1.0.
+* Its sign-off configuration is ``signoff/crenel_lcr_eco.toml``, with the top's limits, a
+  ``[frozen]`` table against the routed 1.0 top, and the ECO's own targets as goals.
+
+Views
+~~~~~
+
+``make eco-views`` writes the ECO top's views under ``build/crenel_lcr_eco/``, the same files and
+names as release 1.0's top ("Crenel-LCR integration notes", section "What we hand over"). The tile's
+views are those of release 1.0.
+
+Figures
+~~~~~~~
+
+All from run signoff-04, a ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit
+839cd0d, which also rebuilt release 1.0 with its recorded figures.
+
+=====================================  ===========================  ===========================
+figure                                 ``crenel_lcr``, 1.1 (ECO)    ``crenel_lcr``, 1.0
+=====================================  ===========================  ===========================
+sign-off verdict                       SIGNOFF PASS                 SIGNOFF PASS
+release verdict                        SIGNOFF PASS                 SIGNOFF PASS (signoff-03)
+setup slack, 115 MHz, slow corner      +0.068 ns                    +0.113 ns
+hold slack, fast corner                +0.096 ns                    +0.088 ns
+flat timing with the tiles, func       +0.115 / +0.096 ns           +0.148 / +0.088 ns
+static drop, worst rail                0.060%                       0.060%
+power on the workload, typical         45.99 mW                     45.96 mW
+cells placed (tiles apart)             23,985                       23,755
+cells added, removed, moved            257, 27, 0                   ``-``
+nets rerouted                          545                          ``-``
+mutants caught                         29 of 30, 18 of 20 control   29 of 30, 18 of 20 control
+=====================================  ===========================  ===========================
+
+The tile is release 1.0's: +0.413 ns setup, +0.110 ns hold, 0.021% drop, 6.18 mW. Its bench gained
+two checks, which now catch 28 of 30 and 17 of 20 of its mutants.
+
+How the release was checked
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit 839cd0d with an empty build
+  folder built the tile and the 1.0 top from the RTL and the ECO on the routed 1.0 top, ran the
+  sign-off command on all three and the own checks of both tops, all of which passed; it ended
+  with exit status 0 in 85 minutes (record signoff-04). That clone has no locked limits beside it,
+  so its runs report the lock check as not applicable.
+* ``signoff run signoff/crenel_lcr_eco.toml --release`` then ran on that same build from a checkout
+  of commit d948492 (839cd0d with the recorded figures) that has the locked limits beside it, with
+  an output folder of its own, in 22 minutes. It passed, lock, frozen, goals and record included::
+
+      SIGNOFF PASS crenel_lcr_eco: 32 passed; not applicable: rebuilt, faults
+
+  The tile's and the 1.0 top's release runs are those of release 1.0; signoff-04 reproduced their
+  recorded figures.
+* CI (``.ci/run``) passed in a fresh clone of commit d948492 (the sources of 839cd0d with the
+  recorded figures) with an empty home folder and the locked limits beside it: 16 steps passed and
+  none failed, in 8 min 34 s, the ECO configuration's lock, design and bench groups among them.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+Those of release 1.0 below still hold, and the surviving mutants are now listed with reasons in
+``tb/README.rst``. The ECO adds these:
+
+* The HANDOVER check of a clear in the same cycle as the event rests on a read and a write started
+  at the same phase being taken on the same core edge, which the RTL meets and the interface does
+  not state. An error in the same cycle as a confirmed decision and HANDOVER across an APB reset
+  alone are not tested.
+* The ECO's setup slack at the slow corner is 45 ps below release 1.0's, on a 1.0 reset path whose
+  launch clock leaf took one of the new flops (record crenel_lcr_eco-01).
+* The ECO's bench needs 38.8 to 39.8 s of sign-off's 40 s for all runs on a loaded machine.
+
+
+Release 1.0
+-----------
+
 Release 1.0 is tagged ``release-1.0`` in this repository. Its RTL is that of commit feb9f49, and
-its sources and flow are those of commit a5aed11, which was built and signed off. The commits after
-it change only documents, pictures and run records.
+its sources and flow are those of commit a5aed11, which was built and signed off. The commits
+between it and the tag change only documents, pictures and run records.
 
 Contents
---------
+~~~~~~~~
 
 * RTL (``rtl/``), testbench (``tb/``), reference model (``model/``) and the specification
   documents (``doc/plan.rst``, ``doc/interface.rst``).
@@ -23,7 +113,7 @@ without supply pins, SPEF for each corner, the SDC of each mode and the scan cha
 "Crenel-LCR integration notes", section "What we hand over", lists the files.
 
 Figures
--------
+~~~~~~~
 
 All from run signoff-03, a ``make signoff`` from a clean checkout of commit a5aed11. Its recorded
 figures equal those of the earlier candidate run signoff-02.
@@ -46,7 +136,7 @@ mutants caught                         27 of 30, 16 of 20 control   29 of 30, 18
 The whole design holds 71,653 cells by the sign-off's count over both levels.
 
 How the release was checked
----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone with an empty build folder built both
   levels from the RTL to filled GDS and views, ran the sign-off command on the tile and then on the
@@ -66,7 +156,7 @@ How the release was checked
   it: 14 steps passed and none failed, in 6 min 32 s, at commit a5aed11.
 
 Known limitations
------------------
+~~~~~~~~~~~~~~~~~
 
 * The top's Activ density is 35.6% against the kit's 35% minimum, so the chip must meet the
   whole-die Activ minimum with its own fill.

@@ -25,3 +25,5 @@ crenel_lcr-07,crenel_lcr,sign-off timing,0.171,,0.073,,,,23186,7ab4637,tracking 
 lcr_tile-05,lcr_tile,sign-off timing,0.413,,0.110,,,262224,17886,7198f06,placement density 0.53 in place of 0.60; register-file loop +0.18 ns in the flow and +0.12 ns at sign-off
 signoff-02,both,sign-off,0.113,,0.088,,0,385486,23755,6518a1f,make signoff from a clean checkout; tile SIGNOFF PASS and top SIGNOFF PASS; check-views fails on the tile abstract over its TopMetal2 fill
 signoff-03,both,sign-off,0.113,,0.088,,0,385486,23755,a5aed11,make signoff from a clean checkout ends with exit 0; tile and top SIGNOFF PASS; every own check passes; closed tile abstract with an open copy for the top layout; shift tracking budget from the mean
+crenel_lcr_eco-01,crenel_lcr_eco,sign-off timing,0.068,,0.096,,,387558,23985,a08439a,HANDOVER ECO on the routed 1.0 top; own tap buffers beside the start registers and held repair; first layout missed by 3.6 ns and took 340 buffers on 1.0 nets
+signoff-04,all three,sign-off,0.068,,0.096,,0,387558,23985,839cd0d,make signoff from a clean checkout ends with exit 0; tile and 1.0 top unchanged and SIGNOFF PASS; ECO top SIGNOFF PASS with its frozen table and goals; every own check passes
