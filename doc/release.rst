@@ -87,7 +87,8 @@ Those of release 1.0 below still hold, and the surviving mutants are now listed 
   alone are not tested.
 * The ECO's setup slack at the slow corner is 45 ps below release 1.0's, on a 1.0 reset path whose
   launch clock leaf took one of the new flops (record crenel_lcr_eco-01).
-* The ECO's bench needs 38.8 to 39.8 s of sign-off's 40 s for all runs on a loaded machine.
+* The ECO's bench runs took 28.4 s of simulation in signoff-04 (1.0's 25.6 s), against the 40 s
+  that sign-off asks all runs to stay under.
 
 
 Release 1.0

@@ -36,7 +36,7 @@ Open or unchecked:
 - The exact cycles that the interface gives for the reset release, the first dump after a core reset and the end of CLEAR after an overflow were measured on the frozen RTL and then written down; the dump and CLEAR figures each cover one fixed case.
 - Surviving mutants: the top's three (energy store busy term, `bcast.v:84`, `search.v:170`) and five of the tile's (mutants 2, 22, 92, 105 and 106) survive within the bars; better tests now catch tile mutants 12 and 97. `tb/README.rst` argues for each that no port of the top can show it; no proof was run, and tile mutants 92 and 105 change the tile's own outputs, which only a bench of the tile alone could see. Tile mutant 97 is caught only by a 3 ns reset pulse in test mode, far below the 200 ns that the interface asks of a functional reset.
 - The HANDOVER checks (`eco/tb.patch`): the clear-in-the-same-cycle check rests on a read and a write started at the same phase being taken on the same core edge, which the RTL meets but the interface does not state; an error in the same cycle as a confirmed decision, HANDOVER across an APB reset alone, and the enable bit across a core reset are not checked by a failing copy.
-- The ECO's bench takes 38.8 to 39.8 s of the 40 s that sign-off allows for all runs on a loaded machine.
+- Sign-off asks all bench runs to stay under 40 s together. In signoff-04 its simulation time read 28.4 s for the ECO's bench and 25.6 s for the 1.0 bench, and the whole bench check, build included, took 48 s and 54 s on the loaded machine. Each new check adds to the runs that gate simulation and the mutants repeat.
 - The top's static drop counts each tile's power as one figure, no dynamic drop was analysed, and at-speed capture has no constraints. The strict antenna deck was run by hand on the 1.0 top only.
 - The tracking outputs' 2 ns minimum outside delay in shift mode is the functional bound moved to the slow corner's mean clock arrival; at the fast corner it is about 1.1 ns looser than the functional bound.
 
