@@ -128,5 +128,5 @@ and the rerouted nets. The testbench with the HANDOVER checks, gate simulation, 
 lines, 99.5% of branches) and the mutants (29 of 30, 18 of 20, the same three survivors as 1.0) all
 pass on the patched RTL.
 
-Not run on the ECO: the strict antenna deck that run signoff-03 ran by hand on the 1.0 GDS, and a
-dynamic drop analysis.
+Not run on the ECO: a dynamic drop analysis. The strict antenna deck, run by hand on the ECO's GDS
+of signoff-04, found no marker (record signoff-04).

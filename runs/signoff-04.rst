@@ -108,5 +108,12 @@ It took 21 min 56 s. CI (``.ci/run``) in a fresh clone of d948492 with an empty 
 locked limits beside it passed 16 steps and failed none, in 8 min 34 s, the ECO's patched sources
 and its lock, design and bench groups among them.
 
-Not run: the strict antenna deck on the ECO's GDS, and release runs of the tile and the 1.0 top,
-whose release runs are those of signoff-03 on the same layouts.
+Not run: release runs of the tile and the 1.0 top, whose release runs are those of signoff-03 on
+the same layouts.
+
+Strict antenna deck
+-------------------
+
+The kit's antenna deck with diodes not counted as protection (the scratch copy that "signoff help
+closing" gives), run by hand with KLayout on this run's filled ECO top GDS, tiles included, took
+16 min 32 s and wrote a report with every rule category and no marker.

@@ -37,7 +37,7 @@ Open or unchecked:
 - Surviving mutants: the top's three (energy store busy term, `bcast.v:84`, `search.v:170`) and five of the tile's (mutants 2, 22, 92, 105 and 106) survive within the bars; better tests now catch tile mutants 12 and 97. `tb/README.rst` argues for each that no port of the top can show it; no proof was run, and tile mutants 92 and 105 change the tile's own outputs, which only a bench of the tile alone could see. Tile mutant 97 is caught only by a 3 ns reset pulse in test mode, far below the 200 ns that the interface asks of a functional reset.
 - The HANDOVER checks (`eco/tb.patch`): the clear-in-the-same-cycle check rests on a read and a write started at the same phase being taken on the same core edge, which the RTL meets but the interface does not state; an error in the same cycle as a confirmed decision, HANDOVER across an APB reset alone, and the enable bit across a core reset are not checked by a failing copy.
 - Sign-off asks all bench runs to stay under 40 s together. In signoff-04 its simulation time read 28.4 s for the ECO's bench and 25.6 s for the 1.0 bench, and the whole bench check, build included, took 48 s and 54 s on the loaded machine. Each new check adds to the runs that gate simulation and the mutants repeat.
-- The top's static drop counts each tile's power as one figure, no dynamic drop was analysed, and at-speed capture has no constraints. The strict antenna deck was run by hand on the 1.0 top only.
+- The top's static drop counts each tile's power as one figure, no dynamic drop was analysed, and at-speed capture has no constraints. The strict antenna deck (diodes not counted) runs by hand, outside make: no marker on the 1.0 top (record signoff-03) nor on the ECO top (record signoff-04).
 - The tracking outputs' 2 ns minimum outside delay in shift mode is the functional bound moved to the slow corner's mean clock arrival; at the fast corner it is about 1.1 ns looser than the functional bound.
 
 ## Targets and results
@@ -66,6 +66,7 @@ Figures come from run signoff-04 (`make signoff SIGNOFF_FLAGS=--record` in a cle
 | power on the workload run | | 6.18 mW | 45.96 mW | 45.99 mW | sign-off |
 | size | tile about 16,000 cells, top about 9,000 (plan corrected to 15,400) | 14,985 synthesized | 15,298 synthesized | 15,301 synthesized | sign-off size check |
 | DRC and LVS | kit deck, no waiver | pass | pass | pass | sign-off |
+| strict antenna deck (diodes not counted) | no marker | | no marker, tiles included (signoff-03) | no marker, tiles included | KLayout by hand on the top GDS (records signoff-03, signoff-04) |
 | coverage | 90% of lines and branches | 100% / 100% | 99.6% / 99.5% | 99.6% / 99.5% | sign-off |
 | mutants | 85% of 30, 70% of 20 in control | 93.3% / 85% | 96.7% / 90% | 96.7% / 90% | sign-off |
 | hand-off views | LEF, Liberty, netlists, SPEF, SDC, scan description at each level | view check passes | view check passes | view check passes | `make views`, `make check-views`, `make eco-check-views` |
