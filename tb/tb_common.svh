@@ -35,6 +35,7 @@
   localparam logic [31:0] IRQ_PROTOCOL = 32'h08;
   localparam logic [31:0] IRQ_REFUSED  = 32'h10;
   localparam logic [31:0] IRQ_ALL      = 32'h1F;
+  localparam logic [31:0] IRQ_HANDOVER = 32'h20;     // release 1.1
 
   localparam logic [31:0] STATUS_BUSY        = 32'h008;
   localparam logic [31:0] STATUS_TABLE_VALID = 32'h010;
@@ -745,7 +746,7 @@
   // RUN STEPS
   task automatic begin_run(input bit research = 1'b0);
     logic [31:0] value;
-    apb_write(REG_IRQ_STATUS, IRQ_ALL);
+    apb_write(REG_IRQ_STATUS, IRQ_ALL | IRQ_HANDOVER);
     apb_write(REG_IRQ_ENABLE, IRQ_ALL);
     apb_write(REG_CONFIG, image[H_CONFIG]);
     monitor_clear = 1'b1;
@@ -758,7 +759,7 @@
     expect_register(REG_SAMPLES, 32'h0, '1, "SAMPLES cleared by the start");
     expect_register(REG_PERIOD, 32'h0, 32'hFF, "PERIOD cleared by the start");
     expect_register(REG_QUEUE, 32'h0, 32'h3F3F, "QUEUE cleared by the start");
-    expect_register(REG_IRQ_STATUS, 32'h0, IRQ_ALL, "IRQ_STATUS after the start");
+    expect_register(REG_IRQ_STATUS, 32'h0, IRQ_ALL | IRQ_HANDOVER, "IRQ_STATUS after the start");
     /* verilator unroll_disable */
     for (int i = 0; i < 4; i++) begin
       expect_register(REG_CAND + 4 * i, 32'h0, 32'hFF, $sformatf("CAND%0d cleared by the start", i));
@@ -805,7 +806,8 @@
     logic [31:0] value;
     longint low;
     longint high;
-    expect_register(REG_IRQ_STATUS, IRQ_DONE, IRQ_ALL, {"IRQ_STATUS after ", case_name});
+    expect_register(REG_IRQ_STATUS, IRQ_DONE | (confirmed ? IRQ_HANDOVER : 32'h0), IRQ_ALL | IRQ_HANDOVER,
+                    {"IRQ_STATUS after ", case_name});
     apb_wait(4);
     check_value("irq with DONE set and enabled", irq, 1'b1);
     expect_register(REG_RESULT, result, 32'h3FFFF, {"RESULT of ", case_name});
@@ -826,7 +828,8 @@
     check_range("QUEUE peak", value[13:8], 1, QUEUE_DEPTH - 1);
     check_energies(energies);
     apb_write(REG_IRQ_STATUS, IRQ_DONE);
-    expect_register(REG_IRQ_STATUS, 32'h0, IRQ_ALL, "IRQ_STATUS after DONE is cleared");
+    expect_register(REG_IRQ_STATUS, confirmed ? IRQ_HANDOVER : 32'h0, IRQ_ALL | IRQ_HANDOVER,
+                    "IRQ_STATUS after DONE is cleared");
     apb_wait(4);
     check_value("irq after DONE is cleared", irq, 1'b0);
   endtask
@@ -858,7 +861,7 @@
     if ((image[H_FLAGS] & FLAG_RESEARCH) != 0) begin
       send_periods(0, run_start - 1);
       wait_state(ST_WAIT, 100, "search again after no confirmation");
-      expect_register(REG_IRQ_STATUS, 32'h0, IRQ_ALL, "IRQ_STATUS while searching again");
+      expect_register(REG_IRQ_STATUS, 32'h0, IRQ_ALL | IRQ_HANDOVER, "IRQ_STATUS while searching again");
       expect_register(REG_RESULT, 32'h0, '1, "RESULT while searching again");
       expect_register(REG_PERIOD, 32'h0, 32'hFF, "PERIOD while searching again");
     end

@@ -57,6 +57,7 @@
     wait_state(ST_IDLE, 50, "abort while waiting");
     monitor_clear = 1'b0;
     expect_register(REG_IRQ_STATUS, 32'h0, IRQ_ALL, "IRQ_STATUS after an abort");
+    handover_search_checks();
   endtask
 
   // DWELL
@@ -238,6 +239,7 @@
     check_value("trk_lock after the core reset", trk_lock, 1'b0);
     apb_write(REG_TABLE, 32'h1);
     run_loaded(1'b0);
+    handover_reset_checks();
   endtask
 
   // APB RESET ALONE
@@ -503,7 +505,7 @@
     logic [31:0] value;
     wait_irq_status(bit_expected, 300, what);
     wait_state(ST_IDLE, 100, what);
-    expect_register(REG_IRQ_STATUS, bit_expected, IRQ_ALL, {"IRQ_STATUS after ", what});
+    expect_register(REG_IRQ_STATUS, bit_expected, IRQ_ALL | IRQ_HANDOVER, {"IRQ_STATUS after ", what});
     apb_read(REG_RESULT, value);
     check_value({"RESULT.DECIDED after ", what}, value[17:16], 2'b00);
     apb_wait(4);
@@ -512,9 +514,9 @@
     apb_write(REG_IRQ_STATUS, IRQ_ALL);
   endtask
 
-  task automatic expect_abort_end(input string what);
+  task automatic expect_abort_end(input string what, input logic [31:0] kept = 32'h0);
     wait_state(ST_IDLE, 100, what);
-    expect_register(REG_IRQ_STATUS, 32'h0, IRQ_ALL, {"IRQ_STATUS after ", what});
+    expect_register(REG_IRQ_STATUS, kept, IRQ_ALL | IRQ_HANDOVER, {"IRQ_STATUS after ", what});
     expect_register(REG_RESULT, 32'h0, 32'h30000, {"RESULT after ", what});
     check_value({"tracking outputs after ", what}, {trk_phase, trk_phase_valid, trk_lock}, 32'h0);
   endtask
@@ -612,7 +614,7 @@
     monitor_clear = 1'b1;
     apb_write(REG_CTRL, CTRL_START);
     apb_write(REG_CTRL, CTRL_ABORT);
-    expect_abort_end("abort right after the start");
+    expect_abort_end("abort right after the start", IRQ_HANDOVER);
     monitor_clear = 1'b0;
     run_case("fresh", 1'b0);
 
@@ -692,6 +694,7 @@
       wait_state(ST_IDLE, 100, "abort at the decision");
       apb_read(REG_IRQ_STATUS, value);
       decided = value[0];
+      check_value("HANDOVER after an abort at the decision", value & IRQ_HANDOVER, 32'h0);
       $display("abort %0d cycles after the last verification epoch: %s", delay,
                decided ? "decision first" : "abort first");
       if (decided)
@@ -752,6 +755,7 @@
     expect_register(REG_QUEUE, 32'h0, 32'h3F3F, "QUEUE after reset");
     expect_register(REG_RESULT, 32'h0, '1, "RESULT after reset");
     expect_register(REG_PERIOD, 32'h0, 32'hFF, "PERIOD after reset");
+    handover_register_checks();
 
     // unmapped addresses
     /* verilator unroll_disable */
