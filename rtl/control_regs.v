@@ -38,6 +38,7 @@ module control_regs (
   input  wire         event_overflow,
   input  wire         event_long,
   input  wire         event_protocol,
+  input  wire         event_handover,
   input  wire [31:0]  samples,
   input  wire [5:0]   occupancy,
   input  wire [5:0]   peak,
@@ -116,20 +117,20 @@ module control_regs (
   end
 
   // INTERRUPTS
-  reg [4:0] irq_status;
-  reg [4:0] irq_enable;
+  reg [5:0] irq_status;
+  reg [5:0] irq_enable;
 
-  wire [4:0] events = {start_refused, event_protocol, event_long, event_overflow, event_done};
-  wire [4:0] clear_bits = (reg_write && (index == 5'h03) && strb[0]) ? wdata[4:0] : 5'd0;
+  wire [5:0] events = {event_handover, start_refused, event_protocol, event_long, event_overflow, event_done};
+  wire [5:0] clear_bits = (reg_write && (index == 5'h03) && strb[0]) ? wdata[5:0] : 6'd0;
 
   // irq_level follows the next state of both registers, so it changes on the same edge as the bit.
-  wire [4:0] status_next = (irq_status & ~clear_bits) | events;
-  wire [4:0] enable_next = (reg_write && (index == 5'h04) && strb[0]) ? wdata[4:0] : irq_enable;
+  wire [5:0] status_next = (irq_status & ~clear_bits) | events;
+  wire [5:0] enable_next = (reg_write && (index == 5'h04) && strb[0]) ? wdata[5:0] : irq_enable;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      irq_status <= 5'd0;
-      irq_enable <= 5'd0;
+      irq_status <= 6'd0;
+      irq_enable <= 6'd0;
       irq_level <= 1'b0;
     end else begin
       irq_status <= status_next;
@@ -146,8 +147,8 @@ module control_regs (
       5'h00: reg_data = {27'd0, research, 4'd0};
       5'h01: reg_data = {16'd0, ratio, dwell_verify, dwell_search};
       5'h02: reg_data = {23'd0, bist_fail, bist_done, (state == BIST), lock, table_valid, !idle, state};
-      5'h03: reg_data = {27'd0, irq_status};
-      5'h04: reg_data = {27'd0, irq_enable};
+      5'h03: reg_data = {26'd0, irq_status};
+      5'h04: reg_data = {26'd0, irq_enable};
       5'h05: reg_data = {31'd0, table_valid};
       5'h06: reg_data = samples;
       5'h07: reg_data = {18'd0, peak, 2'd0, occupancy};

@@ -161,6 +161,7 @@ module crenel_lcr (
   wire         decided;
   wire [31:0]  candidates;
   wire [127:0] venergy;
+  wire         lock_rise;
 
   control_regs u_regs (
     .clk            (core_clk),
@@ -193,6 +194,7 @@ module crenel_lcr (
     .event_overflow (err_overflow),
     .event_long     (err_long),
     .event_protocol (err_protocol),
+    .event_handover (lock_rise),
     .samples        (samples),
     .occupancy      (occupancy),
     .peak           (peak),
@@ -502,7 +504,8 @@ module crenel_lcr (
     .epoch_event     (epoch_event),
     .trk_phase       (trk_phase),
     .trk_phase_valid (trk_phase_valid),
-    .trk_lock        (trk_lock)
+    .trk_lock        (trk_lock),
+    .lock_rise       (lock_rise)
   );
 
   // TILES

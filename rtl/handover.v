@@ -8,8 +8,12 @@ module handover (
   input  wire       epoch_event,
   output reg  [7:0] trk_phase,
   output reg        trk_phase_valid,
-  output reg        trk_lock
+  output reg        trk_lock,
+  output wire       lock_rise
 );
+
+  // High in the cycle whose edge raises trk_lock, for the HANDOVER interrupt bit.
+  assign lock_rise = !run_start && !confirm && trk_phase_valid && epoch_event;
 
   // Output registers are placed at the west pins.
   always @(posedge clk or negedge rst_n) begin
