@@ -152,13 +152,26 @@ include flow/crenel_lcr_eco.mk
 
 # OWN CHECKS
 # What the sign-off command does not measure. Each script fails when an input is missing.
-.PHONY: checks check-xprop check-scan check-flat-timing check-tm2 check-ir-share check-outline check-views
+.PHONY: checks check-xprop check-span-window power-groups check-scan check-flat-timing check-tm2 check-ir-share check-outline check-views
 
 check-xprop:
 	mkdir -p $(BUILD)/xcheck
 	$(SIM_RUN) -f tb/models.f $(call design_files,$(TOP_DESIGN)) tb/xcheck_tb.sv --top xcheck_tb --seed 1 \
 	> $(BUILD)/xcheck/sim.log 2>&1 || { tail -20 $(BUILD)/xcheck/sim.log; false; }
 	tail -1 $(BUILD)/xcheck/sim.log | grep -qx "BENCH PASS"
+
+# The power window of both levels must cover the workload's span, whose first and last sample
+# times a probe prints from a run of the RTL.
+check-span-window:
+	mkdir -p $(BUILD)/span
+	$(SIM_RUN) -f tb/models.f $(call design_files,$(TOP_DESIGN)) -I tb tb/crenel_lcr_tb.sv scripts/span_probe.sv \
+	--top crenel_lcr_tb --top span_probe +test=workload --seed 1 > $(BUILD)/span/sim.log 2>&1 || { tail -20 $(BUILD)/span/sim.log; false; }
+	python3 scripts/check_span_window.py $(BUILD)/span/sim.log signoff/lcr_tile.toml signoff/crenel_lcr_common.toml
+
+# Power of the last sign-off runs by unit and group.
+power-groups:
+	python3 scripts/power_groups.py $(BUILD)/signoff/lcr_tile --level lcr_tile --json $(BUILD)/signoff/lcr_tile/power_groups.json
+	python3 scripts/power_groups.py $(BUILD)/signoff/crenel_lcr --level crenel_lcr --json $(BUILD)/signoff/crenel_lcr/power_groups.json
 
 check-scan: $(TILE)/final.v $(TOP)/final.v
 	SCAN_SIM="$(SIM_RUN)" python3 scripts/check_scan_chains.py lcr_tile $(TILE)/final.v --build $(BUILD)/checks
@@ -184,12 +197,12 @@ check-outline: $(TILE)/6_global_place.def $(TOP)/final.def
 	python3 scripts/check_outline.py --tile $(TILE)/6_global_place.def --top $(TOP)/final.def \
 	--lef $(TECH_LEF) --lef $(CELL_LEF) $(addprefix --lef ,$(TOP_SRAM_LEFS))
 
-checks: check-xprop check-scan check-tm2 check-ir-share check-outline check-flat-timing check-views
+checks: check-xprop check-span-window check-scan check-tm2 check-ir-share check-outline check-flat-timing check-views
 
 # SIGN-OFF
-# Both levels of release 1.0 from the RTL to GDS, then the ECO of release 1.1 on the routed 1.0 top;
-# the sign-off command on the tile, the 1.0 top and the ECO top, and the own checks of both tops.
-# A failing level does not stop the next, but fails the target at the end.
+# Both levels from the RTL to GDS, the sign-off command on the tile and then the top (whose power
+# counts each tile with the tile's own run), and the own checks. A failing level does not stop the
+# next, but fails the target at the end. The ECO flow runs only when ECO_PATCH names a change.
 .PHONY: signoff
 SIGNOFF_FLAGS ?=
 signoff:
@@ -197,16 +210,12 @@ signoff:
 	$(MAKE) tile-final tile-gds tile-views tile-picture-final
 	@echo "== layout of crenel_lcr from $$(date +%T)"
 	$(MAKE) top-final top-gds top-views top-picture-final
-	@echo "== ECO of crenel_lcr from $$(date +%T)"
-	$(MAKE) eco-final eco-gds eco-views eco-picture-final
 	status=0; \
 	echo "== sign-off of lcr_tile from $$(date +%T)"; \
 	signoff run signoff/lcr_tile.toml $(SIGNOFF_FLAGS) || status=1; \
 	echo "== sign-off of crenel_lcr from $$(date +%T)"; \
 	signoff run signoff/crenel_lcr.toml $(SIGNOFF_FLAGS) || status=1; \
-	echo "== sign-off of crenel_lcr_eco from $$(date +%T)"; \
-	signoff run signoff/crenel_lcr_eco.toml $(SIGNOFF_FLAGS) || status=1; \
 	echo "== own checks from $$(date +%T)"; \
-	$(MAKE) -k checks eco-checks || status=1; \
+	$(MAKE) -k checks || status=1; \
 	echo "== done at $$(date +%T)"; \
 	exit $$status

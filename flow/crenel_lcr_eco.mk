@@ -1,14 +1,17 @@
-# ECO 1: HANDOVER INTERRUPT (release 1.1)
-# The change is made on the routed top of release 1.0, whose RTL, bench and flow stay as they are.
-# eco/*.patch change a copy of the RTL and bench under build/; the layout stages below take the
-# routed 1.0 top, put in the cones of the registers that the patched RTL changes, and route them.
+# FUNCTIONAL ECO ON THE ROUTED TOP
+# A change is made on the routed top of the current release, whose RTL, bench and flow stay as they
+# are. ECO_PATCH names a patch of rtl/ (and tb/ if the bench changes too), which is applied to a copy
+# under build/; the layout stages below take the routed top, put in the cones of the registers that
+# the patched RTL changes, and route them. Release 1.1 was made so, as ECO 1 on the routed 1.0 top.
 ECO      = $(BUILD)/crenel_lcr_eco
 ECO_SRC  = $(ECO)/src
-ECO_PATCHES = eco/rtl.patch $(wildcard eco/tb.patch)
+ECO_PATCH ?=
+ECO_PATCHES = $(ECO_PATCH)
 
 # PATCHED SOURCES
 # The copy's design file names the patched files; the bench data stay where they are.
 $(ECO)/design.json: design.json $(call design_files,design.json) $(wildcard tb/*) $(ECO_PATCHES)
+	@test -n "$(ECO_PATCHES)" || { echo "ECO_PATCH names no patch"; false; }
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
 	cp -r rtl tb design.json $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
@@ -20,7 +23,7 @@ eco-src: $(ECO)/design.json
 
 # SYNTHESIS
 # The same script and settings as the top's synthesis, on the patched copy.
-$(ECO)/synth.stamp: $(ECO)/design.json eco/rtl.patch $(call design_files,design.json) $(TOP_SDC) $(SYNTH_SCRIPT) \
+$(ECO)/synth.stamp: $(ECO)/design.json $(ECO_PATCHES) $(call design_files,design.json) $(TOP_SDC) $(SYNTH_SCRIPT) \
 	tools/tools.mk $(TOP_LIBS) $(TOP_SRAM_LEFS) FORCE
 	@$(call stamp,crenel_lcr lcr_tile $(DONT_USE) $(SLOW_LIB) $(TOP_LIBS) $(TOP_SRAM_LEFS) $(SYNTH_RUN))
 
@@ -67,7 +70,7 @@ eco-route: $(ECO)/2_route.odb
 eco-final: $(ECO)/final.odb
 
 # GDS
-# Merged and filled as the 1.0 top is, with the 1.0 tile.
+# Merged and filled as the top is, with the same tile.
 $(ECO)/unfilled.gds: $(ECO)/final.odb flow/gds.py $(TOP_GDS_INPUTS)
 	$(GDS_MERGE) --def $(ECO)/final.def $(TOP_LEFS:%=--lef %) $(TOP_GDS_INPUTS:%=--gds %) \
 	$(TOP_BLOCKS:%=--block %) --top crenel_lcr -o $@ > $(ECO)/gds.log 2>&1 || { tail -20 $(ECO)/gds.log; false; }
@@ -90,7 +93,7 @@ eco-gds: $(ECO)/final.gds
 eco-picture-final: doc/pictures/crenel_lcr_eco.png
 
 # HAND-OFF VIEWS
-# The same views as the 1.0 top's, from the ECO database, with the 1.0 tile's views.
+# The same views as the top's, from the ECO database, with the tile's views.
 ECO_VIEWS = $(ECO)/views
 eco_view_session = LEVEL=crenel_lcr STAGE_DIR=$(ECO) VIEW_DIR=$(@D) VIEW_STEP=$(1) SLOW_LIBS= $(3) \
 	$(PNR_RUN) -log $(2) flow/crenel_lcr/views.tcl > /dev/null || { tail -30 $(2); false; }
@@ -134,10 +137,9 @@ ECO_HANDOFF = $(ECO)/final.gds $(ECO_VIEWS)/crenel_lcr.lef $(ECO_VIEWS)/crenel_l
 
 .PHONY: eco-views
 eco-views: $(ECO_HANDOFF)
-views: $(ECO_HANDOFF)
 
 # OWN CHECKS OF THE ECO
-# The same scripts as the 1.0 top's, on the ECO database and the patched RTL.
+# The same scripts as the top's, on the ECO database and the patched RTL.
 .PHONY: eco-checks eco-check-xprop eco-check-scan eco-check-flat-timing eco-check-tm2 eco-check-ir-share \
 	eco-check-outline eco-check-views
 

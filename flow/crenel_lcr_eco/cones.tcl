@@ -2,7 +2,7 @@ source flow/corners.tcl
 source flow/crenel_lcr/reports.tcl
 
 # START
-# The routed 1.0 top, with its fill taken out so that the new cells find free sites.
+# The routed top, with its fill taken out so that the new cells find free sites.
 define_corners slow fast
 read_lef $::env(TECH_LEF)
 read_lef $::env(CELL_LEF)

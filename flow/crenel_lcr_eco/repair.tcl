@@ -43,7 +43,7 @@ if {$setup >= $setup_margin && $hold >= $hold_margin} {
         lappend locked $inst
     }
     # Only the new cells and the nets that the edits touched may change: every other net and cell is
-    # held, so that the repair cannot reach into the paths of 1.0.
+    # held, so that the repair cannot reach into the start database's paths.
     set held {}
     foreach net [[block] getNets] {
         if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
