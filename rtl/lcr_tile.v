@@ -135,6 +135,7 @@ module lcr_tile #(
   wire [LANES*16-1:0] write_data;
   wire [LANES*6-1:0]  lane_entries;
   wire [LANES-1:0]    lane_active;
+  wire [LANES-1:0]    far_writes;
 
   genvar lane;
 
@@ -146,6 +147,7 @@ module lcr_tile #(
       ) u_lane (
         .core_clk     (core_clk),
         .core_rst_n   (core_rst_n),
+        .scan_en      (scan_en),
         .issue_search (issue_search),
         .step         (step),
         .issue_verify (issue_verify),
@@ -158,6 +160,7 @@ module lcr_tile #(
         .entry        (lane_entries[6*lane +: 6]),
         .active       (lane_active[lane]),
         .select       (selects[64*lane +: 64]),
+        .far_write    (far_writes[lane]),
         .read_data    (read_data[16*lane +: 16]),
         .write_data   (write_data[16*lane +: 16])
       );
@@ -200,6 +203,7 @@ module lcr_tile #(
     .scan_en    (scan_en),
     .select     (selects),
     .write_data (write_data),
+    .far_write  (far_writes),
     .read_data  (read_data)
   );
 

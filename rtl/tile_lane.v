@@ -5,6 +5,7 @@ module tile_lane #(
 ) (
   input  wire        core_clk,
   input  wire        core_rst_n,
+  input  wire        scan_en,
 
   // Sequencing
   input  wire        issue_search,
@@ -22,7 +23,8 @@ module tile_lane #(
   output reg         active,
 
   // Register-file port
-  output reg  [63:0] select,
+  output wire [63:0] select,
+  output reg         far_write,          // select holds an entry outside the search span
   input  wire [15:0] read_data,
   output wire [15:0] write_data
 );
@@ -62,11 +64,67 @@ module tile_lane #(
 
   always @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      select <= 64'd0;
       addend_q <= 5'sd0;
     end else begin
-      select <= hit ? (64'd1 << target) : 64'd0;
       addend_q <= addend;
+    end
+  end
+
+  // FAR SELECT BITS
+  // Search only reaches the lane's own span of entries, so the select bits outside it can change
+  // only in verification. They sit behind a gate that opens for a verification hit outside the
+  // span and for the cycle after it, which clears the bit again.
+  wire [63:0] select_next = hit ? (64'd1 << target) : 64'd0;
+  wire        far_hit = verify_hit && ((entry < FIRST_ENTRY[5:0]) || ({1'b0, entry} >= FIRST_ENTRY + SPAN[6:0]));
+  wire        far_clk;
+
+  always @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      far_write <= 1'b0;
+    end else begin
+      far_write <= far_hit;
+    end
+  end
+
+  clock_gate u_far_gate (
+    .clk         (core_clk),
+    .enable      (far_hit || far_write),
+    .test_enable (scan_en),
+    .gated_clk   (far_clk)
+  );
+
+  genvar index;
+
+  generate
+    for (index = 0; index < 64; index = index + 1) begin : g_select
+      reg select_bit;
+
+      if ((index >= FIRST) && (index < FIRST + SPAN)) begin : g_near
+        always @(posedge core_clk or negedge core_rst_n) begin
+          if (!core_rst_n) begin
+            select_bit <= 1'b0;
+          end else begin
+            select_bit <= select_next[index];
+          end
+        end
+      end else begin : g_far
+        always @(posedge far_clk or negedge core_rst_n) begin
+          if (!core_rst_n) begin
+            select_bit <= 1'b0;
+          end else begin
+            select_bit <= select_next[index];
+          end
+        end
+      end
+
+      assign select[index] = select_bit;
+    end
+  endgenerate
+
+  // Every far bit is clear unless far_write is set, so the gate never holds a bit that should fall.
+  always @(posedge core_clk) begin
+    if (core_rst_n && !far_write) begin
+      assert ((select & ~(((64'd1 << SPAN) - 64'd1) << FIRST)) == 64'd0);
     end
   end
 

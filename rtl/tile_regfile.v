@@ -7,14 +7,17 @@ module tile_regfile #(
   input  wire                       scan_en,
   input  wire [(LANES + 1)*64-1:0]  select,      // one-hot per port, dump port last
   input  wire [LANES*16-1:0]        write_data,  // lane ports
+  input  wire [LANES-1:0]           far_write,   // a lane writes outside its search span
   output wire [(LANES + 1)*16-1:0]  read_data
 );
 
   localparam PORTS = LANES + 1;
+  localparam SPAN = (64 + LANES - 1) / LANES;
 
   wire [64*16-1:0] values;                       // entry e at [16e +: 16]
   wire [16*64-1:0] columns;                      // bit b of every entry at [64b +: 64]
   wire [16*LANES-1:0] write_bits;                // bit b of every lane's write data at [LANES*b +: LANES]
+  wire [16*LANES-1:0] far_bits;                  // the same, held at zero outside verification writes
 
   genvar entry;
   genvar port;
@@ -28,6 +31,7 @@ module tile_regfile #(
       end
       for (port = 0; port < LANES; port = port + 1) begin : g_write_bit
         assign write_bits[LANES*bit_index + port] = write_data[16*port + bit_index];
+        assign far_bits[LANES*bit_index + port] = write_data[16*port + bit_index] && far_write[port];
       end
     end
   endgenerate
@@ -60,8 +64,24 @@ module tile_regfile #(
       assign lane_hits = port_hits[LANES-1:0];
       assign write_enable = |port_hits;
 
+      // WRITE DATA
+      // A lane's sum changes every cycle of a sample, so it reaches only the entries of its own
+      // search span directly. The other entries see it through far_bits, which stay at zero
+      // during search.
+      wire [16*LANES-1:0] entry_bits;
+
+      for (port = 0; port < LANES; port = port + 1) begin : g_source
+        for (bit_index = 0; bit_index < 16; bit_index = bit_index + 1) begin : g_bit
+          if ((entry >= port * SPAN) && (entry < (port + 1) * SPAN)) begin : g_near
+            assign entry_bits[LANES*bit_index + port] = write_bits[LANES*bit_index + port];
+          end else begin : g_far
+            assign entry_bits[LANES*bit_index + port] = far_bits[LANES*bit_index + port];
+          end
+        end
+      end
+
       for (bit_index = 0; bit_index < 16; bit_index = bit_index + 1) begin : g_write
-        assign next_value[bit_index] = |(lane_hits & write_bits[LANES*bit_index +: LANES]);
+        assign next_value[bit_index] = |(lane_hits & entry_bits[LANES*bit_index +: LANES]);
       end
 
       clock_gate u_gate (
