@@ -152,7 +152,7 @@ include flow/crenel_lcr_eco.mk
 
 # OWN CHECKS
 # What the sign-off command does not measure. Each script fails when an input is missing.
-.PHONY: checks check-xprop check-span-window power-groups check-scan check-flat-timing check-tm2 check-ir-share check-outline check-views
+.PHONY: checks check-xprop check-span-window power-groups clock-tree-report check-scan check-flat-timing check-tm2 check-ir-share check-outline check-views
 
 check-xprop:
 	mkdir -p $(BUILD)/xcheck
@@ -172,6 +172,12 @@ check-span-window:
 power-groups:
 	python3 scripts/power_groups.py $(BUILD)/signoff/lcr_tile --level lcr_tile --json $(BUILD)/signoff/lcr_tile/power_groups.json
 	python3 scripts/power_groups.py $(BUILD)/signoff/crenel_lcr --level crenel_lcr --json $(BUILD)/signoff/crenel_lcr/power_groups.json
+
+# Gates, buffers, insertion delay and skew of both levels' clock trees, on sign-off's parasitics.
+clock-tree-report:
+	for level in lcr_tile crenel_lcr; do for corner in slow fast; do \
+	LEVEL=$$level CORNER=$$corner BUILD=$(BUILD) $(PNR_RUN) scripts/clock_tree.tcl > /dev/null || exit 1; done; done
+	cat $(BUILD)/checks/clock_tree/*/*.rpt
 
 check-scan: $(TILE)/final.v $(TOP)/final.v
 	SCAN_SIM="$(SIM_RUN)" python3 scripts/check_scan_chains.py lcr_tile $(TILE)/final.v --build $(BUILD)/checks
