@@ -54,26 +54,57 @@ module lcr_tile #(
   always @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       bc_valid_q <= 1'b0;
+      vf_valid_q <= 1'b0;
+      dp_ready_q <= 1'b0;
+    end else begin
+      bc_valid_q <= bc_valid;
+      vf_valid_q <= vf_valid;
+      dp_ready_q <= dp_ready;
+    end
+  end
+
+  // Command and verification fields are read only with their valid flags, so they load only with
+  // them. Each gate takes its valid pin directly, because an input pin has only half the period.
+  wire command_clk;
+  wire load_clk;
+
+  clock_gate u_command_gate (
+    .clk         (core_clk),
+    .enable      (bc_valid),
+    .test_enable (scan_en),
+    .gated_clk   (command_clk)
+  );
+
+  always @(posedge command_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       bc_cmd_q <= 2'd0;
       bc_verify_q <= 1'b0;
       bc_sample_q <= 4'd0;
       bc_code_q <= 64'd0;
-      vf_valid_q <= 1'b0;
-      vf_lane_q <= 3'd0;
-      vf_entry_q <= 6'd0;
-      vf_active_q <= 1'b0;
-      dp_ready_q <= 1'b0;
     end else begin
-      bc_valid_q <= bc_valid;
       bc_cmd_q <= bc_cmd;
       bc_verify_q <= bc_verify;
       bc_sample_q <= bc_sample;
       bc_code_q <= bc_code;
-      vf_valid_q <= vf_valid;
+    end
+  end
+
+  clock_gate u_load_gate (
+    .clk         (core_clk),
+    .enable      (vf_valid),
+    .test_enable (scan_en),
+    .gated_clk   (load_clk)
+  );
+
+  always @(posedge load_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      vf_lane_q <= 3'd0;
+      vf_entry_q <= 6'd0;
+      vf_active_q <= 1'b0;
+    end else begin
       vf_lane_q <= vf_lane;
       vf_entry_q <= vf_entry;
       vf_active_q <= vf_active;
-      dp_ready_q <= dp_ready;
     end
   end
 
