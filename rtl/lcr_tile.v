@@ -120,6 +120,7 @@ module lcr_tile #(
   tile_window u_window (
     .core_clk     (core_clk),
     .core_rst_n   (core_rst_n),
+    .scan_en      (scan_en),
     .push         (push),
     .push_command (bc_cmd_q),
     .push_verify  (bc_verify_q),
