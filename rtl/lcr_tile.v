@@ -207,6 +207,7 @@ module lcr_tile #(
   ) u_dump (
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n),
+    .scan_en        (scan_en),
     .start          (dump_start),
     .verify         (head_verify),
     .clear          (clear),

@@ -4,6 +4,7 @@ module tile_dump #(
 ) (
   input  wire             core_clk,
   input  wire             core_rst_n,
+  input  wire             scan_en,
 
   // From the sequencer
   input  wire             start,
@@ -54,14 +55,33 @@ module tile_dump #(
   always @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       busy <= 1'b0;
+    end else if (start) begin
+      busy <= 1'b1;
+    end else if (done) begin
+      busy <= 1'b0;
+    end
+  end
+
+  // DUMP CLOCK
+  // The index, select and word fields change only in a dump and on a clear. A clear leaves all
+  // ones in the select for one cycle, so select[0] keeps the gate open to zero it again.
+  wire dump_enable = start || busy || clear || select[0];
+  wire dump_clk;
+
+  clock_gate u_gate (
+    .clk         (core_clk),
+    .enable      (dump_enable),
+    .test_enable (scan_en),
+    .gated_clk   (dump_clk)
+  );
+
+  always @(posedge dump_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       verify_q <= 1'b0;
       index <= 7'd0;
     end else if (start) begin
-      busy <= 1'b1;
       verify_q <= verify;
       index <= 7'd0;
-    end else if (done) begin
-      busy <= 1'b0;
     end else if (step) begin
       index <= index + 7'd1;
     end
@@ -81,7 +101,7 @@ module tile_dump #(
   // REGISTER-FILE SELECT
   // A clear sets the select of every entry, so all 64 are written to zero in one cycle and the
   // read is not used.
-  always @(posedge core_clk or negedge core_rst_n) begin
+  always @(posedge dump_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       select <= 64'd0;
     end else if (clear) begin
@@ -97,14 +117,18 @@ module tile_dump #(
   always @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       word_valid <= 1'b0;
-      word_entry <= 6'd0;
-      word_lane <= 3'd0;
     end else begin
       word_valid <= issue;
-      if (issue) begin
-        word_entry <= target;
-        word_lane <= verify_q ? lane : 3'd0;
-      end
+    end
+  end
+
+  always @(posedge dump_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      word_entry <= 6'd0;
+      word_lane <= 3'd0;
+    end else if (issue) begin
+      word_entry <= target;
+      word_lane <= verify_q ? lane : 3'd0;
     end
   end
 
@@ -115,6 +139,7 @@ module tile_dump #(
     if (core_rst_n) begin
       assert (!(ready && credit));
       assert (!(start && busy));
+      assert (dump_enable || (select == 64'd0));
     end
   end
 
