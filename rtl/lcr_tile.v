@@ -241,12 +241,29 @@ module lcr_tile #(
     if (!core_rst_n) begin
       bc_credit <= 1'b0;
       dp_valid <= 1'b0;
+    end else begin
+      bc_credit <= pop;
+      dp_valid <= word_valid;
+    end
+  end
+
+  // The word fields load only with the word, so dp_mag keeps the last magnitude while dp_valid is
+  // low instead of following the idle dump port. The top takes the fields only with dp_valid.
+  wire word_clk;
+
+  clock_gate u_word_gate (
+    .clk         (core_clk),
+    .enable      (word_valid),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always @(posedge word_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       dp_entry <= 6'd0;
       dp_lane <= 3'd0;
       dp_mag <= 16'd0;
     end else begin
-      bc_credit <= pop;
-      dp_valid <= word_valid;
       dp_entry <= word_entry;
       dp_lane <= word_lane;
       dp_mag <= word_magnitude;
