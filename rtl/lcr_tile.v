@@ -167,6 +167,16 @@ module lcr_tile #(
   wire [LANES*16-1:0] write_data;
   wire [LANES*6-1:0]  lane_entries;
   wire [LANES-1:0]    lane_active;
+  wire                lane_entry_clk;
+
+  // The verification entries of all five lanes change only with a load or a clear, so they share
+  // one gate.
+  clock_gate u_lane_gate (
+    .clk         (core_clk),
+    .enable      (vf_valid_q || clear),
+    .test_enable (scan_en),
+    .gated_clk   (lane_entry_clk)
+  );
 
   genvar lane;
 
@@ -178,6 +188,7 @@ module lcr_tile #(
       ) u_lane (
         .core_clk     (core_clk),
         .core_rst_n   (core_rst_n),
+        .entry_clk    (lane_entry_clk),
         .issue_search (issue_search),
         .step         (step),
         .issue_verify (issue_verify),

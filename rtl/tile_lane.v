@@ -5,6 +5,7 @@ module tile_lane #(
 ) (
   input  wire        core_clk,
   input  wire        core_rst_n,
+  input  wire        entry_clk,                  // runs only with a load or a clear
 
   // Sequencing
   input  wire        issue_search,
@@ -32,7 +33,7 @@ module tile_lane #(
   localparam [6:0] FIRST_ENTRY = FIRST[6:0];
 
   // VERIFICATION ENTRY
-  always @(posedge core_clk or negedge core_rst_n) begin
+  always @(posedge entry_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       entry <= 6'd0;
       active <= 1'b0;
@@ -58,6 +59,8 @@ module tile_lane #(
   wire signed [4:0] addend      = negate ? -sample_wide : sample_wide;
 
   // SELECT AND ADDEND REGISTERS
+  // Both stay on the free clock. They launch the register-file loop, and a gate's delay would come
+  // off that loop's margin.
   reg signed [4:0] addend_q;
 
   always @(posedge core_clk or negedge core_rst_n) begin
