@@ -63,8 +63,8 @@ module lcr_tile #(
     end
   end
 
-  // Command and verification fields are read only with their valid flags, so they load only with
-  // them. Each gate takes its valid pin directly, because an input pin has only half the period.
+  // Command and verification fields are read only with their valid flags and load only with them.
+  // Each gate takes its valid pin directly, because an input pin has only half the period.
   wire command_clk;
   wire load_clk;
 
@@ -169,8 +169,8 @@ module lcr_tile #(
   wire [LANES-1:0]    lane_active;
   wire                lane_entry_clk;
 
-  // The verification entries of all five lanes change only with a load or a clear, so they share
-  // one gate.
+  // One gate serves the verification entries of all five lanes, which change only with a load or
+  // a clear.
   clock_gate u_lane_gate (
     .clk         (core_clk),
     .enable      (vf_valid_q || clear),
@@ -258,8 +258,9 @@ module lcr_tile #(
     end
   end
 
-  // The word fields load only with the word, so dp_mag keeps the last magnitude while dp_valid is
-  // low instead of following the idle dump port. The top takes the fields only with dp_valid.
+  // The word fields load only with the word. dp_mag then keeps the last magnitude while dp_valid
+  // is low instead of following the idle dump port, and the top reads the fields only with
+  // dp_valid.
   wire word_clk;
 
   clock_gate u_word_gate (
