@@ -54,26 +54,57 @@ module lcr_tile #(
   always @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       bc_valid_q <= 1'b0;
+      vf_valid_q <= 1'b0;
+      dp_ready_q <= 1'b0;
+    end else begin
+      bc_valid_q <= bc_valid;
+      vf_valid_q <= vf_valid;
+      dp_ready_q <= dp_ready;
+    end
+  end
+
+  // Command and verification fields are read only with their valid flags and load only with them.
+  // Each gate takes its valid pin directly, because an input pin has only half the period.
+  wire command_clk;
+  wire load_clk;
+
+  clock_gate u_command_gate (
+    .clk         (core_clk),
+    .enable      (bc_valid),
+    .test_enable (scan_en),
+    .gated_clk   (command_clk)
+  );
+
+  always @(posedge command_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       bc_cmd_q <= 2'd0;
       bc_verify_q <= 1'b0;
       bc_sample_q <= 4'd0;
       bc_code_q <= 64'd0;
-      vf_valid_q <= 1'b0;
-      vf_lane_q <= 3'd0;
-      vf_entry_q <= 6'd0;
-      vf_active_q <= 1'b0;
-      dp_ready_q <= 1'b0;
     end else begin
-      bc_valid_q <= bc_valid;
       bc_cmd_q <= bc_cmd;
       bc_verify_q <= bc_verify;
       bc_sample_q <= bc_sample;
       bc_code_q <= bc_code;
-      vf_valid_q <= vf_valid;
+    end
+  end
+
+  clock_gate u_load_gate (
+    .clk         (core_clk),
+    .enable      (vf_valid),
+    .test_enable (scan_en),
+    .gated_clk   (load_clk)
+  );
+
+  always @(posedge load_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      vf_lane_q <= 3'd0;
+      vf_entry_q <= 6'd0;
+      vf_active_q <= 1'b0;
+    end else begin
       vf_lane_q <= vf_lane;
       vf_entry_q <= vf_entry;
       vf_active_q <= vf_active;
-      dp_ready_q <= dp_ready;
     end
   end
 
@@ -89,6 +120,7 @@ module lcr_tile #(
   tile_window u_window (
     .core_clk     (core_clk),
     .core_rst_n   (core_rst_n),
+    .scan_en      (scan_en),
     .push         (push),
     .push_command (bc_cmd_q),
     .push_verify  (bc_verify_q),
@@ -136,6 +168,16 @@ module lcr_tile #(
   wire [LANES*6-1:0]  lane_entries;
   wire [LANES-1:0]    lane_active;
   wire [LANES-1:0]    far_writes;
+  wire                lane_entry_clk;
+
+  // One gate serves the verification entries of all five lanes, which change only with a load or
+  // a clear.
+  clock_gate u_lane_gate (
+    .clk         (core_clk),
+    .enable      (vf_valid_q || clear),
+    .test_enable (scan_en),
+    .gated_clk   (lane_entry_clk)
+  );
 
   genvar lane;
 
@@ -148,6 +190,7 @@ module lcr_tile #(
         .core_clk     (core_clk),
         .core_rst_n   (core_rst_n),
         .scan_en      (scan_en),
+        .entry_clk    (lane_entry_clk),
         .issue_search (issue_search),
         .step         (step),
         .issue_verify (issue_verify),
@@ -178,6 +221,7 @@ module lcr_tile #(
   ) u_dump (
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n),
+    .scan_en        (scan_en),
     .start          (dump_start),
     .verify         (head_verify),
     .clear          (clear),
@@ -212,12 +256,30 @@ module lcr_tile #(
     if (!core_rst_n) begin
       bc_credit <= 1'b0;
       dp_valid <= 1'b0;
+    end else begin
+      bc_credit <= pop;
+      dp_valid <= word_valid;
+    end
+  end
+
+  // The word fields load only with the word. dp_mag then keeps the last magnitude while dp_valid
+  // is low instead of following the idle dump port, and the top reads the fields only with
+  // dp_valid.
+  wire word_clk;
+
+  clock_gate u_word_gate (
+    .clk         (core_clk),
+    .enable      (word_valid),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always @(posedge word_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       dp_entry <= 6'd0;
       dp_lane <= 3'd0;
       dp_mag <= 16'd0;
     end else begin
-      bc_credit <= pop;
-      dp_valid <= word_valid;
       dp_entry <= word_entry;
       dp_lane <= word_lane;
       dp_mag <= word_magnitude;
