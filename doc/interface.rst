@@ -228,7 +228,7 @@ signal                 dir   description
 ``bc_code[63:0]``      in    Code chip of each entry for this sample.
 ``bc_credit``          out   One-cycle strobe: one command finished, its window slot is free.
 ``vf_valid``           in    Loads one lane's verification entry.
-``vf_lane[2:0]``       in    Lane to load.
+``vf_lane[2:0]``       in    Lane to load, 0 to 3. Lane 4 reaches only its own search span.
 ``vf_entry[5:0]``      in    Entry the lane works on.
 ``vf_active``          in    The lane has a candidate in this tile.
 ``dp_valid``           out   One-cycle strobe with one dumped word.

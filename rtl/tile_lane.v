@@ -25,7 +25,7 @@ module tile_lane #(
 
   // Register-file port
   output wire [63:0] select,
-  output reg         far_write,          // select holds an entry outside the search span
+  output wire        far_write,          // select holds an entry outside the search span
   input  wire [15:0] read_data,
   output wire [15:0] write_data
 );
@@ -33,6 +33,8 @@ module tile_lane #(
   localparam integer SPAN = (64 + LANES - 1) / LANES;    // entries per lane in search
   localparam integer FIRST = LANE * SPAN;
   localparam [6:0] FIRST_ENTRY = FIRST[6:0];
+  localparam integer CANDIDATES = 4;                     // lanes that verification loads
+  localparam [63:0] NEAR_MASK = ((64'd1 << SPAN) - 64'd1) << FIRST;
 
   // VERIFICATION ENTRY
   always @(posedge entry_clk or negedge core_rst_n) begin
@@ -74,35 +76,44 @@ module tile_lane #(
   end
 
   // FAR SELECT BITS
-  // Search only reaches the lane's own span of entries, so the select bits outside it can change
-  // only in verification. They sit behind a gate that opens for a verification hit outside the
-  // span and for the cycle after it, which clears the bit again.
+  // Search only reaches the lane's own span of entries, so the select bits outside it change only
+  // in verification. They sit behind a gate that opens for a verification hit outside the span and
+  // for the cycle after it, which clears the bit again. The top loads its four candidates into lanes
+  // 0 to 3, so a lane above them has no far bits at all.
   wire [63:0] select_next = hit ? (64'd1 << target) : 64'd0;
-  wire        far_hit = verify_hit && ((entry < FIRST_ENTRY[5:0]) || ({1'b0, entry} >= FIRST_ENTRY + SPAN[6:0]));
   wire        far_clk;
-
-  always @(posedge core_clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      far_write <= 1'b0;
-    end else begin
-      far_write <= far_hit;
-    end
-  end
-
-  clock_gate u_far_gate (
-    .clk         (core_clk),
-    .enable      (far_hit || far_write),
-    .test_enable (scan_en),
-    .gated_clk   (far_clk)
-  );
 
   genvar index;
 
   generate
-    for (index = 0; index < 64; index = index + 1) begin : g_select
-      reg select_bit;
+    if (LANE < CANDIDATES) begin : g_far_gate
+      wire far_hit = verify_hit && ((entry < FIRST_ENTRY[5:0]) || ({1'b0, entry} >= FIRST_ENTRY + SPAN[6:0]));
+      reg  far_selected;
 
-      if ((index >= FIRST) && (index < FIRST + SPAN)) begin : g_near
+      always @(posedge core_clk or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+          far_selected <= 1'b0;
+        end else begin
+          far_selected <= far_hit;
+        end
+      end
+
+      assign far_write = far_selected;
+
+      clock_gate u_far_gate (
+        .clk         (core_clk),
+        .enable      (far_hit || far_write),
+        .test_enable (scan_en),
+        .gated_clk   (far_clk)
+      );
+    end else begin : g_no_far
+      assign far_write = 1'b0;
+    end
+
+    for (index = 0; index < 64; index = index + 1) begin : g_select
+      if (NEAR_MASK[index]) begin : g_near
+        reg select_bit;
+
         always @(posedge core_clk or negedge core_rst_n) begin
           if (!core_rst_n) begin
             select_bit <= 1'b0;
@@ -110,7 +121,11 @@ module tile_lane #(
             select_bit <= select_next[index];
           end
         end
-      end else begin : g_far
+
+        assign select[index] = select_bit;
+      end else if (LANE < CANDIDATES) begin : g_far
+        reg select_bit;
+
         always @(posedge far_clk or negedge core_rst_n) begin
           if (!core_rst_n) begin
             select_bit <= 1'b0;
@@ -118,16 +133,18 @@ module tile_lane #(
             select_bit <= select_next[index];
           end
         end
-      end
 
-      assign select[index] = select_bit;
+        assign select[index] = select_bit;
+      end else begin : g_none
+        assign select[index] = 1'b0;
+      end
     end
   endgenerate
 
   // Every far bit is clear unless far_write is set, so the gate never holds a bit that should fall.
   always @(posedge core_clk) begin
     if (core_rst_n && !far_write) begin
-      assert ((select & ~(((64'd1 << SPAN) - 64'd1) << FIRST)) == 64'd0);
+      assert ((select & ~NEAR_MASK) == 64'd0);
     end
   end
 

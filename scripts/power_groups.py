@@ -13,7 +13,7 @@ from pathlib import Path
 GROUPS = {
     "lcr_tile": [
         ("register file", r"u_regfile\."),
-        ("lanes: select", r"g_lane\[\d\]\.u_lane\.(select|g_select|far_write|u_far_gate)"),
+        ("lanes: select", r"g_lane\[\d\]\.u_lane\.(select|g_select|g_far_gate)"),
         ("lanes: addend", r"g_lane\[\d\]\.u_lane\.addend_q"),
         ("lanes: entry", r"g_lane\[\d\]\.u_lane\."),
         ("window", r"u_window\."),
