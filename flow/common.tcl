@@ -71,6 +71,88 @@ proc port_net {name} {
     return [$term getNet]
 }
 
+# HILBERT ORDER
+# Position along a Hilbert curve over a 1024 x 1024 grid, so that flops near each other on the die stay near
+# each other in a chain.
+proc hilbert_index {x y} {
+    set size 1024
+    set index 0
+    for {set step [expr {$size / 2}]} {$step > 0} {set step [expr {$step / 2}]} {
+        set right [expr {($x & $step) > 0}]
+        set up [expr {($y & $step) > 0}]
+        incr index [expr {$step * $step * ((3 * $right) ^ $up)}]
+        if {!$up} {
+            if {$right} {
+                set x [expr {$size - 1 - $x}]
+                set y [expr {$size - 1 - $y}]
+            }
+            lassign [list $y $x] x y
+        }
+    }
+    return $index
+}
+
+# RESET TREES
+# The placer's repair strings a net of hundreds of reset pins into a chain of buffers several
+# nanoseconds long. Each such net gets a tree instead, built from the loads up: the loads, in Hilbert
+# order, are cut into groups of at most max_fanout, each group gets a buffer at its centre, and the
+# buffers are grouped again until no more than max_fanout remain on the net.
+proc reset_nets {max_fanout} {
+    set nets {}
+    foreach net [[block] getNets] {
+        set resets 0
+        set tied 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "RESET_B"} { incr resets }
+            if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} { set tied 1 }
+        }
+        if {$resets > $max_fanout && !$tied} { lappend nets $net }
+    }
+    return $nets
+}
+
+proc build_fanout_tree {net max_fanout cell prefix} {
+    set die [[block] getDieArea]
+    set scale_x [expr {1023.0 / [$die dx]}]
+    set scale_y [expr {1023.0 / [$die dy]}]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads [list [$iterm getInst] [[$iterm getMTerm] getName]] }
+    }
+    set level 0
+    set buffers 0
+    while {[llength $loads] > $max_fanout} {
+        set ordered {}
+        foreach load $loads {
+            lassign [[lindex $load 0] getLocation] x y
+            lappend ordered [list [hilbert_index [expr {int($x * $scale_x)}] [expr {int($y * $scale_y)}]] {*}$load]
+        }
+        set ordered [lsort -integer -index 0 $ordered]
+        set next {}
+        for {set first 0} {$first < [llength $ordered]} {incr first $max_fanout} {
+            set group [lrange $ordered $first [expr {$first + $max_fanout - 1}]]
+            set pins {}
+            set x 0.0
+            set y 0.0
+            foreach entry $group {
+                lassign $entry order inst pin
+                lappend pins [get_pins [$inst getName]/$pin]
+                lassign [$inst getLocation] inst_x inst_y
+                set x [expr {$x + [um $inst_x] / [llength $group]}]
+                set y [expr {$y + [um $inst_y] / [llength $group]}]
+            }
+            set name ${prefix}_${level}_[llength $next]
+            set buffer [insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x $y] \
+                -buffer_name $name -net_name $name]
+            lappend next [list [sta::sta_to_db_inst $buffer] A]
+            incr buffers
+        }
+        set loads $next
+        incr level
+    }
+    puts "reset tree on [$net getName]: $buffers buffers in $level levels"
+}
+
 # STAGE CHECKS
 proc fail {message} {
     puts "FLOW FAIL: $message"

@@ -33,27 +33,6 @@ proc replace_scan_flops {enable_port} {
     puts "scan: $swapped flops replaced by scan flops"
 }
 
-# HILBERT ORDER
-# Position along a Hilbert curve over a 1024 x 1024 grid, so that flops near each other on the die stay near
-# each other in a chain.
-proc hilbert_index {x y} {
-    set size 1024
-    set index 0
-    for {set step [expr {$size / 2}]} {$step > 0} {set step [expr {$step / 2}]} {
-        set right [expr {($x & $step) > 0}]
-        set up [expr {($y & $step) > 0}]
-        incr index [expr {$step * $step * ((3 * $right) ^ $up)}]
-        if {!$up} {
-            if {$right} {
-                set x [expr {$size - 1 - $x}]
-                set y [expr {$size - 1 - $y}]
-            }
-            lassign [list $y $x] x y
-        }
-    }
-    return $index
-}
-
 # A flop that samples another clock domain, a port or a constant may go metastable and must not end a chain.
 proc first_stage {inst own_flops} {
     set net [[$inst findITerm D] getNet]

@@ -6,6 +6,12 @@ load_stage 6_global_place
 # buffer_ports, and scan_en gets its tree from repair_design below.
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2
 
+# RESET TREES
+set tree 0
+foreach net [reset_nets 8] {
+    build_fanout_tree $net 8 sg13g2_buf_4 reset_tree[incr tree]
+}
+
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
 repair_design
