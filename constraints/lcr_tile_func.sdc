@@ -26,7 +26,9 @@ set outside [at_mean_arrival core_clk]
 set port_budget 4.35
 
 # reset from the top's synchronizer
-set_input_delay {*}$outside -max $port_budget [get_ports core_rst_n]
+# The top's reset crosses the die to four tiles from one synchronizer, so it gets 6 ns of the period
+# and the tile's own reset tree the rest.
+set_input_delay {*}$outside -max 6.0 [get_ports core_rst_n]
 set_input_delay {*}$outside -min 0.0 [get_ports core_rst_n]
 
 # sample broadcast
