@@ -221,6 +221,7 @@ module crenel_lcr (
   trk_if u_trk_if (
     .clk              (core_clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .trk_sample       (trk_sample),
     .trk_sample_valid (trk_sample_valid),
     .trk_chip_strobe  (trk_chip_strobe),

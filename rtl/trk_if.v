@@ -2,6 +2,7 @@
 module trk_if (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        scan_en,
 
   // Tracking pins
   input  wire [3:0]  trk_sample,
@@ -87,9 +88,6 @@ module trk_if (
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       started <= 1'b0;
-      second_due <= 1'b0;
-      chip <= 10'd0;
-      period <= 8'd0;
       first_epoch <= 1'b0;
       err_overflow <= 1'b0;
       err_long <= 1'b0;
@@ -104,6 +102,26 @@ module trk_if (
       end else if (start_now) begin
         started <= 1'b1;
       end
+    end
+  end
+
+  // CHIP AND PERIOD COUNTS
+  wire count_step = arrive || start_now || run_start;
+  wire count_clk;
+
+  clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (count_step),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      second_due <= 1'b0;
+      chip <= 10'd0;
+      period <= 8'd0;
+    end else begin
       if (arrive || start_now) begin
         second_due <= !second_due || start_now;
         chip <= push_chip;
@@ -129,26 +147,68 @@ module trk_if (
 
   wire [14:0] push_entry = {push_epoch, push_chip, sample_in};
 
-  always @(posedge clk) begin
-    if (push && write_bank == 2'd0) begin
-      bank0[write_slot] <= push_entry;
-    end
-    if (push && write_bank == 2'd1) begin
-      bank1[write_slot] <= push_entry;
-    end
-    if (push && write_bank == 2'd2) begin
-      bank2[write_slot] <= push_entry;
-    end
+  // A bank's clock runs only for a push into it. A gate per entry would save little more and
+  // cost 48 gates.
+  wire [2:0] bank_write;
+  wire [2:0] bank_clk;
+
+  assign bank_write[0] = push && (write_bank == 2'd0);
+  assign bank_write[1] = push && (write_bank == 2'd1);
+  assign bank_write[2] = push && (write_bank == 2'd2);
+
+  clock_gate u_bank0_gate (
+    .clk         (clk),
+    .enable      (bank_write[0]),
+    .test_enable (scan_en),
+    .gated_clk   (bank_clk[0])
+  );
+
+  clock_gate u_bank1_gate (
+    .clk         (clk),
+    .enable      (bank_write[1]),
+    .test_enable (scan_en),
+    .gated_clk   (bank_clk[1])
+  );
+
+  clock_gate u_bank2_gate (
+    .clk         (clk),
+    .enable      (bank_write[2]),
+    .test_enable (scan_en),
+    .gated_clk   (bank_clk[2])
+  );
+
+  always @(posedge bank_clk[0]) begin
+    bank0[write_slot] <= push_entry;
+  end
+
+  always @(posedge bank_clk[1]) begin
+    bank1[write_slot] <= push_entry;
+  end
+
+  always @(posedge bank_clk[2]) begin
+    bank2[write_slot] <= push_entry;
   end
 
   // HEAD REGISTER
   // The head is read into a register so the feeder and the broadcast start from flops. After
   // a pop or a push into an empty queue it is stale for one cycle, which costs nothing because
   // issues are credit-bound at least that far apart. It is data behind head_ok.
+  // It is reloaded only while head_ok is low and the queue holds an entry. While head_ok is
+  // set, the head already holds the entry at the read pointer, and no push can write that entry.
   reg [14:0] head;
   reg        head_ok;
 
-  always @(posedge clk) begin
+  wire head_load = !head_ok && (occupancy != 6'd0);
+  wire head_clk;
+
+  clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always @(posedge head_clk) begin
     case (read_bank)
       2'd0: head <= bank0[read_slot];
       2'd1: head <= bank1[read_slot];
@@ -174,23 +234,29 @@ module trk_if (
   wire       write_wrap = (write_slot == 4'd15);
   wire       read_wrap = (read_slot == 4'd15);
 
-  always @(posedge clk or negedge rst_n) begin
+  wire pointer_move = push || pop || flush;
+  wire pointer_clk;
+
+  clock_gate u_pointer_gate (
+    .clk         (clk),
+    .enable      (pointer_move),
+    .test_enable (scan_en),
+    .gated_clk   (pointer_clk)
+  );
+
+  always @(posedge pointer_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_bank <= 2'd0;
       write_slot <= 4'd0;
       read_bank <= 2'd0;
       read_slot <= 4'd0;
       occupancy <= 6'd0;
-      peak <= 6'd0;
     end else if (flush) begin
       write_bank <= 2'd0;
       write_slot <= 4'd0;
       read_bank <= 2'd0;
       read_slot <= 4'd0;
       occupancy <= 6'd0;
-      if (run_start) begin
-        peak <= 6'd0;
-      end
     end else begin
       if (push) begin
         write_slot <= write_slot + 4'd1;
@@ -205,11 +271,16 @@ module trk_if (
         end
       end
       occupancy <= occupancy_next;
-      if (run_start) begin
-        peak <= 6'd0;
-      end else if (occupancy_next > peak) begin
-        peak <= occupancy_next;
-      end
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      peak <= 6'd0;
+    end else if (run_start) begin
+      peak <= 6'd0;
+    end else if (!flush && occupancy_next > peak) begin
+      peak <= occupancy_next;
     end
   end
 
@@ -218,6 +289,7 @@ module trk_if (
     if (rst_n) begin
       assert (!(pop && !head_valid));
       assert (occupancy <= DEPTH);
+      assert (!(push && head_ok && write_bank == read_bank && write_slot == read_slot)); // head gate
     end
   end
 
