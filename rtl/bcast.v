@@ -4,6 +4,7 @@ module bcast #(
 ) (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         scan_en,
 
   // Control
   input  wire         run_issue,         // search, sort or verification
@@ -97,14 +98,22 @@ module bcast #(
   wire [1:0] issue_command = issue_clear ? COMMAND_CLEAR : (dump_issue ? COMMAND_DUMP : COMMAND_SAMPLE);
 
   // BANK STATE
-  always @(posedge clk or negedge rst_n) begin
+  wire bank_change = clear_mode || (issue_sample && start_due) || dump_issue;
+  wire bank_clk;
+
+  clock_gate u_bank_gate (
+    .clk         (clk),
+    .enable      (bank_change),
+    .test_enable (scan_en),
+    .gated_clk   (bank_clk)
+  );
+
+  always @(posedge bank_clk or negedge rst_n) begin
     if (!rst_n) begin
       next_period <= 8'd0;
       bank_open <= 1'b0;
       open_period <= 8'd0;
       open_verify <= 1'b0;
-      clear_sent <= 1'b0;
-      samples <= 32'd0;
     end else begin
       if (clear_mode) begin
         next_period <= 8'd0;
@@ -117,27 +126,65 @@ module bcast #(
       end else if (dump_issue) begin
         bank_open <= 1'b0;
       end
-      if (!clear_mode) begin
-        clear_sent <= 1'b0;
-      end else if (issue_clear) begin
-        clear_sent <= 1'b1;
-      end
-      if (run_start) begin
-        samples <= 32'd0;
-      end else if (issue_sample) begin
-        samples <= samples + 32'd1;
-      end
     end
   end
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      clear_sent <= 1'b0;
+    end else if (!clear_mode) begin
+      clear_sent <= 1'b0;
+    end else if (issue_clear) begin
+      clear_sent <= 1'b1;
+    end
+  end
+
+  // SAMPLE COUNT
+  wire count_step = run_start || issue_sample;
+  wire count_clk;
+
+  clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (count_step),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      samples <= 32'd0;
+    end else if (run_start) begin
+      samples <= 32'd0;
+    end else if (issue_sample) begin
+      samples <= samples + 32'd1;
+    end
+  end
+
+  // CREDIT COUNTS
+  wire credit_change = issue || (credit_in != 4'd0);
+  wire credit_clk;
+
+  clock_gate u_credit_gate (
+    .clk         (clk),
+    .enable      (credit_change),
+    .test_enable (scan_en),
+    .gated_clk   (credit_clk)
+  );
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       credit_in <= 4'd0;
+    end else begin
+      credit_in <= bc_credit;
+    end
+  end
+
+  always @(posedge credit_clk or negedge rst_n) begin
+    if (!rst_n) begin
       for (t = 0; t < 4; t = t + 1) begin
         credits[t] <= 2'd2;
       end
     end else begin
-      credit_in <= bc_credit;
       for (t = 0; t < 4; t = t + 1) begin
         credits[t] <= credits[t] - {1'b0, issue} + {1'b0, credit_in[t]};
       end
@@ -163,11 +210,18 @@ module bcast #(
     end
   end
 
-  always @(posedge clk) begin
-    if (issue_sample) begin
-      spine_sample <= head_sample;
-      spine_code <= code;
-    end
+  wire spine_clk;
+
+  clock_gate u_spine_gate (
+    .clk         (clk),
+    .enable      (issue_sample),
+    .test_enable (scan_en),
+    .gated_clk   (spine_clk)
+  );
+
+  always @(posedge spine_clk) begin
+    spine_sample <= head_sample;
+    spine_code <= code;
   end
 
   // PIN STAGE
@@ -196,13 +250,25 @@ module bcast #(
     end
   end
 
-  // Sample and code are data, read by the tiles only with bc_valid.
-  always @(posedge clk) begin
-    if (spine_valid) begin
-      bc_sample <= {4{spine_sample}};
-      bc_code <= spine_code;
+  // Sample and code are data, read by the tiles only with bc_valid. Each tile's share has its
+  // own gate beside the tile.
+  generate
+    for (g = 0; g < 4; g = g + 1) begin : g_pin
+      wire pin_clk;
+
+      clock_gate u_pin_gate (
+        .clk         (clk),
+        .enable      (spine_valid),
+        .test_enable (scan_en),
+        .gated_clk   (pin_clk)
+      );
+
+      always @(posedge pin_clk) begin
+        bc_sample[4*g +: 4] <= spine_sample;
+        bc_code[64*g +: 64] <= spine_code[64*g +: 64];
+      end
     end
-  end
+  endgenerate
 
   // ISSUE SPACING
   // A credit-bound issue waited for its credit with a sample ready, so it takes place as the

@@ -364,6 +364,7 @@ module crenel_lcr (
   ) u_bcast (
     .clk            (core_clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .run_issue      (run_issue),
     .clear_mode     (clear_mode),
     .run_start      (run_start),
