@@ -307,6 +307,7 @@ module crenel_lcr (
   feeder u_feeder (
     .clk          (core_clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .fetch_enable (in_run),
     .invalidate   (run_start || bist_go),
     .head_valid   (head_valid),

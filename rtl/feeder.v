@@ -2,6 +2,7 @@
 module feeder (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         scan_en,
 
   // Run
   input  wire         fetch_enable,
@@ -85,6 +86,12 @@ module feeder (
     end
   end
 
+  // READ REGISTER LOADS
+  // The read register's gates open on a superset of its loads, which leaves out the table and
+  // start terms of running to stay short. The exact condition stays on the registers.
+  wire load_data = load_need || table_stage2 || bist_active;
+  wire load_window = (fetch_enable && head_valid && !read_has_need && out_has_need) || table_stage2 || bist_active;
+
   // SRAM INPUT REGISTERS
   reg [7:0]  sram_men;
   reg        sram_wen;
@@ -120,11 +127,23 @@ module feeder (
   always @(posedge clk) begin
     if (table_req) begin
       sram_addr <= table_chip[9:1];
-      sram_din <= table_wdata;
-      sram_byte_mask <= table_chip[0] ? {table_strb, 4'd0} : {4'd0, table_strb};
     end else if (fetch) begin
       sram_addr <= fetch_need ? need : ahead;
     end
+  end
+
+  wire write_clk;
+
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (table_req),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always @(posedge write_clk) begin
+    sram_din <= table_wdata;
+    sram_byte_mask <= table_chip[0] ? {table_strb, 4'd0} : {4'd0, table_strb};
   end
 
   wire [63:0] sram_bm;
@@ -141,28 +160,47 @@ module feeder (
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      out_tag <= 9'd0;
       out_valid <= 1'b0;
-      read_tag <= 9'd0;
       read_valid <= 1'b0;
     end else if (drop_tags) begin
       out_valid <= 1'b0;
       read_valid <= 1'b0;
     end else begin
       if (fetch_pending) begin
-        out_tag <= sram_addr;
         out_valid <= 1'b1;
       end
       if (load_need) begin
-        read_tag <= need;
         read_valid <= 1'b1;
+      end
+    end
+  end
+
+  wire tag_load = fetch_pending || load_window;
+  wire tag_clk;
+
+  clock_gate u_tag_gate (
+    .clk         (clk),
+    .enable      (tag_load),
+    .test_enable (scan_en),
+    .gated_clk   (tag_clk)
+  );
+
+  always @(posedge tag_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_tag <= 9'd0;
+      read_tag <= 9'd0;
+    end else if (!drop_tags) begin
+      if (fetch_pending) begin
+        out_tag <= sram_addr;
+      end
+      if (load_need) begin
+        read_tag <= need;
       end
     end
   end
 
   // SRAMS
   wire [511:0] sram_dout;
-  wire         load_data = load_need || table_stage2 || bist_active;
 
   generate
     for (g = 0; g < 8; g = g + 1) begin : g_sram
@@ -184,9 +222,18 @@ module feeder (
         .bist_bm   ({64{1'b1}})
       );
 
-      // A_DOUT goes straight into this register, placed at the macro's pins. It is data
-      // behind read_valid and needs no reset.
-      always @(posedge clk) begin
+      // A_DOUT goes straight into this register, placed at the macro's pins with its own gate.
+      // It is data behind read_valid and needs no reset.
+      wire data_clk;
+
+      clock_gate u_data_gate (
+        .clk         (clk),
+        .enable      (load_window),
+        .test_enable (scan_en),
+        .gated_clk   (data_clk)
+      );
+
+      always @(posedge data_clk) begin
         if (load_data) begin
           read_data[64*g +: 64] <= sram_dout[64*g +: 64];
         end
@@ -212,10 +259,17 @@ module feeder (
   wire [63:0] table_word = read_data[64*table_group +: 64];
 
   // Taken by the crossing only with table_done.
-  always @(posedge clk) begin
-    if (table_stage3) begin
-      table_rdata <= table_chip[0] ? table_word[63:32] : table_word[31:0];
-    end
+  wire table_clk;
+
+  clock_gate u_table_gate (
+    .clk         (clk),
+    .enable      (table_stage3),
+    .test_enable (scan_en),
+    .gated_clk   (table_clk)
+  );
+
+  always @(posedge table_clk) begin
+    table_rdata <= table_chip[0] ? table_word[63:32] : table_word[31:0];
   end
 
   // CHECKS
