@@ -415,6 +415,7 @@ module crenel_lcr (
   energy u_energy (
     .clk          (core_clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .writes_on    (in_run),
     .run_start    (run_start),
     .dump_issue   (dump_issue),

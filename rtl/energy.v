@@ -2,6 +2,7 @@
 module energy (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         scan_en,
 
   // Control
   input  wire         writes_on,
@@ -47,6 +48,8 @@ module energy (
 
   integer t;
 
+  genvar g;
+
   // DUMP TAG
   // Latched when the dump is issued. Every word of the previous dump has been taken by
   // then, because the tiles return a dump's credit only after its last word.
@@ -54,14 +57,22 @@ module energy (
   reg       tag_verify;
   reg       tag_first;
   reg       tag_sort;
+  wire      tag_clk;
 
-  always @(posedge clk or negedge rst_n) begin
+  clock_gate u_tag_gate (
+    .clk         (clk),
+    .enable      (dump_issue),
+    .test_enable (scan_en),
+    .gated_clk   (tag_clk)
+  );
+
+  always @(posedge tag_clk or negedge rst_n) begin
     if (!rst_n) begin
       tag_period <= 8'd0;
       tag_verify <= 1'b0;
       tag_first <= 1'b0;
       tag_sort <= 1'b0;
-    end else if (dump_issue) begin
+    end else begin
       tag_period <= dump_period;
       tag_verify <= dump_verify;
       tag_first <= (dump_period == 8'd0);
@@ -127,38 +138,53 @@ module energy (
     end
   end
 
-  // Word fields are data behind hold_valid.
-  always @(posedge clk) begin
-    for (t = 0; t < 4; t = t + 1) begin
-      if (dp_valid[t]) begin
-        hold_entry[t] <= dp_entry[6*t +: 6];
-        hold_lane[t] <= dp_lane[3*t +: 2];
-        hold_mag[t] <= dp_mag[16*t +: 16];
+  // Word fields are data behind hold_valid, each tile's behind a gate of its own.
+  generate
+    for (g = 0; g < 4; g = g + 1) begin : g_hold
+      wire hold_clk;
+
+      clock_gate u_hold_gate (
+        .clk         (clk),
+        .enable      (dp_valid[g]),
+        .test_enable (scan_en),
+        .gated_clk   (hold_clk)
+      );
+
+      always @(posedge hold_clk) begin
+        hold_entry[g] <= dp_entry[6*g +: 6];
+        hold_lane[g] <= dp_lane[3*g +: 2];
+        hold_mag[g] <= dp_mag[16*g +: 16];
       end
     end
-  end
+  endgenerate
 
   // VERIFICATION ENERGIES
   // One adder per candidate, so the lane only picks the enable and no read mux sits before the add.
   reg [31:0] verify_sum [0:3];
 
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (t = 0; t < 4; t = t + 1) begin
-        verify_sum[t] <= 32'd0;
-      end
-    end else if (run_start) begin
-      for (t = 0; t < 4; t = t + 1) begin
-        verify_sum[t] <= 32'd0;
-      end
-    end else begin
-      for (t = 0; t < 4; t = t + 1) begin
-        if (verify1 && writes_on && stage1_lane == t[1:0]) begin
-          verify_sum[t] <= verify_sum[t] + {16'd0, stage1_mag};
+  generate
+    for (g = 0; g < 4; g = g + 1) begin : g_verify
+      wire add = verify1 && writes_on && (stage1_lane == g);
+      wire sum_clk;
+
+      clock_gate u_sum_gate (
+        .clk         (clk),
+        .enable      (run_start || add),
+        .test_enable (scan_en),
+        .gated_clk   (sum_clk)
+      );
+
+      always @(posedge sum_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          verify_sum[g] <= 32'd0;
+        end else if (run_start) begin
+          verify_sum[g] <= 32'd0;
+        end else if (add) begin
+          verify_sum[g] <= verify_sum[g] + {16'd0, stage1_mag};
         end
       end
     end
-  end
+  endgenerate
 
   assign venergy = {verify_sum[3], verify_sum[2], verify_sum[1], verify_sum[0]};
 
@@ -212,31 +238,93 @@ module energy (
     end
   end
 
-  // Pipeline fields are data behind the stage flags.
-  always @(posedge clk) begin
+  // Pipeline fields are data behind the stage flags, so each stage loads only when a word
+  // enters it. Stage 1 loads on every take, also one that writes_on then drops.
+  wire stage1_clk;
+  wire stage2_clk;
+  wire stage3_clk;
+
+  clock_gate u_stage1_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gated_clk   (stage1_clk)
+  );
+
+  clock_gate u_stage2_gate (
+    .clk         (clk),
+    .enable      (stage1),
+    .test_enable (scan_en),
+    .gated_clk   (stage2_clk)
+  );
+
+  clock_gate u_stage3_gate (
+    .clk         (clk),
+    .enable      (stage2),
+    .test_enable (scan_en),
+    .gated_clk   (stage3_clk)
+  );
+
+  always @(posedge stage1_clk) begin
     stage1_first <= tag_first;
     stage1_sort <= tag_sort;
     stage1_hyp <= hyp;
     stage1_mag <= hold_mag[pick];
     stage1_lane <= hold_lane[pick];
+  end
+
+  always @(posedge stage2_clk) begin
     stage2_first <= stage1_first;
     stage2_sort <= stage1_sort;
     stage2_hyp <= stage1_hyp;
     stage2_mag <= stage1_mag;
+  end
+
+  always @(posedge stage3_clk) begin
     stage3_first <= stage2_first;
     stage3_sort <= stage2_sort;
     stage3_hyp <= stage2_hyp;
     stage3_mag <= stage2_mag;
-    if (stage2 || read2 || bist_active) begin
-      read_data <= sram_dout;
-    end
-    if (write_now) begin
-      sort_hyp <= stage3_hyp;
-      sort_energy <= sum;
-    end
-    if (read3) begin
-      energy_rdata <= read_data;
-    end
+  end
+
+  // READ AND RESULT REGISTERS
+  wire read_load = stage2 || read2 || bist_active;
+  wire read_clk;
+  wire sort_clk;
+  wire rdata_clk;
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_load),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  clock_gate u_sort_gate (
+    .clk         (clk),
+    .enable      (write_now),
+    .test_enable (scan_en),
+    .gated_clk   (sort_clk)
+  );
+
+  clock_gate u_rdata_gate (
+    .clk         (clk),
+    .enable      (read3),
+    .test_enable (scan_en),
+    .gated_clk   (rdata_clk)
+  );
+
+  always @(posedge read_clk) begin
+    read_data <= sram_dout;
+  end
+
+  always @(posedge sort_clk) begin
+    sort_hyp <= stage3_hyp;
+    sort_energy <= sum;
+  end
+
+  always @(posedge rdata_clk) begin
+    energy_rdata <= read_data;
   end
 
   // SRAM INPUT REGISTERS
@@ -259,7 +347,17 @@ module energy (
   end
 
   // Address and data count only with an enable, so they need no reset.
-  always @(posedge clk) begin
+  wire sram_load = write_now || take_search || energy_req;
+  wire sram_clk;
+
+  clock_gate u_sram_gate (
+    .clk         (clk),
+    .enable      (sram_load),
+    .test_enable (scan_en),
+    .gated_clk   (sram_clk)
+  );
+
+  always @(posedge sram_clk) begin
     if (write_now) begin
       sram_addr <= stage3_hyp;
       sram_din <= sum;
