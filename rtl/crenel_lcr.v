@@ -456,6 +456,7 @@ module crenel_lcr (
   search u_search (
     .clk            (core_clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .start_cmd      (start_cmd),
     .abort_cmd      (abort_cmd),
     .bist_cmd       (bist_edge),

@@ -2,6 +2,7 @@
 module search (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         scan_en,
 
   // Commands
   input  wire         start_cmd,         // accepted START
@@ -122,7 +123,17 @@ module search (
   assign candidates = {cand_hyp[3], cand_hyp[2], cand_hyp[1], cand_hyp[0]};
 
   // The list is sorted, so the new word goes in at the first entry it beats.
-  always @(posedge clk or negedge rst_n) begin
+  wire list_change = run_start || sort_valid;
+  wire list_clk;
+
+  clock_gate u_list_gate (
+    .clk         (clk),
+    .enable      (list_change),
+    .test_enable (scan_en),
+    .gated_clk   (list_clk)
+  );
+
+  always @(posedge list_clk or negedge rst_n) begin
     if (!rst_n) begin
       cand_valid <= 4'd0;
       for (i = 0; i < 4; i = i + 1) begin
@@ -274,7 +285,19 @@ module search (
   end
 
   // DECISION
-  always @(posedge clk or negedge rst_n) begin
+  // Outside DECIDE the sequence is cleared, and it stays clear while deciding is low, so its
+  // clock runs only in DECIDE and in the cycle that clears it.
+  wire decide_active = (state == DECIDE) || deciding;
+  wire decide_clk;
+
+  clock_gate u_decide_gate (
+    .clk         (clk),
+    .enable      (decide_active),
+    .test_enable (scan_en),
+    .gated_clk   (decide_clk)
+  );
+
+  always @(posedge decide_clk or negedge rst_n) begin
     if (!rst_n) begin
       deciding <= 1'b0;
       step <= 4'd0;
@@ -325,24 +348,38 @@ module search (
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      done_event <= 1'b0;
+    end else begin
+      done_event <= finish && !restart;
+    end
+  end
+
+  wire result_change = run_start || decide_end;
+  wire result_clk;
+
+  clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (result_change),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always @(posedge result_clk or negedge rst_n) begin
+    if (!rst_n) begin
       winner <= 8'd0;
       phase <= 8'd0;
       confirmed <= 1'b0;
       decided <= 1'b0;
-      done_event <= 1'b0;
-    end else begin
-      done_event <= finish && !restart;
-      if (run_start) begin
-        winner <= 8'd0;
-        phase <= 8'd0;
-        confirmed <= 1'b0;
-        decided <= 1'b0;
-      end else if (finish) begin
-        winner <= winner_hyp;
-        phase <= confirm ? next_phase : 8'd0;
-        confirmed <= confirm;
-        decided <= 1'b1;
-      end
+    end else if (run_start) begin
+      winner <= 8'd0;
+      phase <= 8'd0;
+      confirmed <= 1'b0;
+      decided <= 1'b0;
+    end else if (finish) begin
+      winner <= winner_hyp;
+      phase <= confirm ? next_phase : 8'd0;
+      confirmed <= confirm;
+      decided <= 1'b1;
     end
   end
 
@@ -351,6 +388,7 @@ module search (
     if (rst_n) begin
       assert (!(vf_load && !credits_full));
       assert (!(sort_valid && state != SORT && state != CLEAR));
+      assert (deciding || (step == 4'd0 && best == 32'd0 && second == 32'd0 && best_index == 2'd0 && product == 40'd0)); // decision gate
     end
   end
 
