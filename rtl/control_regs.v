@@ -2,6 +2,7 @@
 module control_regs (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         scan_en,
 
   // Access from the crossing
   input  wire         req,
@@ -90,7 +91,17 @@ module control_regs (
 
   // CONFIG
   // A DWELL of 0 is kept as 1 and a RATIO under 17 as 17, so the register reads what acts.
-  always @(posedge clk or negedge rst_n) begin
+  wire config_change = req || (state == BIST);
+  wire config_clk;
+
+  clock_gate u_config_gate (
+    .clk         (clk),
+    .enable      (config_change),
+    .test_enable (scan_en),
+    .gated_clk   (config_clk)
+  );
+
+  always @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       research <= 1'b0;
       dwell_search <= 4'd1;
@@ -127,7 +138,18 @@ module control_regs (
   wire [5:0] status_next = (irq_status & ~clear_bits) | events;
   wire [5:0] enable_next = (reg_write && (index == 5'h04) && strb[0]) ? wdata[5:0] : irq_enable;
 
-  always @(posedge clk or negedge rst_n) begin
+  // Without an access or an event none of the three can change.
+  wire irq_change = req || (events != 6'd0);
+  wire irq_clk;
+
+  clock_gate u_irq_gate (
+    .clk         (clk),
+    .enable      (irq_change),
+    .test_enable (scan_en),
+    .gated_clk   (irq_clk)
+  );
+
+  always @(posedge irq_clk or negedge rst_n) begin
     if (!rst_n) begin
       irq_status <= 6'd0;
       irq_enable <= 6'd0;
@@ -183,13 +205,30 @@ module control_regs (
   end
 
   // Read data needs no reset: the crossing takes it only with done.
-  always @(posedge clk) begin
+  wire read_change = req || table_done || energy_done;
+  wire read_clk;
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_change),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always @(posedge read_clk) begin
     if (table_done) begin
       rdata <= table_rdata;
     end else if (energy_done) begin
       rdata <= energy_rdata;
     end else if (reg_end) begin
       rdata <= (reg_err || write) ? 32'd0 : reg_data;
+    end
+  end
+
+  // CHECKS
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (irq_level == |(irq_status & irq_enable)); // interrupt gate
     end
   end
 

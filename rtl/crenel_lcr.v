@@ -166,6 +166,7 @@ module crenel_lcr (
   control_regs u_regs (
     .clk            (core_clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .req            (core_req),
     .write          (core_write),
     .addr           (core_addr),
