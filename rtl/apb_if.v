@@ -29,7 +29,10 @@ module apb_if (
   output wire [3:0]  core_strb,
   input  wire        core_done,
   input  wire        core_err,
-  input  wire [31:0] core_rdata
+  input  wire [31:0] core_rdata,
+
+  // Test
+  input  wire        scan_en             // scan shift opens the gates
 );
 
   // HELD ACCESS
@@ -49,13 +52,20 @@ module apb_if (
   wire start = apb_psel && !pending && !apb_pready;
   wire finish = pending && (ack_synced == request);
 
-  always @(posedge apb_clk) begin
-    if (start) begin
-      held_addr <= apb_paddr;
-      held_wdata <= apb_pwdata;
-      held_strb <= apb_pstrb;
-      held_write <= apb_pwrite;
-    end
+  wire held_clk;
+
+  clock_gate u_held_gate (
+    .clk         (apb_clk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
+  always @(posedge held_clk) begin
+    held_addr <= apb_paddr;
+    held_wdata <= apb_pwdata;
+    held_strb <= apb_pstrb;
+    held_write <= apb_pwrite;
   end
 
   // Response registers: the core side holds them stable from its acknowledge on.
@@ -72,8 +82,6 @@ module apb_if (
       request <= 1'b0;
       pending <= 1'b0;
       apb_pready <= 1'b0;
-      apb_pslverr <= 1'b0;
-      read_data <= 32'd0;
     end else begin
       apb_pready <= finish;
       if (start) begin
@@ -82,13 +90,31 @@ module apb_if (
       end else if (finish) begin
         pending <= 1'b0;
       end
-      if (finish) begin
-        apb_pslverr <= response_err || !core_up;
-        read_data <= response_err ? 32'd0 : response_data;
-      end else begin
-        apb_pslverr <= 1'b0;
-        read_data <= 32'd0;
-      end
+    end
+  end
+
+  // The response is loaded with finish and cleared in the next cycle, while pready is high.
+  // In every other cycle both are already clear.
+  wire response_change = finish || apb_pready;
+  wire response_clk;
+
+  clock_gate u_response_gate (
+    .clk         (apb_clk),
+    .enable      (response_change),
+    .test_enable (scan_en),
+    .gated_clk   (response_clk)
+  );
+
+  always @(posedge response_clk or negedge apb_rst_n) begin
+    if (!apb_rst_n) begin
+      apb_pslverr <= 1'b0;
+      read_data <= 32'd0;
+    end else if (finish) begin
+      apb_pslverr <= response_err || !core_up;
+      read_data <= response_err ? 32'd0 : response_data;
+    end else begin
+      apb_pslverr <= 1'b0;
+      read_data <= 32'd0;
     end
   end
 
@@ -148,10 +174,17 @@ module apb_if (
   end
 
   // Read data is held with the acknowledge and read only after it has crossed.
-  always @(posedge core_clk) begin
-    if (answer) begin
-      response_data <= core_rdata;
-    end
+  wire answer_clk;
+
+  clock_gate u_answer_gate (
+    .clk         (core_clk),
+    .enable      (answer),
+    .test_enable (scan_en),
+    .gated_clk   (answer_clk)
+  );
+
+  always @(posedge answer_clk) begin
+    response_data <= core_rdata;
   end
 
   sync_2ff u_ack_sync (
@@ -176,6 +209,13 @@ module apb_if (
       irq <= 1'b0;
     end else begin
       irq <= irq_synced;
+    end
+  end
+
+  // CHECKS
+  always @(posedge apb_clk) begin
+    if (apb_rst_n && !apb_pready) begin
+      assert (!apb_pslverr && read_data == 32'd0); // response gate
     end
   end
 

@@ -131,7 +131,8 @@ module crenel_lcr (
     .core_strb      (core_strb),
     .core_done      (core_done),
     .core_err       (core_err),
-    .core_rdata     (core_rdata)
+    .core_rdata     (core_rdata),
+    .scan_en        (scan_en)
   );
 
   // REGISTERS
