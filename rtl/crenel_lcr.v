@@ -284,6 +284,7 @@ module crenel_lcr (
   mbist u_mbist (
     .clk          (core_clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .start        (bist_go),
     .bist_en      (bist_en),
     .bist_men     (bist_men),

@@ -2,6 +2,7 @@
 module mbist (
   input  wire       clk,
   input  wire       rst_n,
+  input  wire       scan_en,
   input  wire       start,
 
   // SRAM BIST ports, shared by all nine
@@ -43,6 +44,19 @@ module mbist (
   assign clear = start;
   assign running = (phase != PHASE_IDLE);
 
+  // CLOCK
+  // Every register of the BIST holds while it is idle and finished is low, so the whole unit
+  // runs on a gated clock. The port and compare pipelines have drained by then.
+  wire active = running || start || finished;
+  wire bist_clk;
+
+  clock_gate u_gate (
+    .clk         (clk),
+    .enable      (active),
+    .test_enable (scan_en),
+    .gated_clk   (bist_clk)
+  );
+
   // ELEMENT DECODE
   wire down = (element == 3'd3) || (element == 3'd4);
   wire write_only = (element == 3'd0);
@@ -54,7 +68,7 @@ module mbist (
   wire last_address = down ? (address == 9'd0) : (address == 9'd511);
 
   // SEQUENCE
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge bist_clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= PHASE_IDLE;
       wait_count <= 2'd0;
@@ -123,7 +137,7 @@ module mbist (
   // The address and data are only used with an enable and need no reset.
   wire march = (phase == PHASE_MARCH);
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge bist_clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_en <= 1'b0;
       bist_men <= 1'b0;
@@ -137,7 +151,7 @@ module mbist (
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge bist_clk) begin
     bist_addr <= address;
     bist_data <= write_value;
   end
@@ -152,7 +166,7 @@ module mbist (
   reg       expect1;
   reg       expect2;
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge bist_clk or negedge rst_n) begin
     if (!rst_n) begin
       read1 <= 1'b0;
       read2 <= 1'b0;
@@ -171,10 +185,18 @@ module mbist (
   end
 
   // Expected data is read only with check.
-  always @(posedge clk) begin
+  always @(posedge bist_clk) begin
     expect1 <= read_value;
     expect2 <= expect1;
     expect_data <= expect2;
+  end
+
+  // CHECKS
+  always @(posedge clk) begin
+    if (rst_n && !active) begin
+      assert (!bist_en && !bist_men && !bist_wen && !bist_ren); // idle gate
+      assert (!read1 && !read2 && !check && !energy1 && !energy2 && !check_energy);
+    end
   end
 
 endmodule
