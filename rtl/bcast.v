@@ -10,6 +10,7 @@ module bcast #(
   input  wire         run_issue,         // search, sort or verification
   input  wire         clear_mode,        // send one clear, then wait for the credits
   input  wire         run_start,
+  input  wire         start_window,      // a superset of run_start
   input  wire         period_grant,      // the next period may start
   input  wire [3:0]   dwell_search,
 
@@ -140,7 +141,7 @@ module bcast #(
   end
 
   // SAMPLE COUNT
-  wire count_step = run_start || issue_sample;
+  wire count_step = start_window || issue_sample;
   wire count_clk;
 
   clock_gate u_count_gate (

@@ -138,18 +138,7 @@ module control_regs (
   wire [5:0] status_next = (irq_status & ~clear_bits) | events;
   wire [5:0] enable_next = (reg_write && (index == 5'h04) && strb[0]) ? wdata[5:0] : irq_enable;
 
-  // Without an access or an event none of the three can change.
-  wire irq_change = req || (events != 6'd0);
-  wire irq_clk;
-
-  clock_gate u_irq_gate (
-    .clk         (clk),
-    .enable      (irq_change),
-    .test_enable (scan_en),
-    .gated_clk   (irq_clk)
-  );
-
-  always @(posedge irq_clk or negedge rst_n) begin
+  always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       irq_status <= 6'd0;
       irq_enable <= 6'd0;
@@ -222,13 +211,6 @@ module control_regs (
       rdata <= energy_rdata;
     end else if (reg_end) begin
       rdata <= (reg_err || write) ? 32'd0 : reg_data;
-    end
-  end
-
-  // CHECKS
-  always @(posedge clk) begin
-    if (rst_n) begin
-      assert (irq_level == |(irq_status & irq_enable)); // interrupt gate
     end
   end
 

@@ -89,6 +89,7 @@ module crenel_lcr (
   // RUN STATE
   wire [2:0] state;
   wire       run_start;
+  wire       start_window;
   wire       bist_go;
 
   wire in_run = (state == WAIT) || (state == SEARCH) || (state == SORT) || (state == VERIFY) || (state == DECIDE);
@@ -231,6 +232,7 @@ module crenel_lcr (
     .accept           (in_run),
     .flush            (clear_mode),
     .run_start        (run_start),
+    .start_window     (start_window),
     .pop              (pop),
     .head_valid       (head_valid),
     .head_sample      (head_sample),
@@ -286,6 +288,7 @@ module crenel_lcr (
     .rst_n        (rst_n),
     .scan_en      (scan_en),
     .start        (bist_go),
+    .request      (bist_edge),
     .bist_en      (bist_en),
     .bist_men     (bist_men),
     .bist_wen     (bist_wen),
@@ -372,6 +375,7 @@ module crenel_lcr (
     .run_issue      (run_issue),
     .clear_mode     (clear_mode),
     .run_start      (run_start),
+    .start_window   (start_window),
     .period_grant   (period_grant),
     .dwell_search   (dwell_search),
     .head_valid     (head_valid),
@@ -421,6 +425,7 @@ module crenel_lcr (
     .scan_en      (scan_en),
     .writes_on    (in_run),
     .run_start    (run_start),
+    .start_window (start_window),
     .dump_issue   (dump_issue),
     .dump_period  (open_period),
     .dump_verify  (open_verify),
@@ -461,6 +466,7 @@ module crenel_lcr (
     .rst_n          (rst_n),
     .scan_en        (scan_en),
     .start_cmd      (start_cmd),
+    .access         (core_req),
     .abort_cmd      (abort_cmd),
     .bist_cmd       (bist_edge),
     .research       (research),
@@ -491,6 +497,7 @@ module crenel_lcr (
     .state          (state),
     .dwell_search   (dwell_search),
     .run_start      (run_start),
+    .start_window   (start_window),
     .bist_go        (bist_go),
     .winner         (winner),
     .phase          (phase),

@@ -7,6 +7,7 @@ module energy (
   // Control
   input  wire         writes_on,
   input  wire         run_start,
+  input  wire         start_window,      // a superset of run_start
   input  wire         dump_issue,
   input  wire [7:0]   dump_period,
   input  wire         dump_verify,
@@ -162,29 +163,33 @@ module energy (
   // One adder per candidate, so the lane only picks the enable and no read mux sits before the add.
   reg [31:0] verify_sum [0:3];
 
-  generate
-    for (g = 0; g < 4; g = g + 1) begin : g_verify
-      wire add = verify1 && writes_on && (stage1_lane == g);
-      wire sum_clk;
+  wire verify_change = start_window || (verify1 && writes_on);
+  wire verify_clk;
 
-      clock_gate u_sum_gate (
-        .clk         (clk),
-        .enable      (run_start || add),
-        .test_enable (scan_en),
-        .gated_clk   (sum_clk)
-      );
+  clock_gate u_verify_gate (
+    .clk         (clk),
+    .enable      (verify_change),
+    .test_enable (scan_en),
+    .gated_clk   (verify_clk)
+  );
 
-      always @(posedge sum_clk or negedge rst_n) begin
-        if (!rst_n) begin
-          verify_sum[g] <= 32'd0;
-        end else if (run_start) begin
-          verify_sum[g] <= 32'd0;
-        end else if (add) begin
-          verify_sum[g] <= verify_sum[g] + {16'd0, stage1_mag};
+  always @(posedge verify_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (t = 0; t < 4; t = t + 1) begin
+        verify_sum[t] <= 32'd0;
+      end
+    end else if (run_start) begin
+      for (t = 0; t < 4; t = t + 1) begin
+        verify_sum[t] <= 32'd0;
+      end
+    end else begin
+      for (t = 0; t < 4; t = t + 1) begin
+        if (verify1 && writes_on && stage1_lane == t[1:0]) begin
+          verify_sum[t] <= verify_sum[t] + {16'd0, stage1_mag};
         end
       end
     end
-  endgenerate
+  end
 
   assign venergy = {verify_sum[3], verify_sum[2], verify_sum[1], verify_sum[0]};
 

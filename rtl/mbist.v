@@ -4,6 +4,7 @@ module mbist (
   input  wire       rst_n,
   input  wire       scan_en,
   input  wire       start,
+  input  wire       request,             // a BIST start may be due, for the clock gate
 
   // SRAM BIST ports, shared by all nine
   output reg        bist_en,
@@ -46,8 +47,9 @@ module mbist (
 
   // CLOCK
   // Every register of the BIST holds while it is idle and finished is low, so the whole unit
-  // runs on a gated clock. The port and compare pipelines have drained by then.
-  wire active = running || start || finished;
+  // runs on a gated clock. The port and compare pipelines have drained by then. The gate takes
+  // the bist_start edge in place of start, which would bring the register decode into it.
+  wire active = running || request || finished;
   wire bist_clk;
 
   clock_gate u_gate (
@@ -193,9 +195,10 @@ module mbist (
 
   // CHECKS
   always @(posedge clk) begin
-    if (rst_n && !active) begin
-      assert (!bist_en && !bist_men && !bist_wen && !bist_ren); // idle gate
-      assert (!read1 && !read2 && !check && !energy1 && !energy2 && !check_energy);
+    if (rst_n) begin
+      assert (!(start && !request));
+      assert (active || !(bist_en || bist_men || bist_wen || bist_ren));
+      assert (active || !(read1 || read2 || check || energy1 || energy2 || check_energy));
     end
   end
 

@@ -6,6 +6,7 @@ module search (
 
   // Commands
   input  wire         start_cmd,         // accepted START
+  input  wire         access,            // any access from the crossing
   input  wire         abort_cmd,
   input  wire         bist_cmd,          // synchronized bist_start edge
   input  wire         research,
@@ -46,6 +47,7 @@ module search (
   output reg  [2:0]   state,
   output reg  [3:0]   dwell_search,
   output wire         run_start,
+  output wire         start_window,      // every cycle that can start a run, for clock gates
   output wire         bist_go,
   output reg  [7:0]   winner,
   output reg  [7:0]   phase,
@@ -95,6 +97,10 @@ module search (
   wire        restart = decide_end && !leave && !confirm && research;
 
   assign run_start = (state == IDLE && start_cmd) || restart;
+
+  // A START is an access, and a restart comes only at the decision's end. The gates take this
+  // short superset, because run_start passes the whole register decode.
+  assign start_window = (state == IDLE && access) || decide_end;
   assign bist_go = (state == IDLE) && !start_cmd && bist_cmd;
 
   // VERIFICATION LOADING
@@ -123,7 +129,7 @@ module search (
   assign candidates = {cand_hyp[3], cand_hyp[2], cand_hyp[1], cand_hyp[0]};
 
   // The list is sorted, so the new word goes in at the first entry it beats.
-  wire list_change = run_start || sort_valid;
+  wire list_change = start_window || sort_valid;
   wire list_clk;
 
   clock_gate u_list_gate (
@@ -354,7 +360,7 @@ module search (
     end
   end
 
-  wire result_change = run_start || decide_end;
+  wire result_change = start_window;
   wire result_clk;
 
   clock_gate u_result_gate (
@@ -387,6 +393,7 @@ module search (
   always @(posedge clk) begin
     if (rst_n) begin
       assert (!(vf_load && !credits_full));
+      assert (!(run_start && !start_window)); // start gates
       assert (!(sort_valid && state != SORT && state != CLEAR));
       assert (deciding || (step == 4'd0 && best == 32'd0 && second == 32'd0 && best_index == 2'd0 && product == 40'd0)); // decision gate
     end

@@ -14,6 +14,7 @@ module trk_if (
   input  wire        accept,             // a run state that takes samples
   input  wire        flush,
   input  wire        run_start,
+  input  wire        start_window,       // a superset of run_start
 
   // Queue head
   input  wire        pop,
@@ -106,7 +107,7 @@ module trk_if (
   end
 
   // CHIP AND PERIOD COUNTS
-  wire count_step = arrive || start_now || run_start;
+  wire count_step = arrive || start_now || start_window;
   wire count_clk;
 
   clock_gate u_count_gate (
