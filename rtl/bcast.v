@@ -161,31 +161,14 @@ module bcast #(
     end
   end
 
-  // CREDIT COUNTS
-  wire credit_change = issue || (credit_in != 4'd0);
-  wire credit_clk;
-
-  clock_gate u_credit_gate (
-    .clk         (clk),
-    .enable      (credit_change),
-    .test_enable (scan_en),
-    .gated_clk   (credit_clk)
-  );
-
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       credit_in <= 4'd0;
-    end else begin
-      credit_in <= bc_credit;
-    end
-  end
-
-  always @(posedge credit_clk or negedge rst_n) begin
-    if (!rst_n) begin
       for (t = 0; t < 4; t = t + 1) begin
         credits[t] <= 2'd2;
       end
     end else begin
+      credit_in <= bc_credit;
       for (t = 0; t < 4; t = t + 1) begin
         credits[t] <= credits[t] - {1'b0, issue} + {1'b0, credit_in[t]};
       end
