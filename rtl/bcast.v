@@ -99,7 +99,10 @@ module bcast #(
   wire [1:0] issue_command = issue_clear ? COMMAND_CLEAR : (dump_issue ? COMMAND_DUMP : COMMAND_SAMPLE);
 
   // BANK STATE
-  wire bank_change = clear_mode || (issue_sample && start_due) || dump_issue;
+  // A gate in front of registers with a reset also opens while the reset is asserted. A
+  // simulation that starts with the reset already low sees no reset edge, and such registers
+  // then take their reset value from a clock edge.
+  wire bank_change = clear_mode || (issue_sample && start_due) || dump_issue || !rst_n;
   wire bank_clk;
 
   clock_gate u_bank_gate (
@@ -141,7 +144,7 @@ module bcast #(
   end
 
   // SAMPLE COUNT
-  wire count_step = start_window || issue_sample;
+  wire count_step = start_window || issue_sample || !rst_n;
   wire count_clk;
 
   clock_gate u_count_gate (

@@ -91,7 +91,10 @@ module control_regs (
 
   // CONFIG
   // A DWELL of 0 is kept as 1 and a RATIO under 17 as 17, so the register reads what acts.
-  wire config_change = req || (state == BIST);
+  // The gate also opens while the reset is asserted. A simulation that starts with the reset
+  // already low sees no reset edge, and these registers then take their reset value from a
+  // clock edge.
+  wire config_change = req || (state == BIST) || !rst_n;
   wire config_clk;
 
   clock_gate u_config_gate (

@@ -58,11 +58,15 @@ module energy (
   reg       tag_verify;
   reg       tag_first;
   reg       tag_sort;
+  wire      tag_load = dump_issue || !rst_n;
   wire      tag_clk;
 
+  // A gate in front of registers with a reset also opens while the reset is asserted. A
+  // simulation that starts with the reset already low sees no reset edge, and such registers
+  // then take their reset value from a clock edge.
   clock_gate u_tag_gate (
     .clk         (clk),
-    .enable      (dump_issue),
+    .enable      (tag_load),
     .test_enable (scan_en),
     .gated_clk   (tag_clk)
   );
@@ -163,7 +167,7 @@ module energy (
   // One adder per candidate, so the lane only picks the enable and no read mux sits before the add.
   reg [31:0] verify_sum [0:3];
 
-  wire verify_change = start_window || (verify1 && writes_on);
+  wire verify_change = start_window || (verify1 && writes_on) || !rst_n;
   wire verify_clk;
 
   clock_gate u_verify_gate (

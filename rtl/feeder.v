@@ -175,7 +175,10 @@ module feeder (
     end
   end
 
-  wire tag_load = fetch_pending || load_window;
+  // A gate in front of registers with a reset also opens while the reset is asserted. A
+  // simulation that starts with the reset already low sees no reset edge, and such registers
+  // then take their reset value from a clock edge.
+  wire tag_load = fetch_pending || load_window || !rst_n;
   wire tag_clk;
 
   clock_gate u_tag_gate (

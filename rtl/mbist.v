@@ -48,8 +48,10 @@ module mbist (
   // CLOCK
   // Every register of the BIST holds while it is idle and finished is low, so the whole unit
   // runs on a gated clock. The port and compare pipelines have drained by then. The gate takes
-  // the bist_start edge in place of start, which would bring the register decode into it.
-  wire active = running || request || finished;
+  // the bist_start edge in place of start, which would bring the register decode into it. It
+  // also opens during the reset, so that a simulation that starts with the reset already low
+  // applies it by a clock edge.
+  wire active = running || request || finished || !rst_n;
   wire bist_clk;
 
   clock_gate u_gate (

@@ -129,7 +129,10 @@ module search (
   assign candidates = {cand_hyp[3], cand_hyp[2], cand_hyp[1], cand_hyp[0]};
 
   // The list is sorted, so the new word goes in at the first entry it beats.
-  wire list_change = start_window || sort_valid;
+  // A gate in front of registers with a reset also opens while the reset is asserted. A
+  // simulation that starts with the reset already low sees no reset edge, and such registers
+  // then take their reset value from a clock edge.
+  wire list_change = start_window || sort_valid || !rst_n;
   wire list_clk;
 
   clock_gate u_list_gate (
@@ -293,7 +296,7 @@ module search (
   // DECISION
   // Outside DECIDE the sequence is cleared, and it stays clear while deciding is low, so its
   // clock runs only in DECIDE and in the cycle that clears it.
-  wire decide_active = (state == DECIDE) || deciding;
+  wire decide_active = (state == DECIDE) || deciding || !rst_n;
   wire decide_clk;
 
   clock_gate u_decide_gate (
@@ -360,7 +363,7 @@ module search (
     end
   end
 
-  wire result_change = start_window;
+  wire result_change = start_window || !rst_n;
   wire result_clk;
 
   clock_gate u_result_gate (

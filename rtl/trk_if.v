@@ -107,7 +107,10 @@ module trk_if (
   end
 
   // CHIP AND PERIOD COUNTS
-  wire count_step = arrive || start_now || start_window;
+  // A gate in front of registers with a reset also opens while the reset is asserted. A
+  // simulation that starts with the reset already low sees no reset edge, and such registers
+  // then take their reset value from a clock edge.
+  wire count_step = arrive || start_now || start_window || !rst_n;
   wire count_clk;
 
   clock_gate u_count_gate (
@@ -235,7 +238,7 @@ module trk_if (
   wire       write_wrap = (write_slot == 4'd15);
   wire       read_wrap = (read_slot == 4'd15);
 
-  wire pointer_move = push || pop || flush;
+  wire pointer_move = push || pop || flush || !rst_n;
   wire pointer_clk;
 
   clock_gate u_pointer_gate (
