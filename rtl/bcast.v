@@ -127,8 +127,8 @@ module bcast #(
         bank_open <= 1'b1;
         open_period <= next_period;
         open_verify <= start_verify;
-      end else if (dump_issue) begin
-        bank_open <= 1'b0;
+      end else begin
+        bank_open <= 1'b0;               // dump_issue, the gate's last term
       end
     end
   end

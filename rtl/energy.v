@@ -372,8 +372,8 @@ module energy (
       sram_din <= sum;
     end else if (take_search) begin
       sram_addr <= hyp;
-    end else if (energy_req) begin
-      sram_addr <= energy_hyp;
+    end else begin
+      sram_addr <= energy_hyp;           // energy_req, the gate's last term
     end
   end
 
