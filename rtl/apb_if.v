@@ -94,8 +94,8 @@ module apb_if (
   end
 
   // The response is loaded with finish and cleared in the next cycle, while pready is high.
-  // In every other cycle both are already clear. The gate also opens during the reset, which a
-  // simulation that starts with the reset already low would else apply by no edge at all.
+  // In every other cycle both are already clear. The gate also opens while the reset is
+  // asserted, because a simulation that starts with the reset already low sees no reset edge.
   wire response_change = finish || apb_pready || !apb_rst_n;
   wire response_clk;
 

@@ -248,7 +248,7 @@ module energy (
   end
 
   // Pipeline fields are data behind the stage flags, so each stage loads only when a word
-  // enters it. Stage 1 loads on every take, also one that writes_on then drops.
+  // enters it. Stage 1 loads on every take, also one that is dropped while writes_on is low.
   wire stage1_clk;
   wire stage2_clk;
   wire stage3_clk;
