@@ -2,6 +2,7 @@
 module control_regs (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         scan_en,
 
   // Access from the crossing
   input  wire         req,
@@ -90,7 +91,20 @@ module control_regs (
 
   // CONFIG
   // A DWELL of 0 is kept as 1 and a RATIO under 17 as 17, so the register reads what acts.
-  always @(posedge clk or negedge rst_n) begin
+  // The gate also opens while the reset is asserted. A simulation that starts with the reset
+  // already low sees no reset edge, and these registers then take their reset value from a
+  // clock edge.
+  wire config_change = req || (state == BIST) || !rst_n;
+  wire config_clk;
+
+  clock_gate u_config_gate (
+    .clk         (clk),
+    .enable      (config_change),
+    .test_enable (scan_en),
+    .gated_clk   (config_clk)
+  );
+
+  always @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       research <= 1'b0;
       dwell_search <= 4'd1;
@@ -183,7 +197,17 @@ module control_regs (
   end
 
   // Read data needs no reset: the crossing takes it only with done.
-  always @(posedge clk) begin
+  wire read_change = req || table_done || energy_done;
+  wire read_clk;
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_change),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always @(posedge read_clk) begin
     if (table_done) begin
       rdata <= table_rdata;
     end else if (energy_done) begin

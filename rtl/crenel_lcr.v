@@ -89,6 +89,7 @@ module crenel_lcr (
   // RUN STATE
   wire [2:0] state;
   wire       run_start;
+  wire       start_window;
   wire       bist_go;
 
   wire in_run = (state == WAIT) || (state == SEARCH) || (state == SORT) || (state == VERIFY) || (state == DECIDE);
@@ -131,7 +132,8 @@ module crenel_lcr (
     .core_strb      (core_strb),
     .core_done      (core_done),
     .core_err       (core_err),
-    .core_rdata     (core_rdata)
+    .core_rdata     (core_rdata),
+    .scan_en        (scan_en)
   );
 
   // REGISTERS
@@ -166,6 +168,7 @@ module crenel_lcr (
   control_regs u_regs (
     .clk            (core_clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .req            (core_req),
     .write          (core_write),
     .addr           (core_addr),
@@ -221,6 +224,7 @@ module crenel_lcr (
   trk_if u_trk_if (
     .clk              (core_clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .trk_sample       (trk_sample),
     .trk_sample_valid (trk_sample_valid),
     .trk_chip_strobe  (trk_chip_strobe),
@@ -228,6 +232,7 @@ module crenel_lcr (
     .accept           (in_run),
     .flush            (clear_mode),
     .run_start        (run_start),
+    .start_window     (start_window),
     .pop              (pop),
     .head_valid       (head_valid),
     .head_sample      (head_sample),
@@ -281,7 +286,9 @@ module crenel_lcr (
   mbist u_mbist (
     .clk          (core_clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .start        (bist_go),
+    .request      (bist_edge),
     .bist_en      (bist_en),
     .bist_men     (bist_men),
     .bist_wen     (bist_wen),
@@ -306,6 +313,7 @@ module crenel_lcr (
   feeder u_feeder (
     .clk          (core_clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .fetch_enable (in_run),
     .invalidate   (run_start || bist_go),
     .head_valid   (head_valid),
@@ -363,9 +371,11 @@ module crenel_lcr (
   ) u_bcast (
     .clk            (core_clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .run_issue      (run_issue),
     .clear_mode     (clear_mode),
     .run_start      (run_start),
+    .start_window   (start_window),
     .period_grant   (period_grant),
     .dwell_search   (dwell_search),
     .head_valid     (head_valid),
@@ -412,8 +422,10 @@ module crenel_lcr (
   energy u_energy (
     .clk          (core_clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .writes_on    (in_run),
     .run_start    (run_start),
+    .start_window (start_window),
     .dump_issue   (dump_issue),
     .dump_period  (open_period),
     .dump_verify  (open_verify),
@@ -452,7 +464,9 @@ module crenel_lcr (
   search u_search (
     .clk            (core_clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .start_cmd      (start_cmd),
+    .access         (core_req),
     .abort_cmd      (abort_cmd),
     .bist_cmd       (bist_edge),
     .research       (research),
@@ -483,6 +497,7 @@ module crenel_lcr (
     .state          (state),
     .dwell_search   (dwell_search),
     .run_start      (run_start),
+    .start_window   (start_window),
     .bist_go        (bist_go),
     .winner         (winner),
     .phase          (phase),

@@ -2,7 +2,9 @@
 module mbist (
   input  wire       clk,
   input  wire       rst_n,
+  input  wire       scan_en,
   input  wire       start,
+  input  wire       request,             // a BIST start may be due, for the clock gate
 
   // SRAM BIST ports, shared by all nine
   output reg        bist_en,
@@ -43,6 +45,22 @@ module mbist (
   assign clear = start;
   assign running = (phase != PHASE_IDLE);
 
+  // CLOCK
+  // Every register of the BIST holds while it is idle and finished is low, so the whole unit
+  // runs on a gated clock. The port and compare pipelines have drained by then. The gate takes
+  // the bist_start edge in place of start, which would bring the register decode into it. It
+  // also opens during the reset, so that a simulation that starts with the reset already low
+  // applies it by a clock edge.
+  wire active = running || request || finished || !rst_n;
+  wire bist_clk;
+
+  clock_gate u_gate (
+    .clk         (clk),
+    .enable      (active),
+    .test_enable (scan_en),
+    .gated_clk   (bist_clk)
+  );
+
   // ELEMENT DECODE
   wire down = (element == 3'd3) || (element == 3'd4);
   wire write_only = (element == 3'd0);
@@ -54,7 +72,7 @@ module mbist (
   wire last_address = down ? (address == 9'd0) : (address == 9'd511);
 
   // SEQUENCE
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge bist_clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= PHASE_IDLE;
       wait_count <= 2'd0;
@@ -123,7 +141,7 @@ module mbist (
   // The address and data are only used with an enable and need no reset.
   wire march = (phase == PHASE_MARCH);
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge bist_clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_en <= 1'b0;
       bist_men <= 1'b0;
@@ -137,7 +155,7 @@ module mbist (
     end
   end
 
-  always @(posedge clk) begin
+  always @(posedge bist_clk) begin
     bist_addr <= address;
     bist_data <= write_value;
   end
@@ -152,7 +170,7 @@ module mbist (
   reg       expect1;
   reg       expect2;
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge bist_clk or negedge rst_n) begin
     if (!rst_n) begin
       read1 <= 1'b0;
       read2 <= 1'b0;
@@ -171,10 +189,19 @@ module mbist (
   end
 
   // Expected data is read only with check.
-  always @(posedge clk) begin
+  always @(posedge bist_clk) begin
     expect1 <= read_value;
     expect2 <= expect1;
     expect_data <= expect2;
+  end
+
+  // CHECKS
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(start && !request));
+      assert (active || !(bist_en || bist_men || bist_wen || bist_ren));
+      assert (active || !(read1 || read2 || check || energy1 || energy2 || check_energy));
+    end
   end
 
 endmodule

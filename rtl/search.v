@@ -2,9 +2,11 @@
 module search (
   input  wire         clk,
   input  wire         rst_n,
+  input  wire         scan_en,
 
   // Commands
   input  wire         start_cmd,         // accepted START
+  input  wire         access,            // any access from the crossing
   input  wire         abort_cmd,
   input  wire         bist_cmd,          // synchronized bist_start edge
   input  wire         research,
@@ -45,6 +47,7 @@ module search (
   output reg  [2:0]   state,
   output reg  [3:0]   dwell_search,
   output wire         run_start,
+  output wire         start_window,      // every cycle that can start a run, for clock gates
   output wire         bist_go,
   output reg  [7:0]   winner,
   output reg  [7:0]   phase,
@@ -94,6 +97,10 @@ module search (
   wire        restart = decide_end && !leave && !confirm && research;
 
   assign run_start = (state == IDLE && start_cmd) || restart;
+
+  // A START is an access, and a restart comes only at the decision's end. The gates take this
+  // short superset, because run_start passes the whole register decode.
+  assign start_window = (state == IDLE && access) || decide_end;
   assign bist_go = (state == IDLE) && !start_cmd && bist_cmd;
 
   // VERIFICATION LOADING
@@ -122,7 +129,20 @@ module search (
   assign candidates = {cand_hyp[3], cand_hyp[2], cand_hyp[1], cand_hyp[0]};
 
   // The list is sorted, so the new word goes in at the first entry it beats.
-  always @(posedge clk or negedge rst_n) begin
+  // A gate in front of registers with a reset also opens while the reset is asserted. A
+  // simulation that starts with the reset already low sees no reset edge, and such registers
+  // then take their reset value from a clock edge.
+  wire list_change = start_window || sort_valid || !rst_n;
+  wire list_clk;
+
+  clock_gate u_list_gate (
+    .clk         (clk),
+    .enable      (list_change),
+    .test_enable (scan_en),
+    .gated_clk   (list_clk)
+  );
+
+  always @(posedge list_clk or negedge rst_n) begin
     if (!rst_n) begin
       cand_valid <= 4'd0;
       for (i = 0; i < 4; i = i + 1) begin
@@ -274,7 +294,19 @@ module search (
   end
 
   // DECISION
-  always @(posedge clk or negedge rst_n) begin
+  // Outside DECIDE the sequence is cleared, and it stays clear while deciding is low, so its
+  // clock runs only in DECIDE and in the cycle that clears it.
+  wire decide_active = (state == DECIDE) || deciding || !rst_n;
+  wire decide_clk;
+
+  clock_gate u_decide_gate (
+    .clk         (clk),
+    .enable      (decide_active),
+    .test_enable (scan_en),
+    .gated_clk   (decide_clk)
+  );
+
+  always @(posedge decide_clk or negedge rst_n) begin
     if (!rst_n) begin
       deciding <= 1'b0;
       step <= 4'd0;
@@ -325,24 +357,38 @@ module search (
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      done_event <= 1'b0;
+    end else begin
+      done_event <= finish && !restart;
+    end
+  end
+
+  wire result_change = start_window || !rst_n;
+  wire result_clk;
+
+  clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (result_change),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always @(posedge result_clk or negedge rst_n) begin
+    if (!rst_n) begin
       winner <= 8'd0;
       phase <= 8'd0;
       confirmed <= 1'b0;
       decided <= 1'b0;
-      done_event <= 1'b0;
-    end else begin
-      done_event <= finish && !restart;
-      if (run_start) begin
-        winner <= 8'd0;
-        phase <= 8'd0;
-        confirmed <= 1'b0;
-        decided <= 1'b0;
-      end else if (finish) begin
-        winner <= winner_hyp;
-        phase <= confirm ? next_phase : 8'd0;
-        confirmed <= confirm;
-        decided <= 1'b1;
-      end
+    end else if (run_start) begin
+      winner <= 8'd0;
+      phase <= 8'd0;
+      confirmed <= 1'b0;
+      decided <= 1'b0;
+    end else if (finish) begin
+      winner <= winner_hyp;
+      phase <= confirm ? next_phase : 8'd0;
+      confirmed <= confirm;
+      decided <= 1'b1;
     end
   end
 
@@ -350,7 +396,9 @@ module search (
   always @(posedge clk) begin
     if (rst_n) begin
       assert (!(vf_load && !credits_full));
+      assert (!(run_start && !start_window)); // start gates
       assert (!(sort_valid && state != SORT && state != CLEAR));
+      assert (deciding || (step == 4'd0 && best == 32'd0 && second == 32'd0 && best_index == 2'd0 && product == 40'd0)); // decision gate
     end
   end
 
