@@ -266,6 +266,115 @@ uncertainty and variation              setup 3% of each period, hold 50 ps at ev
 port environment                       driven by ``sg13g2_buf_4``, loaded with 10 fF
 =====================================  ===============================================================
 
+Power
+-----
+
+Release 2.0 is the low-power spin of the 1.1 function. It keeps the ports, registers, cycle figures, throughput and every limit of 1.1, and cuts the power in operation by clock gating, a quieter register-file write path and enables that follow real use.
+
+Span window
+~~~~~~~~~~~
+
+Power in operation is taken over the workload run's 1,000-chip span, from sign-off's ``[power]`` window at both levels. The table load over APB takes about two thirds of the run with the core idle, so an average over the whole run would credit idle gating as if it saved power in operation.
+
+The bench prints no time, so a probe (``scripts/span_probe.sv``, ``make check-span-window``) prints the cycles in which the broadcast issues the span's first sample (SAMPLES one past the lead-in of 24) and its last (SAMPLES 2,024). They are 834,507 ns and 1,159,051 ns into the run, on the 1.1 and the 2.0 RTL alike, since the function is the same to the cycle. The window runs from 834,000 ns to 1,160,000 ns, about half a microsecond wider on each side, and ``make check-span-window`` fails if the span leaves it.
+
+At the top each tile counts with its own run's figure over the same window (sign-off's note "each lcr_tile counts with ..."). The 1.1 top over the span was taken with ``macro_mw`` set to the 1.1 tile's span figure, since its tile run had no window.
+
+Analysis of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+We measured 1.1 on its signed-off netlists, layouts and parasitics (run signoff-04), with sign-off's power check over the span window. ``scripts/power_groups.py`` splits each instance's power into groups: a register by its name, a gate or buffer of the data path by the registers that its output reaches (shared equally), the clock tree apart. The groups add up to sign-off's total.
+
+==================  =====  ==========  ==========  ==================================================
+level               whole  span        of which    note
+==================  =====  ==========  ==========  ==================================================
+``lcr_tile``        6.18   8.83 mW     sequential 3.98, clock 1.97, combinational 2.87
+``crenel_lcr``      45.99  55.89 mW    tiles 4 x 8.83, own logic 20.57 (clock tree 6.33), SRAMs 0.03
+==================  =====  ==========  ==========  ==================================================
+
+The tile's figure rises by 43% in the span, where its register file is written on every cycle of a sample. Its groups over the span:
+
+======================  =====  ======  ===============================================================
+group                   flops  mW      load rate in 1.1
+======================  =====  ======  ===============================================================
+register file           1,024  3.26    gated per entry; 2.59 mW of it is the write data and read muxes
+clock tree                     1.83
+lanes: ``select``       320    1.74    every cycle; 2% of the bits change a cycle
+window                  144    0.61    every cycle; the slots take a command about every 19 cycles
+dump                    84     0.41    every cycle; a dump comes once a period
+pin registers, in       85     0.35    every cycle; ``bc_valid`` is high 5% of the cycles
+lanes: ``addend_q``     25     0.28    every cycle; the launch of the register-file loop
+lanes: entries          35     0.18    every cycle; loaded once a verification period
+pin registers, out      26     0.13    every cycle; ``dp_valid`` is high 0.2% of the cycles
+======================  =====  ======  ===============================================================
+
+Of the register file's 2.59 mW of data-path power, about 1.5 mW is the buffering of the lanes' sums. Each lane's 16-bit sum changes on every cycle of a sample and fans out to all 64 entries' write muxes, because in verification any lane can reach any entry, while in search a lane writes only the 13 entries of its span.
+
+The top's own 20.57 mW over the span, by group:
+
+=========================  =====  ======  ========================================================
+group                      flops  mW      load in the span
+=========================  =====  ======  ========================================================
+clock tree                        6.33
+``trk_if`` queue and head  736    3.31    a push about every 19 cycles
+``bcast`` spine and pins   592    2.50    an issue about every 19 cycles
+``energy``                 483    2.30    a dump word at the end of a period, verification words
+``feeder`` read register   512    2.05    a chip pair about every 38 cycles
+``search``                 366    1.81    the sort and the decision, at the end of a search
+``feeder``, the rest       124    0.60
+``apb_if``                 132    0.36    idle in the span
+``control_regs``           65     0.33    idle in the span
+``bcast``, the rest        63     0.31
+``trk_if``, the rest       55     0.30
+``mbist``                  44     0.22    idle outside BIST
+=========================  =====  ======  ========================================================
+
+In 1.1 every register outside the tiles' register files is clocked on every cycle, and most of them change in a few per cent of the cycles (``power_groups.py`` prints each group's change rate from the run's activity).
+
+Goals
+~~~~~
+
+The goals are 5.0 mW for the tile and 30.0 mW for the top over the span, each tile counted at its own span figure. They stand as ``[[goal]]`` entries in both levels' sign-off configurations.
+
+* The tile keeps on the free clock what launches the register-file loop on every search cycle: the near select bits (65) and the addends (25), with their share of the tree, about 0.6 mW. The register file itself, its read muxes and the lanes' adders switch with every sample, about 1.9 mW once the write path is quiet. That leaves about 2.5 mW for the rest, the tree and the margin within 5.0 mW, 57% of 1.1's span figure.
+* Four tiles at their 5.0 mW take 20.0 mW of the top's 30.0. The top's own logic and SRAMs keep 10.0 mW, half of 1.1's 20.57, which the groups above allow: about 2,950 of its 3,193 flops load in a few per cent of the cycles.
+
+Measures
+~~~~~~~~
+
+Each measure's estimate counts 4.4 uW for a flop clocked on every cycle at 115 MHz (its clock pin and share of the tree) times the share of cycles in which it no longer loads. The measured savings are in the run record of the spin.
+
+* **Tile: far select bits.** A lane's select bits outside its search span change only in verification. They go behind one gate per lane, which opens for a verification hit outside the span and for the cycle after it, which clears the bit again (an assertion checks that a far bit is never left set). Lane 4, which verification never loads, keeps no far bits at all. Estimate 1.1 mW.
+* **Tile: far write data.** Each lane's sum reaches the entries of its own span directly, and the other 51 entries through a copy that is held at zero unless the lane made a far hit in the cycle before (``far_write``, registered with the select). In search the copy never moves, so the fan-out to 51 entries stops switching. Estimate 1.2 mW of buffer and pin power.
+* **Tile: pin, window, dump and entry registers.** The command pin fields load with ``bc_valid``, the verification load fields with ``vf_valid``, the window's two slots when they take a command, the dump unit's index, select and word fields only during a dump or a clear, the dump word's pin registers with ``word_valid``, and the lanes' verification entries with a load or a clear. Seven gates over 394 flops, estimate 1.55 mW.
+* **Top: queue.** One gate per bank of 16 entries, each open on a push into its bank (1.8% of the cycles). A gate per entry would save 0.05 mW more in the banks, but its 48 gates would cost about 0.21 mW in their own clock pins. Estimate 3.1 mW, with the head, pointers and counts 0.2 mW more.
+* **Top: broadcast.** The spine's sample and code load on an issue, the tile-side sample and code on the spine's valid, one gate per tile beside its pins. Estimate 2.2 mW, with the bank state and sample count 0.2 mW more.
+* **Top: feeder.** One gate beside each SRAM for its 64 read-register bits, open when a chip pair, a table read or BIST loads it (1.3% of the cycles), and gates on the tags, the table write data and the table read data. Estimate 2.6 mW.
+* **Top: energy store, search, registers, APB and BIST.** Dump tag, holding registers (one gate per tile), pipeline fields (which now change only when a word enters the stage), verification sums, read, sort and read-back registers; the candidate list, decision and result registers; configuration and read data; the APB crossing's held access and response; the whole BIST controller while it is idle. Estimate 4.4 mW.
+* **Clock tree.** A gate sits early in the tree, and the buffers behind it switch only when it opens. With about 4,200 of the design's 11,000 flops on free clocks in 1.1 and fewer than 800 in 2.0, we expect the trees' power to fall by about half.
+* **SRAM enables and read paths.** Every SRAM enable already rises only on a real access, so nothing changed there. The feeder's code select and the broadcast's code bus stay still between loads, since their source registers no longer reload.
+
+Gates at the top: 44 on ``core_clk`` and 2 on ``apb_clk``, over 2,953 of the 3,193 flops. In the tile: 64 on the register file as in 1.1, 4 on the lanes' far bits and 7 more, over 1,466 of the tile's 1,700 flops. No flop was added at the top. The tile gained four (``far_write`` of lanes 0 to 3) and lost 51 (lane 4's far bits).
+
+Gate choice and enables
+~~~~~~~~~~~~~~~~~~~~~~~
+
+* Every gate is an instance of ``clock_gate``, the kit's latch gate with its test enable on ``scan_en``, so scan shift opens every gate.
+* A gate's granularity follows its group: one per bank, per SRAM or per tile, where the group's flops lie together and share a load condition. Groups under about eight flops, and registers that change on most cycles (``step``, ``addend_q``), stay on the free clock, since a gate's own clock pin costs about as much as two flops.
+* Most enables are the group's own load condition, so those registers hold what they held in 1.1 on every cycle. Where the condition passes the whole register decode, the gate opens on a short superset (``start_window`` in place of ``run_start``) and the exact condition stays on the register. Five gates open less often than 1.1 loaded and rest on a property of the design. Each property is an assertion in the RTL, seen to fail on a broken copy (bench notes, section "Release 2.0: clock gating").
+* Some data registers now hold their last value while their valid flag is low: the queue head, the energy pipeline fields, the dump word and the tile's command pin fields. Every reader of each takes it only with its flag.
+* A gate whose flops have an asynchronous reset also opens while that reset is asserted. A simulation that starts with the synchronized reset already low sees no reset edge, and the flops behind a shut gate would then keep their start values. In silicon the term changes nothing.
+* Every enable is built from existing registers through at most 16 cells, or from a tile pin. It is timed to the gate's clock pin, which sits about 0.5 ns earlier in the tree than the flops behind it, and the gate adds 0.26 to 0.36 ns at the slow corner.
+
+Left on the free clock
+~~~~~~~~~~~~~~~~~~~~~~
+
+* The 17 tracking port registers on the early branch. A gate would add about 0.26 ns and break its 0.6 ns bound.
+* State that advances every cycle, such as ``energy.slot``. Gating it would move the first dump after a core reset by one edge, which the bench checks.
+* Synchronizers, reset synchronizers and the APB handshake toggles.
+* The tile's near select bits and addends, which launch the register-file loop on every search cycle (see "Register-file loop").
+* Single control flops and valid flags, the credit counts, and the pin registers that the top drives on every cycle (``bc_valid``, ``bc_cmd``, ``bc_verify``, the ``vf_*`` fields). The last group changes while its valid flag is low, and an exact enable would need two added flops for about 0.22 mW.
+
 Floorplan
 ---------
 
