@@ -64,13 +64,16 @@ module lcr_tile #(
   end
 
   // Command and verification fields are read only with their valid flags and load only with them.
-  // Each gate takes its valid pin directly, because an input pin has only half the period.
+  // Each gate takes its valid pin directly, because an input pin has only half the period. Every
+  // gate of the tile also opens while the reset is asserted, because a simulation that starts with
+  // the reset already low sees no reset edge, and the flops behind a shut gate would keep their
+  // start values.
   wire command_clk;
   wire load_clk;
 
   clock_gate u_command_gate (
     .clk         (core_clk),
-    .enable      (bc_valid),
+    .enable      (bc_valid || !core_rst_n),
     .test_enable (scan_en),
     .gated_clk   (command_clk)
   );
@@ -91,7 +94,7 @@ module lcr_tile #(
 
   clock_gate u_load_gate (
     .clk         (core_clk),
-    .enable      (vf_valid),
+    .enable      (vf_valid || !core_rst_n),
     .test_enable (scan_en),
     .gated_clk   (load_clk)
   );
@@ -174,7 +177,7 @@ module lcr_tile #(
   // a clear.
   clock_gate u_lane_gate (
     .clk         (core_clk),
-    .enable      (vf_valid_q || clear),
+    .enable      (vf_valid_q || clear || !core_rst_n),
     .test_enable (scan_en),
     .gated_clk   (lane_entry_clk)
   );
@@ -269,7 +272,7 @@ module lcr_tile #(
 
   clock_gate u_word_gate (
     .clk         (core_clk),
-    .enable      (word_valid),
+    .enable      (word_valid || !core_rst_n),
     .test_enable (scan_en),
     .gated_clk   (word_clk)
   );

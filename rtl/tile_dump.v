@@ -70,7 +70,7 @@ module tile_dump #(
 
   clock_gate u_gate (
     .clk         (core_clk),
-    .enable      (dump_enable),
+    .enable      (dump_enable || !core_rst_n),
     .test_enable (scan_en),
     .gated_clk   (dump_clk)
   );

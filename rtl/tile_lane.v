@@ -102,7 +102,7 @@ module tile_lane #(
 
       clock_gate u_far_gate (
         .clk         (core_clk),
-        .enable      (far_hit || far_write),
+        .enable      (far_hit || far_write || !core_rst_n),
         .test_enable (scan_en),
         .gated_clk   (far_clk)
       );

@@ -49,7 +49,7 @@ module tile_window (
 
   clock_gate u_head_gate (
     .clk         (core_clk),
-    .enable      (head_load),
+    .enable      (head_load || !core_rst_n),
     .test_enable (scan_en),
     .gated_clk   (head_clk)
   );
@@ -88,7 +88,7 @@ module tile_window (
 
   clock_gate u_next_gate (
     .clk         (core_clk),
-    .enable      (next_take_push),
+    .enable      (next_take_push || !core_rst_n),
     .test_enable (scan_en),
     .gated_clk   (next_clk)
   );
