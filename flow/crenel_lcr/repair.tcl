@@ -7,12 +7,6 @@ estimate_parasitics -placement
 # Every port that switches gets a buffer of its own, placed at the pin.
 buffer_ports
 
-# RESET TREES
-set tree 0
-foreach net [reset_nets 8] {
-    build_fanout_tree $net 8 sg13g2_buf_4 reset_tree[incr tree]
-}
-
 # DESIGN RULES
 repair_design
 estimate_parasitics -placement

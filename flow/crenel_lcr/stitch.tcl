@@ -8,5 +8,14 @@ load_stage 3_seed_place
 stitch_scan_chains core_clk 20 8 400
 stitch_scan_chains apb_clk 28 1 400
 
+# RESET TREES
+# Built on the seed placement, because the timing-driven global placement that follows would otherwise
+# split each reset net into a chain of its own buffers first.
+set tree 0
+foreach net [reset_nets 8] {
+    build_fanout_tree $net 8 sg13g2_buf_4 reset_tree[incr tree]
+}
+if {!$tree} { fail "no reset net found for a tree" }
+
 global_connect
 save_stage 4_stitch

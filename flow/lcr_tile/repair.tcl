@@ -11,6 +11,7 @@ set tree 0
 foreach net [reset_nets 8] {
     build_fanout_tree $net 8 sg13g2_buf_4 reset_tree[incr tree]
 }
+if {!$tree} { fail "no reset net found for a tree" }
 
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
