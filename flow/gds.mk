@@ -11,11 +11,12 @@ STDCELL_GDS = $(KIT_LIBS)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 # top's wires reach the pins.
 #
 # The kit's density deck also wants TopMetal2 in every level, and the top's TopMetal2 supply straps
-# cross the tiles. They are 10 um wide every 50 um from y = 27.56 um, over tile rows at y = 22.68 um and,
-# mirrored, at y = 657.72 um, so in the tile's own frame they cover 4.88 to 14.88 um and 11.56 to
-# 21.56 um, every 50 um. The tile's TopMetal2 fill keeps out of both bands, and the top's DRC checks
-# the spacing.
-TILE_TM2_STRAPS = 50 4.88 21.56
+# cross the tiles. They are 10 um wide every 50 um from y = 27.56 um. The tile rows stand at
+# y = 37.80 um and, mirrored, at y = 650.16 um (the top of the 468.72 um tile at 1,118.88 um), so in
+# the tile's own frame the straps cover 39.76 to 49.76 um and 31.32 to 41.32 um, every 50 um. The
+# tile's TopMetal2 fill keeps out of both bands, and the top's DRC and routing checks find any strap
+# that meets the fill. The bands move with the tile's height, which sets the rows of the top.
+TILE_TM2_STRAPS = 50 31.32 49.76
 
 $(TILE)/unfilled.gds: $(TILE)/final.odb flow/gds.py $(STDCELL_GDS)
 	$(GDS_MERGE) --def $(TILE)/final.def --gds $(STDCELL_GDS) --top lcr_tile -o $@ \
