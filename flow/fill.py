@@ -205,14 +205,18 @@ for name in args.layers:
         across = slots(rule.direction == "horizontal", rule.slot)
         along = slots(rule.direction == "vertical", rule.wide_slot)
     elif args.reserve and name == args.reserve[0]:
-        # Between two reserved bands, two rows of fill of the maximum width, cut from each band's upper
-        # clearance on, fit where the grid from the die corner would leave one row and a part.
+        # Between two reserved bands, and between the die's lower edge and the first band, rows of fill
+        # of the maximum width are cut from the lower edge of the free space on, so that they fit where
+        # the grid from the die corner would leave one row and a part.
         rows = db.Region()
-        for box in reserved.each():
-            free = box.bbox().top + units(rule.clearance[name] + rule.margin)
-            for row in (1, 2):
-                cut = free + row * units(rule.max_width) + (row - 1) * units(rule.slot)
+        starts = [die.bottom] + [box.bbox().top + units(rule.clearance[name] + rule.margin) for box in reserved.each()]
+        ends = sorted(box.bbox().bottom for box in reserved.each()) + [die.top]
+        for free in starts:
+            end = min([edge for edge in ends if edge > free] or [die.top])
+            cut = free + units(rule.max_width)
+            while cut < end:
                 rows.insert(db.Box(die.left, cut, die.right, cut + units(rule.slot)))
+                cut += units(rule.max_width) + units(rule.slot)
         across = slots(True, rule.slot) + rows
         along = db.Region()
     else:
