@@ -152,7 +152,7 @@ include flow/crenel_lcr_eco.mk
 
 # OWN CHECKS
 # What the sign-off command does not measure. Each script fails when an input is missing.
-.PHONY: checks check-xprop check-span-window power-groups clock-tree-report check-scan check-flat-timing check-tm2 check-ir-share check-outline check-views
+.PHONY: checks check-xprop check-span-window power-groups power-whole-run clock-tree-report check-scan check-flat-timing check-tm2 check-ir-share check-outline check-views
 
 check-xprop:
 	mkdir -p $(BUILD)/xcheck
@@ -172,6 +172,15 @@ check-span-window:
 power-groups:
 	python3 scripts/power_groups.py $(BUILD)/signoff/lcr_tile --level lcr_tile --json $(BUILD)/signoff/lcr_tile/power_groups.json
 	python3 scripts/power_groups.py $(BUILD)/signoff/crenel_lcr --level crenel_lcr --json $(BUILD)/signoff/crenel_lcr/power_groups.json
+
+# Power over the whole workload run, beside the goals' span window: copies of both configurations
+# without the window, the top counting each tile at the tile's whole-run figure. Runs after make signoff.
+power-whole-run:
+	python3 scripts/whole_run_power.py signoff/lcr_tile.toml --out $(BUILD)/whole_run
+	signoff run $(BUILD)/whole_run/lcr_tile.toml --only power --out $(BUILD)/signoff-whole/lcr_tile
+	python3 scripts/whole_run_power.py signoff/crenel_lcr.toml --out $(BUILD)/whole_run \
+	--block-report lcr_tile $(BUILD)/signoff-whole/lcr_tile/report.json
+	signoff run $(BUILD)/whole_run/crenel_lcr.toml --only power --out $(BUILD)/signoff-whole/crenel_lcr
 
 # Gates, buffers, insertion delay and skew of both levels' clock trees, on sign-off's parasitics.
 clock-tree-report:
