@@ -152,7 +152,7 @@ include flow/crenel_lcr_eco.mk
 
 # OWN CHECKS
 # What the sign-off command does not measure. Each script fails when an input is missing.
-.PHONY: checks check-xprop check-span-window power-groups power-whole-run clock-tree-report check-scan check-flat-timing check-tm2 check-ir-share check-outline check-views
+.PHONY: checks check-xprop check-span-window verify-places power-groups power-whole-run clock-tree-report check-scan check-flat-timing check-tm2 check-ir-share check-outline check-views
 
 check-xprop:
 	mkdir -p $(BUILD)/xcheck
@@ -167,6 +167,16 @@ check-span-window:
 	$(SIM_RUN) -f tb/models.f $(call design_files,$(TOP_DESIGN)) -I tb tb/crenel_lcr_tb.sv scripts/span_probe.sv \
 	--top crenel_lcr_tb --top span_probe +test=workload --seed 1 > $(BUILD)/span/sim.log 2>&1 || { tail -20 $(BUILD)/span/sim.log; false; }
 	python3 scripts/check_span_window.py $(BUILD)/span/sim.log signoff/lcr_tile.toml signoff/crenel_lcr_common.toml
+
+# The tile, lane and entry of every verification load in the twelve bench runs, one a line.
+verify-places:
+	mkdir -p $(BUILD)/verify
+	for run in $$(jq -r '.bench.plusargs[] | gsub(" "; ",")' $(TOP_DESIGN)); do \
+	$(SIM_RUN) -f tb/models.f $(call design_files,$(TOP_DESIGN)) -I tb tb/crenel_lcr_tb.sv scripts/verify_probe.sv \
+	--top crenel_lcr_tb --top verify_probe $$(echo $$run | tr , ' ') --seed 1 > $(BUILD)/verify/$$run.log 2>&1 || exit 1; \
+	tail -1 $(BUILD)/verify/$$run.log | grep -qx "BENCH PASS" || exit 1; done
+	cat $(BUILD)/verify/*.log | awk '/^VLOAD/ {print $$3, $$5, $$7}' | sort -u > $(BUILD)/verify/places.txt
+	@echo "$$(wc -l < $(BUILD)/verify/places.txt) of 1024 tile, lane and entry places loaded"
 
 # Power of the last sign-off runs by unit and group.
 power-groups:
