@@ -3,9 +3,15 @@
 # and the case analysis, so that the models keep the scan arcs for the shift mode above them.
 VIEW_CORNERS = slow typ fast
 VIEW_MODES = func shift
-VIEW_LIB_slow = $(SLOW_LIB)
-VIEW_LIB_typ  = $(TYP_LIB)
-VIEW_LIB_fast = $(FAST_LIB)
+
+# The models take the platform's cell Liberty where it has the corner, as sign-off times the level
+# above with it. The kit's own revision, which the layout repairs against, is about 2% slower, and a
+# tile model written with it claimed a minimum period of 8.699 ns where sign-off found the tile's
+# worst path 0.32 ns inside 8.695 ns.
+platform_lib = $(firstword $(wildcard $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(1).lib) $(2))
+VIEW_LIB_slow = $(call platform_lib,slow_1p08V_125C,$(SLOW_LIB))
+VIEW_LIB_typ  = $(call platform_lib,typ_1p20V_25C,$(TYP_LIB))
+VIEW_LIB_fast = $(call platform_lib,fast_1p32V_m40C,$(FAST_LIB))
 
 # The platform's extraction rules are nominal only. As in sign-off, the slow corner takes their
 # capacitance times 1.12 and the fast corner times 0.88, the spread of the kit's other rule sets.
@@ -53,7 +59,7 @@ $(TILE_VIEWS)/lcr_tile_pg.v $(TILE_VIEWS)/lcr_tile_scan.stil &: $(TILE)/final.od
 	flow/lcr_tile/views.tcl flow/common.tcl scripts/scan_chains.tcl
 	mkdir -p $(TILE_VIEWS)
 	$(call view_session,lcr_tile,netlist,$(TILE_VIEWS)/netlist.log,FLOW_SDC=$(TILE_SDC) MACRO_LEFS= \
-	VIEW_LIBS="$(TYP_LIB)")
+	VIEW_LIBS="$(VIEW_LIB_typ)")
 
 $(TILE_VIEWS)/lcr_tile.v: $(TILE)/final.odb
 	mkdir -p $(@D)
