@@ -17,6 +17,7 @@ set_global_routing_layer_adjustment Metal2 0.30
 set_global_routing_layer_adjustment Metal3 0.20
 set_global_routing_layer_adjustment Metal4-Metal5 0.10
 # Nets of over 500 pins are left out. Only core_clk has that many, and its tree is not built yet.
+file delete $stage_dir/7_detail_place.congestion.rpt
 global_route -allow_congestion -skip_large_fanout_nets 500 \
     -congestion_report_file $stage_dir/7_detail_place.congestion.rpt
 report_congestion_summary $stage_dir/7_detail_place.congestion.rpt

@@ -94,6 +94,7 @@ set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4-Metal5 0.1
 
 # GLOBAL ROUTE
+file delete $stage_dir/9_global_route.congestion.rpt
 global_route -congestion_report_file $stage_dir/9_global_route.congestion.rpt -verbose
 report_congestion_summary $stage_dir/9_global_route.congestion.rpt
 estimate_parasitics -global_routing
@@ -113,6 +114,7 @@ with_scan_shift {
 }
 global_connect
 detailed_placement
+file delete $stage_dir/9_global_route.congestion.rpt
 global_route -end_incremental -congestion_report_file $stage_dir/9_global_route.congestion.rpt
 
 # ANTENNAS

@@ -31,7 +31,13 @@ proc report_data_flow_paths {file} {
 }
 
 # Gcell edges over capacity in the router's congestion report, with their total excess in tracks.
+# The router writes its report only where an edge is over capacity, so each stage removes the old
+# report before it routes, and a missing report then means none.
 proc report_congestion_summary {file} {
+    if {![file exists $file]} {
+        puts "congestion: no gcell edge over capacity (no report written)"
+        return
+    }
     set stream [open $file]
     set edges 0
     set excess 0
