@@ -99,3 +99,58 @@ The plan was read against the requirements before any design work. Each finding 
      - medium
      - Every sample of the lead-in must already be counted in SAMPLES at the span's first arrival, and the workload run fails otherwise.
      - model tests (queue estimate at 13 and 19 cycles a sample) and ``+test=workload`` (SAMPLES and QUEUE checked after the lead-in)
+
+Release 2.0: clocking changes
+-----------------------------
+
+The plan's "Power" section and the clocking changes of release 2.0 were read against the requirements once more, rows 18 to 22 before the RTL changed and rows 23 to 25 on the changed RTL. The review of the changed RTL worked concrete cases through mode changes, resets and scan, and compared 2.0 with 1.1 at every port on every edge in random traffic with about 1,050 asynchronous resets (core alone, APB alone, both, 200 to 500 ns, and test-mode pulses), without a mismatch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 18
+     - Power averaged over the whole workload run counts the table load over APB, about two thirds of the run with the core idle. Gating only the idle core would meet a goal on that average while the span itself stayed at 1.1's figure.
+     - high
+     - Both goals are taken over the span window (834,000 to 1,160,000 ns) by sign-off's ``[power]`` window at both levels, and the whole-run figures are recorded beside them.
+     - the span figures of 1.1 and 2.0 in the run record of the spin, and ``make check-span-window``, which fails when the span leaves the window
+   * - 19
+     - A gate on a tracking port register adds about 0.26 ns to the early branch, whose insertion delay must stay under 0.6 ns at the slow corner.
+     - high
+     - The 17 tracking port registers stay on the free-running early branch.
+     - the top's final stage, which measures the early branch and fails above 0.6 ns, and sign-off's clock check on the listed registers
+   * - 20
+     - A gate in front of the lanes' ``select`` and ``addend_q`` delays the launch of the register-file loop by 0.26 to 0.37 ns against its 0.413 ns of slack in 1.1.
+     - high
+     - The addends and the select bits of each lane's own span stay on the free clock. Only the far select bits, which change only in verification, go behind a gate, and the far write copy adds one gate to their paths ("Crenel-LCR plan", section "Register-file loop").
+     - the tile's setup slack at the slow corner at sign-off
+   * - 21
+     - Gating ``energy.slot`` moves the first dump after a core reset by one edge, which the bench checks.
+     - medium
+     - State that advances on every cycle stays on the free clock.
+     - ``+test=dwell`` and ``+test=reset_core``
+   * - 22
+     - Flops added for registered enables and the gates' area could lengthen the top's scan chains past 400 flops (3,097 of 3,200 used in 1.1) and the die past its area goal.
+     - medium
+     - No flop is added at the top. Every enable is built from existing registers. The tile gains four flops and loses 51.
+     - the scan check (``make check-scan``) and the outline check and sign-off's die-area goal at both levels
+   * - 23
+     - From a random start in which the reset synchronizer's output is already low, no reset edge reaches the tile's flops. The far select gate (enable ``far_hit || far_write``) stays shut, the far select bits keep their start values, and each such bit holds its entry's write enable on with zero data. In a Verilator build of the bench with random start values, seed 5, ``trk_phase`` read 150 instead of 80 and RESULT 0x00039693 instead of 0x0003504d. 12 of seeds 1 to 44 failed, where 1.1 passed all.
+     - high in simulation, none in silicon, where the reset acts on its level
+     - Every new gate of the tile opens while the reset is asserted (``|| !core_rst_n``), as every gate of the top already did.
+     - sign-off's gate simulation at the top from three random starts (the tile as RTL), and the assertion beside the far select bits, which fired at 222 ns in the failing case
+   * - 24
+     - The reset trees of the first 2.0 layout were built after global placement, which had already split the top's reset net into nets of at most eight pins with its own buffers, so the top got no tree and kept a chain of 27 buffers from the synchronizer to ``u_tile0/core_rst_n`` (4.8 ns).
+     - medium (timing risk; every path met)
+     - The top builds its reset trees on the seed placement, before global placement, and each level's stage fails when its reset gets no tree.
+     - the top's stitch stage and its log, and the recovery paths in sign-off's slack check
+   * - 25
+     - The broadcast's spacing assertion expects two credit-bound search issues in a row to lie exactly 13 cycles apart. With sample gaps that let a command reach the tile only after the one before it has ended, they lie 15 apart and the assertion fires. Release 1.1 does the same, and no port is affected.
+     - low (a false alarm of an RTL assertion)
+     - None in release 2.0, which keeps 1.1's function and bench. The assertion should check the spacing only when the older command was already waiting in the tile's window.
+     - not covered: the bench's traffic never produces the pattern. Listed as a weakness in the release notes

@@ -136,8 +136,8 @@ Correlator tile (``lcr_tile``)
 Each tile correlates phases ``64t`` to ``64t + 63``. Its units are:
 
 * ``tile_window``: the two-slot command window, holding the command in progress with its sample and 64 code bits, and the command waiting behind it, which is loaded while the current one runs.
-* ``tile_lane`` (``LANES`` copies): in search, lane ``l`` updates entries ``13l`` to ``13l + 12`` (lane 4 stops at 63), one a cycle. At four lanes the span would be ``16l`` to ``16l + 15``. In verification, lane ``i`` works on the tile's candidate ``i``, whatever its entry, one sample a cycle, and lane 4 stays inactive. The cycle before an update registers the one-hot entry select and the signed addend (``+s`` or ``-s``). The update itself is one cycle of read mux, 16-bit add and write-back, so back-to-back updates of one entry need no bypass.
-* ``tile_regfile``: 64 entries of 16 bits in standard-cell flops, with ``LANES + 1`` read and write ports (the lanes and the dump, six in all). Read muxes are AND-OR trees driven by registered one-hot selects, buffered per port. Each entry has its own clock gate, enabled when any port writes it. No timing exception touches the register file.
+* ``tile_lane`` (``LANES`` copies): in search, lane ``l`` updates entries ``13l`` to ``13l + 12`` (lane 4 stops at 63), one a cycle. At four lanes the span would be ``16l`` to ``16l + 15``. In verification, lane ``i`` works on the tile's candidate ``i``, whatever its entry, one sample a cycle, and lane 4 stays inactive. The cycle before an update registers the one-hot entry select and the signed addend (``+s`` or ``-s``). The select bits outside the lane's search span sit behind a clock gate of their own, and lane 4 has none. The update itself is one cycle of read mux, 16-bit add and write-back, so back-to-back updates of one entry need no bypass.
+* ``tile_regfile``: 64 entries of 16 bits in standard-cell flops, with ``LANES + 1`` read and write ports (the lanes and the dump, six in all). Read muxes are AND-OR trees driven by registered one-hot selects, buffered per port. Each entry has its own clock gate, enabled when any port writes it. A lane's sum reaches the entries of its own search span directly and the other entries through a copy that stays at zero outside that lane's verification writes (see "Power"). No timing exception touches the register file.
 * ``tile_dump``: on a dump command, reads each entry through its own port, sends its magnitude and writes it to zero. In search it sends all 64 entries in entry order, in verification the active lanes' entries in lane order. On a clear command it zeroes every entry and makes every lane inactive, sending nothing.
 * ``tile_ctrl``: steps the lanes through a sample and hands dumps and clears on, returning a credit when each command finishes.
 
@@ -196,6 +196,8 @@ The loop from an entry's flop through the 64:1 read mux, the 16-bit add and the 
 
 We plan for about 7.9 ns from clock pin to setup, with the select and the addend registered a cycle before. In the trial synthesis at five lanes this loop, from a lane's select register to a register-file entry, is the latest path, and it meets the clock by the synthesis estimate of the layout with 0.02 ns to spare. It stays the first path to watch in the tile's layout.
 
+Release 2.0 changes the loop in two places (see "Power"). Where a lane writes outside its search span, its sum passes one more gate, the AND that holds the far copy at zero, and the select bits of those entries launch from a gated clock. A gate's delay would come off the loop's margin, so the near select bits and the addends, which launch the loop on every search cycle, stay on the free clock. The far select bits launch it only in verification, and their gate is balanced by the tree against the gated entries that capture. The loop's slack at sign-off is in "Results".
+
 Clocks and modes
 ----------------
 
@@ -215,7 +217,7 @@ func       ``scan_en`` = 0, ``scan_mode`` = 0           both clocks at speed
 shift      ``scan_en`` = 1, ``scan_mode`` = 1           both clocks at 40 ns
 =========  ===========================================  ==========================
 
-The top's tree reaches its own flops, the nine SRAMs and the four tiles' clock pins, and gives each tile's pin an earlier arrival by the tile's own insertion delay. The registers on both sides of the tile boundary are then clocked at about the same time. The tracking port registers have their own early branch, described next.
+In release 2.0 most flops of both levels sit behind clock gates (see "Power"). A gate is placed early in the tree, about 0.5 ns before the flops behind it, and the tree builder balances the gated branches against the free ones. The top's tree reaches its own flops, the nine SRAMs and the four tiles' clock pins, and gives each tile's pin an earlier arrival by the tile's own insertion delay. The registers on both sides of the tile boundary are then clocked at about the same time. The tracking port registers have their own early branch, described next.
 
 Tracking port budget
 --------------------
@@ -238,6 +240,8 @@ Every signal port of the tile is registered at the tile's pins, inside the tile,
 
 We give each side half of the period. The tile's constraints put an input and an output delay of 4.35 ns (50% of 8.695 ns) on every signal port, counted from the mean clock arrival. The top holds its own registers to the same 4.35 ns up to the tile's pins. The two budgets match and add to one period. The receiving side pays the setup uncertainty and keeps 8.695 - 4.35 - 0.261 = 4.08 ns for its pin-to-register path.
 
+The reset is the exception. The top's synchronized core reset crosses the die from one synchronizer to four tiles and about 900 of its own pins, while each tile spreads its reset over about 1,800 pins inside. Release 2.0 gives the reset 6.0 ns outside the tile and 8.695 - 6.0 - 0.261 = 2.43 ns inside, where a tree of three levels needs about 1.3 ns. In 1.1, at 4.35 ns, the tile's repair strung its reset into a chain of eleven buffers (2.5 ns), and the top's reached the tiles through a chain of about thirty (4.8 ns), its worst setup path. Both levels now build their reset nets as trees before the repair (see "Resets").
+
 The dump crosses this boundary by strobes and credits, not by levels.
 
 * The tile sends a word with a one-cycle ``dp_valid`` strobe.
@@ -259,6 +263,7 @@ register-file loop                     8.695 - 0.261 uncertainty, less 5% derate
 ``A_DOUT`` of the 256x32 SRAM          5.1 to 5.3 ns access, derated 5.6 ns, leaves 2.9 ns to a register at the pins
 tracking inputs and outputs            5.65 ns outside, 2.78 ns inside, from the early branch (at most 0.6 ns insertion)
 tile ports                             4.35 ns on each side, matched, 4.08 ns for the receiving side
+tile reset                             6.0 ns outside the tile, 2.43 ns inside for the tile's own tree
 APB inputs and outputs, ``irq``        11 ns outside of 25 ns, 13.25 ns inside
 spine                                  one register stage in the middle and one beside each tile, each segment a cycle
 scan ports, shift                      20 ns of 40 ns
@@ -386,29 +391,30 @@ Tile
 * The tile is a wide rectangle, 2:1, with every pin on its long north edge, toward the spine.
 * Core area is the placed scan netlist's cell area divided by 0.52. We planned 200,000 um2 of cells at four lanes, which gives 384,600 um2, about 880 x 440 um.
 * At five lanes the trial synthesis has 209,600 um2 of cells and 1,748 flops (see "Sizes"). Scan flops add about 14.5 um2 each, 25,400 um2 in all, and the core then needs about 451,800 um2, about 950 x 475 um.
-* The tile's floorplan stage measures the scan netlist (234,072 um2, 1,747 flops) and makes the core 952.8 x 476.3 um, inside a die of 983.5 x 491.4 um.
+* In release 1.1 the tile's floorplan stage measured the scan netlist (234,072 um2, 1,747 flops) and made the core 952.8 x 476.3 um, inside a die of 983.5 x 491.4 um (126 rows).
+* Release 2.0's scan netlist is 213,359 um2 with 1,699 flops. The clock gates take the place of the hold muxes in front of the registers behind them, so the netlist is 9% smaller, and at the same 52% the core is 907.2 x 453.6 um, inside a die of 937.9 x 468.7 um (120 rows). At 1.1's die the tile would sit at 47%, outside the specification's 52%.
 * The pins lie along the north edge, with ``bc_code`` spread in entry order over the columns that use it. The window, lane control and dump sit under the pins, and the register file below them as bit-sliced columns with the lane adders across the middle.
 * The register file is wire-bound, which is why the utilization is only 52%.
 
 Top
 ~~~
 
-The four tiles stand in two rows of two in the south-west, around the spine that runs east-west from the tracking pins on the west edge into the east strip. Tiles 0 and 1 are placed in R0 below the spine, and tiles 2 and 3 in MX above it. All four pin edges then face the spine. The die follows the stack of blocks at 2:1, and comes to 3,334.1 x 1,667.0 um.
+The four tiles stand in two rows of two in the south-west, around the spine that runs east-west from the tracking pins on the west edge into the east strip. Tiles 0 and 1 are placed in R0 below the spine, and tiles 2 and 3 in MX above it. All four pin edges then face the spine. The die follows the stack of blocks at 2:1, and comes to 3,273.6 x 1,636.7 um in release 2.0 (3,334.1 x 1,667.0 um with 1.1's taller tile).
 
 =====================================  ==========
 item (south to north)                  height
 =====================================  ==========
 south margin, scan and BIST pins       20 um
-tiles 0 and 1                          491.4 um
+tiles 0 and 1                          468.7 um
 spine                                  140 um
-tiles 2 and 3                          491.4 um
+tiles 2 and 3                          468.7 um
 gap to the feeder pairs                20 um
 feeder pairs 0 and 1                   472.7 um
 north margin                           20 um
-total, on the row grid with margins    1,667.0 um
+total, on the row grid with margins    1,636.7 um
 =====================================  ==========
 
-Across, the west margin (40 um), two tiles with a 40 um channel between them and a 40 um channel to the east strip take 2,087 um. A feeder pair (784.5 um) and a column of at least 155 um for the APB slave under its pins bring the width to 3,027 um, and the 2:1 outline to 3,334 um.
+Across, the west margin (40 um), two tiles with a 40 um channel between them and a 40 um channel to the east strip take 1,996 um. A feeder pair (784.5 um) and a column of at least 155 um for the APB slave under its pins bring the width to 2,936 um, and the 2:1 outline to 3,274 um.
 
 * A feeder pair is one 512x64 SRAM in MX under one in R0, with their pin edges facing a 90 um channel that holds their read registers and the SRAM input buses that all eight SRAMs share. A pair is 784.5 x 472.7 um.
 * Pairs 0 and 1 stand over the west ends of tiles 2 and 3. The code bits of pair 0 come down the west margin and those of pair 1 down the channel between tiles 2 and 3.
@@ -459,6 +465,8 @@ Synthesis of the top in the same way, with the tiles as black boxes, counts 15,6
 
 The top's count at the frozen RTL (commit feb9f49) is 15,390 synthesized cells with 3,191 registers, as the sign-off size check counts them in run signoff-01. Its units came out larger than the first estimate, mainly the 48-entry queue with its head register (about 3,500 cells), the feeder's read registers and table access (about 4,200) and the 40-bit decision arithmetic. We therefore correct the planned size of the top to 15,400 cells. The whole design comes to 4 x 14,985 + 15,390 = 75,330 synthesized cells, 3% over the 73,000 first planned. Nothing was padded or cut to move either figure. In run signoff-02 the top synthesizes to 15,298 cells, after the tracking constraints changed (run crenel_lcr-07), within 1% of the corrected plan.
 
+Release 2.0 synthesizes smaller at both levels, because a clock gate takes the place of the hold mux in front of every register behind it. The tile comes to 12,993 cells with 1,699 registers and the top to 13,414 cells (the tiles and SRAMs among them) with 3,193 registers, as sign-off's size check and the synthesis report count them. The whole design then has 4 x 12,993 + 13,414 = 65,386 synthesized cells, 10% under the 73,000 first planned. Nothing was padded to move these figures, and the planned sizes stay.
+
 Resets
 ------
 
@@ -480,6 +488,10 @@ Each reset must stay asserted for at least 200 ns, which is 8 cycles of ``apb_cl
 
 The first access after a reset is served once the release has passed the synchronizers, at most 4 cycles of each clock.
 
+Each level builds its reset nets as trees before the electrical repair: the loads, in the order of a Hilbert curve over the die, are cut into groups of eight under a buffer at their centre, and the buffers again, until eight or fewer remain on the net. The tile builds its tree after global placement, the top on the seed placement, because the top's timing-driven global placement would otherwise buffer the net into a chain first.
+
+A clock gate in front of flops with an asynchronous reset also opens while that reset is asserted. In silicon the reset acts on its level whatever the clock does. A simulation that starts with the synchronized reset already low sees no reset edge, though, and only a clock edge during the reset then clears the flops behind a gate.
+
 Errors and leaving a run
 ------------------------
 
@@ -498,10 +510,10 @@ Scan
 ----
 
 * Every flop is a scan flop (full scan), and chains hold at most 400 flops.
-* Each tile has 5 chains, brought out to the top's south edge. The trial synthesis at five lanes has 1,748 flops a tile (1,024 in the register file, the selects and addends, the window, the pin registers, dump and control), 350 a chain.
-* The top has 8 ``core_clk`` chains and 1 ``apb_clk`` chain. Its synthesis has 3,140 flops. About 3,050 are in ``core_clk`` (tracking interface and queue 775, broadcast 659, feeder 636, energy 480, search 332, and the rest), 381 a chain, close to the limit of 400. The ``apb_clk`` side of the APB slave holds about 90.
+* Each tile has 5 chains, brought out to the top's south edge. Release 2.0 has 1,699 flops a tile (1,024 in the register file, the selects and addends, the window, the pin registers, dump and control), 340 a chain (1.1: 1,747, 350 a chain).
+* The top has 8 ``core_clk`` chains and 1 ``apb_clk`` chain. Its synthesis has 3,193 flops, as in 1.1. 3,097 are in ``core_clk`` (tracking interface and queue 791, broadcast 655, feeder 636, energy 483, search 366, and the rest), 388 a chain, close to the limit of 400, so release 2.0 adds no flop at the top. The ``apb_clk`` side of the APB slave holds 96.
 * Chains never mix clock domains and need no lockup latch.
-* Clock gates use the kit's gate with a test enable, which ``scan_en`` drives.
+* Clock gates use the kit's gate with a test enable, which ``scan_en`` drives, so shift opens every gate and the chains run through gated flops as through any other.
 * In shift mode ``scan_mode`` bypasses the reset synchronizers, and the reset pins control the flops directly.
 * Chain numbering at the ports is in "Crenel-LCR interface", section "South edge".
 
@@ -548,7 +560,9 @@ Besides the testbench runs, these checks cover the rest:
 * a four-state simulation in which no control output is unknown after reset (``make check-xprop``, in CI),
 * flat timing across the tile boundary, both modes and three corners (``make check-flat-timing``),
 * the outline check on the final top and the placed tile, the TopMetal2 spacing check on the top's GDS and the IR-drop split over both levels' sign-off reports,
-* the early branch's insertion delay, measured by the top's final stage, which fails above 0.6 ns.
+* the early branch's insertion delay, measured by the top's final stage, which fails above 0.6 ns,
+* the span window's check on the RTL (``make check-span-window``, in CI), and the power breakdown by group (``make power-groups``) and clock-tree report (``make clock-tree-report``) on the signed-off layouts,
+* the places (tile, lane and entry) that the bench's verification loads reach (``make verify-places``), for the reasons of surviving mutants.
 
 Results
 ~~~~~~~
@@ -570,31 +584,25 @@ scan, four-state, outline, TopMetal2, IR    all pass, both tops
 views                                       pass at the three levels
 ==========================================  =========================================================
 
-ECO 1: HANDOVER interrupt
--------------------------
+ECO flow
+--------
 
-Release 1.1 adds IRQ_STATUS and IRQ_ENABLE bit 5, HANDOVER, which is set on the edge on which ``trk_lock`` rises ("Crenel-LCR interface", section "Register map"). It is made as an ECO on the routed 1.0 top, so that the tiles and everything else that was signed off stay as they are:
+Release 1.1 added IRQ_STATUS and IRQ_ENABLE bit 5, HANDOVER, which is set on the edge on which ``trk_lock`` rises ("Crenel-LCR interface", section "Register map"). It was made as ECO 1 on the routed 1.0 top, so that the tiles and everything else that was signed off stayed as they were. Release 2.0 folds that change into the RTL and the bench, so ECO 1's patches and its sign-off configuration have left the project. Commit 839cd0d holds them, and rebuilds release 1.1 (see "Crenel-LCR release notes").
 
-* The RTL change is ``eco/rtl.patch`` and the bench's new checks are ``eco/tb.patch``. ``make eco-src`` applies both to a copy under ``build/``, and the 1.0 RTL, bench and flow are untouched. The reference model covers the data path, the decision and the handover phase but not the registers, so it needs no change.
-* The patched copy is synthesized with the top's script and settings. ``flow/crenel_lcr_eco/cones.py`` compares the new netlist with the 1.0 one, register by register and output by output: cones of the same shape are equal, random words evenly and unevenly weighted find most differences, and an SMT solver proves the remaining reshaped cones equal or finds the difference. The changed registers are ``u_regs.irq_level`` and ``u_regs.rdata[5]``, and the new ones ``u_regs.irq_status[5]`` and ``u_regs.irq_enable[5]``.
-* The first stage puts those cones into the routed 1.0 database under new names, moves the two changed registers onto them and sweeps the gates of the old cones that then drive nothing. A start register that a new cone reads gets a buffer of its own beside it for the new loads, so that the wires to the new cells do not slow its 1.0 paths or, for ``trk_lock``, the port. Only the new cells are placed, with every start cell locked. The new flops hang on the nearest existing ``core_clk`` leaf with room under the fanout limit of 8 and join the chain of the nearest chain flop, here chain 25, which grows from 387 to 389 flops.
-* The routing stages rebuild only the nets whose pins changed and repair antennas. Timing repair runs only where the extracted timing misses, judged with sign-off's 12% capacitance spread, and holds every start cell and net, so it can only size and buffer the new logic. The final stage fills and checks as the 1.0 top's does.
-* The ECO has a sign-off configuration of its own, ``signoff/crenel_lcr_eco.toml``, with the top's limits and settings. Its ``[frozen]`` table holds ports, pins, pin order, outline, placement and the clock tree to the routed 1.0 top. The swept gates and the two new flops are its only exceptions, each listed there with the reason.
+The ECO stages stay as the block's ECO flow (``flow/crenel_lcr_eco.mk``), with the routed top of the current release as their start. ``make eco-final ECO_PATCH=FILE`` takes a patch of ``rtl/`` (and ``tb/`` if the bench changes too) and runs them:
 
-The ECO's own targets stand as goals in its configuration:
+* The patched copy is synthesized with the top's script and settings. ``flow/crenel_lcr_eco/cones.py`` compares the new netlist with the current one, register by register and output by output: cones of the same shape are equal, random words evenly and unevenly weighted find most differences, and an SMT solver proves the remaining reshaped cones equal or finds the difference.
+* The first stage puts the changed registers' cones into the routed database under new names, moves the changed registers onto them and sweeps the gates of the old cones that then drive nothing. A start register that a new cone reads gets a buffer of its own beside it. Only the new cells are placed, with every start cell locked. New flops hang on the nearest existing leaf of their clock with room under the fanout limit of 8 and join the chain of the nearest chain flop.
+* The routing stages rebuild only the nets whose pins changed and repair antennas. Timing repair runs only where the extracted timing misses and holds every start cell and net. The final stage fills and checks as the top's does.
+* Each ECO needs a sign-off configuration of its own with the top's limits and settings (``signoff/crenel_lcr_common.toml``), a ``[frozen]`` table against the routed start and the ECO's own goals, as ECO 1's had.
 
-=====================  ============  ======================================================
-figure                 target        reason
-=====================  ============  ======================================================
-``cells_moved``        0             no start cell moves
-``cells_added``        at most 350   under 1.5% of the top's own 23,800 cells
-``cells_removed``      at most 30    the old cones' gates only
-``nets_rerouted``      at most 600   under 2.5% of the top's 24,000 nets
-=====================  ============  ======================================================
+Known limits of the flow:
 
-The targets were set after the first trial layouts of the ECO, which added 241 to 257 cells and rerouted 524 to 545 nets. The signed-off ECO (run signoff-04) added 257 cells, removed 27, moved none and rerouted 545 nets; its other figures are in "Crenel-LCR release notes", section "Release 1.1".
+* It copies the whole fan-in cone of every changed register. ECO 1 put in 180 gates and 257 cells for two new flops, where a patch of the changed logic alone would have done.
+* New cells are named with the prefix ``eco1_``, and the picture script that draws an ECO's cells picks them and ECO 1's two flops by name. A second ECO must name its own.
+* The top's clock gates are new in release 2.0, and the flow has not yet been run on a gated top. A new flop behind a gate must hang on a leaf of that gate's branch.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit feb9f49. Both levels were laid out and signed off from it, and later RTL changes need a reason from a report, a review or a failing test, and are made as ECOs on the routed top, as the HANDOVER interrupt of release 1.1 was. The tile's RTL has not changed since commit 34c5af6.
+Release 1.0's RTL was frozen at commit feb9f49, and release 1.1 changed it only by ECO 1. Release 2.0 is a new build from the RTL at both levels: ECO 1 folded in and the clocking changes of "Power", with the function of 1.1 at every port. Its RTL is frozen at the commit of the release, and later changes need a reason from a report, a review or a failing test, and are made through the ECO flow on the routed top.
