@@ -2,15 +2,25 @@ Crenel-LCR release notes
 ========================
 
 Crenel-LCR, the long-code handover resolver, is hardened on IHP SG13G2 for a 115 MHz ``core_clk`` as
-one hard block, ``crenel_lcr``, with four correlator tiles ``lcr_tile`` inside. Release 1.1 is what
-we hand over now. Release 1.0 stays described below and can still be built from this repository.
+one hard block, ``crenel_lcr``, with four correlator tiles ``lcr_tile`` inside. Release 2.0 is what
+we hand over now. Releases 1.1 and 1.0 stay described below, and each builds from its own commit:
 
+=========  ================  =========  =====================================================
+release    tag               commit     how to build it
+=========  ================  =========  =====================================================
+2.0        ``release-2.0``   @COMMIT@   ``make signoff`` in a checkout of the tag
+1.1        ``release-1.1``   839cd0d    ``git checkout 839cd0d``, then ``make signoff``, which builds 1.0 and the ECO on it
+1.0        ``release-1.0``   a5aed11    ``git checkout a5aed11``, then ``make signoff``
+=========  ================  =========  =====================================================
+
+@RELEASE20@
 Release 1.1
 -----------
 
 Release 1.1 adds the HANDOVER interrupt (IRQ_STATUS and IRQ_ENABLE bit 5, "Crenel-LCR interface",
 section "Register map") and changes nothing else at the ports or in the address map. It is tagged
-``release-1.1``. Its sources, flow and ECO are those of commit 839cd0d, and the commits after it
+``release-1.1``. The files named in this section are those of its commit: release 2.0 folds the
+ECO into the RTL and bench, and its patches and configuration have left the current tree. Its sources, flow and ECO are those of commit 839cd0d, and the commits after it
 add only the recorded figures, documents, pictures and run records. It is the routed top of
 release 1.0 with an ECO and the tiles of release 1.0:
 

@@ -31,15 +31,15 @@ crenel_lcr_eco,timed_endpoints,19026
 crenel_lcr_eco,wire_length_um,2.74369e+06
 lcr_tile,bench_kchips_per_s,3080
 lcr_tile,bench_queue_peak,28
-lcr_tile,cell_area_um2,262224
-lcr_tile,core_area_um2,453800
-lcr_tile,die_area_um2,483302
+lcr_tile,cell_area_um2,237269
+lcr_tile,core_area_um2,411506
+lcr_tile,die_area_um2,439622
 lcr_tile,excepted_endpoints,0
 lcr_tile,exceptions,4
-lcr_tile,hold_slack_ns,0.109735
+lcr_tile,hold_slack_ns,0.082426
 lcr_tile,period_ns,8.695
-lcr_tile,power_mw,6.17604
-lcr_tile,setup_slack_ns,0.413231
-lcr_tile,synth_cells,14985
-lcr_tile,timed_endpoints,10674
-lcr_tile,wire_length_um,1.27276e+06
+lcr_tile,power_mw,3.62528
+lcr_tile,setup_slack_ns,0.319387
+lcr_tile,synth_cells,12993
+lcr_tile,timed_endpoints,10408
+lcr_tile,wire_length_um,1.05285e+06

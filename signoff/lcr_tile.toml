@@ -1,6 +1,6 @@
 include = "signoff/lcr_tile.limits.toml"
 design = "designs/lcr_tile.json"
-patience = 3
+patience = 8
 
 [files]
 synth = "build/lcr_tile/synth.v"
