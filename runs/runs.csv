@@ -27,3 +27,8 @@ signoff-02,both,sign-off,0.113,,0.088,,0,385486,23755,6518a1f,make signoff from 
 signoff-03,both,sign-off,0.113,,0.088,,0,385486,23755,a5aed11,make signoff from a clean checkout ends with exit 0; tile and top SIGNOFF PASS; every own check passes; closed tile abstract with an open copy for the top layout; shift tracking budget from the mean
 crenel_lcr_eco-01,crenel_lcr_eco,sign-off timing,0.068,,0.096,,,387558,23985,a08439a,HANDOVER ECO on the routed 1.0 top; own tap buffers beside the start registers and held repair; first layout missed by 3.6 ns and took 340 buffers on 1.0 nets
 signoff-04,all three,sign-off,0.068,,0.096,,0,387558,23985,839cd0d,make signoff from a clean checkout ends with exit 0; tile and 1.0 top unchanged and SIGNOFF PASS; ECO top SIGNOFF PASS with its frozen table and goals; every own check passes
+lcr_tile-06,lcr_tile,sign-off power,0.395,,,,,,,98a81a3,trial 1: far select bits gated per lane and far write copy held at zero; span power 8.831 to 5.805 mW; setup from the flow
+lcr_tile-06,lcr_tile,sign-off power,0.720,,,,,,,a203159,trial 2: pin window dump word and entry gates; lane 4 without far bits; span power 3.898 mW; setup from the flow
+lcr_tile-06,lcr_tile,sign-off,0.403,,0.107,,0,234630,,ced30fe,trial 3: reset tree and 6 ns reset budget; span power 3.537 mW; every check but record passes
+crenel_lcr-08,crenel_lcr,sign-off,,,,,,,,7057699,first gated top: TopMetal2 straps short to the tile's abstract; gate simulation fails on the far select bits; reset tree not built; mutants 25 of 30; span power 18.68 mW
+crenel_lcr-08,crenel_lcr,sign-off,0.170,,0.105,,0,384330,,0b54206,second: DRC and LVS pass; tile model's minimum period 8.699 ns fails the period check; span power 18.80 mW

@@ -1,6 +1,6 @@
 include = ["signoff/crenel_lcr.limits.toml", "signoff/crenel_lcr_common.toml"]
 design = "design.json"
-patience = 8
+patience = 4
 
 [files]
 synth = "build/crenel_lcr/synth.v"

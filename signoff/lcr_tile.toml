@@ -1,6 +1,6 @@
 include = "signoff/lcr_tile.limits.toml"
 design = "designs/lcr_tile.json"
-patience = 8
+patience = 3
 
 [files]
 synth = "build/lcr_tile/synth.v"
