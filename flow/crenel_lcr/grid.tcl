@@ -21,6 +21,20 @@ add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -pitch 100.0 -offset 25.0
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
+# SOUTH STRIP
+# Where the lower tiles stand well above the core's edge, the TopMetal1 straps in the strip under them
+# end at the tiles. The first VSS strap crosses that strip, but no VDD strap does, and the grid builder
+# would then add a VDD strap of its own 4.56 um from the VSS one, under the 5 um that TopMetal2 needs
+# beside a wide line. One VDD strap of our own crosses the strip 5.5 um clear of it instead.
+set core_bottom [um [[[block] getCoreArea] yMin]]
+set strip_top [tcl::mathfunc::min {*}[lmap inst [[block] getInsts] {
+    expr {[[$inst getMaster] getName] eq "lcr_tile" ? [um [[$inst getBBox] yMin]] : 1e9}
+}]]
+if {$strip_top - $core_bottom >= 25.0} {
+    add_pdn_stripe -grid core -layer TopMetal2 -width 10.0 -pitch 100.0 -offset 9.5 -number_of_straps 1 -nets VDD
+    puts [format "south strip: %.2f um under the tiles, one more VDD strap" [expr {$strip_top - $core_bottom}]]
+}
+
 # SRAM GRID
 # The SRAMs bring VDD!, VDDARRAY! and VSS! up as Metal4 columns. Metal5 straps cross every column and rise to
 # the TopMetal1 straps that pass over the SRAM.
