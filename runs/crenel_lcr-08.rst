@@ -56,5 +56,26 @@ Third layout (commit 801d999)
 
 The top's detail placement stage stopped on a missing congestion report: the router writes it only
 where an edge is over capacity, and this placement left none. The stage now removes the old report
-before it routes and takes a missing one as none (commit 801d999). Its sign-off is the trial of
-record signoff-05.
+before it routes and takes a missing one as none (commit 801d999).
+
+With that, both levels passed every sign-off check of this build that ran (the top's DRC was cut
+short to keep one sign-off at a time), and the tile's layout and the top's came out byte for byte
+the same in a clean checkout (first attempt of signoff-05). The own checks then failed twice, both
+from one strap::
+
+    build/crenel_lcr/final.gds: 2136 TopMetal2 shapes, 33 wider than 5 um
+      space 4.560 um over 1961.50 um at (9.600, 23.000) to (1971.100, 27.560)
+    TM2 SPACING FAIL: 1 places closer than 5 um beside a line wider than 5 um over more than 50 um
+
+    FAIL GDS metal where the LEF leaves the layers open: 198 shapes, first TopMetal2 at (2621.10, 12.00)
+
+The lower tiles now stand 30.24 um above the core's edge, because the south feeder pair must fit under
+the spine beside tile 1. The TopMetal1 straps in that strip end at the tiles, and the first VSS
+strap crosses it but no VDD strap does, so the grid builder added a VDD strap of its own
+(``PDN-0263``, 13.0 to 23.0 um, from x = 9.6 to 1,971.1 um), 4.56 um from the VSS strap. The top's
+abstract opens a band beside every strap across the whole width, where the fill east of that strap's
+end had put TopMetal2. The grid stage now runs one VDD strap of its own across the strip, 12.06 to
+22.06 um over the whole width, 5.5 um clear of the VSS strap, whenever the strip is 25 um or more
+(commit 206800b). The grid builder then adds none.
+
+The top's power over the span in this layout was 18.53 mW with each tile at 3.625 mW.

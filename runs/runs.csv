@@ -32,3 +32,4 @@ lcr_tile-06,lcr_tile,sign-off power,0.720,,,,,,,a203159,trial 2: pin window dump
 lcr_tile-06,lcr_tile,sign-off,0.403,,0.107,,0,234630,,ced30fe,trial 3: reset tree and 6 ns reset budget; span power 3.537 mW; every check but record passes
 crenel_lcr-08,crenel_lcr,sign-off,,,,,,,,7057699,first gated top: TopMetal2 straps short to the tile's abstract; gate simulation fails on the far select bits; reset tree not built; mutants 25 of 30; span power 18.68 mW
 crenel_lcr-08,crenel_lcr,sign-off,0.170,,0.105,,0,384330,,0b54206,second: DRC and LVS pass; tile model's minimum period 8.699 ns fails the period check; span power 18.80 mW
+crenel_lcr-08,crenel_lcr,sign-off,,,,,0,,,801d999,third: clean-checkout attempt; layouts byte for byte those of the trial; TopMetal2 spacing and view checks fail on the grid builder's own VDD strap in the south strip
