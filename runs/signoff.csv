@@ -1,19 +1,19 @@
 name,figure,value
 crenel_lcr,bench_kchips_per_s,3080
 crenel_lcr,bench_queue_peak,28
-crenel_lcr,cell_area_um2,385486
-crenel_lcr,core_area_um2,5.47572e+06
-crenel_lcr,die_area_um2,5.55784e+06
-crenel_lcr,excepted_endpoints,6954
+crenel_lcr,cell_area_um2,383163
+crenel_lcr,core_area_um2,5.2774e+06
+crenel_lcr,die_area_um2,5.35803e+06
+crenel_lcr,excepted_endpoints,7008
 crenel_lcr,exceptions,16
-crenel_lcr,hold_slack_ns,0.088185
+crenel_lcr,hold_slack_ns,0.099242
 crenel_lcr,max_delays_ns,32.695
 crenel_lcr,period_ns,8.695
-crenel_lcr,power_mw,45.96
-crenel_lcr,setup_slack_ns,0.113181
-crenel_lcr,synth_cells,15298
-crenel_lcr,timed_endpoints,19014
-crenel_lcr,wire_length_um,2.69832e+06
+crenel_lcr,power_mw,18.6304
+crenel_lcr,setup_slack_ns,0.182443
+crenel_lcr,synth_cells,13791
+crenel_lcr,timed_endpoints,19118
+crenel_lcr,wire_length_um,2.48828e+06
 crenel_lcr_eco,bench_kchips_per_s,3080
 crenel_lcr_eco,bench_queue_peak,28
 crenel_lcr_eco,cell_area_um2,387558
