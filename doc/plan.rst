@@ -359,7 +359,7 @@ Each measure's estimate counts 4.4 uW for a flop clocked on every cycle at 115 M
 * **Clock tree.** A gate sits early in the tree, and the buffers behind it switch only when it opens. With about 4,200 of the design's 11,000 flops on free clocks in 1.1 and fewer than 800 in 2.0, we expect the trees' power to fall by about half.
 * **SRAM enables and read paths.** Every SRAM enable already rises only on a real access, so nothing changed there. The feeder's code select and the broadcast's code bus stay still between loads, since their source registers no longer reload.
 
-Gates at the top: 44 on ``core_clk`` and 2 on ``apb_clk``, over 2,953 of the 3,193 flops. In the tile: 64 on the register file as in 1.1, 4 on the lanes' far bits and 7 more, over 1,466 of the tile's 1,700 flops. No flop was added at the top. The tile gained four (``far_write`` of lanes 0 to 3) and lost 51 (lane 4's far bits).
+Gates at the top: 44 on ``core_clk`` and 2 on ``apb_clk``, over 2,953 of the 3,193 flops. In the tile: 64 on the register file as in 1.1, 4 on the lanes' far bits and 7 more, over 1,592 of the tile's 1,699 flops (``make clock-tree-report``, run signoff-05). No flop was added at the top. The tile gained four (``far_write`` of lanes 0 to 3) and lost lane 4's 51 far bits, and synthesis counts 1,699 flops against 1.1's 1,747.
 
 Gate choice and enables
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -465,7 +465,7 @@ Synthesis of the top in the same way, with the tiles as black boxes, counts 15,6
 
 The top's count at the frozen RTL (commit feb9f49) is 15,390 synthesized cells with 3,191 registers, as the sign-off size check counts them in run signoff-01. Its units came out larger than the first estimate, mainly the 48-entry queue with its head register (about 3,500 cells), the feeder's read registers and table access (about 4,200) and the 40-bit decision arithmetic. We therefore correct the planned size of the top to 15,400 cells. The whole design comes to 4 x 14,985 + 15,390 = 75,330 synthesized cells, 3% over the 73,000 first planned. Nothing was padded or cut to move either figure. In run signoff-02 the top synthesizes to 15,298 cells, after the tracking constraints changed (run crenel_lcr-07), within 1% of the corrected plan.
 
-Release 2.0 synthesizes smaller at both levels, because a clock gate takes the place of the hold mux in front of every register behind it. The tile comes to 12,993 cells with 1,699 registers and the top to 13,414 cells (the tiles and SRAMs among them) with 3,193 registers, as sign-off's size check and the synthesis report count them. The whole design then has 4 x 12,993 + 13,414 = 65,386 synthesized cells, 10% under the 73,000 first planned. Nothing was padded to move these figures, and the planned sizes stay.
+Release 2.0 synthesizes smaller at both levels, because a clock gate takes the place of the hold mux in front of every register behind it. The tile comes to 12,993 cells with 1,699 registers and the top to 13,791 cells (the tiles and SRAMs among them) with 3,193 registers, as sign-off's size check counts them in run signoff-05. The whole design then has 4 x 12,993 + 13,791 = 65,763 synthesized cells, 10% under the 73,000 first planned. Nothing was padded to move these figures, and the planned sizes stay.
 
 Resets
 ------
@@ -567,21 +567,23 @@ Besides the testbench runs, these checks cover the rest:
 Results
 ~~~~~~~
 
-The figures below come from run signoff-04 (``make signoff`` from a clean checkout of commit 839cd0d, RTL of feb9f49 and the ECO's patch), whose record in the run table gives the rest. The 1.0 top is the release 1.0 build, and the ECO top is release 1.1.
+The figures below come from run signoff-05 (``make signoff`` from a clean checkout of commit 206800b), whose record in the run table gives the rest, and those of release 1.1 from signoff-04.
 
 ==========================================  =========================================================
 check                                       result
 ==========================================  =========================================================
 model tests (``python3 -m pytest model``)   24 passed
-testbench, RTL and both netlists            12 of 12 runs pass, from three random starts and all ones, at the tile, the 1.0 top and the ECO top
+testbench, RTL and both netlists            12 of 12 runs pass, from three random starts and all ones, at both levels
 ``+test=workload``                          ``kchips_per_s`` 3,080, ``queue_peak`` 28
-coverage, top                               99.6% of lines, 99.5% of branches, 1.0 and ECO
-mutants, tile / top                         28 of 30 / 29 of 30 (the bar is 26), the top's the same with the ECO
-sign-off, tile / 1.0 top / ECO top          PASS / PASS / PASS
-flat timing, func, 1.0 top                  setup +0.148 ns at slow, hold +0.088 ns at fast
-flat timing, func, ECO top                  setup +0.115 ns at slow, hold +0.096 ns at fast
-scan, four-state, outline, TopMetal2, IR    all pass, both tops
-views                                       pass at the three levels
+coverage, top                               99.6% of lines, 99.3% of branches
+mutants, tile / top                         25 of 30 / 25 of 30 (the bar is 26), 15 of 20 / 18 of 20 in control (the bar is 14); the tile's 26th depends on a proof that sign-off decides in some runs only
+sign-off, tile / top                        OPEN / OPEN, on the mutant bars alone
+setup, slow corner, tile / top              +0.319 / +0.182 ns (1.1: +0.413 / +0.068 ns)
+hold, fast corner, tile / top               +0.082 / +0.099 ns (1.1: +0.110 / +0.096 ns)
+flat timing, both modes, three corners      pass
+power over the span, tile / top             3.625 / 18.630 mW, goals 5.0 / 30.0 mW (1.1: 8.831 / 55.893 mW)
+scan, four-state, outline, TopMetal2, IR    all pass
+span window, views                          pass
 ==========================================  =========================================================
 
 ECO flow
