@@ -8,10 +8,14 @@ store, all on a single VDD and VSS pair. Its ports, registers and protocols are 
 "Crenel-LCR interface". These notes add what the chip needs in order to place, supply, clock,
 constrain and test the block.
 
-Every figure names the run it comes from. The RTL is frozen at commit feb9f49. The layouts and
-views are those of run signoff-03, a ``make signoff`` from a clean checkout of commit a5aed11,
-which judged both levels with the sign-off command. Release 1.0 is that build (see "Crenel-LCR
-release notes").
+Release 2.0 is the low-power spin of release 1.1. The block behaves at its ports exactly as
+release 1.1 does, and inside it gates the clocks of most registers at both levels, which also
+makes the tile and the top smaller.
+
+Every figure names the run it comes from. The RTL is frozen at the commit of release 2.0. The
+layouts and views are those of run signoff-05, a ``make signoff`` from a clean checkout of that
+commit, which judged both levels with the sign-off command. Release 2.0 is that build. Releases
+1.1 and 1.0 are described in "Crenel-LCR release notes".
 
 What we hand over
 -----------------
@@ -20,15 +24,10 @@ What we hand over
 ``make tile-views`` write one level's. The tile comes with the top because the top's netlist, SPEF
 and GDS use it as a block.
 
-Release 1.1 hands over the top after the HANDOVER ECO with the tile of release 1.0. Its top views
-are the same files as in the table below, in ``build/crenel_lcr_eco/`` (``final.gds`` and
-``views/crenel_lcr*``, written by ``make eco-views``), under the same cell and file names. The tile's
-views in ``build/lcr_tile/`` serve both releases unchanged. The views in ``build/crenel_lcr/`` are
-those of release 1.0. The ECO changes no port, pin, outline, supply or clock entry, so every
-section below holds for both releases. Its figures are those of release 1.0 (run signoff-03). The
-ECO's own, from run signoff-04, are in "Crenel-LCR release notes", section "Release 1.1". In release
-1.1 the two new flops sit in ``core_clk`` chain 25, which then holds 389 flops, and the STIL file of
-``build/crenel_lcr_eco/views/`` describes that chain.
+Release 2.0 hands over both levels as built from its RTL, the top from ``build/crenel_lcr/`` and
+the tile from ``build/lcr_tile/``, under the cell and file names of the table below. Releases 1.1
+and 1.0 build from their own commits (839cd0d and a5aed11), as "Crenel-LCR release notes"
+describes.
 
 .. list-table::
    :header-rows: 1
@@ -71,7 +70,9 @@ ECO's own, from run signoff-04, are in "Crenel-LCR release notes", section "Rele
 * The Liberty corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C).
   Each model is written in a session of its own from the routed layout and that corner's SPEF,
   with the constraints' driving cells and case analysis taken out, so the models keep the shift
-  arcs. The model's area is the outline's.
+  arcs. The models are written with the platform's cell Liberty, with which sign-off times the top.
+  The kit's own revision, which release 1.1's views used, is about 2% slower. The model's area is
+  the outline's.
 * The SPEF files are the flow's extraction with the platform's rules, whose capacitance is scaled
   by 1.12 for the slow corner and 0.88 for the fast one, as sign-off does. Sign-off extracts its own
   corners, and its timing figures rest on those.
@@ -80,29 +81,30 @@ ECO's own, from run signoff-04, are in "Crenel-LCR release notes", section "Rele
   load.
 * ``make check-views`` holds both levels' LEF, Liberty and GDS to their databases (pin names,
   directions, bus widths, outline and area) and each STIL file to the chains traced in the final
-  netlist. It passed on the build of signoff-03.
+  netlist. It passed on the build of signoff-05.
 
 Outline and pins
 ----------------
 
-The die is 3,334.08 x 1,666.98 um and the core 3,314.88 x 1,651.86 um, 2.000:1 wide (signoff-03).
-The tiles stand in two rows of two in the south-west, on either side of a 140 um spine that runs
-east from the tracking pins, with the upper row mirrored. The feeder SRAMs stand in pairs north of
-the upper row and in the east, and the energy SRAM ends the spine in the east.
+The die is 3,273.60 x 1,636.74 um and the core 3,254.40 x 1,621.62 um, 2.000:1 wide (signoff-05).
+Release 1.1's die was 3,334.08 x 1,666.98 um (signoff-04), and the smaller tile made the
+difference. The tiles stand in two rows of two in the south-west, on either side of a 143.64 um
+spine that runs east from the tracking pins, with the upper row mirrored. The feeder SRAMs stand in pairs north of the
+upper row and in the east, and the energy SRAM ends the spine in the east.
 
 .. image:: pictures/crenel_lcr.png
    :width: 100%
-   :alt: routed top of signoff-03
+   :alt: routed top of signoff-05
 
 The pins are 0.72 x 0.2 um and lie on the outline. The router places every pin within its range,
-so a pin can move inside that range between builds. Places are from the DEF of signoff-03.
+so a pin can move inside that range between builds. Places are from the DEF of signoff-05.
 
 =====  =================================================================  =======  ==========================
 edge   ports                                                              layer    span (um)
 =====  =================================================================  =======  ==========================
-west   ``core_clk``, ``core_rst_n``, the 17 ``trk_*`` ports               Metal3   y = 590.94 to 647.22
-north  ``apb_clk``, ``apb_rst_n``, the ``apb_p*`` ports, ``irq``          Metal2   x = 3,012.00 to 3,313.44
-south  ``scan_*``, ``bist_*``                                             Metal2   x = 1,003.68 to 3,313.44
+west   ``core_clk``, ``core_rst_n``, the 17 ``trk_*`` ports               Metal3   y = 544.74 to 639.66
+north  ``apb_clk``, ``apb_rst_n``, the ``apb_p*`` ports, ``irq``          Metal2   x = 2,920.80 to 3,252.96
+south  ``scan_*``, ``bist_*``                                             Metal2   x = 958.56 to 3,252.96
 east   none
 =====  =================================================================  =======  ==========================
 
@@ -116,7 +118,7 @@ side. Nothing of the chip may be routed over the block.
 
    * - layer
      - top
-     - tile (983.52 x 491.40 um)
+     - tile (937.92 x 468.72 um)
    * - Metal1
      - signals, rails
      - signals, rails
@@ -136,48 +138,50 @@ side. Nothing of the chip may be routed over the block.
      - 2.2 um straps at 50.4 um for each net, outside the tiles
      - 4 um straps at 50.4 um, the tile's supply pins
    * - TopMetal2
-     - 10 um straps at 100 um for each net, across the tiles too, the top's supply pins
+     - 10 um straps at 100 um for each net, across the tiles too, and one more ``VDD`` strap under the lower tiles, the top's supply pins
      - fill only, outside the bands of the top's straps
 
 The tile's abstract closes Metal4 along its pin edge too, but for each pin and 0.21 um around it,
 since a Via4 pad of another net reaches into the strip there. It closes TopMetal2 but for the bands
-where the top's straps cross the tile (4.88 to 21.56 um every 50 um in the tile's frame), since the
-tile has TopMetal2 fill between them. The top's own layout reads a copy of that abstract with
+where the top's straps cross the tile (31.32 to 49.76 um every 50 um in the tile's frame), since the
+tile has TopMetal2 fill between them. The bands follow the tile rows, which stand at y = 37.80 um
+and, mirrored, at y = 650.16 um in the top, so they move whenever the tile's height moves the rows
+(release 1.1's were 4.88 to 21.56 um). The top's own layout reads a copy of that abstract with
 TopMetal2 left open, because the grid builder drops its straps over any instance that obstructs
-their layer, gaps or not; the top routes no signal on TopMetal2, and its DRC checks the straps
-against the tile's fill. The copy, ``views/lcr_tile_layout.lef``, comes from the same script run and
-differs only in that layer.
+their layer, gaps or not. The top routes no signal on TopMetal2, and its DRC checks the straps
+against the tile's fill. The copy, ``views/lcr_tile_layout.lef``, comes from the same script run
+and differs only in that layer.
 
 Fill and density
 ----------------
 
 Each level's GDS carries floating metal and Activ fill in its own top cell, drawn by the flow after
 routing and held by the flow to the kit's fill widths and spaces before it is written. With the
-kit's density rules on, the DRC deck passes at both levels (signoff-03). The global densities, as
+kit's density rules on, the DRC deck passes at both levels (signoff-05). The global densities, as
 the fill step measures them over each level's die, are:
 
 =========  ================  ==============  ==============
 layer      kit's bounds (%)  tile (%)        top (%)
 =========  ================  ==============  ==============
-Activ      35 to 55          38.88           35.61
-Metal1     35 to 60          45.76           49.67
-Metal2     35 to 60          36.51           43.84
-Metal3     35 to 60          36.81           44.10
-Metal4     35 to 60          42.48           49.17
-Metal5     35 to 60          43.70           55.65
-TopMetal1  25 to 70          42.07           40.13
-TopMetal2  25 to 70          28.82           52.37
+Activ      35 to 55          39.04           35.24
+Metal1     35 to 60          46.46           50.46
+Metal2     35 to 60          36.99           44.43
+Metal3     35 to 60          36.69           44.06
+Metal4     35 to 60          45.65           51.00
+Metal5     35 to 60          46.51           57.51
+TopMetal1  25 to 70          42.58           39.99
+TopMetal2  25 to 70          28.69           52.01
 =========  ================  ==============  ==============
 
 * The tile owns Metal1 to Metal5 and TopMetal1. It fills TopMetal2 as well, only to meet the kit's
   global TopMetal2 minimum on its own, and keeps that fill out of the bands where the top's straps
-  cross it (4.88 to 21.56 um every 50 um in the tile's frame, both tile rows together).
+  cross it (31.32 to 49.76 um every 50 um in the tile's frame, both tile rows together).
 * The top keeps its fill 4 um from the tiles on every layer, and from the SRAMs on the layers that
   they draw, so it fills over the SRAMs on Metal5 and both top metals.
 * Fill stops 1 um inside each level's edge on Metal1 to Metal5 and Activ, 5 um on the top metals,
   and stays out of the tile's Metal4 pin strip.
 * The chip must put no fill inside the block's outline, and its own fill must keep the kit's fill
-  spaces from the outline. The top's Activ is only 0.61 points over the kit's minimum, so the chip
+  spaces from the outline. The top's Activ is only 0.24 points over the kit's minimum, so the chip
   must meet the whole-die Activ minimum with its own fill.
 
 Supplies
@@ -185,28 +189,37 @@ Supplies
 
 The block has one supply pair, ``VDD`` and ``VSS``. The SRAMs' ``VDD!``, ``VDDARRAY!`` and ``VSS!``
 are joined to it inside. The supply pins are the TopMetal2 straps, 10 um wide, which run from
-x = 9.6 um to x = 3,324.48 um. The 16 ``VDD`` straps are centred at y = 82.56 um to 1,582.56 um
-and the 17 ``VSS`` straps at y = 32.56 um to 1,632.56 um, both every 100 um, so a strap of one net
-is 40 um clear of the next strap of the other. The chip's grid joins them on TopMetal2 at the strap
-ends on the west and east edges, or by straps of its own laid exactly over them. A chip TopMetal2
+x = 9.6 um to x = 3,264.00 um. The 16 ``VSS`` straps are centred at y = 32.56 um to 1,532.56 um
+and 16 of the 17 ``VDD`` straps at y = 82.56 um to 1,582.56 um, both every 100 um, so a strap of
+one net is 40 um clear of the next strap of the other. The 17th ``VDD`` strap is centred at
+y = 17.06 um and feeds the 30.24 um strip under the lower tiles. It is 5.5 um clear of the lowest
+``VSS`` strap. The chip's grid joins the straps on TopMetal2 at their ends on the west and east
+edges, or by straps of its own laid exactly over them. A chip TopMetal2
 wire wider than 5 um must keep 5 um from a strap wherever it runs beside it for more than 50 um.
 
 The static drop limit is 2% of the supply on each rail, counted from the block's TopMetal2 pins.
 It is split into 1% for the top's grid and 1% for the tile's grid, because a tile's drop adds to
 the top's along the same rail. The chip's own drop up to the pins is not part of it. Both levels
-together use 0.08% (0.021% in the tile and 0.060% in the top) of the 2% on the worst rail, so the block leaves nearly all of its share
-unused, but the chip must still keep its own drop to the pins within its own budget.
+together use 0.055% (0.020% in the tile and 0.035% in the top) of the 2% on the worst rail, so
+the block leaves nearly all of its share unused, but the chip must still keep its own drop to the
+pins within its own budget.
 
-==========  ===========================  ===========================  ==================================
-level       static drop, worst rail      other rail                   power on the workload, typical
-==========  ===========================  ===========================  ==================================
-top         0.060% (0.72 mV), VSS        0.044% (0.52 mV), VDD        45.96 mW
-tile        0.021% (0.25 mV), VDD        0.019% (0.23 mV), VSS        6.18 mW
-==========  ===========================  ===========================  ==================================
+==========  ===========================  ===========================  ================  ================
+level       static drop, worst rail      other rail                   power, span       power, whole run
+==========  ===========================  ===========================  ================  ================
+top         0.035% (0.42 mV), VDD        0.033% (0.40 mV), VSS        18.63 mW          12.07 mW
+tile        0.020% (0.23 mV), VDD        0.019% (0.22 mV), VSS        3.63 mW           1.97 mW
+==========  ===========================  ===========================  ================  ================
 
-All figures are from signoff-03, and the split check (``make check-ir-share``) passed both levels
-under 1% each. The top's figure counts each tile as drawing the 6.18 mW of its own run as one
-figure. Only the static drop was analysed.
+All figures are from signoff-05, the power at the typical corner on the workload run, and the whole run's from ``make power-whole-run`` on that build. The span
+is the run's 1,000-chip span, counted from 834,000 to 1,160,000 ns, and release 2.0's goals of
+5.0 mW for the tile and 30.0 mW for the top hold over it. Over the same span release 1.1 drew
+8.83 mW in the tile and 55.89 mW in the top (signoff-04). The whole run adds the table load over
+APB, about two thirds of the run with the core idle. The top counts each tile at the tile's own
+figure over the same stretch, and its static drop counts each tile as drawing the 3.63 mW of the
+tile's span as one figure. Activity comes from a simulation without cell delays, so glitch power
+is left out. The split check (``make check-ir-share``) passed both levels under 1% each. Only the
+static drop was analysed.
 
 Clocks
 ------
@@ -227,28 +240,50 @@ nets, and the chip's clock jitter must fit within the uncertainties above.
 We assume the chip never gates or stops ``core_clk`` or ``apb_clk``. Both must run while either
 reset is asserted, because the reset handshake between the domains takes clock cycles. Every APB
 register lives in the core domain, so an APB access made while ``core_clk`` is stopped would not
-end. The block gates its own registers (64 gates in each tile), and ``scan_en`` opens every gate.
+end.
 
-Insertion delays, as the top's Liberty gives them for a sharp edge at the pin (signoff-03 build):
+Release 2.0 gates most of the block's registers inside the block. The clock-tree report
+(``scripts/clock_tree.tcl``) counts these gates on the layouts of signoff-05:
+
+==========  ============  =====  ==================  ===================================
+level       clock         gates  flops behind gates  flops on the free clock
+==========  ============  =====  ==================  ===================================
+top         ``core_clk``  44     2,869               211, and 17 on the early branch
+top         ``apb_clk``   2      84                  12
+each tile   ``core_clk``  75     1,592               107
+==========  ============  =====  ==================  ===================================
+
+For the chip the clocking at the ports stays as in release 1.1. The block presents one clock pin
+per clock, and no gated clock reaches a port. Every gate is the kit's latch gate inside the
+block's own tree, 0.5 to 0.7 ns ahead of the flops behind it at the slow corner, and the tree
+builder balances the gated branches against the free ones. At that corner the gates' clock pins
+are reached at a mean of 1.75 ns at the top and 0.61 ns in the tile, and the flops behind them at
+2.41 and 1.15 ns (signoff-05). The gates' enables come from the block's own registers and are
+timed inside the block to each gate's clock pin, so the chip adds no constraint for them. In
+shift mode ``scan_en`` opens every gate, and while a reset is asserted the gates in front of the
+flops on that reset open too (see "Resets").
+
+Insertion delays, as the top's Liberty gives them for a sharp edge at the pin (signoff-05 build):
 
 ===========================  ==================  ==================  ==================
 path                         slow                typical             fast
 ===========================  ==================  ==================  ==================
-``core_clk``, early branch   0.230 ns            0.144 ns            0.099 ns
-``core_clk``, main tree      2.069 ns (latest)   1.303 ns            0.867 ns
-``apb_clk``                  0.785 to 0.870 ns   0.498 to 0.573 ns   0.340 to 0.406 ns
+``core_clk``, early branch   0.233 ns            0.147 ns            0.101 ns
+``core_clk``, main tree      2.276 ns (latest)   1.407 ns            0.911 ns
+``apb_clk``                  1.235 to 1.288 ns   0.783 to 0.816 ns   0.517 to 0.550 ns
 ===========================  ==================  ==================  ==================
 
-* ``core_clk`` reaches the top's registers on the main tree at a mean of 2.068, 1.330 and 0.912 ns at
-  the slow, typical and fast corners (signoff-03).
+* ``core_clk`` reaches the top's registers on the main tree at a mean of 2.281, 1.454 and
+  0.984 ns at the slow, typical and fast corners (signoff-05).
 * The tiles' clock pins are clocked ahead of the top's registers by the tile's own insertion
-  delay, 0.81 to 1.00 ns at the slow corner in its Liberty view. Inside the tile ``core_clk``
-  reaches the registers at a mean of 1.032, 0.646 and 0.429 ns (signoff-03).
+  delay, 0.95 to 1.05 ns at the slow corner in its Liberty view. Inside the tile ``core_clk``
+  reaches the registers at a mean of 1.090, 0.680 and 0.449 ns (signoff-05).
 * The 17 tracking port registers have an early branch of their own (one ``sg13g2_buf_8`` at the
-  pin and three ``sg13g2_buf_4``). Its latest arrival is 0.334 ns at the slow corner against a
-  bound of 0.6 ns, and no register is more than 0.004 ns from the branch's mean, against 0.3 ns
-  (signoff-03 build, measured and bounded by the flow's final stage).
-* ``apb_clk`` reaches its registers at a mean of 0.929, 0.617 and 0.443 ns at the slow, typical and fast corners (signoff-03).
+  pin and three ``sg13g2_buf_4``), with no gate on it. Its latest arrival is 0.339 ns at the slow
+  corner against a bound of 0.6 ns, and no register is more than 0.004 ns from the branch's mean,
+  against 0.3 ns (signoff-05 build, measured and bounded by the flow's final stage).
+* ``apb_clk`` reaches its registers at a mean of 1.400, 0.905 and 0.619 ns at the slow, typical
+  and fast corners (signoff-05).
 
 A chip that balances its own tree against the block must take the early branch and the main tree
 separately. The tracking budgets assume that the modem's registers are clocked at the
@@ -279,7 +314,23 @@ section "Clocks and resets").
   software must not read that error as proof that the word was not written. This was not
   simulated.
 
-The tiles take the top's synchronized core reset, and the chip never drives it.
+The tiles take the top's synchronized core reset, and the chip never drives it. Each level builds
+its reset nets as trees of ``sg13g2_buf_4``, at most eight loads to a buffer, before the
+electrical repair: the tile's core reset has a tree of 244 buffers in three levels, and the top's
+core reset one of 121 buffers in three levels and its APB reset one of 6 buffers (flow logs of
+signoff-05).
+
+The tile's constraints give the synchronized core reset 6.0 ns outside the tile, from the top's
+synchronizer to the tile's ``core_rst_n`` pin, and the tile's own tree the rest of the period.
+Release 1.1 gave it 4.35 ns, as every other tile port has. In signoff-05 the top's reset reaches
+the tiles' pins with at least +0.37 ns of setup slack at the slow corner (``u_tile2``), and the
+tile's recovery checks meet with +0.57 ns. This budget lies inside the block, and nothing changes
+for the chip at the block's ports.
+
+A clock gate in front of flops with an asynchronous reset opens while that reset is asserted. In
+silicon the reset acts on its level whatever the clock does, so the term changes nothing there. A
+simulation of the block that starts from random values with the reset already asserted needs the
+clocks running during the reset, since only a clock edge then clears the flops behind a gate.
 
 Port budgets
 ------------
@@ -336,22 +387,20 @@ In shift mode (``scan_en`` = 1, ``scan_mode`` = 1) both clocks run at 40 ns, and
 ``core_clk`` for the rest), counted from the mean arrival, the tracking ports too: the
 specification counts their budget from the pin in functional use only. The tracking outputs have a
 minimum outside delay of 2 ns in shift, where every other port has 0 ns. Their registers hang on
-the early branch, about 2 ns ahead of the mean at the slow corner, and with 0 ns they missed hold
-by 1.168 ns at slow; 2 ns is the functional bound (0 ns from the pin) moved to the slow corner's
-mean, and is about 1.1 ns looser than that bound at the fast corner. In shift the tracking side's
-registers take their scan input, so nothing captures these outputs. The resets and ``bist_start``
-get 20 ns to their flops, and the paths between the clocks are bounded to 20 ns.
+the early branch, about 1.9 ns ahead of the mean at the slow corner, and with 0 ns they would
+miss hold by about 1.3 ns there. 2 ns is about the functional bound (0 ns from the pin) moved to the
+slow corner's mean of 2.28 ns, and is about 1.0 ns looser than that bound at the fast corner,
+whose mean is 0.98 ns (signoff-05). In shift the tracking side's registers take their scan input, so
+nothing captures these outputs. The resets and ``bist_start`` get 20 ns to their flops, and the
+paths between the clocks are bounded to 20 ns.
 
 The tracking registers sit on the early branch so that the modem's 5.65 ns outside leaves 2.78 ns
 inside from the pin. Timed so, in the functional mode, the worst tracking output meets setup with
-+1.57 ns and the worst tracking input with +1.89 ns at the slow corner, and hold with +0.29 ns
++1.10 ns and the worst tracking input with +1.88 ns at the slow corner, and hold with +0.33 ns
 (outputs) and +0.10 ns (inputs) at the fast corner. In shift mode the tracking outputs meet hold
-with +0.83 ns at slow and +1.42 ns at fast. These were read by running sign-off's own timing script
-of signoff-03 again, on its extracted layout, with reports for these ports added. (The +1.644 and
-+0.124 ns given for signoff-02 came from a timing session of our own with simpler settings, on the
-same layout.) Each tracking input has one delay cell for hold, and no tracking output has any (run crenel_lcr-07 gives the
-change from the earlier build, which counted these budgets from the main tree's mean and put four
-delay cells behind each output).
+with +0.73 ns at slow and +1.40 ns at fast. These are read from sign-off's endpoint tables of
+signoff-05 (``timing/MODE/CORNER/sta.tsv`` under the top's sign-off folder). Each tracking input
+has one delay cell for hold, and no tracking output has any (final netlist of signoff-05).
 
 The Liberty views carry each port's arcs from its clock pin, and not the budgets. The chip's own
 constraints must give the budgets above.
@@ -360,27 +409,28 @@ Scan
 ----
 
 Every flop is a scan flop, and no chain holds more than 400. No chain mixes the two clocks, so
-the chains need no lockup latches and the tester drives each clock separately.
+the chains need no lockup latches and the tester drives each clock separately. The chains run
+through gated flops as through any other, because ``scan_en`` opens every gate.
 
 =============  ============  ======================================  ==========================================
-chains         clock         contents                                flops per chain (signoff-03)
+chains         clock         contents                                flops per chain (signoff-05)
 =============  ============  ======================================  ==========================================
-0 to 19        ``core_clk``  ``5t`` to ``5t+4`` in tile ``t``        350, and 347 in the last of each tile
-20 to 27       ``core_clk``  the top's core domain                   387, and 386 in chain 27
+0 to 19        ``core_clk``  ``5t`` to ``5t+4`` in tile ``t``        340, and 339 in the last of each tile
+20 to 27       ``core_clk``  the top's core domain                   388, and 381 in chain 27
 28             ``apb_clk``   the APB slave                           96
 =============  ============  ======================================  ==========================================
 
 * For shift, ``scan_en`` and ``scan_mode`` are 1 and the clocks run at up to 25 MHz (40 ns). In
   functional use both are 0.
-* ``scan_en`` also opens every clock gate. In each tile it reaches the 1,747 scan flops through a
-  buffer tree, so it must settle well before the first shift edge and is not meant to switch at
-  speed.
+* ``scan_en`` also opens every clock gate. In each tile it reaches the 1,699 scan flops and the
+  75 gates through a buffer tree, so it must settle well before the first shift edge and is not
+  meant to switch at speed.
 * Only the functional and the shift modes are constrained. Capture with ``scan_mode`` = 1 and
   ``scan_en`` = 0 has no timing of its own, so at-speed capture is not covered.
 * The chains are stitched after placement, so their order and length can change from one build to
   the next. ``build/crenel_lcr/views/crenel_lcr_scan.stil`` gives each chain's scan-in and scan-out
   port, clock, length, inversion and flop order for the build it comes from, with the tiles' flops
-  named through their instances. None is inverted in signoff-03. ``make check-views`` holds the
+  named through their instances. None is inverted in signoff-05. ``make check-views`` holds the
   description to the chains traced in the final netlist, and ``make check-scan`` shifts a pattern
   through every chain of that netlist.
 
@@ -399,82 +449,120 @@ which ``bist_done`` rises. ``bist_fail`` then shows whether any SRAM failed. Bot
 until the next BIST start or core reset, and STATUS holds the same bits. BIST overwrites the table
 and clears ``TABLE.VALID``, so software must load the table and set VALID again before the next
 START. The testbench runs the BIST on fault-free SRAM models and expects a pass, and once with a
-read-data bit of the energy SRAM held at 0, and expects ``bist_fail``.
+read-data bit of the energy SRAM held at 0, and expects ``bist_fail``. The BIST controller's
+registers sit behind a clock gate that is shut while the BIST is idle, which changes none of
+this.
 
 How the block was checked
 -------------------------
 
-Both levels were judged by the sign-off command in run signoff-03, the tile first and then the top,
+Both levels were judged by the sign-off command in run signoff-05, the tile first and then the top,
 on the layouts built in that run. The top's sign-off reads the tile through its GDS, LEF and
-Liberty views. Its LVS checks each tile as a black box at its edge, and its levels check passed on
-the tile's passing report of the same run, which checked the tile's GDS inside.
+Liberty views. Its LVS checks each tile as a black box at its edge and relies on the tile's own
+LVS of the same run, which passed on the tile's GDS. Its levels check takes the tile's verdict from
+that run's report.
 
 ============================================  ==========================================  ==========================================
-figure (signoff-03)                           top                                         tile
+figure (signoff-05)                           top                                         tile
 ============================================  ==========================================  ==========================================
-verdict                                       SIGNOFF PASS, 29 checks passed              SIGNOFF PASS, 27 checks passed
-setup slack, functional, slow/typ/fast        +0.113 / +1.763 / +2.308 ns                 +0.413 / +2.234 / +2.892 ns
-hold slack, functional, slow/typ/fast         +0.268 / +0.159 / +0.088 ns                 +0.337 / +0.196 / +0.110 ns
-setup slack, shift, slow/typ/fast             +9.864 / +13.755 / +15.910 ns               +15.816 / +16.950 / +17.608 ns
-hold slack, shift, slow/typ/fast              +0.268 / +0.159 / +0.088 ns                 +0.337 / +0.196 / +0.110 ns
-``core_clk`` mean arrival, slow/typ/fast      2.068 / 1.330 / 0.912 ns                    1.032 / 0.646 / 0.429 ns
-``apb_clk`` mean arrival, slow/typ/fast       0.929 / 0.617 / 0.443 ns                    no ``apb_clk``
-clock slew at typical                         61 ps                                       63 ps
-static drop, worst rail; power, workload      0.060%; 45.96 mW                            0.021%; 6.18 mW
+verdict                                       SIGNOFF OPEN, 27 checks passed              SIGNOFF OPEN, 26 checks passed
+open checks                                   mutants, levels                             mutants
+setup slack, functional, slow/typ/fast        +0.182 / +1.658 / +2.166 ns                 +0.319 / +1.219 / +1.647 ns
+hold slack, functional, slow/typ/fast         +0.273 / +0.166 / +0.099 ns                 +0.339 / +0.170 / +0.082 ns
+setup slack, shift, slow/typ/fast             +10.128 / +13.989 / +16.114 ns              +16.797 / +17.585 / +18.013 ns
+hold slack, shift, slow/typ/fast              +0.273 / +0.166 / +0.099 ns                 +0.339 / +0.170 / +0.082 ns
+``core_clk`` mean arrival, slow/typ/fast      2.281 / 1.454 / 0.984 ns                    1.090 / 0.680 / 0.449 ns
+``apb_clk`` mean arrival, slow/typ/fast       1.400 / 0.905 / 0.619 ns                    no ``apb_clk``
+clock slew at typical                         61 ps                                       61 ps
+static drop, worst rail; power over the span  0.035%; 18.63 mW                            0.020%; 3.63 mW
 DRC with density, LVS, antenna                pass                                        pass
-die; core (um)                                3,334.08 x 1,666.98; 3,314.88 x 1,651.86    983.52 x 491.40; 952.80 x 476.28
-cells placed, cell area                       23,755, 385,486 um2                         17,886, 262,224 um2
+die; core (um)                                3,273.60 x 1,636.74; 3,254.40 x 1,621.62    937.92 x 468.72; 907.20 x 453.60
+cells placed, cell area                       23,036, 383,163 um2                         15,257, 237,269 um2
 bench and gate simulation                     12 of 12 runs pass                          12 of 12 runs pass, through the top
 lines / branches covered                      99.6% / 99.3%                               100% / 100%
-mutants caught, all / control                 29 of 30 / 18 of 20                         27 of 30 / 16 of 20
+mutants caught, all / control                 25 of 30 / 18 of 20                         25 of 30 / 15 of 20
 workload                                      3,080 kchips/s, queue peak 28               3,080 kchips/s, queue peak 28
 ============================================  ==========================================  ==========================================
 
-``signoff run --release`` then passed at both levels on the same build (see "Crenel-LCR release
-1.0").
+Neither level is signed off, and both verdicts are open on listed misses only. Every other
+check passed at both levels, the goals included (span power, die area and, at the top, the
+workload's 3,080 kchips/s).
 
-Besides sign-off, these checks ran in signoff-03 (``make checks``):
+* The top's mutant draw catches 25 of 30 against the 26 that the bar asks. Four of the five
+  survivors sit on the tiles' far write terms and a far select bit, which only a verification
+  candidate on that lane and entry reaches, and the bench's candidates fall on 211 of the 1,024
+  places. The fifth holds at 0 a bit of the ENERGY read data that no search sets.
+* The tile's draw also catches 25 of 30 against 26. Its extra survivor is tile mutant 1, the dump
+  unit's gate held open, which sign-off did not prove equivalent in signoff-05 but did in another
+  run on the same RTL and bench, where the draw caught 26 of 30. The dump gate's assertion, which
+  every bench run checks, holds the property that the proof needs.
+* The top's levels check is open only because the tile's report is.
+
+``tb/pending`` lists both mutant misses with their reasons, the tile's as a fault of the sign-off
+command, and "Testbench", section "Release 2.0: clock gating", gives each survivor's. The bench is
+locked for release 2.0, so the tests that would catch the survivors wait for it to open.
+
+Besides sign-off, these checks ran in signoff-05 (``make checks``):
 
 * The four-state check found no control output unknown from reset on.
-* The scan check traced 5 chains in the tile and shifted a pattern through them over 708 cycles,
-  and 29 chains in the top with its tiles, over 782 cycles.
+* The span window check found the workload's span at 834,507 to 1,159,051 ns, inside the power
+  window of both levels.
+* The scan check traced 5 chains in the tile and shifted a pattern through them over 688 cycles,
+  and 29 chains in the top with its tiles, over 784 cycles.
 * The TopMetal2 spacing check passed on the top's GDS, and the IR split check passed both levels
   under 1% each.
-* The outline check passed 12 of 12: the tile is 2.001:1 at 51.6% placed, the top 2.000:1 with
+* The outline check passed 12 of 12: the tile is 2.001:1 at 51.9% placed, the top 2.000:1 with
   its widest channel 39.84 um.
 * Flat timing across the tile boundary, from both levels' netlists and extracted parasitics, met
-  setup by +0.148 ns at the slow corner and hold by +0.088 ns at the fast corner in the functional
-  mode, and +11.838 ns and +0.088 ns in the shift mode. It reads the same Liberty files as
-  sign-off, so its figures compare with both levels' own.
+  setup by +0.182 ns at the slow corner and hold by +0.100 ns at the fast corner in the functional
+  mode, and +11.607 ns and +0.100 ns in the shift mode. The worst paths that cross the boundary
+  meet setup by +0.391 ns and hold by +0.269 ns. It reads the same Liberty files as sign-off, so
+  its figures compare with both levels' own.
 * The view check passed on both levels' views (27 of 27 each) and both scan descriptions.
 
-Outside ``make checks``, the kit's antenna deck with diodes not counted as protection, run by hand
-with KLayout on the top's GDS of signoff-03 with the tiles inside, found no marker (record
-signoff-03).
+``make signoff`` ended with exit status 0 in 37 minutes.
+
+The kit's antenna deck with diodes not counted as protection, which ran by hand on the top of
+release 1.0 (record signoff-03), was not run on the top of release 2.0.
 
 In CI the tile's placed netlist, scan chains included, is proven equal to the RTL by the
 equivalence checker, and the same proof must reject that netlist with one NAND2 turned into an OR2.
 
 The top-level testbench drives the block at its ports and checks it against the reference model
-in twelve runs ("Crenel-LCR plan", section "Verification plan"). The BIST is tested on SRAM models
-of the project's own, which wrap the kit's models and can hold one read-data bit at 0, so that one
-run expects ``bist_fail``. The reset release, the first search dump after a core reset and the end
-of CLEAR after an overflow are checked to the cycle that "Crenel-LCR interface" gives. All twelve
-runs pass on the RTL, and on the synthesized and the final netlists from three seeded initial
-states and from all ones. The one surviving mutant of the top's draw, a term of the energy store's
-busy flag, is explained in "Testbench", section "Surviving mutants".
+in twelve runs ("Crenel-LCR plan", section "Verification plan"). It is release 1.1's bench,
+unchanged. The BIST is tested on SRAM models of the project's own, which wrap the kit's models and
+can hold one read-data bit at 0, so that one run expects ``bist_fail``. The reset release, the
+first search dump after a core reset and the end of CLEAR after an overflow are checked to the
+cycle that "Crenel-LCR interface" gives. All twelve runs pass on the RTL, and on the synthesized
+and the final netlists from three seeded initial states and from all ones. The RTL's assertions
+on the properties that the gates rest on are checked in every run.
 
 What is still open
 ------------------
 
 * A core reset that lands right after a finished table write can end that write with
-  ``apb_pslverr`` although the word is kept (see "Resets"). This is reasoning only; the interface
-  allows either outcome.
+  ``apb_pslverr`` although the word is kept (see "Resets"). This is reasoning only, and the
+  interface allows either outcome.
+* Both levels' mutant draws catch 25 of 30 against a bar of 26, so neither level is signed off
+  (see "How the block was checked"). The top needs a better test once the bench opens, and the
+  tile's verdict depends on whether sign-off's proof of tile mutant 1 completes.
+* The tile's register-file loop, from a far select bit into an entry, meets setup with +0.319 ns
+  at the slow corner (signoff-05), where release 1.1's tile had +0.413 ns (signoff-04). It is the
+  tile's worst path.
+* The broadcast's spacing assertion expects two search samples that wait on credits to issue
+  exactly 13 cycles apart. Traffic with gaps that let a command reach a tile only after the one
+  before it has ended puts them 15 cycles apart, and the assertion fires, although no port is
+  affected. Release 1.1 does the same, and the bench's traffic never makes the pattern, so a chip
+  simulation of the RTL with assertions on can stop on a false alarm ("Crenel-LCR design review",
+  section "Release 2.0: clocking changes", row 25).
+* The ECO flow (``flow/crenel_lcr_eco.mk``) has not yet been run on a gated top. A change made
+  through it must hang a new flop behind a gate on that gate's branch ("Crenel-LCR plan", section
+  "ECO flow").
 * The top's static drop counts each tile's power as one figure, and the dynamic drop was not
   analysed at either level.
 * At-speed capture has no constraints.
 * The tracking outputs' 2 ns minimum outside delay in shift mode is looser than the functional
-  bound at the fast corner by about 1.1 ns (see "Port budgets").
+  bound at the fast corner by about 1.0 ns (see "Port budgets").
 * The Liberty views give each port's arcs from its clock pin and leave out the crossing bounds, and
   the model generator drops exceptions with ``-to``, so the chip's own constraints must carry the
   budgets and the crossings.

@@ -8,12 +8,95 @@ we hand over now. Releases 1.1 and 1.0 stay described below, and each builds fro
 =========  ================  =========  =====================================================
 release    tag               commit     how to build it
 =========  ================  =========  =====================================================
-2.0        ``release-2.0``   @COMMIT@   ``make signoff`` in a checkout of the tag
+2.0        ``release-2.0``   206800b   ``make signoff`` in a checkout of the tag
 1.1        ``release-1.1``   839cd0d    ``git checkout 839cd0d``, then ``make signoff``, which builds 1.0 and the ECO on it
 1.0        ``release-1.0``   a5aed11    ``git checkout a5aed11``, then ``make signoff``
 =========  ================  =========  =====================================================
 
-@RELEASE20@
+Release 2.0
+-----------
+
+Release 2.0 is the low-power spin of release 1.1. Its function is 1.1's at every port and register,
+to the cycle, with the HANDOVER interrupt folded into the RTL and the bench, and it is a new build of
+both levels from the RTL. It is tagged ``release-2.0``. Its sources and flow are those of commit
+206800b, and the commits after it add only the recorded figures, documents, pictures and run
+records.
+
+What changed
+~~~~~~~~~~~~
+
+* Clock gating at both levels through the ``clock_gate`` wrapper, with ``scan_en`` on every gate's
+  test enable: 46 gates at the top over 2,953 of its 3,193 flops, and 11 new gates in each tile
+  beside the register file's 64. The tracking port registers, the synchronizers, state that advances
+  every cycle and the register-file loop's launch registers stay on the free clock ("Crenel-LCR
+  plan", section "Power").
+* In the tile, each lane's sum reaches the entries outside its search span through a copy held at
+  zero outside that lane's verification writes, and the select bits of those entries sit behind a
+  gate of their own. Lane 4, which verification never loads, has no such bits.
+* Reset trees at both levels, and the tile's reset budget of 6.0 ns outside ("Crenel-LCR plan",
+  section "Tile boundary").
+* Smaller dies: the tile's 2.0 netlist is 9% smaller, so at the specification's 52% the tile is
+  937.92 x 468.72 um and the top 3,273.60 x 1,636.74 um. The tile's TopMetal2 strap bands follow its
+  new rows.
+* The hand-off timing models are written with the platform's cell Liberty, which sign-off times with.
+* The ECO flow now starts from the routed top of the current release, and ECO 1's patches and
+  configuration have left the tree.
+
+Figures
+~~~~~~~
+
+All of release 2.0 from run signoff-05, a ``make signoff SIGNOFF_FLAGS=--record`` from a clean
+checkout of commit 206800b, and of release 1.1 from signoff-04.
+
+=====================================  ===========================  ===========================
+figure                                 ``lcr_tile``, 2.0 (1.1)      ``crenel_lcr``, 2.0 (1.1)
+=====================================  ===========================  ===========================
+sign-off verdict                       SIGNOFF OPEN (PASS)          SIGNOFF OPEN (PASS)
+open items                             mutant bar, ``tool:`` row    mutant bar; levels (the tile)
+power over the span, typical           3.625 mW (8.831 mW)          18.630 mW (55.893 mW)
+power goal over the span               at most 5.0 mW               at most 30.0 mW
+power over the whole run, typical      1.970 mW (6.176 mW)              12.074 mW (45.987 mW)
+setup slack, 115 MHz, slow corner      +0.319 ns (+0.413 ns)        +0.182 ns (+0.068 ns)
+hold slack, fast corner                +0.082 ns (+0.110 ns)        +0.099 ns (+0.096 ns)
+static drop, worst rail                0.020% (0.021%)              0.035% (0.060%)
+die                                    937.92 x 468.72 um           3,273.60 x 1,636.74 um
+cells synthesized                      12,993 (14,985)              13,791 (15,301)
+cells placed                           15,257 (17,886)              23,036, four tiles apart (23,985)
+flops behind clock gates               1,592 of 1,699 (1,024)       2,953 of 3,193 (none)
+throughput, workload run               3,080 kchips/s               3,080 kchips/s
+mutants caught, all / control          25 of 30 / 15 of 20          25 of 30 / 18 of 20
+=====================================  ===========================  ===========================
+
+The whole design holds 62,455 cells by the sign-off's count over both levels (1.1: 71,547).
+
+How the release was checked
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit 206800b with an empty build
+  folder built both levels from the RTL to filled GDS and views, ran the sign-off command on the
+  tile and then on the top, and ran the own checks, all of which passed; it ended with exit status
+  0 in 37 minutes (record signoff-05). Both levels end SIGNOFF OPEN on the mutant bars listed in
+  ``tb/pending`` and pass every other check. That clone has no locked limits beside it, so its runs
+  report the lock check as not applicable.
+* @RELEASE_RUNS@
+* @CI@
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+* The top is not signed off: its bench catches 25 of the 30 mutants of the 2.0 draw, one under the
+  bar. Four survivors sit on the tiles' verification paths outside a lane's search span, which the
+  locked bench reaches only where its candidates fall. ``tb/pending`` lists the miss, and the bench
+  notes give each survivor its reason.
+* Sign-off's proof of one tile mutant (the dump gate held open) ends "equivalent" in some runs and
+  undecided in others on the same RTL and bench, so the tile's bar is met in one run and missed by one
+  in another. ``tb/pending`` lists it under a ``tool:`` row.
+* The tile's register-file loop keeps +0.319 ns at the slow corner, against +0.413 ns in 1.1.
+* The broadcast's spacing assertion can fire on traffic that the bench never makes (design review
+  row 25). No port is affected.
+* The strict antenna deck has not been run on the 2.0 GDS.
+* The limitations of release 1.1 below still hold, with the top's Activ density now 35.24%.
+
 Release 1.1
 -----------
 

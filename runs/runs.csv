@@ -33,3 +33,4 @@ lcr_tile-06,lcr_tile,sign-off,0.403,,0.107,,0,234630,,ced30fe,trial 3: reset tre
 crenel_lcr-08,crenel_lcr,sign-off,,,,,,,,7057699,first gated top: TopMetal2 straps short to the tile's abstract; gate simulation fails on the far select bits; reset tree not built; mutants 25 of 30; span power 18.68 mW
 crenel_lcr-08,crenel_lcr,sign-off,0.170,,0.105,,0,384330,,0b54206,second: DRC and LVS pass; tile model's minimum period 8.699 ns fails the period check; span power 18.80 mW
 crenel_lcr-08,crenel_lcr,sign-off,,,,,0,,,801d999,third: clean-checkout attempt; layouts byte for byte those of the trial; TopMetal2 spacing and view checks fail on the grid builder's own VDD strap in the south strip
+signoff-05,both,sign-off,0.182,,0.082,,0,383163,23036,206800b,make signoff from a clean checkout ends with exit 0; tile and top SIGNOFF OPEN on the listed mutant bars alone; every own check passes; span power 3.625 and 18.630 mW
