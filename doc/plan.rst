@@ -290,12 +290,12 @@ Analysis of release 1.1
 
 We measured 1.1 on its signed-off netlists, layouts and parasitics (run signoff-04), with sign-off's power check over the span window. ``scripts/power_groups.py`` splits each instance's power into groups: a register by its name, a gate or buffer of the data path by the registers that its output reaches (shared equally), the clock tree apart. The groups add up to sign-off's total.
 
-==================  =====  ==========  ==========  ==================================================
-level               whole  span        of which    note
-==================  =====  ==========  ==========  ==================================================
-``lcr_tile``        6.18   8.83 mW     sequential 3.98, clock 1.97, combinational 2.87
-``crenel_lcr``      45.99  55.89 mW    tiles 4 x 8.83, own logic 20.57 (clock tree 6.33), SRAMs 0.03
-==================  =====  ==========  ==========  ==================================================
+==============  =========  ========  ================================================================
+level           whole run  span      of which
+==============  =========  ========  ================================================================
+``lcr_tile``    6.18 mW    8.83 mW   sequential 3.98, clock 1.97, combinational 2.87 mW
+``crenel_lcr``  45.99 mW   55.89 mW  tiles 4 x 8.83, own logic 20.57 (clock tree 6.33), SRAMs 0.03 mW
+==============  =========  ========  ================================================================
 
 The tile's figure rises by 43% in the span, where its register file is written on every cycle of a sample. Its groups over the span:
 

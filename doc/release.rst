@@ -8,7 +8,7 @@ we hand over now. Releases 1.1 and 1.0 stay described below, and each builds fro
 =========  ================  =========  =====================================================
 release    tag               commit     how to build it
 =========  ================  =========  =====================================================
-2.0        ``release-2.0``   206800b   ``make signoff`` in a checkout of the tag
+2.0        ``release-2.0``   206800b    ``make signoff`` in a checkout of the tag
 1.1        ``release-1.1``   839cd0d    ``git checkout 839cd0d``, then ``make signoff``, which builds 1.0 and the ECO on it
 1.0        ``release-1.0``   a5aed11    ``git checkout a5aed11``, then ``make signoff``
 =========  ================  =========  =====================================================
@@ -78,8 +78,18 @@ How the release was checked
   0 in 37 minutes (record signoff-05). Both levels end SIGNOFF OPEN on the mutant bars listed in
   ``tb/pending`` and pass every other check. That clone has no locked limits beside it, so its runs
   report the lock check as not applicable.
-* @RELEASE_RUNS@
-* @CI@
+* ``signoff run signoff/lcr_tile.toml --release`` and ``signoff run signoff/crenel_lcr.toml
+  --release`` then ran on that same build from a checkout of commit 935dec5 (206800b with the
+  recorded figures and documents) that has the locked limits and bench beside it, each with an
+  output folder of its own. Both failed on the open items alone, which a release does not allow::
+
+      SIGNOFF FAIL lcr_tile (not signed off): 28 passed; failed: mutants; not applicable: frozen, macros, rebuilt, levels, faults
+      SIGNOFF FAIL crenel_lcr (not signed off): 29 passed; failed: mutants, levels; not applicable: frozen, rebuilt, faults
+
+  The lock and record checks passed at both levels.
+* CI (``.ci/run``) passed in a fresh clone of commit 935dec5 with an empty home folder and the
+  locked limits and bench beside it: 15 steps passed and none failed, in 9 min 21 s, the span
+  window's check among them.
 
 Known limitations
 ~~~~~~~~~~~~~~~~~

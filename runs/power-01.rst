@@ -12,15 +12,15 @@ figures from run signoff-05. Power is sign-off's figure at the typical corner ov
 Levels
 ------
 
-==============================================  ==============  ==============  ============
-figure                                          release 1.1     release 2.0     goal
-==============================================  ==============  ==============  ============
-``lcr_tile``, span                              8.831 mW        3.625 mW     5.0 mW
-``lcr_tile``, whole run                         6.176 mW        1.970 mW
-``crenel_lcr``, span, tiles at their span       55.893 mW       18.630 mW      30.0 mW
-``crenel_lcr``, whole run                       45.987 mW       12.074 mW
-``crenel_lcr``, own logic and SRAMs, span       20.57 mW        4.13 mW
-==============================================  ==============  ==============  ============
+=========================================  ===========  ===========  =======
+figure                                     release 1.1  release 2.0  goal
+=========================================  ===========  ===========  =======
+``lcr_tile``, span                         8.831 mW     3.625 mW     5.0 mW
+``lcr_tile``, whole run                    6.176 mW     1.970 mW
+``crenel_lcr``, span, tiles at their span  55.893 mW    18.630 mW    30.0 mW
+``crenel_lcr``, whole run                  45.987 mW    12.074 mW
+``crenel_lcr``, own logic and SRAMs, span  20.57 mW     4.13 mW
+=========================================  ===========  ===========  =======
 
 The 1.1 top over the span counts each tile at 8.831 mW through ``macro_mw``, since its tile run had
 no window. Both 2.0 runs count each tile at its own run's figure, as sign-off's note says.

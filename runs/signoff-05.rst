@@ -41,23 +41,25 @@ Every other check passed at both levels, the power goals among them. The top's `
 Figures
 -------
 
-=====================================  ==================  ==================
-figure                                 ``lcr_tile``        ``crenel_lcr``
-=====================================  ==================  ==================
-power over the span (goal)             3.625 mW (5.0)      18.630 mW (30.0)
-setup slack, slow / typical / fast     +0.319 / +1.219 /   +0.182 / +1.658 /
-                                       +1.647 ns           +2.166 ns
-hold slack, slow / typical / fast      +0.339 / +0.170 /   +0.273 / +0.166 /
-                                       +0.082 ns           +0.099 ns
-shift, setup / hold, worst             +16.797 / +0.082    +10.128 / +0.099
-static drop, worst rail                0.020%              0.035%
-die                                    937.92 x 468.72 um  3,273.60 x 1,636.74 um
-cells synthesized / placed             12,993 / 15,257     13,791 / 23,036
-coverage, lines / branches             100% / 100%         99.6% / 99.3%
-mutants, all / control                 25 of 30 / 15 of 20 25 of 30 / 18 of 20
-bench simulation time                  33.9 s              36.2 s
-throughput, workload run               3,080 kchips/s      3,080 kchips/s
-=====================================  ==================  ==================
+==========================  ===================  ======================
+figure                      ``lcr_tile``         ``crenel_lcr``
+==========================  ===================  ======================
+power over the span (goal)  3.625 mW (5.0)       18.630 mW (30.0)
+setup slack, slow           +0.319 ns            +0.182 ns
+setup slack, typical        +1.219 ns            +1.658 ns
+setup slack, fast           +1.647 ns            +2.166 ns
+hold slack, slow            +0.339 ns            +0.273 ns
+hold slack, typical         +0.170 ns            +0.166 ns
+hold slack, fast            +0.082 ns            +0.099 ns
+shift, worst setup / hold   +16.797 / +0.082 ns  +10.128 / +0.099 ns
+static drop, worst rail     0.020%               0.035%
+die                         937.92 x 468.72 um   3,273.60 x 1,636.74 um
+cells synthesized / placed  12,993 / 15,257      13,791 / 23,036
+coverage, lines / branches  100% / 100%          99.6% / 99.3%
+mutants, all / control      25 of 30 / 15 of 20  25 of 30 / 18 of 20
+bench simulation time       33.9 s               36.2 s
+throughput, workload run    3,080 kchips/s       3,080 kchips/s
+==========================  ===================  ======================
 
 The bench's runs took 36.2 s of simulation together at the top, under the 40 s that sign-off asks
 for, and 33.9 s at the tile.
@@ -93,3 +95,16 @@ stopped during the top's DRC. A second, of commit 7dd5f8e with the ``tool:`` row
 the layout when the trial's own checks found the south strip's strap (record crenel_lcr-08).
 
 Not run: the strict antenna deck on the 2.0 GDS.
+
+Release runs and CI
+-------------------
+
+``signoff run --release`` at both levels, on this build from a checkout of commit 935dec5 with the
+locked limits and bench beside it, each with its own output folder::
+
+    SIGNOFF FAIL lcr_tile (not signed off): 28 passed; failed: mutants; not applicable: frozen, macros, rebuilt, levels, faults
+    SIGNOFF FAIL crenel_lcr (not signed off): 29 passed; failed: mutants, levels; not applicable: frozen, rebuilt, faults
+
+A release allows no open item, so the listed mutant bars fail it; lock, goals and record passed at
+both levels. CI (``.ci/run``) at commit 935dec5, in a fresh clone with an empty home folder and the
+locked files beside it: 15 passed, 0 failed, 9 min 21 s.

@@ -8,16 +8,16 @@ The block is hardened on IHP SG13G2 at 115 MHz in two levels: four copies of the
 
 ## Status
 
-Release 2.0 is what we hand over: the low-power spin of the 1.1 function, built anew from the RTL at both levels. It keeps the ports, registers, cycle figures and throughput of release 1.1 (the HANDOVER interrupt of ECO 1 is folded into the RTL and the bench), and gates the clocks of most registers at both levels ("Crenel-LCR plan", section "Power"). It is tagged `release-2.0`, and its sources and flow are those of commit 206800b; the later commits add only the recorded figures (`runs/signoff.csv`), documents, pictures and run records. `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of that commit built both levels from the RTL to filled GDS and views, ran the sign-off command on the tile and the top and then the own checks (run signoff-05, record `runs/signoff-05.rst`). The release note is `doc/release.rst`, and the record of the spin `runs/power-01.rst`.
+Release 2.0 is what we hand over: the low-power spin of the 1.1 function, built anew from the RTL at both levels. It keeps the ports, registers, cycle figures and throughput of release 1.1 (the HANDOVER interrupt of ECO 1 is folded into the RTL and the bench), and gates the clocks of most registers at both levels ("Crenel-LCR plan", section "Power"). It is tagged `release-2.0`, and its sources and flow are those of commit 206800b; the later commits add only the recorded figures (`runs/signoff.csv`), documents, pictures, run records and the wording of the reasons in `tb/pending`. `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of that commit built both levels from the RTL to filled GDS and views, ran the sign-off command on the tile and the top and then the own checks (run signoff-05, record `runs/signoff-05.rst`). The release note is `doc/release.rst`, and the record of the spin `runs/power-01.rst`.
 
 | level | configuration | sign-off verdict (signoff-05) | own checks (signoff-05) |
 |---|---|---|---|
 | `lcr_tile` | `signoff/lcr_tile.toml` | SIGNOFF OPEN, 26 checks passed, open only on the mutant bar (listed under a `tool:` row) | all pass |
 | `crenel_lcr` | `signoff/crenel_lcr.toml` | SIGNOFF OPEN, 27 checks passed, open only on the mutant bar (listed) and on the tile's open run | all pass |
 
-**Release 2.0 is not signed off at either level.** The top's only open item is the mutant bar over all modules: the bench catches 25 of the 30 mutants of the 2.0 draw against a bar of 26. Four survivors sit on the tiles' verification paths outside a lane's search span, which the locked bench reaches only where its cases put a candidate (211 of the 1,024 tile, lane and entry places). The miss is listed in `tb/pending`, and `tb/README.rst` gives each survivor its reason; better tests wait for the bench to open. The tile's only open item is the sign-off command's own: its proof that one tile mutant (the dump gate held open) changes no output ends "equivalent" in some runs and undecided in others on the same RTL and bench, so the tile catches 26 of 30 (the bar) or 25. That is listed under a `tool:` row in `tb/pending`, with the dump gate's RTL assertion standing in for the proof. The top's `levels` check is open because the tile's run is. @RELEASE_RUNS@
+**Release 2.0 is not signed off at either level.** The top's only open item is the mutant bar over all modules: the bench catches 25 of the 30 mutants of the 2.0 draw against a bar of 26. Four survivors sit on the tiles' verification paths outside a lane's search span, which the locked bench reaches only where its cases put a candidate (211 of the 1,024 tile, lane and entry places). The miss is listed in `tb/pending`, and `tb/README.rst` gives each survivor its reason; better tests wait for the bench to open. The tile's only open item is the sign-off command's own: its proof that one tile mutant (the dump gate held open) changes no output ends "equivalent" in some runs and undecided in others on the same RTL and bench, so the tile catches 26 of 30 (the bar) or 25. That is listed under a `tool:` row in `tb/pending`, with the dump gate's RTL assertion standing in for the proof. The top's `levels` check is open because the tile's run is. `signoff run --release` on that build from a checkout with the locked limits and bench beside it failed at both levels only on these open items, which a release does not allow: the tile with 28 checks passed (lock and record among them), the top with 29 (failed: mutants, and levels because the tile's release run failed). CI (`.ci/run`) passed at commit 935dec5 in a fresh clone with an empty home folder and the locked files beside it: 15 steps passed, none failed, in 9 min 21 s.
 
-Power in operation, over the workload's 1,000-chip span (signoff-05 for 2.0, the signoff-04 build for 1.1):
+Power in operation, over the workload's 1,000-chip span (signoff-05 for 2.0, the signoff-04 build for 1.1), and over the whole workload run (`make power-whole-run` on the same builds):
 
 | level | goal | release 1.1 | release 2.0 | whole run, 1.1 | whole run, 2.0 |
 |---|---|---|---|---|---|
