@@ -522,8 +522,8 @@ Besides sign-off, these checks ran in signoff-05 (``make checks``):
 
 ``make signoff`` ended with exit status 0 in 37 minutes.
 
-The kit's antenna deck with diodes not counted as protection, which ran by hand on the top of
-release 1.0 (record signoff-03), was not run on the top of release 2.0.
+The kit's antenna deck with diodes not counted as protection ran by hand on the top's GDS of
+signoff-05, tiles included, and found no marker (record signoff-05).
 
 In CI the tile's placed netlist, scan chains included, is proven equal to the RTL by the
 equivalence checker, and the same proof must reject that netlist with one NAND2 turned into an OR2.

@@ -104,7 +104,8 @@ Known limitations
 * The tile's register-file loop keeps +0.319 ns at the slow corner, against +0.413 ns in 1.1.
 * The broadcast's spacing assertion can fire on traffic that the bench never makes (design review
   row 25). No port is affected.
-* The strict antenna deck has not been run on the 2.0 GDS.
+* The strict antenna deck (diodes not counted) runs by hand, outside make. On the top GDS of
+  signoff-05, tiles included, it found no marker in 14 minutes.
 * The limitations of release 1.1 below still hold, with the top's Activ density now 35.24%.
 
 Release 1.1

@@ -182,5 +182,5 @@ the detail placement stage stopped on a missing congestion report. The top's mut
 listed miss (25 of 30 against 26), and the tile's meets its bar or misses it by one, as sign-off's
 proof of one mutant decides (bench notes, section "Release 2.0: clock gating").
 
-Not checked: the strict antenna deck on the 2.0 GDS, dynamic drop, and power at the slow or fast
+Not checked: dynamic drop, and power at the slow or fast
 corner.

@@ -94,7 +94,8 @@ tile's sign-off failed the mutant bar, which ``tb/pending`` did not list then (2
 stopped during the top's DRC. A second, of commit 7dd5f8e with the ``tool:`` row, was stopped during
 the layout when the trial's own checks found the south strip's strap (record crenel_lcr-08).
 
-Not run: the strict antenna deck on the 2.0 GDS.
+The kit's antenna deck with diodes not counted as protection ran by hand on this run's top GDS,
+tiles included, after the run, in 14 min 15 s: no marker in any of its 32 categories.
 
 Release runs and CI
 -------------------

@@ -31,7 +31,7 @@ Open or unchecked:
 - The ECO flow (`flow/crenel_lcr_eco.mk`) now starts from the routed 2.0 top, but has not been run on a gated top, and it copies whole fan-in cones (ECO 1 put in 180 gates and 257 cells for two new flops).
 - The tile's register-file loop keeps +0.319 ns at the slow corner, against +0.413 ns in 1.1, on a path from a gated far select bit.
 - The tile's die follows its smaller 2.0 netlist at the specification's 52% (937.92 x 468.72 um, 120 rows); at 1.1's die of 126 rows it would sit at 47%.
-- Carried from 1.1: the top's Activ density is 35.24% against the kit's 35% minimum, so the chip must meet the whole-die minimum with its own fill; the reasoning-only weakness of a core reset in the cycle after a finished table write; the interface's cycle figures measured on the RTL; the HANDOVER checks' open cases ("Crenel-LCR release notes", section "Release 1.1"); the top's static drop counts each tile as one figure, no dynamic drop was analysed, and at-speed capture has no constraints; the tracking outputs' 2 ns minimum outside delay in shift mode. The strict antenna deck has not been run on the 2.0 GDS.
+- Carried from 1.1: the top's Activ density is 35.24% against the kit's 35% minimum, so the chip must meet the whole-die minimum with its own fill; the reasoning-only weakness of a core reset in the cycle after a finished table write; the interface's cycle figures measured on the RTL; the HANDOVER checks' open cases ("Crenel-LCR release notes", section "Release 1.1"); the top's static drop counts each tile as one figure, no dynamic drop was analysed, and at-speed capture has no constraints; the tracking outputs' 2 ns minimum outside delay in shift mode. The strict antenna deck (diodes not counted) runs by hand, outside make: no marker on the signoff-05 top GDS, tiles included.
 
 ## Targets and results
 
@@ -60,7 +60,7 @@ Figures come from run signoff-05 (`make signoff SIGNOFF_FLAGS=--record` in a cle
 | size | tile about 16,000 cells, top about 9,000 (plan corrected to 15,400) | 12,993 synthesized | 13,791 synthesized | 14,985 / 15,301 | sign-off size check |
 | clock gating | required ("Clocks and modes") | 75 gates over 1,592 of 1,699 flops | 46 gates over 2,953 of 3,193 flops | 64 gates / none | `make clock-tree-report` |
 | DRC and LVS | kit deck, no waiver | pass | pass | pass | sign-off |
-| strict antenna deck (diodes not counted) | no marker | | not run on 2.0 | no marker (signoff-04) | KLayout by hand |
+| strict antenna deck (diodes not counted) | no marker | | no marker, tiles included | no marker (signoff-04) | KLayout by hand on the signoff-05 top GDS |
 | coverage | 90% of lines and branches | 100% / 100% | 99.6% / 99.3% | 100% / 100%, 99.6% / 99.5% | sign-off |
 | mutants | 85% of 30, 70% of 20 in control | 83.3% / 75% (the 26th depends on a proof, see above) | 83.3% / 90%, **missed, listed** | 93.3% / 85%, 96.7% / 90% | sign-off |
 | bench time | all runs under 40 s together | 33.9 s | 36.2 s | 28.7 / 28.4 s | sign-off bench |
