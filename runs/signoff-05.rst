@@ -29,7 +29,7 @@ The clone has no locked limits beside it, so its runs report the lock check as n
 Neither level is SIGNOFF PASS. The only open item at each level is the mutant bar over all modules:
 
 * The tile's bench caught 25 of 30 in this run. Sign-off's proof of tile mutant 1 (the dump gate held
-  open) ended undecided here, as in four of the five other runs on the same RTL and bench, and equivalent in one
+  open) ended undecided here, as in five other runs on the same RTL and bench, and equivalent in one
   (26 of 30, the bar met). ``tb/pending`` lists it under a ``tool:`` row.
 * The top's bench caught 25 of 30, against 26. Four survivors sit on the tiles' far write terms and a
   far select bit, which only a verification candidate on that lane and entry reaches, and the fifth
