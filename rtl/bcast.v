@@ -261,11 +261,18 @@ module bcast #(
   // A credit-bound issue waited for its credit with a sample ready, so it takes place as the
   // command issued two before it ends. When two such issues come in a row and that older
   // command was a search sample, the tiles spent exactly SPACING cycles on it, so the two
-  // issues are SPACING apart.
+  // issues are SPACING apart. That holds only if the older command had reached the tiles'
+  // windows by the cycle in which the command ahead of it ended. A command reaches the window
+  // three cycles after its issue, and a credit is taken three cycles after its pop, so the older
+  // command must have been issued at least ROUND_TRIP cycles before the last one. Otherwise
+  // the tiles sit idle in between and the spacing grows by the difference.
+  localparam integer ROUND_TRIP = 6;
+
   reg       blocked;                     // a search sample waited for credits last cycle
   reg       last_bound;                  // the last issue was credit-bound
   reg       last_search;                 // the last issue was a search sample
   reg       older_search;                // and the one before it
+  reg       last_spaced;                 // the last issue came ROUND_TRIP or more after the one before
   reg [7:0] gap;
 
   wire search_ready = (sample_due || start_due) && !issue_verify;
@@ -278,6 +285,7 @@ module bcast #(
       last_bound <= 1'b0;
       last_search <= 1'b0;
       older_search <= 1'b0;
+      last_spaced <= 1'b0;
       gap <= 8'd0;
     end else begin
       blocked <= search_ready && !credit_ok;
@@ -285,6 +293,7 @@ module bcast #(
         last_bound <= bound_issue;
         last_search <= search_issue;
         older_search <= last_search;
+        last_spaced <= (gap >= ROUND_TRIP[7:0]);
         gap <= 8'd1;
       end else begin
         gap <= (gap == 8'hff) ? gap : gap + 8'd1;
@@ -293,7 +302,7 @@ module bcast #(
   end
 
   always @(posedge clk) begin
-    if (rst_n && bound_issue && last_bound && older_search) begin
+    if (rst_n && bound_issue && last_bound && older_search && last_spaced) begin
       assert (gap == SPACING[7:0]);
     end
   end
