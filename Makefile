@@ -152,7 +152,7 @@ include flow/crenel_lcr_eco.mk
 
 # OWN CHECKS
 # What the sign-off command does not measure. Each script fails when an input is missing.
-.PHONY: checks check-xprop check-span-window verify-places power-groups power-whole-run clock-tree-report check-scan check-flat-timing check-tm2 check-ir-share check-outline check-views
+.PHONY: checks check-xprop check-span-window check-bcast-spacing verify-places power-groups power-whole-run clock-tree-report check-scan check-flat-timing check-tm2 check-ir-share check-outline check-views
 
 check-xprop:
 	mkdir -p $(BUILD)/xcheck
@@ -167,6 +167,20 @@ check-span-window:
 	$(SIM_RUN) -f tb/models.f $(call design_files,$(TOP_DESIGN)) -I tb tb/crenel_lcr_tb.sv scripts/span_probe.sv \
 	--top crenel_lcr_tb --top span_probe +test=workload --seed 1 > $(BUILD)/span/sim.log 2>&1 || { tail -20 $(BUILD)/span/sim.log; false; }
 	python3 scripts/check_span_window.py $(BUILD)/span/sim.log signoff/lcr_tile.toml signoff/crenel_lcr_common.toml
+
+# The broadcast's issue spacing on bursty traffic that the bench never makes. A probe prints each
+# pair of credit-bound search issues behind a search sample, and the script checks their spacing.
+# Any output line that the script cannot read fails the check, a failed assertion among them. The
+# failing cases in tests/checks point SPACING_RTL at a patched copy of the RTL.
+SPACING_RTL ?= rtl
+SPACING_OUT ?= $(BUILD)/spacing
+
+check-bcast-spacing:
+	mkdir -p $(SPACING_OUT)
+	$(SIM_RUN) -f tb/models.f $(patsubst rtl/%,$(SPACING_RTL)/%,$(call design_files,$(TOP_DESIGN))) \
+	scripts/spacing_tb.sv scripts/spacing_probe.sv --top spacing_tb --top spacing_probe --seed 1 \
+	> $(SPACING_OUT)/sim.log 2> $(SPACING_OUT)/sim.err; \
+	python3 scripts/check_bcast_spacing.py $(SPACING_OUT)/sim.log --sim-status $$? --sim-errors $(SPACING_OUT)/sim.err
 
 # The tile, lane and entry of every verification load in the twelve bench runs, one a line.
 verify-places:
@@ -222,7 +236,7 @@ check-outline: $(TILE)/6_global_place.def $(TOP)/final.def
 	python3 scripts/check_outline.py --tile $(TILE)/6_global_place.def --top $(TOP)/final.def \
 	--lef $(TECH_LEF) --lef $(CELL_LEF) $(addprefix --lef ,$(TOP_SRAM_LEFS))
 
-checks: check-xprop check-span-window check-scan check-tm2 check-ir-share check-outline check-flat-timing check-views
+checks: check-xprop check-span-window check-bcast-spacing check-scan check-tm2 check-ir-share check-outline check-flat-timing check-views
 
 # SIGN-OFF
 # Both levels from the RTL to GDS, the sign-off command on the tile and then the top (whose power
