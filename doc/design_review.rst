@@ -152,5 +152,5 @@ The plan's "Power" section and the clocking changes of release 2.0 were read aga
    * - 25
      - The broadcast's spacing assertion expects two credit-bound search issues in a row to lie exactly 13 cycles apart. With sample gaps that let a command reach the tile only after the one before it has ended, they lie 15 apart and the assertion fires. Release 1.1 does the same, and no port is affected.
      - low (a false alarm of an RTL assertion)
-     - None in release 2.0, which keeps 1.1's function and bench. The assertion should check the spacing only when the older command was already waiting in the tile's window.
-     - not covered: the bench's traffic never produces the pattern. Listed as a weakness in the release notes
+     - The assertion checks the spacing only when the older command was issued at least 6 cycles after the one before it (3 cycles from issue to the tiles' windows, 3 from a pop to the next issue), so that it was waiting in the windows when the command ahead of it ended. In general the spacing is 13 + max(0, 6 - gap). The netlist is unchanged.
+     - ``make check-bcast-spacing`` (in CI): bursty traffic with 8,225 credit-bound pairs, 56 of them with a gap under 6 and spacing 14 to 16, each pair held to the relation above; it fails on 1.1's assertion and on two planted timing faults

@@ -125,7 +125,7 @@ Sample broadcast (``bcast``)
 * The broadcast issues one command to all four tiles in the same cycle: a sample with its 64 code bits per tile, a dump or a clear, as "Crenel-LCR interface", section "Tile ports", defines them.
 * Each command passes an issue register, one register stage in the spine and one register stage beside each tile's pins. The four tiles see it in the same cycle.
 * Issue is by credit. Every tile holds two commands, the one in progress and one waiting, and returns a credit strobe when one finishes. The broadcast keeps two credits for each tile and issues only when every tile has one.
-* In search the round trip from a finished command to the next command in the tile's window is about 7 cycles, well under the 13 cycles of the waiting command. Samples therefore issue exactly ``ceil(64 / LANES)`` cycles apart while they wait with their code ready. An assertion in the RTL checks this spacing.
+* In search the round trip from a finished command to the next command in the tile's window is 6 cycles: 3 from the tile's pop to the broadcast's next issue (the tile's credit register, ``credit_in`` and the credit count) and 3 from an issue to the window (spine, pin and tile input registers). That is well under the 13 cycles of the waiting command, so samples issue exactly ``ceil(64 / LANES)`` cycles apart while they wait with their code ready. An assertion in the RTL checks this spacing wherever the older command was issued 6 or more cycles after the one before it. With a shorter gap that command reaches the windows after the one ahead of it has ended, and the spacing grows by the difference (``make check-bcast-spacing``).
 * In verification a sample takes the tile one cycle, and two credits over the round trip allow about one sample every four cycles, still four times the offered rate.
 * The dump command of a period is issued when the epoch sample reaches the head of the queue. It carries the index of the period it closes, kept by the broadcast as the count of epochs issued. The received count (PERIOD) can already be one ahead, since the epoch has stepped it.
 * The broadcast counts issued samples into SAMPLES.
