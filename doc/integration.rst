@@ -13,8 +13,11 @@ release 1.1 does, and inside it gates the clocks of most registers at both level
 makes the tile and the top smaller.
 
 Every figure names the run it comes from. The RTL is frozen at the commit of release 2.0. The
-layouts and views are those of run signoff-05, a ``make signoff`` from a clean checkout of that
-commit, which judged both levels with the sign-off command. Release 2.0 is that build. Releases
+layouts and views are those of run signoff-06, a ``make signoff`` from a clean checkout of that
+commit (f20993a), which judged both levels with the sign-off command. Release 2.0 is that build.
+Its layouts, views and sign-off figures are byte for byte and figure for figure those of run
+signoff-05, the first 2.0 build (commit 206800b), which differs only in an RTL assertion, so the
+figures below that name signoff-05 hold for release 2.0. Releases
 1.1 and 1.0 are described in "Crenel-LCR release notes".
 
 What we hand over
@@ -493,8 +496,9 @@ workload's 3,080 kchips/s).
   candidate on that lane and entry reaches, and the bench's candidates fall on 211 of the 1,024
   places. The fifth holds at 0 a bit of the ENERGY read data that no search sets.
 * The tile's draw also catches 25 of 30 against 26. Its extra survivor is tile mutant 1, the dump
-  unit's gate held open, which sign-off did not prove equivalent in signoff-05 but did in another
-  run on the same RTL and bench, where the draw caught 26 of 30. The dump gate's assertion, which
+  unit's gate held open. Sign-off's proof that it changes no output runs under a fixed CPU limit of
+  11 s and needs about 10 s. It finished in one run on the same RTL and bench, where the draw
+  caught 26 of 30, and was stopped at the limit in signoff-05, signoff-06 and the others. The dump gate's assertion, which
   every bench run checks, holds the property that the proof needs.
 * The top's levels check is open only because the tile's report is.
 
@@ -545,16 +549,11 @@ What is still open
   interface allows either outcome.
 * Both levels' mutant draws catch 25 of 30 against a bar of 26, so neither level is signed off
   (see "How the block was checked"). The top needs a better test once the bench opens, and the
-  tile's verdict depends on whether sign-off's proof of tile mutant 1 completes.
+  tile's verdict depends on whether sign-off's proof of tile mutant 1 completes within its CPU
+  limit.
 * The tile's register-file loop, from a far select bit into an entry, meets setup with +0.319 ns
   at the slow corner (signoff-05), where release 1.1's tile had +0.413 ns (signoff-04). It is the
   tile's worst path.
-* The broadcast's spacing assertion expects two search samples that wait on credits to issue
-  exactly 13 cycles apart. Traffic with gaps that let a command reach a tile only after the one
-  before it has ended puts them 15 cycles apart, and the assertion fires, although no port is
-  affected. Release 1.1 does the same, and the bench's traffic never makes the pattern, so a chip
-  simulation of the RTL with assertions on can stop on a false alarm ("Crenel-LCR design review",
-  section "Release 2.0: clocking changes", row 25).
 * The ECO flow (``flow/crenel_lcr_eco.mk``) has not yet been run on a gated top. A change made
   through it must hang a new flop behind a gate on that gate's branch ("Crenel-LCR plan", section
   "ECO flow").

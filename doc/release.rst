@@ -8,7 +8,7 @@ we hand over now. Releases 1.1 and 1.0 stay described below, and each builds fro
 =========  ================  =========  =====================================================
 release    tag               commit     how to build it
 =========  ================  =========  =====================================================
-2.0        ``release-2.0``   206800b    ``make signoff`` in a checkout of the tag
+2.0        ``release-2.0``   f20993a    ``make signoff`` in a checkout of the tag
 1.1        ``release-1.1``   839cd0d    ``git checkout 839cd0d``, then ``make signoff``, which builds 1.0 and the ECO on it
 1.0        ``release-1.0``   a5aed11    ``git checkout a5aed11``, then ``make signoff``
 =========  ================  =========  =====================================================
@@ -19,8 +19,10 @@ Release 2.0
 Release 2.0 is the low-power spin of release 1.1. Its function is 1.1's at every port and register,
 to the cycle, with the HANDOVER interrupt folded into the RTL and the bench, and it is a new build of
 both levels from the RTL. It is tagged ``release-2.0``. Its sources and flow are those of commit
-206800b, and the commits after it add only the recorded figures, documents, pictures and run
-records.
+f20993a. The first 2.0 build, commit 206800b, differs from it only in the broadcast's spacing
+assertion (design review row 25) and the own check that goes with it, and gave the same netlists
+and layouts. The commits after f20993a add only documents, run records and the ECO flow's own
+changes (``flow/crenel_lcr_eco*``), which the release's build does not run.
 
 What changed
 ~~~~~~~~~~~~
@@ -41,12 +43,17 @@ What changed
 * The hand-off timing models are written with the platform's cell Liberty, which sign-off times with.
 * The ECO flow now starts from the routed top of the current release, and ECO 1's patches and
   configuration have left the tree.
+* The broadcast's issue-spacing assertion checks a pair of credit-bound issues only where the older
+  command reached the tiles before the one ahead of it ended. The 1.1 form fired on bursty traffic
+  that no port shows wrong. ``make check-bcast-spacing`` runs such traffic, in CI and in
+  ``make checks``.
 
 Figures
 ~~~~~~~
 
-All of release 2.0 from run signoff-05, a ``make signoff SIGNOFF_FLAGS=--record`` from a clean
-checkout of commit 206800b, and of release 1.1 from signoff-04.
+All of release 2.0 from run signoff-06, a ``make signoff SIGNOFF_FLAGS=--record`` from a clean
+checkout of commit f20993a, whose figures equal those of signoff-05 (commit 206800b) but for the
+bench's time, and of release 1.1 from signoff-04.
 
 =====================================  ===========================  ===========================
 figure                                 ``lcr_tile``, 2.0 (1.1)      ``crenel_lcr``, 2.0 (1.1)
@@ -72,40 +79,41 @@ The whole design holds 62,455 cells by the sign-off's count over both levels (1.
 How the release was checked
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit 206800b with an empty build
+* ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit f20993a with an empty build
   folder built both levels from the RTL to filled GDS and views, ran the sign-off command on the
   tile and then on the top, and ran the own checks, all of which passed; it ended with exit status
-  0 in 37 minutes (record signoff-05). Both levels end SIGNOFF OPEN on the mutant bars listed in
+  0 in 42 minutes (record signoff-06). Both levels end SIGNOFF OPEN on the mutant bars listed in
   ``tb/pending`` and pass every other check. That clone has no locked limits beside it, so its runs
-  report the lock check as not applicable.
+  report the lock check as not applicable. Its final DEFs are byte for byte those of signoff-05,
+  the same run on commit 206800b.
 * ``signoff run signoff/lcr_tile.toml --release`` and ``signoff run signoff/crenel_lcr.toml
-  --release`` then ran on that same build from a checkout of commit 935dec5 (206800b with the
-  recorded figures and documents) that has the locked limits and bench beside it, each with an
-  output folder of its own. Both failed on the open items alone, which a release does not allow::
+  --release`` then ran on that same build from a checkout of commit 67f4aff (f20993a with
+  documents) that has the locked limits and bench beside it, each with an output folder of its
+  own. Both failed on the open items alone, which a release does not allow::
 
       SIGNOFF FAIL lcr_tile (not signed off): 28 passed; failed: mutants; not applicable: frozen, macros, rebuilt, levels, faults
       SIGNOFF FAIL crenel_lcr (not signed off): 29 passed; failed: mutants, levels; not applicable: frozen, rebuilt, faults
 
   The lock and record checks passed at both levels.
-* CI (``.ci/run``) passed in a fresh clone of commit 935dec5 with an empty home folder and the
-  locked limits and bench beside it: 15 steps passed and none failed, in 9 min 21 s, the span
-  window's check among them.
+* CI (``.ci/run``) passed in a fresh clone of commit 67f4aff with an empty home folder and the
+  locked limits and bench beside it: 16 steps passed and none failed, in 9 min 34 s, the span
+  window's and the issue spacing's checks among them.
 
 Known limitations
 ~~~~~~~~~~~~~~~~~
 
 * The top is not signed off: its bench catches 25 of the 30 mutants of the 2.0 draw, one under the
-  bar. Four survivors sit on the tiles' verification paths outside a lane's search span, which the
-  locked bench reaches only where its candidates fall. ``tb/pending`` lists the miss, and the bench
-  notes give each survivor its reason.
-* Sign-off's proof of one tile mutant (the dump gate held open) ends "equivalent" in some runs and
-  undecided in others on the same RTL and bench, so the tile's bar is met in one run and missed by one
-  in another. ``tb/pending`` lists it under a ``tool:`` row.
+  bar. Four of the five survivors sit on the tiles' verification paths outside a lane's search span,
+  which the locked bench reaches only where its candidates fall, and the fifth is bit 22 of the
+  ENERGY read data, which only a read after a BIST cut short by a core reset shows. ``tb/pending``
+  lists the miss, and the bench notes give each survivor its reason.
+* Sign-off's proof that one tile mutant (the dump gate held open) changes no output runs under a
+  fixed CPU limit of 11 s and needs about 10 s. It finished in one run on this RTL and bench, where
+  the tile's bar was met, and was stopped at the limit in the others, where the tile misses it by
+  one. ``tb/pending`` lists it under a ``tool:`` row.
 * The tile's register-file loop keeps +0.319 ns at the slow corner, against +0.413 ns in 1.1.
-* The broadcast's spacing assertion can fire on traffic that the bench never makes (design review
-  row 25). No port is affected.
 * The strict antenna deck (diodes not counted) runs by hand, outside make. On the top GDS of
-  signoff-05, tiles included, it found no marker in 14 minutes.
+  signoff-05, whose layout signoff-06 repeats, tiles included, it found no marker in 14 minutes.
 * The limitations of release 1.1 below still hold, with the top's Activ density now 35.24%.
 
 Release 1.1

@@ -34,3 +34,4 @@ crenel_lcr-08,crenel_lcr,sign-off,,,,,,,,7057699,first gated top: TopMetal2 stra
 crenel_lcr-08,crenel_lcr,sign-off,0.170,,0.105,,0,384330,,0b54206,second: DRC and LVS pass; tile model's minimum period 8.699 ns fails the period check; span power 18.80 mW
 crenel_lcr-08,crenel_lcr,sign-off,,,,,0,,,801d999,third: clean-checkout attempt; layouts byte for byte those of the trial; TopMetal2 spacing and view checks fail on the grid builder's own VDD strap in the south strip
 signoff-05,both,sign-off,0.182,,0.082,,0,383163,23036,206800b,make signoff from a clean checkout ends with exit 0; tile and top SIGNOFF OPEN on the listed mutant bars alone; every own check passes; span power 3.625 and 18.630 mW
+signoff-06,both,sign-off,0.182,,0.082,,0,383163,23036,f20993a,make signoff from a clean checkout of the release commit (spacing assertion fixed) ends with exit 0; final DEFs byte for byte those of signoff-05; both levels SIGNOFF OPEN on the listed mutant bars alone; every own check passes
