@@ -8,6 +8,14 @@ ECO_SRC  = $(ECO)/src
 ECO_PATCH ?=
 ECO_PATCHES = $(ECO_PATCH)
 
+# The ECO's name prefixes its new cells and nets, so that a later ECO on the same database can tell
+# them from its own. It follows the first patch's file name unless it is given.
+ECO_NAME ?= $(basename $(notdir $(firstword $(ECO_PATCHES))))
+
+$(ECO)/name: FORCE
+	@echo '$(ECO_NAME)' | grep -qx '[A-Za-z][A-Za-z0-9_]*' || { echo "ECO_NAME '$(ECO_NAME)' is no plain name"; false; }
+	@mkdir -p $(@D) && echo '$(ECO_NAME)' > $@.new && if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # PATCHED SOURCES
 # The copy's design file names the patched files; the bench data stay where they are.
 $(ECO)/design.json: design.json $(call design_files,design.json) $(wildcard tb/*) $(ECO_PATCHES)
@@ -42,9 +50,9 @@ eco-synth: $(ECO)/synth.v
 # their cones as edits for the routed database.
 ECO_CONE_LIBS = $(SLOW_LIB) $(TOP_LIBS)
 
-$(ECO)/edits.tcl: $(TOP)/synth.v $(ECO)/synth.v flow/crenel_lcr_eco/cones.py
+$(ECO)/edits.tcl: $(TOP)/synth.v $(ECO)/synth.v flow/crenel_lcr_eco/cones.py $(ECO)/name
 	python3 flow/crenel_lcr_eco/cones.py --old $(TOP)/synth.v --new $(ECO)/synth.v $(ECO_CONE_LIBS:%=--lib %) \
-	-o $@.new > $(ECO)/cones.log 2>&1 || { tail -20 $(ECO)/cones.log; false; }
+	--prefix $(ECO_NAME)_ -o $@.new > $(ECO)/cones.log 2>&1 || { tail -20 $(ECO)/cones.log; false; }
 	mv $@.new $@
 	@tail -1 $(ECO)/cones.log
 
@@ -53,8 +61,9 @@ $(ECO)/edits.tcl: $(TOP)/synth.v $(ECO)/synth.v flow/crenel_lcr_eco/cones.py
 $(eval $(call stage,crenel_lcr_eco,1_cones,flow/crenel_lcr_eco/cones.tcl,$(TOP)/final.odb $(ECO)/edits.tcl,$(TOP_SDC),$(TOP_LIBS),$(TOP_LEFS)))
 
 ECO_STAGES = 1_cones 2_route 3_repair final
-$(ECO_STAGES:%=$(ECO)/%.stamp): flow/corners.tcl flow/crenel_lcr/reports.tcl $(TOP_FAST_LIBS)
+$(ECO_STAGES:%=$(ECO)/%.stamp): flow/corners.tcl flow/crenel_lcr/reports.tcl $(TOP_FAST_LIBS) $(ECO)/name
 $(ECO_STAGES:%=$(ECO)/%.odb): export FAST_LIBS = $(TOP_FAST_LIBS)
+$(ECO_STAGES:%=$(ECO)/%.odb): export ECO_NAME := $(ECO_NAME)
 $(ECO)/1_cones.odb: export ECO_START = $(TOP)/final.odb
 $(ECO)/1_cones.odb: export ECO_EDITS = $(ECO)/edits.tcl
 
@@ -184,6 +193,7 @@ eco-checks: eco-check-xprop eco-check-scan eco-check-tm2 eco-check-ir-share eco-
 # The ECO's cells, highlighted in a window around them.
 $(ECO)/eco_cells.png: $(ECO)/final.odb flow/crenel_lcr_eco/picture.tcl
 	PICTURE_DEF=$(ECO)/final.def PICTURE=$@ PICTURE_LEFS="$(TECH_LEF) $(CELL_LEF) $(TOP_LEFS)" \
+	ECO_NAME=$(ECO_NAME) ECO_CELLS=$(ECO)/added_cells.txt \
 	$(VIEW_RUN) flow/crenel_lcr_eco/picture.tcl > $(ECO)/picture_cells.log 2>&1 || { tail -20 $(ECO)/picture_cells.log; false; }
 
 doc/pictures/crenel_lcr_eco_cells.png: $(ECO)/eco_cells.png

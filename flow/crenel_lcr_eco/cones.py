@@ -454,7 +454,7 @@ def tcl_word(text):
     return "{" + text + "}"
 
 
-def write_edits(path, old, new, changed, scan_twins):
+def write_edits(path, old, new, changed, scan_twins, prefix):
     """Tcl lines for flow/crenel_lcr_eco/cones.tcl: new cells and nets, and the sinks to move."""
     lines = []
     gates = set()
@@ -494,7 +494,7 @@ def write_edits(path, old, new, changed, scan_twins):
         key = new.boundary(net)
         if key is None:
             if net not in net_names:
-                net_names[net] = f"eco1_net_{len(net_names) + 1}"
+                net_names[net] = f"{prefix}net_{len(net_names) + 1}"
             return "new " + net_names[net]
         if key.startswith("const:"):
             return "const " + key[6:]
@@ -547,6 +547,7 @@ def main():
     parser.add_argument("--lib", action="append", required=True)
     parser.add_argument("--rounds", type=int, default=16, help="64-bit random words a cone")
     parser.add_argument("--solver", default="z3", help="SMT-LIB solver command")
+    parser.add_argument("--prefix", required=True, help="prefix of the new nets, the ECO's name and an underscore")
     parser.add_argument("-o", "--output", required=True)
     arguments = parser.parse_args()
 
@@ -561,7 +562,7 @@ def main():
         sys.exit("the two netlists differ in no cone")
     scan_twins = {"sg13g2_dfrbp_1": "sg13g2_sdfrbp_1", "sg13g2_dfrbp_2": "sg13g2_sdfrbp_2",
                   "sg13g2_dfrbpq_1": "sg13g2_sdfrbpq_1", "sg13g2_dfrbpq_2": "sg13g2_sdfrbpq_2"}
-    gate_count, registers = write_edits(arguments.output, old, new, changed, scan_twins)
+    gate_count, registers = write_edits(arguments.output, old, new, changed, scan_twins, arguments.prefix)
     for sink, reason in changed:
         print(f"changed: {sink[0]} {sink[1]} ({reason})")
     print(f"cones: {len(changed)} sinks, {gate_count} gates, {len(registers)} new registers")

@@ -22,7 +22,10 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.1
 global_route -start_incremental
 
 # EDITS
-# Nets whose pins change are marked, so that the routing stages rebuild their wires.
+# Nets whose pins change are marked, so that the routing stages rebuild their wires. New cells and nets
+# carry the ECO's name as a prefix, and every new cell an eco_cell property, which the later stages
+# read, since new registers keep their RTL names.
+set prefix $::env(ECO_NAME)_
 set db [ord::get_db]
 set touched {}
 set new_cells {}
@@ -43,7 +46,7 @@ proc pin_net {inst pin} {
     if {$iterm eq "NULL"} { fail "ECO: [$inst getName] has no pin $pin" }
     set net [$iterm getNet]
     if {$net eq "NULL"} {
-        set net [odb::dbNet_create [block] "eco1_[$inst getName]_$pin"]
+        set net [odb::dbNet_create [block] "${::prefix}[$inst getName]_$pin"]
         $iterm connect $net
     }
     return $net
@@ -72,9 +75,9 @@ proc resolve {reference} {
         port { return [port_net $first] }
         const {
             set master [expr {$first ? "sg13g2_tiehi" : "sg13g2_tielo"}]
-            set tie [odb::dbInst_create [block] [$::db findMaster $master] "eco1_tie_[llength $::new_cells]"]
+            set tie [odb::dbInst_create [block] [$::db findMaster $master] "${::prefix}tie_[llength $::new_cells]"]
             lappend ::new_cells $tie
-            set net [odb::dbNet_create [block] "eco1_tie_net_[llength $::new_cells]"]
+            set net [odb::dbNet_create [block] "${::prefix}tie_net_[llength $::new_cells]"]
             [$tie findITerm [expr {$first ? "L_HI" : "L_LO"}]] connect $net
             return $net
         }
@@ -97,7 +100,7 @@ proc eco_register {name master connections} {
     if {$inst eq "NULL"} { fail "ECO: register $name could not be made" }
     lappend ::new_cells $inst
     connect_pins $inst [dict remove $connections Q]
-    set net [odb::dbNet_create [block] "eco1_[regsub -all {[^A-Za-z0-9_.]+} $name _]Q"]
+    set net [odb::dbNet_create [block] "${::prefix}[regsub -all {[^A-Za-z0-9_.]+} $name _]Q"]
     [$inst findITerm Q] connect $net
     set sibling [find_inst [lindex [dict get $connections CLK] 1]]
     set enable [pin_net $sibling SCE]
@@ -106,7 +109,7 @@ proc eco_register {name master connections} {
 }
 
 proc eco_cell {name master connections} {
-    set inst [odb::dbInst_create [block] [$::db findMaster $master] "eco1_[string trim $name _]"]
+    set inst [odb::dbInst_create [block] [$::db findMaster $master] "${::prefix}[string trim $name _]"]
     if {$inst eq "NULL"} { fail "ECO: cell $name could not be made" }
     lappend ::new_cells $inst
     connect_pins $inst $connections
@@ -265,7 +268,7 @@ foreach name [dict keys $touched] {
     lassign [[lindex $drivers 0] getLocation] driver_x driver_y
     set location [list [um $driver_x] [um $driver_y]]
     set buffer [insert_buffer -load_pins $pins -buffer_cell sg13g2_buf_2 -location $location \
-        -buffer_name eco1_tap_$taps -net_name eco1_tap_net_$taps]
+        -buffer_name ${prefix}tap_$taps -net_name ${prefix}tap_net_$taps]
     if {[catch { set buffer [sta::sta_to_db_inst $buffer] }] || $buffer eq "NULL"} {
         fail "ECO: the tap buffer on $name was not made"
     }
@@ -285,6 +288,12 @@ global_connect
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
+
+# ECO CELLS
+foreach inst $new_cells { odb::dbBoolProperty_create $inst eco_cell 1 }
+set channel [open $stage_dir/added_cells.txt w]
+puts $channel [join [lsort [lmap inst $new_cells { $inst getName }]] "\n"]
+close $channel
 
 # CLOCK LEAVES
 # Each new flop moves to the nearest leaf of its clock tree, under the same branch, that has room under

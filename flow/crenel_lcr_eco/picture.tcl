@@ -10,12 +10,17 @@ foreach net [[ord::get_db_block] getNets] {
 }
 
 # NEW CELLS
-# Only the ECO's cells, the two new flops and their wires stay in this copy, with the macros, in a
-# window around all of them.
+# Only the ECO's cells, its new flops and their wires stay in this copy, with the macros, in a window
+# around all of them. The DEF carries no properties: the cells are known by the ECO's prefix and by
+# the first stage's list, which holds the new flops under their RTL names.
+set channel [open $::env(ECO_CELLS)]
+set listed {}
+foreach name [split [read $channel] "\n"] { if {$name ne ""} { dict set listed $name 1 } }
+close $channel
 set new_cells {}
 set new_nets {}
 foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match eco1_* [$inst getName]] || [string match {u_regs.irq_*\[5\]*} [$inst getName]]} {
+    if {[string match $::env(ECO_NAME)_* [$inst getName]] || [dict exists $listed [$inst getName]]} {
         lappend new_cells $inst
         foreach iterm [$inst getITerms] {
             if {[$iterm getNet] ne "NULL" && [$iterm getSigType] eq "SIGNAL"} { dict set new_nets [[$iterm getNet] getName] 1 }

@@ -38,7 +38,7 @@ if {$setup >= $setup_margin && $hold >= $hold_margin} {
     set before [llength [[block] getInsts]]
     set locked {}
     foreach inst [[block] getInsts] {
-        if {[$inst getPlacementStatus] ne "PLACED" || [string match eco1_* [$inst getName]]} continue
+        if {[$inst getPlacementStatus] ne "PLACED" || [odb::dbBoolProperty_find $inst eco_cell] ne "NULL"} continue
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -52,7 +52,7 @@ if {$setup >= $setup_margin && $hold >= $hold_margin} {
         lappend held $net
     }
     foreach inst [[block] getInsts] {
-        if {[string match eco1_* [$inst getName]] || [$inst isDoNotTouch]} continue
+        if {[odb::dbBoolProperty_find $inst eco_cell] ne "NULL" || [$inst isDoNotTouch]} continue
         $inst setDoNotTouch 1
         lappend held $inst
     }
@@ -61,7 +61,10 @@ if {$setup >= $setup_margin && $hold >= $hold_margin} {
     if {$setup < $setup_margin} { repair_timing -setup -setup_margin 0.1 -skip_pin_swap }
     if {$hold < $hold_margin} { with_scan_shift { repair_timing -hold -hold_margin 0.05 } }
     foreach object $held { $object setDoNotTouch 0 }
-    foreach inst [lrange [[block] getInsts] $before end] { $inst rename "eco1_repair_[$inst getId]" }
+    foreach inst [lrange [[block] getInsts] $before end] {
+        $inst rename "$::env(ECO_NAME)_repair_[$inst getId]"
+        odb::dbBoolProperty_create $inst eco_cell 1
+    }
     global_connect
     detailed_placement
     foreach inst $locked { $inst setPlacementStatus PLACED }

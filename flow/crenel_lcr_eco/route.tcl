@@ -10,10 +10,12 @@ detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
 
 # ANTENNAS
 # Rerouted nets can break the antenna rules again, so each round of diodes is routed and checked anew.
+set prefix $::env(ECO_NAME)_
+
 proc lock_start_cells {} {
     set locked {}
     foreach inst [[block] getInsts] {
-        if {[$inst getPlacementStatus] ne "PLACED" || [string match eco1_* [$inst getName]]} continue
+        if {[$inst getPlacementStatus] ne "PLACED" || [odb::dbBoolProperty_find $inst eco_cell] ne "NULL"} continue
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -27,7 +29,10 @@ for {set round 1} {$round <= 3} {incr round} {
     set before [llength [[block] getInsts]]
     global_route -start_incremental
     repair_antennas sg13g2_antennanp -ratio_margin 10
-    foreach inst [lrange [[block] getInsts] $before end] { $inst rename "eco1_diode_${round}_[$inst getId]" }
+    foreach inst [lrange [[block] getInsts] $before end] {
+        $inst rename "${prefix}diode_${round}_[$inst getId]"
+        odb::dbBoolProperty_create $inst eco_cell 1
+    }
     global_connect
     set locked [lock_start_cells]
     detailed_placement
