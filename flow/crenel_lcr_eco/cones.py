@@ -464,25 +464,27 @@ def write_edits(path, old, new, changed, scan_twins, prefix):
             if sink[0] not in new_registers:
                 new_registers.append(sink[0])
     # A new register's clock, reset and enable pins join the net that an old register's same pin is
-    # on in the new netlist, so that the new flops hang on existing leaves of the tree.
+    # on in the new netlist, so that the new flops hang on existing leaves of the tree. The sibling is
+    # taken from the register's own module where it can, and one that shares its clock goes first, so
+    # that the reset comes from a leaf near the flops of the same clock gate.
     sibling_pins = {}
     for name in new_registers:
         master, pins = new.netlist.instances[name]
         if not new.cell(master)[2]:
             raise ValueError(f"{name} ({master}) is new but not a register; only new registers are handled")
+        module = name.split(".")[0]
         for pin, bits in pins.items():
             if pin == "D" or pin not in new.cell(master)[0]:
                 continue
-            sibling = None
+            candidates = []
             for other, (other_master, other_pins) in sorted(new.netlist.instances.items()):
                 if other in old.netlist.instances and new.cell(other_master)[2] and other_pins.get(pin) == bits \
                         and other not in new_registers:
-                    sibling = other
-                    if other.split(".")[0] == name.split(".")[0]:
-                        break
-            if sibling is None:
+                    rank = (other.split(".")[0] != module, other_pins.get("CLK") != pins.get("CLK"))
+                    candidates.append((rank, other))
+            if not candidates:
                 raise ValueError(f"no existing register shares pin {pin} of {name}")
-            sibling_pins[(name, pin)] = sibling
+            sibling_pins[(name, pin)] = min(candidates)[1]
     for sink, reason in changed:
         if (sink[0], sink[1]) in sibling_pins:
             continue

@@ -295,9 +295,12 @@ set channel [open $stage_dir/added_cells.txt w]
 puts $channel [join [lsort [lmap inst $new_cells { $inst getName }]] "\n"]
 close $channel
 
-# CLOCK LEAVES
-# Each new flop moves to the nearest leaf of its clock tree, under the same branch, that has room under
-# the fanout limit of 8.
+# CLOCK AND RESET LEAVES
+# Each new flop's clock and reset pins move to the nearest leaf of the same tree that has room under
+# the fanout limit of 8. The search climbs buffers only, never past a clock gate, so a flop behind a
+# gate stays on that gate's branch. A clock leaf must lie within three buffers up and as many below as
+# the first one, to keep the flop's insertion delay. Many reset nets already carry eight sinks, whole
+# subtrees of them, so a reset leaf may lie anywhere in the same tree and at any depth.
 proc net_driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { return [$iterm getInst] }
@@ -305,38 +308,43 @@ proc net_driver {net} {
     return NULL
 }
 
+proc is_buffer {inst} {
+    expr {$inst ne "NULL" && [string match sg13g2_buf_* [[$inst getMaster] getName]]}
+}
+
 proc sink_count {net} {
     llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
 }
 
-proc leaf_nets {net depth} {
-    if {$depth == 0} { return [list $net] }
+proc leaf_nets {net depth exact} {
     set leaves {}
+    set drives_cells 0
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        if {[$inst findITerm X] eq "NULL" || ![string match *clk* [$inst getName]]} continue
-        set output [[$inst findITerm X] getNet]
-        if {$output ne "NULL"} { lappend leaves {*}[leaf_nets $output [expr {$depth - 1}]] }
+        if {![is_buffer [$iterm getInst]]} {
+            set drives_cells 1
+            continue
+        }
+        set output [[[$iterm getInst] findITerm X] getNet]
+        if {$output ne "NULL" && $depth > 0} { lappend leaves {*}[leaf_nets $output [expr {$depth - 1}] $exact] }
     }
+    if {$drives_cells && ($depth == 0 || !$exact)} { lappend leaves $net }
     return $leaves
 }
 
-foreach inst $new_cells {
-    set clock_pin [$inst findITerm CLK]
-    if {$clock_pin eq "NULL"} continue
-    set leaf [$clock_pin getNet]
+proc move_to_leaf {inst pin exact} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} return
+    set leaf [$iterm getNet]
     lassign [$inst getLocation] x y
     set best ""
-    for {set depth 1} {$depth <= 3 && $best eq ""} {incr depth} {
-        set top $leaf
-        for {set level 0} {$level < $depth} {incr level} {
-            set driver [net_driver $top]
-            if {$driver eq "NULL" || [$driver findITerm A] eq "NULL"} break
-            set top [[$driver findITerm A] getNet]
-        }
+    set top $leaf
+    for {set depth 1} {$depth <= ($exact ? 3 : 64) && $best eq ""} {incr depth} {
+        set driver [net_driver $top]
+        if {![is_buffer $driver]} break
+        set top [[$driver findITerm A] getNet]
         set best_distance ""
-        foreach candidate [leaf_nets $top $depth] {
+        foreach candidate [leaf_nets $top $depth $exact] {
             if {[sink_count $candidate] >= ($candidate eq $leaf ? 9 : 8)} continue
             lassign [[net_driver $candidate] getLocation] driver_x driver_y
             set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
@@ -346,19 +354,39 @@ foreach inst $new_cells {
             }
         }
     }
-    if {$best eq ""} { fail "ECO: no clock leaf near [$inst getName] has room" }
+    # A leaf that a clock gate drives directly has no buffer to climb.
+    if {$best eq "" && [sink_count $leaf] <= 8} { set best $leaf }
+    if {$best eq ""} { fail "ECO: no $pin leaf near [$inst getName] has room" }
     if {$best ne $leaf} {
-        $clock_pin disconnect
-        $clock_pin connect $best
+        $iterm disconnect
+        $iterm connect $best
         mark $leaf
         mark $best
     }
-    puts "clock: [$inst getName] on [$best getName], now [sink_count $best] sinks"
+    puts "leaf: [$inst getName] $pin on [$best getName], now [sink_count $best] sinks"
+}
+
+foreach inst $new_cells {
+    if {[$inst findITerm CLK] eq "NULL"} continue
+    move_to_leaf $inst CLK 1
+    move_to_leaf $inst RESET_B 0
 }
 
 # SCAN
-# Each new register joins the core_clk chain of the nearest chain register, ahead of it, while that
-# chain stays within 400 flops.
+# Each new register joins the chain of the nearest chain register of its own clock, ahead of it, while
+# that chain stays within 400 flops. A clock is known by its port, through the tree and the gates.
+proc clock_port {net} {
+    while {![llength [$net getBTerms]]} {
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} { return "" }
+        set input [$driver findITerm A]
+        if {$input eq "NULL"} { set input [$driver findITerm CLK] }
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} { return "" }
+        set net [$input getNet]
+    }
+    return [[lindex [$net getBTerms] 0] getName]
+}
+
 proc next_scan_inputs {net} {
     set found {}
     set seen {}
@@ -387,28 +415,52 @@ proc next_scan_inputs {net} {
     return $found
 }
 
+# The ports that a net reaches through buffers, delay cells and inverters.
+proc reached_ports {net} {
+    set ports {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach term [$net getBTerms] { lappend ports [$term getName] }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|dlygate|inv)} [[[$iterm getInst] getMaster] getName]]} continue
+            set output [[$iterm getInst] findITerm X]
+            if {$output eq "NULL"} { set output [[$iterm getInst] findITerm Y] }
+            if {[$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+        }
+    }
+    return $ports
+}
+
 set chain_of {}
 set chain_length {}
-for {set chain 20} {$chain < 28} {incr chain} {
+set chain_clock {}
+for {set chain 20} {$chain <= 28} {incr chain} {
     set net [[[block] findBTerm "scan_in\[$chain\]"] getNet]
     set length 0
     while {[llength [set next [next_scan_inputs $net]]] == 1} {
         set inst [[lindex $next 0] getInst]
+        if {!$length} { dict set chain_clock $chain [clock_port [[$inst findITerm CLK] getNet]] }
         dict set chain_of [$inst getName] $chain
         incr length
         set net [[$inst findITerm Q] getNet]
     }
+    if {"scan_out\[$chain\]" ni [reached_ports $net]} {
+        fail "scan: the trace of chain $chain stops after $length flops, short of scan_out\[$chain\]"
+    }
     dict set chain_length $chain $length
-    puts "scan: chain $chain holds $length flops"
+    puts "scan: chain $chain on [dict get $chain_clock $chain] holds $length flops"
 }
 
 foreach inst $new_cells {
     if {[$inst findITerm SCD] eq "NULL"} continue
+    set clock [clock_port [[$inst findITerm CLK] getNet]]
     lassign [$inst getLocation] x y
     set best ""
     set best_distance 0
     dict for {name chain} $chain_of {
-        if {[dict get $chain_length $chain] >= 400} continue
+        if {[dict get $chain_length $chain] >= 400 || [dict get $chain_clock $chain] ne $clock} continue
         lassign [[[block] findInst $name] getLocation] other_x other_y
         set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
         if {$best eq "" || $distance < $best_distance} {
@@ -416,7 +468,7 @@ foreach inst $new_cells {
             set best_distance $distance
         }
     }
-    if {$best eq ""} { fail "scan: no core_clk chain has room for [$inst getName]" }
+    if {$best eq ""} { fail "scan: no $clock chain has room for [$inst getName]" }
     set next_scan [[block] findInst $best]
     set scan_input [$next_scan findITerm SCD]
     set net [$scan_input getNet]
