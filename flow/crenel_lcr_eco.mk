@@ -148,7 +148,9 @@ ECO_HANDOFF = $(ECO)/final.gds $(ECO_VIEWS)/crenel_lcr.lef $(ECO_VIEWS)/crenel_l
 eco-views: $(ECO_HANDOFF)
 
 # OWN CHECKS OF THE ECO
-# The same scripts as the top's, on the ECO database and the patched RTL.
+# The same scripts as the top's, on the ECO database and the patched RTL. Flat timing and the IR split
+# read a sign-off run of the ECO, from its default folder unless ECO_SIGNOFF names another.
+ECO_SIGNOFF ?= $(BUILD)/signoff/crenel_lcr_eco
 .PHONY: eco-checks eco-check-xprop eco-check-scan eco-check-flat-timing eco-check-tm2 eco-check-ir-share \
 	eco-check-outline eco-check-views
 
@@ -165,8 +167,8 @@ eco-check-scan: $(TILE)/final.v $(ECO)/final.v
 eco-check-flat-timing:
 	for mode in func shift; do for corner in slow typ fast; do \
 	CORNER=$$corner MODE=$$mode SIGNOFF_DIR=$(BUILD)/signoff REPORT_DIR=$(ECO)/checks/flat_timing/$$mode/$$corner \
-	TOP_NETLIST=$(BUILD)/signoff/crenel_lcr_eco/layout/final.v \
-	TOP_SPEF=$(BUILD)/signoff/crenel_lcr_eco/parasitics/$$(case $$corner in slow) echo slow_1p08V_125C;; \
+	TOP_NETLIST=$(ECO_SIGNOFF)/layout/final.v \
+	TOP_SPEF=$(ECO_SIGNOFF)/parasitics/$$(case $$corner in slow) echo slow_1p08V_125C;; \
 	typ) echo typ_1p20V_25C;; fast) echo fast_1p32V_m40C;; esac).spef \
 	$(PNR_RUN) scripts/flat_timing.tcl || exit 1; done; done
 
@@ -175,7 +177,7 @@ eco-check-tm2: $(ECO)/final.gds
 
 eco-check-ir-share:
 	python3 scripts/check_ir_share.py --tile $(BUILD)/signoff/lcr_tile/report.json \
-	--top $(BUILD)/signoff/crenel_lcr_eco/report.json
+	--top $(ECO_SIGNOFF)/report.json
 
 eco-check-outline: $(TILE)/6_global_place.def $(ECO)/final.def
 	python3 scripts/check_outline.py --tile $(TILE)/6_global_place.def --top $(ECO)/final.def \

@@ -22,18 +22,43 @@ proc extract_and_read {name} {
     }
 }
 
+# The layout reads the kit's cell Liberty, about 2% slower than the platform's that sign-off times
+# with, and so can show a start path missing that sign-off passes. The repair holds every start cell
+# and net and cannot mend such a path, so only a miss through a new cell or a touched net starts it.
+proc on_eco {pin_name} {
+    set iterm [[block] findITerm $pin_name]
+    if {$iterm eq "NULL"} { return 0 }
+    if {[odb::dbBoolProperty_find [$iterm getInst] eco_cell] ne "NULL"} { return 1 }
+    set net [$iterm getNet]
+    expr {$net ne "NULL" && [odb::dbBoolProperty_find $net eco_touched] ne "NULL"}
+}
+
+proc worst_eco_slack {min_max} {
+    set worst ""
+    foreach end [find_timing_paths -path_delay $min_max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0] {
+        set slack [get_property $end slack]
+        set endpoint [get_full_name [get_property $end endpoint]]
+        if {[llength [lmap point [get_property $end points] {
+                expr {[on_eco [get_full_name [get_property $point pin]]] ? 1 : [continue]} }]]} {
+            if {$worst eq "" || $slack < $worst} { set worst $slack }
+        } else {
+            puts [format "start path, left to sign-off: %s %s %.3f ns" $min_max $endpoint $slack]
+        }
+    }
+    if {$worst eq ""} { set worst 0.0 }
+    return $worst
+}
+
 extract_and_read 3_repair_before
 report_timing_summary 3_repair_before
 report_hold_summary 3_repair_before
 report_corner_slack 3_repair_before
-set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-with_scan_shift { set hold [sta::time_sta_ui [sta::worst_slack_cmd min]] }
-puts [format "extracted: setup WNS %.3f ns, hold WNS %.3f ns" $setup $hold]
+set setup [worst_eco_slack max]
+with_scan_shift { set hold [worst_eco_slack min] }
+puts [format "extracted, worst missing path through the ECO (0 for none): setup %.3f ns, hold %.3f ns" $setup $hold]
 
-set setup_margin 0.0
-set hold_margin 0.0
-if {$setup >= $setup_margin && $hold >= $hold_margin} {
-    puts "no miss: the routed ECO is kept as it is"
+if {$setup >= 0.0 && $hold >= 0.0} {
+    puts "no miss on a path through the ECO: the routed ECO is kept as it is"
 } else {
     set before [llength [[block] getInsts]]
     set locked {}
@@ -58,8 +83,8 @@ if {$setup >= $setup_margin && $hold >= $hold_margin} {
     }
     global_route -start_incremental
     repair_design
-    if {$setup < $setup_margin} { repair_timing -setup -setup_margin 0.1 -skip_pin_swap }
-    if {$hold < $hold_margin} { with_scan_shift { repair_timing -hold -hold_margin 0.05 } }
+    if {$setup < 0.0} { repair_timing -setup -setup_margin 0.1 -skip_pin_swap }
+    if {$hold < 0.0} { with_scan_shift { repair_timing -hold -hold_margin 0.05 } }
     foreach object $held { $object setDoNotTouch 0 }
     foreach inst [lrange [[block] getInsts] $before end] {
         $inst rename "$::env(ECO_NAME)_repair_[$inst getId]"
