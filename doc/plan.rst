@@ -594,15 +594,19 @@ Release 1.1 added IRQ_STATUS and IRQ_ENABLE bit 5, HANDOVER, which is set on the
 The ECO stages stay as the block's ECO flow (``flow/crenel_lcr_eco.mk``), with the routed top of the current release as their start. ``make eco-final ECO_PATCH=FILE`` takes a patch of ``rtl/`` (and ``tb/`` if the bench changes too) and runs them:
 
 * The patched copy is synthesized with the top's script and settings. ``flow/crenel_lcr_eco/cones.py`` compares the new netlist with the current one, register by register and output by output: cones of the same shape are equal, random words evenly and unevenly weighted find most differences, and an SMT solver proves the remaining reshaped cones equal or finds the difference.
-* The first stage puts the changed registers' cones into the routed database under new names, moves the changed registers onto them and sweeps the gates of the old cones that then drive nothing. A start register that a new cone reads gets a buffer of its own beside it. Only the new cells are placed, with every start cell locked. New flops hang on the nearest existing leaf of their clock with room under the fanout limit of 8 and join the chain of the nearest chain flop.
-* The routing stages rebuild only the nets whose pins changed and repair antennas. Timing repair runs only where the extracted timing misses and holds every start cell and net. The final stage fills and checks as the top's does.
+* The first stage puts the changed registers' cones into the routed database, moves the changed registers onto them and sweeps the gates of the old cones that then drive nothing. New cells and nets take the ECO's name as a prefix (``ECO_NAME``, by default the patch's file name), and new registers keep their RTL names. A start register that a new cone reads gets a buffer of its own beside it. Only the new cells are placed, with every start cell locked.
+* A new flop's clock moves to the nearest leaf with room under the fanout limit of 8, at the depth of the leaf it started on, and the search never climbs past a clock gate, so a flop behind a gate stays on that gate's branch. Its reset moves to the nearest net with room in its own reset tree, at any depth. It joins the scan chain of the nearest chain flop of its own clock.
+* The routing stages rebuild only the nets whose pins changed and repair antennas. Timing repair runs only where the extracted timing misses on a path through a new cell or a touched net, and holds every start cell and net. The final stage fills and checks as the top's does.
 * Each ECO needs a sign-off configuration of its own with the top's limits and settings (``signoff/crenel_lcr_common.toml``), a ``[frozen]`` table against the routed start and the ECO's own goals, as ECO 1's had.
+
+We ran the flow on the routed 2.0 top with a flow-test patch that no release takes (``tests/eco/flow_test.patch``, run crenel_lcr_eco-02). It adds a flop behind the CONFIG gate and changes a read-data bit behind the read gate. The ECO met sign-off's timing at +0.175 ns setup and +0.099 ns hold (2.0: +0.182 and +0.099 ns in run signoff-05) and passed every sign-off group that ran, with 179 cells added and 9 removed.
 
 Known limits of the flow:
 
-* It copies the whole fan-in cone of every changed register. ECO 1 put in 180 gates and 257 cells for two new flops, where a patch of the changed logic alone would have done.
-* New cells are named with the prefix ``eco1_``, and the picture script that draws an ECO's cells picks them and ECO 1's two flops by name. A second ECO must name its own.
-* The top's clock gates are new in release 2.0, and the flow has not yet been run on a gated top. A new flop behind a gate must hang on a leaf of that gate's branch.
+* It copies the whole fan-in cone of every changed register. ECO 1 put in 180 gates and 257 cells for two new flops, and the flow-test ECO 125 gates and 179 cells (53 of them tap buffers) for one new flop and one changed bit, where a patch of the changed logic alone would have done.
+* It adds no clock or reset buffer. It stops when no leaf of the flop's branch within three buffers, or no net of its reset tree, has room under the fanout limit. Many of the 2.0 top's reset nets carry eight sinks already.
+* The flow's timing judgement reads the kit's cell Liberty, about 2% slower than the platform's that sign-off times with. On the 2.0 top it shows the path from ``u_trk_if.valid_in`` to ``u_regs.irq_level`` at -0.020 ns, which sign-off passes at +0.182 ns. Such start paths are listed and left to sign-off, which decides every ECO's timing.
+* On a gated top the held timing repair has not run yet, since no path through the flow-test ECO missed. A new flop on ``apb_clk`` and a patch that changes a clock gate's enable are untried too.
 
 RTL freeze
 ----------

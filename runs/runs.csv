@@ -34,3 +34,5 @@ crenel_lcr-08,crenel_lcr,sign-off,,,,,,,,7057699,first gated top: TopMetal2 stra
 crenel_lcr-08,crenel_lcr,sign-off,0.170,,0.105,,0,384330,,0b54206,second: DRC and LVS pass; tile model's minimum period 8.699 ns fails the period check; span power 18.80 mW
 crenel_lcr-08,crenel_lcr,sign-off,,,,,0,,,801d999,third: clean-checkout attempt; layouts byte for byte those of the trial; TopMetal2 spacing and view checks fail on the grid builder's own VDD strap in the south strip
 signoff-05,both,sign-off,0.182,,0.082,,0,383163,23036,206800b,make signoff from a clean checkout ends with exit 0; tile and top SIGNOFF OPEN on the listed mutant bars alone; every own check passes; span power 3.625 and 18.630 mW
+crenel_lcr_eco-02,crenel_lcr_eco,extracted (flow),-0.027,-0.027,0.092,,0,,23206,5248523,flow-test ECO on the gated 2.0 top; the flow's judgement with the kit's cell Liberty; its only miss is the 2.0 path u_trk_if.valid_in to u_regs.irq_level (-0.020 ns on the 2.0 top under the same judgement); repair not started
+crenel_lcr_eco-02,crenel_lcr_eco,sign-off by groups,0.175,,0.099,,0,384618,23206,5248523,flow-test ECO on the gated 2.0 top; every group run passes with DRC and LVS; 179 cells added and 9 removed; new flop on a leaf of the CONFIG gate's branch and a reset net with room; span power 18.633 mW

@@ -28,7 +28,7 @@ Open or unchecked:
 
 - Both levels' mutant bars, above.
 - Design review row 25: the broadcast's spacing assertion, unchanged from 1.1, can fire on traffic that the bench never makes. No port is affected.
-- The ECO flow (`flow/crenel_lcr_eco.mk`) now starts from the routed 2.0 top, but has not been run on a gated top, and it copies whole fan-in cones (ECO 1 put in 180 gates and 257 cells for two new flops).
+- The ECO flow (`flow/crenel_lcr_eco.mk`) ran on the routed, gated 2.0 top with a flow-test patch that no release takes (run crenel_lcr_eco-02), and met sign-off's timing there. It still copies whole fan-in cones (125 gates and 179 cells for one new flop and one changed bit), adds no clock or reset buffer, and its timing repair has not yet run on a gated top.
 - The tile's register-file loop keeps +0.319 ns at the slow corner, against +0.413 ns in 1.1, on a path from a gated far select bit.
 - The tile's die follows its smaller 2.0 netlist at the specification's 52% (937.92 x 468.72 um, 120 rows); at 1.1's die of 126 rows it would sit at 47%.
 - Carried from 1.1: the top's Activ density is 35.24% against the kit's 35% minimum, so the chip must meet the whole-die minimum with its own fill; the reasoning-only weakness of a core reset in the cycle after a finished table write; the interface's cycle figures measured on the RTL; the HANDOVER checks' open cases ("Crenel-LCR release notes", section "Release 1.1"); the top's static drop counts each tile as one figure, no dynamic drop was analysed, and at-speed capture has no constraints; the tracking outputs' 2 ns minimum outside delay in shift mode. The strict antenna deck (diodes not counted) runs by hand, outside make: no marker on the signoff-05 top GDS, tiles included.
@@ -105,5 +105,5 @@ The build needs the sign-off command `signoff`, and the synthesis tool, router, 
 | `make signoff` | both levels to GDS and views, `signoff run` on the tile and then the top, and the own checks (`make checks`) |
 | `make checks` | the own checks: four-state, span window, scan shift, TopMetal2 spacing, IR split, outline, flat timing, views |
 | `make power-groups`, `make power-whole-run`, `make clock-tree-report`, `make verify-places` | after `make signoff`: power by unit and group, power over the whole workload run, each clock tree's gates, buffers, insertion delay and skew, and the verification places that the bench reaches |
-| `make eco-final ECO_PATCH=FILE` | the ECO flow on the routed top of the current release |
+| `make eco-final ECO_PATCH=FILE` | the ECO flow on the routed top of the current release; `ECO_NAME` prefixes the new cells (the patch's file name by default) |
 | `python3 -m pytest -q model tests/checks scripts` | the reference model and the own checks, each seen to fail on a bad input |
