@@ -454,7 +454,7 @@ def tcl_word(text):
     return "{" + text + "}"
 
 
-def write_edits(path, old, new, changed, scan_twins):
+def write_edits(path, old, new, changed, scan_twins, prefix):
     """Tcl lines for flow/crenel_lcr_eco/cones.tcl: new cells and nets, and the sinks to move."""
     lines = []
     gates = set()
@@ -464,25 +464,27 @@ def write_edits(path, old, new, changed, scan_twins):
             if sink[0] not in new_registers:
                 new_registers.append(sink[0])
     # A new register's clock, reset and enable pins join the net that an old register's same pin is
-    # on in the new netlist, so that the new flops hang on existing leaves of the tree.
+    # on in the new netlist, so that the new flops hang on existing leaves of the tree. The sibling is
+    # taken from the register's own module where it can, and one that shares its clock goes first, so
+    # that the reset comes from a leaf near the flops of the same clock gate.
     sibling_pins = {}
     for name in new_registers:
         master, pins = new.netlist.instances[name]
         if not new.cell(master)[2]:
             raise ValueError(f"{name} ({master}) is new but not a register; only new registers are handled")
+        module = name.split(".")[0]
         for pin, bits in pins.items():
             if pin == "D" or pin not in new.cell(master)[0]:
                 continue
-            sibling = None
+            candidates = []
             for other, (other_master, other_pins) in sorted(new.netlist.instances.items()):
                 if other in old.netlist.instances and new.cell(other_master)[2] and other_pins.get(pin) == bits \
                         and other not in new_registers:
-                    sibling = other
-                    if other.split(".")[0] == name.split(".")[0]:
-                        break
-            if sibling is None:
+                    rank = (other.split(".")[0] != module, other_pins.get("CLK") != pins.get("CLK"))
+                    candidates.append((rank, other))
+            if not candidates:
                 raise ValueError(f"no existing register shares pin {pin} of {name}")
-            sibling_pins[(name, pin)] = sibling
+            sibling_pins[(name, pin)] = min(candidates)[1]
     for sink, reason in changed:
         if (sink[0], sink[1]) in sibling_pins:
             continue
@@ -494,7 +496,7 @@ def write_edits(path, old, new, changed, scan_twins):
         key = new.boundary(net)
         if key is None:
             if net not in net_names:
-                net_names[net] = f"eco1_net_{len(net_names) + 1}"
+                net_names[net] = f"{prefix}net_{len(net_names) + 1}"
             return "new " + net_names[net]
         if key.startswith("const:"):
             return "const " + key[6:]
@@ -547,6 +549,7 @@ def main():
     parser.add_argument("--lib", action="append", required=True)
     parser.add_argument("--rounds", type=int, default=16, help="64-bit random words a cone")
     parser.add_argument("--solver", default="z3", help="SMT-LIB solver command")
+    parser.add_argument("--prefix", required=True, help="prefix of the new nets, the ECO's name and an underscore")
     parser.add_argument("-o", "--output", required=True)
     arguments = parser.parse_args()
 
@@ -561,7 +564,7 @@ def main():
         sys.exit("the two netlists differ in no cone")
     scan_twins = {"sg13g2_dfrbp_1": "sg13g2_sdfrbp_1", "sg13g2_dfrbp_2": "sg13g2_sdfrbp_2",
                   "sg13g2_dfrbpq_1": "sg13g2_sdfrbpq_1", "sg13g2_dfrbpq_2": "sg13g2_sdfrbpq_2"}
-    gate_count, registers = write_edits(arguments.output, old, new, changed, scan_twins)
+    gate_count, registers = write_edits(arguments.output, old, new, changed, scan_twins, arguments.prefix)
     for sink, reason in changed:
         print(f"changed: {sink[0]} {sink[1]} ({reason})")
     print(f"cones: {len(changed)} sinks, {gate_count} gates, {len(registers)} new registers")
