@@ -554,9 +554,10 @@ What is still open
 * The tile's register-file loop, from a far select bit into an entry, meets setup with +0.319 ns
   at the slow corner (signoff-05), where release 1.1's tile had +0.413 ns (signoff-04). It is the
   tile's worst path.
-* The ECO flow (``flow/crenel_lcr_eco.mk``) has not yet been run on a gated top. A change made
-  through it must hang a new flop behind a gate on that gate's branch ("Crenel-LCR plan", section
-  "ECO flow").
+* The ECO flow (``flow/crenel_lcr_eco.mk``) has run on the gated 2.0 top only with a flow-test
+  patch, where it hung the new flop on a leaf of its gate's branch and met sign-off's timing (run
+  crenel_lcr_eco-02). It adds no clock or reset buffer, and its timing repair has not yet run on a
+  gated top ("Crenel-LCR plan", section "ECO flow").
 * The top's static drop counts each tile's power as one figure, and the dynamic drop was not
   analysed at either level.
 * At-speed capture has no constraints.
