@@ -25,12 +25,16 @@ design_files = $(shell jq -r '.files[]' $(1))
 
 # CONTENT STAMPS
 # A stamp is rewritten only when the hash of its inputs or its settings change, so that a stage
-# reruns on content and not on file dates.
+# reruns on content and not on file dates. Every other rule that reads build files (views, GDS,
+# pictures, proofs) takes its inputs through a stamp of its own, TARGET.inputs, for the same reason.
 stamp = mkdir -p $(@D) && { sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $@.new && \
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 FORCE:
 .PHONY: FORCE
+
+# Stamps that pattern rules make would otherwise count as intermediate files and be deleted.
+.PRECIOUS: %.inputs
 
 # SYNTHESIS
 # $(call synthesis,LEVEL,DESIGN,SDC,BLACKBOXES,MORE_LIBS,MORE_LEFS)
@@ -99,14 +103,21 @@ tile-route: $(TILE)/11_detail_route.odb
 tile-final: $(TILE)/final.odb
 
 # PICTURES
-$(TILE)/8_detail_place.png $(TILE)/final.png: $(TILE)/%.png: $(TILE)/%.odb flow/lcr_tile/picture.tcl
+$(TILE)/8_detail_place.png.inputs $(TILE)/final.png.inputs: $(TILE)/%.png.inputs: $(TILE)/%.odb \
+	flow/lcr_tile/picture.tcl FORCE
+	@$(call stamp,$(VIEW_RUN))
+
+$(TILE)/8_detail_place.png $(TILE)/final.png: $(TILE)/%.png: $(TILE)/%.png.inputs
 	LEVEL=lcr_tile STAGE_DIR=$(TILE) PICTURE_STAGE=$* PICTURE_WIDTH=1000 \
 	$(VIEW_RUN) flow/lcr_tile/picture.tcl > $(TILE)/picture.log 2>&1 || { tail -20 $(TILE)/picture.log; false; }
 
 # The routed tile's picture is kept in the documents, cut to 64 colours to stay small.
-doc/pictures/lcr_tile.png: $(TILE)/final.png
+$(TILE)/picture_doc.inputs: $(TILE)/final.png FORCE
+	@$(call stamp,)
+
+doc/pictures/lcr_tile.png: $(TILE)/picture_doc.inputs
 	mkdir -p $(@D)
-	convert $< -colors 64 $@
+	convert $(TILE)/final.png -colors 64 $@
 
 include flow/views.mk
 
@@ -118,13 +129,19 @@ tile-views: $(TILE_HANDOFF)
 # CHECKS
 # Equivalence of the netlist that global placement leaves, scan chains included, with the RTL.
 TILE_EQUIV_NETLIST ?= $(TILE)/6_global_place.v
-$(TILE)/equiv.pass: $(TILE_EQUIV_NETLIST) $(TILE)/synth.v
+$(TILE)/equiv.inputs: $(TILE_EQUIV_NETLIST) $(TILE)/synth.v tools/tools.mk FORCE
+	@$(call stamp,$(EQUIV_CHECK) $(THREADS))
+
+$(TILE)/equiv.pass: $(TILE)/equiv.inputs
 	rm -f $@
 	$(EQUIV_CHECK) lcr_tile $(TILE_EQUIV_NETLIST) $(TILE)/synth.files $(SLOW_LIB) $(TILE)/stages $(TILE)/equiv $(THREADS)
 	touch $@
 
 # The same proof must reject that netlist with one NAND2 turned into an OR2 (exit status 1).
-$(TILE)/equiv_mutant.pass: $(TILE_EQUIV_NETLIST) $(TILE)/synth.v scripts/mutate_netlist.py
+$(TILE)/equiv_mutant.inputs: $(TILE_EQUIV_NETLIST) $(TILE)/synth.v scripts/mutate_netlist.py tools/tools.mk FORCE
+	@$(call stamp,$(EQUIV_CHECK) $(THREADS))
+
+$(TILE)/equiv_mutant.pass: $(TILE)/equiv_mutant.inputs
 	rm -f $@
 	mkdir -p $(TILE)/equiv_mutant
 	python3 scripts/mutate_netlist.py $(TILE_EQUIV_NETLIST) $(TILE)/equiv_mutant/net.v

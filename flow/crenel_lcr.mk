@@ -49,7 +49,10 @@ $(TOP)/4_stitch.stamp: flow/crenel_lcr/scan.tcl
 $(TOP)/7_detail_place.stamp: flow/crenel_lcr/reports.tcl
 
 # PICTURE
-$(TOP)/7_detail_place.png: $(TOP)/7_detail_place.odb flow/crenel_lcr/picture.tcl
+$(TOP)/7_detail_place.png.inputs: $(TOP)/7_detail_place.odb flow/crenel_lcr/picture.tcl FORCE
+	@$(call stamp,$(VIEW_RUN))
+
+$(TOP)/7_detail_place.png: $(TOP)/7_detail_place.png.inputs
 	PICTURE_DEF=$(TOP)/7_detail_place.def PICTURE=$@ PICTURE_LEFS="$(TECH_LEF) $(CELL_LEF) $(TOP_LEFS)" \
 	$(VIEW_RUN) flow/crenel_lcr/picture.tcl > $(TOP)/picture.log 2>&1 || { tail -20 $(TOP)/picture.log; false; }
 
@@ -79,13 +82,19 @@ top-route: $(TOP)/10_detail_route.odb
 top-final: $(TOP)/final.odb
 
 # The routed top's picture is kept in the documents, cut to 64 colours to stay small.
-$(TOP)/final.png: $(TOP)/final.odb flow/crenel_lcr/picture.tcl
+$(TOP)/final.png.inputs: $(TOP)/final.odb flow/crenel_lcr/picture.tcl FORCE
+	@$(call stamp,$(VIEW_RUN))
+
+$(TOP)/final.png: $(TOP)/final.png.inputs
 	PICTURE_DEF=$(TOP)/final.def PICTURE=$@ PICTURE_LEFS="$(TECH_LEF) $(CELL_LEF) $(TOP_LEFS)" \
 	$(VIEW_RUN) flow/crenel_lcr/picture.tcl > $(TOP)/picture.log 2>&1 || { tail -20 $(TOP)/picture.log; false; }
 
-doc/pictures/crenel_lcr.png: $(TOP)/final.png
+$(TOP)/picture_doc.inputs: $(TOP)/final.png FORCE
+	@$(call stamp,)
+
+doc/pictures/crenel_lcr.png: $(TOP)/picture_doc.inputs
 	mkdir -p $(@D)
-	convert $< -resize 1000x -colors 64 $@
+	convert $(TOP)/final.png -resize 1000x -colors 64 $@
 
 .PHONY: top-gds top-picture-final
 top-gds: $(TOP)/final.gds

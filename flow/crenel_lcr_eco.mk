@@ -18,7 +18,10 @@ $(ECO)/name: FORCE
 
 # PATCHED SOURCES
 # The copy's design file names the patched files; the bench data stay where they are.
-$(ECO)/design.json: design.json $(call design_files,design.json) $(wildcard tb/*) $(ECO_PATCHES)
+$(ECO)/design.json.inputs: design.json $(call design_files,design.json) $(wildcard tb/*) $(ECO_PATCHES) FORCE
+	@$(call stamp,$(ECO_PATCHES))
+
+$(ECO)/design.json: $(ECO)/design.json.inputs
 	@test -n "$(ECO_PATCHES)" || { echo "ECO_PATCH names no patch"; false; }
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
 	cp -r rtl tb design.json $(ECO_SRC)/
@@ -50,7 +53,10 @@ eco-synth: $(ECO)/synth.v
 # their cones as edits for the routed database.
 ECO_CONE_LIBS = $(SLOW_LIB) $(TOP_LIBS)
 
-$(ECO)/edits.tcl: $(TOP)/synth.v $(ECO)/synth.v flow/crenel_lcr_eco/cones.py $(ECO)/name
+$(ECO)/edits.tcl.inputs: $(TOP)/synth.v $(ECO)/synth.v flow/crenel_lcr_eco/cones.py $(ECO)/name $(ECO_CONE_LIBS) FORCE
+	@$(call stamp,)
+
+$(ECO)/edits.tcl: $(ECO)/edits.tcl.inputs
 	python3 flow/crenel_lcr_eco/cones.py --old $(TOP)/synth.v --new $(ECO)/synth.v $(ECO_CONE_LIBS:%=--lib %) \
 	--prefix $(ECO_NAME)_ -o $@.new > $(ECO)/cones.log 2>&1 || { tail -20 $(ECO)/cones.log; false; }
 	mv $@.new $@
@@ -80,22 +86,34 @@ eco-final: $(ECO)/final.odb
 
 # GDS
 # Merged and filled as the top is, with the same tile.
-$(ECO)/unfilled.gds: $(ECO)/final.odb flow/gds.py $(TOP_GDS_INPUTS)
+$(ECO)/unfilled.gds.inputs: $(ECO)/final.odb flow/gds.py $(TOP_GDS_INPUTS) $(TOP_LEFS) FORCE
+	@$(call stamp,$(GDS_MERGE) $(TOP_BLOCKS))
+
+$(ECO)/unfilled.gds: $(ECO)/unfilled.gds.inputs
 	$(GDS_MERGE) --def $(ECO)/final.def $(TOP_LEFS:%=--lef %) $(TOP_GDS_INPUTS:%=--gds %) \
 	$(TOP_BLOCKS:%=--block %) --top crenel_lcr -o $@ > $(ECO)/gds.log 2>&1 || { tail -20 $(ECO)/gds.log; false; }
 
-$(ECO)/final.gds: $(ECO)/unfilled.gds flow/fill.py
-	$(FILL) $< --top crenel_lcr --layers Activ Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2 \
+$(ECO)/final.gds.inputs: $(ECO)/unfilled.gds flow/fill.py FORCE
+	@$(call stamp,$(FILL) $(TOP_SRAMS) $(TOP_HALO))
+
+$(ECO)/final.gds: $(ECO)/final.gds.inputs
+	$(FILL) $(ECO)/unfilled.gds --top crenel_lcr --layers Activ Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2 \
 	--block lcr_tile $(TOP_SRAMS:%=--macro %) --halo $(TOP_HALO) -o $@ > $(ECO)/fill.log 2>&1 || { tail -20 $(ECO)/fill.log; false; }
 
 # PICTURE
-$(ECO)/final.png: $(ECO)/final.odb flow/crenel_lcr/picture.tcl
+$(ECO)/final.png.inputs: $(ECO)/final.odb flow/crenel_lcr/picture.tcl FORCE
+	@$(call stamp,$(VIEW_RUN))
+
+$(ECO)/final.png: $(ECO)/final.png.inputs
 	PICTURE_DEF=$(ECO)/final.def PICTURE=$@ PICTURE_LEFS="$(TECH_LEF) $(CELL_LEF) $(TOP_LEFS)" \
 	$(VIEW_RUN) flow/crenel_lcr/picture.tcl > $(ECO)/picture.log 2>&1 || { tail -20 $(ECO)/picture.log; false; }
 
-doc/pictures/crenel_lcr_eco.png: $(ECO)/final.png
+$(ECO)/picture_doc.inputs: $(ECO)/final.png FORCE
+	@$(call stamp,)
+
+doc/pictures/crenel_lcr_eco.png: $(ECO)/picture_doc.inputs
 	mkdir -p $(@D)
-	convert $< -resize 1000x -colors 64 $@
+	convert $(ECO)/final.png -resize 1000x -colors 64 $@
 
 .PHONY: eco-gds eco-picture-final
 eco-gds: $(ECO)/final.gds
@@ -107,36 +125,58 @@ ECO_VIEWS = $(ECO)/views
 eco_view_session = LEVEL=crenel_lcr STAGE_DIR=$(ECO) VIEW_DIR=$(@D) VIEW_STEP=$(1) SLOW_LIBS= $(3) \
 	$(PNR_RUN) -log $(2) flow/crenel_lcr/views.tcl > /dev/null || { tail -30 $(2); false; }
 
-$(ECO_VIEWS)/crenel_lcr_views.sdc: $(TOP_VIEW_SDC)
-	mkdir -p $(@D)
-	grep -v -e '^set_driving_cell' -e '^set_case_analysis' $< > $@
+$(ECO_VIEWS)/crenel_lcr_views.sdc.inputs: $(TOP_VIEW_SDC) FORCE
+	@$(call stamp,)
 
-$(ECO_VIEWS)/crenel_lcr_%.spef: $(ECO)/final.odb
+$(ECO_VIEWS)/crenel_lcr_views.sdc: $(ECO_VIEWS)/crenel_lcr_views.sdc.inputs
+	mkdir -p $(@D)
+	grep -v -e '^set_driving_cell' -e '^set_case_analysis' $(TOP_VIEW_SDC) > $@
+
+$(ECO_VIEWS)/crenel_lcr_%.spef.inputs: $(ECO)/final.odb FORCE
+	@$(call stamp,$(RC_SCALE_$*))
+
+$(ECO_VIEWS)/crenel_lcr_%.spef: $(ECO_VIEWS)/crenel_lcr_%.spef.inputs
 	$(call corner_spef,$(ECO)/final.spef,$*)
 
-$(ECO_VIEWS)/crenel_lcr_%.lib: $(ECO)/final.odb $(ECO_VIEWS)/crenel_lcr_views.sdc $(ECO_VIEWS)/crenel_lcr_%.spef \
-	$(TILE_VIEWS)/lcr_tile.lef $(TILE_VIEWS)/lcr_tile_%.lib flow/crenel_lcr/views.tcl flow/common.tcl
+$(ECO_VIEWS)/crenel_lcr_%.lib.inputs: $(ECO)/final.odb $(ECO_VIEWS)/crenel_lcr_views.sdc $(ECO_VIEWS)/crenel_lcr_%.spef \
+	$(TILE_VIEWS)/lcr_tile.lef $(TILE_VIEWS)/lcr_tile_%.lib flow/crenel_lcr/views.tcl flow/common.tcl tools/tools.mk FORCE
+	@$(call stamp,$(call top_view_libs,$*))
+
+$(ECO_VIEWS)/crenel_lcr_%.lib: $(ECO_VIEWS)/crenel_lcr_%.lib.inputs
 	$(call eco_view_session,corner,$(ECO_VIEWS)/$*.log,FLOW_SDC=$(ECO_VIEWS)/crenel_lcr_views.sdc \
 	MACRO_LEFS="$(TOP_VIEW_LEFS)" VIEW_CORNER=$* VIEW_LIBS="$(call top_view_libs,$*)" \
 	VIEW_SPEF=$(ECO_VIEWS)/crenel_lcr_$*.spef)
 
-$(ECO_VIEWS)/crenel_lcr.lef: $(ECO_VIEWS)/crenel_lcr_typ.lib flow/crenel_lcr/abstract.py
+$(ECO_VIEWS)/crenel_lcr.lef.inputs: $(ECO_VIEWS)/crenel_lcr_typ.lib flow/crenel_lcr/abstract.py FORCE
+	@$(call stamp,)
+
+$(ECO_VIEWS)/crenel_lcr.lef: $(ECO_VIEWS)/crenel_lcr.lef.inputs
 	python3 flow/crenel_lcr/abstract.py $(ECO_VIEWS)/crenel_lcr_abstract.lef -o $@
 
-$(ECO_VIEWS)/crenel_lcr_func.sdc $(ECO_VIEWS)/crenel_lcr_shift.sdc: $(ECO_VIEWS)/crenel_lcr_%.sdc: \
+$(VIEW_MODES:%=$(ECO_VIEWS)/crenel_lcr_%.sdc.inputs): $(ECO_VIEWS)/crenel_lcr_%.sdc.inputs: \
 	constraints/crenel_lcr_%.sdc $(ECO)/final.odb $(VIEW_CORNERS:%=$(ECO_VIEWS)/crenel_lcr_%.spef) \
-	$(TILE_VIEWS)/lcr_tile.lef $(VIEW_CORNERS:%=$(TILE_VIEWS)/lcr_tile_%.lib) flow/crenel_lcr/views.tcl flow/common.tcl
-	$(call eco_view_session,mode,$(ECO_VIEWS)/$*_sdc.log,FLOW_SDC=$< MACRO_LEFS="$(TOP_VIEW_LEFS)" VIEW_MODE=$* \
+	$(TILE_VIEWS)/lcr_tile.lef $(VIEW_CORNERS:%=$(TILE_VIEWS)/lcr_tile_%.lib) flow/crenel_lcr/views.tcl flow/common.tcl \
+	tools/tools.mk FORCE
+	@$(call stamp,$(foreach corner,$(VIEW_CORNERS),$(call top_view_libs,$(corner))))
+
+$(VIEW_MODES:%=$(ECO_VIEWS)/crenel_lcr_%.sdc): $(ECO_VIEWS)/crenel_lcr_%.sdc: $(ECO_VIEWS)/crenel_lcr_%.sdc.inputs
+	$(call eco_view_session,mode,$(ECO_VIEWS)/$*_sdc.log,FLOW_SDC=constraints/crenel_lcr_$*.sdc MACRO_LEFS="$(TOP_VIEW_LEFS)" VIEW_MODE=$* \
 	$(foreach corner,$(VIEW_CORNERS),VIEW_LIBS_$(corner)="$(call top_view_libs,$(corner))"))
 
-$(ECO_VIEWS)/crenel_lcr_pg.v $(ECO_VIEWS)/crenel_lcr_scan.stil &: $(ECO)/final.odb $(TOP_VIEW_SDC) \
+$(ECO_VIEWS)/crenel_lcr_pg.v.inputs: $(ECO)/final.odb $(TOP_VIEW_SDC) \
 	$(TILE_VIEWS)/lcr_tile.lef $(TILE_VIEWS)/lcr_tile_typ.lib $(TILE_VIEWS)/lcr_tile_scan.stil \
-	flow/crenel_lcr/views.tcl flow/common.tcl scripts/scan_chains.tcl
+	flow/crenel_lcr/views.tcl flow/common.tcl scripts/scan_chains.tcl tools/tools.mk FORCE
+	@$(call stamp,$(call top_view_libs,typ))
+
+$(ECO_VIEWS)/crenel_lcr_pg.v $(ECO_VIEWS)/crenel_lcr_scan.stil &: $(ECO_VIEWS)/crenel_lcr_pg.v.inputs
 	mkdir -p $(ECO_VIEWS)
 	$(call eco_view_session,netlist,$(ECO_VIEWS)/netlist.log,FLOW_SDC=$(TOP_VIEW_SDC) \
 	MACRO_LEFS="$(TOP_VIEW_LEFS)" VIEW_LIBS="$(call top_view_libs,typ)" BLOCK_SCAN="lcr_tile $(TILE_VIEWS)/lcr_tile_scan.stil")
 
-$(ECO_VIEWS)/crenel_lcr.v: $(ECO)/final.odb
+$(ECO_VIEWS)/crenel_lcr.v.inputs: $(ECO)/final.odb FORCE
+	@$(call stamp,)
+
+$(ECO_VIEWS)/crenel_lcr.v: $(ECO_VIEWS)/crenel_lcr.v.inputs
 	mkdir -p $(@D)
 	cp $(ECO)/final.v $@
 
@@ -193,13 +233,19 @@ eco-checks: eco-check-xprop eco-check-scan eco-check-tm2 eco-check-ir-share eco-
 	eco-check-views
 
 # The ECO's cells, highlighted in a window around them.
-$(ECO)/eco_cells.png: $(ECO)/final.odb flow/crenel_lcr_eco/picture.tcl
+$(ECO)/eco_cells.png.inputs: $(ECO)/final.odb flow/crenel_lcr_eco/picture.tcl FORCE
+	@$(call stamp,$(VIEW_RUN) $(ECO_NAME))
+
+$(ECO)/eco_cells.png: $(ECO)/eco_cells.png.inputs
 	PICTURE_DEF=$(ECO)/final.def PICTURE=$@ PICTURE_LEFS="$(TECH_LEF) $(CELL_LEF) $(TOP_LEFS)" \
 	ECO_NAME=$(ECO_NAME) ECO_CELLS=$(ECO)/added_cells.txt \
 	$(VIEW_RUN) flow/crenel_lcr_eco/picture.tcl > $(ECO)/picture_cells.log 2>&1 || { tail -20 $(ECO)/picture_cells.log; false; }
 
-doc/pictures/crenel_lcr_eco_cells.png: $(ECO)/eco_cells.png
+$(ECO)/picture_cells_doc.inputs: $(ECO)/eco_cells.png FORCE
+	@$(call stamp,)
+
+doc/pictures/crenel_lcr_eco_cells.png: $(ECO)/picture_cells_doc.inputs
 	mkdir -p $(@D)
-	convert $< -resize 1000x -colors 64 $@
+	convert $(ECO)/eco_cells.png -resize 1000x -colors 64 $@
 
 eco-picture-final: doc/pictures/crenel_lcr_eco_cells.png

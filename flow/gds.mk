@@ -18,12 +18,18 @@ STDCELL_GDS = $(KIT_LIBS)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 # that meets the fill. The bands move with the tile's height, which sets the rows of the top.
 TILE_TM2_STRAPS = 50 31.32 49.76
 
-$(TILE)/unfilled.gds: $(TILE)/final.odb flow/gds.py $(STDCELL_GDS)
+$(TILE)/unfilled.gds.inputs: $(TILE)/final.odb flow/gds.py $(STDCELL_GDS) FORCE
+	@$(call stamp,$(GDS_MERGE))
+
+$(TILE)/unfilled.gds: $(TILE)/unfilled.gds.inputs
 	$(GDS_MERGE) --def $(TILE)/final.def --gds $(STDCELL_GDS) --top lcr_tile -o $@ \
 	> $(TILE)/gds.log 2>&1 || { tail -20 $(TILE)/gds.log; false; }
 
-$(TILE)/final.gds: $(TILE)/unfilled.gds flow/fill.py
-	$(FILL) $< --top lcr_tile --layers Activ Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2 --pin-band Metal4 \
+$(TILE)/final.gds.inputs: $(TILE)/unfilled.gds flow/fill.py FORCE
+	@$(call stamp,$(FILL) $(TILE_TM2_STRAPS))
+
+$(TILE)/final.gds: $(TILE)/final.gds.inputs
+	$(FILL) $(TILE)/unfilled.gds --top lcr_tile --layers Activ Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2 --pin-band Metal4 \
 	--reserve TopMetal2 $(TILE_TM2_STRAPS) \
 	-o $@ > $(TILE)/fill.log 2>&1 || { tail -20 $(TILE)/fill.log; false; }
 
@@ -35,10 +41,16 @@ TOP_BLOCKS = lcr_tile $(TOP_SRAMS)
 TOP_GDS_INPUTS = $(STDCELL_GDS) $(foreach sram,$(TOP_SRAMS),$(SRAM_VIEWS)/gds/$(sram).gds) $(TILE)/final.gds
 TOP_HALO = 4.0
 
-$(TOP)/unfilled.gds: $(TOP)/final.odb flow/gds.py $(TOP_GDS_INPUTS)
+$(TOP)/unfilled.gds.inputs: $(TOP)/final.odb flow/gds.py $(TOP_GDS_INPUTS) $(TOP_LEFS) FORCE
+	@$(call stamp,$(GDS_MERGE) $(TOP_BLOCKS))
+
+$(TOP)/unfilled.gds: $(TOP)/unfilled.gds.inputs
 	$(GDS_MERGE) --def $(TOP)/final.def $(TOP_LEFS:%=--lef %) $(TOP_GDS_INPUTS:%=--gds %) \
 	$(TOP_BLOCKS:%=--block %) --top crenel_lcr -o $@ > $(TOP)/gds.log 2>&1 || { tail -20 $(TOP)/gds.log; false; }
 
-$(TOP)/final.gds: $(TOP)/unfilled.gds flow/fill.py
-	$(FILL) $< --top crenel_lcr --layers Activ Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2 \
+$(TOP)/final.gds.inputs: $(TOP)/unfilled.gds flow/fill.py FORCE
+	@$(call stamp,$(FILL) $(TOP_SRAMS) $(TOP_HALO))
+
+$(TOP)/final.gds: $(TOP)/final.gds.inputs
+	$(FILL) $(TOP)/unfilled.gds --top crenel_lcr --layers Activ Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2 \
 	--block lcr_tile $(TOP_SRAMS:%=--macro %) --halo $(TOP_HALO) -o $@ > $(TOP)/fill.log 2>&1 || { tail -20 $(TOP)/fill.log; false; }

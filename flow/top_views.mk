@@ -9,36 +9,58 @@ SRAM_CORNER_fast = fast_1p32V_m55C
 top_view_libs = $(VIEW_LIB_$(1)) $(foreach sram,$(TOP_SRAMS),$(SRAM_VIEWS)/lib/$(sram)_$(SRAM_CORNER_$(1)).lib) \
 	$(TILE_VIEWS)/lcr_tile_$(1).lib
 
-$(TOP_VIEWS)/crenel_lcr_views.sdc: $(TOP_VIEW_SDC)
-	mkdir -p $(@D)
-	grep -v -e '^set_driving_cell' -e '^set_case_analysis' $< > $@
+$(TOP_VIEWS)/crenel_lcr_views.sdc.inputs: $(TOP_VIEW_SDC) FORCE
+	@$(call stamp,)
 
-$(TOP_VIEWS)/crenel_lcr_%.spef: $(TOP)/final.odb
+$(TOP_VIEWS)/crenel_lcr_views.sdc: $(TOP_VIEWS)/crenel_lcr_views.sdc.inputs
+	mkdir -p $(@D)
+	grep -v -e '^set_driving_cell' -e '^set_case_analysis' $(TOP_VIEW_SDC) > $@
+
+$(TOP_VIEWS)/crenel_lcr_%.spef.inputs: $(TOP)/final.odb FORCE
+	@$(call stamp,$(RC_SCALE_$*))
+
+$(TOP_VIEWS)/crenel_lcr_%.spef: $(TOP_VIEWS)/crenel_lcr_%.spef.inputs
 	$(call corner_spef,$(TOP)/final.spef,$*)
 
-$(TOP_VIEWS)/crenel_lcr_%.lib: $(TOP)/final.odb $(TOP_VIEWS)/crenel_lcr_views.sdc $(TOP_VIEWS)/crenel_lcr_%.spef \
-	$(TILE_VIEWS)/lcr_tile.lef $(TILE_VIEWS)/lcr_tile_%.lib flow/crenel_lcr/views.tcl flow/common.tcl
+$(TOP_VIEWS)/crenel_lcr_%.lib.inputs: $(TOP)/final.odb $(TOP_VIEWS)/crenel_lcr_views.sdc $(TOP_VIEWS)/crenel_lcr_%.spef \
+	$(TILE_VIEWS)/lcr_tile.lef $(TILE_VIEWS)/lcr_tile_%.lib flow/crenel_lcr/views.tcl flow/common.tcl tools/tools.mk FORCE
+	@$(call stamp,$(call top_view_libs,$*))
+
+$(TOP_VIEWS)/crenel_lcr_%.lib: $(TOP_VIEWS)/crenel_lcr_%.lib.inputs
 	$(call view_session,crenel_lcr,corner,$(TOP_VIEWS)/$*.log,FLOW_SDC=$(TOP_VIEWS)/crenel_lcr_views.sdc \
 	MACRO_LEFS="$(TOP_VIEW_LEFS)" VIEW_CORNER=$* VIEW_LIBS="$(call top_view_libs,$*)" \
 	VIEW_SPEF=$(TOP_VIEWS)/crenel_lcr_$*.spef)
 
-$(TOP_VIEWS)/crenel_lcr.lef: $(TOP_VIEWS)/crenel_lcr_typ.lib flow/crenel_lcr/abstract.py
+$(TOP_VIEWS)/crenel_lcr.lef.inputs: $(TOP_VIEWS)/crenel_lcr_typ.lib flow/crenel_lcr/abstract.py FORCE
+	@$(call stamp,)
+
+$(TOP_VIEWS)/crenel_lcr.lef: $(TOP_VIEWS)/crenel_lcr.lef.inputs
 	python3 flow/crenel_lcr/abstract.py $(TOP_VIEWS)/crenel_lcr_abstract.lef -o $@
 
-$(TOP_VIEWS)/crenel_lcr_func.sdc $(TOP_VIEWS)/crenel_lcr_shift.sdc: $(TOP_VIEWS)/crenel_lcr_%.sdc: \
+$(VIEW_MODES:%=$(TOP_VIEWS)/crenel_lcr_%.sdc.inputs): $(TOP_VIEWS)/crenel_lcr_%.sdc.inputs: \
 	constraints/crenel_lcr_%.sdc $(TOP)/final.odb $(VIEW_CORNERS:%=$(TOP_VIEWS)/crenel_lcr_%.spef) \
-	$(TILE_VIEWS)/lcr_tile.lef $(VIEW_CORNERS:%=$(TILE_VIEWS)/lcr_tile_%.lib) flow/crenel_lcr/views.tcl flow/common.tcl
-	$(call view_session,crenel_lcr,mode,$(TOP_VIEWS)/$*_sdc.log,FLOW_SDC=$< MACRO_LEFS="$(TOP_VIEW_LEFS)" VIEW_MODE=$* \
+	$(TILE_VIEWS)/lcr_tile.lef $(VIEW_CORNERS:%=$(TILE_VIEWS)/lcr_tile_%.lib) flow/crenel_lcr/views.tcl flow/common.tcl \
+	tools/tools.mk FORCE
+	@$(call stamp,$(foreach corner,$(VIEW_CORNERS),$(call top_view_libs,$(corner))))
+
+$(VIEW_MODES:%=$(TOP_VIEWS)/crenel_lcr_%.sdc): $(TOP_VIEWS)/crenel_lcr_%.sdc: $(TOP_VIEWS)/crenel_lcr_%.sdc.inputs
+	$(call view_session,crenel_lcr,mode,$(TOP_VIEWS)/$*_sdc.log,FLOW_SDC=constraints/crenel_lcr_$*.sdc MACRO_LEFS="$(TOP_VIEW_LEFS)" VIEW_MODE=$* \
 	$(foreach corner,$(VIEW_CORNERS),VIEW_LIBS_$(corner)="$(call top_view_libs,$(corner))"))
 
-$(TOP_VIEWS)/crenel_lcr_pg.v $(TOP_VIEWS)/crenel_lcr_scan.stil &: $(TOP)/final.odb $(TOP_VIEW_SDC) \
+$(TOP_VIEWS)/crenel_lcr_pg.v.inputs: $(TOP)/final.odb $(TOP_VIEW_SDC) \
 	$(TILE_VIEWS)/lcr_tile.lef $(TILE_VIEWS)/lcr_tile_typ.lib $(TILE_VIEWS)/lcr_tile_scan.stil \
-	flow/crenel_lcr/views.tcl flow/common.tcl scripts/scan_chains.tcl
+	flow/crenel_lcr/views.tcl flow/common.tcl scripts/scan_chains.tcl tools/tools.mk FORCE
+	@$(call stamp,$(call top_view_libs,typ))
+
+$(TOP_VIEWS)/crenel_lcr_pg.v $(TOP_VIEWS)/crenel_lcr_scan.stil &: $(TOP_VIEWS)/crenel_lcr_pg.v.inputs
 	mkdir -p $(TOP_VIEWS)
 	$(call view_session,crenel_lcr,netlist,$(TOP_VIEWS)/netlist.log,FLOW_SDC=$(TOP_VIEW_SDC) \
 	MACRO_LEFS="$(TOP_VIEW_LEFS)" VIEW_LIBS="$(call top_view_libs,typ)" BLOCK_SCAN="lcr_tile $(TILE_VIEWS)/lcr_tile_scan.stil")
 
-$(TOP_VIEWS)/crenel_lcr.v: $(TOP)/final.odb
+$(TOP_VIEWS)/crenel_lcr.v.inputs: $(TOP)/final.odb FORCE
+	@$(call stamp,)
+
+$(TOP_VIEWS)/crenel_lcr.v: $(TOP_VIEWS)/crenel_lcr.v.inputs
 	mkdir -p $(@D)
 	cp $(TOP)/final.v $@
 

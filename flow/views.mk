@@ -31,37 +31,59 @@ view_session = LEVEL=$(1) STAGE_DIR=$(BUILD)/$(1) VIEW_DIR=$(@D) VIEW_STEP=$(2) 
 TILE_VIEWS = $(TILE)/views
 tile_view_libs = $(VIEW_LIB_$(1))
 
-$(TILE_VIEWS)/lcr_tile_views.sdc: $(TILE_SDC)
-	mkdir -p $(@D)
-	grep -v -e '^set_driving_cell' -e '^set_case_analysis' $< > $@
+$(TILE_VIEWS)/lcr_tile_views.sdc.inputs: $(TILE_SDC) FORCE
+	@$(call stamp,)
 
-$(TILE_VIEWS)/lcr_tile_%.spef: $(TILE)/final.odb
+$(TILE_VIEWS)/lcr_tile_views.sdc: $(TILE_VIEWS)/lcr_tile_views.sdc.inputs
+	mkdir -p $(@D)
+	grep -v -e '^set_driving_cell' -e '^set_case_analysis' $(TILE_SDC) > $@
+
+$(TILE_VIEWS)/lcr_tile_%.spef.inputs: $(TILE)/final.odb FORCE
+	@$(call stamp,$(RC_SCALE_$*))
+
+$(TILE_VIEWS)/lcr_tile_%.spef: $(TILE_VIEWS)/lcr_tile_%.spef.inputs
 	$(call corner_spef,$(TILE)/final.spef,$*)
 
-$(TILE_VIEWS)/lcr_tile_%.lib: $(TILE)/final.odb $(TILE_VIEWS)/lcr_tile_views.sdc $(TILE_VIEWS)/lcr_tile_%.spef \
-	flow/lcr_tile/views.tcl flow/common.tcl
+$(TILE_VIEWS)/lcr_tile_%.lib.inputs: $(TILE)/final.odb $(TILE_VIEWS)/lcr_tile_views.sdc $(TILE_VIEWS)/lcr_tile_%.spef \
+	flow/lcr_tile/views.tcl flow/common.tcl tools/tools.mk FORCE
+	@$(call stamp,$(call tile_view_libs,$*))
+
+$(TILE_VIEWS)/lcr_tile_%.lib: $(TILE_VIEWS)/lcr_tile_%.lib.inputs
 	$(call view_session,lcr_tile,corner,$(TILE_VIEWS)/$*.log,FLOW_SDC=$(TILE_VIEWS)/lcr_tile_views.sdc MACRO_LEFS= \
 	VIEW_CORNER=$* VIEW_LIBS="$(call tile_view_libs,$*)" VIEW_SPEF=$(TILE_VIEWS)/lcr_tile_$*.spef)
 
 # The hand-off abstract closes TopMetal2 but for the bands of the top's supply straps, where the tile
 # has no fill. The top's own layout reads a copy that leaves TopMetal2 open (the reason is in
 # flow/lcr_tile/abstract.py); flow/gds.mk sets the bands.
-$(TILE_VIEWS)/lcr_tile.lef $(TILE_VIEWS)/lcr_tile_layout.lef &: $(TILE_VIEWS)/lcr_tile_typ.lib flow/lcr_tile/abstract.py
+$(TILE_VIEWS)/lcr_tile.lef.inputs: $(TILE_VIEWS)/lcr_tile_typ.lib flow/lcr_tile/abstract.py FORCE
+	@$(call stamp,$(TILE_TM2_STRAPS))
+
+$(TILE_VIEWS)/lcr_tile.lef $(TILE_VIEWS)/lcr_tile_layout.lef &: $(TILE_VIEWS)/lcr_tile.lef.inputs
 	python3 flow/lcr_tile/abstract.py $(TILE_VIEWS)/lcr_tile_abstract.lef --open-bands TopMetal2 $(TILE_TM2_STRAPS) \
 	--layout-copy $(TILE_VIEWS)/lcr_tile_layout.lef -o $(TILE_VIEWS)/lcr_tile.lef
 
-$(TILE_VIEWS)/lcr_tile_func.sdc $(TILE_VIEWS)/lcr_tile_shift.sdc: $(TILE_VIEWS)/lcr_tile_%.sdc: constraints/lcr_tile_%.sdc \
-	$(TILE)/final.odb $(VIEW_CORNERS:%=$(TILE_VIEWS)/lcr_tile_%.spef) flow/lcr_tile/views.tcl flow/common.tcl
-	$(call view_session,lcr_tile,mode,$(TILE_VIEWS)/$*_sdc.log,FLOW_SDC=$< MACRO_LEFS= VIEW_MODE=$* \
+$(VIEW_MODES:%=$(TILE_VIEWS)/lcr_tile_%.sdc.inputs): $(TILE_VIEWS)/lcr_tile_%.sdc.inputs: constraints/lcr_tile_%.sdc \
+	$(TILE)/final.odb $(VIEW_CORNERS:%=$(TILE_VIEWS)/lcr_tile_%.spef) flow/lcr_tile/views.tcl flow/common.tcl \
+	tools/tools.mk FORCE
+	@$(call stamp,$(foreach corner,$(VIEW_CORNERS),$(call tile_view_libs,$(corner))))
+
+$(VIEW_MODES:%=$(TILE_VIEWS)/lcr_tile_%.sdc): $(TILE_VIEWS)/lcr_tile_%.sdc: $(TILE_VIEWS)/lcr_tile_%.sdc.inputs
+	$(call view_session,lcr_tile,mode,$(TILE_VIEWS)/$*_sdc.log,FLOW_SDC=constraints/lcr_tile_$*.sdc MACRO_LEFS= VIEW_MODE=$* \
 	$(foreach corner,$(VIEW_CORNERS),VIEW_LIBS_$(corner)="$(call tile_view_libs,$(corner))"))
 
-$(TILE_VIEWS)/lcr_tile_pg.v $(TILE_VIEWS)/lcr_tile_scan.stil &: $(TILE)/final.odb $(TILE_SDC) \
-	flow/lcr_tile/views.tcl flow/common.tcl scripts/scan_chains.tcl
+$(TILE_VIEWS)/lcr_tile_pg.v.inputs: $(TILE)/final.odb $(TILE_SDC) flow/lcr_tile/views.tcl flow/common.tcl \
+	scripts/scan_chains.tcl tools/tools.mk FORCE
+	@$(call stamp,$(VIEW_LIB_typ))
+
+$(TILE_VIEWS)/lcr_tile_pg.v $(TILE_VIEWS)/lcr_tile_scan.stil &: $(TILE_VIEWS)/lcr_tile_pg.v.inputs
 	mkdir -p $(TILE_VIEWS)
 	$(call view_session,lcr_tile,netlist,$(TILE_VIEWS)/netlist.log,FLOW_SDC=$(TILE_SDC) MACRO_LEFS= \
 	VIEW_LIBS="$(VIEW_LIB_typ)")
 
-$(TILE_VIEWS)/lcr_tile.v: $(TILE)/final.odb
+$(TILE_VIEWS)/lcr_tile.v.inputs: $(TILE)/final.odb FORCE
+	@$(call stamp,)
+
+$(TILE_VIEWS)/lcr_tile.v: $(TILE_VIEWS)/lcr_tile.v.inputs
 	mkdir -p $(@D)
 	cp $(TILE)/final.v $@
 
