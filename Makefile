@@ -33,9 +33,6 @@ stamp = mkdir -p $(@D) && { sha256sum $(filter-out FORCE,$^); echo '$(1)'; } > $
 FORCE:
 .PHONY: FORCE
 
-# Stamps that pattern rules make would otherwise count as intermediate files and be deleted.
-.PRECIOUS: %.inputs
-
 # SYNTHESIS
 # $(call synthesis,LEVEL,DESIGN,SDC,BLACKBOXES,MORE_LIBS,MORE_LEFS)
 define synthesis

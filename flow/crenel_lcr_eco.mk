@@ -132,13 +132,13 @@ $(ECO_VIEWS)/crenel_lcr_views.sdc: $(ECO_VIEWS)/crenel_lcr_views.sdc.inputs
 	mkdir -p $(@D)
 	grep -v -e '^set_driving_cell' -e '^set_case_analysis' $(TOP_VIEW_SDC) > $@
 
-$(ECO_VIEWS)/crenel_lcr_%.spef.inputs: $(ECO)/final.odb FORCE
+$(VIEW_CORNERS:%=$(ECO_VIEWS)/crenel_lcr_%.spef.inputs): $(ECO_VIEWS)/crenel_lcr_%.spef.inputs: $(ECO)/final.odb FORCE
 	@$(call stamp,$(RC_SCALE_$*))
 
 $(ECO_VIEWS)/crenel_lcr_%.spef: $(ECO_VIEWS)/crenel_lcr_%.spef.inputs
 	$(call corner_spef,$(ECO)/final.spef,$*)
 
-$(ECO_VIEWS)/crenel_lcr_%.lib.inputs: $(ECO)/final.odb $(ECO_VIEWS)/crenel_lcr_views.sdc $(ECO_VIEWS)/crenel_lcr_%.spef \
+$(VIEW_CORNERS:%=$(ECO_VIEWS)/crenel_lcr_%.lib.inputs): $(ECO_VIEWS)/crenel_lcr_%.lib.inputs: $(ECO)/final.odb $(ECO_VIEWS)/crenel_lcr_views.sdc $(ECO_VIEWS)/crenel_lcr_%.spef \
 	$(TILE_VIEWS)/lcr_tile.lef $(TILE_VIEWS)/lcr_tile_%.lib flow/crenel_lcr/views.tcl flow/common.tcl tools/tools.mk FORCE
 	@$(call stamp,$(call top_view_libs,$*))
 

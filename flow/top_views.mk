@@ -16,13 +16,13 @@ $(TOP_VIEWS)/crenel_lcr_views.sdc: $(TOP_VIEWS)/crenel_lcr_views.sdc.inputs
 	mkdir -p $(@D)
 	grep -v -e '^set_driving_cell' -e '^set_case_analysis' $(TOP_VIEW_SDC) > $@
 
-$(TOP_VIEWS)/crenel_lcr_%.spef.inputs: $(TOP)/final.odb FORCE
+$(VIEW_CORNERS:%=$(TOP_VIEWS)/crenel_lcr_%.spef.inputs): $(TOP_VIEWS)/crenel_lcr_%.spef.inputs: $(TOP)/final.odb FORCE
 	@$(call stamp,$(RC_SCALE_$*))
 
 $(TOP_VIEWS)/crenel_lcr_%.spef: $(TOP_VIEWS)/crenel_lcr_%.spef.inputs
 	$(call corner_spef,$(TOP)/final.spef,$*)
 
-$(TOP_VIEWS)/crenel_lcr_%.lib.inputs: $(TOP)/final.odb $(TOP_VIEWS)/crenel_lcr_views.sdc $(TOP_VIEWS)/crenel_lcr_%.spef \
+$(VIEW_CORNERS:%=$(TOP_VIEWS)/crenel_lcr_%.lib.inputs): $(TOP_VIEWS)/crenel_lcr_%.lib.inputs: $(TOP)/final.odb $(TOP_VIEWS)/crenel_lcr_views.sdc $(TOP_VIEWS)/crenel_lcr_%.spef \
 	$(TILE_VIEWS)/lcr_tile.lef $(TILE_VIEWS)/lcr_tile_%.lib flow/crenel_lcr/views.tcl flow/common.tcl tools/tools.mk FORCE
 	@$(call stamp,$(call top_view_libs,$*))
 

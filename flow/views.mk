@@ -38,13 +38,13 @@ $(TILE_VIEWS)/lcr_tile_views.sdc: $(TILE_VIEWS)/lcr_tile_views.sdc.inputs
 	mkdir -p $(@D)
 	grep -v -e '^set_driving_cell' -e '^set_case_analysis' $(TILE_SDC) > $@
 
-$(TILE_VIEWS)/lcr_tile_%.spef.inputs: $(TILE)/final.odb FORCE
+$(VIEW_CORNERS:%=$(TILE_VIEWS)/lcr_tile_%.spef.inputs): $(TILE_VIEWS)/lcr_tile_%.spef.inputs: $(TILE)/final.odb FORCE
 	@$(call stamp,$(RC_SCALE_$*))
 
 $(TILE_VIEWS)/lcr_tile_%.spef: $(TILE_VIEWS)/lcr_tile_%.spef.inputs
 	$(call corner_spef,$(TILE)/final.spef,$*)
 
-$(TILE_VIEWS)/lcr_tile_%.lib.inputs: $(TILE)/final.odb $(TILE_VIEWS)/lcr_tile_views.sdc $(TILE_VIEWS)/lcr_tile_%.spef \
+$(VIEW_CORNERS:%=$(TILE_VIEWS)/lcr_tile_%.lib.inputs): $(TILE_VIEWS)/lcr_tile_%.lib.inputs: $(TILE)/final.odb $(TILE_VIEWS)/lcr_tile_views.sdc $(TILE_VIEWS)/lcr_tile_%.spef \
 	flow/lcr_tile/views.tcl flow/common.tcl tools/tools.mk FORCE
 	@$(call stamp,$(call tile_view_libs,$*))
 
