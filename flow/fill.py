@@ -283,5 +283,8 @@ for name in args.layers:
 if over:
     raise SystemExit(f"fill takes {', '.join(over)} over the kit's global density bound")
 
-layout.write(args.output)
+# No time stamps, so that an unchanged layout writes the same bytes.
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(args.output, options)
 print(f"wrote {args.output}")

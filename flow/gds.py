@@ -60,5 +60,8 @@ print(f"pin shapes added to the drawn metal: {added}")
 for orphan in [cell for cell in layout.top_cells() if cell.cell_index() != top.cell_index()]:
     orphan.prune_cell()
 
-layout.write(args.output)
+# No time stamps, so that an unchanged layout writes the same bytes.
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(args.output, options)
 print(f"wrote {args.output}: {layout.cells()} cells")
