@@ -93,7 +93,7 @@ The build needs the sign-off command `signoff`, and the synthesis tool, router, 
 
 ## Building and testing
 
-`build/` is a plain folder or a link to a cache folder. Nothing in it is committed, and every stage is redone when the content of its inputs changes. Keep one thread count (`THREADS`, 8 by default) for a build, since it is part of each stage's inputs.
+`build/` is a plain folder or a link to a cache folder. Nothing in it is committed, and every stage, view, GDS and picture is redone when the content of its inputs changes, never for a newer file date alone, so a fresh clone beside a kept build remakes nothing. The GDS files carry no time stamps, so an unchanged layout writes the same bytes. Keep one thread count (`THREADS`, 8 by default) for a build, since it is part of each stage's inputs.
 
 | command | what it does |
 |---|---|
