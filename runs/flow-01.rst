@@ -42,5 +42,10 @@ Fix
   for byte equal.
 * The top's GDS merge also waits on the LEFs that it reads, which it did not name before.
 
-Not checked here: the ECO flow's converted rules ran only as a dry run (``make -n``), which lists
-the whole chain without an error. Run signoff-07 checks the main flow from a clean checkout.
+The ECO flow's rules take the same stamps. On the build of record crenel_lcr_eco-02, brought to
+commit ecca81c, ``make eco-final eco-gds eco-views ECO_PATCH=tests/eco/flow_test.patch`` wrote the
+stamps once in 12 min 39 s. It resynthesized the top and the patched copy, because the build
+predates the broadcast's assertion fix, and both netlists came out unchanged, so no layout stage of
+the top or the ECO reran. After every tracked file was touched, the same command with
+``tile-views top-views`` added remade nothing in 4.6 s. Run signoff-07 checks the main flow from a
+clean checkout.
