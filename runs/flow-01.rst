@@ -45,7 +45,7 @@ Fix
 The ECO flow's rules take the same stamps. On the build of record crenel_lcr_eco-02, brought to
 commit ecca81c, ``make eco-final eco-gds eco-views ECO_PATCH=tests/eco/flow_test.patch`` wrote the
 stamps once in 12 min 39 s. It resynthesized the top and the patched copy, because the build
-predates the broadcast's assertion fix. The top's netlist and the ECO's edits came out unchanged, so no layout stage of
-the top or the ECO reran. After every tracked file was touched, the same command with
-``tile-views top-views`` added remade nothing in 4.6 s. Run signoff-07 checks the main flow from a
-clean checkout.
+predates the broadcast's assertion fix. The top's netlist and the ECO's edits came out unchanged, so
+no layout stage of the top or the ECO reran. After every tracked file was touched, the same command
+with ``tile-views top-views`` added remade nothing in 4.6 s. Run signoff-07 checks the main flow
+from a clean checkout.
