@@ -13,11 +13,12 @@ release 1.1 does, and inside it gates the clocks of most registers at both level
 makes the tile and the top smaller.
 
 Every figure names the run it comes from. The RTL is frozen at the commit of release 2.0. The
-layouts and views are those of run signoff-06, a ``make signoff`` from a clean checkout of that
-commit (f20993a), which judged both levels with the sign-off command. Release 2.0 is that build.
-Its layouts, views and sign-off figures are byte for byte and figure for figure those of run
-signoff-05, the first 2.0 build (commit 206800b), which differs only in an RTL assertion, so the
-figures below that name signoff-05 hold for release 2.0. Releases
+layouts and views are those of run signoff-07, a ``make signoff`` from a clean checkout of that
+commit (dae5e77), which judged both levels with the sign-off command. Release 2.0 is that build.
+Its databases, views and sign-off figures are byte for byte and figure for figure those of runs
+signoff-05 and signoff-06, earlier builds of 2.0 (commits 206800b and f20993a) that differ only in
+an RTL assertion and in the make rules, so the figures below that name signoff-05 hold for release
+2.0. Releases
 1.1 and 1.0 are described in "Crenel-LCR release notes".
 
 What we hand over
@@ -497,9 +498,9 @@ workload's 3,080 kchips/s).
   places. The fifth holds at 0 a bit of the ENERGY read data that no search sets.
 * The tile's draw also catches 25 of 30 against 26. Its extra survivor is tile mutant 1, the dump
   unit's gate held open. Sign-off's proof that it changes no output runs under a fixed CPU limit of
-  11 s and needs about 10 s. It finished in one run on the same RTL and bench, where the draw
-  caught 26 of 30, and was stopped at the limit in signoff-05, signoff-06 and the others. The dump gate's assertion, which
-  every bench run checks, holds the property that the proof needs.
+  11 s and needs about 10 s. It finished in one run on the same RTL and bench, where the draw caught
+  26 of 30, and was stopped at the limit in signoff-05, signoff-06, signoff-07 and the others. The
+  dump gate's assertion, which every bench run checks, holds the property that the proof needs.
 * The top's levels check is open only because the tile's report is.
 
 ``tb/pending`` lists both mutant misses with their reasons, the tile's as a fault of the sign-off

@@ -567,7 +567,7 @@ Besides the testbench runs, these checks cover the rest:
 Results
 ~~~~~~~
 
-The figures below come from run signoff-05 (``make signoff`` from a clean checkout of commit 206800b), whose record in the run table gives the rest, and those of release 1.1 from signoff-04. Run signoff-06, of the release's commit f20993a, repeated the layouts byte for byte and every figure but the bench's time.
+The figures below come from run signoff-05 (``make signoff`` from a clean checkout of commit 206800b), whose record in the run table gives the rest, and those of release 1.1 from signoff-04. Runs signoff-06 (commit f20993a) and signoff-07 (commit dae5e77, the release's) repeated the layouts byte for byte and every figure but the bench's time.
 
 ==========================================  =========================================================
 check                                       result
@@ -611,4 +611,4 @@ Known limits of the flow:
 RTL freeze
 ----------
 
-Release 1.0's RTL was frozen at commit feb9f49, and release 1.1 changed it only by ECO 1. Release 2.0 is a new build from the RTL at both levels: ECO 1 folded in and the clocking changes of "Power", with the function of 1.1 at every port. Its RTL is frozen at the commit of the release, f20993a, and later changes need a reason from a report, a review or a failing test, and are made through the ECO flow on the routed top. The first 2.0 build, commit 206800b, differs from it only in the broadcast's spacing assertion (design review row 25), which changes no netlist.
+Release 1.0's RTL was frozen at commit feb9f49, and release 1.1 changed it only by ECO 1. Release 2.0 is a new build from the RTL at both levels: ECO 1 folded in and the clocking changes of "Power", with the function of 1.1 at every port. Its RTL is frozen at the commit of the release, dae5e77 (the RTL of f20993a), and later changes need a reason from a report, a review or a failing test, and are made through the ECO flow on the routed top. The first 2.0 build, commit 206800b, differs from it only in the broadcast's spacing assertion (design review row 25), which changes no netlist.

@@ -8,7 +8,7 @@ we hand over now. Releases 1.1 and 1.0 stay described below, and each builds fro
 =========  ================  =========  =====================================================
 release    tag               commit     how to build it
 =========  ================  =========  =====================================================
-2.0        ``release-2.0``   f20993a    ``make signoff`` in a checkout of the tag
+2.0        ``release-2.0``   dae5e77    ``make signoff`` in a checkout of the tag
 1.1        ``release-1.1``   839cd0d    ``git checkout 839cd0d``, then ``make signoff``, which builds 1.0 and the ECO on it
 1.0        ``release-1.0``   a5aed11    ``git checkout a5aed11``, then ``make signoff``
 =========  ================  =========  =====================================================
@@ -19,10 +19,10 @@ Release 2.0
 Release 2.0 is the low-power spin of release 1.1. Its function is 1.1's at every port and register,
 to the cycle, with the HANDOVER interrupt folded into the RTL and the bench, and it is a new build of
 both levels from the RTL. It is tagged ``release-2.0``. Its sources and flow are those of commit
-f20993a. The first 2.0 build, commit 206800b, differs from it only in the broadcast's spacing
-assertion (design review row 25) and the own check that goes with it, and gave the same netlists
-and layouts. The commits after f20993a add only documents, run records and the ECO flow's own
-changes (``flow/crenel_lcr_eco*``), which the release's build does not run.
+dae5e77, and the commits after it add only documents and run records. Two earlier builds gave the
+same netlists and layouts byte for byte: commit 206800b (run signoff-05), before the broadcast's
+spacing assertion was narrowed (design review row 25), and commit f20993a (run signoff-06), before
+the ECO flow's changes of record crenel_lcr_eco-02 and the content stamps of record flow-01.
 
 What changed
 ~~~~~~~~~~~~
@@ -51,8 +51,8 @@ What changed
 Figures
 ~~~~~~~
 
-All of release 2.0 from run signoff-06, a ``make signoff SIGNOFF_FLAGS=--record`` from a clean
-checkout of commit f20993a, whose figures equal those of signoff-05 (commit 206800b) but for the
+All of release 2.0 from run signoff-07, a ``make signoff SIGNOFF_FLAGS=--record`` from a clean
+checkout of commit dae5e77, whose figures equal those of signoff-05 and signoff-06 but for the
 bench's time, and of release 1.1 from signoff-04.
 
 =====================================  ===========================  ===========================
@@ -79,15 +79,15 @@ The whole design holds 62,455 cells by the sign-off's count over both levels (1.
 How the release was checked
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit f20993a with an empty build
+* ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit dae5e77 with an empty build
   folder built both levels from the RTL to filled GDS and views, ran the sign-off command on the
   tile and then on the top, and ran the own checks, all of which passed; it ended with exit status
-  0 in 42 minutes (record signoff-06). Both levels end SIGNOFF OPEN on the mutant bars listed in
+  0 in 39 minutes (record signoff-07). Both levels end SIGNOFF OPEN on the mutant bars listed in
   ``tb/pending`` and pass every other check. That clone has no locked limits beside it, so its runs
-  report the lock check as not applicable. Its final DEFs are byte for byte those of signoff-05,
-  the same run on commit 206800b.
+  report the lock check as not applicable. Its final databases are byte for byte those of
+  signoff-05 and signoff-06, the same run on commits 206800b and f20993a.
 * ``signoff run signoff/lcr_tile.toml --release`` and ``signoff run signoff/crenel_lcr.toml
-  --release`` then ran on that same build from a checkout of commit 67f4aff (f20993a with
+  --release`` then ran on that same build from a checkout of commit 703c00b (dae5e77 with
   documents) that has the locked limits and bench beside it, each with an output folder of its
   own. Both failed on the open items alone, which a release does not allow::
 
@@ -95,8 +95,8 @@ How the release was checked
       SIGNOFF FAIL crenel_lcr (not signed off): 29 passed; failed: mutants, levels; not applicable: frozen, rebuilt, faults
 
   The lock and record checks passed at both levels.
-* CI (``.ci/run``) passed in a fresh clone of commit 67f4aff with an empty home folder and the
-  locked limits and bench beside it: 16 steps passed and none failed, in 9 min 34 s, the span
+* CI (``.ci/run``) passed in a fresh clone of commit 703c00b with an empty home folder and the
+  locked limits and bench beside it: 16 steps passed and none failed, in 8 min 42 s, the span
   window's and the issue spacing's checks among them.
 
 Known limitations
@@ -113,7 +113,8 @@ Known limitations
   one. ``tb/pending`` lists it under a ``tool:`` row.
 * The tile's register-file loop keeps +0.319 ns at the slow corner, against +0.413 ns in 1.1.
 * The strict antenna deck (diodes not counted) runs by hand, outside make. On the top GDS of
-  signoff-05, whose layout signoff-06 repeats, tiles included, it found no marker in 14 minutes.
+  signoff-05, whose layout signoff-06 and signoff-07 repeat, tiles included, it found no marker in
+  14 minutes.
 * The limitations of release 1.1 below still hold, with the top's Activ density now 35.24%.
 
 Release 1.1

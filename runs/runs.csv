@@ -38,3 +38,4 @@ crenel_lcr_eco-02,crenel_lcr_eco,extracted (flow),-0.027,-0.027,0.092,,0,,23206,
 crenel_lcr_eco-02,crenel_lcr_eco,sign-off by groups,0.175,,0.099,,0,384618,23206,5248523,flow-test ECO on the gated 2.0 top; every group run passes with DRC and LVS; 179 cells added and 9 removed; new flop on a leaf of the CONFIG gate's branch and a reset net with room; span power 18.633 mW
 signoff-06,both,sign-off,0.182,,0.082,,0,383163,23036,f20993a,make signoff from a clean checkout of the release commit (spacing assertion fixed) ends with exit 0; final DEFs byte for byte those of signoff-05; both levels SIGNOFF OPEN on the listed mutant bars alone; every own check passes
 flow-01,both,views and GDS,,,,,,,,b3005bf,fresh clone beside a kept build: before 12 view sessions and both GDS remade on dates alone (10 min 3 s); after content stamps nothing (2.7 s); GDS written without time stamps (dae5e77)
+signoff-07,both,sign-off,0.182,,0.082,,0,383163,23036,dae5e77,make signoff from a clean checkout of the release commit (content stamps for views and GDS; GDS without time stamps) ends with exit 0 in 39 min 29 s; databases byte for byte those of signoff-06; both levels SIGNOFF OPEN on the listed mutant bars alone

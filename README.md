@@ -8,14 +8,14 @@ The block is hardened on IHP SG13G2 at 115 MHz in two levels: four copies of the
 
 ## Status
 
-Release 2.0 is what we hand over: the low-power spin of the 1.1 function, built anew from the RTL at both levels. It keeps the ports, registers, cycle figures and throughput of release 1.1 (the HANDOVER interrupt of ECO 1 is folded into the RTL and the bench), and gates the clocks of most registers at both levels ("Crenel-LCR plan", section "Power"). It is tagged `release-2.0`, and its sources and flow are those of commit f20993a. That commit differs from the first 2.0 build (commit 206800b, run signoff-05) only in the broadcast's issue-spacing assertion (design review row 25) and the own check that goes with it; its netlists and layouts are byte for byte those of signoff-05. `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of commit f20993a built both levels from the RTL to filled GDS and views, ran the sign-off command on the tile and the top and then the own checks (run signoff-06, record `runs/signoff-06.rst`). The release note is `doc/release.rst`, and the record of the spin `runs/power-01.rst`.
+Release 2.0 is what we hand over: the low-power spin of the 1.1 function, built anew from the RTL at both levels. It keeps the ports, registers, cycle figures and throughput of release 1.1 (the HANDOVER interrupt of ECO 1 is folded into the RTL and the bench), and gates the clocks of most registers at both levels ("Crenel-LCR plan", section "Power"). It is tagged `release-2.0`, and its sources and flow are those of commit dae5e77. Two earlier builds of 2.0 gave the same netlists and layouts byte for byte: commit 206800b (run signoff-05), before the broadcast's issue-spacing assertion was narrowed (design review row 25), and commit f20993a (run signoff-06), before the views and GDS waited on content stamps and the GDS lost its time stamps (record `runs/flow-01.rst`). `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of commit dae5e77 built both levels from the RTL to filled GDS and views, ran the sign-off command on the tile and the top and then the own checks (run signoff-07, record `runs/signoff-07.rst`). The release note is `doc/release.rst`, and the record of the spin `runs/power-01.rst`.
 
-| level | configuration | sign-off verdict (signoff-06) | own checks (signoff-06) |
+| level | configuration | sign-off verdict (signoff-07) | own checks (signoff-07) |
 |---|---|---|---|
 | `lcr_tile` | `signoff/lcr_tile.toml` | SIGNOFF OPEN, 26 checks passed, open only on the mutant bar (listed under a `tool:` row) | all pass |
 | `crenel_lcr` | `signoff/crenel_lcr.toml` | SIGNOFF OPEN, 27 checks passed, open only on the mutant bar (listed) and on the tile's open run | all pass |
 
-**Release 2.0 is not signed off at either level.** The top's only open item is the mutant bar over all modules: the bench catches 25 of the 30 mutants of the 2.0 draw against a bar of 26. Four of the five survivors sit on the tiles' verification paths outside a lane's search span, which the locked bench reaches only where its cases put a candidate (211 of the 1,024 tile, lane and entry places), and the fifth is bit 22 of the ENERGY read data, which only a read after a BIST cut short by a core reset shows. The miss is listed in `tb/pending`, and `tb/README.rst` gives each survivor its reason; better tests wait for the bench to open. The tile's only open item is the sign-off command's own: its proof that one tile mutant (the dump gate held open) changes no output runs under a fixed CPU limit of 11 s, which `patience` does not raise, and needs about 10 s. It finished in one of eleven runs on this RTL and bench, where the tile caught 26 of 30 (the bar), and was stopped at the limit in the others, signoff-06 and its release run among them (25 of 30). That is listed under a `tool:` row in `tb/pending`, with the dump gate's RTL assertion standing in for the proof. The top's `levels` check is open because the tile's run is. `signoff run --release` on that build from a checkout of commit 67f4aff with the locked limits and bench beside it failed at both levels only on these open items, which a release does not allow: the tile with 28 checks passed (lock and record among them), the top with 29 (failed: mutants, and levels because the tile's release run failed). CI (`.ci/run`) passed at commit 67f4aff in a fresh clone with an empty home folder and the locked files beside it: 16 steps passed, none failed, in 9 min 34 s.
+**Release 2.0 is not signed off at either level.** The top's only open item is the mutant bar over all modules: the bench catches 25 of the 30 mutants of the 2.0 draw against a bar of 26. Four of the five survivors sit on the tiles' verification paths outside a lane's search span, which the locked bench reaches only where its cases put a candidate (211 of the 1,024 tile, lane and entry places), and the fifth is bit 22 of the ENERGY read data, which only a read after a BIST cut short by a core reset shows. The miss is listed in `tb/pending`, and `tb/README.rst` gives each survivor its reason; better tests wait for the bench to open. The tile's only open item is the sign-off command's own: its proof that one tile mutant (the dump gate held open) changes no output runs under a fixed CPU limit of 11 s, which `patience` does not raise, and needs about 10 s. It finished in one of fourteen runs on this RTL and bench, where the tile caught 26 of 30 (the bar), and was stopped at the limit in the others, signoff-07 and its release run among them (25 of 30). That is listed under a `tool:` row in `tb/pending`, with the dump gate's RTL assertion standing in for the proof. The top's `levels` check is open because the tile's run is. `signoff run --release` on that build from a checkout of commit 703c00b with the locked limits and bench beside it failed at both levels only on these open items, which a release does not allow: the tile with 28 checks passed (lock and record among them), the top with 29 (failed: mutants, and levels because the tile's release run failed). CI (`.ci/run`) passed at commit 703c00b in a fresh clone with an empty home folder and the locked files beside it: 16 steps passed, none failed, in 8 min 42 s.
 
 Power in operation, over the workload's 1,000-chip span (signoff-05 for 2.0, the signoff-04 build for 1.1), and over the whole workload run (`make power-whole-run` on the same builds):
 
@@ -30,11 +30,11 @@ Open or unchecked:
 - The ECO flow (`flow/crenel_lcr_eco.mk`) ran on the routed, gated 2.0 top with a flow-test patch that no release takes (run crenel_lcr_eco-02), and met sign-off's timing there. It still copies whole fan-in cones (125 gates and 179 cells for one new flop and one changed bit), adds no clock or reset buffer, and its timing repair has not yet run on a gated top.
 - The tile's register-file loop keeps +0.319 ns at the slow corner, against +0.413 ns in 1.1, on a path from a gated far select bit.
 - The tile's die follows its smaller 2.0 netlist at the specification's 52% (937.92 x 468.72 um, 120 rows); at 1.1's die of 126 rows it would sit at 47%.
-- Carried from 1.1: the top's Activ density is 35.24% against the kit's 35% minimum, so the chip must meet the whole-die minimum with its own fill; the reasoning-only weakness of a core reset in the cycle after a finished table write; the interface's cycle figures measured on the RTL; the HANDOVER checks' open cases ("Crenel-LCR release notes", section "Release 1.1"); the top's static drop counts each tile as one figure, no dynamic drop was analysed, and at-speed capture has no constraints; the tracking outputs' 2 ns minimum outside delay in shift mode. The strict antenna deck (diodes not counted) runs by hand, outside make: no marker on the signoff-05 top GDS (signoff-06 repeats its layout), tiles included.
+- Carried from 1.1: the top's Activ density is 35.24% against the kit's 35% minimum, so the chip must meet the whole-die minimum with its own fill; the reasoning-only weakness of a core reset in the cycle after a finished table write; the interface's cycle figures measured on the RTL; the HANDOVER checks' open cases ("Crenel-LCR release notes", section "Release 1.1"); the top's static drop counts each tile as one figure, no dynamic drop was analysed, and at-speed capture has no constraints; the tracking outputs' 2 ns minimum outside delay in shift mode. The strict antenna deck (diodes not counted) runs by hand, outside make: no marker on the signoff-05 top GDS (signoff-06 and signoff-07 repeat its layout), tiles included.
 
 ## Targets and results
 
-Figures come from run signoff-06 (`make signoff SIGNOFF_FLAGS=--record` in a clean checkout of commit f20993a) unless the last column names another run. Its layouts and sign-off figures are those of signoff-05 (commit 206800b) but for the bench's time, so figures taken on the signoff-05 build hold for both. Release 1.1's are those of signoff-04.
+Figures come from run signoff-07 (`make signoff SIGNOFF_FLAGS=--record` in a clean checkout of commit dae5e77) unless the last column names another run. Its databases and sign-off figures are those of signoff-05 (commit 206800b) and signoff-06 (commit f20993a) but for the bench's time, so figures taken on the signoff-05 build hold for all three. Release 1.1's are those of signoff-04.
 
 | target | specification | tile, 2.0 | top, 2.0 | 1.1 (tile / top) | source |
 |---|---|---|---|---|---|
@@ -62,7 +62,7 @@ Figures come from run signoff-06 (`make signoff SIGNOFF_FLAGS=--record` in a cle
 | strict antenna deck (diodes not counted) | no marker | | no marker, tiles included | no marker (signoff-04) | KLayout by hand on the signoff-05 top GDS |
 | coverage | 90% of lines and branches | 100% / 100% | 99.6% / 99.3% | 100% / 100%, 99.6% / 99.5% | sign-off |
 | mutants | 85% of 30, 70% of 20 in control | 83.3% / 75% (the 26th depends on a proof, see above) | 83.3% / 90%, **missed, listed** | 93.3% / 85%, 96.7% / 90% | sign-off |
-| bench time | all runs under 40 s together | 30.5 s | 39.1 s, with an ECO layout run beside it (36.2 s in signoff-05) | 28.7 / 28.4 s | sign-off bench |
+| bench time | all runs under 40 s together | 26.9 s | 34.3 s (36.2 s in signoff-05, 39.1 s in signoff-06 with an ECO layout run beside it) | 28.7 / 28.4 s | sign-off bench |
 | hand-off views | LEF, Liberty, netlists, SPEF, SDC, scan description at each level | view check passes | view check passes | pass | `make views`, `make check-views` |
 | sign-off | SIGNOFF PASS at every level | OPEN | OPEN | PASS / PASS | sign-off |
 
@@ -70,7 +70,7 @@ Figures come from run signoff-06 (`make signoff SIGNOFF_FLAGS=--record` in a cle
 
 | release | tag | commit | what it is |
 |---|---|---|---|
-| 2.0 | `release-2.0` | f20993a | the low-power spin, both levels from the RTL (first built at 206800b, which differs only in the broadcast's spacing assertion) |
+| 2.0 | `release-2.0` | dae5e77 | the low-power spin, both levels from the RTL (also built at 206800b and f20993a, with the same layouts) |
 | 1.1 | `release-1.1` | 839cd0d | ECO 1 (HANDOVER interrupt) on the routed 1.0 top |
 | 1.0 | `release-1.0` | a5aed11 | the first release |
 
