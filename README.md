@@ -17,7 +17,7 @@ Release 2.0 is what we hand over: the low-power spin of the 1.1 function, built 
 
 **Release 2.0 is not signed off at either level.** The top's only open item is the mutant bar over all modules: the bench catches 25 of the 30 mutants of the 2.0 draw against a bar of 26. Four of the five survivors sit on the tiles' verification paths outside a lane's search span, which the locked bench reaches only where its cases put a candidate (211 of the 1,024 tile, lane and entry places), and the fifth is bit 22 of the ENERGY read data, which only a read after a BIST cut short by a core reset shows. The miss is listed in `tb/pending`, and `tb/README.rst` gives each survivor its reason; better tests wait for the bench to open. The tile's only open item is the sign-off command's own: its proof that one tile mutant (the dump gate held open) changes no output runs under a fixed CPU limit of 11 s, which `patience` does not raise, and needs about 10 s. It finished in one of fourteen runs on this RTL and bench, where the tile caught 26 of 30 (the bar), and was stopped at the limit in the others, signoff-07 and its release run among them (25 of 30). That is listed under a `tool:` row in `tb/pending`, with the dump gate's RTL assertion standing in for the proof. The top's `levels` check is open because the tile's run is. `signoff run --release` on that build from a checkout of commit 703c00b with the locked limits and bench beside it failed at both levels only on these open items, which a release does not allow: the tile with 28 checks passed (lock and record among them), the top with 29 (failed: mutants, and levels because the tile's release run failed). CI (`.ci/run`) passed at commit 703c00b in a fresh clone with an empty home folder and the locked files beside it: 16 steps passed, none failed, in 8 min 42 s.
 
-Power in operation, over the workload's 1,000-chip span (signoff-05 for 2.0, the signoff-04 build for 1.1), and over the whole workload run (`make power-whole-run` on the same builds):
+Power in operation, over the workload's 1,000-chip span (signoff-05, repeated to the digit by signoff-06 and signoff-07, for 2.0, the signoff-04 build for 1.1), and over the whole workload run (`make power-whole-run` on the same builds):
 
 | level | goal | release 1.1 | release 2.0 | whole run, 1.1 | whole run, 2.0 |
 |---|---|---|---|---|---|
