@@ -107,6 +107,23 @@ signal                 dir   description
 
 ``scan_en`` and ``scan_mode`` are 0 in functional use. A ``bist_start`` edge while the resolver is running is ignored. ``bist_start`` passes a two-flop synchronizer, so a rise first sampled on one edge of ``core_clk`` is taken on the second edge after it, and the BIST starts on that edge if the resolver is idle. A BIST lasts exactly 5,128 ``core_clk`` cycles from the edge that starts it to the edge on which ``bist_done`` rises: 5,120 for the ten accesses a word of March C- over 512 words, and 8 to switch the SRAMs' BIST ports in and out and to compare the last reads. While BIST runs, a start is refused (``START_REFUSED``) and table or energy accesses end in error. The BIST is March C- over all nine SRAMs and overwrites their contents, so it clears ``TABLE.VALID``.
 
+The March C- elements run in a fixed order over SRAM addresses 0 to 511, and every access writes or reads whole words. Address ``a`` is word ``a`` of each table SRAM and, for ``a`` below 256, energy word ``a`` (ENERGY[``a``]). The energy store sees no access for addresses 256 to 511. Take edge ``S`` as the edge that starts the BIST. Each write lands on the edge given below, and the table lists every write to energy word ``a``:
+
+=======  ===============  ======================  ================================  ===============
+element  order            accesses per address    edge of the write to address a    value written
+=======  ===============  ======================  ================================  ===============
+0        up               write                   S + 5 + a                         0
+1        up               read 0, write           S + 518 + 2a                      all ones
+2        up               read ones, write        S + 1542 + 2a                     0
+3        down             read 0, write           S + 3588 - 2a                     all ones
+4        down             read ones, write        S + 4612 - 2a                     0
+5        up               read 0                  none
+=======  ===============  ======================  ================================  ===============
+
+So a completed BIST leaves every word of all nine SRAMs at 0.
+
+A core reset asserted while the BIST runs stops it at once. Every SRAM keeps the words that the BIST wrote on the edges before the reset was asserted, and a word that the BIST had not yet written keeps its earlier contents. The core comes back IDLE with ``TABLE.VALID`` = 0, ``bist_done`` and ``bist_fail`` low, and nothing writes the energy store until a search period does. An ENERGY read while idle therefore returns the word as the BIST left it. For example, with the reset asserted between edges ``S + 1028`` and ``S + 1029``, element 1 has written all ones to energy words 0 to 255 and element 2 has not begun, so every ENERGY read returns 0xFFFF_FFFF. With the reset between edges ``S + 3300`` and ``S + 3301``, words 144 to 255 hold all ones and words 0 to 143 hold 0. A CODE read returns the half of a table SRAM word that it addresses, so it follows the same edges for address ``c >> 1``.
+
 Register map
 ------------
 
