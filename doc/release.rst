@@ -5,20 +5,23 @@ Crenel-LCR, the long-code handover resolver, is hardened on IHP SG13G2 for a 115
 one hard block, ``crenel_lcr``, with four correlator tiles ``lcr_tile`` inside. Release 2.0 is what
 we hand over now. Releases 1.1 and 1.0 stay described below, and each builds from its own commit:
 
-=========  ================  =========  =====================================================
-release    tag               commit     how to build it
-=========  ================  =========  =====================================================
-2.0        ``release-2.0``   dae5e77    ``make signoff`` in a checkout of the tag
-1.1        ``release-1.1``   839cd0d    ``git checkout 839cd0d``, then ``make signoff``, which builds 1.0 and the ECO on it
-1.0        ``release-1.0``   a5aed11    ``git checkout a5aed11``, then ``make signoff``
-=========  ================  =========  =====================================================
+=========  =========  =====================================================
+release    commit     how to build it
+=========  =========  =====================================================
+2.0        dae5e77    ``git checkout dae5e77``, then ``make signoff``
+1.1        839cd0d    ``git checkout 839cd0d``, then ``make signoff``, which builds 1.0 and the ECO on it
+1.0        a5aed11    ``git checkout a5aed11``, then ``make signoff``
+=========  =========  =====================================================
+
+A release is named by its commit. The repository carries no release tags. A team that wants them
+makes them in its own clone, for example ``git tag release-2.0 dae5e77``.
 
 Release 2.0
 -----------
 
 Release 2.0 is the low-power spin of release 1.1. Its function is 1.1's at every port and register,
 to the cycle, with the HANDOVER interrupt folded into the RTL and the bench, and it is a new build of
-both levels from the RTL. It is tagged ``release-2.0``. Its sources and flow are those of commit
+both levels from the RTL. Its sources and flow are those of commit
 dae5e77, and the commits after it add only documents and run records. Two earlier builds gave the
 same netlists and layouts byte for byte: commit 206800b (run signoff-05), before the broadcast's
 spacing assertion was narrowed (design review row 25), and commit f20993a (run signoff-06), before
@@ -121,8 +124,7 @@ Release 1.1
 -----------
 
 Release 1.1 adds the HANDOVER interrupt (IRQ_STATUS and IRQ_ENABLE bit 5, "Crenel-LCR interface",
-section "Register map") and changes nothing else at the ports or in the address map. It is tagged
-``release-1.1``. The files named in this section are those of its commit: release 2.0 folds the
+section "Register map") and changes nothing else at the ports or in the address map. The files named in this section are those of its commit: release 2.0 folds the
 ECO into the RTL and bench, and its patches and configuration have left the current tree. Its sources, flow and ECO are those of commit 839cd0d, and the commits after it
 add only the recorded figures, documents, pictures and run records. It is the routed top of
 release 1.0 with an ECO and the tiles of release 1.0:
@@ -207,9 +209,8 @@ Those of release 1.0 below still hold, and the surviving mutants are now listed 
 Release 1.0
 -----------
 
-Release 1.0 is tagged ``release-1.0`` in this repository. Its RTL is that of commit feb9f49, and
-its sources and flow are those of commit a5aed11, which was built and signed off. The commits
-between it and the tag change only documents, pictures and run records.
+Release 1.0 is commit a5aed11, which was built and signed off. Its RTL is that of commit feb9f49,
+and the commits after a5aed11 that describe 1.0 change only documents, pictures and run records.
 
 Contents
 ~~~~~~~~

@@ -8,7 +8,7 @@ The block is hardened on IHP SG13G2 at 115 MHz in two levels: four copies of the
 
 ## Status
 
-Release 2.0 is what we hand over: the low-power spin of the 1.1 function, built anew from the RTL at both levels. It keeps the ports, registers, cycle figures and throughput of release 1.1 (the HANDOVER interrupt of ECO 1 is folded into the RTL and the bench), and gates the clocks of most registers at both levels ("Crenel-LCR plan", section "Power"). It is tagged `release-2.0`, and its sources and flow are those of commit dae5e77. Two earlier builds of 2.0 gave the same netlists and layouts byte for byte: commit 206800b (run signoff-05), before the broadcast's issue-spacing assertion was narrowed (design review row 25), and commit f20993a (run signoff-06), before the views and GDS waited on content stamps and the GDS lost its time stamps (record `runs/flow-01.rst`). `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of commit dae5e77 built both levels from the RTL to filled GDS and views, ran the sign-off command on the tile and the top and then the own checks (run signoff-07, record `runs/signoff-07.rst`). The release note is `doc/release.rst`, and the record of the spin `runs/power-01.rst`.
+Release 2.0 is what we hand over: the low-power spin of the 1.1 function, built anew from the RTL at both levels. It keeps the ports, registers, cycle figures and throughput of release 1.1 (the HANDOVER interrupt of ECO 1 is folded into the RTL and the bench), and gates the clocks of most registers at both levels ("Crenel-LCR plan", section "Power"). Its sources and flow are those of commit dae5e77. Two earlier builds of 2.0 gave the same netlists and layouts byte for byte: commit 206800b (run signoff-05), before the broadcast's issue-spacing assertion was narrowed (design review row 25), and commit f20993a (run signoff-06), before the views and GDS waited on content stamps and the GDS lost its time stamps (record `runs/flow-01.rst`). `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of commit dae5e77 built both levels from the RTL to filled GDS and views, ran the sign-off command on the tile and the top and then the own checks (run signoff-07, record `runs/signoff-07.rst`). The release note is `doc/release.rst`, and the record of the spin `runs/power-01.rst`.
 
 | level | configuration | sign-off verdict (signoff-07) | own checks (signoff-07) |
 |---|---|---|---|
@@ -68,13 +68,13 @@ Figures come from run signoff-07 (`make signoff SIGNOFF_FLAGS=--record` in a cle
 
 ## Releases
 
-| release | tag | commit | what it is |
-|---|---|---|---|
-| 2.0 | `release-2.0` | dae5e77 | the low-power spin, both levels from the RTL (also built at 206800b and f20993a, with the same layouts) |
-| 1.1 | `release-1.1` | 839cd0d | ECO 1 (HANDOVER interrupt) on the routed 1.0 top |
-| 1.0 | `release-1.0` | a5aed11 | the first release |
+| release | commit | what it is |
+|---|---|---|
+| 2.0 | dae5e77 | the low-power spin, both levels from the RTL (also built at 206800b and f20993a, with the same layouts) |
+| 1.1 | 839cd0d | ECO 1 (HANDOVER interrupt) on the routed 1.0 top |
+| 1.0 | a5aed11 | the first release |
 
-Releases 1.1 and 1.0 stay buildable from their commits: `git checkout 839cd0d` (or `a5aed11`) and `make signoff` in that checkout rebuild them, with their own documents, ECO patches and configurations. Release 2.0 folds ECO 1, so its patches and its configuration are not in the current tree.
+A release is named by its commit, and the repository carries no release tags (`git tag release-2.0 dae5e77` makes one in a clone). Releases 1.1 and 1.0 stay buildable from their commits: `git checkout 839cd0d` (or `a5aed11`) and `make signoff` in that checkout rebuild them, with their own documents, ECO patches and configurations. Release 2.0 folds ECO 1, so its patches and its configuration are not in the current tree.
 
 ## Documents
 
