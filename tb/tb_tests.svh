@@ -923,6 +923,110 @@
     table_id_loaded = 0;
   endtask
 
+  // BIST CUT BY A CORE RESET
+  // The March C- writes of each element: edge of the write to address 0, counted from the
+  // BIST's start edge S, step per address and value written.
+  localparam int MARCH_FIRST [0:4] = '{5, 518, 1542, 3588, 4612};
+  localparam int MARCH_STEP [0:4] = '{1, 2, 2, -2, -2};
+  localparam logic [31:0] MARCH_VALUE [0:4] = '{32'h0, 32'hFFFF_FFFF, 32'h0, 32'hFFFF_FFFF, 32'h0};
+
+  // Cut A falls just after element 1 writes address 150, so a late write loses word 150. Cut B
+  // falls just after element 3 writes address 229 and one edge before it writes 228, so an
+  // early write gains word 228.
+  localparam int CUT_COUNT = 2;
+  localparam int CUT_EDGE [0:1] = '{818, 3131};
+  localparam bit CUT_ALL_WORDS [0:1] = '{1'b1, 1'b0};
+
+  // Word that the BIST leaves at an SRAM address when core_rst_n is asserted between edges
+  // S + cut and S + cut + 1, or X if no element has written it yet.
+  function automatic logic [31:0] march_word(input int address, input int cut);
+    for (int element = 4; element >= 0; element--)
+      if (MARCH_FIRST[element] + MARCH_STEP[element] * address <= cut)
+        return MARCH_VALUE[element];
+    return 'x;
+  endfunction
+
+  task automatic bist_cut_reads();
+    logic [31:0] value;
+    logic [31:0] expected;
+    int cut;
+    int boundary;
+    int changes;
+    int wrong;
+    int chips [0:4];
+
+    /* verilator unroll_disable */
+    for (int index = 0; index < CUT_COUNT; index++) begin
+      cut = CUT_EDGE[index];
+
+      // boundary in the energy store
+      changes = 0;
+      boundary = 0;
+      for (int address = 1; address < 256; address++)
+        if (march_word(address, cut) !== march_word(address - 1, cut)) begin
+          changes++;
+          boundary = address;
+        end
+      check(changes == 1 && !$isunknown(march_word(0, cut)),
+            $sformatf("a BIST cut at S + %0d must leave one boundary in the energy store", cut));
+      $display("BIST cut at S + %0d: ENERGY[%0d] 0x%08h, ENERGY[%0d] 0x%08h", cut, boundary - 1,
+               march_word(boundary - 1, cut), boundary, march_word(boundary, cut));
+
+      // start two edges after the first edge that samples bist_start
+      @(posedge core_clk);
+      #(SKEW);
+      bist_start = 1'b1;
+      repeat (3)
+        @(posedge core_clk);
+      #(SKEW);
+      bist_start = 1'b0;
+      repeat (cut)
+        @(posedge core_clk);
+      check_value("bist_done and bist_fail while the BIST runs", {bist_done, bist_fail}, 2'b00);
+
+      // core reset between edges S + cut and S + cut + 1
+      monitor_clear = 1'b1;
+      @(negedge core_clk);
+      core_rst_n = 1'b0;
+      #(RESET_NS);
+      check_value("bist_done and bist_fail in core reset", {bist_done, bist_fail}, 2'b00);
+      core_rst_n = 1'b1;
+      core_wait(8);
+      monitor_clear = 1'b0;
+      check_value("bist_done and bist_fail after a BIST cut by a core reset", {bist_done, bist_fail}, 2'b00);
+      expect_register(REG_STATUS, 32'h0, 32'h1FF, $sformatf("STATUS after a BIST cut at S + %0d", cut));
+
+      // energy store, every word or the boundary and a spread
+      wrong = 0;
+      /* verilator unroll_disable */
+      for (int address = 0; address < 256; address++) begin
+        if (!CUT_ALL_WORDS[index] && (address < boundary - 4 || address > boundary + 3)
+            && address % 8 != 0 && address != 255)
+          continue;
+        apb_read(REG_ENERGY + 16'(4 * address), value);
+        expected = march_word(address, cut);
+        checks++;
+        if (value !== expected) begin
+          wrong++;
+          if (wrong <= 4)
+            note_error($sformatf("ENERGY[%0d] after a BIST cut at S + %0d: expected 0x%08h, got 0x%08h",
+                                 address, cut, expected, value));
+        end
+      end
+      if (wrong > 4)
+        $display("ENERGY: %0d words wrong after a BIST cut at S + %0d", wrong, cut);
+
+      // table, the words on either side of the boundary and two beyond the energy store
+      chips = '{0, 2 * boundary - 1, 2 * boundary, 601, 1023};
+      /* verilator unroll_disable */
+      for (int i = 0; i < 5; i++) begin
+        apb_read(code_address((3 * index + i) % 8, chips[i]), value);
+        check_value($sformatf("CODE[%0d][%0d] after a BIST cut at S + %0d", (3 * index + i) % 8, chips[i], cut),
+                    value, march_word(chips[i] >> 1, cut));
+      end
+    end
+  endtask
+
   task automatic test_bist();
     logic [31:0] value;
     int edges;
@@ -1029,6 +1133,9 @@
     $display("bist_done rose on edge %0d after the release of core_rst_n", edges);
     check_value("edge of bist_done after a release with bist_start high", edges, BIST_RELEASE_EDGES);
     check_value("bist_fail of the BIST started at the release", bist_fail, 1'b0);
+
+    // a BIST cut short by a core reset
+    bist_cut_reads();
   endtask
 
   // DECISION
