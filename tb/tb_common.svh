@@ -465,6 +465,7 @@
   int pace_gap_min = 20;        // cycles from one sample to the next
   int pace_gap_max = 28;
   int pace_epoch_pause = 0;     // extra cycles after an epoch sample
+  int pace_pause_period = -1;   // the one stream period whose epoch pauses, or -1 for every one
   int pace_burst = 0;           // verification samples sent back to back
   int pace_burst_gap = 0;
   bit pace_nominal = 1'b0;      // evenly spaced at 3.08 Mchips/s
@@ -543,10 +544,17 @@
     last_sample_cycle = driver_cycle;
   endtask
 
-  task automatic send_sample(input int index, input bit chip, input bit epoch, input bit verifying);
+  // Gaps of 18 to 20 cycles average 19, just slower than the 18.67 of 3.08 Mchips/s.
+  task automatic pace_near_nominal();
+    pace_gap_min = 18;
+    pace_gap_max = 20;
+  endtask
+
+  task automatic send_sample(input int index, input bit chip, input bit epoch, input bit verifying,
+                             input bit pause = 1'b1);
     pace_wait(verifying);
     drive_sample(sample_value(index), chip, epoch);
-    if (epoch && pace_epoch_pause > 0) begin
+    if (epoch && pause && pace_epoch_pause > 0) begin
       repeat (pace_epoch_pause)
         driver_step();
       pace_restart();
@@ -565,7 +573,8 @@
     verify_first = image[H_RUN_START] + dwell_search();
     verifying = n >= verify_first && n < verify_first + dwell_verify();
     for (int k = first; k < last; k++)
-      send_sample(period_offset[n] + k, k % 2 == 0, k == 0, verifying);
+      send_sample(period_offset[n] + k, k % 2 == 0, k == 0, verifying,
+                  pace_pause_period < 0 || n == pace_pause_period);
   endtask
 
   task automatic send_periods(input int first, input int last);

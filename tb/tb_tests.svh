@@ -1036,32 +1036,42 @@
     logic [31:0] config_word;
     watchdog_ms = 8.0;
     reset_both();
-    pace_gap_min = 24;
-    pace_gap_max = 30;
-    run_case("decision_zero");
+    pace_near_nominal();
+
+    // The 64 chips of table A that decision_last needs also serve every later case of that table.
     run_case("decision_tie");
+    run_case("decision_last", 1'b0);
+    run_case("decision_zero");
     run_case("decision_ratio");
     load_case("decision_ratio");
     config_word = image[H_CONFIG] & ~32'hFF00 | image[H_ALT_RATIO] << 8;
     run_loaded(1'b0, config_word);
     run_case("decision_clamp", 1'b0);
-    run_case("decision_last", 1'b0);
 
-    // All twenty samples of the one-chip verification periods come back to back.
+    // All twenty samples of the one-chip verification periods come back to back. They and the
+    // decision period behind them wait out the search dump and the sort, so this case keeps gaps
+    // of 24 to 30 cycles. At 18 to 20 the queue reaches 47 of its 48 places.
     pace_burst = 64;
+    pace_gap_min = 24;
+    pace_gap_max = 30;
     run_case("decision_short", 1'b0);
     pace_burst = 0;
+    pace_near_nominal();
     run_case("decision_research");
 
     // Verification takes a sample about every four cycles, so bursts of eight come at six
-    // cycles a sample on average. Each epoch is followed by a pause of the latency bound,
-    // because the first verification period waits for the sort with its samples queued.
+    // cycles a sample on average. The epoch of period 1 is followed by a pause of the latency
+    // bound, because the first verification period waits for the search dump and the sort with
+    // its samples queued. A verification dump of this case is one word a tile, so the other epochs
+    // need no pause.
     pace_burst = 8;
     pace_burst_gap = 8 * 6 - 7;
     pace_epoch_pause = LATENCY_BOUND;
+    pace_pause_period = 1;
     run_case("decision_wide", 1'b0);
     pace_burst = 0;
     pace_epoch_pause = 0;
+    pace_pause_period = -1;
   endtask
 
   // STALE TABLE
