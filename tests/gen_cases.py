@@ -293,6 +293,16 @@ def main():
     assert case.solve()["confirmed"] and case.expect["winner"] == 130
     cases.append(case)
 
+    # FRESH SEARCH IN 12-CHIP PERIODS
+    # Its noise seed gives the fresh case's four candidates, so verification loads the same places.
+    short = Case("fresh_short", code_a, TABLE_A, 1, 1, 48)
+    short.pre = noise_samples(2, seed=14)
+    short.stream = plant(code_a, 130, 2, 12, noise_seed=11008, amplitude=3)
+    short.stream += tail(code_a, 130, 2, 3, 8, seed=16)
+    short.notes.append("the fresh case's plant and candidates in 12-chip periods")
+    assert short.solve()["confirmed"] and short.expect["cands"] == case.expect["cands"]
+    cases.append(short)
+
     # DECISION: ZERO RANGE RAIL
     case = Case("decision_zero", code_a, TABLE_A, 1, 1, 48)
     case.stream = [zero_period(24), zero_period(24), zero_period(24), zero_period(2), zero_period(2)]
