@@ -548,8 +548,10 @@
     int stuck_bit;
     watchdog_ms = 12.0;
     reset_both();
-    pace_gap_min = 24;
-    pace_gap_max = 30;
+    pace_near_nominal();
+
+    // Every error and abort is followed by a run that must pass. Those that check all 256
+    // energies run the fresh case, the others its 12-chip form, which has the same candidates.
 
     // overflow: samples back to back from the epoch on
     $display("step: overflow: samples back to back from the epoch on");
@@ -572,9 +574,8 @@
     expect_register(REG_STATUS, ST_SEARCH, 32'h7, "STATE after chip 1,023");
     send_sample(0, 1'b1, 1'b0, 1'b0);
     expect_error_end(IRQ_LONG, "chip 1,024");
-    pace_gap_min = 24;
-    pace_gap_max = 30;
-    run_case("fresh", 1'b0);
+    pace_near_nominal();
+    run_case("fresh_short", 1'b0);
 
     // protocol: a first sample without its chip strobe
     $display("step: protocol: a first sample without its chip strobe");
@@ -582,7 +583,7 @@
     send_part(0, 0, 8);
     send_sample(8, 1'b0, 1'b0, 1'b0);
     expect_error_end(IRQ_PROTOCOL, "first sample without chip strobe");
-    run_case("fresh", 1'b0);
+    run_case("fresh_short", 1'b0);
 
     // protocol: chip strobe on a second sample
     $display("step: protocol: chip strobe on a second sample");
@@ -590,7 +591,7 @@
     send_part(0, 0, 9);
     send_sample(9, 1'b1, 1'b0, 1'b0);
     expect_error_end(IRQ_PROTOCOL, "chip strobe on a second sample");
-    run_case("fresh", 1'b0);
+    run_case("fresh_short", 1'b0);
 
     // protocol: epoch strobe without chip strobe
     $display("step: protocol: epoch strobe without chip strobe");
@@ -598,7 +599,7 @@
     send_part(0, 0, 7);
     send_sample(7, 1'b0, 1'b1, 1'b0);
     expect_error_end(IRQ_PROTOCOL, "epoch strobe without chip strobe");
-    run_case("fresh", 1'b0);
+    run_case("fresh_short", 1'b0);
 
     // abort while idle keeps the last result and the lock
     $display("step: abort while idle keeps the last result and the lock");
@@ -616,7 +617,7 @@
     apb_write(REG_CTRL, CTRL_ABORT);
     expect_abort_end("abort right after the start", IRQ_HANDOVER);
     monitor_clear = 1'b0;
-    run_case("fresh", 1'b0);
+    run_case("fresh_short", 1'b0);
 
     // abort in WAIT
     $display("step: abort in WAIT");
@@ -624,7 +625,7 @@
     send_pre();
     apb_write(REG_CTRL, CTRL_ABORT);
     expect_abort_end("abort in WAIT");
-    run_case("fresh", 1'b0);
+    run_case("fresh_short", 1'b0);
 
     // abort in SEARCH
     $display("step: abort in SEARCH");
@@ -635,7 +636,7 @@
     apb_write(REG_CTRL, CTRL_ABORT);
     send_part(0, 20, 40);
     expect_abort_end("abort in SEARCH");
-    run_case("fresh", 1'b0);
+    run_case("fresh_short", 1'b0);
 
     // abort in SEARCH with samples queued and both credits out
     $display("step: abort in SEARCH with samples queued and both credits out");
@@ -645,8 +646,7 @@
     pace_gap_min = 1;
     pace_gap_max = 1;
     send_part(0, 24, 44);
-    pace_gap_min = 24;
-    pace_gap_max = 30;
+    pace_near_nominal();
     apb_read(REG_QUEUE, value);
     check_range("QUEUE occupancy before the abort", value & 32'h3F, 4, 20);
     apb_write(REG_CTRL, CTRL_ABORT);
@@ -664,7 +664,7 @@
     poll_abort(ST_SORT, 20, "abort in SORT");
     stream_wait();
     expect_abort_end("abort in SORT");
-    run_case("fresh", 1'b0);
+    run_case("fresh_short", 1'b0);
 
     // abort in VERIFY
     $display("step: abort in VERIFY");
@@ -675,7 +675,7 @@
     wait_state(ST_VERIFY, 50, "verification");
     apb_write(REG_CTRL, CTRL_ABORT);
     expect_abort_end("abort in VERIFY");
-    run_case("fresh", 1'b0);
+    run_case("fresh_short", 1'b0);
 
     // abort at the decision, swept over a few cycles: either the decision or the abort comes first
     $display("step: abort at the decision, swept over a few cycles: either the decision or the abort comes first");
@@ -707,7 +707,7 @@
       handover_expected = 1'b0;
       monitor_clear = 1'b0;
     end
-    run_case("fresh", 1'b0);
+    run_case("fresh_short", 1'b0);
 
     // abort in BIST does nothing
     $display("step: abort in BIST does nothing");
