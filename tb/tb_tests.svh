@@ -1079,11 +1079,11 @@
     logic [31:0] value;
     watchdog_ms = 8.0;
     reset_both();
-    pace_gap_min = 22;
-    pace_gap_max = 30;
+    pace_near_nominal();
 
-    // The run's last epoch leaves chips 0 and 1 of the old table in the feeder.
-    run_case("search", 1'b0);
+    // The run's last epoch leaves chips 0 and 1 of the old table in the feeder. The fresh_short
+    // case needs 12 chips of table A, the search case 40.
+    run_case("fresh_short", 1'b0);
     run_case("stale_b");
 
     // a run aborted right after chips 0 and 1
@@ -1095,7 +1095,7 @@
     expect_register(REG_SAMPLES, 32'd4, '1, "SAMPLES after chips 0 and 1");
     apb_write(REG_CTRL, CTRL_ABORT);
     expect_abort_end("abort after chips 0 and 1");
-    run_case("search");
+    run_case("fresh_short");
   endtask
 
   // WORKLOAD
