@@ -40,8 +40,7 @@
     expect_register(REG_STATUS, 32'h0, 32'h1FF, "STATUS after reset");
     expect_register(REG_TABLE, 32'h0, 32'h1, "TABLE after reset");
     check_value("tracking outputs after reset", {trk_phase, trk_phase_valid, trk_lock}, 32'h0);
-    pace_gap_min = 22;
-    pace_gap_max = 30;
+    pace_near_nominal();
     run_case("search");
 
     // A start clears the handover, an abort while idle does not.
@@ -64,11 +63,16 @@
   task automatic test_dwell();
     watchdog_ms = 4.0;
     reset_both();
+
+    // Each search dump stalls the bank for over 500 cycles, so at 19 cycles a sample the queue
+    // grows by about 11 in every 32-chip search period and reaches 42 in the third. The dwell
+    // case keeps gaps of 24 to 30 cycles.
     pace_gap_min = 24;
     pace_gap_max = 30;
     run_case("dwell");
 
     // Three search dumps in a row, then a pause of three latency bounds before verification.
+    pace_near_nominal();
     load_case("dwell_short");
     prepare_run();
     send_pre();
@@ -162,8 +166,7 @@
     bit taken;
     watchdog_ms = 5.0;
     reset_both();
-    pace_gap_min = 24;
-    pace_gap_max = 30;
+    pace_near_nominal();
 
     // mid-search, with a status read pending
     load_case("fresh");
@@ -287,8 +290,7 @@
   task automatic test_reset_apb();
     watchdog_ms = 5.0;
     reset_both();
-    pace_gap_min = 24;
-    pace_gap_max = 30;
+    pace_near_nominal();
     load_case("fresh");
     disturbance = 1;
     disturb_after = image[H_PRE] + 30;
@@ -442,8 +444,7 @@
       test_mode_pulse(step);
 
     // a run after the sweep
-    pace_gap_min = 24;
-    pace_gap_max = 30;
+    pace_near_nominal();
     run_case("fresh", 1'b0);
   endtask
 
