@@ -40,8 +40,7 @@
     expect_register(REG_STATUS, 32'h0, 32'h1FF, "STATUS after reset");
     expect_register(REG_TABLE, 32'h0, 32'h1, "TABLE after reset");
     check_value("tracking outputs after reset", {trk_phase, trk_phase_valid, trk_lock}, 32'h0);
-    pace_gap_min = 22;
-    pace_gap_max = 30;
+    pace_near_nominal();
     run_case("search");
 
     // A start clears the handover, an abort while idle does not.
@@ -64,11 +63,16 @@
   task automatic test_dwell();
     watchdog_ms = 4.0;
     reset_both();
+
+    // Each search dump stalls the bank for over 500 cycles, so at 19 cycles a sample the queue
+    // grows by about 11 in every 32-chip search period and reaches 42 in the third. The dwell
+    // case keeps gaps of 24 to 30 cycles.
     pace_gap_min = 24;
     pace_gap_max = 30;
     run_case("dwell");
 
     // Three search dumps in a row, then a pause of three latency bounds before verification.
+    pace_near_nominal();
     load_case("dwell_short");
     prepare_run();
     send_pre();
@@ -162,8 +166,7 @@
     bit taken;
     watchdog_ms = 5.0;
     reset_both();
-    pace_gap_min = 24;
-    pace_gap_max = 30;
+    pace_near_nominal();
 
     // mid-search, with a status read pending
     load_case("fresh");
@@ -287,8 +290,7 @@
   task automatic test_reset_apb();
     watchdog_ms = 5.0;
     reset_both();
-    pace_gap_min = 24;
-    pace_gap_max = 30;
+    pace_near_nominal();
     load_case("fresh");
     disturbance = 1;
     disturb_after = image[H_PRE] + 30;
@@ -442,8 +444,7 @@
       test_mode_pulse(step);
 
     // a run after the sweep
-    pace_gap_min = 24;
-    pace_gap_max = 30;
+    pace_near_nominal();
     run_case("fresh", 1'b0);
   endtask
 
@@ -548,8 +549,10 @@
     int stuck_bit;
     watchdog_ms = 12.0;
     reset_both();
-    pace_gap_min = 24;
-    pace_gap_max = 30;
+    pace_near_nominal();
+
+    // Every error and abort is followed by a run that must pass. Those that check all 256
+    // energies run the fresh case, the others its 12-chip form, which has the same candidates.
 
     // overflow: samples back to back from the epoch on
     $display("step: overflow: samples back to back from the epoch on");
@@ -572,9 +575,8 @@
     expect_register(REG_STATUS, ST_SEARCH, 32'h7, "STATE after chip 1,023");
     send_sample(0, 1'b1, 1'b0, 1'b0);
     expect_error_end(IRQ_LONG, "chip 1,024");
-    pace_gap_min = 24;
-    pace_gap_max = 30;
-    run_case("fresh", 1'b0);
+    pace_near_nominal();
+    run_case("fresh_short", 1'b0);
 
     // protocol: a first sample without its chip strobe
     $display("step: protocol: a first sample without its chip strobe");
@@ -582,7 +584,7 @@
     send_part(0, 0, 8);
     send_sample(8, 1'b0, 1'b0, 1'b0);
     expect_error_end(IRQ_PROTOCOL, "first sample without chip strobe");
-    run_case("fresh", 1'b0);
+    run_case("fresh_short", 1'b0);
 
     // protocol: chip strobe on a second sample
     $display("step: protocol: chip strobe on a second sample");
@@ -590,7 +592,7 @@
     send_part(0, 0, 9);
     send_sample(9, 1'b1, 1'b0, 1'b0);
     expect_error_end(IRQ_PROTOCOL, "chip strobe on a second sample");
-    run_case("fresh", 1'b0);
+    run_case("fresh_short", 1'b0);
 
     // protocol: epoch strobe without chip strobe
     $display("step: protocol: epoch strobe without chip strobe");
@@ -598,7 +600,7 @@
     send_part(0, 0, 7);
     send_sample(7, 1'b0, 1'b1, 1'b0);
     expect_error_end(IRQ_PROTOCOL, "epoch strobe without chip strobe");
-    run_case("fresh", 1'b0);
+    run_case("fresh_short", 1'b0);
 
     // abort while idle keeps the last result and the lock
     $display("step: abort while idle keeps the last result and the lock");
@@ -616,7 +618,7 @@
     apb_write(REG_CTRL, CTRL_ABORT);
     expect_abort_end("abort right after the start", IRQ_HANDOVER);
     monitor_clear = 1'b0;
-    run_case("fresh", 1'b0);
+    run_case("fresh_short", 1'b0);
 
     // abort in WAIT
     $display("step: abort in WAIT");
@@ -624,7 +626,7 @@
     send_pre();
     apb_write(REG_CTRL, CTRL_ABORT);
     expect_abort_end("abort in WAIT");
-    run_case("fresh", 1'b0);
+    run_case("fresh_short", 1'b0);
 
     // abort in SEARCH
     $display("step: abort in SEARCH");
@@ -635,7 +637,7 @@
     apb_write(REG_CTRL, CTRL_ABORT);
     send_part(0, 20, 40);
     expect_abort_end("abort in SEARCH");
-    run_case("fresh", 1'b0);
+    run_case("fresh_short", 1'b0);
 
     // abort in SEARCH with samples queued and both credits out
     $display("step: abort in SEARCH with samples queued and both credits out");
@@ -645,8 +647,7 @@
     pace_gap_min = 1;
     pace_gap_max = 1;
     send_part(0, 24, 44);
-    pace_gap_min = 24;
-    pace_gap_max = 30;
+    pace_near_nominal();
     apb_read(REG_QUEUE, value);
     check_range("QUEUE occupancy before the abort", value & 32'h3F, 4, 20);
     apb_write(REG_CTRL, CTRL_ABORT);
@@ -664,7 +665,7 @@
     poll_abort(ST_SORT, 20, "abort in SORT");
     stream_wait();
     expect_abort_end("abort in SORT");
-    run_case("fresh", 1'b0);
+    run_case("fresh_short", 1'b0);
 
     // abort in VERIFY
     $display("step: abort in VERIFY");
@@ -675,7 +676,7 @@
     wait_state(ST_VERIFY, 50, "verification");
     apb_write(REG_CTRL, CTRL_ABORT);
     expect_abort_end("abort in VERIFY");
-    run_case("fresh", 1'b0);
+    run_case("fresh_short", 1'b0);
 
     // abort at the decision, swept over a few cycles: either the decision or the abort comes first
     $display("step: abort at the decision, swept over a few cycles: either the decision or the abort comes first");
@@ -707,7 +708,7 @@
       handover_expected = 1'b0;
       monitor_clear = 1'b0;
     end
-    run_case("fresh", 1'b0);
+    run_case("fresh_short", 1'b0);
 
     // abort in BIST does nothing
     $display("step: abort in BIST does nothing");
@@ -1143,32 +1144,42 @@
     logic [31:0] config_word;
     watchdog_ms = 8.0;
     reset_both();
-    pace_gap_min = 24;
-    pace_gap_max = 30;
-    run_case("decision_zero");
+    pace_near_nominal();
+
+    // The 64 chips of table A that decision_last needs also serve every later case of that table.
     run_case("decision_tie");
+    run_case("decision_last", 1'b0);
+    run_case("decision_zero");
     run_case("decision_ratio");
     load_case("decision_ratio");
     config_word = image[H_CONFIG] & ~32'hFF00 | image[H_ALT_RATIO] << 8;
     run_loaded(1'b0, config_word);
     run_case("decision_clamp", 1'b0);
-    run_case("decision_last", 1'b0);
 
-    // All twenty samples of the one-chip verification periods come back to back.
+    // All twenty samples of the one-chip verification periods come back to back. They and the
+    // decision period behind them wait out the search dump and the sort, so this case keeps gaps
+    // of 24 to 30 cycles. At 18 to 20 the queue reaches 47 of its 48 places.
     pace_burst = 64;
+    pace_gap_min = 24;
+    pace_gap_max = 30;
     run_case("decision_short", 1'b0);
     pace_burst = 0;
+    pace_near_nominal();
     run_case("decision_research");
 
     // Verification takes a sample about every four cycles, so bursts of eight come at six
-    // cycles a sample on average. Each epoch is followed by a pause of the latency bound,
-    // because the first verification period waits for the sort with its samples queued.
+    // cycles a sample on average. The epoch of period 1 is followed by a pause of the latency
+    // bound, because the first verification period waits for the search dump and the sort with
+    // its samples queued. A verification dump of this case is one word a tile, so the other epochs
+    // need no pause.
     pace_burst = 8;
     pace_burst_gap = 8 * 6 - 7;
     pace_epoch_pause = LATENCY_BOUND;
+    pace_pause_period = 1;
     run_case("decision_wide", 1'b0);
     pace_burst = 0;
     pace_epoch_pause = 0;
+    pace_pause_period = -1;
   endtask
 
   // STALE TABLE
@@ -1176,11 +1187,11 @@
     logic [31:0] value;
     watchdog_ms = 8.0;
     reset_both();
-    pace_gap_min = 22;
-    pace_gap_max = 30;
+    pace_near_nominal();
 
-    // The run's last epoch leaves chips 0 and 1 of the old table in the feeder.
-    run_case("search", 1'b0);
+    // The run's last epoch leaves chips 0 and 1 of the old table in the feeder. The fresh_short
+    // case needs 12 chips of table A, the search case 40.
+    run_case("fresh_short", 1'b0);
     run_case("stale_b");
 
     // a run aborted right after chips 0 and 1
@@ -1192,7 +1203,7 @@
     expect_register(REG_SAMPLES, 32'd4, '1, "SAMPLES after chips 0 and 1");
     apb_write(REG_CTRL, CTRL_ABORT);
     expect_abort_end("abort after chips 0 and 1");
-    run_case("search");
+    run_case("fresh_short");
   endtask
 
   // WORKLOAD
