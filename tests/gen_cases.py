@@ -16,7 +16,9 @@ from model.lcr_model import (  # noqa: E402
     SAMPLE_MIN,
     SAMPLE_MAX,
     code_words,
+    decide,
     long_code,
+    period_sums,
     plant,
     resolve,
     tile_entry,
@@ -32,15 +34,28 @@ MAX_PERIODS = 64
 ENERGY = 256
 SAMPLES = 1024
 CODE = 8192
-IMAGE_WORDS = 16384
+STEPS = 16384
+STEP_WORDS = 16
+MAX_STEPS = 256
+IMAGE_WORDS = STEPS + STEP_WORDS * MAX_STEPS
 
 TABLE_A = 1
 TABLE_B = 2
 TABLE_TIE = 3
 TABLE_QUAD = 4
+TABLE_PLACES = 5
 
 FLAG_CONFIRMED = 1
 FLAG_RESEARCH = 2
+STEP_COUNT = 25
+
+# PLACE SWEEP
+PLACE_STEPS = 64
+PLACE_RATIO = 48
+SEARCH_CHIPS = 9
+VERIFY_CHIPS = 4
+PLANE_CHIPS = (4, 5)            # chips 0 and 1 carry bits 4 and 5 of the verification phase
+SELECT_CHIPS = (6, 7, 0, 1, 2, 3)
 
 
 def config_word(dwell_search, dwell_verify, ratio):
@@ -223,6 +238,186 @@ class Case:
 def tail(code, h, n_from, count, chips, seed):
     """Periods after the run: the decision period, the handover epoch and one more."""
     return plant(code, (h + n_from) % PHASES, count, chips, noise_seed=seed, amplitude=2)
+
+
+# PLACE SWEEP
+# A candidate is verified by its own lane at phase (h + 1) mod 256, so the sweep's table spells
+# that phase in chips 0 to 7 of row h, and chip 8 is 0 in every row. A search period can then put
+# any four phases that differ only in bits 4 and 5 on top, in any order of those two bits.
+
+PLACE_ORDER = sorted(range(64), key=lambda j: ((j ^ j >> 1) & 1, j))
+
+
+def place_schedule(step):
+    """(tile, lane, entry) of candidates 0 to 3 in one step of the sweep.
+
+    Lane i takes entry j ^ 16i and all four share tile block ^ d0 ^ d1 ^ d2, the 2-bit digits
+    of j. Every block of 64 steps gives each lane every entry once, and the next block moves it
+    to another tile. The 32 steps with bit 0 of j equal to bit 1 come first in a block.
+    """
+    block, index = divmod(step, 64)
+    j = PLACE_ORDER[index]
+    tile = (block ^ (j & 3) ^ (j >> 2 & 3) ^ (j >> 4)) & 3
+    return [(tile, lane, j ^ 16 * lane) for lane in range(4)]
+
+
+def place_code():
+    rows = []
+    for h in range(PHASES):
+        phase = (h + 1) % PHASES
+        row = bytearray(CHIPS)
+        for chip, bit in enumerate(PLANE_CHIPS + SELECT_CHIPS):
+            row[chip] = phase >> bit & 1
+        rows.append(bytes(row))
+    return rows
+
+
+def sample_pair(total, state):
+    """Two samples in -8..7 that add up to total (-16..14)."""
+    state = xorshift(state)
+    low, high = max(SAMPLE_MIN, total - SAMPLE_MAX), min(SAMPLE_MAX, total - SAMPLE_MIN)
+    first = low + state % (high - low + 1)
+    return [first, total - first], state
+
+
+def place_search(phase, state):
+    """Samples that rank the hypotheses of phases phase ^ 16i first, i = 0..3 in order.
+
+    Chips 0 and 1 get totals small < large, so the four sums are K + small + large,
+    K - small + large, K + small - large and K - small - large. Every other chip gets more than
+    small + large, so a phase that misses any of them, or the sign of chip 8, ends lower.
+    """
+    state = xorshift(state)
+    small = 1 + state % 3
+    state = xorshift(state)
+    large = small + 1 + state % 3
+    weights = [small, large]
+    for _ in range(len(SELECT_CHIPS) + 1):
+        state = xorshift(state)
+        weights.append(small + large + 1 + state % (14 - small - large))
+    bits = PLANE_CHIPS + SELECT_CHIPS
+    samples = []
+    for chip, weight in enumerate(weights):
+        total = -weight if chip < len(bits) and phase >> bits[chip] & 1 else weight
+        pair, state = sample_pair(total, state)
+        samples += [(chip, value) for value in pair]
+    return samples, state
+
+
+def place_verify(code, phases, confirmed, winner, state, tries=50000):
+    """A verification period whose running sums take both signs at every candidate, or None."""
+    for _ in range(tries):
+        samples = []
+        for chip in range(VERIFY_CHIPS):
+            for _ in range(2):
+                state = xorshift(state)
+                samples.append((chip, SAMPLE_MIN + state % (SAMPLE_MAX - SAMPLE_MIN + 1)))
+        sums = [0] * 4
+        signs = [set() for _ in range(4)]
+        for chip, value in samples:
+            for i, phase in enumerate(phases):
+                sums[i] += -value if code[phase][chip] else value
+                if sums[i]:
+                    signs[i].add(sums[i] > 0)
+        if min(len(seen) for seen in signs) < 2 or 0 in sums:
+            continue
+        winner_index, e1, e2, ok = decide([abs(s) for s in sums], PLACE_RATIO)
+        if ok == confirmed and e1 > e2 and (not confirmed or winner_index == winner):
+            return samples, state
+    return None, state
+
+
+class Sweep:
+    def __init__(self, name, steps, seed):
+        self.name = name
+        self.code = place_code()
+        self.steps = []
+        self.stream = []
+        state = seed
+        for step in range(steps):
+            places = place_schedule(step)
+            phases = [64 * tile + entry for tile, _, entry in places]
+            hyps = [(phase - 1) % PHASES for phase in phases]
+            state = xorshift(state)
+            confirmed = state % 2 == 1
+            winner = state >> 1 & 3
+            search, state = place_search(phases[0], state)
+            # Some sets of four codes cannot confirm every winner, so other winners are tried next.
+            options = [(confirmed, (winner + k) % 4) for k in range(4)] + [(False, 0)]
+            for confirmed, winner in options:
+                verify, state = place_verify(self.code, phases, confirmed, winner, state)
+                if verify:
+                    break
+            else:
+                raise RuntimeError("no verification period for phases %s" % phases)
+            expect = resolve(self.code, [search, verify], 1, 1, PLACE_RATIO)
+            top = sorted(expect["energies"], reverse=True)[:5]
+            assert expect["cands"] == hyps and len(set(top)) == 5, (step, expect["cands"], hyps)
+            assert expect["confirmed"] == confirmed and min(expect["venergy"]) > 0
+            tail_samples = 4 if confirmed else 2
+            noise = [value for _, value in noise_samples(tail_samples // 2, seed=state | 1)]
+            self.steps.append((len(self.stream), search, verify, expect))
+            self.stream += [value for _, value in search + verify] + noise
+            state = xorshift(state)
+        self.check_spread(steps)
+
+    @staticmethod
+    def check_spread(steps):
+        """Every (tile, lane) pair of each block or half block sees both values of every entry bit."""
+        for first in range(0, steps, 32):
+            entries = {}
+            for step in range(first, min(first + 32, steps)):
+                for tile, lane, entry in place_schedule(step):
+                    entries.setdefault((tile, lane), set()).add(entry)
+            for seen in entries.values():
+                for bit in range(6):
+                    assert {entry >> bit & 1 for entry in seen} == {0, 1}
+        for first in range(0, steps - 63, 64):
+            pairs = {(lane, entry) for step in range(first, first + 64)
+                     for _, lane, entry in place_schedule(step)}
+            assert len(pairs) == 256
+
+    def write(self):
+        table_chips = SEARCH_CHIPS + 1
+        image = [0] * IMAGE_WORDS
+        header = [TAG, TABLE_PLACES, table_chips, config_word(1, 1, PLACE_RATIO)]
+        image[HEADER:HEADER + len(header)] = header
+        image[STEP_COUNT] = len(self.steps)
+        for k, (first, search, verify, expect) in enumerate(self.steps):
+            record = [
+                len(search) // 2,
+                len(verify) // 2,
+                first,
+                result_word(expect),
+                expect["phase"] if expect["confirmed"] else 0,
+                FLAG_CONFIRMED if expect["confirmed"] else 0,
+                *expect["cands"],
+                *expect["venergy"],
+            ]
+            image[STEPS + STEP_WORDS * k:STEPS + STEP_WORDS * k + len(record)] = record
+        for k, value in enumerate(self.stream):
+            image[SAMPLES + k // 8] |= (value & 0xF) << (4 * (k % 8))
+        words = code_words(self.code)
+        for group in range(8):
+            for chip in range(table_chips):
+                image[CODE + group * table_chips + chip] = words[group * CHIPS + chip]
+
+        sections = [
+            (HEADER, PERIOD_CHIPS),
+            (SAMPLES, SAMPLES + (len(self.stream) + 7) // 8),
+            (CODE, CODE + 8 * table_chips),
+            (STEPS, STEPS + STEP_WORDS * len(self.steps)),
+        ]
+        confirmed = sum(1 for *_, expect in self.steps if expect["confirmed"])
+        path = os.path.join(OUT, self.name + ".hex")
+        with open(path, "w") as out:
+            out.write("// Generated by tests/gen_cases.py from the reference model; do not edit.\n")
+            out.write("// %d steps of a %d-chip search period and a %d-chip verification period, "
+                      "%d of them confirmed\n" % (len(self.steps), SEARCH_CHIPS, VERIFY_CHIPS, confirmed))
+            for first, end in sections:
+                out.write("@%04x\n" % first)
+                for word in image[first:end]:
+                    out.write("%08x\n" % word)
 
 
 def main():
@@ -412,6 +607,7 @@ def main():
 
     for case in cases:
         case.write()
+    Sweep("places", PLACE_STEPS, seed=0x5EED).write()
 
 
 if __name__ == "__main__":
