@@ -74,11 +74,24 @@
   localparam int H_CANDS = 16;
   localparam int H_VENERGY = 20;
   localparam int H_FLAGS = 24;
+  localparam int H_STEP_COUNT = 25;
   localparam int H_PERIOD_CHIPS = 32;
   localparam int H_ENERGY = 256;
   localparam int H_SAMPLES = 1024;
   localparam int H_CODE = 8192;
-  localparam int IMAGE_WORDS = 16384;
+  localparam int H_STEPS = 16384;
+  localparam int STEP_WORDS = 16;
+  localparam int IMAGE_WORDS = H_STEPS + 256 * STEP_WORDS;
+
+  // step record of a sweep image
+  localparam int S_SEARCH_CHIPS = 0;
+  localparam int S_VERIFY_CHIPS = 1;
+  localparam int S_FIRST_SAMPLE = 2;
+  localparam int S_RESULT = 3;
+  localparam int S_PHASE = 4;
+  localparam int S_FLAGS = 5;
+  localparam int S_CANDS = 6;
+  localparam int S_VENERGY = 10;
 
   localparam int FLAG_CONFIRMED = 1;
   localparam int FLAG_RESEARCH = 2;

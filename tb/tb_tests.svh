@@ -154,6 +154,96 @@
     load_case("decision_short");
     rotate_case(215);
     run_loaded(1'b0);
+
+    load_case("places");
+    sweep_places();
+  endtask
+
+  // PLACE SWEEP
+  // Each step is a whole run of one search period and one verification period. The step's four
+  // candidates share a tile, and lane i verifies candidate i at an entry that the case image's
+  // schedule moves on every step. All samples of a step are sent one a cycle, at most 28 of them,
+  // so the queue never fills.
+  bit sweep_request = 1'b0;
+
+  task automatic sweep_places();
+    sweep_request = 1'b1;
+    wait (!sweep_request);
+  endtask
+
+  initial begin : sweep_server
+    forever begin
+      wait (sweep_request);
+      load_table();
+      apb_write(REG_CONFIG, image[H_CONFIG]);
+      apb_write(REG_IRQ_STATUS, IRQ_ALL | IRQ_HANDOVER);
+      /* verilator unroll_disable */
+      for (int step = 0; step < image[H_STEP_COUNT]; step++)
+        sweep_step(step);
+      $display("place sweep: %0d steps", image[H_STEP_COUNT]);
+      sweep_request = 1'b0;
+    end
+  end
+
+  task automatic sweep_step(input int step);
+    int record;
+    int index;
+    int chips;
+    bit confirmed;
+    logic [31:0] value;
+    int polls;
+    record = H_STEPS + STEP_WORDS * step;
+    confirmed = (image[record + S_FLAGS] & FLAG_CONFIRMED) != 0;
+
+    monitor_clear = 1'b1;
+    apb_write(REG_CTRL, CTRL_START);
+    wait_state(ST_WAIT, 50, $sformatf("start of place step %0d", step));
+    monitor_clear = 1'b0;
+    handover_expected = confirmed;
+    handover_phase = 8'(image[record + S_PHASE]);
+
+    // search, verification and the epoch that closes it
+    driver_sync();
+    index = image[record + S_FIRST_SAMPLE];
+    for (int period = 0; period < 3; period++) begin
+      chips = period == 0 ? image[record + S_SEARCH_CHIPS] : period == 1 ? image[record + S_VERIFY_CHIPS] : 1;
+      for (int k = 0; k < 2 * chips; k++) begin
+        drive_sample(sample_value(index), k % 2 == 0, k == 0);
+        index++;
+      end
+    end
+
+    // decision and handover
+    if (confirmed) begin
+      wait_handover(4000);
+      check_value($sformatf("tracking outputs before the handover epoch of place step %0d", step),
+                  {trk_phase, trk_lock}, {image[record + S_PHASE][7:0], 1'b0});
+      drive_sample(sample_value(index), 1'b1, 1'b1);
+      drive_sample(sample_value(index + 1), 1'b0, 1'b0);
+      core_wait(6);
+      check_value($sformatf("tracking outputs after the handover of place step %0d", step),
+                  {trk_phase, trk_phase_valid, trk_lock}, {image[record + S_PHASE][7:0], 2'b01});
+      expect_register(REG_RESULT, image[record + S_RESULT], 32'h3FFFF, $sformatf("RESULT of place step %0d", step));
+    end else begin
+      // An unconfirmed decision shows at no port, so RESULT is read until DECIDED is set.
+      polls = 0;
+      do begin
+        apb_read(REG_RESULT, value);
+        polls++;
+      end while (value[17] !== 1'b1 && polls < 100);
+      check_value($sformatf("RESULT of place step %0d", step), value & 32'h3FFFF, image[record + S_RESULT]);
+      check_value($sformatf("tracking outputs after place step %0d", step),
+                  {trk_phase, trk_phase_valid, trk_lock}, 32'h0);
+    end
+
+    /* verilator unroll_disable */
+    for (int i = 0; i < 4; i++) begin
+      expect_register(REG_CAND + 4 * i, image[record + S_CANDS + i], 32'hFF,
+                      $sformatf("CAND%0d of place step %0d", i, step));
+      expect_register(REG_VENERGY + 4 * i, image[record + S_VENERGY + i], '1,
+                      $sformatf("VENERGY%0d of place step %0d", i, step));
+    end
+    wait_state(ST_IDLE, 20, $sformatf("end of place step %0d", step));
   endtask
 
   // CORE RESET ALONE
