@@ -196,15 +196,16 @@ check-bcast-spacing:
 	> $(SPACING_OUT)/sim.log 2> $(SPACING_OUT)/sim.err; \
 	python3 scripts/check_bcast_spacing.py $(SPACING_OUT)/sim.log --sim-status $$? --sim-errors $(SPACING_OUT)/sim.err
 
-# The tile, lane and entry of every verification load in the twelve bench runs, one a line.
+# The tile, lane and entry places of the twelve bench runs where a lane took a verification sample
+# and sent its sum in a verification dump, one a line.
 verify-places:
 	mkdir -p $(BUILD)/verify
 	for run in $$(jq -r '.bench.plusargs[] | gsub(" "; ",")' $(TOP_DESIGN)); do \
 	$(SIM_RUN) -f tb/models.f $(call design_files,$(TOP_DESIGN)) -I tb tb/crenel_lcr_tb.sv scripts/verify_probe.sv \
 	--top crenel_lcr_tb --top verify_probe $$(echo $$run | tr , ' ') --seed 1 > $(BUILD)/verify/$$run.log 2>&1 || exit 1; \
 	tail -1 $(BUILD)/verify/$$run.log | grep -qx "BENCH PASS" || exit 1; done
-	cat $(BUILD)/verify/*.log | awk '/^VLOAD/ {print $$3, $$5, $$7}' | sort -u > $(BUILD)/verify/places.txt
-	@echo "$$(wc -l < $(BUILD)/verify/places.txt) of 1024 tile, lane and entry places loaded"
+	cat $(BUILD)/verify/*.log | awk '/^VPLACE/ {print $$3, $$5, $$7}' | sort -u > $(BUILD)/verify/places.txt
+	@echo "$$(wc -l < $(BUILD)/verify/places.txt) of 1024 tile, lane and entry places sampled and dumped in verification"
 
 # Power of the last sign-off runs by unit and group.
 power-groups:
