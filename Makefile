@@ -205,7 +205,7 @@ verify-places:
 	--top crenel_lcr_tb --top verify_probe $$(echo $$run | tr , ' ') --seed 1 > $(BUILD)/verify/$$run.log 2>&1 || exit 1; \
 	tail -1 $(BUILD)/verify/$$run.log | grep -qx "BENCH PASS" || exit 1; done
 	cat $(BUILD)/verify/*.log | awk '/^VPLACE/ {print $$3, $$5, $$7}' | sort -u > $(BUILD)/verify/places.txt
-	@echo "$$(wc -l < $(BUILD)/verify/places.txt) of 1024 tile, lane and entry places sampled and dumped in verification"
+	@echo "$$(wc -l < $(BUILD)/verify/places.txt) of 1024 tile, lane and entry places written and dumped in verification"
 
 # Power of the last sign-off runs by unit and group.
 power-groups:
