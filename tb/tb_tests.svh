@@ -164,10 +164,9 @@
   endtask
 
   // PLACE SWEEP
-  // Each step is a whole run of one search period and one verification period. The step's four
-  // candidates share a tile, and lane i verifies candidate i at an entry that the case image's
-  // schedule moves on every step. All samples of a step are sent one a cycle, at most 28 of them,
-  // so the queue never fills.
+  // Each step is a whole run of one search period and four verification periods, in which lane i
+  // verifies candidate i at four consecutive entries of one tile. The case image's schedule moves
+  // every lane to four new entries on every step.
   bit sweep_request = 1'b0;
 
   task automatic sweep_places();
@@ -209,8 +208,18 @@
     // search, verification and the epoch that closes it
     driver_sync();
     index = image[record + S_FIRST_SAMPLE];
-    for (int period = 0; period < 3; period++) begin
-      chips = period == 0 ? image[record + S_SEARCH_CHIPS] : period == 1 ? image[record + S_VERIFY_CHIPS] : 1;
+    for (int period = 0; period < dwell_verify() + 2; period++) begin
+      if (period == 0)
+        chips = image[record + S_SEARCH_CHIPS];
+      else if (period <= dwell_verify())
+        chips = image[record + S_VERIFY_CHIPS];
+      else
+        chips = 1;
+      // Samples go one a cycle, in two bursts. The second waits until the bank has issued every
+      // search sample, at 13 cycles each, so the queue holds at most period 1 and that burst.
+      if (period == 2)
+        repeat (26 * image[record + S_SEARCH_CHIPS])
+          driver_sync();
       for (int k = 0; k < 2 * chips; k++) begin
         drive_sample(sample_value(index), k % 2 == 0, k == 0);
         index++;
