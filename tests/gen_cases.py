@@ -52,10 +52,11 @@ STEP_COUNT = 25
 # PLACE SWEEP
 PLACE_STEPS = 64
 PLACE_RATIO = 48
+PLACE_VERIFY_PERIODS = 4
 SEARCH_CHIPS = 9
 VERIFY_CHIPS = 4
-PLANE_CHIPS = (4, 5)            # chips 0 and 1 carry bits 4 and 5 of the verification phase
-SELECT_CHIPS = (6, 7, 0, 1, 2, 3)
+SPELL_BITS = (2, 3, 6, 7, 0, 1, 4, 5)  # phase bit spelled by chips 0 to 7
+PLACE_STRIDE = 37
 
 
 def config_word(dwell_search, dwell_verify, ratio):
@@ -241,24 +242,25 @@ def tail(code, h, n_from, count, chips, seed):
 
 
 # PLACE SWEEP
-# A candidate is verified by its own lane at phase (h + 1) mod 256, so the sweep's table spells
-# that phase in chips 0 to 7 of row h, and chip 8 is 0 in every row. A search period can then put
-# any four phases that differ only in bits 4 and 5 on top, in any order of those two bits.
+# Candidate i with hypothesis h is verified by lane i at phases h + 1 to h + 4. Row h of the sweep's
+# table spells h + 1 in chips 0 to 7 (bits 2, 3, 6 and 7 first) and chip 8 is 0 in every row, so a
+# search period can rank any phase first and the phases one or two bit flips away next.
 
-PLACE_ORDER = sorted(range(64), key=lambda j: ((j ^ j >> 1) & 1, j))
+# Lanes 1 to 3 start at lane 0's phase with these bits flipped, chosen by bits 4 and 5 of lane 0's
+# phase. No pattern flips bits 4 or 5, so each lane's start phase still runs over every multiple of four.
+PLACE_PATTERNS = (
+    ((2,), (3,), (2, 3)),       # one tile
+    ((6,), (7,), (6, 7)),       # four tiles
+    ((2,), (6,), (3,)),         # two tiles
+    ((7,), (3,), (6,)),         # three tiles
+)
 
 
-def place_schedule(step):
-    """(tile, lane, entry) of candidates 0 to 3 in one step of the sweep.
-
-    Lane i takes entry j ^ 16i and all four share tile block ^ d0 ^ d1 ^ d2, the 2-bit digits
-    of j. Every block of 64 steps gives each lane every entry once, and the next block moves it
-    to another tile. The 32 steps with bit 0 of j equal to bit 1 come first in a block.
-    """
-    block, index = divmod(step, 64)
-    j = PLACE_ORDER[index]
-    tile = (block ^ (j & 3) ^ (j >> 2 & 3) ^ (j >> 4)) & 3
-    return [(tile, lane, j ^ 16 * lane) for lane in range(4)]
+def place_starts(step):
+    """First verification phase of lanes 0 to 3 in one step of the sweep."""
+    start = 4 * (PLACE_STRIDE * step % 64)
+    flips = PLACE_PATTERNS[start >> 4 & 3]
+    return [start] + [start ^ sum(1 << bit for bit in lane) for lane in flips]
 
 
 def place_code():
@@ -266,7 +268,7 @@ def place_code():
     for h in range(PHASES):
         phase = (h + 1) % PHASES
         row = bytearray(CHIPS)
-        for chip, bit in enumerate(PLANE_CHIPS + SELECT_CHIPS):
+        for chip, bit in enumerate(SPELL_BITS):
             row[chip] = phase >> bit & 1
         rows.append(bytes(row))
     return rows
@@ -280,50 +282,95 @@ def sample_pair(total, state):
     return [first, total - first], state
 
 
-def place_search(phase, state):
-    """Samples that rank the hypotheses of phases phase ^ 16i first, i = 0..3 in order.
+def draw(state, low, high):
+    state = xorshift(state)
+    return low + state % (high - low + 1), state
 
-    Chips 0 and 1 get totals small < large, so the four sums are K + small + large,
-    K - small + large, K + small - large and K - small - large. Every other chip gets more than
-    small + large, so a phase that misses any of them, or the sign of chip 8, ends lower.
+
+def place_search(starts, state):
+    """Samples that rank the hypotheses of the four start phases first, in lane order.
+
+    Each chip's total has the sign that lane 0's phase spells, so any other phase scores lower by
+    twice the weight of every chip that it flips. The chips that lanes 1 to 3 flip get the smallest
+    weights, in lane order, and every other chip, chip 8 among them, outweighs what lane 3 loses.
+    With three single flips, lane 3's weight also stays below those of lanes 1 and 2 together, so
+    that no phase with two flips comes between the lanes.
     """
-    state = xorshift(state)
-    small = 1 + state % 3
-    state = xorshift(state)
-    large = small + 1 + state % 3
-    weights = [small, large]
-    for _ in range(len(SELECT_CHIPS) + 1):
-        state = xorshift(state)
-        weights.append(small + large + 1 + state % (14 - small - large))
-    bits = PLANE_CHIPS + SELECT_CHIPS
+    flips = PLACE_PATTERNS[starts[0] >> 4 & 3]
+    light = [SPELL_BITS.index(lane[0]) for lane in flips if len(lane) == 1]
+    weights = [0] * SEARCH_CHIPS
+    if len(light) == 2:
+        weights[light[0]], state = draw(state, 1, 3)
+        weights[light[1]], state = draw(state, weights[light[0]] + 1, weights[light[0]] + 3)
+        floor = weights[light[0]] + weights[light[1]]
+    else:
+        weights[light[0]], state = draw(state, 2, 4)
+        weights[light[1]], state = draw(state, weights[light[0]] + 1, weights[light[0]] + 2)
+        weights[light[2]], state = draw(state, weights[light[1]] + 1, weights[light[0]] + weights[light[1]] - 1)
+        floor = weights[light[2]]
+    for chip in range(SEARCH_CHIPS):
+        if chip not in light:
+            weights[chip], state = draw(state, floor + 1, 14)
     samples = []
     for chip, weight in enumerate(weights):
-        total = -weight if chip < len(bits) and phase >> bits[chip] & 1 else weight
-        pair, state = sample_pair(total, state)
+        spelled = chip < len(SPELL_BITS) and starts[0] >> SPELL_BITS[chip] & 1
+        pair, state = sample_pair(-weight if spelled else weight, state)
         samples += [(chip, value) for value in pair]
     return samples, state
 
 
-def place_verify(code, phases, confirmed, winner, state, tries=50000):
-    """A verification period whose running sums take both signs at every candidate, or None."""
-    for _ in range(tries):
+def running_sums(code, phases, samples):
+    """Each phase's sum after every sample of a verification period."""
+    sums = [0] * len(phases)
+    steps = []
+    for chip, value in samples:
+        sums = [s + (-value if code[phase][chip] else value) for s, phase in zip(sums, phases)]
+        steps.append(sums)
+    return steps
+
+
+def place_period(code, phases, state):
+    """A verification period in which every phase's running sum takes both signs and ends non-zero."""
+    while True:
         samples = []
         for chip in range(VERIFY_CHIPS):
             for _ in range(2):
-                state = xorshift(state)
-                samples.append((chip, SAMPLE_MIN + state % (SAMPLE_MAX - SAMPLE_MIN + 1)))
-        sums = [0] * 4
-        signs = [set() for _ in range(4)]
-        for chip, value in samples:
-            for i, phase in enumerate(phases):
-                sums[i] += -value if code[phase][chip] else value
-                if sums[i]:
-                    signs[i].add(sums[i] > 0)
-        if min(len(seen) for seen in signs) < 2 or 0 in sums:
-            continue
-        winner_index, e1, e2, ok = decide([abs(s) for s in sums], PLACE_RATIO)
+                value, state = draw(state, SAMPLE_MIN, SAMPLE_MAX)
+                samples.append((chip, value))
+        steps = running_sums(code, phases, samples)
+        if all(steps[-1]) and all(min(s[i] for s in steps) < 0 < max(s[i] for s in steps)
+                                  for i in range(len(phases))):
+            return samples, [abs(s) for s in steps[-1]], state
+
+
+def place_verify(code, hyps, confirmed, winner, state, pool=96, tries=4000):
+    """Verification periods with the drawn decision, or None.
+
+    Each period is drawn from a pool of periods that already meet the sign rules. A confirmed
+    decision draws from the eight periods of each pool that favour the winner most, because a
+    winner with three times the energy of every other candidate is rare among random periods.
+    """
+    pools = []
+    for n in range(1, PLACE_VERIFY_PERIODS + 1):
+        phases = [(h + n) % PHASES for h in hyps]
+        periods = []
+        for _ in range(pool):
+            samples, sums, state = place_period(code, phases, state)
+            periods.append((samples, sums))
+        if confirmed:
+            periods.sort(key=lambda period: 3 * max(period[1][:winner] + period[1][winner + 1:])
+                         - period[1][winner])
+            periods = periods[:8]
+        pools.append(periods)
+    for _ in range(tries):
+        chosen = []
+        for periods in pools:
+            state = xorshift(state)
+            chosen.append(periods[state % len(periods)])
+        venergy = [sum(sums[i] for _, sums in chosen) for i in range(4)]
+        winner_index, e1, e2, ok = decide(venergy, PLACE_RATIO)
         if ok == confirmed and e1 > e2 and (not confirmed or winner_index == winner):
-            return samples, state
+            return [samples for samples, _ in chosen], state
     return None, state
 
 
@@ -335,58 +382,68 @@ class Sweep:
         self.stream = []
         state = seed
         for step in range(steps):
-            places = place_schedule(step)
-            phases = [64 * tile + entry for tile, _, entry in places]
-            hyps = [(phase - 1) % PHASES for phase in phases]
+            starts = place_starts(step)
+            hyps = [(start - 1) % PHASES for start in starts]
             state = xorshift(state)
             confirmed = state % 2 == 1
             winner = state >> 1 & 3
-            search, state = place_search(phases[0], state)
+            search, state = place_search(starts, state)
             # Some sets of four codes cannot confirm every winner, so other winners are tried next.
             options = [(confirmed, (winner + k) % 4) for k in range(4)] + [(False, 0)]
             for confirmed, winner in options:
-                verify, state = place_verify(self.code, phases, confirmed, winner, state)
+                verify, state = place_verify(self.code, hyps, confirmed, winner, state)
                 if verify:
                     break
             else:
-                raise RuntimeError("no verification period for phases %s" % phases)
-            expect = resolve(self.code, [search, verify], 1, 1, PLACE_RATIO)
+                raise RuntimeError("no verification periods for hypotheses %s" % hyps)
+            expect = resolve(self.code, [search] + verify, 1, PLACE_VERIFY_PERIODS, PLACE_RATIO)
             top = sorted(expect["energies"], reverse=True)[:5]
             assert expect["cands"] == hyps and len(set(top)) == 5, (step, expect["cands"], hyps)
             assert expect["confirmed"] == confirmed and min(expect["venergy"]) > 0
             tail_samples = 4 if confirmed else 2
             noise = [value for _, value in noise_samples(tail_samples // 2, seed=state | 1)]
             self.steps.append((len(self.stream), search, verify, expect))
-            self.stream += [value for _, value in search + verify] + noise
+            for period in [search] + verify:
+                self.stream += [value for _, value in period]
+            self.stream += noise
             state = xorshift(state)
-        self.check_spread(steps)
+        self.check_places()
 
-    @staticmethod
-    def check_spread(steps):
-        """Every (tile, lane) pair of each block or half block sees both values of every entry bit."""
-        for first in range(0, steps, 32):
-            entries = {}
-            for step in range(first, min(first + 32, steps)):
-                for tile, lane, entry in place_schedule(step):
-                    entries.setdefault((tile, lane), set()).add(entry)
-            for seen in entries.values():
-                for bit in range(6):
-                    assert {entry >> bit & 1 for entry in seen} == {0, 1}
-        for first in range(0, steps - 63, 64):
-            pairs = {(lane, entry) for step in range(first, first + 64)
-                     for _, lane, entry in place_schedule(step)}
-            assert len(pairs) == 256
+    def check_places(self):
+        """Every place of lanes 0 to 3 written once, with both signs, and every lane winning."""
+        places = []
+        tiles = {}
+        apart = [0] * 4
+        wins = [0] * 4
+        for _, _, verify, expect in self.steps:
+            for n, samples in enumerate(verify, 1):
+                phases = [(h + n) % PHASES for h in expect["cands"]]
+                steps = running_sums(self.code, phases, samples)
+                for lane, phase in enumerate(phases):
+                    places.append(tile_entry(phase) + (lane,))
+                    sums = [s[lane] for s in steps]
+                    assert sums[-1] and min(sums) < 0 < max(sums), (phase, lane, sums)
+            step_tiles = [tile_entry((h + 1) % PHASES)[0] for h in expect["cands"]]
+            tiles[len(set(step_tiles))] = tiles.get(len(set(step_tiles)), 0) + 1
+            for lane, tile in enumerate(step_tiles):
+                apart[lane] += tile != step_tiles[0]
+            if expect["confirmed"]:
+                wins[expect["winner_index"]] += 1
+        assert len(places) == len(set(places)) == 4 * 4 * 64, len(set(places))
+        assert tiles == {1: 16, 2: 16, 3: 16, 4: 16}, tiles
+        assert apart == [0, 32, 32, 32], apart
+        assert min(wins) > 0 and sum(wins) < len(self.steps), wins
 
     def write(self):
         table_chips = SEARCH_CHIPS + 1
         image = [0] * IMAGE_WORDS
-        header = [TAG, TABLE_PLACES, table_chips, config_word(1, 1, PLACE_RATIO)]
+        header = [TAG, TABLE_PLACES, table_chips, config_word(1, PLACE_VERIFY_PERIODS, PLACE_RATIO)]
         image[HEADER:HEADER + len(header)] = header
         image[STEP_COUNT] = len(self.steps)
         for k, (first, search, verify, expect) in enumerate(self.steps):
             record = [
                 len(search) // 2,
-                len(verify) // 2,
+                len(verify[0]) // 2,
                 first,
                 result_word(expect),
                 expect["phase"] if expect["confirmed"] else 0,
@@ -412,8 +469,9 @@ class Sweep:
         path = os.path.join(OUT, self.name + ".hex")
         with open(path, "w") as out:
             out.write("// Generated by tests/gen_cases.py from the reference model; do not edit.\n")
-            out.write("// %d steps of a %d-chip search period and a %d-chip verification period, "
-                      "%d of them confirmed\n" % (len(self.steps), SEARCH_CHIPS, VERIFY_CHIPS, confirmed))
+            out.write("// %d steps of a %d-chip search period and %d verification periods of %d chips, "
+                      "%d of them confirmed\n" % (len(self.steps), SEARCH_CHIPS, PLACE_VERIFY_PERIODS,
+                                                   VERIFY_CHIPS, confirmed))
             for first, end in sections:
                 out.write("@%04x\n" % first)
                 for word in image[first:end]:
