@@ -1,7 +1,7 @@
 Crenel-LCR design review
 ========================
 
-The plan was read against the requirements before any design work. Each finding below was shown with a concrete failing case, and the plan ("Crenel-LCR plan") was changed to fix it. Findings 1 to 11 came from the first reading, and findings 12 to 16 from a second reading of the fixed plan. Finding 17 came from the reference model's queue estimate of the workload run. Where a later finding changed an earlier fix, the earlier row says so.
+The plan was read against the requirements before any design work. Each finding below was shown with a concrete failing case, and the plan ("Crenel-LCR plan") was changed to fix it. Findings 1 to 11 came from the first reading, and findings 12 to 16 from a second reading of the fixed plan. Finding 17 came from the reference model's queue estimate of the workload run. Findings 26 and 27 are gaps of the bench that the surviving mutants of release 2.0 showed. Where a later finding changed an earlier fix, the earlier row says so.
 
 "Covered by" names the testbench run (``+test=...``) or the check that shows the fix. Where that check does not exist yet, the entry starts with "planned:". Whether a run passes is recorded with the run, not here.
 
@@ -154,3 +154,13 @@ The plan's "Power" section and the clocking changes of release 2.0 were read aga
      - low (a false alarm of an RTL assertion)
      - The assertion checks the spacing only when the older command was issued at least 6 cycles after the one before it (3 cycles from issue to the tiles' windows, 3 from a pop to the next issue), so that it was waiting in the windows when the command ahead of it ended. In general the spacing is 13 + max(0, 6 - gap). The netlist is unchanged.
      - ``make check-bcast-spacing`` (in CI): bursty traffic with 8,225 credit-bound pairs, 56 of them with a gap under 6 and spacing 14 to 16, each pair held to the relation above; it fails on 1.1's assertion and on two planted timing faults
+   * - 26
+     - The bench reached 211 of the 1,024 tile, lane and entry places of verification (lanes 0 to 3). A lane's write into an entry outside its search span, and its select bit for that entry, work only at their place, so a lost write of lane 2 into entry 2 of tile 3 (top mutant 2 of the 2.0 draw) passed all twelve runs, as did three like it.
+     - medium (a gap of the bench; no fault of the design)
+     - The same_tile run ends with a sweep of 64 short runs, each with one search period and four verification periods, which put every lane of 0 to 3 on each of the 256 phases once, so that every place is loaded, updated and written back, with every result checked against the model. The run time came from pacing the other runs near the nominal sample rate and from shorter table loads, with every check kept.
+     - ``+test=same_tile``, ``make verify-places`` (1,024 of 1,024), and sign-off's mutant draws of run signoff-08
+   * - 27
+     - No run read an energy store word that no search had written. A search energy stays under 2^18, so bit 22 of the ENERGY read data held at 0 (top mutant 25 of the 2.0 draw) passed all twelve runs. The interface did not say what a read returns after a BIST cut short by a core reset.
+     - low (a gap of the bench and of the interface)
+     - "Crenel-LCR interface", section "South edge", gives the March C- element order with the edge of every write and what a core reset during a BIST leaves in the SRAMs. The bist run cuts two BISTs short, in elements 1 and 3, and reads the ENERGY and CODE words that each leaves.
+     - ``+test=bist`` and sign-off's mutant draw of run signoff-08

@@ -534,22 +534,22 @@ The reference model is a Python package of the project. It computes the long cod
 
 The top-level testbench is self-checking and written from this plan and "Crenel-LCR interface". It reads results at the ports, the tracking outputs, and the energies and candidates over APB while idle, and compares them with the model's. Its runs are:
 
-=====================  ==============================================================================
+=====================  ===================================================================================================================================
 run                    what it does
-=====================  ==============================================================================
+=====================  ===================================================================================================================================
 ``+test=search``       a full search, verification and handover against a planted phase
 ``+test=dwell``        a search dwell of 3 and a verification dwell of 1
-``+test=same_tile``    four candidates in one tile, with back-to-back updates of one entry
+``+test=same_tile``    four candidates in one tile, with back-to-back updates of one entry, then a sweep that puts every lane of 0 to 3 on every entry of every tile in verification
 ``+test=reset_core``   minimum-length core resets from a random start state, in each cycle of an APB transfer, with an access in the first cycle after
 ``+test=reset_apb``    the same for the APB reset
 ``+test=reset_both``   both resets together, the same way
 ``+test=errors``       overflow, long period, protocol error and abort in each state, each followed by a fresh search checked against the model
 ``+test=apb``          APB errors and ordering
-``+test=bist``         BIST, a start during BIST and table or energy accesses during BIST
+``+test=bist``         BIST, a start during BIST and table or energy accesses during BIST, then two BISTs cut short by a core reset and the words that each leaves
 ``+test=decision``     a zero range rail, tied candidates, the ratio edge and a new search after a miss
 ``+test=stale_table``  a new table after a search, then a search checked against the new table
 ``+test=workload``     1,000 chips at 3.08 Mchips/s across an epoch, printing ``FIGURE kchips_per_s`` and ``FIGURE queue_peak``
-=====================  ==============================================================================
+=====================  ===================================================================================================================================
 
 Besides the testbench runs, these checks cover the rest:
 
