@@ -1269,8 +1269,8 @@
     // Verification takes a sample about every four cycles, so bursts of eight come at six
     // cycles a sample on average. The epoch of period 1 is followed by a pause of the latency
     // bound, because the first verification period waits for the search dump and the sort with
-    // its samples queued. A verification dump of this case is one word a tile, so the other epochs
-    // need no pause.
+    // its samples queued. A verification dump of this case is four words from tile 2, so the other
+    // epochs need no pause.
     pace_burst = 8;
     pace_burst_gap = 8 * 6 - 7;
     pace_epoch_pause = LATENCY_BOUND;

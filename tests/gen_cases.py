@@ -34,6 +34,7 @@ MAX_PERIODS = 64
 ENERGY = 256
 SAMPLES = 1024
 CODE = 8192
+GROUP_CHIPS = 26                # four words, chips of group 2k in [15:0] and of 2k + 1 in [31:16]
 STEPS = 16384
 STEP_WORDS = 16
 MAX_STEPS = 256
@@ -42,7 +43,7 @@ IMAGE_WORDS = STEPS + STEP_WORDS * MAX_STEPS
 TABLE_A = 1
 TABLE_B = 2
 TABLE_TIE = 3
-TABLE_QUAD = 4
+TABLE_WIDE = 4
 TABLE_PLACES = 5
 
 FLAG_CONFIRMED = 1
@@ -118,15 +119,21 @@ def tie_code(code):
     return rows
 
 
-def quad_code(code):
-    """Phases repeat every 64, complemented in tiles 1 and 3, so h, h + 64, h + 128 and h + 192 tie."""
-    rows = []
-    for p in range(PHASES):
-        row = bytes(code[p % 64])
-        if (p // 64) % 2:
-            row = bytes(1 - bit for bit in row[:1023]) + b"\x00"
-        rows.append(row)
-    return rows
+def wide_code(code, first, rows, dented, chip):
+    """Rows first to first + rows - 1 spell row first and its complement in turn.
+
+    Rows from first + dented on also have the given chip flipped, so they score lower in a search
+    period that covers that chip and tie with the others wherever the chip's samples are 0.
+    """
+    table = [bytes(row) for row in code]
+    for k in range(rows):
+        row = bytearray(code[first])
+        if k % 2:
+            row[:1023] = bytes(1 - bit for bit in row[:1023])
+        if k >= dented:
+            row[chip] ^= 1
+        table[(first + k) % PHASES] = bytes(row)
+    return table
 
 
 def chips_used(periods):
@@ -148,6 +155,7 @@ class Case:
         self.alt_ratio = 0
         self.alt_result = 0
         self.span = (0, 0)
+        self.group_chips = [0] * 8
         self.notes = []
 
     def solve(self):
@@ -201,6 +209,8 @@ class Case:
             self.flags,
         ]
         image[HEADER:HEADER + len(header)] = header
+        for k in range(4):
+            image[GROUP_CHIPS + k] = self.group_chips[2 * k] | self.group_chips[2 * k + 1] << 16
         for n, period in enumerate(self.stream):
             image[PERIOD_CHIPS + n] = len(period) // 2
         image[ENERGY:ENERGY + PHASES] = expect["energies"]
@@ -629,16 +639,30 @@ def main():
     cases.append(case)
 
     # DECISION: VERIFICATION ENERGY ABOVE 16 BITS
-    code_quad = quad_code(code_a)
-    case = Case("decision_wide", code_quad, TABLE_QUAD, 1, 15, 48)
-    case.stream = plant(code_quad, 20, 16, 320, noise_seed=28, amplitude=7, noise=0)
-    case.stream[0] = case.stream[0][:48]
-    case.stream += tail(code_quad, 20, 16, 3, 16, seed=29)
-    case.notes.append("the phases repeat every 64 with tiles 1 and 3 complemented, so four tied candidates, one a tile, "
-                      "each reach a verification energy above 65,535 in fifteen 320-chip periods")
+    # Candidates 165 to 168 are verified at phases 166 to 183, all in group 5. The verification
+    # periods hold chip 23 at 0, so the dent that ranks rows 169 to 183 below the candidates in the
+    # search period costs nothing there and the four candidates tie in every period.
+    wide = 165
+    search_chips = 24
+    verify_chips = 320
+    code_wide = wide_code(code_a, wide, 19, 4, search_chips - 1)
+    case = Case("decision_wide", code_wide, TABLE_WIDE, 1, 15, 48)
+    case.stream = plant(code_wide, wide, 16, verify_chips, noise_seed=28, amplitude=7, noise=0)
+    case.stream[0] = case.stream[0][:2 * search_chips]
+    for period in case.stream[1:]:
+        period[2 * search_chips - 2:2 * search_chips] = [(search_chips - 1, 0)] * 2
+    case.stream += tail(code_wide, wide, 16, 3, 16, seed=29)
+    case.notes.append("four tied candidates on hypotheses 165 to 168, verified in group 5 only, each reach a "
+                      "verification energy above 65,535 in fifteen 320-chip periods")
     case.solve()
-    assert case.expect["cands"] == [20, 84, 148, 212] and not case.expect["confirmed"]
-    assert min(case.expect["venergy"]) > 65535
+    energies = sorted(case.expect["energies"], reverse=True)
+    assert case.expect["cands"] == [wide + i for i in range(4)] and not case.expect["confirmed"]
+    assert energies[3] > energies[4] and len(set(case.expect["venergy"])) == 1
+    assert min(case.expect["venergy"]) > 65535 and case.expect["winner_index"] == 0
+    verify_groups = {(h + n) % PHASES // 32 for h in case.expect["cands"] for n in range(1, 16)}
+    assert verify_groups == {5}, verify_groups
+    assert max(len(period) // 2 for period in case.stream[16:]) <= search_chips
+    case.group_chips = [verify_chips if group in verify_groups else search_chips for group in range(8)]
     cases.append(case)
 
     # DECISION: RESEARCH
