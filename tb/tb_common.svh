@@ -75,6 +75,7 @@
   localparam int H_VENERGY = 20;
   localparam int H_FLAGS = 24;
   localparam int H_STEP_COUNT = 25;
+  localparam int H_GROUP_CHIPS = 26;    // four words, two groups a word, 0 for the table chips
   localparam int H_PERIOD_CHIPS = 32;
   localparam int H_ENERGY = 256;
   localparam int H_SAMPLES = 1024;
@@ -106,7 +107,7 @@
   bit monitor_on = 1'b0;
   bit monitor_clear = 1'b0;     // a start, abort or reset may clear the outputs
   int table_id_loaded = 0;
-  int table_chips_loaded = 0;
+  int table_chips_loaded = 0;   // chips loaded in every group
 
   // VERDICT
   // Tasks are inlined at every call by the sign-off simulator, so the heavy steps (verdict,
@@ -418,6 +419,9 @@
     logic [255:0] row;
     logic [31:0] moved [0:255];
     chips = image[H_CHIPS];
+    for (int group = 0; group < 8; group++)
+      if (group_chips(group) != chips)
+        fail_now({"case ", case_name, " loads part of its table, so its phases cannot be moved"});
     for (int chip = 0; chip < chips; chip++) begin
       for (int group = 0; group < 8; group++)
         row[32 * group +: 32] = image[H_CODE + group * chips + chip];
@@ -453,23 +457,37 @@
   endfunction
 
   // TABLE LOAD
+  function automatic int group_chips(input int group);
+    int count;
+    count = int'(image[H_GROUP_CHIPS + group / 2][16 * (group % 2) +: 16]);
+    return count == 0 ? int'(image[H_CHIPS]) : count;
+  endfunction
+
+  // A case image can ask for fewer chips in the groups that its verification periods never read.
+  // The table then counts as loaded only up to the smallest group, so a later case of the same
+  // table that needs more loads it again.
   task automatic load_table(input bit always_load = 1'b0);
     int chips;
+    int every;
     chips = image[H_CHIPS];
+    every = chips;
+    for (int group = 0; group < 8; group++)
+      if (group_chips(group) < every)
+        every = group_chips(group);
     if (always_load || table_id_loaded != image[H_TABLE] || table_chips_loaded < chips) begin
       /* verilator unroll_disable */
       for (int group = 0; group < 8; group++)
-        for (int chip = 0; chip < chips; chip++)
+        for (int chip = 0; chip < group_chips(group); chip++)
           apb_write(code_address(group, chip), image[H_CODE + group * chips + chip]);
       /* verilator unroll_disable */
       for (int group = 0; group < 8; group++) begin
         int chip;
-        chip = (group * 13 + 1) % chips;
+        chip = (group * 13 + 1) % group_chips(group);
         expect_register(code_address(group, chip), image[H_CODE + group * chips + chip], '1,
                         $sformatf("CODE[%0d][%0d] read back", group, chip));
       end
       table_id_loaded = image[H_TABLE];
-      table_chips_loaded = chips;
+      table_chips_loaded = every;
     end
     apb_write(REG_TABLE, 32'h1);
   endtask
