@@ -164,9 +164,9 @@
   endtask
 
   // PLACE SWEEP
-  // Each step is a whole run of one search period and four verification periods, in which lane i
-  // verifies candidate i at four consecutive entries of one tile. The case image's schedule moves
-  // every lane to four new entries on every step.
+  // Each step is a whole run of one search period and several verification periods, in which
+  // lane i verifies candidate i at consecutive entries of one tile. The case image's schedule moves
+  // every lane to new entries on every step.
   bit sweep_request = 1'b0;
 
   task automatic sweep_places();
@@ -188,6 +188,20 @@
     end
   end
 
+  localparam int SWEEP_BURST_PERIODS = 3;
+
+  task automatic wait_queue_room(input int room, input string what);
+    logic [31:0] value;
+    int polls;
+    polls = 0;
+    do begin
+      apb_read(REG_QUEUE, value);
+      polls++;
+    end while (QUEUE_DEPTH - int'(value[5:0]) < room && polls < 200);
+    if (QUEUE_DEPTH - int'(value[5:0]) < room)
+      fail_now($sformatf("%s: QUEUE occupancy still %0d after %0d reads", what, value[5:0], polls));
+  endtask
+
   task automatic sweep_step(input int step);
     int record;
     int index;
@@ -195,6 +209,8 @@
     bit confirmed;
     logic [31:0] value;
     int polls;
+    int last;
+    int burst;
     record = H_STEPS + STEP_WORDS * step;
     confirmed = (image[record + S_FLAGS] & FLAG_CONFIRMED) != 0;
 
@@ -205,24 +221,38 @@
     handover_expected = confirmed;
     handover_phase = 8'(image[record + S_PHASE]);
 
-    // search, verification and the epoch that closes it
+    // search and verification period 1
     driver_sync();
     index = image[record + S_FIRST_SAMPLE];
-    for (int period = 0; period < dwell_verify() + 2; period++) begin
-      if (period == 0)
-        chips = image[record + S_SEARCH_CHIPS];
-      else if (period <= dwell_verify())
-        chips = image[record + S_VERIFY_CHIPS];
-      else
-        chips = 1;
-      // Samples go one a cycle, in two bursts. The second waits until the bank has issued every
-      // search sample, at 13 cycles each, so the queue holds at most period 1 and that burst.
-      if (period == 2)
-        repeat (26 * image[record + S_SEARCH_CHIPS])
-          driver_sync();
+    for (int period = 0; period < 2; period++) begin
+      chips = image[record + (period == 0 ? S_SEARCH_CHIPS : S_VERIFY_CHIPS)];
       for (int k = 0; k < 2 * chips; k++) begin
         drive_sample(sample_value(index), k % 2 == 0, k == 0);
         index++;
+      end
+    end
+
+    // later verification periods and the epoch that closes the last
+    // Samples go one a cycle, in bursts of up to three periods. The first of these waits until the
+    // bank has issued every search sample, at 13 cycles each, so the queue then holds period 1
+    // alone. Each later burst waits until the queue has room for it with 8 places to spare.
+    repeat (26 * image[record + S_SEARCH_CHIPS])
+      driver_sync();
+    for (int period = 2; period <= dwell_verify() + 1; period = last + 1) begin
+      last = period + SWEEP_BURST_PERIODS - 1;
+      if (last >= dwell_verify())
+        last = dwell_verify() + 1;
+      burst = 2 * image[record + S_VERIFY_CHIPS] * (last - period + 1);
+      if (last > dwell_verify())
+        burst = burst - 2 * image[record + S_VERIFY_CHIPS] + 2;
+      if (period > 2)
+        wait_queue_room(burst + 8, $sformatf("burst from period %0d of place step %0d", period, step));
+      for (int n = period; n <= last; n++) begin
+        chips = n <= dwell_verify() ? image[record + S_VERIFY_CHIPS] : 1;
+        for (int k = 0; k < 2 * chips; k++) begin
+          drive_sample(sample_value(index), k % 2 == 0, k == 0);
+          index++;
+        end
       end
     end
 
