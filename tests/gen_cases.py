@@ -50,13 +50,13 @@ FLAG_RESEARCH = 2
 STEP_COUNT = 25
 
 # PLACE SWEEP
-PLACE_STEPS = 64
+PLACE_STEPS = 32
 PLACE_RATIO = 48
-PLACE_VERIFY_PERIODS = 4
+PLACE_VERIFY_PERIODS = 8
 SEARCH_CHIPS = 9
 VERIFY_CHIPS = 4
-SPELL_BITS = (2, 3, 6, 7, 0, 1, 4, 5)  # phase bit spelled by chips 0 to 7
-PLACE_STRIDE = 37
+SPELL_BITS = (3, 4, 6, 7, 0, 1, 2, 5)  # phase bit spelled by chips 0 to 7
+PLACE_STRIDE = 5
 
 
 def config_word(dwell_search, dwell_verify, ratio):
@@ -242,25 +242,31 @@ def tail(code, h, n_from, count, chips, seed):
 
 
 # PLACE SWEEP
-# Candidate i with hypothesis h is verified by lane i at phases h + 1 to h + 4. Row h of the sweep's
-# table spells h + 1 in chips 0 to 7 (bits 2, 3, 6 and 7 first) and chip 8 is 0 in every row, so a
+# Candidate i with hypothesis h is verified by lane i at phases h + 1 to h + 8. Row h of the sweep's
+# table spells h + 1 in chips 0 to 7 (bits 3, 4, 6 and 7 first) and chip 8 is 0 in every row, so a
 # search period can rank any phase first and the phases one or two bit flips away next.
 
-# Lanes 1 to 3 start at lane 0's phase with these bits flipped, chosen by bits 4 and 5 of lane 0's
-# phase. No pattern flips bits 4 or 5, so each lane's start phase still runs over every multiple of four.
+# Lanes 1 to 3 start at lane 0's phase with these bits flipped, chosen by bits 3 and 4 of lane 0's
+# phase. A lane that flips bit 3 or 4 has the same flip in the pattern that it leads to, so each
+# lane's start phase still runs over every multiple of eight.
 PLACE_PATTERNS = (
-    ((2,), (3,), (2, 3)),       # one tile
+    ((3,), (4,), (5,)),         # one tile
+    ((3,), (6,), (7,)),         # three tiles
+    ((6,), (4,), (5,)),         # two tiles
     ((6,), (7,), (6, 7)),       # four tiles
-    ((2,), (6,), (3,)),         # two tiles
-    ((7,), (3,), (6,)),         # three tiles
 )
+
+
+def place_pattern(start):
+    return PLACE_PATTERNS[start >> 3 & 3]
 
 
 def place_starts(step):
     """First verification phase of lanes 0 to 3 in one step of the sweep."""
-    start = 4 * (PLACE_STRIDE * step % 64)
-    flips = PLACE_PATTERNS[start >> 4 & 3]
-    return [start] + [start ^ sum(1 << bit for bit in lane) for lane in flips]
+    start = 8 * (PLACE_STRIDE * step % 32)
+    starts = [start] + [start ^ sum(1 << bit for bit in lane) for lane in place_pattern(start)]
+    assert all(phase % PLACE_VERIFY_PERIODS == 0 for phase in starts) and len(set(starts)) == 4, starts
+    return starts
 
 
 def place_code():
@@ -296,7 +302,7 @@ def place_search(starts, state):
     With three single flips, lane 3's weight also stays below those of lanes 1 and 2 together, so
     that no phase with two flips comes between the lanes.
     """
-    flips = PLACE_PATTERNS[starts[0] >> 4 & 3]
+    flips = place_pattern(starts[0])
     light = [SPELL_BITS.index(lane[0]) for lane in flips if len(lane) == 1]
     weights = [0] * SEARCH_CHIPS
     if len(light) == 2:
@@ -430,8 +436,8 @@ class Sweep:
             if expect["confirmed"]:
                 wins[expect["winner_index"]] += 1
         assert len(places) == len(set(places)) == 4 * 4 * 64, len(set(places))
-        assert tiles == {1: 16, 2: 16, 3: 16, 4: 16}, tiles
-        assert apart == [0, 32, 32, 32], apart
+        assert tiles == {1: 8, 2: 8, 3: 8, 4: 8}, tiles
+        assert apart == [0, 16, 16, 16], apart
         assert min(wins) > 0 and sum(wins) < len(self.steps), wins
 
     def write(self):
