@@ -39,3 +39,4 @@ crenel_lcr_eco-02,crenel_lcr_eco,sign-off by groups,0.175,,0.099,,0,384618,23206
 signoff-06,both,sign-off,0.182,,0.082,,0,383163,23036,f20993a,make signoff from a clean checkout of the release commit (spacing assertion fixed) ends with exit 0; final DEFs byte for byte those of signoff-05; both levels SIGNOFF OPEN on the listed mutant bars alone; every own check passes
 flow-01,both,views and GDS,,,,,,,,b3005bf,fresh clone beside a kept build: before 12 view sessions and both GDS remade on dates alone (10 min 3 s); after content stamps nothing (2.7 s); GDS written without time stamps (dae5e77)
 signoff-07,both,sign-off,0.182,,0.082,,0,383163,23036,dae5e77,make signoff from a clean checkout of the release commit (content stamps for views and GDS; GDS without time stamps) ends with exit 0 in 39 min 29 s; databases byte for byte those of signoff-06; both levels SIGNOFF OPEN on the listed mutant bars alone
+signoff-08,both,sign-off,0.182,,0.082,,0,383163,23036,db1c27b,make signoff from a clean checkout of the bench with the place sweep (64 steps of four verification periods) and the cut BISTs ends with exit 0 in 47 min 20 s; both levels SIGNOFF PASS (tile 27 of 30 mutants, top 30 of 30); databases byte for byte those of signoff-07; the tile's twelve runs took 40.8 s of CPU time against sign-off's 40 s
