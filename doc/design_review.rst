@@ -157,10 +157,10 @@ The plan's "Power" section and the clocking changes of release 2.0 were read aga
    * - 26
      - The bench reached 211 of the 1,024 tile, lane and entry places of verification (lanes 0 to 3). A lane's write into an entry outside its search span, and its select bit for that entry, work only at their place, so a lost write of lane 2 into entry 2 of tile 3 (top mutant 2 of the 2.0 draw) passed all twelve runs, as did three like it.
      - medium (a gap of the bench; no fault of the design)
-     - The same_tile run ends with a sweep of 64 short runs, each with one search period and four verification periods, which put every lane of 0 to 3 on each of the 256 phases once, so that every place is loaded, updated and written back, with every result checked against the model. The run time came from pacing the other runs near the nominal sample rate and from shorter table loads, with every check kept.
-     - ``+test=same_tile``, ``make verify-places`` (1,024 of 1,024), and sign-off's mutant draws of run signoff-08
+     - The same_tile run ends with a sweep of 32 short runs, each with one search period and eight verification periods, which put every lane of 0 to 3 on each of the 256 phases once, so that every place is loaded, updated and written back, with every result checked against the model. The run time came from pacing the other runs near the nominal sample rate and from shorter table loads, with every check kept.
+     - ``+test=same_tile``, ``make verify-places`` (1,024 of 1,024), and sign-off's mutant draws of run signoff-09 (top 30 of 30, tile 27 of 30)
    * - 27
      - No run read an energy store word that no search had written. A search energy stays under 2^18, so bit 22 of the ENERGY read data held at 0 (top mutant 25 of the 2.0 draw) passed all twelve runs. The interface did not say what a read returns after a BIST cut short by a core reset.
      - low (a gap of the bench and of the interface)
      - "Crenel-LCR interface", section "South edge", gives the March C- element order with the edge of every write and what a core reset during a BIST leaves in the SRAMs. The bist run cuts two BISTs short, in elements 1 and 3, and reads the ENERGY and CODE words that each leaves.
-     - ``+test=bist`` and sign-off's mutant draw of run signoff-08
+     - ``+test=bist`` and sign-off's mutant draw of run signoff-09

@@ -8,18 +8,19 @@ store, all on a single VDD and VSS pair. Its ports, registers and protocols are 
 "Crenel-LCR interface". These notes add what the chip needs in order to place, supply, clock,
 constrain and test the block.
 
-Release 2.0 is the low-power spin of release 1.1. The block behaves at its ports exactly as
-release 1.1 does, and inside it gates the clocks of most registers at both levels, which also
-makes the tile and the top smaller.
+Release 2.1 is the design of release 2.0, the low-power spin of release 1.1, with a bench that
+reaches every verification place. The block behaves at its ports exactly as release 1.1 does, and
+inside it gates the clocks of most registers at both levels, which also makes the tile and the top
+smaller.
 
-Every figure names the run it comes from. The RTL is frozen at the commit of release 2.0. The
-layouts and views are those of run signoff-07, a ``make signoff`` from a clean checkout of that
-commit (dae5e77), which judged both levels with the sign-off command. Release 2.0 is that build.
-Its databases, views and sign-off figures are byte for byte and figure for figure those of runs
-signoff-05 and signoff-06, earlier builds of 2.0 (commits 206800b and f20993a) that differ only in
-an RTL assertion and in the make rules, so the figures below that name signoff-05 hold for release
-2.0. Releases
-1.1 and 1.0 are described in "Crenel-LCR release notes".
+Every figure names the run it comes from. The RTL is frozen at the commit of release 2.0
+(dae5e77), and release 2.1 changes only the bench. The layouts and views are those of run
+signoff-09, a ``make signoff`` from a clean checkout of commit 64853f2, which judged both levels
+with the sign-off command and signed both off. Release 2.1 is that build. Its databases and views
+are byte for byte those of runs signoff-05 to signoff-08, the earlier builds of 2.0 and 2.1, and
+every sign-off figure that the bench does not make is the same in all of them, so the figures below
+that name signoff-05 hold for release 2.1. Releases 2.0, 1.1 and 1.0 are described in
+"Crenel-LCR release notes".
 
 What we hand over
 -----------------
@@ -28,10 +29,10 @@ What we hand over
 ``make tile-views`` write one level's. The tile comes with the top because the top's netlist, SPEF
 and GDS use it as a block.
 
-Release 2.0 hands over both levels as built from its RTL, the top from ``build/crenel_lcr/`` and
-the tile from ``build/lcr_tile/``, under the cell and file names of the table below. Releases 1.1
-and 1.0 build from their own commits (839cd0d and a5aed11), as "Crenel-LCR release notes"
-describes.
+Release 2.1 hands over both levels as built from its RTL, the top from ``build/crenel_lcr/`` and
+the tile from ``build/lcr_tile/``, under the cell and file names of the table below. Releases 2.0,
+1.1 and 1.0 build from their own commits (dae5e77, 839cd0d and a5aed11), as "Crenel-LCR release
+notes" describes.
 
 .. list-table::
    :header-rows: 1
@@ -460,17 +461,19 @@ this.
 How the block was checked
 -------------------------
 
-Both levels were judged by the sign-off command in run signoff-05, the tile first and then the top,
-on the layouts built in that run. The top's sign-off reads the tile through its GDS, LEF and
+Both levels were judged by the sign-off command in run signoff-09, the tile first and then the
+top, on the layouts built in that run, which are those of signoff-05. The timing, power and layout
+figures below are signoff-05's and equal signoff-09's. The verdicts and the bench's figures are
+signoff-09's. The top's sign-off reads the tile through its GDS, LEF and
 Liberty views. Its LVS checks each tile as a black box at its edge and relies on the tile's own
 LVS of the same run, which passed on the tile's GDS. Its levels check takes the tile's verdict from
 that run's report.
 
 ============================================  ==========================================  ==========================================
-figure (signoff-05)                           top                                         tile
+figure (signoff-05, verdicts signoff-09)      top                                         tile
 ============================================  ==========================================  ==========================================
-verdict                                       SIGNOFF OPEN, 27 checks passed              SIGNOFF OPEN, 26 checks passed
-open checks                                   mutants, levels                             mutants
+verdict                                       SIGNOFF PASS, 29 checks passed              SIGNOFF PASS, 27 checks passed
+open checks                                   none                                        none
 setup slack, functional, slow/typ/fast        +0.182 / +1.658 / +2.166 ns                 +0.319 / +1.219 / +1.647 ns
 hold slack, functional, slow/typ/fast         +0.273 / +0.166 / +0.099 ns                 +0.339 / +0.170 / +0.082 ns
 setup slack, shift, slow/typ/fast             +10.128 / +13.989 / +16.114 ns              +16.797 / +17.585 / +18.013 ns
@@ -483,29 +486,18 @@ DRC with density, LVS, antenna                pass                              
 die; core (um)                                3,273.60 x 1,636.74; 3,254.40 x 1,621.62    937.92 x 468.72; 907.20 x 453.60
 cells placed, cell area                       23,036, 383,163 um2                         15,257, 237,269 um2
 bench and gate simulation                     12 of 12 runs pass                          12 of 12 runs pass, through the top
-lines / branches covered                      99.6% / 99.3%                               100% / 100%
-mutants caught, all / control                 25 of 30 / 18 of 20                         25 of 30 / 15 of 20
+lines / branches covered                      99.8% / 99.5%                               100% / 100%
+mutants caught, all / control                 30 of 30 / 18 of 20                         27 of 30 / 15 of 20
 workload                                      3,080 kchips/s, queue peak 28               3,080 kchips/s, queue peak 28
 ============================================  ==========================================  ==========================================
 
-Neither level is signed off, and both verdicts are open on listed misses only. Every other
-check passed at both levels, the goals included (span power, die area and, at the top, the
-workload's 3,080 kchips/s).
-
-* The top's mutant draw catches 25 of 30 against the 26 that the bar asks. Four of the five
-  survivors sit on the tiles' far write terms and a far select bit, which only a verification
-  candidate on that lane and entry reaches, and the bench's candidates fall on 211 of the 1,024
-  places. The fifth holds at 0 a bit of the ENERGY read data that no search sets.
-* The tile's draw also catches 25 of 30 against 26. Its extra survivor is tile mutant 1, the dump
-  unit's gate held open. Sign-off's proof that it changes no output runs under a fixed CPU limit of
-  11 s and needs about 10 s. It finished in one run on the same RTL and bench, where the draw caught
-  26 of 30, and was stopped at the limit in signoff-05, signoff-06, signoff-07 and the others. The
-  dump gate's assertion, which every bench run checks, holds the property that the proof needs.
-* The top's levels check is open only because the tile's report is.
-
-``tb/pending`` lists both mutant misses with their reasons, the tile's as a fault of the sign-off
-command, and "Testbench", section "Release 2.0: clock gating", gives each survivor's. The bench is
-locked for release 2.0, so the tests that would catch the survivors wait for it to open.
+Both levels are signed off. Every check passed at both levels, the goals included (span power,
+die area and, at the top, the workload's 3,080 kchips/s), and ``tb/pending`` has no rows. The bench
+of release 2.1 loads, updates and writes back every tile, lane and entry place of verification and
+reads the energy store after a BIST cut short by a core reset, so the top's draw catches every
+mutant that the 2.0 bench missed. Sign-off's proof that tile mutant 1 changes no output was stopped
+at its fixed CPU limit of 11 s again, and the tile meets its bar without it. "Testbench", section
+"Release 2.1: results", gives each survivor's reason.
 
 Besides sign-off, these checks ran in signoff-05 (``make checks``):
 
@@ -525,7 +517,8 @@ Besides sign-off, these checks ran in signoff-05 (``make checks``):
   its figures compare with both levels' own.
 * The view check passed on both levels' views (27 of 27 each) and both scan descriptions.
 
-``make signoff`` ended with exit status 0 in 37 minutes.
+``make signoff`` ended with exit status 0 in 37 minutes in signoff-05, and the own checks passed
+again in signoff-09.
 
 The kit's antenna deck with diodes not counted as protection ran by hand on the top's GDS of
 signoff-05, tiles included, and found no marker (record signoff-05).
@@ -534,8 +527,9 @@ In CI the tile's placed netlist, scan chains included, is proven equal to the RT
 equivalence checker, and the same proof must reject that netlist with one NAND2 turned into an OR2.
 
 The top-level testbench drives the block at its ports and checks it against the reference model
-in twelve runs ("Crenel-LCR plan", section "Verification plan"). It is release 1.1's bench,
-unchanged. The BIST is tested on SRAM models of the project's own, which wrap the kit's models and
+in twelve runs ("Crenel-LCR plan", section "Verification plan"). It is release 1.1's bench with
+the additions of release 2.1: a sweep that reaches every verification place, two BISTs cut short by
+a core reset, and stimulus nearer the nominal sample rate in eight runs. The BIST is tested on SRAM models of the project's own, which wrap the kit's models and
 can hold one read-data bit at 0, so that one run expects ``bist_fail``. The reset release, the
 first search dump after a core reset and the end of CLEAR after an overflow are checked to the
 cycle that "Crenel-LCR interface" gives. All twelve runs pass on the RTL, and on the synthesized
@@ -548,10 +542,11 @@ What is still open
 * A core reset that lands right after a finished table write can end that write with
   ``apb_pslverr`` although the word is kept (see "Resets"). This is reasoning only, and the
   interface allows either outcome.
-* Both levels' mutant draws catch 25 of 30 against a bar of 26, so neither level is signed off
-  (see "How the block was checked"). The top needs a better test once the bench opens, and the
-  tile's verdict depends on whether sign-off's proof of tile mutant 1 completes within its CPU
-  limit.
+* The bench's twelve runs take close to sign-off's 40 s of CPU time on this machine (27.7 s
+  at the tile and 24.7 s at the top in signoff-09, 40.8 s at the tile in signoff-08 with a
+  dearer bench), and the machine's speed moved by half within a day.
+* Sign-off's proof that tile mutant 1 changes no output runs under a fixed CPU limit of 11 s and
+  needs about 10 s, so it is stopped in most runs. The tile meets its bar without it.
 * The tile's register-file loop, from a far select bit into an entry, meets setup with +0.319 ns
   at the slow corner (signoff-05), where release 1.1's tile had +0.413 ns (signoff-04). It is the
   tile's worst path.

@@ -611,4 +611,4 @@ Known limits of the flow:
 RTL freeze
 ----------
 
-Release 1.0's RTL was frozen at commit feb9f49, and release 1.1 changed it only by ECO 1. Release 2.0 is a new build from the RTL at both levels: ECO 1 folded in and the clocking changes of "Power", with the function of 1.1 at every port. Its RTL is frozen at the commit of the release, dae5e77 (the RTL of f20993a), and later changes need a reason from a report, a review or a failing test, and are made through the ECO flow on the routed top. The first 2.0 build, commit 206800b, differs from it only in the broadcast's spacing assertion (design review row 25), which changes no netlist.
+Release 1.0's RTL was frozen at commit feb9f49, and release 1.1 changed it only by ECO 1. Release 2.0 is a new build from the RTL at both levels: ECO 1 folded in and the clocking changes of "Power", with the function of 1.1 at every port. Its RTL is frozen at the commit of the release, dae5e77 (the RTL of f20993a), and later changes need a reason from a report, a review or a failing test, and are made through the ECO flow on the routed top. The first 2.0 build, commit 206800b, differs from it only in the broadcast's spacing assertion (design review row 25), which changes no netlist. Release 2.1 (commit 64853f2) keeps that RTL and changes only the bench, so both levels come out byte for byte as in 2.0.
