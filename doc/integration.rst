@@ -543,8 +543,9 @@ What is still open
   ``apb_pslverr`` although the word is kept (see "Resets"). This is reasoning only, and the
   interface allows either outcome.
 * The bench's twelve runs take close to sign-off's 40 s of CPU time on this machine (27.7 s
-  at the tile and 24.7 s at the top in signoff-09, 40.8 s at the tile in signoff-08 with a
-  dearer bench), and the machine's speed moved by half within a day.
+  at the tile and 24.7 s at the top in signoff-09, 41.1 s and 33.8 s in the release runs half an
+  hour later, 40.8 s at the tile in signoff-08 with a dearer bench), and the machine's speed moved
+  by half within a day.
 * Sign-off's proof that tile mutant 1 changes no output runs under a fixed CPU limit of 11 s and
   needs about 10 s, so it is stopped in most runs. The tile meets its bar without it.
 * The tile's register-file loop, from a far select bit into an entry, meets setup with +0.319 ns

@@ -2,12 +2,13 @@ Crenel-LCR release notes
 ========================
 
 Crenel-LCR, the long-code handover resolver, is hardened on IHP SG13G2 for a 115 MHz ``core_clk`` as
-one hard block, ``crenel_lcr``, with four correlator tiles ``lcr_tile`` inside. Release 2.0 is what
-we hand over now. Releases 1.1 and 1.0 stay described below, and each builds from its own commit:
+one hard block, ``crenel_lcr``, with four correlator tiles ``lcr_tile`` inside. Release 2.1 is what
+we hand over now. Releases 2.0, 1.1 and 1.0 stay described below, and each builds from its own commit:
 
 =========  =========  =====================================================
 release    commit     how to build it
 =========  =========  =====================================================
+2.1        64853f2    ``git checkout 64853f2``, then ``make signoff``
 2.0        dae5e77    ``git checkout dae5e77``, then ``make signoff``
 1.1        839cd0d    ``git checkout 839cd0d``, then ``make signoff``, which builds 1.0 and the ECO on it
 1.0        a5aed11    ``git checkout a5aed11``, then ``make signoff``
@@ -15,6 +16,96 @@ release    commit     how to build it
 
 A release is named by its commit. The repository carries no release tags. A team that wants them
 makes them in its own clone, for example ``git tag release-2.0 dae5e77``.
+
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0's design with a bench that reaches every verification place. Its RTL,
+constraints and flow are those of commit dae5e77, so both levels come out byte for byte as in
+release 2.0. Its sources are those of commit 64853f2, and the commits after it add only documents
+and run records. Both levels are signed off: ``make signoff SIGNOFF_FLAGS=--record`` in a clean
+checkout of that commit ended SIGNOFF PASS at the tile and at the top (run signoff-09).
+
+What changed
+~~~~~~~~~~~~
+
+* The same_tile run ends with a sweep of 32 short runs, each with one search period and eight
+  verification periods, in which every lane of 0 to 3 verifies each of the 256 phases once. It
+  loads, updates and writes back all 1,024 tile, lane and entry places of verification, which the
+  bench of 2.0 reached at 211, and checks CAND, VENERGY, RESULT and the tracking outputs of every
+  step against the reference model (``make verify-places``: 1,024 of 1,024).
+* "Crenel-LCR interface", section "South edge", now gives the March C- element order with the edge
+  of every write and what a core reset during a BIST leaves in the SRAMs. The bist run cuts two
+  BISTs short with a core reset and reads the ENERGY and CODE words that each leaves.
+* Eight other runs pace their samples near the nominal 3.08 Mchips/s in place of 24 to 30 cycles
+  a sample, and load only the table chips and groups that they read. Every check stays, and the
+  bench notes list each run's stimulus before and after.
+* ``tb/pending`` has no rows. The tile's ``tool:`` row on the proof of mutant 1 left it, because
+  the tile meets its bar without that proof.
+* Design review rows 26 and 27 record the two gaps that the 2.0 survivors showed.
+
+Figures
+~~~~~~~
+
+From run signoff-09. Every figure that the bench does not make equals release 2.0's (table above).
+
+==================================  =========================  =============================
+figure                              ``lcr_tile``, 2.1 (2.0)    ``crenel_lcr``, 2.1 (2.0)
+==================================  =========================  =============================
+sign-off verdict                    SIGNOFF PASS (OPEN)        SIGNOFF PASS (OPEN)
+lines / branches covered            100% / 100% (100% / 100%)  99.8% / 99.5% (99.6% / 99.3%)
+mutants caught, all                 27 of 30 (25 of 30)        30 of 30 (25 of 30)
+mutants caught, control             15 of 20 (15 of 20)        18 of 20 (18 of 20)
+bench, CPU time of the twelve runs  27.7 s (26.9 s)            24.7 s (34.3 s)
+bench, simulated time               7,310.4 us (8,250.4 us)    7,310.4 us (8,250.4 us)
+verification places reached         1,024 of 1,024 (211)       1,024 of 1,024 (211)
+==================================  =========================  =============================
+
+How the release was checked
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit 64853f2 with an empty build
+  folder built both levels from the RTL to filled GDS and views, ran the sign-off command on the
+  tile and then on the top, and ran the own checks, all of which passed. It ended with exit status
+  0 in 40 min 39 s (record signoff-09). Both levels end SIGNOFF PASS. The clone has no locked limits
+  beside it, so its runs report the lock check as not applicable. Its final databases, GDS files
+  and views are byte for byte those of signoff-07, release 2.0's run.
+* ``signoff run signoff/lcr_tile.toml --release`` and ``signoff run signoff/crenel_lcr.toml
+  --release`` then ran on that same build from the project's checkout, which has the locked limits
+  beside it, at commit a34db04 for the tile and ba8dfb7 for the top (64853f2 with documents and run
+  records), each with an output folder of its own::
+
+      SIGNOFF PASS lcr_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+      SIGNOFF PASS crenel_lcr: 31 passed; not applicable: frozen, rebuilt, faults
+
+  Lock and record passed at both levels. Sign-off noted at the tile's release run that the twelve
+  runs took 41 s of CPU time (41.1 s), where the same bench took 27.7 s in signoff-09 half an hour
+  before; the top's took 33.8 s.
+
+* CI (``.ci/run``) passed at commit ba8dfb7 in a fresh clone with an empty home folder and the locked limits
+  beside it: 16 steps passed and none failed, in 11 min 11 s, with the top's release run sharing the
+  machine.
+* Run signoff-08, the same run on commit db1c27b, whose sweep had 64 steps of four verification
+  periods and whose decision_wide loaded its whole table, also ended SIGNOFF PASS at both levels,
+  but its tile's twelve runs took 40.8 s of CPU time, over sign-off's 40 s.
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+* The bench's time is near sign-off's 40 s on this machine, whose speed moved by half between
+  runs of the same bench on the same day: 27.7 s at the tile and 24.7 s at the top in
+  signoff-09, 41.1 s and 33.8 s in the release runs half an hour later, and 40.8 s at the tile in
+  signoff-08 with a dearer bench. Sign-off noted the tile's figure as over 40 s in signoff-08 and in
+  the tile's release run.
+* The bench reaches every verification place once, with small sums. In half of the sweep's steps
+  lanes 0 and 3 take the same code. No case has two different verification energies above 65,535.
+  The bench notes list these and the other weak points that the new tests showed.
+* Sign-off's proof that tile mutant 1 (the dump gate held open) changes no output runs under a
+  fixed CPU limit of 11 s, which ``patience`` does not raise, and needs about 10 s. It was stopped
+  at the limit in signoff-09 too. The tile meets its bar without it.
+* The limitations of release 2.0 below that the bench does not touch still hold: the tile's
+  register-file loop, the strict antenna deck run by hand (the layout is signoff-05's), and those
+  of release 1.1, with the top's Activ density at 35.24%.
 
 Release 2.0
 -----------

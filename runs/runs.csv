@@ -40,3 +40,4 @@ signoff-06,both,sign-off,0.182,,0.082,,0,383163,23036,f20993a,make signoff from 
 flow-01,both,views and GDS,,,,,,,,b3005bf,fresh clone beside a kept build: before 12 view sessions and both GDS remade on dates alone (10 min 3 s); after content stamps nothing (2.7 s); GDS written without time stamps (dae5e77)
 signoff-07,both,sign-off,0.182,,0.082,,0,383163,23036,dae5e77,make signoff from a clean checkout of the release commit (content stamps for views and GDS; GDS without time stamps) ends with exit 0 in 39 min 29 s; databases byte for byte those of signoff-06; both levels SIGNOFF OPEN on the listed mutant bars alone
 signoff-08,both,sign-off,0.182,,0.082,,0,383163,23036,db1c27b,make signoff from a clean checkout of the bench with the place sweep (64 steps of four verification periods) and the cut BISTs ends with exit 0 in 47 min 20 s; both levels SIGNOFF PASS (tile 27 of 30 mutants, top 30 of 30); databases byte for byte those of signoff-07; the tile's twelve runs took 40.8 s of CPU time against sign-off's 40 s
+signoff-09,both,sign-off,0.182,,0.082,,0,383163,23036,64853f2,release 2.1: make signoff from a clean checkout ends with exit 0 in 40 min 39 s; both levels SIGNOFF PASS (tile 27 of 30 mutants, top 30 of 30; 1024 of 1024 verification places); databases byte for byte those of signoff-07; runs' CPU time 27.7 s tile and 24.7 s top; release runs PASS at both levels (tile 41.1 s CPU); CI 16 passed in 11 min 11 s

@@ -8,35 +8,37 @@ The block is hardened on IHP SG13G2 at 115 MHz in two levels: four copies of the
 
 ## Status
 
-Release 2.0 is what we hand over: the low-power spin of the 1.1 function, built anew from the RTL at both levels. It keeps the ports, registers, cycle figures and throughput of release 1.1 (the HANDOVER interrupt of ECO 1 is folded into the RTL and the bench), and gates the clocks of most registers at both levels ("Crenel-LCR plan", section "Power"). Its sources and flow are those of commit dae5e77. Two earlier builds of 2.0 gave the same netlists and layouts byte for byte: commit 206800b (run signoff-05), before the broadcast's issue-spacing assertion was narrowed (design review row 25), and commit f20993a (run signoff-06), before the views and GDS waited on content stamps and the GDS lost its time stamps (record `runs/flow-01.rst`). `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of commit dae5e77 built both levels from the RTL to filled GDS and views, ran the sign-off command on the tile and the top and then the own checks (run signoff-07, record `runs/signoff-07.rst`). The release note is `doc/release.rst`, and the record of the spin `runs/power-01.rst`.
+Release 2.1 is what we hand over: release 2.0's design, the low-power spin of the 1.1 function, with a bench that reaches every verification place. Its RTL, constraints and flow are those of release 2.0 (commit dae5e77), so both levels come out byte for byte as in 2.0, and its sources are those of commit 64853f2. `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of that commit built both levels from the RTL to filled GDS and views, ran the sign-off command on the tile and then the top, and then the own checks (run signoff-09, record `runs/signoff-09.rst`). **Both levels are signed off.** The release note is `doc/release.rst`, and the bench notes are `tb/README.rst`.
 
-| level | configuration | sign-off verdict (signoff-07) | own checks (signoff-07) |
-|---|---|---|---|
-| `lcr_tile` | `signoff/lcr_tile.toml` | SIGNOFF OPEN, 26 checks passed, open only on the mutant bar (listed under a `tool:` row) | all pass |
-| `crenel_lcr` | `signoff/crenel_lcr.toml` | SIGNOFF OPEN, 27 checks passed, open only on the mutant bar (listed) and on the tile's open run | all pass |
+| level | configuration | sign-off verdict (signoff-09) | release run on that build | own checks (signoff-09) |
+|---|---|---|---|---|
+| `lcr_tile` | `signoff/lcr_tile.toml` | SIGNOFF PASS, 27 checks passed | `--release`: SIGNOFF PASS, 29 checks passed | all pass |
+| `crenel_lcr` | `signoff/crenel_lcr.toml` | SIGNOFF PASS, 29 checks passed | `--release`: SIGNOFF PASS, 31 checks passed | all pass |
 
-**Release 2.0 is not signed off at either level.** The top's only open item is the mutant bar over all modules: the bench catches 25 of the 30 mutants of the 2.0 draw against a bar of 26. Four of the five survivors sit on the tiles' verification paths outside a lane's search span, which the locked bench reaches only where its cases put a candidate (211 of the 1,024 tile, lane and entry places), and the fifth is bit 22 of the ENERGY read data, which only a read after a BIST cut short by a core reset shows. The miss is listed in `tb/pending`, and `tb/README.rst` gives each survivor its reason; better tests wait for the bench to open. The tile's only open item is the sign-off command's own: its proof that one tile mutant (the dump gate held open) changes no output runs under a fixed CPU limit of 11 s, which `patience` does not raise, and needs about 10 s. It finished in one of fourteen runs on this RTL and bench, where the tile caught 26 of 30 (the bar), and was stopped at the limit in the others, signoff-07 and its release run among them (25 of 30). That is listed under a `tool:` row in `tb/pending`, with the dump gate's RTL assertion standing in for the proof. The top's `levels` check is open because the tile's run is. `signoff run --release` on that build from a checkout of commit 703c00b with the locked limits and bench beside it failed at both levels only on these open items, which a release does not allow: the tile with 28 checks passed (lock and record among them), the top with 29 (failed: mutants, and levels because the tile's release run failed). CI (`.ci/run`) passed at commit 703c00b in a fresh clone with an empty home folder and the locked files beside it: 16 steps passed, none failed, in 8 min 42 s.
+`tb/pending` has no rows. The bench now loads, updates and writes back all 1,024 tile, lane and entry places of verification (211 in release 2.0), and reads the energy store after a BIST cut short by a core reset, so the top catches 30 of 30 mutants of its draw (25 in 2.0) and the tile 27 of 30 (25 in 2.0, or 26 when sign-off's proof of one mutant finished). The release runs were made on that build from a checkout with the locked limits beside it, at commits a34db04 (tile) and ba8dfb7 (top), which add only documents and run records to 64853f2, each with its own output folder. CI (`.ci/run`) passed at commit ba8dfb7 in a fresh clone with an empty home folder and the locked limits beside it: 16 steps passed, none failed, in 11 min 11 s, with the top's release run sharing the machine.
 
-Power in operation, over the workload's 1,000-chip span (signoff-05, repeated to the digit by signoff-06 and signoff-07, for 2.0, the signoff-04 build for 1.1), and over the whole workload run (`make power-whole-run` on the same builds):
+Power in operation, over the workload's 1,000-chip span (signoff-05 for 2.0, repeated to the digit by signoff-06 to signoff-09; the signoff-04 build for 1.1), and over the whole workload run (`make power-whole-run` on the same builds). The workload run and the layouts did not change in 2.1:
 
-| level | goal | release 1.1 | release 2.0 | whole run, 1.1 | whole run, 2.0 |
+| level | goal | release 1.1 | release 2.0 and 2.1 | whole run, 1.1 | whole run, 2.0 and 2.1 |
 |---|---|---|---|---|---|
 | `lcr_tile` | at most 5.0 mW | 8.83 mW | 3.625 mW | 6.18 mW | 1.970 mW |
 | `crenel_lcr`, each tile at its own span figure | at most 30.0 mW | 55.89 mW | 18.630 mW | 45.99 mW | 12.074 mW |
 
 Open or unchecked:
 
-- Both levels' mutant bars, above.
+- The bench's time is near sign-off's 40 s on this machine, whose speed moved by half between runs of the same bench on the same day. Sign-off summed the twelve runs' CPU time at 27.7 s at the tile and 24.7 s at the top in signoff-09, and at 41.1 s and 33.8 s in the release runs half an hour later, where it noted the tile's figure as over 40 s. Sign-off runs the twelve at once beside its other groups, so the sum moves with their load too. In signoff-08, with the four-period sweep and the old decision_wide, the tile's sum was 40.8 s, over the 40 s, and two cuts that keep every check followed (`runs/signoff-08.rst`).
+- Weak points of the bench, each listed in `tb/README.rst`: every verification place is reached once, with sums of at most 39 in magnitude; in 16 of the sweep's 32 steps lanes 0 and 3 take the same code; no case has two different verification energies above 65,535, so a decision compare cut to 16 bits would pass; the errors run's "abort in CLEAR" reaches the core in WAIT; the cut BISTs fall in elements 1 and 3 only.
+- Sign-off's proof of tile mutant 1 (the dump gate held open) runs under a fixed CPU limit of 11 s, which `patience` does not raise, against the "about a minute" after which the command's description counts a proof as undecided. It needs about 10 s and was stopped at the limit in every run but one, signoff-09 among them. The tile meets its bar without it, so no row lists it.
 - The ECO flow (`flow/crenel_lcr_eco.mk`) ran on the routed, gated 2.0 top with a flow-test patch that no release takes (run crenel_lcr_eco-02), and met sign-off's timing there. It still copies whole fan-in cones (125 gates and 179 cells for one new flop and one changed bit), adds no clock or reset buffer, and its timing repair has not yet run on a gated top.
 - The tile's register-file loop keeps +0.319 ns at the slow corner, against +0.413 ns in 1.1, on a path from a gated far select bit.
 - The tile's die follows its smaller 2.0 netlist at the specification's 52% (937.92 x 468.72 um, 120 rows); at 1.1's die of 126 rows it would sit at 47%.
-- Carried from 1.1: the top's Activ density is 35.24% against the kit's 35% minimum, so the chip must meet the whole-die minimum with its own fill; the reasoning-only weakness of a core reset in the cycle after a finished table write; the interface's cycle figures measured on the RTL; the HANDOVER checks' open cases ("Crenel-LCR release notes", section "Release 1.1"); the top's static drop counts each tile as one figure, no dynamic drop was analysed, and at-speed capture has no constraints; the tracking outputs' 2 ns minimum outside delay in shift mode. The strict antenna deck (diodes not counted) runs by hand, outside make: no marker on the signoff-05 top GDS (signoff-06 and signoff-07 repeat its layout), tiles included.
+- Carried from 1.1: the top's Activ density is 35.24% against the kit's 35% minimum, so the chip must meet the whole-die minimum with its own fill; the reasoning-only weakness of a core reset in the cycle after a finished table write; the interface's cycle figures measured on the RTL; the HANDOVER checks' open cases ("Crenel-LCR release notes", section "Release 1.1"); the top's static drop counts each tile as one figure, no dynamic drop was analysed, and at-speed capture has no constraints; the tracking outputs' 2 ns minimum outside delay in shift mode. The strict antenna deck (diodes not counted) runs by hand, outside make: no marker on the signoff-05 top GDS (signoff-06 to signoff-09 repeat its layout), tiles included.
 
 ## Targets and results
 
-Figures come from run signoff-07 (`make signoff SIGNOFF_FLAGS=--record` in a clean checkout of commit dae5e77) unless the last column names another run. Its databases and sign-off figures are those of signoff-05 (commit 206800b) and signoff-06 (commit f20993a) but for the bench's time, so figures taken on the signoff-05 build hold for all three. Release 1.1's are those of signoff-04.
+Figures come from run signoff-09 (`make signoff SIGNOFF_FLAGS=--record` in a clean checkout of commit 64853f2) unless the last column names another run. Its databases are those of signoff-05 to signoff-08 (the builds of release 2.0, commits 206800b, f20993a and dae5e77, and of db1c27b), and every sign-off figure that the bench does not make is the same in all of them, so figures taken on the signoff-05 build hold for release 2.1. Release 1.1's are those of signoff-04.
 
-| target | specification | tile, 2.0 | top, 2.0 | 1.1 (tile / top) | source |
+| target | specification | tile, 2.1 | top, 2.1 | 1.1 (tile / top) | source |
 |---|---|---|---|---|---|
 | `core_clk` 115 MHz at slow, 1.08 V, 125 C | setup slack >= 0, 3% uncertainty, 5% OCV | +0.319 ns | +0.182 ns | +0.413 / +0.068 ns | sign-off |
 | flat timing across the tile boundary | setup and hold slack >= 0 | alone as above | setup +0.182 ns (across the boundary +0.391 ns), hold +0.100 ns | top +0.115 / +0.096 ns | `make check-flat-timing` |
@@ -60,28 +62,29 @@ Figures come from run signoff-07 (`make signoff SIGNOFF_FLAGS=--record` in a cle
 | clock gating | required ("Clocks and modes") | 75 gates over 1,592 of 1,699 flops | 46 gates over 2,953 of 3,193 flops | 64 gates / none | `make clock-tree-report` |
 | DRC and LVS | kit deck, no waiver | pass | pass | pass | sign-off |
 | strict antenna deck (diodes not counted) | no marker | | no marker, tiles included | no marker (signoff-04) | KLayout by hand on the signoff-05 top GDS |
-| coverage | 90% of lines and branches | 100% / 100% | 99.6% / 99.3% | 100% / 100%, 99.6% / 99.5% | sign-off |
-| mutants | 85% of 30, 70% of 20 in control | 83.3% / 75% (the 26th depends on a proof, see above) | 83.3% / 90%, **missed, listed** | 93.3% / 85%, 96.7% / 90% | sign-off |
-| bench time | all runs under 40 s together | 26.9 s | 34.3 s (36.2 s in signoff-05, 39.1 s in signoff-06 with an ECO layout run beside it) | 28.7 / 28.4 s | sign-off bench |
+| coverage | 90% of lines and branches | 100% / 100% | 99.8% / 99.5% (2.0: 99.6% / 99.3%); 1,024 of 1,024 verification places (2.0: 211) | 100% / 100%, 99.6% / 99.5% | sign-off; `make verify-places` |
+| mutants | 85% of 30, 70% of 20 in control | 90% / 75% (2.0: 83.3% / 75%) | 100% / 90% (2.0: 83.3% / 90%) | 93.3% / 85%, 96.7% / 90% | sign-off |
+| bench time | all runs under 40 s together | 27.7 s (41.1 s in the release run; 40.8 s in signoff-08 with a dearer bench), **not held in every run** | 24.7 s (33.8 s in the release run; 36.2 s in signoff-08) | 28.7 / 28.4 s | sign-off bench, CPU time of the twelve runs |
 | hand-off views | LEF, Liberty, netlists, SPEF, SDC, scan description at each level | view check passes | view check passes | pass | `make views`, `make check-views` |
-| sign-off | SIGNOFF PASS at every level | OPEN | OPEN | PASS / PASS | sign-off |
+| sign-off | SIGNOFF PASS at every level | PASS | PASS | PASS / PASS | sign-off |
 
 ## Releases
 
 | release | commit | what it is |
 |---|---|---|
+| 2.1 | 64853f2 | release 2.0's design with a bench that reaches every verification place; both levels signed off (run signoff-09) |
 | 2.0 | dae5e77 | the low-power spin, both levels from the RTL (also built at 206800b and f20993a, with the same layouts) |
 | 1.1 | 839cd0d | ECO 1 (HANDOVER interrupt) on the routed 1.0 top |
 | 1.0 | a5aed11 | the first release |
 
-A release is named by its commit, and the repository carries no release tags (`git tag release-2.0 dae5e77` makes one in a clone). Releases 1.1 and 1.0 stay buildable from their commits: `git checkout 839cd0d` (or `a5aed11`) and `make signoff` in that checkout rebuild them, with their own documents, ECO patches and configurations. Release 2.0 folds ECO 1, so its patches and its configuration are not in the current tree.
+A release is named by its commit, and the repository carries no release tags (`git tag release-2.1 64853f2` makes one in a clone). Releases 2.0, 1.1 and 1.0 stay buildable from their commits: `git checkout dae5e77` (or `839cd0d`, `a5aed11`) and `make signoff` in that checkout rebuild them, with their own documents, ECO patches and configurations. Release 2.0 folds ECO 1, so its patches and its configuration are not in the current tree.
 
 ## Documents
 
 - `doc/plan.rst`: the specification, with the floorplan, clocking, budgets, sizes and power, and the ECO flow.
 - `doc/interface.rst`: ports, registers and behaviour at the ports, complete enough to verify from.
 - `doc/integration.rst`: notes for the chip team that takes the block: views, pins, supplies, fill, clocks and gating, resets, budgets, scan and BIST.
-- `doc/release.rst`: the release notes of releases 2.0, 1.1 and 1.0.
+- `doc/release.rst`: the release notes of releases 2.1, 2.0, 1.1 and 1.0.
 - `doc/design_review.rst`: findings of the plan's reviews, the clocking changes' among them, and the tests or runs that cover them.
 - `tb/README.rst`: the testbench runs, the SRAM models with their fault option, and the mutants with the reasons of every survivor.
 - `runs/`: the run table (`runs/runs.csv`), the sign-off record (`runs/signoff.csv`) and a record of each run that decided something.
@@ -97,7 +100,7 @@ The build needs the sign-off command `signoff`, and the synthesis tool, router, 
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | what CI runs (about 9 minutes on 8 threads): sign-off's lock, design, bench, coverage and mutant groups at both levels, the tile through global placement with its equivalence proof and a proof that rejects a changed gate, early sign-off at both levels, the floorplan check and its failing case, the model's tests, the own checks' failing cases, the four-state check, the span window's check and the broadcast's issue-spacing check |
+| `bash .ci/run` | what CI runs (about 11 minutes on 8 threads): sign-off's lock, design, bench, coverage and mutant groups at both levels, the tile through global placement with its equivalence proof and a proof that rejects a changed gate, early sign-off at both levels, the floorplan check and its failing case, the model's tests, the own checks' failing cases, the four-state check, the span window's check and the broadcast's issue-spacing check |
 | `make tile-final tile-gds` | the tile from RTL to its filled GDS |
 | `make top-final top-gds` | the top from RTL to its filled GDS, against the tile's views (run it in its own make call once the tile's views exist) |
 | `make views` | every hand-off view of both levels (`make tile-views`, `make top-views` for one) |
