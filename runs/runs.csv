@@ -41,3 +41,4 @@ flow-01,both,views and GDS,,,,,,,,b3005bf,fresh clone beside a kept build: befor
 signoff-07,both,sign-off,0.182,,0.082,,0,383163,23036,dae5e77,make signoff from a clean checkout of the release commit (content stamps for views and GDS; GDS without time stamps) ends with exit 0 in 39 min 29 s; databases byte for byte those of signoff-06; both levels SIGNOFF OPEN on the listed mutant bars alone
 signoff-08,both,sign-off,0.182,,0.082,,0,383163,23036,db1c27b,make signoff from a clean checkout of the bench with the place sweep (64 steps of four verification periods) and the cut BISTs ends with exit 0 in 47 min 20 s; both levels SIGNOFF PASS (tile 27 of 30 mutants, top 30 of 30); databases byte for byte those of signoff-07; the tile's twelve runs took 40.8 s of CPU time against sign-off's 40 s
 signoff-09,both,sign-off,0.182,,0.082,,0,383163,23036,64853f2,release 2.1: make signoff from a clean checkout ends with exit 0 in 40 min 39 s; both levels SIGNOFF PASS (tile 27 of 30 mutants, top 30 of 30; 1024 of 1024 verification places); databases byte for byte those of signoff-07; runs' CPU time 27.7 s tile and 24.7 s top; release runs PASS at both levels (tile 41.1 s CPU); CI 16 passed in 11 min 11 s
+bench-01,crenel_lcr,bench,,,,,,,,64853f2,time budget of the place sweep: a timed trial gave 10.1 us and about 45 ms a one-period run; four and then eight verification periods a run reach all 1024 places; the twelve runs 8250.4 us simulated in 2.0 and 7310.4 us in 2.1
