@@ -12,14 +12,14 @@ could not reach every place.
 
 The designs that followed, all with every expected figure from the reference model:
 
-==================================================  ==========  ===========  ================
-sweep                                               places      sweep, sim   twelve runs, sim
-==================================================  ==========  ===========  ================
-none (release 2.0)                                  211         0            8,250.4 us
-64 runs, one verification period each              418         627.4 us     7,916.9 us
-64 runs, four verification periods each             1,024       722.0 us     8,011.5 us
-32 runs, eight verification periods each            1,024       435.4 us     7,310.4 us
-==================================================  ==========  ===========  ================
+========================================  ======  ==========  ================
+sweep                                     places  sweep, sim  twelve runs, sim
+========================================  ======  ==========  ================
+none (release 2.0)                        211     0           8,250.4 us
+64 runs, one verification period each     418     627.4 us    7,916.9 us
+64 runs, four verification periods each   1,024   722.0 us    8,011.5 us
+32 runs, eight verification periods each  1,024   435.4 us    7,310.4 us
+========================================  ======  ==========  ================
 
 The step that decided it: in verification period ``n`` each candidate is worked on at phase
 ``h + n``, so every further verification period moves all four lanes to a new place for about
