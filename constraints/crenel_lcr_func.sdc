@@ -1,5 +1,11 @@
 # CLOCKS
-create_clock -name core_clk -period 8.695 [get_ports core_clk]
+# The period is the requirements' 115 MHz unless CORE_PERIOD sets a speed grade. The setup uncertainty stays
+# at 3% of the 115 MHz period in the grade too, as the specification's limit asks.
+set core_period 8.695
+if {[info exists ::env(CORE_PERIOD)]} {
+    set core_period $::env(CORE_PERIOD)
+}
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 0.261 [get_clocks core_clk]
 set_clock_uncertainty -hold 0.050 [get_clocks core_clk]
 
@@ -53,14 +59,15 @@ set_output_delay {*}$apb_outside -min 0.0 $apb_outputs
 # Both resets assert asynchronously and bist_start passes a two-flop synchronizer, so each only has to reach its
 # synchronizer, within half a core_clk period. Hold is meaningless for them.
 set asynchronous_inputs [get_ports {core_rst_n apb_rst_n bist_start}]
-set_max_delay 4.0 -ignore_clock_latency -from $asynchronous_inputs
+set_max_delay [expr {$core_period / 2}] -ignore_clock_latency -from $asynchronous_inputs
 set_false_path -hold -from $asynchronous_inputs
 
 # SOUTH EDGE
 # The BIST results are static levels from core_clk registers, and the chains carry nothing while scan_en
 # is 0, but these ports stay timed in functional use. They get half the period outside, as every port of
 # the tile does. Chain 28 is on apb_clk, the others on core_clk.
-set_output_delay {*}$core_outside -max 4.35 [get_ports {bist_done bist_fail}]
+set half_period [expr {$core_period / 2}]
+set_output_delay {*}$core_outside -max $half_period [get_ports {bist_done bist_fail}]
 set_output_delay {*}$core_outside -min 0.0 [get_ports {bist_done bist_fail}]
 
 set core_scan_inputs {}
@@ -69,9 +76,9 @@ for {set chain 0} {$chain < 28} {incr chain} {
     lappend core_scan_inputs [get_ports "scan_in\[$chain\]"]
     lappend core_scan_outputs [get_ports "scan_out\[$chain\]"]
 }
-set_input_delay {*}$core_outside -max 4.35 $core_scan_inputs
+set_input_delay {*}$core_outside -max $half_period $core_scan_inputs
 set_input_delay {*}$core_outside -min 0.0 $core_scan_inputs
-set_output_delay {*}$core_outside -max 4.35 $core_scan_outputs
+set_output_delay {*}$core_outside -max $half_period $core_scan_outputs
 set_output_delay {*}$core_outside -min 0.0 $core_scan_outputs
 set_input_delay {*}$apb_outside -max 12.5 [get_ports {scan_in[28]}]
 set_input_delay {*}$apb_outside -min 0.0 [get_ports {scan_in[28]}]
@@ -82,7 +89,7 @@ set_output_delay {*}$apb_outside -min 0.0 [get_ports {scan_out[28]}]
 # Every crossing between core_clk and apb_clk goes through a two-flop synchronizer or is held stable by a toggle
 # handshake until the synchronized toggle is seen. Bounding each to one core_clk period, the shorter one, keeps the
 # held data ahead of its toggle. Hold is meaningless across asynchronous clocks.
-set_max_delay 8.695 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
-set_max_delay 8.695 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]

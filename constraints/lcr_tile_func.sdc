@@ -1,5 +1,11 @@
 # CLOCK
-create_clock -name core_clk -period 8.695 [get_ports core_clk]
+# The period is the requirements' 115 MHz unless CORE_PERIOD sets a speed grade. The setup uncertainty stays
+# at 3% of the 115 MHz period in the grade too, as the specification's limit asks.
+set core_period 8.695
+if {[info exists ::env(CORE_PERIOD)]} {
+    set core_period $::env(CORE_PERIOD)
+}
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 0.261 [get_clocks core_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 
@@ -23,12 +29,12 @@ set_load 0.010 [all_outputs]
 # Every port is registered on both sides of the tile edge, so each side gets half the period.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
-set port_budget 4.35
+set port_budget [expr {$core_period / 2}]
 
 # reset from the top's synchronizer
-# The top's reset crosses the die to four tiles from one synchronizer, so it gets 6 ns of the period
-# and the tile's own reset tree the rest.
-set_input_delay {*}$outside -max 6.0 [get_ports core_rst_n]
+# The top's reset crosses the die to four tiles from one synchronizer, so it gets 69% of the period
+# (6.0 ns at 115 MHz) and the tile's own reset tree the rest.
+set_input_delay {*}$outside -max [expr {0.69 * $core_period}] [get_ports core_rst_n]
 set_input_delay {*}$outside -min 0.0 [get_ports core_rst_n]
 
 # sample broadcast

@@ -1,11 +1,3 @@
-[[mode]]
-name = "func"
-sdc = ["constraints/crenel_lcr_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/crenel_lcr_shift.sdc"]
-
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 model = "tb/sram_models.v"
@@ -13,12 +5,6 @@ model = "tb/sram_models.v"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 model = "tb/sram_models.v"
-
-[[macro]]
-name = "lcr_tile"
-lef = "build/lcr_tile/views/lcr_tile.lef"
-gds = "build/lcr_tile/final.gds"
-lib = { slow = "build/lcr_tile/views/lcr_tile_slow.lib", typical = "build/lcr_tile/views/lcr_tile_typ.lib", fast = "build/lcr_tile/views/lcr_tile_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
@@ -31,16 +17,16 @@ reason = "scan chains are stitched after placement"
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 4.35]
-output_ns = [0.0, 4.35]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
 [[timing.port]]
 name = "bist_*"
 modes = ["func"]
-input_ns = [0.0, 4.35]
-output_ns = [0.0, 4.35]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
 

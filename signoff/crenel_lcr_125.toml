@@ -1,0 +1,33 @@
+include = ["signoff/crenel_lcr.limits.toml", "signoff/crenel_lcr_common.toml"]
+design = "design.json"
+patience = 4
+
+[vars]
+tile_run = "build/signoff/lcr_tile_125"
+
+[files]
+synth = "build/crenel_lcr/synth.v"
+def = "build/crenel_lcr/final.def"
+gds = "build/crenel_lcr/final.gds"
+
+# SPEED GRADE
+# The same layout as the 115 MHz top, timed with core_clk at 125 MHz.
+[[mode]]
+name = "func"
+sdc = ["constraints/crenel_lcr_func.sdc"]
+vars = { CORE_PERIOD = "8.0" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/crenel_lcr_shift.sdc"]
+
+[[goal]]
+figure = "period_ns"
+max = 8.0
+
+[[macro]]
+name = "lcr_tile"
+lef = "build/lcr_tile/views/lcr_tile.lef"
+gds = "build/lcr_tile/final.gds"
+lib = { slow = "build/lcr_tile/views/lcr_tile_slow.lib", typical = "build/lcr_tile/views/lcr_tile_typ.lib", fast = "build/lcr_tile/views/lcr_tile_fast.lib" }
+report = "$tile_run/report.json"
