@@ -18,6 +18,12 @@ DONT_USE = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sdf* sg13g2_sighold sg13g2_dfrbp_
 
 export PLATFORM_DIR TECH_LEF CELL_LEF DONT_USE THREADS
 
+# SPEED GRADE
+# Synthesis and layout are timed at the 125 MHz grade's period. Sign-off times the same layout at
+# 115 MHz too, and the hand-off constraints keep the requirements' period unless a grade is named.
+LAYOUT_PERIOD ?= 8.0
+GRADE_PERIOD  = 8.0
+
 # DESIGNS
 TILE_DESIGN ?= designs/lcr_tile.json
 TOP_DESIGN  ?= design.json
@@ -37,11 +43,11 @@ FORCE:
 # $(call synthesis,LEVEL,DESIGN,SDC,BLACKBOXES,MORE_LIBS,MORE_LEFS)
 define synthesis
 $(BUILD)/$(1)/synth.stamp: $(2) $(call design_files,$(2)) $(3) $(SYNTH_SCRIPT) tools/tools.mk $(5) $(6) FORCE
-	@$$(call stamp,$(1) $(4) $(DONT_USE) $(SLOW_LIB) $(5) $(6) $(SYNTH_RUN))
+	@$$(call stamp,$(1) $(4) $(DONT_USE) $(SLOW_LIB) $(5) $(6) $(SYNTH_RUN) $(LAYOUT_PERIOD))
 
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.stamp
 	jq -r '.files[]' $(2) > $(BUILD)/$(1)/synth.files
-	LEVEL=$(1) SYNTH_DIR=$(BUILD)/$(1) SYNTH_FILES=$(BUILD)/$(1)/synth.files SYNTH_SDC=$(3) \
+	CORE_PERIOD=$(LAYOUT_PERIOD) LEVEL=$(1) SYNTH_DIR=$(BUILD)/$(1) SYNTH_FILES=$(BUILD)/$(1)/synth.files SYNTH_SDC=$(3) \
 	SYNTH_BLACKBOX="$(4)" SYNTH_LIBS="$(SLOW_LIB) $(5)" SYNTH_LEFS="$(CELL_LEF) $(6)" \
 	$(SYNTH_RUN) > $(BUILD)/$(1)/synth.log 2>&1 || { tail -30 $(BUILD)/$(1)/synth.log; false; }
 	@grep -h "Chip area\|^Total\|design area" $(BUILD)/$(1)/synth_cells.rpt | tail -2
@@ -53,10 +59,10 @@ $(eval $(call synthesis,lcr_tile,$(TILE_DESIGN),constraints/lcr_tile_func.sdc,,,
 # $(call stage,LEVEL,NAME,SCRIPT,INPUT,SDC,MORE_LIBS,MORE_LEFS)
 define stage
 $(BUILD)/$(1)/$(2).stamp: $(3) flow/common.tcl $(4) $(5) tools/tools.mk FORCE
-	@$$(call stamp,$(PNR_RUN) $(6) $(7))
+	@$$(call stamp,$(PNR_RUN) $(6) $(7) $(LAYOUT_PERIOD))
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp
-	LEVEL=$(1) STAGE_DIR=$(BUILD)/$(1) FLOW_SDC=$(5) SLOW_LIBS="$(SLOW_LIB) $(6)" \
+	CORE_PERIOD=$(LAYOUT_PERIOD) LEVEL=$(1) STAGE_DIR=$(BUILD)/$(1) FLOW_SDC=$(5) SLOW_LIBS="$(SLOW_LIB) $(6)" \
 	CELL_LEF=$(CELL_LEF) MACRO_LEFS="$(7)" \
 	$(PNR_RUN) -log $(BUILD)/$(1)/$(2).log $(3) > /dev/null || { tail -30 $(BUILD)/$(1)/$(2).log; false; }
 	@grep -h "FLOW\|setup WNS" $(BUILD)/$(1)/$(2).log | tail -3
@@ -180,7 +186,7 @@ check-span-window:
 	mkdir -p $(BUILD)/span
 	$(SIM_RUN) -f tb/models.f $(call design_files,$(TOP_DESIGN)) -I tb tb/crenel_lcr_tb.sv scripts/span_probe.sv \
 	--top crenel_lcr_tb --top span_probe +test=workload --seed 1 > $(BUILD)/span/sim.log 2>&1 || { tail -20 $(BUILD)/span/sim.log; false; }
-	python3 scripts/check_span_window.py $(BUILD)/span/sim.log signoff/lcr_tile.toml signoff/crenel_lcr_common.toml
+	python3 scripts/check_span_window.py $(BUILD)/span/sim.log signoff/lcr_tile_common.toml signoff/crenel_lcr_common.toml
 
 # The broadcast's issue spacing on bursty traffic that the bench never makes. A probe prints each
 # pair of credit-bound search issues behind a search sample, and the script checks their spacing.
@@ -232,11 +238,12 @@ check-scan: $(TILE)/final.v $(TOP)/final.v
 	SCAN_SIM="$(SIM_RUN)" python3 scripts/check_scan_chains.py crenel_lcr $(TOP)/final.v --block $(TILE)/final.v \
 	--build $(BUILD)/checks
 
-# Runs after both levels' sign-off, whose extracted parasitics it reads.
+# Runs after both levels' sign-off, whose extracted parasitics it reads, at 115 MHz and at the grade's 125 MHz.
 check-flat-timing:
-	for mode in func shift; do for corner in slow typ fast; do \
-	CORNER=$$corner MODE=$$mode SIGNOFF_DIR=$(BUILD)/signoff REPORT_DIR=$(BUILD)/checks/flat_timing/$$mode/$$corner \
-	$(PNR_RUN) scripts/flat_timing.tcl || exit 1; done; done
+	for period in 8.695 8.0; do for mode in func shift; do for corner in slow typ fast; do \
+	CORE_PERIOD=$$period CORNER=$$corner MODE=$$mode SIGNOFF_DIR=$(BUILD)/signoff \
+	REPORT_DIR=$(BUILD)/checks/flat_timing/$$period/$$mode/$$corner $(PNR_RUN) scripts/flat_timing.tcl || exit 1; \
+	done; done; done
 
 check-tm2: $(TOP)/final.gds
 	python3 scripts/check_tm2_spacing.py $(TOP)/final.gds
@@ -255,8 +262,9 @@ checks: check-xprop check-span-window check-bcast-spacing check-scan check-tm2 c
 
 # SIGN-OFF
 # Both levels from the RTL to GDS, the sign-off command on the tile and then the top (whose power
-# counts each tile with the tile's own run), and the own checks. A failing level does not stop the
-# next, but fails the target at the end. The ECO flow runs only when ECO_PATCH names a change.
+# counts each tile with the tile's own run), at 115 MHz and for the 125 MHz grade on the same layouts,
+# and the own checks. A failing level does not stop the next, but fails the target at the end. The
+# ECO flow runs only when ECO_PATCH names a change.
 .PHONY: signoff
 SIGNOFF_FLAGS ?=
 signoff:
@@ -267,8 +275,12 @@ signoff:
 	status=0; \
 	echo "== sign-off of lcr_tile from $$(date +%T)"; \
 	signoff run signoff/lcr_tile.toml $(SIGNOFF_FLAGS) || status=1; \
+	echo "== sign-off of lcr_tile at 125 MHz from $$(date +%T)"; \
+	signoff run signoff/lcr_tile_125.toml $(SIGNOFF_FLAGS) || status=1; \
 	echo "== sign-off of crenel_lcr from $$(date +%T)"; \
 	signoff run signoff/crenel_lcr.toml $(SIGNOFF_FLAGS) || status=1; \
+	echo "== sign-off of crenel_lcr at 125 MHz from $$(date +%T)"; \
+	signoff run signoff/crenel_lcr_125.toml $(SIGNOFF_FLAGS) || status=1; \
 	echo "== own checks from $$(date +%T)"; \
 	$(MAKE) -k checks || status=1; \
 	echo "== done at $$(date +%T)"; \

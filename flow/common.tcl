@@ -47,6 +47,7 @@ proc read_constraints {} {
     if {$failed} { error $message }
     source $::platform_dir/setRC.tcl
     set_dont_use $::env(DONT_USE)
+    set_dont_use sg13g2_dlygate*
 }
 
 proc load_stage {name} {
@@ -96,7 +97,8 @@ proc hilbert_index {x y} {
 # The placer's repair strings a net of hundreds of reset pins into a chain of buffers several
 # nanoseconds long. Each such net gets a tree instead, built from the loads up: the loads, in Hilbert
 # order, are cut into groups of at most max_fanout, each group gets a buffer at its centre, and the
-# buffers are grouped again until no more than max_fanout remain on the net.
+# buffers are grouped again until no more than max_fanout remain on the net. The levels above the
+# leaves may take a stronger cell, since their wires span the die.
 proc reset_nets {max_fanout} {
     set nets {}
     foreach net [[block] getNets] {
@@ -111,7 +113,7 @@ proc reset_nets {max_fanout} {
     return $nets
 }
 
-proc build_fanout_tree {net max_fanout cell prefix} {
+proc build_fanout_tree {net max_fanout cell prefix {upper_cell {}}} {
     set die [[block] getDieArea]
     set scale_x [expr {1023.0 / [$die dx]}]
     set scale_y [expr {1023.0 / [$die dy]}]
@@ -142,7 +144,8 @@ proc build_fanout_tree {net max_fanout cell prefix} {
                 set y [expr {$y + [um $inst_y] / [llength $group]}]
             }
             set name ${prefix}_${level}_[llength $next]
-            set buffer [insert_buffer -buffer_cell $cell -load_pins $pins -location [list $x $y] \
+            set level_cell [expr {$level > 0 && $upper_cell ne {} ? $upper_cell : $cell}]
+            set buffer [insert_buffer -buffer_cell $level_cell -load_pins $pins -location [list $x $y] \
                 -buffer_name $name -net_name $name]
             lappend next [list [sta::sta_to_db_inst $buffer] A]
             incr buffers

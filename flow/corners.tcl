@@ -26,6 +26,17 @@ proc with_scan_shift {script} {
     set_case_analysis 0 [get_ports scan_mode]
 }
 
+# HOLD REPAIR
+# Delay cells are barred from every step but this one, so that setup repair never takes one as a
+# buffer on a path that is already long.
+proc repair_hold {margin} {
+    unset_dont_use sg13g2_dlygate*
+    with_scan_shift {
+        repair_timing -hold -hold_margin $margin
+    }
+    set_dont_use sg13g2_dlygate*
+}
+
 proc report_hold_summary {name} {
     set file $::stage_dir/$name.timing.rpt
     with_scan_shift {

@@ -47,6 +47,17 @@ $(VIEW_MODES:%=$(TOP_VIEWS)/crenel_lcr_%.sdc): $(TOP_VIEWS)/crenel_lcr_%.sdc: $(
 	$(call view_session,crenel_lcr,mode,$(TOP_VIEWS)/$*_sdc.log,FLOW_SDC=constraints/crenel_lcr_$*.sdc MACRO_LEFS="$(TOP_VIEW_LEFS)" VIEW_MODE=$* \
 	$(foreach corner,$(VIEW_CORNERS),VIEW_LIBS_$(corner)="$(call top_view_libs,$(corner))"))
 
+# The 125 MHz grade's functional constraints.
+$(TOP_VIEWS)/crenel_lcr_func_125.sdc.inputs: constraints/crenel_lcr_func.sdc $(TOP)/final.odb \
+	$(VIEW_CORNERS:%=$(TOP_VIEWS)/crenel_lcr_%.spef) $(TILE_VIEWS)/lcr_tile.lef $(VIEW_CORNERS:%=$(TILE_VIEWS)/lcr_tile_%.lib) \
+	flow/crenel_lcr/views.tcl flow/common.tcl tools/tools.mk FORCE
+	@$(call stamp,$(foreach corner,$(VIEW_CORNERS),$(call top_view_libs,$(corner))) $(GRADE_PERIOD))
+
+$(TOP_VIEWS)/crenel_lcr_func_125.sdc: $(TOP_VIEWS)/crenel_lcr_func_125.sdc.inputs
+	$(call view_session,crenel_lcr,mode,$(TOP_VIEWS)/func_125_sdc.log,CORE_PERIOD=$(GRADE_PERIOD) \
+	FLOW_SDC=constraints/crenel_lcr_func.sdc MACRO_LEFS="$(TOP_VIEW_LEFS)" VIEW_MODE=func_125 \
+	$(foreach corner,$(VIEW_CORNERS),VIEW_LIBS_$(corner)="$(call top_view_libs,$(corner))"))
+
 $(TOP_VIEWS)/crenel_lcr_pg.v.inputs: $(TOP)/final.odb $(TOP_VIEW_SDC) \
 	$(TILE_VIEWS)/lcr_tile.lef $(TILE_VIEWS)/lcr_tile_typ.lib $(TILE_VIEWS)/lcr_tile_scan.stil \
 	flow/crenel_lcr/views.tcl flow/common.tcl scripts/scan_chains.tcl tools/tools.mk FORCE
@@ -66,7 +77,7 @@ $(TOP_VIEWS)/crenel_lcr.v: $(TOP_VIEWS)/crenel_lcr.v.inputs
 
 TOP_HANDOFF = $(TOP)/final.gds $(TOP_VIEWS)/crenel_lcr.lef $(TOP_VIEWS)/crenel_lcr.v $(TOP_VIEWS)/crenel_lcr_pg.v \
 	$(VIEW_CORNERS:%=$(TOP_VIEWS)/crenel_lcr_%.lib) $(VIEW_CORNERS:%=$(TOP_VIEWS)/crenel_lcr_%.spef) \
-	$(VIEW_MODES:%=$(TOP_VIEWS)/crenel_lcr_%.sdc) $(TOP_VIEWS)/crenel_lcr_scan.stil
+	$(VIEW_MODES:%=$(TOP_VIEWS)/crenel_lcr_%.sdc) $(TOP_VIEWS)/crenel_lcr_func_125.sdc $(TOP_VIEWS)/crenel_lcr_scan.stil
 
 .PHONY: top-views views
 top-views: $(TOP_HANDOFF)

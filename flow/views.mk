@@ -71,6 +71,16 @@ $(VIEW_MODES:%=$(TILE_VIEWS)/lcr_tile_%.sdc): $(TILE_VIEWS)/lcr_tile_%.sdc: $(TI
 	$(call view_session,lcr_tile,mode,$(TILE_VIEWS)/$*_sdc.log,FLOW_SDC=constraints/lcr_tile_$*.sdc MACRO_LEFS= VIEW_MODE=$* \
 	$(foreach corner,$(VIEW_CORNERS),VIEW_LIBS_$(corner)="$(call tile_view_libs,$(corner))"))
 
+# The 125 MHz grade's functional constraints, for a chip that runs the tile at that grade.
+$(TILE_VIEWS)/lcr_tile_func_125.sdc.inputs: constraints/lcr_tile_func.sdc $(TILE)/final.odb \
+	$(VIEW_CORNERS:%=$(TILE_VIEWS)/lcr_tile_%.spef) flow/lcr_tile/views.tcl flow/common.tcl tools/tools.mk FORCE
+	@$(call stamp,$(foreach corner,$(VIEW_CORNERS),$(call tile_view_libs,$(corner))) $(GRADE_PERIOD))
+
+$(TILE_VIEWS)/lcr_tile_func_125.sdc: $(TILE_VIEWS)/lcr_tile_func_125.sdc.inputs
+	$(call view_session,lcr_tile,mode,$(TILE_VIEWS)/func_125_sdc.log,CORE_PERIOD=$(GRADE_PERIOD) \
+	FLOW_SDC=constraints/lcr_tile_func.sdc MACRO_LEFS= VIEW_MODE=func_125 \
+	$(foreach corner,$(VIEW_CORNERS),VIEW_LIBS_$(corner)="$(call tile_view_libs,$(corner))"))
+
 $(TILE_VIEWS)/lcr_tile_pg.v.inputs: $(TILE)/final.odb $(TILE_SDC) flow/lcr_tile/views.tcl flow/common.tcl \
 	scripts/scan_chains.tcl tools/tools.mk FORCE
 	@$(call stamp,$(VIEW_LIB_typ))
@@ -89,4 +99,4 @@ $(TILE_VIEWS)/lcr_tile.v: $(TILE_VIEWS)/lcr_tile.v.inputs
 
 TILE_HANDOFF = $(TILE)/final.gds $(TILE_VIEWS)/lcr_tile.lef $(TILE_VIEWS)/lcr_tile.v $(TILE_VIEWS)/lcr_tile_pg.v \
 	$(VIEW_CORNERS:%=$(TILE_VIEWS)/lcr_tile_%.lib) $(VIEW_CORNERS:%=$(TILE_VIEWS)/lcr_tile_%.spef) \
-	$(VIEW_MODES:%=$(TILE_VIEWS)/lcr_tile_%.sdc) $(TILE_VIEWS)/lcr_tile_scan.stil
+	$(VIEW_MODES:%=$(TILE_VIEWS)/lcr_tile_%.sdc) $(TILE_VIEWS)/lcr_tile_func_125.sdc $(TILE_VIEWS)/lcr_tile_scan.stil

@@ -1,5 +1,6 @@
 source flow/corners.tcl
 source flow/crenel_lcr/reports.tcl
+source flow/crenel_lcr/trunk.tcl
 load_corners 7_detail_place 0
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 estimate_parasitics -placement
@@ -95,8 +96,8 @@ report_clock_skew
 # The SRAMs' inputs need about 0.1 ns of hold beyond their Liberty figures, so the whole hold repair
 # keeps that margin.
 repair_timing -setup -skip_pin_swap
-with_scan_shift {
-    repair_timing -hold -hold_margin 0.1
+with_trunk_held {
+    repair_hold 0.1
 }
 global_connect
 

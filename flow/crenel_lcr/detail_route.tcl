@@ -1,4 +1,5 @@
 source flow/corners.tcl
+source flow/crenel_lcr/trunk.tcl
 load_corners 9_global_route
 
 # DETAILED ROUTE
@@ -12,9 +13,11 @@ detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
 # capacitance 12% higher at the slow corner and 12% lower at the fast one, which the margins cover.
 # Only the functional mode is repaired here. With the scan controls free, the reset bypass puts
 # untimed shift paths into the setup repair.
-repair_routed_timing -setup_margin 0.2 -hold_margin 0.1 \
-    -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
-    -route_args {-bottom_routing_layer Metal1 -top_routing_layer Metal5}
+with_trunk_held {
+    repair_routed_timing -setup_margin 0.2 -hold_margin 0.1 \
+        -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
+        -route_args {-bottom_routing_layer Metal1 -top_routing_layer Metal5}
+}
 
 check_antennas -report_file $stage_dir/10_detail_route.antenna.rpt
 save_stage 10_detail_route

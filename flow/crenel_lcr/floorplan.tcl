@@ -209,4 +209,30 @@ foreach cell $port_registers {
 }
 puts "tracking registers held at the west pins: $held"
 
+proc box_region {name x0 y0 x1 y1} {
+    set dbu [[ord::get_db] getDbuPerMicron]
+    set region [odb::dbRegion_create [block] $name]
+    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+    return $region
+}
+
+# CORE RESET SYNCHRONIZER
+# The released core reset reaches the tracking registers on the early branch, the four tiles' pins along
+# the spine and the top's own flops in the east. Its synchronizer is held at the middle of the spine,
+# by the channel between tiles 0 and 1, so that no branch of its tree crosses the whole die. The region
+# keeps every other cell out, so it is only large enough for the two flops and the bypass mux.
+set reset_x [expr {$tile_x(1) - $channel / 2}]
+set reset_y [expr {($spine_low + $upper_y) / 2}]
+set reset_region [box_region core_reset [expr {$reset_x - 15.0}] [expr {$reset_y - 2 * $row_height}] \
+    [expr {$reset_x + 15.0}] [expr {$reset_y + 2 * $row_height}]]
+set held 0
+foreach inst [[block] getInsts] {
+    if {[regexp {^u_core_reset\.stage[12]} [$inst getName]]} {
+        $reset_region addInst $inst
+        incr held
+    }
+}
+if {$held != 2} { fail "expected the two flops of u_core_reset, found $held" }
+
 save_stage 1_floorplan

@@ -1,5 +1,6 @@
 source flow/corners.tcl
 source flow/crenel_lcr/reports.tcl
+source flow/crenel_lcr/trunk.tcl
 load_corners 8_clock_tree
 
 # TILE ANTENNA DIODES
@@ -109,8 +110,8 @@ with_scan_shift {
     repair_design
 }
 repair_timing -setup -skip_pin_swap
-with_scan_shift {
-    repair_timing -hold -hold_margin 0.1
+with_trunk_held {
+    repair_hold 0.1
 }
 global_connect
 detailed_placement

@@ -15,12 +15,12 @@ set clock_tree_built 1
 read_constraints
 
 # TIMING REPAIR
+# The tile's timing view gives the top a minimum period about 0.07 ns above the tile's own worst path,
+# so setup is repaired to 0.1 ns beyond the period.
 estimate_parasitics -placement
 report_clock_skew
-repair_timing -setup -skip_pin_swap
-with_scan_shift {
-    repair_timing -hold -hold_margin 0.1
-}
+repair_timing -setup -skip_pin_swap -setup_margin 0.1
+repair_hold 0.1
 global_connect
 
 # DETAILED PLACEMENT

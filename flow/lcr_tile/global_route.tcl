@@ -17,10 +17,8 @@ report_timing_summary 10_global_route_before_repair
 
 # TIMING REPAIR
 global_route -start_incremental
-repair_timing -setup -skip_pin_swap
-with_scan_shift {
-    repair_timing -hold -hold_margin 0.1
-}
+repair_timing -setup -skip_pin_swap -setup_margin 0.1
+repair_hold 0.1
 global_connect
 detailed_placement
 global_route -end_incremental -congestion_report_file $stage_dir/10_global_route.congestion.rpt
