@@ -1,7 +1,7 @@
 Crenel-LCR design review
 ========================
 
-The plan was read against the requirements before any design work. Each finding below was shown with a concrete failing case, and the plan ("Crenel-LCR plan") was changed to fix it. Findings 1 to 11 came from the first reading, and findings 12 to 16 from a second reading of the fixed plan. Finding 17 came from the reference model's queue estimate of the workload run. Findings 26 and 27 are gaps of the bench that the surviving mutants of release 2.0 showed. Where a later finding changed an earlier fix, the earlier row says so.
+The plan was read against the requirements before any design work. Each finding below was shown with a concrete failing case, and the plan ("Crenel-LCR plan") was changed to fix it. Findings 1 to 11 came from the first reading, and findings 12 to 16 from a second reading of the fixed plan. Finding 17 came from the reference model's queue estimate of the workload run. Findings 26 and 27 are gaps of the bench that the surviving mutants of release 2.0 showed. Findings 28 to 33 came from timing the 2.1 layout at 8.000 ns for the 125 MHz grade (run record grade-01), and findings 34 to 41 from a reading of the grade's plan ("Crenel-LCR plan", section "Speed grade") against the requirements before its first layout run. Where a later finding changed an earlier fix, the earlier row says so.
 
 "Covered by" names the testbench run (``+test=...``) or the check that shows the fix. Where that check does not exist yet, the entry starts with "planned:". Whether a run passes is recorded with the run, not here.
 
@@ -164,3 +164,73 @@ The plan's "Power" section and the clocking changes of release 2.0 were read aga
      - low (a gap of the bench and of the interface)
      - "Crenel-LCR interface", section "South edge", gives the March C- element order with the edge of every write and what a core reset during a BIST leaves in the SRAMs. The bist run cuts two BISTs short, in elements 1 and 3, and reads the ENERGY and CODE words that each leaves.
      - ``+test=bist`` and sign-off's mutant draw of run signoff-09
+   * - 28
+     - At 8.000 ns reset recovery fails at both levels. About 280 tile endpoints miss by up to 0.125 ns behind the fixed 6.0 ns input delay of ``core_rst_n``. At the top the synchronizer stands at x = 2,705 um, and its release crosses 2.6 mm through about 25 ``buf_2`` stages of electrical repair (5.59 ns) to tile 2's pin (-0.320 ns) and to the tracking registers on the early branch (-0.135 ns, 11 endpoints).
+     - high for the grade
+     - The tile's reset budget is 69% of the period (5.52 ns at 8.000 ns). The top's synchronizer is held at the middle of the spine, and the tree levels above the leaves use ``buf_8``.
+     - recovery slack in the sign-off of both grades, and the bench's reset runs
+   * - 29
+     - Sign-off's worst top path runs from ``u_trk_if.valid_in`` on the early branch to ``u_regs.irq_level`` through four delay cells (3.9 ns) that hold repair put on a trunk shared with the early-to-early paths into ``u_handover.trk_phase``, -0.513 and -0.368 ns at 8.000 ns.
+     - high for the grade
+     - Delay cells are barred from every repair but the hold repair. Before each hold repair of the top the trunk's nets are held, and a buffer takes the main-tree loads of each fork, so the padding lands after the fork.
+     - setup at the slow corner and hold at the fast corner in the top's sign-off at both grades, and the early branch bound in the top's final stage
+   * - 30
+     - Both tile configurations judge one GDS, so a top configuration that reads the last tile run under ``build/signoff`` can take the other grade's report for its levels check and the tiles' power.
+     - medium
+     - Each top configuration names its own tile run in its ``[[macro]]`` entry for ``lcr_tile`` (``report``), set again for a release output folder.
+     - the record of run signoff-10, which shows the tile report that each top run read
+   * - 31
+     - Fixed budgets do not follow the period: scan and BIST at 4.35 ns in the shared settings, the tile's ports, the tile reset at 6.0 ns and the one-period bound of 8.695 ns on the APB crossings. At 8.000 ns, 17 APB table-read endpoints miss a one-period bound by up to 0.391 ns.
+     - medium
+     - The SDC derives these budgets from its period, and the shared settings give port budgets as shares of the period.
+     - the sdc and slack checks of both grades' sign-off
+   * - 32
+     - Grade configurations that read the same design repeat the bench, coverage and mutants, which would take CI near its 20 minutes for nothing.
+     - low
+     - CI runs the grade's configurations with ``--only lock,design`` and ``--early``. The 125 MHz grade is judged by static timing and power alone.
+     - CI's run time in the release record
+   * - 33
+     - Carried: the top's TopMetal2 straps must fall in the tile's fill gaps, and the top's chains have 103 flops to spare.
+     - medium
+     - The tile keeps 120 rows at 52% after synthesis at 8.000 ns. If its rows move, the strap offset is derived again. The plan adds no flop at the top.
+     - DRC and LVS at the top, and the scan check
+   * - 34
+     - A scan hop from a tracking register on the early branch into a main-tree flop has about 0.1 to 0.2 ns of data path at the fast corner against 0.85 ns of clock difference, so shift hold fails by about 0.8 ns unless it is padded. The trunk marks of row 29 could keep it from being padded.
+     - medium
+     - Hold is repaired with the scan controls free. A scan input counts as a load outside the trunk, also on a tracking register, so each hop gets a fork buffer that the repair may pad.
+     - shift-mode hold at the fast corner in the top's sign-off at both grades
+   * - 35
+     - If the trunk marks of row 29 were set for one hold repair only, a later repair (after global routing or on extracted wires) could put delay cells back on the trunk.
+     - medium
+     - Every hold repair of the top holds the trunk, the routed repair included.
+     - setup of the early-to-early paths in the top's sign-off
+   * - 36
+     - With the whole trunk held, an early-to-early path that misses hold has nothing that the repair may pad.
+     - low (the branch has one root and three leaves, and its registers lie within a few tens of picoseconds)
+     - Scan hops between tracking registers go through fork buffers (row 34). Functional early-to-early hold is left to the branch's small skew, and a miss is listed, not waived.
+     - fast-corner hold in both modes in the top's sign-off
+   * - 37
+     - The tile's timing view gives the top a minimum period of 8.45 ns where the tile's own worst path needs 8.376 ns, so a tile that just passes its own 125 MHz sign-off fails the top's minimum-period check by about 0.07 ns.
+     - medium
+     - The tile's setup repair aims 0.1 ns beyond the period.
+     - the minimum-period item of the top's slack check at 125 MHz, read from each new tile view
+   * - 38
+     - The plan did not say from where the tracking budgets count. Counted from the registers' mean arrival, an output register 0.6 ns late on the early branch would leave the tracking side 0.25 ns short of its 5.65 ns.
+     - low (wording; the constraints time these ports from the pin)
+     - The plan states that the tracking ports are timed from the ``core_clk`` pin, with the early branch's insertion inside the 2.35 ns, and removes the allowance left to chip integration.
+     - sign-off's port check of the tracking ports against the pin
+   * - 39
+     - The fall-back copy of the far select bits was counted as at most 5 flops a tile. The entries that miss at 8.000 ns need up to 64 (16 entries, four lanes).
+     - low
+     - The plan gives the count per lane and entry, with the far select assertion and gate on every copy, and the copy is made only if a trial calls for it.
+     - the scan check's chain lengths, if the copy is made
+   * - 40
+     - The tile's scan ports cross the top to the south edge with no top register, and each side has half the period in functional mode, so wire in the top could exceed what the two halves leave.
+     - low
+     - None needed: the top times each tile scan port with the tile view's own arc and the top's wire, so such a path fails at the top rather than passing unseen. In functional mode ``scan_en`` is held at 0, so these paths carry nothing.
+     - the top's slack check at both grades and flat timing
+   * - 41
+     - Open points of the plan's reading: the setup uncertainty at 8.000 ns (3% would be 0.240 ns), which power the grade's sign-off reads, and whether the feeder's read registers move into a region with or without their tags.
+     - low
+     - The uncertainty stays at 0.261 ns, the specification's lower limit. The bench runs at its own clock, so the grade's sign-off reads the same activity and we give a scaled estimate beside it. The feeder gets no region, since its read registers also feed the table read and the BIST compare, and a region over the pair channels overflowed routing in run crenel_lcr-04.
+     - the plan's section "Speed grade"; the power figures in the grade's run record

@@ -271,6 +271,111 @@ uncertainty and variation              setup 3% of each period, hold 50 ps at ev
 port environment                       driven by ``sg13g2_buf_4``, loaded with 10 fF
 =====================================  ===============================================================
 
+Speed grade
+-----------
+
+Release 3.0 adds a 125 MHz grade: one layout at each level that meets ``core_clk`` at 8.000 ns at the slow corner and is signed off twice, at 115 MHz against the requirements and at 125 MHz as the grade. The function, the five lanes, the memories, the interface and every limit stay as in 2.1. The layout is built with the period at 8.000 ns, and the 115 MHz sign-off reads the same databases with the period at 8.695 ns.
+
+What limits each level
+~~~~~~~~~~~~~~~~~~~~~~
+
+We timed the 2.1 databases (run signoff-09) at 8.000 ns with sign-off's extraction and ``scripts/endpoints.py``, which sorts the worst endpoints by path group and unit and splits each path into cells, wires, slew, clock latencies and setup time (run record grade-01).
+
+=====================================  ============  ============
+at 8.000 ns, slow corner               tile          top
+=====================================  ============  ============
+worst setup, core_clk                  -0.376 ns     -0.513 ns
+endpoints that miss, core_clk          263           272
+worst bounded crossing                 none          -0.391 ns
+worst recovery                         -0.125 ns     -0.135 ns
+recovery endpoints that miss           280           11
+total negative slack                   -55.2 ns      -36.5 ns
+=====================================  ============  ============
+
+The tile's setup misses are all register-file loops (253 endpoints into ``u_regfile``, the rest in the lanes, window, dump and gates). The worst loop has 7.33 ns of data path and no wire of note: the time goes into weak cells driving wire.
+
+* A ``nand4_1`` of the read mux drives 51 fF at 0.95 ns slew and takes 0.84 ns. On lane 3 a ``nand4_1`` and a ``nor4_1`` in series take 1.07 and 1.13 ns at 63 and 31 fF.
+* The select bit's fan-out passes up to four ``buf_1`` and ``buf_2`` stages, 0.80 to 1.23 ns.
+* A ``buf_1`` in the write select drives 68 fF in 0.40 ns.
+* The capture clock arrives 0.06 to 0.13 ns before the launch clock.
+
+The repair stages stopped once the loop met 8.695 ns, so none of these drivers was sized. The tile's recovery misses come from the fixed 6.0 ns input delay of ``core_rst_n``. Its tree inside the tile takes 1.47 to 1.56 ns, and 8.000 - 6.0 - 0.261 leaves 1.74 ns, less the recovery time of about 0.25 ns.
+
+The top's misses fall into five groups.
+
+* Feeder read, 264 endpoints, worst -0.354 ns. ``A_DOUT`` drives a ``buf_1`` with 100 fF (0.56 ns at 0.63 ns slew), and the read register stands up to 550 um from its SRAM. The SRAM's clock arrives 0.1 to 0.26 ns after the register's. The access time alone leaves 8.000 - 0.261 - 0.32 (setup) - 6.84 = 0.58 ns for the rest.
+* Early branch to early branch, worst -0.368 ns (``u_trk_if.valid_in`` to ``u_handover.trk_phase``). The path runs from the tracking registers at the west edge to the handover logic 2.2 mm east and back. Two ``dlygate4sd3_1`` on the shared trunk take 2.1 ns. Hold repair placed them there for the early-to-main paths, which need about 0.9 ns of padding at the fast corner.
+* Early branch to the main tree, worst -0.513 ns (``valid_in`` to ``u_regs.irq_level``): the same trunk with four delay cells (3.9 ns) and ``buf_1`` stages at up to 0.49 ns slew.
+* The APB table read, 17 endpoints over the one-period bound, worst -0.391 ns: an ``a22oi_1`` drives 119 fF in 1.33 ns and a ``nand4_1`` 72 fF in 1.73 ns across 1.6 mm of the north edge.
+* The core reset: ``u_core_reset`` stands at x = 2,705 um, and its release crosses 2.6 mm westward through about 25 ``buf_2`` stages of electrical repair (5.59 ns) to tile 2's pin (-0.320 ns) and to the tracking registers (-0.135 ns, 11 endpoints).
+
+The tile's Liberty view also gives a minimum period of 8.45 ns at its clock pin, which the top checks (-0.450 ns at 8.000 ns). It follows the tile's own closure.
+
+Budgets at 8.000 ns
+~~~~~~~~~~~~~~~~~~~
+
+The SDC derives every budget that stands for a share of the period from its period variable, ``CORE_PERIOD`` (8.695 ns when unset). Synthesis and the layout stages run with 8.000 ns. The setup uncertainty is the exception: it stays at 0.261 ns, 3% of the requirements' period and the specification's lower limit, where 3% of 8.000 ns would be 0.240 ns. Every "inside" figure below is what remains after the outside budget and the setup uncertainty.
+
+=====================================  ===========================  ===========================
+item                                   115 MHz (8.695 ns)           125 MHz (8.000 ns)
+=====================================  ===========================  ===========================
+setup uncertainty                      0.261 ns (3%)                0.261 ns, the specification's limit
+hold uncertainty                       50 ps                        50 ps
+tile ports, each side (50%)            4.35 ns, 4.08 ns to capture  4.00 ns, 3.74 ns to capture
+tile reset outside the tile (69%)      6.00 ns, 2.43 ns inside      5.52 ns, 2.22 ns inside
+scan and BIST ports in func (50%)      4.35 ns                      4.00 ns
+asynchronous inputs to a synchronizer  4.35 ns (half a period)      4.00 ns
+APB crossings, each way (one period)   8.695 ns                     8.000 ns
+tracking ports, from the pin            5.65 ns out, 2.78 ns in      5.65 ns out, 2.09 ns in
+early branch insertion                 at most 0.6 ns               at most 0.6 ns
+APB ports                              11 ns of 25 ns               11 ns of 25 ns
+scan ports, shift                      20 ns of 40 ns               20 ns of 40 ns
+=====================================  ===========================  ===========================
+
+The asynchronous inputs had a fixed 4.0 ns in 2.1. Half the period is 4.35 ns at 115 MHz and 4.0 ns at 125 MHz, and the worst of these paths has 3.8 ns to spare in 2.1.
+
+The tile's reset keeps its 2.1 share of the period, 69%. Its minimum input delay stays 0 ns, so the removal check takes the earliest arrival. Inside the tile 2.22 ns remain after uncertainty, against 1.56 ns of tree and 0.25 ns of recovery time, so the tile's side has about 0.4 ns to spare. The top must bring its synchronized reset to each tile's pin within 5.52 ns of the mean clock arrival. Sign-off checks that at the top with the tile's recovery arc.
+
+The tracking ports are timed from the ``core_clk`` pin, not from the mean arrival: their delays take no reference register, and sign-off holds them against the pin. With 5.65 ns outside, 2.35 ns remain inside, 2.09 ns after uncertainty. That time includes the early branch's insertion delay, so a register at the branch's bound of 0.6 ns keeps 1.49 ns for its clock-to-output, the wire and the pin buffer. Chip integration needs no allowance for the branch.
+
+From the main tree into the tracking output registers the later launch costs about 1.8 ns at the slow corner, which leaves 8.000 - 1.8 - 0.261 = 5.94 ns, less the setup time, for the winner's choice and the add (6.63 ns at 115 MHz).
+
+Measures and their estimated gains
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The estimates are from the grade-01 paths, before any layout run.
+
+========  ==============================================================================  =====================================
+level     measure                                                                          estimated gain at 8.000 ns
+========  ==============================================================================  =====================================
+both      layout stages timed at 8.000 ns, so repair sizes the drivers named above         tile loop 0.5 to 0.8 ns, top table read over 1 ns, feeder read about 0.3 ns
+both      delay cells (``dlygate*``) barred from every repair but the hold repair          keeps setup repair from using a delay cell as a buffer
+tile      reset budget as a share of the period                                            tile recovery from -0.125 to about +0.35 ns
+top       hold padding only on the main-tree side of each fork from the early branch      2 to 4 delay cells (2.1 to 3.9 ns) off the tracking trunk
+top       the feeder read path sized and placed at 8.000 ns (no region)                   about 0.3 ns on the feeder read
+top       core reset synchronizer at the spine's middle, tree levels above the leaves     top reset path from 5.6 ns to about 2 ns
+          in ``buf_8``
+========  ==============================================================================  =====================================
+
+* Hold padding goes after the fork. Before each hold repair of the top (after the clock tree, after global routing, and in the repair on extracted wires), the flow marks every net that lies on a path from an early-branch register to the data input of an early-branch register as untouchable. Where such a net also has a load pin outside those paths, directly on the net, a buffer takes those loads first. Scan inputs count as such loads, also on a tracking register, so every chain hop into the main tree or along the early branch can still be padded in shift. The hold repair can then pad only the branches toward the main tree, and the trunk keeps its cells. The marks are removed after each repair and set again before the next.
+* The feeder read path gets no region. A region over each pair's channel for all its read registers (run crenel_lcr-04) kept every other cell out of the channels and overflowed global routing by 48,946 tracks. The read registers also feed the APB table read and the BIST compare, and their tags feed the issue decision, so moving them alone would lengthen those paths. At 8.000 ns the timing-driven placement sees the read paths as the worst of the top, and repair sizes the ``buf_1`` behind ``A_DOUT``. If the first trial still misses there, the next measure is a region of three rows along each group of eight output pins.
+* The core reset's two synchronizer flops are placed at the middle of the spine, from where the tiles' pins and the tracking registers are within about 1.5 mm. The tree's upper levels, which span the die, use ``buf_8`` instead of ``buf_4``, so that the electrical repair does not string them into chains of ``buf_2``.
+* The clock trees are kept as they are. The loop's capture clock is early by at most 0.13 ns, and a bound on useful skew would move the port registers of the tile, which must stay within 0.3 ns of the mean. The tile's tree is changed only if the first trial leaves the loop short by less than that skew.
+* No RTL change is planned. If the loop still misses after the sizing, the next measure is a copy of the far select bit for the write select, which halves the select's fan-out. One copy for each lane and entry that misses can come to 64 flops a tile (16 entries, four lanes), against 301 spare places in the tile's chains, and every copy needs the far select bits' assertion and the far select gate.
+* The tile's timing view gives the top a minimum period of 8.45 ns where the tile's own worst path at 8.000 ns needs 8.376 ns. The tile's repair therefore aims 0.1 ns beyond the period.
+
+Risks
+~~~~~
+
+* Upsizing at the slow corner shortens paths at the fast corner. Hold is repaired after each setup repair with the margin of 0.1 ns that the SRAM inputs need, and the fast corner's hold is read after each trial.
+* The early branch and the main tree differ by about 1.8 ns at the slow corner and 0.85 ns at the fast one. Every path between them keeps its hold check, and the padding lies on the main-tree side.
+* Power rises with the upsizing. The grade keeps only measures whose slack it needs, and the 115 MHz span figures stay within 5.0 and 30.0 mW (2.1: 3.625 and 18.630 mW).
+* The top's chains hold 3,097 ``core_clk`` flops of 3,200 and the tile's 1,699 of 2,000. The plan adds no flop at the top, and at most 5 a tile if the select copy is needed.
+* Synthesis at 8.000 ns changes the tile's netlist (188,496 um2 against 188,520 um2 at 8.695 ns), and the floorplan sizes the die from it at 52%. If the die leaves 120 rows, the top's TopMetal2 strap offset is derived again from the new tile rows.
+* The bench runs at its own clock period, so both grades' sign-off read the same activity, and the grade's power figure from sign-off equals the 115 MHz one. We scale its dynamic part by 8.695 / 8.000 for the grade's estimate and mark it as such.
+
+The grade is signed off by ``signoff/lcr_tile_125.toml`` and ``signoff/crenel_lcr_125.toml``. Each reads the functional SDC with ``CORE_PERIOD`` at 8.000 ns and holds a goal of a period of at most 8.0 ns. Each top configuration names the tile run whose report it reads, so the 115 MHz top counts the 115 MHz tile's power and levels.
+
 Power
 -----
 

@@ -56,6 +56,7 @@ proc split_trunk_forks {nets trunk_cells} {
             lappend main_loads [sta::db_to_sta_pin $iterm]
         }
         if {![llength $main_loads] || $driver eq "NULL"} continue
+        if {[$driver isDoNotTouch] || [$net isDoNotTouch]} continue
         if {[llength $main_loads] == [llength [$net getITerms]] - 1} continue
         lassign [$driver getLocation] x y
         set fork early_fork[incr forks]
