@@ -1,8 +1,9 @@
 # EARLY BRANCH TRUNK
 # Paths from the tracking registers into the main tree need about 0.9 ns of hold padding at the fast
 # corner, while the paths from those registers back to the early branch have the least setup slack of
-# the top. The nets that carry early-to-early paths are therefore held while hold is repaired, so that
-# the padding lands after the fork, on the branches toward the main tree.
+# the top. The nets that carry early-to-early paths, and those to the tracking outputs, are therefore
+# held while hold is repaired, so that the padding lands after the fork, on the branches toward the
+# main tree.
 proc tracking_registers {} {
     set registers {}
     foreach inst [[[block] findRegion tracking] getRegionInsts] {
@@ -21,6 +22,7 @@ proc early_trunk_nets {} {
     }
     set reached {}
     foreach cell [get_fanout -from $outputs -flat -only_cells] { dict set reached [sta::sta_to_db_inst $cell] 1 }
+    lappend inputs [get_ports {trk_phase[*] trk_phase_valid trk_lock}]
     set trunk_cells {}
     foreach cell [get_fanin -to $inputs -flat -only_cells] {
         set inst [sta::sta_to_db_inst $cell]
@@ -56,7 +58,6 @@ proc split_trunk_forks {nets trunk_cells} {
             lappend main_loads [sta::db_to_sta_pin $iterm]
         }
         if {![llength $main_loads] || $driver eq "NULL"} continue
-        if {[$driver isDoNotTouch] || [$net isDoNotTouch]} continue
         if {[llength $main_loads] == [llength [$net getITerms]] - 1} continue
         lassign [$driver getLocation] x y
         set fork early_fork[incr forks]
