@@ -181,12 +181,16 @@ check-xprop:
 	tail -1 $(BUILD)/xcheck/sim.log | grep -qx "BENCH PASS"
 
 # The power window of both levels must cover the workload's span, whose first and last sample
-# times a probe prints from a run of the RTL.
+# times a probe prints from a run of the RTL, at 115 MHz and at the grade's period.
 check-span-window:
-	mkdir -p $(BUILD)/span
+	mkdir -p $(BUILD)/span $(BUILD)/span_125
 	$(SIM_RUN) -f tb/models.f $(call design_files,$(TOP_DESIGN)) -I tb tb/crenel_lcr_tb.sv scripts/span_probe.sv \
 	--top crenel_lcr_tb --top span_probe +test=workload --seed 1 > $(BUILD)/span/sim.log 2>&1 || { tail -20 $(BUILD)/span/sim.log; false; }
-	python3 scripts/check_span_window.py $(BUILD)/span/sim.log signoff/lcr_tile_common.toml signoff/crenel_lcr_common.toml
+	python3 scripts/check_span_window.py $(BUILD)/span/sim.log signoff/lcr_tile.toml signoff/crenel_lcr.toml
+	$(SIM_RUN) -f tb/models.f $(call design_files,$(TOP_DESIGN)) -I tb tb/crenel_lcr_tb.sv scripts/span_probe.sv \
+	--top crenel_lcr_tb --top span_probe +test=workload +period_ns=$(GRADE_PERIOD) --seed 1 \
+	> $(BUILD)/span_125/sim.log 2>&1 || { tail -20 $(BUILD)/span_125/sim.log; false; }
+	python3 scripts/check_span_window.py $(BUILD)/span_125/sim.log signoff/lcr_tile_125.toml signoff/crenel_lcr_125.toml
 
 # The broadcast's issue spacing on bursty traffic that the bench never makes. A probe prints each
 # pair of credit-bound search issues behind a search sample, and the script checks their spacing.

@@ -36,11 +36,11 @@ eco-src: $(ECO)/design.json
 # The same script and settings as the top's synthesis, on the patched copy.
 $(ECO)/synth.stamp: $(ECO)/design.json $(ECO_PATCHES) $(call design_files,design.json) $(TOP_SDC) $(SYNTH_SCRIPT) \
 	tools/tools.mk $(TOP_LIBS) $(TOP_SRAM_LEFS) FORCE
-	@$(call stamp,crenel_lcr lcr_tile $(DONT_USE) $(SLOW_LIB) $(TOP_LIBS) $(TOP_SRAM_LEFS) $(SYNTH_RUN))
+	@$(call stamp,crenel_lcr lcr_tile $(DONT_USE) $(SLOW_LIB) $(TOP_LIBS) $(TOP_SRAM_LEFS) $(SYNTH_RUN) $(LAYOUT_PERIOD))
 
 $(ECO)/synth.v: $(ECO)/synth.stamp
 	jq -r '.files[]' $(ECO)/design.json > $(ECO)/synth.files
-	LEVEL=crenel_lcr SYNTH_DIR=$(ECO) SYNTH_FILES=$(ECO)/synth.files SYNTH_SDC=$(TOP_SDC) \
+	CORE_PERIOD=$(LAYOUT_PERIOD) LEVEL=crenel_lcr SYNTH_DIR=$(ECO) SYNTH_FILES=$(ECO)/synth.files SYNTH_SDC=$(TOP_SDC) \
 	SYNTH_BLACKBOX=lcr_tile SYNTH_LIBS="$(SLOW_LIB) $(TOP_LIBS)" SYNTH_LEFS="$(CELL_LEF) $(TOP_SRAM_LEFS)" \
 	$(SYNTH_RUN) > $(ECO)/synth.log 2>&1 || { tail -30 $(ECO)/synth.log; false; }
 	@grep -h "Chip area\|^Total\|design area" $(ECO)/synth_cells.rpt | tail -2
@@ -191,6 +191,7 @@ eco-views: $(ECO_HANDOFF)
 # The same scripts as the top's, on the ECO database and the patched RTL. Flat timing and the IR split
 # read a sign-off run of the ECO, from its default folder unless ECO_SIGNOFF names another.
 ECO_SIGNOFF ?= $(BUILD)/signoff/crenel_lcr_eco
+ECO_PERIOD ?= 8.695
 .PHONY: eco-checks eco-check-xprop eco-check-scan eco-check-flat-timing eco-check-tm2 eco-check-ir-share \
 	eco-check-outline eco-check-views
 
@@ -206,7 +207,8 @@ eco-check-scan: $(TILE)/final.v $(ECO)/final.v
 
 eco-check-flat-timing:
 	for mode in func shift; do for corner in slow typ fast; do \
-	CORNER=$$corner MODE=$$mode SIGNOFF_DIR=$(BUILD)/signoff REPORT_DIR=$(ECO)/checks/flat_timing/$$mode/$$corner \
+	CORE_PERIOD=$(ECO_PERIOD) CORNER=$$corner MODE=$$mode SIGNOFF_DIR=$(BUILD)/signoff \
+	REPORT_DIR=$(ECO)/checks/flat_timing/$$mode/$$corner \
 	TOP_NETLIST=$(ECO_SIGNOFF)/layout/final.v \
 	TOP_SPEF=$(ECO_SIGNOFF)/parasitics/$$(case $$corner in slow) echo slow_1p08V_125C;; \
 	typ) echo typ_1p20V_25C;; fast) echo fast_1p32V_m40C;; esac).spef \

@@ -78,7 +78,11 @@ def main():
     args = parser.parse_args()
 
     run(args.folder, args.corner, args.sdc, args.period, args.count, args.json)
-    checks = [check for check in json.load(open(args.json))['checks'] if check['type'] == 'check']
+    # The timer's warnings can come ahead of the report in the captured text.
+    text = open(args.json).read()
+    if '{"checks"' not in text:
+        sys.exit('no path report in ' + args.json)
+    checks = [check for check in json.loads(text[text.index('{"checks"'):])['checks'] if check['type'] == 'check']
     checks.sort(key=lambda check: check['slack'])
     if not checks:
         sys.exit('no paths in ' + args.json)

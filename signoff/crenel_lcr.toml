@@ -26,3 +26,11 @@ lef = "build/lcr_tile/views/lcr_tile.lef"
 gds = "build/lcr_tile/final.gds"
 lib = { slow = "build/lcr_tile/views/lcr_tile_slow.lib", typical = "build/lcr_tile/views/lcr_tile_typ.lib", fast = "build/lcr_tile/views/lcr_tile_fast.lib" }
 report = "$tile_run/report.json"
+
+# POWER
+# Power in operation is taken over the workload's 1,000-chip span, from its first sample at the
+# broadcast (834.5 us into the run) to its last (1,159.1 us), with about half a microsecond on each
+# side. The table load before the span leaves the core idle and must not count.
+[power]
+from_ns = 834000
+to_ns = 1160000

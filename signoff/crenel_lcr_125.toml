@@ -31,3 +31,12 @@ lef = "build/lcr_tile/views/lcr_tile.lef"
 gds = "build/lcr_tile/final.gds"
 lib = { slow = "build/lcr_tile/views/lcr_tile_slow.lib", typical = "build/lcr_tile/views/lcr_tile_typ.lib", fast = "build/lcr_tile/views/lcr_tile_fast.lib" }
 report = "$tile_run/report.json"
+
+# POWER
+# The workload runs with core_clk at the grade's 8.000 ns. The bench paces its samples in time, so the
+# 1,000-chip span moves only a little, to 833.6 us and 1,158.1 us, with about half a microsecond kept
+# on each side. The table load before the span leaves the core idle and must not count.
+[power]
+workload = "test=workload +period_ns=8.0"
+from_ns = 833000
+to_ns = 1159000
