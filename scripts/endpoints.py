@@ -61,6 +61,7 @@ def run(folder, corner, sdc, period, count, json_path):
     env = dict(os.environ, ENDPOINT_LIBS=' '.join(libraries), ENDPOINT_ODB=os.path.join(folder, 'layout', 'final.odb'),
                ENDPOINT_SPEF=os.path.join(folder, 'parasitics', corner + '.spef'), ENDPOINT_SDC=' '.join(sdc),
                ENDPOINT_COUNT=str(count), ENDPOINT_JSON=json_path, CORE_PERIOD=str(period))
+    # The layout tool's own timer cannot read the database that sign-off writes, so OpenROAD times it.
     tool = os.environ.get('TIMER', 'openroad')
     subprocess.run([tool, '-exit', '-no_init', os.path.join(os.path.dirname(__file__), 'endpoints.tcl')],
                    env=env, check=True, stdout=subprocess.DEVNULL)
