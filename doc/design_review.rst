@@ -232,5 +232,5 @@ The plan's "Power" section and the clocking changes of release 2.0 were read aga
    * - 41
      - Open points of the plan's reading: the setup uncertainty at 8.000 ns (3% would be 0.240 ns), which power the grade's sign-off reads, and whether the feeder's read registers move into a region with or without their tags.
      - low
-     - The uncertainty stays at 0.261 ns, the specification's lower limit. The bench runs at its own clock, so the grade's sign-off reads the same activity and we give a scaled estimate beside it. The feeder gets no region, since its read registers also feed the table read and the BIST compare, and a region over the pair channels overflowed routing in run crenel_lcr-04.
-     - the plan's section "Speed grade"; the power figures in the grade's run record
+     - The uncertainty stays at 0.261 ns, the specification's lower limit. Sign-off takes power from the workload at the signed-off period, so the grade's configurations run the bench's workload at 8.000 ns (``+period_ns``) with a power window of their own. The feeder gets no region, since its read registers also feed the table read and the BIST compare, and a region over the pair channels overflowed routing in run crenel_lcr-04.
+     - the plan's section "Speed grade"; the power group of the grade's sign-off in run signoff-10

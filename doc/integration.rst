@@ -8,19 +8,15 @@ store, all on a single VDD and VSS pair. Its ports, registers and protocols are 
 "Crenel-LCR interface". These notes add what the chip needs in order to place, supply, clock,
 constrain and test the block.
 
-Release 2.1 is the design of release 2.0, the low-power spin of release 1.1, with a bench that
-reaches every verification place. The block behaves at its ports exactly as release 1.1 does, and
-inside it gates the clocks of most registers at both levels, which also makes the tile and the top
-smaller.
+Release 3.0 keeps the function of release 2.1, which behaves at its ports exactly as release 1.1
+does, and builds both levels anew for a 125 MHz speed grade. The same layouts are signed off at
+115 MHz against the requirements and at 125 MHz as the grade, so a chip can run the block at either
+frequency with the constraints given below for it.
 
-Every figure names the run it comes from. The RTL is frozen at the commit of release 2.0
-(dae5e77), and release 2.1 changes only the bench. The layouts and views are those of run
-signoff-09, a ``make signoff`` from a clean checkout of commit 64853f2, which judged both levels
-with the sign-off command and signed both off. Release 2.1 is that build. Its databases and views
-are byte for byte those of runs signoff-05 to signoff-08, the earlier builds of 2.0 and 2.1, and
-every sign-off figure that the bench does not make is the same in all of them, so the figures below
-that name signoff-05 hold for release 2.1. Releases 2.0, 1.1 and 1.0 are described in
-"Crenel-LCR release notes".
+Every figure names the run it comes from. The layouts and views are those of run signoff-10, a
+``make signoff`` from a clean checkout of commit 4449b67, which judged both levels at both
+frequencies with the sign-off command. Release 3.0 is that build. Releases 2.1, 2.0, 1.1 and 1.0
+are described in "Crenel-LCR release notes".
 
 What we hand over
 -----------------
@@ -29,10 +25,10 @@ What we hand over
 ``make tile-views`` write one level's. The tile comes with the top because the top's netlist, SPEF
 and GDS use it as a block.
 
-Release 2.1 hands over both levels as built from its RTL, the top from ``build/crenel_lcr/`` and
-the tile from ``build/lcr_tile/``, under the cell and file names of the table below. Releases 2.0,
-1.1 and 1.0 build from their own commits (dae5e77, 839cd0d and a5aed11), as "Crenel-LCR release
-notes" describes.
+Release 3.0 hands over both levels as built from its RTL, the top from ``build/crenel_lcr/`` and
+the tile from ``build/lcr_tile/``, under the cell and file names of the table below. Releases 2.1,
+2.0, 1.1 and 1.0 build from their own commits (64853f2, dae5e77, 839cd0d and a5aed11), as
+"Crenel-LCR release notes" describes.
 
 .. list-table::
    :header-rows: 1
@@ -62,6 +58,9 @@ notes" describes.
    * - SDC, functional and shift mode
      - ``views/crenel_lcr_func.sdc``, ``_shift.sdc``
      - ``views/lcr_tile_func.sdc``, ``_shift.sdc``
+   * - SDC, functional mode of the 125 MHz grade
+     - ``views/crenel_lcr_func_125.sdc``
+     - ``views/lcr_tile_func_125.sdc``
    * - scan chains, STIL
      - ``views/crenel_lcr_scan.stil``
      - ``views/lcr_tile_scan.stil``
@@ -83,15 +82,17 @@ notes" describes.
   corners, and its timing figures rest on those.
 * The SDC files per mode are the block's constraints with every reference register resolved, so
   they read without the sign-off command's helper. They keep the block's driving cell and 10 fF
-  load.
+  load. The functional files are written at 8.695 ns, and the ``_125`` files from the same
+  constraints with ``CORE_PERIOD`` at 8.000 ns, so every budget that is a share of the period
+  follows it. The Liberty views, the LEF, the netlists and the SPEF serve both frequencies.
 * ``make check-views`` holds both levels' LEF, Liberty and GDS to their databases (pin names,
   directions, bus widths, outline and area) and each STIL file to the chains traced in the final
-  netlist. It passed on the build of signoff-05.
+  netlist. It passed on the build of signoff-10.
 
 Outline and pins
 ----------------
 
-The die is 3,273.60 x 1,636.74 um and the core 3,254.40 x 1,621.62 um, 2.000:1 wide (signoff-05).
+The die is 3,273.60 x 1,636.74 um and the core 3,254.40 x 1,621.62 um, 2.000:1 wide (signoff-10, as in 2.0).
 Release 1.1's die was 3,334.08 x 1,666.98 um (signoff-04), and the smaller tile made the
 difference. The tiles stand in two rows of two in the south-west, on either side of a 143.64 um
 spine that runs east from the tracking pins, with the upper row mirrored. The feeder SRAMs stand in pairs north of the
@@ -99,15 +100,15 @@ upper row and in the east, and the energy SRAM ends the spine in the east.
 
 .. image:: pictures/crenel_lcr.png
    :width: 100%
-   :alt: routed top of signoff-05
+   :alt: routed top of signoff-10
 
 The pins are 0.72 x 0.2 um and lie on the outline. The router places every pin within its range,
-so a pin can move inside that range between builds. Places are from the DEF of signoff-05.
+so a pin can move inside that range between builds. Places are from the DEF of signoff-10.
 
 =====  =================================================================  =======  ==========================
 edge   ports                                                              layer    span (um)
 =====  =================================================================  =======  ==========================
-west   ``core_clk``, ``core_rst_n``, the 17 ``trk_*`` ports               Metal3   y = 544.74 to 639.66
+west   ``core_clk``, ``core_rst_n``, the 17 ``trk_*`` ports               Metal3   y = 556.50 to 639.66
 north  ``apb_clk``, ``apb_rst_n``, the ``apb_p*`` ports, ``irq``          Metal2   x = 2,920.80 to 3,252.96
 south  ``scan_*``, ``bist_*``                                             Metal2   x = 958.56 to 3,252.96
 east   none
@@ -162,8 +163,9 @@ Fill and density
 
 Each level's GDS carries floating metal and Activ fill in its own top cell, drawn by the flow after
 routing and held by the flow to the kit's fill widths and spaces before it is written. With the
-kit's density rules on, the DRC deck passes at both levels (signoff-05). The global densities, as
-the fill step measures them over each level's die, are:
+kit's density rules on, the DRC deck passes at both levels (signoff-10). The global densities, as
+the fill step measures them over each level's die, are (signoff-05; signoff-10 measures Activ at
+35.30% at the top):
 
 =========  ================  ==============  ==============
 layer      kit's bounds (%)  tile (%)        top (%)
@@ -205,24 +207,29 @@ wire wider than 5 um must keep 5 um from a strap wherever it runs beside it for 
 The static drop limit is 2% of the supply on each rail, counted from the block's TopMetal2 pins.
 It is split into 1% for the top's grid and 1% for the tile's grid, because a tile's drop adds to
 the top's along the same rail. The chip's own drop up to the pins is not part of it. Both levels
-together use 0.055% (0.020% in the tile and 0.035% in the top) of the 2% on the worst rail, so
-the block leaves nearly all of its share unused, but the chip must still keep its own drop to the
-pins within its own budget.
+together use 0.057% (0.015% in the tile and 0.042% in the top) of the 2% on the worst rail at
+115 MHz, and 0.061% at 125 MHz, so the block leaves nearly all of its share unused, but the chip
+must still keep its own drop to the pins within its own budget.
 
-==========  ===========================  ===========================  ================  ================
-level       static drop, worst rail      other rail                   power, span       power, whole run
-==========  ===========================  ===========================  ================  ================
-top         0.035% (0.42 mV), VDD        0.033% (0.40 mV), VSS        18.63 mW          12.07 mW
-tile        0.020% (0.23 mV), VDD        0.019% (0.22 mV), VSS        3.63 mW           1.97 mW
-==========  ===========================  ===========================  ================  ================
+==================  ========================  ========================  ==============  ================
+level               static drop, worst rail   other rail                power, span     power, whole run
+==================  ========================  ========================  ==============  ================
+top, 115 MHz        0.042% (0.50 mV), VDD     0.028% (0.34 mV), VSS     18.515 mW       11.775 mW
+top, 125 MHz        0.045% (0.54 mV), VDD     0.030% (0.37 mV), VSS     19.225 mW
+tile, 115 MHz       0.015% (0.18 mV), VSS     0.014% (0.17 mV), VDD     3.618 mW        1.917 mW
+tile, 125 MHz       0.016% (0.19 mV), VSS     0.015% (0.18 mV), VDD     3.728 mW
+==================  ========================  ========================  ==============  ================
 
-All figures are from signoff-05, the power at the typical corner on the workload run, and the whole run's from ``make power-whole-run`` on that build. The span
-is the run's 1,000-chip span, counted from 834,000 to 1,160,000 ns, and release 2.0's goals of
+All figures are from signoff-10, the power at the typical corner on the workload run (at 8.000 ns
+for the 125 MHz rows), and the whole run's from ``make power-whole-run`` on that build, at
+115 MHz. The span
+is the run's 1,000-chip span, counted from 834,000 to 1,160,000 ns (833,000 to 1,159,000 ns at
+8.000 ns), and release 2.0's goals of
 5.0 mW for the tile and 30.0 mW for the top hold over it. Over the same span release 1.1 drew
 8.83 mW in the tile and 55.89 mW in the top (signoff-04). The whole run adds the table load over
 APB, about two thirds of the run with the core idle. The top counts each tile at the tile's own
-figure over the same stretch, and its static drop counts each tile as drawing the 3.63 mW of the
-tile's span as one figure. Activity comes from a simulation without cell delays, so glitch power
+figure over the same stretch, at the same frequency, and its static drop counts each tile as
+drawing the tile's span figure as one figure. Activity comes from a simulation without cell delays, so glitch power
 is left out. The split check (``make check-ir-share``) passed both levels under 1% each. Only the
 static drop was analysed.
 
@@ -233,13 +240,16 @@ Clocks
 clock          period                     setup uncert.     hold uncert.     mode
 =============  =========================  ================  ===============  ====================
 ``core_clk``   8.695 ns (115 MHz)         0.261 ns          0.050 ns         functional
+``core_clk``   8.000 ns (125 MHz grade)   0.261 ns          0.050 ns         functional
 ``apb_clk``    25.0 ns (40 MHz)           0.750 ns          0.050 ns         functional
 both           40.0 ns                    1.2 ns            0.050 ns         shift
 =============  =========================  ================  ===============  ====================
 
 The two clocks are asynchronous to each other. Every path between them passes a two-flop
 synchronizer or is held by the toggle handshake, and the constraints bound each such path to
-8.695 ns without a hold check. The block was timed with 5% early and late derates on cells and
+one ``core_clk`` period (8.695 ns, or 8.000 ns in the grade) without a hold check. The grade keeps
+the setup uncertainty of 0.261 ns, the specification's lower limit, although 3% of 8.000 ns would
+be 0.240 ns. The block was timed with 5% early and late derates on cells and
 nets, and the chip's clock jitter must fit within the uncertainties above.
 
 We assume the chip never gates or stops ``core_clk`` or ``apb_clk``. Both must run while either
@@ -247,8 +257,9 @@ reset is asserted, because the reset handshake between the domains takes clock c
 register lives in the core domain, so an APB access made while ``core_clk`` is stopped would not
 end.
 
-Release 2.0 gates most of the block's registers inside the block. The clock-tree report
-(``scripts/clock_tree.tcl``) counts these gates on the layouts of signoff-05:
+Release 2.0 gates most of the block's registers inside the block, and release 3.0 keeps the same
+gates. The clock-tree report (``scripts/clock_tree.tcl``) counts them on the layouts of
+signoff-10:
 
 ==========  ============  =====  ==================  ===================================
 level       clock         gates  flops behind gates  flops on the free clock
@@ -262,33 +273,36 @@ For the chip the clocking at the ports stays as in release 1.1. The block presen
 per clock, and no gated clock reaches a port. Every gate is the kit's latch gate inside the
 block's own tree, 0.5 to 0.7 ns ahead of the flops behind it at the slow corner, and the tree
 builder balances the gated branches against the free ones. At that corner the gates' clock pins
-are reached at a mean of 1.75 ns at the top and 0.61 ns in the tile, and the flops behind them at
-2.41 and 1.15 ns (signoff-05). The gates' enables come from the block's own registers and are
+are reached at a mean of 1.71 ns at the top and 0.59 ns in the tile, and the flops behind them at
+2.38 and 1.13 ns (signoff-10). The gates' enables come from the block's own registers and are
 timed inside the block to each gate's clock pin, so the chip adds no constraint for them. In
 shift mode ``scan_en`` opens every gate, and while a reset is asserted the gates in front of the
 flops on that reset open too (see "Resets").
 
-Insertion delays, as the top's Liberty gives them for a sharp edge at the pin (signoff-05 build):
+Insertion delays to the flops, from the clock pin, as the clock-tree report measures them on
+sign-off's parasitics (signoff-10 build):
 
-===========================  ==================  ==================  ==================
-path                         slow                typical             fast
-===========================  ==================  ==================  ==================
-``core_clk``, early branch   0.233 ns            0.147 ns            0.101 ns
-``core_clk``, main tree      2.276 ns (latest)   1.407 ns            0.911 ns
-``apb_clk``                  1.235 to 1.288 ns   0.783 to 0.816 ns   0.517 to 0.550 ns
-===========================  ==================  ==================  ==================
+===========================  ==========================  ==========================
+path                         slow                        fast
+===========================  ==========================  ==========================
+``core_clk``, early branch   0.454 to 0.463 ns           0.171 to 0.176 ns
+``core_clk``, main tree      2.239 to 2.547 ns           0.935 to 1.093 ns
+``apb_clk``                  1.626 to 1.643 ns           0.691 to 0.723 ns
+tile, ``core_clk``           1.068 to 1.183 ns           0.433 to 0.485 ns
+===========================  ==========================  ==========================
 
-* ``core_clk`` reaches the top's registers on the main tree at a mean of 2.281, 1.454 and
-  0.984 ns at the slow, typical and fast corners (signoff-05).
+* ``core_clk`` reaches the top's registers on the main tree at a mean of 2.253, 1.423 and
+  0.952 ns at the slow, typical and fast corners (sign-off, signoff-10).
 * The tiles' clock pins are clocked ahead of the top's registers by the tile's own insertion
-  delay, 0.95 to 1.05 ns at the slow corner in its Liberty view. Inside the tile ``core_clk``
-  reaches the registers at a mean of 1.090, 0.680 and 0.449 ns (signoff-05).
+  delay. Inside the tile ``core_clk`` reaches the registers at a mean of 1.074, 0.670 and
+  0.440 ns (signoff-10).
 * The 17 tracking port registers have an early branch of their own (one ``sg13g2_buf_8`` at the
-  pin and three ``sg13g2_buf_4``), with no gate on it. Its latest arrival is 0.339 ns at the slow
-  corner against a bound of 0.6 ns, and no register is more than 0.004 ns from the branch's mean,
-  against 0.3 ns (signoff-05 build, measured and bounded by the flow's final stage).
-* ``apb_clk`` reaches its registers at a mean of 1.400, 0.905 and 0.619 ns at the slow, typical
-  and fast corners (signoff-05).
+  pin and three ``sg13g2_buf_4``), with no gate on it. Its latest arrival is 0.455 ns at the slow
+  corner against a bound of 0.6 ns, and no register is more than 0.005 ns from the branch's mean,
+  against 0.3 ns (signoff-10 build, measured and bounded by the flow's final stage). Release 2.1's
+  branch arrived at 0.341 ns.
+* ``apb_clk`` reaches its registers at a mean of 1.555, 1.004 and 0.686 ns at the slow, typical
+  and fast corners (signoff-10).
 
 A chip that balances its own tree against the block must take the early branch and the main tree
 separately. The tracking budgets assume that the modem's registers are clocked at the
@@ -309,8 +323,9 @@ section "Clocks and resets").
 * The core leaves reset on the second rising edge of ``core_clk`` after ``core_rst_n`` is
   released and acts from the third on. A ``bist_start`` held high across the release starts the
   BIST on edge 5, and ``bist_done`` rises on edge 5,133. The testbench checks both cycles.
-* The reset pins and ``bist_start`` are constrained to reach their synchronizers within 4.0 ns of
-  the pin, without clock latency and without a hold check.
+* The reset pins and ``bist_start`` are constrained to reach their synchronizers within half a
+  ``core_clk`` period of the pin (4.35 ns at 115 MHz, 4.0 ns at 125 MHz; release 2.1 had 4.0 ns at
+  115 MHz), without clock latency and without a hold check.
 * In shift mode ``scan_mode`` bypasses the synchronizers, so both reset pins reach every flop
   directly. The tester must hold them high and static while it shifts.
 * A core reset that lands in the cycle after the core has finished a table write can, by our
@@ -323,14 +338,16 @@ The tiles take the top's synchronized core reset, and the chip never drives it. 
 its reset nets as trees of ``sg13g2_buf_4``, at most eight loads to a buffer, before the
 electrical repair: the tile's core reset has a tree of 244 buffers in three levels, and the top's
 core reset one of 121 buffers in three levels and its APB reset one of 6 buffers (flow logs of
-signoff-05).
+signoff-10). The top's tree takes ``sg13g2_buf_8`` above its leaves, and the top's core reset
+synchronizer stands at the middle of the spine, by the channel between tiles 0 and 1, where
+release 2.1 had it 2.6 mm further east.
 
-The tile's constraints give the synchronized core reset 6.0 ns outside the tile, from the top's
-synchronizer to the tile's ``core_rst_n`` pin, and the tile's own tree the rest of the period.
-Release 1.1 gave it 4.35 ns, as every other tile port has. In signoff-05 the top's reset reaches
-the tiles' pins with at least +0.37 ns of setup slack at the slow corner (``u_tile2``), and the
-tile's recovery checks meet with +0.57 ns. This budget lies inside the block, and nothing changes
-for the chip at the block's ports.
+The tile's constraints give the synchronized core reset 69% of the period outside the tile
+(6.0 ns at 115 MHz, 5.52 ns at 125 MHz), from the top's synchronizer to the tile's ``core_rst_n``
+pin, and the tile's own tree the rest. In signoff-10 the top's reset reaches the tiles' pins with at
+least +2.47 ns of setup slack at the slow corner at 115 MHz and +1.77 ns at 125 MHz (``u_tile2``;
+2.1: +0.37 ns at 115 MHz), and the tile's recovery checks meet with +0.63 ns and +0.41 ns. This
+budget lies inside the block, and nothing changes for the chip at the block's ports.
 
 A clock gate in front of flops with an asynchronous reset opens while that reset is asserted. In
 silicon the reset acts on its level whatever the clock does, so the term changes nothing there. A
@@ -379,13 +396,50 @@ in shift mode (below).
    * - ``core_rst_n``, ``apb_rst_n``, ``bist_start``
      - none
      -
-     - 4.0 ns to the synchronizer
+     - 4.35 ns to the synchronizer
      -
    * - ``scan_en``, ``scan_mode``
      - none
      -
      - held at 0
      -
+
+At the 125 MHz grade (``views/*_func_125.sdc``) the budgets that are shares of the period follow
+it, and the others stay:
+
+.. list-table:: Functional mode at 8.000 ns
+   :header-rows: 1
+   :widths: 40 14 14 32
+
+   * - ports
+     - outside
+     - inside after uncertainty
+     - note
+   * - tracking ports
+     - 5.65 ns
+     - 2.09 ns
+     - from the pin, the early branch's insertion included
+   * - APB ports and ``irq``
+     - 11.0 ns
+     - 13.25 ns
+     - ``apb_clk`` unchanged
+   * - ``bist_done``, ``bist_fail``, ``scan_in[27:0]``, ``scan_out[27:0]``
+     - 4.0 ns
+     - 3.74 ns
+     - half the period
+   * - ``scan_in[28]``, ``scan_out[28]``
+     - 12.5 ns
+     - 11.75 ns
+     - ``apb_clk`` unchanged
+   * - ``core_rst_n``, ``apb_rst_n``, ``bist_start``
+     - 4.0 ns to the synchronizer
+     -
+     - half the period
+
+At 8.000 ns the worst tracking output meets setup with +0.61 ns at the slow corner, against
++1.30 ns at 115 MHz (signoff-10, sign-off's endpoint tables). A chip that runs the block at
+125 MHz must also bound the paths between ``core_clk`` and ``apb_clk`` in its own constraints to
+8.000 ns and give ``core_clk`` at least 0.261 ns of setup uncertainty.
 
 In shift mode (``scan_en`` = 1, ``scan_mode`` = 1) both clocks run at 40 ns, and every port gets
 20 ns outside on the clock of its registers (``apb_clk`` for chain 28 and the APB ports,
@@ -461,67 +515,60 @@ this.
 How the block was checked
 -------------------------
 
-Both levels were judged by the sign-off command in run signoff-09, the tile first and then the
-top, on the layouts built in that run, which are those of signoff-05. The timing, power and layout
-figures below are signoff-05's and equal signoff-09's. The verdicts and the bench's figures are
-signoff-09's. The top's sign-off reads the tile through its GDS, LEF and
-Liberty views. Its LVS checks each tile as a black box at its edge and relies on the tile's own
-LVS of the same run, which passed on the tile's GDS. Its levels check takes the tile's verdict from
-that run's report.
+Both levels were judged by the sign-off command in run signoff-10, on the layouts built in that
+run, at 115 MHz and at 125 MHz, the tile first and then the top, each top run reading the tile run
+of its own frequency. The top's sign-off reads the tile through its GDS, LEF and Liberty views. Its
+LVS checks each tile as a black box at its edge and relies on the tile's own LVS of the same run,
+which passed on the tile's GDS.
 
-============================================  ==========================================  ==========================================
-figure (signoff-05, verdicts signoff-09)      top                                         tile
-============================================  ==========================================  ==========================================
-verdict                                       SIGNOFF PASS, 29 checks passed              SIGNOFF PASS, 27 checks passed
-open checks                                   none                                        none
-setup slack, functional, slow/typ/fast        +0.182 / +1.658 / +2.166 ns                 +0.319 / +1.219 / +1.647 ns
-hold slack, functional, slow/typ/fast         +0.273 / +0.166 / +0.099 ns                 +0.339 / +0.170 / +0.082 ns
-setup slack, shift, slow/typ/fast             +10.128 / +13.989 / +16.114 ns              +16.797 / +17.585 / +18.013 ns
-hold slack, shift, slow/typ/fast              +0.273 / +0.166 / +0.099 ns                 +0.339 / +0.170 / +0.082 ns
-``core_clk`` mean arrival, slow/typ/fast      2.281 / 1.454 / 0.984 ns                    1.090 / 0.680 / 0.449 ns
-``apb_clk`` mean arrival, slow/typ/fast       1.400 / 0.905 / 0.619 ns                    no ``apb_clk``
-clock slew at typical                         61 ps                                       61 ps
-static drop, worst rail; power over the span  0.035%; 18.63 mW                            0.020%; 3.63 mW
-DRC with density, LVS, antenna                pass                                        pass
-die; core (um)                                3,273.60 x 1,636.74; 3,254.40 x 1,621.62    937.92 x 468.72; 907.20 x 453.60
-cells placed, cell area                       23,036, 383,163 um2                         15,257, 237,269 um2
-bench and gate simulation                     12 of 12 runs pass                          12 of 12 runs pass, through the top
-lines / branches covered                      99.8% / 99.5%                               100% / 100%
-mutants caught, all / control                 30 of 30 / 18 of 20                         27 of 30 / 15 of 20
-workload                                      3,080 kchips/s, queue peak 28               3,080 kchips/s, queue peak 28
-============================================  ==========================================  ==========================================
+============================================  ========================================  ====================================
+figure (signoff-10)                           top                                       tile
+============================================  ========================================  ====================================
+verdict, 115 MHz and 125 MHz                  SIGNOFF PASS, 29 checks passed, both      SIGNOFF PASS, 27 checks passed, both
+setup slack, functional, slow, 115 / 125 MHz  +0.627 / +0.061 ns                        +0.545 / +0.225 ns
+setup slack, functional, typ/fast, 115 MHz    +1.898 / +2.234 ns                        +1.251 / +1.656 ns
+hold slack, functional, slow/typ/fast         +0.269 / +0.169 / +0.100 ns               +0.334 / +0.180 / +0.094 ns
+setup slack, shift, slow/typ/fast             +12.128 / +15.425 / +16.827 ns            +16.910 / +17.617 / +18.021 ns
+hold slack, shift, slow/typ/fast              +0.269 / +0.169 / +0.100 ns               +0.334 / +0.180 / +0.094 ns
+``core_clk`` mean arrival, slow/typ/fast      2.253 / 1.423 / 0.952 ns                  1.074 / 0.670 / 0.440 ns
+``apb_clk`` mean arrival, slow/typ/fast       1.555 / 1.004 / 0.686 ns                  no ``apb_clk``
+clock slew at typical                         61 ps                                     64 ps
+static drop, worst rail, 115 / 125 MHz        0.042% / 0.045%                           0.015% / 0.016%
+power over the span, 115 / 125 MHz            18.515 / 19.225 mW                        3.618 / 3.728 mW
+DRC with density, LVS, antenna                pass                                      pass
+die; core (um)                                3,273.60 x 1,636.74; 3,254.40 x 1,621.62  937.92 x 468.72; 907.20 x 453.60
+cell area                                     386,188 um2                               239,737 um2
+bench and gate simulation                     12 of 12 runs pass                        12 of 12 runs pass, through the top
+lines / branches covered                      99.8% / 99.5%                             100% / 100%
+mutants caught, all / control                 30 of 30 / 18 of 20                       27 of 30 / 15 of 20
+workload                                      3,080 kchips/s, queue peak 28             3,080 kchips/s, queue peak 28
+============================================  ========================================  ====================================
 
-Both levels are signed off. Every check passed at both levels, the goals included (span power,
-die area and, at the top, the workload's 3,080 kchips/s), and ``tb/pending`` has no rows. The bench
-of release 2.1 loads, updates and writes back every tile, lane and entry place of verification and
-reads the energy store after a BIST cut short by a core reset, so the top's draw catches every
-mutant that the 2.0 bench missed. Sign-off's proof that tile mutant 1 changes no output was stopped
-at its fixed CPU limit of 11 s again, and the tile meets its bar without it. "Testbench", section
-"Release 2.1: results", gives each survivor's reason.
+Every check passed in all four configurations, the goals included (span power, die area and, at
+the top, the workload's 3,080 kchips/s), and ``tb/pending`` lists nothing. The 125 MHz
+configurations read the same design and bench, so their bench, coverage and mutants repeat the
+115 MHz ones, and the grade is exercised by static timing and power alone. For its power the
+workload runs with ``core_clk`` at 8.000 ns. The bench itself is release 2.1's, unchanged.
 
-Besides sign-off, these checks ran in signoff-05 (``make checks``):
+Besides sign-off, these checks ran in signoff-10 (``make checks``):
 
 * The four-state check found no control output unknown from reset on.
-* The span window check found the workload's span at 834,507 to 1,159,051 ns, inside the power
-  window of both levels.
-* The scan check traced 5 chains in the tile and shifted a pattern through them over 688 cycles,
-  and 29 chains in the top with its tiles, over 784 cycles.
+* The span window check found the workload's span at 834,507 to 1,159,051 ns at 8.695 ns and at
+  833,636 to 1,158,140 ns at 8.000 ns, inside the power window of each configuration.
+* The scan check traced 5 chains in the tile and 29 chains in the top with its tiles, and shifted
+  a pattern through them.
 * The TopMetal2 spacing check passed on the top's GDS, and the IR split check passed both levels
   under 1% each.
-* The outline check passed 12 of 12: the tile is 2.001:1 at 51.9% placed, the top 2.000:1 with
-  its widest channel 39.84 um.
+* The outline check passed 12 of 12: the tile at 51.8% of its rows placed, the top 2.000:1 with its
+  widest channel 39.84 um.
 * Flat timing across the tile boundary, from both levels' netlists and extracted parasitics, met
-  setup by +0.182 ns at the slow corner and hold by +0.100 ns at the fast corner in the functional
-  mode, and +11.607 ns and +0.100 ns in the shift mode. The worst paths that cross the boundary
-  meet setup by +0.391 ns and hold by +0.269 ns. It reads the same Liberty files as sign-off, so
-  its figures compare with both levels' own.
+  setup by +0.745 ns at 8.695 ns and +0.050 ns at 8.000 ns at the slow corner, and hold by
+  +0.100 ns at the fast corner, in the functional mode, and +12.128 and +0.100 ns in shift. The
+  worst paths that cross the boundary meet setup by +2.459 and +1.764 ns and hold by +0.297 ns.
 * The view check passed on both levels' views (27 of 27 each) and both scan descriptions.
 
-``make signoff`` ended with exit status 0 in 37 minutes in signoff-05, and the own checks passed
-again in signoff-09.
-
 The kit's antenna deck with diodes not counted as protection ran by hand on the top's GDS of
-signoff-05, tiles included, and found no marker (record signoff-05).
+signoff-10, tiles included, and found no marker (record signoff-10).
 
 In CI the tile's placed netlist, scan chains included, is proven equal to the RTL by the
 equivalence checker, and the same proof must reject that netlist with one NAND2 turned into an OR2.
@@ -539,27 +586,26 @@ on the properties that the gates rest on are checked in every run.
 What is still open
 ------------------
 
+* The grade's margin at the top is thin: +0.061 ns at 8.000 ns on the feeder's SRAM reads of pair 3,
+  and +0.064 ns on the early-to-early path through the handover logic. A chip that runs the block at
+  125 MHz takes the block's timing as signed off with 0.261 ns of setup uncertainty and nothing
+  beyond.
 * A core reset that lands right after a finished table write can end that write with
   ``apb_pslverr`` although the word is kept (see "Resets"). This is reasoning only, and the
   interface allows either outcome.
-* The bench's twelve runs take close to sign-off's 40 s of CPU time on this machine (27.7 s
-  at the tile and 24.7 s at the top in signoff-09, 41.1 s and 33.8 s in the release runs half an
-  hour later, 40.8 s at the tile in signoff-08 with a dearer bench), and the machine's speed moved
-  by half within a day.
+* The bench's twelve runs take close to sign-off's 40 s of CPU time on this machine (33.9 s at
+  the tile and 38.0 s at the top in signoff-10, with other runs sharing the machine), and the
+  machine's speed moved by half within a day in earlier runs.
 * Sign-off's proof that tile mutant 1 changes no output runs under a fixed CPU limit of 11 s and
   needs about 10 s, so it is stopped in most runs. The tile meets its bar without it.
-* The tile's register-file loop, from a far select bit into an entry, meets setup with +0.319 ns
-  at the slow corner (signoff-05), where release 1.1's tile had +0.413 ns (signoff-04). It is the
-  tile's worst path.
-* The ECO flow (``flow/crenel_lcr_eco.mk``) has run on the gated 2.0 top only with a flow-test
-  patch, where it hung the new flop on a leaf of its gate's branch and met sign-off's timing (run
-  crenel_lcr_eco-02). It adds no clock or reset buffer, and its timing repair has not yet run on a
-  gated top ("Crenel-LCR plan", section "ECO flow").
+* The ECO flow (``flow/crenel_lcr_eco.mk``) ran on the routed 3.0 top with a flow-test patch, where
+  its held repair ran for the first time and sign-off passed it at both frequencies (run
+  crenel_lcr_eco-03). It copies whole cones and adds no clock or reset buffer.
 * The top's static drop counts each tile's power as one figure, and the dynamic drop was not
   analysed at either level.
-* At-speed capture has no constraints.
+* At-speed capture has no constraints, and the fall of ``scan_en`` before a capture is not timed.
 * The tracking outputs' 2 ns minimum outside delay in shift mode is looser than the functional
   bound at the fast corner by about 1.0 ns (see "Port budgets").
 * The Liberty views give each port's arcs from its clock pin and leave out the crossing bounds, and
   the model generator drops exceptions with ``-to``, so the chip's own constraints must carry the
-  budgets and the crossings.
+  budgets and the crossings, at the frequency it runs.

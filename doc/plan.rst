@@ -370,9 +370,14 @@ Risks
 * Upsizing at the slow corner shortens paths at the fast corner. Hold is repaired after each setup repair with the margin of 0.1 ns that the SRAM inputs need, and the fast corner's hold is read after each trial.
 * The early branch and the main tree differ by about 1.8 ns at the slow corner and 0.85 ns at the fast one. Every path between them keeps its hold check, and the padding lies on the main-tree side.
 * Power rises with the upsizing. The grade keeps only measures whose slack it needs, and the 115 MHz span figures stay within 5.0 and 30.0 mW (2.1: 3.625 and 18.630 mW).
-* The top's chains hold 3,097 ``core_clk`` flops of 3,200 and the tile's 1,699 of 2,000. The plan adds no flop at the top, and at most 5 a tile if the select copy is needed.
+* The top's chains hold 3,097 ``core_clk`` flops of 3,200 and the tile's 1,699 of 2,000. The plan adds no flop at the top, and up to 64 a tile if the select copy is needed.
 * Synthesis at 8.000 ns changes the tile's netlist (188,496 um2 against 188,520 um2 at 8.695 ns), and the floorplan sizes the die from it at 52%. If the die leaves 120 rows, the top's TopMetal2 strap offset is derived again from the new tile rows.
-* The bench runs at its own clock period, so both grades' sign-off read the same activity, and the grade's power figure from sign-off equals the 115 MHz one. We scale its dynamic part by 8.695 / 8.000 for the grade's estimate and mark it as such.
+* Sign-off takes power from the workload run at the signed-off period. The bench takes its period as ``+period_ns`` and paces its samples in time, so the grade's configurations run the workload at 8.000 ns, with a power window of their own over the same 1,000-chip span.
+
+Outcome
+~~~~~~~
+
+The first layout with these measures met the grade at both levels (run record grade-02), and run signoff-10 repeated it from a clean checkout. Sign-off's worst setup slack at the slow corner is +0.225 ns in the tile and +0.061 ns at the top at 8.000 ns, and +0.545 and +0.627 ns at 8.695 ns, with hold at +0.094 and +0.100 ns at the fast corner. The sizing alone closed the tile's loop, whose worst data path went from 7.33 to 6.74 ns. The top's worst paths at 8.000 ns are now the feeder reads of pair 3 and the early-to-early path through the handover logic, both without delay cells. No RTL change, select copy or feeder region was needed, and no ECO stage either. Power over the span is 3.618 and 18.515 mW at 115 MHz (2.1: 3.625 and 18.630 mW) and 3.728 and 19.225 mW at 125 MHz. Global routing of the top left 1,295 tracks over capacity east of tile 1, which the router cleared.
 
 The grade is signed off by ``signoff/lcr_tile_125.toml`` and ``signoff/crenel_lcr_125.toml``. Each reads the functional SDC with ``CORE_PERIOD`` at 8.000 ns and holds a goal of a period of at most 8.0 ns. Each top configuration names the tile run whose report it reads, so the 115 MHz top counts the 115 MHz tile's power and levels.
 
@@ -704,16 +709,16 @@ The ECO stages stay as the block's ECO flow (``flow/crenel_lcr_eco.mk``), with t
 * The routing stages rebuild only the nets whose pins changed and repair antennas. Timing repair runs only where the extracted timing misses on a path through a new cell or a touched net, and holds every start cell and net. The final stage fills and checks as the top's does.
 * Each ECO needs a sign-off configuration of its own with the top's limits and settings (``signoff/crenel_lcr_common.toml``), a ``[frozen]`` table against the routed start and the ECO's own goals, as ECO 1's had.
 
-We ran the flow on the routed 2.0 top with a flow-test patch that no release takes (``tests/eco/flow_test.patch``, run crenel_lcr_eco-02). It adds a flop behind the CONFIG gate and changes a read-data bit behind the read gate. The ECO met sign-off's timing at +0.175 ns setup and +0.099 ns hold (2.0: +0.182 and +0.099 ns in run signoff-05) and passed every sign-off group that ran, with 179 cells added and 9 removed.
+We ran the flow on the routed 2.0 top with a flow-test patch that no release takes (``tests/eco/flow_test.patch``, run crenel_lcr_eco-02), and again on the routed 3.0 top (run crenel_lcr_eco-03), where the ECO stages run at the layout's period of 8.000 ns. It adds a flop behind the CONFIG gate and changes a read-data bit behind the read gate. The ECO met sign-off's timing at +0.175 ns setup and +0.099 ns hold (2.0: +0.182 and +0.099 ns in run signoff-05) and passed every sign-off group that ran, with 179 cells added and 9 removed.
 
 Known limits of the flow:
 
 * It copies the whole fan-in cone of every changed register. ECO 1 put in 180 gates and 257 cells for two new flops, and the flow-test ECO 125 gates and 179 cells (53 of them tap buffers) for one new flop and one changed bit, where a patch of the changed logic alone would have done.
 * It adds no clock or reset buffer. It stops when no leaf of the flop's branch within three buffers, or no net of its reset tree, has room under the fanout limit. Many of the 2.0 top's reset nets carry eight sinks already.
 * The flow's timing judgement reads the kit's cell Liberty, about 2% slower than the platform's that sign-off times with. On the 2.0 top it shows the path from ``u_trk_if.valid_in`` to ``u_regs.irq_level`` at -0.020 ns, which sign-off passes at +0.182 ns. Such start paths are listed and left to sign-off, which decides every ECO's timing.
-* On a gated top the held timing repair has not run yet, since no path through the flow-test ECO missed. A new flop on ``apb_clk`` and a patch that changes a clock gate's enable are untried too.
+* On the gated 3.0 top the held timing repair ran for the first time (run crenel_lcr_eco-03). It added three cells on the ECO's own nets at 8.000 ns, where the flow's judgement, slower than sign-off's, read a path through a touched net at -0.173 ns. Sign-off passed the ECO at both periods. A new flop on ``apb_clk`` and a patch that changes a clock gate's enable are untried.
 
 RTL freeze
 ----------
 
-Release 1.0's RTL was frozen at commit feb9f49, and release 1.1 changed it only by ECO 1. Release 2.0 is a new build from the RTL at both levels: ECO 1 folded in and the clocking changes of "Power", with the function of 1.1 at every port. Its RTL is frozen at the commit of the release, dae5e77 (the RTL of f20993a), and later changes need a reason from a report, a review or a failing test, and are made through the ECO flow on the routed top. The first 2.0 build, commit 206800b, differs from it only in the broadcast's spacing assertion (design review row 25), which changes no netlist. Release 2.1 (commit 64853f2) keeps that RTL and changes only the bench, so both levels come out byte for byte as in 2.0.
+Release 1.0's RTL was frozen at commit feb9f49, and release 1.1 changed it only by ECO 1. Release 2.0 is a new build from the RTL at both levels: ECO 1 folded in and the clocking changes of "Power", with the function of 1.1 at every port. Its RTL is frozen at the commit of the release, dae5e77 (the RTL of f20993a), and later changes need a reason from a report, a review or a failing test, and are made through the ECO flow on the routed top. The first 2.0 build, commit 206800b, differs from it only in the broadcast's spacing assertion (design review row 25), which changes no netlist. Release 2.1 (commit 64853f2) keeps that RTL and changes only the bench, so both levels come out byte for byte as in 2.0. Release 3.0 keeps the same RTL and bench and builds both levels anew at 8.000 ns ("Speed grade"). No report called for an RTL change.

@@ -20,6 +20,36 @@ The trunk split took the tracking outputs' port buffers for main-tree loads, bec
 was traced only to the data inputs of the tracking registers. It now reaches the tracking output
 ports as well (211 nets held on the 2.1 database, 36 forks). The second try ran through.
 
+Stages
+------
+
+The flow's own figures at 8.000 ns, at the slow corner with the kit's cell Liberty (about 2% slower
+than sign-off's), on placement estimates up to the clock tree and on global routes after it:
+
+======================  ====================  ====================
+stage                   tile WNS / TNS (ns)   top WNS / TNS (ns)
+======================  ====================  ====================
+repair after placement  +0.485 / 0            -0.601 / -78.8
+detailed placement      +0.354 / 0            -0.842 / -108.1
+clock tree and repair   +0.230 / 0            -0.114 / -0.71
+global route, repaired  +0.323 / 0            -0.182 / -0.23
+final, extracted        +0.299 / 0            +0.051 / 0
+======================  ====================  ====================
+
+At placement the top's misses were the core reset's recovery into the search unit's registers in
+the east (ideal clocks, a tree from the spine's middle) and the APB table read. After the clock
+tree only the feeder reads of pair 3 missed (-0.114 ns), and the repair on extracted wires after
+detailed routing closed the rest. Hold met 0.1 ns at every stage.
+
+Global routing of the top left 210 gcell edges over capacity by 1,295 tracks (2.1: 5 edges by
+6 tracks), 0.3% of the die, 195 of the 278 markers in the 40 um channel east of tile 1 (x 1,900
+to 2,000 um, y 200 to 500 um), where 2.1 already stood at 102% of what detailed routing can fill
+and now stands at 140%. The nets there are buffered nets between the north-east and the spine.
+We ran this layout through detailed routing in one make call, without stopping at global
+routing, so detailed routing started with that overflow. The router cleared it: the top has no
+routing violation, and sign-off's routing and DRC groups pass (run signoff-10). The tile's global
+routes left 26 tracks over capacity, as in 2.1.
+
 Results
 -------
 
@@ -61,6 +91,41 @@ tile design area               237,269 um2     239,737 um2
 top design area (with macros)  3,391,958 um2   3,394,983 um2
 tile die and rows              120 rows        120 rows
 =============================  ==============  ==============
+
+The clock trees, counted by ``scripts/clock_tree.tcl`` on sign-off's parasitics (2.1: the
+signoff-09 build; 3.0: this layout), at the slow corner:
+
+============================================  ==================  ==================
+figure                                        2.1                 3.0
+============================================  ==================  ==================
+top core_clk: gates, buffers                  44, 779             44, 728
+top core_clk: flop insertion, mean            2.365 ns            2.337 ns
+top core_clk: skew over main-tree flops       0.335 ns            0.308 ns
+top early branch: mean insertion              0.340 ns            0.459 ns
+top apb_clk: gates, buffers, skew             2, 44, 0.090 ns     2, 37, 0.017 ns
+tile: gates, buffers                          75, 430             75, 463
+tile: flop insertion, mean                    1.131 ns            1.113 ns
+tile: skew over flops                         0.104 ns            0.115 ns
+============================================  ==================  ==================
+
+Power and size of this layout, from run signoff-10, which rebuilt it byte for byte (power over
+the workload's span at the typical corner, and over the whole workload run by
+``make power-whole-run``):
+
+====================================  ==============  ==============  ==============  ==============
+figure                                tile 2.1        tile 3.0        top 2.1         top 3.0
+====================================  ==============  ==============  ==============  ==============
+power over the span, 115 MHz          3.625 mW        3.618 mW        18.630 mW       18.515 mW
+power over the span, 125 MHz          ``-``           3.728 mW        ``-``           19.225 mW
+power over the whole run, 115 MHz     1.970 mW        1.917 mW        12.074 mW       11.775 mW
+synthesized cells                     12,993          12,973          13,791          13,455
+cell area, sign-off's figure          237,269 um2     239,737 um2     383,163 um2     386,188 um2
+tile utilization, placed              51.9%           51.8%
+====================================  ==============  ==============  ==============  ==============
+
+Synthesis at 8.000 ns gave slightly fewer cells at both levels, and the repair's upsizing added
+1.0% of cell area in the tile and 0.8% at the top. Power at 115 MHz fell a little at both levels,
+so no measure bought slack at a cost in power that the grade would have to give back.
 
 The tile's die is unchanged, so the top's TopMetal2 strap offset stands. Not run here: the bench,
 power, DRC, LVS and the own checks, which the clean run signoff-10 covers. No ECO stage was needed,

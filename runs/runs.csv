@@ -42,3 +42,7 @@ signoff-07,both,sign-off,0.182,,0.082,,0,383163,23036,dae5e77,make signoff from 
 signoff-08,both,sign-off,0.182,,0.082,,0,383163,23036,db1c27b,make signoff from a clean checkout of the bench with the place sweep (64 steps of four verification periods) and the cut BISTs ends with exit 0 in 47 min 20 s; both levels SIGNOFF PASS (tile 27 of 30 mutants, top 30 of 30); databases byte for byte those of signoff-07; the tile's twelve runs took 40.8 s of CPU time against sign-off's 40 s
 signoff-09,both,sign-off,0.182,,0.082,,0,383163,23036,64853f2,release 2.1: make signoff from a clean checkout ends with exit 0 in 40 min 39 s; both levels SIGNOFF PASS (tile 27 of 30 mutants, top 30 of 30; 1024 of 1024 verification places); databases byte for byte those of signoff-07; runs' CPU time 27.7 s tile and 24.7 s top; release runs PASS at both levels (tile 41.1 s CPU); CI 16 passed in 11 min 11 s
 bench-01,crenel_lcr,bench,,,,,,,,64853f2,time budget of the place sweep: a timed trial gave 10.1 us and about 45 ms a one-period run; four and then eight verification periods a run reach all 1024 places; the twelve runs 8250.4 us simulated in 2.0 and 7310.4 us in 2.1
+grade-01,both,sign-off timing,-0.513,-36.47,0.082,,,383163,23036,473bb2d,the signoff-09 layouts timed at 8.000 ns by the grade's configurations; tile loop -0.376 ns and 280 recovery ends behind the fixed 6.0 ns reset delay; top early-branch trunk with delay cells -0.513 ns; feeder read -0.354 ns; table read -0.391 ns; reset from a synchronizer 2.6 mm east -0.320 ns
+grade-02,lcr_tile,sign-off timing,0.225,,0.094,26,0,239737,,5e8799d,first layout of the grade: synthesis and layout at 8.000 ns; read mux and select fan-out sized; +0.545 ns at 115 MHz
+grade-02,crenel_lcr,sign-off timing,0.061,,0.100,1295,0,386188,,31b54df,first layout of the grade: hold padding after the early branch's fork; reset synchronizer at the spine's middle; first try stopped on a held port buffer; 210 gcell edges over capacity by 1295 tracks east of tile 1 cleared by the router; +0.627 ns at 115 MHz
+crenel_lcr_eco-03,crenel_lcr_eco,sign-off timing,0.061,,0.100,,,387560,,4449b67,flow-test ECO on the 3.0 top: 162 cells added and 9 removed; held repair ran on a gated top and added 3 cells; +0.627 ns at 115 MHz; frozen 7 of 7
