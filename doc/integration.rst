@@ -446,20 +446,19 @@ In shift mode (``scan_en`` = 1, ``scan_mode`` = 1) both clocks run at 40 ns, and
 ``core_clk`` for the rest), counted from the mean arrival, the tracking ports too: the
 specification counts their budget from the pin in functional use only. The tracking outputs have a
 minimum outside delay of 2 ns in shift, where every other port has 0 ns. Their registers hang on
-the early branch, about 1.9 ns ahead of the mean at the slow corner, and with 0 ns they would
+the early branch, about 1.8 ns ahead of the mean at the slow corner, and with 0 ns they would
 miss hold by about 1.3 ns there. 2 ns is about the functional bound (0 ns from the pin) moved to the
-slow corner's mean of 2.28 ns, and is about 1.0 ns looser than that bound at the fast corner,
-whose mean is 0.98 ns (signoff-05). In shift the tracking side's registers take their scan input, so
+slow corner's mean of 2.25 ns, and is about 1.0 ns looser than that bound at the fast corner,
+whose mean is 0.95 ns (signoff-10). In shift the tracking side's registers take their scan input, so
 nothing captures these outputs. The resets and ``bist_start`` get 20 ns to their flops, and the
 paths between the clocks are bounded to 20 ns.
 
 The tracking registers sit on the early branch so that the modem's 5.65 ns outside leaves 2.78 ns
-inside from the pin. Timed so, in the functional mode, the worst tracking output meets setup with
-+1.10 ns and the worst tracking input with +1.88 ns at the slow corner, and hold with +0.33 ns
-(outputs) and +0.10 ns (inputs) at the fast corner. In shift mode the tracking outputs meet hold
-with +0.73 ns at slow and +1.40 ns at fast. These are read from sign-off's endpoint tables of
-signoff-05 (``timing/MODE/CORNER/sta.tsv`` under the top's sign-off folder). Each tracking input
-has one delay cell for hold, and no tracking output has any (final netlist of signoff-05).
+inside from the pin at 115 MHz. Timed so, in the functional mode at 115 MHz, the worst tracking
+output meets setup with +1.30 ns and the worst tracking input with +1.96 ns at the slow corner, and
+hold with +0.36 ns (outputs) and +0.16 ns (inputs) at the fast corner. In shift mode the tracking
+outputs meet hold with +0.85 ns at slow and +1.45 ns at fast. These are read from sign-off's
+endpoint tables of signoff-10 (``timing/MODE/CORNER/sta.tsv`` under the top's sign-off folder).
 
 The Liberty views carry each port's arcs from its clock pin, and not the budgets. The chip's own
 constraints must give the budgets above.
@@ -472,7 +471,7 @@ the chains need no lockup latches and the tester drives each clock separately. T
 through gated flops as through any other, because ``scan_en`` opens every gate.
 
 =============  ============  ======================================  ==========================================
-chains         clock         contents                                flops per chain (signoff-05)
+chains         clock         contents                                flops per chain (signoff-10)
 =============  ============  ======================================  ==========================================
 0 to 19        ``core_clk``  ``5t`` to ``5t+4`` in tile ``t``        340, and 339 in the last of each tile
 20 to 27       ``core_clk``  the top's core domain                   388, and 381 in chain 27
@@ -489,7 +488,7 @@ chains         clock         contents                                flops per c
 * The chains are stitched after placement, so their order and length can change from one build to
   the next. ``build/crenel_lcr/views/crenel_lcr_scan.stil`` gives each chain's scan-in and scan-out
   port, clock, length, inversion and flop order for the build it comes from, with the tiles' flops
-  named through their instances. None is inverted in signoff-05. ``make check-views`` holds the
+  named through their instances. None is inverted in signoff-10. ``make check-views`` holds the
   description to the chains traced in the final netlist, and ``make check-scan`` shifts a pattern
   through every chain of that netlist.
 
