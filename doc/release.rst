@@ -2,12 +2,14 @@ Crenel-LCR release notes
 ========================
 
 Crenel-LCR, the long-code handover resolver, is hardened on IHP SG13G2 for a 115 MHz ``core_clk`` as
-one hard block, ``crenel_lcr``, with four correlator tiles ``lcr_tile`` inside. Release 2.1 is what
-we hand over now. Releases 2.0, 1.1 and 1.0 stay described below, and each builds from its own commit:
+one hard block, ``crenel_lcr``, with four correlator tiles ``lcr_tile`` inside. Release 3.0 is what
+we hand over now, with a 125 MHz speed grade on the same layouts. Releases 2.1, 2.0, 1.1 and 1.0 stay
+described below, and each builds from its own commit:
 
 =========  =========  =====================================================
 release    commit     how to build it
 =========  =========  =====================================================
+3.0        4449b67    ``git checkout 4449b67``, then ``make signoff``
 2.1        64853f2    ``git checkout 64853f2``, then ``make signoff``
 2.0        dae5e77    ``git checkout dae5e77``, then ``make signoff``
 1.1        839cd0d    ``git checkout 839cd0d``, then ``make signoff``, which builds 1.0 and the ECO on it
@@ -15,7 +17,114 @@ release    commit     how to build it
 =========  =========  =====================================================
 
 A release is named by its commit. The repository carries no release tags. A team that wants them
-makes them in its own clone, for example ``git tag release-2.0 dae5e77``.
+makes them in its own clone, for example ``git tag release-3.0 4449b67``.
+
+Release 3.0
+-----------
+
+Release 3.0 keeps the function of release 2.1 at every port and register, with its RTL, memories,
+interface, five lanes and locked bench, and builds both levels anew from the RTL with synthesis and
+every layout stage timed at 8.000 ns. One layout at each level is signed off twice: at 115 MHz
+against the requirements, and at 125 MHz as a speed grade, by configurations of its own
+(``signoff/lcr_tile_125.toml`` and ``signoff/crenel_lcr_125.toml``). Its sources are those of
+commit 4449b67, and the commits after it add only documents, run records and a comment in the
+endpoint analysis script. Both levels are signed off at 115 MHz and at 125 MHz:
+``make signoff SIGNOFF_FLAGS=--record`` in a clean checkout of that commit ended SIGNOFF PASS in all
+four configurations (run signoff-10).
+
+What changed
+~~~~~~~~~~~~
+
+* The constraints take the period from ``CORE_PERIOD`` (8.695 ns when unset) and derive from it
+  every budget that stands for a share of the period: the tile's ports (50%), the tile's reset
+  (69%, 6.0 ns at 115 MHz), the scan and BIST ports in functional mode (50%), the asynchronous
+  inputs to their synchronizers (half a period, 4.35 ns at 115 MHz where 2.1 had 4.0 ns) and the
+  APB crossings (one period). The setup uncertainty stays at 0.261 ns, the specification's limit.
+  The shared sign-off settings give port budgets as shares of the period.
+* Synthesis and layout run at 8.000 ns. The repair stages size the drivers that 2.1 left weak
+  (the tile's read mux and select fan-out, the top's table read and feeder read paths), and the
+  tile's repair aims 0.1 ns beyond the period, because its timing view gives the top a minimum
+  period about 0.07 ns above its own worst path.
+* Delay cells serve the hold repair alone. Before each hold repair the top holds the nets of its
+  early-to-early paths and gives each fork toward the main tree a buffer of its own, so the hold
+  padding for the tracking registers' paths into the main tree lands after the fork.
+* The top's core reset synchronizer stands at the middle of the spine, and its reset tree takes
+  ``buf_8`` above the leaves.
+* Each grade has its own power window, and the grade's workload runs the bench with ``core_clk``
+  at 8.000 ns. Each top configuration names the tile run of its own frequency.
+* Hand-off views add the grade's functional SDC at both levels (``lcr_tile_func_125.sdc`` and
+  ``crenel_lcr_func_125.sdc``). The Liberty, LEF, netlists and SPEF serve both grades.
+* CI runs the grade's configurations with ``--only lock,design`` and ``--early``.
+* The plan's section "Speed grade" gives the analysis of the 2.1 layout at 8.000 ns (record
+  grade-01), the budgets and the measures, and design review rows 28 to 41 its review.
+
+Figures
+~~~~~~~
+
+From run signoff-10; the 2.1 figures are run signoff-09's. Slack is sign-off's worst at the slow
+corner (setup) and the fast corner (hold).
+
+==================================  ==============  ==============  ==============  ==============
+figure                              tile, 2.1       tile, 3.0       top, 2.1        top, 3.0
+==================================  ==============  ==============  ==============  ==============
+setup at 115 MHz                    +0.319 ns       +0.545 ns       +0.182 ns       +0.627 ns
+setup at 125 MHz                    -0.376 ns       +0.225 ns       -0.513 ns       +0.061 ns
+hold                                +0.082 ns       +0.094 ns       +0.099 ns       +0.100 ns
+power over the span, 115 MHz        3.625 mW        3.618 mW        18.630 mW       18.515 mW
+power over the span, 125 MHz        ``-``           3.728 mW        ``-``           19.225 mW
+synthesized cells                   12,993          12,973          13,791          13,455
+cell area, sign-off's figure        237,269 um2     239,737 um2     383,163 um2     386,188 um2
+die                                 439,622 um2     439,622 um2     5,358,032 um2   5,358,032 um2
+==================================  ==============  ==============  ==============  ==============
+
+The 2.1 figures at 125 MHz are the signoff-09 layouts timed by the grade's configurations (record
+grade-01). Run record grade-02 has every mode and corner and the clock trees.
+
+How the release was checked
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of commit 4449b67 with an empty build
+  folder built both levels from the RTL to filled GDS and views, ran the sign-off command on the
+  tile and the top at 115 MHz and at 125 MHz, and ran the own checks, all of which passed. It ended
+  with exit status 0 in 92 min 21 s (record signoff-10). All four configurations end SIGNOFF PASS.
+  The clone has no locked files beside it, so its runs report the lock check as not applicable.
+  Its databases are byte for byte those of the first grade layout (record grade-02).
+* ``signoff run --release`` then ran on all four configurations on that same build from the
+  project's checkout, which has the locked files beside it, at commit c78c452 (4449b67 with the
+  recorded figures and the pictures), each with an output folder of its own, and each top with the
+  release run of its own tile (``-D tile_run=FOLDER``)::
+
+      SIGNOFF PASS lcr_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+      SIGNOFF PASS lcr_tile_125: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+      SIGNOFF PASS crenel_lcr: 31 passed; not applicable: frozen, rebuilt, faults
+      SIGNOFF PASS crenel_lcr_125: 31 passed; not applicable: frozen, rebuilt, faults
+
+  Lock, goals and record passed in each. The top runs read their own tile runs: the 115 MHz top
+  counted each tile at 3.618 mW and the 125 MHz top at 3.728 mW. Sign-off noted at the 125 MHz
+  tile's run that the twelve runs took 42 s of CPU time, over its 40 s, with CI sharing the
+  machine; the other three took 36.5, 37.8 and 34.2 s.
+* CI (``.ci/run``) passed at commit aa70953 in a fresh clone with an empty home folder and the
+  locked files beside it: 20 steps passed and none failed, in 11 min 42 s, with a release run
+  sharing the machine. An earlier CI run at 4449b67 passed 20 of 20 in 17 min 27 s beside the clean
+  run.
+* The kit's antenna deck with diodes not counted ran by hand on the top's GDS of signoff-10, tiles
+  included: no marker.
+* The ECO flow ran on the 3.0 top with its flow-test patch (record crenel_lcr_eco-03).
+
+Known limitations
+~~~~~~~~~~~~~~~~~
+
+* The grade's margin at the top is +0.061 ns, on the feeder's SRAM reads of pair 3, and +0.064 ns
+  on the early-to-early path through the handover logic.
+* Detailed routing of the top started with 1,295 tracks over capacity east of tile 1, which the
+  router cleared (record grade-02).
+* The bench's CPU time is near sign-off's 40 s and went over it once (42 s in the 125 MHz tile's
+  release run, with CI sharing the machine).
+* The 125 MHz grade is exercised by static timing and power alone. Its bench, coverage and mutants
+  are the 115 MHz ones, and only its workload for power runs at 8.000 ns.
+* The limitations of release 2.1 that the layout does not touch still hold: the bench's weak
+  points, the fixed CPU limit on sign-off's proof of tile mutant 1, the strict antenna deck run by
+  hand, and those of release 1.1, with the top's Activ density now at 35.30%.
 
 Release 2.1
 -----------

@@ -91,3 +91,23 @@ The databases, GDS files and views are byte for byte those of clean12 and of the
 The kit's antenna deck with diodes not counted as protection ran by hand on this run's top GDS,
 tiles included, after the run, in 17 min 32 s on four threads: no marker in any of its 31
 categories.
+
+Release runs and CI
+-------------------
+
+``signoff run --release`` ran on all four configurations on this build, from the project's checkout
+at commit c78c452 with the locked files beside it, one after another, each with its own output
+folder, and each top given the release run of its own tile (``-D tile_run=FOLDER``)::
+
+    SIGNOFF PASS lcr_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    SIGNOFF PASS lcr_tile_125: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    SIGNOFF PASS crenel_lcr: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS crenel_lcr_125: 31 passed; not applicable: frozen, rebuilt, faults
+
+    crenel_lcr      levels: .../release/lcr_tile/report.json says PASS; each lcr_tile counts with 3.618 mW
+    crenel_lcr_125  levels: .../release/lcr_tile_125/report.json says PASS; each lcr_tile counts with 3.728 mW
+
+The twelve runs took 36.5, 42.2, 37.8 and 34.2 s of CPU time in the four release runs. Sign-off
+noted the 125 MHz tile's 42 s as over its 40 s; a CI run shared the machine then. CI (``.ci/run``)
+passed at commit aa70953 in a fresh clone with an empty home folder and the locked files beside it:
+20 passed, 0 failed, in 11 min 42 s.
