@@ -110,4 +110,5 @@ folder, and each top given the release run of its own tile (``-D tile_run=FOLDER
 The twelve runs took 36.5, 42.2, 37.8 and 34.2 s of CPU time in the four release runs. Sign-off
 noted the 125 MHz tile's 42 s as over its 40 s; a CI run shared the machine then. CI (``.ci/run``)
 passed at commit aa70953 in a fresh clone with an empty home folder and the locked files beside it:
-20 passed, 0 failed, in 11 min 42 s.
+20 passed, 0 failed, in 11 min 42 s. CI passed again at commit ccc0c76,
+alone on the machine: 20 passed, 0 failed, in 12 min 2 s.

@@ -17,7 +17,7 @@ Release 3.0 is what we hand over: the function of release 2.1 at every port and 
 | `crenel_lcr` | `signoff/crenel_lcr.toml` | 8.695 ns | SIGNOFF PASS, 29 checks passed | `--release`: SIGNOFF PASS, 31 checks passed |
 | `crenel_lcr` | `signoff/crenel_lcr_125.toml` | 8.000 ns | SIGNOFF PASS, 29 checks passed | `--release`: SIGNOFF PASS, 31 checks passed |
 
-The release runs were made on that build from the project's checkout at commit c78c452 (4449b67 with the recorded figures and pictures), with the locked files beside it, each with its own output folder, and each top run given the tile run of its own frequency (`-D tile_run=...`). CI (`.ci/run`) passed at commit aa70953 in a fresh clone with an empty home folder and the locked files beside it: 20 steps passed, none failed, in 11 min 42 s, with a top release run sharing the machine.
+The release runs were made on that build from the project's checkout at commit c78c452 (4449b67 with the recorded figures and pictures), with the locked files beside it, each with its own output folder, and each top run given the tile run of its own frequency (`-D tile_run=...`). CI (`.ci/run`) passed at commit aa70953 in a fresh clone with an empty home folder and the locked files beside it: 20 steps passed, none failed, in 11 min 42 s, with a top release run sharing the machine. It passed again at commit ccc0c76, alone on the machine: 20 passed in 12 min 2 s.
 
 The 125 MHz configurations read the same design, bench and layouts as the 115 MHz ones, and the bench runs its workload at 8.000 ns for their power. The grade is therefore exercised by static timing and power alone, which is also all that CI runs for it (lock, design and early sign-off). Each top configuration names the tile run of its own frequency, whose report it reads for its levels check and the tiles' power. The bench is release 2.1's, locked and unchanged, and `tb/pending` holds only the locked row that lets an item be listed; nothing is listed under it.
 
