@@ -1,7 +1,7 @@
 Crenel-LCR design review
 ========================
 
-The plan was read against the requirements before any design work. Each finding below was shown with a concrete failing case, and the plan ("Crenel-LCR plan") was changed to fix it. Findings 1 to 11 came from the first reading, and findings 12 to 16 from a second reading of the fixed plan. Finding 17 came from the reference model's queue estimate of the workload run. Findings 26 and 27 are gaps of the bench that the surviving mutants of release 2.0 showed. Findings 28 to 33 came from timing the 2.1 layout at 8.000 ns for the 125 MHz grade (run record grade-01), and findings 34 to 41 from a reading of the grade's plan ("Crenel-LCR plan", section "Speed grade") against the requirements before its first layout run. Where a later finding changed an earlier fix, the earlier row says so.
+The plan was read against the requirements before any design work. Each finding below was shown with a concrete failing case, and the plan ("Crenel-LCR plan") was changed to fix it. Findings 1 to 11 came from the first reading, and findings 12 to 16 from a second reading of the fixed plan. Finding 17 came from the reference model's queue estimate of the workload run. Findings 26 and 27 are gaps of the bench that the surviving mutants of release 2.0 showed. Findings 28 to 33 came from timing the 2.1 layout at 8.000 ns for the 125 MHz grade (run record grade-01), and findings 34 to 41 from a reading of the grade's plan ("Crenel-LCR plan", section "Speed grade") against the requirements before its first layout run. Findings 42 to 46 came from drafting release 3.1's spare cells, and findings 47 to 51 from a reading of that draft. Where a later finding changed an earlier fix, the earlier row says so.
 
 "Covered by" names the testbench run (``+test=...``) or the check that shows the fix. Where that check does not exist yet, the entry starts with "planned:". Whether a run passes is recorded with the run, not here.
 
@@ -234,3 +234,53 @@ The plan's "Power" section and the clocking changes of release 2.0 were read aga
      - low
      - The uncertainty stays at 0.261 ns, the specification's lower limit. Sign-off takes power from the workload at the signed-off period, so the grade's configurations run the bench's workload at 8.000 ns (``+period_ns``) with a power window of their own. The feeder gets no region, since its read registers also feed the table read and the BIST compare, and a region over the pair channels overflowed routing in run crenel_lcr-04.
      - the plan's section "Speed grade"; the power group of the grade's sign-off in run signoff-10
+   * - 42
+     - A spare cell that a later repair stage may size, move, buffer or remove is no longer where the spare map says, and an ECO that relies on the map fails.
+     - high
+     - Spares are placed ``FIRM`` at insertion and held against the repairs (gates and ties at once, flops once the reset trees stand), every later stage checks their names, masters, places and hold, and the map is written from the final database.
+     - the view check of the spare map against the final DEF; ``[frozen]`` in run crenel_lcr_eco-04
+   * - 43
+     - A spare flop with its data input tied still shifts, but a spare flop off the chains that an ECO takes becomes an unscanned flop in a block that claims full scan.
+     - medium
+     - Every spare flop is a scan flop on a chain of its clock, data input on a tie cell ("Spare cells and metal-only ECOs", section "Spare flops and scan").
+     - the scan check through every chain and the scan description view, with the spares in place
+   * - 44
+     - Spare flops on the clock tree cost clock power and move the tree's balance, while spare flops with a tied clock need a clock change in the ECO, which ``[frozen]`` ``clock_tree`` refuses.
+     - medium
+     - Spare flops hang on free-running leaves of their clock, at a planned 0.18 mW at the top and 0.053 mW in each tile at 115 MHz.
+     - the span power at both levels and ``make clock-tree-report``
+   * - 45
+     - The congestion fix or the spare clusters could move the tile's rows or the spine, and the top's TopMetal2 straps would then fall on the tile's metal (the short of record crenel_lcr-08).
+     - high
+     - The plan keeps the tile's 120 rows and die, the spine and the top's die, so the strap offset stands.
+     - DRC and LVS at the top and the TopMetal2 spacing check
+   * - 46
+     - A metal-only ECO whose fill step redraws Activ fill, or whose repair sizes a cell, is no longer metal-only.
+     - high
+     - The ECO redoes metal fill only and keeps the base's Activ and GatPoly fill, and its timing repair uses spares and routing.
+     - ``[frozen]`` ``base_layers`` in run crenel_lcr_eco-04
+   * - 47
+     - No spare can serve the tracking port registers: a main-tree spare misses the tracking outputs' budget at 125 MHz, the early-branch scripts fail on any count but 17, and a new early-to-main path needs about 0.9 ns of hold padding that no spare gate gives.
+     - high
+     - The ``trk`` cluster puts three spare flops on the early branch, one on each leaf, counted by the branch's scripts (20 flops), and eight delay cells for the padding.
+     - the early branch check of the top's final stage and the top's hold at the fast corner
+   * - 48
+     - A spare flop whose reset pin is tied finds no free place on the reset trees (eight loads to every buffer), and a held spare on a reset net stops the tree builder (RSZ-3006).
+     - high
+     - Spare reset pins join their unit's reset net before the trees are built, and the spare flops are held only after.
+     - recovery and removal at both levels' sign-off, and the spare map's reset column
+   * - 49
+     - Every spare flop is on ``core_clk``, so a fix on the APB slave's ``apb_clk`` side has none, and moving one puts two clocks on a chain.
+     - medium
+     - The ``apbclk`` cluster has two spare flops on ``apb_clk``, on chain 28 and on the APB reset.
+     - the scan check and ``[frozen]`` ``clock_tree``
+   * - 50
+     - The top's Activ density has about 16,000 um2 of Activ above the 35% minimum, and new floor in rows gets no Activ fill, so widening the top by more than about 50 um fails the density rule with no waiver.
+     - high
+     - The top's die and rows stay as in 3.0. Spares take row sites that filler cells held, whose outlines the Activ fill already skipped, so the density cannot fall.
+     - DRC with density at the top
+   * - 51
+     - The ECO's antenna repair adds diodes and runs a detailed placement, which ``[frozen]`` ``base_layers`` and ``placement`` refuse, and a fix at the top that feeds a tile output into a spare gate needs a diode.
+     - high
+     - Spare diodes in every cluster, four in each spine cluster, and a metal-only ECO that connects a spare diode or stops.
+     - sign-off's antenna check and ``[frozen]`` in run crenel_lcr_eco-04, and the strict antenna deck on its GDS

@@ -718,6 +718,189 @@ Known limits of the flow:
 * The flow's timing judgement reads the kit's cell Liberty, about 2% slower than the platform's that sign-off times with. On the 2.0 top it shows the path from ``u_trk_if.valid_in`` to ``u_regs.irq_level`` at -0.020 ns, which sign-off passes at +0.182 ns. Such start paths are listed and left to sign-off, which decides every ECO's timing.
 * On the gated 3.0 top the held timing repair ran for the first time (run crenel_lcr_eco-03). It added three cells on the ECO's own nets at 8.000 ns, where the flow's judgement, slower than sign-off's, read a path through a touched net at -0.173 ns. Sign-off passed the ECO at both periods. A new flop on ``apb_clk`` and a patch that changes a clock gate's enable are untried.
 
+Spare cells and metal-only ECOs
+-------------------------------
+
+Release 3.1 puts spare cells into the base layers of both levels, so that a late fix can be made in the metal layers alone, and adds a metal-only ECO flow for the routed top. The function, ``LANES`` = 5, the memories, the interface, both grades and every limit stay as in 3.0, and so does the RTL. The spares are added by the layout, after synthesis, so the synthesized netlists, the bench on them and the proofs see the design of 3.0.
+
+Sizing cases
+~~~~~~~~~~~~
+
+Two changes that the project has made serve as sizing cases. We count only the changed logic, where the existing nets of the routed top still give every term that the change shares with the old logic.
+
+* The flow-test patch (STATUS bit 9, CLAMPED). One flop with the core reset. The clamp compares (``wdata[3:0]``, ``wdata[7:4]`` and ``wdata[15:8]`` against 17) and the CONFIG write decode exist already for the clamping of DWELL and RATIO. The new logic is the clamp term (one ``o21ai``, two ``nand2``), the write enable over both bytes (two ``nor2``, one ``inv``), the hold mux in front of the flop (one ``mux2``), since a spare flop sits on the free-running clock and not behind the CONFIG gate, and the read-data term for bit 9 (one ``a21oi`` and one ``inv``). That is 1 flop and 9 gates. Without the existing compares it would need about 10 gates more.
+* ECO 1 (HANDOVER, release 1.1). Two flops with the core reset, IRQ_STATUS bit 5 and IRQ_ENABLE bit 5, in the register block. The set term ``lock_rise`` (two ``nor2``, one ``nand2``, one ``inv``), the write-one-to-clear and the sticky hold (one ``nand2``, one ``a21oi``, one ``inv``), the enable's hold mux (one ``mux2``), the interrupt term (one ``a21oi``, one ``inv``) and read-data bit 5 for both registers (three ``nand2``, one ``nor2``, one ``inv``). That is 2 flops and 15 gates: five ``nand2``, three ``nor2``, four ``inv``, two ``a21oi`` and one ``mux2``.
+
+Both need flops with an asynchronous reset, two-input gates, AOI and OAI gates and a mux. Neither needs an ``xor2``, but a changed compare or count does, and a fix that adds a long wire needs a strong buffer.
+
+Cluster
+~~~~~~~
+
+The standard cluster holds one ECO 1 less one ``nand2`` and one ``inv``, or the flow-test fix with room to spare. A larger fix draws on the next cluster.
+
+===========================  =====  ===========  ========================================
+cell                         count  area (um2)   use
+===========================  =====  ===========  ========================================
+``sdfrbpq_1``                2      127.01       scan flop with reset
+``nand2_1``                  4      29.03
+``nor2_1``                   4      29.03
+``inv_2``                    3      21.77
+``a21oi_1``                  2      18.14
+``o21ai_1``                  2      18.14
+``mux2_1``                   2      36.29        hold muxes of new flops
+``xor2_1``                   1      14.52
+``buf_4``                    1      14.52        a long wire or a heavy load
+``antennanp``                2      10.89        4 in the spine clusters
+``tielo``                    6      43.55        42 tied inputs, at most 8 each
+total                        29     362.88       373.77 with 4 diodes
+===========================  =====  ===========  ========================================
+
+The tracking cluster (``trk``) is different, below.
+
+Places
+~~~~~~
+
+Clusters follow the logic that a fix would touch, by unit, at fixed places of the floorplan in free rows. Distances are Manhattan, from each register of the 3.0 top (run signoff-10) to the nearest cluster that may serve it.
+
+================  ========================  =============================================  ============
+cluster           place (um)                serves                                         farthest
+================  ========================  =============================================  ============
+``west``          150, 580                  handover output logic, tracking side           140 um
+``trk``           tracking region           the tracking port registers (early branch)     in region
+``spine0`` to 4   x 330 to 1,930 by 400,    broadcast, tracking interface's banks,         259 um
+                  y 578                     energy store's west part
+``north0`` to 3   between and beside the    feeder read path, broadcast codes              362 um
+                  SRAM columns
+``pair01`` ...    in the four SRAM pair     feeder read path                               318 um
+``pair67``        channels
+``east0`` to 2    2,250, 750; 2,500, 880;   search, energy store, BIST                     310 um
+                  2,180, 1,040
+``regs``          2,550, 1,040              register block                                 236 um
+``apb``           2,950, 1,200              APB slave, ``core_clk`` side                   181 um
+``apbclk``        2,800, 1,355              APB slave, ``apb_clk`` side, APB reset         85 um
+================  ========================  =============================================  ============
+
+The top has 21 clusters: 19 standard ones on ``core_clk``, ``apbclk`` (standard, on ``apb_clk``) and ``trk``. The tile has six standard clusters in two rows of three, at x = 166, 469 and 771 um and y = 121 and 348 um, which serve the lanes, the register file's write select, the window and the dump. No register of the tile is farther than 260 um from one.
+
+Wire cost at 8.000 ns. The platform's wire model gives 2.07 ohm and 0.173 fF per um, so a 360 um hop is 0.75 kohm and 62 fF, 23 ps of wire delay. The driver is the cost: a spare ``nand2_1`` takes 0.33 to 0.44 ns into 45 fF at the slow corner and about 0.55 ns into 67 fF, and the spare ``buf_4`` 0.26 ns. A fix with one long hop and three local gates then adds about 1.2 ns to a path, or 0.9 ns with the buffer on the hop. A fix meets the grade where the path it joins has that much slack at 8.000 ns. Both sizing cases fall in the register block, within 236 um of a cluster. The ECO flow times every change at both periods and fails on a miss, and the record of each ECO gives the slack.
+
+Clocks and branches
+~~~~~~~~~~~~~~~~~~~
+
+A spare flop's clock pin is connected before the clock tree is built, so the flop already sits where a fix would need it. Moving a clock pin later would change the tree, which ``[frozen]`` ``clock_tree`` refuses.
+
+* Main tree. The standard clusters' flops hang on ``core_clk`` itself, not behind a clock gate, so the tree builder puts each on a free-running leaf near it. A fix behind a gate uses the gate's enable in a hold mux, as the flow-test case does.
+* Early branch. The tracking port registers sit on their own branch (0.459 ns mean insertion in 3.0, bound 0.6 ns, spread bound 0.3 ns). A main-tree spare arrives at about 2.34 ns and would leave no time for a tracking output, whose inside budget at 125 MHz is 2.09 ns from the pin. The ``trk`` cluster therefore has three spare flops inside the tracking region, one on each of the branch's three leaves, which then carry 7, 7 and 6 sinks under the fanout limit of 8. The scripts that counted 17 tracking registers count 20, and the branch's bounds apply to all of them. The extra pin on each leaf adds about 3 fF, a few picoseconds.
+* Early to main. A new path from the early branch into the main tree needs about 0.9 ns of hold padding at the fast corner (run record grade-01). ``dlygate4sd3_1`` takes 0.26 to 0.27 ns at the fast corner, so four make one such path, and ``trk`` holds eight, for two.
+* ``apb_clk``. The APB slave's ``apb_clk`` side (96 flops on chain 28) gets its own cluster with two spare flops on ``apb_clk``, on chain 28 and on the APB reset. A ``core_clk`` spare moved to ``apb_clk`` would mix two clocks on one chain.
+
+The ``trk`` cluster holds 3 ``sdfrbpq_1``, 8 ``dlygate4sd3_1`` and 2 ``tielo``, 335.66 um2.
+
+Spare flops and scan
+~~~~~~~~~~~~~~~~~~~~
+
+The spare flops are scan flops on the chains, with the data input on a tie cell. A flop that an ECO takes then stays scanned, and the block stays fully scanned after a fix. A flop off the chains would be an unscanned register once used. Its clock runs free, so a fix needs no clock change. The chain stitching takes the spares like any other flop of their clock.
+
+=====================================  ==========  ==========  ==========
+chains                                 3.0         3.1         bound
+=====================================  ==========  ==========  ==========
+top, eight ``core_clk`` chains         3,097       3,138       3,200
+top, chain 28 (``apb_clk``)            96          98          400
+tile, five chains                      1,699       1,711       2,000
+=====================================  ==========  ==========  ==========
+
+Clock power. The plan counts 4.4 uW for a flop clocked on every cycle at 115 MHz, with its share of the tree ("Power"). The top's 41 ``core_clk`` spares then cost 0.18 mW at 115 MHz and 0.20 mW at 125 MHz, its two ``apb_clk`` spares 3 uW, and each tile's 12 spares 0.053 mW (0.057 mW at 125 MHz). With the four tiles the top grows by about 0.39 mW over the span, from 18.515 to about 18.9 mW, and the tile from 3.618 to about 3.67 mW, within 30.0 and 5.0 mW.
+
+Resets and tie-offs
+~~~~~~~~~~~~~~~~~~~
+
+Both sizing cases need a flop with an asynchronous reset, and the reset trees give every buffer eight loads. A spare with its reset pin tied would find no room on the tree later. Each spare flop's reset pin is therefore joined to the reset net of the nearest register of its own clock before the reset trees are built, so the trees count it. At the top the spares go in at the start of the stitch stage, ahead of its reset trees; in the tile they go in before stitching, and the tree follows in the repair stage.
+
+Every other spare input hangs on a ``tielo`` of its cluster, at most eight loads to a tie, so that freeing an input is a change of metal and vias alone. Outputs stay open, except a flop's output on its chain.
+
+The spares keep their names and places to the final database. They are placed ``FIRM`` at insertion, so neither placer moves them, and held against sizing, buffering and removal (dont_touch): the gates and ties at once, the flops once the reset trees stand, because the tree builder cannot buffer in front of a held load (RSZ-3006 in record grade-02). The early branch's leaf buffers go in front of the ``trk`` flops, so the top's clock tree stage frees them for that step and holds them again.
+
+Antennas
+~~~~~~~~
+
+The ECO flow mends antenna violations with new diodes and a detailed placement, which a metal-only change cannot do. Every gate that a tile output drives at the top has a diode beside it, so a fix that feeds a tile output into a spare gate needs one too. Each standard cluster holds two unconnected ``antennanp`` and each spine cluster four, 50 at the top and 12 in each tile. The metal-only ECO mends antennas only by connecting a spare diode or by routing on other layers, and stops otherwise.
+
+Cost
+~~~~
+
+===============================  ==================  ==================
+figure                           tile                top
+===============================  ==================  ==================
+clusters                         6                   21
+spare cells                      174                 603
+spare flops                      12                  43
+spare area                       2,177 um2           7,648 um2
+cell area, 3.0 (signoff-10)      239,737 um2         386,188 um2
+share of cell area               0.9%                2.0%
+utilization, placed              51.8% to 52.4%
+die                              unchanged           unchanged
+===============================  ==================  ==================
+
+The tile's utilization counts the spares as placed cells: 213,348 + 2,177 um2 of cells in 411,506 um2 of rows give 52.4%, so the tile keeps its 120 rows and die, and the top keeps its die and its TopMetal2 strap offset. Both dies stay inside their goals (483,400 and 5,558,000 um2). The top's Activ density was 35.30% against the kit's 35% minimum. Its fill keeps Activ out of every cell outline, filler cells included, so spares placed in rows that filler cells held add their own Activ and take none away, and the density cannot fall. A change of the top's die or rows would need the density derived again.
+
+Congestion
+~~~~~~~~~~
+
+The 3.0 top started detailed routing with 278 gcell edges over capacity by 1,018 tracks (the report of the last, incremental global route, which the flow's summary line undercounts; the first route reported 210 edges and 1,295 tracks). 195 of the markers, 932 tracks, lie in the 40 um channel between tile 1 and SRAMs 6 and 7 of pair 3, all on vertical edges from y = 295 to 504 um. Global routing gives that channel 129 tracks in each gcell row, and 162 nets cross it (2.1: 126). We read the report's nets, their drivers and loads, and routed copies of the 3.0 clock-tree database globally with single changes (no layout stage):
+
+=========================================  =========  =========  =========
+nets in the channel, by kind               3.0 nets   tracks     2.1 nets
+=========================================  =========  =========  =========
+pair 3 read registers to the spine         61         369        0
+pair 3 ``A_DOUT`` to registers at spine    41         239        93
+SRAM input buses (feeder, BIST)            35         198        29
+``RESET_B`` tie tree                       6          35         0
+scan enable, scan inputs, chain            8          45         3
+clocks and other                           7          46         1
+=========================================  =========  =========  =========
+
+* The cause is the floorplan's pair 3, whose 128 code bits, both read paths and both SRAMs' input buses reach the spine only through this channel (or round the east end of SRAM 7, 600 um further). The floorplan already sized the channel at about one wire a track, so 2.1 stood at 102% of it.
+* At 8.000 ns the timing-driven placement split pair 3's read registers: 57 moved to the SRAM pins in the pair channel and 71 stayed at the spine (2.1: all at the spine). Every net that serves the whole bank (gated clocks, load enables, scan enable, the chain) then crosses the channel as well, and the bank's outputs and ``A_DOUT`` both do. Of the channel's nets, 99 were last buffered by the repair after global placement, 30 in the clock tree stage, 14 in the repair stage and 10 in global routing.
+* The top's flops without a reset hold ``RESET_B`` high from one ``tiehi``, which repair buffered into a tree of 503 buffers over the whole die (2,312 loads), and that tree crosses the channel seven times.
+
+The fixes, each at its cause:
+
+* SRAM 7 is mirrored like SRAM 6, so that its pins face the spine across its 8 um halo instead of the pair channel. Its 64 read bits, its read registers and its input bus then reach the spine without the channel, and only SRAM 6's traffic uses it: 64 read bits and about 17 input nets, with the shared nets, about 95 of the 129 tracks. Its place, the die, the rows and the channels stay as they are.
+* SRAM 6's half of the read bank (bits 384 to 447) and the cells ahead of each register that drive only it are held in a region of three rows along SRAM 6's pin edge, so the bank is not split across the channel. This also shortens the grade's worst path, the feeder read of pair 3 (+0.061 ns at 125 MHz in run signoff-10).
+* Every ``tiehi`` load at the top gets its own tie cell, as in the tile. This removes the 503 buffers (4,922 um2) and takes about 21,000 um2 of tie cells. On copies of the 3.0 database it took 85 tracks from the channel in each of five routes.
+* We rejected derating Metal2 in the channel (it changes the estimate and not the demand, and the overflow outside the channel rose), opening TopMetal1 there (no change), shifting pair 3 east (a 160 um gap beside tile 1, over the 40 um channel limit) and moving the repeaters out of the channel's mouth (results from 847 to 1,306 tracks at five offsets).
+
+Global routing on these copies had two stable outcomes for the same demand, so the decisions are judged on the flow's own layout at global routing.
+
+Overflow bound. The top's and the tile's global-route stages stop before detailed routing when their last global route leaves more than 100 tracks over capacity (``scripts/check_route_overflow.py``, which sums the router's congestion field and fails on a report it cannot read). Detailed routing cleared every overflow we have met: the 3.0 top's in its second pass. The bound therefore comes from capacity: 100 tracks in the worst channel's 29 rows are 3.5 tracks a row, 3% over 129, the 102% that 2.1 stood at. It is four times the largest figure accepted so far and a tenth of 3.0's.
+
+=========================================  ============  =======
+last global route                          tracks over   stop
+=========================================  ============  =======
+2.1 top (signoff-09)                       12            pass
+2.1 tile                                   9             pass
+3.0 tile (signoff-10)                      6             pass
+3.0 top (signoff-10)                       1,018         stop
+=========================================  ============  =======
+
+Metal-only ECO flow
+~~~~~~~~~~~~~~~~~~~
+
+The metal-only ECO flow (``flow/crenel_lcr_eco_metal.mk``) starts from the routed top of the current release and a patch of ``rtl/``, like the cone-copying flow, which stays for changes that the spares cannot hold.
+
+* Changed logic. The patched RTL is synthesized with the top's script. The routed netlist and the new one are simulated on the same random words at every register output and input port, and every net gets a signature. The new netlist's changed cones are cut at nets whose signature equals a net of the routed netlist, so the fix reads the existing logic wherever it can. What remains, up to the new registers and the changed register inputs and ports, is the patch. A new register behind a clock gate becomes a spare flop on the free clock with a hold mux on the gate's enable.
+* Mapping. The patch is mapped onto the spare kinds only, and the flow prints the count of each kind. A patch that needs a kind no cluster holds, or more of a kind than the clusters near it hold, stops the flow.
+* Choice. Each patch cell takes the nearest unused spare of its kind to the pins it connects, and a flop only a spare of its own clock, branch and reset. The flow reports each distance.
+* Edit and route. The chosen spares' inputs leave their ties and join the patch's nets, and the changed endpoints are rewired. No cell is added, removed, moved or resized. The touched nets lose their wires and are routed again incrementally, the rest keep theirs.
+* Layers. Spare pins and tie wires are on Metal1 and Metal2, so every change needs Metal1, Via1 and Metal2 at least. The ECO routes on Metal1 to Metal4 and leaves Via4, Metal5, the top metals and their vias unchanged, so seven masks change (Metal1 to Metal4 and Via1 to Via3), where a change in the base layers needs a new mask set. ``[frozen]`` ``layers`` holds every layer that the ECO leaves as it was.
+* Fill. Metal fill is redone on the layers that changed. The Activ and GatPoly fill and every cell stay as they are in the base GDS, so that ``[frozen]`` ``base_layers`` holds.
+* Timing. The flow times the change at both periods and both corners. What is left to it is a spare ``buf_4`` or ``inv_2`` on a long hop, another route, or a spare nearer to the load. It fails on a miss.
+* Antennas. A violation is mended by connecting a spare diode beside the gate or by routing on other layers. Otherwise the flow stops.
+
+What it cannot do: add a clock or reset buffer, move a flop to another branch or domain, add hold padding outside ``trk``, or hold more logic than the nearby clusters. Such a change needs the base layers, through the cone-copying flow or a new build.
+
+The metal-only flow is shown on the routed 3.1 top with the flow-test patch as run crenel_lcr_eco-04, which no release takes. Its sign-off configurations at both periods keep ``base_layers``, ``placement``, ``clock_tree``, ``ports``, ``pins`` and ``outline`` against the routed 3.1 top, and equivalence proves it against the patched RTL's synthesis.
+
 RTL freeze
 ----------
 
