@@ -1,0 +1,158 @@
+import subprocess
+import sys
+from pathlib import Path
+
+SCRIPTS = Path(__file__).resolve().parents[2] / "scripts"
+SCRIPT = SCRIPTS / "check_route_overflow.py"
+CUT = SCRIPTS / "cut_congestion_report.py"
+DATA = Path(__file__).resolve().parent / "data"
+BOUND = 100
+
+
+def marker(capacity, usage, congestion, kind="Vertical", x=1958.4, y=396.0):
+    return (f"violation type: {kind} congestion\n"
+            f"\tsrcs: net:net10281 net:u_feeder.read_data\\[443\\]\n"
+            f"\tcomment: capacity:{capacity} usage:{usage} congestion:{congestion}\n"
+            f"\tbbox = ({x:.4f}, {y:.4f}) - ({x + 7.2:.4f}, {y + 7.2:.4f}) on Layer -\n")
+
+
+def write_report(path, markers):
+    path.write_text("".join(marker(*entry) for entry in markers))
+    return path
+
+
+def run(report, *options, bound=BOUND):
+    return subprocess.run([sys.executable, str(SCRIPT), str(report), "--max-tracks", str(bound), *options],
+                          capture_output=True, text=True)
+
+
+# WITHIN AND OVER THE BOUND
+
+def test_few_edges_pass(tmp_path):
+    report = write_report(tmp_path / "route.rpt", [(24, 25, 1)] * 4 + [(23, 25, 2)])
+    result = run(report)
+    assert result.returncode == 0, result.stdout
+    assert "ROUTE OVERFLOW PASS: 5 gcell edges over capacity by 6 tracks (bound 100 tracks)" in result.stdout
+
+
+def test_at_the_bound_passes(tmp_path):
+    report = write_report(tmp_path / "route.rpt", [(24, 34, 10)] * 10)
+    result = run(report)
+    assert result.returncode == 0, result.stdout
+    assert "10 gcell edges over capacity by 100 tracks" in result.stdout
+
+
+def test_over_the_bound_fails(tmp_path):
+    report = write_report(tmp_path / "route.rpt", [(24, 34, 10)] * 10 + [(24, 25, 1)])
+    result = run(report)
+    assert result.returncode == 1
+    assert "ROUTE OVERFLOW FAIL: 11 gcell edges over capacity by 101 tracks (bound 100 tracks)" in result.stdout
+
+
+# An edge whose Metal2 is over while its Metal4 has room reads usage under capacity.
+def test_layer_excess_counts(tmp_path):
+    report = write_report(tmp_path / "route.rpt", [(31, 27, 2), (26, 22, 1)])
+    result = run(report, bound=2)
+    assert result.returncode == 1
+    assert "2 gcell edges over capacity by 3 tracks" in result.stdout
+
+
+# ABSENT AND EMPTY REPORTS
+
+def test_absent_report_fails(tmp_path):
+    result = run(tmp_path / "route.rpt")
+    assert result.returncode == 1
+    assert "route.rpt is missing" in result.stdout
+
+
+def test_absent_report_allowed(tmp_path):
+    result = run(tmp_path / "route.rpt", "--absent-ok")
+    assert result.returncode == 0, result.stdout
+    assert "is missing, so no gcell edge is over capacity" in result.stdout
+
+
+def test_empty_report(tmp_path):
+    report = tmp_path / "route.rpt"
+    report.write_text("")
+    assert run(report).returncode == 1
+    result = run(report, "--absent-ok")
+    assert result.returncode == 0, result.stdout
+    assert "is empty" in result.stdout
+
+
+# MALFORMED REPORTS
+
+def test_unreadable_comment_fails(tmp_path):
+    report = write_report(tmp_path / "route.rpt", [(24, 25, 1)])
+    report.write_text(report.read_text() + marker(24, 25, 1).replace("usage:25", "usage:n/a"))
+    result = run(report, "--absent-ok")
+    assert result.returncode == 1
+    assert "route.rpt:7: unreadable marker line: comment: capacity:24 usage:n/a congestion:1" in result.stdout
+
+
+def test_marker_without_comment_fails(tmp_path):
+    report = write_report(tmp_path / "route.rpt", [(24, 25, 1)])
+    report.write_text(marker(24, 25, 1).replace("\tcomment: capacity:24 usage:25 congestion:1\n", "")
+                      + report.read_text())
+    result = run(report)
+    assert result.returncode == 1
+    assert "route.rpt:1: marker without a comment line" in result.stdout
+
+
+def test_congestion_under_the_excess_fails(tmp_path):
+    report = write_report(tmp_path / "route.rpt", [(24, 29, 1)])
+    result = run(report)
+    assert result.returncode == 1
+    assert "congestion 1 is less than usage over capacity" in result.stdout
+
+
+def test_negative_bound_refused(tmp_path):
+    report = write_report(tmp_path / "route.rpt", [(24, 25, 1)])
+    assert run(report, bound=-1).returncode == 2
+
+
+# RELEASED LAYOUTS
+
+def test_released_top_stops():
+    result = run(DATA / "crenel_lcr_3.0_global_route.congestion.rpt")
+    assert result.returncode == 1
+    assert "ROUTE OVERFLOW FAIL: 278 gcell edges over capacity by 1018 tracks" in result.stdout
+
+
+def test_released_tile_passes():
+    result = run(DATA / "lcr_tile_3.0_global_route.congestion.rpt")
+    assert result.returncode == 0, result.stdout
+    assert "ROUTE OVERFLOW PASS: 6 gcell edges over capacity by 6 tracks" in result.stdout
+
+
+def test_fixtures_say_they_are_generated():
+    for name in ("crenel_lcr_3.0_global_route.congestion.rpt", "lcr_tile_3.0_global_route.congestion.rpt"):
+        first = (DATA / name).read_text().splitlines()[0]
+        assert first.startswith("# Generated by scripts/cut_congestion_report.py from build/")
+        assert "run signoff-10" in first
+
+
+# FIXTURE GENERATOR
+
+def test_cut_keeps_every_marker(tmp_path):
+    report = write_report(tmp_path / "route.rpt", [(24, 25, 1), (23, 25, 2), (31, 27, 2)])
+    cut = tmp_path / "cut.rpt"
+    result = subprocess.run([sys.executable, str(CUT), str(report), "--source", "a test", "-o", str(cut)],
+                            capture_output=True, text=True)
+    assert result.returncode == 0, result.stdout
+    lines = cut.read_text().splitlines()
+    assert lines[0].startswith("# Generated by scripts/cut_congestion_report.py from a test")
+    assert not any("srcs:" in line for line in lines)
+    assert sum(line.startswith("violation type:") for line in lines) == 3
+    assert sum(line.strip().startswith("bbox =") for line in lines) == 3
+    assert run(cut, bound=4).returncode == 1
+    assert run(cut, bound=5).returncode == 0
+
+
+def test_cut_refuses_a_file_without_markers(tmp_path):
+    report = tmp_path / "route.rpt"
+    report.write_text("no markers here\n")
+    result = subprocess.run([sys.executable, str(CUT), str(report), "--source", "a test", "-o",
+                             str(tmp_path / "cut.rpt")], capture_output=True, text=True)
+    assert result.returncode == 1
+    assert not (tmp_path / "cut.rpt").exists()
