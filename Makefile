@@ -58,7 +58,7 @@ $(eval $(call synthesis,lcr_tile,$(TILE_DESIGN),constraints/lcr_tile_func.sdc,,,
 # LAYOUT STAGES
 # $(call stage,LEVEL,NAME,SCRIPT,INPUT,SDC,MORE_LIBS,MORE_LEFS)
 define stage
-$(BUILD)/$(1)/$(2).stamp: $(3) flow/common.tcl $(4) $(5) tools/tools.mk FORCE
+$(BUILD)/$(1)/$(2).stamp: $(3) flow/common.tcl flow/spares.tcl $(4) $(5) tools/tools.mk FORCE
 	@$$(call stamp,$(PNR_RUN) $(6) $(7) $(LAYOUT_PERIOD))
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp
@@ -93,6 +93,7 @@ FAST_LIB = $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 TYP_LIB  = $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 TILE_CORNER_STAGES = 9_clock_tree 10_global_route 11_detail_route final
 $(TILE_CORNER_STAGES:%=$(TILE)/%.stamp): flow/corners.tcl $(FAST_LIB)
+$(TILE)/10_global_route.stamp: scripts/check_route_overflow.py
 $(TILE_CORNER_STAGES:%=$(TILE)/%.odb): export FAST_LIBS = $(FAST_LIB)
 
 .PHONY: tile-synth tile-floorplan tile-global-place tile-place tile-clock-tree tile-global-route tile-route tile-final

@@ -229,3 +229,16 @@ proc report_timing_summary {name} {
     tee -append -file $file { report_design_area }
     puts [format "%s: setup WNS %.3f ns, TNS %.3f ns" $name [sta::time_sta_ui $wns] [sta::time_sta_ui $tns]]
 }
+
+source flow/spares.tcl
+
+# ROUTING OVERFLOW
+# Detailed routing starts only from a global route within the overflow bound of "Crenel-LCR plan",
+# section "Spare cells and metal-only ECOs". The router writes no report when nothing overflows.
+proc check_route_overflow {report} {
+    if {[catch { exec -ignorestderr python3 scripts/check_route_overflow.py $report --max-tracks 100 --absent-ok } result]} {
+        puts $result
+        fail "global routing left more tracks over capacity than the bound"
+    }
+    puts $result
+}

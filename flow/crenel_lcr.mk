@@ -73,6 +73,7 @@ $(eval $(call stage,crenel_lcr,10_detail_route,flow/crenel_lcr/detail_route.tcl,
 $(eval $(call stage,crenel_lcr,final,flow/final.tcl,$(TOP)/10_detail_route.odb,$(TOP_SDC),$(TOP_LIBS),$(TOP_LEFS)))
 TOP_CORNER_STAGES = 8_clock_tree 9_global_route 10_detail_route final
 $(TOP_CORNER_STAGES:%=$(TOP)/%.stamp): flow/corners.tcl flow/crenel_lcr/reports.tcl flow/crenel_lcr/trunk.tcl $(TOP_FAST_LIBS)
+$(TOP)/9_global_route.stamp: scripts/check_route_overflow.py
 $(TOP_CORNER_STAGES:%=$(TOP)/%.odb): export FAST_LIBS = $(TOP_FAST_LIBS)
 
 .PHONY: top-clock-tree top-global-route top-route top-final

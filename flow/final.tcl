@@ -29,6 +29,7 @@ if {$level eq "crenel_lcr"} {
 }
 
 write_verilog -remove_cells $fillers $stage_dir/final.v
+check_level_spares
 save_stage final
 
 # EXTRACTED TIMING

@@ -55,11 +55,11 @@ name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 10
 
-# The tracking port registers run on their own early branch of core_clk, at most 0.6 ns from the
-# clock pin, as "Crenel-LCR plan", section "Tracking port budget", asks.
+# The tracking port registers and the tracking cluster's spare flops run on their own early branch of
+# core_clk, at most 0.6 ns from the clock pin, as "Crenel-LCR plan", section "Tracking port budget", asks.
 [[timing.offset]]
-name = ["u_trk_if.sample_in*", "u_trk_if.valid_in*", "u_trk_if.chip_in*", "u_trk_if.epoch_in*", "u_handover.trk_phase*", "u_handover.trk_lock*"]
-reason = "the tracking port registers are clocked from an early branch near the core_clk pin, which chip integration counts into the tracking side's budget"
+name = ["u_trk_if.sample_in*", "u_trk_if.valid_in*", "u_trk_if.chip_in*", "u_trk_if.epoch_in*", "u_handover.trk_phase*", "u_handover.trk_lock*", "spare_trk_sdfrbpq_*"]
+reason = "the tracking port registers, and the spare flops beside them for a later fix, are clocked from an early branch near the core_clk pin, which chip integration counts into the tracking side's budget"
 
 [[allow]]
 what = "unread_input"

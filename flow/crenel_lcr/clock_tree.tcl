@@ -36,28 +36,36 @@ foreach port [all_outputs] {
 }
 
 # TRACKING PORT REGISTERS
-# The 17 flops held in the tracking region leave the main tree before it is built, so that the tree
-# builder neither balances them nor delays them. They get their own branch from the clock pin below.
+# The 17 flops held in the tracking region and the tracking cluster's 3 spare flops leave the main
+# tree before it is built, so that the tree builder neither balances them nor delays them. They get
+# their own branch from the clock pin below.
 set tracking_registers {}
+set tracking_spares {}
 foreach inst [[[block] findRegion tracking] getRegionInsts] {
-    if {[$inst findITerm CLK] ne "NULL"} { lappend tracking_registers $inst }
+    if {[$inst findITerm CLK] eq "NULL"} continue
+    if {[string match spare_* [$inst getName]]} { lappend tracking_spares $inst } else { lappend tracking_registers $inst }
 }
 if {[llength $tracking_registers] != 17} { fail "expected 17 tracking port registers, found [llength $tracking_registers]" }
+if {[llength $tracking_spares] != 3} { fail "expected 3 spare flops on the early branch, found [llength $tracking_spares]" }
 set core_clk_net [port_net core_clk]
-foreach inst $tracking_registers {
+foreach inst [concat $tracking_registers $tracking_spares] {
     [$inst findITerm CLK] disconnect
 }
 
 # MAIN TREES
 # The kit's fanout limit of 8 binds the tree, so leaf clusters hold at most 8 sinks. The tiles'
 # clock pins are balanced by the insertion delay in their timing views, and the SRAMs as sinks.
-clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.25 -max_sink_slew 0.2
+with_spare_flops_free {
+    clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.25 -max_sink_slew 0.2
+}
 
 # EARLY BRANCH
 # Two levels of buffers from the clock pin: a root at the pin and three leaves among the
-# registers, each under the fanout limit.
-foreach inst $tracking_registers {
+# registers, each under the fanout limit. Each leaf also takes one spare flop, in the order of
+# height, and the held spares are freed while the buffers go in front of them.
+foreach inst [concat $tracking_registers $tracking_spares] {
     [$inst findITerm CLK] connect $core_clk_net
+    $inst setDoNotTouch 0
 }
 proc center_of {insts} {
     set x 0.0
@@ -73,8 +81,11 @@ set ordered [lsort -command {apply {{a b} {
     expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]}
 }}} $tracking_registers]
 set leaves {}
+set spares_ordered [lsort -command {apply {{a b} {
+    expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]}
+}}} $tracking_spares]
 for {set leaf 0} {$leaf < 3} {incr leaf} {
-    set members [lrange $ordered [expr {6 * $leaf}] [expr {6 * $leaf + 5}]]
+    set members [concat [lrange $ordered [expr {6 * $leaf}] [expr {6 * $leaf + 5}]] [lindex $spares_ordered $leaf]]
     set pins [lmap inst $members { get_pins -of_objects [get_cells [$inst getName]] -filter "name == CLK" }]
     lappend leaves [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -location [center_of $members] \
         -buffer_name trk_clk_leaf$leaf -net_name trk_clk_leaf$leaf]
@@ -84,6 +95,7 @@ set root_location [list [expr {[um [$clock_pin xMax]] + 10.0}] [um [$clock_pin y
 set leaf_pins [lmap leaf $leaves { get_pins -of_objects $leaf -filter "direction == input" }]
 insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $leaf_pins -location $root_location \
     -buffer_name trk_clk_root -net_name trk_clk_root
+foreach inst $tracking_spares { $inst setDoNotTouch 1 }
 
 # PORT BUDGETS
 # The port delays count from the tree's mean arrival from here on, so the constraints are read again.
@@ -97,7 +109,9 @@ report_clock_skew
 # keeps that margin.
 repair_timing -setup -skip_pin_swap
 with_trunk_held {
-    repair_hold 0.1
+    with_spare_flops_free {
+        repair_hold 0.1
+    }
 }
 global_connect
 
@@ -115,4 +129,5 @@ report_hold_summary 8_clock_tree
 report_corner_slack 8_clock_tree
 report_data_flow_paths $stage_dir/8_clock_tree.paths.rpt
 
+check_level_spares
 save_stage 8_clock_tree

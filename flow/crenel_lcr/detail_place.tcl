@@ -30,5 +30,6 @@ foreach net {VDD VSS} {
     analyze_power_grid -net $net -source_type STRAPS
 }
 
+check_level_spares
 save_stage 7_detail_place
 write_verilog $stage_dir/7_detail_place.v

@@ -20,4 +20,5 @@ with_trunk_held {
 }
 
 check_antennas -report_file $stage_dir/10_detail_route.antenna.rpt
+check_level_spares
 save_stage 10_detail_route

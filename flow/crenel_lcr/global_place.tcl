@@ -33,4 +33,5 @@ global_placement -timing_driven -density 0.60 -incremental
 
 estimate_parasitics -placement
 report_timing_summary 5_global_place
+check_level_spares
 save_stage 5_global_place

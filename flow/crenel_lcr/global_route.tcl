@@ -111,12 +111,15 @@ with_scan_shift {
 }
 repair_timing -setup -skip_pin_swap
 with_trunk_held {
-    repair_hold 0.1
+    with_spare_flops_free {
+        repair_hold 0.1
+    }
 }
 global_connect
 detailed_placement
 file delete $stage_dir/9_global_route.congestion.rpt
 global_route -end_incremental -congestion_report_file $stage_dir/9_global_route.congestion.rpt
+check_route_overflow $stage_dir/9_global_route.congestion.rpt
 
 # ANTENNAS
 repair_antennas sg13g2_antennanp -ratio_margin 10
@@ -134,4 +137,5 @@ report_hold_summary 9_global_route
 report_corner_slack 9_global_route
 report_data_flow_paths $stage_dir/9_global_route.paths.rpt
 
+check_level_spares
 save_stage 9_global_route

@@ -14,4 +14,5 @@ repair_timing -setup
 
 global_connect
 report_timing_summary 6_repair
+check_level_spares
 save_stage 6_repair

@@ -67,9 +67,14 @@ proc split_trunk_forks {nets trunk_cells} {
     puts "early branch trunk: [llength $nets] nets held, $forks forks split"
 }
 
+# A spare flop's scan input can hang on a trunk net, so the held spare flops are freed while the
+# forks are split in front of them.
 proc with_trunk_held {script} {
     lassign [early_trunk_nets] nets trunk_cells
+    set spare_flops [lmap inst [spare_cells] { expr {[$inst findITerm CLK] ne "NULL" ? $inst : [continue]} }]
+    foreach inst $spare_flops { $inst setDoNotTouch 0 }
     split_trunk_forks $nets $trunk_cells
+    foreach inst $spare_flops { $inst setDoNotTouch 1 }
     set held [lmap name $nets { sta::db_to_sta_net [[block] findNet $name] }]
     set_dont_touch $held
     uplevel 1 $script

@@ -6,7 +6,9 @@ load_corners 8_detail_place 0
 # within 0.2 ns, well inside the 0.3 ns that the port registers may lie from the mean arrival.
 # The slew aim of 0.2 ns at the slow corner comes to about 0.13 ns at the typical one.
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.2 -max_sink_slew 0.2
+with_spare_flops_free {
+    clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.2 -max_sink_slew 0.2
+}
 set_propagated_clock [all_clocks]
 
 # PORT BUDGETS
@@ -20,7 +22,9 @@ read_constraints
 estimate_parasitics -placement
 report_clock_skew
 repair_timing -setup -skip_pin_swap -setup_margin 0.1
-repair_hold 0.1
+with_spare_flops_free {
+    repair_hold 0.1
+}
 global_connect
 
 # DETAILED PLACEMENT
@@ -36,4 +40,5 @@ report_clock_skew
 report_timing_summary 9_clock_tree
 report_hold_summary 9_clock_tree
 
+check_level_spares
 save_stage 9_clock_tree

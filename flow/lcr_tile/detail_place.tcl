@@ -14,4 +14,5 @@ check_supplies
 report_timing_summary 8_detail_place
 
 write_verilog $stage_dir/8_detail_place.v
+check_level_spares
 save_stage 8_detail_place

@@ -11,6 +11,7 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
 # GLOBAL ROUTE
+file delete $stage_dir/10_global_route.congestion.rpt
 global_route -congestion_report_file $stage_dir/10_global_route.congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_timing_summary 10_global_route_before_repair
@@ -18,10 +19,14 @@ report_timing_summary 10_global_route_before_repair
 # TIMING REPAIR
 global_route -start_incremental
 repair_timing -setup -skip_pin_swap -setup_margin 0.1
-repair_hold 0.1
+with_spare_flops_free {
+    repair_hold 0.1
+}
 global_connect
 detailed_placement
+file delete $stage_dir/10_global_route.congestion.rpt
 global_route -end_incremental -congestion_report_file $stage_dir/10_global_route.congestion.rpt
+check_route_overflow $stage_dir/10_global_route.congestion.rpt
 
 # ANTENNAS
 # The 10% margin leaves room for the detailed routes, which run longer than the global ones.
@@ -37,4 +42,5 @@ check_supplies
 report_timing_summary 10_global_route
 report_hold_summary 10_global_route
 
+check_level_spares
 save_stage 10_global_route

@@ -12,6 +12,7 @@ foreach net [reset_nets 8] {
     build_fanout_tree $net 8 sg13g2_buf_4 reset_tree[incr tree]
 }
 if {!$tree} { fail "no reset net found for a tree" }
+hold_spare_flops
 
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
@@ -28,4 +29,5 @@ global_connect
 
 estimate_parasitics -placement
 report_timing_summary 7_repair
+check_level_spares
 save_stage 7_repair

@@ -1,6 +1,14 @@
 source flow/common.tcl
 load_stage 4_seed_place
 
+# SPARE CELLS
+# Six clusters in two rows of three ("Crenel-LCR plan", section "Spare cells and metal-only ECOs"),
+# ahead of the chains and the reset tree, so that both take the spare flops.
+set registers [lmap inst [[block] getInsts] { expr {[string match sg13g2_sdf* [[$inst getMaster] getName]] ? $inst : [continue]} }]
+foreach {name x y} {south0 166 121 south1 469 121 south2 771 121 north0 166 348 north1 469 348 north2 771 348} {
+    insert_spare_cluster $name $x $y $spare_mix [port_net core_clk] [port_net scan_en] $registers
+}
+
 # CHAINS BY LOCATION
 # The flops are cut into five horizontal bands of equal count, one chain a band, chain 0 nearest the
 # pins. Each band is walked west to east in columns of a few flops, up one column and down the next,
