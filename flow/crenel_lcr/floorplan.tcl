@@ -119,16 +119,20 @@ set pair_x(2) [on_grid [expr {$east_x + $north_pair_shift}] $site_width]
 set pair_y(2) [on_grid [expr {$upper_y + $tile_height}] $row_height]
 set pair_x(3) $east_x
 set pair_y(3) [under_grid [expr {$lower_y + $tile_height - $pair_height - $row_height}] $row_height]
+# Pair 3's upper SRAM is mirrored too, so that its pins face the spine across its halo. Facing the pair
+# channel, both SRAMs' code bits and input buses reached the spine only through the 40 um channel beside
+# tile 1, which then ran over capacity.
 for {set pair 0} {$pair < 4} {incr pair} {
     set upper_sram_y [on_grid [expr {$pair_y($pair) + $code_height + $pair_channel}] $row_height]
     place_block [dict get $code_srams [expr {2 * $pair}]] $pair_x($pair) $pair_y($pair) MX
-    place_block [dict get $code_srams [expr {2 * $pair + 1}]] $pair_x($pair) $upper_sram_y R0
+    place_block [dict get $code_srams [expr {2 * $pair + 1}]] $pair_x($pair) $upper_sram_y [expr {$pair == 3 ? "MX" : "R0"}]
 }
 
 # ENERGY STORE
 # The energy store ends the spine in the east strip, where the dumps arrive, its pins facing north into the
-# energy and search logic. Within the rows of tiles it would face a tile across open floor.
-set energy_x [under_grid [expr {$east_x + $code_width - $energy_width}] $site_width]
+# energy and search logic. It stands east of pair 3's column, so that the spine above SRAM 7, whose pins face
+# it, stays open for SRAM 7's read bank and buses. Within the rows of tiles it would face a tile across open floor.
+set energy_x [on_grid [expr {$east_x + $code_width + 8.0}] $site_width]
 set energy_y [on_grid [expr {$lower_y + $tile_height + ($spine - $energy_height) / 2}] $row_height]
 place_block [lindex [dict values $energy_srams] 0] $energy_x $energy_y MX
 
@@ -234,5 +238,37 @@ foreach inst [[block] getInsts] {
     }
 }
 if {$held != 2} { fail "expected the two flops of u_core_reset, found $held" }
+
+# READ BANK OF SRAM 6
+# At 8.000 ns the timing-driven placement split this bank between the SRAM's pins and the spine, and every
+# net that serves the whole bank then crossed the channel beside tile 1. The 64 registers (read_data bits
+# 384 to 447) and the cells ahead of each that drive it alone are held in three rows along the pin edge.
+proc bank_cells {first last} {
+    set cells {}
+    foreach inst [[block] getInsts] {
+        if {![regexp {^u_feeder\.read_data\\?\[(\d+)\\?\]} [$inst getName] -> bit] || $bit < $first || $bit > $last} continue
+        lappend cells $inst
+        set nets [list [[$inst findITerm D] getNet]]
+        while {[llength $nets]} {
+            set nets [lassign $nets net]
+            if {$net eq "NULL" || [llength [$net getITerms]] != 2} continue
+            foreach term [$net getITerms] {
+                set driver [$term getInst]
+                if {![$term isOutputSignal] || [[$driver getMaster] isBlock] || [$driver findITerm CLK] ne "NULL"} continue
+                lappend cells $driver
+                foreach input [$driver getITerms] {
+                    if {[$input isInputSignal]} { lappend nets [$input getNet] }
+                }
+            }
+        }
+    }
+    return [lsort -unique $cells]
+}
+set bank_y [expr {$pair_y(3) + $code_height + $halo}]
+set bank_region [box_region sram6_bank [expr {$pair_x(3) + $halo}] $bank_y \
+    [expr {$pair_x(3) + $code_width - $halo}] [expr {$bank_y + 3 * $row_height}]]
+set bank [bank_cells 384 447]
+foreach inst $bank { $bank_region addInst $inst }
+if {[llength $bank] != 192} { fail "expected 192 cells in SRAM 6's read bank, found [llength $bank]" }
 
 save_stage 1_floorplan
