@@ -242,7 +242,8 @@ if {$held != 2} { fail "expected the two flops of u_core_reset, found $held" }
 # READ BANK OF SRAM 6
 # At 8.000 ns the timing-driven placement split this bank between the SRAM's pins and the spine, and every
 # net that serves the whole bank then crossed the channel beside tile 1. The 64 registers (read_data bits
-# 384 to 447) and the cells ahead of each that drive it alone are held in three rows along the pin edge.
+# 384 to 447) and the cells ahead of each that drive it alone are held in four rows along the pin edge,
+# about 60% full after repair.
 proc bank_cells {first last} {
     set cells {}
     foreach inst [[block] getInsts] {
@@ -264,9 +265,9 @@ proc bank_cells {first last} {
     }
     return [lsort -unique $cells]
 }
-set bank_y [expr {$pair_y(3) + $code_height + $halo}]
+set bank_y [on_grid [expr {$pair_y(3) + $code_height + $halo}] $row_height]
 set bank_region [box_region sram6_bank [expr {$pair_x(3) + $halo}] $bank_y \
-    [expr {$pair_x(3) + $code_width - $halo}] [expr {$bank_y + 3 * $row_height}]]
+    [expr {$pair_x(3) + $code_width - $halo}] [expr {$bank_y + 4 * $row_height}]]
 set bank [bank_cells 384 447]
 foreach inst $bank { $bank_region addInst $inst }
 if {[llength $bank] != 192} { fail "expected 192 cells in SRAM 6's read bank, found [llength $bank]" }
