@@ -49,6 +49,7 @@ if {[llength $tracking_registers] != 17} { fail "expected 17 tracking port regis
 if {[llength $tracking_spares] != 3} { fail "expected 3 spare flops on the early branch, found [llength $tracking_spares]" }
 set core_clk_net [port_net core_clk]
 foreach inst [concat $tracking_registers $tracking_spares] {
+    $inst setDoNotTouch 0
     [$inst findITerm CLK] disconnect
 }
 
@@ -62,10 +63,9 @@ with_spare_flops_free {
 # EARLY BRANCH
 # Two levels of buffers from the clock pin: a root at the pin and three leaves among the
 # registers, each under the fanout limit. Each leaf also takes one spare flop, in the order of
-# height, and the held spares are freed while the buffers go in front of them.
+# height. The spares are freed from the main tree's removal to here, since a held cell's pins stay put.
 foreach inst [concat $tracking_registers $tracking_spares] {
     [$inst findITerm CLK] connect $core_clk_net
-    $inst setDoNotTouch 0
 }
 proc center_of {insts} {
     set x 0.0
