@@ -13,11 +13,17 @@ detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
 # capacitance 12% higher at the slow corner and 12% lower at the fast one, which the margins cover.
 # Only the functional mode is repaired here. With the scan controls free, the reset bypass puts
 # untimed shift paths into the setup repair.
-with_trunk_held {
+# The trunk is held as in the stages before, but its forks were split there: a fork put in here stood
+# unplaced when the repair undid its rounds.
+lassign [early_trunk_nets] trunk_nets trunk_cells
+set held [lmap name $trunk_nets { sta::db_to_sta_net [[block] findNet $name] }]
+set_dont_touch $held
+with_spare_flops_free {
     repair_routed_timing -setup_margin 0.2 -hold_margin 0.1 \
         -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
         -route_args {-bottom_routing_layer Metal1 -top_routing_layer Metal5}
 }
+unset_dont_touch $held
 
 check_antennas -report_file $stage_dir/10_detail_route.antenna.rpt
 check_level_spares
