@@ -180,9 +180,18 @@ $(ECO_VIEWS)/crenel_lcr.v: $(ECO_VIEWS)/crenel_lcr.v.inputs
 	mkdir -p $(@D)
 	cp $(ECO)/final.v $@
 
+# SPARE MAP
+$(ECO_VIEWS)/crenel_lcr_spares.csv.inputs: $(ECO)/final.def scripts/spare_map.py FORCE
+	@$(call stamp,)
+
+$(ECO_VIEWS)/crenel_lcr_spares.csv: $(ECO_VIEWS)/crenel_lcr_spares.csv.inputs
+	mkdir -p $(@D)
+	python3 scripts/spare_map.py $(ECO)/final.def -o $@ > $(ECO_VIEWS)/spares.log || { cat $(ECO_VIEWS)/spares.log; false; }
+	@head -1 $(ECO_VIEWS)/spares.log
+
 ECO_HANDOFF = $(ECO)/final.gds $(ECO_VIEWS)/crenel_lcr.lef $(ECO_VIEWS)/crenel_lcr.v $(ECO_VIEWS)/crenel_lcr_pg.v \
 	$(VIEW_CORNERS:%=$(ECO_VIEWS)/crenel_lcr_%.lib) $(VIEW_CORNERS:%=$(ECO_VIEWS)/crenel_lcr_%.spef) \
-	$(VIEW_MODES:%=$(ECO_VIEWS)/crenel_lcr_%.sdc) $(ECO_VIEWS)/crenel_lcr_scan.stil
+	$(VIEW_MODES:%=$(ECO_VIEWS)/crenel_lcr_%.sdc) $(ECO_VIEWS)/crenel_lcr_scan.stil $(ECO_VIEWS)/crenel_lcr_spares.csv
 
 .PHONY: eco-views
 eco-views: $(ECO_HANDOFF)
@@ -230,6 +239,8 @@ eco-check-views: $(TILE_HANDOFF) $(ECO_HANDOFF)
 	$(VIEW_CORNERS:%=--lib $(ECO_VIEWS)/crenel_lcr_%.lib) --gds $(ECO)/final.gds
 	python3 scripts/check_scan_description.py crenel_lcr $(ECO)/final.v $(ECO_VIEWS)/crenel_lcr_scan.stil \
 	--block $(TILE)/final.v
+	python3 scripts/check_spare_map.py --def $(ECO)/final.def --map $(ECO_VIEWS)/crenel_lcr_spares.csv \
+	--scan $(ECO_VIEWS)/crenel_lcr_scan.stil
 
 eco-checks: eco-check-xprop eco-check-scan eco-check-tm2 eco-check-ir-share eco-check-outline eco-check-flat-timing \
 	eco-check-views

@@ -75,9 +75,19 @@ $(TOP_VIEWS)/crenel_lcr.v: $(TOP_VIEWS)/crenel_lcr.v.inputs
 	mkdir -p $(@D)
 	cp $(TOP)/final.v $@
 
+# SPARE MAP
+$(TOP_VIEWS)/crenel_lcr_spares.csv.inputs: $(TOP)/final.def scripts/spare_map.py FORCE
+	@$(call stamp,)
+
+$(TOP_VIEWS)/crenel_lcr_spares.csv: $(TOP_VIEWS)/crenel_lcr_spares.csv.inputs
+	mkdir -p $(@D)
+	python3 scripts/spare_map.py $(TOP)/final.def -o $@ > $(TOP_VIEWS)/spares.log || { cat $(TOP_VIEWS)/spares.log; false; }
+	@head -1 $(TOP_VIEWS)/spares.log
+
 TOP_HANDOFF = $(TOP)/final.gds $(TOP_VIEWS)/crenel_lcr.lef $(TOP_VIEWS)/crenel_lcr.v $(TOP_VIEWS)/crenel_lcr_pg.v \
 	$(VIEW_CORNERS:%=$(TOP_VIEWS)/crenel_lcr_%.lib) $(VIEW_CORNERS:%=$(TOP_VIEWS)/crenel_lcr_%.spef) \
-	$(VIEW_MODES:%=$(TOP_VIEWS)/crenel_lcr_%.sdc) $(TOP_VIEWS)/crenel_lcr_func_125.sdc $(TOP_VIEWS)/crenel_lcr_scan.stil
+	$(VIEW_MODES:%=$(TOP_VIEWS)/crenel_lcr_%.sdc) $(TOP_VIEWS)/crenel_lcr_func_125.sdc $(TOP_VIEWS)/crenel_lcr_scan.stil \
+	$(TOP_VIEWS)/crenel_lcr_spares.csv
 
 .PHONY: top-views views
 top-views: $(TOP_HANDOFF)
@@ -85,7 +95,8 @@ views: $(TILE_HANDOFF) $(TOP_HANDOFF)
 
 # VIEW CHECK
 # The abstracts and timing views of both levels against the DEF of their final databases and their
-# GDS, and the scan chain descriptions against the chains traced in the final netlists.
+# GDS, the scan chain descriptions against the chains traced in the final netlists, and the spare
+# maps against the final DEF and the scan descriptions.
 .PHONY: check-views
 check-views: $(TILE_HANDOFF) $(TOP_HANDOFF)
 	$(PYTHON_EXE) scripts/check_views.py --def $(TILE)/final.def --lef $(TILE_VIEWS)/lcr_tile.lef \
@@ -95,3 +106,7 @@ check-views: $(TILE_HANDOFF) $(TOP_HANDOFF)
 	python3 scripts/check_scan_description.py lcr_tile $(TILE)/final.v $(TILE_VIEWS)/lcr_tile_scan.stil
 	python3 scripts/check_scan_description.py crenel_lcr $(TOP)/final.v $(TOP_VIEWS)/crenel_lcr_scan.stil \
 	--block $(TILE)/final.v
+	python3 scripts/check_spare_map.py --def $(TILE)/final.def --map $(TILE_VIEWS)/lcr_tile_spares.csv \
+	--scan $(TILE_VIEWS)/lcr_tile_scan.stil
+	python3 scripts/check_spare_map.py --def $(TOP)/final.def --map $(TOP_VIEWS)/crenel_lcr_spares.csv \
+	--scan $(TOP_VIEWS)/crenel_lcr_scan.stil

@@ -97,6 +97,17 @@ $(TILE_VIEWS)/lcr_tile.v: $(TILE_VIEWS)/lcr_tile.v.inputs
 	mkdir -p $(@D)
 	cp $(TILE)/final.v $@
 
+# SPARE MAP
+# Every spare cell with its place, ties and scan chain, read from the final DEF.
+$(TILE_VIEWS)/lcr_tile_spares.csv.inputs: $(TILE)/final.def scripts/spare_map.py FORCE
+	@$(call stamp,)
+
+$(TILE_VIEWS)/lcr_tile_spares.csv: $(TILE_VIEWS)/lcr_tile_spares.csv.inputs
+	mkdir -p $(@D)
+	python3 scripts/spare_map.py $(TILE)/final.def -o $@ > $(TILE_VIEWS)/spares.log || { cat $(TILE_VIEWS)/spares.log; false; }
+	@head -1 $(TILE_VIEWS)/spares.log
+
 TILE_HANDOFF = $(TILE)/final.gds $(TILE_VIEWS)/lcr_tile.lef $(TILE_VIEWS)/lcr_tile.v $(TILE_VIEWS)/lcr_tile_pg.v \
 	$(VIEW_CORNERS:%=$(TILE_VIEWS)/lcr_tile_%.lib) $(VIEW_CORNERS:%=$(TILE_VIEWS)/lcr_tile_%.spef) \
-	$(VIEW_MODES:%=$(TILE_VIEWS)/lcr_tile_%.sdc) $(TILE_VIEWS)/lcr_tile_func_125.sdc $(TILE_VIEWS)/lcr_tile_scan.stil
+	$(VIEW_MODES:%=$(TILE_VIEWS)/lcr_tile_%.sdc) $(TILE_VIEWS)/lcr_tile_func_125.sdc $(TILE_VIEWS)/lcr_tile_scan.stil \
+	$(TILE_VIEWS)/lcr_tile_spares.csv
