@@ -1,7 +1,7 @@
 Crenel-LCR design review
 ========================
 
-The plan was read against the requirements before any design work. Each finding below was shown with a concrete failing case, and the plan ("Crenel-LCR plan") was changed to fix it. Findings 1 to 11 came from the first reading, and findings 12 to 16 from a second reading of the fixed plan. Finding 17 came from the reference model's queue estimate of the workload run. Findings 26 and 27 are gaps of the bench that the surviving mutants of release 2.0 showed. Findings 28 to 33 came from timing the 2.1 layout at 8.000 ns for the 125 MHz grade (run record grade-01), and findings 34 to 41 from a reading of the grade's plan ("Crenel-LCR plan", section "Speed grade") against the requirements before its first layout run. Findings 42 to 46 came from drafting release 3.1's spare cells, and findings 47 to 51 from a reading of that draft. Where a later finding changed an earlier fix, the earlier row says so.
+The plan was read against the requirements before any design work. Each finding below was shown with a concrete failing case, and the plan ("Crenel-LCR plan") was changed to fix it. Findings 1 to 11 came from the first reading, and findings 12 to 16 from a second reading of the fixed plan. Finding 17 came from the reference model's queue estimate of the workload run. Findings 26 and 27 are gaps of the bench that the surviving mutants of release 2.0 showed. Findings 28 to 33 came from timing the 2.1 layout at 8.000 ns for the 125 MHz grade (run record grade-01), and findings 34 to 41 from a reading of the grade's plan ("Crenel-LCR plan", section "Speed grade") against the requirements before its first layout run. Findings 42 to 46 came from drafting release 3.1's spare cells, findings 47 to 51 from a reading of that draft, and findings 52 to 63 from a reading of the plan's section "Spare cells and metal-only ECOs" against the requirements before its first layout run. Where a later finding changed an earlier fix, the earlier row says so.
 
 "Covered by" names the testbench run (``+test=...``) or the check that shows the fix. Where that check does not exist yet, the entry starts with "planned:". Whether a run passes is recorded with the run, not here.
 
@@ -284,3 +284,63 @@ The plan's "Power" section and the clocking changes of release 2.0 were read aga
      - high
      - Spare diodes in every cluster, four in each spine cluster, and a metal-only ECO that connects a spare diode or stops.
      - sign-off's antenna check and ``[frozen]`` in run crenel_lcr_eco-04, and the strict antenna deck on its GDS
+   * - 52
+     - Held spare flops are clock sinks through the clock tree and every hold repair, and neither can put a buffer in front of a held cell (RSZ-3006). A scan hop from a ``trk`` spare into the main tree needs about 0.9 ns of padding at the fast corner in shift, which the repair could then not add.
+     - high
+     - The spare flops are freed for the clock tree builder, the early branch's leaf buffers and every hold repair, and held again after. Every later stage checks each spare's name, master, place and hold.
+     - the clock tree stages' logs (no RSZ-3006), hold in shift at the fast corner in both levels' sign-off, and the stages' spare check
+   * - 53
+     - The metal-only ECO reroutes touched nets from scratch. A long touched net with base wires on Metal5 and Via4 then changes those layers, more than the seven masks that the plan names, and nothing checks it.
+     - high
+     - The ECO routes on Metal1 to Metal4, stops on a touched net whose base wires use Via4 or above, and its sign-off keeps every other layer under ``[frozen]`` ``layers``.
+     - ``[frozen]`` ``layers`` in run crenel_lcr_eco-04
+   * - 54
+     - A spare flop that copies the reset of its nearest register can land on the APB reset synchronized into ``core_clk`` or on a tie, so that a fix made with it is cleared by an APB reset, or finds no spare with the core reset.
+     - medium
+     - Each spare flop takes the reset of its clock domain, the net that most of the domain's registers use, ties aside.
+     - the reset column of the spare map view; recovery and removal at sign-off
+   * - 55
+     - With SRAM 7 facing the spine, its read bank stands along the spine's south edge out to x = 2,780 um, 650 to 935 um from the nearest cluster, and that is the grade's worst path. The plan also called the 8 um gap to the spine a halo (the halo is 4 um).
+     - medium
+     - A ``sram7`` cluster stands on SRAM 7's bank, and the distances are measured again on the 3.1 placement.
+     - the spare map view and the record of the base run
+   * - 56
+     - The overflow bound's derivation had wrong arithmetic (100 tracks over 29 rows is 2.7% over 129, and 2.1's 126 nets in 129 tracks are 98%), judged a die total by one channel's rows, and gave no 3.1 figure.
+     - medium
+     - The derivation is corrected, the bound applies to the whole level at both levels, and the record gives the 3.1 figure from the flow's own global route.
+     - the global-route stage's stop on both levels, seen to fail on the 3.0 top's report, and the base run's record
+   * - 57
+     - A fix spliced into a path goes out to its cluster and back, two hops of about 0.55 ns, so about 1.7 ns and not 1.2 ns, and a metal-only change cannot add repair cells as ECO 3 did.
+     - medium
+     - The plan counts both hops and names the spine clusters' ``buf_4`` for long paths, and the ECO's record gives each patch cell's distance and slack at both periods.
+     - the record of run crenel_lcr_eco-04
+   * - 58
+     - The tile's spares cost area and clock power, but both ECO flows work on the routed top only.
+     - medium
+     - Kept, since the release puts spares into both levels. The plan says that a tile change needs the metal-only steps on the routed tile with a configuration of its own, which this release does not show. Listed as open.
+     - not covered: no tile ECO is run
+   * - 59
+     - The patched RTL puts the flow-test flop behind the CONFIG gate, the metal-only ECO on the free clock behind a hold mux, so the two next-state functions differ unless the gate is read as an enable.
+     - medium
+     - Sign-off's equivalence proves clock gates as enables, and the plan says so.
+     - equivalence in run crenel_lcr_eco-04
+   * - 60
+     - The read-bank region can lengthen the table read, BIST compare and tag paths, which the plan had kept free of a feeder region before.
+     - low
+     - The region holds only SRAM 6's read registers and the cells that drive each of them alone, not the tags or valid bits.
+     - setup at 125 MHz of the table read and BIST paths in the base run's record
+   * - 61
+     - The per-load tie cells (about 21,000 um2 less 4,922 um2 of buffers) were missing from the cost table, and the Activ argument left out the removed buffers.
+     - low
+     - The cost table counts the ties, and the top's Activ density is taken from the filled GDS of the base run.
+     - DRC with density at the top
+   * - 62
+     - Spare clock power was counted at 4.4 uW a flop as a share of an existing free-running tree, while most clusters stand far from the top's 240 free-running flops and need leaf buffers of their own.
+     - low
+     - The estimate adds a leaf buffer for each cluster, about 0.2 mW at the top.
+     - span power at both levels and ``make clock-tree-report``
+   * - 63
+     - A new path from the early branch to the register block runs about 2.4 mm through the ``trk`` delay cells, and a weak spare gate then drives the long hop.
+     - low
+     - The plan names the spine clusters' ``buf_4`` as repeaters for such a path. The flow-test patch does not exercise it.
+     - not covered: no ECO in this release makes such a path

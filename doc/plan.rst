@@ -780,9 +780,9 @@ cluster           place (um)                serves                              
 ``apbclk``        2,800, 1,355              APB slave, ``apb_clk`` side, APB reset         85 um
 ================  ========================  =============================================  ============
 
-The top has 21 clusters: 19 standard ones on ``core_clk``, ``apbclk`` (standard, on ``apb_clk``) and ``trk``. The tile has six standard clusters in two rows of three, at x = 166, 469 and 771 um and y = 121 and 348 um, which serve the lanes, the register file's write select, the window and the dump. No register of the tile is farther than 260 um from one.
+The top has 22 clusters: 20 standard ones on ``core_clk``, ``apbclk`` (standard, on ``apb_clk``) and ``trk``. ``sram7`` stands at 2,580, 560 um, on SRAM 7's read bank along its pin edge (see "Congestion"), within about 200 um of each of its registers. The tile has six standard clusters in two rows of three, at x = 166, 469 and 771 um and y = 121 and 348 um, which serve the lanes, the register file's write select, the window and the dump. No register of the tile is farther than 260 um from one.
 
-Wire cost at 8.000 ns. The platform's wire model gives 2.07 ohm and 0.173 fF per um, so a 360 um hop is 0.75 kohm and 62 fF, 23 ps of wire delay. The driver is the cost: a spare ``nand2_1`` takes 0.33 to 0.44 ns into 45 fF at the slow corner and about 0.55 ns into 67 fF, and the spare ``buf_4`` 0.26 ns. A fix with one long hop and three local gates then adds about 1.2 ns to a path, or 0.9 ns with the buffer on the hop. A fix meets the grade where the path it joins has that much slack at 8.000 ns. Both sizing cases fall in the register block, within 236 um of a cluster. The ECO flow times every change at both periods and fails on a miss, and the record of each ECO gives the slack.
+Wire cost at 8.000 ns. The platform's wire model gives 2.07 ohm and 0.173 fF per um, so a 360 um hop is 0.75 kohm and 62 fF, 23 ps of wire delay. The driver is the cost: a spare ``nand2_1`` takes 0.33 to 0.44 ns into 45 fF at the slow corner and about 0.55 ns into 67 fF, and the spare ``buf_4`` 0.26 ns. A fix spliced into a path goes out to its cluster and back, two such hops, so one with three local gates adds about 1.7 ns to the path, or about 1.2 ns with a spare ``buf_4`` on one hop. A fix meets the grade where the path it joins has that much slack at 8.000 ns, and the ECO's record gives each patch cell's distance and the slack at both periods. A long new path, such as one from the early branch to the register block 2.4 mm east, takes a spare ``buf_4`` at each spine cluster on its way, one every 400 um. Both sizing cases fall in the register block, within 236 um of a cluster. The ECO flow times every change at both periods and fails on a miss, and the record of each ECO gives the slack.
 
 Clocks and branches
 ~~~~~~~~~~~~~~~~~~~
@@ -809,16 +809,16 @@ top, chain 28 (``apb_clk``)            96          98          400
 tile, five chains                      1,699       1,711       2,000
 =====================================  ==========  ==========  ==========
 
-Clock power. The plan counts 4.4 uW for a flop clocked on every cycle at 115 MHz, with its share of the tree ("Power"). The top's 41 ``core_clk`` spares then cost 0.18 mW at 115 MHz and 0.20 mW at 125 MHz, its two ``apb_clk`` spares 3 uW, and each tile's 12 spares 0.053 mW (0.057 mW at 125 MHz). With the four tiles the top grows by about 0.39 mW over the span, from 18.515 to about 18.9 mW, and the tile from 3.618 to about 3.67 mW, within 30.0 and 5.0 mW.
+Clock power. The plan counts 4.4 uW for a flop clocked on every cycle at 115 MHz, with its share of the tree ("Power"). The top's 41 ``core_clk`` spares then cost 0.18 mW at 115 MHz and 0.20 mW at 125 MHz, its two ``apb_clk`` spares 3 uW, and each tile's 12 spares 0.053 mW (0.057 mW at 125 MHz). Most of the top's 240 free-running flops stand far from the clusters, so each cluster's flops may take a leaf buffer of their own, about 60 fF at 115 MHz and 1.2 V, 10 uW, or 0.2 mW for the top's 21 clusters. With the four tiles the top grows by about 0.6 mW over the span, from 18.515 to about 19.1 mW, and the tile from 3.618 to about 3.7 mW, within 30.0 and 5.0 mW.
 
 Resets and tie-offs
 ~~~~~~~~~~~~~~~~~~~
 
-Both sizing cases need a flop with an asynchronous reset, and the reset trees give every buffer eight loads. A spare with its reset pin tied would find no room on the tree later. Each spare flop's reset pin is therefore joined to the reset net of the nearest register of its own clock before the reset trees are built, so the trees count it. At the top the spares go in at the start of the stitch stage, ahead of its reset trees; in the tile they go in before stitching, and the tree follows in the repair stage.
+Both sizing cases need a flop with an asynchronous reset, and the reset trees give every buffer eight loads. A spare with its reset pin tied would find no room on the tree later. Each spare flop's reset pin is therefore joined before the reset trees are built to the reset of its clock domain, the net that most of the domain's registers use, tie cells aside: the synchronized core reset for the ``core_clk`` spares, the synchronized APB reset for ``apbclk``, and the tile's reset. The nearest register could sit on a raw reset ahead of its synchronizer, on the APB reset synchronized into ``core_clk``, or on a tie. At the top the spares go in at the start of the stitch stage, ahead of its reset trees; in the tile they go in before stitching, and the tree follows in the repair stage.
 
 Every other spare input hangs on a ``tielo`` of its cluster, at most eight loads to a tie, so that freeing an input is a change of metal and vias alone. Outputs stay open, except a flop's output on its chain.
 
-The spares keep their names and places to the final database. They are placed ``FIRM`` at insertion, so neither placer moves them, and held against sizing, buffering and removal (dont_touch): the gates and ties at once, the flops once the reset trees stand, because the tree builder cannot buffer in front of a held load (RSZ-3006 in record grade-02). The early branch's leaf buffers go in front of the ``trk`` flops, so the top's clock tree stage frees them for that step and holds them again.
+The spares keep their names and places to the final database. They are placed ``FIRM`` at insertion, so neither placer moves them, and held against sizing, buffering and removal (dont_touch): the gates and ties at once, the flops once the reset trees stand, because the tree builder cannot buffer in front of a held load (RSZ-3006 in record grade-02). For the same reason the spare flops are freed for the clock tree builder, the early branch's leaf buffers and every hold repair, which may pad a scan hop into a spare flop (a hop from a ``trk`` spare into the main tree needs about 0.9 ns at the fast corner in shift), and held again after. Every stage from the hold on checks that each spare keeps its name, master, place and hold, and fails otherwise.
 
 Antennas
 ~~~~~~~~
@@ -846,7 +846,7 @@ The tile's utilization counts the spares as placed cells: 213,348 + 2,177 um2 of
 Congestion
 ~~~~~~~~~~
 
-The 3.0 top started detailed routing with 278 gcell edges over capacity by 1,018 tracks (the report of the last, incremental global route, which the flow's summary line undercounts; the first route reported 210 edges and 1,295 tracks). 195 of the markers, 932 tracks, lie in the 40 um channel between tile 1 and SRAMs 6 and 7 of pair 3, all on vertical edges from y = 295 to 504 um. Global routing gives that channel 129 tracks in each gcell row, and 162 nets cross it (2.1: 126). We read the report's nets, their drivers and loads, and routed copies of the 3.0 clock-tree database globally with single changes (no layout stage):
+The 3.0 top started detailed routing with 278 gcell edges over capacity by 1,018 tracks (the report of the last, incremental global route, which the flow's summary line undercounts; the first route reported 210 edges and 1,295 tracks). 195 of the markers, 932 tracks, lie in the 40 um channel between tile 1 and SRAMs 6 and 7 of pair 3, all on vertical edges from y = 295 to 504 um. Global routing gives that channel 129 tracks in each gcell row, and the report names 158 nets on its markers (2.1: 126 cross it). We read the report's nets, their drivers and loads, and routed copies of the 3.0 clock-tree database globally with single changes (no layout stage):
 
 =========================================  =========  =========  =========
 nets in the channel, by kind               3.0 nets   tracks     2.1 nets
@@ -859,20 +859,20 @@ scan enable, scan inputs, chain            8          45         3
 clocks and other                           7          46         1
 =========================================  =========  =========  =========
 
-* The cause is the floorplan's pair 3, whose 128 code bits, both read paths and both SRAMs' input buses reach the spine only through this channel (or round the east end of SRAM 7, 600 um further). The floorplan already sized the channel at about one wire a track, so 2.1 stood at 102% of it.
+* The cause is the floorplan's pair 3, whose 128 code bits, both read paths and both SRAMs' input buses reach the spine only through this channel (or round the east end of SRAM 7, 600 um further). The floorplan sized the channel at about one wire a track, and 2.1's 126 nets filled 98% of its 129 tracks.
 * At 8.000 ns the timing-driven placement split pair 3's read registers: 57 moved to the SRAM pins in the pair channel and 71 stayed at the spine (2.1: all at the spine). Every net that serves the whole bank (gated clocks, load enables, scan enable, the chain) then crosses the channel as well, and the bank's outputs and ``A_DOUT`` both do. Of the channel's nets, 99 were last buffered by the repair after global placement, 30 in the clock tree stage, 14 in the repair stage and 10 in global routing.
 * The top's flops without a reset hold ``RESET_B`` high from one ``tiehi``, which repair buffered into a tree of 503 buffers over the whole die (2,312 loads), and that tree crosses the channel seven times.
 
 The fixes, each at its cause:
 
-* SRAM 7 is mirrored like SRAM 6, so that its pins face the spine across its 8 um halo instead of the pair channel. Its 64 read bits, its read registers and its input bus then reach the spine without the channel, and only SRAM 6's traffic uses it: 64 read bits and about 17 input nets, with the shared nets, about 95 of the 129 tracks. Its place, the die, the rows and the channels stay as they are.
-* SRAM 6's half of the read bank (bits 384 to 447) and the cells ahead of each register that drive only it are held in a region of three rows along SRAM 6's pin edge, so the bank is not split across the channel. This also shortens the grade's worst path, the feeder read of pair 3 (+0.061 ns at 125 MHz in run signoff-10).
+* SRAM 7 is mirrored like SRAM 6, so that its pins face the spine across an 8 um gap (its 4 um halo and the rows' grid) instead of the pair channel. The energy store, which stood on the spine above SRAM 7's east half, moves east of pair 3's column at the same height, so that SRAM 7's pins face open rows along their whole length. Its 64 read bits, its read registers and its input bus then reach the spine without the channel, and only SRAM 6's traffic uses it: 64 read bits and about 17 input nets, with the shared nets, about 95 of the 129 tracks. Its place, the die, the rows and the channels stay as they are.
+* SRAM 6's half of the read bank (bits 384 to 447) and the cells ahead of each register that drive only it are held in a region of four rows along SRAM 6's pin edge, so the bank is not split across the channel. The tags and valid bits stay free, as "Speed grade" keeps them. This also shortens the grade's worst path, the feeder read of pair 3 (+0.061 ns at 125 MHz in run signoff-10).
 * Every ``tiehi`` load at the top gets its own tie cell, as in the tile. This removes the 503 buffers (4,922 um2) and takes about 21,000 um2 of tie cells. On copies of the 3.0 database it took 85 tracks from the channel in each of five routes.
 * We rejected derating Metal2 in the channel (it changes the estimate and not the demand, and the overflow outside the channel rose), opening TopMetal1 there (no change), shifting pair 3 east (a 160 um gap beside tile 1, over the 40 um channel limit) and moving the repeaters out of the channel's mouth (results from 847 to 1,306 tracks at five offsets).
 
 Global routing on these copies had two stable outcomes for the same demand, so the decisions are judged on the flow's own layout at global routing.
 
-Overflow bound. The top's and the tile's global-route stages stop before detailed routing when their last global route leaves more than 100 tracks over capacity (``scripts/check_route_overflow.py``, which sums the router's congestion field and fails on a report it cannot read). Detailed routing cleared every overflow we have met: the 3.0 top's in its second pass. The bound therefore comes from capacity: 100 tracks in the worst channel's 29 rows are 3.5 tracks a row, 3% over 129, the 102% that 2.1 stood at. It is four times the largest figure accepted so far and a tenth of 3.0's.
+Overflow bound. The top's and the tile's global-route stages stop before detailed routing when their last global route leaves more than 100 tracks over capacity in the whole level (``scripts/check_route_overflow.py``, which sums the router's congestion field and fails on a report it cannot read). Detailed routing has cleared every overflow met so far, the 3.0 top's in its second pass, so the bound marks where a layout leaves its plan rather than where routing fails. The channels were sized at one wire a track, and 100 tracks spread over the worst channel's 29 rows would be 3.5 tracks a row, 2.7% over its 129. The bound is eight times 2.1's 12 at the top, about four times the tile's largest (26), and a tenth of 3.0's 1,018. After a stop the cause is found in the report and fixed in the floorplan or placement, as here.
 
 =========================================  ============  =======
 last global route                          tracks over   stop
@@ -888,7 +888,7 @@ Metal-only ECO flow
 
 The metal-only ECO flow (``flow/crenel_lcr_eco_metal.mk``) starts from the routed top of the current release and a patch of ``rtl/``, like the cone-copying flow, which stays for changes that the spares cannot hold.
 
-* Changed logic. The patched RTL is synthesized with the top's script. The routed netlist and the new one are simulated on the same random words at every register output and input port, and every net gets a signature. The new netlist's changed cones are cut at nets whose signature equals a net of the routed netlist, so the fix reads the existing logic wherever it can. What remains, up to the new registers and the changed register inputs and ports, is the patch. A new register behind a clock gate becomes a spare flop on the free clock with a hold mux on the gate's enable.
+* Changed logic. The patched RTL is synthesized with the top's script. The routed netlist and the new one are simulated on the same random words at every register output and input port, and every net gets a signature. The new netlist's changed cones are cut at nets whose signature equals a net of the routed netlist, so the fix reads the existing logic wherever it can. What remains, up to the new registers and the changed register inputs and ports, is the patch. A new register behind a clock gate becomes a spare flop on the free clock with a hold mux on the gate's enable, which sign-off's equivalence accepts, since it proves clock gates as enables.
 * Mapping. The patch is mapped onto the spare kinds only, and the flow prints the count of each kind. A patch that needs a kind no cluster holds, or more of a kind than the clusters near it hold, stops the flow.
 * Choice. Each patch cell takes the nearest unused spare of its kind to the pins it connects, and a flop only a spare of its own clock, branch and reset. The flow reports each distance.
 * Edit and route. The chosen spares' inputs leave their ties and join the patch's nets, and the changed endpoints are rewired. No cell is added, removed, moved or resized. The touched nets lose their wires and are routed again incrementally, the rest keep theirs.
@@ -896,6 +896,8 @@ The metal-only ECO flow (``flow/crenel_lcr_eco_metal.mk``) starts from the route
 * Fill. Metal fill is redone on the layers that changed. The Activ and GatPoly fill and every cell stay as they are in the base GDS, so that ``[frozen]`` ``base_layers`` holds.
 * Timing. The flow times the change at both periods and both corners. What is left to it is a spare ``buf_4`` or ``inv_2`` on a long hop, another route, or a spare nearer to the load. It fails on a miss.
 * Antennas. A violation is mended by connecting a spare diode beside the gate or by routing on other layers. Otherwise the flow stops.
+
+The tile's spares serve a fix inside the tile. The flow is written and shown for the top, and a tile change would take the same steps on the routed tile with a sign-off configuration of its own, which this release does not show.
 
 What it cannot do: add a clock or reset buffer, move a flop to another branch or domain, add hold padding outside ``trk``, or hold more logic than the nearby clusters. Such a change needs the base layers, through the cone-copying flow or a new build.
 
