@@ -1,6 +1,7 @@
 # SPARE CELLS
 # A cluster's cells, by master, short name and count. Every data input hangs on a tie cell of its
-# cluster, at most eight to a tie, and every output stays open but a flop's on its scan chain.
+# cluster, at most eight to a tie, and every output stays open but a flop's on its scan chain. A tie's
+# net must not take the tie's own name, which the netlist readers refuse.
 set spare_mix {
     sg13g2_sdfrbpq_1 sdfrbpq 2
     sg13g2_nand2_1   nand2   4
@@ -158,7 +159,7 @@ proc insert_spare_cluster {name x_um y_um mix clock_net scan_enable registers {b
         set tie [odb::dbInst_create [block] $tie_master $tie_name]
         place_spare $tie $x $y $bounds
         if {$region ne "NULL"} { $region addInst $tie }
-        set net [odb::dbNet_create [block] $tie_name]
+        set net [odb::dbNet_create [block] "spare_${name}_low_$ties"]
         [$tie findITerm L_LO] connect $net
         foreach iterm [lrange $tied $first [expr {$first + $::spare_tie_loads - 1}]] { $iterm connect $net }
         $net setDoNotTouch 1
