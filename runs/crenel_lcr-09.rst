@@ -30,7 +30,7 @@ What failed on the way
 Trials
 ------
 
-* T1 (a change on top of commit 1cf7d7f that was not kept) had the 3.0 floorplan and held both halves of pair 3's read bank (192 cells each) in four rows along
+* T1 (a change on top of commit 26efcbb, with the clock tree fix of 1cf7d7f, that was not kept) had the 3.0 floorplan and held both halves of pair 3's read bank (192 cells each) in four rows along
   their SRAM's pin edge.
 * T2 (commit d894aaa) mirrors SRAM 7 so that its pins face the spine, moves the energy store east of pair 3's
   column, and holds only SRAM 6's half of the bank along its pin edge.

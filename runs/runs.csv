@@ -47,6 +47,6 @@ grade-02,lcr_tile,sign-off timing,0.225,,0.094,26,0,239737,,5e8799d,first layout
 grade-02,crenel_lcr,sign-off timing,0.061,,0.100,1295,0,386188,,31b54df,first layout of the grade: hold padding after the early branch's fork; reset synchronizer at the spine's middle; first try stopped on a held port buffer; 210 gcell edges over capacity by 1295 tracks east of tile 1 cleared by the router; +0.627 ns at 115 MHz
 crenel_lcr_eco-03,crenel_lcr_eco,sign-off timing,0.061,,0.100,,,387560,,4449b67,flow-test ECO on the 3.0 top: 162 cells added and 9 removed; held repair ran on a gated top and added 3 cells; +0.627 ns at 115 MHz; frozen 7 of 7
 crenel_lcr-09,crenel_lcr,detailed placement,,,,,,,,44edf08,first 3.1 top trial: read-bank region off the row grid held two rows; DPL-0036 522 sites short
-crenel_lcr-09,crenel_lcr,global route,-0.034,-0.115,,647,,,,1cf7d7f,trial T1 (a trial change on top of this commit; not kept): 3.0 floorplan with pair 3's read bank held at both pin edges; flow stopped at the overflow bound (647 tracks over 100)
+crenel_lcr-09,crenel_lcr,global route,-0.034,-0.115,,647,,,,26efcbb,trial T1 (a trial change on top of this commit with the clock tree fix of 1cf7d7f; not kept): 3.0 floorplan with pair 3's read bank held at both pin edges; flow stopped at the overflow bound (647 tracks over 100)
 crenel_lcr-09,crenel_lcr,global route,-0.092,-1.776,0.025,6,,,,d894aaa,trial T2: SRAM 7 mirrored to face the spine; energy store east of pair 3; SRAM 6's bank held at its pins; per-load RESET_B ties; spares; none over capacity in the channel beside tile 1
 crenel_lcr-09,crenel_lcr,sign-off timing,0.065,,0.122,6,,,,d894aaa,trial T2 final at 8.000 ns: equiv rtl structure crossings slack clocks electrical constrained pass; 632 spares; early branch 20 registers at 0.437 ns
