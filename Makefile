@@ -170,6 +170,7 @@ include flow/crenel_lcr.mk
 include flow/gds.mk
 include flow/top_views.mk
 include flow/crenel_lcr_eco.mk
+include flow/crenel_lcr_eco_metal.mk
 
 # OWN CHECKS
 # What the sign-off command does not measure. Each script fails when an input is missing.
