@@ -84,12 +84,13 @@ def endpoints(design, ignore):
 # PROOFS
 
 def prove_pairs(new, routed, pairs, solver, timeout):
-    """For each (new net, routed net): 'unsat' when proved equal, 'sat' when they differ, else 'unknown'."""
+    """For each (new net, routed net, fixed new inputs): 'unsat' when proved equal, 'sat' when they differ,
+    else 'unknown'."""
     if not pairs:
         return []
     lines = ["(set-logic QF_UF)"]
-    for new_net, routed_net in pairs:
-        new_writer = nl.ConeWriter(new, "new")
+    for new_net, routed_net, fixed in pairs:
+        new_writer = nl.ConeWriter(new, "new", fixed)
         routed_writer = nl.ConeWriter(routed, "old")
         new_symbol = new_writer.net(new_net)
         routed_symbol = routed_writer.net(routed_net)
@@ -137,6 +138,7 @@ class Patch:
         self.proved = set()
         self.new_support = {}
         self.routed_support = {}
+        self.context_sims = {}
 
     def tappable(self, net):
         driver = self.routed.driver.get(net)
@@ -175,13 +177,21 @@ class Patch:
             stack.pop()
         return memo[net]
 
-    def candidates(self, new_net):
+    def simulation(self, context):
+        """The new netlist's words with a new register held at 0 or 1, or as drawn."""
+        if context is None:
+            return self.new_sim
+        if context not in self.context_sims:
+            self.context_sims[context] = nl.Simulation(self.new, self.new_sim.seed, self.new_sim.blocks, dict([context]))
+        return self.context_sims[context]
+
+    def candidates(self, new_net, context=None):
         """Routed nets with the same words and the same inputs, nearest the logic first."""
-        if self.refusals.get(new_net, 0) >= 4:
+        if self.refusals.get((context, new_net), 0) >= 4:
             return []
-        value = self.new_sim.value_of(new_net)
-        support = self.support(self.new, new_net, self.new_support)
-        found = [net for net in self.by_value.get(value, []) if (new_net, net) not in self.refused
+        value = self.simulation(context).value_of(new_net)
+        support = self.support(self.new, new_net, self.new_support) - {context[0] if context else None}
+        found = [net for net in self.by_value.get(value, []) if ((context, new_net), net) not in self.refused
                  and self.support(self.routed, net, self.routed_support) == support]
 
         def order(net):
@@ -213,21 +223,121 @@ class Patch:
                 changed.append(key)
             else:
                 same.append(key)
-        answers = prove_pairs(self.new, self.routed, [(new_endpoints[key], routed_endpoints[key]) for key in same],
+        answers = prove_pairs(self.new, self.routed, [(new_endpoints[key], routed_endpoints[key], {}) for key in same],
                               self.solver, self.timeout)
         undecided = [key for key, answer in zip(same, answers) if answer == "unknown"]
         if undecided:
             raise PatchError(f"{len(undecided)} endpoints are undecided by the solver, the first {' '.join(undecided[0])}")
         proved_changed = [key for key, answer in zip(same, answers) if answer == "sat"]
         self.log(f"endpoints: {len(same)} with equal words proved, {len(proved_changed)} of them changed")
-        changed = sorted(changed + proved_changed)
-        self.changed = changed
+        self.changed = sorted(changed + proved_changed)
         self.routed_endpoints = routed_endpoints
         self.new_endpoints = new_endpoints
         self.routed_registers = routed_registers
         self.new_register_instances = new_registers
-        self.log(f"endpoints: {len(new_endpoints)} compared, {len(changed)} changed, "
+        self.log(f"endpoints: {len(new_endpoints)} compared, {len(self.changed)} changed, "
                  f"{len(self.added)} new registers, {len(self.removed)} registers left unread")
+        self.resubstitute()
+
+    def resubstitute(self):
+        """Endpoints that read one new register and keep their old value while it is 0 take a mux on the
+        register between the old net and the new value. Where the new value is the old net ORed or ANDed
+        with a net of the routed top, that net serves, and the old logic is read as it is."""
+        self.mux_endpoints = {}
+        new_keys = {("reg", name, "Q") for name in self.added}
+        for key in self.changed:
+            net = self.new_endpoints[key]
+            keys = self.support(self.new, net, self.new_support) & new_keys
+            if len(keys) != 1:
+                continue
+            register = next(iter(keys))
+            old = self.routed_endpoints[key]
+            if self.simulation((register, 0)).value_of(net) != self.routed_sim.value_of(old):
+                continue
+            if prove_pairs(self.new, self.routed, [(net, old, {register: 0})], self.solver, self.timeout)[0] != "unsat":
+                continue
+            self.mux_endpoints[key] = (register, None, None)
+            high = self.simulation((register, 1)).value_of(net)
+            low = self.routed_sim.value_of(old)
+            mask = self.new_sim.mask
+            support = self.support(self.new, net, self.new_support) - {register}
+            found = []
+            for operator in ("or", "and"):
+                for value, nets in self.by_value.items():
+                    if (low | value if operator == "or" else low & value) == high:
+                        found += [(operator, ("routed", other, False)) for other in nets
+                                  if self.support(self.routed, other, self.routed_support) <= support]
+            # Else the new logic nearest the register that gives the new value together with the old net.
+            for other in self.nearest_to_register(net, register):
+                value = self.simulation((register, 1)).value_of(other)
+                for inverted in (False, True):
+                    word = ~value & mask if inverted else value
+                    for operator in ("or", "and"):
+                        if (low | word if operator == "or" else low & word) == high:
+                            found.append((operator, ("new", other, inverted)))
+            for operator, other in found[:8]:
+                if self.prove_joined(net, register, old, operator, other) == "unsat":
+                    self.mux_endpoints[key] = (register, operator, other)
+                    break
+            joined = self.mux_endpoints[key]
+            self.log(f"endpoint {' '.join(key)} keeps its old net while {register[1]} is 0"
+                     + (f", and takes it {joined[1].upper()} {'NOT ' if joined[2][2] else ''}{joined[2][1]} "
+                        f"({joined[2][0]}) while it is 1" if joined[1] else ""))
+
+    def nearest_to_register(self, net, register):
+        """Nets of a cone that depend on a register, nearest the register first."""
+        cone = set()
+        stack = [net]
+        while stack:
+            current = stack.pop()
+            if current in cone or self.new.source_key(current) is not None:
+                continue
+            if register not in self.support(self.new, current, self.new_support):
+                continue
+            cone.add(current)
+            instance = self.new.netlist.instances[self.new.driver[current][1]]
+            stack += [self.new.resolve(instance.pins[pin][0]) for pin in self.new.cell(instance.master).inputs
+                      if instance.pins.get(pin)]
+        order = []
+        front = [self.new.net_of(self.new_register_instances[register[1]], "Q")]
+        seen = set(front)
+        while front:
+            following = []
+            for current in front:
+                for load, pin in self.new.loads.get(current, []):
+                    if load == "port":
+                        continue
+                    instance = self.new.netlist.instances[load]
+                    for output, connected in instance.pins.items():
+                        if output in self.new.cell(instance.master).outputs and connected:
+                            target = self.new.resolve(connected[0])
+                            if target in cone and target not in seen:
+                                seen.add(target)
+                                following.append(target)
+                                order.append(target)
+            front = following
+        return order
+
+    def prove_joined(self, net, register, old, operator, other):
+        new_writer = nl.ConeWriter(self.new, "new", {register: 1})
+        routed_writer = nl.ConeWriter(self.routed, "old")
+        new_symbol = new_writer.net(net)
+        kind, other_net, inverted = other
+        term = new_writer.net(other_net) if kind == "new" else routed_writer.net(other_net)
+        term = f"(not {term})" if inverted else term
+        joined = f"({operator} {routed_writer.net(old)} {term})"
+        lines = ["(set-logic QF_UF)"]
+        lines += [f"(declare-const {nl.smt_key(key)} Bool)" for key in sorted(new_writer.keys | routed_writer.keys, key=repr)]
+        lines += new_writer.lines + routed_writer.lines
+        lines += [f"(assert (not (= {new_symbol} {joined})))", "(check-sat)"]
+        with tempfile.NamedTemporaryFile("w", suffix=".smt2", delete=False) as handle:
+            handle.write("\n".join(lines) + "\n")
+            path = handle.name
+        try:
+            result = subprocess.run([self.solver, f"-t:{int(self.timeout * 1000)}", path], capture_output=True, text=True)
+        finally:
+            os.unlink(path)
+        return result.stdout.strip()
 
     def cut(self):
         """Walks back from every changed endpoint until nets that the routed netlist already has."""
@@ -235,62 +345,75 @@ class Patch:
             self.gates = []
             self.leaves = {}
             seen = set()
-            roots = [self.new_endpoints[key] for key in self.changed]
+            roots = []
+            for key in self.changed:
+                register, operator, other = self.mux_endpoints.get(key, (None, None, None))
+                if not operator:
+                    roots.append(((register, 1) if register else None, self.new_endpoints[key]))
+                elif other[0] == "new":
+                    roots.append(((register, 1), other[1]))
             for name in self.added:
                 instance = self.new.netlist.instances[self.new_register_instances[name]]
-                roots.append(self.new.net_of(instance.name, "D"))
+                roots.append((None, self.new.net_of(instance.name, "D")))
                 gate = self.register_gate(name)
                 if gate:
-                    roots.append(self.new.net_of(gate, "GATE"))
+                    roots.append((None, self.new.net_of(gate, "GATE")))
             stack = list(roots)
             while stack:
-                net = stack.pop()
-                if net in seen:
+                item = stack.pop()
+                if item in seen:
                     continue
-                seen.add(net)
+                seen.add(item)
+                context, net = item
                 key = self.new.source_key(net)
+                if context is not None and key == context[0]:
+                    self.leaves[item] = {"const": context[1]}
+                    continue
                 if key is not None and key[0] == "const":
-                    self.leaves[net] = {"const": key[1]}
+                    self.leaves[item] = {"const": key[1]}
                     continue
                 if key is not None and key[0] == "reg" and key[1] in self.added:
-                    self.leaves[net] = {"register": key[1]}
+                    self.leaves[item] = {"register": key[1]}
                     continue
-                candidates = self.candidates(net)
+                candidates = self.candidates(net, context)
                 if candidates:
-                    self.leaves[net] = {"nets": candidates}
+                    self.leaves[item] = {"nets": candidates}
                     continue
                 if key is not None:
                     raise PatchError(f"{net} ({' '.join(map(str, key))}) has no match in the routed netlist")
                 _, instance, _ = self.new.driver[net]
-                self.gates.append(instance)
+                self.gates.append((context, instance))
                 inst = self.new.netlist.instances[instance]
                 for pin in self.new.cell(inst.master).inputs:
                     if inst.pins.get(pin):
-                        stack.append(self.new.resolve(inst.pins[pin][0]))
+                        stack.append((context, self.new.resolve(inst.pins[pin][0])))
             if not self.confirm():
                 return
 
     def confirm(self):
         """Proves each cut's nearest candidates equal; a refused one is dropped and the cut done again."""
         pairs = []
-        for net, leaf in sorted(self.leaves.items()):
+        items = []
+        for item, leaf in sorted(self.leaves.items(), key=repr):
             if "nets" not in leaf:
                 continue
+            context, net = item
             for routed_net in leaf["nets"][:4]:
-                if (net, routed_net) not in self.proved:
-                    pairs.append((net, routed_net))
+                if (item, routed_net) not in self.proved:
+                    pairs.append((net, routed_net, dict([context]) if context else {}))
+                    items.append((item, routed_net))
         answers = prove_pairs(self.new, self.routed, pairs, self.solver, self.timeout)
         again = False
-        for (net, routed_net), answer in zip(pairs, answers):
+        for (item, routed_net), answer in zip(items, answers):
             if answer == "unsat":
-                self.proved.add((net, routed_net))
+                self.proved.add((item, routed_net))
             else:
-                self.refused.add((net, routed_net))
-                self.refusals[net] = self.refusals.get(net, 0) + 1
+                self.refused.add((item, routed_net))
+                self.refusals[item] = self.refusals.get(item, 0) + 1
                 again = True
-        for net, leaf in self.leaves.items():
+        for item, leaf in self.leaves.items():
             if "nets" in leaf:
-                leaf["nets"] = [routed_net for routed_net in leaf["nets"][:4] if (net, routed_net) in self.proved]
+                leaf["nets"] = [routed_net for routed_net in leaf["nets"][:4] if (item, routed_net) in self.proved]
         self.log(f"matches: {len(pairs)} proved anew, {sum(answer != 'unsat' for answer in answers)} refused")
         return again
 
@@ -353,40 +476,63 @@ def write_patch(patch, directory, log):
     names = {}
     words = {}
 
-    def name_of(net):
-        if net in names:
-            return names[net]
-        leaf = patch.leaves.get(net)
+    def name_of(item):
+        if item in names:
+            return names[item]
+        context, net = item
+        leaf = patch.leaves.get(item)
         if leaf is not None and "const" in leaf:
             return f"1'b{leaf['const']}"
         if leaf is not None:
             port = f"leaf_{len(inputs)}"
-            inputs[port] = net
-            names[net] = port
-            words[port] = patch.new_sim.value_of(net)
+            inputs[port] = item
+            names[item] = port
+            words[port] = patch.routed_sim.value_of(net) if context == "routed" else patch.simulation(context).value_of(net)
             return port
-        names[net] = f"n_{len(names)}"
-        return names[net]
+        names[item] = f"n_{len(names)}"
+        return names[item]
 
     body = []
-    for instance in sorted(set(patch.gates)):
+    for context, instance in sorted(set(patch.gates), key=repr):
         inst = new.netlist.instances[instance]
         cell = new.cell(inst.master)
-        pin_names = {pin: name_of(new.resolve(inst.pins[pin][0])) if inst.pins.get(pin) else "1'b0" for pin in cell.inputs}
+        pin_names = {pin: name_of((context, new.resolve(inst.pins[pin][0]))) if inst.pins.get(pin) else "1'b0"
+                     for pin in cell.inputs}
         for pin, function in cell.outputs.items():
             if inst.pins.get(pin):
-                output = name_of(new.resolve(inst.pins[pin][0]))
+                output = name_of((context, new.resolve(inst.pins[pin][0])))
                 body.append(f"  assign {output} = {nl.verilog(function, pin_names)};")
 
     outputs = []
     for key in patch.changed:
         net = patch.new_endpoints[key]
         endpoint = routed_endpoint(patch, key)
+        register, operator, other = patch.mux_endpoints.get(key, (None, None, None))
         output = next((item for item in outputs if item["net"] == net and not item.get("register")), None)
         if output is None:
             output = {"port": f"out_{len(outputs)}", "net": net, "endpoints": [], "word": patch.new_sim.value_of(net)}
             outputs.append(output)
-            body.append(f"  assign {output['port']} = {name_of(net)};")
+            if register:
+                # The old net while the new register is 0, the new logic with it held at 1 otherwise.
+                old = patch.routed_endpoints[key]
+                patch.leaves[("routed", old)] = {"nets": [old]}
+                q_net = new.net_of(patch.new_register_instances[register[1]], "Q")
+                patch.leaves.setdefault((None, q_net), {"register": register[1]})
+                select = name_of((None, q_net))
+                if operator:
+                    kind, other_net, inverted = other
+                    if kind == "routed":
+                        patch.leaves[("routed", other_net)] = {"nets": [other_net]}
+                        term = name_of(("routed", other_net))
+                    else:
+                        term = name_of(((register, 1), other_net))
+                    term = f"~{term}" if inverted else term
+                    high = f"({name_of(('routed', old))} {'|' if operator == 'or' else '&'} {term})"
+                else:
+                    high = name_of(((register, 1), net))
+                body.append(f"  assign {output['port']} = {select} ? {high} : {name_of(('routed', old))};")
+            else:
+                body.append(f"  assign {output['port']} = {name_of((None, net))};")
         output["endpoints"].append(endpoint)
 
     spare_flops = patch.spare_flops()
@@ -403,33 +549,33 @@ def write_patch(patch, directory, log):
                          if info["clock"] and info["clock"][0] == port and info["clock"][1] == branch
                          and not info["clock"][2] and info["reset"] == reset)
         q_net = new.net_of(instance.name, "Q")
-        q_port = name_of(q_net) if q_net in patch.leaves else None
-        d = name_of(new.net_of(instance.name, "D"))
+        d_net = new.net_of(instance.name, "D")
+        word = patch.new_sim.value_of(d_net)
         port_name = f"out_{len(outputs)}"
-        word = patch.new_sim.value_of(new.net_of(instance.name, "D"))
         if gate:
             # The gate's enable chooses between the new value and the flop's own output.
-            enable = name_of(new.net_of(gate, "GATE"))
-            q_port = name_of(q_net) if q_port is None else q_port
-            if q_net not in patch.leaves:
-                patch.leaves[q_net] = {"register": name}
-                q_port = name_of(q_net)
-            body.append(f"  assign {port_name} = {enable} ? {d} : {q_port};")
-            enable_word = patch.new_sim.value_of(new.net_of(gate, "GATE"))
-            q_word = patch.new_sim.value_of(q_net)
-            word = (enable_word & word) | (~enable_word & q_word & mask)
+            patch.leaves.setdefault((None, q_net), {"register": name})
+            enable_net = new.net_of(gate, "GATE")
+            body.append(f"  assign {port_name} = {name_of((None, enable_net))} ? {name_of((None, d_net))} : "
+                        f"{name_of((None, q_net))};")
+            enable = patch.new_sim.value_of(enable_net)
+            word = (enable & word) | (~enable & patch.new_sim.value_of(q_net) & mask)
         else:
-            body.append(f"  assign {port_name} = {d};")
+            body.append(f"  assign {port_name} = {name_of((None, d_net))};")
+        q_port = names.get((None, q_net))
         outputs.append({"port": port_name, "net": None, "register": name, "endpoints": [], "word": word})
         registers.append({"name": name, "master": instance.master, "clock": port, "branch": branch, "gate": gate,
                           "d": port_name, "q": q_port, "spares": fitting})
         if not fitting:
             log(f"register {name}: no spare flop on the free {port} branch {branch} with its reset")
+    for register in registers:
+        q_net = new.net_of(patch.new_register_instances[register["name"]], "Q")
+        register["q"] = names.get((None, q_net))
 
     leaves = []
-    for port, net in inputs.items():
-        leaf = patch.leaves[net]
-        leaves.append({"port": port, "net": net, "nets": leaf.get("nets", []), "register": leaf.get("register"),
+    for port, item in inputs.items():
+        leaf = patch.leaves[item]
+        leaves.append({"port": port, "net": item[1], "nets": leaf.get("nets", []), "register": leaf.get("register"),
                        "word": f"{words[port]:x}"})
     for output in outputs:
         output["word"] = f"{output['word']:x}"
@@ -437,7 +583,7 @@ def write_patch(patch, directory, log):
     lines = [f"module eco_patch ({', '.join(list(inputs) + [output['port'] for output in outputs])});"]
     lines += [f"  input {port};" for port in inputs]
     lines += [f"  output {output['port']};" for output in outputs]
-    internal = sorted({name for name in names.values() if name.startswith("n_")})
+    internal = sorted({name for name in names.values() if name.startswith("n_")}, key=lambda name: int(name[2:]))
     lines += [f"  wire {name};" for name in internal]
     lines += body
     lines.append("endmodule")

@@ -463,8 +463,9 @@ def word_for(key, seed, blocks):
 
 
 class Simulation:
-    def __init__(self, design, seed=1, blocks=64):
+    def __init__(self, design, seed=1, blocks=64, fixed=None):
         self.design = design
+        self.fixed = fixed or {}
         self.mask = (1 << (64 * blocks)) - 1
         self.seed = seed
         self.blocks = blocks
@@ -488,6 +489,8 @@ class Simulation:
                     self.value[design.resolve(connected[0])] = evaluate(function, inputs, self.mask)
 
     def word(self, key):
+        if key in self.fixed:
+            return self.mask if self.fixed[key] else 0
         if key[0] == "const":
             return self.mask if key[1] else 0
         if key not in self.words:
@@ -508,16 +511,21 @@ def smt_key(key):
 
 
 class ConeWriter:
-    def __init__(self, design, prefix):
+    def __init__(self, design, prefix, fixed=None):
         self.design = design
         self.prefix = prefix
+        self.fixed = fixed or {}
         self.lines = []
         self.defined = {}
         self.keys = set()
 
+    def source_key(self, net):
+        key = self.design.source_key(net)
+        return ("const", self.fixed[key]) if key in self.fixed else key
+
     def net(self, net):
         net = self.design.resolve(net)
-        key = self.design.source_key(net)
+        key = self.source_key(net)
         if key is not None:
             if key[0] == "const":
                 return "true" if key[1] else "false"
@@ -542,7 +550,7 @@ class ConeWriter:
                     names[input_pin] = "false"
                     continue
                 source = self.design.resolve(connected[0])
-                key = self.design.source_key(source)
+                key = self.source_key(source)
                 if key is not None:
                     if key[0] == "const":
                         names[input_pin] = "true" if key[1] else "false"
