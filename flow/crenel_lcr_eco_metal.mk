@@ -7,8 +7,8 @@ ECO_METAL        = $(BUILD)/crenel_lcr_eco_metal
 ECO_BASE        ?= $(TOP)
 SPARE_PREFIX    ?= spare_
 ECO_MAPPER      ?= synthesis
-ECO_LAYERS      ?= Metal1-Metal3
-ECO_BRIDGE_LAYERS ?= Metal1-Metal4
+ECO_LAYERS      ?= Metal1-Metal4
+ECO_BRIDGE_LAYERS ?= $(ECO_LAYERS)
 ECO_DIODE_REACH ?= 50
 ECO_ROUTE_ITERATIONS ?= 16
 ECO_REPAIR_ROUNDS ?= 4
@@ -77,13 +77,15 @@ $(ECO_METAL)/mapping.json: $(ECO_METAL)/mapping.json.inputs
 
 # SPARE CHOICE
 $(ECO_METAL)/edits.tcl.inputs: $(ECO_METAL)/mapping.json $(ECO_METAL)/patch/patch.json $(ECO_METAL)/spares.tsv \
-	$(ECO_METAL)/cells.tsv $(ECO_BASE)/final.v $(ECO_METAL_SCRIPTS)/spares.py $(ECO_METAL)/settings FORCE
+	$(ECO_METAL)/cells.tsv $(ECO_BASE)/final.v $(ECO_BASE)/final.def $(ECO_METAL_SCRIPTS)/spares.py \
+	$(ECO_METAL_SCRIPTS)/def_compare.py $(ECO_METAL)/settings FORCE
 	@$(call stamp,)
 
 $(ECO_METAL)/edits.tcl: $(ECO_METAL)/edits.tcl.inputs
 	python3 $(ECO_METAL_SCRIPTS)/spares.py --patch $(ECO_METAL)/patch/patch.json --mapping $(ECO_METAL)/mapping.json \
 	--cells $(ECO_METAL)/cells.tsv --spares $(ECO_METAL)/spares.tsv --routed $(ECO_BASE)/final.v \
 	$(ECO_METAL_LIBS:%=--lib %) --prefix $(SPARE_PREFIX) --name $(ECO_NAME) -o $@ --report $(ECO_METAL)/spares.rpt \
+	--def $(ECO_BASE)/final.def --layers $(ECO_LAYERS) \
 	> $(ECO_METAL)/spares.log 2>&1 || { tail -20 $(ECO_METAL)/spares.log; false; }
 	@grep -h "^  \|^distance\|^edits" $(ECO_METAL)/spares.log
 

@@ -15,6 +15,25 @@ proc find_net {name} {
     return $net
 }
 
+# REWIRING
+# Spares, their ties and some nets of the start are held (dont_touch). A pin moves from one net to
+# another with the holds lifted for that step alone. Returns the net that the pin left, or NULL.
+proc rewire {iterm net} {
+    set inst [$iterm getInst]
+    set old [$iterm getNet]
+    set holds {}
+    foreach object [list $inst $old $net] {
+        if {$object ne "NULL" && [$object isDoNotTouch]} {
+            lappend holds $object
+            $object setDoNotTouch 0
+        }
+    }
+    if {$old ne "NULL"} { $iterm disconnect }
+    if {$net ne "NULL"} { $iterm connect $net }
+    foreach object $holds { $object setDoNotTouch 1 }
+    return $old
+}
+
 # PLACES
 proc cell_places {} {
     set places {}
@@ -42,6 +61,25 @@ proc check_cells_kept {before} {
         fail "[llength $changes] cells differ from the start, the first: [lindex $changes 0]"
     }
     puts "cells: [dict size $after], none added, removed, moved or resized"
+}
+
+# The highest routing level that a net's wire reaches, vias included.
+proc wire_top_level {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { return 0 }
+    set top 0
+    set shape [odb::dbShape]
+    set iterator [odb::dbWireShapeItr]
+    $iterator begin $wire
+    while {[$iterator next $shape]} {
+        if {[$shape isVia]} {
+            set layer [[$shape getTechVia] getTopLayer]
+        } else {
+            set layer [$shape getTechLayer]
+        }
+        set top [expr {max($top, [$layer getRoutingLevel])}]
+    }
+    return $top
 }
 
 # FIXED WIRES
@@ -178,9 +216,7 @@ proc mend_antennas {names} {
             puts "antenna: no free spare diode within $::env(ECO_DIODE_REACH) um of a gate on [$net getName]"
             continue
         }
-        $best setDoNotTouch 0
-        [$best findITerm A] connect $net
-        $best setDoNotTouch 1
+        rewire [$best findITerm A] $net
         lappend ::diodes_used [$best getName]
         lappend mended [$net getName]
         puts "antenna: [$best getName] joins [$net getName], [um $best_distance] um from its gate"

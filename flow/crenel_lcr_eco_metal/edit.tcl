@@ -18,12 +18,12 @@ set layers $::env(ECO_LAYERS)
 global_route -start_incremental
 
 # EDITS
-# The chosen spares are freed for the edits and held again after them. A pin that leaves a net takes
-# that net's wire with it, so the net is routed again. A net that only gains pins keeps its wire, and
-# the router adds the new branch to it.
+# A pin that leaves a net takes that net's wire with it, so the net is routed again inside the global
+# router's session. A routed net that only gains pins is joined after the session, so that the global
+# router leaves its wire alone and the detailed router adds the new branch to it.
 set rerouted {}
 set extended {}
-foreach name $eco_spares { [find_inst $name] setDoNotTouch 0 }
+set joins {}
 foreach name $eco_new_nets {
     if {[[block] findNet $name] ne "NULL"} { fail "net $name is in the routed top already" }
     odb::dbNet_create [block] $name
@@ -33,14 +33,16 @@ foreach connection $eco_connections {
     set iterm [[find_inst $inst_name] findITerm $pin]
     if {$iterm eq "NULL"} { fail "$inst_name has no pin $pin" }
     set net [find_net $net_name]
-    set old [$iterm getNet]
-    if {$old ne "NULL"} {
-        if {[$old getName] eq [$net getName]} continue
-        $iterm disconnect
-        dict set rerouted [$old getName] 1
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getName] eq [$net getName]} continue
+    if {[$net getWire] ne "NULL" && $net_name ni $eco_new_nets} {
+        set old [rewire $iterm NULL]
+        lappend joins $iterm $net
+        dict set extended [$net getName] 1
+    } else {
+        set old [rewire $iterm $net]
+        dict set rerouted [$net getName] 1
     }
-    $iterm connect $net
-    dict set extended [$net getName] 1
+    if {$old ne "NULL"} { dict set rerouted [$old getName] 1 }
 }
 foreach connection $eco_ports {
     lassign $connection port net_name
@@ -49,26 +51,35 @@ foreach connection $eco_ports {
     dict set rerouted [[$term getNet] getName] 1
     $term disconnect
     $term connect [find_net $net_name]
-    dict set extended $net_name 1
+    dict set rerouted $net_name 1
 }
-foreach name $eco_spares { [find_inst $name] setDoNotTouch 1 }
-foreach name $eco_new_nets { dict set rerouted $name 1 }
 foreach name [dict keys $rerouted] { dict unset extended $name }
 
 # ROUTE
 # Only the edited nets are routed, on the ECO's layers. Every other net keeps its wire as fixed, since
 # the router would otherwise move wires of the start to make way. Where the edited nets cannot close
 # around them, the other nets that the router names in its violations are freed and routed again.
-foreach name [concat [dict keys $rerouted] [dict keys $extended]] {
-    odb::dbBoolProperty_create [[block] findNet $name] eco_touched 1
+proc restrict {name layers} {
     set_net_routing -layers $layers [get_nets [string map {[ \\[ ] \\]} $name]]
 }
+foreach name [concat [dict keys $rerouted] [dict keys $extended]] {
+    odb::dbBoolProperty_create [[block] findNet $name] eco_touched 1
+}
 foreach name [dict keys $rerouted] {
+    restrict $name $layers
     set net [[block] findNet $name]
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
 puts "ECO: [dict size $rerouted] nets routed anew, [dict size $extended] nets extended, on $layers"
 global_route -end_incremental -congestion_report_file $stage_dir/1_edit.congestion.rpt
+foreach {iterm net} $joins { rewire $iterm $net }
+
+# A net whose wire already reaches above the ECO's layers would be routed anew under the restriction,
+# and lose its upper wire, so it is left free and its new branch may join it anywhere.
+set top_level [[[[ord::get_db] getTech] findLayer [lindex [split $layers -] end]] getRoutingLevel]
+foreach name [dict keys $extended] {
+    if {[wire_top_level [[block] findNet $name]] <= $top_level} { restrict $name $layers }
+}
 set fixed [fix_wires]
 set freed [route_edits 1_edit fixed -skip_antennas]
 
@@ -81,21 +92,16 @@ for {set round 1} {$round <= 3} {incr round} {
     set violating [violating_nets]
     puts "antennas: round $round, [llength $violating] nets"
     if {![llength $violating]} break
-    global_route -start_incremental
     set mended [mend_antennas $violating]
-    set bridged {}
-    foreach name $violating {
-        if {$name in $mended || $bridge_layers eq ""} continue
-        lappend bridged $name
-        set_net_routing -layers $bridge_layers [get_nets [string map {[ \\[ ] \\]} $name]]
-    }
-    foreach name [concat $mended $bridged] {
+    set bridged [lmap name $violating { expr {$name in $mended || $bridge_layers eq "" ? [continue] : $name} }]
+    if {![llength $mended] && ![llength $bridged]} break
+    global_route -start_incremental
+    foreach name $bridged {
+        restrict $name $bridge_layers
         set net [[block] findNet $name]
-        if {$name in $mended && [dict exists $extended $name]} continue
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
     global_route -end_incremental
-    if {![llength $mended] && ![llength $bridged]} break
     lappend freed {*}[route_edits 1_edit fixed -bridge_antennas]
 }
 set violations [check_antennas -report_file $stage_dir/1_edit.antenna.rpt]

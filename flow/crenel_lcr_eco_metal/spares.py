@@ -6,6 +6,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import def_compare
 import netlist as nl
 from mapping import KINDS, KIND_OF, TIES
 
@@ -62,7 +63,8 @@ def centroid(points):
 
 
 class Choice:
-    def __init__(self, description, mapping, cells, spares, routed, prefix):
+    def __init__(self, description, mapping, cells, spares, routed, prefix, net_layers=None):
+        self.net_layers = net_layers or {}
         self.description = description
         self.mapping = mapping
         self.where = {row["name"]: (float(row["x"]), float(row["y"])) for row in cells}
@@ -158,6 +160,13 @@ class Choice:
             raise ChoiceError("the patch touches no placed pin")
         centre = centroid(fixed)
 
+        # A leaf's nets that have no wire above the ECO's layers come first, since a branch joins an
+        # existing wire where it lies nearest, and that may be on any of its layers.
+        for leaf in leaves.values():
+            within = [net for net in leaf["nets"] if self.net_layers.get(net, True)]
+            if within:
+                leaf["nets"] = within
+
         # Leaves start at their candidate nearest the patch's centre.
         self.leaf_choice = {}
         for port, leaf in leaves.items():
@@ -168,6 +177,7 @@ class Choice:
 
         # Flops first: the nearest fitting free flop to the register's gate and readers.
         self.place = {}
+        self.registers_by_name = {}
         taken = set()
         for name, register in sorted(registers.items()):
             points = [self.where[register["gate"]]] if register["gate"] else []
@@ -180,6 +190,7 @@ class Choice:
             spare = min(fitting, key=lambda spare: manhattan((spare.x, spare.y), target))
             self.place[("flop", name)] = spare
             taken.add(spare.name)
+            self.registers_by_name[name] = fitting
 
         # Cells next, most connected to known places first, then moves and swaps while the wire shrinks.
         self.nets = nets
@@ -196,7 +207,7 @@ class Choice:
             self.place[("cell", name)] = spare
             taken.add(spare.name)
             pending.remove(name)
-        for _ in range(20):
+        for _ in range(8):
             improved = self.improve(cells, taken)
             self.pick_leaves(leaves)
             if not improved:
@@ -208,54 +219,125 @@ class Choice:
         self.q_of = q_of
         self.counts = counts
 
-    def points(self, net, exclude=None):
+    def points(self, net, exclude=None, weighted=False):
+        """Places of a net's other pins; with weights, a wire between two spares counts three times, so
+        that a chain of patch cells stays together and a long hop falls on an existing net instead."""
         found = []
         for member in self.nets.get(net, []):
             if member[0] == "fixed":
-                found.append(member[1])
+                found.append((member[1], 1.0))
             elif (member[0], member[1]) != exclude and (member[0], member[1]) in self.place:
                 spare = self.place[(member[0], member[1])]
-                found.append((spare.x, spare.y))
+                found.append(((spare.x, spare.y), 3.0))
         if net in getattr(self, "leaf_choice", {}):
-            found.append(self.leaf_choice[net][1])
-        return found
+            found.append((self.leaf_choice[net][1], 1.0))
+        return found if weighted else [point for point, weight in found]
 
     def cost(self, name, cells):
         total = 0.0
         spare = self.place[("cell", name)]
         for net in cells[name][1].values():
-            for point in self.points(net, ("cell", name)):
-                total += manhattan(point, (spare.x, spare.y))
+            for point, weight in self.points(net, ("cell", name), weighted=True):
+                total += weight * manhattan(point, (spare.x, spare.y))
         return total
 
+    def where_of(self, member):
+        if member[0] == "fixed":
+            return member[1]
+        spare = self.place.get((member[0], member[1]))
+        return (spare.x, spare.y) if spare else None
+
+    def longest(self, cells):
+        """The longest chain of hops from a leaf or a new flop to an endpoint, in um, which stands in for
+        the slowest path through the patch: a weak spare gate pays most for a long wire."""
+        outputs = {"X", "Y", "Q"}
+        drivers = {}
+        for net, members in self.nets.items():
+            for member in members:
+                if member[0] in ("cell", "flop") and member[2] in outputs:
+                    drivers[net] = member
+        arrival = {}
+
+        def arrive(node):
+            if node in arrival:
+                return arrival[node]
+            arrival[node] = 0.0
+            here = self.where_of(node + ("",))
+            if node[0] == "flop":
+                return 0.0
+            best = 0.0
+            for net in cells[node[1]][1].values():
+                driver = drivers.get(net)
+                if driver is None or (driver[0], driver[1]) == node:
+                    if net in self.leaf_choice:
+                        best = max(best, manhattan(self.leaf_choice[net][1], here))
+                    continue
+                source = (driver[0], driver[1])
+                best = max(best, arrive(source) + manhattan(self.where_of(driver), here))
+            arrival[node] = best
+            return best
+
+        worst = 0.0
+        for net, members in self.nets.items():
+            driver = drivers.get(net)
+            for member in members:
+                if member[0] == "fixed" or (member[0] == "flop" and member[2] == "D"):
+                    if driver is None:
+                        continue
+                    worst = max(worst, arrive((driver[0], driver[1])) + manhattan(self.where_of(driver), self.where_of(member)))
+        return worst
+
+    def objective(self, cells):
+        total = sum(self.cost(name, cells) for name in cells)
+        return self.longest(cells) + 0.1 * total
+
     def improve(self, cells, taken):
+        """Moves of a cell to a free spare of its kind and swaps of two cells of a kind, while the longest
+        chain, and then the wire, shrink."""
         improved = False
+        current_objective = self.objective(cells)
         for name in sorted(cells):
             kind = KIND_OF[cells[name][0]]
-            current = self.place[("cell", name)]
-            best, best_cost = current, self.cost(name, cells)
+            key = ("cell", name)
             for spare in self.free[kind]:
                 if spare.name in taken:
                     continue
-                self.place[("cell", name)] = spare
-                cost = self.cost(name, cells)
-                if cost < best_cost - 1e-6:
-                    best, best_cost = spare, cost
-            self.place[("cell", name)] = best
-            if best is not current:
-                taken.discard(current.name)
-                taken.add(best.name)
-                improved = True
+                before = self.place[key]
+                self.place[key] = spare
+                value = self.objective(cells)
+                if value < current_objective - 1e-6:
+                    taken.discard(before.name)
+                    taken.add(spare.name)
+                    current_objective = value
+                    improved = True
+                else:
+                    self.place[key] = before
             for other in sorted(cells):
                 if other == name or KIND_OF[cells[other][0]] != kind:
                     continue
-                before = self.cost(name, cells) + self.cost(other, cells)
-                first, second = self.place[("cell", name)], self.place[("cell", other)]
-                self.place[("cell", name)], self.place[("cell", other)] = second, first
-                if self.cost(name, cells) + self.cost(other, cells) < before - 1e-6:
+                first, second = self.place[key], self.place[("cell", other)]
+                self.place[key], self.place[("cell", other)] = second, first
+                value = self.objective(cells)
+                if value < current_objective - 1e-6:
+                    current_objective = value
                     improved = True
                 else:
-                    self.place[("cell", name)], self.place[("cell", other)] = first, second
+                    self.place[key], self.place[("cell", other)] = first, second
+        for name, register in sorted(self.registers_by_name.items()):
+            key = ("flop", name)
+            for spare in register:
+                if spare.name in taken:
+                    continue
+                before = self.place[key]
+                self.place[key] = spare
+                value = self.objective(cells)
+                if value < current_objective - 1e-6:
+                    taken.discard(before.name)
+                    taken.add(spare.name)
+                    current_objective = value
+                    improved = True
+                else:
+                    self.place[key] = before
         return improved
 
     def pick_leaves(self, leaves):
@@ -349,6 +431,7 @@ class Choice:
         for (kind, cluster), count in sorted(by_kind.items()):
             lines.append(f"  {kind:8s} {cluster:10s} {count}")
         lines.append(f"  total {len(used)} of {sum(len(spares) for spares in self.free.values())} unused spares")
+        lines.append(f"  longest chain of hops through the patch {self.longest(self.cells):.1f} um")
         lines.append("")
         lines.append(f"{'patch cell':18s} {'spare':28s} {'x um':>9s} {'y um':>9s} {'farthest pin um':>16s} {'mean um':>8s}")
         distances = []
@@ -391,13 +474,27 @@ def main():
     parser.add_argument("--name", required=True, help="the ECO's name, which prefixes its new nets")
     parser.add_argument("-o", "--output", required=True, help="edits for the layout")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--def", dest="def_file", help="DEF of the routed top, for the layers of each net's wire")
+    parser.add_argument("--layers", help="the ECO's routing layers, LOW-HIGH")
     arguments = parser.parse_args()
     description = json.load(open(arguments.patch))
     mapping = json.load(open(arguments.mapping))
     routed = nl.Design(nl.read_netlist(arguments.routed), nl.read_liberty(arguments.lib))
+    net_layers = {}
+    if arguments.def_file and arguments.layers:
+        low, high = arguments.layers.split("-")
+        allowed = set(def_compare.ORDER[def_compare.ORDER.index(low):def_compare.ORDER.index(high) + 1])
+        wanted = {net for leaf in description["leaves"] for net in leaf["nets"]}
+        for (section, name), net in def_compare.read_def(arguments.def_file)[1].items():
+            name = name.replace("\\", "")
+            if section == "NETS" and name in wanted:
+                layers = set()
+                for text in net["wires"]:
+                    layers |= def_compare.statement_layers(text)
+                net_layers[name] = layers <= allowed
     try:
         choice = Choice(description, mapping, read_table(arguments.cells), read_table(arguments.spares), routed,
-                        arguments.prefix)
+                        arguments.prefix, net_layers)
         choice.choose()
         new_nets, connections, ports = choice.edits(arguments.name)
     except ChoiceError as error:

@@ -77,8 +77,8 @@ foreach period $periods {
 
 # SPARE BUFFERS
 # A setup miss on an ECO path takes a free spare buffer on the path's longest edited net, where the net
-# reaches the endpoint side. The change is kept only if the path gains, and the loop ends at the first
-# change that does not help.
+# reaches the endpoint side. The change is kept only if the worst ECO path gains and no hold check
+# fails, and the loop ends at the first change that does not help.
 set buffers_used {}
 set_period [lindex [lsort -real $periods] 0]
 for {set round 1} {$round <= $::env(ECO_REPAIR_ROUNDS)} {incr round} {
@@ -96,17 +96,9 @@ for {set round 1} {$round <= $::env(ECO_REPAIR_ROUNDS)} {incr round} {
     global_route -start_incremental
     set old_net [$load getNet]
     set new_net [odb::dbNet_create [block] "$::env(ECO_NAME)_buffer_$round"]
-    set tie_net [[$buffer findITerm A] getNet]
-    $buffer setDoNotTouch 0
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $old_net
-    [$buffer findITerm X] connect $new_net
-    $buffer setDoNotTouch 1
-    set held [[$load getInst] isDoNotTouch]
-    [$load getInst] setDoNotTouch 0
-    $load disconnect
-    $load connect $new_net
-    [$load getInst] setDoNotTouch $held
+    set tie_net [rewire [$buffer findITerm A] $old_net]
+    rewire [$buffer findITerm X] $new_net
+    rewire $load $new_net
     foreach net [list $old_net $new_net $tie_net] {
         if {[odb::dbBoolProperty_find $net eco_touched] eq "NULL"} { odb::dbBoolProperty_create $net eco_touched 1 }
         set_net_routing -layers $::env(ECO_LAYERS) [get_nets [string map {[ \\[ ] \\]} [$net getName]]]
@@ -118,18 +110,19 @@ for {set round 1} {$round <= $::env(ECO_REPAIR_ROUNDS)} {incr round} {
     unfix_wires $fixed
     extract_and_read 2_timing_round_$round
     set_period [lindex [lsort -real $periods] 0]
-    set after [get_property [lindex [find_timing_paths -to [get_pins [string map {[ \\[ ] \\]} $endpoint]] -path_delay max] 0] slack]
-    if {$after <= $slack} {
+    lassign [judge "repair round $round, trial"] trial_setup trial_hold
+    set after [expr {[llength $trial_setup] ? [lindex $trial_setup 0 0] : 0.0}]
+    if {$after <= $slack || [llength $trial_hold]} {
         puts [format "repair: %s on %s gains nothing (%.3f to %.3f ns), taken back" [$buffer getName] [$old_net getName] $slack $after]
         end_trial -undo
         extract_and_read 2_timing_undone
         set_period [lindex [lsort -real $periods] 0]
         break
     }
-    end_trial
+    end_trial -keep
     lappend eco_spare_insts $buffer
     lappend buffers_used [$buffer getName]
-    puts [format "repair: %s on %s, %s from %.3f to %.3f ns" [$buffer getName] [$old_net getName] $endpoint $slack $after]
+    puts [format "repair: %s on %s, worst ECO path from %.3f to %.3f ns" [$buffer getName] [$old_net getName] $slack $after]
 }
 
 # JUDGEMENT
