@@ -248,6 +248,16 @@ proc worst_eco_load {pins} {
     return $best
 }
 
+# A spare tie net is driven by a spare tie cell, whatever its own name.
+proc spare_tie_net {net} {
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] && [[$inst getMaster] getName] eq "sg13g2_tielo"
+            && [string match $::env(SPARE_PREFIX)* [$inst getName]]} { return 1 }
+    }
+    return 0
+}
+
 # A free spare of a master: its inputs on the spare tie nets and its output open.
 proc nearest_free_spare {master near} {
     lassign [$near getLocation] x y
@@ -259,7 +269,7 @@ proc nearest_free_spare {master near} {
             if {[$iterm getSigType] ne "SIGNAL"} continue
             set net [$iterm getNet]
             if {[$iterm isOutputSignal] && $net ne "NULL"} { set free 0 }
-            if {[$iterm isInputSignal] && ($net eq "NULL" || ![string match $::env(SPARE_PREFIX)*_tie_* [$net getName]])} { set free 0 }
+            if {[$iterm isInputSignal] && ($net eq "NULL" || ![spare_tie_net $net])} { set free 0 }
         }
         if {!$free} continue
         lassign [$inst getLocation] inst_x inst_y
