@@ -5,6 +5,8 @@ source flow/common.tcl
 # ECO flow can be tried before a top with its own spares exists. Each cluster stands beside a unit,
 # every spare is held, its data inputs are tied low and its flops join a scan chain, as in a top built
 # with spares. SPARE_START names the routed database, and the result is STAGE_DIR/spares.odb.
+# A tie net must not share its cell's name, since sign-off's netlist reader refuses a cell and a net of
+# one name.
 read_libraries
 read_db $::env(SPARE_START)
 
@@ -173,7 +175,7 @@ foreach {cluster pattern port early} $clusters {
                 $tie setLocation $tie_x $tie_y
                 $tie setPlacementStatus PLACED
                 lappend spares $tie
-                set tie_net [odb::dbNet_create [block] spare_${cluster}_tie_$ties]
+                set tie_net [odb::dbNet_create [block] spare_${cluster}_low_$ties]
                 [$tie findITerm L_LO] connect $tie_net
                 incr ties
                 set loads 0
