@@ -125,12 +125,30 @@ for {set round 1} {$round <= $::env(ECO_REPAIR_ROUNDS)} {incr round} {
     puts [format "repair: %s on %s, worst ECO path from %.3f to %.3f ns" [$buffer getName] [$old_net getName] $slack $after]
 }
 
+# The worst path through a used spare, met or not.
+proc eco_worst {min_max} {
+    set pins {}
+    foreach inst $::eco_spare_insts {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]] }
+        }
+    }
+    set path [lindex [find_timing_paths -through $pins -path_delay $min_max -group_path_count 1] 0]
+    list [get_property $path slack] [get_full_name [get_property $path endpoint]]
+}
+
 # JUDGEMENT
 set failed {}
+set summary {}
 foreach period $periods {
     set_period $period
     lassign [judge "period $period ns"] setup hold
     if {[llength $setup] || [llength $hold]} { lappend failed $period }
+    lassign [eco_worst max] setup_slack setup_end
+    with_scan_shift { lassign [eco_worst min] hold_slack hold_end }
+    lappend summary [format "period %s ns: worst path through the ECO, setup %.3f ns at %s, hold %.3f ns at %s" \
+        $period $setup_slack $setup_end $hold_slack $hold_end]
+    puts [lindex $summary end]
     report_timing_summary 2_timing_$period
     report_hold_summary 2_timing_$period
     report_corner_slack 2_timing_$period
@@ -138,6 +156,7 @@ foreach period $periods {
 if {[violating_nets] ne ""} { fail "antenna violations after the timing repair" }
 set channel [open $stage_dir/2_timing.summary w]
 puts $channel "spare buffers used [llength $buffers_used] $buffers_used"
+puts $channel [join $summary "\n"]
 close $channel
 if {[llength $failed]} { fail "ECO paths miss at [join $failed { and }] ns" }
 
