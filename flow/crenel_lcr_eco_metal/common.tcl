@@ -114,6 +114,7 @@ proc wires_near {fixed_nets x0 y0 x1 y1 margin} {
     set shape [odb::dbShape]
     set iterator [odb::dbWireShapeItr]
     dict for {name net} $fixed_nets {
+        if {[$net getSigType] eq "CLOCK"} continue
         set wire [$net getWire]
         set box [$wire getBBox]
         if {[$box xMax] < $left || [$box xMin] > $right || [$box yMax] < $bottom || [$box yMin] > $top} continue
@@ -129,6 +130,7 @@ proc wires_near {fixed_nets x0 y0 x1 y1 margin} {
 }
 
 # Routes the edited nets, and frees the fixed nets that the router's violations name, up to four times.
+# Clock nets stay fixed, since a rerouted leaf moves the clock arrival of every register on it.
 # A pass that leaves violations among the edited nets alone is followed by one with the router's full
 # count of iterations. Returns the nets freed.
 proc route_edits {stage fixed_variable antenna_option} {
@@ -148,7 +150,7 @@ proc route_edits {stage fixed_variable antenna_option} {
         set names [regexp -all -inline -line {net:(\S+)} $report]
         set more 0
         foreach {match name} $names {
-            if {![dict exists $fixed_nets $name]} continue
+            if {![dict exists $fixed_nets $name] || [[dict get $fixed_nets $name] getSigType] eq "CLOCK"} continue
             [dict get $fixed_nets $name] setWireType ROUTED
             dict unset fixed_nets $name
             lappend freed $name

@@ -119,4 +119,5 @@ The build needs the sign-off command `signoff`, and the synthesis tool, router, 
 | `make checks` | the own checks: four-state, span window, broadcast issue spacing, scan shift, TopMetal2 spacing, IR split, outline, flat timing, views |
 | `make power-groups`, `make power-whole-run`, `make clock-tree-report`, `make verify-places` | after `make signoff`: power by unit and group, power over the whole workload run, each clock tree's gates, buffers, insertion delay and skew, and the verification places that the bench reaches |
 | `make eco-final ECO_PATCH=FILE` | the ECO flow on the routed top of the current release; `ECO_NAME` prefixes the new cells (the patch's file name by default) |
+| `make eco-metal-final eco-metal-gds eco-metal-signoff-config ECO_PATCH=FILE` | the metal-only ECO on the routed top from its spare cells: the changed logic, its mapping onto the spare kinds, the spares chosen, the database rewired and routed, timing at both periods, the GDS refilled on the changed metal layers and the ECO's sign-off configurations, all in `build/crenel_lcr_eco_metal/` (`ECO_BASE` names another routed top; `ECO_NAME` prefixes the new nets) |
 | `python3 -m pytest -q model tests/checks scripts` | the reference model and the own checks, each seen to fail on a bad input |
