@@ -41,14 +41,6 @@ def clock_source(design, net):
     return None
 
 
-def registers_by_name(design):
-    found = {}
-    for instance in design.netlist.instances.values():
-        if design.source_key_of_instance(instance) == "reg":
-            found[nl.register_name(instance.name)] = instance.name
-    return found
-
-
 def instance_kind(design, instance):
     cell = design.cell(instance.master)
     if cell.combinational():
@@ -58,7 +50,12 @@ def instance_kind(design, instance):
     return "box"
 
 
-nl.Design.source_key_of_instance = instance_kind
+def registers_by_name(design):
+    found = {}
+    for instance in design.netlist.instances.values():
+        if instance_kind(design, instance) == "reg":
+            found[nl.register_name(instance.name)] = instance.name
+    return found
 
 
 def endpoints(design, ignore):
@@ -464,10 +461,6 @@ class Patch:
         return flops
 
 # PATCH MODULE
-
-def sanitize(text):
-    return re.sub(r"[^A-Za-z0-9_]", "_", text)
-
 
 def write_patch(patch, directory, log):
     new = patch.new

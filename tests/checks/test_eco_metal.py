@@ -1,4 +1,4 @@
-import json
+import os
 import subprocess
 import sys
 from pathlib import Path
@@ -6,6 +6,7 @@ from pathlib import Path
 import pytest
 
 FLOW = Path(__file__).resolve().parents[2] / "flow" / "crenel_lcr_eco_metal"
+PYTHON = os.environ.get("PYTHON_EXE", sys.executable)
 sys.path.insert(0, str(FLOW))
 
 import changes  # noqa: E402
@@ -199,3 +200,87 @@ def test_command_line_fails_with_message(tiny):
                              "--ignore", "scan_*", "--blocks", "4", "-o", str(tiny)], capture_output=True, text=True)
     assert result.returncode == 1
     assert "ECO FAIL: the patched netlist changes no endpoint" in result.stderr
+
+
+# CHANGE REPORTS
+DEF_HEAD = "VERSION 5.8 ;\nDESIGN top ;\nUNITS DISTANCE MICRONS 1000 ;\n"
+
+
+def write_def(path, place, wire):
+    path.write_text(DEF_HEAD + f"""COMPONENTS 2 ;
+    - g1 sg13g2_nand2_1 + PLACED ( {place} 0 ) N ;
+    - g2 sg13g2_inv_2 + PLACED ( 5000 0 ) N ;
+END COMPONENTS
+NETS 1 ;
+    - n1 ( g1 Y ) ( g2 A ) + USE SIGNAL
+      + ROUTED {wire} ;
+END NETS
+END DESIGN
+""")
+
+
+def test_def_compare_lists_layers_and_refuses_a_moved_cell(tmp_path):
+    script = FLOW / "def_compare.py"
+    write_def(tmp_path / "base.def", 0, "Metal2 ( 100 200 ) ( * 900 ) NEW Metal1 ( 100 200 ) Via1_YX")
+    write_def(tmp_path / "eco.def", 0, "Metal3 ( 100 200 ) ( 700 * ) NEW Metal2 ( 100 200 ) Via2_XY")
+    result = subprocess.run([sys.executable, str(script), str(tmp_path / "base.def"), str(tmp_path / "eco.def"),
+                             "-o", str(tmp_path / "layers.txt")], capture_output=True, text=True)
+    assert result.returncode == 0, result.stderr
+    report = (tmp_path / "layers.txt").read_text()
+    assert "layers changed Metal1 Via1 Metal2 Via2 Metal3" in report
+    assert "fill layers Metal1 Metal2 Metal3" in report
+    write_def(tmp_path / "moved.def", 480, "Metal2 ( 100 200 ) ( * 900 ) NEW Metal1 ( 100 200 ) Via1_YX")
+    result = subprocess.run([sys.executable, str(script), str(tmp_path / "base.def"), str(tmp_path / "moved.def"),
+                             "-o", str(tmp_path / "moved.txt")], capture_output=True, text=True)
+    assert result.returncode == 1
+    assert "ECO FAIL: 1 cells differ from the start" in result.stderr
+
+
+def gds(path, metal_right, activ_right):
+    import klayout.db as db
+    layout = db.Layout()
+    layout.dbu = 0.001
+    top = layout.create_cell("top")
+    top.shapes(layout.layer(8, 0)).insert(db.Box(0, 0, metal_right, 200))
+    top.shapes(layout.layer(1, 22)).insert(db.Box(0, 1000, activ_right, 2000))
+    layout.write(str(path))
+
+
+def test_gds_compare_refuses_a_changed_base_layer(tmp_path):
+    script = FLOW / "gds_layers.py"
+    gds(tmp_path / "base.gds", 1000, 1000)
+    gds(tmp_path / "metal.gds", 1500, 1000)
+    gds(tmp_path / "activ.gds", 1000, 1500)
+    result = subprocess.run([PYTHON, str(script), "compare", str(tmp_path / "base.gds"),
+                             str(tmp_path / "metal.gds"), "--top", "top", "-o", str(tmp_path / "metal.txt")],
+                            capture_output=True, text=True)
+    assert result.returncode == 0, result.stderr
+    assert "layers changed Metal1\n" in (tmp_path / "metal.txt").read_text()
+    result = subprocess.run([PYTHON, str(script), "compare", str(tmp_path / "base.gds"),
+                             str(tmp_path / "activ.gds"), "--top", "top", "-o", str(tmp_path / "activ.txt")],
+                            capture_output=True, text=True)
+    assert result.returncode == 1
+    assert "ECO FAIL: Activ/22 differs" in result.stderr
+
+
+def test_signoff_configuration_keeps_the_unchanged_layers(tmp_path):
+    (tmp_path / "layers.txt").write_text("layers changed Metal1 Via1 Metal2\n")
+    (tmp_path / "gds.txt").write_text("cell placements: 2, 0 differ\nlayers changed Metal1 Metal1/22 Metal2/22\n")
+    output = tmp_path / "eco.toml"
+    result = subprocess.run([sys.executable, str(FLOW / "signoff_config.py"), "--name", "eco", "--period", "8.0",
+                             "--design", "d.json", "--synth", "s.v", "--eco", "e", "--start", "start.def",
+                             "--layers-report", str(tmp_path / "layers.txt"), "--layers-report", str(tmp_path / "gds.txt"),
+                             "--tile-views", "t", "--tile-gds", "t.gds", "--tile-run", "r", "-o", str(output)],
+                            capture_output=True, text=True)
+    assert result.returncode == 0, result.stderr
+    text = output.read_text()
+    assert 'layers = ["Cont", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]' in text
+    assert 'keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "outline"]' in text
+    assert 'max = 8.0' in text
+    (tmp_path / "empty.txt").write_text("cell placements: 2, 0 differ\n")
+    result = subprocess.run([sys.executable, str(FLOW / "signoff_config.py"), "--name", "eco", "--period", "8.0",
+                             "--design", "d.json", "--synth", "s.v", "--eco", "e", "--start", "start.def",
+                             "--layers-report", str(tmp_path / "empty.txt"), "--tile-views", "t", "--tile-gds", "t.gds",
+                             "--tile-run", "r", "-o", str(output)], capture_output=True, text=True)
+    assert result.returncode == 1
+    assert "has no line of changed layers" in result.stderr
