@@ -1,8 +1,6 @@
 # METAL-ONLY ECO ON THE ROUTED TOP
-# A change of the RTL (ECO_PATCH) is made from the spare cells that the routed top carries, by new wiring
-# alone. The patched RTL is synthesized by the cone flow's rule, the changed logic is found against the
-# routed netlist, mapped onto the spare kinds and given the nearest free spares, and the database is
-# rewired and routed where it changed.
+# The patched RTL (ECO_PATCH) is synthesized by the cone flow's rule, and the change is made from the
+# routed top's spare cells by new wiring alone.
 ECO_METAL        = $(BUILD)/crenel_lcr_eco_metal
 ECO_BASE        ?= $(TOP)
 SPARE_PREFIX    ?= spare_
