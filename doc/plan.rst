@@ -888,20 +888,21 @@ Metal-only ECO flow
 
 The metal-only ECO flow (``flow/crenel_lcr_eco_metal.mk``) starts from the routed top of the current release and a patch of ``rtl/``, like the cone-copying flow, which stays for changes that the spares cannot hold.
 
-* Changed logic. The patched RTL is synthesized with the top's script. The routed netlist and the new one are simulated on the same random words at every register output and input port, and every net gets a signature. The new netlist's changed cones are cut at nets whose signature equals a net of the routed netlist, so the fix reads the existing logic wherever it can. What remains, up to the new registers and the changed register inputs and ports, is the patch. A new register behind a clock gate becomes a spare flop on the free clock with a hold mux on the gate's enable, which sign-off's equivalence accepts, since it proves clock gates as enables.
+* Changed logic. The patched RTL is synthesized with the top's script. The routed netlist and the new one are simulated on the same random words at every register output and input port, and every net gets a signature. The new netlist's changed cones are cut at nets whose signature equals a net of the routed netlist, so the fix reads the existing logic wherever it can, and an SMT solver proves each such match before it is taken. What remains, up to the new registers and the changed register inputs and ports, is the patch. A new register behind a clock gate becomes a spare flop on the free clock with a hold mux on the gate's enable, which sign-off's equivalence accepts, since it proves clock gates as enables.
+* Endpoints whose words agree are proved unchanged by the solver as well, since random words miss a change behind a wide decode: the flow-test patch's read-data bit differs only when the held address selects STATUS. An endpoint that keeps its old value while its one new register is 0 takes a mux on that register between its old net and the new value, so the old logic is read as it is.
 * Mapping. The patch is mapped onto the spare kinds only, and the flow prints the count of each kind. A patch that needs a kind no cluster holds, or more of a kind than the clusters near it hold, stops the flow.
-* Choice. Each patch cell takes the nearest unused spare of its kind to the pins it connects, and a flop only a spare of its own clock, branch and reset. The flow reports each distance.
-* Edit and route. The chosen spares' inputs leave their ties and join the patch's nets, and the changed endpoints are rewired. No cell is added, removed, moved or resized. The touched nets lose their wires and are routed again incrementally, the rest keep theirs.
-* Layers. Spare pins and tie wires are on Metal1 and Metal2, so every change needs Metal1, Via1 and Metal2 at least. The ECO routes on Metal1 to Metal4 and leaves Via4, Metal5, the top metals and their vias unchanged, so seven masks change (Metal1 to Metal4 and Via1 to Via3), where a change in the base layers needs a new mask set. ``[frozen]`` ``layers`` holds every layer that the ECO leaves as it was.
+* Choice. Each patch cell takes the nearest unused spare of its kind to the pins it connects, and a flop only a spare of its own clock, branch and reset. Moves and swaps then shorten the longest chain of hops through the patch first and the wire after, since a spare gate is weak and a chain that crosses between clusters twice costs more than the wire saves. The flow reports each distance.
+* Edit and route. The chosen spares' inputs leave their ties and join the patch's nets, and the changed endpoints are rewired. No cell is added, removed, moved or resized. A net that loses a pin loses its wire and is routed again incrementally. A net of the start that only gains a pin keeps its wire and gets a branch. Every other net's wire is fixed for the router, which otherwise moves wires of the start to make way, and only the signal nets that it names beside a violation it cannot close are freed. Clock nets stay fixed.
+* Layers. Spare pins and tie wires are on Metal1 and Metal2, so every change needs Metal1, Via1 and Metal2 at least. The ECO routes on Metal1 to Metal4 and leaves the top metals and their vias unchanged, so seven masks change (Metal1 to Metal4 and Via1 to Via3), where a change in the base layers needs a new mask set. A net of the start that already runs on Metal5 may get its branch there, because restricting its layers would route it anew and take its Metal5 wire away; the flow-test ECO changed Metal5 and Via4 so, in one shape and two cuts, and nine masks. ``[frozen]`` ``layers`` holds every layer that the ECO leaves as it was, and its ``start`` is the routed top's DEF, since the sign-off command cannot read the layout's database.
 * Fill. Metal fill is redone on the layers that changed. The Activ and GatPoly fill and every cell stay as they are in the base GDS, so that ``[frozen]`` ``base_layers`` holds.
-* Timing. The flow times the change at both periods and both corners. What is left to it is a spare ``buf_4`` or ``inv_2`` on a long hop, another route, or a spare nearer to the load. It fails on a miss.
+* Timing. The flow times the change at both periods and both corners. What is left to it is a spare ``buf_4`` on the longest edited hop of a missing path, kept only when the worst path through the ECO gains, another route, or a spare nearer to the load. It fails on a miss.
 * Antennas. A violation is mended by connecting a spare diode beside the gate or by routing on other layers. Otherwise the flow stops.
 
 The tile's spares serve a fix inside the tile. The flow is written and shown for the top, and a tile change would take the same steps on the routed tile with a sign-off configuration of its own, which this release does not show.
 
 What it cannot do: add a clock or reset buffer, move a flop to another branch or domain, add hold padding outside ``trk``, or hold more logic than the nearby clusters. Such a change needs the base layers, through the cone-copying flow or a new build.
 
-The metal-only flow is shown on the routed 3.1 top with the flow-test patch as run crenel_lcr_eco-04, which no release takes. Its sign-off configurations at both periods keep ``base_layers``, ``placement``, ``clock_tree``, ``ports``, ``pins`` and ``outline`` against the routed 3.1 top, and equivalence proves it against the patched RTL's synthesis.
+The metal-only flow is shown on the routed 3.1 top with the flow-test patch as run crenel_lcr_eco-04, which no release takes. Its sign-off configurations at both periods keep ``base_layers``, ``placement``, ``clock_tree``, ``ports``, ``pins`` and ``outline`` against the routed 3.1 top, and equivalence proves it against the patched RTL's synthesis. On a trial build of the 3.1 top it took 27 spare gates and a spare flop, where the sizing case counted 9 gates, because the two compares of the DWELL fields with zero have no net of their own in the routed top. It rerouted 68 nets, added and moved no cell, and passed sign-off's frozen, equiv and timing groups at 8.695 ns (+0.750 ns) and 8.000 ns (+0.055 ns), with Metal5 and Via4 changed as above.
 
 RTL freeze
 ----------

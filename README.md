@@ -43,6 +43,7 @@ Open or unchecked:
 - Weak points of the bench, each listed in `tb/README.rst`: every verification place is reached once, with sums of at most 39 in magnitude; in 16 of the sweep's 32 steps lanes 0 and 3 take the same code; no case has two different verification energies above 65,535; the errors run's "abort in CLEAR" reaches the core in WAIT; the cut BISTs fall in elements 1 and 3 only.
 - Sign-off's proof of tile mutant 1 (the dump gate held open) runs under a fixed CPU limit of 11 s, which `patience` does not raise, and is stopped at it in most runs. The tile meets its bar without it.
 - The ECO flow (`flow/crenel_lcr_eco.mk`) ran on the routed 3.0 top with its flow-test patch (run crenel_lcr_eco-03), where its held timing repair ran on a gated top for the first time. It still copies whole fan-in cones and adds no clock or reset buffer.
+- The metal-only ECO flow (`flow/crenel_lcr_eco_metal.mk`) ran the flow-test patch on a trial build of the 3.1 top (run crenel_lcr_eco-04): 28 spares rewired, 68 nets rerouted, no cell added or moved, and sign-off's frozen, equivalence and timing groups passed at both periods (+0.750 and +0.055 ns). It changed nine masks, Metal5 and Via4 among them, where the plan counts seven, and DRC, LVS and the other groups were not run on it.
 - The 125 MHz power figures rest on the same bench, run at 8.000 ns; the grade's IR drop is sign-off's at that power.
 - Carried: the top's Activ density is 35.30% against the kit's 35% minimum (2.1: 35.24%), so the chip must meet the whole-die minimum with its own fill; the reasoning-only weakness of a core reset in the cycle after a finished table write; the HANDOVER checks' open cases ("Crenel-LCR release notes", section "Release 1.1"); the top's static drop counts each tile as one figure, no dynamic drop was analysed, and at-speed capture has no constraints (the fall of `scan_en` before capture is untimed); the tracking outputs' 2 ns minimum outside delay in shift mode. The strict antenna deck (diodes not counted) runs by hand, outside make: no marker on the signoff-10 top GDS, tiles included (17 min 32 s).
 
