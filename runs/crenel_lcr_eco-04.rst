@@ -84,7 +84,10 @@ found nothing.
 The ECO was routed on Metal1 to Metal4. Two nets of the start that gained a branch already ran on
 Metal5, and the router joined the branch there, so Metal5 and Via4 changed too (one Metal5 shape and
 two Via4 cuts in the GDS). The ECO therefore changes nine masks, Metal1 to Metal5 and Via1 to Via4,
-where the plan expected seven. The GDS comparison with the start:
+where the plan expected seven. A second run of the layout stages with the ECO held to Metal1 to
+Metal3, on a copy of the start in another folder, left Metal4 to 3 nets instead of 27, but the same
+nets still changed Metal4, Via3, Via4 and Metal5, so the narrower range saves no mask on this top.
+The GDS comparison of the recorded run with the start:
 
 =========  ===============  ==============  ====================
 layer      drawn, shapes    fill, shapes    density, start / ECO
