@@ -292,8 +292,8 @@ The plan's "Power" section and the clocking changes of release 2.0 were read aga
    * - 53
      - The metal-only ECO reroutes touched nets from scratch. A long touched net with base wires on Metal5 and Via4 then changes those layers, more than the seven masks that the plan names, and nothing checks it.
      - high
-     - The ECO routes on Metal1 to Metal4, stops on a touched net whose base wires use Via4 or above, and its sign-off keeps every other layer under ``[frozen]`` ``layers``.
-     - ``[frozen]`` ``layers`` in run crenel_lcr_eco-04
+     - Partly fixed. Every wire that the ECO does not need is fixed for the router, a net that loses a pin is routed on Metal1 to Metal4, and a net of the start that only gains a pin keeps its wire and gets a branch, on Metal5 where it already runs there. The stop on such a net was not built: the flow-test ECO changed Metal5 and Via4 in one shape and two cuts, nine masks, and the plan says so. Sign-off keeps every other layer under ``[frozen]`` ``layers``.
+     - ``[frozen]`` ``layers`` and the flow's GDS comparison in run crenel_lcr_eco-04
    * - 54
      - A spare flop that copies the reset of its nearest register can land on the APB reset synchronized into ``core_clk`` or on a tie, so that a fix made with it is cleared by an APB reset, or finds no spare with the core reset.
      - medium
