@@ -4,7 +4,7 @@ crenel_lcr_eco-04: the flow-test ECO in metal alone on the trial 3.1 top
 The metal-only ECO flow (``flow/crenel_lcr_eco_metal.mk``) ran with the flow-test patch
 (``tests/eco/flow_test.patch``, STATUS bit 9 CLAMPED, which no release takes) on a trial build of
 the 3.1 top with spares. The start was a copy of that build's routed top (``final.odb``, ``final.def``,
-``final.v``, ``final.gds``, made from main at commit 87c5b3a) and of its tile views, in a build folder
+``final.v``, ``final.gds``, made from commit d894aaa, whose final DEFs and netlists equal those of run signoff-11 byte for byte) and of its tile views, in a build folder
 of its own, on four threads. The flow of commit 54f0412 ran through ``make eco-metal-final
 eco-metal-gds eco-metal-signoff-config`` with ``ECO_BASE`` on the copied top and the tile views and
 GDS given on the command line, since the copied build's own stamps name other paths. Sign-off then
