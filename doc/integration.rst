@@ -140,6 +140,43 @@ cell, place, orientation, status or inputs differ from its row, when a spare has
 spare, or when the map was written from another DEF. It holds each flop's chain and position to the
 scan description, and prints the number of spares of each kind.
 
+Metal-only changes
+------------------
+
+A late change to the top is made in the metal layers alone, from the spares, on the routed top of
+the release (``flow/crenel_lcr_eco_metal.mk``, "Crenel-LCR plan", section "Spare cells and
+metal-only ECOs"). It is ordered as a patch of the RTL and made in this order:
+
+#. The patch is applied to a copy of the RTL and synthesized with the top's script and settings.
+#. The changed logic is found against the routed netlist: endpoints are compared on random words and
+   proved by an SMT solver, and the new cones are cut at nets of the routed top that the solver
+   proves equal. A new register behind a clock gate becomes a spare flop on the free clock with a
+   hold mux on the gate's enable.
+#. The changed logic is mapped onto the spare kinds (``nand2``, ``nor2``, ``inv``, ``a21oi``,
+   ``o21ai``, ``mux2``, ``xor2``, ``buf``, flops), and each cell takes the nearest free spare of its
+   kind, a flop only one of its own clock, branch and reset. The flow stops when a kind runs short.
+#. The chosen spares leave their ties and are wired in. No cell is added, removed, moved or resized.
+   Only the edited nets are routed, every other wire stays fixed, and clock nets are never touched.
+#. Antennas are mended by a spare diode within 50 um of the gate or by metal bridges, otherwise the
+   flow stops. Timing is checked at 8.695 and 8.000 ns at both corners, with spare ``buf_4`` as the
+   only repair.
+#. The GDS keeps every base layer and the base fill on every unchanged layer, and is refilled on the
+   changed metal layers only. A comparison with the start fails on any change of Activ, GatPoly or
+   Cont.
+#. The flow writes a sign-off configuration at each period, with ``[frozen]`` keeping
+   ``base_layers``, ``placement``, ``clock_tree``, ``ports``, ``pins`` and ``outline`` against the
+   routed top and ``layers`` listing every layer that the change leaves as it was.
+
+The change routes on Metal1 to Metal4, with Via1 to Via3. A net of the start that already runs on
+Metal5 and only gains a pin keeps its wire and may get its branch there, so a change can also touch
+Metal5 and Via4. TopVia1, TopMetal1, TopVia2 and TopMetal2, which carry the supply grid, never
+change. The flow-test patch (STATUS bit 9, which no release takes) changed Metal1 to Metal5 and
+Via1 to Via4, nine masks, with 28 spares and 68 nets rerouted (run crenel_lcr_eco-04). A change
+that needs a clock or reset buffer, a flop on another branch or domain, hold padding outside the
+tracking cluster or more logic than the clusters near it hold needs the base layers, through the
+cone-copying ECO flow (``flow/crenel_lcr_eco.mk``) or a new build. The tile's spares are for a
+change inside the tile, for which this release shows no flow.
+
 Outline and pins
 ----------------
 
