@@ -168,12 +168,14 @@ ECO_TILE_RUN    ?= $(BUILD)/signoff/lcr_tile
 ECO_TILE_RUN_125 ?= $(BUILD)/signoff/lcr_tile_125
 ECO_METAL_CONFIGS = $(ECO_METAL)/crenel_lcr_eco_metal.toml $(ECO_METAL)/crenel_lcr_eco_metal_125.toml
 
-$(ECO_METAL_CONFIGS): $(ECO_METAL)/layers.txt $(ECO_METAL)/gds_layers.txt $(ECO_METAL_SCRIPTS)/signoff_config.py
+$(ECO_METAL_CONFIGS): $(ECO_METAL)/layers.txt $(ECO_METAL)/gds_layers.txt $(ECO_METAL_SCRIPTS)/signoff_config.py \
+	signoff/crenel_lcr.toml signoff/crenel_lcr_125.toml
 	python3 $(ECO_METAL_SCRIPTS)/signoff_config.py --name $(ECO_NAME) \
 	--period $(if $(findstring _125,$@),$(GRADE_PERIOD),8.695) --design $(abspath $(ECO)/design.json) \
 	--synth $(abspath $(ECO)/synth.v) --eco $(abspath $(ECO_METAL)) --start $(abspath $(ECO_BASE)/final.def) \
 	--layers-report $(ECO_METAL)/layers.txt --layers-report $(ECO_METAL)/gds_layers.txt --tile-views $(abspath $(ECO_TILE_VIEWS)) --tile-gds $(abspath $(ECO_TILE_GDS)) \
-	--tile-run $(abspath $(if $(findstring _125,$@),$(ECO_TILE_RUN_125),$(ECO_TILE_RUN))) -o $@
+	--tile-run $(abspath $(if $(findstring _125,$@),$(ECO_TILE_RUN_125),$(ECO_TILE_RUN))) \
+	--power-from signoff/crenel_lcr$(if $(findstring _125,$@),_125).toml -o $@
 
 .PHONY: eco-metal-signoff-config
 eco-metal-signoff-config: $(ECO_METAL_CONFIGS)

@@ -1,4 +1,6 @@
 import argparse
+import json
+import tomllib
 
 # The layers that the sign-off command's frozen check takes, in its own spelling.
 LAYERS = ["Cont", "Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1",
@@ -22,7 +24,7 @@ vars = {{ CORE_PERIOD = "{period}" }}
 [[mode]]
 name = "shift"
 sdc = ["constraints/crenel_lcr_shift.sdc"]
-{goal}
+{goal}{power}
 [[macro]]
 name = "lcr_tile"
 lef = "{tile_views}/lcr_tile.lef"
@@ -71,6 +73,8 @@ def main():
     parser.add_argument("--tile-views", required=True)
     parser.add_argument("--tile-gds", required=True)
     parser.add_argument("--tile-run", required=True, help="sign-off folder of the tile at the same period")
+    parser.add_argument("--power-from", required=True,
+                        help="the top's configuration at the same period, whose power window and workload the ECO keeps")
     parser.add_argument("-o", "--output", required=True)
     arguments = parser.parse_args()
     changed = set()
@@ -80,11 +84,16 @@ def main():
             raise SystemExit(f"{report} has no line of changed layers")
         changed |= {name.split("/")[0] for name in lines[0].split()[2:]}
     kept = [layer for layer in LAYERS if layer not in changed]
+    with open(arguments.power_from, "rb") as handle:
+        window = tomllib.load(handle).get("power")
+    if not window:
+        raise SystemExit(f"{arguments.power_from} has no [power] table")
+    power = "\n[power]\n" + "".join(f"{key} = {json.dumps(value)}\n" for key, value in window.items())
     text = TEMPLATE.format(name=arguments.name, period=arguments.period, design=arguments.design,
                            synth=arguments.synth, eco=arguments.eco, start=arguments.start,
                            layers=", ".join(f'"{layer}"' for layer in kept), tile_views=arguments.tile_views,
                            tile_gds=arguments.tile_gds, tile_run=arguments.tile_run,
-                           goal=GRADE_GOAL if float(arguments.period) < 8.695 else "")
+                           goal=GRADE_GOAL if float(arguments.period) < 8.695 else "", power=power)
     with open(arguments.output, "w") as handle:
         handle.write(text)
     print(f"{arguments.output}: frozen layers {' '.join(kept)}")

@@ -266,21 +266,33 @@ def test_gds_compare_refuses_a_changed_base_layer(tmp_path):
 def test_signoff_configuration_keeps_the_unchanged_layers(tmp_path):
     (tmp_path / "layers.txt").write_text("layers changed Metal1 Via1 Metal2\n")
     (tmp_path / "gds.txt").write_text("cell placements: 2, 0 differ\nlayers changed Metal1 Metal1/22 Metal2/22\n")
+    (tmp_path / "top.toml").write_text('[power]\nworkload = "test=workload +period_ns=8.0"\nfrom_ns = 833000\n')
     output = tmp_path / "eco.toml"
     result = subprocess.run([sys.executable, str(FLOW / "signoff_config.py"), "--name", "eco", "--period", "8.0",
                              "--design", "d.json", "--synth", "s.v", "--eco", "e", "--start", "start.def",
                              "--layers-report", str(tmp_path / "layers.txt"), "--layers-report", str(tmp_path / "gds.txt"),
-                             "--tile-views", "t", "--tile-gds", "t.gds", "--tile-run", "r", "-o", str(output)],
+                             "--tile-views", "t", "--tile-gds", "t.gds", "--tile-run", "r",
+                             "--power-from", str(tmp_path / "top.toml"), "-o", str(output)],
                             capture_output=True, text=True)
     assert result.returncode == 0, result.stderr
     text = output.read_text()
     assert 'layers = ["Cont", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]' in text
     assert 'keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "outline"]' in text
     assert 'max = 8.0' in text
+    assert 'workload = "test=workload +period_ns=8.0"' in text and "from_ns = 833000" in text
     (tmp_path / "empty.txt").write_text("cell placements: 2, 0 differ\n")
     result = subprocess.run([sys.executable, str(FLOW / "signoff_config.py"), "--name", "eco", "--period", "8.0",
                              "--design", "d.json", "--synth", "s.v", "--eco", "e", "--start", "start.def",
                              "--layers-report", str(tmp_path / "empty.txt"), "--tile-views", "t", "--tile-gds", "t.gds",
-                             "--tile-run", "r", "-o", str(output)], capture_output=True, text=True)
+                             "--tile-run", "r", "--power-from", str(tmp_path / "top.toml"), "-o", str(output)],
+                            capture_output=True, text=True)
     assert result.returncode == 1
     assert "has no line of changed layers" in result.stderr
+    (tmp_path / "bare.toml").write_text("name = 'x'\n")
+    result = subprocess.run([sys.executable, str(FLOW / "signoff_config.py"), "--name", "eco", "--period", "8.0",
+                             "--design", "d.json", "--synth", "s.v", "--eco", "e", "--start", "start.def",
+                             "--layers-report", str(tmp_path / "layers.txt"), "--tile-views", "t", "--tile-gds", "t.gds",
+                             "--tile-run", "r", "--power-from", str(tmp_path / "bare.toml"), "-o", str(output)],
+                            capture_output=True, text=True)
+    assert result.returncode == 1
+    assert "has no [power] table" in result.stderr
