@@ -902,7 +902,18 @@ The tile's spares serve a fix inside the tile. The flow is written and shown for
 
 What it cannot do: add a clock or reset buffer, move a flop to another branch or domain, add hold padding outside ``trk``, or hold more logic than the nearby clusters. Such a change needs the base layers, through the cone-copying flow or a new build.
 
-The metal-only flow is shown on the routed 3.1 top with the flow-test patch as run crenel_lcr_eco-04, which no release takes. Its sign-off configurations at both periods keep ``base_layers``, ``placement``, ``clock_tree``, ``ports``, ``pins`` and ``outline`` against the routed 3.1 top, and equivalence proves it against the patched RTL's synthesis. On a trial build of the 3.1 top it took 27 spare gates and a spare flop, where the sizing case counted 9 gates, because the two compares of the DWELL fields with zero have no net of their own in the routed top. It rerouted 68 nets, added and moved no cell, and passed sign-off's frozen, equiv and timing groups at 8.695 ns (+0.750 ns) and 8.000 ns (+0.055 ns), with Metal5 and Via4 changed as above.
+The metal-only flow is shown on the routed 3.1 top with the flow-test patch as run crenel_lcr_eco-04, which no release takes. Its sign-off configurations at both periods keep ``base_layers``, ``placement``, ``clock_tree``, ``ports``, ``pins`` and ``outline`` against the routed 3.1 top, and equivalence proves it against the patched RTL's synthesis. On the 3.1 top (a trial build whose layout run signoff-11 rebuilt byte for byte) it took 27 spare gates and a spare flop, where the sizing case counted 9 gates, because the two compares of the DWELL fields with zero have no net of their own in the routed top. It rerouted 68 nets, added and moved no cell, and passed sign-off's frozen, equiv and timing groups at 8.695 ns (+0.750 ns) and 8.000 ns (+0.055 ns), with Metal5 and Via4 changed as above.
+
+Outcome
+~~~~~~~
+
+Run signoff-11 (commit d894aaa) built both levels with the spares and signed them off in all four configurations. What came out against the plan:
+
+* Spares as planned: 174 in the tile and 632 at the top in 22 clusters, every one in the final databases and the spare maps. The farthest register of a unit from a cluster that may serve it is 458 um (broadcast), 415 um (feeder) and at most 314 um elsewhere at the top, and 259 um in the tile. The broadcast and feeder figures are above the plan's table because their registers spread into the bands above the tiles.
+* The congestion fix as planned: the top's last global route left 6 tracks over capacity, none in the channel beside tile 1 (3.0: 1,018). Trial T1 of record crenel_lcr-09, which held pair 3's bank at both pin edges but kept the 3.0 floorplan, was stopped by the bound at 647 tracks.
+* Timing: setup +0.622 / +0.170 ns in the tile and +0.760 / +0.065 ns at the top at 115 / 125 MHz (3.0: +0.545 / +0.225 and +0.627 / +0.061), hold +0.105 and +0.122 ns. The tile's grade margin is 0.055 ns thinner, on a lane's select path into the register file.
+* Cost: the tile at 52.4% of its rows, both dies unchanged, the top's Activ density 35.42%. Power over the span rose more than estimated, by 0.244 mW a tile (3.862 mW) and 1.931 mW at the top (20.446 mW), within 5.0 and 30.0 mW. The spare flops cost the 4.9 uW each that the plan counted, but the clock trees grew by 0.17 mW in each tile and 0.71 mW at the top, since the tree builder balanced the clusters' leaves against the rest (the top's mean insertion rose from 2.34 to 2.52 ns).
+* The metal-only ECO took 28 spares for the flow-test patch and changed nine masks, two more than planned (run crenel_lcr_eco-04).
 
 RTL freeze
 ----------
