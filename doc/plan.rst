@@ -909,7 +909,7 @@ Outcome
 
 Run signoff-11 (commit d894aaa) built both levels with the spares and signed them off in all four configurations. What came out against the plan:
 
-* Spares as planned: 174 in the tile and 632 at the top in 22 clusters, every one in the final databases and the spare maps. The farthest register of a unit from a cluster that may serve it is 458 um (broadcast), 415 um (feeder) and at most 314 um elsewhere at the top, and 259 um in the tile. The broadcast and feeder figures are above the plan's table because their registers spread into the bands above the tiles.
+* Spares as planned: 174 in the tile and 632 at the top in 22 clusters, every one in the final databases and the spare maps. The farthest register of a unit from a cluster that may serve it is 458 um (broadcast), 415 um (feeder) and at most 314 um elsewhere at the top, and 259 um in the tile. They are above the plan's table because the broadcast's spine codes spread into the band above tile 2 (628, 1,126 um), and SRAM 6's read bank runs to the east end of its pin edge (2,758, 223 um).
 * The congestion fix as planned: the top's last global route left 6 tracks over capacity, none in the channel beside tile 1 (3.0: 1,018). Trial T1 of record crenel_lcr-09, which held pair 3's bank at both pin edges but kept the 3.0 floorplan, was stopped by the bound at 647 tracks.
 * Timing: setup +0.622 / +0.170 ns in the tile and +0.760 / +0.065 ns at the top at 115 / 125 MHz (3.0: +0.545 / +0.225 and +0.627 / +0.061), hold +0.105 and +0.122 ns. The tile's grade margin is 0.055 ns thinner, on a lane's select path into the register file.
 * Cost: the tile at 52.4% of its rows, both dies unchanged, the top's Activ density 35.42%. Power over the span rose more than estimated, by 0.244 mW a tile (3.862 mW) and 1.931 mW at the top (20.446 mW), within 5.0 and 30.0 mW. The spare flops cost the 4.9 uW each that the plan counted, but the clock trees grew by 0.17 mW in each tile and 0.71 mW at the top, since the tree builder balanced the clusters' leaves against the rest (the top's mean insertion rose from 2.34 to 2.52 ns).
