@@ -2,13 +2,15 @@ Crenel-LCR release notes
 ========================
 
 Crenel-LCR, the long-code handover resolver, is hardened on IHP SG13G2 for a 115 MHz ``core_clk`` as
-one hard block, ``crenel_lcr``, with four correlator tiles ``lcr_tile`` inside. Release 3.0 is what
-we hand over now, with a 125 MHz speed grade on the same layouts. Releases 2.1, 2.0, 1.1 and 1.0 stay
-described below, and each builds from its own commit:
+one hard block, ``crenel_lcr``, with four correlator tiles ``lcr_tile`` inside. Release 3.1 is what
+we hand over now: release 3.0's function and 125 MHz speed grade, with spare cells in the base layers
+of both levels. Releases 3.0, 2.1, 2.0, 1.1 and 1.0 stay described below, and each builds from its
+own commit:
 
 =========  =========  =====================================================
 release    commit     how to build it
 =========  =========  =====================================================
+3.1        d894aaa    ``git checkout d894aaa``, then ``make signoff``
 3.0        4449b67    ``git checkout 4449b67``, then ``make signoff``
 2.1        64853f2    ``git checkout 64853f2``, then ``make signoff``
 2.0        dae5e77    ``git checkout dae5e77``, then ``make signoff``
@@ -17,7 +19,77 @@ release    commit     how to build it
 =========  =========  =====================================================
 
 A release is named by its commit. The repository carries no release tags. A team that wants them
-makes them in its own clone, for example ``git tag release-3.0 4449b67``.
+makes them in its own clone, for example ``git tag release-3.1 d894aaa``.
+
+Release 3.1
+-----------
+
+Release 3.1 keeps the function of release 3.0 at every port and register, with its RTL, memories,
+interface, five lanes, both grades and the locked bench, and builds both levels anew with spare
+cells in their base layers, so that a late fix can be made in the metal layers alone. The top's
+floorplan changes in one place, to take the routing congestion beside tile 1 away at its cause.
+Its sources are those of commit d894aaa. Both levels are signed off at 115 MHz and at 125 MHz:
+``make signoff SIGNOFF_FLAGS=--record`` in a clean checkout of that commit ended SIGNOFF PASS in
+all four configurations (run signoff-11).
+
+What changed
+~~~~~~~~~~~~
+
+* Spare cells ("Crenel-LCR plan", section "Spare cells and metal-only ECOs"). The top holds 632 in
+  22 clusters by unit, the tile 174 in six. A standard cluster holds two scan flops with reset,
+  four ``nand2``, four ``nor2``, three ``inv``, two ``a21oi``, two ``o21ai``, two ``mux2``, an
+  ``xor2``, a ``buf_4``, two antenna diodes (four on the spine) and six tie cells. The tracking
+  cluster holds three flops on the early branch and eight delay cells, and ``apbclk`` two flops on
+  ``apb_clk``. Every spare flop is on a scan chain, on a free-running leaf of its clock and on its
+  domain's reset; every other input hangs on a tie cell of its cluster. The spares are placed and
+  held from insertion to the final database, and every stage checks them.
+* A spare map of each level (``lcr_tile_spares.csv``, ``crenel_lcr_spares.csv``) joins the hand-off
+  views, and the view check reads it against the final DEF and the scan description.
+* The early branch carries 20 registers, the 17 tracking port registers and three spares.
+* The top's floorplan: SRAM 7 is mirrored so that its pins face the spine, the energy store stands
+  east of pair 3's column, and SRAM 6's read bank is held in four rows along its pin edge. The
+  3.0 top had 1,018 tracks over capacity at its last global route, 932 of them in the 40 um channel
+  beside tile 1, where pair 3's code bits, buses and split read bank all passed. 3.1 has 6.
+* Every load of the top's ``RESET_B`` tie cell has a tie cell of its own (2,901), in place of a tree
+  of about 500 buffers over the die.
+* Global routing stops the flow at both levels when it leaves more than 100 tracks over capacity
+  (``scripts/check_route_overflow.py``). It stopped a trial layout at 647 tracks and fails the 3.0
+  top's report.
+* The top's detailed-route stage holds the early branch's trunk without splitting its forks again.
+* A metal-only ECO flow (``flow/crenel_lcr_eco_metal.mk``) makes a change from the spares, beside
+  the cone-copying flow. It was shown with the flow-test patch on the routed 3.1 top (run
+  crenel_lcr_eco-04), which no release takes.
+
+Figures
+~~~~~~~
+
+From run signoff-11; the 3.0 figures are run signoff-10's. Slack is sign-off's worst at the slow
+corner (setup) and the fast corner (hold).
+
+==================================  ==============  ==============  ==============  ==============
+figure                              tile, 3.0       tile, 3.1       top, 3.0        top, 3.1
+==================================  ==============  ==============  ==============  ==============
+setup at 115 MHz                    +0.545 ns       +0.622 ns       +0.627 ns       +0.760 ns
+setup at 125 MHz                    +0.225 ns       +0.170 ns       +0.061 ns       +0.065 ns
+hold                                +0.094 ns       +0.105 ns       +0.100 ns       +0.122 ns
+power over the span, 115 MHz        3.618 mW        3.862 mW        18.515 mW       20.446 mW
+power over the span, 125 MHz        3.728 mW        3.989 mW        19.225 mW       21.304 mW
+spare cells                         ``-``           174             ``-``           632
+cell area, sign-off's figure        239,737 um2     242,796 um2     386,188 um2     425,660 um2
+global route, tracks over capacity  6               10              1,018           6
+die                                 439,622 um2     439,622 um2     5,358,032 um2   5,358,032 um2
+==================================  ==============  ==============  ==============  ==============
+
+The spares cost more power than the plan estimated, mostly in the clock trees, which grew to reach
+the clusters (record signoff-11). RELNOTE_RUNS
+
+Open
+~~~~
+
+* The metal-only ECO changes nine masks where the plan counts seven, when a net of the start that
+  gains a pin already runs on Metal5 (design review row 53).
+* No metal-only flow is shown for the tile's spares.
+* The rest of release 3.0's open items stand, as listed in the README.
 
 Release 3.0
 -----------
