@@ -308,9 +308,9 @@ must still keep its own drop to the pins within its own budget.
 ==================  ========================  ========================  ==============  ================
 level               static drop, worst rail   other rail                power, span     power, whole run
 ==================  ========================  ========================  ==============  ================
-top, 115 MHz        0.043% (0.51 mV), VSS     0.042% (0.51 mV), VDD     20.446 mW       WHOLETOP
+top, 115 MHz        0.043% (0.51 mV), VSS     0.042% (0.51 mV), VDD     20.446 mW       13.564 mW
 top, 125 MHz        0.046% (0.56 mV), VSS     0.046% (0.55 mV), VDD     21.304 mW
-tile, 115 MHz       0.019% (0.23 mV), VSS     0.015% (0.18 mV), VDD     3.862 mW        WHOLETILE
+tile, 115 MHz       0.019% (0.23 mV), VSS     0.015% (0.18 mV), VDD     3.862 mW        2.125 mW
 tile, 125 MHz       0.020% (0.24 mV), VSS     0.016% (0.19 mV), VDD     3.989 mW
 ==================  ========================  ========================  ==============  ================
 

@@ -88,7 +88,7 @@ figure                                tile 3.0        tile 3.1        top 3.0   
 ====================================  ==============  ==============  ==============  ==============
 power over the span, 115 MHz          3.618 mW        3.862 mW        18.515 mW       20.446 mW
 power over the span, 125 MHz          3.728 mW        3.989 mW        19.225 mW       21.304 mW
-power over the whole run, 115 MHz     1.917 mW        WHOLETILE       11.775 mW       WHOLETOP
+power over the whole run, 115 MHz     1.917 mW        2.125 mW       11.775 mW       13.564 mW
 static drop, worst rail, 115 / 125    0.015 / 0.016%  0.019 / 0.020%  0.042 / 0.045%  0.043 / 0.046%
 synthesized cells                     12,973          12,973          13,455          13,455
 placed cells                          15,406          15,548          23,121          27,929

@@ -34,8 +34,8 @@ Power in operation over the workload's 1,000-chip span, and over the whole workl
 
 | level | goal | 3.0 at 115 MHz | 3.1 at 115 MHz | 3.1 at 125 MHz | whole run, 3.0 | whole run, 3.1 |
 |---|---|---|---|---|---|---|
-| `lcr_tile` | at most 5.0 mW | 3.618 mW | 3.862 mW | 3.989 mW | 1.917 mW | WHOLETILE |
-| `crenel_lcr`, each tile at its own span figure | at most 30.0 mW | 18.515 mW | 20.446 mW | 21.304 mW | 11.775 mW | WHOLETOP |
+| `lcr_tile` | at most 5.0 mW | 3.618 mW | 3.862 mW | 3.989 mW | 1.917 mW | 2.125 mW |
+| `crenel_lcr`, each tile at its own span figure | at most 30.0 mW | 18.515 mW | 20.446 mW | 21.304 mW | 11.775 mW | 13.564 mW |
 
 Open or unchecked:
 
@@ -68,7 +68,7 @@ Figures come from run signoff-11 (`make signoff SIGNOFF_FLAGS=--record` in a cle
 | top outline | about 2:1, channels at most 40 um | | | 3,273.60 x 1,636.74 um | 3,273.60 x 1,636.74 um | | outline check |
 | outline goal | die at most 483,400 / 5,558,000 um2 | 439,622 um2 | 439,622 um2 | 5,358,032 um2 | 5,358,032 um2 | | sign-off goals |
 | power in operation (span) | goal: at most 5.0 / 30.0 mW | 3.618 mW | 3.862 mW | 18.515 mW | 20.446 mW | 3.989 mW / 21.304 mW | sign-off power and goals |
-| power over the whole workload run | | 1.917 mW | WHOLETILE | 11.775 mW | WHOLETOP | | `make power-whole-run` |
+| power over the whole workload run | | 1.917 mW | 2.125 mW | 11.775 mW | 13.564 mW | | `make power-whole-run` |
 | static IR drop | 2% per rail, 1% a level | 0.015% | 0.019% | 0.042% | 0.043% | 0.020% / 0.046% | sign-off, IR split check |
 | metal density, DRC and LVS | the kit's rules with fill, no waiver | pass | pass | pass (Activ 35.30%) | pass (Activ 35.42%) | | sign-off |
 | global routing | at most 100 tracks over capacity (plan) | 6 | 10 | 1,018 | 6 | | the global-route stages |
