@@ -1,5 +1,5 @@
 crenel_lcr_eco-04: the flow-test ECO in metal alone on the trial 3.1 top
-=======================================================================
+========================================================================
 
 The metal-only ECO flow (``flow/crenel_lcr_eco_metal.mk``) ran with the flow-test patch
 (``tests/eco/flow_test.patch``, STATUS bit 9 CLAMPED, which no release takes) on a trial build of

@@ -88,12 +88,12 @@ figure                                tile 3.0        tile 3.1        top 3.0   
 ====================================  ==============  ==============  ==============  ==============
 power over the span, 115 MHz          3.618 mW        3.862 mW        18.515 mW       20.446 mW
 power over the span, 125 MHz          3.728 mW        3.989 mW        19.225 mW       21.304 mW
-power over the whole run, 115 MHz     1.917 mW        2.125 mW       11.775 mW       13.564 mW
+power over the whole run, 115 MHz     1.917 mW        2.125 mW        11.775 mW       13.564 mW
 static drop, worst rail, 115 / 125    0.015 / 0.016%  0.019 / 0.020%  0.042 / 0.045%  0.043 / 0.046%
 synthesized cells                     12,973          12,973          13,455          13,455
 placed cells                          15,406          15,548          23,121          27,929
 cell area, sign-off's figure          239,737 um2     242,796 um2     386,188 um2     425,660 um2
-utilization of the rows, placed       51.8%                           52.4%
+utilization of the rows, placed       51.8%           52.4%
 top Activ density, filled                                             35.30%          35.42%
 wire length                           1,056,176 um    1,078,568 um    2,548,110 um    2,620,131 um
 ====================================  ==============  ==============  ==============  ==============
