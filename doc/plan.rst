@@ -804,12 +804,12 @@ The spare flops are scan flops on the chains, with the data input on a tie cell.
 =====================================  ==========  ==========  ==========
 chains                                 3.0         3.1         bound
 =====================================  ==========  ==========  ==========
-top, eight ``core_clk`` chains         3,097       3,138       3,200
+top, eight ``core_clk`` chains         3,097       3,140       3,200
 top, chain 28 (``apb_clk``)            96          98          400
 tile, five chains                      1,699       1,711       2,000
 =====================================  ==========  ==========  ==========
 
-Clock power. The plan counts 4.4 uW for a flop clocked on every cycle at 115 MHz, with its share of the tree ("Power"). The top's 41 ``core_clk`` spares then cost 0.18 mW at 115 MHz and 0.20 mW at 125 MHz, its two ``apb_clk`` spares 3 uW, and each tile's 12 spares 0.053 mW (0.057 mW at 125 MHz). Most of the top's 240 free-running flops stand far from the clusters, so each cluster's flops may take a leaf buffer of their own, about 60 fF at 115 MHz and 1.2 V, 10 uW, or 0.2 mW for the top's 21 clusters. With the four tiles the top grows by about 0.6 mW over the span, from 18.515 to about 19.1 mW, and the tile from 3.618 to about 3.7 mW, within 30.0 and 5.0 mW.
+Clock power. The plan counts 4.4 uW for a flop clocked on every cycle at 115 MHz, with its share of the tree ("Power"). The top's 43 ``core_clk`` spares then cost 0.19 mW at 115 MHz and 0.21 mW at 125 MHz, its two ``apb_clk`` spares 3 uW, and each tile's 12 spares 0.053 mW (0.057 mW at 125 MHz). Most of the top's 240 free-running flops stand far from the clusters, so each cluster's flops may take a leaf buffer of their own, about 60 fF at 115 MHz and 1.2 V, 10 uW, or 0.2 mW for the top's 22 clusters. With the four tiles the top grows by about 0.6 mW over the span, from 18.515 to about 19.1 mW, and the tile from 3.618 to about 3.7 mW, within 30.0 and 5.0 mW.
 
 Resets and tie-offs
 ~~~~~~~~~~~~~~~~~~~
@@ -831,17 +831,18 @@ Cost
 ===============================  ==================  ==================
 figure                           tile                top
 ===============================  ==================  ==================
-clusters                         6                   21
-spare cells                      174                 603
-spare flops                      12                  43
-spare area                       2,177 um2           7,648 um2
+clusters                         6                   22
+spare cells                      174                 632
+spare flops                      12                  45
+spare area                       2,177 um2           8,011 um2
+per-load tie cells                                   2,901, 21,060 um2, less 503 buffers (4,922 um2)
 cell area, 3.0 (signoff-10)      239,737 um2         386,188 um2
-share of cell area               0.9%                2.0%
+share of cell area               0.9%                2.1% (spares), 6.3% (ties)
 utilization, placed              51.8% to 52.4%
 die                              unchanged           unchanged
 ===============================  ==================  ==================
 
-The tile's utilization counts the spares as placed cells: 213,348 + 2,177 um2 of cells in 411,506 um2 of rows give 52.4%, so the tile keeps its 120 rows and die, and the top keeps its die and its TopMetal2 strap offset. Both dies stay inside their goals (483,400 and 5,558,000 um2). The top's Activ density was 35.30% against the kit's 35% minimum. Its fill keeps Activ out of every cell outline, filler cells included, so spares placed in rows that filler cells held add their own Activ and take none away, and the density cannot fall. A change of the top's die or rows would need the density derived again.
+The tile's utilization counts the spares as placed cells: 213,348 + 2,177 um2 of cells in 411,506 um2 of rows give 52.4%, so the tile keeps its 120 rows and die, and the top keeps its die and its TopMetal2 strap offset. Both dies stay inside their goals (483,400 and 5,558,000 um2). The top's Activ density was 35.30% against the kit's 35% minimum. Its fill keeps Activ out of every cell outline, filler cells included, so spares and ties placed in rows that filler cells held add their own Activ, while the tie tree's buffers take theirs away. The density is therefore taken from the filled GDS of the base run rather than derived (35.42% in run signoff-11). A change of the top's die or rows would need the density derived again.
 
 Congestion
 ~~~~~~~~~~
