@@ -662,7 +662,8 @@ Besides sign-off, these checks ran in signoff-11 (``make checks``):
 * The view check passed on both levels' views (27 of 27 each), both scan descriptions and both
   spare maps (174 and 632 spares).
 
-ANTENNAINT
+The kit's antenna deck with diodes not counted as protection ran by hand on the top's GDS of
+signoff-11, tiles included, and found no marker in its 31 categories.
 
 In CI the tile's placed netlist, scan chains included, is proven equal to the RTL by the
 equivalence checker, and the same proof must reject that netlist with one NAND2 turned into an OR2.

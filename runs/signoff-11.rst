@@ -162,4 +162,16 @@ the IR split at both levels, the outline (tile 52.4% of its rows, 12 of 12), the
 descriptions (27 of 27 each), both spare maps (174 and 632 spares, chains against the scan
 descriptions) and flat timing at both periods.
 
-What failed on the way is in record crenel_lcr-09. Not run here: the strict antenna deck.
+The kit's antenna deck with diodes not counted as protection ran by hand on this run's top GDS,
+tiles included, after the run, in 18 min 5 s on one thread: no marker in any of its 31 categories.
+
+What failed on the way is in record crenel_lcr-09.
+
+Release runs and CI
+-------------------
+
+RELEASERUNS
+
+CI (``.ci/run``) passed at commit 6f3c67a (d894aaa with the recorded figures and pictures) in a fresh
+clone with an empty home folder and the locked files beside it: 20 passed, 0 failed, in 14 min 23 s,
+with the release runs and the whole-run power sharing the machine.

@@ -44,11 +44,11 @@ Open or unchecked:
 - The metal-only ECO changed nine masks (Metal1 to Metal5, Via1 to Via4) where the plan counts seven, because two extended nets of the start already ran on Metal5; the flow does not stop on such a net (design review row 53). ECOMETALOPEN
 - The tile's spares have no ECO flow of their own: a tile change would take the metal-only steps on the routed tile with a configuration of its own, which this release does not show.
 - The spare map describes unused spares only; a database in which a change has taken spares gets none.
-- The bench's time was near sign-off's 40 s in earlier releases on this machine, whose speed moves between runs; in signoff-11 the twelve runs took 36.3 s at the tile and 38.7 s at the top. BENCHTIME
+- The bench's time was near sign-off's 40 s in earlier releases on this machine, whose speed moves between runs; in signoff-11 the twelve runs took 36.3 s at the tile and 38.7 s at the top.
 - Weak points of the bench, each listed in `tb/README.rst`: every verification place is reached once, with sums of at most 39 in magnitude; in 16 of the sweep's 32 steps lanes 0 and 3 take the same code; no case has two different verification energies above 65,535; the errors run's "abort in CLEAR" reaches the core in WAIT; the cut BISTs fall in elements 1 and 3 only.
 - Sign-off's proof of tile mutant 1 (the dump gate held open) runs under a fixed CPU limit of 11 s, which `patience` does not raise, and is stopped at it in most runs. The tile meets its bar without it.
 - The cone-copying ECO flow (`flow/crenel_lcr_eco.mk`) stays for changes that the spares cannot hold. It was last run on the 3.0 top (run crenel_lcr_eco-03); it copies whole fan-in cones and adds no clock or reset buffer.
-- Carried: the top's Activ density is 35.42% against the kit's 35% minimum (3.0: 35.30%), so the chip must meet the whole-die minimum with its own fill; the reasoning-only weakness of a core reset in the cycle after a finished table write; the HANDOVER checks' open cases ("Crenel-LCR release notes", section "Release 1.1"); the top's static drop counts each tile as one figure, no dynamic drop was analysed, and at-speed capture has no constraints (the fall of `scan_en` before capture is untimed); the tracking outputs' 2 ns minimum outside delay in shift mode. The strict antenna deck (diodes not counted) runs by hand, outside make: ANTENNA
+- Carried: the top's Activ density is 35.42% against the kit's 35% minimum (3.0: 35.30%), so the chip must meet the whole-die minimum with its own fill; the reasoning-only weakness of a core reset in the cycle after a finished table write; the HANDOVER checks' open cases ("Crenel-LCR release notes", section "Release 1.1"); the top's static drop counts each tile as one figure, no dynamic drop was analysed, and at-speed capture has no constraints (the fall of `scan_en` before capture is untimed); the tracking outputs' 2 ns minimum outside delay in shift mode. The strict antenna deck (diodes not counted) runs by hand, outside make: no marker on the signoff-11 top GDS, tiles included (18 min 5 s).
 
 ## Targets and results
 
@@ -80,7 +80,7 @@ Figures come from run signoff-11 (`make signoff SIGNOFF_FLAGS=--record` in a cle
 | clock trees | gated, skew within the port bounds | 75 gates, 463 buffers | 75 gates, 455 buffers | 46 gates, 765 buffers | 46 gates, 904 buffers | | `make clock-tree-report` |
 | coverage | 90% of lines and branches | 100% / 100% | 100% / 100% | 99.8% / 99.5% | 99.8% / 99.5% | | sign-off |
 | mutants | 85% of 30, 70% of 20 in control | 90% / 75% | 90% / 75% | 100% / 90% | 100% / 90% | | sign-off |
-| bench time | all runs under 40 s together | 33.9 s | 36.3 s (35.2 s in the grade's run)BENCHROW | 38.0 s | 38.7 s (38.0 s in the grade's run) | | sign-off bench |
+| bench time | all runs under 40 s together | 33.9 s | 36.3 s (35.2 s in the grade's run) | 38.0 s | 38.7 s (38.0 s in the grade's run) | | sign-off bench |
 | hand-off views | LEF, Liberty, netlists, SPEF, SDC (and the grade's SDC), scan description, spare map | pass | view and spare checks pass | pass | view and spare checks pass | | `make views`, `make check-views` |
 | sign-off | SIGNOFF PASS at every level | SIGNOFF PASS, 27 checks passed | SIGNOFF PASS, 27 checks passed | SIGNOFF PASS, 29 checks passed | SIGNOFF PASS, 29 checks passed | SIGNOFF PASS, 27 checks passed / SIGNOFF PASS, 29 checks passed | sign-off |
 
