@@ -81,7 +81,9 @@ die                                 439,622 um2     439,622 um2     5,358,032 um
 ==================================  ==============  ==============  ==============  ==============
 
 The spares cost more power than the plan estimated, mostly in the clock trees, which grew to reach
-the clusters (record signoff-11). RELNOTE_RUNS
+the clusters (record signoff-11). ``signoff run --release`` passed in all four
+configurations on that build (29, 29, 31 and 31 checks), each top reading the release run of the tile
+at its own frequency, and CI passed (record signoff-11).
 
 Open
 ~~~~

@@ -170,7 +170,19 @@ What failed on the way is in record crenel_lcr-09.
 Release runs and CI
 -------------------
 
-RELEASERUNS
+``signoff run --release`` ran on all four configurations on this build, from the project's checkout
+at commit 6f3c67a with the locked files beside it, one after another from 07:26 to 08:26, each with
+its own output folder, and each top given the release run of its own tile (``-D tile_run=FOLDER``)::
+
+    SIGNOFF PASS lcr_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    SIGNOFF PASS lcr_tile_125: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    SIGNOFF PASS crenel_lcr: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS crenel_lcr_125: 31 passed; not applicable: frozen, rebuilt, faults
+
+    crenel_lcr      levels: .../release/lcr_tile/report.json says PASS; each lcr_tile counts with 3.862 mW
+    crenel_lcr_125  levels: .../release/lcr_tile_125/report.json says PASS; each lcr_tile counts with 3.989 mW
+
+The twelve runs took 31.0, 36.7, 35.1 and 32.3 s of CPU time in the four release runs.
 
 CI (``.ci/run``) passed at commit 6f3c67a (d894aaa with the recorded figures and pictures) in a fresh
 clone with an empty home folder and the locked files beside it: 20 passed, 0 failed, in 14 min 23 s,

@@ -12,12 +12,12 @@ Release 3.1 is what we hand over: the function of release 3.0 at every port and 
 
 | level | configuration | period | sign-off verdict (signoff-11) | release run on that build |
 |---|---|---|---|---|
-| `lcr_tile` | `signoff/lcr_tile.toml` | 8.695 ns | SIGNOFF PASS, 27 checks passed | RELTILE |
-| `lcr_tile` | `signoff/lcr_tile_125.toml` | 8.000 ns | SIGNOFF PASS, 27 checks passed | RELTILE125 |
-| `crenel_lcr` | `signoff/crenel_lcr.toml` | 8.695 ns | SIGNOFF PASS, 29 checks passed | RELTOP |
-| `crenel_lcr` | `signoff/crenel_lcr_125.toml` | 8.000 ns | SIGNOFF PASS, 29 checks passed | RELTOP125 |
+| `lcr_tile` | `signoff/lcr_tile.toml` | 8.695 ns | SIGNOFF PASS, 27 checks passed | `--release`: SIGNOFF PASS, 29 checks passed |
+| `lcr_tile` | `signoff/lcr_tile_125.toml` | 8.000 ns | SIGNOFF PASS, 27 checks passed | `--release`: SIGNOFF PASS, 29 checks passed |
+| `crenel_lcr` | `signoff/crenel_lcr.toml` | 8.695 ns | SIGNOFF PASS, 29 checks passed | `--release`: SIGNOFF PASS, 31 checks passed |
+| `crenel_lcr` | `signoff/crenel_lcr_125.toml` | 8.000 ns | SIGNOFF PASS, 29 checks passed | `--release`: SIGNOFF PASS, 31 checks passed |
 
-RELEASEPARA
+The release runs were made on that build from the project's checkout at commit 6f3c67a (d894aaa with the recorded figures and pictures), with the locked files beside it, one after another, each with its own output folder, and each top run given the release run of the tile at its own frequency (`-D tile_run=...`). CI (`.ci/run`) passed at commit 6f3c67a in a fresh clone with an empty home folder and the locked files beside it: 20 steps passed, none failed, in 14 min 23 s, with the release runs sharing the machine.
 
 The spares: in each cluster two scan flops with reset on the scan chains and on a free-running leaf of their clock, four `nand2`, four `nor2`, three `inv`, two `a21oi`, two `o21ai`, two `mux2`, an `xor2`, a `buf_4`, antenna diodes and tie cells; three flops on the tracking registers' early branch with eight delay cells; two flops on `apb_clk`. Each level's hand-off views add a spare map (`lcr_tile_spares.csv`, `crenel_lcr_spares.csv`) that the view check reads against the final DEF. The top's global routing left 6 tracks over capacity, none in the channel beside tile 1 (3.0: 1,018 tracks, 932 of them there), and the flow now stops before detailed routing above 100 tracks (record crenel_lcr-09, where it stopped a trial at 647). The metal-only ECO flow made the flow-test patch (STATUS bit 9, which no release takes) from 28 spares on the routed 3.1 top, with no cell added, moved or resized (run crenel_lcr_eco-04).
 
@@ -44,7 +44,7 @@ Open or unchecked:
 - The metal-only ECO changed nine masks (Metal1 to Metal5, Via1 to Via4) where the plan counts seven, because two extended nets of the start already ran on Metal5; the flow does not stop on such a net (design review row 53). ECOMETALOPEN
 - The tile's spares have no ECO flow of their own: a tile change would take the metal-only steps on the routed tile with a configuration of its own, which this release does not show.
 - The spare map describes unused spares only; a database in which a change has taken spares gets none.
-- The bench's time was near sign-off's 40 s in earlier releases on this machine, whose speed moves between runs; in signoff-11 the twelve runs took 36.3 s at the tile and 38.7 s at the top.
+- The bench's time was near sign-off's 40 s in earlier releases on this machine, whose speed moves between runs; in signoff-11 the twelve runs took 36.3 s at the tile and 38.7 s at the top, and in the release runs 31.0 and 36.7 s at the tile and 35.1 and 32.3 s at the top.
 - Weak points of the bench, each listed in `tb/README.rst`: every verification place is reached once, with sums of at most 39 in magnitude; in 16 of the sweep's 32 steps lanes 0 and 3 take the same code; no case has two different verification energies above 65,535; the errors run's "abort in CLEAR" reaches the core in WAIT; the cut BISTs fall in elements 1 and 3 only.
 - Sign-off's proof of tile mutant 1 (the dump gate held open) runs under a fixed CPU limit of 11 s, which `patience` does not raise, and is stopped at it in most runs. The tile meets its bar without it.
 - The cone-copying ECO flow (`flow/crenel_lcr_eco.mk`) stays for changes that the spares cannot hold. It was last run on the 3.0 top (run crenel_lcr_eco-03); it copies whole fan-in cones and adds no clock or reset buffer.
