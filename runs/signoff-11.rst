@@ -186,4 +186,5 @@ The twelve runs took 31.0, 36.7, 35.1 and 32.3 s of CPU time in the four release
 
 CI (``.ci/run``) passed at commit 6f3c67a (d894aaa with the recorded figures and pictures) in a fresh
 clone with an empty home folder and the locked files beside it: 20 passed, 0 failed, in 14 min 23 s,
-with the release runs and the whole-run power sharing the machine.
+with the release runs and the whole-run power sharing the machine. It passed again at commit a5c62eb
+(the release runs recorded): 20 passed, 0 failed, in 11 min 20 s.

@@ -17,7 +17,7 @@ Release 3.1 is what we hand over: the function of release 3.0 at every port and 
 | `crenel_lcr` | `signoff/crenel_lcr.toml` | 8.695 ns | SIGNOFF PASS, 29 checks passed | `--release`: SIGNOFF PASS, 31 checks passed |
 | `crenel_lcr` | `signoff/crenel_lcr_125.toml` | 8.000 ns | SIGNOFF PASS, 29 checks passed | `--release`: SIGNOFF PASS, 31 checks passed |
 
-The release runs were made on that build from the project's checkout at commit 6f3c67a (d894aaa with the recorded figures and pictures), with the locked files beside it, one after another, each with its own output folder, and each top run given the release run of the tile at its own frequency (`-D tile_run=...`). CI (`.ci/run`) passed at commit 6f3c67a in a fresh clone with an empty home folder and the locked files beside it: 20 steps passed, none failed, in 14 min 23 s, with the release runs sharing the machine.
+The release runs were made on that build from the project's checkout at commit 6f3c67a (d894aaa with the recorded figures and pictures), with the locked files beside it, one after another, each with its own output folder, and each top run given the release run of the tile at its own frequency (`-D tile_run=...`). CI (`.ci/run`) passed at commit 6f3c67a in a fresh clone with an empty home folder and the locked files beside it: 20 steps passed, none failed, in 14 min 23 s, with the release runs sharing the machine. It passed again at commit a5c62eb, with the metal-only ECO's sign-off sharing the machine: 20 passed in 11 min 20 s.
 
 The spares: in each cluster two scan flops with reset on the scan chains and on a free-running leaf of their clock, four `nand2`, four `nor2`, three `inv`, two `a21oi`, two `o21ai`, two `mux2`, an `xor2`, a `buf_4`, antenna diodes and tie cells; three flops on the tracking registers' early branch with eight delay cells; two flops on `apb_clk`. Each level's hand-off views add a spare map (`lcr_tile_spares.csv`, `crenel_lcr_spares.csv`) that the view check reads against the final DEF. The top's global routing left 6 tracks over capacity, none in the channel beside tile 1 (3.0: 1,018 tracks, 932 of them there), and the flow now stops before detailed routing above 100 tracks (record crenel_lcr-09, where it stopped a trial at 647). The metal-only ECO flow made the flow-test patch (STATUS bit 9, which no release takes) from 28 spares on the routed 3.1 top, with no cell added, moved or resized (run crenel_lcr_eco-04).
 
