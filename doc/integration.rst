@@ -178,7 +178,7 @@ The change routes on Metal1 to Metal4, with Via1 to Via3. A net of the start tha
 Metal5 and only gains a pin keeps its wire and may get its branch there, so a change can also touch
 Metal5 and Via4. TopVia1, TopMetal1, TopVia2 and TopMetal2, which carry the supply grid, never
 change. The flow-test patch (STATUS bit 9, which no release takes) changed Metal1 to Metal5 and
-Via1 to Via4, nine masks, with 28 spares and 68 nets rerouted (run crenel_lcr_eco-04). A change
+Via1 to Via4, nine masks, with 28 spares and 68 nets rerouted, and passed sign-off at both periods with the base layers frozen (run crenel_lcr_eco-04). A change
 that needs a clock or reset buffer, a flop on another branch or domain, hold padding outside the
 tracking cluster or more logic than the clusters near it hold needs the base layers, through the
 cone-copying ECO flow (``flow/crenel_lcr_eco.mk``) or a new build. The tile's spares are for a

@@ -914,7 +914,7 @@ Run signoff-11 (commit d894aaa) built both levels with the spares and signed the
 * The congestion fix as planned: the top's last global route left 6 tracks over capacity, none in the channel beside tile 1 (3.0: 1,018). Trial T1 of record crenel_lcr-09, which held pair 3's bank at both pin edges but kept the 3.0 floorplan, was stopped by the bound at 647 tracks.
 * Timing: setup +0.622 / +0.170 ns in the tile and +0.760 / +0.065 ns at the top at 115 / 125 MHz (3.0: +0.545 / +0.225 and +0.627 / +0.061), hold +0.105 and +0.122 ns. The tile's grade margin is 0.055 ns thinner, on a lane's select path into the register file.
 * Cost: the tile at 52.4% of its rows, both dies unchanged, the top's Activ density 35.42%. Power over the span rose more than estimated, by 0.244 mW a tile (3.862 mW) and 1.931 mW at the top (20.446 mW), within 5.0 and 30.0 mW. The spare flops cost the 4.9 uW each that the plan counted, but the clock trees grew by 0.17 mW in each tile and 0.71 mW at the top, since the tree builder balanced the clusters' leaves against the rest (the top's mean insertion rose from 2.34 to 2.52 ns).
-* The metal-only ECO took 28 spares for the flow-test patch and changed nine masks, two more than planned (run crenel_lcr_eco-04).
+* The metal-only ECO took 28 spares for the flow-test patch and changed nine masks, two more than planned. Its whole sign-off passed at both periods with the base layers frozen (run crenel_lcr_eco-04).
 
 RTL freeze
 ----------

@@ -58,7 +58,8 @@ What changed
 * The top's detailed-route stage holds the early branch's trunk without splitting its forks again.
 * A metal-only ECO flow (``flow/crenel_lcr_eco_metal.mk``) makes a change from the spares, beside
   the cone-copying flow. It was shown with the flow-test patch on the routed 3.1 top (run
-  crenel_lcr_eco-04), which no release takes.
+  crenel_lcr_eco-04), which no release takes: 28 spares, 68 nets rerouted, no cell added, moved or
+  resized, and SIGNOFF PASS at both periods with the base layers frozen.
 
 Figures
 ~~~~~~~

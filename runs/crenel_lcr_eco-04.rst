@@ -168,12 +168,42 @@ because the sign-off command's OpenROAD refuses the layout tool's database (sche
 Metal4, Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2, as a run with a wrong name lists
 them; ``signoff validate`` does not check them.
 
+Whole sign-off runs
+-------------------
+
+After run signoff-11 we ran every sign-off group on the ECO at both periods, one run at a time, from
+the project's checkout, with the configurations that the flow wrote (the generator of commit
+c74e802 and later copies the top's power window and workload into them) and each tile report taken
+from signoff-11's tile run of the same frequency. The first run at 8.695 ns passed 31 groups and
+failed only ``record``, since ``runs/signoff.csv`` had no row for the ECO; the runs were then made
+again with ``--record``, which wrote the ECO's rows::
+
+    SIGNOFF PASS crenel_lcr_eco_metal: 31 passed; not applicable: rebuilt, faults, record
+    SIGNOFF PASS crenel_lcr_eco_metal_125: 31 passed; not applicable: rebuilt, faults, record
+
+=======================================  ===================  ===================
+figure                                   8.695 ns             8.000 ns
+=======================================  ===================  ===================
+setup slack, slow corner                 +0.750 ns            +0.055 ns
+hold slack, fast corner                  +0.122 ns            +0.122 ns
+power over the span                      20.450 mW            21.309 mW
+static drop, worst rail                  0.043%               0.046%
+DRC with density, LVS                    3 of 3, 12 of 12     3 of 3, 12 of 12
+=======================================  ===================  ===================
+
+At 8.695 ns the bench passed its 12 runs on the patched RTL and the ECO's netlists, with 99.8% of
+lines and 99.5% of branches covered and 30 of 30 and 18 of 20 mutants caught, and ``[frozen]``
+passed 11 of 11 items with no cell added, removed, resized or moved and 68 nets rerouted.
+
+The bench ran the flow-test patch's own checks of STATUS bit 9 on the patched RTL and on the ECO's
+final netlist, and the mutant draws and coverage are those of the patched RTL.
+
 Not run or not checked
 ----------------------
 
-* DRC, LVS, power, the bench and every other sign-off group were not run on the ECO, nor the own
-  checks. The trial build has no sign-off run of its tile, so both configurations read the 3.0
-  tile runs of signoff-10 for the tile's report, which the groups run here do not judge.
+* The own checks (scan shift, views, flat timing) were not run on the ECO.
+* The first partial runs above read the 3.0 tile runs of signoff-10 for the tile's report, which
+  their groups do not judge; the whole runs read signoff-11's.
 * Nine masks changed where the plan counts seven (above).
 * The stand-in runs on the 3.0 top showed that a tie net named like its tie cell stops sign-off's
   netlist reader, which the 3.1 build avoids with ``spare_<cluster>_low_<n>``, and that the stand-in

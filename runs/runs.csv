@@ -50,5 +50,5 @@ crenel_lcr-09,crenel_lcr,detailed placement,,,,,,,,44edf08,first 3.1 top trial: 
 crenel_lcr-09,crenel_lcr,global route,-0.034,-0.115,,647,,,,26efcbb,trial T1 (a trial change on top of this commit with the clock tree fix of 1cf7d7f; not kept): 3.0 floorplan with pair 3's read bank held at both pin edges; flow stopped at the overflow bound (647 tracks over 100)
 crenel_lcr-09,crenel_lcr,global route,-0.092,-1.776,0.025,6,,,,d894aaa,trial T2: SRAM 7 mirrored to face the spine; energy store east of pair 3; SRAM 6's bank held at its pins; per-load RESET_B ties; spares; none over capacity in the channel beside tile 1
 crenel_lcr-09,crenel_lcr,sign-off timing,0.065,,0.122,6,,,,d894aaa,trial T2 final at 8.000 ns: equiv rtl structure crossings slack clocks electrical constrained pass; 632 spares; early branch 20 registers at 0.437 ns
-crenel_lcr_eco-04,crenel_lcr_eco_metal,sign-off timing,0.055,,0.122,,,,,54f0412,flow-test ECO in metal alone on the trial 3.1 top: 28 spares rewired and no cell added; 68 nets rerouted; Metal1 to Metal5 and Via1 to Via4 changed; +0.750 ns at 115 MHz; frozen 11 of 11 and equiv pass at both periods
+crenel_lcr_eco-04,crenel_lcr_eco_metal,sign-off timing,0.055,,0.122,,,,,54f0412,flow-test ECO in metal alone on the trial 3.1 top: 28 spares rewired and no cell added; 68 nets rerouted; Metal1 to Metal5 and Via1 to Via4 changed; +0.750 ns at 115 MHz; frozen 11 of 11 and equiv pass at both periods; whole sign-off with --record after signoff-11: SIGNOFF PASS at both periods (31 checks each)
 signoff-11,both,sign-off,0.065,,0.105,6,0,425660,27929,d894aaa,release 3.1: make signoff from a clean checkout ends with exit 0 in 94 min 15 s; SIGNOFF PASS in all four configurations (tile +0.622/+0.170 ns and top +0.760/+0.065 ns at 115/125 MHz); 174 and 632 spares in the final databases and spare maps; top global route 6 tracks over capacity; span power 3.862 and 20.446 mW

@@ -44,6 +44,36 @@ crenel_lcr_eco,setup_slack_ns,0.068094
 crenel_lcr_eco,synth_cells,15301
 crenel_lcr_eco,timed_endpoints,19026
 crenel_lcr_eco,wire_length_um,2.74369e+06
+crenel_lcr_eco_metal,bench_kchips_per_s,3080
+crenel_lcr_eco_metal,bench_queue_peak,28
+crenel_lcr_eco_metal,cell_area_um2,425660
+crenel_lcr_eco_metal,core_area_um2,5.2774e+06
+crenel_lcr_eco_metal,die_area_um2,5.35803e+06
+crenel_lcr_eco_metal,excepted_endpoints,7104
+crenel_lcr_eco_metal,exceptions,16
+crenel_lcr_eco_metal,hold_slack_ns,0.122473
+crenel_lcr_eco_metal,max_delays_ns,33.0425
+crenel_lcr_eco_metal,period_ns,8.695
+crenel_lcr_eco_metal,power_mw,20.4504
+crenel_lcr_eco_metal,setup_slack_ns,0.750412
+crenel_lcr_eco_metal,synth_cells,13577
+crenel_lcr_eco_metal,timed_endpoints,19300
+crenel_lcr_eco_metal,wire_length_um,2.62926e+06
+crenel_lcr_eco_metal_125,bench_kchips_per_s,3080
+crenel_lcr_eco_metal_125,bench_queue_peak,28
+crenel_lcr_eco_metal_125,cell_area_um2,425660
+crenel_lcr_eco_metal_125,core_area_um2,5.2774e+06
+crenel_lcr_eco_metal_125,die_area_um2,5.35803e+06
+crenel_lcr_eco_metal_125,excepted_endpoints,7104
+crenel_lcr_eco_metal_125,exceptions,16
+crenel_lcr_eco_metal_125,hold_slack_ns,0.122473
+crenel_lcr_eco_metal_125,max_delays_ns,32
+crenel_lcr_eco_metal_125,period_ns,8
+crenel_lcr_eco_metal_125,power_mw,21.3087
+crenel_lcr_eco_metal_125,setup_slack_ns,0.055413
+crenel_lcr_eco_metal_125,synth_cells,13577
+crenel_lcr_eco_metal_125,timed_endpoints,19300
+crenel_lcr_eco_metal_125,wire_length_um,2.62926e+06
 lcr_tile,bench_kchips_per_s,3080
 lcr_tile,bench_queue_peak,28
 lcr_tile,cell_area_um2,242796

@@ -19,7 +19,7 @@ Release 3.1 is what we hand over: the function of release 3.0 at every port and 
 
 The release runs were made on that build from the project's checkout at commit 6f3c67a (d894aaa with the recorded figures and pictures), with the locked files beside it, one after another, each with its own output folder, and each top run given the release run of the tile at its own frequency (`-D tile_run=...`). CI (`.ci/run`) passed at commit 6f3c67a in a fresh clone with an empty home folder and the locked files beside it: 20 steps passed, none failed, in 14 min 23 s, with the release runs sharing the machine. It passed again at commit a5c62eb, with the metal-only ECO's sign-off sharing the machine: 20 passed in 11 min 20 s.
 
-The spares: in each cluster two scan flops with reset on the scan chains and on a free-running leaf of their clock, four `nand2`, four `nor2`, three `inv`, two `a21oi`, two `o21ai`, two `mux2`, an `xor2`, a `buf_4`, antenna diodes and tie cells; three flops on the tracking registers' early branch with eight delay cells; two flops on `apb_clk`. Each level's hand-off views add a spare map (`lcr_tile_spares.csv`, `crenel_lcr_spares.csv`) that the view check reads against the final DEF. The top's global routing left 6 tracks over capacity, none in the channel beside tile 1 (3.0: 1,018 tracks, 932 of them there), and the flow now stops before detailed routing above 100 tracks (record crenel_lcr-09, where it stopped a trial at 647). The metal-only ECO flow made the flow-test patch (STATUS bit 9, which no release takes) from 28 spares on the routed 3.1 top, with no cell added, moved or resized (run crenel_lcr_eco-04).
+The spares: in each cluster two scan flops with reset on the scan chains and on a free-running leaf of their clock, four `nand2`, four `nor2`, three `inv`, two `a21oi`, two `o21ai`, two `mux2`, an `xor2`, a `buf_4`, antenna diodes and tie cells; three flops on the tracking registers' early branch with eight delay cells; two flops on `apb_clk`. Each level's hand-off views add a spare map (`lcr_tile_spares.csv`, `crenel_lcr_spares.csv`) that the view check reads against the final DEF. The top's global routing left 6 tracks over capacity, none in the channel beside tile 1 (3.0: 1,018 tracks, 932 of them there), and the flow now stops before detailed routing above 100 tracks (record crenel_lcr-09, where it stopped a trial at 647). The metal-only ECO flow made the flow-test patch (STATUS bit 9, which no release takes) from 28 spares on the routed 3.1 top, with no cell added, moved or resized, and its whole sign-off passed at both periods with the base layers frozen (run crenel_lcr_eco-04).
 
 The bench is release 2.1's, locked and unchanged, and `tb/pending` holds only the locked row that lets an item be listed; nothing is listed under it. The 125 MHz configurations read the same design, bench and layouts as the 115 MHz ones, and the bench runs its workload at 8.000 ns for their power, so the grade is exercised by static timing and power alone, which is also all that CI runs for it.
 
@@ -41,7 +41,7 @@ Open or unchecked:
 
 - The spares cost more power than planned: 0.244 mW a tile and 1.931 mW at the top over the span (plan: about 0.05 and 0.6 mW). The spare flops cost what was counted; the clock trees grew by 0.17 mW a tile and 0.71 mW at the top, because the tree builder balanced the clusters' leaves against the rest. Spare flops behind a clock gate with its enable tied off were not tried.
 - The grade margins stay thin: +0.065 ns at the top (the feeder read of SRAM 4) and +0.170 ns in the tile, 0.055 ns below 3.0's.
-- The metal-only ECO changed nine masks (Metal1 to Metal5, Via1 to Via4) where the plan counts seven, because two extended nets of the start already ran on Metal5; the flow does not stop on such a net (design review row 53). ECOMETALOPEN
+- The metal-only ECO changed nine masks (Metal1 to Metal5, Via1 to Via4) where the plan counts seven, because two extended nets of the start already ran on Metal5; the flow does not stop on such a net (design review row 53). The ECO's own whole sign-off runs passed at both periods (SIGNOFF PASS crenel_lcr_eco_metal, 31 checks; SIGNOFF PASS crenel_lcr_eco_metal_125, 31 checks), with `[frozen]` keeping the base layers, placement, clock tree, ports, pins, outline and the unchanged layers; its own checks were not run.
 - The tile's spares have no ECO flow of their own: a tile change would take the metal-only steps on the routed tile with a configuration of its own, which this release does not show.
 - The spare map describes unused spares only; a database in which a change has taken spares gets none.
 - The bench's time was near sign-off's 40 s in earlier releases on this machine, whose speed moves between runs; in signoff-11 the twelve runs took 36.3 s at the tile and 38.7 s at the top, and in the release runs 31.0 and 36.7 s at the tile and 35.1 and 32.3 s at the top.
