@@ -120,9 +120,12 @@ eco-gds: $(ECO)/final.gds
 eco-picture-final: doc/pictures/crenel_lcr_eco.png
 
 # HAND-OFF VIEWS
-# The same views as the top's, from the ECO database, with the tile's views.
-ECO_VIEWS = $(ECO)/views
-eco_view_session = LEVEL=crenel_lcr STAGE_DIR=$(ECO) VIEW_DIR=$(@D) VIEW_STEP=$(1) SLOW_LIBS= $(3) \
+# The same views as the top's, from the ECO database, with the tile's views. ECO_LAYOUT names the
+# folder of the ECO's final database: this flow's own, or the metal-only flow's
+# (``make eco-metal-views``).
+ECO_LAYOUT ?= $(ECO)
+ECO_VIEWS = $(ECO_LAYOUT)/views
+eco_view_session = LEVEL=crenel_lcr STAGE_DIR=$(ECO_LAYOUT) VIEW_DIR=$(@D) VIEW_STEP=$(1) SLOW_LIBS= $(3) \
 	$(PNR_RUN) -log $(2) flow/crenel_lcr/views.tcl > /dev/null || { tail -30 $(2); false; }
 
 $(ECO_VIEWS)/crenel_lcr_views.sdc.inputs: $(TOP_VIEW_SDC) FORCE
@@ -132,13 +135,13 @@ $(ECO_VIEWS)/crenel_lcr_views.sdc: $(ECO_VIEWS)/crenel_lcr_views.sdc.inputs
 	mkdir -p $(@D)
 	grep -v -e '^set_driving_cell' -e '^set_case_analysis' $(TOP_VIEW_SDC) > $@
 
-$(VIEW_CORNERS:%=$(ECO_VIEWS)/crenel_lcr_%.spef.inputs): $(ECO_VIEWS)/crenel_lcr_%.spef.inputs: $(ECO)/final.odb FORCE
+$(VIEW_CORNERS:%=$(ECO_VIEWS)/crenel_lcr_%.spef.inputs): $(ECO_VIEWS)/crenel_lcr_%.spef.inputs: $(ECO_LAYOUT)/final.odb FORCE
 	@$(call stamp,$(RC_SCALE_$*))
 
 $(ECO_VIEWS)/crenel_lcr_%.spef: $(ECO_VIEWS)/crenel_lcr_%.spef.inputs
-	$(call corner_spef,$(ECO)/final.spef,$*)
+	$(call corner_spef,$(ECO_LAYOUT)/final.spef,$*)
 
-$(VIEW_CORNERS:%=$(ECO_VIEWS)/crenel_lcr_%.lib.inputs): $(ECO_VIEWS)/crenel_lcr_%.lib.inputs: $(ECO)/final.odb $(ECO_VIEWS)/crenel_lcr_views.sdc $(ECO_VIEWS)/crenel_lcr_%.spef \
+$(VIEW_CORNERS:%=$(ECO_VIEWS)/crenel_lcr_%.lib.inputs): $(ECO_VIEWS)/crenel_lcr_%.lib.inputs: $(ECO_LAYOUT)/final.odb $(ECO_VIEWS)/crenel_lcr_views.sdc $(ECO_VIEWS)/crenel_lcr_%.spef \
 	$(TILE_VIEWS)/lcr_tile.lef $(TILE_VIEWS)/lcr_tile_%.lib flow/crenel_lcr/views.tcl flow/common.tcl tools/tools.mk FORCE
 	@$(call stamp,$(call top_view_libs,$*))
 
@@ -154,7 +157,7 @@ $(ECO_VIEWS)/crenel_lcr.lef: $(ECO_VIEWS)/crenel_lcr.lef.inputs
 	python3 flow/crenel_lcr/abstract.py $(ECO_VIEWS)/crenel_lcr_abstract.lef -o $@
 
 $(VIEW_MODES:%=$(ECO_VIEWS)/crenel_lcr_%.sdc.inputs): $(ECO_VIEWS)/crenel_lcr_%.sdc.inputs: \
-	constraints/crenel_lcr_%.sdc $(ECO)/final.odb $(VIEW_CORNERS:%=$(ECO_VIEWS)/crenel_lcr_%.spef) \
+	constraints/crenel_lcr_%.sdc $(ECO_LAYOUT)/final.odb $(VIEW_CORNERS:%=$(ECO_VIEWS)/crenel_lcr_%.spef) \
 	$(TILE_VIEWS)/lcr_tile.lef $(VIEW_CORNERS:%=$(TILE_VIEWS)/lcr_tile_%.lib) flow/crenel_lcr/views.tcl flow/common.tcl \
 	tools/tools.mk FORCE
 	@$(call stamp,$(foreach corner,$(VIEW_CORNERS),$(call top_view_libs,$(corner))))
@@ -163,7 +166,7 @@ $(VIEW_MODES:%=$(ECO_VIEWS)/crenel_lcr_%.sdc): $(ECO_VIEWS)/crenel_lcr_%.sdc: $(
 	$(call eco_view_session,mode,$(ECO_VIEWS)/$*_sdc.log,FLOW_SDC=constraints/crenel_lcr_$*.sdc MACRO_LEFS="$(TOP_VIEW_LEFS)" VIEW_MODE=$* \
 	$(foreach corner,$(VIEW_CORNERS),VIEW_LIBS_$(corner)="$(call top_view_libs,$(corner))"))
 
-$(ECO_VIEWS)/crenel_lcr_pg.v.inputs: $(ECO)/final.odb $(TOP_VIEW_SDC) \
+$(ECO_VIEWS)/crenel_lcr_pg.v.inputs: $(ECO_LAYOUT)/final.odb $(TOP_VIEW_SDC) \
 	$(TILE_VIEWS)/lcr_tile.lef $(TILE_VIEWS)/lcr_tile_typ.lib $(TILE_VIEWS)/lcr_tile_scan.stil \
 	flow/crenel_lcr/views.tcl flow/common.tcl scripts/scan_chains.tcl tools/tools.mk FORCE
 	@$(call stamp,$(call top_view_libs,typ))
@@ -173,34 +176,39 @@ $(ECO_VIEWS)/crenel_lcr_pg.v $(ECO_VIEWS)/crenel_lcr_scan.stil &: $(ECO_VIEWS)/c
 	$(call eco_view_session,netlist,$(ECO_VIEWS)/netlist.log,FLOW_SDC=$(TOP_VIEW_SDC) \
 	MACRO_LEFS="$(TOP_VIEW_LEFS)" VIEW_LIBS="$(call top_view_libs,typ)" BLOCK_SCAN="lcr_tile $(TILE_VIEWS)/lcr_tile_scan.stil")
 
-$(ECO_VIEWS)/crenel_lcr.v.inputs: $(ECO)/final.odb FORCE
+$(ECO_VIEWS)/crenel_lcr.v.inputs: $(ECO_LAYOUT)/final.odb FORCE
 	@$(call stamp,)
 
 $(ECO_VIEWS)/crenel_lcr.v: $(ECO_VIEWS)/crenel_lcr.v.inputs
 	mkdir -p $(@D)
-	cp $(ECO)/final.v $@
+	cp $(ECO_LAYOUT)/final.v $@
 
 # SPARE MAP
-$(ECO_VIEWS)/crenel_lcr_spares.csv.inputs: $(ECO)/final.def scripts/spare_map.py FORCE
+$(ECO_VIEWS)/crenel_lcr_spares.csv.inputs: $(ECO_LAYOUT)/final.def scripts/spare_map.py FORCE
 	@$(call stamp,)
 
-$(ECO_VIEWS)/crenel_lcr_spares.csv: $(ECO_VIEWS)/crenel_lcr_spares.csv.inputs
+# The spares that the change left free, in the release's format, and apart from them those it took.
+$(ECO_VIEWS)/crenel_lcr_spares.csv $(ECO_VIEWS)/crenel_lcr_spares_used.csv &: $(ECO_VIEWS)/crenel_lcr_spares.csv.inputs
 	mkdir -p $(@D)
-	python3 scripts/spare_map.py $(ECO)/final.def -o $@ > $(ECO_VIEWS)/spares.log || { cat $(ECO_VIEWS)/spares.log; false; }
+	python3 scripts/spare_map.py $(ECO_LAYOUT)/final.def -o $(ECO_VIEWS)/crenel_lcr_spares.csv \
+	--used $(ECO_VIEWS)/crenel_lcr_spares_used.csv > $(ECO_VIEWS)/spares.log || { cat $(ECO_VIEWS)/spares.log; false; }
 	@head -1 $(ECO_VIEWS)/spares.log
 
-ECO_HANDOFF = $(ECO)/final.gds $(ECO_VIEWS)/crenel_lcr.lef $(ECO_VIEWS)/crenel_lcr.v $(ECO_VIEWS)/crenel_lcr_pg.v \
+ECO_HANDOFF = $(ECO_LAYOUT)/final.gds $(ECO_VIEWS)/crenel_lcr.lef $(ECO_VIEWS)/crenel_lcr.v $(ECO_VIEWS)/crenel_lcr_pg.v \
 	$(VIEW_CORNERS:%=$(ECO_VIEWS)/crenel_lcr_%.lib) $(VIEW_CORNERS:%=$(ECO_VIEWS)/crenel_lcr_%.spef) \
-	$(VIEW_MODES:%=$(ECO_VIEWS)/crenel_lcr_%.sdc) $(ECO_VIEWS)/crenel_lcr_scan.stil $(ECO_VIEWS)/crenel_lcr_spares.csv
+	$(VIEW_MODES:%=$(ECO_VIEWS)/crenel_lcr_%.sdc) $(ECO_VIEWS)/crenel_lcr_scan.stil $(ECO_VIEWS)/crenel_lcr_spares.csv \
+	$(ECO_VIEWS)/crenel_lcr_spares_used.csv
 
 .PHONY: eco-views
 eco-views: $(ECO_HANDOFF)
 
 # OWN CHECKS OF THE ECO
 # The same scripts as the top's, on the ECO database and the patched RTL. Flat timing and the IR split
-# read a sign-off run of the ECO, from its default folder unless ECO_SIGNOFF names another.
+# read a sign-off run of the ECO, from its default folder unless ECO_SIGNOFF names another. Flat
+# timing runs at each period of ECO_CHECK_PERIODS on that run's parasitics.
 ECO_SIGNOFF ?= $(BUILD)/signoff/crenel_lcr_eco
 ECO_PERIOD ?= 8.695
+ECO_CHECK_PERIODS ?= $(ECO_PERIOD)
 .PHONY: eco-checks eco-check-xprop eco-check-scan eco-check-flat-timing eco-check-tm2 eco-check-ir-share \
 	eco-check-outline eco-check-views
 
@@ -210,37 +218,37 @@ eco-check-xprop: $(ECO)/design.json
 	> $(ECO)/xcheck/sim.log 2>&1 || { tail -20 $(ECO)/xcheck/sim.log; false; }
 	tail -1 $(ECO)/xcheck/sim.log | grep -qx "BENCH PASS"
 
-eco-check-scan: $(TILE)/final.v $(ECO)/final.v
-	SCAN_SIM="$(SIM_RUN)" python3 scripts/check_scan_chains.py crenel_lcr $(ECO)/final.v --block $(TILE)/final.v \
-	--build $(ECO)/checks
+eco-check-scan: $(TILE)/final.v $(ECO_LAYOUT)/final.v
+	SCAN_SIM="$(SIM_RUN)" python3 scripts/check_scan_chains.py crenel_lcr $(ECO_LAYOUT)/final.v --block $(TILE)/final.v \
+	--build $(ECO_LAYOUT)/checks
 
 eco-check-flat-timing:
-	for mode in func shift; do for corner in slow typ fast; do \
-	CORE_PERIOD=$(ECO_PERIOD) CORNER=$$corner MODE=$$mode SIGNOFF_DIR=$(BUILD)/signoff \
-	REPORT_DIR=$(ECO)/checks/flat_timing/$$mode/$$corner \
+	for period in $(ECO_CHECK_PERIODS); do for mode in func shift; do for corner in slow typ fast; do \
+	CORE_PERIOD=$$period CORNER=$$corner MODE=$$mode SIGNOFF_DIR=$(BUILD)/signoff \
+	REPORT_DIR=$(ECO_LAYOUT)/checks/flat_timing/$$period/$$mode/$$corner \
 	TOP_NETLIST=$(ECO_SIGNOFF)/layout/final.v \
 	TOP_SPEF=$(ECO_SIGNOFF)/parasitics/$$(case $$corner in slow) echo slow_1p08V_125C;; \
 	typ) echo typ_1p20V_25C;; fast) echo fast_1p32V_m40C;; esac).spef \
-	$(PNR_RUN) scripts/flat_timing.tcl || exit 1; done; done
+	$(PNR_RUN) scripts/flat_timing.tcl || exit 1; done; done; done
 
-eco-check-tm2: $(ECO)/final.gds
-	python3 scripts/check_tm2_spacing.py $(ECO)/final.gds
+eco-check-tm2: $(ECO_LAYOUT)/final.gds
+	python3 scripts/check_tm2_spacing.py $(ECO_LAYOUT)/final.gds
 
 eco-check-ir-share:
 	python3 scripts/check_ir_share.py --tile $(BUILD)/signoff/lcr_tile/report.json \
 	--top $(ECO_SIGNOFF)/report.json
 
-eco-check-outline: $(TILE)/6_global_place.def $(ECO)/final.def
-	python3 scripts/check_outline.py --tile $(TILE)/6_global_place.def --top $(ECO)/final.def \
+eco-check-outline: $(TILE)/6_global_place.def $(ECO_LAYOUT)/final.def
+	python3 scripts/check_outline.py --tile $(TILE)/6_global_place.def --top $(ECO_LAYOUT)/final.def \
 	--lef $(TECH_LEF) --lef $(CELL_LEF) $(addprefix --lef ,$(TOP_SRAM_LEFS))
 
 eco-check-views: $(TILE_HANDOFF) $(ECO_HANDOFF)
-	$(PYTHON_EXE) scripts/check_views.py --def $(ECO)/final.def --lef $(ECO_VIEWS)/crenel_lcr.lef \
-	$(VIEW_CORNERS:%=--lib $(ECO_VIEWS)/crenel_lcr_%.lib) --gds $(ECO)/final.gds
-	python3 scripts/check_scan_description.py crenel_lcr $(ECO)/final.v $(ECO_VIEWS)/crenel_lcr_scan.stil \
+	$(PYTHON_EXE) scripts/check_views.py --def $(ECO_LAYOUT)/final.def --lef $(ECO_VIEWS)/crenel_lcr.lef \
+	$(VIEW_CORNERS:%=--lib $(ECO_VIEWS)/crenel_lcr_%.lib) --gds $(ECO_LAYOUT)/final.gds
+	python3 scripts/check_scan_description.py crenel_lcr $(ECO_LAYOUT)/final.v $(ECO_VIEWS)/crenel_lcr_scan.stil \
 	--block $(TILE)/final.v
-	python3 scripts/check_spare_map.py --def $(ECO)/final.def --map $(ECO_VIEWS)/crenel_lcr_spares.csv \
-	--scan $(ECO_VIEWS)/crenel_lcr_scan.stil
+	python3 scripts/check_spare_map.py --def $(ECO_LAYOUT)/final.def --map $(ECO_VIEWS)/crenel_lcr_spares.csv \
+	--used $(ECO_VIEWS)/crenel_lcr_spares_used.csv --scan $(ECO_VIEWS)/crenel_lcr_scan.stil
 
 eco-checks: eco-check-xprop eco-check-scan eco-check-tm2 eco-check-ir-share eco-check-outline eco-check-flat-timing \
 	eco-check-views

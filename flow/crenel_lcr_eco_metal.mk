@@ -7,6 +7,9 @@ SPARE_PREFIX    ?= spare_
 ECO_MAPPER      ?= synthesis
 ECO_LAYERS      ?= Metal1-Metal4
 ECO_BRIDGE_LAYERS ?= $(ECO_LAYERS)
+# The masks that the ECO may change: its routing layers with the cuts between them, unless the change
+# is given more. The flow stops when its database changes any other layer.
+ECO_MASKS       ?= $(ECO_LAYERS)
 ECO_DIODE_REACH ?= 50
 ECO_ROUTE_ITERATIONS ?= 16
 ECO_REPAIR_ROUNDS ?= 4
@@ -116,11 +119,13 @@ $(ECO_METAL_STAGES:%=$(ECO_METAL)/%.odb): export ECO_PERIODS := $(ECO_PERIODS)
 
 # What changed against the start: no cell, and wires on these layers.
 $(ECO_METAL)/layers.txt.inputs: $(ECO_BASE)/final.def $(ECO_METAL)/final.def $(ECO_METAL_SCRIPTS)/def_compare.py FORCE
-	@$(call stamp,)
+	@$(call stamp,$(ECO_MASKS))
 
 $(ECO_METAL)/layers.txt: $(ECO_METAL)/layers.txt.inputs
 	python3 $(ECO_METAL_SCRIPTS)/def_compare.py $(ECO_BASE)/final.def $(ECO_METAL)/final.def \
-	--touched $(ECO_METAL)/1_edit.nets -o $@ > $(ECO_METAL)/layers.log 2>&1 || { tail -20 $(ECO_METAL)/layers.log; false; }
+	--touched $(ECO_METAL)/1_edit.nets --layers $(ECO_MASKS) -o $@.new > $(ECO_METAL)/layers.log 2>&1 || \
+	{ tail -20 $(ECO_METAL)/layers.log; rm -f $@.new; false; }
+	mv $@.new $@
 	@grep -h "^nets\|^layers\|^cells" $@
 
 .PHONY: eco-metal-route eco-metal-final
@@ -179,3 +184,17 @@ $(ECO_METAL_CONFIGS): $(ECO_METAL)/layers.txt $(ECO_METAL)/gds_layers.txt $(ECO_
 
 .PHONY: eco-metal-signoff-config
 eco-metal-signoff-config: $(ECO_METAL_CONFIGS)
+
+# VIEWS AND OWN CHECKS
+# The ECO database's hand-off views (the spare map lists the spares left free, and apart from it those
+# the change took) and the top's own checks, by the cone flow's rules on this flow's database. Flat
+# timing and the IR split read the ECO's sign-off run at 8.695 ns, whose parasitics serve both periods.
+ECO_METAL_SIGNOFF ?= $(BUILD)/signoff/crenel_lcr_eco_metal
+
+.PHONY: eco-metal-views eco-metal-checks
+eco-metal-views: $(ECO_METAL)/final.odb
+	$(MAKE) eco-views ECO_LAYOUT=$(ECO_METAL)
+
+eco-metal-checks: $(ECO_METAL)/final.odb
+	$(MAKE) -k eco-checks ECO_LAYOUT=$(ECO_METAL) ECO_SIGNOFF=$(ECO_METAL_SIGNOFF) \
+	ECO_CHECK_PERIODS="8.695 $(GRADE_PERIOD)"

@@ -11,6 +11,9 @@ from pathlib import Path
 GENERATOR = "scripts/spare_map.py"
 COLUMNS = ["instance", "cell", "cluster", "kind", "x_um", "y_um", "orientation", "status", "inputs", "chain",
            "chain_position"]
+# A spare that a change has taken is listed apart, with the net on each of its pins.
+USED_COLUMNS = ["instance", "cell", "cluster", "kind", "x_um", "y_um", "orientation", "status", "pins", "chain",
+                "chain_position"]
 SPARE = re.compile(r"^spare_([A-Za-z0-9]+)_([a-z0-9]+)_(\d+)$")
 TIE_LOADS = 8
 
@@ -245,7 +248,15 @@ def um(value, units):
     return f"{Decimal(value) / Decimal(units):.{digits}f}"
 
 
-def spare_map(design):
+def pin_value(design, spares, net):
+    ties = [inst for inst, other in design["nets"][net]["connections"]
+            if other == "L_LO" and inst in spares and spares[inst][1] == "tie"]
+    return ties[0] if len(ties) == 1 else plain(net)
+
+
+# A spare is taken when an input has left its cluster's tie, its output drives a net (a flop's beside
+# its chain), or a pin that stays open is connected. Without a change allowed, each of these fails.
+def spare_map(design, allow_used=False):
     problems = []
     spares = {}
     for name, cell in design["cells"].items():
@@ -289,11 +300,12 @@ def spare_map(design):
     positions = {inst: (scan_in, position) for scan_in, flops in chains.items()
                  for position, inst in enumerate(flops, 1)}
 
-    rows = []
+    rows, used = [], []
     for name, (cluster, kind, index, cell) in spares.items():
         _, tied, output = KINDS[kind]
         pins = connected[name]
         inputs = []
+        uses = []
         for pin in tied:
             net = pins.get(pin)
             if net is None:
@@ -302,8 +314,8 @@ def spare_map(design):
             ties = [inst for inst, other in design["nets"][net]["connections"]
                     if other == "L_LO" and inst in spares and spares[inst][1] == "tie"]
             if len(ties) != 1 or spares[ties[0]][0] != cluster or len(drivers(design, net)) != 1:
-                problems.append(f"{name} {pin} is on net {plain(net)}, driven by {describe(design, net)}, "
-                                f"not by a tie of cluster {cluster}")
+                uses.append(f"{name} {pin} is on net {plain(net)}, driven by {describe(design, net)}, "
+                            f"not by a tie of cluster {cluster}")
                 continue
             inputs.append(f"{pin}={ties[0]}")
         expected = set(tied) | ({output} if output else set())
@@ -320,47 +332,64 @@ def spare_map(design):
                 strays = [f"{plain(inst)} {pin}" for inst, pin in design["nets"][pins["Q"]]["connections"]
                           if (inst, pin) != (name, "Q") and not scan_path_load(design, inst, pin)]
                 if strays:
-                    problems.append(f"{name} Q drives {', '.join(strays[:3])} beside its chain")
+                    uses.append(f"{name} Q drives {', '.join(strays[:3])} beside its chain")
             else:
                 problems.append(f"{name} is on no scan chain")
         elif output in pins and kind != "tie":
-            problems.append(f"{name} {output} drives net {plain(pins[output])}, where a spare output stays open")
+            uses.append(f"{name} {output} drives net {plain(pins[output])}, where a spare output stays open")
         extra = sorted(set(pins) - expected)
         if extra:
-            problems.append(f"{name} has {', '.join(extra)} connected, where the pin stays open")
+            uses.append(f"{name} has {', '.join(extra)} connected, where the pin stays open")
+        if uses and kind == "tie":
+            problems.extend(uses)
+            continue
+        if uses and not allow_used:
+            problems.extend(uses)
+            continue
+        if uses:
+            used.append({"instance": name, "cell": cell["master"], "cluster": cluster, "kind": kind,
+                         "x_um": um(cell["x"], design["units"]) if cell["x"] is not None else "",
+                         "y_um": um(cell["y"], design["units"]) if cell["y"] is not None else "",
+                         "orientation": cell["orientation"], "status": cell["status"],
+                         "pins": " ".join(f"{pin}={pin_value(design, spares, net)}" for pin, net in sorted(pins.items())),
+                         "chain": chain, "chain_position": position,
+                         "order": (cluster, list(KINDS).index(kind), index)})
+            continue
         rows.append({"instance": name, "cell": cell["master"], "cluster": cluster, "kind": kind,
                      "x_um": um(cell["x"], design["units"]) if cell["x"] is not None else "",
                      "y_um": um(cell["y"], design["units"]) if cell["y"] is not None else "",
                      "orientation": cell["orientation"], "status": cell["status"], "inputs": " ".join(inputs),
                      "chain": chain, "chain_position": position, "order": (cluster, list(KINDS).index(kind), index)})
     rows.sort(key=lambda row: row["order"])
-    return rows, problems, chains, broken
+    used.sort(key=lambda row: row["order"])
+    return rows, used, problems, chains, broken
 
 
-def write_map(path, design, source, rows):
+def write_map(path, design, source, rows, columns=COLUMNS, what="Spare cells"):
     target = Path(path)
     temporary = target.with_name(target.name + ".new")
     with open(temporary, "w", newline="") as handle:
-        handle.write(f"# Spare cells of {design['name']}. Generated by {GENERATOR} from {source} "
+        handle.write(f"# {what} of {design['name']}. Generated by {GENERATOR} from {source} "
                      f"(sha256 {design['sha256']}); do not edit.\n")
-        writer = csv.DictWriter(handle, COLUMNS, extrasaction="ignore", lineterminator="\n")
+        writer = csv.DictWriter(handle, columns, extrasaction="ignore", lineterminator="\n")
         writer.writeheader()
         writer.writerows(rows)
     temporary.replace(target)
 
 
-def summary(design, rows, chains, broken):
+def summary(design, rows, chains, broken, used=()):
     kinds = [kind for kind in KINDS if any(row["kind"] == kind for row in rows)]
     counts = Counter((row["cluster"], row["kind"]) for row in rows)
     clusters = sorted({row["cluster"] for row in rows})
     width = max(len("cluster"), *(len(cluster) for cluster in clusters))
-    print(f"{design['name']}: {len(rows)} spare cells in {len(clusters)} clusters")
+    print(f"{design['name']}: {len(rows)} spare cells in {len(clusters)} clusters" +
+          (f", and {len(used)} taken by a change" if used else ""))
     print(f"{'cluster':<{width}} " + " ".join(f"{kind:>7}" for kind in kinds) + "   total")
     for cluster in clusters + ["total"]:
         values = [sum(counts[(other, kind)] for other in clusters) if cluster == "total" else counts[(cluster, kind)]
                   for kind in kinds]
         print(f"{cluster:<{width}} " + " ".join(f"{value:>7}" for value in values) + f" {sum(values):>7}")
-    spare_flops = {row["instance"] for row in rows if row["chain"]}
+    spare_flops = {row["instance"] for row in list(rows) + list(used) if row["chain"]}
     for scan_in, flops in sorted(chains.items(), key=lambda item: int(item[0][8:-1])):
         held = [f"{inst} at {position}" for position, inst in enumerate(flops, 1) if inst in spare_flops]
         print(f"chain {scan_in}: {len(flops)} flops" + (f", spares {', '.join(held)}" if held else ""))
@@ -372,11 +401,13 @@ def main():
     parser = argparse.ArgumentParser(description="Writes the map of a level's spare cells from its final DEF.")
     parser.add_argument("def_file", help="the level's final DEF")
     parser.add_argument("-o", "--output", required=True, help="the spare map (CSV)")
+    parser.add_argument("--used", help="list here the spares that a change has taken (CSV); without it, a taken "
+                        "spare fails")
     arguments = parser.parse_args()
 
     try:
         design = read_def(arguments.def_file)
-        rows, problems, chains, broken = spare_map(design)
+        rows, used, problems, chains, broken = spare_map(design, allow_used=bool(arguments.used))
     except Failure as failure:
         print(f"SPARE MAP FAIL: {failure}")
         return 1
@@ -387,8 +418,12 @@ def main():
             print(f"SPARE MAP FAIL: {problem}")
         return 1
     write_map(arguments.output, design, arguments.def_file, rows)
-    summary(design, rows, chains, broken)
-    print(f"SPARE MAP WRITTEN: {arguments.output}")
+    if arguments.used:
+        write_map(arguments.used, design, arguments.def_file, used, USED_COLUMNS, "Spare cells taken by a change")
+    summary(design, rows, chains, broken, used)
+    for row in used:
+        print(f"taken: {row['instance']} {row['pins']}")
+    print(f"SPARE MAP WRITTEN: {arguments.output}" + (f" and {arguments.used}" if arguments.used else ""))
     return 0
 
 

@@ -83,12 +83,24 @@ def compare(base_path, eco_path):
     return cells, rerouted, layers
 
 
+# A range of routing layers, Metal1-Metal4, stands for those layers and the cut layers between them.
+def mask_layers(names):
+    found = []
+    for name in names:
+        low, _, high = name.partition("-")
+        if low not in ORDER or (high and high not in ORDER):
+            sys.exit(f"ECO FAIL: '{name}' names no layer of {' '.join(ORDER)}")
+        found += ORDER[ORDER.index(low):ORDER.index(high) + 1] if high else [low]
+    return found
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("base", help="DEF of the routed start")
     parser.add_argument("eco", help="DEF of the ECO")
     parser.add_argument("--touched", help="file of the nets that the ECO edited, one a line")
-    parser.add_argument("--layers", nargs="+", help="layers that the ECO may change; any other fails")
+    parser.add_argument("--layers", nargs="+", help="layers that the ECO may change, or ranges such as "
+                        "Metal1-Metal4 with the cut layers between; any other fails")
     parser.add_argument("-o", "--output", required=True)
     arguments = parser.parse_args()
     cells, rerouted, layers = compare(arguments.base, arguments.eco)
@@ -114,9 +126,10 @@ def main():
     if cells:
         faults.append(f"{len(cells)} cells differ from the start")
     if arguments.layers:
-        outside = sorted(set(layers) - set(arguments.layers))
+        allowed = mask_layers(arguments.layers)
+        outside = sorted(set(layers) - set(allowed), key=ORDER.index)
         if outside:
-            faults.append(f"the ECO changes {' '.join(outside)}, outside {' '.join(arguments.layers)}")
+            faults.append(f"the ECO changes {' '.join(outside)}, outside the masks {' '.join(allowed)}")
     if faults:
         sys.exit("ECO FAIL: " + "; ".join(faults))
 

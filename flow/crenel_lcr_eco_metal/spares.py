@@ -482,8 +482,7 @@ def main():
     routed = nl.Design(nl.read_netlist(arguments.routed), nl.read_liberty(arguments.lib))
     net_layers = {}
     if arguments.def_file and arguments.layers:
-        low, high = arguments.layers.split("-")
-        allowed = set(def_compare.ORDER[def_compare.ORDER.index(low):def_compare.ORDER.index(high) + 1])
+        allowed = set(def_compare.mask_layers([arguments.layers]))
         wanted = {net for leaf in description["leaves"] for net in leaf["nets"]}
         for (section, name), net in def_compare.read_def(arguments.def_file)[1].items():
             name = name.replace("\\", "")

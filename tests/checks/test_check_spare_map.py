@@ -124,3 +124,53 @@ def test_short_row(tmp_path):
     result = run(tmp_path, map_text=damaged)
     assert result.returncode == 1
     assert "11 fields expected" in result.stdout
+
+
+# A database in which a change has taken three west spares: the map holds the free ones and the list
+# of used spares the rest, both written from that DEF.
+def run_taken(tmp_path, used_text=None, def_text=None):
+    from test_spare_map import taken
+    changed = taken()
+    (tmp_path / "block.def").write_text(changed)
+    subprocess.run([sys.executable, str(SCRIPTS / "spare_map.py"), str(tmp_path / "block.def"), "-o",
+                    str(tmp_path / "spares.csv"), "--used", str(tmp_path / "used.csv")],
+                   capture_output=True, text=True, check=True)
+    if used_text is not None:
+        (tmp_path / "used.csv").write_text(used_text(( tmp_path / "used.csv").read_text()))
+    if def_text is not None:
+        (tmp_path / "block.def").write_text(def_text(changed))
+    (tmp_path / "block.stil").write_text(STIL)
+    return subprocess.run([sys.executable, str(SCRIPTS / "check_spare_map.py"), "--def", str(tmp_path / "block.def"),
+                           "--map", str(tmp_path / "spares.csv"), "--used", str(tmp_path / "used.csv"),
+                           "--scan", str(tmp_path / "block.stil")], capture_output=True, text=True)
+
+
+def test_taken_spares(tmp_path):
+    result = run_taken(tmp_path)
+    assert result.returncode == 0, result.stdout
+    assert "12 spare cells in the DEF, 9 rows in the map, 3 in the list of used spares" in result.stdout
+    assert "SPARE CHECK PASS: 9 spares and 3 used, chains against the scan description" in result.stdout
+
+
+def test_taken_spares_without_the_list(tmp_path):
+    run_taken(tmp_path)
+    result = subprocess.run([sys.executable, str(SCRIPTS / "check_spare_map.py"), "--def", str(tmp_path / "block.def"),
+                             "--map", str(tmp_path / "spares.csv")], capture_output=True, text=True)
+    assert result.returncode == 1
+    assert "SPARE CHECK FAIL: spare_west_nand2_0 is in the DEF and not in the map" in result.stdout
+
+
+def test_taken_spare_on_another_net(tmp_path):
+    result = run_taken(tmp_path, def_text=lambda text: text.replace("( u_core._12_ B ) ( spare_west_nand2_0 B )",
+                                                                    "( u_core._12_ B )").replace(
+        "( spare_west_nand2_0 Y ) ( spare_west_inv_0 A )", "( spare_west_nand2_0 Y ) ( spare_west_nand2_0 B ) ( spare_west_inv_0 A )"))
+    assert result.returncode == 1
+    assert ("SPARE CHECK FAIL: spare_west_nand2_0: pins 'A=u_core.q B=eco_n1 Y=eco_n1' in the DEF, "
+            "'A=u_core.q B=data_in Y=eco_n1' in the list of used spares") in result.stdout
+
+
+def test_spare_in_both_lists(tmp_path):
+    result = run_taken(tmp_path, used_text=lambda text: text + "spare_west_nand2_1,sg13g2_nand2_1,west,nand2,32.640,"
+                       "41.580,FS,FIXED,A=spare_west_tie_0 B=spare_west_tie_0,,\n")
+    assert result.returncode == 1
+    assert "SPARE CHECK FAIL: spare_west_nand2_1 is in the map and in the list of used spares" in result.stdout

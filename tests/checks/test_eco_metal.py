@@ -296,3 +296,19 @@ def test_signoff_configuration_keeps_the_unchanged_layers(tmp_path):
                             capture_output=True, text=True)
     assert result.returncode == 1
     assert "has no [power] table" in result.stderr
+
+
+def test_def_compare_stops_outside_the_masks(tmp_path):
+    script = FLOW / "def_compare.py"
+    write_def(tmp_path / "base.def", 0, "Metal2 ( 100 200 ) ( * 900 ) NEW Metal1 ( 100 200 ) Via1_YX")
+    write_def(tmp_path / "eco.def", 0, "Metal3 ( 100 200 ) ( 700 * ) NEW Metal2 ( 100 200 ) Via2_XY")
+    command = [sys.executable, str(script), str(tmp_path / "base.def"), str(tmp_path / "eco.def"), "-o",
+               str(tmp_path / "layers.txt"), "--layers"]
+    result = subprocess.run(command + ["Metal1-Metal2"], capture_output=True, text=True)
+    assert result.returncode == 1
+    assert "ECO FAIL: the ECO changes Via2 Metal3, outside the masks Metal1 Via1 Metal2" in result.stderr
+    result = subprocess.run(command + ["Metal1-Metal3"], capture_output=True, text=True)
+    assert result.returncode == 0, result.stderr
+    result = subprocess.run(command + ["Metal1-Metal9"], capture_output=True, text=True)
+    assert result.returncode == 1
+    assert "'Metal1-Metal9' names no layer" in result.stderr
