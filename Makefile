@@ -24,6 +24,10 @@ export PLATFORM_DIR TECH_LEF CELL_LEF DONT_USE THREADS
 LAYOUT_PERIOD ?= 8.0
 GRADE_PERIOD  = 8.0
 
+# PICTURES
+# The committed pictures carry no time chunk, so that an unchanged layout writes the same bytes.
+PNG_FLAGS = -define png:exclude-chunks=date,time
+
 # DESIGNS
 TILE_DESIGN ?= designs/lcr_tile.json
 TOP_DESIGN  ?= design.json
@@ -121,7 +125,7 @@ $(TILE)/picture_doc.inputs: $(TILE)/final.png FORCE
 
 doc/pictures/lcr_tile.png: $(TILE)/picture_doc.inputs
 	mkdir -p $(@D)
-	convert $(TILE)/final.png -colors 64 $@
+	convert $(TILE)/final.png -colors 64 $(PNG_FLAGS) $@
 
 include flow/views.mk
 

@@ -95,7 +95,7 @@ $(TOP)/picture_doc.inputs: $(TOP)/final.png FORCE
 
 doc/pictures/crenel_lcr.png: $(TOP)/picture_doc.inputs
 	mkdir -p $(@D)
-	convert $(TOP)/final.png -resize 1000x -colors 64 $@
+	convert $(TOP)/final.png -resize 1000x -colors 64 $(PNG_FLAGS) $@
 
 .PHONY: top-gds top-picture-final
 top-gds: $(TOP)/final.gds

@@ -113,7 +113,7 @@ $(ECO)/picture_doc.inputs: $(ECO)/final.png FORCE
 
 doc/pictures/crenel_lcr_eco.png: $(ECO)/picture_doc.inputs
 	mkdir -p $(@D)
-	convert $(ECO)/final.png -resize 1000x -colors 64 $@
+	convert $(ECO)/final.png -resize 1000x -colors 64 $(PNG_FLAGS) $@
 
 .PHONY: eco-gds eco-picture-final
 eco-gds: $(ECO)/final.gds
@@ -267,6 +267,6 @@ $(ECO)/picture_cells_doc.inputs: $(ECO)/eco_cells.png FORCE
 
 doc/pictures/crenel_lcr_eco_cells.png: $(ECO)/picture_cells_doc.inputs
 	mkdir -p $(@D)
-	convert $(ECO)/eco_cells.png -resize 1000x -colors 64 $@
+	convert $(ECO)/eco_cells.png -resize 1000x -colors 64 $(PNG_FLAGS) $@
 
 eco-picture-final: doc/pictures/crenel_lcr_eco_cells.png
