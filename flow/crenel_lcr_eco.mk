@@ -121,8 +121,15 @@ eco-picture-final: doc/pictures/crenel_lcr_eco.png
 
 # HAND-OFF VIEWS
 # The same views as the top's, from the ECO database, with the tile's views. ECO_LAYOUT names the
-# folder of the ECO's final database: this flow's own, or the metal-only flow's
-# (``make eco-metal-views``).
+# folder of the ECO's final database: this flow's own, or the metal-only flow's when a goal is
+# ``eco-metal-views`` or ``eco-metal-checks``. It is chosen here, before the rules below take their
+# names from it, and not by a recursive make, which would not keep the caller's -o files.
+ifneq ($(filter eco-metal-views eco-metal-checks,$(MAKECMDGOALS)),)
+ifneq ($(filter eco-views eco-checks,$(MAKECMDGOALS)),)
+$(error the cone flow's and the metal-only flow's views or checks need make calls of their own)
+endif
+ECO_LAYOUT = $(BUILD)/crenel_lcr_eco_metal
+endif
 ECO_LAYOUT ?= $(ECO)
 ECO_VIEWS = $(ECO_LAYOUT)/views
 eco_view_session = LEVEL=crenel_lcr STAGE_DIR=$(ECO_LAYOUT) VIEW_DIR=$(@D) VIEW_STEP=$(1) SLOW_LIBS= $(3) \

@@ -187,14 +187,14 @@ eco-metal-signoff-config: $(ECO_METAL_CONFIGS)
 
 # VIEWS AND OWN CHECKS
 # The ECO database's hand-off views (the spare map lists the spares left free, and apart from it those
-# the change took) and the top's own checks, by the cone flow's rules on this flow's database. Flat
-# timing and the IR split read the ECO's sign-off run at 8.695 ns, whose parasitics serve both periods.
+# the change took) and the top's own checks, by the cone flow's rules, which these goals point at this
+# flow's database (ECO_LAYOUT). Flat timing and the IR split read the ECO's sign-off run at 8.695 ns,
+# whose parasitics serve both periods.
 ECO_METAL_SIGNOFF ?= $(BUILD)/signoff/crenel_lcr_eco_metal
 
 .PHONY: eco-metal-views eco-metal-checks
-eco-metal-views: $(ECO_METAL)/final.odb
-	$(MAKE) eco-views ECO_LAYOUT=$(ECO_METAL)
+eco-metal-views: eco-views
 
-eco-metal-checks: $(ECO_METAL)/final.odb
-	$(MAKE) -k eco-checks ECO_LAYOUT=$(ECO_METAL) ECO_SIGNOFF=$(ECO_METAL_SIGNOFF) \
-	ECO_CHECK_PERIODS="8.695 $(GRADE_PERIOD)"
+eco-metal-checks: ECO_SIGNOFF = $(ECO_METAL_SIGNOFF)
+eco-metal-checks: ECO_CHECK_PERIODS = 8.695 $(GRADE_PERIOD)
+eco-metal-checks: eco-checks
