@@ -139,13 +139,21 @@ The generator writes no map when a spare's name does not parse, a spare is not h
 spare's input is open or driven by anything but a tie of its own cluster, a tie drives more than
 eight inputs, a gate's output or a diode is connected, a flop's output drives anything beside its
 chain, a flop is on no chain, the DEF holds no spare, or a DEF line that it needs cannot be read.
-A map therefore describes unused spares only, and a database in which a change has taken spares
-gets none.
+A map therefore describes unused spares only. For a database in which a change has taken spares,
+the generator is given ``--used FILE``: the map then lists the spares left free, in the same
+columns, and ``FILE`` lists the spares taken, one a row with the columns ``instance``, ``cell``,
+``cluster``, ``kind``, ``x_um``, ``y_um``, ``orientation``, ``status``, ``pins`` (the net on each
+pin, or the tie cell that still drives it) and the flop's ``chain`` and ``chain_position``. A tie
+that drives anything outside its cluster's spares still fails. The metal-only ECO's views carry both
+files (``views/crenel_lcr_spares.csv`` and ``views/crenel_lcr_spares_used.csv`` in its folder, from
+``make eco-metal-views``).
 
 ``make check-views`` reads each final DEF again, apart from the generator, and fails when a spare's
 cell, place, orientation, status or inputs differ from its row, when a spare has no row or a row no
 spare, or when the map was written from another DEF. It holds each flop's chain and position to the
-scan description, and prints the number of spares of each kind.
+scan description, and prints the number of spares of each kind. Given the list of taken spares
+(``--used``), it compares every pin of each taken spare with the DEF and fails when a spare is in
+both files or in neither.
 
 Metal-only changes
 ------------------
@@ -177,8 +185,15 @@ metal-only ECOs"). It is ordered as a patch of the RTL and made in this order:
 The change routes on Metal1 to Metal4, with Via1 to Via3. A net of the start that already runs on
 Metal5 and only gains a pin keeps its wire and may get its branch there, so a change can also touch
 Metal5 and Via4. TopVia1, TopMetal1, TopVia2 and TopMetal2, which carry the supply grid, never
-change. The flow-test patch (STATUS bit 9, which no release takes) changed Metal1 to Metal5 and
-Via1 to Via4, nine masks, with 28 spares and 68 nets rerouted, and passed sign-off at both periods with the base layers frozen (run crenel_lcr_eco-04). A change
+change. The masks that a change may touch are named by ``ECO_MASKS``, by default the routing layers
+``ECO_LAYERS`` (Metal1-Metal4) with the cuts between them, seven masks; the flow stops before the GDS
+when the ECO's database changes any other layer, and a change that needs more orders them by name
+(for example ``ECO_MASKS=Metal1-Metal5``, nine masks). The flow-test patch (STATUS bit 9, which no
+release takes) changed Metal1 to Metal5 and Via1 to Via4, nine masks, with 28 spares and 68 nets
+rerouted, and passed sign-off at both periods with the base layers frozen (run crenel_lcr_eco-04); with
+the default masks the flow stops on it (run crenel_lcr_eco-05). ``make eco-metal-views`` writes the
+ECO database's hand-off views and ``make eco-metal-checks`` runs the top's own checks on it, after its
+sign-off run at 8.695 ns (``ECO_METAL_SIGNOFF`` names that run's folder). A change
 that needs a clock or reset buffer, a flop on another branch or domain, hold padding outside the
 tracking cluster or more logic than the clusters near it hold needs the base layers, through the
 cone-copying ECO flow (``flow/crenel_lcr_eco.mk``) or a new build. The tile's spares are for a
@@ -687,15 +702,18 @@ What is still open
 * The spares' clock leaves cost 0.17 mW in each tile and 0.71 mW at the top over the span, more
   than the plan estimated (record signoff-11).
 * The metal-only flow is shown for the top only, and a change that meets a net of the start on
-  Metal5 changes Metal5 and Via4 too (run crenel_lcr_eco-04).
+  Metal5 changes Metal5 and Via4 too (run crenel_lcr_eco-04). The flow stops on such a change
+  unless ``ECO_MASKS`` names those masks (run crenel_lcr_eco-05).
 * A core reset that lands right after a finished table write can end that write with
   ``apb_pslverr`` although the word is kept (see "Resets"). This is reasoning only, and the
   interface allows either outcome.
-* The bench's twelve runs take close to sign-off's 40 s of CPU time on this machine (36.3 s at
-  the tile and 38.7 s at the top in signoff-11, with other runs sharing the machine), and the
-  machine's speed moved by half within a day in earlier runs.
+* The bench's twelve runs took close to sign-off's 40 s on the earlier build machine (36.3 s at
+  the tile and 38.7 s at the top in signoff-11, with other runs sharing the machine), whose speed
+  moved by half within a day in earlier runs; on its replacement they took 19.1 to 21.8 s
+  (signoff-12).
 * Sign-off's proof that tile mutant 1 changes no output runs under a fixed CPU limit of 11 s and
-  needs about 10 s, so it is stopped in most runs. The tile meets its bar without it.
+  needed about 10 s on the earlier machine, so it was stopped in most runs there; on the
+  replacement it ended equivalent (signoff-12). The tile meets its bar either way.
 * The cone-copying ECO flow (``flow/crenel_lcr_eco.mk``) ran last on the routed 3.0 top with a
   flow-test patch (run crenel_lcr_eco-03). It copies whole cones and adds no clock or reset buffer.
 * The top's static drop counts each tile's power as one figure, and the dynamic drop was not

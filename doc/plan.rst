@@ -894,10 +894,11 @@ The metal-only ECO flow (``flow/crenel_lcr_eco_metal.mk``) starts from the route
 * Mapping. The patch is mapped onto the spare kinds only, and the flow prints the count of each kind. A patch that needs a kind no cluster holds, or more of a kind than the clusters near it hold, stops the flow.
 * Choice. Each patch cell takes the nearest unused spare of its kind to the pins it connects, and a flop only a spare of its own clock, branch and reset. Moves and swaps then shorten the longest chain of hops through the patch first and the wire after, since a spare gate is weak and a chain that crosses between clusters twice costs more than the wire saves. The flow reports each distance.
 * Edit and route. The chosen spares' inputs leave their ties and join the patch's nets, and the changed endpoints are rewired. No cell is added, removed, moved or resized. A net that loses a pin loses its wire and is routed again incrementally. A net of the start that only gains a pin keeps its wire and gets a branch. Every other net's wire is fixed for the router, which otherwise moves wires of the start to make way, and only the signal nets that it names beside a violation it cannot close are freed. Clock nets stay fixed.
-* Layers. Spare pins and tie wires are on Metal1 and Metal2, so every change needs Metal1, Via1 and Metal2 at least. The ECO routes on Metal1 to Metal4 and leaves the top metals and their vias unchanged, so seven masks change (Metal1 to Metal4 and Via1 to Via3), where a change in the base layers needs a new mask set. A net of the start that already runs on Metal5 may get its branch there, because restricting its layers would route it anew and take its Metal5 wire away; the flow-test ECO changed Metal5 and Via4 so, in one shape and two cuts, and nine masks. ``[frozen]`` ``layers`` holds every layer that the ECO leaves as it was, and its ``start`` is the routed top's DEF, since the sign-off command cannot read the layout's database.
+* Layers. Spare pins and tie wires are on Metal1 and Metal2, so every change needs Metal1, Via1 and Metal2 at least. The ECO routes on Metal1 to Metal4 and leaves the top metals and their vias unchanged, so seven masks change (Metal1 to Metal4 and Via1 to Via3), where a change in the base layers needs a new mask set. A net of the start that already runs on Metal5 may get its branch there, because restricting its layers would route it anew and take its Metal5 wire away; the flow-test ECO changed Metal5 and Via4 so, in one shape and two cuts, and nine masks. The masks that a change may touch are its order's: ``ECO_MASKS`` names them, by default the routing layers and the cuts between them (seven masks), and the flow stops before the GDS when the ECO's database changes any other layer. With the default the flow-test patch stops there (run crenel_lcr_eco-05); given ``ECO_MASKS=Metal1-Metal5`` it passes with nine. ``[frozen]`` ``layers`` holds every layer that the ECO leaves as it was, and its ``start`` is the routed top's DEF, since the sign-off command cannot read the layout's database.
 * Fill. Metal fill is redone on the layers that changed. The Activ and GatPoly fill and every cell stay as they are in the base GDS, so that ``[frozen]`` ``base_layers`` holds.
 * Timing. The flow times the change at both periods and both corners. What is left to it is a spare ``buf_4`` on the longest edited hop of a missing path, kept only when the worst path through the ECO gains, another route, or a spare nearer to the load. It fails on a miss.
 * Antennas. A violation is mended by connecting a spare diode beside the gate or by routing on other layers. Otherwise the flow stops.
+* Views and own checks. The ECO's database gets the top's hand-off views (``make eco-metal-views``), in which the spare map lists the spares that the change left free, in the release's format, and a second list the spares that it took, with the net on each pin. The top's own checks run on the ECO's database and its sign-off run (``make eco-metal-checks``).
 
 The tile's spares serve a fix inside the tile. The flow is written and shown for the top, and a tile change would take the same steps on the routed tile with a sign-off configuration of its own, which this release does not show.
 

@@ -94,6 +94,20 @@ Open
 * No metal-only flow is shown for the tile's spares.
 * The rest of release 3.0's open items stand, as listed in the README.
 
+After the release
+~~~~~~~~~~~~~~~~~
+
+These came after commit d894aaa and change no layout, netlist or view of release 3.1:
+
+* Run signoff-12 rebuilt release 3.1 from a clean checkout (commit c05e45a) on a replacement build
+  machine: SIGNOFF PASS in all four configurations, with every recorded figure as in signoff-11.
+  The routed pictures are now written without a PNG time chunk, so a rebuild gives the same bytes.
+* The metal-only ECO flow stops before the GDS when a change touches a layer outside
+  ``ECO_MASKS`` (by default its routing layers and the cuts between them); the flow-test patch
+  stops there and passes with ``ECO_MASKS=Metal1-Metal5``. The ECO database gets the top's hand-off
+  views, with the spare map of the spares left free and a list of those taken, and the top's own
+  checks, which passed on the flow-test ECO (run crenel_lcr_eco-05).
+
 Release 3.0
 -----------
 

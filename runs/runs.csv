@@ -39,8 +39,8 @@ crenel_lcr_eco-02,crenel_lcr_eco,sign-off by groups,0.175,,0.099,,0,384618,23206
 signoff-06,both,sign-off,0.182,,0.082,,0,383163,23036,f20993a,make signoff from a clean checkout of the release commit (spacing assertion fixed) ends with exit 0; final DEFs byte for byte those of signoff-05; both levels SIGNOFF OPEN on the listed mutant bars alone; every own check passes
 flow-01,both,views and GDS,,,,,,,,b3005bf,fresh clone beside a kept build: before 12 view sessions and both GDS remade on dates alone (10 min 3 s); after content stamps nothing (2.7 s); GDS written without time stamps (dae5e77)
 signoff-07,both,sign-off,0.182,,0.082,,0,383163,23036,dae5e77,make signoff from a clean checkout of the release commit (content stamps for views and GDS; GDS without time stamps) ends with exit 0 in 39 min 29 s; databases byte for byte those of signoff-06; both levels SIGNOFF OPEN on the listed mutant bars alone
-signoff-08,both,sign-off,0.182,,0.082,,0,383163,23036,db1c27b,make signoff from a clean checkout of the bench with the place sweep (64 steps of four verification periods) and the cut BISTs ends with exit 0 in 47 min 20 s; both levels SIGNOFF PASS (tile 27 of 30 mutants, top 30 of 30); databases byte for byte those of signoff-07; the tile's twelve runs took 40.8 s of CPU time against sign-off's 40 s
-signoff-09,both,sign-off,0.182,,0.082,,0,383163,23036,64853f2,release 2.1: make signoff from a clean checkout ends with exit 0 in 40 min 39 s; both levels SIGNOFF PASS (tile 27 of 30 mutants, top 30 of 30; 1024 of 1024 verification places); databases byte for byte those of signoff-07; runs' CPU time 27.7 s tile and 24.7 s top; release runs PASS at both levels (tile 41.1 s CPU); CI 16 passed in 11 min 11 s
+signoff-08,both,sign-off,0.182,,0.082,,0,383163,23036,db1c27b,"make signoff from a clean checkout of the bench with the place sweep (64 steps of four verification periods) and the cut BISTs ends with exit 0 in 47 min 20 s; both levels SIGNOFF PASS (tile 27 of 30 mutants, top 30 of 30); databases byte for byte those of signoff-07; the tile's twelve runs took 40.8 s of CPU time against sign-off's 40 s"
+signoff-09,both,sign-off,0.182,,0.082,,0,383163,23036,64853f2,"release 2.1: make signoff from a clean checkout ends with exit 0 in 40 min 39 s; both levels SIGNOFF PASS (tile 27 of 30 mutants, top 30 of 30; 1024 of 1024 verification places); databases byte for byte those of signoff-07; runs' CPU time 27.7 s tile and 24.7 s top; release runs PASS at both levels (tile 41.1 s CPU); CI 16 passed in 11 min 11 s"
 bench-01,crenel_lcr,bench,,,,,,,,64853f2,time budget of the place sweep: a timed trial gave 10.1 us and about 45 ms a one-period run; four and then eight verification periods a run reach all 1024 places; the twelve runs 8250.4 us simulated in 2.0 and 7310.4 us in 2.1
 grade-01,both,sign-off timing,-0.513,-36.47,0.082,,,383163,23036,473bb2d,the signoff-09 layouts timed at 8.000 ns by the grade's configurations; tile loop -0.376 ns and 280 recovery ends behind the fixed 6.0 ns reset delay; top early-branch trunk with delay cells -0.513 ns; feeder read -0.354 ns; table read -0.391 ns; reset from a synchronizer 2.6 mm east -0.320 ns
 grade-02,lcr_tile,sign-off timing,0.225,,0.094,26,0,239737,,5e8799d,first layout of the grade: synthesis and layout at 8.000 ns; read mux and select fan-out sized; +0.545 ns at 115 MHz
@@ -52,3 +52,5 @@ crenel_lcr-09,crenel_lcr,global route,-0.092,-1.776,0.025,6,,,,d894aaa,trial T2:
 crenel_lcr-09,crenel_lcr,sign-off timing,0.065,,0.122,6,,,,d894aaa,trial T2 final at 8.000 ns: equiv rtl structure crossings slack clocks electrical constrained pass; 632 spares; early branch 20 registers at 0.437 ns
 crenel_lcr_eco-04,crenel_lcr_eco_metal,sign-off timing,0.055,,0.122,,,,,54f0412,flow-test ECO in metal alone on the trial 3.1 top: 28 spares rewired and no cell added; 68 nets rerouted; Metal1 to Metal5 and Via1 to Via4 changed; +0.750 ns at 115 MHz; frozen 11 of 11 and equiv pass at both periods; whole sign-off with --record after signoff-11: SIGNOFF PASS at both periods (31 checks each)
 signoff-11,both,sign-off,0.065,,0.105,6,0,425660,27929,d894aaa,release 3.1: make signoff from a clean checkout ends with exit 0 in 94 min 15 s; SIGNOFF PASS in all four configurations (tile +0.622/+0.170 ns and top +0.760/+0.065 ns at 115/125 MHz); 174 and 632 spares in the final databases and spare maps; top global route 6 tracks over capacity; span power 3.862 and 20.446 mW
+signoff-12,both,sign-off,0.065,,0.105,6,0,425660,27929,c05e45a,release 3.1 rebuilt from a clean checkout on a replacement machine: make signoff exit 0 in 51 min 25 s; SIGNOFF PASS in all four configurations; every recorded figure as in signoff-11; tile mutant 1 proved equivalent (28 of 30)
+crenel_lcr_eco-05,crenel_lcr_eco_metal,sign-off timing,0.055,,0.122,,,,,c8ede0f,flow-test ECO in metal alone on the signoff-12 top: same cells nets and GDS shapes as eco-04; stop at the default masks (Via4 Metal5 outside Metal1-Metal4); with ECO_MASKS=Metal1-Metal5 same GDS; SIGNOFF PASS at both periods (31 checks each); views and own checks pass (flat +0.741/+0.046 ns)

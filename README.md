@@ -19,6 +19,8 @@ Release 3.1 is what we hand over: the function of release 3.0 at every port and 
 
 The release runs were made on that build from the project's checkout at commit 6f3c67a (d894aaa with the recorded figures and pictures), with the locked files beside it, one after another, each with its own output folder, and each top run given the release run of the tile at its own frequency (`-D tile_run=...`). CI (`.ci/run`) passed at commit 6f3c67a in a fresh clone with an empty home folder and the locked files beside it: 20 steps passed, none failed, in 14 min 23 s, with the release runs sharing the machine. It passed again at commit a5c62eb, with the metal-only ECO's sign-off sharing the machine: 20 passed in 11 min 20 s.
 
+The build machine was then replaced by another of the same kind (Debian 13, the same tool versions). `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of commit c05e45a, whose layout and sign-off inputs are those of d894aaa, rebuilt release 3.1 there: exit 0 in 51 min 25 s, SIGNOFF PASS in all four configurations, and every figure that sign-off records equal to signoff-11's (run signoff-12, record `runs/signoff-12.rst`). CI passed there at c05e45a: 20 passed, none failed, in about 6 minutes.
+
 The spares: in each cluster two scan flops with reset on the scan chains and on a free-running leaf of their clock, four `nand2`, four `nor2`, three `inv`, two `a21oi`, two `o21ai`, two `mux2`, an `xor2`, a `buf_4`, antenna diodes and tie cells; three flops on the tracking registers' early branch with eight delay cells; two flops on `apb_clk`. Each level's hand-off views add a spare map (`lcr_tile_spares.csv`, `crenel_lcr_spares.csv`) that the view check reads against the final DEF. The top's global routing left 6 tracks over capacity, none in the channel beside tile 1 (3.0: 1,018 tracks, 932 of them there), and the flow now stops before detailed routing above 100 tracks (record crenel_lcr-09, where it stopped a trial at 647). The metal-only ECO flow made the flow-test patch (STATUS bit 9, which no release takes) from 28 spares on the routed 3.1 top, with no cell added, moved or resized, and its whole sign-off passed at both periods with the base layers frozen (run crenel_lcr_eco-04).
 
 The bench is release 2.1's, locked and unchanged, and `tb/pending` holds only the locked row that lets an item be listed; nothing is listed under it. The 125 MHz configurations read the same design, bench and layouts as the 115 MHz ones, and the bench runs its workload at 8.000 ns for their power, so the grade is exercised by static timing and power alone, which is also all that CI runs for it.
@@ -41,12 +43,12 @@ Open or unchecked:
 
 - The spares cost more power than planned: 0.244 mW a tile and 1.931 mW at the top over the span (plan: about 0.05 and 0.6 mW). The spare flops cost what was counted; the clock trees grew by 0.17 mW a tile and 0.71 mW at the top, because the tree builder balanced the clusters' leaves against the rest. Spare flops behind a clock gate with its enable tied off were not tried.
 - The grade margins stay thin: +0.065 ns at the top (the feeder read of SRAM 4) and +0.170 ns in the tile, 0.055 ns below 3.0's.
-- The metal-only ECO changed nine masks (Metal1 to Metal5, Via1 to Via4) where the plan counts seven, because two extended nets of the start already ran on Metal5; the flow does not stop on such a net (design review row 53). The ECO's own whole sign-off runs passed at both periods (SIGNOFF PASS crenel_lcr_eco_metal, 31 checks; SIGNOFF PASS crenel_lcr_eco_metal_125, 31 checks), with `[frozen]` keeping the base layers, placement, clock tree, ports, pins, outline and the unchanged layers; its own checks were not run.
+- The metal-only ECO changes nine masks (Metal1 to Metal5, Via1 to Via4) for the flow-test patch where the plan counts seven, because two nets of the start that gain a spare's input already run on Metal5 and the router joins the branch there. The flow now stops before the GDS when a change touches a layer outside `ECO_MASKS` (by default the routing layers and the cuts between them, seven masks), and it stopped so on the flow-test patch (run crenel_lcr_eco-05); with `ECO_MASKS=Metal1-Metal5` it passes. The branch on Metal5 itself is not mended (design review row 53). The ECO's whole sign-off passed at both periods (SIGNOFF PASS crenel_lcr_eco_metal and crenel_lcr_eco_metal_125, 31 checks each, runs crenel_lcr_eco-04 and -05), with `[frozen]` keeping the base layers, placement, clock tree, ports, pins, outline and the unchanged layers, and the top's own checks and views passed on the ECO database (crenel_lcr_eco-05: scan shift through 29 chains, TopMetal2, IR split, outline, views, the spare map of free and taken spares, flat timing +0.741 / +0.046 ns at 115 / 125 MHz).
 - The tile's spares have no ECO flow of their own: a tile change would take the metal-only steps on the routed tile with a configuration of its own, which this release does not show.
-- The spare map describes unused spares only; a database in which a change has taken spares gets none.
-- The bench's time was near sign-off's 40 s in earlier releases on this machine, whose speed moves between runs; in signoff-11 the twelve runs took 36.3 s at the tile and 38.7 s at the top, and in the release runs 31.0 and 36.7 s at the tile and 35.1 and 32.3 s at the top.
+- After a change, the spare map lists the spares left free and a second file those taken, with the net on each pin (`make eco-metal-views`, crenel_lcr_eco-05). A database changed by hand, outside the ECO flow, gets these only by running `scripts/spare_map.py --used` on its DEF.
+- The bench's time was near sign-off's 40 s on the earlier machine, whose speed moved between runs: in signoff-11 the twelve runs took 36.3 s at the tile and 38.7 s at the top, and in the release runs 31.0 and 36.7 s at the tile and 35.1 and 32.3 s at the top. On the replacement machine they took 19.1 to 21.8 s (signoff-12); the bench itself is unchanged, so a slower machine brings the margin back.
 - Weak points of the bench, each listed in `tb/README.rst`: every verification place is reached once, with sums of at most 39 in magnitude; in 16 of the sweep's 32 steps lanes 0 and 3 take the same code; no case has two different verification energies above 65,535; the errors run's "abort in CLEAR" reaches the core in WAIT; the cut BISTs fall in elements 1 and 3 only.
-- Sign-off's proof of tile mutant 1 (the dump gate held open) runs under a fixed CPU limit of 11 s, which `patience` does not raise, and is stopped at it in most runs. The tile meets its bar without it.
+- Sign-off's proof of tile mutant 1 (the dump gate held open) runs under a fixed CPU limit of 11 s, which `patience` does not raise, and was stopped at it in most runs on the earlier machine (signoff-11: 27 of 30 caught). On the replacement machine it ended equivalent in both tile runs of signoff-12 (28 of 30 caught, 3 equivalent); the limit is unchanged, so a slower machine can leave it undecided again. The tile meets its bar either way.
 - The cone-copying ECO flow (`flow/crenel_lcr_eco.mk`) stays for changes that the spares cannot hold. It was last run on the 3.0 top (run crenel_lcr_eco-03); it copies whole fan-in cones and adds no clock or reset buffer.
 - Carried: the top's Activ density is 35.42% against the kit's 35% minimum (3.0: 35.30%), so the chip must meet the whole-die minimum with its own fill; the reasoning-only weakness of a core reset in the cycle after a finished table write; the HANDOVER checks' open cases ("Crenel-LCR release notes", section "Release 1.1"); the top's static drop counts each tile as one figure, no dynamic drop was analysed, and at-speed capture has no constraints (the fall of `scan_en` before capture is untimed); the tracking outputs' 2 ns minimum outside delay in shift mode. The strict antenna deck (diodes not counted) runs by hand, outside make: no marker on the signoff-11 top GDS, tiles included (18 min 5 s).
 
@@ -127,4 +129,5 @@ The build needs the sign-off command `signoff`, and the synthesis tool, router, 
 | `make power-groups`, `make power-whole-run`, `make clock-tree-report`, `make verify-places` | after `make signoff`: power by unit and group, power over the whole workload run, each clock tree's gates, buffers, insertion delay and skew, and the verification places that the bench reaches |
 | `make eco-final ECO_PATCH=FILE` | the ECO flow on the routed top of the current release; `ECO_NAME` prefixes the new cells (the patch's file name by default) |
 | `make eco-metal-final eco-metal-gds eco-metal-signoff-config ECO_PATCH=FILE` | the metal-only ECO on the routed top from its spare cells: the changed logic, its mapping onto the spare kinds, the spares chosen, the database rewired and routed, timing at both periods, the GDS refilled on the changed metal layers and the ECO's sign-off configurations, all in `build/crenel_lcr_eco_metal/` (`ECO_BASE` names another routed top; `ECO_NAME` prefixes the new nets) |
+| `make eco-metal-views ECO_PATCH=FILE`, `make -k eco-metal-checks ECO_PATCH=FILE` | after `make eco-metal-final eco-metal-gds`: the ECO database's hand-off views, with the spare map of free spares and the list of those the change took, and the top's own checks on it, which read the ECO's sign-off run at 8.695 ns (`ECO_METAL_SIGNOFF`); `ECO_MASKS` names the masks that a change may touch (default: the routing layers `ECO_LAYERS` and the cuts between them) |
 | `python3 -m pytest -q model tests/checks scripts` | the reference model and the own checks, each seen to fail on a bad input |
