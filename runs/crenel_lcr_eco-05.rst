@@ -107,6 +107,13 @@ hold                                     +0.122 ns            +0.122 ns
 The ECO loses 9 ps of flat setup, as it lost 10 ps at sign-off, on the feeder read of SRAM 4 beside
 the new wires (record crenel_lcr_eco-04).
 
+Strict antenna deck
+-------------------
+
+The kit's antenna deck with diodes not counted as protection (the stricter copy that "signoff help
+closing" gives), run by hand with KLayout on one thread on the ECO's final GDS, tiles included,
+after the steps above, took 7 min 9 s and wrote a report with all 31 rule categories and no marker.
+
 Not run or not checked
 ----------------------
 
@@ -114,4 +121,3 @@ Not run or not checked
   off Metal5.
 * The ECO layout ran on four threads, the base on eight; a run at another thread count is another
   layout.
-* The strict antenna deck was not run on this ECO's GDS.

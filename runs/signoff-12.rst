@@ -3,11 +3,11 @@ signoff-12: release 3.1 rebuilt from a clean checkout on a replacement machine
 
 The machine that ran signoff-11 was replaced by another of the same kind, which runs Debian 13 and
 the same tool versions (``tools/README.rst``). To see that every result of release 3.1 rebuilds from
-committed files there, we cloned commit c05e45a (release 3.1's sources of d894aaa with the records,
-documents and the metal-only ECO's configuration generator of later commits; no file that a layout
-stage or sign-off reads differs from d894aaa) into a fresh folder with an empty build folder and ran
-``make signoff SIGNOFF_FLAGS=--record`` there, with an empty home folder, at the default eight
-threads. It ended with exit status 0 in 51 min 25 s. CI ran beside it during its first six minutes.
+committed files there, commit c05e45a was cloned into a fresh folder with an empty build folder,
+and ``make signoff SIGNOFF_FLAGS=--record`` ran there, with an empty home folder, at the default
+eight threads. That commit holds release 3.1's sources of d894aaa with the records, documents and
+the metal-only ECO flow of later commits; of what ``make signoff`` runs, only the Makefile's
+include of that flow and ``runs/signoff.csv``, which signoff-11 wrote, differ from d894aaa. It ended with exit status 0 in 51 min 25 s. CI ran beside it during its first six minutes.
 
 ==============================================  ==============  ===========
 part                                            start           wall clock
@@ -80,3 +80,5 @@ CI
 
 CI (``.ci/run``) passed at commit c05e45a in a fresh clone with an empty home folder and the locked
 files beside it, on this machine: 20 passed, 0 failed, in about 6 minutes.
+It passed again at commit 8f62504, which adds this record and crenel_lcr_eco-05: 20 passed, 0
+failed, in 5 min 44 s, with the strict antenna deck of crenel_lcr_eco-05 sharing the machine.

@@ -19,7 +19,7 @@ Release 3.1 is what we hand over: the function of release 3.0 at every port and 
 
 The release runs were made on that build from the project's checkout at commit 6f3c67a (d894aaa with the recorded figures and pictures), with the locked files beside it, one after another, each with its own output folder, and each top run given the release run of the tile at its own frequency (`-D tile_run=...`). CI (`.ci/run`) passed at commit 6f3c67a in a fresh clone with an empty home folder and the locked files beside it: 20 steps passed, none failed, in 14 min 23 s, with the release runs sharing the machine. It passed again at commit a5c62eb, with the metal-only ECO's sign-off sharing the machine: 20 passed in 11 min 20 s.
 
-The build machine was then replaced by another of the same kind (Debian 13, the same tool versions). `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of commit c05e45a, whose layout and sign-off inputs are those of d894aaa, rebuilt release 3.1 there: exit 0 in 51 min 25 s, SIGNOFF PASS in all four configurations, and every figure that sign-off records equal to signoff-11's (run signoff-12, record `runs/signoff-12.rst`). CI passed there at c05e45a: 20 passed, none failed, in about 6 minutes.
+The build machine was then replaced by another of the same kind (Debian 13, the same tool versions). `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of commit c05e45a, whose layout and sign-off inputs are those of d894aaa, rebuilt release 3.1 there: exit 0 in 51 min 25 s, SIGNOFF PASS in all four configurations, and every figure that sign-off records equal to signoff-11's (run signoff-12, record `runs/signoff-12.rst`). CI passed there at c05e45a (20 passed, none failed, in about 6 minutes) and again at 8f62504, with these records (20 passed in 5 min 44 s).
 
 The spares: in each cluster two scan flops with reset on the scan chains and on a free-running leaf of their clock, four `nand2`, four `nor2`, three `inv`, two `a21oi`, two `o21ai`, two `mux2`, an `xor2`, a `buf_4`, antenna diodes and tie cells; three flops on the tracking registers' early branch with eight delay cells; two flops on `apb_clk`. Each level's hand-off views add a spare map (`lcr_tile_spares.csv`, `crenel_lcr_spares.csv`) that the view check reads against the final DEF. The top's global routing left 6 tracks over capacity, none in the channel beside tile 1 (3.0: 1,018 tracks, 932 of them there), and the flow now stops before detailed routing above 100 tracks (record crenel_lcr-09, where it stopped a trial at 647). The metal-only ECO flow made the flow-test patch (STATUS bit 9, which no release takes) from 28 spares on the routed 3.1 top, with no cell added, moved or resized, and its whole sign-off passed at both periods with the base layers frozen (run crenel_lcr_eco-04).
 
@@ -50,7 +50,7 @@ Open or unchecked:
 - Weak points of the bench, each listed in `tb/README.rst`: every verification place is reached once, with sums of at most 39 in magnitude; in 16 of the sweep's 32 steps lanes 0 and 3 take the same code; no case has two different verification energies above 65,535; the errors run's "abort in CLEAR" reaches the core in WAIT; the cut BISTs fall in elements 1 and 3 only.
 - Sign-off's proof of tile mutant 1 (the dump gate held open) runs under a fixed CPU limit of 11 s, which `patience` does not raise, and was stopped at it in most runs on the earlier machine (signoff-11: 27 of 30 caught). On the replacement machine it ended equivalent in both tile runs of signoff-12 (28 of 30 caught, 3 equivalent); the limit is unchanged, so a slower machine can leave it undecided again. The tile meets its bar either way.
 - The cone-copying ECO flow (`flow/crenel_lcr_eco.mk`) stays for changes that the spares cannot hold. It was last run on the 3.0 top (run crenel_lcr_eco-03); it copies whole fan-in cones and adds no clock or reset buffer.
-- Carried: the top's Activ density is 35.42% against the kit's 35% minimum (3.0: 35.30%), so the chip must meet the whole-die minimum with its own fill; the reasoning-only weakness of a core reset in the cycle after a finished table write; the HANDOVER checks' open cases ("Crenel-LCR release notes", section "Release 1.1"); the top's static drop counts each tile as one figure, no dynamic drop was analysed, and at-speed capture has no constraints (the fall of `scan_en` before capture is untimed); the tracking outputs' 2 ns minimum outside delay in shift mode. The strict antenna deck (diodes not counted) runs by hand, outside make: no marker on the signoff-11 top GDS, tiles included (18 min 5 s).
+- Carried: the top's Activ density is 35.42% against the kit's 35% minimum (3.0: 35.30%), so the chip must meet the whole-die minimum with its own fill; the reasoning-only weakness of a core reset in the cycle after a finished table write; the HANDOVER checks' open cases ("Crenel-LCR release notes", section "Release 1.1"); the top's static drop counts each tile as one figure, no dynamic drop was analysed, and at-speed capture has no constraints (the fall of `scan_en` before capture is untimed); the tracking outputs' 2 ns minimum outside delay in shift mode. The strict antenna deck (diodes not counted) runs by hand, outside make: no marker on the signoff-11 top GDS, tiles included (18 min 5 s), nor on the flow-test ECO's GDS of crenel_lcr_eco-05 (7 min 9 s).
 
 ## Targets and results
 
