@@ -52,6 +52,26 @@ onto Metal5 are ``_07302_`` and ``u_apb_if.held_strb[1]``, nets of the start tha
 input and already run on Metal5, where the router joined the branch. Given ``ECO_MASKS=Metal1-Metal5``
 (nine masks) the flow went on to the same GDS as step 1.
 
+Two tries at keeping the branch off Metal5
+------------------------------------------
+
+Both ran the ECO's layout stages on another copy of signoff-12's base, with the default masks, and
+changed the edit stage's script in that copy only; neither change is in the flow.
+
+* The detailed router limited to the ECO's top routing layer (``-top_routing_layer Metal4`` in
+  place of Metal5). The router then routed ``_07302_``, ``u_apb_if.held_strb[0]`` and
+  ``u_apb_if.held_strb[1]`` anew on Metal1 to Metal4 and took their Metal5 wires and Via4 cuts
+  away, so Metal5 and Via4 still changed, and the stop failed as above.
+* Those three nets' wires fixed for the router, with the router on Metal1 to Metal5. The router then
+  left each new pin unconnected: three ``Open`` violations that no pass cleared, and the flow
+  stopped (``the router leaves 3 violations``).
+
+A net whose wire already runs on Metal5 thus either keeps its wire and may take its branch there, or
+is routed anew and loses it; the layout tool gives no way to add a branch below a layer while
+keeping the wire above it. The spare choice already prefers, among the nets that carry a cut's
+value, one without wire above the ECO's layers; these three had no such twin. A change that meets
+such a net orders Metal5 and Via4.
+
 Sign-off
 --------
 
