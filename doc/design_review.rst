@@ -292,7 +292,7 @@ The plan's "Power" section and the clocking changes of release 2.0 were read aga
    * - 53
      - The metal-only ECO reroutes touched nets from scratch. A long touched net with base wires on Metal5 and Via4 then changes those layers, more than the seven masks that the plan names, and nothing checks it.
      - high
-     - Every wire that the ECO does not need is fixed for the router, a net that loses a pin is routed on Metal1 to Metal4, and a net of the start that only gains a pin keeps its wire and gets a branch, on Metal5 where it already runs there. The flow stops before the GDS when the ECO's database changes a layer outside ``ECO_MASKS`` (by default the routing layers and the cuts between them, seven masks), so a change that needs Metal5 and Via4 orders them by name. The branch on Metal5 itself stays: the flow-test ECO needs nine masks. Sign-off keeps every other layer under ``[frozen]`` ``layers``.
+     - Every wire that the ECO does not need is fixed for the router, a net that loses a pin is routed on Metal1 to Metal4, and a net of the start that only gains a pin keeps its wire and gets a branch, on Metal5 where it already runs there. The flow stops before the GDS when the ECO's database changes a layer outside ``ECO_MASKS`` (by default the routing layers and the cuts between them, seven masks), so a change that needs Metal5 and Via4 orders them by name. The branch on Metal5 itself stays: the flow-test ECO needs nine masks, and two tries at keeping it off Metal5 (the router held to Metal4, the nets' wires fixed) failed (run crenel_lcr_eco-05). Sign-off keeps every other layer under ``[frozen]`` ``layers``.
      - ``[frozen]`` ``layers`` and the flow's GDS comparison in run crenel_lcr_eco-04; the stop on the flow-test ECO with the default masks in run crenel_lcr_eco-05, and ``tests/checks/test_eco_metal.py``
    * - 54
      - A spare flop that copies the reset of its nearest register can land on the APB reset synchronized into ``core_clk`` or on a tie, so that a fix made with it is cleared by an APB reset, or finds no spare with the core reset.
