@@ -41,7 +41,7 @@ Power in operation over the workload's 1,000-chip span, and over the whole workl
 
 Open or unchecked:
 
-- The spares cost more power than planned: 0.244 mW a tile and 1.931 mW at the top over the span (plan: about 0.05 and 0.6 mW). The spare flops cost what was counted; the clock trees grew by 0.17 mW a tile and 0.71 mW at the top, because the tree builder balanced the clusters' leaves against the rest. Spare flops behind a clock gate with its enable tied off were not tried.
+- The spares cost more power than planned: 0.244 mW a tile and 1.931 mW at the top over the span (plan: about 0.05 and 0.6 mW). The spare flops cost what was counted; the clock trees grew by 0.17 mW a tile and 0.71 mW at the top, because the tree builder balanced the clusters' leaves against the rest. Spare flops behind a clock gate with its enable tied off were not tried. By reasoning only: the tree would still have to reach each cluster's gate, so such gates would save about the spare flops' own clock power less the gates' (the spare flops cost 0.059 mW a tile and 0.219 mW at the top, with one gate for two or three flops in each cluster), not the trees' growth.
 - The grade margins stay thin: +0.065 ns at the top (the feeder read of SRAM 4) and +0.170 ns in the tile, 0.055 ns below 3.0's.
 - The metal-only ECO changes nine masks (Metal1 to Metal5, Via1 to Via4) for the flow-test patch where the plan counts seven, because two nets of the start that gain a spare's input already run on Metal5 and the router joins the branch there. The flow now stops before the GDS when a change touches a layer outside `ECO_MASKS` (by default the routing layers and the cuts between them, seven masks), and it stopped so on the flow-test patch (run crenel_lcr_eco-05); with `ECO_MASKS=Metal1-Metal5` it passes. The branch on Metal5 itself is not mended (design review row 53). The ECO's whole sign-off passed at both periods (SIGNOFF PASS crenel_lcr_eco_metal and crenel_lcr_eco_metal_125, 31 checks each, runs crenel_lcr_eco-04 and -05), with `[frozen]` keeping the base layers, placement, clock tree, ports, pins, outline and the unchanged layers, and the top's own checks and views passed on the ECO database (crenel_lcr_eco-05: scan shift through 29 chains, TopMetal2, IR split, outline, views, the spare map of free and taken spares, flat timing +0.741 / +0.046 ns at 115 / 125 MHz).
 - The tile's spares have no ECO flow of their own: a tile change would take the metal-only steps on the routed tile with a configuration of its own, which this release does not show.
