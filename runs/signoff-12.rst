@@ -75,6 +75,27 @@ What differed
   sign-off's ``rtl_simulation_s``, against the 40 s that it allows them (signoff-11: 36.3, 35.2,
   38.7 and 38.0 s).
 
+Release runs
+------------
+
+``signoff run --release`` ran on all four configurations on this build, from the project's checkout
+at commit 3985e60 to 29a885d (records and documents only changed meanwhile) with the locked files
+beside it, one after another from 12:18 to 12:53, each with its own output folder, and each top given
+the release run of its own tile (``-D tile_run=FOLDER``)::
+
+    SIGNOFF PASS lcr_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    SIGNOFF PASS lcr_tile_125: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    SIGNOFF PASS crenel_lcr: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS crenel_lcr_125: 31 passed; not applicable: frozen, rebuilt, faults
+
+    crenel_lcr      note: each lcr_tile counts with the 3.862 mW of its own run
+    crenel_lcr_125  note: each lcr_tile counts with the 3.989 mW of its own run
+
+Each ``record`` group compared its figures with ``runs/signoff.csv`` and passed (17 of 17 at the
+top). A first attempt of these runs read an empty build folder, because the checkout's ``build``
+was a plain folder that a test had made, and failed on every missing file; it was stopped, the
+folder replaced by the link to this build, and the runs made again.
+
 CI
 --
 
