@@ -52,5 +52,5 @@ crenel_lcr-09,crenel_lcr,global route,-0.092,-1.776,0.025,6,,,,d894aaa,trial T2:
 crenel_lcr-09,crenel_lcr,sign-off timing,0.065,,0.122,6,,,,d894aaa,trial T2 final at 8.000 ns: equiv rtl structure crossings slack clocks electrical constrained pass; 632 spares; early branch 20 registers at 0.437 ns
 crenel_lcr_eco-04,crenel_lcr_eco_metal,sign-off timing,0.055,,0.122,,,,,54f0412,flow-test ECO in metal alone on the trial 3.1 top: 28 spares rewired and no cell added; 68 nets rerouted; Metal1 to Metal5 and Via1 to Via4 changed; +0.750 ns at 115 MHz; frozen 11 of 11 and equiv pass at both periods; whole sign-off with --record after signoff-11: SIGNOFF PASS at both periods (31 checks each)
 signoff-11,both,sign-off,0.065,,0.105,6,0,425660,27929,d894aaa,release 3.1: make signoff from a clean checkout ends with exit 0 in 94 min 15 s; SIGNOFF PASS in all four configurations (tile +0.622/+0.170 ns and top +0.760/+0.065 ns at 115/125 MHz); 174 and 632 spares in the final databases and spare maps; top global route 6 tracks over capacity; span power 3.862 and 20.446 mW
-signoff-12,both,sign-off,0.065,,0.105,6,0,425660,27929,c05e45a,release 3.1 rebuilt from a clean checkout on a replacement machine: make signoff exit 0 in 51 min 25 s; SIGNOFF PASS in all four configurations; every recorded figure as in signoff-11; tile mutant 1 proved equivalent (28 of 30)
+signoff-12,both,sign-off,0.065,,0.105,6,0,425660,27929,c05e45a,release 3.1 rebuilt from a clean checkout on a replacement machine: make signoff exit 0 in 51 min 25 s; SIGNOFF PASS in all four configurations; every recorded figure as in signoff-11; tile mutant 1 proved equivalent (28 of 30); release runs PASS with 29 29 31 and 31 checks
 crenel_lcr_eco-05,crenel_lcr_eco_metal,sign-off timing,0.055,,0.122,,,,,c8ede0f,flow-test ECO in metal alone on the signoff-12 top: same cells nets and GDS shapes as eco-04; stop at the default masks (Via4 Metal5 outside Metal1-Metal4); with ECO_MASKS=Metal1-Metal5 same GDS; SIGNOFF PASS at both periods (31 checks each); views and own checks pass (flat +0.741/+0.046 ns)
