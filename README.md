@@ -19,7 +19,7 @@ Release 3.1 is what we hand over: the function of release 3.0 at every port and 
 
 The release runs were made on that build from the project's checkout at commit 6f3c67a (d894aaa with the recorded figures and pictures), with the locked files beside it, one after another, each with its own output folder, and each top run given the release run of the tile at its own frequency (`-D tile_run=...`). CI (`.ci/run`) passed at commit 6f3c67a in a fresh clone with an empty home folder and the locked files beside it: 20 steps passed, none failed, in 14 min 23 s, with the release runs sharing the machine. It passed again at commit a5c62eb, with the metal-only ECO's sign-off sharing the machine: 20 passed in 11 min 20 s.
 
-The build machine was then replaced by another of the same kind (Debian 13, the same tool versions). `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of commit c05e45a, whose layout and sign-off inputs are those of d894aaa, rebuilt release 3.1 there: exit 0 in 51 min 25 s, SIGNOFF PASS in all four configurations, and every figure that sign-off records equal to signoff-11's (run signoff-12, record `runs/signoff-12.rst`). CI passed there at c05e45a (20 passed, none failed, in about 6 minutes) and again at 8f62504, with these records (20 passed in 5 min 44 s). `signoff run --release` passed on that build in all four configurations (29, 29, 31 and 31 checks), from the project's checkout with the locked files beside it, each top reading its own tile's release run.
+The build machine was then replaced by another of the same kind (Debian 13, the same tool versions). `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of commit c05e45a, whose layout and sign-off inputs are those of d894aaa, rebuilt release 3.1 there: exit 0 in 51 min 25 s, SIGNOFF PASS in all four configurations, and every figure that sign-off records equal to signoff-11's (run signoff-12, record `runs/signoff-12.rst`). CI passed there at c05e45a (20 passed, none failed, in about 6 minutes) and again at 8f62504, with these records (20 passed in 5 min 44 s), and at c64b251 (20 passed in 6 min 27 s). `signoff run --release` passed on that build in all four configurations (29, 29, 31 and 31 checks), from the project's checkout with the locked files beside it, each top reading its own tile's release run.
 
 The spares: in each cluster two scan flops with reset on the scan chains and on a free-running leaf of their clock, four `nand2`, four `nor2`, three `inv`, two `a21oi`, two `o21ai`, two `mux2`, an `xor2`, a `buf_4`, antenna diodes and tie cells; three flops on the tracking registers' early branch with eight delay cells; two flops on `apb_clk`. Each level's hand-off views add a spare map (`lcr_tile_spares.csv`, `crenel_lcr_spares.csv`) that the view check reads against the final DEF. The top's global routing left 6 tracks over capacity, none in the channel beside tile 1 (3.0: 1,018 tracks, 932 of them there), and the flow now stops before detailed routing above 100 tracks (record crenel_lcr-09, where it stopped a trial at 647). The metal-only ECO flow made the flow-test patch (STATUS bit 9, which no release takes) from 28 spares on the routed 3.1 top, with no cell added, moved or resized, and its whole sign-off passed at both periods with the base layers frozen (run crenel_lcr_eco-04).
 
