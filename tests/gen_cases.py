@@ -611,6 +611,30 @@ def main():
     case.alt_result = result_word(miss)
     cases.append(case)
 
+    # DECISION EDGES
+    # Ten-chip periods whose decision is the same at RATIO 31 and at 32, one confirmed and one not.
+    # A RATIO formed bit by bit from both values acts as one of these mixes, which turn some of them.
+    for name, h, amplitude, seed, ratio, confirmed in (("edge_confirm", 109, 1, 8, 32, True),
+                                                        ("edge_reject", 172, 2, 13, 31, False)):
+        other = 63 - ratio
+        mixes = sorted({ratio >> k << k | other & (1 << k) - 1 for k in range(1, 6)})
+        case = Case(name, code_a, TABLE_A, 1, 1, ratio)
+        case.stream = plant(code_a, h, 2, 10, noise_seed=seed, amplitude=amplitude, noise=3)
+        case.stream += tail(code_a, h, 2, 3, 10, seed=seed + 1)
+        case.solve()
+        e1, e2 = case.expect["e1"], case.expect["e2"]
+        turned = [mix for mix in mixes if (e1 > e2 and 16 * e1 >= mix * e2) != confirmed]
+        case.notes.append("E1 %d and E2 %d %s at RATIO %d and %d; RATIO written %d to %d mid-decision can act as %s, "
+                          "and %s would %s" % (e1, e2, "confirm" if confirmed else "do not confirm", ratio, other,
+                                                ratio, other, ", ".join(map(str, mixes)),
+                                                ", ".join(map(str, turned)), "not confirm" if confirmed else "confirm"))
+        alt = resolve(code_a, case.stream, 1, 1, other)
+        assert case.expect["winner"] == h and case.expect["confirmed"] == confirmed == alt["confirmed"]
+        assert len(turned) >= 3 and resolve(code_a, case.stream, 1, 1, 17)["confirmed"]
+        case.alt_ratio = other
+        case.alt_result = result_word(alt)
+        cases.append(case)
+
     # DECISION: CLAMPED FIELDS
     case = Case("decision_clamp", code_a, TABLE_A, 0, 0, 5)
     case.stream = plant(code_a, 61, 2, 24, noise_seed=271, amplitude=1, noise=3)
