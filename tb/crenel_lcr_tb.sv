@@ -74,6 +74,7 @@ module crenel_lcr_tb;
   `include "tb_common.svh"
   `include "tb_tests.svh"
   `include "tb_handover.svh"
+  `include "tb_decision_edges.svh"
 
   // The APB clock starts at an odd offset so that its edges never line up with core_clk.
   initial begin

@@ -705,6 +705,8 @@
   end
 
   // HANDOVER MONITOR
+  // An epoch sampled on the edge that raises trk_phase_valid is the handover epoch. valid_rise
+  // counts the falling edge after that edge, so such an epoch has epoch_edge = valid_rise - 1.
   bit handover_expected = 1'b0;
   logic [7:0] handover_phase = '0;
   int handover_rises = 0;
@@ -746,14 +748,14 @@
         if (seen_valid && trk_phase_valid === 1'b0 && !monitor_clear) begin
           handover_falls++;
           checks++;
-          if (epoch_edge < valid_rise)
+          if (epoch_edge < valid_rise - 1)
             note_error("trk_phase_valid fell before an epoch strobe");
           else if (after > 4)
             note_error($sformatf("trk_phase_valid fell %0d cycles after the epoch edge", after));
           else if (trk_lock !== 1'b1)
             note_error("trk_lock did not rise on the edge where trk_phase_valid fell");
         end
-        if (trk_phase_valid === 1'b1 && valid_rise >= 0 && epoch_edge >= valid_rise && after >= 4
+        if (trk_phase_valid === 1'b1 && valid_rise >= 0 && epoch_edge >= valid_rise - 1 && after >= 4
             && !late_reported) begin
           late_reported = 1'b1;
           note_error("trk_phase_valid still high 4 cycles after the epoch edge");

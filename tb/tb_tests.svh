@@ -1309,6 +1309,8 @@
     pace_burst = 0;
     pace_epoch_pause = 0;
     pace_pause_period = -1;
+
+    decision_edge_checks();
   endtask
 
   // STALE TABLE
