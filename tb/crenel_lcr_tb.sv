@@ -75,6 +75,7 @@ module crenel_lcr_tb;
   `include "tb_tests.svh"
   `include "tb_handover.svh"
   `include "tb_decision_edges.svh"
+  `include "tb_crossing.svh"
 
   // The APB clock starts at an odd offset so that its edges never line up with core_clk.
   initial begin

@@ -372,6 +372,7 @@
     apb_write(REG_TABLE, 32'h1);
     run_loaded(1'b0);
     handover_reset_checks();
+    core_reset_answer_checks();
   endtask
 
   // APB RESET ALONE
