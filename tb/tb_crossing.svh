@@ -46,6 +46,70 @@
     end
   end
 
+  // APB RESET AGAINST THE CROSSING
+  // The design's own registers can split an access only through path delays, which the bench does
+  // not model. A probe on the crossing (tb/crossing_tb.sv) times them while these sweeps run, and
+  // the bench checks here what the ports show.
+  bit crossing_sweep = 1'b0;     // write accesses cut by an APB reset
+  bit crossing_idle = 1'b0;      // APB resets while idle after an odd number of accesses
+  bit crossing_probe_on = 1'b0;  // set by the probe
+  localparam int CROSSING_STEPS = 40;
+  localparam real CROSSING_STEP_NS = 0.2;
+
+  task automatic apb_release();
+    hold_reset(0.3);
+    apb_rst_n = 1'b1;
+    apb_wait(4);
+  endtask
+
+  task automatic apb_reset_sweep();
+    logic [31:0] value;
+    logic [31:0] kept;
+    logic [31:0] written;
+    int trial;
+    $display("step: APB reset before each of core_clk edges 2 to 5 after the setup edge of a CONFIG write");
+    apb_read(REG_CONFIG, kept);
+    crossing_sweep = 1'b1;
+    trial = 0;
+    /* verilator unroll_disable */
+    for (int nth = 2; nth <= 5; nth++)
+      for (int step = 1; step <= CROSSING_STEPS; step++) begin
+        written = {16'h0, 8'(32 + trial % 200), 4'(1 + trial % 15), 4'(1 + trial / 15 % 15)};
+        trial++;
+        setup_arm(1'b0, 1'b1, nth, CROSSING_STEP_NS * step);
+        apb_transfer(1'b1, REG_CONFIG, written, 4'hF);
+        wait (!setup_armed);
+        apb_release();
+        apb_read(REG_CONFIG, value);
+        check(value === kept || value === written,
+              $sformatf("CONFIG 0x%08h, neither old 0x%08h nor new 0x%08h, after an APB reset %0.1f ns before edge %0d",
+                        value, kept, written, CROSSING_STEP_NS * step, nth));
+        kept = value;
+      end
+    crossing_sweep = 1'b0;
+
+    // An APB reset clears the toggles, so each read below leaves an odd number of accesses.
+    $display("step: APB reset while idle after an odd number of accesses");
+    /* verilator unroll_disable */
+    for (int step = 1; step <= CROSSING_STEPS; step++) begin
+      apb_read(REG_STATUS, value);
+      core_wait(2);
+      crossing_idle = 1'b1;
+      @(posedge core_clk);
+      #(core_period_seen - CROSSING_STEP_NS * step);
+      reset_time = $realtime;
+      apb_rst_n = 1'b0;
+      apb_release();
+      crossing_idle = 1'b0;
+    end
+    expect_register(REG_CONFIG, kept, '1, "CONFIG after the idle APB resets");
+    expect_register(REG_STATUS, STATUS_TABLE_VALID | STATUS_LOCK, 32'h7F, "STATUS after the idle APB resets");
+    if (crossing_probe_on)
+      $display("crossing probe built in");
+    else
+      $display("crossing probe not built in, so only the ports were checked");
+  endtask
+
   // CORE RESET AFTER THE ANSWER
   // A run of edge_confirm up to trk_lock, then a START with core_rst_n asserted whole core_clk
   // periods after its setup edge. trk_lock falls once the core has taken the START, and the

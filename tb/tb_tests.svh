@@ -438,6 +438,8 @@
     expect_register(REG_RESULT, image[H_RESULT], 32'h3FFFF, "RESULT after an APB reset");
     expect_register(REG_STATUS, STATUS_TABLE_VALID | STATUS_LOCK, 32'h7F, "STATUS after an APB reset");
     check_value("trk_lock after an APB reset", trk_lock, 1'b1);
+
+    apb_reset_sweep();
   endtask
 
   // BOTH RESETS
