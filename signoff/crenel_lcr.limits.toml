@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 18000
+cells = 9000
 
 [[timing.clock]]
 name = "core_clk"

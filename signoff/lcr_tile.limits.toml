@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 32000
+cells = 16000
 
 [[timing.clock]]
 name = "core_clk"
