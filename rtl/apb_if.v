@@ -3,7 +3,6 @@ module apb_if (
   // APB domain
   input  wire        apb_clk,
   input  wire        apb_rst_n,          // synchronized into apb_clk
-  input  wire        core_up,            // the core reset synchronized into apb_clk, high out of reset
   input  wire        apb_psel,
   // verilator lint_off UNUSEDSIGNAL
   input  wire        apb_penable,       // an access starts in its setup phase
@@ -20,7 +19,7 @@ module apb_if (
 
   // Core domain
   input  wire        core_clk,
-  input  wire        core_apb_rst_n,     // the APB reset synchronized into core_clk
+  input  wire        core_apb_rst_n,     // the APB reset, asserted and released on core_clk edges
   input  wire        core_rst_n,         // the core reset, synchronized
   output wire        core_req,
   output wire        core_write,
@@ -29,6 +28,7 @@ module apb_if (
   output wire [3:0]  core_strb,
   input  wire        core_done,
   input  wire        core_err,
+  input  wire        core_commit,        // a table write enters its SRAM on this edge
   input  wire [31:0] core_rdata,
 
   // Test
@@ -73,8 +73,6 @@ module apb_if (
   reg [31:0] response_data;
   reg [31:0] read_data;
 
-  // An access still pending when the core reset is asserted ends with an error. The reset
-  // flag falls at once, so pslverr alone samples it and also masks the read data.
   assign apb_prdata = apb_pslverr ? 32'd0 : read_data;
 
   always @(posedge apb_clk or negedge apb_rst_n) begin
@@ -111,7 +109,7 @@ module apb_if (
       apb_pslverr <= 1'b0;
       read_data <= 32'd0;
     end else if (finish) begin
-      apb_pslverr <= response_err || !core_up;
+      apb_pslverr <= response_err;
       read_data <= response_err ? 32'd0 : response_data;
     end else begin
       apb_pslverr <= 1'b0;
@@ -120,13 +118,22 @@ module apb_if (
   end
 
   // CORE SIDE
-  // Reset by the APB reset alone, so the toggles stay equal when only the core is reset.
-  // While the core is in reset an access is answered with an error. The core's reset state
-  // and its done strobe can change at any time during a reset, so each enters through a
-  // flop of its own before it steers the handshake.
-  wire request_synced;
+  // Reset by the APB reset alone, so the toggles stay equal when only the core is reset. That
+  // reset reaches these flops on a core_clk edge and clears them synchronously, so core_req
+  // changes on an edge only and the core domain takes an access whole or not at all. The
+  // toggle's return to 0 under an APB reset passes one flop more than the reset itself and is
+  // never taken for a request.
+  //
+  // While the core is in reset an access is answered with an error. The core's reset state and
+  // its done strobe can change at any time during a reset, so each enters through a flop of its
+  // own before it steers the handshake. A table write that has reached its SRAM counts as
+  // answered, so a core reset after that point still ends it without an error.
+  wire request_stage;
   wire core_running;
+  reg  request_synced;
   reg  done_seen;
+  reg  err_seen;
+  reg  commit_seen;
   reg  ack;
   reg  busy;
 
@@ -134,7 +141,7 @@ module apb_if (
     .clk   (core_clk),
     .rst_n (core_apb_rst_n),
     .d     (request),
-    .q     (request_synced)
+    .q     (request_stage)
   );
 
   sync_2ff u_core_running_sync (
@@ -144,7 +151,7 @@ module apb_if (
     .q     (core_running)
   );
 
-  wire new_access = (request_synced != ack) && !busy;
+  wire new_access = (request_synced != ack) && !busy && core_apb_rst_n;
   wire answer = busy && (done_seen || !core_running);
 
   assign core_req = new_access && core_running;
@@ -153,23 +160,32 @@ module apb_if (
   assign core_wdata = held_wdata;
   assign core_strb = held_strb;
 
-  always @(posedge core_clk or negedge core_apb_rst_n) begin
+  always @(posedge core_clk) begin
     if (!core_apb_rst_n) begin
+      request_synced <= 1'b0;
       done_seen <= 1'b0;
+      err_seen <= 1'b0;
+      commit_seen <= 1'b0;
       ack <= 1'b0;
       busy <= 1'b0;
       response_err <= 1'b0;
     end else begin
+      request_synced <= request_stage;
       done_seen <= core_done;
+      err_seen <= core_err;
       if (new_access && !core_running) begin
         ack <= !ack;
         response_err <= 1'b1;
       end else if (new_access) begin
         busy <= 1'b1;
+        commit_seen <= 1'b0;
       end else if (answer) begin
         ack <= !ack;
         busy <= 1'b0;
-        response_err <= core_err || !done_seen;
+        response_err <= done_seen ? err_seen : !commit_seen;
+      end
+      if (busy && core_commit) begin
+        commit_seen <= 1'b1;
       end
     end
   end

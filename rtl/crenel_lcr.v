@@ -55,8 +55,7 @@ module crenel_lcr (
   // RESETS
   wire rst_n;                            // core reset, synchronized
   wire apb_reset_n;                      // APB reset, synchronized into apb_clk
-  wire core_apb_rst_n;                   // APB reset, synchronized into core_clk
-  wire apb_core_rst_n;                   // core reset, synchronized into apb_clk
+  wire core_apb_rst_n;                   // APB reset, synchronized into core_clk on both edges
 
   reset_sync u_core_reset (
     .clk       (core_clk),
@@ -72,18 +71,14 @@ module crenel_lcr (
     .rst_out_n (apb_reset_n)
   );
 
-  reset_sync u_apb_reset_core (
+  // The crossing's core side must see the APB reset on a core_clk edge, never between two.
+  reset_sync #(
+    .ASYNC_ASSERT (0)
+  ) u_apb_reset_core (
     .clk       (core_clk),
     .rst_in_n  (apb_rst_n),
     .scan_mode (scan_mode),
     .rst_out_n (core_apb_rst_n)
-  );
-
-  reset_sync u_core_reset_apb (
-    .clk       (apb_clk),
-    .rst_in_n  (core_rst_n),
-    .scan_mode (scan_mode),
-    .rst_out_n (apb_core_rst_n)
   );
 
   // RUN STATE
@@ -104,13 +99,13 @@ module crenel_lcr (
   wire [3:0]  core_strb;
   wire        core_done;
   wire        core_err;
+  wire        table_commit;
   wire [31:0] core_rdata;
   wire        irq_level;
 
   apb_if u_apb_if (
     .apb_clk        (apb_clk),
     .apb_rst_n      (apb_reset_n),
-    .core_up        (apb_core_rst_n),
     .apb_psel       (apb_psel),
     .apb_penable    (apb_penable),
     .apb_pwrite     (apb_pwrite),
@@ -132,6 +127,7 @@ module crenel_lcr (
     .core_strb      (core_strb),
     .core_done      (core_done),
     .core_err       (core_err),
+    .core_commit    (table_commit),
     .core_rdata     (core_rdata),
     .scan_en        (scan_en)
   );
@@ -327,6 +323,7 @@ module crenel_lcr (
     .table_wdata  (core_wdata),
     .table_strb   (core_strb),
     .table_done   (table_done),
+    .table_commit (table_commit),
     .table_rdata  (table_rdata),
     .bist_active  (bist_active),
     .bist_en      (bist_en),

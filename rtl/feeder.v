@@ -20,6 +20,7 @@ module feeder (
   input  wire [31:0]  table_wdata,
   input  wire [3:0]   table_strb,
   output reg          table_done,
+  output wire         table_commit,      // the table write enters its SRAM on this edge
   output reg  [31:0]  table_rdata,
 
   // BIST
@@ -145,6 +146,8 @@ module feeder (
     sram_din <= table_wdata;
     sram_byte_mask <= table_chip[0] ? {table_strb, 4'd0} : {4'd0, table_strb};
   end
+
+  assign table_commit = sram_wen;
 
   wire [63:0] sram_bm;
 

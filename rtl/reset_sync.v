@@ -1,5 +1,7 @@
-// Reset synchronizer: asserts at once and releases through two flops.
-module reset_sync (
+// Reset synchronizer: releases through two flops, and asserts at once or, with ASYNC_ASSERT = 0, through the same two flops.
+module reset_sync #(
+  parameter ASYNC_ASSERT = 1
+) (
   input  wire clk,
   input  wire rst_in_n,
   input  wire scan_mode,
@@ -9,12 +11,15 @@ module reset_sync (
   reg stage1;
   reg stage2;
 
-  always @(posedge clk or negedge rst_in_n) begin
-    if (!rst_in_n) begin
+  wire clear_n = ASYNC_ASSERT ? rst_in_n : 1'b1;
+  wire release_n = ASYNC_ASSERT ? 1'b1 : rst_in_n;
+
+  always @(posedge clk or negedge clear_n) begin
+    if (!clear_n) begin
       stage1 <= 1'b0;
       stage2 <= 1'b0;
     end else begin
-      stage1 <= 1'b1;
+      stage1 <= release_n;
       stage2 <= stage1;
     end
   end

@@ -81,14 +81,20 @@ reason = "the request and acknowledge toggles of the APB handshake and the inter
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-to = ["u_core_reset.stage1", "u_core_reset.stage2", "u_core_reset_apb.stage1", "u_core_reset_apb.stage2"]
-reason = "the core reset is released through a synchronizer in each domain"
+to = ["u_core_reset.stage1", "u_core_reset.stage2"]
+reason = "the core reset is released through a synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from = ["apb_rst_n"]
-to = ["u_apb_reset.stage1", "u_apb_reset.stage2", "u_apb_reset_core.stage1", "u_apb_reset_core.stage2"]
-reason = "the APB reset is released through a synchronizer in each domain"
+to = ["u_apb_reset.stage1", "u_apb_reset.stage2"]
+reason = "the APB reset is released through a synchronizer in apb_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["apb_rst_n"]
+to = ["u_apb_reset_core.stage1"]
+reason = "the crossing's core side takes the APB reset on core_clk edges, through a two-flop synchronizer that asserts and releases it"
 
 [[crossing]]
 scheme = "qualified"

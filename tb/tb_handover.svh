@@ -228,7 +228,7 @@
   endtask
 
   // SEARCH RUN
-  localparam int TIMED_EPOCH_EDGE = 4;  // last epoch edge after the access whose event a read still shows
+  localparam int TIMED_EPOCH_EDGE = 5;  // last epoch edge after the access whose event a read still shows
 
   task automatic handover_search_checks();
     logic [31:0] value;
