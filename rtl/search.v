@@ -82,8 +82,10 @@ module search (
 
   // DECISION SEQUENCE
   // Step 0 reads VENERGY0, steps 1 to 4 rank the four energies as each is read, 5 to 12 form
-  // RATIO x E2 by shift and add, step 13 compares and step 14 ends the run.
+  // RATIO x E2 by shift and add, step 13 compares and step 14 ends the run. RATIO is taken
+  // once as the sequence starts, because software may write it while the steps read it.
   reg        deciding;
+  reg [7:0]  decide_ratio;
   reg [3:0]  step;
   reg [31:0] best;
   reg [31:0] second;
@@ -317,6 +319,7 @@ module search (
       step_energy <= 32'd0;
       step_index <= 2'd0;
       confirm <= 1'b0;
+      decide_ratio <= 8'd0;
     end else if (state != DECIDE || leave) begin
       deciding <= 1'b0;
       step <= 4'd0;
@@ -326,6 +329,7 @@ module search (
       product <= 40'd0;
     end else if (!deciding) begin
       deciding <= quiet;
+      decide_ratio <= ratio;
     end else if (!decide_end) begin
       step <= step + 4'd1;
       step_energy <= venergy[32*step[1:0] +: 32];
@@ -339,7 +343,7 @@ module search (
           second <= step_energy;
         end
       end else if (step >= 4'd5 && step <= 4'd12) begin
-        product <= {product[38:0], 1'b0} + (ratio[3'd4 - step[2:0]] ? {8'd0, second} : 40'd0);
+        product <= {product[38:0], 1'b0} + (decide_ratio[3'd4 - step[2:0]] ? {8'd0, second} : 40'd0);
       end else if (step == 4'd13) begin
         confirm <= (best > second) && ({4'd0, best, 4'd0} >= product);
       end
