@@ -320,7 +320,7 @@ module search (
       step_index <= 2'd0;
       confirm <= 1'b0;
       decide_ratio <= 8'd0;
-    end else if (state != DECIDE || leave) begin
+    end else if (state != DECIDE || leave || decide_end) begin
       deciding <= 1'b0;
       step <= 4'd0;
       best <= 32'd0;
@@ -330,7 +330,7 @@ module search (
     end else if (!deciding) begin
       deciding <= quiet;
       decide_ratio <= ratio;
-    end else if (!decide_end) begin
+    end else begin
       step <= step + 4'd1;
       step_energy <= venergy[32*step[1:0] +: 32];
       step_index <= step[1:0];
