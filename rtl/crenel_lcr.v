@@ -216,6 +216,7 @@ module crenel_lcr (
   wire       epoch_event;
   wire       period_step;
   wire       first_epoch;
+  wire       trk_fault;
 
   trk_if u_trk_if (
     .clk              (core_clk),
@@ -237,6 +238,7 @@ module crenel_lcr (
     .epoch_event      (epoch_event),
     .period_step      (period_step),
     .first_epoch      (first_epoch),
+    .fault            (trk_fault),
     .err_overflow     (err_overflow),
     .err_long         (err_long),
     .err_protocol     (err_protocol),
@@ -472,7 +474,7 @@ module crenel_lcr (
     .ratio          (ratio),
     .bist_finished  (bist_finished),
     .first_epoch    (first_epoch),
-    .error          (err_overflow || err_long || err_protocol),
+    .error          (trk_fault),
     .period         (period),
     .period_step    (period_step),
     .next_period    (next_period),

@@ -27,6 +27,7 @@ module trk_if (
   output wire        epoch_event,        // any qualified epoch strobe, for the handover
   output wire        period_step,        // an epoch of the run counted this cycle
   output reg         first_epoch,
+  output wire        fault,              // any error, in the cycle it is found
   output reg         err_overflow,
   output reg         err_long,
   output reg         err_protocol,
@@ -85,6 +86,10 @@ module trk_if (
   wire [9:0] push_chip = epoch_event ? 10'd0 : (chip_in ? chip + 10'd1 : chip);
 
   assign period_step = arrive && epoch_event;
+
+  // The run leaves on the fault itself, so that an error found in a decision's last cycle
+  // stops that decision. The registered flags set the interrupt bits a cycle later.
+  assign fault = protocol_fault || long_fault || overflow_fault;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
