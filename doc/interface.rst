@@ -43,11 +43,11 @@ signal                 dir   description
 ``trk_lock``           out   The loaded phase is in use.
 =====================  ====  ==================================================================
 
-All inputs are sampled on the rising edge of ``core_clk`` and all outputs change on it. Each chip carries exactly two samples. Tracking offers 3.08 Mchips/s, one sample every 18.67 cycles on average, and may bunch samples as closely as one a cycle for short stretches. The sample queue holds 48 samples.
+All inputs are sampled on the rising edge of ``core_clk`` and all outputs change on it. Each chip carries exactly two samples. Tracking offers 3.08 Mchips/s, one sample every 18.67 cycles on average, and may bunch samples as closely as one a cycle for short stretches (up to 16 samples ahead of the mean rate). The sample queue holds 48 samples.
 
 A period runs from one epoch strobe to the next. The chip index counts from 0 at the epoch. A period may be shorter than 1,023 chips (tests use short periods). A period that reaches chip 1,024 without an epoch is an error (``LONG_PERIOD``).
 
-Samples are taken only while a search runs and after the start has cleared the bank. Samples before the first epoch of a run are dropped, and the first epoch after the clear starts period 0. The periods of a run are counted from there on every epoch received, and this count (``PERIOD``) is the period index ``n`` used below.
+Samples are taken only while a search runs and after the start has cleared the bank. Samples before the first epoch of a run are dropped unchecked, and the first epoch after the clear starts period 0. The periods of a run are counted from there on every epoch received, and this count (``PERIOD``) is the period index ``n`` used below. PERIOD holds its value once the run has ended.
 
 Protocol errors (``PROTOCOL``), checked only while samples are taken:
 
@@ -75,7 +75,7 @@ signal                 dir   description
 ``apb_pstrb[3:0]``     in    Byte strobes, honoured by every writable location.
 ``apb_pprot[2:0]``     in    Ignored.
 ``apb_prdata[31:0]``   out   Read data, valid with ``apb_pready`` on a read.
-``apb_pready``         out   Ends the access. Low for at least two ``apb_clk`` cycles while the access crosses into the core domain.
+``apb_pready``         out   Ends the access. Low for at least two wait states while the access crosses into the core domain.
 ``apb_pslverr``        out   Error response, valid with ``apb_pready``.
 ``irq``                out   Interrupt, a level, driven from an ``apb_clk`` register.
 =====================  ====  ===================================================
@@ -127,7 +127,7 @@ A core reset asserted while the BIST runs stops it at once. Every SRAM keeps the
 Register map
 ------------
 
-Addresses are byte offsets on ``apb_paddr``. Reset values are those after a core reset.
+Addresses are byte offsets on ``apb_paddr``. Bits that the map does not list read 0 and ignore writes. Reset values are those after a core reset. Every field other than CONFIG's resets to 0. CODE and ENERGY keep their SRAM contents.
 
 ==========  ==============  ======  ======================================================================
 offset      name            access  fields
@@ -165,18 +165,18 @@ code   name      meaning
 7      BIST      SRAM BIST running.
 =====  ========  ===============================================================
 
-BUSY is high in every state but IDLE. LOCK mirrors ``trk_lock``.
+BUSY is high in every state but IDLE. BIST_RUNNING is high exactly while STATE is BIST. LOCK mirrors ``trk_lock``.
 
 HANDOVER (IRQ_STATUS bit 5, IRQ_ENABLE bit 5) is there from release 1.1 on. In release 1.0 both bits read 0 and writes to them are ignored. HANDOVER is set on the ``core_clk`` edge on which ``trk_lock`` rises, that is at the epoch that follows a confirmed decision (see "Handover outputs"). It is write-one-to-clear like the other bits, and a clear in the same cycle as a new HANDOVER event leaves it set. A core reset clears it; START and ABORT do not. An unconfirmed decision, an error and an ABORT before the decision raise no ``trk_lock``, so they set no HANDOVER, nor does a run whose handover is cut off by a core reset before the epoch. With IRQ_ENABLE bit 5 set, ``irq`` follows it like any other bit.
 
 Writes to CTRL:
 
-* START while IDLE with ``TABLE.VALID`` = 1 begins a run: the results of the last run (RESULT, CAND, VENERGY, SAMPLES, QUEUE peak, PERIOD) are cleared, the tracking outputs go low, and the state passes through CLEAR to WAIT. The energy store keeps its old contents until the first search period writes them.
+* START while IDLE with ``TABLE.VALID`` = 1 begins a run: the results of the last run (RESULT, CAND, VENERGY, SAMPLES, QUEUE peak, PERIOD) are cleared, the tracking outputs go low, and the state passes through CLEAR to WAIT. START clears the tracking outputs before its access ends. The energy store keeps its old contents until the first search period writes them.
 * START while not IDLE, or with ``TABLE.VALID`` = 0, is refused: it sets START_REFUSED and changes nothing else.
 * ABORT in any state but IDLE and BIST ends the run through CLEAR back to IDLE, with no DONE. ABORT while IDLE or BIST does nothing.
-* START and ABORT in one write: ABORT wins.
+* START and ABORT in one write: ABORT wins, and the START sets no START_REFUSED.
 
-TABLE.VALID is set only by software, once the table is loaded. A core reset and every BIST clear it.
+TABLE.VALID is set only by software, once the table is loaded. A core reset and every BIST clear it. A BIST holds TABLE.VALID at 0 while it runs.
 
 The run
 -------
@@ -201,18 +201,20 @@ Decision, after the last verification period. Let ``E1`` be the largest VENERGY 
 
 Errors (OVERFLOW, LONG_PERIOD, PROTOCOL) set their IRQ_STATUS bit and end the run through CLEAR back to IDLE, with DECIDED = 0. Leaving a run (decision, error, abort) and starting one flush the queue, drop any dump in flight and clear the bank. Samples in flight are discarded. OVERFLOW is set when a sample arrives with 48 in the queue.
 
-CLEAR lets the tiles finish the commands they hold, sends the clear behind them and ends when the clear has finished, so its length follows from the stream. As a fixed case, take samples arriving one a cycle from the epoch of period 0 on, with that epoch sampled on edge 0. OVERFLOW then ends the run while every tile holds two commands, and the resolver is idle again from edge 79 on. A ``bist_start`` first sampled on edge 77 starts the BIST, and one first sampled on edge 76 is ignored.
+After an error or an ABORT, CAND, VENERGY and ENERGY are undefined until the next run writes them.
+
+CLEAR lets the tiles finish the commands they hold, sends the clear behind them and ends when the clear has finished, so its length follows from the stream. An epoch that arrives during CLEAR is dropped. From IDLE, CLEAR lasts at most 16 ``core_clk`` cycles. As a fixed case, take samples arriving one a cycle from the epoch of period 0 on, with that epoch sampled on edge 0. OVERFLOW then ends the run while every tile holds two commands, and the resolver is idle again from edge 79 on. A ``bist_start`` first sampled on edge 77 starts the BIST, and one first sampled on edge 76 is ignored.
 
 SAMPLES counts the samples of the run that the bank has processed (issued to all four tiles), from period 0 on. QUEUE.peak is the largest occupancy since the start.
 
 Throughput. The bank processes one sample every 13 ``core_clk`` cycles while samples wait in the queue with their code ready, 8.85 Msamples/s. At each epoch the bank stalls for the dump of the closing period, at most 1,000 cycles from the epoch sample's arrival to the first update of the new period. At 3.08 Mchips/s, two samples a chip, no sample is lost and the queue stays below 48. The latency bound for the throughput figure is 1,000 cycles.
 
-The first search dump after a core reset has an exact length. Take the epoch sample that closes period 0 of a run with DWELL_SEARCH of 2 or more, arriving once every earlier sample has been processed, with more samples queued behind it. The first of them leaves the queue on the 526th rising edge of ``core_clk`` after the edge that samples the epoch strobe when that edge is an even number of edges after the release of ``core_rst_n``, and on the 527th when it is odd. Most of this is the energy store, which takes the 256 words of the dump at one every second cycle, in read and write slots that alternate from the reset release on. The epoch sample itself waits at the bank's head meanwhile and is not counted in the QUEUE occupancy.
+The first search dump after a core reset has an exact length. Take the epoch sample that closes period 0 of a run with DWELL_SEARCH of 2 or more, arriving once every earlier sample has been processed, with more samples queued behind it. The first of them leaves the queue on the 526th rising edge of ``core_clk`` after the edge that samples the epoch strobe when that edge is an even number of edges after the release of ``core_rst_n``, and on the 527th when it is odd. Most of this is the energy store, which takes the 256 words of the dump at one every second cycle, in read and write slots that alternate from the reset release on. The epoch sample itself is issued behind the dump and waits in the tiles meanwhile, so SAMPLES counts it and the QUEUE occupancy does not.
 
 Long-code table
 ---------------
 
-The table holds 256 phases of 1,024 chips (chips 0 to 1,022 are used). CODE[g][c] bit ``k`` is chip ``c`` of phase ``32g + k``, for group ``g`` in 0..7 and chip ``c`` in 0..1023. A chip of 1 negates the sample. Writes honour the byte strobes. Reads return the stored word. The table is stored in eight 512 x 64 SRAMs: SRAM ``g`` holds group ``g``, word ``c >> 1``, bits ``32 (c & 1) + k``.
+The table holds 256 phases of 1,024 chips (chips 0 to 1,022 are used). A period that reaches chip 1,023 uses its stored bit. CODE[g][c] bit ``k`` is chip ``c`` of phase ``32g + k``, for group ``g`` in 0..7 and chip ``c`` in 0..1023. A chip of 1 negates the sample. Writes honour the byte strobes. Reads return the stored word. The table is stored in eight 512 x 64 SRAMs: SRAM ``g`` holds group ``g``, word ``c >> 1``, bits ``32 (c & 1) + k``.
 
 Ordering rules
 --------------
@@ -220,6 +222,7 @@ Ordering rules
 * APB accesses are served one at a time, in order.
 * A table or energy access can only meet a run at the start: START and the access are both APB accesses, so they are ordered.
 * A bist_start edge and START can meet: whichever the core domain sees first wins, and the other is ignored (BIST) or refused (START_REFUSED).
+* START and the handover epoch: the first that the core domain sees wins, and a lock that came first keeps HANDOVER set.
 * ABORT during CLEAR completes the clear and goes to IDLE.
 * An error in the same cycle as a decision: the error wins, no handover.
 * IRQ_STATUS write-one-to-clear in the same cycle as a new event of that bit: the bit stays set.

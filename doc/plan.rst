@@ -21,7 +21,7 @@ Formats
 ~~~~~~~
 
 * Samples are 4-bit two's complement (-8 to 7). A long-code chip of 1 negates the sample, and each product lies in -8 to +8.
-* A period sum covers at most 1,024 chips, since chip 1,024 is an error, and chip 1,023 has a code of 0 in every phase. Its magnitude is at most 2,048 x 8 = 16,384, and at 1,023 chips 2,046 x 8 = 16,368. The sums are held as 16-bit two's complement, which leaves a spare bit.
+* A period sum covers at most 1,024 chips, since chip 1,024 is an error. Its magnitude is at most 2,048 x 8 = 16,384, and at 1,023 chips 2,046 x 8 = 16,368. The sums are held as 16-bit two's complement, which leaves a spare bit. Chip 1,023 has a code of 0 in every phase of the test code only, and a real table may set it.
 * Energy is the unsigned sum of magnitudes over the dwell. With 4-bit DWELL fields an energy is at most 15 x 16,384 = 245,760 and fits 18 bits. We keep 32 bits, as the register map shows.
 * The decision multiplies a 32-bit energy by ``RATIO`` (8 bits) or by 16 and compares 40-bit products. Nothing is rounded anywhere, and every result is bit-exact.
 
