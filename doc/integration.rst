@@ -437,11 +437,13 @@ section "Clocks and resets").
   115 MHz), without clock latency and without a hold check.
 * In shift mode ``scan_mode`` bypasses the synchronizers, so both reset pins reach every flop
   directly. The tester must hold them high and static while it shifts.
-* A core reset that lands in the cycle after the core has finished a table write can, by our
-  reasoning, end that access with ``apb_pslverr`` although the write is kept. The interface allows
-  either outcome for an access that meets a core reset, and the testbench accepts both, but
-  software must not read that error as proof that the word was not written. This was not
-  simulated.
+* An APB reset alone reaches the core side of the APB crossing on the second or third
+  ``core_clk`` edge after the pin falls, and the core domain takes an access in flight whole or
+  not at all.
+* A core reset ends an access with ``apb_pslverr`` exactly when the core side had not answered it
+  before the reset. A table write is answered on the edge on which its word enters the SRAM, so
+  a write that ends with ``apb_pslverr`` left the table unchanged, and one that ends without it
+  is in the table.
 
 The tiles take the top's synchronized core reset, and the chip never drives it. Each level builds
 its reset nets as trees of ``sg13g2_buf_4``, at most eight loads to a buffer, before the
@@ -704,9 +706,6 @@ What is still open
 * The metal-only flow is shown for the top only, and a change that meets a net of the start on
   Metal5 changes Metal5 and Via4 too (run crenel_lcr_eco-04). The flow stops on such a change
   unless ``ECO_MASKS`` names those masks (run crenel_lcr_eco-05).
-* A core reset that lands right after a finished table write can end that write with
-  ``apb_pslverr`` although the word is kept (see "Resets"). This is reasoning only, and the
-  interface allows either outcome.
 * The bench's twelve runs took close to sign-off's 40 s on the earlier build machine (36.3 s at
   the tile and 38.7 s at the top in signoff-11, with other runs sharing the machine), whose speed
   moved by half within a day in earlier runs; on its replacement they took 19.1 to 21.8 s

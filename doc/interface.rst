@@ -25,7 +25,7 @@ A reset of one domain alone clears that domain only:
 
 * While ``core_rst_n`` is asserted, samples are ignored, ``trk_phase``, ``trk_phase_valid`` and ``trk_lock`` are low, and every APB access ends with ``apb_pslverr``. The SRAM contents are kept, but the table is marked invalid (``TABLE.VALID`` = 0).
 * While ``apb_rst_n`` is asserted, no APB transfer is taken and ``apb_pready`` is low. The core keeps running and holds its state. ``irq`` is low.
-* An APB access that was in flight when either reset was asserted is either carried out whole or not at all, never in part. If ``core_rst_n`` is asserted before the core domain has answered an access, the access ends with ``apb_pslverr``. An access that the core domain answered before the reset ends with that answer.
+* An APB access that was in flight when either reset was asserted is either carried out whole or not at all, never in part. If ``core_rst_n`` is asserted before the core domain has answered an access, the access ends with ``apb_pslverr``. An access that the core domain answered before the reset ends with that answer. A write to the code table is answered once its word is in the table.
 * The first access after either reset is released (once the release has passed the synchronizers, at most 4 cycles of each clock) is served normally.
 
 Tracking interface (west edge)
@@ -59,6 +59,7 @@ Handover outputs:
 
 * At a confirmed decision, ``trk_phase`` takes ``(h + n_next) mod 256``, where ``h`` is the winning hypothesis and ``n_next`` is the index of the next period to start after the decision, and ``trk_phase_valid`` rises.
 * ``trk_phase_valid`` stays high until the next ``trk_epoch_strobe``. Within 4 cycles of the edge that samples that strobe, ``trk_phase_valid`` falls and ``trk_lock`` rises, on the same edge.
+* An epoch sampled on the edge that raises ``trk_phase_valid`` is the next epoch, so ``trk_lock`` rises on the following edge with the phase of the period that this epoch starts.
 * ``trk_lock`` and ``trk_phase`` then hold until the next start or a core reset. A start clears all three outputs.
 
 APB4 slave (north edge)
@@ -148,7 +149,7 @@ offset      name            access  fields
 0x8000      CODE[g][c]      RW      long-code table at 0x8000 + 0x1000 g + 4c, idle only
 ==========  ==============  ======  ======================================================================
 
-CONFIG resets to 0x0000_3011: DWELL_SEARCH = 1, DWELL_VERIFY = 1, RATIO = 48 (3.0). A DWELL field of 0 reads and acts as 1. A RATIO below 17 reads and acts as 17. CONFIG can be written at any time and reads back at once. A run takes both DWELL fields at its START (and again at a research restart), and RATIO when it decides, so a write during a run changes the dwell of the next run only but the ratio of the current decision.
+CONFIG resets to 0x0000_3011: DWELL_SEARCH = 1, DWELL_VERIFY = 1, RATIO = 48 (3.0). A DWELL field of 0 reads and acts as 1. A RATIO below 17 reads and acts as 17. CONFIG can be written at any time and reads back at once. A run takes both DWELL fields at its START (and again at a research restart), and RATIO when it decides, so a write during a run changes the dwell of the next run only but the ratio of the current decision. A RATIO write that meets the decision gives the decision of the old value or of the new one.
 
 STATE encodes the resolver's state:
 
@@ -224,7 +225,7 @@ Ordering rules
 * A bist_start edge and START can meet: whichever the core domain sees first wins, and the other is ignored (BIST) or refused (START_REFUSED).
 * START and the handover epoch: the first that the core domain sees wins, and a lock that came first keeps HANDOVER set.
 * ABORT during CLEAR completes the clear and goes to IDLE.
-* An error in the same cycle as a decision: the error wins, no handover.
+* An error in the same cycle as a decision, that is in a sample taken on the edge before the one that would raise DECIDED: the error wins, with its IRQ_STATUS bit alone, DECIDED = 0, no DONE and no handover. Samples taken from that edge on are dropped unchecked.
 * IRQ_STATUS write-one-to-clear in the same cycle as a new event of that bit: the bit stays set.
 
 Tile ports (``lcr_tile``)

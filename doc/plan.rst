@@ -592,9 +592,12 @@ The APB crossing has its own reset rules, which make sure that an access is carr
 * The payload registers (address, write data, strobes, read data) have no reset. A reset of one side then never changes a payload that the other side is still using.
 * The apb-side handshake flops are reset by ``apb_rst_n`` only.
 * The core-side handshake flops are reset only by ``apb_rst_n`` synchronized into ``core_clk``. A core reset leaves them running.
-* While the core is in reset, the core side still answers every request, with the error flag set and no effect. An access that the core side has not answered when the core reset is asserted therefore ends with ``apb_pslverr`` and never with a false success. One that it answered just before was carried out whole and ends with that answer.
+* That synchronizer (``u_apb_reset_core``) asserts the reset through its two flops as well as releasing it, and the core-side flops take it synchronously. ``core_req`` is a gate of these flops, so it changes on a ``core_clk`` edge only, and every core register that takes a request sees the same value. An asynchronous clear would drop ``core_req`` between two edges, and registers with short and long paths from it would split the access.
+* The request toggle passes three flops into ``core_clk``, one more than the reset. Under an APB reset the apb side clears the toggle at once, and its fall then reaches the core side no earlier than the reset, which blocks new requests from the edge on which it arrives. With two flops the fall could arrive a cycle ahead of the reset and be taken for a new request that repeats the last access.
+* While the core is in reset, the core side still answers every request, with the error flag set and no effect. An access that the core side has not answered when the core reset is asserted therefore ends with ``apb_pslverr`` and never with a false success. One that it answered before ends with that answer: the done strobe is taken with its error flag into the core side's own flops, which only the APB reset clears.
+* A table write counts as answered on the edge on which its word enters the SRAM (the feeder's write enable), four cycles ahead of its done strobe. A core reset between the two therefore ends the write without an error, and one that clears the write enable first ends it with an error and leaves the word unwritten.
 
-Each reset must stay asserted for at least 200 ns, which is 8 cycles of ``apb_clk``, the slower clock, and 23 cycles of ``core_clk``. The flops clear at once on the asynchronous edge, so the length only has to cover what takes clock cycles while the reset is held. The longest such step is the core side's answer to a request already in its synchronizer. The core's reset state reaches the handshake through a synchronizer of its own, so the answer takes about 5 ``core_clk`` cycles (45 ns). Both clocks must therefore run during a reset. The 200 ns leave a wide margin over that, and the reset runs use exactly this length.
+Each reset must stay asserted for at least 200 ns, which is 8 cycles of ``apb_clk``, the slower clock, and 23 cycles of ``core_clk``. The flops clear at once on the asynchronous edge, except the crossing's core side, which takes the APB reset on the second or third ``core_clk`` edge, so the length only has to cover what takes clock cycles while the reset is held. The longest such step is the core side's answer to a request already in its synchronizer. The core's reset state reaches the handshake through a synchronizer of its own, so the answer takes about 5 ``core_clk`` cycles (45 ns). Both clocks must therefore run during a reset. The 200 ns leave a wide margin over that, and the reset runs use exactly this length.
 
 The first access after a reset is served once the release has passed the synchronizers, at most 4 cycles of each clock.
 
