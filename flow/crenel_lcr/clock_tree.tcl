@@ -60,6 +60,28 @@ with_spare_flops_free {
     clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.25 -max_sink_slew 0.2
 }
 
+# SRAM CLOCK PINS
+# The tree builder balances each code SRAM's clock pins against the registers, so an SRAM and its read
+# bank share the tree only near the root, and the early and late derates on the rest took up to 0.36 ns
+# of the SRAM read, the path that bounds the grade. Each SRAM's two clock pins are moved onto a buffer
+# in front of its read bank's clock gate. They then share the tree with the bank down to that buffer and
+# lead it by the gate and its subtree. The SRAMs' inputs had over 2 ns of setup slack at 8.000 ns to give.
+for {set sram 0} {$sram < 8} {incr sram} {
+    set gate [[block] findInst "u_feeder.g_sram\\\[$sram\\\].u_data_gate.u_cell"]
+    set macro [[block] findInst "u_feeder.g_sram\\\[$sram\\\].u_sram.u_macro"]
+    if {$gate eq "NULL" || $macro eq "NULL"} { fail "SRAM $sram: read bank clock gate or macro not found" }
+    lassign [$gate getLocation] gate_x gate_y
+    set gate_pin [get_pins -of_objects [get_cells [$gate getName]] -filter "name == CLK"]
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $gate_pin -location [list [um $gate_x] [um $gate_y]] \
+        -buffer_name sram_clk$sram -net_name sram_clk$sram]
+    set net [[[[block] findInst [get_full_name $buffer]] findITerm X] getNet]
+    foreach pin {A_CLK A_BIST_CLK} {
+        set term [$macro findITerm $pin]
+        $term disconnect
+        $term connect $net
+    }
+}
+
 # EARLY BRANCH
 # Two levels of buffers from the clock pin: a root at the pin and three leaves among the
 # registers, each under the fanout limit. Each leaf also takes one spare flop, in the order of

@@ -239,11 +239,12 @@ foreach inst [[block] getInsts] {
 }
 if {$held != 2} { fail "expected the two flops of u_core_reset, found $held" }
 
-# READ BANK OF SRAM 6
-# At 8.000 ns the timing-driven placement split this bank between the SRAM's pins and the spine, and every
-# net that serves the whole bank then crossed the channel beside tile 1. The 64 registers (read_data bits
-# 384 to 447) and the cells ahead of each that drive it alone are held in four rows along the pin edge,
-# about 60% full after repair.
+# READ BANKS
+# At 8.000 ns the timing-driven placement pulls each SRAM's read bank away from its pins towards the code's
+# far end, by 300 to 500 um at the median, and the SRAM read, the path that bounds the grade, then spends
+# its margin on wire. With SRAM 6's bank split between its pins and the spine, every net that served the
+# whole bank also crossed the channel beside tile 1. Each bank's 64 registers and the cells ahead of each
+# that drive it alone are held in four rows along its SRAM's pin edge, about 60% full after repair.
 proc bank_cells {first last} {
     set cells {}
     foreach inst [[block] getInsts] {
@@ -265,11 +266,41 @@ proc bank_cells {first last} {
     }
     return [lsort -unique $cells]
 }
-set bank_y [on_grid [expr {$pair_y(3) + $code_height + $halo}] $row_height]
-set bank_region [box_region sram6_bank [expr {$pair_x(3) + $halo}] $bank_y \
-    [expr {$pair_x(3) + $code_width - $halo}] [expr {$bank_y + 4 * $row_height}]]
-set bank [bank_cells 384 447]
-foreach inst $bank { $bank_region addInst $inst }
-if {[llength $bank] != 192} { fail "expected 192 cells in SRAM 6's read bank, found [llength $bank]" }
+set bank_depth [expr {4 * $row_height}]
+for {set sram 0} {$sram < 8} {incr sram} {
+    set pair [expr {$sram / 2}]
+    set upper_sram_y [on_grid [expr {$pair_y($pair) + $code_height + $pair_channel}] $row_height]
+    if {$sram % 2 == 0} {
+        set bank_y [on_grid [expr {$pair_y($pair) + $code_height + $halo}] $row_height]
+    } elseif {$pair == 3} {
+        set bank_y [on_grid [expr {$upper_sram_y + $code_height + $halo}] $row_height]
+    } else {
+        set bank_y [under_grid [expr {$upper_sram_y - $halo - $bank_depth}] $row_height]
+    }
+    set bank_region [box_region sram${sram}_bank [expr {$pair_x($pair) + $halo}] $bank_y \
+        [expr {$pair_x($pair) + $code_width - $halo}] [expr {$bank_y + $bank_depth}]]
+    set bank [bank_cells [expr {64 * $sram}] [expr {64 * $sram + 63}]]
+    foreach inst $bank { $bank_region addInst $inst }
+    if {[llength $bank] != 192} { fail "expected 192 cells in SRAM $sram's read bank, found [llength $bank]" }
+}
+
+# SPINE REGISTERS OF PAIR 0
+# Left free, tile 0's 64 spine registers sat in the gap between pairs 0 and 1, right above the channel
+# between tiles 2 and 3, and their bits went down that channel beside pair 1's 64. Global routing then ran
+# the channel over capacity along its whole height (530 tracks over). Held in the strip under the west half
+# of SRAM 0 and in the west margin beside it, they send tile 0's bits down the west margin.
+set pair0_region [box_region pair0_spine [expr {$core_margin_x}] [expr {$upper_y + $tile_height + $halo}] \
+    [expr {$tile_x(0) + $code_width / 2}] [expr {$pair_y(0) - $halo}]]
+set dbu [[ord::get_db] getDbuPerMicron]
+odb::dbBox_create $pair0_region [expr {round($core_margin_x * $dbu)}] [expr {round($pair_y(0) * $dbu)}] \
+    [expr {round(($tile_x(0) - $halo) * $dbu)}] [expr {round(($pair_y(0) + $code_height) * $dbu)}]
+set held 0
+foreach inst [[block] getInsts] {
+    if {[regexp {^u_bcast\.spine_code\\?\[(\d+)\\?\]} [$inst getName] -> bit] && $bit < 64} {
+        $pair0_region addInst $inst
+        incr held
+    }
+}
+if {$held != 64} { fail "expected 64 spine registers of tile 0, found $held" }
 
 save_stage 1_floorplan
