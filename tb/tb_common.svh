@@ -709,6 +709,7 @@
   // counts the falling edge after that edge, so such an epoch has epoch_edge = valid_rise - 1.
   bit handover_expected = 1'b0;
   logic [7:0] handover_phase = '0;
+  string handover_context = "";     // what the bench is doing, for the message of an unexpected rise
   int handover_rises = 0;
   int handover_falls = 0;
   longint valid_rise = -1;
@@ -737,8 +738,8 @@
           late_reported = 1'b0;
           checks++;
           if (!handover_expected)
-            note_error($sformatf("trk_phase_valid rose with phase %0d, but no confirmed decision is due",
-                                 trk_phase));
+            note_error($sformatf("trk_phase_valid rose with phase %0d, but no confirmed decision is due%s",
+                                 trk_phase, handover_context));
           else if (trk_phase !== handover_phase)
             note_error($sformatf("trk_phase %0d at trk_phase_valid, expected %0d", trk_phase,
                                  handover_phase));

@@ -80,6 +80,7 @@
     monitor_clear = 1'b0;
     handover_expected = confirmed;
     handover_phase = phase;
+    handover_context = "";
     edge_valid = -1;
     edge_valid_fall = -1;
     edge_lock = -1;
@@ -190,6 +191,7 @@
     what = $sformatf("%s with RATIO written %0d to %0d, setup phase sampled in the cycle ending %0d %s",
                      case_name, ratio, other, ahead, "edges before the decision edge");
     edge_start(image[H_CONFIG], confirmed, image[H_PHASE]);
+    handover_context = {", in ", what};
 
     first = core_cycles + 4;
     first += first % 2;
@@ -230,6 +232,7 @@
     expect_register(REG_IRQ_STATUS, IRQ_DONE | (confirmed ? IRQ_HANDOVER : 32'h0), IRQ_ALL | IRQ_HANDOVER,
                     {"IRQ_STATUS after ", what});
     expect_register(REG_CONFIG, image[H_CONFIG] & 32'hFF | 32'(other) << 8, '1, {"CONFIG after ", what});
+    handover_context = "";
   endtask
 
   // The reference run of a case that does not confirm takes RATIO 17, at which it confirms.
@@ -316,6 +319,7 @@
     else
       what = $sformatf("%0d samples one a cycle, the last %s", flood, edge_words(offset));
     edge_start(image[H_CONFIG], !error_due, image[H_PHASE]);
+    handover_context = {", after ", what};
     edge_stream(0);
     decision = edge_first + edge_span;
     if (kind == ERROR_PROTOCOL) begin
@@ -347,6 +351,7 @@
       expect_register(REG_IRQ_STATUS, IRQ_DONE | IRQ_HANDOVER, IRQ_ALL | IRQ_HANDOVER, {"IRQ_STATUS after ", what});
     end
     apb_write(REG_IRQ_STATUS, IRQ_ALL | IRQ_HANDOVER);
+    handover_context = "";
   endtask
 
   // The flood of a first run fills the queue to a peak below 48, and each sample more adds one,
