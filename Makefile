@@ -173,8 +173,6 @@ tile-check-floorplan: $(TILE_PLACED_DEF)
 include flow/crenel_lcr.mk
 include flow/gds.mk
 include flow/top_views.mk
-include flow/crenel_lcr_eco.mk
-include flow/crenel_lcr_eco_metal.mk
 
 # OWN CHECKS
 # What the sign-off command does not measure. Each script fails when an input is missing.
@@ -273,8 +271,7 @@ checks: check-xprop check-span-window check-bcast-spacing check-scan check-tm2 c
 # SIGN-OFF
 # Both levels from the RTL to GDS, the sign-off command on the tile and then the top (whose power
 # counts each tile with the tile's own run), at 115 MHz and for the 125 MHz grade on the same layouts,
-# and the own checks. A failing level does not stop the next, but fails the target at the end. The
-# ECO flow runs only when ECO_PATCH names a change.
+# and the own checks. A failing level does not stop the next, but fails the target at the end.
 .PHONY: signoff
 SIGNOFF_FLAGS ?=
 signoff:
