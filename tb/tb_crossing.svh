@@ -156,11 +156,15 @@
     int past;
     bit done;
     bit failed;
+    int refused;
+    int written;
     string what;
     string ending;
     string kept;
     address = code_address(6, 901);
     past = 0;
+    refused = 0;
+    written = 0;
     /* verilator unroll_disable */
     for (int step = 0; step < 120 && past < 2; step++) begin
       delay = 0.3 + step * core_period_seen / 3.0;
@@ -190,8 +194,12 @@
       kept = value === new_word ? "written" : "not written";
       check(!done || (value === new_word) == !failed,
             $sformatf("%s ended %s, but the word was %s", what, ending, kept));
+      refused += failed && value === old_word;
+      written += !failed && value === new_word;
     end
     check(past == 2, "the core resets of the CODE write sweep never came after apb_pready");
+    $display("CODE write sweep at %0.3f ns: %0d ended with pslverr and the old word, %0d without error and the new word",
+             core_period_seen, refused, written);
   endtask
 
   task automatic core_reset_answer_checks();
