@@ -176,7 +176,7 @@ include flow/top_views.mk
 
 # OWN CHECKS
 # What the sign-off command does not measure. Each script fails when an input is missing.
-.PHONY: checks check-xprop check-span-window check-bcast-spacing verify-places power-groups power-whole-run clock-tree-report check-scan check-flat-timing check-tm2 check-ir-share check-outline check-views
+.PHONY: checks check-xprop check-apb-crossing check-span-window check-bcast-spacing verify-places power-groups power-whole-run clock-tree-report check-scan check-flat-timing check-tm2 check-ir-share check-outline check-views
 
 check-xprop:
 	mkdir -p $(BUILD)/xcheck
@@ -202,6 +202,14 @@ check-span-window:
 # failing cases in tests/checks point SPACING_RTL at a patched copy of the RTL.
 SPACING_RTL ?= rtl
 SPACING_OUT ?= $(BUILD)/spacing
+
+# The APB reset against the crossing, with the request taken through two path delays (tb/crossing_tb.sv)
+check-apb-crossing:
+	mkdir -p $(BUILD)/crossing
+	$(SIM_RUN) -Itb -f tb/models.f $(call design_files,$(TOP_DESIGN)) tb/crenel_lcr_tb.sv tb/crossing_tb.sv \
+	--top crossing_tb --seed 1 +test=reset_apb > $(BUILD)/crossing/sim.log 2>&1 || { tail -20 $(BUILD)/crossing/sim.log; false; }
+	grep -q "^crossing probe: .* 40 of 40 offsets met" $(BUILD)/crossing/sim.log
+	tail -1 $(BUILD)/crossing/sim.log | grep -qx "BENCH PASS"
 
 check-bcast-spacing:
 	mkdir -p $(SPACING_OUT)
@@ -266,7 +274,7 @@ check-outline: $(TILE)/6_global_place.def $(TOP)/final.def
 	python3 scripts/check_outline.py --tile $(TILE)/6_global_place.def --top $(TOP)/final.def \
 	--lef $(TECH_LEF) --lef $(CELL_LEF) $(addprefix --lef ,$(TOP_SRAM_LEFS))
 
-checks: check-xprop check-span-window check-bcast-spacing check-scan check-tm2 check-ir-share check-outline check-flat-timing check-views
+checks: check-xprop check-apb-crossing check-span-window check-bcast-spacing check-scan check-tm2 check-ir-share check-outline check-flat-timing check-views
 
 # SIGN-OFF
 # Both levels from the RTL to GDS, the sign-off command on the tile and then the top (whose power
