@@ -117,7 +117,7 @@ The plan's "Power" section and the clocking changes of release 2.0 were read aga
    * - 18
      - Power averaged over the whole workload run counts the table load over APB, about two thirds of the run with the core idle. Gating only the idle core would meet a goal on that average while the span itself stayed at 1.1's figure.
      - high
-     - Both goals are taken over the span window (834,000 to 1,160,000 ns) by sign-off's ``[power]`` window at both levels, and the whole-run figures are recorded beside them.
+     - Both goals are taken over the span window (936,500 to 1,262,100 ns at 8.695 ns) by sign-off's ``[power]`` window at both levels, and the whole-run figures are recorded beside them.
      - the span figures of 1.1 and 2.0 in the run record of the spin, and ``make check-span-window``, which fails when the span leaves the window
    * - 19
      - A gate on a tracking port register adds about 0.26 ns to the early branch, whose insertion delay must stay under 0.6 ns at the slow corner.

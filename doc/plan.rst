@@ -391,7 +391,7 @@ Span window
 
 Power in operation is taken over the workload run's 1,000-chip span, from sign-off's ``[power]`` window at both levels. The table load over APB takes about two thirds of the run with the core idle, so an average over the whole run would credit idle gating as if it saved power in operation.
 
-The bench prints no time, so a probe (``scripts/span_probe.sv``, ``make check-span-window``) prints the cycles in which the broadcast issues the span's first sample (SAMPLES one past the lead-in of 24) and its last (SAMPLES 2,024). They are 834,507 ns and 1,159,051 ns into the run, on the 1.1 and the 2.0 RTL alike, since the function is the same to the cycle. The window runs from 834,000 ns to 1,160,000 ns, about half a microsecond wider on each side, and ``make check-span-window`` fails if the span leaves it.
+The bench prints no time, so a probe (``scripts/span_probe.sv``, ``make check-span-window``) prints the cycles in which the broadcast issues the span's first sample (SAMPLES one past the lead-in of 24) and its last (SAMPLES 2,024). They are 937,033 ns and 1,261,577 ns into the run at 8.695 ns, and 833,756 ns and 1,158,260 ns at 8.000 ns. The window of each configuration is about half a microsecond wider on each side (936,500 to 1,262,100 ns, and 833,000 to 1,159,000 ns), and ``make check-span-window`` fails if the span leaves it. The span moves whenever the table load's APB writes take longer, as they do at 8.695 ns from release 3.2 on, whose crossing takes one ``core_clk`` cycle more.
 
 At the top each tile counts with its own run's figure over the same window (sign-off's note "each lcr_tile counts with ..."). The 1.1 top over the span was taken with ``macro_mw`` set to the 1.1 tile's span figure, since its tile run had no window.
 

@@ -13,8 +13,8 @@ sdc = ["constraints/lcr_tile_shift.sdc"]
 
 # POWER
 # Power in operation is taken over the workload's 1,000-chip span, from its first sample at the
-# broadcast (834.5 us into the run) to its last (1,159.1 us), with about half a microsecond on each
+# broadcast (937.0 us into the run) to its last (1,261.6 us), with about half a microsecond on each
 # side. The table load before the span leaves the core idle and must not count.
 [power]
-from_ns = 834000
-to_ns = 1160000
+from_ns = 936500
+to_ns = 1262100

@@ -18,9 +18,9 @@ figure = "period_ns"
 max = 8.0
 
 # POWER
-# The workload runs with core_clk at the grade's 8.000 ns. The bench paces its samples in time, so the
-# 1,000-chip span moves only a little, to 833.6 us and 1,158.1 us, with about half a microsecond kept
-# on each side. The table load before the span leaves the core idle and must not count.
+# The workload runs with core_clk at the grade's 8.000 ns. Its 1,000-chip span lies at 833.8 us to
+# 1,158.3 us, 103 us earlier than at 8.695 ns, where the table load's APB writes take longer. About half
+# a microsecond is kept on each side. The table load before the span leaves the core idle and must not count.
 [power]
 workload = "test=workload +period_ns=8.0"
 from_ns = 833000
