@@ -217,7 +217,7 @@ func       ``scan_en`` = 0, ``scan_mode`` = 0           both clocks at speed
 shift      ``scan_en`` = 1, ``scan_mode`` = 1           both clocks at 40 ns
 =========  ===========================================  ==========================
 
-In release 2.0 most flops of both levels sit behind clock gates (see "Power"). A gate is placed early in the tree, about 0.5 ns before the flops behind it, and the tree builder balances the gated branches against the free ones. The top's tree reaches its own flops, the nine SRAMs and the four tiles' clock pins, and gives each tile's pin an earlier arrival by the tile's own insertion delay. The registers on both sides of the tile boundary are then clocked at about the same time. The tracking port registers have their own early branch, described next.
+In release 2.0 most flops of both levels sit behind clock gates (see "Power"). A gate is placed early in the tree, about 0.5 ns before the flops behind it, and the tree builder balances the gated branches against the free ones. The top's tree reaches its own flops, the nine SRAMs and the four tiles' clock pins, and gives each tile's pin an earlier arrival by the tile's own insertion delay. Each code SRAM's clock pins hang on a buffer in front of its read bank's clock gate ("Mends at the ports"). The registers on both sides of the tile boundary are then clocked at about the same time. The tracking port registers have their own early branch, described next.
 
 Tracking port budget
 --------------------
@@ -920,7 +920,32 @@ Run signoff-11 (commit d894aaa) built both levels with the spares and signed the
 * Cost: the tile at 52.4% of its rows, both dies unchanged, the top's Activ density 35.42%. Power over the span rose more than estimated, by 0.244 mW a tile (3.862 mW) and 1.931 mW at the top (20.446 mW), within 5.0 and 30.0 mW. The spare flops cost the 4.9 uW each that the plan counted, but the clock trees grew by 0.17 mW in each tile and 0.71 mW at the top, since the tree builder balanced the clusters' leaves against the rest (the top's mean insertion rose from 2.34 to 2.52 ns).
 * The metal-only ECO took 28 spares for the flow-test patch and changed nine masks, two more than planned. Its whole sign-off passed at both periods with the base layers frozen (run crenel_lcr_eco-04).
 
+Mends at the ports
+------------------
+
+Release 3.2 mends five defects of release 3.1 at its ports, each shown by a bench test that fails on the 3.1 RTL, and builds the top anew. The tile's RTL and layout stay as they are, and nothing is added to the function.
+
+RTL
+~~~
+
+* APB reset against the crossing. The core side of the crossing takes the APB reset on a ``core_clk`` edge and the request toggle through three flops ("Resets"). Each access crosses one ``core_clk`` cycle later than in 3.1.
+* Core reset against an answered access. ``apb_pslverr`` follows the core side's answer alone, a table write is answered once its word is in the SRAM, and the error flag is taken with the done strobe ("Resets").
+* RATIO during the decision. The decision takes RATIO into a register of its own as it starts and reads only that copy, so a write that meets the decision gives the old or the new decision. No other step over several cycles reads a field that software can write: the DWELL fields are taken at START and at a restart, RESEARCH and TABLE.VALID in one cycle, and CODE is refused outside IDLE.
+* One cycle for the decision's end. The sequence clears on the edge that ends its last step, so ``finish``, the handover's confirm, DONE, the RESULT write and a restart come once. An epoch sampled on the edge that raises ``trk_phase_valid`` is then the handover epoch ("Crenel-LCR interface", section "Handover outputs").
+* Errors in the decision's last cycle. The run control leaves on the tracking faults in the cycle they are found, not a cycle later from their registered flags, so an error found in the decision's last cycle stops it.
+
+The top's synthesis grows from 13,455 to 13,498 cells, against the size check's bound of 13,500 (1.5 times the requirements' 9,000).
+
+Layout
+~~~~~~
+
+The RTL changes moved the top's placement enough to undo two margins of 3.1 (record crenel_lcr-10):
+
+* The channel between tiles 2 and 3 carries pair 1's 64 code bits by design. In 3.1 tile 0's spine registers already stood above that channel, and some of pair 0's bits went down it too, with just enough room. In the new placement about 105 nets ran its length, and global routing stopped at 530 tracks over capacity. Tile 0's 64 spine registers (``spine_code[0]`` to ``[63]``) are now held in a region under the west half of SRAM 0 and in the west margin beside it, so that pair 0's bits take the west margin, as the floorplan intends.
+* Every code SRAM's read bank is held in four rows along its SRAM's pin edge, as SRAM 6's was in 3.1. Left free, the banks stood 300 to 570 um from their pins at the median, and the SRAM read, the path that bounds the grade, lost its margin to wire.
+* Each code SRAM's two clock pins hang on a buffer in front of its read bank's clock gate, put in after the clock tree is built. The tree builder had balanced the SRAMs against the registers, so an SRAM and its bank shared the tree only near the root, and the derates on the rest took up to 0.36 ns from the SRAM read at 8.000 ns. The SRAM now shares the tree with its bank down to that buffer and leads it by the gate and its subtree, about 0.4 ns. Its inputs had more than 2 ns of setup slack at 8.000 ns and gain hold.
+
 RTL freeze
 ----------
 
-Release 1.0's RTL was frozen at commit feb9f49, and release 1.1 changed it only by ECO 1. Release 2.0 is a new build from the RTL at both levels: ECO 1 folded in and the clocking changes of "Power", with the function of 1.1 at every port. Its RTL is frozen at the commit of the release, dae5e77 (the RTL of f20993a), and later changes need a reason from a report, a review or a failing test, and are made through the ECO flow on the routed top. The first 2.0 build, commit 206800b, differs from it only in the broadcast's spacing assertion (design review row 25), which changes no netlist. Release 2.1 (commit 64853f2) keeps that RTL and changes only the bench, so both levels come out byte for byte as in 2.0. Release 3.0 keeps the same RTL and bench and builds both levels anew at 8.000 ns ("Speed grade"). No report called for an RTL change.
+Release 1.0's RTL was frozen at commit feb9f49, and release 1.1 changed it only by ECO 1. Release 2.0 is a new build from the RTL at both levels: ECO 1 folded in and the clocking changes of "Power", with the function of 1.1 at every port. Its RTL is frozen at the commit of the release, dae5e77 (the RTL of f20993a), and later changes need a reason from a report, a review or a failing test, and are made through the ECO flow on the routed top. The first 2.0 build, commit 206800b, differs from it only in the broadcast's spacing assertion (design review row 25), which changes no netlist. Release 2.1 (commit 64853f2) keeps that RTL and changes only the bench, so both levels come out byte for byte as in 2.0. Release 3.0 keeps the same RTL and bench and builds both levels anew at 8.000 ns ("Speed grade"), and release 3.1 keeps them too. Release 3.2 changes the RTL of the top for five defects at the ports that failing tests showed ("Mends at the ports"), and builds the top anew rather than by ECO, since the change reaches the crossing's resets and the decision's sequence. The tile's RTL is unchanged.
