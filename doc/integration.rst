@@ -160,7 +160,10 @@ Metal-only changes
 
 A late change to the top is made in the metal layers alone, from the spares, on the routed top of
 the release (``flow/crenel_lcr_eco_metal.mk``, "Crenel-LCR plan", section "Spare cells and
-metal-only ECOs"). It is ordered as a patch of the RTL and made in this order:
+metal-only ECOs"). The flow, its scripts and the flow-test patch (``tests/eco/``) stay in the tree
+but are outside the build and CI from release 3.2 on: they run at commit acb3a07, whose Makefile
+includes them, on the routed 3.1 top. Release 3.2's top has the same spare clusters, and the flow was
+not run on it. A change is ordered as a patch of the RTL and made in this order:
 
 #. The patch is applied to a copy of the RTL and synthesized with the top's script and settings.
 #. The changed logic is found against the routed netlist: endpoints are compared on random words and
@@ -196,8 +199,9 @@ ECO database's hand-off views and ``make eco-metal-checks`` runs the top's own c
 sign-off run at 8.695 ns (``ECO_METAL_SIGNOFF`` names that run's folder). A change
 that needs a clock or reset buffer, a flop on another branch or domain, hold padding outside the
 tracking cluster or more logic than the clusters near it hold needs the base layers, through the
-cone-copying ECO flow (``flow/crenel_lcr_eco.mk``) or a new build. The tile's spares are for a
-change inside the tile, for which this release shows no flow.
+cone-copying ECO flow (``flow/crenel_lcr_eco.mk``, last run on the 3.0 top and kept beside the
+metal-only flow) or a new build. The tile's spares are for a change inside the tile, for which no
+release shows a flow.
 
 Outline and pins
 ----------------

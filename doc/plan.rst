@@ -556,7 +556,7 @@ Sizes
    * - tile: 1,024 register-file flops, ``LANES + 1`` 16-bit 64:1 read muxes, write selects, 64 clock gates, the lanes, window, dump, control
      - 16,000 planned
    * - top: queue (768 flops), feeder read registers (512), spine (512), energy, search, APB, BIST
-     - 9,000 first planned, 15,400 corrected (below)
+     - 9,000 planned (below)
    * - whole design: four tiles and the top
      - 73,000 first planned, 75,330 synthesized, nine SRAMs
 
@@ -573,9 +573,11 @@ Synthesis of the top in the same way, with the tiles as black boxes, counts 15,6
 
 ``LANES`` is set to 4 or 5, whichever synthesized tile count comes nearer 16,000, which makes it 5. The requirement's figure is a synthesized count, as is the sign-off size check, so it is never compared with a count after the tree and repair. The fifth lane adds a sixth read and write port, about 2,700 cells and 76 flops, and a taller top, which the floorplan above holds. The five-lane count is 6% under the planned 16,000, and the planned size stays until a later synthesis of the finished tile moves further from it. Nothing is padded or cut to reach it.
 
-The top's count at the frozen RTL (commit feb9f49) is 15,390 synthesized cells with 3,191 registers, as the sign-off size check counts them in run signoff-01. Its units came out larger than the first estimate, mainly the 48-entry queue with its head register (about 3,500 cells), the feeder's read registers and table access (about 4,200) and the 40-bit decision arithmetic. We therefore correct the planned size of the top to 15,400 cells. The whole design comes to 4 x 14,985 + 15,390 = 75,330 synthesized cells, 3% over the 73,000 first planned. Nothing was padded or cut to move either figure. In run signoff-02 the top synthesizes to 15,298 cells, after the tracking constraints changed (run crenel_lcr-07), within 1% of the corrected plan.
+The top's count at the frozen RTL (commit feb9f49) is 15,390 synthesized cells with 3,191 registers, as the sign-off size check counts them in run signoff-01. Its units came out larger than the first estimate, mainly the 48-entry queue with its head register (about 3,500 cells), the feeder's read registers and table access (about 4,200) and the 40-bit decision arithmetic. That is 71% over the requirements' 9,000. The whole design came to 4 x 14,985 + 15,390 = 75,330 synthesized cells, 3% over the 73,000 first planned. Nothing was padded or cut to move either figure. In run signoff-02 the top synthesized to 15,298 cells, after the tracking constraints changed (run crenel_lcr-07).
 
 Release 2.0 synthesizes smaller at both levels, because a clock gate takes the place of the hold mux in front of every register behind it. The tile comes to 12,993 cells with 1,699 registers and the top to 13,791 cells (the tiles and SRAMs among them) with 3,193 registers, as sign-off's size check counts them in run signoff-05. The whole design then has 4 x 12,993 + 13,791 = 65,763 synthesized cells, 10% under the 73,000 first planned. Nothing was padded to move these figures, and the planned sizes stay.
+
+Sign-off's limits give the requirements' sizes, 16,000 cells for the tile and 9,000 for the top, and its size check bounds each level's synthesized count, without the cells inside a block, at 1.5 times that: 24,000 and 13,500. Release 3.2 comes to 12,973 cells in the tile and 13,498 at the top (run signoff-13), 2 cells under the top's bound.
 
 Resets
 ------
