@@ -2,14 +2,15 @@ Crenel-LCR release notes
 ========================
 
 Crenel-LCR, the long-code handover resolver, is hardened on IHP SG13G2 for a 115 MHz ``core_clk`` as
-one hard block, ``crenel_lcr``, with four correlator tiles ``lcr_tile`` inside. Release 3.1 is what
-we hand over now: release 3.0's function and 125 MHz speed grade, with spare cells in the base layers
-of both levels. Releases 3.0, 2.1, 2.0, 1.1 and 1.0 stay described below, and each builds from its
-own commit:
+one hard block, ``crenel_lcr``, with four correlator tiles ``lcr_tile`` inside. Release 3.2 is what
+we hand over now: release 3.1's spares and 125 MHz speed grade, with five defects at the ports mended
+in the top's RTL and the top laid out anew. Releases 3.1, 3.0, 2.1, 2.0, 1.1 and 1.0 stay described
+below, and each builds from its own commit:
 
 =========  =========  =====================================================
 release    commit     how to build it
 =========  =========  =====================================================
+3.2        8925563    ``git checkout 8925563``, then ``make signoff``
 3.1        d894aaa    ``git checkout d894aaa``, then ``make signoff``
 3.0        4449b67    ``git checkout 4449b67``, then ``make signoff``
 2.1        64853f2    ``git checkout 64853f2``, then ``make signoff``
@@ -19,7 +20,76 @@ release    commit     how to build it
 =========  =========  =====================================================
 
 A release is named by its commit. The repository carries no release tags. A team that wants them
-makes them in its own clone, for example ``git tag release-3.1 d894aaa``.
+makes them in its own clone, for example ``git tag release-3.2 8925563``.
+
+Release 3.2
+-----------
+
+Release 3.2 mends five rules of "Crenel-LCR interface" that release 3.1 broke at its ports, in the
+top's RTL, and lays the top out anew. The tile's RTL and layout are those of 3.1, and so are the
+memories, the spares, both grades and the ports. Its sources are those of commit 8925563.
+Both levels are signed off at 115 MHz and at 125 MHz: ``make signoff SIGNOFF_FLAGS=--record`` in a
+clean checkout of that commit ended SIGNOFF PASS in all four configurations (run signoff-13).
+
+What changed
+~~~~~~~~~~~~
+
+* An APB reset alone no longer carries an access out in part. The core side of the crossing took
+  the APB reset asynchronously, so the request could fall between two ``core_clk`` edges and be
+  taken by some registers and not by others. That side now takes the reset on a ``core_clk`` edge,
+  and the request passes three flops, so each access crosses one ``core_clk`` cycle later.
+* A core reset after the core side has answered an access ends it with that answer, and a table
+  write that ends with ``apb_pslverr`` is not in the table. ``apb_pslverr`` no longer samples the
+  core reset in ``apb_clk``, a table write is answered once its word is in the SRAM, and the error
+  flag is taken with the done strobe.
+* A RATIO write that meets the decision gives the decision of the old or of the new value: the
+  decision takes RATIO once, as it starts.
+* The decision's end takes one cycle. It took two, which repeated DONE, the RESULT write, the
+  handover's confirm and a restart, and lost an epoch sampled on the edge that raises
+  ``trk_phase_valid``. That epoch is now the handover epoch.
+* An error found in the decision's last cycle wins: its IRQ_STATUS bit alone, DECIDED = 0, no DONE
+  and no handover.
+* The bench has a test for each, in the runs reset_apb, reset_core and decision, each failing on
+  3.1's RTL, and ``make check-apb-crossing`` (in ``make checks`` and CI) runs the reset_apb run with
+  the crossing's request taken through two path delays (``tb/crossing_tb.sv``).
+* The top's floorplan holds tile 0's 64 spine registers under the west half of SRAM 0 and in the
+  west margin, and every read bank along its SRAM's pin edge, and each code SRAM's clock pins hang
+  on a buffer in front of its read bank's clock gate (record crenel_lcr-10).
+* The interface states fourteen points that the RTL already behaved by, one of which replaces a false
+  sentence on the first search dump.
+* The limits files carry the requirements' sizes, 16,000 cells for the tile and 9,000 for the top.
+* The power window at 8.695 ns follows the workload's span, which the slower table load moved to
+  937.0 to 1,261.6 us.
+* The ECO flows and the flow-test patch stay in the tree but leave the build and CI. They run at
+  commit acb3a07, on the routed 3.1 top.
+
+Figures
+~~~~~~~
+
+From run signoff-13; the 3.1 figures are run signoff-11's. Slack is sign-off's worst at the slow
+corner (setup) and the fast corner (hold).
+
+==================================  ==============  ==============  ==============  ==============
+figure                              tile, 3.1       tile, 3.2       top, 3.1        top, 3.2
+==================================  ==============  ==============  ==============  ==============
+setup at 115 MHz                    +0.622 ns       +0.622 ns       +0.760 ns       +1.027 ns
+setup at 125 MHz                    +0.170 ns       +0.170 ns       +0.065 ns       +0.332 ns
+hold                                +0.105 ns       +0.105 ns       +0.122 ns       +0.108 ns
+power over the span, 115 MHz        3.862 mW        3.865 mW        20.446 mW       20.258 mW
+power over the span, 125 MHz        3.989 mW        3.989 mW        21.304 mW       21.090 mW
+synthesized cells                   12,973          12,973          13,455          13,498
+cell area, sign-off's figure        242,796 um2     242,796 um2     425,660 um2     417,038 um2
+global route, tracks over capacity  10              10              6               41
+==================================  ==============  ==============  ==============  ==============
+
+Open
+~~~~
+
+* The top's synthesis has 2 cells of room under the size check's bound of 13,500.
+* The bench's runs took longer than the 40 s that sign-off asks (README, section "Status").
+* No release runs (``signoff run --release``) were made on 3.2.
+* The ECO flows were not run on the 3.2 top.
+* The rest of release 3.1's open items stand, as listed in the README.
 
 Release 3.1
 -----------

@@ -1,34 +1,34 @@
 name,figure,value
 crenel_lcr,bench_kchips_per_s,3080
 crenel_lcr,bench_queue_peak,28
-crenel_lcr,cell_area_um2,425660
+crenel_lcr,cell_area_um2,417038
 crenel_lcr,core_area_um2,5.2774e+06
 crenel_lcr,die_area_um2,5.35803e+06
-crenel_lcr,excepted_endpoints,7098
+crenel_lcr,excepted_endpoints,9508
 crenel_lcr,exceptions,16
-crenel_lcr,hold_slack_ns,0.122281
+crenel_lcr,hold_slack_ns,0.108167
 crenel_lcr,max_delays_ns,33.0425
 crenel_lcr,period_ns,8.695
-crenel_lcr,power_mw,20.4459
-crenel_lcr,setup_slack_ns,0.760034
-crenel_lcr,synth_cells,13455
-crenel_lcr,timed_endpoints,19298
-crenel_lcr,wire_length_um,2.62013e+06
+crenel_lcr,power_mw,20.2578
+crenel_lcr,setup_slack_ns,1.02659
+crenel_lcr,synth_cells,13498
+crenel_lcr,timed_endpoints,19337
+crenel_lcr,wire_length_um,2.74104e+06
 crenel_lcr_125,bench_kchips_per_s,3080
 crenel_lcr_125,bench_queue_peak,28
-crenel_lcr_125,cell_area_um2,425660
+crenel_lcr_125,cell_area_um2,417038
 crenel_lcr_125,core_area_um2,5.2774e+06
 crenel_lcr_125,die_area_um2,5.35803e+06
-crenel_lcr_125,excepted_endpoints,7098
+crenel_lcr_125,excepted_endpoints,9508
 crenel_lcr_125,exceptions,16
-crenel_lcr_125,hold_slack_ns,0.122281
+crenel_lcr_125,hold_slack_ns,0.108167
 crenel_lcr_125,max_delays_ns,32
 crenel_lcr_125,period_ns,8
-crenel_lcr_125,power_mw,21.3039
-crenel_lcr_125,setup_slack_ns,0.065034
-crenel_lcr_125,synth_cells,13455
-crenel_lcr_125,timed_endpoints,19298
-crenel_lcr_125,wire_length_um,2.62013e+06
+crenel_lcr_125,power_mw,21.0904
+crenel_lcr_125,setup_slack_ns,0.331594
+crenel_lcr_125,synth_cells,13498
+crenel_lcr_125,timed_endpoints,19337
+crenel_lcr_125,wire_length_um,2.74104e+06
 crenel_lcr_eco,bench_kchips_per_s,3080
 crenel_lcr_eco,bench_queue_peak,28
 crenel_lcr_eco,cell_area_um2,387558
@@ -83,7 +83,7 @@ lcr_tile,excepted_endpoints,0
 lcr_tile,exceptions,4
 lcr_tile,hold_slack_ns,0.104557
 lcr_tile,period_ns,8.695
-lcr_tile,power_mw,3.86208
+lcr_tile,power_mw,3.86505
 lcr_tile,setup_slack_ns,0.621657
 lcr_tile,synth_cells,12973
 lcr_tile,timed_endpoints,10456
