@@ -8,18 +8,19 @@ store, all on a single VDD and VSS pair. Its ports, registers and protocols are 
 "Crenel-LCR interface". These notes add what the chip needs in order to place, supply, clock,
 constrain and test the block.
 
-Release 3.1 keeps the function of release 2.1, which behaves at its ports exactly as release 1.1
-does, and release 3.0's 125 MHz speed grade, and adds spare cells to both levels for changes in the
-metal layers alone. The same layouts are signed off at 115 MHz against the requirements and at
-125 MHz as the grade, so a chip can run the block at either frequency with the constraints given
-below for it. The ports, pins, outline and supply straps are those of release 3.0.
+Release 3.2 keeps the function of release 3.1 but for five mends at its ports, where release 3.1
+broke rules of "Crenel-LCR interface" ("Crenel-LCR plan", section "Mends at the ports"). It keeps
+release 3.1's spare cells, both speed grades and tile layout, and the top is laid out anew. The same
+layouts are signed off at 115 MHz against the requirements and at 125 MHz as the grade, so a chip
+can run the block at either frequency with the constraints given below for it. The ports, pins,
+outline and supply straps are those of release 3.0.
 
-Every figure names the run it comes from. The layouts and views are those of run signoff-11, a
-``make signoff`` from a clean checkout of commit d894aaa, which judged both levels at both
-frequencies with the sign-off command. Release 3.1 is that build. Figures that name signoff-10
-come from release 3.0's layout, where they were not measured again and the change does not reach
-them (the pins and the outline). Releases 3.0, 2.1, 2.0, 1.1 and 1.0 are described in "Crenel-LCR
-release notes".
+Every figure names the run it comes from. The layouts and views are those of run signoff-13, a
+``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit 8925563, which judged both
+levels at both frequencies with the sign-off command. Release 3.2 is that build. Figures that name
+signoff-11 come from release 3.1's build and were not measured again on this one, and figures that
+name signoff-10 come from release 3.0's layout. Releases 3.1, 3.0, 2.1, 2.0, 1.1 and 1.0 are
+described in "Crenel-LCR release notes".
 
 What we hand over
 -----------------
@@ -28,10 +29,10 @@ What we hand over
 ``make tile-views`` write one level's. The tile comes with the top because the top's netlist, SPEF
 and GDS use it as a block.
 
-Release 3.1 hands over both levels as built from its RTL, the top from ``build/crenel_lcr/`` and
-the tile from ``build/lcr_tile/``, under the cell and file names of the table below. Releases 3.0,
-2.1, 2.0, 1.1 and 1.0 build from their own commits (4449b67, 64853f2, dae5e77, 839cd0d and a5aed11),
-as "Crenel-LCR release notes" describes.
+Release 3.2 hands over both levels as built from its RTL, the top from ``build/crenel_lcr/`` and
+the tile from ``build/lcr_tile/``, under the cell and file names of the table below. Releases 3.1,
+3.0, 2.1, 2.0, 1.1 and 1.0 build from their own commits (d894aaa, 4449b67, 64853f2, dae5e77, 839cd0d
+and a5aed11), as "Crenel-LCR release notes" describes.
 
 .. list-table::
    :header-rows: 1
@@ -94,7 +95,7 @@ as "Crenel-LCR release notes" describes.
 * ``make check-views`` holds both levels' LEF, Liberty and GDS to their databases (pin names,
   directions, bus widths, outline and area) and each STIL file to the chains traced in the final
   netlist, and each spare map to its final DEF and scan description. It passed on the build of
-  signoff-11.
+  signoff-13.
 
 Spare map
 ---------
@@ -206,7 +207,7 @@ release shows a flow.
 Outline and pins
 ----------------
 
-The die is 3,273.60 x 1,636.74 um and the core 3,254.40 x 1,621.62 um, 2.000:1 wide (signoff-11, as in 2.0).
+The die is 3,273.60 x 1,636.74 um and the core 3,254.40 x 1,621.62 um, 2.000:1 wide (signoff-13, as in 2.0).
 Release 1.1's die was 3,334.08 x 1,666.98 um (signoff-04), and the smaller tile made the
 difference. The tiles stand in two rows of two in the south-west, on either side of a 143.64 um
 spine that runs east from the tracking pins, with the upper row mirrored. The feeder SRAMs stand in pairs north of the
@@ -214,16 +215,16 @@ upper row and in the east, and the energy SRAM ends the spine in the east, beyon
 
 .. image:: pictures/crenel_lcr.png
    :width: 100%
-   :alt: routed top of signoff-11
+   :alt: routed top of signoff-13
 
 The pins are 0.72 x 0.2 um and lie on the outline. The router places every pin within its range,
-so a pin can move inside that range between builds. Places are from the DEF of signoff-11.
+so a pin can move inside that range between builds. Places are from the DEF of signoff-13.
 
 =====  =================================================================  =======  ==========================
 edge   ports                                                              layer    span (um)
 =====  =================================================================  =======  ==========================
-west   ``core_clk``, ``core_rst_n``, the 17 ``trk_*`` ports               Metal3   y = 558.18 to 639.66
-north  ``apb_clk``, ``apb_rst_n``, the ``apb_p*`` ports, ``irq``          Metal2   x = 2,921.76 to 3,252.96
+west   ``core_clk``, ``core_rst_n``, the 17 ``trk_*`` ports               Metal3   y = 540.54 to 639.66
+north  ``apb_clk``, ``apb_rst_n``, the ``apb_p*`` ports, ``irq``          Metal2   x = 2,920.80 to 3,252.96
 south  ``scan_*``, ``bist_*``                                             Metal2   x = 958.56 to 3,252.96
 east   none
 =====  =================================================================  =======  ==========================
@@ -277,18 +278,18 @@ Fill and density
 
 Each level's GDS carries floating metal and Activ fill in its own top cell, drawn by the flow after
 routing and held by the flow to the kit's fill widths and spaces before it is written. With the
-kit's density rules on, the DRC deck passes at both levels (signoff-11). The global densities, as
-the fill step measures them over each level's die in run signoff-11, are:
+kit's density rules on, the DRC deck passes at both levels (signoff-13). The global densities, as
+the fill step measures them over each level's die in run signoff-13, are:
 
 =========  ================  ==============  ==============
 layer      kit's bounds (%)  tile (%)        top (%)
 =========  ================  ==============  ==============
-Activ      35 to 55          39.34           35.42
-Metal1     35 to 60          47.09           49.87
-Metal2     35 to 60          37.03           44.15
-Metal3     35 to 60          37.80           44.63
-Metal4     35 to 60          44.66           50.38
-Metal5     35 to 60          47.28           57.19
+Activ      35 to 55          39.34           35.39
+Metal1     35 to 60          47.09           49.83
+Metal2     35 to 60          37.03           44.10
+Metal3     35 to 60          37.80           44.44
+Metal4     35 to 60          44.66           50.19
+Metal5     35 to 60          47.28           57.51
 TopMetal1  25 to 70          42.58           39.99
 TopMetal2  25 to 70          28.69           52.01
 =========  ================  ==============  ==============
@@ -301,7 +302,7 @@ TopMetal2  25 to 70          28.69           52.01
 * Fill stops 1 um inside each level's edge on Metal1 to Metal5 and Activ, 5 um on the top metals,
   and stays out of the tile's Metal4 pin strip.
 * The chip must put no fill inside the block's outline, and its own fill must keep the kit's fill
-  spaces from the outline. The top's Activ is only 0.42 points over the kit's minimum, so the chip
+  spaces from the outline. The top's Activ is only 0.39 points over the kit's minimum, so the chip
   must meet the whole-die Activ minimum with its own fill.
 
 Supplies
@@ -320,23 +321,23 @@ wire wider than 5 um must keep 5 um from a strap wherever it runs beside it for 
 The static drop limit is 2% of the supply on each rail, counted from the block's TopMetal2 pins.
 It is split into 1% for the top's grid and 1% for the tile's grid, because a tile's drop adds to
 the top's along the same rail. The chip's own drop up to the pins is not part of it. Both levels
-together use 0.062% (0.019% in the tile and 0.043% in the top) of the 2% on the worst rail at
-115 MHz, and 0.067% at 125 MHz, so the block leaves nearly all of its share unused, but the chip
+together use 0.081% (0.019% in the tile and 0.062% in the top) of the 2% on the worst rail at
+115 MHz, and 0.088% at 125 MHz, so the block leaves nearly all of its share unused, but the chip
 must still keep its own drop to the pins within its own budget.
 
 ==================  ========================  ========================  ==============  ================
 level               static drop, worst rail   other rail                power, span     power, whole run
 ==================  ========================  ========================  ==============  ================
-top, 115 MHz        0.043% (0.51 mV), VSS     0.042% (0.51 mV), VDD     20.446 mW       13.564 mW
-top, 125 MHz        0.046% (0.56 mV), VSS     0.046% (0.55 mV), VDD     21.304 mW
-tile, 115 MHz       0.019% (0.23 mV), VSS     0.015% (0.18 mV), VDD     3.862 mW        2.125 mW
+top, 115 MHz        0.062% (0.74 mV), VSS     0.049% (0.59 mV), VDD     20.258 mW       13.048 mW
+top, 125 MHz        0.067% (0.81 mV), VSS     0.053% (0.64 mV), VDD     21.090 mW
+tile, 115 MHz       0.019% (0.23 mV), VSS     0.015% (0.18 mV), VDD     3.865 mW        2.074 mW
 tile, 125 MHz       0.020% (0.24 mV), VSS     0.016% (0.19 mV), VDD     3.989 mW
 ==================  ========================  ========================  ==============  ================
 
-All figures are from signoff-11, the power at the typical corner on the workload run (at 8.000 ns
+All figures are from signoff-13, the power at the typical corner on the workload run (at 8.000 ns
 for the 125 MHz rows), and the whole run's from ``make power-whole-run`` on that build, at
 115 MHz. The span
-is the run's 1,000-chip span, counted from 834,000 to 1,160,000 ns (833,000 to 1,159,000 ns at
+is the run's 1,000-chip span, counted from 936,500 to 1,262,100 ns (833,000 to 1,159,000 ns at
 8.000 ns), and release 2.0's goals of
 5.0 mW for the tile and 30.0 mW for the top hold over it. Over the same span release 1.1 drew
 8.83 mW in the tile and 55.89 mW in the top (signoff-04). The whole run adds the table load over
@@ -370,15 +371,15 @@ reset is asserted, because the reset handshake between the domains takes clock c
 register lives in the core domain, so an APB access made while ``core_clk`` is stopped would not
 end.
 
-Release 2.0 gates most of the block's registers inside the block, and releases 3.0 and 3.1 keep the
-same gates. Release 3.1 adds its spare flops on the free-running clocks. The clock-tree report
-(``scripts/clock_tree.tcl``) counts them on the layouts of signoff-11:
+Release 2.0 gates most of the block's registers inside the block, and releases 3.0 to 3.2 keep the
+same gates. The spare flops of releases 3.1 and 3.2 are on the free-running clocks. The clock-tree
+report (``scripts/clock_tree.tcl``) counts them on the layouts of signoff-13:
 
 ==========  ============  =====  ==================  ===================================
 level       clock         gates  flops behind gates  flops on the free clock
 ==========  ============  =====  ==================  ===================================
-top         ``core_clk``  44     2,869               251, and 20 on the early branch
-top         ``apb_clk``   2      84                  14
+top         ``core_clk``  44     2,877               254, and 20 on the early branch
+top         ``apb_clk``   2      84                  12
 each tile   ``core_clk``  75     1,592               119
 ==========  ============  =====  ==================  ===================================
 
@@ -386,36 +387,36 @@ For the chip the clocking at the ports stays as in release 1.1. The block presen
 per clock, and no gated clock reaches a port. Every gate is the kit's latch gate inside the
 block's own tree, 0.5 to 0.7 ns ahead of the flops behind it at the slow corner, and the tree
 builder balances the gated branches against the free ones. At that corner the gates' clock pins
-are reached at a mean of 1.86 ns at the top and 0.54 ns in the tile, and the flops behind them at
-2.52 and 1.06 ns (signoff-11). The gates' enables come from the block's own registers and are
+are reached at a mean of 1.74 ns at the top and 0.54 ns in the tile, and the flops behind them at
+2.44 and 1.06 ns (signoff-13). The gates' enables come from the block's own registers and are
 timed inside the block to each gate's clock pin, so the chip adds no constraint for them. In
 shift mode ``scan_en`` opens every gate, and while a reset is asserted the gates in front of the
 flops on that reset open too (see "Resets").
 
 Insertion delays to the flops, from the clock pin, as the clock-tree report measures them on
-sign-off's parasitics (signoff-11 build):
+sign-off's parasitics (signoff-13 build):
 
 ===========================  ==========================  ==========================
 path                         slow                        fast
 ===========================  ==========================  ==========================
-``core_clk``, early branch   0.440 to 0.445 ns           0.168 to 0.170 ns
-``core_clk``, main tree      2.335 to 2.664 ns           0.984 to 1.220 ns
-``apb_clk``                  1.318 to 1.501 ns           0.544 to 0.661 ns
+``core_clk``, early branch   0.499 to 0.501 ns           0.186 to 0.189 ns
+``core_clk``, main tree      2.211 to 2.766 ns           0.935 to 1.171 ns
+``apb_clk``                  0.757 to 0.788 ns           0.299 to 0.333 ns
 tile, ``core_clk``           1.004 to 1.106 ns           0.416 to 0.464 ns
 ===========================  ==========================  ==========================
 
-* ``core_clk`` reaches the top's registers on the main tree at a mean of 2.384, 1.528 and
-  1.039 ns at the slow, typical and fast corners (sign-off, signoff-11).
+* ``core_clk`` reaches the top's registers on the main tree at a mean of 2.302, 1.460 and
+  0.978 ns at the slow, typical and fast corners (sign-off, signoff-13).
 * The tiles' clock pins are clocked ahead of the top's registers by the tile's own insertion
   delay. Inside the tile ``core_clk`` reaches the registers at a mean of 1.005, 0.631 and
-  0.421 ns (signoff-11).
+  0.421 ns (signoff-13).
 * The 17 tracking port registers and the tracking cluster's three spare flops have an early branch
   of their own (one ``sg13g2_buf_8`` at the pin and three ``sg13g2_buf_4``, with 7, 7 and 6
-  sinks), with no gate on it. Its latest arrival is 0.437 ns at the slow corner against a bound of
-  0.6 ns, and no register is more than 0.002 ns from the branch's mean, against 0.3 ns (signoff-11
+  sinks), with no gate on it. Its latest arrival is 0.487 ns at the slow corner against a bound of
+  0.6 ns, and no register is more than 0.001 ns from the branch's mean, against 0.3 ns (signoff-13
   build, measured and bounded by the flow's final stage). Release 3.0's branch arrived at 0.455 ns.
-* ``apb_clk`` reaches its registers at a mean of 1.279, 0.799 and 0.527 ns at the slow, typical
-  and fast corners (signoff-11).
+* ``apb_clk`` reaches its registers at a mean of 0.745, 0.468 and 0.308 ns at the slow, typical
+  and fast corners (signoff-13).
 
 A chip that balances its own tree against the block must take the early branch and the main tree
 separately. The tracking budgets assume that the modem's registers are clocked at the
@@ -452,15 +453,15 @@ section "Clocks and resets").
 The tiles take the top's synchronized core reset, and the chip never drives it. Each level builds
 its reset nets as trees of ``sg13g2_buf_4``, at most eight loads to a buffer, before the
 electrical repair: the tile's core reset has a tree of 245 buffers in three levels, and the top's
-core reset one of 126 buffers in three levels and its APB reset one of 6 buffers (flow logs of
-signoff-11, the spare flops among the loads). The top's tree takes ``sg13g2_buf_8`` above its leaves, and the top's core reset
+core reset one of 127 buffers in three levels and its APB reset one of 6 buffers (flow logs of
+signoff-13, the spare flops among the loads). The top's tree takes ``sg13g2_buf_8`` above its leaves, and the top's core reset
 synchronizer stands at the middle of the spine, by the channel between tiles 0 and 1, where
 release 2.1 had it 2.6 mm further east.
 
 The tile's constraints give the synchronized core reset 69% of the period outside the tile
 (6.0 ns at 115 MHz, 5.52 ns at 125 MHz), from the top's synchronizer to the tile's ``core_rst_n``
-pin, and the tile's own tree the rest. In signoff-11 the top's reset reaches the tiles' pins with at
-least +3.19 ns of setup slack at the slow corner at 115 MHz and +2.50 ns at 125 MHz (``u_tile3``;
+pin, and the tile's own tree the rest. In signoff-13 the top's reset reaches the tiles' pins with at
+least +3.20 ns of setup slack at the slow corner at 115 MHz and +2.50 ns at 125 MHz (``u_tile1``;
 3.0: +2.47 and +1.77 ns), and the tile's recovery checks meet with +0.62 ns and +0.41 ns. This
 budget lies inside the block, and nothing changes for the chip at the block's ports.
 
@@ -551,8 +552,8 @@ it, and the others stay:
      -
      - half the period
 
-At 8.000 ns the worst tracking output meets setup with +0.74 ns at the slow corner, against
-+1.43 ns at 115 MHz (signoff-11, sign-off's endpoint tables). A chip that runs the block at
+At 8.000 ns the worst tracking output meets setup with +0.76 ns at the slow corner, against
++1.45 ns at 115 MHz (signoff-13, sign-off's endpoint tables). A chip that runs the block at
 125 MHz must also bound the paths between ``core_clk`` and ``apb_clk`` in its own constraints to
 8.000 ns and give ``core_clk`` at least 0.261 ns of setup uncertainty.
 
@@ -564,16 +565,16 @@ minimum outside delay of 2 ns in shift, where every other port has 0 ns. Their r
 the early branch, about 1.8 ns ahead of the mean at the slow corner, and with 0 ns they would
 miss hold by about 1.3 ns there. 2 ns is about the functional bound (0 ns from the pin) moved to the
 slow corner's mean of 2.25 ns, and is about 1.0 ns looser than that bound at the fast corner,
-whose mean is 0.95 ns (signoff-10; 2.38 and 1.04 ns in signoff-11). In shift the tracking side's registers take their scan input, so
+whose mean is 0.95 ns (signoff-10; 2.30 and 0.98 ns in signoff-13). In shift the tracking side's registers take their scan input, so
 nothing captures these outputs. The resets and ``bist_start`` get 20 ns to their flops, and the
 paths between the clocks are bounded to 20 ns.
 
 The tracking registers sit on the early branch so that the modem's 5.65 ns outside leaves 2.78 ns
 inside from the pin at 115 MHz. Timed so, in the functional mode at 115 MHz, the worst tracking
-output meets setup with +1.43 ns and the worst tracking input with +1.89 ns at the slow corner, and
-hold with +0.35 ns (outputs) and +0.19 ns (inputs) at the fast corner. In shift mode the tracking
-outputs meet hold with +0.70 ns at slow and +1.36 ns at fast. These are read from sign-off's
-endpoint tables of signoff-11 (``timing/MODE/CORNER/sta.tsv`` under the top's sign-off folder).
+output meets setup with +1.45 ns and the worst tracking input with +1.90 ns at the slow corner, and
+hold with +0.34 ns (outputs) and +0.18 ns (inputs) at the fast corner. In shift mode the tracking
+outputs meet hold with +0.79 ns at slow and +1.41 ns at fast. These are read from sign-off's
+endpoint tables of signoff-13 (``timing/MODE/CORNER/sta.tsv`` under the top's sign-off folder).
 
 The Liberty views carry each port's arcs from its clock pin, and not the budgets. The chip's own
 constraints must give the budgets above.
@@ -586,11 +587,11 @@ the chains need no lockup latches and the tester drives each clock separately. T
 through gated flops as through any other, because ``scan_en`` opens every gate.
 
 =============  ============  ======================================  ==========================================
-chains         clock         contents                                flops per chain (signoff-11)
+chains         clock         contents                                flops per chain (signoff-13)
 =============  ============  ======================================  ==========================================
 0 to 19        ``core_clk``  ``5t`` to ``5t+4`` in tile ``t``        343, and 339 in the last of each tile
-20 to 27       ``core_clk``  the top's core domain                   393, and 389 in chain 27
-28             ``apb_clk``   the APB slave                           98
+20 to 27       ``core_clk``  the top's core domain                   394, and 393 in chain 27
+28             ``apb_clk``   the APB slave                           96
 =============  ============  ======================================  ==========================================
 
 * For shift, ``scan_en`` and ``scan_mode`` are 1 and the clocks run at up to 25 MHz (40 ns). In
@@ -603,7 +604,7 @@ chains         clock         contents                                flops per c
 * The chains are stitched after placement, so their order and length can change from one build to
   the next. ``build/crenel_lcr/views/crenel_lcr_scan.stil`` gives each chain's scan-in and scan-out
   port, clock, length, inversion and flop order for the build it comes from, with the tiles' flops
-  named through their instances. None is inverted in signoff-11. The spare flops are on the chains like any other flop, with their data inputs tied low, and the spare maps give each one's chain and place. ``make check-views`` holds the
+  named through their instances. None is inverted in signoff-13. The spare flops are on the chains like any other flop, with their data inputs tied low, and the spare maps give each one's chain and place. ``make check-views`` holds the
   description to the chains traced in the final netlist, and ``make check-scan`` shifts a pattern
   through every chain of that netlist.
 
@@ -629,29 +630,29 @@ this.
 How the block was checked
 -------------------------
 
-Both levels were judged by the sign-off command in run signoff-11, on the layouts built in that
+Both levels were judged by the sign-off command in run signoff-13, on the layouts built in that
 run, at 115 MHz and at 125 MHz, the tile first and then the top, each top run reading the tile run
 of its own frequency. The top's sign-off reads the tile through its GDS, LEF and Liberty views. Its
 LVS checks each tile as a black box at its edge and relies on the tile's own LVS of the same run,
 which passed on the tile's GDS.
 
 ============================================  ========================================  ====================================
-figure (signoff-11)                           top                                       tile
+figure (signoff-13)                           top                                       tile
 ============================================  ========================================  ====================================
-verdict, 115 MHz and 125 MHz                  SIGNOFF PASS, 29 checks passed, both      SIGNOFF PASS, 27 checks passed, both
-setup slack, functional, slow, 115 / 125 MHz  +0.760 / +0.065 ns                        +0.622 / +0.170 ns
-setup slack, functional, typ/fast, 115 MHz    +1.967 / +2.265 ns                        +1.306 / +1.689 ns
-hold slack, functional, slow/typ/fast         +0.423 / +0.240 / +0.122 ns               +0.365 / +0.204 / +0.105 ns
-setup slack, shift, slow/typ/fast             +12.246 / +15.247 / +16.977 ns            +16.987 / +17.671 / +18.055 ns
-hold slack, shift, slow/typ/fast              +0.423 / +0.239 / +0.122 ns               +0.365 / +0.204 / +0.105 ns
-``core_clk`` mean arrival, slow/typ/fast      2.384 / 1.528 / 1.039 ns                  1.005 / 0.631 / 0.421 ns
-``apb_clk`` mean arrival, slow/typ/fast       1.279 / 0.799 / 0.527 ns                  no ``apb_clk``
-clock slew at typical                         60 ps                                     61 ps
-static drop, worst rail, 115 / 125 MHz        0.043% / 0.046%                           0.019% / 0.020%
-power over the span, 115 / 125 MHz            20.446 / 21.304 mW                        3.862 / 3.989 mW
+verdict, 115 MHz and 125 MHz                  SIGNOFF PASS, 30 checks passed, both      SIGNOFF PASS, 28 checks passed, both
+setup slack, functional, slow, 115 / 125 MHz  +1.027 / +0.332 ns                        +0.622 / +0.170 ns
+setup slack, functional, typ/fast, 115 MHz    +1.980 / +2.278 ns                        +1.306 / +1.689 ns
+hold slack, functional, slow/typ/fast         +0.379 / +0.214 / +0.108 ns               +0.365 / +0.204 / +0.105 ns
+setup slack, shift, slow/typ/fast             +12.758 / +15.771 / +17.348 ns            +16.987 / +17.671 / +18.055 ns
+hold slack, shift, slow/typ/fast              +0.379 / +0.214 / +0.108 ns               +0.365 / +0.204 / +0.105 ns
+``core_clk`` mean arrival, slow/typ/fast      2.302 / 1.460 / 0.978 ns                  1.005 / 0.631 / 0.421 ns
+``apb_clk`` mean arrival, slow/typ/fast       0.745 / 0.468 / 0.308 ns                  no ``apb_clk``
+clock slew at typical                         61 ps                                     61 ps
+static drop, worst rail, 115 / 125 MHz        0.062% / 0.067%                           0.019% / 0.020%
+power over the span, 115 / 125 MHz            20.258 / 21.090 mW                        3.865 / 3.989 mW
 DRC with density, LVS, antenna                pass                                      pass
 die; core (um)                                3,273.60 x 1,636.74; 3,254.40 x 1,621.62  937.92 x 468.72; 907.20 x 453.60
-cell area                                     425,660 um2                               242,796 um2
+cell area                                     417,038 um2                               242,796 um2
 spare cells                                   632 in 22 clusters                        174 in 6 clusters
 bench and gate simulation                     12 of 12 runs pass                        12 of 12 runs pass, through the top
 lines / branches covered                      99.8% / 99.5%                             100% / 100%
@@ -663,13 +664,17 @@ Every check passed in all four configurations, the goals included (span power, d
 the top, the workload's 3,080 kchips/s), and ``tb/pending`` lists nothing. The 125 MHz
 configurations read the same design and bench, so their bench, coverage and mutants repeat the
 115 MHz ones, and the grade is exercised by static timing and power alone. For its power the
-workload runs with ``core_clk`` at 8.000 ns. The bench itself is release 2.1's, unchanged.
+workload runs with ``core_clk`` at 8.000 ns. The bench is release 2.1's with the tests of release
+3.2's five mends.
 
-Besides sign-off, these checks ran in signoff-11 (``make checks``):
+Besides sign-off, these checks ran in signoff-13 (``make checks``):
 
 * The four-state check found no control output unknown from reset on.
-* The span window check found the workload's span at 834,507 to 1,159,051 ns at 8.695 ns and at
-  833,636 to 1,158,140 ns at 8.000 ns, inside the power window of each configuration.
+* The APB crossing check ran the reset_apb run with the crossing probe, which met all 40 of its
+  offsets.
+* The span window check found the workload's span at 937,033 to 1,261,577 ns at 8.695 ns and at
+  833,756 to 1,158,260 ns at 8.000 ns, inside the power window of each configuration.
+* The broadcast's issue spacing held in all 8,227 pairs of its probe.
 * The scan check traced 5 chains in the tile and 29 chains in the top with its tiles, spares
   included, and shifted a pattern through them.
 * The TopMetal2 spacing check passed on the top's GDS, and the IR split check passed both levels
@@ -677,14 +682,14 @@ Besides sign-off, these checks ran in signoff-11 (``make checks``):
 * The outline check passed 12 of 12: the tile at 52.4% of its rows placed, spares included, the top
   2.000:1 with its widest channel 39.84 um.
 * Flat timing across the tile boundary, from both levels' netlists and extracted parasitics, met
-  setup by +0.750 ns at 8.695 ns and +0.055 ns at 8.000 ns at the slow corner, and hold by
-  +0.122 ns at the fast corner, in the functional mode, and +12.245 and +0.122 ns in shift. The
-  worst paths that cross the boundary meet setup by +2.907 and +2.212 ns and hold by +0.243 ns.
+  setup by +0.864 ns at 8.695 ns and +0.169 ns at 8.000 ns at the slow corner, and hold by
+  +0.108 ns at the fast corner, in the functional mode, and +12.758 and +0.108 ns in shift. The
+  worst paths that cross the boundary meet setup by +2.795 and +2.100 ns and hold by +0.249 ns.
 * The view check passed on both levels' views (27 of 27 each), both scan descriptions and both
   spare maps (174 and 632 spares).
 
 The kit's antenna deck with diodes not counted as protection ran by hand on the top's GDS of
-signoff-11, tiles included, and found no marker in its 31 categories.
+signoff-13, tiles included, and found no marker in its 31 categories.
 
 In CI the tile's placed netlist, scan chains included, is proven equal to the RTL by the
 equivalence checker, and the same proof must reject that netlist with one NAND2 turned into an OR2.
@@ -692,7 +697,8 @@ equivalence checker, and the same proof must reject that netlist with one NAND2 
 The top-level testbench drives the block at its ports and checks it against the reference model
 in twelve runs ("Crenel-LCR plan", section "Verification plan"). It is release 1.1's bench with
 the additions of release 2.1: a sweep that reaches every verification place, two BISTs cut short by
-a core reset, and stimulus nearer the nominal sample rate in eight runs. The BIST is tested on SRAM models of the project's own, which wrap the kit's models and
+a core reset, and stimulus nearer the nominal sample rate in eight runs. Release 3.2 adds a test of
+each of its five mends at the end of the reset_apb, reset_core and decision runs. The BIST is tested on SRAM models of the project's own, which wrap the kit's models and
 can hold one read-data bit at 0, so that one run expects ``bist_fail``. The reset release, the
 first search dump after a core reset and the end of CLEAR after an overflow are checked to the
 cycle that "Crenel-LCR interface" gives. All twelve runs pass on the RTL, and on the synthesized
@@ -702,21 +708,25 @@ on the properties that the gates rest on are checked in every run.
 What is still open
 ------------------
 
-* The grade's margins are thin: +0.065 ns at 8.000 ns at the top, on the feeder read of SRAM 4,
-  and +0.170 ns in the tile. A chip that runs the block at 125 MHz takes the block's timing as
-  signed off with 0.261 ns of setup uncertainty and nothing beyond.
-* The spares' clock leaves cost 0.17 mW in each tile and 0.71 mW at the top over the span, more
-  than the plan estimated (record signoff-11).
+* The grade's margins are thin: +0.170 ns at 8.000 ns in the tile, on a lane's select bit into the
+  register file, and +0.332 ns at the top, from ``u_trk_if.valid_in`` to
+  ``u_handover.trk_phase[7]`` (signoff-13). A chip that runs the block at 125 MHz takes the block's
+  timing as signed off with 0.261 ns of setup uncertainty and nothing beyond.
+* The spares' clock leaves cost more than the plan estimated: 0.17 mW in each tile over the span
+  (signoff-13, against release 3.0's tile in signoff-10), and 0.71 mW at release 3.1's top (record
+  signoff-11). Release 3.2's top was not built without spares, so their share of its clock tree,
+  which draws 2.285 mW over the span (signoff-13, ``make power-groups``), is not known.
 * The metal-only flow is shown for the top only, and a change that meets a net of the start on
   Metal5 changes Metal5 and Via4 too (run crenel_lcr_eco-04). The flow stops on such a change
   unless ``ECO_MASKS`` names those masks (run crenel_lcr_eco-05).
-* The bench's twelve runs took close to sign-off's 40 s on the earlier build machine (36.3 s at
-  the tile and 38.7 s at the top in signoff-11, with other runs sharing the machine), whose speed
-  moved by half within a day in earlier runs; on its replacement they took 19.1 to 21.8 s
-  (signoff-12).
-* Sign-off's proof that tile mutant 1 changes no output runs under a fixed CPU limit of 11 s and
-  needed about 10 s on the earlier machine, so it was stopped in most runs there; on the
-  replacement it ended equivalent (signoff-12). The tile meets its bar either way.
+* The bench's twelve runs took 66.7 s at the tile and 57.0 s at the top at 115 MHz, and 54.6 and
+  60.8 s at 125 MHz (signoff-13), over the 40 s that sign-off asks for. Sign-off notes that this
+  slows its gate simulation and mutants, and passes. The machine ran at about half its speed of
+  signoff-12 (record signoff-13), where release 3.1's runs took 19.1 to 21.8 s, and release 3.2's
+  tests add about 10% to the simulated time.
+* Sign-off's proof that tile mutant 1 changes no output runs under a fixed CPU limit of 11 s. It
+  ended equivalent in signoff-12 and was stopped at the limit in both tile runs of signoff-13, where
+  the tile caught 27 of 30. The tile meets its bar of 26 either way.
 * The cone-copying ECO flow (``flow/crenel_lcr_eco.mk``) ran last on the routed 3.0 top with a
   flow-test patch (run crenel_lcr_eco-03). It copies whole cones and adds no clock or reset buffer.
 * The top's static drop counts each tile's power as one figure, and the dynamic drop was not
