@@ -947,6 +947,11 @@ The RTL changes moved the top's placement enough to undo two margins of 3.1 (rec
 * Every code SRAM's read bank is held in four rows along its SRAM's pin edge, as SRAM 6's was in 3.1. Left free, the banks stood 300 to 570 um from their pins at the median, and the SRAM read, the path that bounds the grade, lost its margin to wire.
 * Each code SRAM's two clock pins hang on a buffer in front of its read bank's clock gate, put in after the clock tree is built. The tree builder had balanced the SRAMs against the registers, so an SRAM and its bank shared the tree only near the root, and the derates on the rest took up to 0.36 ns from the SRAM read at 8.000 ns. The SRAM now shares the tree with its bank down to that buffer and leads it by the gate and its subtree, about 0.4 ns. Its inputs had more than 2 ns of setup slack at 8.000 ns and gain hold.
 
+Outcome
+~~~~~~~
+
+Run signoff-13 (commit 8925563) built both levels and signed them off in all four configurations. Setup at the slow corner is +1.027 / +0.332 ns at the top at 115 / 125 MHz (3.1: +0.760 / +0.065 ns), and the tile's +0.622 / +0.170 ns are 3.1's. The top's worst path at 8.000 ns is now a tracking input register through the handover logic, which the error's exit in the cycle of the fault lengthened. Global routing left 41 tracks over capacity, none in the channel between tiles 2 and 3. Span power is 20.258 / 21.090 mW at the top and 3.865 / 3.989 mW a tile, and the top's cell area fell from 425,660 to 417,038 um2. Each APB access crosses one ``core_clk`` cycle later, which made the bench's table load 103 us longer at 8.695 ns and moved the power window with the span.
+
 RTL freeze
 ----------
 
