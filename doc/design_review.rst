@@ -78,12 +78,12 @@ The plan was read against the requirements before any design work. Each finding 
      - An APB reset alone could tear a write in the core domain. The reset cleared the address and data registers at once, while the core side, which had already seen the request toggle, completed the write with the cleared payload (a write of 0 to CTRL, or to the wrong table word).
      - high
      - The payload registers have no reset. The core-side handshake flops are cleared only by the APB reset synchronized into ``core_clk``, so the core side either completes the write with the held payload or sees the reset first. That synchronizer asserts the reset on a ``core_clk`` edge as well as releasing it there, and the core-side flops take it synchronously, so ``core_req`` changes on an edge only and every core register takes the write or none does. The request toggle passes one flop more than the reset, so its fall under the reset is never taken for a new request.
-     - ``+test=reset_both`` (APB reset alone in each cycle of a table write, then read-back) and ``+test=reset_apb``
+     - ``+test=reset_both`` (APB reset alone in each cycle of a table write, then read-back), ``+test=reset_apb`` (APB resets swept 0.2 to 8.0 ns before the edges of a CONFIG write) and ``make check-apb-crossing`` (that sweep with the request taken through two path delays)
    * - 14
      - A core reset during an APB access could complete it as successful. Under the first fix of row 6 the core reset also cleared the apb-side toggle, the apb side found its toggles equal and ended the access with ``apb_pready`` and no error, though the write never reached the core.
      - high
      - The apb-side handshake flops are reset by ``apb_rst_n`` only. The core side keeps answering requests while the core is in reset, with the error flag set and no effect. Such an access ends with ``apb_pslverr``. An access that the core side answered before the reset, or a table write whose word has entered the SRAM, ends with that answer, and ``apb_pslverr`` follows the core side's answer alone.
-     - ``+test=reset_both`` (core reset alone in each cycle of a table write) and ``+test=reset_core``
+     - ``+test=reset_both`` (core reset alone in each cycle of a table write) and ``+test=reset_core`` (a core reset after the answer of a START, and swept over a CODE write at both periods)
    * - 15
      - The tracking port budget of 2.78 ns inside was taken from the clock pin. The port registers would sit at the end of the main tree, whose insertion delay at the slow corner we estimate at 1.5 to 2.5 ns for a 2,900 um top with nine SRAMs and four tiles, and tracking clocks its own registers from the same source, so that delay came out of the outside budget.
      - high
