@@ -358,7 +358,7 @@ top       core reset synchronizer at the spine's middle, tree levels above the l
 ========  ==============================================================================  =====================================
 
 * Hold padding goes after the fork. Before each hold repair of the top (after the clock tree, after global routing, and in the repair on extracted wires), the flow marks every net that lies on a path from an early-branch register to the data input of an early-branch register as untouchable. Where such a net also has a load pin outside those paths, directly on the net, a buffer takes those loads first. Scan inputs count as such loads, also on a tracking register, so every chain hop into the main tree or along the early branch can still be padded in shift. The hold repair can then pad only the branches toward the main tree, and the trunk keeps its cells. The marks are removed after each repair and set again before the next.
-* The feeder read path gets no region. A region over each pair's channel for all its read registers (run crenel_lcr-04) kept every other cell out of the channels and overflowed global routing by 48,946 tracks. The read registers also feed the APB table read and the BIST compare, and their tags feed the issue decision, so moving them alone would lengthen those paths. At 8.000 ns the timing-driven placement sees the read paths as the worst of the top, and repair sizes the ``buf_1`` behind ``A_DOUT``. If the first trial still misses there, the next measure is a region of three rows along each group of eight output pins.
+* The feeder read path got no region in release 3.0 (release 3.2 holds each read bank in four rows along its SRAM's pin edge, "Mends at the ports"). A region over each pair's channel for all its read registers (run crenel_lcr-04) kept every other cell out of the channels and overflowed global routing by 48,946 tracks. The read registers also feed the APB table read and the BIST compare, and their tags feed the issue decision, so moving them alone would lengthen those paths. At 8.000 ns the timing-driven placement sees the read paths as the worst of the top, and repair sizes the ``buf_1`` behind ``A_DOUT``. If the first trial still misses there, the next measure is a region of three rows along each group of eight output pins.
 * The core reset's two synchronizer flops are placed at the middle of the spine, from where the tiles' pins and the tracking registers are within about 1.5 mm. The tree's upper levels, which span the die, use ``buf_8`` instead of ``buf_4``, so that the electrical repair does not string them into chains of ``buf_2``.
 * The clock trees are kept as they are. The loop's capture clock is early by at most 0.13 ns, and a bound on useful skew would move the port registers of the tile, which must stay within 0.3 ns of the mean. The tile's tree is changed only if the first trial leaves the loop short by less than that skew.
 * No RTL change is planned. If the loop still misses after the sizing, the next measure is a copy of the far select bit for the write select, which halves the select's fan-out. One copy for each lane and entry that misses can come to 64 flops a tile (16 entries, four lanes), against 301 spare places in the tile's chains, and every copy needs the far select bits' assertion and the far select gate.
