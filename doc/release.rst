@@ -29,7 +29,9 @@ Release 3.2 mends five rules of "Crenel-LCR interface" that release 3.1 broke at
 top's RTL, and lays the top out anew. The tile's RTL and layout are those of 3.1, and so are the
 memories, the spares, both grades and the ports. Its sources are those of commit 8925563.
 Both levels are signed off at 115 MHz and at 125 MHz: ``make signoff SIGNOFF_FLAGS=--record`` in a
-clean checkout of that commit ended SIGNOFF PASS in all four configurations (run signoff-13).
+clean checkout of that commit ended SIGNOFF PASS in all four configurations (run signoff-13), and
+``signoff run --release`` passed on that build in all four (29, 29, 31 and 31 checks), each top reading
+the release run of the tile at its own frequency.
 
 What changed
 ~~~~~~~~~~~~
@@ -87,7 +89,6 @@ Open
 
 * The top's synthesis has 2 cells of room under the size check's bound of 13,500.
 * The bench's runs took longer than the 40 s that sign-off asks (README, section "Status").
-* No release runs (``signoff run --release``) were made on 3.2.
 * The ECO flows were not run on the 3.2 top.
 * The rest of release 3.1's open items stand, as listed in the README.
 

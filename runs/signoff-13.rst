@@ -74,7 +74,15 @@ The final databases' digests (SHA-256, first 16 digits)::
 
 The tile's final DEF has the digest of signoff-12's; the tile's layout is unchanged.
 
-Not run
--------
+Release runs
+------------
 
-``signoff run --release`` was not run on this build, since a top run took about 50 minutes here.
+On this build, in its checkout with the locked files beside it, one after another, each with its own
+output folder, and each top given the release run of the tile at its own frequency::
+
+    signoff run signoff/lcr_tile.toml --release --out build/signoff-release/lcr_tile
+    signoff run signoff/crenel_lcr.toml --release -D tile_run=build/signoff-release/lcr_tile --out build/signoff-release/crenel_lcr
+
+(and the same for the 125 MHz configurations). SIGNOFF PASS in all four: lcr_tile and lcr_tile_125 29
+checks each (from 23:27:40 and 23:36:12), crenel_lcr 31 (from 23:45:15, 32 min 47 s) and crenel_lcr_125
+31 (from 00:18:02).

@@ -20,14 +20,14 @@ The tile's RTL and layout are release 3.1's (its final DEF has the same SHA-256)
 
 `make signoff SIGNOFF_FLAGS=--record` in a clean checkout of commit 8925563 built both levels from the RTL to filled GDS and views, ran the sign-off command on the tile and the top at 115 MHz and at 125 MHz, and then the own checks (run signoff-13, record `runs/signoff-13.rst`, exit 0 in 2 h 20 min 38 s). **Both levels are signed off at 115 MHz and at 125 MHz**: all four configurations ended SIGNOFF PASS, and every own check passed.
 
-| level | configuration | period | sign-off verdict (signoff-13) |
-|---|---|---|---|
-| `lcr_tile` | `signoff/lcr_tile.toml` | 8.695 ns | SIGNOFF PASS, 28 checks passed |
-| `lcr_tile` | `signoff/lcr_tile_125.toml` | 8.000 ns | SIGNOFF PASS, 28 checks passed |
-| `crenel_lcr` | `signoff/crenel_lcr.toml` | 8.695 ns | SIGNOFF PASS, 30 checks passed |
-| `crenel_lcr` | `signoff/crenel_lcr_125.toml` | 8.000 ns | SIGNOFF PASS, 30 checks passed |
+| level | configuration | period | sign-off verdict (signoff-13) | release run on that build |
+|---|---|---|---|---|
+| `lcr_tile` | `signoff/lcr_tile.toml` | 8.695 ns | SIGNOFF PASS, 28 checks passed | `--release`: SIGNOFF PASS, 29 checks passed |
+| `lcr_tile` | `signoff/lcr_tile_125.toml` | 8.000 ns | SIGNOFF PASS, 28 checks passed | `--release`: SIGNOFF PASS, 29 checks passed |
+| `crenel_lcr` | `signoff/crenel_lcr.toml` | 8.695 ns | SIGNOFF PASS, 30 checks passed | `--release`: SIGNOFF PASS, 31 checks passed |
+| `crenel_lcr` | `signoff/crenel_lcr_125.toml` | 8.000 ns | SIGNOFF PASS, 30 checks passed | `--release`: SIGNOFF PASS, 31 checks passed |
 
-`signoff run --release` was not run on release 3.2: on this machine a top sign-off took about 50 minutes in signoff-13, most of it in the DRC deck's extra rules, and four release runs did not fit beside the release's other work. The release bars differ from the plain run in that nothing may be open, and nothing is open in signoff-13. CI (`.ci/run`) passed at commit 03f1f5d (8925563 with documents only) in a fresh clone with an empty home folder and the locked files beside it: 21 steps passed, none failed, in 15 min 25 s.
+The release runs were made on that build, in its checkout of 8925563 with the locked files beside it, one after another, each with its own output folder, and each top run given the release run of the tile at its own frequency (`-D tile_run=...`). CI (`.ci/run`) passed at commit 03f1f5d (8925563 with documents only) in a fresh clone with an empty home folder and the locked files beside it: 21 steps passed, none failed, in 15 min 25 s.
 
 Timing at the slow corner (sign-off's worst slack; 3.1 from signoff-11):
 
@@ -47,7 +47,6 @@ Open or unchecked:
 
 - The top's synthesis has 13,498 cells by the size check, 2 under its bound of 13,500 (1.5 times the requirements' 9,000). Any logic added to the top would take it over.
 - The bench's twelve runs took 66.7 s (tile), 54.6 s (tile, 125 MHz), 57.0 s (top) and 60.8 s (top, 125 MHz) together in signoff-13, by sign-off's `rtl_simulation_s`, over the 40 s that sign-off asks them to stay under (signoff-12: 19.1 to 21.8 s). The five new tests add about 10% of simulated time; the rest is this machine's speed, which fell to about half of signoff-12's (the tile's sign-off took 10 minutes against 4). Sign-off notes it and passes, with gate-level simulation and mutants slower.
-- Release runs (`signoff run --release`) were not made on release 3.2, as said above.
 - At 8.000 ns the tile's margins stay thin: +0.170 ns of setup (a lane's select into the register file) and +0.144 ns on the minimum period that the top's sign-off reads from the tile's view at `u_tile0`'s clock pin. The top's own worst setup at 8.000 ns is +0.332 ns, a tracking input register through the handover logic, which the error's earlier exit from the run lengthened.
 - The crossing probe (`tb/crossing_tb.sv`, `make check-apb-crossing`) sees the APB reset split a request only through the two path delays that it gives `core_req`; its idle check cannot see flop skew in a zero-delay simulation. LONG_PERIOD cannot be placed in the decision's last cycle (it needs 2,048 samples with nothing leaving the queue, which overflows first), so only PROTOCOL and OVERFLOW are tested there. Only RATIO is swept during the decision, for one pair of values, and only CODE writes are swept under a core reset. The crossing probe runs on the RTL only; the bench's new tests also run in sign-off's gate-level simulation.
 - The access crosses into the core domain one `core_clk` cycle later than in 3.1 (the request passes three flops), and at 8.695 ns the bench's table load took 103 us longer; the power window moved with the span (`make check-span-window`).
