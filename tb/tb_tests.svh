@@ -292,6 +292,7 @@
   // CORE RESET ALONE
   task automatic test_reset_core();
     logic [31:0] value;
+    logic [1:0] left;
     bit taken;
     watchdog_ms = 5.0;
     reset_both();
@@ -348,6 +349,19 @@
     apb_write(REG_CONFIG, CONFIG_RESET);
     run_loaded(1'b1);
 
+    // The run leaves results for the core reset below to clear.
+    apb_read(REG_RESULT, value);
+    check(value != 32'h0, "the run before the core reset must leave RESULT above 0");
+    left = 2'b00;
+    /* verilator unroll_disable */
+    for (int i = 0; i < 4; i++) begin
+      apb_read(REG_CAND + 4 * i, value);
+      left[0] = left[0] || value[7:0] != 8'h0;
+      apb_read(REG_VENERGY + 4 * i, value);
+      left[1] = left[1] || value != 32'h0;
+    end
+    check(left == 2'b11, "the run before the core reset must leave a CAND and a VENERGY above 0");
+
     // a code write pending at the core reset
     apb_write(code_address(5, 1000), 32'hA5C3_5A3C);
     monitor_clear = 1'b1;
@@ -369,6 +383,13 @@
     check(value === 32'hA5C3_5A3C || value === 32'h5A3C_A5C3,
           $sformatf("code word after a write cut by the core reset: 0x%08h is neither old nor new", value));
     check_value("trk_lock after the core reset", trk_lock, 1'b0);
+    // A core reset clears the results of the last run ("Crenel-LCR interface", section "Register map").
+    expect_register(REG_RESULT, 32'h0, '1, "RESULT after the core reset that followed a run");
+    /* verilator unroll_disable */
+    for (int i = 0; i < 4; i++) begin
+      expect_register(REG_CAND + 4 * i, 32'h0, 32'hFF, $sformatf("CAND%0d after the core reset that followed a run", i));
+      expect_register(REG_VENERGY + 4 * i, 32'h0, '1, $sformatf("VENERGY%0d after the core reset that followed a run", i));
+    end
     apb_write(REG_TABLE, 32'h1);
     run_loaded(1'b0);
     handover_reset_checks();
