@@ -8,8 +8,10 @@ store, all on a single VDD and VSS pair. Its ports, registers and protocols are 
 "Crenel-LCR interface". These notes add what the chip needs in order to place, supply, clock,
 constrain and test the block.
 
-Release 3.2 keeps the function of release 3.1 but for five mends at its ports, where release 3.1
-broke rules of "Crenel-LCR interface" ("Crenel-LCR plan", section "Mends at the ports"). It keeps
+Release 3.3 is release 3.2's design with one more check in the bench, so its layouts and views are
+release 3.2's byte for byte. Release 3.2 keeps the function of release 3.1 but for five mends at its
+ports, where release 3.1 broke rules of "Crenel-LCR interface" ("Crenel-LCR plan", section "Mends at
+the ports"). It keeps
 release 3.1's spare cells, both speed grades and tile layout, and the top is laid out anew. The same
 layouts are signed off at 115 MHz against the requirements and at 125 MHz as the grade, so a chip
 can run the block at either frequency with the constraints given below for it. The ports, pins,
@@ -17,7 +19,9 @@ outline and supply straps are those of release 3.0.
 
 Every figure names the run it comes from. The layouts and views are those of run signoff-13, a
 ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit 8925563, which judged both
-levels at both frequencies with the sign-off command. Release 3.2 is that build. Figures that name
+levels at both frequencies with the sign-off command. Run signoff-14 did the same from a clean
+checkout of commit d9b77b1, release 3.3's sources, and rebuilt the same final DEF, netlist and GDS at
+both levels, with every figure that sign-off records equal to signoff-13's. Figures that name
 signoff-11 come from release 3.1's build and were not measured again on this one, and figures that
 name signoff-10 come from release 3.0's layout. Releases 3.1, 3.0, 2.1, 2.0, 1.1 and 1.0 are
 described in "Crenel-LCR release notes".
@@ -29,10 +33,10 @@ What we hand over
 ``make tile-views`` write one level's. The tile comes with the top because the top's netlist, SPEF
 and GDS use it as a block.
 
-Release 3.2 hands over both levels as built from its RTL, the top from ``build/crenel_lcr/`` and
-the tile from ``build/lcr_tile/``, under the cell and file names of the table below. Releases 3.1,
-3.0, 2.1, 2.0, 1.1 and 1.0 build from their own commits (d894aaa, 4449b67, 64853f2, dae5e77, 839cd0d
-and a5aed11), as "Crenel-LCR release notes" describes.
+Release 3.3 hands over both levels as built from its RTL, the top from ``build/crenel_lcr/`` and
+the tile from ``build/lcr_tile/``, under the cell and file names of the table below. Releases 3.2, 3.1,
+3.0, 2.1, 2.0, 1.1 and 1.0 build from their own commits (8925563, d894aaa, 4449b67, 64853f2, dae5e77,
+839cd0d and a5aed11), as "Crenel-LCR release notes" describes.
 
 .. list-table::
    :header-rows: 1
@@ -698,7 +702,8 @@ The top-level testbench drives the block at its ports and checks it against the 
 in twelve runs ("Crenel-LCR plan", section "Verification plan"). It is release 1.1's bench with
 the additions of release 2.1: a sweep that reaches every verification place, two BISTs cut short by
 a core reset, and stimulus nearer the nominal sample rate in eight runs. Release 3.2 adds a test of
-each of its five mends at the end of the reset_apb, reset_core and decision runs. The BIST is tested on SRAM models of the project's own, which wrap the kit's models and
+each of its five mends at the end of the reset_apb, reset_core and decision runs, and release 3.3 a
+check that RESULT, CAND and VENERGY read 0 after a core reset that follows a finished run. The BIST is tested on SRAM models of the project's own, which wrap the kit's models and
 can hold one read-data bit at 0, so that one run expects ``bist_fail``. The reset release, the
 first search dump after a core reset and the end of CLEAR after an overflow are checked to the
 cycle that "Crenel-LCR interface" gives. All twelve runs pass on the RTL, and on the synthesized
@@ -719,14 +724,15 @@ What is still open
 * The metal-only flow is shown for the top only, and a change that meets a net of the start on
   Metal5 changes Metal5 and Via4 too (run crenel_lcr_eco-04). The flow stops on such a change
   unless ``ECO_MASKS`` names those masks (run crenel_lcr_eco-05).
-* The bench's twelve runs took 66.7 s at the tile and 57.0 s at the top at 115 MHz, and 54.6 and
-  60.8 s at 125 MHz (signoff-13), over the 40 s that sign-off asks for. Sign-off notes that this
-  slows its gate simulation and mutants, and passes. The machine ran at about half its speed of
-  signoff-12 (record signoff-13), where release 3.1's runs took 19.1 to 21.8 s, and release 3.2's
-  tests add about 10% to the simulated time.
+* The bench's twelve runs took 40.0 s at the tile and 42.9 s at the top at 115 MHz, and 28.3 and
+  47.9 s at 125 MHz (signoff-14; signoff-13: 66.7, 57.0, 54.6 and 60.8 s), at or over the 40 s
+  that sign-off asks for in three of the four. Sign-off notes that this slows its gate simulation
+  and mutants, and passes. Release 3.1's runs took 19.1 to 21.8 s in signoff-12; release 3.2's
+  tests add about 10% to the simulated time, and the rest follows the machine's speed.
 * Sign-off's proof that tile mutant 1 changes no output runs under a fixed CPU limit of 11 s. It
-  ended equivalent in signoff-12 and was stopped at the limit in both tile runs of signoff-13, where
-  the tile caught 27 of 30. The tile meets its bar of 26 either way.
+  ended equivalent in signoff-12, was stopped at the limit in both tile runs of signoff-13, where
+  the tile caught 27 of 30, and in signoff-14 ended equivalent at 115 MHz (28 of 30 caught) and was
+  stopped at 125 MHz (27 of 30). The tile meets its bar of 26 either way.
 * The cone-copying ECO flow (``flow/crenel_lcr_eco.mk``) ran last on the routed 3.0 top with a
   flow-test patch (run crenel_lcr_eco-03). It copies whole cones and adds no clock or reset buffer.
 * The top's static drop counts each tile's power as one figure, and the dynamic drop was not

@@ -655,7 +655,7 @@ run                    what it does
 ``+test=search``       a full search, verification and handover against a planted phase
 ``+test=dwell``        a search dwell of 3 and a verification dwell of 1
 ``+test=same_tile``    four candidates in one tile, with back-to-back updates of one entry, then a sweep that puts every lane of 0 to 3 on every entry of every tile in verification
-``+test=reset_core``   minimum-length core resets from a random start state, in each cycle of an APB transfer, with an access in the first cycle after
+``+test=reset_core``   minimum-length core resets from a random start state, in each cycle of an APB transfer, with an access in the first cycle after, and RESULT, CAND and VENERGY at 0 after a core reset that follows a finished run
 ``+test=reset_apb``    the same for the APB reset
 ``+test=reset_both``   both resets together, the same way
 ``+test=errors``       overflow, long period, protocol error and abort in each state, each followed by a fresh search checked against the model

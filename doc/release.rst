@@ -2,14 +2,16 @@ Crenel-LCR release notes
 ========================
 
 Crenel-LCR, the long-code handover resolver, is hardened on IHP SG13G2 for a 115 MHz ``core_clk`` as
-one hard block, ``crenel_lcr``, with four correlator tiles ``lcr_tile`` inside. Release 3.2 is what
-we hand over now: release 3.1's spares and 125 MHz speed grade, with five defects at the ports mended
-in the top's RTL and the top laid out anew. Releases 3.1, 3.0, 2.1, 2.0, 1.1 and 1.0 stay described
-below, and each builds from its own commit:
+one hard block, ``crenel_lcr``, with four correlator tiles ``lcr_tile`` inside. Release 3.3 is what
+we hand over now: release 3.2's design, with release 3.1's spares and 125 MHz speed grade and five
+defects at the ports mended, and a bench that also checks the results after a core reset that
+follows a finished run. Releases 3.2, 3.1, 3.0, 2.1, 2.0, 1.1 and 1.0 stay described below, and each
+builds from its own commit:
 
 =========  =========  =====================================================
 release    commit     how to build it
 =========  =========  =====================================================
+3.3        d9b77b1    ``git checkout d9b77b1``, then ``make signoff``
 3.2        8925563    ``git checkout 8925563``, then ``make signoff``
 3.1        d894aaa    ``git checkout d894aaa``, then ``make signoff``
 3.0        4449b67    ``git checkout 4449b67``, then ``make signoff``
@@ -20,7 +22,49 @@ release    commit     how to build it
 =========  =========  =====================================================
 
 A release is named by its commit. The repository carries no release tags. A team that wants them
-makes them in its own clone, for example ``git tag release-3.2 8925563``.
+makes them in its own clone, for example ``git tag release-3.3 d9b77b1``.
+
+Release 3.3
+-----------
+
+Release 3.3 is release 3.2's design with one more check in the bench. Its RTL, constraints and flow
+are those of commit 8925563, so both levels come out byte for byte as in release 3.2 (the final DEF
+and GDS of both levels have signoff-13's digests). Its sources are those of commit d9b77b1, and the
+commits after it add only documents and run records. Both levels are signed off at 115 MHz and at
+125 MHz: ``make signoff SIGNOFF_FLAGS=--record`` in a clean checkout of that commit ended SIGNOFF
+PASS in all four configurations (run signoff-14).
+
+What changed
+~~~~~~~~~~~~
+
+* "Crenel-LCR interface", section "Register map", resets RESULT, CAND and VENERGY to 0 with a core
+  reset. The bench read them after a reset only where nothing could have written them: after the
+  power-on reset, and after the reset in mid-search of the reset_core run, which follows the run's
+  START. A register that lost its reset clear therefore passed every run. The reset_core run now
+  reads the nine registers after its confirmed run, checks that RESULT, a CAND and a VENERGY are
+  above 0, and expects all nine at 0 after the core reset that cuts the following CODE write.
+* Three such faults, each built into a scratch copy of the RTL, passed sign-off's bench group with
+  release 3.2's bench and fail it with this one: the verification energies' reset clear
+  (``rtl/energy.v`` line 183), the candidates' (``rtl/search.v`` line 151) and the winner's (line
+  382). ``tb/README.rst``, section "Results after a core reset", gives the first error of each.
+* The reset_core run makes 1,715 checks in 383.1 us of simulated time (1,686 in 379.5 us).
+
+Figures
+~~~~~~~
+
+Every sign-off figure of the layouts, timing, power, size, coverage and the top's mutants is
+signoff-13's again in signoff-14 (README, section "Targets and results"). The bench's twelve runs
+took 40.0 s (tile), 28.3 s (tile, 125 MHz), 42.9 s (top) and 47.9 s (top, 125 MHz) together by
+sign-off's ``rtl_simulation_s`` (signoff-13: 66.7, 54.6, 57.0 and 60.8 s). The tile's mutant draw
+caught 28 of 30 at 115 MHz, where the proof of mutant 1 ended equivalent, and 27 of 30 at 125 MHz,
+where it was stopped at sign-off's CPU limit.
+
+Open
+~~~~
+
+* SAMPLES, QUEUE and PERIOD are checked after the core reset in mid-search only, with no check that
+  each held a value above 0 before it (``tb/README.rst``, section "Results after a core reset").
+* Release 3.2's open items stand, as listed in the README.
 
 Release 3.2
 -----------
