@@ -56,3 +56,4 @@ signoff-12,both,sign-off,0.065,,0.105,6,0,425660,27929,c05e45a,release 3.1 rebui
 crenel_lcr_eco-05,crenel_lcr_eco_metal,sign-off timing,0.055,,0.122,,,,,c8ede0f,flow-test ECO in metal alone on the signoff-12 top: same cells nets and GDS shapes as eco-04; stop at the default masks (Via4 Metal5 outside Metal1-Metal4); with ECO_MASKS=Metal1-Metal5 same GDS; SIGNOFF PASS at both periods (31 checks each); views and own checks pass (flat +0.741/+0.046 ns)
 crenel_lcr-10,crenel_lcr,final,0.349,0.0,0.088,41,0,,,44a9f0a,release 3.2 top on the new RTL: 3.1 floorplan stopped at global route with 530 tracks over capacity in the channel between tiles 2 and 3; tile 0's spine registers held in the west (30 tracks); read banks at their SRAM pins (-0.052 ns); SRAM clock pins on a buffer ahead of each bank's gate (+0.349 ns at 8.000 ns by the flow; sign-off +0.332 ns)
 signoff-13,both,sign-off,0.170,,0.105,41,0,417038,27197,8925563,release 3.2: make signoff from a clean checkout ends with exit 0 in 2 h 20 min 38 s; SIGNOFF PASS in all four configurations (tile +0.622/+0.170 ns and top +1.027/+0.332 ns at 115/125 MHz); size 12973 and 13498 cells against 24000 and 13500; span power 3.865 and 20.258 mW; bench runs 54.6 to 66.7 s against the 40 s asked; tile final DEF as in signoff-12; release runs PASS with 29 29 31 and 31 checks
+signoff-14,both,sign-off,0.170,,0.105,41,0,417038,27197,d9b77b1,release 3.3 (3.2 design with the reset_core check of RESULT CAND and VENERGY after a core reset that follows a run): make signoff from a clean checkout ends with exit 0 in 1 h 21 min 44 s; SIGNOFF PASS in all four configurations; final DEF netlist and GDS of both levels and every recorded figure as in signoff-13; bench runs 28.3 to 47.9 s against the 40 s asked; tile mutant 1 equivalent at 115 MHz and stopped at the CPU limit at 125 MHz
