@@ -29,7 +29,7 @@ The tile's RTL and layout are release 3.1's (its final DEF has the same SHA-256)
 | `crenel_lcr` | `signoff/crenel_lcr.toml` | 8.695 ns | SIGNOFF PASS, 30 checks passed | `--release`: SIGNOFF PASS, 31 checks passed |
 | `crenel_lcr` | `signoff/crenel_lcr_125.toml` | 8.000 ns | SIGNOFF PASS, 30 checks passed | `--release`: SIGNOFF PASS, 31 checks passed |
 
-The release runs were made on that build, in its checkout of d9b77b1 with the locked files beside it, one after another, each with its own output folder, and each top run given the release run of the tile at its own frequency (`-D tile_run=...`). CI (`.ci/run`) passed at commit c6a1600 (d9b77b1 with documents only) in a fresh clone with an empty home folder and the locked files beside it: 21 steps passed, none failed, in 13 min 11 s.
+The release runs were made on that build, in its checkout of d9b77b1 with the locked files beside it, one after another, each with its own output folder, and each top run given the release run of the tile at its own frequency (`-D tile_run=...`). CI (`.ci/run`) passed at commit c6a1600 (d9b77b1 with documents only) in a fresh clone with an empty home folder and the locked files beside it: 21 steps passed, none failed, in 13 min 11 s, and again at commit 7582433 (the same sources, documents and run records of signoff-14) in 10 min 29 s.
 
 Timing at the slow corner (sign-off's worst slack; 3.1 from signoff-11, 3.2 from signoff-13 and equal in signoff-14):
 
